@@ -1,0 +1,13 @@
+===========================
+Storage Allocator Documents
+===========================
+
+The storage allocator's specification, interface and design review are the
+following documents.
+
+.. toctree::
+   :maxdepth: 2
+
+   spec
+   interface
+   design_review

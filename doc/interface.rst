@@ -1,0 +1,898 @@
+==============================
+Storage Allocator Interface
+==============================
+
+.. sectnum::
+
+The storage allocator holds a shader core's registers, threadgroup memory and
+tile memory in one pool of 128 pages of 1 KB, spread over four partitions of
+32 pages. It is seen through the ports of ``dsa_top`` and, for the hardened
+partition, through the ports of ``dsa_part``.
+
+Conventions
+===========
+
+Each port is synchronous to the clock given in its table. Inputs go straight
+into a flop and outputs come straight from a flop, at both levels.
+
+A transfer takes place at a rising edge at which valid and ready are both
+high. In this document "accepted at edge E" names that edge, and E+k is the
+k-th rising edge of ``clk`` after it. On ``aclk`` ports, times are given in
+``clk`` edges as well, because every ``aclk`` edge is also a ``clk`` edge.
+A sender must hold valid and the payload until the transfer, and valid must
+never wait for ready. Ports without a ready output or input (operand data,
+memory responses, load/store responses, L1 links) must be taken in the cycle
+they are driven.
+
+Every ready and credit output is low while the logic behind it is in reset and
+until its reset-done flop rises. Section 7 gives the times.
+
+Partition ports
+===============
+
+The partition ``dsa_part`` serves one quadrant. Its ports are listed below by
+group. Port widths never change with ``WARP_SLOTS``.
+
+Clock, reset and scan
+---------------------
+
+The partition has one clock and one reset, as the following table shows.
+
+============  ====  =====  =====  ================================================
+Name          Dir   Width  Clock  Description
+============  ====  =====  =====  ================================================
+clk           in    1      n/a    Core clock, 1.0 GHz
+rst_n         in    1      clk    Synchronous reset, active low, driven by a top
+                                  reset flop
+scan_en       in    1      clk    Scan shift enable, also the test enable of
+                                  every clock gate
+scan_in       in    4      clk    Scan chain inputs
+scan_out      out   4      clk    Scan chain outputs (tied low until scan
+                                  insertion)
+============  ====  =====  =====  ================================================
+
+Quadrant ports
+--------------
+
+The operand request names one register of one warp slot. The request port is
+given in the following table.
+
+============  ====  =====  =====  ================================================
+Name          Dir   Width  Clock  Description
+============  ====  =====  =====  ================================================
+q_req_valid   in    1      clk    Request valid
+q_req_ready   out   1      clk    Request ready
+q_req_warp    in    5      clk    Warp slot
+q_req_reg     in    7      clk    Source register
+q_req_tag     in    5      clk    Tag, returned with the response
+============  ====  =====  =====  ================================================
+
+The operand response returns both halves of the register in one cycle and
+has no ready. Its signals are the following.
+
+============  ====  =====  =====  ================================================
+Name          Dir   Width  Clock  Description
+============  ====  =====  =====  ================================================
+q_opd_valid   out   1      clk    Response valid, one cycle per request
+q_opd_tag     out   5      clk    Tag of the request
+q_opd_status  out   2      clk    OK, RETRY or ERROR (section 2.5)
+q_opd_lo      out   512    clk    Half 0 (lanes 0 to 15)
+q_opd_hi      out   512    clk    Half 1 (lanes 16 to 31)
+============  ====  =====  =====  ================================================
+
+``q_opd_lo`` and ``q_opd_hi`` are zero in a RETRY or ERROR response and in a
+response for an unmapped page. They are don't-care while ``q_opd_valid`` is
+low.
+
+A result is written one half at a time. The result port is given in the
+following table.
+
+============  ====  =====  =====  ================================================
+Name          Dir   Width  Clock  Description
+============  ====  =====  =====  ================================================
+q_res_valid   in    1      clk    Result half valid
+q_res_ready   out   1      clk    Result half ready
+q_res_warp    in    5      clk    Warp slot
+q_res_reg     in    7      clk    Destination register
+q_res_half    in    1      clk    Half (0 lanes 0 to 15, 1 lanes 16 to 31)
+q_res_mask    in    16     clk    Lane mask, bit i covers data bits [32i+31:32i]
+q_res_data    in    512    clk    Half data
+============  ====  =====  =====  ================================================
+
+A release returns virtual pages of one warp slot. Its port is the following.
+
+============  ====  =====  =====  ================================================
+Name          Dir   Width  Clock  Description
+============  ====  =====  =====  ================================================
+q_rel_valid   in    1      clk    Release valid
+q_rel_ready   out   1      clk    Release ready
+q_rel_warp    in    5      clk    Warp slot
+q_rel_pages   in    16     clk    Bit v set releases virtual page v
+============  ====  =====  =====  ================================================
+
+Memory port
+-----------
+
+The top units reach the partition's banks through the memory port, for
+threadgroup and tile pages, spill reads and fill writes. A beat is one
+512-bit half-row of a local page. The request side is given in the following
+table.
+
+==============  ====  =====  =====  ==============================================
+Name            Dir   Width  Clock  Description
+==============  ====  =====  =====  ==============================================
+mem_req_valid   in    1      clk    Beat request valid
+mem_req_ready   out   1      clk    Beat request ready
+mem_req_write   in    1      clk    1 write, 0 read
+mem_req_page    in    5      clk    Local page
+mem_req_beat    in    4      clk    Beat 0 to 15 (row {page, beat[3:1]}, half
+                                    beat[0])
+mem_req_mask    in    16     clk    Lane mask of a write
+mem_req_wdata   in    512    clk    Write data
+mem_req_tag     in    7      clk    Tag, returned with the response
+==============  ====  =====  =====  ==============================================
+
+Each request gets one response, writes included, in request order. The
+response has no ready, as the following table shows.
+
+==============  ====  =====  =====  ==============================================
+Name            Dir   Width  Clock  Description
+==============  ====  =====  =====  ==============================================
+mem_rsp_valid   out   1      clk    Response valid
+mem_rsp_tag     out   7      clk    Tag of the request
+mem_rsp_rdata   out   512    clk    Read data (zero for a write)
+==============  ====  =====  =====  ==============================================
+
+Page-control port
+-----------------
+
+Commands flow from the top to the partition and events from the partition to
+the top. Each direction has its own valid and ready, as the following table
+shows.
+
+==============  ====  =====  =====  ==============================================
+Name            Dir   Width  Clock  Description
+==============  ====  =====  =====  ==============================================
+pg_cmd_valid    in    1      clk    Command valid
+pg_cmd_ready    out   1      clk    Command ready
+pg_cmd_op       in    3      clk    Command code (section 2.5)
+pg_cmd_warp     in    5      clk    Warp slot
+pg_cmd_vpage    in    4      clk    Virtual register page
+pg_cmd_page     in    5      clk    Local page
+pg_evt_valid    out   1      clk    Event valid
+pg_evt_ready    in    1      clk    Event ready
+pg_evt_op       out   3      clk    Event code (section 2.5)
+pg_evt_warp     out   5      clk    Warp slot
+pg_evt_vpage    out   4      clk    Virtual register page, or error code
+pg_evt_page     out   5      clk    Local page
+==============  ====  =====  =====  ==============================================
+
+Encodings
+---------
+
+Each map entry holds one of six states. The state codes are the following.
+
+=====  ==========  ==========================================================
+Code   State       Meaning
+=====  ==========  ==========================================================
+0      UNMAPPED    No page
+1      CLEARING    Page granted or awaited, rows being cleared
+2      RESIDENT    Page mapped and usable
+3      SPILLING    Victim accepted, waiting for accesses in flight
+4      SPILLED     Contents copied out or held in L1, no local page
+5      FILLING     Fill started, waiting for CMD_FILLED
+=====  ==========  ==========================================================
+
+Operand and load/store responses carry one of the following status codes.
+
+=====  ======  ==============================================================
+Code   Status  Meaning
+=====  ======  ==============================================================
+0      OK      Data valid
+1      RETRY   Page not resident, send the request again later
+2      ERROR   Warp slot at or above ``WARP_SLOTS`` (operand), or
+               translation owner mismatch (load/store)
+=====  ======  ==============================================================
+
+The page-control commands are listed in the following table. Fields not named
+are ignored. Other codes are accepted and ignored.
+
+=====  ==========  ================  ==============================================
+Code   Command     Fields            Action
+=====  ==========  ================  ==============================================
+1      CMD_GRANT   warp, vpage,      Writes the page and CLEARING into the entry
+                   page              without checking its state, clears the 8
+                                     rows, then writes RESIDENT.
+2      CMD_SPILL   warp, vpage,      Victim proposal, answered by exactly one
+                   page              EVT_SPILL_ACK or EVT_SPILL_REFUSE
+3      CMD_FILLED  warp, vpage,      Writes the page, RESIDENT and replay
+                   page              pending into the entry without checking
+                                     its state.
+4      CMD_CLEAR   page              Clears the 8 rows of a threadgroup or tile
+                                     page, answered by EVT_CLEARED
+=====  ==========  ================  ==============================================
+
+A CMD_GRANT or CMD_FILLED for a warp slot at or above ``WARP_SLOTS`` leaves
+the map unchanged. CMD_GRANT still clears the page.
+
+The page-control events are listed in the following table. Fields not named
+are zero.
+
+=====  ================  ================  ==========================================
+Code   Event             Fields            Cause
+=====  ================  ================  ==========================================
+0      EVT_ERROR         warp, vpage       Warp slot out of range. vpage is 1 for a
+                                           dropped result, 2 for a dropped release.
+1      EVT_FAULT         warp, vpage       Result to an UNMAPPED entry. The entry
+                                           turns CLEARING.
+2      EVT_FILL          warp, vpage       First access to a SPILLED entry. The
+                                           entry turns FILLING.
+3      EVT_SPILL_ACK     warp, vpage,      Entry now SPILLED, page contents still in
+                         page              the banks
+4      EVT_SPILL_REFUSE  warp, vpage,      Proposal refused
+                         page
+5      EVT_FREE          warp, vpage,      Resident page released, entry UNMAPPED
+                         page
+6      EVT_DROP          warp, vpage       Spilled entry released, the L1 copy is
+                                           dropped
+7      EVT_CLEARED       page              CMD_CLEAR finished
+=====  ================  ================  ==========================================
+
+Top ports
+=========
+
+Clocks, resets and scan
+-----------------------
+
+The top has two clocks and two resets, as the following table shows.
+
+============  ====  =====  =====  ================================================
+Name          Dir   Width  Clock  Description
+============  ====  =====  =====  ================================================
+clk           in    1      n/a    Core clock, 1.0 GHz
+aclk          in    1      n/a    AXI clock, 500 MHz, ``clk`` divided by 2
+                                  upstream with rising edges aligned
+rst_n         in    1      clk    Core reset, synchronous, active low
+aresetn       in    1      aclk   AXI reset, synchronous, active low
+scan_en       in    1      clk    Scan shift enable
+scan_in       in    18     clk    Chains 4n to 4n+3 feed partition n, chain 16
+                                  the top ``clk`` flops, chain 17 the top
+                                  ``aclk`` flops
+scan_out      out   18     clk    Scan chain outputs, numbered as scan_in
+============  ====  =====  =====  ================================================
+
+Quadrant ports of the top
+-------------------------
+
+For each quadrant n (0 to 3) the top carries every quadrant port of the
+partition with the prefix ``q_`` replaced by ``q<n>_`` (for example
+``q2_res_data``). These ports connect straight to ``u_part<n>``, so their
+timing and behaviour are those of section 2.2.
+
+Load/store port
+---------------
+
+The load/store port reaches threadgroup and tile pages. Bit 5 of the virtual
+page selects the kind, 0 for a threadgroup page and 1 for a tile page. The request side is given
+in the following table.
+
+==============  ====  =====  =====  ==============================================
+Name            Dir   Width  Clock  Description
+==============  ====  =====  =====  ==============================================
+ls_req_valid    in    1      clk    Request valid
+ls_req_ready    out   1      clk    Request ready
+ls_req_op       in    1      clk    0 read, 1 write
+ls_req_vpage    in    6      clk    Threadgroup or tile virtual page
+ls_req_beat     in    4      clk    Beat 0 to 15 of the page
+ls_req_mask     in    16     clk    Lane mask of a write
+ls_req_wdata    in    512    clk    Write data
+ls_req_tag      in    6      clk    Tag, returned with the response
+==============  ====  =====  =====  ==============================================
+
+Each request gets one response, which has no ready. Its signals are the
+following.
+
+==============  ====  =====  =====  ==============================================
+Name            Dir   Width  Clock  Description
+==============  ====  =====  =====  ==============================================
+ls_rsp_valid    out   1      clk    Response valid
+ls_rsp_tag      out   6      clk    Tag of the request
+ls_rsp_status   out   2      clk    OK, RETRY or ERROR
+ls_rsp_rdata    out   512    clk    Read data, zero for RETRY and ERROR,
+                                    don't-care on a write response
+==============  ====  =====  =====  ==============================================
+
+L1 spill link
+-------------
+
+The spill link carries spill messages and fill requests out of the block. It
+has no ready and two credit inputs, one for data beats and one for fill
+requests. Its 261 pins are the following.
+
+====================  ====  =====  =====  ========================================
+Name                  Dir   Width  Clock  Description
+====================  ====  =====  =====  ========================================
+l1_spill_valid        out   1      clk    Beat valid
+l1_spill_last         out   1      clk    Last beat of a message
+l1_spill_type         out   1      clk    0 spill beat, 1 fill request
+l1_spill_data         out   256    clk    Beat data
+l1_spill_credit       in    1      clk    One spill-beat credit per cycle high
+l1_spill_req_credit   in    1      clk    One fill-request credit per cycle high
+====================  ====  =====  =====  ========================================
+
+L1 fill link
+------------
+
+The fill link returns page data in fill-request order. Its 259 pins are the
+following.
+
+====================  ====  =====  =====  ========================================
+Name                  Dir   Width  Clock  Description
+====================  ====  =====  =====  ========================================
+l1_fill_valid         in    1      clk    Beat valid
+l1_fill_last          in    1      clk    Last beat of a page (the 32nd)
+l1_fill_data          in    256    clk    Beat data
+l1_fill_credit        out   1      clk    One beat credit per cycle high
+====================  ====  =====  =====  ========================================
+
+AXI4-Lite port
+--------------
+
+The control registers are reached through an AXI4-Lite slave on ``aclk``.
+Its 112 pins are the following.
+
+==============  ====  =====  =====  ==============================================
+Name            Dir   Width  Clock  Description
+==============  ====  =====  =====  ==============================================
+axi_awvalid     in    1      aclk   Write address valid
+axi_awready     out   1      aclk   Write address ready
+axi_awaddr      in    12     aclk   Write byte address, bits [1:0] ignored
+axi_awprot      in    3      aclk   Ignored
+axi_wvalid      in    1      aclk   Write data valid
+axi_wready      out   1      aclk   Write data ready
+axi_wdata       in    32     aclk   Write data
+axi_wstrb       in    4      aclk   Byte strobes, an unstrobed byte is
+                                    written as zero
+axi_bvalid      out   1      aclk   Write response valid
+axi_bready      in    1      aclk   Write response ready
+axi_bresp       out   2      aclk   OKAY 0, SLVERR 2, DECERR 3
+axi_arvalid     in    1      aclk   Read address valid
+axi_arready     out   1      aclk   Read address ready
+axi_araddr      in    12     aclk   Read byte address, bits [1:0] ignored
+axi_arprot      in    3      aclk   Ignored
+axi_rvalid      out   1      aclk   Read data valid
+axi_rready      in    1      aclk   Read data ready
+axi_rdata       out   32     aclk   Read data
+axi_rresp       out   2      aclk   OKAY 0, DECERR 3
+==============  ====  =====  =====  ==============================================
+
+Pin count
+---------
+
+The port groups add up as in the following table.
+
+==============================  ======  ===========
+Group                           Pins    Copies
+==============================  ======  ===========
+Quadrant request                19      4
+Quadrant operand data           1,032   4
+Quadrant result                 543     4
+Quadrant release                23      4
+Load/store                      1,068   1
+L1 spill link                   261     1
+L1 fill link                    259     1
+AXI4-Lite                       112     1
+Clocks                          2       1
+Resets and scan                 39      1
+Total of ``dsa_top``            8,209
+Partition memory port           1,067   per partition
+Partition page-control port     38      per partition
+Partition clock, reset, scan    11      per partition
+Total of ``dsa_part``           2,733
+==============================  ======  ===========
+
+Pages and page key
+==================
+
+A physical page number has 7 bits, the partition in bits [6:5] and the local
+page in bits [4:0]. Register r of a warp slot lies in virtual page r[6:3], at
+bank row {local page, r[2:0]}. Half h lies in banks 4h to 4h+3, and 128-bit
+chunk c of the half (lanes 4c to 4c+3 of the half) in bank 4h+c. Beat b of a
+page, on the memory port and the load/store port, is half b[0] of row
+{page, b[3:1]}. Lane mask bit i covers bits [32i+31:32i] of a 512-bit half.
+
+On the L1 links a page is 32 beats of 256 bits. Link beat j carries bits
+[255:0] of page beat j[4:1] when j[0] is 0, and bits [511:256] when j[0] is 1.
+
+A page is named towards L1 by a 16-bit key, laid out as in the following
+table.
+
+=======  ========  =========================================================
+Bits     Field     Value
+=======  ========  =========================================================
+[15:14]  kind      0 register, 1 threadgroup (vpage 0 to 31), 2 tile (vpage
+                   32 to 63)
+[13:12]  quadrant  Quadrant of a register page, zero otherwise
+[11:7]   warp      Warp slot of a register page, zero otherwise
+[6:1]    vpage     Register pages: {2'b00, vpage[3:0]}. Threadgroup and tile
+                   pages: vpage[5:0].
+[0]      pad       Zero
+=======  ========  =========================================================
+
+Transfers and timing
+====================
+
+Operand read
+------------
+
+A request accepted at edge E drives ``q_opd_valid`` from edge E+5 for one
+cycle, whatever its status, so the quadrant samples the response at E+6. The
+stages are pin register, map lookup, bank arbitration, macro read and
+collector, output stage and pin register. Every request takes the bank cycle
+that ends at edge E+2, so the latency never changes and responses leave in
+request order.
+
+The response depends on the state of the entry as shown in the following
+table.
+
+===================  ======  ===================================================
+Entry state          Status  Effect
+===================  ======  ===================================================
+RESIDENT             OK      Register data
+UNMAPPED             OK      Zero data, nothing allocated
+CLEARING             RETRY
+SPILLING             RETRY
+SPILLED              RETRY   EVT_FILL (once), entry turns FILLING
+FILLING              RETRY
+Warp out of range    ERROR   Zero data, no event
+===================  ======  ===================================================
+
+Replay pending is cleared by the first access served on the entry, which is
+a read answered OK with the page resident or a result half looked up as
+resident.
+
+A two-source instruction is two requests and one result with both halves.
+With all pages resident and no bank conflict, a quadrant that sends that
+pattern every three cycles sees no stall, which gives 333 instructions per
+1,000 cycles. The bank arbiter may take one request cycle in four from it
+(section 8.9).
+
+Result write
+------------
+
+A result half is accepted into the half-buffer, which holds 4 halves in
+arrival order. ``q_res_ready`` is low while the buffer would be full after
+the current edge. The halves are looked up in order, one per cycle, starting
+in the cycle after acceptance. A half whose page is not resident stays in the
+buffer and holds back every half behind it from lookup until its page is
+resident, so the buffer fills and ``q_res_ready`` falls. Results for a valid
+warp slot are never dropped.
+
+The lookup of a half depends on the state of the entry as shown in the
+following table.
+
+===================  =======================================================
+Entry state          Effect
+===================  =======================================================
+RESIDENT             Half counted in flight until written
+UNMAPPED             EVT_FAULT, entry turns CLEARING, half waits
+CLEARING             Half waits until RESIDENT
+SPILLING             Half waits until the page is resident again
+SPILLED              EVT_FILL (once), entry turns FILLING, half waits
+FILLING              Half waits until RESIDENT
+Warp out of range    Half dropped, EVT_ERROR with vpage 1
+===================  =======================================================
+
+Both halves of one register are written in one bank cycle once both are
+looked up and the second directly follows the first in the buffer. A half is
+written alone when the next buffered half belongs to a different register or
+is the same half again, when its page is being spilled, when the pending
+release still names its page, or when a read has hit it (section 8.1). A
+half with no buffered half behind it and none of these causes waits for its
+partner. A write whose mask is not all ones takes two bank cycles (read, then
+merge and write). Lanes whose mask bit is zero keep their value.
+
+Release
+-------
+
+The partition holds one release at a time. ``q_rel_ready`` is low from the
+edge that accepts a release until the release has handled its last named
+page. The named pages are handled one at a time, lowest first, at most one
+every 2 cycles. A page waits while it is CLEARING, SPILLING or FILLING or has
+a half in the half-buffer, looked up or not, and such a half is written out
+alone first. Pages already handled are freed while a later one waits. The
+outcomes are given in the following table.
+
+===================  =======================================================
+Entry state          Effect
+===================  =======================================================
+RESIDENT             Entry UNMAPPED, EVT_FREE with the page
+SPILLED              Entry UNMAPPED, EVT_DROP with page 0
+UNMAPPED             Nothing
+Warp out of range    Release accepted and dropped, EVT_ERROR with vpage 2
+===================  =======================================================
+
+Memory beats
+------------
+
+The memory port holds one request at a time. ``mem_req_ready`` is low from
+the edge that accepts a request until its last bank cycle, so at most one
+beat is accepted every 2 cycles. A read or a write with a full mask takes one
+bank cycle, and a write with a partial mask takes two (read, then merge and
+write). If the last bank cycle ends at edge G, ``mem_rsp_valid`` is high from
+edge G+3 for one cycle, with zero data for a write. Each bank cycle waits at
+most 16 cycles at the arbiter (section 8.9). A read of a beat returns every
+write to that beat accepted before it on the memory port. The top sends memory beats only to pages that
+the quadrant cannot reach at that time (threadgroup and tile pages, a SPILLED
+entry's old page before it is freed, a FILLING entry's new page).
+
+Page-control handshakes
+-----------------------
+
+Each command and event is one transfer. The handshakes run as follows.
+
+* Fault. A result meets an UNMAPPED entry. The partition sends EVT_FAULT, and
+  the top answers with CMD_GRANT naming a free local page. The partition
+  clears the 8 rows (8 bank cycles), the entry turns RESIDENT and the held
+  half proceeds.
+* Fill. An access meets a SPILLED entry. The partition sends EVT_FILL. The
+  top allocates a page, writes the 16 beats over the memory port, and sends
+  CMD_FILLED. The entry turns RESIDENT with replay pending.
+* Spill. The top sends CMD_SPILL with the victim. If the entry is RESIDENT,
+  maps that page, has no release pending and no replay pending, the partition
+  marks it SPILLING at the third edge after the command is accepted, writes
+  out a buffered half of it at once, waits until its in-flight count is zero, makes
+  it SPILLED and sends EVT_SPILL_ACK. Otherwise it sends EVT_SPILL_REFUSE. The
+  top then reads the 16 beats over the memory port and frees the page after
+  the last read response.
+* Clear. The top sends CMD_CLEAR for a threadgroup or tile page. The partition
+  clears the 8 rows and sends EVT_CLEARED.
+* Release. A release that acts sends EVT_FREE or EVT_DROP for each named page
+  that held a page or a spilled copy.
+
+The partition holds one command at a time, and ``pg_cmd_ready`` is low from
+the edge that accepts a command until the command has finished. CMD_SPILL is
+refused when the warp slot is out of range, the entry is not RESIDENT, it
+maps another page, replay is pending, or the pending release still names the
+page.
+
+The partition has one event register and sends at most one event every 2
+cycles. When several changes want it in one cycle, the order is a command,
+then the release, then a result lookup, then a fill started by a read. A fill
+started by a read is best effort. If it does not get the event register, the
+entry stays SPILLED and the read, answered RETRY, starts the fill again when
+it is replayed. EVT_FILL is sent exactly once per fill. While an event waits
+for ``pg_evt_ready``, the changes that need the event register wait too.
+
+Load/store
+----------
+
+The load/store crossbar translates the virtual page through its translation
+macro and sends the beat to the owning partition's memory port. Each request
+gets one response. The latency is not fixed, and responses return in request
+order. Up to 15 accesses may be outstanding to one partition. An access to
+another partition, or one answered at once without a memory beat, waits until
+those have drained. The outcomes depend on the state of the virtual page, as
+the following table shows.
+
+===============  ======  ======================================================
+State            Status  Effect
+===============  ======  ======================================================
+RESIDENT         OK      Read data or write done
+UNMAPPED, read   OK      Zero data, nothing allocated
+UNMAPPED, write  RETRY   A page is allocated and cleared, the write has no
+                         effect
+CLEARING         RETRY
+SPILLING         RETRY
+SPILLED          RETRY   A fill starts
+FILLING          RETRY
+Owner mismatch   ERROR   The owner field in the translation macro does not
+                         match the virtual page. Nothing changes.
+===============  ======  ======================================================
+
+The crossbar has one allocation or fill outstanding at a time. An access that
+would start another while one is outstanding is answered RETRY and starts
+nothing.
+
+A page just allocated or filled is not taken as a victim until the first
+load/store access to it has been accepted.
+
+L1 links
+--------
+
+A spill message is one header beat (``l1_spill_data[15:0]`` the page key, the
+rest zero) and 32 data beats, all of type 0, with ``l1_spill_last`` on the
+33rd. A fill request is one beat of type 1 with the page key in
+``l1_spill_data[15:0]`` and ``l1_spill_last`` high. Each type 0 beat uses one
+spill-beat credit and each fill request one fill-request credit, so a fill
+request never waits behind spill data for a credit.
+
+L1 returns spill-beat credits in beat order. A returned credit means that the
+beat is stored at L1 and visible to every later fill request. The header beat
+takes a credit like a data beat, so a message takes 33. After the core reset
+both credit counts are zero, and L1 gives its buffer depth as credit pulses.
+Every one of these initial pulses must come before the cycle in which
+``l1_spill_valid`` first carries a spill header, because the block counts a
+pulse as the return of an earlier beat whenever a sent message is still short
+of credits. At most four sent messages can be short of credits at a time.
+
+Fill data arrives in fill-request order, 32 beats per page, with
+``l1_fill_last`` on the 32nd. L1 sends a fill beat only while it holds a fill
+credit. After the core reset the block pulses 96 fill credits, one per cycle,
+for its three fill buffers, and it pulses 32 more each time a fill buffer is
+freed. A fill request is sent only when its destination page is allocated
+and a fill buffer is reserved for it. It is also held while a spill of the
+same key is still in the spill engine or among the last four messages whose
+beats are not all credited.
+
+AXI4-Lite
+---------
+
+The address and data channels of a write are taken separately, and each
+holds one transfer. Let W be the edge at which the later of the two
+handshakes completes. The write executes at edge X, the later of W+2 and the
+``aclk`` edge after the B handshake of the previous write. ``axi_awready``
+and ``axi_wready`` fall at their handshake edge and rise again at X.
+``axi_bvalid`` rises at X for a write that acts in the ``aclk`` domain (CTRL,
+a read-only register or an unlisted offset) and at X+2 for CMD and
+TG_RELEASE, which act in ``clk``.
+
+The read address channel holds one transfer. Let A be the edge of its
+handshake. The read executes at edge Y, the later of A+2 and the ``aclk``
+edge after the R handshake of the previous read, and ``axi_rvalid`` rises at
+Y. ``axi_arready`` falls at A and rises again at Y. Reads and writes are
+independent.
+
+An access to an offset not in the register map is answered DECERR, a read
+returns zero and a write does nothing. A read of CMD or TG_RELEASE returns
+zero with OKAY, and a write to a read-only register does nothing and is
+answered OKAY. ``axi_awprot``, ``axi_arprot`` and address bits [1:0] are
+ignored.
+
+Control registers
+=================
+
+The registers are 32 bits wide. Bits not named read zero. The register map is
+given in the following table.
+
+============  ================  ======  ============  ===============================
+Offset        Name              Access  Reset         Contents
+============  ================  ======  ============  ===============================
+0x000         ID                RO      0x0D5A0100    Block identity
+0x004         CTRL              RW      0x00000001    [0] counters enabled
+0x008         CMD               WO      n/a           [0] clear counters, [1] clear
+                                                      error log
+0x00C         TG_RELEASE        WO      n/a           [5:0] virtual page, [8] go
+0x010         STATUS            RO      n/a           [0] core out of reset, [7:4]
+                                                      reset done of partitions 0 to 3
+0x020 + 4p    FREE_PAGES_p      RO      0x00000020    [5:0] free pages of partition p
+0x040         CNT_FAULT         RO      0x00000000    EVT_FAULT taken by the allocator
+0x044         CNT_FILL          RO      0x00000000    Fills started
+0x048         CNT_SPILL         RO      0x00000000    Spills acknowledged
+0x04C         CNT_LS            RO      0x00000000    Load/store requests accepted
+0x050         CNT_LS_RETRY      RO      0x00000000    Load/store RETRY responses
+0x060         ERR_LOG           RO      0x00000000    Error log (below)
+0x064         ERR_INFO          RO      0x00000000    [4:0] warp slot of the first
+                                                      error
+============  ================  ======  ============  ===============================
+
+CTRL lives in the ``aclk`` domain and is reset by ``aresetn``. STATUS bit 0 is
+the top's core reset-done flop, and bit 4+p the top's copy of partition p's
+reset-done. The other read-only registers live in the ``clk`` domain and are
+reset by ``rst_n``, and a read sees them over the synchronous path.
+
+The counters are 32 bits, wrap, and count only while CTRL[0] is 1. For an
+event at ``clk`` edge T, given in the following table, the counter changes at
+edge T+2.
+
+============  ================================================================
+Counter       Event edge T
+============  ================================================================
+CNT_FAULT     The allocator takes EVT_FAULT
+CNT_FILL      The allocator takes a fill need (from EVT_FILL or from the
+              load/store crossbar)
+CNT_SPILL     The allocator takes EVT_SPILL_ACK or the crossbar's spill
+              acknowledgement
+CNT_LS        A load/store request is accepted
+CNT_LS_RETRY  A RETRY response is loaded into the load/store response register
+============  ================================================================
+
+The error log keeps the first error after a clear and counts all of them. Its
+fields are the following.
+
+=======  ==========  ==========================================================
+Bits     Field       Meaning
+=======  ==========  ==========================================================
+[31]     valid       An error was logged
+[23:16]  count       Errors since the clear, saturating at 255
+[7:6]    source      Partition of the first error, 0 for a load/store error
+[1:0]    code        1 result dropped, 2 release dropped, 3 load/store ERROR
+                     response
+=======  ==========  ==========================================================
+
+ERR_INFO is 0 for a load/store error. When a partition error and a
+load/store error arrive in one cycle, both are counted and the partition
+error is logged.
+
+A TG_RELEASE write with bit 8 set releases the named threadgroup or tile
+page. A write with bit 8 clear does nothing. A TG_RELEASE with bit 8 set
+while the previous release has not finished is answered SLVERR and does
+nothing.
+
+Resets at the ports
+===================
+
+Each reset is sampled at rising edges. Let E be the first edge at which
+``rst_n`` is sampled high after a reset.
+
+* Partition. With E taken at the partition's own ``rst_n`` input, the
+  reset-done flop is high from edge E+2 and the ready outputs from E+3, so
+  the first transfer can be accepted at E+4.
+* Top. With E taken at the top's ``rst_n`` pin, each partition's reset-done
+  and STATUS[7:4] rise at E+5, and the top's core reset-done and STATUS[0] at
+  E+6. The quadrant ready outputs rise at E+6, and ``ls_req_ready`` and the
+  first ``l1_fill_credit`` pulse at E+7.
+* AXI4-Lite. Let G be the first ``aclk`` edge at which ``aresetn`` is sampled
+  high. The ready outputs rise at the first ``aclk`` edge that is later than
+  both G+2 and E+6, and not before the core reset-done is high.
+
+When ``rst_n`` is first sampled low at edge S, ``ls_req_ready``,
+``l1_fill_credit`` and the top's ``pg_evt_ready`` are low from S+1, the top's
+core reset-done falls at S+1, and the ``clk`` logic of the top is in reset at
+every edge from S+2 until it is released. The AXI ready outputs are low from
+the first ``aclk`` edge after S. Each partition's logic, ready outputs and
+reset-done are reset at every edge from S+5. The minimum reset lengths and
+what a reset of one domain alone does are given in the specification
+(section Resets).
+
+Order where requests meet
+=========================
+
+The following table gives the outcome wherever requests can meet on one
+register, page, bank or table entry. The subsections give the details.
+
+==================================  ==============================================
+Requests                            Outcome
+==================================  ==============================================
+Operand read and result to one      A read sees every result half accepted up to
+register                            the edge after its own, or gets RETRY
+Two results to one register half    Acceptance order
+Result half and spill between the   Buffered half written at once, partner held
+halves                              until the page is resident again
+Release and clear, spill, fill or   Release waits
+write in flight
+Spill command and accesses in the   Accepted up to the edge after the command:
+same cycles                         before the spill. Later: RETRY or wait.
+Load/store access and spill         RETRY from the edge the page is marked
+                                    spilling
+Load/store access and TG_RELEASE    Looked up before the release starts:
+                                    completes first. Later: unmapped
+Allocation and free of a page       A freed page is granted from the next edge
+Fill request and an earlier spill   Fill request held until every spill beat of
+of the same page                    that key has its credit back
+Memory beats, clears and quadrant   Round-robin among background cycles, at most
+traffic on one bank                 16 cycles wait
+AXI read and counter                Value after edge Y-1
+AXI clear and counter event         Zero after X+2, a change due at X+2 is lost
+AXI write and core reset            SLVERR when ``rst_n`` is sampled low at X or
+                                    the core reset-done is low
+==================================  ==============================================
+
+Operand read and result write
+-----------------------------
+
+Let a read of register r be accepted at edge R. Its map lookup takes the cycle
+that ends at edge R+1. A result half of r accepted at edge R+1 or earlier
+either has been written to the banks by then, and the read returns its data in
+every lane its mask covers, or still waits in the half-buffer. In the second
+case the read is answered RETRY and the waiting half is written out alone
+without waiting for its partner, so the replay finds it in the banks. A half
+accepted at edge R+2 or later is written after the read's bank cycle, and the
+read returns the older data. The result is therefore decided exactly by the
+acceptance edges and never depends on arbitration.
+
+Two results to one register
+---------------------------
+
+Halves of one register half are written in acceptance order. A lane takes the
+data of the last accepted half whose mask covers it.
+
+Result half and spill
+---------------------
+
+When CMD_SPILL is accepted between the two halves of a result, the first
+half, already looked up as resident, is written out at once, alone, and
+counted in flight until it is in the banks. The spilled page holds it. The
+second half, looked up after the mark, waits in the half-buffer, starts a
+fill once the entry is SPILLED, and is written alone once the entry is
+resident again. The register then holds both halves.
+
+Release and page transitions
+----------------------------
+
+A release handles a named page only when it is not CLEARING, SPILLING or
+FILLING and no half of it is in the half-buffer. A CMD_SPILL for a page that
+the pending release still names is refused. Requests and results to a named
+page accepted after the release and before it handles that page are order
+free with respect to it. The quadrant must stop them for the release to
+complete.
+
+Spill command and quadrant accesses
+-----------------------------------
+
+Let CMD_SPILL be accepted at edge C. The command looks up the entry in the
+cycle that ends at C+2, decides in the next cycle and marks the entry
+SPILLING at C+3. Requests to that entry accepted at C+1 or earlier act before
+the spill, and a read among them returns data. Result halves accepted at C+1
+or earlier act before the spill when no earlier half holds back their lookup,
+so their data is in the spilled page. Later requests get RETRY and later
+halves wait. A release naming the entry accepted at C+2 or earlier that has
+not yet handled it makes the command refuse. A replay served at an edge up to
+C+1 (a read accepted at C-1 or earlier, or a half looked up by then) counts
+as served, and a later one leaves the command to refuse.
+
+Load/store access and spill or release
+--------------------------------------
+
+The load/store crossbar marks a threadgroup or tile victim SPILLING in one
+cycle. All accesses accepted from that edge on are answered RETRY. Accesses
+accepted before it complete before the page is copied out, so each write
+answered OK is in the spilled data and an access answered RETRY has no
+effect.
+
+A TG_RELEASE executed at edge X is posted to the crossbar at edge X+2. The
+crossbar starts it at its next free lookup once the page is resident,
+unmapped or spilled, ahead of a waiting access. An access whose lookup started
+before that completes first, and later accesses see an unmapped page. A
+resident page is freed once the accesses outstanding to its partition have
+drained. While the page is clearing, spilling or filling, the release waits
+and accesses to it proceed as usual.
+
+Allocation and free
+-------------------
+
+A page freed at edge F (EVT_FREE taken, last spill read answered, or a
+threadgroup release acting) can be granted from edge F+1. An allocation in the
+same cycle picks from the free mask as it stood before F. A page is never
+granted twice. FREE_PAGES_p shows the count after both.
+
+Fill and earlier spill of one page
+----------------------------------
+
+A fill request for a key is held until every beat of an earlier spill of that
+key has had its credit returned. Because a returned credit means the beat is
+visible to later fill requests, L1 then returns the spilled data and never an
+older copy.
+
+Bank arbitration
+----------------
+
+Operand reads, result writes, merge reads, memory beats and clear rows meet
+at the bank arbiter. An operand read always takes its bank cycle. The
+background sources (result writes with merge reads, memory beats, clear rows)
+share the other cycles round-robin. A background source that has waited 4
+cycles holds ``q_req_ready`` low for one cycle, and again after every further
+4 cycles of waiting, so every background bank cycle is served within 16
+cycles. Memory beats never reach a row that the quadrant can reach.
+
+AXI accesses and counters
+-------------------------
+
+A read executed at edge Y (section 5.8) returns the register value after the
+``clk`` edge Y-1. A CMD write executed at X acts exactly once, in the ``clk``
+cycle that starts at X. Counters and the error log named by it read zero
+after edge X+2, and a counter change or error entry due at X+2 is lost. A
+read executed at X+4 or later sees the clear. A CTRL write executed at X
+changes CTRL at X, and counting follows the new value for every counter
+change from edge X+2.
+
+AXI accesses and core reset
+---------------------------
+
+CMD and TG_RELEASE act in the ``clk`` domain. Such a write executed at X is
+answered SLVERR and has no effect exactly when ``rst_n`` was sampled low at
+edge X or the top's core reset-done (STATUS[0]) is low after X. Otherwise it
+is answered OKAY and acts once. The flop that holds this verdict is not
+cleared by the core reset. A CTRL write acts in the ``aclk`` domain and
+is answered OKAY whatever the core does. A read of a ``clk`` register accepted
+before the core reset completes normally and may return the cleared value.

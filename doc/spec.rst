@@ -1,0 +1,656 @@
+===================================
+Storage Allocator Specification
+===================================
+
+.. sectnum::
+
+Design
+======
+
+The storage allocator (``dsa_top``) holds a shader core's registers,
+threadgroup memory and tile memory in one pool of 128 pages of 1 KB. It sits
+between the core's four SIMD quadrants and its load/store unit and runs at
+1.0 GHz on ASAP7. A page is allocated when it is first written, cleared to
+zero before first use and returned to the free list when it is released.
+Pages that do not fit are spilled to L1 and filled back on demand.
+
+The block has two levels. The partition (``dsa_part``) is hardened once and
+placed four times, and instance ``u_part<n>`` serves quadrant n. The top holds
+the common units. The units and the cell estimates that size them are given in
+the following table.
+
+=========  ============================  ===============================================  ===========
+Level      Unit                          Function                                         Cells (est.)
+=========  ============================  ===============================================  ===========
+dsa_part   Request and map               Operand intake, map in flops (WARP_SLOTS x 16    9,000
+                                         entries), in-flight counts, fault and spill
+                                         handshakes
+dsa_part   Bank arbiter and banks        Eight 256x128 single-port macros as 128-bit      5,000
+                                         banks, arbitration, read-merge-write, clearing
+dsa_part   Crossbar and collector        1,024-bit bank-to-collector crossbar, output     12,000
+                                         stage, result half-buffer, memory port
+dsa_top    Page allocator                Free masks, owner table, victim choice           4,000
+dsa_top    Spill/fill engine             Two 64x256 staging macros, L1 links, credits     4,000
+dsa_top    Load/store crossbar           512-bit port, 64x28 translation macro,           5,500
+                                         crossing link
+dsa_top    Control registers             AXI4-Lite slave, counters, error log             1,500
+=========  ============================  ===============================================  ===========
+
+A partition therefore comes to about 26,000 cells and the top to 15,000, so
+the block holds about 119,000 cells and 35 macros (32 bank macros, two staging
+macros and one translation macro).
+
+The sizing parameter is ``WARP_SLOTS``, the default of a ``dsa_part``
+parameter (16, range 12 to 24) that is never overridden at instantiation. It
+changes the map and nothing else, and a warp slot is always 5 bits wide at
+the ports. Cells are counted at the first synthesis and again at the first
+placement, because SRAM hold buffers and scan add cells after synthesis.
+``WARP_SLOTS`` is then set within its range so that the placed total comes
+nearest 119,000.
+
+Pages and storage mapping
+=========================
+
+A physical page number has 7 bits, the partition in the upper 2 and the local
+page in the lower 5, so partition p owns pages 32p to 32p+31. A register page
+of quadrant q always lies in partition q. Threadgroup and tile pages may lie
+in any partition (section 5.1).
+
+A register is 32 lanes of 32 bits, 1,024 bits, and a page holds 8 registers.
+Register r of a warp slot lies in virtual page r[6:3], at bank row
+{local page, r[2:0]}. Half h (lanes 16h to 16h+15) lies in banks 4h to 4h+3,
+and 128-bit chunk c of the half in bank 4h+c. A register therefore fills one
+row of all eight banks, and both halves are read or written in one bank cycle.
+A load/store, memory or spill beat is one 512-bit half-row of four banks, so a
+page is 16 beats, and 32 beats of 256 bits on the L1 links.
+
+The macros have no bit-write mask. A result half whose lane mask is not all
+ones costs one extra bank read (read, merge, write). The bit layout of the
+ports and the page key is given in the Storage Allocator Interface (section
+Pages and page key).
+
+Partition pipeline and throughput
+=================================
+
+An operand request names a warp slot, one source register and a tag. The
+response returns both halves of the register in one cycle. The stages of a
+request are given in the following table.
+
+=====  ==============================================================
+Cycle  Stage
+=====  ==============================================================
+1      Request registered at the partition pins
+2      Map lookup (ports for requests, results, releases and updates)
+3      Bank arbitration, address and enables driven to the 8 macros
+4      Macro read, crossbar, capture in the collector
+5      Collector to output registers
+6      Register data at the pins
+=====  ==============================================================
+
+Map lookup, arbitration and the fan-out to eight macro address buses get
+cycles 2 and 3 and no more. Every request takes the bank cycle of stage 3,
+whatever its status, so the latency is fixed and responses leave in request
+order.
+
+A two-source, 32-thread instruction with its result needs three bank cycles:
+two reads, each taking all eight banks for one register, and one write of the
+buffered result with both halves. One instruction every three cycles gives
+1000 / 3 = 333 instructions per 1,000 cycles (rounded down) for each quadrant,
+above the goal of 330. Memory-port beats, page clears and read-merge-write
+reads take bank cycles from this stream. The arbiter bounds their wait by
+holding ``q_req_ready`` low for one cycle to serve them. A smoke test of the
+RTL measured 333 instructions per 1,000 cycles.
+
+Page lifecycle
+==============
+
+States
+------
+
+Each map entry holds a state, a local page, a count of accesses in flight and
+a replay-pending flag. The states are given in the following table.
+
+==========  =================================================================
+State       Meaning
+==========  =================================================================
+UNMAPPED    No page. Reads return zeros and allocate nothing.
+CLEARING    Waiting for a grant, or clearing the granted page's 8 rows
+RESIDENT    Page mapped. Reads and results proceed.
+SPILLING    Chosen as victim. Accesses get RETRY or wait, in-flight count
+            draining.
+SPILLED     No local page. The contents are being copied out or lie in L1.
+FILLING     Fill started, waiting for the data to be written
+==========  =================================================================
+
+Transitions
+-----------
+
+Page state changes only in the unit that translates the page: the partition
+map for register pages and the load/store crossbar for threadgroup and tile
+pages. The allocator only proposes. The transitions are given in the
+following table.
+
+==========  ==========  ==========================================================
+From        To          Cause
+==========  ==========  ==========================================================
+UNMAPPED    CLEARING    Result write (EVT_FAULT), or load/store write
+CLEARING    RESIDENT    Grant received and 8 rows cleared
+RESIDENT    SPILLING    Victim proposal accepted
+SPILLING    SPILLED     In-flight count zero, acknowledgement sent
+SPILLED     FILLING     First access (EVT_FILL)
+FILLING     RESIDENT    Fill data written (CMD_FILLED), replay pending set
+RESIDENT    UNMAPPED    Release (EVT_FREE)
+SPILLED     UNMAPPED    Release (EVT_DROP)
+==========  ==========  ==========================================================
+
+Faults, retries and fills
+-------------------------
+
+A result write to an unmapped page raises a fault. The allocator grants a
+page, the partition clears its eight rows, and only then does the entry turn
+resident and the write proceed. Clearing comes first because a granted page
+still holds its previous owner's data, and after power-up its rows are
+unknown.
+
+A request to a page that is clearing, spilling, spilled or filling is answered
+RETRY and the quadrant replays it. A request to a spilled page also starts a
+fill. Results are never dropped for a valid warp slot. A result half waits in
+the half-buffer until its page is resident, and ``q_res_ready`` falls once
+the buffer is full. A result or release for a warp slot at or
+above ``WARP_SLOTS`` is dropped and logged, and an operand request for one is
+answered ERROR.
+
+Spill commit
+------------
+
+A spill is committed by the translating unit, never by the allocator. The
+allocator proposes a victim (CMD_SPILL for a register page). The unit accepts
+it only if the entry is resident, maps that page, has no release pending and
+no replay pending. It marks the entry spilling in one cycle and answers RETRY
+from then on. A result half of that page waiting in the half-buffer is written
+out at once, alone. The unit then waits until the entry's in-flight count is
+zero, half-buffer, read-merge-write and crossing link included, and only then
+acknowledges (EVT_SPILL_ACK). Any other case is refused (EVT_SPILL_REFUSE) and
+the allocator proposes another page.
+
+After the acknowledgement the spill/fill engine reads the 16 beats over the
+memory port and sends them to L1. The allocator frees the page after the last
+read response. A page filled so recently that its waiting replay has not been
+served is never a victim, so two sources cannot evict each other forever.
+
+Release
+-------
+
+A release names virtual pages of one warp slot. They are handled one at a
+time, lowest first. A page is handled only when it is not clearing, spilling
+or filling and no half of it is in the half-buffer, and a buffered half of a
+named page is written out first. ``q_rel_ready`` stays low until the last
+named page is handled. A resident page is returned to the allocator
+(EVT_FREE), a spilled page is dropped (EVT_DROP, the L1 copy is abandoned)
+and an unmapped page is left alone.
+
+Top units
+=========
+
+Page allocator
+--------------
+
+The allocator (``dsa_alloc``) keeps a 32-bit free mask for each partition and
+a 128-entry owner table (kind, quadrant, warp slot, virtual page, valid). It
+answers partition faults and fills and the load/store crossbar's allocation
+requests. A register page of quadrant q is taken from partition q.
+
+Three pages of every partition are kept for registers, so that a two-source
+instruction and its result can always be resident together. A threadgroup or
+tile page may therefore be taken from a partition only if it has at least four
+free pages. Among those partitions the one with the most free pages is taken,
+and ties go in the order 0, 2, 1, 3. The allocator takes one action per
+cycle, frees before allocations, and gives the lowest free page of the chosen
+partition. When no partition has more than 3 free pages, a threadgroup or
+tile allocation spills victims in the partition with the most free pages.
+
+When a partition has no page to give, the allocator proposes a victim of
+any kind, round-robin among that partition's resident pages, to the unit
+that translates it: the partition (CMD_SPILL) for a register page, the
+load/store crossbar for a threadgroup or tile page. Each partition has at
+most one proposal outstanding, and proposals are made only while the spill
+engine is idle. A refused proposal moves on to the next resident page.
+
+Spill/fill engine
+-----------------
+
+The spill/fill engine (``dsa_spill``) copies pages between the partitions and
+L1 through two 64x256 staging macros. A page is 32 words of 256 bits, so each
+macro holds two pages and the engine has four page buffers. One macro is
+written while the other is read.
+
+Buffer b lies in macro b[1] at rows {b[0], word}. Buffer 0 is kept for
+spills, one spill at a time, and buffers 1 to 3 hold fills. A fill request is
+sent only when its destination page has been allocated and a buffer is
+reserved for it, so fills into a full partition can never take every buffer
+and stop the spills they wait for. A spill reads the page over the
+partition's memory port into buffer 0, the page is freed once it is copied
+in, and the engine then sends a header beat and 32 data beats on
+``l1_spill``. A fill
+receives 32 beats on ``l1_fill``, writes the 16 page beats over the memory
+port and then sends CMD_FILLED, or marks the load/store translation resident.
+
+Both L1 links are 256 bits wide with beat credits. The spill link also carries
+fill requests, which have a credit of their own so that they never wait
+behind spill data. A fill request for a page is held until every spill beat
+of that page has had its credit returned. Tags on the memory port mark the
+engine's accesses in bit 6 and its writes in bit 5, and carry the beat in
+bits [3:0]. A load/store access goes out with tag {0, ls_req_tag}.
+
+Load/store crossbar
+-------------------
+
+The load/store crossbar (``dsa_lsx``) takes 512-bit accesses to threadgroup
+and tile pages (virtual pages 0 to 31 and 32 to 63), translates the 6-bit
+virtual page and sends the beat to the owning partition's memory port. The
+crossing link carries the beats to partitions 1 and 3.
+
+The translation data (PPN and owner) lies in the 64x28 macro. Each entry's
+valid and state bits are flops cleared by the core reset, so nothing in the
+macro is trusted after a reset or scan. An access to a page that is not
+resident is answered RETRY. A write to an unmapped page allocates a page,
+which the partition clears (CMD_CLEAR) before it turns resident. An access
+whose translation owner field does not match its virtual page is answered
+ERROR and logged.
+
+Control registers
+-----------------
+
+The control registers (``dsa_csr``) form an AXI4-Lite slave on ``aclk``.
+Counters and the error log run on ``clk`` and are read over the synchronous
+1 ns path from a ``clk`` edge to the next ``aclk`` edge. Each AXI write that
+acts in the core acts as one ``clk`` pulse, qualified by a phase flop that
+compares the ``aclk`` toggle flop with a delayed copy. ``aresetn`` passes two
+``aclk`` flops before it reaches the slave. The 512-bit data registers are
+clock gated. No synchronizers are used, because the two clocks are related. The register map
+is given in the Storage Allocator Interface (section Control registers).
+
+Protocol decisions
+==================
+
+The plan leaves the order of requests that meet on one register, page, bank
+or table entry to the interface. The rules settled there are summarized in
+the following table with the reason for each. The Storage Allocator Interface
+(section Order where requests meet) gives the exact cycles.
+
+==================================  ==================================================
+Decision                            Reason
+==================================  ==================================================
+A read sees every result half       Reads and writes of one row keep lookup order,
+accepted up to the edge after its   and a read that finds a buffered half of its
+own, or gets RETRY                  register retries and flushes it, so the map
+                                    and arbiter need no bypass.
+Transfers accepted up to the edge   The map decides the command in the same
+after CMD_SPILL act before the      cycle as those transfers' last lookup stage.
+spill, later get RETRY or wait
+A buffered half is written alone    Otherwise the spill waits for the half, the
+when its page is marked spilling    half for its partner and the partner for the
+                                    page.
+A release acts only with no         A half in flight would otherwise land in the
+access in flight on a named page    page's next owner.
+A pending release refuses spills    The release and the spill cannot both own the
+                                    entry.
+A fill request waits for the        L1 would otherwise answer from an older copy.
+credits of every earlier spill
+beat of its page
+L1 gives all its initial credits    The engine counts a credit as a return only
+before the first spill header       while a sent message is short of credits.
+A freed page is granted from the    The free mask is read before it is updated,
+next edge                           so a page is never granted twice.
+The memory port holds one beat      A spill read or fill write never needs a
+at a time, and a background bank    response reordered, and no beat starves.
+cycle waits at most 16 cycles
+A counter read returns the value    The read is captured at the next ``aclk``
+after the ``clk`` edge in the       edge over the 1 ns path.
+middle of the read's ``aclk``
+cycle
+A clear wins over an event in the   The counter logic stays one priority mux.
+same cycle, which is lost
+A write acting in ``clk`` during    The ``clk`` side reports whether it acted, so
+core reset answers SLVERR           no write is lost without an error.
+Operand and load/store responses    Every operand request takes its bank cycle,
+leave in request order              and the crossbar drains one partition before
+                                    answering from another.
+==================================  ==================================================
+
+Model-checking results
+----------------------
+
+.. include:: model_findings.rst
+
+Clocks
+======
+
+The block has two clocks, given in the following table. The partitions have
+``clk`` alone.
+
+======  ==========  ==========  ======================================================
+Clock   Frequency   Period      Source
+======  ==========  ==========  ======================================================
+clk     1.0 GHz     1.0 ns      Core clock
+aclk    500 MHz     2.0 ns      ``clk`` divided by 2 upstream, rising edges aligned
+======  ==========  ==========  ======================================================
+
+The two clocks are declared related. Each transfer between them is a
+synchronous path of 1 ns, from a ``clk`` edge between two ``aclk`` edges to
+the next ``aclk`` edge, or from an ``aclk`` edge to the next ``clk`` edge.
+A port on ``aclk`` is timed against ``aclk`` at the block boundary.
+
+Resets
+======
+
+Both resets are synchronous and active low, and both are sampled at rising
+edges. ``rst_n`` resets the core (``clk``) domain and ``aresetn`` the AXI
+(``aclk``) domain. They can be asserted in any order and can overlap.
+
+At the top, ``rst_n`` enters a two-stage pipeline (``dsa_reset_pipe``). Its
+second stage drives the top's ``clk`` units and, through one more flop placed
+near each partition, the partition's ``rst_n`` input. Inside the partition the
+reset passes two more stages (``dsa_part_reset``). Each level's ready and
+credit outputs come from a reset-done flop that rises one cycle after its last
+stage releases. The top's reset-done flop rises only after every partition's
+reset-done has risen, through a delay chain of matching depth, because the
+top cannot see into a partition. The top's ready and credit outputs load the
+reset-done flop ANDed with the first reset stage, so they fall one cycle
+before the top's units enter reset.
+
+The minimum reset lengths are given in the following table.
+
+=========  ============================  ================================================
+Reset      Minimum asserted length       Covers
+=========  ============================  ================================================
+rst_n      16 ``clk`` cycles             Five flops to the deepest partition logic, 4
+                                         cycles for the ``aclk`` side to see the core
+                                         reset-done fall and drop its readies, and 4
+                                         cycles for a write already on its way to
+                                         ``clk`` to meet the reset, 13 cycles in all
+aresetn    8 ``aclk`` cycles (16 clk)    The slave's reset stages, a pending response and
+                                         a write pulse on its way to ``clk``, about 5
+                                         ``aclk`` cycles in all
+=========  ============================  ================================================
+
+A reset of the core domain alone (``aresetn`` high) clears all core state:
+the maps, the allocator's free masks (all pages free) and owner table, the
+spill/fill engine and its link credits, the load/store translation valid and
+state flops, the counters and the error log. The L1 links restart with the
+core reset at both ends. The AXI slave keeps its state, but its ready outputs
+are low while the core is in reset or not yet reset-done. A write already
+accepted is answered SLVERR if it would act in ``clk`` while the core is in
+reset. A read of a ``clk`` register accepted before the reset completes
+normally and may return the cleared value.
+
+A reset of the AXI domain alone (``rst_n`` high) clears the slave's state,
+its pending responses and CTRL (counters enabled). The core keeps running and
+the counters keep counting. A write accepted before ``aresetn`` was sampled
+low acts at most once.
+
+No port accepts a transfer while the logic behind it is in reset. The cycle
+at which each ready output rises after a reset is given in the Storage
+Allocator Interface (section Resets at the ports).
+
+Modes and scan
+==============
+
+The block has the two modes given in the following table.
+
+======  =========  ==============================================================
+Mode    scan_en    Clocks
+======  =========  ==============================================================
+func    0          ``clk`` 1.0 GHz, ``aclk`` 500 MHz
+shift   1          Both clocks at 100 MHz (10 ns)
+======  =========  ==============================================================
+
+All flops are scan flops, and each clock gate is an ICG (behind
+``dsa_clock_gate``) whose test enable is ``scan_en``. The chains are given in
+the following table.
+
+==========  ======  ===========================================================
+Level       Chains  Contents
+==========  ======  ===========================================================
+dsa_part    4       Partition flops, ``scan_in[3:0]`` to ``scan_out[3:0]``
+dsa_top     18      Chains 4n to 4n+3 pass through partition n, chain 16 holds
+                    the top's ``clk`` flops, chain 17 the top's ``aclk`` flops
+==========  ======  ===========================================================
+
+The top's own chains are split by clock so that no chain shifts from one clock
+to the other. The flow's constraints leave ``scan_en`` free so that shift
+paths get hold repair. Sign-off holds it by case analysis in each mode.
+
+Floorplan
+=========
+
+Partition
+---------
+
+Partition width and height are multiples of 8.64 um, the common multiple of
+the cell site, a row pair and every routing pitch. The eight bank macros are
+16.72 um by 84.0 um. The partition is sized from the following figures.
+
+=====================================  ===============================
+Item                                   Value
+=====================================  ===============================
+Outline                                164.16 um x 146.88 um
+                                       (19 x 8.64 by 17 x 8.64)
+Outline area                           24,111.82 um2
+Macros, 8 x 16.72 um x 84.0 um         11,235.84 um2
+Core less macro footprints             12,875.98 um2
+Cell area at 46% utilization           5,922.95 um2
+Cells (estimate)                       26,000
+Mean cell area allowed                 0.228 um2
+=====================================  ===============================
+
+The mean of 0.228 um2 lies between a small gate (0.044 um2 for INVx1) and a
+scan flop (0.365 um2 for SDFHx1), which suits a partition rich in flops. The
+count at first placement, with hold buffers and scan, checks it.
+
+The macros stand in one row along the inner horizontal edge, in four pairs
+whose pin edges face a common channel. The row takes 133.76 um of the width
+and leaves 30.40 um for the pin channels and the memory-port logic at the
+outward end. It takes 84.0 um of the height and leaves 62.88 um between the
+row and the quadrant edge for the map, arbiter and collector. The crossbar
+leaves the pin channels on M5 and M6 over the macros. The macros' clock pins
+are driven from the register tree, not a separate tree, to keep their hold
+repair small.
+
+Die
+---
+
+The die is 450.0 um by 316.8 um (1.42:1). Its columns and rows are given in
+the following table, from west to east and from south to north.
+
+=====================  =========  ==============================================
+Column or row          Size       Contents
+=====================  =========  ==============================================
+West strip             20.16 um   Load/store crossbar, translation macro,
+                                  control registers
+West partitions        164.16 um  Partitions 0 and 2
+Vertical channel       11.52 um   Clock entry, clock trunk
+East partitions        164.16 um  Partitions 1 and 3
+East column            90.00 um   A fifth of the width. Keep-out at the north
+                                  end, allocator, spill/fill engine, staging
+                                  macros and L1 links below it.
+Width                  450.00 um  20.16 + 2 x 164.16 + 11.52 + 90.00
+South corridor         11.52 um   East-west wires, no cells
+South partitions       146.88 um  Partitions 0 and 1
+Horizontal channel     11.52 um   East-west wires, no cells
+North partitions       146.88 um  Partitions 2 and 3, meeting the north edge
+Height                 316.80 um  11.52 + 2 x 146.88 + 11.52
+=====================  =========  ==============================================
+
+The keep-out is the 90 um square at the north end of the east column, for
+the core's process monitor and thermal diode. It takes no cells and no
+routing below M8. It starts at y = 226.80 um, and partition 3 spans y =
+169.92 um to 316.80 um, so 56.88 um of partition 3's east edge stays free.
+
+Each channel is 11.52 um, within the 12 um allowed. The west strip is wider
+than the top's logic needs because the 14.63 um translation macro sets it,
+and the east column because the keep-out sets it. The top's logic is placed
+in fenced regions next to its pins and sized for 48%. The rest holds
+corridors, decap and fill.
+
+Partition placement
+-------------------
+
+The partitions form a 2x2 array. The southern pair mirrors the northern pair
+and the eastern pair mirrors the western pair. Origins lie on a 2.88 um grid,
+as the following table shows.
+
+==========  ========  ===========  ====================  ================
+Partition   Position  Orientation  Origin (um)           Quadrant edge
+==========  ========  ===========  ====================  ================
+2           NW        R0           (20.16, 169.92)       North
+3           NE        MY           (195.84, 169.92)      North
+0           SW        MX           (20.16, 11.52)        South
+1           SE        R180         (195.84, 11.52)       South
+==========  ========  ===========  ====================  ================
+
+Both levels set the M4 to M7 tracks at half-pitch offsets, so that the pins of
+mirrored copies fall on the top's tracks. A script holds every partition pin
+centre to a top track.
+
+Pin edges
+---------
+
+The partition's pins, given for the R0 copy (partition 2), lie on the edges
+in the following table.
+
+=========================  =================================================
+Pins                       Edge
+=========================  =================================================
+Quadrant ports             North (outer horizontal) edge, in the quadrant's
+                           bit order
+Memory and page-control    West (outward) edge, within 55 um of the south
+                           end, at one-track spacing on M4 and M6
+clk                        South-east corner, nearest the die centre
+rst_n, scan                West (outward) edge, above the memory port
+Supply                     M6 straps
+=========================  =================================================
+
+The 55 um window holds 1,145 M4 and 859 M6 tracks, so the 1,105 memory and
+page-control pins take about 55% of them and fit beside the keep-out. The
+top's pins lie on the edges in the following table.
+
+=========================  =================================================
+Pins                       Edge
+=========================  =================================================
+Quadrants 0 and 1          South, over partitions 0 and 1
+Quadrants 2 and 3          North, over partitions 2 and 3
+Load/store, AXI4-Lite      West
+Resets and scan            West
+L1 spill and fill links    East, below the keep-out
+clk, aclk                  South, in the vertical channel
+=========================  =================================================
+
+The north and south edges each carry 3,234 quadrant pins.
+
+Top routing
+-----------
+
+Top routing may cross a partition only on M7, which runs north-south, so
+east-west wires use the horizontal channel and the south corridor. Each has
+240 M4 and 180 M6 tracks, about 420 in all, and neither is planned above 60%
+of them. The crossing link carries load/store beats to partitions 1 and 3 and
+spill and fill beats to partitions 0 and 2, at 128 bits in each direction,
+one direction in each corridor. The page-control ports of partitions 0 and 2
+and the traffic to the east column share the remaining tracks.
+
+Power grid
+==========
+
+The partitions use M1 and M2 rails with M5 and M6 straps, and their supply
+pins are the M6 straps. The top adds an M7, M8 and M9 mesh, fed at M9 points
+on a 50 um pitch for each rail. M8 and M9 pass over the keep-out, and nothing
+below M8 enters it. The static IR drop limit of 3% per rail is divided between
+the levels, because their drops add: 2.0% for the top and 1.0% for a
+partition. The macro power used for the IR analysis rests on the budgets in
+section 14 and is an estimate.
+
+Clock plan
+==========
+
+Both clocks enter at the south edge in the vertical channel. Each partition's
+clock pin lies at the corner nearest the die centre, so one ``clk`` trunk on
+M6 and M7 runs north up the vertical channel to all four, with branches to the
+west strip and the east column. ``aclk`` follows the same route to the west
+strip, and its tree is balanced to the same insertion delay as ``clk``, so
+the transfers between the clocks see no more than the block's skew.
+
+The insertion delay budget of 600 ps is split into 250 ps for the top trunk
+and 350 ps for the partition tree. The skew budget of 100 ps covers all
+registers of the block, ``aclk`` registers included, and is split into 40 ps
+within each partition, 30 ps among the top's registers and 30 ps between the
+levels. Above the leaf buffers, clock nets route on M5 and M6 in partitions
+and on M6 and M7 at the top.
+
+Manufacturability rules
+=======================
+
+Three rules from the GPU's yield review are applied by one script from the
+installed kit, as tightening only. They are given in the following table.
+
+====  ================================================================
+Rule  Requirement
+====  ================================================================
+1     Clock nets above the leaf buffers route on M5 and M6 in
+      partitions and on M6 and M7 at the top
+2     Every cell with four or more signal inputs has one site of
+      padding on each side
+3     Every fifth track of M6 in partitions and of M7 at the top is
+      left free for the core's own wires
+====  ================================================================
+
+A report from the final routed databases shows no block wiring on reserved
+tracks, every listed cell padded and no clock trunk below its allowed layers.
+
+Budgets
+=======
+
+The main budgets are given in the following table.
+
+=============================  ===========================================================
+Item                           Budget
+=============================  ===========================================================
+Partition utilization          46% of the core less macro footprints, SRAM hold buffers
+                               and scan included
+Top logic utilization          48% of the fenced regions that hold the top's logic
+Insertion delay                600 ps for ``clk`` and ``aclk``, clock port to any
+                               register: top trunk 250 ps, partition tree 350 ps
+Skew                           100 ps: 40 ps in each partition, 30 ps among the top's
+                               registers, 30 ps between levels
+Static IR drop                 3% per rail: top 2.0%, partition 1.0%
+Macro power for IR             1.5 mW per 256x128, 0.8 mW per 64x256, 0.2 mW per
+                               64x28 (estimates)
+SLVT share                     At most 28% of cells at each level
+East-west corridors            At most 60% of M4 and M6 tracks in each
+Throughput                     At least 330 instructions per 1,000 cycles for the
+                               slowest quadrant
+=============================  ===========================================================
+
+The SRAM views are typical only, so their arcs carry a 10% derate, and each
+figure that rests on them is marked as an estimate.
+
+Timing targets
+==============
+
+Setup is signed off at SS, 0.63 V and 100 C with 5% OCV, and hold at SS and at
+FF. The uncertainty is 30 ps for setup and 8 ps for hold. Port budgets count
+from the mean clock arrival at the port registers, so the insertion delay does
+not consume them. The port delays are given in the following table.
+
+=====================================  ==========  ===========  =============
+Ports                                  Clock       Input delay  Output delay
+=====================================  ==========  ===========  =============
+Quadrant ports (``q<n>_``, ``q_``)     clk         450 ps       400 ps
+Load/store (``ls_``)                   clk         450 ps       400 ps
+L1 links (``l1_``)                     clk         550 ps       550 ps
+AXI4-Lite (``axi_``)                   aclk        1.0 ns       1.0 ns
+=====================================  ==========  ===========  =============
+
+All ports of both levels are registered at its first and last flop. The
+partitions route on M1 to M6, and the top on M1 to M7 with M8 and M9 for
+power.
