@@ -1,0 +1,391 @@
+// ----------------------------------------------------------------------------
+// dsa_part_control.sv
+// Page-control commands, map updates and events
+// ----------------------------------------------------------------------------
+
+module dsa_part_control
+  import dsa_pkg::*;
+#(
+  parameter int WARP_SLOTS = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        reset_done,
+
+  // Page-control command
+  input  logic        pg_cmd_valid,
+  output logic        pg_cmd_ready,
+  input  logic [2:0]  pg_cmd_op,
+  input  logic [4:0]  pg_cmd_warp,
+  input  logic [3:0]  pg_cmd_vpage,
+  input  logic [4:0]  pg_cmd_page,
+
+  // Page-control event
+  output logic        pg_evt_valid,
+  input  logic        pg_evt_ready,
+  output logic [2:0]  pg_evt_op,
+  output logic [4:0]  pg_evt_warp,
+  output logic [3:0]  pg_evt_vpage,
+  output logic [4:0]  pg_evt_page,
+
+  // Map control port
+  output logic [8:0]  map_key,
+  input  page_state_e map_state,
+  input  logic [4:0]  map_page,
+  input  logic        map_replay,
+
+  // Control lookup for the release unit
+  input  logic [8:0]  release_look_key,
+  output logic        look_release,
+  output logic [8:0]  look_key,
+  output page_state_e look_state,
+  output logic [4:0]  look_page,
+
+  // Map update
+  output logic        update_valid,
+  output logic [8:0]  update_key,
+  output page_state_e update_state,
+  output logic [4:0]  update_page,
+  output logic        update_replay,
+
+  // Release changes
+  input  logic        release_want,
+  input  logic        release_write,
+  input  logic [8:0]  release_key,
+  input  logic [4:0]  release_page,
+  input  pg_evt_e     release_event,
+  output logic        release_grant,
+
+  // Result changes
+  input  logic        result_want,
+  input  logic        result_write,
+  input  logic [8:0]  result_key,
+  input  page_state_e result_state,
+  input  pg_evt_e     result_event,
+  output logic        result_grant,
+
+  // Fill starts from requests
+  input  logic        fill_want,
+  input  logic [8:0]  fill_key,
+
+  // Spill commit
+  output logic        spill_valid,
+  output logic [8:0]  spill_key,
+  input  logic        spill_busy,
+  input  logic        pending_valid,
+  input  logic [4:0]  pending_warp,
+  input  logic [15:0] pending_pages,
+
+  // Page clearing
+  output logic        clear_valid,
+  output logic [7:0]  clear_row,
+  input  logic        clear_grant
+);
+
+  typedef enum logic [2:0] {
+    PHASE_START  = 3'd0,
+    PHASE_LOOK   = 3'd1,
+    PHASE_DECIDE = 3'd2,
+    PHASE_WAIT   = 3'd3,
+    PHASE_CLEAR  = 3'd4,
+    PHASE_FINISH = 3'd5
+  } phase_e;
+
+  // Command register
+  logic       command_valid;
+  phase_e     phase;
+  phase_e     phase_next;
+  logic [2:0] command_op;
+  logic [4:0] command_warp;
+  logic [3:0] command_vpage;
+  logic [4:0] command_page;
+  logic [8:0] command_key;
+  logic [2:0] clear_count;
+  logic       command_done;
+  logic       command_next;
+  logic       accept;
+
+  assign accept       = pg_cmd_valid && pg_cmd_ready;
+  assign command_key  = {command_warp, command_vpage};
+  assign command_next = (command_valid && !command_done) || accept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+      pg_cmd_ready  <= 1'b0;
+      phase         <= PHASE_START;
+      clear_count   <= 3'd0;
+    end else begin
+      command_valid <= command_next;
+      pg_cmd_ready  <= reset_done && !command_next;
+      if (accept) begin
+        phase       <= PHASE_START;
+        clear_count <= 3'd0;
+      end else if (command_valid) begin
+        phase <= phase_next;
+        if (clear_grant) begin
+          clear_count <= clear_count + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      command_op    <= pg_cmd_op;
+      command_warp  <= pg_cmd_warp;
+      command_vpage <= pg_cmd_vpage;
+      command_page  <= pg_cmd_page;
+    end
+  end
+
+  // Control lookup port
+  logic look_command;
+  logic look_forward;
+  logic look_replay;
+
+  assign look_command = command_valid && ((phase == PHASE_LOOK) || (phase == PHASE_DECIDE));
+  assign map_key      = look_command ? command_key : release_look_key;
+  assign look_forward = update_valid && (update_key == map_key);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      look_release <= 1'b0;
+    end else begin
+      look_release <= !look_command;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    look_key    <= map_key;
+    look_state  <= look_forward ? update_state : map_state;
+    look_page   <= look_forward ? update_page : map_page;
+    look_replay <= look_forward ? update_replay : map_replay;
+  end
+
+  // Spill eligibility
+  logic        late_forward;
+  page_state_e current_state;
+  logic [4:0]  current_page;
+  logic        current_replay;
+  logic        named_in_release;
+  logic        eligible;
+
+  assign late_forward     = update_valid && (update_key == look_key);
+  assign current_state    = late_forward ? update_state : look_state;
+  assign current_page     = late_forward ? update_page : look_page;
+  assign current_replay   = late_forward ? update_replay : look_replay;
+  assign named_in_release = pending_valid && (pending_warp == command_warp) && pending_pages[command_vpage];
+  assign eligible         = (32'(command_warp) < WARP_SLOTS)
+                         && (current_state == PAGE_RESIDENT)
+                         && (current_page == command_page)
+                         && !current_replay
+                         && !named_in_release;
+
+  assign spill_valid = command_valid && (phase == PHASE_WAIT);
+  assign spill_key   = command_key;
+  assign clear_valid = command_valid && (phase == PHASE_CLEAR);
+  assign clear_row   = {command_page, clear_count};
+
+  // Command changes
+  logic        command_want;
+  logic        command_write;
+  page_state_e command_state;
+  logic        command_replay;
+  logic        command_event;
+  pg_evt_e     command_event_op;
+  logic [8:0]  command_event_key;
+  logic        command_grant;
+
+  always_comb begin
+    command_want      = 1'b0;
+    command_write     = 1'b0;
+    command_state     = PAGE_RESIDENT;
+    command_replay    = 1'b0;
+    command_event     = 1'b0;
+    command_event_op  = EVT_CLEARED;
+    command_event_key = command_key;
+    command_done      = 1'b0;
+    phase_next        = phase;
+    case (phase)
+      PHASE_START: begin
+        if (command_op == 3'(CMD_GRANT)) begin
+          command_want  = 1'b1;
+          command_write = 1'b1;
+          command_state = PAGE_CLEARING;
+          if (command_grant) begin
+            phase_next = PHASE_CLEAR;
+          end
+        end else if (command_op == 3'(CMD_FILLED)) begin
+          command_want   = 1'b1;
+          command_write  = 1'b1;
+          command_state  = PAGE_RESIDENT;
+          command_replay = 1'b1;
+          command_done   = command_grant;
+        end else if (command_op == 3'(CMD_CLEAR)) begin
+          phase_next = PHASE_CLEAR;
+        end else if (command_op == 3'(CMD_SPILL)) begin
+          phase_next = PHASE_LOOK;
+        end else begin
+          command_done = 1'b1;
+        end
+      end
+      PHASE_LOOK: begin
+        phase_next = PHASE_DECIDE;
+      end
+      PHASE_DECIDE: begin
+        command_want = 1'b1;
+        if (eligible) begin
+          command_write = 1'b1;
+          command_state = PAGE_SPILLING;
+          if (command_grant) begin
+            phase_next = PHASE_WAIT;
+          end
+        end else begin
+          command_event    = 1'b1;
+          command_event_op = EVT_SPILL_REFUSE;
+          command_done     = command_grant;
+        end
+      end
+      PHASE_WAIT: begin
+        command_want     = !spill_busy;
+        command_write    = 1'b1;
+        command_state    = PAGE_SPILLED;
+        command_event    = 1'b1;
+        command_event_op = EVT_SPILL_ACK;
+        command_done     = command_grant;
+      end
+      PHASE_CLEAR: begin
+        if (clear_grant && (clear_count == 3'd7)) begin
+          phase_next = PHASE_FINISH;
+        end
+      end
+      PHASE_FINISH: begin
+        command_want = 1'b1;
+        if (command_op == 3'(CMD_GRANT)) begin
+          command_write = 1'b1;
+          command_state = PAGE_RESIDENT;
+        end else begin
+          command_event     = 1'b1;
+          command_event_op  = EVT_CLEARED;
+          command_event_key = 9'd0;
+        end
+        command_done = command_grant;
+      end
+      default: begin
+        command_done = 1'b1;
+      end
+    endcase
+  end
+
+  // Update arbitration: commands, releases, results, then request fills
+  logic event_free;
+  logic command_eligible;
+  logic release_eligible;
+  logic result_eligible;
+  logic fill_eligible;
+  logic fill_grant;
+
+  assign event_free       = !pg_evt_valid;
+  assign command_eligible = command_valid && command_want && (!command_event || event_free);
+  assign release_eligible = release_want && event_free;
+  assign result_eligible  = result_want && event_free;
+  assign fill_eligible    = fill_want && event_free;
+
+  assign command_grant = command_eligible;
+  assign release_grant = release_eligible && !command_eligible;
+  assign result_grant  = result_eligible && !command_eligible && !release_eligible;
+  assign fill_grant    = fill_eligible && !command_eligible && !release_eligible && !result_eligible;
+
+  logic        chosen_write;
+  logic [8:0]  chosen_key;
+  page_state_e chosen_state;
+  logic [4:0]  chosen_page;
+  logic        chosen_replay;
+  logic        chosen_event;
+  pg_evt_e     chosen_event_op;
+  logic [8:0]  chosen_event_key;
+
+  always_comb begin
+    chosen_write     = 1'b0;
+    chosen_key       = fill_key;
+    chosen_state     = PAGE_FILLING;
+    chosen_page      = 5'd0;
+    chosen_replay    = 1'b0;
+    chosen_event     = 1'b0;
+    chosen_event_op  = EVT_FILL;
+    chosen_event_key = fill_key;
+    if (command_grant) begin
+      chosen_write     = command_write;
+      chosen_key       = command_key;
+      chosen_state     = command_state;
+      chosen_page      = command_page;
+      chosen_replay    = command_replay;
+      chosen_event     = command_event;
+      chosen_event_op  = command_event_op;
+      chosen_event_key = command_event_key;
+    end else if (release_grant) begin
+      chosen_write     = release_write;
+      chosen_key       = release_key;
+      chosen_state     = PAGE_UNMAPPED;
+      chosen_page      = release_page;
+      chosen_event     = 1'b1;
+      chosen_event_op  = release_event;
+      chosen_event_key = release_key;
+    end else if (result_grant) begin
+      chosen_write     = result_write;
+      chosen_key       = result_key;
+      chosen_state     = result_state;
+      chosen_event     = 1'b1;
+      chosen_event_op  = result_event;
+      chosen_event_key = result_key;
+    end else if (fill_grant) begin
+      chosen_write     = 1'b1;
+      chosen_event     = 1'b1;
+    end
+  end
+
+  // Map update register
+  logic any_grant;
+
+  assign any_grant = command_grant || release_grant || result_grant || fill_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= any_grant && chosen_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_key    <= chosen_key;
+    update_state  <= chosen_state;
+    update_page   <= chosen_page;
+    update_replay <= chosen_replay;
+  end
+
+  // Event pin register
+  logic event_load;
+
+  assign event_load = any_grant && chosen_event;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pg_evt_valid <= 1'b0;
+      pg_evt_op    <= 3'd0;
+      pg_evt_warp  <= 5'd0;
+      pg_evt_vpage <= 4'd0;
+      pg_evt_page  <= 5'd0;
+    end else if (pg_evt_valid) begin
+      pg_evt_valid <= !pg_evt_ready;
+    end else if (event_load) begin
+      pg_evt_valid <= 1'b1;
+      pg_evt_op    <= chosen_event_op;
+      pg_evt_warp  <= chosen_event_key[8:4];
+      pg_evt_vpage <= chosen_event_key[3:0];
+      pg_evt_page  <= chosen_page;
+    end
+  end
+
+endmodule

@@ -1,0 +1,105 @@
+// ----------------------------------------------------------------------------
+// dsa_part_map.sv
+// Register page translation map in flops
+// ----------------------------------------------------------------------------
+
+module dsa_part_map
+  import dsa_pkg::*;
+#(
+  parameter int WARP_SLOTS = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Request port
+  input  logic [8:0]  request_key,
+  output page_state_e request_state,
+  output logic [4:0]  request_page,
+
+  // Result port
+  input  logic [8:0]  result_key,
+  output page_state_e result_state,
+  output logic [4:0]  result_page,
+
+  // Control port
+  input  logic [8:0]  control_key,
+  output page_state_e control_state,
+  output logic [4:0]  control_page,
+  output logic        control_replay,
+
+  // Entry update
+  input  logic        write_valid,
+  input  logic [8:0]  write_key,
+  input  page_state_e write_state,
+  input  logic [4:0]  write_page,
+  input  logic        write_replay,
+
+  // Replay-pending clears
+  input  logic        request_served,
+  input  logic [8:0]  request_served_key,
+  input  logic        result_served,
+  input  logic [8:0]  result_served_key
+);
+
+  localparam int ENTRIES = WARP_SLOTS * VPAGES_PER_WARP;
+
+  page_state_e state  [ENTRIES];
+  logic [4:0]  page   [ENTRIES];
+  logic        replay [ENTRIES];
+
+  // Padded views for 9-bit keys
+  page_state_e state_view  [512];
+  logic [4:0]  page_view   [512];
+  logic        replay_view [512];
+
+  for (genvar i = 0; i < 512; i++) begin : g_view
+    if (i < ENTRIES) begin : g_used
+      assign state_view[i]  = state[i];
+      assign page_view[i]   = page[i];
+      assign replay_view[i] = replay[i];
+    end else begin : g_unused
+      assign state_view[i]  = PAGE_UNMAPPED;
+      assign page_view[i]   = 5'd0;
+      assign replay_view[i] = 1'b0;
+    end
+  end
+
+  // Read ports
+  assign request_state  = state_view[request_key];
+  assign request_page   = page_view[request_key];
+  assign result_state   = state_view[result_key];
+  assign result_page    = page_view[result_key];
+  assign control_state  = state_view[control_key];
+  assign control_page   = page_view[control_key];
+  assign control_replay = replay_view[control_key];
+
+  // Entry state and flags
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic written;
+    logic request_hit;
+    logic result_hit;
+
+    assign written     = write_valid && (write_key == 9'(i));
+    assign request_hit = request_served && (request_served_key == 9'(i));
+    assign result_hit  = result_served && (result_served_key == 9'(i));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        state[i]  <= PAGE_UNMAPPED;
+        replay[i] <= 1'b0;
+      end else if (written) begin
+        state[i]  <= write_state;
+        replay[i] <= write_replay;
+      end else if (request_hit || result_hit) begin
+        replay[i] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (written) begin
+        page[i] <= write_page;
+      end
+    end
+  end
+
+endmodule
