@@ -1,0 +1,876 @@
+// ----------------------------------------------------------------------------
+// dsa_alloc.sv
+// Page allocator, owner table and victim choice
+// ----------------------------------------------------------------------------
+
+module dsa_alloc
+  import dsa_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            core_open,
+
+  // Page commands
+  output logic [3:0]      pg_cmd_valid,
+  input  logic [3:0]      pg_cmd_ready,
+  output logic [3:0][2:0] pg_cmd_op,
+  output logic [3:0][4:0] pg_cmd_warp,
+  output logic [3:0][3:0] pg_cmd_vpage,
+  output logic [3:0][4:0] pg_cmd_page,
+
+  // Page events
+  input  logic [3:0]      pg_evt_valid,
+  output logic [3:0]      pg_evt_ready,
+  input  logic [3:0][2:0] pg_evt_op,
+  input  logic [3:0][4:0] pg_evt_warp,
+  input  logic [3:0][3:0] pg_evt_vpage,
+  input  logic [3:0][4:0] pg_evt_page,
+
+  // Load/store allocation and fill needs
+  input  logic            ls_need_valid,
+  input  logic            ls_need_fill,
+  input  logic [5:0]      ls_need_vpage,
+  output logic            ls_need_taken,
+
+  // Translation updates
+  output logic            xl_valid,
+  output logic [5:0]      xl_vpage,
+  output logic [6:0]      xl_ppn,
+  output logic            xl_write,
+  output logic            xl_resident,
+
+  // Threadgroup and tile victims
+  output logic            vic_valid,
+  output logic [5:0]      vic_vpage,
+  output logic [1:0]      vic_part,
+  input  logic            vic_ack,
+  input  logic            vic_refuse,
+
+  // Threadgroup and tile releases
+  input  logic            ls_free_valid,
+  input  logic [6:0]      ls_free_ppn,
+  output logic            ls_free_taken,
+
+  // Spill/fill engine
+  output logic            spill_valid,
+  output logic [6:0]      spill_ppn,
+  output logic [15:0]     spill_key,
+  input  logic            spill_ready,
+  input  logic            copy_valid,
+  input  logic [6:0]      copy_ppn,
+  output logic            copy_taken,
+  output logic            fill_valid,
+  output logic [6:0]      fill_ppn,
+  output logic [15:0]     fill_key,
+  input  logic            fill_ready,
+  input  logic            filled_valid,
+  input  logic [6:0]      filled_ppn,
+  input  logic [15:0]     filled_key,
+  output logic            filled_taken,
+
+  // Status, counting and error log
+  output logic [3:0][5:0] free_count,
+  output logic            count_fault,
+  output logic            count_fill,
+  output logic            count_spill,
+  output logic            error_valid,
+  output logic [1:0]      error_source,
+  output logic [1:0]      error_code,
+  output logic [4:0]      error_warp
+);
+
+  // Pending fills are kept as one bit per map entry, sized for the largest
+  // WARP_SLOTS of the partition. Faults come from results only, and a faulting
+  // result holds the partition's result port, so four fault slots never fill.
+  localparam int NEED_WARPS  = 24;
+  localparam int FAULT_SLOTS = 4;
+
+  // --------------------------------------------------------------------------
+  // State
+  // --------------------------------------------------------------------------
+
+  logic [3:0]        ev_valid;
+  logic [3:0][2:0]   ev_op;
+  logic [3:0][4:0]   ev_warp;
+  logic [3:0][3:0]   ev_vpage;
+  logic [3:0][4:0]   ev_page;
+  logic [3:0]        ev_pop;
+  logic [3:0]        ev_push;
+  logic [3:0]        ev_valid_next;
+
+  logic [15:0]       fill_pend [4][NEED_WARPS];
+  logic [3:0][8:0]   fill_count;
+  logic [3:0][NEED_WARPS-1:0] fill_ptr;
+  logic [3:0][4:0]   fill_warp;
+  logic [3:0]        fill_valid_head;
+  logic [3:0][8:0]   fill_head;
+  logic [8:0]        fault_data [4][FAULT_SLOTS];
+  logic [3:0][2:0]   fault_count;
+  logic [3:0]        fault_push;
+  logic [3:0]        fault_pop;
+  logic [3:0]        fill_push;
+  logic [3:0]        fill_pop;
+  logic [3:0]        need_valid;
+  logic [3:0][9:0]   need_head;
+  logic [3:0]        need_pop;
+
+  logic [3:0][31:0]  free_mask;
+  logic [127:0]      own_valid;
+  logic [1:0]        own_kind  [128];
+  logic [4:0]        own_warp  [128];
+  logic [5:0]        own_vpage [128];
+
+  logic [3:0]        ev_mask;
+  logic [3:0]        need_mask;
+  logic [3:0][4:0]   low_page;
+  logic [3:0]        low_valid;
+  logic [3:0]        alloc_recent;
+  logic [3:0]        alloc_older;
+  logic [1:0]        best_part;
+  logic [5:0]        tg_vpage;
+
+  logic              vic_busy;
+  logic [6:0]        vic_ppn;
+  logic [15:0]       vic_key;
+  logic [1:0]        scan_part;
+  logic              scan_want;
+  logic [3:0][4:0]   scan_ptr;
+  logic              scan_held;
+  logic              held_valid;
+  logic [1:0]        held_kind;
+  logic [4:0]        held_warp;
+  logic [5:0]        held_vpage;
+  logic [6:0]        held_ppn;
+
+  // --------------------------------------------------------------------------
+  // Event registers
+  // --------------------------------------------------------------------------
+
+  assign ev_push       = pg_evt_valid & pg_evt_ready;
+  assign ev_valid_next = (ev_valid & ~ev_pop) | ev_push;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_valid     <= '0;
+      pg_evt_ready <= '0;
+    end else begin
+      ev_valid     <= ev_valid_next;
+      pg_evt_ready <= {4{core_open}} & ~ev_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      if (ev_push[q]) begin
+        ev_op[q]    <= pg_evt_op[q];
+        ev_warp[q]  <= pg_evt_warp[q];
+        ev_vpage[q] <= pg_evt_vpage[q];
+        ev_page[q]  <= pg_evt_page[q];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pending faults, one shifting queue per partition with its head in entry 0
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fault_count <= '0;
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        if (fault_push[q] && !fault_pop[q]) begin
+          fault_count[q] <= fault_count[q] + 3'd1;
+        end else if (fault_pop[q] && !fault_push[q]) begin
+          fault_count[q] <= fault_count[q] - 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      for (int i = 0; i < FAULT_SLOTS; i++) begin
+        if (fault_pop[q] && i < FAULT_SLOTS - 1) begin
+          fault_data[q][i] <= fault_data[q][(i + 1) % FAULT_SLOTS];
+        end
+        if (fault_push[q] && 3'(i) == fault_count[q] - 3'(fault_pop[q])) begin
+          fault_data[q][i] <= {ev_warp[q], ev_vpage[q]};
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pending fills, one bit per map entry
+  // --------------------------------------------------------------------------
+
+  // The head fill is registered. The one-hot pointer stays on a warp while it
+  // has fills left and then moves to the next warp that has any.
+  logic [3:0][NEED_WARPS-1:0] row_any;
+  logic [3:0][NEED_WARPS-1:0] row_above;
+  logic [3:0][NEED_WARPS-1:0] row_next;
+  logic [3:0][NEED_WARPS-1:0] row_seen;
+  logic [3:0][NEED_WARPS-1:0] row_first;
+  logic [3:0][15:0]           row_left;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      for (int w = 0; w < NEED_WARPS; w++) begin
+        row_any[q][w] = fill_pend[q][w] != '0;
+      end
+      row_above[q][0] = 1'b0;
+      for (int w = 1; w < NEED_WARPS; w++) begin
+        row_above[q][w] = row_above[q][w - 1] || fill_ptr[q][w - 1];
+      end
+      row_next[q]     = ((row_any[q] & row_above[q]) != '0) ? (row_any[q] & row_above[q]) : row_any[q];
+      row_seen[q][0]  = 1'b0;
+      row_first[q][0] = row_next[q][0];
+      for (int w = 1; w < NEED_WARPS; w++) begin
+        row_seen[q][w]  = row_seen[q][w - 1] || row_next[q][w - 1];
+        row_first[q][w] = row_next[q][w] && !row_seen[q][w];
+      end
+      row_left[q]  = '0;
+      fill_warp[q] = '0;
+      for (int w = 0; w < NEED_WARPS; w++) begin
+        if (fill_ptr[q][w]) begin
+          row_left[q]  = row_left[q] | fill_pend[q][w];
+          fill_warp[q] = fill_warp[q] | 5'(w);
+        end
+      end
+      if (fill_pop[q]) begin
+        row_left[q][fill_head[q][3:0]] = 1'b0;
+      end
+    end
+  end
+
+  // The count only feeds victim search, so it follows a cycle late
+  logic [3:0] count_push;
+  logic [3:0] count_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_push      <= '0;
+      count_pop       <= '0;
+      fill_count      <= '0;
+      fill_ptr        <= {4{NEED_WARPS'(1)}};
+      fill_valid_head <= '0;
+      fill_head       <= '0;
+    end else begin
+      count_push <= fill_push;
+      count_pop  <= fill_pop;
+      for (int q = 0; q < 4; q++) begin
+        if (count_push[q] && !count_pop[q]) begin
+          fill_count[q] <= fill_count[q] + 9'd1;
+        end else if (count_pop[q] && !count_push[q]) begin
+          fill_count[q] <= fill_count[q] - 9'd1;
+        end
+        fill_valid_head[q] <= row_left[q] != '0;
+        for (int v = 15; v >= 0; v--) begin
+          if (row_left[q][v]) begin
+            fill_head[q] <= {fill_warp[q], 4'(v)};
+          end
+        end
+        if (row_left[q] == '0 && row_any[q] != '0) begin
+          fill_ptr[q] <= row_first[q];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int q = 0; q < 4; q++) begin
+        for (int w = 0; w < NEED_WARPS; w++) begin
+          fill_pend[q][w] <= '0;
+        end
+      end
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        for (int w = 0; w < NEED_WARPS; w++) begin
+          if (fill_pop[q] && fill_ptr[q][w]) begin
+            fill_pend[q][w][fill_head[q][3:0]] <= 1'b0;
+          end
+          if (fill_push[q] && ev_warp[q] == 5'(w)) begin
+            fill_pend[q][w][ev_vpage[q]] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // The offered need is a register of its own, loaded the cycle after the
+  // previous one was taken. Faults go first, because each one holds a result.
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      fault_pop[q] = !need_valid[q] && fault_count[q] != '0;
+      fill_pop[q]  = !need_valid[q] && fault_count[q] == '0 && fill_valid_head[q];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      need_valid <= '0;
+      need_head  <= '0;
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        if (fault_pop[q]) begin
+          need_valid[q] <= 1'b1;
+          need_head[q]  <= {1'b0, fault_data[q][0]};
+        end else if (fill_pop[q]) begin
+          need_valid[q] <= 1'b1;
+          need_head[q]  <= {1'b1, fill_head[q]};
+        end else if (need_pop[q]) begin
+          need_valid[q] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Candidate actions
+  // --------------------------------------------------------------------------
+
+  logic [3:0]      cmd_free;
+  logic [3:0]      can_alloc;
+  logic            fill_slot;
+  logic [3:0]      ev_ok;
+  logic [3:0]      need_ok;
+  logic            ev_any;
+  logic [1:0]      ev_pick;
+  logic            need_any;
+  logic [1:0]      need_pick;
+  logic [3:0]      ev_first;
+  logic [3:0]      need_first;
+  logic            filled_reg;
+  logic            take_copy;
+  logic            take_lsfree;
+  logic            take_filled;
+  logic            take_event;
+  logic            take_need;
+  logic            take_ls;
+  logic            ls_room;
+
+  // A command slot is reused only after it has emptied, keeping the partition's ready off the decision
+  assign cmd_free  = ~pg_cmd_valid;
+  assign fill_slot = fill_ready && !fill_valid;
+
+  // Lowest free page of each partition, registered. The masks change one cycle after the
+  // decision, so a partition is skipped for two cycles after each of its allocations.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      low_page  <= '0;
+      low_valid <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        low_page[p]  <= '0;
+        low_valid[p] <= free_mask[p] != '0;
+        for (int b = 31; b >= 0; b--) begin
+          if (free_mask[p][b]) begin
+            low_page[p] <= 5'(b);
+          end
+        end
+      end
+    end
+  end
+
+  assign can_alloc = low_valid & ~alloc_recent & ~alloc_older;
+
+  // Every event but a fault beyond the slots completes at once
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      ev_ok[q] = ev_valid[q] && !(ev_op[q] == EVT_FAULT && fault_count[q] == 3'(FAULT_SLOTS));
+    end
+  end
+
+  // Needs that can be granted now
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      need_ok[q] = need_valid[q] && can_alloc[q];
+      if (need_head[q][9]) begin
+        need_ok[q] = need_ok[q] && fill_slot;
+      end else begin
+        need_ok[q] = need_ok[q] && cmd_free[q];
+      end
+    end
+  end
+
+  // Round-robin picks, partitions above the last one served first
+  assign ev_first   = ((ev_ok & ev_mask) != '0) ? (ev_ok & ev_mask) : ev_ok;
+  assign need_first = ((need_ok & need_mask) != '0) ? (need_ok & need_mask) : need_ok;
+  assign ev_any     = ev_ok != '0;
+  assign need_any   = need_ok != '0;
+
+  always_comb begin
+    ev_pick   = '0;
+    need_pick = '0;
+    for (int q = 3; q >= 0; q--) begin
+      if (ev_first[q]) begin
+        ev_pick = 2'(q);
+      end
+      if (need_first[q]) begin
+        need_pick = 2'(q);
+      end
+    end
+  end
+
+  assign filled_reg = filled_key[15:14] == KIND_REGISTER;
+  assign ls_room    = free_count[best_part] > 6'(REG_RESERVE) && can_alloc[best_part];
+
+  // One action per cycle, frees first
+  assign take_copy   = copy_valid && !copy_taken;
+  assign take_lsfree = ls_free_valid && !ls_free_taken && !take_copy;
+  assign take_filled = filled_valid && !filled_taken && (!filled_reg || cmd_free[filled_ppn[6:5]])
+                       && !take_copy && !take_lsfree;
+  assign take_event  = ev_any && !take_copy && !take_lsfree && !take_filled;
+  assign take_need   = need_any && !take_copy && !take_lsfree && !take_filled && !take_event;
+  assign take_ls     = ls_need_valid && !ls_need_taken && ls_room
+                       && (ls_need_fill ? fill_slot : cmd_free[best_part])
+                       && !take_copy && !take_lsfree && !take_filled && !take_event && !take_need;
+
+  // --------------------------------------------------------------------------
+  // Allocation and free
+  // --------------------------------------------------------------------------
+
+  logic            do_alloc;
+  logic [1:0]      alloc_part;
+  logic [4:0]      alloc_page;
+  logic [6:0]      alloc_ppn;
+  logic [1:0]      alloc_kind;
+  logic [4:0]      alloc_warp;
+  logic [5:0]      alloc_vpage;
+  logic            do_free;
+  logic [6:0]      free_ppn;
+  logic [2:0]      pick_op;
+  logic [1:0]      tg_kind;
+
+  assign pick_op = ev_op[ev_pick];
+  assign tg_kind = ls_need_vpage[5] ? KIND_TILE : KIND_THREADGROUP;
+
+  assign do_alloc    = take_need || take_ls;
+  assign alloc_part  = take_need ? need_pick : best_part;
+  assign alloc_page  = low_page[alloc_part];
+  assign alloc_ppn   = {alloc_part, alloc_page};
+  assign alloc_kind  = take_need ? KIND_REGISTER : tg_kind;
+  assign alloc_warp  = take_need ? need_head[need_pick][8:4] : 5'd0;
+  assign alloc_vpage = take_need ? {2'b00, need_head[need_pick][3:0]} : ls_need_vpage;
+
+  assign do_free = take_copy || take_lsfree || (take_event && pick_op == EVT_FREE);
+
+  always_comb begin
+    free_ppn = {ev_pick, ev_page[ev_pick]};
+    if (take_copy) begin
+      free_ppn = copy_ppn;
+    end else if (take_lsfree) begin
+      free_ppn = ls_free_ppn;
+    end
+  end
+
+  // Free counts follow each decision at once
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        free_count[p] <= 6'd32;
+      end
+    end else if (do_alloc) begin
+      free_count[alloc_part] <= free_count[alloc_part] - 6'd1;
+    end else if (do_free) begin
+      free_count[free_ppn[6:5]] <= free_count[free_ppn[6:5]] + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_recent <= '0;
+      alloc_older  <= '0;
+    end else begin
+      alloc_recent <= '0;
+      alloc_older  <= alloc_recent;
+      if (do_alloc) begin
+        alloc_recent[alloc_part] <= 1'b1;
+      end
+    end
+  end
+
+  // Masks and owner table are written one cycle after the decision
+  logic       upd_alloc;
+  logic       upd_free;
+  logic [6:0] upd_ppn;
+  logic [1:0] upd_kind;
+  logic [4:0] upd_warp;
+  logic [5:0] upd_vpage;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upd_alloc <= 1'b0;
+      upd_free  <= 1'b0;
+      upd_ppn   <= '0;
+      upd_kind  <= '0;
+      upd_warp  <= '0;
+      upd_vpage <= '0;
+    end else begin
+      upd_alloc <= do_alloc;
+      upd_free  <= do_free && !do_alloc;
+      upd_ppn   <= do_alloc ? alloc_ppn : free_ppn;
+      upd_kind  <= alloc_kind;
+      upd_warp  <= alloc_warp;
+      upd_vpage <= alloc_vpage;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_mask <= '1;
+      own_valid <= '0;
+    end else if (upd_alloc) begin
+      free_mask[upd_ppn[6:5]][upd_ppn[4:0]] <= 1'b0;
+      own_valid[upd_ppn]                    <= 1'b1;
+    end else if (upd_free) begin
+      free_mask[upd_ppn[6:5]][upd_ppn[4:0]] <= 1'b1;
+      own_valid[upd_ppn]                    <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (upd_alloc) begin
+      own_kind[upd_ppn]  <= upd_kind;
+      own_warp[upd_ppn]  <= upd_warp;
+      own_vpage[upd_ppn] <= upd_vpage;
+    end
+  end
+
+  // Placement: most free pages, ties in the order 0, 2, 1, 3
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      best_part <= 2'd0;
+    end else begin
+      best_part <= 2'd0;
+      if (free_count[2] > free_count[0]) begin
+        best_part <= 2'd2;
+      end
+      if (free_count[1] > free_count[0] && free_count[1] > free_count[2]) begin
+        best_part <= 2'd1;
+      end
+      if (free_count[3] > free_count[0] && free_count[3] > free_count[2] && free_count[3] > free_count[1]) begin
+        best_part <= 2'd3;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Queue and pointer updates
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    ev_pop     = '0;
+    fault_push = '0;
+    fill_push  = '0;
+    need_pop   = '0;
+    if (take_event) begin
+      ev_pop[ev_pick]     = 1'b1;
+      fault_push[ev_pick] = pick_op == EVT_FAULT;
+      fill_push[ev_pick]  = pick_op == EVT_FILL && ev_warp[ev_pick] < 5'(NEED_WARPS);
+    end
+    if (take_need) begin
+      need_pop[need_pick] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_mask   <= '0;
+      need_mask <= '0;
+      tg_vpage  <= '0;
+    end else begin
+      if (take_event) begin
+        ev_mask <= 4'b1110 << ev_pick;
+      end
+      if (take_need) begin
+        need_mask <= 4'b1110 << need_pick;
+      end
+      if (take_ls && !ls_need_fill) begin
+        tg_vpage <= ls_need_vpage;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Victim scan, one owner entry read per cycle and judged in the next
+  // --------------------------------------------------------------------------
+
+  logic [3:0] starved;
+  logic       ls_starved;
+  logic       want_any;
+  logic [1:0] want_part;
+  logic       scan_go;
+  logic [4:0] scan_page;
+  logic [6:0] scan_ppn;
+  logic       scan_read;
+  logic       scan_decide;
+  logic       held_reg;
+  logic       scan_spill_cmd;
+  logic       scan_propose;
+  logic       scan_drop;
+  logic [3:0] action_cmd;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      starved[q] = (need_valid[q] || fault_count[q] != '0 || fill_count[q] != '0) && (free_count[q] == '0);
+    end
+  end
+
+  assign ls_starved = ls_need_valid && !ls_need_taken && free_count[best_part] <= 6'(REG_RESERVE);
+
+  always_comb begin
+    want_any  = 1'b1;
+    want_part = best_part;
+    if (starved[3]) begin
+      want_part = 2'd3;
+    end
+    if (starved[2]) begin
+      want_part = 2'd2;
+    end
+    if (starved[1]) begin
+      want_part = 2'd1;
+    end
+    if (starved[0]) begin
+      want_part = 2'd0;
+    end
+    if (starved == '0 && !ls_starved) begin
+      want_any = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_want <= 1'b0;
+      scan_part <= '0;
+    end else begin
+      scan_want <= want_any;
+      scan_part <= want_part;
+    end
+  end
+
+  assign scan_go   = scan_want && want_any && (want_part == scan_part) && !vic_busy
+                     && spill_ready && !spill_valid && !vic_valid;
+  assign scan_page   = scan_ptr[scan_part];
+  assign scan_ppn    = {scan_part, scan_page};
+  assign scan_read   = scan_go && !scan_held;
+  assign scan_decide = scan_go && scan_held && held_ppn[6:5] == scan_part;
+  assign held_reg    = held_kind == KIND_REGISTER;
+
+  // A register victim needs the command slot of its partition
+  assign scan_spill_cmd = scan_decide && held_valid && held_reg && cmd_free[scan_part] && !action_cmd[scan_part];
+  assign scan_propose   = scan_spill_cmd || (scan_decide && held_valid && !held_reg);
+  assign scan_drop      = scan_held && (!scan_decide || !held_valid || scan_propose);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_ptr   <= '0;
+      scan_held  <= 1'b0;
+      held_valid <= 1'b0;
+      held_kind  <= '0;
+      held_warp  <= '0;
+      held_vpage <= '0;
+      held_ppn   <= '0;
+    end else if (scan_read) begin
+      scan_ptr[scan_part] <= scan_page + 5'd1;
+      scan_held           <= 1'b1;
+      held_valid          <= own_valid[scan_ppn];
+      held_kind           <= own_kind[scan_ppn];
+      held_warp           <= own_warp[scan_ppn];
+      held_vpage          <= own_vpage[scan_ppn];
+      held_ppn            <= scan_ppn;
+    end else if (scan_drop) begin
+      scan_held <= 1'b0;
+    end
+  end
+
+  // Outstanding proposal
+  logic ev_ack;
+  logic ev_refuse;
+
+  assign ev_ack    = take_event && pick_op == EVT_SPILL_ACK;
+  assign ev_refuse = take_event && pick_op == EVT_SPILL_REFUSE;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vic_busy <= 1'b0;
+      vic_ppn  <= '0;
+      vic_key  <= '0;
+    end else if (scan_propose) begin
+      vic_busy <= 1'b1;
+      vic_ppn  <= held_ppn;
+      vic_key  <= {held_kind, held_reg ? scan_part : 2'd0, held_warp, held_vpage, 1'b0};
+    end else if (ev_ack || ev_refuse || vic_ack || vic_refuse) begin
+      vic_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vic_valid <= 1'b0;
+      vic_vpage <= '0;
+      vic_part  <= '0;
+    end else begin
+      vic_valid <= scan_propose && !held_reg;
+      vic_vpage <= held_vpage;
+      vic_part  <= scan_part;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Page commands
+  // --------------------------------------------------------------------------
+
+  logic [1:0] filled_part;
+  logic       key_unused;
+
+  assign filled_part = filled_ppn[6:5];
+  assign key_unused  = ^{filled_key[13:12], filled_key[0]};
+
+  always_comb begin
+    action_cmd = '0;
+    if (take_filled && filled_reg) begin
+      action_cmd[filled_part] = 1'b1;
+    end
+    if (take_need && !need_head[need_pick][9]) begin
+      action_cmd[need_pick] = 1'b1;
+    end
+    if (take_ls && !ls_need_fill) begin
+      action_cmd[best_part] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pg_cmd_valid <= '0;
+      pg_cmd_op    <= '0;
+      pg_cmd_warp  <= '0;
+      pg_cmd_vpage <= '0;
+      pg_cmd_page  <= '0;
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        if (action_cmd[q]) begin
+          pg_cmd_valid[q] <= 1'b1;
+          if (take_filled) begin
+            pg_cmd_op[q]    <= CMD_FILLED;
+            pg_cmd_warp[q]  <= filled_key[11:7];
+            pg_cmd_vpage[q] <= filled_key[4:1];
+            pg_cmd_page[q]  <= filled_ppn[4:0];
+          end else if (take_need) begin
+            pg_cmd_op[q]    <= CMD_GRANT;
+            pg_cmd_warp[q]  <= alloc_warp;
+            pg_cmd_vpage[q] <= alloc_vpage[3:0];
+            pg_cmd_page[q]  <= alloc_page;
+          end else begin
+            pg_cmd_op[q]    <= CMD_CLEAR;
+            pg_cmd_warp[q]  <= '0;
+            pg_cmd_vpage[q] <= '0;
+            pg_cmd_page[q]  <= alloc_page;
+          end
+        end else if (scan_spill_cmd && scan_part == 2'(q)) begin
+          pg_cmd_valid[q] <= 1'b1;
+          pg_cmd_op[q]    <= CMD_SPILL;
+          pg_cmd_warp[q]  <= held_warp;
+          pg_cmd_vpage[q] <= held_vpage[3:0];
+          pg_cmd_page[q]  <= held_ppn[4:0];
+        end else if (pg_cmd_ready[q]) begin
+          pg_cmd_valid[q] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Engine jobs, load/store replies and translation updates
+  // --------------------------------------------------------------------------
+
+  logic ev_cleared;
+
+  assign ev_cleared = take_event && pick_op == EVT_CLEARED;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_valid   <= 1'b0;
+      spill_ppn     <= '0;
+      spill_key     <= '0;
+      fill_valid    <= 1'b0;
+      fill_ppn      <= '0;
+      fill_key      <= '0;
+      copy_taken    <= 1'b0;
+      ls_free_taken <= 1'b0;
+      filled_taken  <= 1'b0;
+      ls_need_taken <= 1'b0;
+    end else begin
+      spill_valid   <= ev_ack || vic_ack;
+      copy_taken    <= take_copy;
+      ls_free_taken <= take_lsfree;
+      filled_taken  <= take_filled;
+      ls_need_taken <= take_ls;
+      if (ev_ack) begin
+        spill_ppn <= {ev_pick, ev_page[ev_pick]};
+        spill_key <= {KIND_REGISTER, ev_pick, ev_warp[ev_pick], 2'b00, ev_vpage[ev_pick], 1'b0};
+      end else if (vic_ack) begin
+        spill_ppn <= vic_ppn;
+        spill_key <= vic_key;
+      end
+      fill_valid <= (take_need && need_head[need_pick][9]) || (take_ls && ls_need_fill);
+      fill_ppn   <= alloc_ppn;
+      if (take_need) begin
+        fill_key <= {KIND_REGISTER, need_pick, alloc_warp, alloc_vpage, 1'b0};
+      end else begin
+        fill_key <= {tg_kind, 2'b00, 5'd0, ls_need_vpage, 1'b0};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xl_valid    <= 1'b0;
+      xl_vpage    <= '0;
+      xl_ppn      <= '0;
+      xl_write    <= 1'b0;
+      xl_resident <= 1'b0;
+    end else begin
+      xl_valid    <= ev_cleared || (take_ls && !ls_need_fill) || (take_filled && !filled_reg);
+      xl_write    <= !ev_cleared;
+      xl_resident <= !take_ls;
+      if (ev_cleared) begin
+        xl_vpage <= tg_vpage;
+        xl_ppn   <= {ev_pick, ev_page[ev_pick]};
+      end else if (take_ls) begin
+        xl_vpage <= ls_need_vpage;
+        xl_ppn   <= alloc_ppn;
+      end else begin
+        xl_vpage <= filled_key[6:1];
+        xl_ppn   <= filled_ppn;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Counting and error log
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_fault  <= 1'b0;
+      count_fill   <= 1'b0;
+      count_spill  <= 1'b0;
+      error_valid  <= 1'b0;
+      error_source <= '0;
+      error_code   <= '0;
+      error_warp   <= '0;
+    end else begin
+      count_fault  <= take_event && pick_op == EVT_FAULT;
+      count_fill   <= (take_need && need_head[need_pick][9]) || (take_ls && ls_need_fill);
+      count_spill  <= ev_ack || vic_ack;
+      error_valid  <= take_event && pick_op == EVT_ERROR;
+      error_source <= ev_pick;
+      error_code   <= ev_vpage[ev_pick][1:0];
+      error_warp   <= ev_warp[ev_pick];
+    end
+  end
+
+endmodule

@@ -1,0 +1,263 @@
+// ----------------------------------------------------------------------------
+// dsa_link_tx.sv
+// Crossing link sender, one direction
+// ----------------------------------------------------------------------------
+
+module dsa_link_tx #(
+  parameter int REQUEST_SLOTS  = 2,
+  parameter int RESPONSE_SLOTS = 2
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // Requests for the far partitions
+  input  logic              req_valid,
+  input  logic              req_high,
+  input  logic              req_write,
+  input  logic [4:0]        req_page,
+  input  logic [3:0]        req_beat,
+  input  logic [15:0]       req_mask,
+  input  logic [5:0]        req_tag,
+  input  logic [511:0]      req_wdata,
+  output logic              req_taken,
+
+  // Response slots for the near partitions
+  input  logic              reserve_valid,
+  input  logic              reserve_high,
+  input  logic              reserve_write,
+  output logic              reserve_room,
+  input  logic [1:0]        rsp_valid,
+  input  logic [1:0][5:0]   rsp_tag,
+  input  logic [1:0][511:0] rsp_rdata,
+
+  // Link
+  output logic              link_valid,
+  output logic              link_response,
+  output logic              link_last,
+  output logic [7:0]        link_head,
+  output logic [127:0]      link_data,
+  input  logic              link_credit
+);
+
+  localparam int SLOT_BITS = $clog2(RESPONSE_SLOTS);
+  localparam int HELD_BITS = $clog2(RESPONSE_SLOTS + 1);
+  localparam int CRED_BITS = $clog2(REQUEST_SLOTS + 1);
+
+  // --------------------------------------------------------------------------
+  // Write flags of reserved responses, in order per near partition
+  // --------------------------------------------------------------------------
+
+  // A reservation is booked a cycle after its grant, which keeps the grant off
+  // the counters. The response comes at least three cycles after the grant.
+  logic                           booked;
+  logic                           booked_high;
+  logic                           booked_write;
+  logic [1:0][RESPONSE_SLOTS-1:0] flag_bits;
+  logic [1:0][HELD_BITS-1:0]      flag_count;
+  logic [1:0]                     flag_head;
+  logic [1:0]                     flag_push;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      booked       <= 1'b0;
+      booked_high  <= 1'b0;
+      booked_write <= 1'b0;
+    end else begin
+      booked       <= reserve_valid;
+      booked_high  <= reserve_high;
+      booked_write <= reserve_write;
+    end
+  end
+
+  assign flag_push[0] = booked && !booked_high;
+  assign flag_push[1] = booked && booked_high;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      flag_head[h] = flag_bits[h][0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flag_bits  <= '0;
+      flag_count <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        for (int i = 0; i < RESPONSE_SLOTS; i++) begin
+          if (rsp_valid[h] && i < RESPONSE_SLOTS - 1) begin
+            flag_bits[h][i] <= flag_bits[h][i + 1];
+          end
+          if (flag_push[h] && HELD_BITS'(i) == flag_count[h] - HELD_BITS'(rsp_valid[h])) begin
+            flag_bits[h][i] <= booked_write;
+          end
+        end
+        if (flag_push[h] && !rsp_valid[h]) begin
+          flag_count[h] <= flag_count[h] + HELD_BITS'(1);
+        end else if (rsp_valid[h] && !flag_push[h]) begin
+          flag_count[h] <= flag_count[h] - HELD_BITS'(1);
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Response queue, up to two entries written per cycle
+  // --------------------------------------------------------------------------
+
+  logic [511:0]         queue_data  [RESPONSE_SLOTS];
+  logic [6:0]           queue_head  [RESPONSE_SLOTS];
+  logic                 queue_write [RESPONSE_SLOTS];
+  logic [SLOT_BITS-1:0] queue_rd;
+  logic [SLOT_BITS-1:0] queue_wr;
+  logic [HELD_BITS-1:0] queue_count;
+  logic [HELD_BITS-1:0] held;
+  logic                 load_req;
+  logic                 load_rsp;
+  logic [1:0]           push_count;
+
+  assign push_count   = 2'(rsp_valid[0]) + 2'(rsp_valid[1]);
+  assign reserve_room = held + HELD_BITS'(booked) < HELD_BITS'(RESPONSE_SLOTS);
+
+  always_ff @(posedge clk) begin
+    if (rsp_valid[0]) begin
+      queue_data[queue_wr]  <= rsp_rdata[0];
+      queue_head[queue_wr]  <= {rsp_tag[0], 1'b0};
+      queue_write[queue_wr] <= flag_head[0];
+    end
+    if (rsp_valid[1]) begin
+      queue_data[queue_wr + SLOT_BITS'(rsp_valid[0])]  <= rsp_rdata[1];
+      queue_head[queue_wr + SLOT_BITS'(rsp_valid[0])]  <= {rsp_tag[1], 1'b1};
+      queue_write[queue_wr + SLOT_BITS'(rsp_valid[0])] <= flag_head[1];
+    end
+  end
+
+  // Reservations are held until the response enters the serializer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_rd    <= '0;
+      queue_wr    <= '0;
+      queue_count <= '0;
+      held        <= '0;
+    end else begin
+      queue_wr    <= queue_wr + SLOT_BITS'(push_count);
+      queue_count <= queue_count + HELD_BITS'(push_count) - HELD_BITS'(load_rsp);
+      held        <= held + HELD_BITS'(booked) - HELD_BITS'(load_rsp);
+      if (load_rsp) begin
+        queue_rd <= queue_rd + SLOT_BITS'(1);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Request credits, one per receiver slot
+  // --------------------------------------------------------------------------
+
+  logic                 credit_in;
+  logic [CRED_BITS-1:0] credits;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_in <= 1'b0;
+      credits   <= CRED_BITS'(REQUEST_SLOTS);
+    end else begin
+      credit_in <= link_credit;
+      credits   <= credits + CRED_BITS'(credit_in) - CRED_BITS'(load_req);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Message choice, alternating when both wait
+  // --------------------------------------------------------------------------
+
+  // The response side looks at a request waiting in the previous cycle only,
+  // which keeps the request decision off the data select.
+  logic [1:0] left;
+  logic       idle;
+  logic       req_ok;
+  logic       rsp_ok;
+  logic       rsp_turn;
+  logic       req_waiting;
+
+  assign idle      = left == 2'd0;
+  assign req_ok    = req_valid && (credits != '0 || credit_in);
+  assign rsp_ok    = queue_count != '0;
+  assign load_rsp  = idle && rsp_ok && (rsp_turn || !req_waiting);
+  assign load_req  = idle && req_ok && !load_rsp;
+  assign req_taken = load_req;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_turn    <= 1'b0;
+      req_waiting <= 1'b0;
+    end else begin
+      req_waiting <= req_ok && !load_req;
+      if (load_rsp) begin
+        rsp_turn <= 1'b0;
+      end else if (load_req) begin
+        rsp_turn <= 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Serializer. A data message sends chunk i with head byte i on flit i. A
+  // single-flit message carries its whole head word in data bits [31:0].
+  // --------------------------------------------------------------------------
+
+  logic [31:0]  req_head;
+  logic [31:0]  rsp_head;
+  logic [511:0] rsp_data;
+  logic         rsp_long;
+  logic [383:0] rest_data;
+  logic [23:0]  rest_head;
+
+  assign req_head = {req_mask, req_beat, req_page, req_tag, req_high};
+  assign rsp_head = {25'd0, queue_head[queue_rd]};
+  assign rsp_data = queue_data[queue_rd];
+  assign rsp_long = !queue_write[queue_rd];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      left          <= '0;
+      link_valid    <= 1'b0;
+      link_response <= 1'b0;
+      link_last     <= 1'b0;
+      link_head     <= '0;
+    end else begin
+      link_valid <= load_req || load_rsp || !idle;
+      if (load_rsp) begin
+        left          <= rsp_long ? 2'd3 : 2'd0;
+        link_response <= 1'b1;
+        link_last     <= !rsp_long;
+        link_head     <= rsp_head[7:0];
+      end else if (load_req) begin
+        left          <= req_write ? 2'd3 : 2'd0;
+        link_response <= 1'b0;
+        link_last     <= !req_write;
+        link_head     <= req_head[7:0];
+      end else if (!idle) begin
+        left      <= left - 2'd1;
+        link_last <= left == 2'd1;
+        link_head <= rest_head[7:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_rsp) begin
+      link_data <= rsp_long ? rsp_data[127:0] : {96'd0, rsp_head};
+      rest_data <= rsp_data[511:128];
+      rest_head <= rsp_head[31:8];
+    end else if (idle) begin
+      link_data <= req_write ? req_wdata[127:0] : {96'd0, req_head};
+      rest_data <= req_wdata[511:128];
+      rest_head <= req_head[31:8];
+    end else begin
+      link_data <= rest_data[127:0];
+      rest_data <= {128'd0, rest_data[383:128]};
+      rest_head <= {8'd0, rest_head[23:8]};
+    end
+  end
+
+endmodule

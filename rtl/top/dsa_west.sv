@@ -1,0 +1,375 @@
+// ----------------------------------------------------------------------------
+// dsa_west.sv
+// West strip units and crossing link end
+// ----------------------------------------------------------------------------
+
+module dsa_west (
+  input  logic              clk,
+  input  logic              aclk,
+  input  logic              rst_n,
+  input  logic              entry_rst_n,
+  input  logic              aresetn,
+  input  logic              scan_en,
+  input  logic              core_done,
+  input  logic              core_open,
+  input  logic [3:0]        part_done,
+
+  // Load/store
+  input  logic              ls_req_valid,
+  output logic              ls_req_ready,
+  input  logic              ls_req_op,
+  input  logic [5:0]        ls_req_vpage,
+  input  logic [3:0]        ls_req_beat,
+  input  logic [15:0]       ls_req_mask,
+  input  logic [511:0]      ls_req_wdata,
+  input  logic [5:0]        ls_req_tag,
+  output logic              ls_rsp_valid,
+  output logic [5:0]        ls_rsp_tag,
+  output logic [1:0]        ls_rsp_status,
+  output logic [511:0]      ls_rsp_rdata,
+
+  // AXI4-Lite control
+  input  logic              axi_awvalid,
+  output logic              axi_awready,
+  input  logic [11:0]       axi_awaddr,
+  input  logic [2:0]        axi_awprot,
+  input  logic              axi_wvalid,
+  output logic              axi_wready,
+  input  logic [31:0]       axi_wdata,
+  input  logic [3:0]        axi_wstrb,
+  output logic              axi_bvalid,
+  input  logic              axi_bready,
+  output logic [1:0]        axi_bresp,
+  input  logic              axi_arvalid,
+  output logic              axi_arready,
+  input  logic [11:0]       axi_araddr,
+  input  logic [2:0]        axi_arprot,
+  output logic              axi_rvalid,
+  input  logic              axi_rready,
+  output logic [31:0]       axi_rdata,
+  output logic [1:0]        axi_rresp,
+
+  // Memory ports of partitions 0 and 2
+  output logic [1:0]        mem_req_valid,
+  input  logic [1:0]        mem_req_ready,
+  output logic [1:0]        mem_req_write,
+  output logic [1:0][4:0]   mem_req_page,
+  output logic [1:0][3:0]   mem_req_beat,
+  output logic [1:0][15:0]  mem_req_mask,
+  output logic [1:0][511:0] mem_req_wdata,
+  output logic [1:0][6:0]   mem_req_tag,
+  input  logic [1:0]        mem_rsp_valid,
+  input  logic [1:0][6:0]   mem_rsp_tag,
+  input  logic [1:0][511:0] mem_rsp_rdata,
+
+  // Link to the east column
+  output logic              eastward_valid,
+  output logic              eastward_response,
+  output logic              eastward_last,
+  output logic [7:0]        eastward_head,
+  output logic [127:0]      eastward_data,
+  input  logic              eastward_credit,
+  input  logic              westward_valid,
+  input  logic              westward_response,
+  input  logic              westward_last,
+  input  logic [7:0]        westward_head,
+  input  logic [127:0]      westward_data,
+  output logic              westward_credit,
+
+  // Allocator
+  output logic              ls_need_valid,
+  output logic              ls_need_fill,
+  output logic [5:0]        ls_need_vpage,
+  input  logic              ls_need_taken,
+  input  logic              xl_valid,
+  input  logic [5:0]        xl_vpage,
+  input  logic [6:0]        xl_ppn,
+  input  logic              xl_write,
+  input  logic              xl_resident,
+  input  logic              vic_valid,
+  input  logic [5:0]        vic_vpage,
+  input  logic [1:0]        vic_part,
+  output logic              vic_ack,
+  output logic              vic_refuse,
+  output logic              ls_free_valid,
+  output logic [6:0]        ls_free_ppn,
+  input  logic              ls_free_taken,
+  input  logic [3:0][5:0]   free_count,
+  input  logic              count_fault,
+  input  logic              count_fill,
+  input  logic              count_spill,
+  input  logic              part_error,
+  input  logic [1:0]        part_error_source,
+  input  logic [1:0]        part_error_code,
+  input  logic [4:0]        part_error_warp
+);
+
+  // --------------------------------------------------------------------------
+  // Load/store crossbar
+  // --------------------------------------------------------------------------
+
+  logic             mreq_valid;
+  logic [1:0]       mreq_part;
+  logic             mreq_write;
+  logic [4:0]       mreq_page;
+  logic [3:0]       mreq_beat;
+  logic [15:0]      mreq_mask;
+  logic [511:0]     mreq_wdata;
+  logic [6:0]       mreq_tag;
+  logic             mreq_grant;
+  logic [3:0]       mrsp_valid;
+  logic [3:0][5:0]  mrsp_tag;
+  logic [3:0][511:0] mrsp_rdata;
+  logic             count_request;
+  logic             count_retry;
+  logic             ls_error;
+  logic             rel_valid;
+  logic [5:0]       rel_vpage;
+  logic             rel_busy;
+
+  dsa_lsx u_lsx (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .core_open     (core_open),
+    .ls_req_valid  (ls_req_valid),
+    .ls_req_ready  (ls_req_ready),
+    .ls_req_op     (ls_req_op),
+    .ls_req_vpage  (ls_req_vpage),
+    .ls_req_beat   (ls_req_beat),
+    .ls_req_mask   (ls_req_mask),
+    .ls_req_wdata  (ls_req_wdata),
+    .ls_req_tag    (ls_req_tag),
+    .ls_rsp_valid  (ls_rsp_valid),
+    .ls_rsp_tag    (ls_rsp_tag),
+    .ls_rsp_status (ls_rsp_status),
+    .ls_rsp_rdata  (ls_rsp_rdata),
+    .mreq_valid    (mreq_valid),
+    .mreq_part     (mreq_part),
+    .mreq_write    (mreq_write),
+    .mreq_page     (mreq_page),
+    .mreq_beat     (mreq_beat),
+    .mreq_mask     (mreq_mask),
+    .mreq_wdata    (mreq_wdata),
+    .mreq_tag      (mreq_tag),
+    .mreq_grant    (mreq_grant),
+    .mrsp_valid    (mrsp_valid),
+    .mrsp_tag      (mrsp_tag),
+    .mrsp_rdata    (mrsp_rdata),
+    .need_valid    (ls_need_valid),
+    .need_fill     (ls_need_fill),
+    .need_vpage    (ls_need_vpage),
+    .need_taken    (ls_need_taken),
+    .xl_valid      (xl_valid),
+    .xl_vpage      (xl_vpage),
+    .xl_ppn        (xl_ppn),
+    .xl_write      (xl_write),
+    .xl_resident   (xl_resident),
+    .vic_valid     (vic_valid),
+    .vic_vpage     (vic_vpage),
+    .vic_part      (vic_part),
+    .vic_ack       (vic_ack),
+    .vic_refuse    (vic_refuse),
+    .free_valid    (ls_free_valid),
+    .free_ppn      (ls_free_ppn),
+    .free_taken    (ls_free_taken),
+    .rel_valid     (rel_valid),
+    .rel_vpage     (rel_vpage),
+    .rel_busy      (rel_busy),
+    .count_request (count_request),
+    .count_retry   (count_retry),
+    .error_valid   (ls_error)
+  );
+
+  // --------------------------------------------------------------------------
+  // Link end
+  // --------------------------------------------------------------------------
+
+  logic             tx_req_taken;
+  logic             reserve_valid;
+  logic             reserve_room;
+  logic [1:0]       spill_rsp;
+  logic [1:0][5:0]  spill_rsp_tag;
+  logic             rx_req_valid;
+  logic             rx_req_high;
+  logic             rx_req_write;
+  logic [4:0]       rx_req_page;
+  logic [3:0]       rx_req_beat;
+  logic [15:0]      rx_req_mask;
+  logic [5:0]       rx_req_tag;
+  logic [511:0]     rx_req_wdata;
+  logic             rx_req_taken;
+  logic             rx_rsp_valid;
+  logic             rx_rsp_high;
+  logic [5:0]       rx_rsp_tag;
+  logic [511:0]     rx_rsp_rdata;
+  logic             mask_unused;
+
+  // Spill/fill writes always carry a full mask
+  assign mask_unused = ^rx_req_mask;
+
+  // Responses tagged 1 in bit 6 belong to the spill/fill engine in the east
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      spill_rsp[n]     = mem_rsp_valid[n] && mem_rsp_tag[n][6];
+      spill_rsp_tag[n] = mem_rsp_tag[n][5:0];
+    end
+  end
+
+  dsa_link_tx u_tx (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .req_valid     (mreq_valid && mreq_part[0]),
+    .req_high      (mreq_part[1]),
+    .req_write     (mreq_write),
+    .req_page      (mreq_page),
+    .req_beat      (mreq_beat),
+    .req_mask      (mreq_mask),
+    .req_tag       (mreq_tag[5:0]),
+    .req_wdata     (mreq_wdata),
+    .req_taken     (tx_req_taken),
+    .reserve_valid (reserve_valid),
+    .reserve_high  (rx_req_high),
+    .reserve_write (rx_req_write),
+    .reserve_room  (reserve_room),
+    .rsp_valid     (spill_rsp),
+    .rsp_tag       (spill_rsp_tag),
+    .rsp_rdata     (mem_rsp_rdata),
+    .link_valid    (eastward_valid),
+    .link_response (eastward_response),
+    .link_last     (eastward_last),
+    .link_head     (eastward_head),
+    .link_data     (eastward_data),
+    .link_credit   (eastward_credit)
+  );
+
+  dsa_link_rx u_rx (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .link_valid    (westward_valid),
+    .link_response (westward_response),
+    .link_last     (westward_last),
+    .link_head     (westward_head),
+    .link_data     (westward_data),
+    .link_credit   (westward_credit),
+    .req_valid     (rx_req_valid),
+    .req_high      (rx_req_high),
+    .req_write     (rx_req_write),
+    .req_page      (rx_req_page),
+    .req_beat      (rx_req_beat),
+    .req_mask      (rx_req_mask),
+    .req_tag       (rx_req_tag),
+    .req_wdata     (rx_req_wdata),
+    .req_taken     (rx_req_taken),
+    .rsp_valid     (rx_rsp_valid),
+    .rsp_high      (rx_rsp_high),
+    .rsp_tag       (rx_rsp_tag),
+    .rsp_rdata     (rx_rsp_rdata)
+  );
+
+  // --------------------------------------------------------------------------
+  // Memory port arbiters of partitions 0 and 2
+  // --------------------------------------------------------------------------
+
+  logic [1:0] ls_grant;
+  logic [1:0] sp_grant;
+
+  for (genvar n = 0; n < 2; n++) begin : g_mem
+    dsa_mem_arb u_arb (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .ls_valid      (mreq_valid && mreq_part == 2'(2 * n)),
+      .ls_write      (mreq_write),
+      .ls_page       (mreq_page),
+      .ls_beat       (mreq_beat),
+      .ls_mask       (mreq_mask),
+      .ls_wdata      (mreq_wdata),
+      .ls_tag        (mreq_tag),
+      .ls_grant      (ls_grant[n]),
+      .sp_valid      (rx_req_valid && rx_req_high == 1'(n) && reserve_room),
+      .sp_write      (rx_req_write),
+      .sp_page       (rx_req_page),
+      .sp_beat       (rx_req_beat),
+      .sp_wdata      (rx_req_wdata),
+      .sp_tag        ({1'b1, rx_req_tag}),
+      .sp_grant      (sp_grant[n]),
+      .mem_req_valid (mem_req_valid[n]),
+      .mem_req_ready (mem_req_ready[n]),
+      .mem_req_write (mem_req_write[n]),
+      .mem_req_page  (mem_req_page[n]),
+      .mem_req_beat  (mem_req_beat[n]),
+      .mem_req_mask  (mem_req_mask[n]),
+      .mem_req_wdata (mem_req_wdata[n]),
+      .mem_req_tag   (mem_req_tag[n])
+    );
+  end
+
+  assign mreq_grant    = (|ls_grant) || tx_req_taken;
+  assign rx_req_taken  = |sp_grant;
+  assign reserve_valid = |sp_grant;
+
+  // Load/store responses: partitions 0 and 2 here, 1 and 3 over the link
+  always_comb begin
+    mrsp_valid[0] = mem_rsp_valid[0] && !mem_rsp_tag[0][6];
+    mrsp_valid[2] = mem_rsp_valid[1] && !mem_rsp_tag[1][6];
+    mrsp_valid[1] = rx_rsp_valid && !rx_rsp_high;
+    mrsp_valid[3] = rx_rsp_valid && rx_rsp_high;
+    mrsp_tag[0]   = mem_rsp_tag[0][5:0];
+    mrsp_tag[2]   = mem_rsp_tag[1][5:0];
+    mrsp_tag[1]   = rx_rsp_tag;
+    mrsp_tag[3]   = rx_rsp_tag;
+    mrsp_rdata[0] = mem_rsp_rdata[0];
+    mrsp_rdata[2] = mem_rsp_rdata[1];
+    mrsp_rdata[1] = rx_rsp_rdata;
+    mrsp_rdata[3] = rx_rsp_rdata;
+  end
+
+  // --------------------------------------------------------------------------
+  // Control registers
+  // --------------------------------------------------------------------------
+
+  dsa_csr u_csr (
+    .clk               (clk),
+    .aclk              (aclk),
+    .rst_n             (rst_n),
+    .entry_rst_n       (entry_rst_n),
+    .aresetn           (aresetn),
+    .core_done         (core_done),
+    .part_done         (part_done),
+    .axi_awvalid       (axi_awvalid),
+    .axi_awready       (axi_awready),
+    .axi_awaddr        (axi_awaddr),
+    .axi_awprot        (axi_awprot),
+    .axi_wvalid        (axi_wvalid),
+    .axi_wready        (axi_wready),
+    .axi_wdata         (axi_wdata),
+    .axi_wstrb         (axi_wstrb),
+    .axi_bvalid        (axi_bvalid),
+    .axi_bready        (axi_bready),
+    .axi_bresp         (axi_bresp),
+    .axi_arvalid       (axi_arvalid),
+    .axi_arready       (axi_arready),
+    .axi_araddr        (axi_araddr),
+    .axi_arprot        (axi_arprot),
+    .axi_rvalid        (axi_rvalid),
+    .axi_rready        (axi_rready),
+    .axi_rdata         (axi_rdata),
+    .axi_rresp         (axi_rresp),
+    .free_count        (free_count),
+    .count_fault       (count_fault),
+    .count_fill        (count_fill),
+    .count_spill       (count_spill),
+    .count_request     (count_request),
+    .count_retry       (count_retry),
+    .part_error        (part_error),
+    .part_error_source (part_error_source),
+    .part_error_code   (part_error_code),
+    .part_error_warp   (part_error_warp),
+    .ls_error          (ls_error),
+    .rel_valid         (rel_valid),
+    .rel_vpage         (rel_vpage),
+    .rel_busy          (rel_busy)
+  );
+
+endmodule

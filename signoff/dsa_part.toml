@@ -1,0 +1,63 @@
+# ----------------------------------------------------------------------------
+# dsa_part.toml
+# Sign-off configuration of the hardened partition
+# ----------------------------------------------------------------------------
+
+include = "signoff/dsa_part.limits.toml"
+design  = "designs/dsa_part.json"
+patience = 3
+
+[files]
+synth = "build/dsa_part/synth/dsa_part.v"
+def   = "build/dsa_part/final/dsa_part.def"
+gds   = "build/dsa_part/final/dsa_part.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dsa_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dsa_part_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets of the partition (not locked: they follow the top's timing)
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "q_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.40]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched by the layout flow; the RTL ties the scan outputs low"
