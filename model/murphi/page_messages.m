@@ -1,0 +1,781 @@
+-- ----------------------------------------------------------------------------
+-- page_messages.m
+-- Page lifecycle messages of one partition
+-- ----------------------------------------------------------------------------
+
+-- ============================================================================
+-- Sizes
+-- ============================================================================
+
+const
+  PAGES        : 1;
+  WARPS        : 1;
+  VPAGES       : 2;
+  KEYS         : WARPS * VPAGES;
+  BUFFERS      : 2;
+  DATA_CREDITS : 1;
+  REQ_CREDITS  : 1;
+  READ_FILLS   : 1;
+  ALLOC_DEPTH  : 4;
+  EVT_DEPTH    : 4;
+  CMD_DEPTH    : 3;
+  DIRTY        : 2 * KEYS + 1;
+
+type
+  Page     : 0..PAGES-1;
+  Warp     : 0..WARPS-1;
+  Key      : 0..KEYS-1;
+  Buffer   : 0..BUFFERS-1;
+  Mask     : 1..3;
+
+  -- 0 is a cleared page, 1 + 2 * key + version is data written by key,
+  -- DIRTY is whatever a free page holds
+  Data     : 0..DIRTY;
+
+  State    : enum { UNMAPPED, CLEARING, RESIDENT, SPILLING, SPILLED, FILLING };
+
+  Op       : enum { EVT_FAULT, EVT_FILL, EVT_SPILL_ACK, EVT_SPILL_REFUSE,
+                    EVT_FREE, EVT_DROP,
+                    CMD_GRANT, CMD_SPILL, CMD_FILLED };
+
+  Message  : record
+               op   : Op;
+               key  : Key;
+               page : Page;
+             end;
+
+  Entry    : record
+               state  : State;
+               page   : Page;
+               replay : boolean;
+             end;
+
+  Request  : record
+               key  : Key;
+               fill : boolean;
+             end;
+
+  AllocState : enum { ALLOC_IDLE, ALLOC_VICTIM, ALLOC_COPY };
+
+  BufferUse  : enum { BUF_FREE, BUF_SPILL, BUF_FILL_REQUEST, BUF_FILL_WAIT, BUF_FILL_WRITE };
+
+  StagingBuffer : record
+                    use   : BufferUse;
+                    key   : Key;
+                    page  : Page;
+                    data  : Data;
+                  end;
+
+  Beat     : record
+               key  : Key;
+               data : Data;
+             end;
+
+-- ============================================================================
+-- State
+-- ============================================================================
+
+var
+  -- quadrant
+  expect         : array [Key] of Data;
+  result_key     : Key;
+  result_waiting : boolean;
+  named          : array [Key] of boolean;
+
+  -- partition
+  entry          : array [Key] of Entry;
+  bank           : array [Page] of Data;
+  read_fills     : 0..READ_FILLS;
+  read_fill      : array [Key] of boolean;
+
+  -- page control channels
+  evt_count      : 0..EVT_DEPTH;
+  evt            : array [0..EVT_DEPTH-1] of Message;
+  cmd_count      : 0..CMD_DEPTH;
+  cmd            : array [0..CMD_DEPTH-1] of Message;
+
+  -- allocator
+  owner          : array [Page] of Key;
+  queue_count    : 0..ALLOC_DEPTH;
+  queue          : array [0..ALLOC_DEPTH-1] of Request;
+  alloc_state    : AllocState;
+  victim_page    : Page;
+  victim_key     : Key;
+  round_robin    : Page;
+
+  -- spill/fill engine
+  staging        : array [Buffer] of StagingBuffer;
+  spill_count    : 0..BUFFERS;
+  spill_order    : array [0..BUFFERS-1] of Buffer;
+  data_credits   : 0..DATA_CREDITS;
+  req_credits    : 0..REQ_CREDITS;
+
+  -- L1
+  l1_data_count  : 0..DATA_CREDITS;
+  l1_data        : array [0..DATA_CREDITS-1] of Beat;
+  l1_req_count   : 0..REQ_CREDITS;
+  l1_req         : array [0..REQ_CREDITS-1] of Key;
+  l1_store       : array [Key] of Data;
+  l1_stored      : array [Key] of boolean;
+
+-- ============================================================================
+-- Helpers
+-- ============================================================================
+
+function warp_of(key : Key) : Warp;
+begin
+  return key / VPAGES;
+end;
+
+function vpage_of(key : Key) : 0..VPAGES-1;
+begin
+  return key % VPAGES;
+end;
+
+function mask_bit(m : Mask; v : 0..VPAGES-1) : boolean;
+begin
+  if v = 0 then
+    return m % 2 = 1;
+  end;
+  return m / 2 = 1;
+end;
+
+function release_pending(w : Warp) : boolean;
+begin
+  return exists v : 0..VPAGES-1 do named[w * VPAGES + v] end;
+end;
+
+-- Only key 0 counts versions. A write by another key writes one fixed value,
+-- which still tells its owner apart from others.
+function next_data(key : Key) : Data;
+begin
+  if expect[key] = 0 | key != 0 then
+    return 1 + 2 * key;
+  elsif expect[key] = 1 + 2 * key then
+    return 2 + 2 * key;
+  else
+    return 1 + 2 * key;
+  end;
+end;
+
+function free_pages() : 0..PAGES;
+var count : 0..PAGES;
+begin
+  count := 0;
+  for p : Page do
+    if isundefined(owner[p]) then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function free_buffers() : 0..BUFFERS;
+var count : 0..BUFFERS;
+begin
+  count := 0;
+  for b : Buffer do
+    if staging[b].use = BUF_FREE then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function transient(state : State) : boolean;
+begin
+  return state = CLEARING | state = SPILLING | state = FILLING;
+end;
+
+function release_open(w : Warp) : boolean;
+begin
+  return forall v : 0..VPAGES-1 do
+           !named[w * VPAGES + v] | !transient(entry[w * VPAGES + v].state)
+         end;
+end;
+
+-- ============================================================================
+-- Channels
+-- ============================================================================
+
+procedure send_evt(op : Op; key : Key; page : Page);
+begin
+  assert evt_count < EVT_DEPTH "event channel overrun";
+  evt[evt_count].op := op;
+  evt[evt_count].key := key;
+  evt[evt_count].page := page;
+  evt_count := evt_count + 1;
+end;
+
+procedure send_evt_key(op : Op; key : Key);
+begin
+  assert evt_count < EVT_DEPTH "event channel overrun";
+  evt[evt_count].op := op;
+  evt[evt_count].key := key;
+  undefine evt[evt_count].page;
+  evt_count := evt_count + 1;
+end;
+
+procedure send_cmd(op : Op; key : Key; page : Page);
+begin
+  assert cmd_count < CMD_DEPTH "command channel overrun";
+  cmd[cmd_count].op := op;
+  cmd[cmd_count].key := key;
+  cmd[cmd_count].page := page;
+  cmd_count := cmd_count + 1;
+end;
+
+procedure pop_evt();
+begin
+  for i : 0..EVT_DEPTH-2 do
+    evt[i] := evt[i + 1];
+  end;
+  undefine evt[EVT_DEPTH - 1];
+  evt_count := evt_count - 1;
+end;
+
+procedure pop_cmd();
+begin
+  for i : 0..CMD_DEPTH-2 do
+    cmd[i] := cmd[i + 1];
+  end;
+  undefine cmd[CMD_DEPTH - 1];
+  cmd_count := cmd_count - 1;
+end;
+
+procedure enqueue(key : Key; fill : boolean);
+begin
+  for i : 0..ALLOC_DEPTH-1 do
+    if i < queue_count then
+      assert queue[i].key != key "second allocation request for one key";
+    end;
+  end;
+  assert queue_count < ALLOC_DEPTH "allocator queue overrun";
+  queue[queue_count].key := key;
+  queue[queue_count].fill := fill;
+  queue_count := queue_count + 1;
+end;
+
+procedure dequeue();
+begin
+  for i : 0..ALLOC_DEPTH-2 do
+    queue[i] := queue[i + 1];
+  end;
+  undefine queue[ALLOC_DEPTH - 1];
+  queue_count := queue_count - 1;
+end;
+
+procedure clear_buffer(b : Buffer);
+begin
+  undefine staging[b];
+  staging[b].use := BUF_FREE;
+end;
+
+-- A free page is given one content value, so that old data does not
+-- multiply the states. Reading it without a clear still fails.
+procedure free_page(p : Page);
+begin
+  undefine owner[p];
+  bank[p] := DIRTY;
+end;
+
+-- Forget a stale L1 copy once the key is resident or unmapped and no spill
+-- of it is staged or on the link, because no fill can ask for it before a
+-- new spill overwrites it.
+procedure forget_copy(key : Key);
+begin
+  if !(alloc_state = ALLOC_COPY & victim_key = key) &
+     !(exists b : Buffer do staging[b].use = BUF_SPILL & staging[b].key = key end) &
+     !(exists i : 0..DATA_CREDITS-1 do i < l1_data_count & l1_data[i].key = key end) then
+    l1_stored[key] := false;
+    undefine l1_store[key];
+  end;
+end;
+
+procedure unmap(key : Key);
+begin
+  entry[key].state := UNMAPPED;
+  undefine entry[key].page;
+  entry[key].replay := false;
+  expect[key] := 0;
+  forget_copy(key);
+end;
+
+-- ============================================================================
+-- Reset
+-- ============================================================================
+
+startstate "reset"
+begin
+  undefine result_key;
+  result_waiting := false;
+  for k : Key do
+    named[k] := false;
+    expect[k] := 0;
+    entry[k].state := UNMAPPED;
+    undefine entry[k].page;
+    entry[k].replay := false;
+    read_fill[k] := false;
+    l1_stored[k] := false;
+    undefine l1_store[k];
+  end;
+  for p : Page do
+    bank[p] := DIRTY;
+    undefine owner[p];
+  end;
+  read_fills := 0;
+
+  evt_count := 0;
+  undefine evt;
+  cmd_count := 0;
+  undefine cmd;
+
+  queue_count := 0;
+  undefine queue;
+  alloc_state := ALLOC_IDLE;
+  undefine victim_page;
+  undefine victim_key;
+  round_robin := 0;
+
+  for b : Buffer do
+    clear_buffer(b);
+  end;
+  spill_count := 0;
+  undefine spill_order;
+  data_credits := DATA_CREDITS;
+  req_credits := REQ_CREDITS;
+
+  l1_data_count := 0;
+  undefine l1_data;
+  l1_req_count := 0;
+  undefine l1_req;
+end;
+
+-- ============================================================================
+-- Quadrant
+-- ============================================================================
+
+-- A warp presents no result or read for a vpage named in its pending release,
+-- and names no vpage in a release while a result for it is held.
+
+ruleset k : Key do
+
+  rule "result"
+    !result_waiting & !named[k]
+  ==>
+  begin
+    if entry[k].state = RESIDENT then
+      expect[k] := next_data(k);
+      bank[entry[k].page] := expect[k];
+      entry[k].replay := false;
+    else
+      result_key := k;
+      result_waiting := true;
+    end;
+  end;
+
+  rule "operand read"
+    !named[k] &
+    (entry[k].state = RESIDENT | entry[k].state = UNMAPPED |
+     (entry[k].state = SPILLED & read_fills < READ_FILLS & evt_count < EVT_DEPTH))
+  ==>
+  begin
+    switch entry[k].state
+    case RESIDENT:
+      assert bank[entry[k].page] = expect[k] "read returns stale data";
+      entry[k].replay := false;
+    case UNMAPPED:
+      assert expect[k] = 0 "unmapped read of written data";
+    case SPILLED:
+      entry[k].state := FILLING;
+      read_fill[k] := true;
+      read_fills := read_fills + 1;
+      send_evt_key(EVT_FILL, k);
+    end;
+  end;
+
+end;
+
+rule "result held"
+  result_waiting &
+  (entry[result_key].state = RESIDENT |
+   ((entry[result_key].state = UNMAPPED | entry[result_key].state = SPILLED) &
+    evt_count < EVT_DEPTH))
+==>
+begin
+  switch entry[result_key].state
+  case RESIDENT:
+    expect[result_key] := next_data(result_key);
+    bank[entry[result_key].page] := expect[result_key];
+    entry[result_key].replay := false;
+    undefine result_key;
+    result_waiting := false;
+  case UNMAPPED:
+    entry[result_key].state := CLEARING;
+    send_evt_key(EVT_FAULT, result_key);
+  case SPILLED:
+    entry[result_key].state := FILLING;
+    send_evt_key(EVT_FILL, result_key);
+  end;
+end;
+
+ruleset w : Warp; m : Mask do
+  rule "release issue"
+    !release_pending(w) &
+    !(result_waiting & warp_of(result_key) = w & mask_bit(m, vpage_of(result_key)))
+  ==>
+  begin
+    for v : 0..VPAGES-1 do
+      named[w * VPAGES + v] := mask_bit(m, v);
+    end;
+  end;
+end;
+
+-- ============================================================================
+-- Partition map
+-- ============================================================================
+
+ruleset w : Warp do
+  rule "release accept"
+    release_pending(w) & release_open(w) & evt_count + VPAGES <= EVT_DEPTH
+  ==>
+  var k : Key;
+  begin
+    for v : 0..VPAGES-1 do
+      k := w * VPAGES + v;
+      if named[k] then
+        if entry[k].state = RESIDENT then
+          send_evt(EVT_FREE, k, entry[k].page);
+        elsif entry[k].state = SPILLED then
+          send_evt_key(EVT_DROP, k);
+        end;
+        unmap(k);
+        named[k] := false;
+      end;
+    end;
+  end;
+end;
+
+-- The message model clears a granted page and commits a spill in one step,
+-- because nothing is in flight here. The pipeline model covers the clearing
+-- and SPILLING windows.
+
+rule "command"
+  cmd_count > 0 & evt_count < EVT_DEPTH
+==>
+var m : Message;
+begin
+  m := cmd[0];
+  pop_cmd();
+  switch m.op
+  case CMD_GRANT:
+    assert entry[m.key].state = CLEARING & isundefined(entry[m.key].page) "unexpected GRANT";
+    bank[m.page] := 0;
+    entry[m.key].page := m.page;
+    entry[m.key].state := RESIDENT;
+  case CMD_SPILL:
+    -- A pending release refuses the victim only when it can be accepted, and
+    -- it cancels the replay refusal, because a release held by a filling
+    -- vpage waits for this very page and a released vpage is never replayed.
+    if entry[m.key].state = RESIDENT & entry[m.key].page = m.page &
+       !(entry[m.key].replay & !named[m.key]) &
+       !(named[m.key] & release_open(warp_of(m.key))) then
+      entry[m.key].state := SPILLED;
+      undefine entry[m.key].page;
+      send_evt(EVT_SPILL_ACK, m.key, m.page);
+    else
+      send_evt(EVT_SPILL_REFUSE, m.key, m.page);
+    end;
+  case CMD_FILLED:
+    assert entry[m.key].state = FILLING "unexpected FILLED";
+    entry[m.key].state := RESIDENT;
+    entry[m.key].page := m.page;
+    entry[m.key].replay := true;
+    if read_fill[m.key] then
+      read_fill[m.key] := false;
+      read_fills := read_fills - 1;
+    end;
+  else
+    error "event on the command channel";
+  end;
+end;
+
+-- ============================================================================
+-- Allocator
+-- ============================================================================
+
+rule "event"
+  evt_count > 0
+==>
+var m : Message;
+begin
+  m := evt[0];
+  pop_evt();
+  switch m.op
+  case EVT_FAULT:
+    enqueue(m.key, false);
+  case EVT_FILL:
+    enqueue(m.key, true);
+  case EVT_SPILL_ACK:
+    assert alloc_state = ALLOC_VICTIM & victim_page = m.page & victim_key = m.key "unexpected SPILL_ACK";
+    alloc_state := ALLOC_COPY;
+  case EVT_SPILL_REFUSE:
+    assert alloc_state = ALLOC_VICTIM & victim_page = m.page & victim_key = m.key "unexpected SPILL_REFUSE";
+    alloc_state := ALLOC_IDLE;
+    undefine victim_page;
+    undefine victim_key;
+  case EVT_FREE:
+    assert owner[m.page] = m.key "FREE of a page the key does not own";
+    free_page(m.page);
+  case EVT_DROP:
+  else
+    error "command on the event channel";
+  end;
+end;
+
+rule "allocate"
+  alloc_state = ALLOC_IDLE & queue_count > 0 & free_pages() > 0 &
+  (!queue[0].fill | free_buffers() > 1) &
+  (queue[0].fill | cmd_count < CMD_DEPTH)
+==>
+var key : Key;
+var b : Buffer;
+var p : Page;
+begin
+  p := 0;
+  while !isundefined(owner[p]) do
+    p := p + 1;
+  end;
+  key := queue[0].key;
+  owner[p] := key;
+  if queue[0].fill then
+    b := 0;
+    while staging[b].use != BUF_FREE do
+      b := b + 1;
+    end;
+    staging[b].use := BUF_FILL_REQUEST;
+    staging[b].key := key;
+    staging[b].page := p;
+  else
+    send_cmd(CMD_GRANT, key, p);
+  end;
+  dequeue();
+end;
+
+-- A page owned by a transient entry is proposed all the same and refused.
+
+rule "propose victim"
+  alloc_state = ALLOC_IDLE & queue_count > 0 &
+  free_pages() = 0 &
+  cmd_count < CMD_DEPTH
+==>
+var p : Page;
+begin
+  p := round_robin;
+  while isundefined(owner[p]) do
+    p := (p + 1) % PAGES;
+  end;
+  round_robin := (p + 1) % PAGES;
+  victim_page := p;
+  victim_key := owner[p];
+  send_cmd(CMD_SPILL, owner[p], p);
+  alloc_state := ALLOC_VICTIM;
+end;
+
+-- ============================================================================
+-- Spill/fill engine
+-- ============================================================================
+
+-- The copy through the memory port is one step. The page is free once the
+-- copy is in the staging buffer.
+
+ruleset b : Buffer do
+
+  rule "spill copy"
+    alloc_state = ALLOC_COPY & staging[b].use = BUF_FREE
+  ==>
+  begin
+    staging[b].use := BUF_SPILL;
+    staging[b].key := victim_key;
+    staging[b].page := victim_page;
+    staging[b].data := bank[victim_page];
+    spill_order[spill_count] := b;
+    spill_count := spill_count + 1;
+    free_page(victim_page);
+    undefine victim_page;
+    undefine victim_key;
+    alloc_state := ALLOC_IDLE;
+  end;
+
+  -- Spills leave in the order of their SPILL_ACK, because two staged spills
+  -- of one key (spill, release, fault, spill) must reach L1 oldest first.
+  rule "spill beat"
+    staging[b].use = BUF_SPILL & data_credits > 0 & spill_order[0] = b
+  ==>
+  begin
+    for i : 0..BUFFERS-2 do
+      if i + 1 < spill_count then
+        spill_order[i] := spill_order[i + 1];
+      else
+        undefine spill_order[i];
+      end;
+    end;
+    undefine spill_order[BUFFERS - 1];
+    spill_count := spill_count - 1;
+    data_credits := data_credits - 1;
+    l1_data[l1_data_count].key := staging[b].key;
+    l1_data[l1_data_count].data := staging[b].data;
+    l1_data_count := l1_data_count + 1;
+    clear_buffer(b);
+  end;
+
+  -- A fill request waits for every beat of an earlier spill of its key,
+  -- staged or sent, to have its credit back.
+  rule "fill request"
+    staging[b].use = BUF_FILL_REQUEST & req_credits > 0 &
+    !exists c : Buffer do
+      staging[c].use = BUF_SPILL & staging[c].key = staging[b].key
+    end &
+    !exists i : 0..DATA_CREDITS-1 do
+      i < l1_data_count & l1_data[i].key = staging[b].key
+    end
+  ==>
+  begin
+    req_credits := req_credits - 1;
+    l1_req[l1_req_count] := staging[b].key;
+    l1_req_count := l1_req_count + 1;
+    staging[b].use := BUF_FILL_WAIT;
+  end;
+
+  rule "fill write"
+    staging[b].use = BUF_FILL_WRITE & cmd_count < CMD_DEPTH
+  ==>
+  begin
+    assert staging[b].data = expect[staging[b].key] "fill returns other data than was spilled";
+    bank[staging[b].page] := staging[b].data;
+    forget_copy(staging[b].key);
+    send_cmd(CMD_FILLED, staging[b].key, staging[b].page);
+    clear_buffer(b);
+  end;
+
+end;
+
+-- ============================================================================
+-- L1
+-- ============================================================================
+
+-- Draining a beat and returning its credit is one step, because a returned
+-- credit means the beat is visible to later fill requests.
+
+rule "L1 data"
+  l1_data_count > 0
+==>
+begin
+  l1_store[l1_data[0].key] := l1_data[0].data;
+  l1_stored[l1_data[0].key] := true;
+  undefine l1_data[0];
+  l1_data_count := 0;
+  data_credits := data_credits + 1;
+end;
+
+rule "L1 fill"
+  l1_req_count > 0
+==>
+var found : boolean;
+begin
+  assert l1_stored[l1_req[0]] "fill request for a key never spilled";
+  found := false;
+  for b : Buffer do
+    if !found & staging[b].use = BUF_FILL_WAIT & staging[b].key = l1_req[0] then
+      staging[b].data := l1_store[l1_req[0]];
+      staging[b].use := BUF_FILL_WRITE;
+      found := true;
+    end;
+  end;
+  assert found "fill data without a waiting buffer";
+  undefine l1_req[0];
+  l1_req_count := 0;
+  req_credits := req_credits + 1;
+end;
+
+-- ============================================================================
+-- Properties
+-- ============================================================================
+
+function holders(p : Page) : 0..8;
+var count : 0..8;
+begin
+  count := 0;
+  for k : Key do
+    if !isundefined(entry[k].page) then
+      if entry[k].page = p then
+        count := count + 1;
+      end;
+    end;
+  end;
+  for i : 0..CMD_DEPTH-1 do
+    if i < cmd_count then
+      if cmd[i].page = p & (cmd[i].op = CMD_GRANT | cmd[i].op = CMD_FILLED) then
+        count := count + 1;
+      end;
+    end;
+  end;
+  for i : 0..EVT_DEPTH-1 do
+    if i < evt_count then
+      if !isundefined(evt[i].page) then
+        if evt[i].page = p & (evt[i].op = EVT_SPILL_ACK | evt[i].op = EVT_FREE) then
+          count := count + 1;
+        end;
+      end;
+    end;
+  end;
+  if alloc_state = ALLOC_COPY & victim_page = p then
+    count := count + 1;
+  end;
+  for b : Buffer do
+    if staging[b].use != BUF_FREE & staging[b].use != BUF_SPILL then
+      if staging[b].page = p then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+invariant "free page has no holder, owned page exactly one"
+  forall p : Page do
+    isundefined(owner[p]) ? holders(p) = 0 : holders(p) = 1
+  end;
+
+invariant "entry page owned by its key"
+  forall k : Key do
+    isundefined(entry[k].page) |
+    (!isundefined(owner[entry[k].page]) & owner[entry[k].page] = k)
+  end;
+
+invariant "page held only in page-holding states"
+  forall k : Key do
+    isundefined(entry[k].page) ->
+      (entry[k].state != RESIDENT & entry[k].state != SPILLING)
+  end;
+
+function fill_buffers() : 0..BUFFERS;
+var count : 0..BUFFERS;
+begin
+  count := 0;
+  for b : Buffer do
+    if staging[b].use != BUF_FREE & staging[b].use != BUF_SPILL then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+invariant "one buffer kept for spills"
+  fill_buffers() < BUFFERS;
+
+liveness "every request completes"
+  !result_waiting & queue_count = 0 &
+  evt_count = 0 & cmd_count = 0 & alloc_state = ALLOC_IDLE &
+  free_buffers() = BUFFERS & l1_data_count = 0 & l1_req_count = 0 &
+  forall k : Key do !named[k] & !transient(entry[k].state) end;
