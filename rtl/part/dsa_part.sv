@@ -213,6 +213,8 @@ module dsa_part
   logic [15:0]   pending_pages;
   logic [8:0]    release_key;
   logic          release_busy;
+  logic          release_waiting;
+  logic          pending_stalled;
   logic          result_op_valid;
   logic          result_op_write;
   logic [7:0]    result_op_row;
@@ -225,51 +227,52 @@ module dsa_part
   dsa_part_result #(
     .WARP_SLOTS (WARP_SLOTS)
   ) u_result (
-    .clk           (clk),
-    .rst_n         (logic_rst_n),
-    .reset_done    (reset_done),
-    .q_res_valid   (q_res_valid),
-    .q_res_ready   (q_res_ready),
-    .q_res_warp    (q_res_warp),
-    .q_res_reg     (q_res_reg),
-    .q_res_half    (q_res_half),
-    .q_res_mask    (q_res_mask),
-    .q_res_data    (q_res_data),
-    .map_key       (result_map_key),
-    .map_state     (result_map_state),
-    .map_page      (result_map_page),
-    .update_valid  (update_valid),
-    .update_key    (update_key),
-    .update_state  (update_state),
-    .update_page   (update_page),
-    .change_want   (result_change_want),
-    .change_write  (result_change_write),
-    .change_key    (result_change_key),
-    .change_state  (result_change_state),
-    .change_event  (result_change_event),
-    .change_grant  (result_change_grant),
-    .served        (result_served),
-    .served_key    (result_served_key),
-    .hazard_valid  (hazard_valid),
-    .hazard_warp   (hazard_warp),
-    .hazard_reg    (hazard_reg),
-    .hazard_hit    (hazard_hit),
-    .spill_valid   (spill_valid),
-    .spill_key     (spill_key),
-    .spill_busy    (spill_busy),
-    .release_valid (pending_valid),
-    .release_warp  (pending_warp),
-    .release_pages (pending_pages),
-    .release_key   (release_key),
-    .release_busy  (release_busy),
-    .op_valid      (result_op_valid),
-    .op_write      (result_op_write),
-    .op_row        (result_op_row),
-    .op_halves     (result_op_halves),
-    .op_data_lo    (result_op_lo),
-    .op_data_hi    (result_op_hi),
-    .op_grant      (result_op_grant),
-    .bank_rdata    (bank_rdata)
+    .clk             (clk),
+    .rst_n           (logic_rst_n),
+    .reset_done      (reset_done),
+    .q_res_valid     (q_res_valid),
+    .q_res_ready     (q_res_ready),
+    .q_res_warp      (q_res_warp),
+    .q_res_reg       (q_res_reg),
+    .q_res_half      (q_res_half),
+    .q_res_mask      (q_res_mask),
+    .q_res_data      (q_res_data),
+    .map_key         (result_map_key),
+    .map_state       (result_map_state),
+    .map_page        (result_map_page),
+    .update_valid    (update_valid),
+    .update_key      (update_key),
+    .update_state    (update_state),
+    .update_page     (update_page),
+    .change_want     (result_change_want),
+    .change_write    (result_change_write),
+    .change_key      (result_change_key),
+    .change_state    (result_change_state),
+    .change_event    (result_change_event),
+    .change_grant    (result_change_grant),
+    .served          (result_served),
+    .served_key      (result_served_key),
+    .hazard_valid    (hazard_valid),
+    .hazard_warp     (hazard_warp),
+    .hazard_reg      (hazard_reg),
+    .hazard_hit      (hazard_hit),
+    .spill_valid     (spill_valid),
+    .spill_key       (spill_key),
+    .spill_busy      (spill_busy),
+    .release_valid   (pending_valid),
+    .release_warp    (pending_warp),
+    .release_pages   (pending_pages),
+    .release_key     (release_key),
+    .release_busy    (release_busy),
+    .release_waiting (release_waiting),
+    .op_valid        (result_op_valid),
+    .op_write        (result_op_write),
+    .op_row          (result_op_row),
+    .op_halves       (result_op_halves),
+    .op_data_lo      (result_op_lo),
+    .op_data_hi      (result_op_hi),
+    .op_grant        (result_op_grant),
+    .bank_rdata      (bank_rdata)
   );
 
   // ==========================================================================
@@ -307,6 +310,7 @@ module dsa_part
     .update_state  (update_state),
     .update_page   (update_page),
     .busy          (release_busy),
+    .waiting       (release_waiting),
     .change_want   (release_change_want),
     .change_write  (release_change_write),
     .change_key    (release_change_key),
@@ -315,7 +319,8 @@ module dsa_part
     .change_grant  (release_change_grant),
     .pending_valid (pending_valid),
     .pending_warp  (pending_warp),
-    .pending_pages (pending_pages)
+    .pending_pages (pending_pages),
+    .stalled       (pending_stalled)
   );
 
   // ==========================================================================
@@ -378,6 +383,7 @@ module dsa_part
     .pending_valid    (pending_valid),
     .pending_warp     (pending_warp),
     .pending_pages    (pending_pages),
+    .pending_stalled  (pending_stalled),
     .clear_valid      (clear_valid),
     .clear_row        (clear_row),
     .clear_grant      (clear_grant)

@@ -75,6 +75,7 @@ module dsa_part_control
   input  logic        pending_valid,
   input  logic [4:0]  pending_warp,
   input  logic [15:0] pending_pages,
+  input  logic        pending_stalled,
 
   // Page clearing
   output logic        clear_valid,
@@ -175,7 +176,8 @@ module dsa_part_control
   assign current_state    = late_forward ? update_state : look_state;
   assign current_page     = late_forward ? update_page : look_page;
   assign current_replay   = late_forward ? update_replay : look_replay;
-  assign named_in_release = pending_valid && (pending_warp == command_warp) && pending_pages[command_vpage];
+  assign named_in_release = pending_valid && !pending_stalled
+                         && (pending_warp == command_warp) && pending_pages[command_vpage];
   assign eligible         = (32'(command_warp) < WARP_SLOTS)
                          && (current_state == PAGE_RESIDENT)
                          && (current_page == command_page)

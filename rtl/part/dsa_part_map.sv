@@ -74,6 +74,8 @@ module dsa_part_map
   assign control_replay = replay_view[control_key];
 
   // Entry state and flags
+  // An access served in the cycle that writes the entry saw the new state by
+  // forwarding, so it also consumes the replay that the write sets.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic written;
     logic request_hit;
@@ -89,7 +91,7 @@ module dsa_part_map
         replay[i] <= 1'b0;
       end else if (written) begin
         state[i]  <= write_state;
-        replay[i] <= write_replay;
+        replay[i] <= write_replay && !request_hit && !result_hit;
       end else if (request_hit || result_hit) begin
         replay[i] <= 1'b0;
       end

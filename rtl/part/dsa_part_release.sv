@@ -33,6 +33,7 @@ module dsa_part_release
 
   // Buffered results on the current page
   input  logic        busy,
+  input  logic        waiting,
 
   // Map change request
   output logic        change_want,
@@ -45,7 +46,8 @@ module dsa_part_release
   // Pending release
   output logic        pending_valid,
   output logic [4:0]  pending_warp,
-  output logic [15:0] pending_pages
+  output logic [15:0] pending_pages,
+  output logic        stalled
 );
 
   logic        held;
@@ -127,5 +129,18 @@ module dsa_part_release
   assign pending_valid = held && warp_ok;
   assign pending_warp  = held_warp;
   assign pending_pages = held_pages;
+
+  // The spill refusal for named pages is lifted while the current page is clearing
+  // or filling or holds a half not yet looked up. Its progress can then hang on a
+  // page that the allocator can only free by spilling a named page.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stalled <= 1'b0;
+    end else if (accept) begin
+      stalled <= 1'b0;
+    end else if (fresh) begin
+      stalled <= (state == PAGE_CLEARING) || (state == PAGE_FILLING) || waiting;
+    end
+  end
 
 endmodule

@@ -127,12 +127,13 @@ module dsa_part_request
   assign read_valid = look_valid;
   assign read_row   = {current_page, look_reg[2:0]};
 
+  // A buffered half of the register forces RETRY on an unmapped page too
   always_comb begin
     if (!warp_ok) begin
       status = STATUS_ERROR;
-    end else if (current_state == PAGE_UNMAPPED) begin
-      status = STATUS_OK;
-    end else if (resident && !hazard_hit) begin
+    end else if (hazard_hit) begin
+      status = STATUS_RETRY;
+    end else if ((current_state == PAGE_UNMAPPED) || resident) begin
       status = STATUS_OK;
     end else begin
       status = STATUS_RETRY;

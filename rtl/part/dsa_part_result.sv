@@ -57,6 +57,7 @@ module dsa_part_result
   input  logic [15:0]    release_pages,
   input  logic [8:0]     release_key,
   output logic           release_busy,
+  output logic           release_waiting,
 
   // Bank operation
   output logic           op_valid,
@@ -274,19 +275,22 @@ module dsa_part_result
   logic [DEPTH-1:0] hazard_match;
   logic [DEPTH-1:0] spill_match;
   logic [DEPTH-1:0] release_match;
+  logic [DEPTH-1:0] release_unlooked;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_check
     logic live;
 
-    assign live             = entry_valid[e] && !entry_dropped[e];
-    assign hazard_match[e]  = live && (entry_warp[e] == hazard_warp) && (entry_reg[e] == hazard_reg);
-    assign spill_match[e]   = live && entry_resolved[e] && (entry_key[e] == spill_key);
-    assign release_match[e] = live && (entry_key[e] == release_key);
+    assign live                = entry_valid[e] && !entry_dropped[e];
+    assign hazard_match[e]     = live && (entry_warp[e] == hazard_warp) && (entry_reg[e] == hazard_reg);
+    assign spill_match[e]      = live && entry_resolved[e] && (entry_key[e] == spill_key);
+    assign release_match[e]    = live && (entry_key[e] == release_key);
+    assign release_unlooked[e] = release_match[e] && !entry_resolved[e];
   end
 
-  assign hazard_hit   = |hazard_match;
-  assign spill_busy   = |spill_match;
-  assign release_busy = |release_match;
+  assign hazard_hit      = |hazard_match;
+  assign spill_busy      = |spill_match;
+  assign release_busy    = |release_match;
+  assign release_waiting = |release_unlooked;
 
   // Entry updates
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
