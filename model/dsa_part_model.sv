@@ -1,0 +1,845 @@
+// ----------------------------------------------------------------------------
+// dsa_part_model.sv
+// Transaction-level reference model of the partition
+// ----------------------------------------------------------------------------
+
+package dsa_part_model_pkg;
+
+  import dsa_pkg::*;
+
+  typedef logic [511:0] half_t;
+  typedef logic [15:0]  mask_t;
+
+  localparam int NEVER = 1 << 30;
+
+  // Entry states as the model tracks them
+  typedef enum int {
+    M_UNMAPPED,
+    M_CLEARING,
+    M_RESIDENT,
+    M_SPILLING,
+    M_SPILLED,
+    M_FILLING
+  } entry_state_e;
+
+  // A read accepted at R sees the new state when R >= last, the old one when R < first
+  typedef struct {
+    int           first;
+    int           last;
+    entry_state_e state;
+  } change_t;
+
+  typedef struct {
+    int    stamp;
+    half_t value;
+  } version_t;
+
+  // Spill verdict
+  typedef enum int {V_OPEN, V_ACK, V_REFUSE} verdict_e;
+
+  typedef struct {
+    entry_state_e state;
+    logic [4:0]   page;
+    bit           replay;
+    int           served_early;
+    int           served_sure;
+    bit           release_pending;
+    int           release_edge;
+    bit           spill_open;
+    int           spill_edge;
+    logic [4:0]   spill_page;
+    logic [4:0]   spill_mapped;
+    bit           spill_release;
+    verdict_e     verdict;
+    int           verdict_edge;
+    bit           spill_ok_after;
+    bit           spill_retry_after;
+    bit           fill_allowed;
+    int           last_read;
+    int           since;
+  } entry_t;
+
+  // One result half in arrival order
+  typedef struct {
+    logic [4:0]  warp;
+    logic [6:0]  register;
+    bit          half;
+    int          accepted;
+    bit          looked;
+    int          lookup_early;
+    int          lookup_late;
+    bit          lookup_soft;
+    bit          second;
+    int          flush;
+  } buffered_t;
+
+  typedef struct {
+    bit    status_ok;
+    bit    status_retry;
+    bit    status_error;
+    logic  [4:0] warp;
+    logic  [6:0] register;
+    int    stamp;
+  } read_t;
+
+  // Merge of a masked half
+  function automatic half_t merge_half(half_t old_value, half_t new_value, mask_t mask);
+    half_t result;
+    result = old_value;
+    for (int lane = 0; lane < 16; lane++)
+      if (mask[lane])
+        result[32*lane +: 32] = new_value[32*lane +: 32];
+    return result;
+  endfunction
+
+  class dsa_part_model;
+
+    int warp_slots;
+    int settle_cycles;
+    int write_bound;
+
+    entry_t    entry   [32][16];
+    change_t   changes [32][16][$];
+    version_t  history [32][128][2][$];
+    buffered_t halves[$];
+    half_t     spill_options [32][16][16][$];
+
+    read_t reads [32];
+    bit    read_busy [32];
+
+    half_t tile_data  [32][16];
+    bit    tile_known [32][16];
+    bit    tile_clearing [32];
+
+    int error_count [32][4];
+    int command_edge;
+    int command_op;
+    logic [4:0] command_warp;
+    logic [3:0] command_vpage;
+    int release_warp;
+
+    function new(int slots = 16);
+      warp_slots    = slots;
+      settle_cycles = 2000;
+      write_bound   = 150;
+      reset();
+    endfunction
+
+    // ========================================================================
+    // Reset
+    // ========================================================================
+    function void reset();
+      for (int w = 0; w < 32; w++) begin
+        for (int v = 0; v < 16; v++) begin
+          entry[w][v] = '{state: M_UNMAPPED, page: '0, verdict: V_OPEN, served_early: NEVER, served_sure: NEVER,
+                          last_read: -NEVER, default: 0};
+          changes[w][v].delete();
+        end
+        for (int r = 0; r < 128; r++)
+          for (int h = 0; h < 2; h++)
+            history[w][r][h].delete();
+        for (int k = 0; k < 4; k++)
+          error_count[w][k] = 0;
+      end
+      halves.delete();
+      for (int t = 0; t < 32; t++)
+        read_busy[t] = 0;
+      for (int p = 0; p < 32; p++)
+        tile_clearing[p] = 0;
+      command_op   = -1;
+      release_warp = -1;
+    endfunction
+
+    function bit in_range(logic [4:0] warp);
+      return int'(warp) < warp_slots;
+    endfunction
+
+    // ========================================================================
+    // State changes and the states a read can see
+    // ========================================================================
+    function void change(logic [4:0] warp, logic [3:0] vpage, int first, int last, entry_state_e state);
+      changes[warp][vpage].push_back('{first: first, last: last, state: state});
+      while (changes[warp][vpage].size() > 6)
+        void'(changes[warp][vpage].pop_front());
+      entry[warp][vpage].state = state;
+      entry[warp][vpage].since = last;
+    endfunction
+
+    // Bit s set when state s is possible for a read accepted at stamp
+    function int states_seen(logic [4:0] warp, logic [3:0] vpage, int stamp);
+      int seen;
+      seen = 1 << M_UNMAPPED;
+      foreach (changes[warp][vpage][i]) begin
+        if (stamp >= changes[warp][vpage][i].last)
+          seen = 1 << changes[warp][vpage][i].state;
+        else if (stamp >= changes[warp][vpage][i].first)
+          seen = seen | (1 << changes[warp][vpage][i].state);
+      end
+      return seen;
+    endfunction
+
+    // ========================================================================
+    // Register contents
+    // ========================================================================
+    function half_t current(logic [4:0] warp, logic [6:0] register, bit half);
+      if (history[warp][register][half].size() == 0)
+        return '0;
+      return history[warp][register][half][$].value;
+    endfunction
+
+    function void add_version(logic [4:0] warp, logic [6:0] register, bit half, int stamp, half_t value);
+      history[warp][register][half].push_back('{stamp: stamp, value: value});
+      while (history[warp][register][half].size() > 2 && history[warp][register][half][1].stamp < stamp - 3000)
+        void'(history[warp][register][half].pop_front());
+    endfunction
+
+    // Value after every version stamped at or before cut
+    function half_t value_at(logic [4:0] warp, logic [6:0] register, bit half, int cut);
+      half_t value;
+      value = '0;
+      foreach (history[warp][register][half][i])
+        if (history[warp][register][half][i].stamp <= cut)
+          value = history[warp][register][half][i].value;
+      return value;
+    endfunction
+
+    function void zero_page(logic [4:0] warp, logic [3:0] vpage, int stamp);
+      for (int r = 0; r < 8; r++)
+        for (int h = 0; h < 2; h++)
+          if (current(warp, {vpage, r[2:0]}, h[0]) !== '0)
+            add_version(warp, {vpage, r[2:0]}, h[0], stamp, '0);
+    endfunction
+
+    // ========================================================================
+    // Half-buffer
+    // ========================================================================
+    function bit halves_waiting(logic [4:0] warp, logic [3:0] vpage, bit sure = 0);
+      foreach (halves[i])
+        if (halves[i].warp == warp && halves[i].register[6:3] == vpage && !halves[i].looked &&
+            !(sure && halves[i].lookup_soft))
+          return 1;
+      return 0;
+    endfunction
+
+    // Flush cause for every buffered half of a page
+    function void flush_page(logic [4:0] warp, logic [3:0] vpage, int edge_at);
+      foreach (halves[i])
+        if (halves[i].warp == warp && halves[i].register[6:3] == vpage && halves[i].flush > edge_at)
+          halves[i].flush = edge_at;
+    endfunction
+
+    // Lookups in arrival order, as far as the entry states are known
+    function void advance(int now);
+      int early;
+      int late;
+      bit vague;
+      early = -NEVER;
+      late  = -NEVER;
+      vague = 0;
+      foreach (halves[i]) begin
+        buffered_t h;
+        entry_t e;
+        int lo;
+        int hi;
+        h = halves[i];
+        if (h.looked) begin
+          early = h.lookup_early;
+          late  = h.lookup_late;
+          continue;
+        end
+        e  = entry[h.warp][h.register[6:3]];
+        lo = h.accepted + 1 > early + 1 ? h.accepted + 1 : early + 1;
+        hi = h.accepted + 1 > late + 1 ? h.accepted + 1 : late + 1;
+        // A half that may have been looked up before a spill mark leaves every later lookup time open
+        if (e.state != M_RESIDENT && (vague || h.lookup_soft)) begin
+          vague = 1;
+          halves[i].lookup_soft = 1;
+          if (halves[i].lookup_early > lo)
+            halves[i].lookup_early = lo;
+          early = lo;
+          continue;
+        end
+        if (e.state != M_RESIDENT)
+          break;
+        if (vague)
+          hi = now;
+        if (e.since + 1 > hi)
+          hi = e.since + 1;
+        if (h.lookup_soft && h.lookup_early < lo)
+          lo = h.lookup_early;
+        else if (changes_first(h.warp, h.register[6:3]) + 1 > lo)
+          lo = changes_first(h.warp, h.register[6:3]) + 1;
+        if (e.spill_open && e.verdict != V_REFUSE && hi > e.spill_edge + 2) begin
+          if (e.verdict == V_OPEN || lo <= e.spill_edge + 2) begin
+            halves[i].lookup_early = lo;
+            halves[i].lookup_soft  = lo <= e.spill_edge + 2;
+            break;
+          end
+        end
+        if (hi > now)
+          break;
+        halves[i].looked       = 1;
+        halves[i].lookup_early = lo;
+        halves[i].lookup_late  = hi;
+        early = lo;
+        late  = hi;
+        if (entry[h.warp][h.register[6:3]].replay) begin
+          if (lo < entry[h.warp][h.register[6:3]].served_early)
+            entry[h.warp][h.register[6:3]].served_early = lo;
+          if (hi < entry[h.warp][h.register[6:3]].served_sure)
+            entry[h.warp][h.register[6:3]].served_sure = hi;
+        end
+      end
+      while (halves.size() > 0 && halves[0].looked && halves[0].lookup_late < now - 4000)
+        void'(halves.pop_front());
+    endfunction
+
+    function int changes_first(logic [4:0] warp, logic [3:0] vpage);
+      if (changes[warp][vpage].size() == 0)
+        return -NEVER;
+      return changes[warp][vpage][$].first;
+    endfunction
+
+    string buffer_reason;
+
+    // Buffered halves of a register at a read accepted at stamp: 2 must retry, 1 may retry, 0 none
+    function int buffered_for_read(logic [4:0] warp, logic [6:0] register, int stamp);
+      int verdict;
+      verdict = 0;
+      foreach (halves[i]) begin
+        buffered_t h;
+        int settled;
+        h = halves[i];
+        if (h.warp != warp || h.register != register || h.accepted > stamp + 1)
+          continue;
+        if (!h.looked) begin
+          if (h.lookup_soft || (entry[warp][register[6:3]].spill_open && entry[warp][register[6:3]].verdict == V_OPEN)) begin
+            verdict = 1;
+            continue;
+          end
+          buffer_reason = $sformatf("half %0d accepted at %0d waits for lookup behind a page that is not resident",
+                                    h.half, h.accepted);
+          return 2;
+        end
+        if (h.lookup_early > stamp || h.flush > stamp) begin
+          buffer_reason = $sformatf("half %0d accepted at %0d %s", h.half, h.accepted,
+                                    h.flush > stamp ? "waits for its partner" : "is looked up after the read");
+          return 2;
+        end
+        settled = h.lookup_late > h.flush ? h.lookup_late : h.flush;
+        if (stamp <= settled + write_bound)
+          verdict = 1;
+      end
+      return verdict;
+    endfunction
+
+    // A read that retried on a buffered half flushes it
+    function void read_hit(logic [4:0] warp, logic [6:0] register, int stamp);
+      foreach (halves[i])
+        if (halves[i].warp == warp && halves[i].register == register && halves[i].accepted <= stamp + 1 &&
+            halves[i].flush > stamp + 2)
+          halves[i].flush = stamp + 2;
+    endfunction
+
+    // ========================================================================
+    // Operand request accepted at stamp, judged at its response
+    // ========================================================================
+    function string request(logic [4:0] warp, logic [6:0] register, logic [4:0] tag, int stamp);
+      if (read_busy[tag])
+        return $sformatf("tag %0d reused while outstanding", tag);
+      reads[tag]     = '{status_ok: 0, status_retry: 0, status_error: !in_range(warp), warp: warp,
+                         register: register, stamp: stamp};
+      read_busy[tag] = 1;
+      if (in_range(warp)) begin
+        entry[warp][register[6:3]].last_read = stamp;
+        if (entry[warp][register[6:3]].state == M_SPILLED)
+          entry[warp][register[6:3]].fill_allowed = 1;
+      end
+      return "";
+    endfunction
+
+    function string response(logic [4:0] tag, logic [1:0] status, half_t lo, half_t hi, int stamp);
+      read_t x;
+      entry_t e;
+      logic [3:0] vpage;
+      int seen;
+      int buffered;
+      bit may_ok;
+      bit may_retry;
+      bit spill_open;
+      string who;
+      if (!read_busy[tag])
+        return $sformatf("response with tag %0d that has no request outstanding", tag);
+      x = reads[tag];
+      read_busy[tag] = 0;
+      vpage = x.register[6:3];
+      who = $sformatf("warp %0d r%0d accepted at %0d", x.warp, x.register, x.stamp);
+      if (x.status_error) begin
+        if (status != STATUS_ERROR)
+          return $sformatf("%s: status %0d, expected ERROR (warp out of range)", who, status);
+        if (lo !== '0 || hi !== '0)
+          return $sformatf("%s: ERROR with non-zero data", who);
+        return "";
+      end
+      e          = entry[x.warp][vpage];
+      seen       = states_seen(x.warp, vpage, x.stamp);
+      if (command_op == CMD_FILLED && command_warp == x.warp && command_vpage == vpage && x.stamp >= command_edge)
+        seen = seen | (1 << M_RESIDENT);
+      buffered   = buffered_for_read(x.warp, x.register, x.stamp);
+      spill_open = e.spill_open && e.verdict == V_OPEN && x.stamp >= e.spill_edge + 2;
+      may_ok     = (seen & ((1 << M_RESIDENT) | (1 << M_UNMAPPED))) != 0 && buffered != 2;
+      may_retry  = (seen & ~((1 << M_RESIDENT) | (1 << M_UNMAPPED))) != 0 || buffered != 0 ||
+                   (spill_open && (seen & (1 << M_RESIDENT)) != 0);
+      case (status)
+        STATUS_OK: begin
+          if (!may_ok)
+            return $sformatf("%s: status OK, expected RETRY (%s)", who,
+                             buffered == 2 ? buffer_reason : "entry not resident");
+          if (lo !== value_at(x.warp, x.register, 0, x.stamp + 1))
+            return $sformatf("%s: half 0 got %h expected %h", who, lo, value_at(x.warp, x.register, 0, x.stamp + 1));
+          if (hi !== value_at(x.warp, x.register, 1, x.stamp + 1))
+            return $sformatf("%s: half 1 got %h expected %h", who, hi, value_at(x.warp, x.register, 1, x.stamp + 1));
+          if ((seen & (1 << M_RESIDENT)) != 0 && e.replay) begin
+            if (x.stamp + 2 < entry[x.warp][vpage].served_early)
+              entry[x.warp][vpage].served_early = x.stamp + 2;
+            if (x.stamp + 2 < entry[x.warp][vpage].served_sure)
+              entry[x.warp][vpage].served_sure = x.stamp + 2;
+          end
+          if (spill_open)
+            entry[x.warp][vpage].spill_ok_after = 1;
+        end
+        STATUS_RETRY: begin
+          if (!may_retry)
+            return $sformatf("%s: status RETRY, expected OK (entry %s, no half of it buffered)", who,
+                             (seen & (1 << M_RESIDENT)) != 0 ? "RESIDENT" : "UNMAPPED");
+          if (lo !== '0 || hi !== '0)
+            return $sformatf("%s: RETRY with non-zero data", who);
+          if (buffered != 0)
+            read_hit(x.warp, x.register, x.stamp);
+          if (spill_open && buffered == 0 && (seen & ~((1 << M_RESIDENT) | (1 << M_UNMAPPED))) == 0)
+            entry[x.warp][vpage].spill_retry_after = 1;
+        end
+        default:
+          return $sformatf("%s: status %0d, expected %s", who, status, may_ok ? "OK" : "RETRY");
+      endcase
+      return "";
+    endfunction
+
+    function int outstanding_reads();
+      int count;
+      count = 0;
+      for (int t = 0; t < 32; t++)
+        count += read_busy[t];
+      return count;
+    endfunction
+
+    // ========================================================================
+    // Result half accepted at stamp
+    // ========================================================================
+    function string result(logic [4:0] warp, logic [6:0] register, bit half, mask_t mask, half_t data, int stamp);
+      bit partner;
+      if (!in_range(warp)) begin
+        error_count[warp][ERR_RESULT_DROPPED]++;
+        return "";
+      end
+      add_version(warp, register, half, stamp, merge_half(current(warp, register, half), data, mask));
+      partner = halves.size() > 0 && halves[$].warp == warp && halves[$].register == register &&
+                halves[$].half != half && !halves[$].second && halves[$].flush == NEVER;
+      foreach (halves[i])
+        if (halves[i].flush > stamp)
+          halves[i].flush = stamp;
+      halves.push_back('{warp: warp, register: register, half: half, accepted: stamp, looked: 0,
+                         lookup_early: NEVER, lookup_late: NEVER, lookup_soft: 0, second: partner,
+                         flush: partner ? stamp : NEVER});
+      return "";
+    endfunction
+
+    // ========================================================================
+    // Release accepted at stamp
+    // ========================================================================
+    function string release_pages(logic [4:0] warp, logic [15:0] pages, int stamp);
+      if (!in_range(warp)) begin
+        error_count[warp][ERR_RELEASE_DROPPED]++;
+        return "";
+      end
+      release_warp = warp;
+      for (int v = 0; v < 16; v++) begin
+        if (!pages[v])
+          continue;
+        if (entry[warp][v].release_pending)
+          return $sformatf("bench: warp %0d vpage %0d released twice", warp, v);
+        if (entry[warp][v].state != M_UNMAPPED || halves_waiting(warp, 4'(v))) begin
+          entry[warp][v].release_pending = 1;
+          entry[warp][v].release_edge    = stamp;
+        end
+        if (entry[warp][v].spill_open && entry[warp][v].verdict == V_OPEN && stamp <= entry[warp][v].spill_edge + 2)
+          entry[warp][v].spill_release = 1;
+        flush_page(warp, 4'(v), stamp + 1);
+        zero_page(warp, v[3:0], stamp);
+      end
+      return "";
+    endfunction
+
+    function bit release_done(logic [4:0] warp, logic [15:0] pages);
+      if (!in_range(warp))
+        return 1;
+      for (int v = 0; v < 16; v++)
+        if (pages[v] && entry[warp][v].release_pending)
+          return 0;
+      return 1;
+    endfunction
+
+    // ========================================================================
+    // Commands accepted at stamp
+    // ========================================================================
+    function string grant(logic [4:0] warp, logic [3:0] vpage, logic [4:0] page, int stamp);
+      if (entry[warp][vpage].state != M_CLEARING)
+        return $sformatf("bench: grant to warp %0d vpage %0d in state %s", warp, vpage, entry[warp][vpage].state.name());
+      entry[warp][vpage].page = page;
+      return "";
+    endfunction
+
+    function string filled(logic [4:0] warp, logic [3:0] vpage, logic [4:0] page, int stamp);
+      if (entry[warp][vpage].state != M_FILLING)
+        return $sformatf("bench: filled to warp %0d vpage %0d in state %s", warp, vpage, entry[warp][vpage].state.name());
+      entry[warp][vpage].page = page;
+      return "";
+    endfunction
+
+    function string spill(logic [4:0] warp, logic [3:0] vpage, logic [4:0] page, int stamp);
+      if (entry[warp][vpage].spill_open)
+        return $sformatf("bench: second spill of warp %0d vpage %0d", warp, vpage);
+      entry[warp][vpage].spill_open        = 1;
+      entry[warp][vpage].spill_edge        = stamp;
+      entry[warp][vpage].spill_page        = page;
+      entry[warp][vpage].spill_mapped      = entry[warp][vpage].page;
+      entry[warp][vpage].spill_release     = entry[warp][vpage].release_pending;
+      entry[warp][vpage].verdict           = V_OPEN;
+      entry[warp][vpage].verdict_edge      = NEVER;
+      entry[warp][vpage].spill_ok_after    = 0;
+      entry[warp][vpage].spill_retry_after = 0;
+      return "";
+    endfunction
+
+    function string clear(logic [4:0] page);
+      if (tile_clearing[page])
+        return $sformatf("bench: second clear of page %0d", page);
+      tile_clearing[page] = 1;
+      return "";
+    endfunction
+
+    // Command accepted at stamp, pg_cmd_ready first seen high again at done
+    function void command_accepted(int op, logic [4:0] warp, logic [3:0] vpage, int stamp);
+      command_op    = op;
+      command_warp  = warp;
+      command_vpage = vpage;
+      command_edge  = stamp;
+      if (op == CMD_FILLED && in_range(warp)) begin
+        entry[warp][vpage].replay       = 1;
+        entry[warp][vpage].served_early = NEVER;
+        entry[warp][vpage].served_sure  = NEVER;
+      end
+    endfunction
+
+    function void command_finished(int done);
+      if (command_op == CMD_GRANT && in_range(command_warp)) begin
+        change(command_warp, command_vpage, done - 3, done - 1, M_RESIDENT);
+      end else if (command_op == CMD_FILLED && in_range(command_warp)) begin
+        change(command_warp, command_vpage, command_edge, done - 1, M_RESIDENT);
+      end
+      command_op = -1;
+    endfunction
+
+    // ========================================================================
+    // Spill verdict
+    // ========================================================================
+    // Verdicts at the lookup that ends at C+2: 1 must acknowledge, 2 must refuse, 3 either
+    function int spill_verdict(logic [4:0] warp, logic [3:0] vpage);
+      entry_t e;
+      int seen;
+      int c;
+      bit may_ack;
+      bit may_refuse;
+      e = entry[warp][vpage];
+      c = e.spill_edge;
+      if (!in_range(warp) || e.spill_mapped != e.spill_page || e.spill_release)
+        return 2;
+      seen       = states_seen(warp, vpage, c + 1);
+      may_ack    = (seen & (1 << M_RESIDENT)) != 0;
+      may_refuse = seen != (1 << M_RESIDENT);
+      if (e.replay) begin
+        if (e.served_early > c + 1) begin
+          may_ack    = 0;
+          may_refuse = 1;
+        end else if (e.served_sure > c + 1) begin
+          may_refuse = 1;
+        end
+      end
+      if (e.spill_ok_after)
+        may_ack = 0;
+      if (e.spill_retry_after)
+        may_refuse = 0;
+      return (may_ack ? 1 : 0) + (may_refuse ? 2 : 0);
+    endfunction
+
+    // Open spill checks that wait for the reads before the command
+    function string settle_spills(int now);
+      for (int w = 0; w < 32; w++)
+        for (int v = 0; v < 16; v++) begin
+          entry_t e;
+          int allowed;
+          e = entry[w][v];
+          if (!e.spill_open || e.verdict == V_OPEN || now < e.spill_edge + 7)
+            continue;
+          allowed = spill_verdict(5'(w), 4'(v));
+          entry[w][v].spill_open = 0;
+          if (allowed == 0)
+            return $sformatf("warp %0d vpage %0d: spill at %0d, reads after it answered both OK and RETRY", w, v,
+                             e.spill_edge);
+          if (e.verdict == V_ACK && (allowed & 1) == 0)
+            return $sformatf("EVT_SPILL_ACK warp %0d vpage %0d for CMD_SPILL at %0d, expected EVT_SPILL_REFUSE%s", w,
+                             v, e.spill_edge, e.spill_ok_after ? " (a later read was answered OK)" : "");
+          if (e.verdict == V_REFUSE && (allowed & 2) == 0)
+            return $sformatf("EVT_SPILL_REFUSE warp %0d vpage %0d page %0d for CMD_SPILL at %0d: entry resident, no %s",
+                             w, v, e.spill_page, e.spill_edge,
+                             e.spill_retry_after ? "release or replay pending, and a later read got RETRY"
+                                                 : "release or replay pending");
+        end
+      return "";
+    endfunction
+
+    // Values a spilled register half may hold: the halves looked up before the mark form a prefix
+    function void spill_candidates(logic [4:0] warp, logic [3:0] vpage, int mark);
+      int sure;
+      int maybe;
+      sure  = -NEVER;
+      maybe = -NEVER;
+      foreach (halves[i]) begin
+        if (halves[i].warp != warp || halves[i].register[6:3] != vpage)
+          continue;
+        if (halves[i].looked && halves[i].lookup_late <= mark)
+          sure = halves[i].accepted;
+        if ((halves[i].looked || halves[i].lookup_soft) && halves[i].lookup_early <= mark)
+          maybe = halves[i].accepted;
+      end
+      for (int b = 0; b < 16; b++) begin
+        logic [6:0] register;
+        int cut;
+        register = {vpage, 3'(b / 2)};
+        spill_options[warp][vpage][b].delete();
+        cut = sure;
+        if (cut == -NEVER)
+          cut = halves_first(warp, vpage) - 1;
+        spill_options[warp][vpage][b].push_back(value_at(warp, register, b[0], cut));
+        foreach (history[warp][register][b[0]][i])
+          if (history[warp][register][b[0]][i].stamp > cut && history[warp][register][b[0]][i].stamp <= maybe)
+            spill_options[warp][vpage][b].push_back(history[warp][register][b[0]][i].value);
+      end
+    endfunction
+
+    // Stamp before which every half of a page has been looked up
+    function int halves_first(logic [4:0] warp, logic [3:0] vpage);
+      foreach (halves[i])
+        if (halves[i].warp == warp && halves[i].register[6:3] == vpage && !halves[i].looked)
+          return halves[i].accepted;
+      return NEVER - 1;
+    endfunction
+
+    function bit spill_beat_ok(logic [4:0] warp, logic [3:0] vpage, int beat, half_t value);
+      foreach (spill_options[warp][vpage][beat][i])
+        if (spill_options[warp][vpage][beat][i] === value)
+          return 1;
+      return 0;
+    endfunction
+
+    function half_t spill_beat(logic [4:0] warp, logic [3:0] vpage, int beat);
+      return spill_options[warp][vpage][beat][$];
+    endfunction
+
+    // ========================================================================
+    // Event first driven at shown (loaded into the event register at shown-1)
+    // ========================================================================
+    function string event_shown(logic [2:0] op, logic [4:0] warp, logic [3:0] vpage, logic [4:0] page, int shown);
+      entry_t e;
+      int load;
+      load = shown - 1;
+      if (op != EVT_CLEARED && op != EVT_ERROR && !in_range(warp))
+        return $sformatf("event %0d for warp %0d, which is out of range", op, warp);
+      e = entry[warp][vpage];
+      case (op)
+        EVT_ERROR: begin
+          if (in_range(warp))
+            return $sformatf("EVT_ERROR for warp %0d, which is in range", warp);
+          if (vpage != ERR_RESULT_DROPPED && vpage != ERR_RELEASE_DROPPED)
+            return $sformatf("EVT_ERROR warp %0d with code %0d", warp, vpage);
+          if (error_count[warp][vpage] == 0)
+            return $sformatf("EVT_ERROR warp %0d code %0d not expected", warp, vpage);
+          if (page != 0)
+            return $sformatf("EVT_ERROR warp %0d with page %0d, expected zero", warp, page);
+          error_count[warp][vpage]--;
+        end
+        EVT_FAULT: begin
+          if (e.state != M_UNMAPPED)
+            return $sformatf("EVT_FAULT warp %0d vpage %0d in state %s", warp, vpage, e.state.name());
+          if (!fault_is_next(warp, vpage))
+            return $sformatf("EVT_FAULT warp %0d vpage %0d, but an earlier half is held back or none is buffered",
+                             warp, vpage);
+          if (page != 0)
+            return $sformatf("EVT_FAULT warp %0d vpage %0d with page %0d, expected zero", warp, vpage, page);
+          change(warp, vpage, load - 1, load, M_CLEARING);
+        end
+        EVT_FILL: begin
+          if (e.state != M_SPILLED)
+            return $sformatf("EVT_FILL warp %0d vpage %0d in state %s (one EVT_FILL per fill)", warp, vpage,
+                             e.state.name());
+          if (!e.fill_allowed && !halves_waiting(warp, vpage))
+            return $sformatf("EVT_FILL warp %0d vpage %0d without an access to the spilled entry", warp, vpage);
+          if (page != 0)
+            return $sformatf("EVT_FILL warp %0d vpage %0d with page %0d, expected zero", warp, vpage, page);
+          entry[warp][vpage].fill_allowed = 0;
+          change(warp, vpage, load - 1, load, M_FILLING);
+        end
+        EVT_SPILL_ACK, EVT_SPILL_REFUSE: begin
+          if (!e.spill_open || e.verdict != V_OPEN)
+            return $sformatf("event %0d warp %0d vpage %0d without a spill command", op, warp, vpage);
+          if (page != e.spill_page)
+            return $sformatf("event %0d warp %0d vpage %0d page %0d, the command named page %0d", op, warp, vpage,
+                             page, e.spill_page);
+          entry[warp][vpage].verdict      = op == EVT_SPILL_ACK ? V_ACK : V_REFUSE;
+          entry[warp][vpage].verdict_edge = load;
+          if (op == EVT_SPILL_ACK) begin
+            if (e.state != M_RESIDENT)
+              return $sformatf("EVT_SPILL_ACK warp %0d vpage %0d in state %s", warp, vpage, e.state.name());
+            if (load < e.spill_edge + 3)
+              return $sformatf("EVT_SPILL_ACK warp %0d vpage %0d loaded at %0d, before the mark at C+3 = %0d", warp,
+                               vpage, load, e.spill_edge + 3);
+            spill_candidates(warp, vpage, e.spill_edge + 2);
+            change(warp, vpage, e.spill_edge + 2, e.spill_edge + 2, M_SPILLING);
+            change(warp, vpage, load - 1, load, M_SPILLED);
+            flush_page(warp, vpage, e.spill_edge + 3);
+            entry[warp][vpage].replay       = 0;
+            entry[warp][vpage].fill_allowed = e.last_read >= load - 1;
+          end
+        end
+        EVT_FREE: begin
+          if (!e.release_pending)
+            return $sformatf("EVT_FREE warp %0d vpage %0d page %0d without a release", warp, vpage, page);
+          if (e.state != M_RESIDENT)
+            return $sformatf("EVT_FREE warp %0d vpage %0d in state %s", warp, vpage, e.state.name());
+          if (page != e.page)
+            return $sformatf("EVT_FREE warp %0d vpage %0d page %0d, mapped page %0d", warp, vpage, page, e.page);
+          if (halves_waiting(warp, vpage, 1))
+            return $sformatf("EVT_FREE warp %0d vpage %0d while a half of it waits for lookup", warp, vpage);
+          check_release_order(warp, vpage);
+          entry[warp][vpage].release_pending = 0;
+          entry[warp][vpage].replay          = 0;
+          change(warp, vpage, load - 1, load, M_UNMAPPED);
+        end
+        EVT_DROP: begin
+          if (!e.release_pending)
+            return $sformatf("EVT_DROP warp %0d vpage %0d without a release", warp, vpage);
+          if (e.state != M_SPILLED)
+            return $sformatf("EVT_DROP warp %0d vpage %0d in state %s", warp, vpage, e.state.name());
+          if (halves_waiting(warp, vpage, 1))
+            return $sformatf("EVT_DROP warp %0d vpage %0d while a half of it is buffered", warp, vpage);
+          if (page != 0)
+            return $sformatf("EVT_DROP warp %0d vpage %0d with page %0d, expected zero", warp, vpage, page);
+          entry[warp][vpage].release_pending = 0;
+          entry[warp][vpage].fill_allowed    = 0;
+          change(warp, vpage, load - 1, load, M_UNMAPPED);
+        end
+        EVT_CLEARED: begin
+          if (!tile_clearing[page])
+            return $sformatf("EVT_CLEARED page %0d without a clear", page);
+          if (warp != 0 || vpage != 0)
+            return $sformatf("EVT_CLEARED page %0d with warp %0d vpage %0d, expected zero", page, warp, vpage);
+          tile_clearing[page] = 0;
+          for (int b = 0; b < 16; b++) begin
+            tile_data[page][b]  = '0;
+            tile_known[page][b] = 1;
+          end
+        end
+        default: return $sformatf("event code %0d", op);
+      endcase
+      return order_error;
+    endfunction
+
+    string order_error;
+
+    // Named pages are handled lowest first
+    function void check_release_order(logic [4:0] warp, logic [3:0] vpage);
+      order_error = "";
+      for (int v = 0; v < int'(vpage); v++)
+        if (entry[warp][v].release_pending)
+          order_error = $sformatf("release of warp %0d handled vpage %0d before vpage %0d", warp, vpage, v);
+    endfunction
+
+    // The faulting half is the first half not yet looked up, or follows only halves that may have been
+    function bit fault_is_next(logic [4:0] warp, logic [3:0] vpage);
+      foreach (halves[i]) begin
+        if (halves[i].looked)
+          continue;
+        if (halves[i].warp == warp && halves[i].register[6:3] == vpage)
+          return 1;
+        if (!halves[i].lookup_soft && entry[halves[i].warp][halves[i].register[6:3]].state != M_RESIDENT)
+          return 0;
+      end
+      return 0;
+    endfunction
+
+    // Entries that wait on the partition for too long
+    function string overdue(int stamp);
+      foreach (halves[i])
+        if (!halves[i].looked && stamp - halves[i].accepted > settle_cycles)
+          return $sformatf("half of warp %0d r%0d accepted at %0d not looked up after %0d cycles", halves[i].warp,
+                           halves[i].register, halves[i].accepted, settle_cycles);
+      for (int w = 0; w < 32; w++)
+        for (int v = 0; v < 16; v++)
+          if (entry[w][v].spill_open && entry[w][v].verdict == V_OPEN && stamp - entry[w][v].spill_edge > settle_cycles)
+            return $sformatf("warp %0d vpage %0d: CMD_SPILL at %0d not answered", w, v, entry[w][v].spill_edge);
+      return "";
+    endfunction
+
+    function int errors_expected();
+      int count;
+      count = 0;
+      for (int w = 0; w < 32; w++)
+        count += error_count[w][1] + error_count[w][2];
+      return count;
+    endfunction
+
+    // ========================================================================
+    // Memory port on tile pages
+    // ========================================================================
+    function void tile_write(logic [4:0] page, logic [3:0] beat, mask_t mask, half_t data);
+      tile_data[page][beat] = merge_half(tile_data[page][beat], data, mask);
+      if (mask != 16'hffff && !tile_known[page][beat])
+        tile_known[page][beat] = 0;
+      else
+        tile_known[page][beat] = 1;
+    endfunction
+
+    // Queries for the bench
+    function entry_state_e state_of(logic [4:0] warp, logic [3:0] vpage);
+      return entry[warp][vpage].state;
+    endfunction
+
+    function logic [4:0] page_of(logic [4:0] warp, logic [3:0] vpage);
+      return entry[warp][vpage].page;
+    endfunction
+
+    function bit release_pending(logic [4:0] warp, logic [3:0] vpage);
+      return entry[warp][vpage].release_pending;
+    endfunction
+
+    function bit spill_waiting(logic [4:0] warp, logic [3:0] vpage);
+      return entry[warp][vpage].spill_open;
+    endfunction
+
+    function bit replay_pending(logic [4:0] warp, logic [3:0] vpage);
+      return entry[warp][vpage].replay;
+    endfunction
+
+  endclass
+
+endpackage

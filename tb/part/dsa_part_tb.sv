@@ -1,0 +1,1684 @@
+// ----------------------------------------------------------------------------
+// dsa_part_tb.sv
+// Self-checking testbench of the partition
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module dsa_part_tb;
+
+  import dsa_pkg::*;
+  import dsa_part_model_pkg::*;
+
+  // ==========================================================================
+  // Clock and plusargs
+  // ==========================================================================
+  localparam int SLOTS = 16;
+
+  real   period_ns;
+  string test_name;
+  int    seed;
+  bit    trace;
+  logic  clk;
+
+  initial begin
+    period_ns = 1.0;
+    test_name = "workload";
+    seed      = 1;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+  logic          rst_n;
+  logic          scan_en;
+  logic [3:0]    scan_in;
+  logic [3:0]    scan_out;
+  logic          q_req_valid;
+  logic          q_req_ready;
+  logic [4:0]    q_req_warp;
+  logic [6:0]    q_req_reg;
+  logic [4:0]    q_req_tag;
+  logic          q_opd_valid;
+  logic [4:0]    q_opd_tag;
+  logic [1:0]    q_opd_status;
+  logic [511:0]  q_opd_lo;
+  logic [511:0]  q_opd_hi;
+  logic          q_res_valid;
+  logic          q_res_ready;
+  logic [4:0]    q_res_warp;
+  logic [6:0]    q_res_reg;
+  logic          q_res_half;
+  logic [15:0]   q_res_mask;
+  logic [511:0]  q_res_data;
+  logic          q_rel_valid;
+  logic          q_rel_ready;
+  logic [4:0]    q_rel_warp;
+  logic [15:0]   q_rel_pages;
+  logic          mem_req_valid;
+  logic          mem_req_ready;
+  logic          mem_req_write;
+  logic [4:0]    mem_req_page;
+  logic [3:0]    mem_req_beat;
+  logic [15:0]   mem_req_mask;
+  logic [511:0]  mem_req_wdata;
+  logic [6:0]    mem_req_tag;
+  logic          mem_rsp_valid;
+  logic [6:0]    mem_rsp_tag;
+  logic [511:0]  mem_rsp_rdata;
+  logic          pg_cmd_valid;
+  logic          pg_cmd_ready;
+  logic [2:0]    pg_cmd_op;
+  logic [4:0]    pg_cmd_warp;
+  logic [3:0]    pg_cmd_vpage;
+  logic [4:0]    pg_cmd_page;
+  logic          pg_evt_valid;
+  logic          pg_evt_ready;
+  logic [2:0]    pg_evt_op;
+  logic [4:0]    pg_evt_warp;
+  logic [3:0]    pg_evt_vpage;
+  logic [4:0]    pg_evt_page;
+
+  dsa_part dut (.*);
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  typedef struct {
+    logic [4:0] warp;
+    logic [6:0] register;
+    int         instr;
+  } req_item_t;
+
+  typedef struct {
+    logic [4:0]   warp;
+    logic [6:0]   register;
+    logic         half;
+    logic [15:0]  mask;
+    logic [511:0] data;
+    int           instr;
+  } res_item_t;
+
+  typedef struct {
+    logic [4:0]  warp;
+    logic [15:0] pages;
+  } rel_item_t;
+
+  typedef enum int {MEM_TILE, MEM_SPILL, MEM_FILL, MEM_CHECK} mem_kind_e;
+
+  typedef struct {
+    logic         write;
+    logic [4:0]   page;
+    logic [3:0]   beat;
+    logic [15:0]  mask;
+    logic [511:0] wdata;
+    mem_kind_e    kind;
+    logic [4:0]   warp;
+    logic [3:0]   vpage;
+    logic [511:0] expect_data;
+    bit           expect_known;
+  } mem_item_t;
+
+  typedef struct {
+    logic [2:0] op;
+    logic [4:0] warp;
+    logic [3:0] vpage;
+    logic [4:0] page;
+  } cmd_item_t;
+
+  dsa_part_model model;
+
+  int edge_count;
+  bit failed;
+
+  req_item_t req_queue[$];
+  res_item_t res_queue[$];
+  rel_item_t rel_queue[$];
+  mem_item_t mem_queue[$];
+  cmd_item_t cmd_queue[$];
+  mem_item_t mem_wait[$];
+  logic [6:0] mem_tag_wait[$];
+
+  // Presented transfers
+  req_item_t req_shown;
+  res_item_t res_shown;
+  rel_item_t rel_shown;
+  mem_item_t mem_shown;
+  cmd_item_t cmd_shown;
+  logic [6:0] mem_tag_next;
+
+  // Request bookkeeping
+  int  tag_edge [32];
+  int  tag_instr [32];
+  req_item_t tag_item [32];
+  bit  tag_used [32];
+  int  latency_max;
+  int  latency_min;
+  int  latency_limit;
+  bit  replay_retry;
+  int  last_accept_edge;
+
+  // Release bookkeeping
+  bit  blocked [32][16];
+  rel_item_t rel_open[$];
+  int  rel_accept_edge[$];
+  bit  rel_ready_seen;
+  logic [511:0] released_data [16];
+
+  // Event counters
+  int evt_count [8];
+  int evt_ready_pct;
+  bit evt_seen;
+  logic [16:0] evt_fields;
+
+  // Busy windows after acceptance
+  bit cmd_open;
+  int cmd_accept_edge;
+  int mem_accept_edge;
+  int rel_accept_last;
+  int tile_reads;
+  int tile_writes;
+
+  // Page-control agent
+  bit  agent_on;
+  bit  auto_spill;
+  int  grant_delay;
+  int  fill_hold;
+  logic [4:0] free_pages[$];
+  typedef struct {
+    logic [4:0] warp;
+    logic [3:0] vpage;
+    int         since;
+  } want_t;
+  want_t fault_wait[$];
+  want_t fill_wait[$];
+  logic [511:0] l1_copy [32][16][16];
+  bit  l1_valid [32][16];
+  int  copy_count [32][16];
+  bit  copy_busy [32][16];
+  bit  copy_dropped [32][16];
+  int  fill_count [32][16];
+  logic [4:0] fill_page [32][16];
+  bit  fill_busy [32][16];
+  int  spills_open;
+  int  victim_cursor;
+  int  last_spill_edge;
+
+  // Tile pages
+  logic [4:0] tile_pages[$];
+  bit tile_busy [32];
+
+  // Workload
+  int instr_done;
+  int instr_parts [int];
+  int window_start;
+  int window_done;
+
+  // Reset window: S is the first edge with rst_n low, E the first with it high again
+  int reset_start;
+  int reset_end;
+  bit expect_first_accept;
+
+  // ==========================================================================
+  // Random numbers (own generator, same stream in every simulator)
+  // ==========================================================================
+  logic [63:0] rng_state;
+
+  function automatic int unsigned rnd();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state[47:16];
+  endfunction
+
+  function automatic int rnd_range(int low, int high);
+    return low + int'(rnd() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (rnd() % 100) < percent;
+  endfunction
+
+  function automatic logic [511:0] rnd_half();
+    logic [511:0] value;
+    for (int lane = 0; lane < 16; lane++)
+      value[32*lane +: 32] = rnd();
+    return value;
+  endfunction
+
+  function automatic logic [15:0] rnd_mask();
+    case (rnd() % 4)
+      0, 1: return 16'hffff;
+      2: return 16'(rnd());
+      default: return 16'(1 << (rnd() % 16));
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Failure
+  // ==========================================================================
+  task automatic fail(string message);
+    if (!failed) begin
+      failed = 1;
+      show_state();
+      $display("BENCH FAIL test=%s edge=%0d time=%0t: %s", test_name, edge_count, $time, message);
+      $fatal(1, "BENCH FAIL %s", message);
+    end
+  endtask
+
+  // Agent and model state at a failure
+  task automatic show_state();
+    string line;
+    if (model == null)
+      return;
+    line = "";
+    foreach (free_pages[i])
+      line = {line, $sformatf(" %0d", free_pages[i])};
+    $display("free pages:%s", line);
+    foreach (fault_wait[i])
+      $display("fault waiting: warp %0d vpage %0d since %0d", fault_wait[i].warp, fault_wait[i].vpage,
+               fault_wait[i].since);
+    foreach (fill_wait[i])
+      $display("fill waiting: warp %0d vpage %0d since %0d", fill_wait[i].warp, fill_wait[i].vpage, fill_wait[i].since);
+    $display("spills open %0d, queues req %0d res %0d rel %0d mem %0d cmd %0d", spills_open, req_queue.size(),
+             res_queue.size(), rel_queue.size(), mem_queue.size(), cmd_queue.size());
+    foreach (model.halves[i])
+      if (!model.halves[i].looked)
+        $display("half waiting for lookup: warp %0d r%0d half %0d accepted at %0d", model.halves[i].warp,
+                 model.halves[i].register, model.halves[i].half, model.halves[i].accepted);
+    for (int w = 0; w < 32; w++)
+      for (int v = 0; v < 16; v++)
+        if (model.state_of(5'(w), 4'(v)) != M_UNMAPPED || model.spill_waiting(5'(w), 4'(v)))
+          $display("entry warp %0d vpage %0d: %s page %0d replay %b release %b spill %b", w, v,
+                   model.state_of(5'(w), 4'(v)).name(), model.page_of(5'(w), 4'(v)),
+                   model.entry[w][v].replay, model.release_pending(5'(w), 4'(v)),
+                   model.spill_waiting(5'(w), 4'(v)));
+  endtask
+
+  task automatic check(string message);
+    if (message != "")
+      fail(message);
+  endtask
+
+  // ==========================================================================
+  // Reset of the bench side
+  // ==========================================================================
+  task automatic bench_clear();
+    req_queue.delete();
+    res_queue.delete();
+    rel_queue.delete();
+    mem_queue.delete();
+    cmd_queue.delete();
+    mem_wait.delete();
+    mem_tag_wait.delete();
+    rel_open.delete();
+    rel_accept_edge.delete();
+    fault_wait.delete();
+    fill_wait.delete();
+    free_pages.delete();
+    tile_pages.delete();
+    instr_parts.delete();
+    for (int t = 0; t < 32; t++)
+      tag_used[t] = 0;
+    for (int w = 0; w < 32; w++)
+      for (int v = 0; v < 16; v++) begin
+        blocked[w][v]      = 0;
+        l1_valid[w][v]     = 0;
+        copy_busy[w][v]    = 0;
+        copy_dropped[w][v] = 0;
+        fill_busy[w][v]    = 0;
+      end
+    for (int p = 0; p < 32; p++)
+      tile_busy[p] = 0;
+    for (int k = 0; k < 8; k++)
+      evt_count[k] = 0;
+    spills_open  = 0;
+    evt_seen     = 0;
+    cmd_open     = 0;
+    cmd_accept_edge = -10;
+    mem_accept_edge = -10;
+    rel_accept_last = -10;
+    q_req_valid   <= 1'b0;
+    q_res_valid   <= 1'b0;
+    q_rel_valid   <= 1'b0;
+    mem_req_valid <= 1'b0;
+    pg_cmd_valid  <= 1'b0;
+    model.reset();
+  endtask
+
+  // Register pages handed out by the agent
+  task automatic set_pool(int first, int count);
+    free_pages.delete();
+    for (int p = first; p < first + count; p++)
+      free_pages.push_back(5'(p));
+  endtask
+
+  // ==========================================================================
+  // Per-edge bench cycle
+  // ==========================================================================
+  always @(posedge clk) begin
+    edge_count <= edge_count + 1;
+    if (!failed && model != null)
+      bench_cycle();
+  end
+
+  task automatic bench_cycle();
+    string message;
+
+    // Reset window
+    if (trace && reset_start >= 0)
+      $display("%0d reset window: rst_n %b readies %b%b%b%b%b valids %b%b%b", edge_count, rst_n, q_req_ready,
+               q_res_ready, q_rel_ready, mem_req_ready, pg_cmd_ready, q_opd_valid, mem_rsp_valid, pg_evt_valid);
+    if (reset_start >= 0) begin
+      if (reset_end < 0 || edge_count <= reset_end + 3) begin
+        if (edge_count >= reset_start + 3) begin
+          if (q_req_ready !== 1'b0 || q_res_ready !== 1'b0 || q_rel_ready !== 1'b0 || mem_req_ready !== 1'b0 ||
+              pg_cmd_ready !== 1'b0)
+            fail($sformatf("a ready output is not low during reset (S=%0d)", reset_start));
+          if (q_opd_valid !== 1'b0 || mem_rsp_valid !== 1'b0 || pg_evt_valid !== 1'b0)
+            fail($sformatf("a valid output is not low during reset (S=%0d)", reset_start));
+        end
+        return;
+      end
+      if (expect_first_accept && !(q_req_ready && q_res_ready && q_rel_ready && mem_req_ready && pg_cmd_ready))
+        fail($sformatf("ready outputs not all high at E+4 (E=%0d): req %b res %b rel %b mem %b cmd %b", reset_end,
+                       q_req_ready, q_res_ready, q_rel_ready, mem_req_ready, pg_cmd_ready));
+      reset_start = -1;
+      reset_end   = -1;
+    end
+
+    // Output sanity
+    if ($isunknown({q_req_ready, q_res_ready, q_rel_ready, mem_req_ready, pg_cmd_ready, q_opd_valid, mem_rsp_valid,
+                    pg_evt_valid}))
+      fail("unknown value on a valid or ready output");
+
+    if (trace)
+      show_cycle();
+
+    // Operand responses
+    if (q_opd_valid) begin
+      if ($isunknown({q_opd_tag, q_opd_status}))
+        fail("unknown operand tag or status");
+      else
+        take_response();
+    end
+
+    // Memory responses
+    if (mem_rsp_valid)
+      take_memory_response();
+
+    // Command finish and busy readies
+    if (cmd_open && edge_count == cmd_accept_edge + 1 && pg_cmd_ready)
+      fail($sformatf("pg_cmd_ready high at the edge after the command accepted at %0d", cmd_accept_edge));
+    if (cmd_open && edge_count > cmd_accept_edge + 1 && pg_cmd_ready) begin
+      model.command_finished(edge_count);
+      cmd_open = 0;
+    end
+    if (edge_count == mem_accept_edge + 1 && mem_req_ready)
+      fail($sformatf("mem_req_ready high at the edge after the beat accepted at %0d", mem_accept_edge));
+    if (edge_count == rel_accept_last + 1 && q_rel_ready)
+      fail($sformatf("q_rel_ready high at the edge after the release accepted at %0d", rel_accept_last));
+
+    // Lookups as far as known
+    model.advance(edge_count);
+
+    // Events, judged when first driven
+    if (pg_evt_valid) begin
+      if ($isunknown({pg_evt_op, pg_evt_warp, pg_evt_vpage, pg_evt_page}))
+        fail("unknown event fields");
+      else if (!evt_seen) begin
+        if (trace)
+          $display("%0d evt shown %0d warp %0d vpage %0d page %0d", edge_count, pg_evt_op, pg_evt_warp, pg_evt_vpage,
+                   pg_evt_page);
+        check(model.event_shown(pg_evt_op, pg_evt_warp, pg_evt_vpage, pg_evt_page, edge_count));
+        evt_fields = {pg_evt_op, pg_evt_warp, pg_evt_vpage, pg_evt_page};
+        evt_seen   = 1;
+      end else if (evt_fields !== {pg_evt_op, pg_evt_warp, pg_evt_vpage, pg_evt_page}) begin
+        fail("event fields changed before the transfer");
+      end
+    end else if (evt_seen) begin
+      fail("pg_evt_valid fell before the transfer");
+    end
+    if (pg_evt_valid && pg_evt_ready) begin
+      take_event();
+      evt_seen = 0;
+    end
+    check(model.settle_spills(edge_count));
+
+    // Quadrant transfers
+    if (q_req_valid && q_req_ready) begin
+      check(model.request(req_shown.warp, req_shown.register, q_req_tag, edge_count));
+      tag_used[q_req_tag]  = 1;
+      tag_edge[q_req_tag]  = edge_count;
+      tag_item[q_req_tag]  = req_shown;
+      tag_instr[q_req_tag] = req_shown.instr;
+      last_accept_edge     = edge_count;
+      void'(req_queue.pop_front());
+    end
+    if (q_res_valid && q_res_ready) begin
+      check(model.result(res_shown.warp, res_shown.register, res_shown.half, res_shown.mask, res_shown.data,
+                         edge_count));
+      if (res_shown.instr >= 0)
+        instr_part_done(res_shown.instr);
+      last_accept_edge = edge_count;
+      void'(res_queue.pop_front());
+    end
+    if (rel_ready_seen == 0 && q_rel_ready && rel_open.size() > 0)
+      rel_ready_seen = 1;
+    if (q_rel_valid && q_rel_ready) begin
+      for (int b = 0; b < 16; b++)
+        released_data[b] = model.current(rel_shown.warp, {4'(first_page(rel_shown.pages)), 3'(b / 2)}, b[0]);
+      check(model.release_pages(rel_shown.warp, rel_shown.pages, edge_count));
+      rel_open.push_back(rel_shown);
+      rel_accept_edge.push_back(edge_count);
+      rel_ready_seen   = 0;
+      rel_accept_last  = edge_count;
+      last_accept_edge = edge_count;
+      void'(rel_queue.pop_front());
+    end
+    retire_releases();
+
+    // Page-control commands
+    if (pg_cmd_valid && pg_cmd_ready) begin
+      case (cmd_shown.op)
+        CMD_GRANT:  check(model.grant(cmd_shown.warp, cmd_shown.vpage, cmd_shown.page, edge_count));
+        CMD_SPILL:  check(model.spill(cmd_shown.warp, cmd_shown.vpage, cmd_shown.page, edge_count));
+        CMD_FILLED: check(model.filled(cmd_shown.warp, cmd_shown.vpage, cmd_shown.page, edge_count));
+        CMD_CLEAR:  check(model.clear(cmd_shown.page));
+        default: ;
+      endcase
+      model.command_accepted(cmd_shown.op, cmd_shown.warp, cmd_shown.vpage, edge_count);
+      cmd_open        = 1;
+      cmd_accept_edge = edge_count;
+      last_accept_edge = edge_count;
+      void'(cmd_queue.pop_front());
+    end
+
+    // Memory requests
+    if (mem_req_valid && mem_req_ready) begin
+      mem_item_t item;
+      item = mem_shown;
+      if (item.kind == MEM_TILE) begin
+        if (item.write) begin
+          model.tile_write(item.page, item.beat, item.mask, item.wdata);
+          tile_writes++;
+        end else begin
+          tile_reads++;
+          item.expect_known = model.tile_known[item.page][item.beat];
+          item.expect_data  = model.tile_data[item.page][item.beat];
+        end
+      end
+      mem_wait.push_back(item);
+      mem_tag_wait.push_back(mem_tag_next);
+      mem_tag_next     = mem_tag_next + 7'd1;
+      mem_accept_edge  = edge_count;
+      last_accept_edge = edge_count;
+      void'(mem_queue.pop_front());
+    end
+
+    // Overdue work
+    message = model.overdue(edge_count);
+    check(message);
+    for (int t = 0; t < 32; t++)
+      if (tag_used[t] && edge_count - tag_edge[t] > 300)
+        fail($sformatf("request tag %0d accepted at edge %0d has no response", t, tag_edge[t]));
+
+    agent_cycle();
+    drive();
+  endtask
+
+  // Transfer log
+  task automatic show_cycle();
+    if (q_opd_valid)
+      $display("%0d opd tag %0d status %0d lo %h hi %h", edge_count, q_opd_tag, q_opd_status, q_opd_lo[31:0],
+               q_opd_hi[31:0]);
+    if (mem_rsp_valid)
+      $display("%0d mem rsp tag %0d data %h", edge_count, mem_rsp_tag, mem_rsp_rdata[31:0]);
+    if (pg_evt_valid && pg_evt_ready)
+      $display("%0d evt %0d warp %0d vpage %0d page %0d", edge_count, pg_evt_op, pg_evt_warp, pg_evt_vpage,
+               pg_evt_page);
+    if (q_req_valid && q_req_ready)
+      $display("%0d req warp %0d r%0d tag %0d", edge_count, q_req_warp, q_req_reg, q_req_tag);
+    if (q_res_valid && q_res_ready)
+      $display("%0d res warp %0d r%0d half %0d mask %h data %h", edge_count, q_res_warp, q_res_reg, q_res_half,
+               q_res_mask, q_res_data[31:0]);
+    if (q_rel_valid && q_rel_ready)
+      $display("%0d rel warp %0d pages %h", edge_count, q_rel_warp, q_rel_pages);
+    if (pg_cmd_valid && pg_cmd_ready)
+      $display("%0d cmd %0d warp %0d vpage %0d page %0d", edge_count, pg_cmd_op, pg_cmd_warp, pg_cmd_vpage,
+               pg_cmd_page);
+    if (mem_req_valid && mem_req_ready)
+      $display("%0d mem req write %0d page %0d beat %0d mask %h tag %0d data %h", edge_count, mem_req_write,
+               mem_req_page, mem_req_beat, mem_req_mask, mem_req_tag, mem_req_wdata[31:0]);
+  endtask
+
+  // ==========================================================================
+  // Response checks
+  // ==========================================================================
+  task automatic take_response();
+    int tag;
+    int latency;
+    req_item_t item;
+    tag = q_opd_tag;
+    if (!tag_used[tag]) begin
+      fail($sformatf("operand response with tag %0d that is not outstanding", tag));
+      return;
+    end
+    item    = tag_item[tag];
+    latency = edge_count - tag_edge[tag];
+    if (latency > latency_max)
+      latency_max = latency;
+    if (latency < latency_min)
+      latency_min = latency;
+    if (latency_limit > 0 && latency > latency_limit)
+      fail($sformatf("warp %0d r%0d accepted at edge %0d answered at edge %0d, %0d cycles (limit %0d)", item.warp,
+                     item.register, tag_edge[tag], edge_count, latency, latency_limit));
+    check(model.response(5'(tag), q_opd_status, q_opd_lo, q_opd_hi, edge_count));
+    tag_used[tag] = 0;
+    if (q_opd_status == STATUS_RETRY && replay_retry) begin
+      req_queue.push_back(item);
+    end else if (tag_instr[tag] >= 0) begin
+      instr_part_done(tag_instr[tag]);
+    end
+  endtask
+
+  task automatic take_memory_response();
+    mem_item_t item;
+    logic [6:0] tag;
+    if (mem_wait.size() == 0) begin
+      fail("memory response without a request");
+      return;
+    end
+    item = mem_wait.pop_front();
+    tag  = mem_tag_wait.pop_front();
+    if (mem_rsp_tag !== tag)
+      fail($sformatf("memory response tag %0d, expected %0d (request order)", mem_rsp_tag, tag));
+    if (item.write && mem_rsp_rdata !== '0)
+      fail($sformatf("memory write response page %0d beat %0d with non-zero data", item.page, item.beat));
+    case (item.kind)
+      MEM_TILE:
+        if (!item.write && item.expect_known && mem_rsp_rdata !== item.expect_data)
+          fail($sformatf("memory read page %0d beat %0d got %h expected %h", item.page, item.beat, mem_rsp_rdata,
+                         item.expect_data));
+      MEM_CHECK:
+        if (mem_rsp_rdata !== item.expect_data)
+          fail($sformatf("memory read page %0d beat %0d got %h expected %h", item.page, item.beat, mem_rsp_rdata,
+                         item.expect_data));
+      MEM_SPILL: begin
+        if (!model.spill_beat_ok(item.warp, item.vpage, item.beat, mem_rsp_rdata))
+          fail($sformatf("spill copy of warp %0d vpage %0d page %0d beat %0d got %h expected %h", item.warp,
+                         item.vpage, item.page, item.beat, mem_rsp_rdata, item.expect_data));
+        l1_copy[item.warp][item.vpage][item.beat] = mem_rsp_rdata;
+        copy_count[item.warp][item.vpage]++;
+        if (copy_count[item.warp][item.vpage] == 16) begin
+          copy_busy[item.warp][item.vpage] = 0;
+          l1_valid[item.warp][item.vpage]  = !copy_dropped[item.warp][item.vpage];
+          free_pages.push_back(item.page);
+        end
+      end
+      MEM_FILL: begin
+        fill_count[item.warp][item.vpage]++;
+        if (fill_count[item.warp][item.vpage] == 16)
+          cmd_queue.push_back('{op: CMD_FILLED, warp: item.warp, vpage: item.vpage, page: item.page});
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic take_event();
+    logic [2:0] op;
+    logic [4:0] warp;
+    logic [3:0] vpage;
+    logic [4:0] page;
+    op    = pg_evt_op;
+    warp  = pg_evt_warp;
+    vpage = pg_evt_vpage;
+    page  = pg_evt_page;
+    evt_count[op]++;
+    if (!agent_on)
+      return;
+    case (op)
+      EVT_FAULT:
+        fault_wait.push_back('{warp: warp, vpage: vpage, since: edge_count});
+      EVT_FILL:
+        fill_wait.push_back('{warp: warp, vpage: vpage, since: edge_count});
+      EVT_SPILL_ACK: begin
+        spills_open--;
+        copy_busy[warp][vpage]    = 1;
+        copy_dropped[warp][vpage] = 0;
+        copy_count[warp][vpage]   = 0;
+        l1_valid[warp][vpage]     = 0;
+        for (int b = 0; b < 16; b++)
+          mem_queue.push_back('{write: 0, page: page, beat: 4'(b), mask: '0, wdata: '0, kind: MEM_SPILL, warp: warp,
+                                vpage: vpage, expect_data: model.spill_beat(warp, vpage, b), expect_known: 1});
+      end
+      EVT_SPILL_REFUSE:
+        spills_open--;
+      EVT_FREE:
+        free_pages.push_back(page);
+      EVT_DROP: begin
+        copy_dropped[warp][vpage] = 1;
+        l1_valid[warp][vpage]     = 0;
+      end
+      EVT_CLEARED:
+        tile_busy[page] = 0;
+      default: ;
+    endcase
+  endtask
+
+  function automatic int first_page(logic [15:0] pages);
+    for (int v = 0; v < 16; v++)
+      if (pages[v])
+        return v;
+    return 0;
+  endfunction
+
+  // Release acts when its events are in and ready has risen again
+  task automatic retire_releases();
+    while (rel_open.size() > 0) begin
+      rel_item_t item;
+      item = rel_open[0];
+      if (!model.release_done(item.warp, item.pages) || !rel_ready_seen || edge_count - rel_accept_edge[0] < 3)
+        break;
+      for (int v = 0; v < 16; v++)
+        if (item.pages[v])
+          blocked[item.warp][v] = 0;
+      void'(rel_open.pop_front());
+      void'(rel_accept_edge.pop_front());
+    end
+  endtask
+
+  // ==========================================================================
+  // Workload bookkeeping
+  // ==========================================================================
+  task automatic instr_part_done(int instr);
+    if (!instr_parts.exists(instr))
+      return;
+    instr_parts[instr] = instr_parts[instr] - 1;
+    if (instr_parts[instr] == 0) begin
+      instr_parts.delete(instr);
+      instr_done++;
+      if (window_start > 0 && edge_count > window_start)
+        window_done++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Page-control agent (the top's allocator and spill/fill engine)
+  // ==========================================================================
+  task automatic agent_cycle();
+    if (!agent_on)
+      return;
+
+    // Faults
+    if (fault_wait.size() > 0 && free_pages.size() > 0 && edge_count - fault_wait[0].since >= grant_delay) begin
+      want_t want;
+      logic [4:0] page;
+      want = fault_wait.pop_front();
+      page = free_pages.pop_back();
+      cmd_queue.push_back('{op: CMD_GRANT, warp: want.warp, vpage: want.vpage, page: page});
+    end
+
+    // Fills
+    foreach (fill_wait[i]) begin
+      want_t want;
+      want = fill_wait[i];
+      if (free_pages.size() == 0 || copy_busy[want.warp][want.vpage] || edge_count - want.since < fill_hold)
+        continue;
+      if (!l1_valid[want.warp][want.vpage]) begin
+        fail($sformatf("EVT_FILL for warp %0d vpage %0d, which has no copy", want.warp, want.vpage));
+        return;
+      end
+      fill_page[want.warp][want.vpage]  = free_pages.pop_back();
+      fill_count[want.warp][want.vpage] = 0;
+      for (int b = 0; b < 16; b++)
+        mem_queue.push_back('{write: 1, page: fill_page[want.warp][want.vpage], beat: 4'(b), mask: 16'hffff,
+                              wdata: l1_copy[want.warp][want.vpage][b], kind: MEM_FILL, warp: want.warp,
+                              vpage: want.vpage, expect_data: '0, expect_known: 0});
+      l1_valid[want.warp][want.vpage] = 0;
+      fill_wait.delete(i);
+      break;
+    end
+
+    // Victims when pages run out
+    if (auto_spill && free_pages.size() == 0 && (fault_wait.size() > 0 || fill_wait.size() > 0) &&
+        spills_open == 0 && edge_count - last_spill_edge > 8)
+      propose_victim();
+  endtask
+
+  task automatic propose_victim();
+    for (int k = 0; k < 32 * 16; k++) begin
+      int w;
+      int v;
+      victim_cursor = (victim_cursor + 1) % (32 * 16);
+      w = victim_cursor / 16;
+      v = victim_cursor % 16;
+      if (w >= SLOTS)
+        continue;
+      if (model.state_of(5'(w), 4'(v)) == M_RESIDENT && !spill_queued(5'(w), 4'(v))
+          && !model.release_pending(5'(w), 4'(v))) begin
+        send_spill(5'(w), 4'(v), model.page_of(5'(w), 4'(v)));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit spill_queued(logic [4:0] warp, logic [3:0] vpage);
+    foreach (cmd_queue[i])
+      if (cmd_queue[i].op == CMD_SPILL && cmd_queue[i].warp == warp && cmd_queue[i].vpage == vpage)
+        return 1;
+    return model.spill_waiting(warp, vpage);
+  endfunction
+
+  task automatic send_spill(logic [4:0] warp, logic [3:0] vpage, logic [4:0] page);
+    cmd_queue.push_back('{op: CMD_SPILL, warp: warp, vpage: vpage, page: page});
+    spills_open++;
+    last_spill_edge = edge_count;
+  endtask
+
+  // ==========================================================================
+  // Drivers
+  // ==========================================================================
+  function automatic int free_tag();
+    for (int k = 0; k < 32; k++) begin
+      int t;
+      t = (int'(rnd()) & 31);
+      if (!tag_used[t])
+        return t;
+    end
+    for (int t = 0; t < 32; t++)
+      if (!tag_used[t])
+        return t;
+    return -1;
+  endfunction
+
+  task automatic drive();
+    int tag;
+
+    // Operand request
+    if (!(q_req_valid && !q_req_ready)) begin
+      if (req_queue.size() > 0) begin
+        tag = free_tag();
+        if (tag >= 0) begin
+          req_shown   = req_queue[0];
+          q_req_valid <= 1'b1;
+          q_req_warp  <= req_queue[0].warp;
+          q_req_reg   <= req_queue[0].register;
+          q_req_tag   <= 5'(tag);
+        end else begin
+          q_req_valid <= 1'b0;
+        end
+      end else begin
+        q_req_valid <= 1'b0;
+      end
+    end
+
+    // Result
+    if (!(q_res_valid && !q_res_ready)) begin
+      if (res_queue.size() > 0) begin
+        res_shown   = res_queue[0];
+        q_res_valid <= 1'b1;
+        q_res_warp  <= res_queue[0].warp;
+        q_res_reg   <= res_queue[0].register;
+        q_res_half  <= res_queue[0].half;
+        q_res_mask  <= res_queue[0].mask;
+        q_res_data  <= res_queue[0].data;
+      end else begin
+        q_res_valid <= 1'b0;
+      end
+    end
+
+    // Release, once every earlier access to its pages is accepted
+    if (!(q_rel_valid && !q_rel_ready)) begin
+      if (rel_queue.size() > 0 && !accesses_queued(rel_queue[0])) begin
+        rel_shown   = rel_queue[0];
+        q_rel_valid <= 1'b1;
+        q_rel_warp  <= rel_queue[0].warp;
+        q_rel_pages <= rel_queue[0].pages;
+      end else begin
+        q_rel_valid <= 1'b0;
+      end
+    end
+
+    // Memory port
+    if (!(mem_req_valid && !mem_req_ready)) begin
+      if (mem_queue.size() > 0) begin
+        mem_shown     = mem_queue[0];
+        mem_req_valid <= 1'b1;
+        mem_req_write <= mem_queue[0].write;
+        mem_req_page  <= mem_queue[0].page;
+        mem_req_beat  <= mem_queue[0].beat;
+        mem_req_mask  <= mem_queue[0].mask;
+        mem_req_wdata <= mem_queue[0].wdata;
+        mem_req_tag   <= mem_tag_next;
+      end else begin
+        mem_req_valid <= 1'b0;
+      end
+    end
+
+    // Page-control command
+    if (!(pg_cmd_valid && !pg_cmd_ready)) begin
+      if (cmd_queue.size() > 0) begin
+        cmd_shown    = cmd_queue[0];
+        pg_cmd_valid <= 1'b1;
+        pg_cmd_op    <= cmd_queue[0].op;
+        pg_cmd_warp  <= cmd_queue[0].warp;
+        pg_cmd_vpage <= cmd_queue[0].vpage;
+        pg_cmd_page  <= cmd_queue[0].page;
+      end else begin
+        pg_cmd_valid <= 1'b0;
+      end
+    end
+
+    pg_evt_ready <= chance(evt_ready_pct);
+  endtask
+
+  function automatic bit accesses_queued(rel_item_t item);
+    foreach (req_queue[i])
+      if (req_queue[i].warp == item.warp && item.pages[req_queue[i].register[6:3]])
+        return 1;
+    foreach (res_queue[i])
+      if (res_queue[i].warp == item.warp && item.pages[res_queue[i].register[6:3]])
+        return 1;
+    return 0;
+  endfunction
+
+  // ==========================================================================
+  // Test helpers (run at the falling edge)
+  // ==========================================================================
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic reset_dut(int length);
+    reset_check(length, 0);
+    while (edge_count <= reset_end + 4)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_idle(int limit = 4000);
+    int start;
+    start = edge_count;
+    while (req_queue.size() > 0 || res_queue.size() > 0 || rel_queue.size() > 0 || mem_queue.size() > 0 ||
+           cmd_queue.size() > 0 || mem_wait.size() > 0 || model.outstanding_reads() > 0 || rel_open.size() > 0 ||
+           fault_wait.size() > 0 || fill_wait.size() > 0 || spills_open > 0 || q_req_valid || q_res_valid ||
+           q_rel_valid || mem_req_valid || pg_cmd_valid) begin
+      @(negedge clk);
+      if (edge_count - start > limit) begin
+        fail($sformatf("bench did not drain in %0d cycles (req %0d res %0d rel %0d mem %0d cmd %0d wait %0d)", limit,
+                       req_queue.size(), res_queue.size(), rel_queue.size(), mem_queue.size(), cmd_queue.size(),
+                       mem_wait.size()));
+        return;
+      end
+    end
+    cycles(4);
+  endtask
+
+  task automatic write_register(logic [4:0] warp, logic [6:0] register, logic [511:0] lo, logic [511:0] hi,
+                                logic [15:0] mask_lo = 16'hffff, logic [15:0] mask_hi = 16'hffff);
+    res_queue.push_back('{warp: warp, register: register, half: 0, mask: mask_lo, data: lo, instr: -1});
+    res_queue.push_back('{warp: warp, register: register, half: 1, mask: mask_hi, data: hi, instr: -1});
+  endtask
+
+  task automatic read_register(logic [4:0] warp, logic [6:0] register);
+    req_queue.push_back('{warp: warp, register: register, instr: -1});
+  endtask
+
+  // Write every register of a page and read it back until resident
+  task automatic fill_page_data(logic [4:0] warp, logic [3:0] vpage);
+    for (int r = 0; r < 8; r++)
+      write_register(warp, {vpage, 3'(r)}, rnd_half(), rnd_half());
+    wait_idle();
+    settle_page(warp, vpage);
+  endtask
+
+  task automatic settle_page(logic [4:0] warp, logic [3:0] vpage);
+    int tries;
+    tries = 0;
+    while (model.state_of(warp, vpage) != M_RESIDENT && tries < 200) begin
+      read_register(warp, {vpage, 3'd0});
+      wait_idle();
+      tries++;
+    end
+    if (model.state_of(warp, vpage) != M_RESIDENT)
+      fail($sformatf("warp %0d vpage %0d never turned resident", warp, vpage));
+  endtask
+
+  task automatic read_page(logic [4:0] warp, logic [3:0] vpage);
+    for (int r = 0; r < 8; r++)
+      read_register(warp, {vpage, 3'(r)});
+  endtask
+
+  task automatic expect_events(int op, int count, string what);
+    if (evt_count[op] != count)
+      fail($sformatf("%s: %0d events of code %0d, expected %0d", what, evt_count[op], op, count));
+  endtask
+
+  // ==========================================================================
+  // Random traffic generator
+  // ==========================================================================
+  int gen_warps;
+  int gen_vpages;
+  int gen_req_pct;
+  int gen_res_pct;
+  int gen_rel_pct;
+  int gen_mem_pct;
+  int gen_spill_pct;
+  int gen_bad_pct;
+  bit gen_on;
+
+  task automatic pick_access(output logic [4:0] warp, output logic [6:0] register);
+    int w;
+    int v;
+    for (int k = 0; k < 8; k++) begin
+      w = rnd_range(0, gen_warps - 1);
+      if (gen_bad_pct > 0 && chance(gen_bad_pct))
+        w = chance(50) ? rnd_range(SLOTS, 31) : SLOTS - 1;
+      v = chance(90) ? rnd_range(0, gen_vpages - 1) : 15;
+      if (!blocked[w][v])
+        break;
+    end
+    warp     = 5'(w);
+    register = {4'(v), 3'(rnd())};
+    if (blocked[w][v])
+      warp = 5'(rnd_range(SLOTS, 31));
+  endtask
+
+  task automatic generate_cycle();
+    logic [4:0] warp;
+    logic [6:0] register;
+    if (!gen_on)
+      return;
+
+    if (req_queue.size() < 4 && chance(gen_req_pct)) begin
+      pick_access(warp, register);
+      read_register(warp, register);
+    end
+
+    if (res_queue.size() < 4 && chance(gen_res_pct)) begin
+      pick_access(warp, register);
+      if (chance(85)) begin
+        write_register(warp, register, rnd_half(), rnd_half(), rnd_mask(), rnd_mask());
+      end else begin
+        res_queue.push_back('{warp: warp, register: register, half: 1'(rnd()), mask: rnd_mask(), data: rnd_half(),
+                              instr: -1});
+      end
+    end
+
+    if (rel_queue.size() == 0 && chance(gen_rel_pct)) begin
+      rel_item_t item;
+      item.warp  = 5'(rnd_range(0, gen_warps - 1));
+      if (gen_bad_pct > 0 && chance(5))
+        item.warp = 5'(rnd_range(SLOTS, 31));
+      item.pages = '0;
+      for (int v = 0; v < gen_vpages; v++)
+        if (chance(40))
+          item.pages[v] = 1'b1;
+      if (chance(10))
+        item.pages[15] = 1'b1;
+      for (int v = 0; v < 16; v++)
+        if (item.pages[v] && (blocked[item.warp][v] || (item.warp < SLOTS && model.release_pending(item.warp, 4'(v)))))
+          item.pages = '0;
+      if (item.pages != '0) begin
+        if (item.warp < SLOTS)
+          for (int v = 0; v < 16; v++)
+            if (item.pages[v])
+              blocked[item.warp][v] = 1;
+        rel_queue.push_back(item);
+      end
+    end
+
+    if (mem_queue.size() < 2 && tile_pages.size() > 0 && chance(gen_mem_pct)) begin
+      logic [4:0] page;
+      page = tile_pages[rnd() % tile_pages.size()];
+      if (!tile_busy[page] && !tile_queued(page)) begin
+        if (chance(3)) begin
+          tile_busy[page] = 1;
+          cmd_queue.push_back('{op: CMD_CLEAR, warp: '0, vpage: '0, page: page});
+        end else begin
+          mem_queue.push_back('{write: 1'(rnd()), page: page, beat: 4'(rnd()), mask: rnd_mask(), wdata: rnd_half(),
+                                kind: MEM_TILE, warp: '0, vpage: '0, expect_data: '0, expect_known: 0});
+        end
+      end
+    end
+
+    if (spills_open < 2 && chance(gen_spill_pct)) begin
+      int w;
+      int v;
+      w = rnd_range(0, gen_warps - 1);
+      v = rnd_range(0, gen_vpages - 1);
+      if (!spill_queued(5'(w), 4'(v))) begin
+        if (chance(80))
+          send_spill(5'(w), 4'(v), model.page_of(5'(w), 4'(v)));
+        else
+          send_spill(5'(w), 4'(v), 5'(rnd()));
+      end
+    end
+  endtask
+
+  function automatic bit tile_queued(logic [4:0] page);
+    foreach (cmd_queue[i])
+      if (cmd_queue[i].op == CMD_CLEAR && cmd_queue[i].page == page)
+        return 1;
+    return 0;
+  endfunction
+
+  always @(negedge clk)
+    if (!failed && reset_start < 0 && model != null)
+      generate_cycle();
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // Random traffic against the model
+  task automatic test_random(int length);
+    gen_warps     = 4;
+    gen_vpages    = 4;
+    gen_req_pct   = 45;
+    gen_res_pct   = 30;
+    gen_rel_pct   = 2;
+    gen_mem_pct   = 25;
+    gen_spill_pct = 1;
+    gen_bad_pct   = 3;
+    evt_ready_pct = 70;
+    grant_delay   = rnd_range(0, 6);
+    auto_spill    = 1;
+    set_pool(rnd_range(0, 20), 6);
+    tile_pages.push_back(5'd30);
+    tile_pages.push_back(5'd31);
+    tile_busy[30] = 1;
+    tile_busy[31] = 1;
+    cmd_queue.push_back('{op: CMD_CLEAR, warp: '0, vpage: '0, page: 5'd30});
+    cmd_queue.push_back('{op: CMD_CLEAR, warp: '0, vpage: '0, page: 5'd31});
+    tile_reads  = 0;
+    tile_writes = 0;
+    gen_on = 1;
+    cycles(length);
+    gen_on = 0;
+    drain_all();
+    $display("random seed %0d: %0d faults, %0d spills acknowledged, %0d refused, %0d fills, %0d frees, %0d drops, %0d errors, %0d clears",
+             seed, evt_count[EVT_FAULT], evt_count[EVT_SPILL_ACK], evt_count[EVT_SPILL_REFUSE], evt_count[EVT_FILL],
+             evt_count[EVT_FREE], evt_count[EVT_DROP], evt_count[EVT_ERROR], evt_count[EVT_CLEARED]);
+    $display("random seed %0d: %0d tile reads, %0d tile writes on the memory port", seed, tile_reads, tile_writes);
+    if (evt_count[EVT_FAULT] < 10 || evt_count[EVT_SPILL_ACK] < 5 || evt_count[EVT_FILL] < 3 || evt_count[EVT_FREE] < 3 ||
+        evt_count[EVT_CLEARED] < 4 || tile_reads < 20 || tile_writes < 20)
+      fail("random traffic reached too few faults, spills, fills, frees, clears or memory beats");
+  endtask
+
+  // Drain the traffic and read back every register in use
+  task automatic drain_all();
+    evt_ready_pct = 100;
+    wait_idle(8000);
+    for (int w = 0; w < gen_warps; w++)
+      for (int v = 0; v < gen_vpages; v++)
+        if (model.state_of(5'(w), 4'(v)) != M_UNMAPPED) begin
+          replay_retry = 1;
+          read_page(5'(w), 4'(v));
+          wait_idle(8000);
+        end
+    replay_retry = 0;
+    if (model.errors_expected() != 0)
+      fail($sformatf("%0d EVT_ERROR events missing", model.errors_expected()));
+  endtask
+
+  // Sustained two-source instructions with results
+  task automatic test_workload();
+    int instr;
+    int window;
+    int figure;
+    logic [6:0] source_a;
+    logic [6:0] source_b;
+    logic [6:0] target;
+    logic [4:0] warp;
+    evt_ready_pct = 100;
+    set_pool(0, 32);
+    for (int w = 0; w < 4; w++)
+      for (int v = 0; v < 2; v++)
+        fill_page_data(5'(w), 4'(v));
+    for (int w = 0; w < 4; w++)
+      for (int v = 0; v < 2; v++)
+        settle_page(5'(w), 4'(v));
+    evt_count[EVT_FAULT] = 0;
+    window       = 3000;
+    instr        = 0;
+    window_start = 0;
+    for (int c = 0; c < 300 + window + 60; c++) begin
+      if (c == 300) begin
+        window_start = edge_count;
+        window_done  = 0;
+      end
+      if (c % 3 == 0 && c < 300 + window && instr_parts.size() < 6) begin
+        warp     = 5'(rnd_range(0, 3));
+        source_a = 7'(rnd_range(0, 15));
+        source_b = 7'(rnd_range(0, 15));
+        while (source_b == source_a)
+          source_b = 7'(rnd_range(0, 15));
+        target = 7'(rnd_range(0, 15));
+        while (target == source_a || target == source_b)
+          target = 7'(rnd_range(0, 15));
+        instr_parts[instr] = 4;
+        req_queue.push_back('{warp: warp, register: source_a, instr: instr});
+        req_queue.push_back('{warp: warp, register: source_b, instr: instr});
+        res_queue.push_back('{warp: warp, register: target, half: 0, mask: 16'hffff, data: rnd_half(), instr: instr});
+        res_queue.push_back('{warp: warp, register: target, half: 1, mask: 16'hffff, data: rnd_half(), instr: instr});
+        instr++;
+      end
+      if (c == 300 + window)
+        window_start = -window_start;
+      @(negedge clk);
+    end
+    wait_idle();
+    figure = window_done * 1000 / window;
+    $display("workload: %0d instructions issued, %0d completed, %0d in a window of %0d cycles, %0d faults", instr,
+             instr_done, window_done, window, evt_count[EVT_FAULT]);
+    $display("FIGURE instr_per_kcycle %0d", figure);
+    if (evt_count[EVT_FAULT] != 0)
+      fail("workload pages were not all resident");
+    if (figure < 330)
+      fail($sformatf("throughput %0d instructions per 1000 cycles, goal 330", figure));
+  endtask
+
+  // Response latency without contention
+  task automatic test_latency();
+    evt_ready_pct = 100;
+    set_pool(0, 32);
+    fill_page_data(5'd0, 4'd0);
+    fill_page_data(5'd1, 4'd3);
+    latency_limit = 6;
+    latency_min   = 1000;
+    latency_max   = 0;
+    for (int k = 0; k < 40; k++) begin
+      read_register(5'd0, 7'(rnd_range(0, 7)));
+      cycles(rnd_range(1, 12));
+    end
+    wait_idle();
+    for (int k = 0; k < 64; k++)
+      read_register(k[0] ? 5'd1 : 5'd0, k[0] ? 7'(24 + rnd_range(0, 7)) : 7'(rnd_range(0, 7)));
+    wait_idle();
+    for (int k = 0; k < 16; k++) begin
+      read_register(5'(rnd_range(2, 15)), 7'(rnd()));
+      read_register(5'(rnd_range(SLOTS, 31)), 7'(rnd()));
+    end
+    wait_idle();
+    $display("latency: responses seen %0d to %0d edges after acceptance", latency_min, latency_max);
+    if (latency_max > 6)
+      fail("a response took more than 6 cycles");
+  endtask
+
+  // Released page granted again reads zero, and a partial write merges zeros
+  task automatic test_realloc();
+    logic [511:0] data;
+    evt_ready_pct = 100;
+    set_pool(0, 32);
+
+    // Power-up rows of a never used page
+    write_register(5'd5, 7'd3, rnd_half(), rnd_half(), 16'h8001, 16'h0000);
+    wait_idle();
+    settle_page(5'd5, 4'd0);
+    read_page(5'd5, 4'd0);
+    wait_idle();
+
+    // Warp 9 fills a page and releases it
+    fill_page_data(5'd9, 4'd1);
+    read_page(5'd9, 4'd1);
+    wait_idle();
+    rel_queue.push_back('{warp: 5'd9, pages: 16'h0002});
+    blocked[9][1] = 1;
+    wait_idle();
+    expect_events(EVT_FREE, 1, "release of warp 9");
+
+    // Warp 3 gets the same page
+    write_register(5'd3, 7'd8, rnd_half(), rnd_half());
+    wait_idle();
+    settle_page(5'd3, 4'd1);
+    if (model.page_of(5'd3, 4'd1) != model.page_of(5'd9, 4'd1))
+      fail("bench: reallocation did not reuse the released page");
+    read_page(5'd3, 4'd1);
+    wait_idle();
+    data = rnd_half();
+    res_queue.push_back('{warp: 5'd3, register: 7'd10, half: 0, mask: 16'h00f0, data: data, instr: -1});
+    res_queue.push_back('{warp: 5'd3, register: 7'd10, half: 1, mask: 16'h0f01, data: ~data, instr: -1});
+    res_queue.push_back('{warp: 5'd3, register: 7'd13, half: 1, mask: 16'h8000, data: data, instr: -1});
+    wait_idle();
+    cycles(4);
+    read_page(5'd3, 4'd1);
+    read_page(5'd9, 4'd1);
+    wait_idle();
+
+    // Partial first write to a released page
+    rel_queue.push_back('{warp: 5'd3, pages: 16'h0002});
+    blocked[3][1] = 1;
+    wait_idle();
+    res_queue.push_back('{warp: 5'd7, register: 7'd121, half: 1, mask: 16'h0101, data: data, instr: -1});
+    wait_idle();
+    settle_page(5'd7, 4'd15);
+    read_page(5'd7, 4'd15);
+    wait_idle();
+    expect_events(EVT_FAULT, 4, "faults");
+  endtask
+
+  // Spill proposed between the two halves of a result
+  task automatic test_spill_split();
+    int variants;
+    logic [4:0] page;
+    logic [6:0] target;
+    evt_ready_pct = 100;
+    set_pool(0, 32);
+    variants = 0;
+    for (int delay = -2; delay <= 6; delay++) begin
+      for (int partial = 0; partial < 2; partial++) begin
+        fill_page_data(5'd2, 4'd0);
+        read_page(5'd2, 4'd0);
+        wait_idle();
+        page   = model.page_of(5'd2, 4'd0);
+        target = 7'(rnd_range(0, 7));
+        res_queue.push_back('{warp: 5'd2, register: target, half: 0, mask: partial ? 16'h0ff0 : 16'hffff,
+                              data: rnd_half(), instr: -1});
+        while (res_queue.size() > 0)
+          @(negedge clk);
+        if (delay < 0) begin
+          send_spill(5'd2, 4'd0, page);
+          cycles(-delay);
+          res_queue.push_back('{warp: 5'd2, register: target, half: 1, mask: partial ? 16'hf00f : 16'hffff,
+                                data: rnd_half(), instr: -1});
+        end else begin
+          res_queue.push_back('{warp: 5'd2, register: target, half: 1, mask: partial ? 16'hf00f : 16'hffff,
+                                data: rnd_half(), instr: -1});
+          cycles(delay);
+          send_spill(5'd2, 4'd0, page);
+        end
+        wait_idle();
+        read_page(5'd2, 4'd0);
+        replay_retry = 1;
+        wait_idle();
+        replay_retry = 0;
+        read_register(5'd2, target);
+        wait_idle();
+        variants++;
+      end
+    end
+    $display("spill between halves: %0d variants, %0d acknowledged, %0d refused, %0d fills", variants,
+             evt_count[EVT_SPILL_ACK], evt_count[EVT_SPILL_REFUSE], evt_count[EVT_FILL]);
+    if (evt_count[EVT_SPILL_ACK] < variants / 2)
+      fail("too few spills acknowledged between result halves");
+  endtask
+
+  // Release while a result write is in flight
+  task automatic test_release_inflight();
+    logic [4:0] page;
+    evt_ready_pct = 100;
+    set_pool(0, 32);
+    for (int variant = 0; variant < 12; variant++) begin
+      fill_page_data(5'd4, 4'd2);
+      page = model.page_of(5'd4, 4'd2);
+      if (variant % 3 == 2) begin
+        res_queue.push_back('{warp: 5'd4, register: 7'(16 + variant % 8), half: 1'(variant), mask: rnd_mask(),
+                              data: rnd_half(), instr: -1});
+      end else begin
+        write_register(5'd4, 7'(16 + variant % 8), rnd_half(), rnd_half(), variant % 3 ? rnd_mask() : 16'hffff,
+                       rnd_mask());
+      end
+      blocked[4][2] = 1;
+      while (res_queue.size() > 1)
+        @(negedge clk);
+      cycles(variant % 4);
+      rel_queue.push_back('{warp: 5'd4, pages: 16'h0004});
+      wait_idle();
+      free_pages = free_pages.find(x) with (x != page);
+      for (int b = 0; b < 16; b++)
+        mem_queue.push_back('{write: 0, page: page, beat: 4'(b), mask: '0, wdata: '0, kind: MEM_CHECK, warp: 5'd4,
+                              vpage: 4'd2, expect_data: released_data[b], expect_known: 1});
+      wait_idle();
+      cycles(20);
+      for (int b = 0; b < 16; b++)
+        mem_queue.push_back('{write: 0, page: page, beat: 4'(b), mask: '0, wdata: '0, kind: MEM_CHECK, warp: 5'd4,
+                              vpage: 4'd2, expect_data: released_data[b], expect_known: 1});
+      wait_idle();
+      free_pages.push_back(page);
+      read_page(5'd4, 4'd2);
+      wait_idle();
+    end
+    expect_events(EVT_FREE, 12, "releases with writes in flight");
+  endtask
+
+  // Release held off while a page clears, fills or spills
+  task automatic test_release_held();
+    logic [4:0] page;
+    int ready_edge;
+    evt_ready_pct = 100;
+    set_pool(0, 32);
+
+    // Clearing: grant held back
+    grant_delay = 60;
+    write_register(5'd6, 7'd40, rnd_half(), rnd_half());
+    while (evt_count[EVT_FAULT] == 0)
+      @(negedge clk);
+    blocked[6][5] = 1;
+    rel_queue.push_back('{warp: 5'd6, pages: 16'h0020});
+    cycles(40);
+    if (evt_count[EVT_FREE] != 0)
+      fail("release acted while its page was clearing");
+    wait_idle();
+    expect_events(EVT_FREE, 1, "release after clearing");
+    grant_delay = 0;
+
+    // Filling: fill held back
+    for (int variant = 0; variant < 3; variant++) begin
+      fill_page_data(5'd6, 4'd2);
+      page = model.page_of(5'd6, 4'd2);
+      send_spill(5'd6, 4'd2, page);
+      wait_idle();
+      if (model.state_of(5'd6, 4'd2) != M_SPILLED)
+        fail("spill of a resident page was not acknowledged");
+      fill_hold = 80;
+      if (variant == 2)
+        res_queue.push_back('{warp: 5'd6, register: 7'd17, half: 1, mask: 16'h00ff, data: rnd_half(), instr: -1});
+      else
+        read_register(5'd6, 7'd19);
+      while (evt_count[EVT_FILL] == variant)
+        @(negedge clk);
+      blocked[6][2] = 1;
+      rel_queue.push_back('{warp: 5'd6, pages: 16'h0004 | (variant == 1 ? 16'h0100 : 16'h0000)});
+      cycles(60);
+      if (evt_count[EVT_FREE] != 1 + variant)
+        fail("release acted while its page was filling");
+      wait_idle();
+      fill_hold = 0;
+      expect_events(EVT_FREE, 2 + variant, "release after filling");
+    end
+
+    // Spilling: release at each distance from the command
+    for (int delay = 0; delay < 8; delay++) begin
+      fill_page_data(5'd6, 4'd3);
+      read_page(5'd6, 4'd3);
+      wait_idle();
+      page = model.page_of(5'd6, 4'd3);
+      send_spill(5'd6, 4'd3, page);
+      while (cmd_queue.size() > 0)
+        @(negedge clk);
+      cycles(delay);
+      blocked[6][3] = 1;
+      rel_queue.push_back('{warp: 5'd6, pages: 16'h0008});
+      wait_idle();
+      if (model.state_of(5'd6, 4'd3) != M_UNMAPPED)
+        fail("release during a spill left the entry mapped");
+    end
+    $display("release held: %0d frees, %0d drops, %0d spills acknowledged, %0d refused", evt_count[EVT_FREE],
+             evt_count[EVT_DROP], evt_count[EVT_SPILL_ACK], evt_count[EVT_SPILL_REFUSE]);
+  endtask
+
+  // Warp slots at and above WARP_SLOTS
+  task automatic test_warp_range();
+    evt_ready_pct = 100;
+    set_pool(0, 32);
+    fill_page_data(5'd0, 4'd0);
+    fill_page_data(5'(SLOTS - 1), 4'd0);
+    for (int k = 0; k < 48; k++) begin
+      logic [4:0] warp;
+      warp = 5'(rnd_range(SLOTS, 31));
+      case (k % 4)
+        0: read_register(warp, 7'(rnd_range(0, 7)));
+        1: write_register(warp, 7'(rnd_range(0, 7)), rnd_half(), rnd_half(), rnd_mask(), rnd_mask());
+        2: rel_queue.push_back('{warp: warp, pages: 16'(rnd()) | 16'h0001});
+        default: begin
+          read_register(5'd0, 7'(rnd_range(0, 7)));
+          read_register(5'(SLOTS - 1), 7'(rnd_range(0, 7)));
+        end
+      endcase
+      if (k % 8 == 7)
+        wait_idle();
+    end
+    wait_idle();
+    read_page(5'd0, 4'd0);
+    read_page(5'(SLOTS - 1), 4'd0);
+    wait_idle();
+    expect_events(EVT_ERROR, 36, "out-of-range results and releases");
+    expect_events(EVT_FAULT, 2, "faults");
+    if (model.errors_expected() != 0)
+      fail("EVT_ERROR events missing");
+  endtask
+
+  // Reset in mid-traffic and an access in the first cycle after it
+  task automatic test_reset_traffic();
+    for (int round = 0; round < 4; round++) begin
+      random_setup();
+      gen_on = 1;
+      cycles(rnd_range(300, 1500));
+      gen_on = 0;
+      reset_check(round == 0 ? 16 : rnd_range(16, 40), 0);
+      first_access_check();
+    end
+  endtask
+
+  // Minimum reset from a random start state
+  task automatic test_reset_min();
+    for (int round = 0; round < 4; round++) begin
+      if (round > 0) begin
+        random_setup();
+        gen_on = 1;
+        cycles(rnd_range(100, 1200));
+        gen_on = 0;
+      end
+      reset_check(16, 1);
+      first_access_check();
+    end
+  endtask
+
+  task automatic random_setup();
+    gen_warps     = 3;
+    gen_vpages    = 3;
+    gen_req_pct   = 45;
+    gen_res_pct   = 35;
+    gen_rel_pct   = 2;
+    gen_mem_pct   = 25;
+    gen_spill_pct = 2;
+    gen_bad_pct   = 3;
+    evt_ready_pct = 70;
+    auto_spill    = 1;
+    grant_delay   = rnd_range(0, 4);
+    set_pool(0, 5);
+    tile_pages.push_back(5'd29);
+    tile_busy[29] = 1;
+    cmd_queue.push_back('{op: CMD_CLEAR, warp: '0, vpage: '0, page: 5'd29});
+  endtask
+
+  // Reset of a given length; garbage on every input if asked
+  task automatic reset_check(int length, bit garbage);
+    @(negedge clk);
+    rst_n       = 1'b0;
+    reset_start = edge_count;
+    reset_end   = -1;
+    bench_clear();
+    for (int k = 0; k < length; k++) begin
+      if (garbage)
+        drive_garbage();
+      @(negedge clk);
+    end
+    rst_n     = 1'b1;
+    reset_end = edge_count;
+    q_req_valid   <= 1'b0;
+    q_res_valid   <= 1'b0;
+    q_rel_valid   <= 1'b0;
+    mem_req_valid <= 1'b0;
+    pg_cmd_valid  <= 1'b0;
+    pg_evt_ready  <= 1'b0;
+  endtask
+
+  task automatic drive_garbage();
+    q_req_valid   <= 1'(rnd());
+    q_req_warp    <= 5'(rnd());
+    q_req_reg     <= 7'(rnd());
+    q_req_tag     <= 5'(rnd());
+    q_res_valid   <= 1'(rnd());
+    q_res_warp    <= 5'(rnd());
+    q_res_reg     <= 7'(rnd());
+    q_res_half    <= 1'(rnd());
+    q_res_mask    <= 16'(rnd());
+    q_res_data    <= rnd_half();
+    q_rel_valid   <= 1'(rnd());
+    q_rel_warp    <= 5'(rnd());
+    q_rel_pages   <= 16'(rnd());
+    mem_req_valid <= 1'(rnd());
+    mem_req_write <= 1'(rnd());
+    mem_req_page  <= 5'(rnd());
+    mem_req_beat  <= 4'(rnd());
+    mem_req_mask  <= 16'(rnd());
+    mem_req_wdata <= rnd_half();
+    mem_req_tag   <= 7'(rnd());
+    pg_cmd_valid  <= 1'(rnd());
+    pg_cmd_op     <= 3'(rnd());
+    pg_cmd_warp   <= 5'(rnd());
+    pg_cmd_vpage  <= 4'(rnd());
+    pg_cmd_page   <= 5'(rnd());
+    pg_evt_ready  <= 1'(rnd());
+  endtask
+
+  // Transfers presented from the first cycle after reset are taken at E+4
+  task automatic first_access_check();
+    logic [511:0] data;
+    int release_at;
+    release_at = reset_end;
+    set_pool(10, 18);
+    tile_pages.delete();
+    evt_ready_pct = 100;
+    data = rnd_half();
+    rng_state = rng_state ^ 64'(reset_end);
+    q_req_valid   <= 1'b1;
+    q_req_warp    <= 5'd1;
+    q_req_reg     <= 7'd9;
+    q_req_tag     <= 5'd3;
+    req_shown     = '{warp: 5'd1, register: 7'd9, instr: -1};
+    req_queue.push_back(req_shown);
+    q_res_valid   <= 1'b1;
+    q_res_warp    <= 5'd2;
+    q_res_reg     <= 7'd20;
+    q_res_half    <= 1'b0;
+    q_res_mask    <= 16'hffff;
+    q_res_data    <= data;
+    res_shown     = '{warp: 5'd2, register: 7'd20, half: 1'b0, mask: 16'hffff, data: data, instr: -1};
+    res_queue.push_back(res_shown);
+    mem_req_valid <= 1'b1;
+    mem_req_write <= 1'b1;
+    mem_req_page  <= 5'd31;
+    mem_req_beat  <= 4'd5;
+    mem_req_mask  <= 16'hffff;
+    mem_req_wdata <= data;
+    mem_req_tag   <= mem_tag_next;
+    mem_shown     = '{write: 1, page: 5'd31, beat: 4'd5, mask: 16'hffff, wdata: data, kind: MEM_TILE, warp: '0,
+                      vpage: '0, expect_data: '0, expect_known: 0};
+    mem_queue.push_back(mem_shown);
+    pg_cmd_valid  <= 1'b1;
+    pg_cmd_op     <= CMD_CLEAR;
+    pg_cmd_warp   <= '0;
+    pg_cmd_vpage  <= '0;
+    pg_cmd_page   <= 5'd30;
+    cmd_shown     = '{op: CMD_CLEAR, warp: '0, vpage: '0, page: 5'd30};
+    cmd_queue.push_back(cmd_shown);
+    tile_busy[30] = 1;
+    pg_evt_ready  <= 1'b1;
+
+    // Readies low until E+3, every transfer taken at E+4
+    expect_first_accept = 1;
+    while (edge_count <= release_at + 4)
+      @(negedge clk);
+    expect_first_accept = 0;
+    if (last_accept_edge != release_at + 4)
+      fail($sformatf("first transfers accepted at %0d, expected E+4 = %0d", last_accept_edge, release_at + 4));
+    wait_idle();
+    write_register(5'd2, 7'd21, rnd_half(), rnd_half());
+    read_register(5'd2, 7'd20);
+    read_register(5'd1, 7'd9);
+    mem_queue.push_back('{write: 0, page: 5'd31, beat: 4'd5, mask: '0, wdata: '0, kind: MEM_TILE, warp: '0, vpage: '0,
+                          expect_data: '0, expect_known: 0});
+    res_queue.push_back('{warp: 5'd2, register: 7'd20, half: 1'b1, mask: 16'hffff, data: rnd_half(), instr: -1});
+    wait_idle();
+    settle_page(5'd2, 4'd2);
+    read_page(5'd2, 4'd2);
+    wait_idle();
+  endtask
+
+  // ==========================================================================
+  // Sequencer and watchdog
+  // ==========================================================================
+  initial begin
+    rst_n         = 1'b0;
+    scan_en       = 1'b0;
+    scan_in       = '0;
+    reset_start   = 0;
+    reset_end     = -1;
+    expect_first_accept = 0;
+    failed        = 0;
+    edge_count    = 0;
+    mem_tag_next  = '0;
+    agent_on      = 1;
+    auto_spill    = 0;
+    grant_delay   = 0;
+    fill_hold     = 0;
+    gen_on        = 0;
+    replay_retry  = 0;
+    latency_limit = 0;
+    latency_min   = 1000;
+    latency_max   = 0;
+    evt_ready_pct = 100;
+    victim_cursor = 0;
+    rel_ready_seen   = 0;
+    last_accept_edge = 0;
+    window_start     = 0;
+    window_done      = 0;
+    instr_done       = 0;
+    q_req_valid   = 1'b0;
+    q_res_valid   = 1'b0;
+    q_rel_valid   = 1'b0;
+    mem_req_valid = 1'b0;
+    pg_cmd_valid  = 1'b0;
+    pg_evt_ready  = 1'b0;
+    q_req_warp = '0; q_req_reg = '0; q_req_tag = '0;
+    q_res_warp = '0; q_res_reg = '0; q_res_half = '0; q_res_mask = '0; q_res_data = '0;
+    q_rel_warp = '0; q_rel_pages = '0;
+    mem_req_write = '0; mem_req_page = '0; mem_req_beat = '0; mem_req_mask = '0; mem_req_wdata = '0; mem_req_tag = '0;
+    pg_cmd_op = '0; pg_cmd_warp = '0; pg_cmd_vpage = '0; pg_cmd_page = '0;
+    #0;
+    rng_state = 64'h9e3779b97f4a7c15 ^ (64'(seed) * 64'h2545f4914f6cdd1d);
+    void'(rnd());
+    model = new(SLOTS);
+
+    if (test_name == "reset_min") begin
+      reset_check(16, 1);
+      first_access_check();
+    end else begin
+      reset_dut(20);
+    end
+
+    case (test_name)
+      "workload":         test_workload();
+      "random":           test_random(12000);
+      "latency":          test_latency();
+      "realloc":          test_realloc();
+      "spill_split":      test_spill_split();
+      "release_inflight": test_release_inflight();
+      "release_held":     test_release_held();
+      "warp_range":       test_warp_range();
+      "reset_traffic":    test_reset_traffic();
+      "reset_min":        test_reset_min();
+      default:            fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle();
+    if (!failed) begin
+      $display("test %s: %0d edges", test_name, edge_count);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  always @(posedge clk)
+    if (edge_count > 120000)
+      fail("watchdog: run did not finish");
+
+endmodule

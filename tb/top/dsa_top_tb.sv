@@ -1,0 +1,2356 @@
+// ----------------------------------------------------------------------------
+// dsa_top_tb.sv
+// Self-checking testbench of the allocator top
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module dsa_top_tb;
+
+  import dsa_top_model_pkg::*;
+  import dsa_top_tb_pkg::*;
+
+  // ==========================================================================
+  // Item types
+  // ==========================================================================
+
+  localparam int MODE_STRICT   = 1;
+  localparam int MODE_LATENCY  = 2;
+  localparam int MODE_WORKLOAD = 4;
+  localparam int MODE_ANY      = 8;
+
+  typedef struct {
+    int warp;
+    int register_index;
+    int mode;
+    int instruction;
+    int operand;
+    int retries;
+  } read_item_t;
+
+  typedef struct {
+    bit         busy;
+    read_item_t item;
+    int         accept_cycle;
+  } read_slot_t;
+
+  typedef struct {
+    int           warp;
+    int           register_index;
+    bit           half;
+    logic [15:0]  mask;
+    logic [511:0] data;
+    int           instruction;
+  } result_item_t;
+
+  typedef struct {
+    int          warp;
+    logic [15:0] pages;
+  } release_item_t;
+
+  typedef struct {
+    bit           write;
+    int           vpage;
+    int           beat;
+    logic [15:0]  mask;
+    logic [511:0] data;
+    int           mode;
+    int           retries;
+  } ls_item_t;
+
+  typedef struct {
+    bit       busy;
+    ls_item_t item;
+    int       accept_cycle;
+  } ls_slot_t;
+
+  typedef struct {
+    int           warp;
+    int           source[2];
+    int           destination;
+    logic [1023:0] operand[2];
+    int           operands_back;
+  } instruction_t;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real  period_ns;
+  int   cycle;
+  bit   aclk_edge;
+  logic clk;
+  logic aclk;
+  logic rst_n;
+  logic aresetn;
+
+  initial begin
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    cycle     = 0;
+    clk       = 1'b0;
+    aclk      = 1'b0;
+    aclk_edge = 0;
+    forever begin
+      #(period_ns / 2.0);
+      cycle++;
+      aclk_edge = !aclk_edge;
+      clk = 1'b1;
+      if (aclk_edge)
+        aclk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      if (!aclk_edge)
+        aclk = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic         q_req_valid [4];
+  logic         q_req_ready [4];
+  logic [4:0]   q_req_warp [4];
+  logic [6:0]   q_req_reg [4];
+  logic [4:0]   q_req_tag [4];
+  logic         q_opd_valid [4];
+  logic [4:0]   q_opd_tag [4];
+  logic [1:0]   q_opd_status [4];
+  logic [511:0] q_opd_lo [4];
+  logic [511:0] q_opd_hi [4];
+  logic         q_res_valid [4];
+  logic         q_res_ready [4];
+  logic [4:0]   q_res_warp [4];
+  logic [6:0]   q_res_reg [4];
+  logic         q_res_half [4];
+  logic [15:0]  q_res_mask [4];
+  logic [511:0] q_res_data [4];
+  logic         q_rel_valid [4];
+  logic         q_rel_ready [4];
+  logic [4:0]   q_rel_warp [4];
+  logic [15:0]  q_rel_pages [4];
+
+  logic         ls_req_valid;
+  logic         ls_req_ready;
+  logic         ls_req_op;
+  logic [5:0]   ls_req_vpage;
+  logic [3:0]   ls_req_beat;
+  logic [15:0]  ls_req_mask;
+  logic [511:0] ls_req_wdata;
+  logic [5:0]   ls_req_tag;
+  logic         ls_rsp_valid;
+  logic [5:0]   ls_rsp_tag;
+  logic [1:0]   ls_rsp_status;
+  logic [511:0] ls_rsp_rdata;
+
+  logic         l1_spill_valid;
+  logic         l1_spill_last;
+  logic         l1_spill_type;
+  logic [255:0] l1_spill_data;
+  logic         l1_spill_credit;
+  logic         l1_spill_req_credit;
+  logic         l1_fill_valid;
+  logic         l1_fill_last;
+  logic [255:0] l1_fill_data;
+  logic         l1_fill_credit;
+
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [11:0]  axi_awaddr;
+  logic [2:0]   axi_awprot;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [11:0]  axi_araddr;
+  logic [2:0]   axi_arprot;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+
+  logic         scan_en;
+  logic [17:0]  scan_in;
+  logic [17:0]  scan_out;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  dsa_top dut (
+    .clk                 (clk),
+    .aclk                (aclk),
+    .rst_n               (rst_n),
+    .aresetn             (aresetn),
+    .scan_en             (scan_en),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out),
+    .q0_req_valid        (q_req_valid[0]),
+    .q0_req_ready        (q_req_ready[0]),
+    .q0_req_warp         (q_req_warp[0]),
+    .q0_req_reg          (q_req_reg[0]),
+    .q0_req_tag          (q_req_tag[0]),
+    .q0_opd_valid        (q_opd_valid[0]),
+    .q0_opd_tag          (q_opd_tag[0]),
+    .q0_opd_status       (q_opd_status[0]),
+    .q0_opd_lo           (q_opd_lo[0]),
+    .q0_opd_hi           (q_opd_hi[0]),
+    .q0_res_valid        (q_res_valid[0]),
+    .q0_res_ready        (q_res_ready[0]),
+    .q0_res_warp         (q_res_warp[0]),
+    .q0_res_reg          (q_res_reg[0]),
+    .q0_res_half         (q_res_half[0]),
+    .q0_res_mask         (q_res_mask[0]),
+    .q0_res_data         (q_res_data[0]),
+    .q0_rel_valid        (q_rel_valid[0]),
+    .q0_rel_ready        (q_rel_ready[0]),
+    .q0_rel_warp         (q_rel_warp[0]),
+    .q0_rel_pages        (q_rel_pages[0]),
+    .q1_req_valid        (q_req_valid[1]),
+    .q1_req_ready        (q_req_ready[1]),
+    .q1_req_warp         (q_req_warp[1]),
+    .q1_req_reg          (q_req_reg[1]),
+    .q1_req_tag          (q_req_tag[1]),
+    .q1_opd_valid        (q_opd_valid[1]),
+    .q1_opd_tag          (q_opd_tag[1]),
+    .q1_opd_status       (q_opd_status[1]),
+    .q1_opd_lo           (q_opd_lo[1]),
+    .q1_opd_hi           (q_opd_hi[1]),
+    .q1_res_valid        (q_res_valid[1]),
+    .q1_res_ready        (q_res_ready[1]),
+    .q1_res_warp         (q_res_warp[1]),
+    .q1_res_reg          (q_res_reg[1]),
+    .q1_res_half         (q_res_half[1]),
+    .q1_res_mask         (q_res_mask[1]),
+    .q1_res_data         (q_res_data[1]),
+    .q1_rel_valid        (q_rel_valid[1]),
+    .q1_rel_ready        (q_rel_ready[1]),
+    .q1_rel_warp         (q_rel_warp[1]),
+    .q1_rel_pages        (q_rel_pages[1]),
+    .q2_req_valid        (q_req_valid[2]),
+    .q2_req_ready        (q_req_ready[2]),
+    .q2_req_warp         (q_req_warp[2]),
+    .q2_req_reg          (q_req_reg[2]),
+    .q2_req_tag          (q_req_tag[2]),
+    .q2_opd_valid        (q_opd_valid[2]),
+    .q2_opd_tag          (q_opd_tag[2]),
+    .q2_opd_status       (q_opd_status[2]),
+    .q2_opd_lo           (q_opd_lo[2]),
+    .q2_opd_hi           (q_opd_hi[2]),
+    .q2_res_valid        (q_res_valid[2]),
+    .q2_res_ready        (q_res_ready[2]),
+    .q2_res_warp         (q_res_warp[2]),
+    .q2_res_reg          (q_res_reg[2]),
+    .q2_res_half         (q_res_half[2]),
+    .q2_res_mask         (q_res_mask[2]),
+    .q2_res_data         (q_res_data[2]),
+    .q2_rel_valid        (q_rel_valid[2]),
+    .q2_rel_ready        (q_rel_ready[2]),
+    .q2_rel_warp         (q_rel_warp[2]),
+    .q2_rel_pages        (q_rel_pages[2]),
+    .q3_req_valid        (q_req_valid[3]),
+    .q3_req_ready        (q_req_ready[3]),
+    .q3_req_warp         (q_req_warp[3]),
+    .q3_req_reg          (q_req_reg[3]),
+    .q3_req_tag          (q_req_tag[3]),
+    .q3_opd_valid        (q_opd_valid[3]),
+    .q3_opd_tag          (q_opd_tag[3]),
+    .q3_opd_status       (q_opd_status[3]),
+    .q3_opd_lo           (q_opd_lo[3]),
+    .q3_opd_hi           (q_opd_hi[3]),
+    .q3_res_valid        (q_res_valid[3]),
+    .q3_res_ready        (q_res_ready[3]),
+    .q3_res_warp         (q_res_warp[3]),
+    .q3_res_reg          (q_res_reg[3]),
+    .q3_res_half         (q_res_half[3]),
+    .q3_res_mask         (q_res_mask[3]),
+    .q3_res_data         (q_res_data[3]),
+    .q3_rel_valid        (q_rel_valid[3]),
+    .q3_rel_ready        (q_rel_ready[3]),
+    .q3_rel_warp         (q_rel_warp[3]),
+    .q3_rel_pages        (q_rel_pages[3]),
+    .ls_req_valid        (ls_req_valid),
+    .ls_req_ready        (ls_req_ready),
+    .ls_req_op           (ls_req_op),
+    .ls_req_vpage        (ls_req_vpage),
+    .ls_req_beat         (ls_req_beat),
+    .ls_req_mask         (ls_req_mask),
+    .ls_req_wdata        (ls_req_wdata),
+    .ls_req_tag          (ls_req_tag),
+    .ls_rsp_valid        (ls_rsp_valid),
+    .ls_rsp_tag          (ls_rsp_tag),
+    .ls_rsp_status       (ls_rsp_status),
+    .ls_rsp_rdata        (ls_rsp_rdata),
+    .l1_spill_valid      (l1_spill_valid),
+    .l1_spill_last       (l1_spill_last),
+    .l1_spill_type       (l1_spill_type),
+    .l1_spill_data       (l1_spill_data),
+    .l1_spill_credit     (l1_spill_credit),
+    .l1_spill_req_credit (l1_spill_req_credit),
+    .l1_fill_valid       (l1_fill_valid),
+    .l1_fill_last        (l1_fill_last),
+    .l1_fill_data        (l1_fill_data),
+    .l1_fill_credit      (l1_fill_credit),
+    .axi_awvalid         (axi_awvalid),
+    .axi_awready         (axi_awready),
+    .axi_awaddr          (axi_awaddr),
+    .axi_awprot          (axi_awprot),
+    .axi_wvalid          (axi_wvalid),
+    .axi_wready          (axi_wready),
+    .axi_wdata           (axi_wdata),
+    .axi_wstrb           (axi_wstrb),
+    .axi_bvalid          (axi_bvalid),
+    .axi_bready          (axi_bready),
+    .axi_bresp           (axi_bresp),
+    .axi_arvalid         (axi_arvalid),
+    .axi_arready         (axi_arready),
+    .axi_araddr          (axi_araddr),
+    .axi_arprot          (axi_arprot),
+    .axi_rvalid          (axi_rvalid),
+    .axi_rready          (axi_rready),
+    .axi_rdata           (axi_rdata),
+    .axi_rresp           (axi_rresp)
+  );
+
+  // ==========================================================================
+  // L1 and model
+  // ==========================================================================
+
+  dsa_top_model model;
+
+  dsa_top_tb_l1 l1 (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .cycle            (cycle),
+    .spill_valid      (l1_spill_valid),
+    .spill_last       (l1_spill_last),
+    .spill_type       (l1_spill_type),
+    .spill_data       (l1_spill_data),
+    .spill_credit     (l1_spill_credit),
+    .spill_req_credit (l1_spill_req_credit),
+    .fill_valid       (l1_fill_valid),
+    .fill_last        (l1_fill_last),
+    .fill_data        (l1_fill_data),
+    .fill_credit      (l1_fill_credit)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  // Quadrant agents
+  read_item_t    read_queue [4][$];
+  read_slot_t    read_slots [4][32];
+  bit            request_shown [4];
+  int            request_tag [4];
+  result_item_t  result_queue [4][$];
+  bit            result_shown [4];
+  release_item_t release_queue [4][$];
+  bit            release_shown [4];
+  int            release_accept_cycle [4];
+  bit            release_waiting [4];
+  int            stall_percent;
+
+  // Load/store agent
+  ls_item_t      ls_queue [$];
+  ls_slot_t      ls_slots [64];
+  bit            ls_shown;
+  int            ls_tag;
+  int            ls_vpage_busy [64];
+
+  // Workload
+  instruction_t  instructions [4][int];
+  int            window_start;
+  int            window_end;
+  int            window_count [4];
+  int            request_stalls [4];
+  int            result_stalls [4];
+  int            idle_cycles [4];
+
+  // Random traffic bookkeeping
+  int            vpage_busy [int];
+  bit            vpage_releasing [int];
+
+  // Reset tracking
+  int            core_reset_start;
+  int            core_reset_end;
+  int            axi_reset_start;
+  int            axi_reset_end;
+  bit            core_in_reset;
+  bit            axi_in_reset;
+  bit            hold_valids_in_reset;
+  int            first_request_accept [4];
+  int            first_result_accept [4];
+  int            first_release_accept [4];
+  int            first_ls_accept;
+  int            first_fill_credit;
+
+  // Counters seen by the bench
+  int            reads_accepted;
+  int            read_retries;
+  int            ls_accepted_total;
+  int            ls_retries_total;
+  int            ls_accept_edges [$];
+  bit            random_inputs;
+  bit            exact_axi_timing;
+  bit            quiet_now;
+  logic [3:0]    write_strobe;
+
+  string         test_name;
+  int unsigned   seed;
+  int            watchdog_cycles;
+
+  // ==========================================================================
+  // Sampling at the rising edge of clk
+  // ==========================================================================
+
+  function automatic bit register_response_ok(int quadrant, read_slot_t slot,
+                                              logic [511:0] low, logic [511:0] high);
+    return model.half_matches(quadrant, slot.item.warp, slot.item.register_index, 0,
+                              slot.accept_cycle, low)
+        && model.half_matches(quadrant, slot.item.warp, slot.item.register_index, 1,
+                              slot.accept_cycle, high);
+  endfunction
+
+  task automatic take_operand(int quadrant, read_slot_t slot, logic [1023:0] value);
+    int id;
+    id = slot.item.instruction;
+    instructions[quadrant][id].operand[slot.item.operand] = value;
+    instructions[quadrant][id].operands_back++;
+    if (instructions[quadrant][id].operands_back == 2) begin
+      for (int half = 0; half < 2; half++)
+        result_queue[quadrant].push_back('{
+          warp:           instructions[quadrant][id].warp,
+          register_index: instructions[quadrant][id].destination,
+          half:           1'(half),
+          mask:           16'hFFFF,
+          data:           instructions[quadrant][id].operand[0][half*512 +: 512]
+                          ^ {instructions[quadrant][id].operand[1][half*512 +: 480], 32'(id)},
+          instruction:    id});
+    end
+  endtask
+
+  function automatic void window_statistics(int quadrant);
+    if (cycle < window_start || cycle >= window_end)
+      return;
+    if (q_req_valid[quadrant] && q_req_ready[quadrant] !== 1'b1)
+      request_stalls[quadrant]++;
+    if (q_res_valid[quadrant] && q_res_ready[quadrant] !== 1'b1)
+      result_stalls[quadrant]++;
+    if (!q_req_valid[quadrant] && !q_res_valid[quadrant])
+      idle_cycles[quadrant]++;
+  endfunction
+
+  task automatic sample_quadrant(int quadrant);
+    read_slot_t   slot;
+    read_item_t   item;
+    result_item_t result;
+    int           tag;
+    int           latency;
+
+    // Request accepted
+    if (q_req_valid[quadrant] && q_req_ready[quadrant] === 1'b1) begin
+      item = read_queue[quadrant].pop_front();
+      read_slots[quadrant][request_tag[quadrant]] = '{1, item, cycle};
+      request_shown[quadrant] = 0;
+      reads_accepted++;
+      if (first_request_accept[quadrant] < 0)
+        first_request_accept[quadrant] = cycle;
+    end
+
+    // Operand response
+    if (q_opd_valid[quadrant] === 1'b1) begin
+      tag = int'(q_opd_tag[quadrant]);
+      slot = read_slots[quadrant][tag];
+      if (!slot.busy || slot.accept_cycle < 0) begin
+        fail($sformatf("cycle %0d: quadrant %0d response with tag %0d, which is not outstanding", cycle, quadrant, tag));
+      end else begin
+        read_slots[quadrant][tag].busy = 0;
+        latency = cycle - slot.accept_cycle;
+        if (latency < 6)
+          fail($sformatf("cycle %0d: quadrant %0d response %0d cycles after its request, earlier than E+6", cycle, quadrant, latency));
+        if ((slot.item.mode & MODE_LATENCY) && latency != 6)
+          fail($sformatf("cycle %0d: quadrant %0d uncontended response after %0d cycles, expected 6", cycle, quadrant, latency));
+        if (slot.item.warp >= SLOTS_SURELY_OUT) begin
+          if (q_opd_status[quadrant] !== STATUS_ERROR || q_opd_lo[quadrant] !== '0 || q_opd_hi[quadrant] !== '0)
+            fail($sformatf("cycle %0d: quadrant %0d warp %0d status %0d, expected ERROR with zero data",
+                           cycle, quadrant, slot.item.warp, q_opd_status[quadrant]));
+        end else if (q_opd_status[quadrant] === STATUS_OK) begin
+          if (!register_response_ok(quadrant, slot, q_opd_lo[quadrant], q_opd_hi[quadrant]))
+            fail($sformatf("cycle %0d: quadrant %0d warp %0d r%0d (read accepted %0d) data %h_%h, model %h",
+                           cycle, quadrant, slot.item.warp, slot.item.register_index, slot.accept_cycle,
+                           q_opd_hi[quadrant][31:0], q_opd_lo[quadrant][31:0],
+                           model.read_register(quadrant, slot.item.warp, slot.item.register_index)));
+          if (slot.item.mode & MODE_WORKLOAD)
+            take_operand(quadrant, slot, {q_opd_hi[quadrant], q_opd_lo[quadrant]});
+        end else if (q_opd_status[quadrant] === STATUS_RETRY) begin
+          read_retries++;
+          if (q_opd_lo[quadrant] !== '0 || q_opd_hi[quadrant] !== '0)
+            fail($sformatf("cycle %0d: quadrant %0d RETRY with non-zero data", cycle, quadrant));
+          if (slot.item.mode & MODE_STRICT)
+            fail($sformatf("cycle %0d: quadrant %0d warp %0d r%0d answered RETRY on a resident page",
+                           cycle, quadrant, slot.item.warp, slot.item.register_index));
+          item = slot.item;
+          item.retries++;
+          if (item.retries > 2000)
+            fail($sformatf("cycle %0d: quadrant %0d warp %0d r%0d retried 2000 times", cycle, quadrant, item.warp, item.register_index));
+          else if (!(item.mode & MODE_ANY))
+            read_queue[quadrant].push_back(item);
+        end else begin
+          fail($sformatf("cycle %0d: quadrant %0d warp %0d r%0d status %b", cycle, quadrant,
+                         slot.item.warp, slot.item.register_index, q_opd_status[quadrant]));
+        end
+      end
+    end
+
+    // Result half accepted
+    if (q_res_valid[quadrant] && q_res_ready[quadrant] === 1'b1) begin
+      result = result_queue[quadrant].pop_front();
+      model.write_result(quadrant, result.warp, result.register_index, result.half, result.mask,
+                         result.data, cycle);
+      result_shown[quadrant] = 0;
+      if (first_result_accept[quadrant] < 0)
+        first_result_accept[quadrant] = cycle;
+      if (result.instruction >= 0 && result.half) begin
+        instructions[quadrant].delete(result.instruction);
+        if (cycle >= window_start && cycle < window_end)
+          window_count[quadrant]++;
+      end
+    end
+
+    // Release accepted, and acted once ready rises again
+    if (release_waiting[quadrant] && q_rel_ready[quadrant] === 1'b1
+        && cycle >= release_accept_cycle[quadrant] + 8)
+      release_waiting[quadrant] = 0;
+    if (q_rel_valid[quadrant] && q_rel_ready[quadrant] === 1'b1) begin
+      model.release_pages(quadrant, release_queue[quadrant][0].warp, release_queue[quadrant][0].pages);
+      void'(release_queue[quadrant].pop_front());
+      release_shown[quadrant] = 0;
+      release_waiting[quadrant] = 1;
+      release_accept_cycle[quadrant] = cycle;
+      if (first_release_accept[quadrant] < 0)
+        first_release_accept[quadrant] = cycle;
+    end
+  endtask
+
+  function automatic logic [15:0] tg_key(int vpage);
+    return tg_page_key(vpage < 32 ? KIND_THREADGROUP : KIND_TILE, vpage);
+  endfunction
+
+  task automatic sample_load_store();
+    ls_slot_t slot;
+    ls_item_t item;
+    int       tag;
+    int       key;
+
+    if (ls_req_valid && ls_req_ready === 1'b1) begin
+      item = ls_queue.pop_front();
+      ls_slots[ls_tag] = '{1, item, cycle};
+      ls_shown = 0;
+      ls_accepted_total++;
+      ls_accept_edges.push_back(cycle);
+      model.ls_accepted();
+      if (first_ls_accept < 0)
+        first_ls_accept = cycle;
+      if (item.write) begin
+        key = item.vpage * 16 + item.beat;
+        l1.pending_tg_write_data[key] = item.data;
+        l1.pending_tg_write_mask[key] = item.mask;
+      end
+    end
+
+    if (ls_rsp_valid === 1'b1) begin
+      tag = int'(ls_rsp_tag);
+      slot = ls_slots[tag];
+      if (!slot.busy || slot.accept_cycle < 0) begin
+        fail($sformatf("cycle %0d: load/store response with tag %0d, which is not outstanding", cycle, tag));
+      end else begin
+        ls_slots[tag].busy = 0;
+        item = slot.item;
+        if (item.write) begin
+          key = item.vpage * 16 + item.beat;
+          l1.pending_tg_write_data.delete(key);
+          l1.pending_tg_write_mask.delete(key);
+        end
+        if (ls_rsp_status === STATUS_OK) begin
+          if (item.write) begin
+            if (ls_rsp_rdata !== '0)
+              fail_once("write response data", $sformatf("cycle %0d: load/store write to vpage %0d beat %0d answered OK with data %h, expected zero",
+                             cycle, item.vpage, item.beat, ls_rsp_rdata[63:0]));
+            model.ls_write(item.vpage, item.beat, item.mask, item.data);
+          end else if (ls_rsp_rdata !== model.ls_read(item.vpage, item.beat)) begin
+            foreach (model.tg_beats[key])
+              if (model.tg_beats[key] === ls_rsp_rdata && ls_rsp_rdata !== '0)
+                $display("cycle %0d: the data read from vpage %0d beat %0d is the model's vpage %0d beat %0d",
+                         cycle, item.vpage, item.beat, key / 16, key % 16);
+            fail($sformatf("cycle %0d: load/store read of vpage %0d beat %0d gave %h, model %h (page spilled to L1 %0d beats, filled %0d times)",
+                           cycle, item.vpage, item.beat, ls_rsp_rdata[63:0], model.ls_read(item.vpage, item.beat)[63:0],
+                           l1.beats_received.exists(int'(tg_key(item.vpage))) ? l1.beats_received[int'(tg_key(item.vpage))] : 0,
+                           l1.fills_of_key.exists(int'(tg_key(item.vpage))) ? l1.fills_of_key[int'(tg_key(item.vpage))] : 0));
+          end
+          ls_vpage_busy[item.vpage]--;
+        end else if (ls_rsp_status === STATUS_RETRY) begin
+          ls_retries_total++;
+          model.ls_retried();
+          if (ls_rsp_rdata !== '0)
+            fail($sformatf("cycle %0d: load/store RETRY with non-zero data", cycle));
+          if (item.mode & MODE_STRICT)
+            fail($sformatf("cycle %0d: load/store access to vpage %0d answered RETRY on a resident page", cycle, item.vpage));
+          item.retries++;
+          if (item.retries > 2000) begin
+            fail($sformatf("cycle %0d: load/store access to vpage %0d retried 2000 times", cycle, item.vpage));
+            ls_vpage_busy[item.vpage]--;
+          end else
+            ls_queue.push_back(item);
+        end else begin
+          fail($sformatf("cycle %0d: load/store status %b", cycle, ls_rsp_status));
+          ls_vpage_busy[item.vpage]--;
+        end
+      end
+    end
+  endtask
+
+  // Every ready and credit output low while the logic behind it is in reset
+  task automatic check_reset_outputs();
+    bit quadrant_window;
+    bit top_window;
+    if (core_reset_start >= 0 && core_reset_start < 4 && cycle < core_reset_start + 8)
+      return;
+    quadrant_window = core_reset_start >= 0 && cycle >= core_reset_start + 5
+                      && (core_in_reset || cycle <= core_reset_end + 5);
+    top_window      = core_reset_start >= 0 && cycle >= core_reset_start + 2
+                      && (core_in_reset || cycle <= core_reset_end + 6);
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      if (quadrant_window) begin
+        if (q_req_ready[quadrant] !== 1'b0 || q_res_ready[quadrant] !== 1'b0 || q_rel_ready[quadrant] !== 1'b0)
+          fail_once("quadrant ready in reset", $sformatf("cycle %0d: quadrant %0d ready %b%b%b while its partition is in reset (rst_n low at %0d)",
+                         cycle, quadrant, q_req_ready[quadrant], q_res_ready[quadrant], q_rel_ready[quadrant],
+                         core_reset_start));
+        if (q_opd_valid[quadrant] !== 1'b0)
+          fail_once("quadrant ready in reset", $sformatf("cycle %0d: quadrant %0d operand valid while its partition is in reset", cycle, quadrant));
+      end
+    if (top_window) begin
+      if (ls_req_ready !== 1'b0)
+        fail($sformatf("cycle %0d: ls_req_ready high while the core is in reset", cycle));
+      if (l1_fill_credit !== 1'b0)
+        fail($sformatf("cycle %0d: l1_fill_credit high while the core is in reset", cycle));
+      if (ls_rsp_valid !== 1'b0 || l1_spill_valid !== 1'b0)
+        fail($sformatf("cycle %0d: load/store response or spill beat while the core is in reset", cycle));
+    end
+    if (aclk_edge && ((core_reset_start >= 0 && cycle >= core_reset_start + 4 && (core_in_reset || cycle <= core_reset_end + 6))
+                      || (axi_reset_start >= 0 && cycle >= axi_reset_start + 2 && axi_in_reset)))
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)
+        fail_once("axi ready in reset", $sformatf("cycle %0d: AXI ready %b%b%b during a reset (rst_n low at %0d, aresetn low at %0d)",
+                       cycle, axi_awready, axi_wready, axi_arready, core_reset_start, axi_reset_start));
+  endtask
+
+  always @(posedge clk) begin
+
+    // Reset edges
+    if (!rst_n && !core_in_reset) begin
+      core_in_reset    = 1;
+      core_reset_start = cycle;
+    end
+    if (rst_n && core_in_reset) begin
+      core_in_reset  = 0;
+      core_reset_end = cycle;
+      $display("cycle %0d: rst_n released after %0d cycles", cycle, cycle - core_reset_start);
+      model.core_reset();
+      for (int quadrant = 0; quadrant < 4; quadrant++) begin
+        first_request_accept[quadrant] = -1;
+        first_result_accept[quadrant]  = -1;
+        first_release_accept[quadrant] = -1;
+      end
+      first_ls_accept   = -1;
+      first_fill_credit = -1;
+      vpage_busy.delete();
+      vpage_releasing.delete();
+    end
+    if (aclk_edge && !aresetn && !axi_in_reset) begin
+      axi_in_reset    = 1;
+      axi_reset_start = cycle;
+    end
+    if (aclk_edge && aresetn && axi_in_reset) begin
+      axi_in_reset  = 0;
+      axi_reset_end = cycle;
+      model.axi_reset();
+    end
+
+    check_reset_outputs();
+
+    if (core_in_reset) begin
+      if (!hold_valids_in_reset)
+        flush_core_agents();
+    end else begin
+      for (int quadrant = 0; quadrant < 4; quadrant++) begin
+        window_statistics(quadrant);
+        sample_quadrant(quadrant);
+      end
+      sample_load_store();
+      if (l1_fill_credit === 1'b1 && first_fill_credit < 0)
+        first_fill_credit = cycle;
+    end
+    quiet_now = agents_quiet();
+  end
+
+  function automatic void flush_core_agents();
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      read_queue[quadrant].delete();
+      result_queue[quadrant].delete();
+      release_queue[quadrant].delete();
+      instructions[quadrant].delete();
+      for (int tag = 0; tag < 32; tag++)
+        read_slots[quadrant][tag].busy = 0;
+      request_shown[quadrant]   = 0;
+      result_shown[quadrant]    = 0;
+      release_shown[quadrant]   = 0;
+      release_waiting[quadrant] = 0;
+    end
+    ls_queue.delete();
+    foreach (ls_slots[tag])
+      ls_slots[tag].busy = 0;
+    foreach (ls_vpage_busy[vpage])
+      ls_vpage_busy[vpage] = 0;
+    ls_shown = 0;
+  endfunction
+
+  // ==========================================================================
+  // Driving at the falling edge of clk
+  // ==========================================================================
+
+  function automatic int free_read_tag(int quadrant);
+    for (int tag = 0; tag < 32; tag++)
+      if (!read_slots[quadrant][tag].busy)
+        return tag;
+    return -1;
+  endfunction
+
+  function automatic int free_ls_tag();
+    for (int tag = 0; tag < 64; tag++)
+      if (!ls_slots[tag].busy)
+        return tag;
+    return -1;
+  endfunction
+
+  task automatic drive_random_inputs();
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      q_req_valid[quadrant] <= 1'(random_word());
+      q_req_warp[quadrant]  <= 5'(random_word());
+      q_req_reg[quadrant]   <= 7'(random_word());
+      q_req_tag[quadrant]   <= 5'(random_word());
+      q_res_valid[quadrant] <= 1'(random_word());
+      q_res_warp[quadrant]  <= 5'(random_word());
+      q_res_reg[quadrant]   <= 7'(random_word());
+      q_res_half[quadrant]  <= 1'(random_word());
+      q_res_mask[quadrant]  <= 16'(random_word());
+      q_res_data[quadrant]  <= random_half();
+      q_rel_valid[quadrant] <= 1'(random_word());
+      q_rel_warp[quadrant]  <= 5'(random_word());
+      q_rel_pages[quadrant] <= 16'(random_word());
+    end
+    ls_req_valid <= 1'(random_word());
+    ls_req_op    <= 1'(random_word());
+    ls_req_vpage <= 6'(random_word());
+    ls_req_beat  <= 4'(random_word());
+    ls_req_mask  <= 16'(random_word());
+    ls_req_wdata <= random_half();
+    ls_req_tag   <= 6'(random_word());
+  endtask
+
+  task automatic drive_quadrant(int quadrant);
+    int tag;
+    if (!request_shown[quadrant] && read_queue[quadrant].size() > 0 && !random_chance(stall_percent)) begin
+      tag = free_read_tag(quadrant);
+      if (tag >= 0) begin
+        request_shown[quadrant] = 1;
+        request_tag[quadrant]   = tag;
+        read_slots[quadrant][tag].busy = 1;
+        read_slots[quadrant][tag].accept_cycle = -1;
+      end
+    end
+    q_req_valid[quadrant] <= request_shown[quadrant];
+    if (request_shown[quadrant]) begin
+      q_req_warp[quadrant] <= 5'(read_queue[quadrant][0].warp);
+      q_req_reg[quadrant]  <= 7'(read_queue[quadrant][0].register_index);
+      q_req_tag[quadrant]  <= 5'(request_tag[quadrant]);
+    end
+
+    if (!result_shown[quadrant] && result_queue[quadrant].size() > 0 && !random_chance(stall_percent))
+      result_shown[quadrant] = 1;
+    q_res_valid[quadrant] <= result_shown[quadrant];
+    if (result_shown[quadrant]) begin
+      q_res_warp[quadrant] <= 5'(result_queue[quadrant][0].warp);
+      q_res_reg[quadrant]  <= 7'(result_queue[quadrant][0].register_index);
+      q_res_half[quadrant] <= result_queue[quadrant][0].half;
+      q_res_mask[quadrant] <= result_queue[quadrant][0].mask;
+      q_res_data[quadrant] <= result_queue[quadrant][0].data;
+    end
+
+    if (!release_shown[quadrant] && release_queue[quadrant].size() > 0 && !random_chance(stall_percent))
+      release_shown[quadrant] = 1;
+    q_rel_valid[quadrant] <= release_shown[quadrant];
+    if (release_shown[quadrant]) begin
+      q_rel_warp[quadrant]  <= 5'(release_queue[quadrant][0].warp);
+      q_rel_pages[quadrant] <= release_queue[quadrant][0].pages;
+    end
+  endtask
+
+  task automatic drive_load_store();
+    int tag;
+    if (!ls_shown && ls_queue.size() > 0 && !random_chance(stall_percent)) begin
+      tag = free_ls_tag();
+      if (tag >= 0) begin
+        ls_shown = 1;
+        ls_tag   = tag;
+        ls_slots[tag].busy = 1;
+        ls_slots[tag].accept_cycle = -1;
+      end
+    end
+    ls_req_valid <= ls_shown;
+    if (ls_shown) begin
+      ls_req_op    <= ls_queue[0].write;
+      ls_req_vpage <= 6'(ls_queue[0].vpage);
+      ls_req_beat  <= 4'(ls_queue[0].beat);
+      ls_req_mask  <= ls_queue[0].mask;
+      ls_req_wdata <= ls_queue[0].data;
+      ls_req_tag   <= 6'(ls_tag);
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (random_inputs)
+      drive_random_inputs();
+    else begin
+      for (int quadrant = 0; quadrant < 4; quadrant++)
+        drive_quadrant(quadrant);
+      drive_load_store();
+    end
+  end
+
+  // ==========================================================================
+  // AXI4-Lite master
+  // ==========================================================================
+
+  // AXI inputs change half a clk cycle after an aclk rising edge
+  task automatic axi_step();
+    @(posedge clk);
+    while (!aclk_edge)
+      @(posedge clk);
+  endtask
+
+  task automatic axi_drive_point();
+    @(negedge clk);
+  endtask
+
+  task automatic axi_write_bus(input logic [11:0] address, input logic [31:0] data,
+                               output logic [1:0] response, output int accept_edge);
+    bit address_done;
+    bit data_done;
+    int start;
+    int response_edge;
+    address_done = 0;
+    data_done    = 0;
+    axi_step();
+    axi_drive_point();
+    axi_awvalid = 1'b1;
+    axi_awaddr  = address;
+    axi_awprot  = 3'(random_word());
+    axi_wvalid  = 1'b1;
+    axi_wdata   = data;
+    axi_wstrb   = write_strobe;
+    start = cycle;
+    while (!(address_done && data_done)) begin
+      axi_step();
+      if (!aresetn) begin
+        response    = 2'bxx;
+        accept_edge = -1;
+        axi_drive_point();
+        axi_awvalid = 1'b0;
+        axi_wvalid  = 1'b0;
+        return;
+      end
+      if (axi_awvalid && axi_awready === 1'b1)
+        address_done = 1;
+      if (axi_wvalid && axi_wready === 1'b1)
+        data_done = 1;
+      accept_edge = cycle;
+      if (cycle - start > 4000) begin
+        fail($sformatf("cycle %0d: AXI write to %h not accepted", cycle, address));
+        return;
+      end
+      axi_drive_point();
+      if (address_done)
+        axi_awvalid = 1'b0;
+      if (data_done)
+        axi_wvalid = 1'b0;
+    end
+    axi_bready = 1'b1;
+    do begin
+      axi_step();
+      if (!aresetn) begin
+        response = 2'bxx;
+        axi_drive_point();
+        axi_bready = 1'b0;
+        return;
+      end
+      if (cycle - accept_edge > 4000) begin
+        fail($sformatf("cycle %0d: AXI write to %h never answered", cycle, address));
+        return;
+      end
+    end while (axi_bvalid !== 1'b1);
+    response      = axi_bresp;
+    response_edge = cycle;
+    if (exact_axi_timing && response_edge != accept_edge + 6 && !(address == ADDR_TG_RELEASE))
+      fail_once("write response time", $sformatf("cycle %0d: AXI write accepted at %0d answered at %0d, expected %0d",
+                     cycle, accept_edge, response_edge, accept_edge + 6));
+    axi_drive_point();
+    axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_read_bus(input logic [11:0] address, output logic [31:0] data,
+                              output logic [1:0] response, output int accept_edge);
+    int start;
+    axi_step();
+    axi_drive_point();
+    axi_arvalid = 1'b1;
+    axi_araddr  = address;
+    axi_arprot  = 3'(random_word());
+    start = cycle;
+    do begin
+      axi_step();
+      if (!aresetn) begin
+        axi_drive_point();
+        axi_arvalid = 1'b0;
+        data        = 'x;
+        response    = 2'bxx;
+        accept_edge = -1;
+        return;
+      end
+      if (cycle - start > 4000) begin
+        fail($sformatf("cycle %0d: AXI read of %h not accepted", cycle, address));
+        return;
+      end
+    end while (axi_arready !== 1'b1);
+    accept_edge = cycle;
+    axi_drive_point();
+    axi_arvalid = 1'b0;
+    axi_rready  = 1'b1;
+    do begin
+      axi_step();
+      if (!aresetn) begin
+        axi_drive_point();
+        axi_rready = 1'b0;
+        data       = 'x;
+        response   = 2'bxx;
+        return;
+      end
+    end while (axi_rvalid !== 1'b1);
+    data     = axi_rdata;
+    response = axi_rresp;
+    if (exact_axi_timing && cycle != accept_edge + 4)
+      fail($sformatf("cycle %0d: AXI read accepted at %0d answered at %0d, expected %0d",
+                     cycle, accept_edge, cycle, accept_edge + 4));
+    axi_drive_point();
+    axi_rready = 1'b0;
+  endtask
+
+  // One process owns the bus, so the bus code exists once
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } axi_command_t;
+
+  axi_command_t axi_commands [$];
+  int           axi_issued;
+  int           axi_completed;
+  logic [31:0]  axi_result_data [int];
+  logic [1:0]   axi_result_response [int];
+  int           axi_result_edge [int];
+  event         axi_kick;
+  event         axi_finished;
+
+  initial begin
+    axi_command_t command;
+    logic [31:0]  data;
+    logic [1:0]   response;
+    int           accept_edge;
+    axi_issued    = 0;
+    axi_completed = 0;
+    forever begin
+      while (axi_commands.size() == 0)
+        @(axi_kick);
+      command = axi_commands.pop_front();
+      data = command.data;
+      if (command.write)
+        axi_write_bus(command.address, command.data, response, accept_edge);
+      else
+        axi_read_bus(command.address, data, response, accept_edge);
+      axi_result_data[axi_completed]     = data;
+      axi_result_response[axi_completed] = response;
+      axi_result_edge[axi_completed]     = accept_edge;
+      axi_completed++;
+      ->axi_finished;
+    end
+  end
+
+  task automatic axi_access(input bit write, input logic [11:0] address, inout logic [31:0] data,
+                            output logic [1:0] response, output int accept_edge);
+    int ticket;
+    ticket = axi_issued++;
+    axi_commands.push_back('{write, address, data});
+    ->axi_kick;
+    while (axi_completed <= ticket)
+      @(axi_finished);
+    data        = axi_result_data[ticket];
+    response    = axi_result_response[ticket];
+    accept_edge = axi_result_edge[ticket];
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
+                           output logic [1:0] response, output int accept_edge);
+    logic [31:0] value;
+    value = data;
+    axi_access(1, address, value, response, accept_edge);
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data,
+                          output logic [1:0] response, output int accept_edge);
+    data = '0;
+    axi_access(0, address, data, response, accept_edge);
+  endtask
+
+  task automatic csr_write(logic [11:0] address, logic [31:0] data);
+    logic [1:0] response;
+    int         edge_number;
+    axi_write(address, data, response, edge_number);
+    if (response !== (model.csr_decoded(address) ? RESP_OKAY : RESP_DECERR))
+      fail($sformatf("cycle %0d: AXI write to %h answered %b", cycle, address, response));
+    if (address == ADDR_CTRL && response === RESP_OKAY)
+      model.ctrl = data & 32'h1;
+  endtask
+
+  task automatic csr_read(logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    int         edge_number;
+    axi_read(address, data, response, edge_number);
+    if (response !== (model.csr_decoded(address) ? RESP_OKAY : RESP_DECERR))
+      fail($sformatf("cycle %0d: AXI read of %h answered %b", cycle, address, response));
+  endtask
+
+  task automatic csr_expect(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    csr_read(address, data);
+    if (data !== expected)
+      fail($sformatf("cycle %0d: %s read %h, expected %h", cycle, what, data, expected));
+  endtask
+
+  task automatic check_counters();
+    csr_expect(ADDR_CNT_FAULT, model.cnt_fault, "CNT_FAULT");
+    csr_expect(ADDR_CNT_FILL, model.cnt_fill, "CNT_FILL");
+    csr_expect(ADDR_CNT_SPILL, model.cnt_spill, "CNT_SPILL");
+    csr_expect(ADDR_CNT_LS, model.cnt_ls, "CNT_LS");
+    csr_expect(ADDR_CNT_RETRY, model.cnt_ls_retry, "CNT_LS_RETRY");
+    csr_expect(ADDR_ERR_LOG, model.err_log_value(), "ERR_LOG");
+    csr_expect(ADDR_ERR_INFO, {27'd0, model.err_warp}, "ERR_INFO");
+  endtask
+
+  task automatic check_free_pages();
+    for (int part = 0; part < 4; part++)
+      csr_expect(ADDR_FREE_PAGES + 12'(4 * part), model.free_pages[part],
+                 $sformatf("FREE_PAGES_%0d", part));
+  endtask
+
+  // ==========================================================================
+  // Stimulus helpers
+  // ==========================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  function automatic bit agents_quiet();
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      if (read_queue[quadrant].size() > 0 || result_queue[quadrant].size() > 0
+          || release_queue[quadrant].size() > 0 || release_waiting[quadrant])
+        return 0;
+      for (int tag = 0; tag < 32; tag++)
+        if (read_slots[quadrant][tag].busy)
+          return 0;
+    end
+    if (ls_queue.size() > 0)
+      return 0;
+    foreach (ls_slots[tag])
+      if (ls_slots[tag].busy)
+        return 0;
+    return l1.idle();
+  endfunction
+
+  task automatic wait_quiet(int limit = 20000);
+    int start;
+    int quiet_for;
+    start     = cycle;
+    quiet_for = 0;
+    while (quiet_for < 24) begin
+      @(posedge clk);
+      #0;
+      quiet_for = quiet_now ? quiet_for + 1 : 0;
+      if (cycle - start > limit) begin
+        fail($sformatf("cycle %0d: traffic did not drain within %0d cycles (queues %0d %0d %0d %0d, load/store %0d, L1 idle %b)",
+                       cycle, limit, read_queue[0].size() + result_queue[0].size() + release_queue[0].size(),
+                       read_queue[1].size() + result_queue[1].size() + release_queue[1].size(),
+                       read_queue[2].size() + result_queue[2].size() + release_queue[2].size(),
+                       read_queue[3].size() + result_queue[3].size() + release_queue[3].size(),
+                       ls_queue.size(), l1.idle()));
+        return;
+      end
+    end
+  endtask
+
+  // Load/store accesses answered, other traffic may go on
+  task automatic wait_ls_done();
+    int start;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      #0;
+      if (cycle - start > 20000) begin
+        fail($sformatf("cycle %0d: load/store accesses not answered within 20000 cycles", cycle));
+        return;
+      end
+    end while (!ls_idle());
+  endtask
+
+  function automatic bit ls_idle();
+    if (ls_queue.size() > 0)
+      return 0;
+    foreach (ls_slots[tag])
+      if (ls_slots[tag].busy)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic read_register(int quadrant, int warp, int register_index, int mode = 0);
+    read_queue[quadrant].push_back('{warp, register_index, mode, -1, 0, 0});
+  endtask
+
+  task automatic write_register(int quadrant, int warp, int register_index, bit half,
+                                logic [15:0] mask, logic [511:0] data);
+    result_queue[quadrant].push_back('{warp, register_index, half, mask, data, -1});
+  endtask
+
+  task automatic write_full_register(int quadrant, int warp, int register_index);
+    write_register(quadrant, warp, register_index, 0, 16'hFFFF, random_half());
+    write_register(quadrant, warp, register_index, 1, 16'hFFFF, random_half());
+  endtask
+
+  task automatic release_vpages(int quadrant, int warp, logic [15:0] pages);
+    release_queue[quadrant].push_back('{warp, pages});
+  endtask
+
+  task automatic ls_access(bit write, int vpage, int beat, logic [15:0] mask,
+                           logic [511:0] data, int mode = 0);
+    ls_vpage_busy[vpage]++;
+    ls_queue.push_back('{write, vpage, beat, mask, data, mode, 0});
+  endtask
+
+  // Read every register and threadgroup beat the model holds
+  task automatic read_back_all(int mode = 0);
+    int quadrant;
+    int warp;
+    int vpage;
+    foreach (model.vpage_mapped[key])
+      if (model.vpage_mapped[key]) begin
+        quadrant = key / 512;
+        warp     = (key / 16) % 32;
+        vpage    = key % 16;
+        for (int row = 0; row < 8; row++)
+          if (row == 7 || model.registers.exists(register_key(quadrant, warp, vpage * 8 + row)))
+            read_register(quadrant, warp, vpage * 8 + row, mode);
+      end
+    wait_quiet(40000);
+
+    // One page at a time, so that replays do not evict each other
+    foreach (model.tg_mapped[tg_vpage])
+      if (model.tg_mapped[tg_vpage]) begin
+        for (int beat = 0; beat < 16; beat++)
+          if (beat == 15 || model.tg_beats.exists(tg_vpage * 16 + beat))
+            ls_access(0, tg_vpage, beat, 16'h0, '0, mode);
+        wait_ls_done();
+      end
+  endtask
+
+  task automatic tg_release(int vpage);
+    logic [1:0] response;
+    int         edge_number;
+    axi_write(ADDR_TG_RELEASE, 32'h100 | vpage, response, edge_number);
+    if (response !== RESP_OKAY)
+      fail($sformatf("cycle %0d: TG_RELEASE of %0d answered %b", cycle, vpage, response));
+    else
+      model.tg_release(vpage);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Core reset held for exactly the given number of sampling edges
+  task automatic core_reset(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles)
+      @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // AXI reset held for exactly the given number of aclk edges
+  task automatic axi_reset(int aclk_cycles);
+    @(negedge clk);
+    while (!aclk_edge)
+      @(negedge clk);
+    aresetn = 1'b0;
+    repeat (2 * aclk_cycles)
+      @(negedge clk);
+    aresetn = 1'b1;
+  endtask
+
+  task automatic wait_core_ready();
+    int start;
+    start = cycle;
+    while (core_in_reset || cycle < core_reset_end + 8) begin
+      @(posedge clk);
+      if (cycle - start > 1000) begin
+        fail("core reset never completed");
+        return;
+      end
+    end
+  endtask
+
+  // First reset from a random start, every input random until the reset ends
+  task automatic power_on_reset();
+    random_inputs = 1;
+    rst_n   = 1'b0;
+    aresetn = 1'b0;
+    repeat (20 + random_below(8))
+      @(negedge clk);
+    random_inputs = 0;
+    @(negedge clk);
+    rst_n   = 1'b1;
+    while (!aclk_edge)
+      @(negedge clk);
+    aresetn = 1'b1;
+    wait_core_ready();
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Workload
+  // --------------------------------------------------------------------------
+
+  function automatic int slowest_window_count();
+    int lowest;
+    lowest = window_count[0];
+    for (int quadrant = 1; quadrant < 4; quadrant++)
+      if (window_count[quadrant] < lowest)
+        lowest = window_count[quadrant];
+    return lowest;
+  endfunction
+
+  task automatic issue_instructions(int quadrant);
+    int id;
+    int source;
+    id = 0;
+    while (cycle < window_end) begin
+      @(posedge clk);
+      #0;
+      if (cycle % 3 == 0 && instructions[quadrant].size() < 12) begin
+        source = random_below(32);
+        instructions[quadrant][id] = '{
+          warp:          id % 3,
+          source:        '{source, (source + 1 + random_below(31)) % 32},
+          destination:   32 + id % 32,
+          operand:       '{'0, '0},
+          operands_back: 0};
+        for (int operand = 0; operand < 2; operand++)
+          read_queue[quadrant].push_back('{id % 3, instructions[quadrant][id].source[operand],
+                                           MODE_WORKLOAD | MODE_STRICT, id, operand, 0});
+        id++;
+      end
+    end
+  endtask
+
+  task automatic uncontended_reads(int warp, int first_register);
+    for (int index = 0; index < 6; index++) begin
+      for (int quadrant = 0; quadrant < 4; quadrant++)
+        read_register(quadrant, warp, first_register + 9 * index, MODE_STRICT | MODE_LATENCY);
+      wait_cycles(12);
+    end
+    wait_quiet();
+  endtask
+
+  task automatic test_workload();
+    int figure;
+
+    // Uncontended latency on unmapped pages
+    uncontended_reads(0, 0);
+
+    // Threadgroup pages first, one at a time so that placement is exact
+    for (int vpage = 0; vpage < 32; vpage++) begin
+      ls_access(1, vpage, 0, 16'hFFFF, random_half());
+      wait_ls_done();
+    end
+    check_free_pages();
+
+    // Register pages: warps 0 to 2, virtual pages 0 to 7 in every quadrant
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      for (int warp = 0; warp < 3; warp++)
+        for (int vpage = 0; vpage < 8; vpage++)
+          write_full_register(quadrant, warp, vpage * 8);
+    wait_quiet();
+    check_free_pages();
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      for (int warp = 0; warp < 3; warp++)
+        for (int register_index = 0; register_index < 32; register_index++)
+          write_full_register(quadrant, warp, register_index);
+    wait_quiet();
+
+    // Uncontended latency on resident pages
+    uncontended_reads(1, 2);
+
+    // Sustained two-source instructions
+    window_start = cycle + 300;
+    window_end   = window_start + 3000;
+    fork
+      issue_instructions(0);
+      issue_instructions(1);
+      issue_instructions(2);
+      issue_instructions(3);
+    join
+    wait_quiet();
+    figure = slowest_window_count() * 1000 / (window_end - window_start);
+    $display("FIGURE instr_per_kcycle %0d", figure);
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      $display("quadrant %0d: %0d instructions, %0d request stalls, %0d result stalls, %0d idle cycles in %0d",
+               quadrant, window_count[quadrant], request_stalls[quadrant], result_stalls[quadrant],
+               idle_cycles[quadrant], window_end - window_start);
+    if (figure < 330)
+      fail($sformatf("slowest quadrant completed %0d instructions per 1000 cycles, below 330", figure));
+
+    // Nothing spilled, every page in use
+    if (l1.spill_messages != 0)
+      fail($sformatf("%0d pages spilled under a load that fits the pool", l1.spill_messages));
+    read_back_all(MODE_STRICT);
+    check_free_pages();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Random traffic
+  // --------------------------------------------------------------------------
+
+  int  error_quadrant;
+  bit  traffic_running;
+  bit  tg_releasing [64];
+
+  function automatic bit warp_idle(int quadrant, int warp);
+    for (int index = 0; index < read_queue[quadrant].size(); index++)
+      if (read_queue[quadrant][index].warp == warp)
+        return 0;
+    for (int index = 0; index < result_queue[quadrant].size(); index++)
+      if (result_queue[quadrant][index].warp == warp)
+        return 0;
+    for (int tag = 0; tag < 32; tag++)
+      if (read_slots[quadrant][tag].busy && read_slots[quadrant][tag].item.warp == warp)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic random_quadrant(int quadrant, int operations, int warps, int vpages);
+    int          choice;
+    int          warp;
+    int          vpage;
+    int          register_index;
+    logic [15:0] pages;
+    bit          blocked;
+    for (int step = 0; step < operations && traffic_running; step++) begin
+      wait_cycles(1 + random_below(3));
+      if (release_queue[quadrant].size() == 0 && !release_waiting[quadrant])
+        foreach (vpage_releasing[key])
+          if (key / 512 == quadrant)
+            vpage_releasing.delete(key);
+      while (read_queue[quadrant].size() > 6 || result_queue[quadrant].size() > 6)
+        wait_cycles(1);
+      choice         = random_below(100);
+      warp           = random_below(warps);
+      vpage          = random_below(vpages);
+      register_index = vpage * 8 + random_below(8);
+      blocked        = vpage_releasing.exists(vpage_key(quadrant, warp, vpage));
+      if (choice < 45) begin
+        if (!blocked)
+          read_register(quadrant, warp, register_index);
+      end else if (choice < 88) begin
+        if (!blocked)
+          case (random_below(6))
+            0:       write_register(quadrant, warp, register_index, 1'(random_word()),
+                                    random_mask(), random_half());
+            1: begin
+              write_register(quadrant, warp, register_index, 1, random_mask(), random_half());
+              write_register(quadrant, warp, register_index, 0, random_mask(), random_half());
+            end
+            default: begin
+              write_register(quadrant, warp, register_index, 0, random_mask(), random_half());
+              write_register(quadrant, warp, register_index, 1, random_mask(), random_half());
+            end
+          endcase
+      end else if (choice < 95) begin
+        if (warp_idle(quadrant, warp) && release_queue[quadrant].size() == 0 && !release_waiting[quadrant]) begin
+          pages = 16'(random_word()) & ((1 << vpages) - 1);
+          for (int page = 0; page < 16; page++)
+            if (pages[page])
+              vpage_releasing[vpage_key(quadrant, warp, page)] = 1;
+          release_vpages(quadrant, warp, pages);
+        end
+      end else if (quadrant == error_quadrant) begin
+        warp = SLOTS_SURELY_OUT + random_below(8);
+        if (random_chance(50))
+          read_register(quadrant, warp, register_index);
+        else
+          write_register(quadrant, warp, register_index, 1'(random_word()), random_mask(), random_half());
+      end else begin
+        read_register(quadrant, 4 + random_below(SLOTS_SURELY_VALID - 4), random_below(128));
+      end
+    end
+  endtask
+
+  function automatic int random_tg_vpage();
+    return random_chance(70) ? random_below(8) : 32 + random_below(4);
+  endfunction
+
+  task automatic random_load_store(int operations);
+    int vpage;
+    for (int step = 0; step < operations && traffic_running; step++) begin
+      wait_cycles(1 + random_below(4));
+      vpage = random_tg_vpage();
+      if (ls_vpage_busy[vpage] == 0 && !tg_releasing[vpage])
+        ls_access(1'(random_word()), vpage, random_below(16), random_mask(), random_half());
+    end
+  endtask
+
+  task automatic random_tg_releases(int count);
+    int vpage;
+    for (int step = 0; step < count && traffic_running; step++) begin
+      wait_cycles(300 + random_below(300));
+      vpage = random_tg_vpage();
+      tg_releasing[vpage] = 1;
+      while (ls_vpage_busy[vpage] != 0)
+        wait_cycles(1);
+      tg_release(vpage);
+      tg_releasing[vpage] = 0;
+    end
+  endtask
+
+  task automatic random_traffic(int operations, bit with_tg_releases);
+    traffic_running = 1;
+    fork
+      random_quadrant(0, operations, 4, 14);
+      random_quadrant(1, operations, 4, 14);
+      random_quadrant(2, operations, 4, 14);
+      random_quadrant(3, operations, 4, 14);
+      random_load_store(operations);
+      if (with_tg_releases)
+        random_tg_releases(3);
+    join
+    traffic_running = 0;
+  endtask
+
+  task automatic release_everything();
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      for (int warp = 0; warp < 4; warp++)
+        release_vpages(quadrant, warp, 16'hFFFF);
+    wait_quiet();
+    foreach (model.tg_mapped[vpage])
+      if (model.tg_mapped[vpage])
+        tg_release(vpage);
+    for (int part = 0; part < 4; part++)
+      csr_expect(ADDR_FREE_PAGES + 12'(4 * part), 32, $sformatf("FREE_PAGES_%0d after releasing everything", part));
+  endtask
+
+  task automatic configure_l1_for_seed();
+    case (seed % 3)
+      0: begin
+        l1.data_depth     = 1;
+        l1.request_depth  = 1;
+        l1.drain_interval = 4;
+        l1.serve_delay    = 6;
+        l1.fill_gap_pct   = 40;
+      end
+      1: begin
+        l1.data_depth     = 8;
+        l1.request_depth  = 2;
+        l1.drain_interval = 1;
+        l1.serve_delay    = 2;
+      end
+      default: begin
+        l1.data_depth     = 3;
+        l1.request_depth  = 1;
+        l1.drain_interval = 2;
+        l1.serve_delay    = 4;
+        l1.fill_gap_pct   = 20;
+        stall_percent     = 25;
+      end
+    endcase
+  endtask
+
+  task automatic test_random();
+    error_quadrant = int'(seed % 4);
+    configure_l1_for_seed();
+    core_reset(16);
+    wait_core_ready();
+    random_traffic(200, 1);
+    wait_quiet(40000);
+    stall_percent = 0;
+    read_back_all();
+    check_counters();
+    $display("random seed %0d: %0d reads, %0d read retries, %0d load/store, %0d retries, %0d spills, %0d fills",
+             seed, reads_accepted, read_retries, ls_accepted_total, ls_retries_total,
+             l1.spill_messages, l1.fill_requests);
+    if (l1.spill_messages == 0 || l1.fill_requests == 0)
+      fail("random traffic never spilled and filled a page");
+    release_everything();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  logic rst_history [int];
+
+  always @(posedge clk)
+    rst_history[cycle] = rst_n;
+
+  task automatic core_reset_after(int edges, int length);
+    wait_cycles(edges);
+    core_reset(length);
+  endtask
+
+  task automatic check_first_accepts(string what);
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      if (first_request_accept[quadrant] != core_reset_end + 6)
+        fail($sformatf("%s: quadrant %0d request accepted at E+%0d, expected E+6", what, quadrant,
+                       first_request_accept[quadrant] - core_reset_end));
+      if (first_result_accept[quadrant] != core_reset_end + 6)
+        fail($sformatf("%s: quadrant %0d result accepted at E+%0d, expected E+6", what, quadrant,
+                       first_result_accept[quadrant] - core_reset_end));
+      if (first_release_accept[quadrant] != core_reset_end + 6)
+        fail($sformatf("%s: quadrant %0d release accepted at E+%0d, expected E+6", what, quadrant,
+                       first_release_accept[quadrant] - core_reset_end));
+    end
+    if (first_ls_accept != core_reset_end + 7)
+      fail($sformatf("%s: load/store accepted at E+%0d, expected E+7", what, first_ls_accept - core_reset_end));
+    if (first_fill_credit < core_reset_end + 7)
+      fail($sformatf("%s: first fill credit at E+%0d, before E+7", what, first_fill_credit - core_reset_end));
+  endtask
+
+  // Accesses waiting at every core port when rst_n rises
+  task automatic first_cycle_accesses(int length);
+    logic [31:0] status;
+    logic [1:0]  response;
+    int          accept_edge;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (8)
+      @(negedge clk);
+    hold_valids_in_reset = 1;
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      read_register(quadrant, 0, 5, MODE_STRICT);
+      write_register(quadrant, 1, 9, 0, 16'h00FF, random_half());
+      release_vpages(quadrant, 2, 16'h0001);
+    end
+    ls_access(1, 3, 2, 16'h0F0F, random_half());
+    repeat (length - 8)
+      @(negedge clk);
+    rst_n = 1'b1;
+    @(posedge clk);
+    hold_valids_in_reset = 0;
+    axi_read(ADDR_STATUS, status, response, accept_edge);
+    if (status !== 32'hF1 || response !== RESP_OKAY)
+      fail($sformatf("STATUS after the core reset read %h (%b), expected f1", status, response));
+    if (accept_edge > core_reset_end + 16)
+      fail($sformatf("AXI read after the core reset accepted at E+%0d", accept_edge - core_reset_end));
+    wait_quiet();
+    check_first_accepts("first cycle after rst_n");
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] value;
+    logic [1:0]  response;
+    int          accept_edge;
+
+    // State that the reset must clear
+    for (int beat = 0; beat < 16; beat++)
+      ls_access(1, 3, beat, 16'hFFFF, random_half());
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      write_full_register(quadrant, 0, 5);
+    wait_quiet();
+    csr_write(ADDR_CTRL, 0);
+
+    // Mid-traffic reset, with a counter read crossing it
+    fork
+      random_traffic(100, 0);
+      begin
+        wait_cycles(400);
+        fork
+          axi_read(ADDR_CNT_LS, value, response, accept_edge);
+          core_reset_after(3, 20);
+        join
+        if (response !== RESP_OKAY)
+          fail($sformatf("counter read across the core reset answered %b", response));
+      end
+    join
+    wait_quiet(40000);
+    csr_expect(ADDR_CTRL, 0, "CTRL after the core reset");
+    csr_write(ADDR_CTRL, 1);
+
+    // A spill or fill started while counting was off may still be finishing
+    wait_cycles(200);
+    clear_counters_quietly();
+    read_back_all();
+    check_counters();
+
+    // Store and every other port in the first cycle after the reset
+    for (int beat = 0; beat < 16; beat++)
+      ls_access(1, 3, beat, 16'hFFFF, random_half());
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      write_full_register(quadrant, 0, 5);
+      write_full_register(quadrant, 1, 9);
+    end
+    wait_quiet();
+    first_cycle_accesses(20);
+    read_back_all();
+    for (int beat = 0; beat < 16; beat++)
+      ls_access(0, 3, beat, 16'h0, '0);
+    wait_quiet();
+    check_counters();
+  endtask
+
+  task automatic test_reset_axi();
+    logic [31:0] value;
+    logic [1:0]  response;
+    int          accept_edge;
+    int          start;
+
+    // Mid-traffic AXI reset with accesses in flight
+    fork
+      random_traffic(100, 0);
+      begin
+        wait_cycles(300);
+        fork
+          axi_read(ADDR_CNT_FAULT, value, response, accept_edge);
+          begin
+            wait_cycles(2);
+            axi_reset(10);
+          end
+        join
+        wait_cycles(20);
+        axi_write(ADDR_CTRL, 1, response, accept_edge);
+        wait_cycles(40);
+        fork
+          axi_write(ADDR_ID, 0, response, accept_edge);
+          begin
+            wait_cycles(4);
+            axi_reset(8);
+          end
+        join
+      end
+    join
+    wait_quiet(40000);
+    read_back_all();
+    check_counters();
+
+    // CTRL returns to counters enabled
+    csr_write(ADDR_CTRL, 0);
+    csr_expect(ADDR_CTRL, 0, "CTRL");
+    axi_reset(8);
+    csr_expect(ADDR_CTRL, 1, "CTRL after the AXI reset");
+    for (int index = 0; index < 10; index++)
+      ls_access(0, 40, index, 16'h0, '0);
+    wait_quiet();
+    check_counters();
+
+    // Write and read waiting when aresetn rises
+    axi_step();
+    @(negedge clk);
+    aresetn     = 1'b0;
+    axi_awvalid = 1'b1;
+    axi_awaddr  = ADDR_CTRL;
+    axi_wvalid  = 1'b1;
+    axi_wdata   = 32'h0;
+    axi_arvalid = 1'b1;
+    axi_araddr  = ADDR_ID;
+    repeat (16)
+      @(negedge clk);
+    aresetn = 1'b1;
+    start = cycle;
+    while (axi_awvalid || axi_wvalid || axi_arvalid) begin
+      axi_step();
+      if (axi_awvalid && axi_awready === 1'b1 && axi_wvalid && axi_wready === 1'b1) begin
+        if (cycle <= axi_reset_end || cycle > axi_reset_end + 8)
+          fail($sformatf("write waiting at the AXI reset accepted at EA+%0d, later than EA+8", cycle - axi_reset_end));
+        @(negedge clk);
+        axi_awvalid = 1'b0;
+        axi_wvalid  = 1'b0;
+        axi_bready  = 1'b1;
+        model.ctrl  = 0;
+      end else if (axi_arvalid && axi_arready === 1'b1) begin
+        if (cycle <= axi_reset_end || cycle > axi_reset_end + 8)
+          fail($sformatf("read waiting at the AXI reset accepted at EA+%0d, later than EA+8", cycle - axi_reset_end));
+        @(negedge clk);
+        axi_arvalid = 1'b0;
+        axi_rready  = 1'b1;
+      end
+      if (cycle - start > 100) begin
+        fail("accesses waiting at the AXI reset never accepted");
+        break;
+      end
+    end
+    wait_cycles(20);
+    @(negedge clk);
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    csr_expect(ADDR_CTRL, 0, "CTRL written in the first cycle after the AXI reset");
+    csr_write(ADDR_CTRL, 1);
+    check_counters();
+  endtask
+
+  // Random values on the AXI inputs while aresetn is low
+  task automatic axi_reset_random(int aclk_cycles);
+    @(negedge clk);
+    while (!aclk_edge)
+      @(negedge clk);
+    aresetn = 1'b0;
+    repeat (2 * aclk_cycles) begin
+      axi_awvalid = 1'(random_word());
+      axi_awaddr  = 12'(random_word());
+      axi_wvalid  = 1'(random_word());
+      axi_wdata   = random_word();
+      axi_bready  = 1'(random_word());
+      axi_arvalid = 1'(random_word());
+      axi_araddr  = 12'(random_word());
+      axi_rready  = 1'(random_word());
+      @(negedge clk);
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    axi_bready  = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_rready  = 1'b0;
+    aresetn     = 1'b1;
+  endtask
+
+  // Random values on the core inputs while rst_n is low
+  task automatic core_reset_random(int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    random_inputs = 1;
+    repeat (length - 1)
+      @(negedge clk);
+    random_inputs = 0;
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic short_traffic_check();
+    wait_core_ready();
+    fork
+      random_traffic(25, 0);
+    join
+    wait_quiet(40000);
+    read_back_all();
+    csr_expect(ADDR_STATUS, 32'hF1, "STATUS");
+    csr_expect(ADDR_CTRL, model.ctrl, "CTRL");
+    check_counters();
+  endtask
+
+  task automatic test_reset_min();
+  
+    // Core reset alone, 16 cycles, mid-traffic
+    fork
+      random_traffic(60, 0);
+      begin
+        wait_cycles(200);
+        core_reset_random(16);
+      end
+    join
+    short_traffic_check();
+
+    // AXI reset alone, 8 aclk cycles, mid-traffic
+    fork
+      random_traffic(60, 0);
+      begin
+        wait_cycles(200);
+        axi_reset_random(8);
+      end
+    join
+    short_traffic_check();
+
+    // Both together
+    @(negedge clk);
+    while (!aclk_edge)
+      @(negedge clk);
+    fork
+      core_reset_random(16);
+      axi_reset_random(8);
+    join
+    short_traffic_check();
+
+    // Overlapping, core first
+    fork
+      core_reset_random(16);
+      begin
+        wait_cycles(7);
+        axi_reset_random(8);
+      end
+    join
+    short_traffic_check();
+
+    // Overlapping, AXI first
+    fork
+      axi_reset_random(8);
+      begin
+        wait_cycles(9);
+        core_reset_random(16);
+      end
+    join
+    short_traffic_check();
+  endtask
+
+  int ls_count_base;
+
+  function automatic int ls_accepts_between(int first_edge, int last_edge);
+    int count;
+    count = 0;
+    foreach (ls_accept_edges[index])
+      if (ls_accept_edges[index] >= first_edge && ls_accept_edges[index] <= last_edge)
+        count++;
+    return count;
+  endfunction
+
+  task automatic clear_counters_quietly();
+    csr_write(ADDR_CMD, 32'h1);
+    model.clear_counters();
+    ls_count_base = cycle;
+  endtask
+
+  task automatic stream_ls_reads(int count);
+    for (int index = 0; index < count; index++)
+      ls_queue.push_back('{0, 60, index % 16, 16'h0, '0, 0, 0});
+    ls_vpage_busy[60] += count;
+  endtask
+
+  task automatic test_reset_cross();
+    logic [1:0]  response;
+    int          accept_edge;
+    int          start;
+    int          predicted;
+    logic [31:0] value;
+    int          total;
+    int          after_clear;
+    logic [11:0] address;
+
+    // Core reset at each offset of a CMD or TG_RELEASE write
+    for (int target = 0; target < 2; target++)
+      for (int offset = -3; offset <= 5; offset++) begin
+        wait_core_ready();
+        address = target == 0 ? ADDR_CMD : ADDR_TG_RELEASE;
+        axi_step();
+        start     = cycle;
+        predicted = start + 4;
+        fork
+          axi_write(address, target == 0 ? 32'h1 : 32'h105, response, accept_edge);
+          begin
+            while (cycle < predicted + offset - 1)
+              @(posedge clk);
+            core_reset(16);
+          end
+        join
+        if (accept_edge < 0)
+          fail($sformatf("core reset at W+(%0d): write never accepted", offset));
+        else if (response !== (rst_history[accept_edge + 1] === 1'b0 ? RESP_SLVERR : RESP_OKAY))
+          fail($sformatf("core reset at W+(%0d): write to %h accepted at W+(%0d) answered %b, rst_n at W+1 was %b",
+                         offset, address, accept_edge - predicted, response, rst_history[accept_edge + 1]));
+        wait_core_ready();
+        csr_expect(ADDR_STATUS, 32'hF1, "STATUS after the core reset");
+        check_counters();
+      end
+
+    // CTRL writes act in aclk whatever the core does
+    for (int offset = -3; offset <= 5; offset++) begin
+      wait_core_ready();
+      axi_step();
+      predicted = cycle + 4;
+      fork
+        axi_write(ADDR_CTRL, 32'h1, response, accept_edge);
+        begin
+          while (cycle < predicted + offset - 1)
+            @(posedge clk);
+          core_reset(16);
+        end
+      join
+      if (response !== RESP_OKAY)
+        fail($sformatf("core reset at W+(%0d): CTRL write answered %b", offset, response));
+    end
+    wait_core_ready();
+
+    // AXI reset at each offset of a CMD clear while counted events stream
+    for (int offset = -2; offset <= 4; offset++) begin
+      clear_counters_quietly();
+      stream_ls_reads(60);
+      wait_cycles(10);
+      axi_step();
+      predicted = cycle + 4;
+      fork
+        axi_write(ADDR_CMD, 32'h1, response, accept_edge);
+        begin
+          while (cycle < predicted + 2 * offset - 1)
+            @(posedge clk);
+          axi_reset(8);
+        end
+      join
+      wait_quiet();
+      csr_read(ADDR_CNT_LS, value);
+      total       = ls_accepts_between(ls_count_base, cycle);
+      after_clear = ls_accepts_between(predicted + 3, cycle);
+      if (value != total && value != after_clear)
+        fail($sformatf("AXI reset at W+(%0d) aclk edges: CNT_LS %0d, expected %0d (no clear) or %0d (one clear at W+3)",
+                       offset, value, total, after_clear));
+      model.cnt_ls = value;
+      check_counters();
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Control registers and counters
+  // --------------------------------------------------------------------------
+
+  task automatic expect_decode(logic [11:0] address);
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          accept_edge;
+    axi_read(address, data, response, accept_edge);
+    if (response !== RESP_DECERR || data !== '0)
+      fail($sformatf("read of unmapped offset %h gave %h (%b), expected zero with DECERR", address, data, response));
+    axi_write(address, 32'hFFFF_FFFF, response, accept_edge);
+    if (response !== RESP_DECERR)
+      fail($sformatf("write to unmapped offset %h answered %b, expected DECERR", address, response));
+  endtask
+
+  task automatic test_counters();
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          accept_edge;
+    int          write_edge;
+    int          second_edge;
+    int          expected;
+    bit          parity_seen [2];
+
+    // Register map
+    csr_expect(ADDR_ID, ID_VALUE, "ID");
+    csr_expect(ADDR_STATUS, 32'hF1, "STATUS");
+    csr_expect(ADDR_CTRL, 32'h1, "CTRL");
+    csr_expect(ADDR_CMD, 32'h0, "CMD");
+    csr_expect(ADDR_TG_RELEASE, 32'h0, "TG_RELEASE");
+    check_free_pages();
+    check_counters();
+    csr_write(ADDR_ID, 32'h0);
+    csr_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    csr_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    csr_expect(ADDR_CTRL, 32'h0, "CTRL");
+    write_strobe = 4'h0;
+    csr_write(ADDR_CTRL, 32'h1);
+    csr_expect(ADDR_CTRL, 32'h1, "CTRL written with no strobe bit set");
+    write_strobe = 4'hF;
+    csr_write(ADDR_CTRL, 32'h1);
+    expect_decode(12'h014);
+    expect_decode(12'h068);
+    expect_decode(12'h100);
+    expect_decode(12'hFFC);
+
+    // Single events on odd and even edges
+    clear_counters_quietly();
+    parity_seen = '{0, 0};
+    for (int index = 0; index < 9; index++) begin
+      stream_ls_reads(1);
+      wait_cycles(5 + index % 2);
+    end
+    wait_quiet();
+    foreach (ls_accept_edges[index])
+      if (ls_accept_edges[index] >= ls_count_base)
+        parity_seen[ls_accept_edges[index] % 2] = 1;
+    if (!parity_seen[0] || !parity_seen[1])
+      fail("load/store events did not fall on both odd and even edges");
+    csr_expect(ADDR_CNT_LS, 9, "CNT_LS after nine single events");
+
+    // Reads while events stream
+    clear_counters_quietly();
+    stream_ls_reads(120);
+    for (int index = 0; index < 4; index++) begin
+      wait_cycles(index);
+      axi_read(ADDR_CNT_LS, data, response, accept_edge);
+      expected = ls_accepts_between(ls_count_base, accept_edge);
+      if (data != expected)
+        fail($sformatf("CNT_LS read at A=%0d gave %0d, expected %0d (events up to A; %0d accepted at A, %0d at A-1)",
+                       accept_edge, data, expected, ls_accepts_between(accept_edge, accept_edge),
+                       ls_accepts_between(accept_edge - 1, accept_edge - 1)));
+    end
+    wait_quiet();
+    model.cnt_ls = ls_accepts_between(ls_count_base, cycle);
+    check_counters();
+
+    // A clear acts once, at W+3
+    clear_counters_quietly();
+    stream_ls_reads(60);
+    wait_cycles(11);
+    axi_write(ADDR_CMD, 32'h1, response, write_edge);
+    wait_quiet();
+    expected = ls_accepts_between(write_edge + 3, cycle);
+    csr_expect(ADDR_CNT_LS, expected, $sformatf("CNT_LS after a clear written at %0d", write_edge));
+    model.cnt_ls = expected;
+
+    // Counting stops and restarts with CTRL
+    clear_counters_quietly();
+    stream_ls_reads(80);
+    wait_cycles(9);
+    axi_write(ADDR_CTRL, 32'h0, response, write_edge);
+    wait_cycles(13);
+    axi_write(ADDR_CTRL, 32'h1, response, second_edge);
+    wait_quiet();
+    expected = ls_accepts_between(ls_count_base, write_edge + 1) + ls_accepts_between(second_edge + 2, cycle);
+    csr_expect(ADDR_CNT_LS, expected, $sformatf("CNT_LS with CTRL cleared at %0d and set at %0d", write_edge, second_edge));
+    model.cnt_ls = expected;
+    model.ctrl   = 1;
+
+    // Error log
+    write_register(2, 27, 3, 0, 16'hFFFF, random_half());
+    wait_quiet();
+    csr_expect(ADDR_ERR_LOG, 32'h8001_0081, "ERR_LOG after a dropped result");
+    csr_expect(ADDR_ERR_INFO, 27, "ERR_INFO");
+    release_vpages(1, 30, 16'h0003);
+    read_register(3, 25, 9);
+    wait_quiet();
+    check_counters();
+    csr_write(ADDR_CMD, 32'h2);
+    model.clear_error_log();
+    check_counters();
+    release_vpages(1, 30, 16'h8000);
+    wait_quiet();
+    csr_expect(ADDR_ERR_LOG, 32'h8001_0042, "ERR_LOG after a dropped release");
+    csr_expect(ADDR_ERR_INFO, 30, "ERR_INFO");
+    csr_write(ADDR_CMD, 32'h1);
+    model.clear_counters();
+    check_counters();
+    parity_seen = '{0, 0};
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      first_result_accept[quadrant] = -1;
+    for (int index = 0; index < 12; index++) begin
+      write_register(index % 4, SLOTS_SURELY_OUT + index % 8, index % 128, 1'(index), 16'hFFFF, '0);
+      wait_cycles(2 + index % 3);
+      if (first_result_accept[index % 4] >= 0)
+        parity_seen[first_result_accept[index % 4] % 2] = 1;
+      first_result_accept[index % 4] = -1;
+    end
+    wait_quiet();
+    check_counters();
+    if (!parity_seen[0] || !parity_seen[1])
+      fail("dropped results did not fall on both odd and even edges");
+    for (int index = 0; index < 300; index++) begin
+      write_register(index % 4, SLOTS_SURELY_OUT + index % 8, index % 128, 1'(index), 16'hFFFF, '0);
+      if (index % 7 == 0)
+        wait_cycles(1 + index % 3);
+    end
+    wait_quiet();
+    check_counters();
+
+    // TG_RELEASE acts only with its go bit
+    for (int beat = 0; beat < 16; beat++)
+      ls_access(1, 4, beat, random_mask(), random_half());
+    wait_quiet();
+    csr_write(ADDR_TG_RELEASE, 32'h004);
+    ls_access(0, 4, 7, 16'h0, '0, MODE_STRICT);
+    wait_quiet();
+    tg_release(4);
+    for (int beat = 0; beat < 16; beat++)
+      ls_access(0, 4, beat, 16'h0, '0);
+    wait_quiet();
+    check_free_pages();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Full pool, out-of-range slots, release during spill and fill
+  // --------------------------------------------------------------------------
+
+  function automatic int spilled_register_page(int quadrant);
+    foreach (l1.spilled_now[key])
+      if (l1.spilled_now[key] && key[15:14] == KIND_REGISTER && key[13:12] == quadrant
+          && model.is_mapped(quadrant, int'(key[11:7]), int'(key[6:1])))
+        return key;
+    return -1;
+  endfunction
+
+  task automatic test_pool();
+    int          key;
+    int          warp;
+    int          vpage;
+    int          fills_before;
+    int          accept;
+    int          quadrant;
+
+    // Released page comes back cleared
+    for (int register_index = 0; register_index < 8; register_index++)
+      write_full_register(0, 0, register_index);
+    wait_quiet();
+    release_vpages(0, 0, 16'h0001);
+    wait_quiet();
+    write_register(0, 0, 1, 0, 16'h00FF, random_half());
+    wait_quiet();
+    for (int register_index = 0; register_index < 8; register_index++)
+      read_register(0, 0, register_index);
+    wait_quiet();
+
+    // Every threadgroup and tile page in use
+    for (int tg_vpage = 0; tg_vpage < 64; tg_vpage++) begin
+      ls_access(1, tg_vpage, tg_vpage % 16, 16'hFFFF, random_half());
+      wait_ls_done();
+    end
+    check_free_pages();
+
+    // Registers beyond the partition, with out-of-range slots mixed in
+    for (warp = 0; warp < 2; warp++)
+      for (vpage = 0; vpage < 12; vpage++)
+        for (int quadrant = 0; quadrant < 4; quadrant += 2) begin
+          write_full_register(quadrant, warp, vpage * 8 + vpage % 8);
+          if (vpage % 5 == 0 && quadrant == 0) begin
+            write_register(quadrant, SLOTS_SURELY_OUT + vpage % 8, vpage, 0, 16'hFFFF, random_half());
+            read_register(quadrant, SLOTS_SURELY_OUT + warp, vpage);
+            release_vpages(quadrant, 31 - warp, 16'h0001);
+          end
+        end
+    wait_quiet(60000);
+
+    // Release while the page fills
+    quadrant = 0;
+    key = spilled_register_page(0);
+    if (key < 0) begin
+      quadrant = 2;
+      key = spilled_register_page(2);
+    end
+    if (key < 0)
+      fail("no spilled register page of quadrants 0 and 2 to fill");
+    else begin
+      warp  = key[11:7];
+      vpage = key[6:1];
+      l1.serve_delay = 150;
+      fills_before = l1.fill_pages_sent;
+      read_register(quadrant, warp, vpage * 8, MODE_ANY);
+      wait_cycles(30);
+      release_vpages(quadrant, warp, 16'(1 << vpage));
+      while (release_queue[quadrant].size() > 0)
+        wait_cycles(1);
+      accept = cycle;
+      while (q_rel_ready[quadrant] !== 1'b1)
+        wait_cycles(1);
+      if (l1.fill_pages_sent == fills_before)
+        fail($sformatf("release accepted at %0d acted at %0d before its page had filled", accept, cycle));
+      l1.serve_delay = 2;
+      wait_quiet();
+      read_register(quadrant, warp, vpage * 8, MODE_STRICT);
+      wait_quiet();
+    end
+
+    read_back_all();
+    check_counters();
+    if (l1.spill_messages == 0)
+      fail("a full pool spilled nothing");
+
+    // Release while the page spills
+    for (warp = 0; warp < 2; warp++)
+      for (vpage = 0; vpage < 16; vpage++)
+        write_full_register(1, warp, vpage * 8 + warp);
+    wait_quiet(60000);
+    fork
+      write_full_register(1, 2, 17);
+      release_vpages(1, 0, 16'hFFFF);
+      release_vpages(1, 1, 16'hFFFF);
+    join
+    wait_quiet(60000);
+    read_back_all();
+    check_counters();
+    release_everything();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Fills with few L1 credits
+  // --------------------------------------------------------------------------
+
+  task automatic fill_partition(int quadrant, int warps);
+    for (int warp = 0; warp < warps; warp++)
+      for (int vpage = 0; vpage < 16; vpage++)
+        write_full_register(quadrant, warp, vpage * 8 + (warp + vpage) % 8);
+  endtask
+
+  task automatic test_fills();
+    int spills_before;
+
+    // Four concurrent fills in every partition with one credit of each kind
+    l1.data_depth     = 1;
+    l1.request_depth  = 1;
+    l1.drain_interval = 3;
+    l1.serve_delay    = 3;
+    core_reset(16);
+    wait_core_ready();
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      fill_partition(quadrant, 2);
+    wait_quiet();
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      for (int vpage = 0; vpage < 4; vpage++)
+        write_full_register(quadrant, 2, vpage * 8);
+    wait_quiet(60000);
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      for (int warp = 0; warp < 2; warp++)
+        for (int vpage = 0; vpage < 16; vpage++)
+          read_register(quadrant, warp, vpage * 8 + (warp + vpage) % 8);
+    wait_quiet(80000);
+    read_back_all();
+    check_counters();
+    if (l1.spill_messages < 16 || l1.fill_requests < 16)
+      fail($sformatf("only %0d spills and %0d fills after over-filling every partition",
+                     l1.spill_messages, l1.fill_requests));
+
+    // Fill after a spill while L1 is slow to return credits
+    l1.data_depth     = 2;
+    l1.request_depth  = 2;
+    l1.drain_interval = 12;
+    l1.serve_delay    = 2;
+    core_reset(16);
+    wait_core_ready();
+    fill_partition(3, 2);
+    wait_quiet();
+    write_full_register(3, 2, 40);
+    wait_quiet(60000);
+    spills_before = l1.spill_messages;
+    write_full_register(3, 2, 48);
+    while (l1.spill_messages == spills_before && !l1.in_message)
+      wait_cycles(1);
+    for (int warp = 0; warp < 2; warp++)
+      for (int vpage = 0; vpage < 16; vpage++)
+        read_register(3, warp, vpage * 8 + (warp + vpage) % 8);
+    wait_quiet(80000);
+    read_back_all();
+    check_counters();
+    if (!l1.seen_type[0] || !l1.seen_type[1])
+      fail("the spill link never carried both beat types");
+    if (!l1.request_beside_blocked_spill)
+      fail("no fill request was sent while spill beats waited for credits");
+    $display("fills: %0d spills, %0d fill requests, %0d pages filled, at most %0d fill credits held",
+             l1.spill_messages, l1.fill_requests, l1.fill_pages_sent, l1.max_fill_credits);
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  initial begin
+    model = new();
+    l1.model = model;
+    rst_n   = 1'b0;
+    aresetn = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    axi_bready  = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_rready  = 1'b0;
+    axi_awaddr  = '0;
+    axi_awprot  = '0;
+    axi_wdata   = '0;
+    axi_wstrb   = '0;
+    axi_araddr  = '0;
+    axi_arprot  = '0;
+    core_reset_start = -1;
+    core_reset_end   = -1;
+    axi_reset_start  = -1;
+    axi_reset_end    = -1;
+    core_in_reset    = 0;
+    axi_in_reset     = 0;
+    hold_valids_in_reset = 0;
+    stall_percent    = 0;
+    exact_axi_timing = 1;
+    write_strobe     = 4'hF;
+    reads_accepted    = 0;
+    read_retries      = 0;
+    ls_accepted_total = 0;
+    ls_retries_total  = 0;
+    window_start = 0;
+    window_end   = 0;
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      window_count[quadrant]   = 0;
+      request_stalls[quadrant] = 0;
+      result_stalls[quadrant]  = 0;
+      idle_cycles[quadrant]    = 0;
+    end
+    foreach (ls_vpage_busy[vpage])
+      ls_vpage_busy[vpage] = 0;
+    flush_core_agents();
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    seed_random(seed);
+    random_inputs = 1;
+
+    watchdog_cycles = 150000;
+    fork
+      begin
+        wait_cycles(watchdog_cycles);
+        fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+    join_none
+
+    power_on_reset();
+    case (test_name)
+      "workload":    test_workload();
+      "random":      test_random();
+      "reset_core":  test_reset_core();
+      "reset_axi":   test_reset_axi();
+      "reset_min":   test_reset_min();
+      "reset_cross": test_reset_cross();
+      "counters":    test_counters();
+      "pool":        test_pool();
+      "fills":       test_fills();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("test %s seed %0d ran %0d cycles", test_name, seed, cycle);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures in test %s", failures, test_name);
+    $finish;
+  end
+
+endmodule
