@@ -1,0 +1,36 @@
+# ----------------------------------------------------------------------------
+# top.mk
+# Synthesis command of the top
+# ----------------------------------------------------------------------------
+
+TOP_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Slow corner, RVT and LVT; the macros' views go last because the first
+# file sets the time unit
+TOP_SYNTH_LIBS := $(foreach vt,RVT LVT, \
+                    $(TOP_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                    $(TOP_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                    $(TOP_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                    $(TOP_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                    $(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+                  $(TOP_LIB_DIR)/fakeram7_64x256.lib \
+                  $(TOP_LIB_DIR)/fakeram7_64x28.lib \
+                  $(PART_LIB)
+
+# The west and east groups stay modules, so that their cells carry the
+# instance names by which the floorplan fences them; registers keep their source
+# names for the sign-off register checks. The partition is a black box,
+# timed by its Liberty view where one is given.
+TOP_KEPT_MODULES := dsa_west dsa_east dsa_reset_pipe
+
+TOP_SYNTHESIZE = $(GATESYN) --top dsa_top \
+  $(addprefix --lib ,$(TOP_SYNTH_LIBS)) \
+  --threads $(TOP_THREADS) \
+  $(foreach cell,$(TOP_SYNTH_DONT_USE),--dont-use '$(cell)') \
+  --sdc $(TOP_SDC) --sdc-dir /opt/signoff \
+  --same-polarity --registers keep \
+  $(addprefix --keep ,$(TOP_KEPT_MODULES)) --blackbox dsa_part \
+  -o $@ $(TOP_RTL)
+
+# The layout tool run alone, for the top's report scripts
+TOP_LAYOUT_SHELL = $(LAYPNR) -exit
