@@ -1,0 +1,108 @@
+# ----------------------------------------------------------------------------
+# top.mk
+# Make rules of the top: synthesis, floorplan, placement
+# ----------------------------------------------------------------------------
+
+TOP_BUILD         := $(BUILD)/dsa_top
+TOP_SYNTH_NETLIST := $(TOP_BUILD)/synth/dsa_top.v
+TOP_FLOW_HOME     := $(TOP_BUILD)/flow
+TOP_RESULTS       := $(TOP_FLOW_HOME)/results/asap7/dsa_top/base
+TOP_LOGS          := $(TOP_FLOW_HOME)/logs/asap7/dsa_top/base
+TOP_THREADS       ?= 4
+
+TOP_RTL := rtl/common/dsa_pkg.sv \
+           $(filter-out rtl/common/dsa_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+           $(sort $(wildcard rtl/top/*.sv)) \
+           rtl/part/dsa_part.sv
+TOP_SDC := constraints/dsa_top.sdc
+
+# Views of the hardened partition; without a Liberty view it is timed as a box
+PART_LEF ?= $(BUILD)/dsa_part/dsa_part.lef
+PART_LIB ?= $(wildcard $(BUILD)/dsa_part/views/dsa_part_SS.lib)
+
+# DFFHQx4 has no scan twin, and scan flops come in only by the swap
+TOP_LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+TOP_SYNTH_DONT_USE  := $(TOP_LAYOUT_DONT_USE) SDF*
+
+TOP_FLOW_FILES := flow/top/config.mk $(sort $(wildcard flow/top/*.tcl)) tools/top.mk
+
+include tools/top.mk
+
+# ----------------------------------------------------------------------------
+# Content keys
+# ----------------------------------------------------------------------------
+
+# A key file is rewritten only when the names or contents of its inputs
+# change, so the steps below rerun on content and never on a touched file.
+.PHONY: top-recheck
+$(TOP_BUILD)/keys/%.key: top-recheck
+	@mkdir -p $(@D)
+	@{ echo '$(TOP_KEY_SETTINGS)'; sha256sum $(filter-out top-recheck,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+TOP_KEY_SETTINGS = $(PART_LEF) $(PART_LIB) $(TOP_SYNTH_DONT_USE) $(TOP_LAYOUT_DONT_USE) $(TOP_THREADS)
+
+$(TOP_BUILD)/keys/synth.key: $(TOP_RTL) $(TOP_SDC) $(PART_LIB) tools/top.mk
+$(TOP_BUILD)/keys/floorplan.key: $(TOP_SYNTH_NETLIST) $(TOP_SDC) $(PART_LEF) $(PART_LIB) $(TOP_FLOW_FILES)
+$(TOP_BUILD)/keys/place.key: $(TOP_BUILD)/keys/floorplan.key
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+.PHONY: top-synth
+top-synth: $(TOP_SYNTH_NETLIST)
+
+$(TOP_SYNTH_NETLIST): $(TOP_BUILD)/keys/synth.key
+	@mkdir -p $(@D)
+	$(TOP_SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; rm -f $@; false; }
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+TOP_LAYOUT = $(LAYOUT_FLOW) \
+  DESIGN_CONFIG=$(abspath flow/top/config.mk) \
+  MAKE_TRACKS=$(abspath flow/top/tracks.tcl) \
+  WORK_HOME=$(abspath $(TOP_FLOW_HOME)) \
+  TOP_NETLIST=$(abspath $(TOP_SYNTH_NETLIST)) \
+  PART_LEF=$(abspath $(PART_LEF)) \
+  PART_LIB="$(abspath $(PART_LIB))" \
+  NUM_CORES=$(TOP_THREADS) \
+  DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)'
+
+TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+           $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+           $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
+           $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef \
+           $(abspath $(PART_LEF))
+
+.PHONY: top-floorplan
+top-floorplan: $(TOP_BUILD)/floorplan.png
+
+$(TOP_BUILD)/floorplan/dsa_top.def: $(TOP_BUILD)/keys/floorplan.key
+	@mkdir -p $(@D)
+	$(TOP_LAYOUT) do-yosys do-1_synth do-floorplan
+	ODB_FILE=$(TOP_RESULTS)/2_floorplan.odb DEF_FILE=$@ $(WRITE_DEF)
+
+$(TOP_BUILD)/floorplan.png: $(TOP_BUILD)/floorplan/dsa_top.def
+	LEFS="$(TOP_LEFS)" DEF=$(abspath $<) IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/top/image.tcl
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+.PHONY: top-place
+top-place: $(TOP_BUILD)/place/dsa_top.def
+
+$(TOP_BUILD)/place/dsa_top.def: $(TOP_BUILD)/floorplan/dsa_top.def $(TOP_BUILD)/keys/place.key
+	@mkdir -p $(@D)
+	$(TOP_LAYOUT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
+	cp $(TOP_LOGS)/3_3_place_gp.log $(@D)/global_place.log
+	cp $(TOP_LOGS)/3_4_place_resized.log $(@D)/repair_design.log
+	ODB=$(TOP_RESULTS)/3_4_place_resized.odb GUIDES=$(@D)/route.guide \
+	  $(TOP_LAYOUT_SHELL) flow/top/congestion.tcl > $(@D)/congestion.log 2>&1
+	ODB_FILE=$(TOP_RESULTS)/3_4_place_resized.odb DEF_FILE=$@ $(WRITE_DEF)
+	LEFS="$(TOP_LEFS)" DEF=$(abspath $@) IMAGE=$(abspath $(@D))/placement.png CELLS=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/top/image.tcl

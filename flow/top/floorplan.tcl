@@ -1,0 +1,316 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl
+# Top floorplan: partitions, macros, keep-out and fences
+# ----------------------------------------------------------------------------
+
+# The flow sources this file inside a procedure
+global block tech dbu
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Die plan (um)
+# ----------------------------------------------------------------------------
+
+set west_strip   20.16
+set part_width   164.16
+set part_height  146.88
+set channel      11.52
+set corridor     11.52
+set east_column  90.0
+set keepout      90.0
+set origin_grid  2.88
+
+set die_width  [expr {$west_strip + 2 * $part_width + $channel + $east_column}]
+set die_height [expr {$corridor + 2 * $part_height + $channel}]
+set die [$block getDieArea]
+if {abs([$die dx] - round($die_width * $dbu)) > 0 || abs([$die dy] - round($die_height * $dbu)) > 0} {
+  error [format "die %.2f x %.2f um, plan %.2f x %.2f um" \
+    [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $die_width $die_height]
+}
+
+set west_x  $west_strip
+set east_x  [expr {$west_strip + $part_width + $channel}]
+set south_y $corridor
+set north_y [expr {$corridor + $part_height + $channel}]
+set column_x [expr {$east_x + $part_width}]
+set keepout_y [expr {$die_height - $keepout}]
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# Origins on the 2.88 um grid keep mirrored copies' pins on the top's tracks
+set partitions [list \
+  u_part2 $west_x $north_y R0 \
+  u_part3 $east_x $north_y MY \
+  u_part0 $west_x $south_y MX \
+  u_part1 $east_x $south_y R180]
+
+foreach {name x y orient} $partitions {
+  foreach value [list $x $y] {
+    if {abs($value / $origin_grid - round($value / $origin_grid)) > 1e-6} {
+      error "$name origin $value um is off the $origin_grid um grid"
+    }
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "partition instance $name not found"
+  }
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  if {[$box xMin] != round($x * $dbu) || [$box yMin] != round($y * $dbu)
+      || [$box dx] != round($part_width * $dbu) || [$box dy] != round($part_height * $dbu)} {
+    error "$name landed at [$box xMin] [$box yMin] size [$box dx] x [$box dy] dbu"
+  }
+}
+
+# Every partition pin centre must lie on a top track of its layer
+set tracks {}
+set off_track 0
+foreach {name x y orient} $partitions {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    set layer_name [$layer getName]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    if {![dict exists $tracks $layer_name]} {
+      set grid [$block findTrackGrid $layer]
+      set lines [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
+      dict set tracks $layer_name [dict create {*}[concat {*}[lmap line $lines { list $line 1 }]]]
+    }
+    set box [$iterm getBBox]
+    set centre [expr {$horizontal ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+    if {![dict exists [dict get $tracks $layer_name] $centre]} {
+      incr off_track
+      if {$off_track <= 5} {
+        utl::warn FLW 904 "$name/[$mterm getName] on $layer_name at [expr {$centre / double($dbu)}] um is off the track grid."
+      }
+    }
+  }
+}
+if {$off_track} {
+  error "$off_track partition pins lie off the top's tracks"
+}
+
+# ----------------------------------------------------------------------------
+# Staging and translation macros
+# ----------------------------------------------------------------------------
+
+# The fakeram pins sit 60 nm above an M4 track pitch from the macro origin,
+# so an origin 12 nm above the grid of 48 nm puts them on the top's
+# half-pitch M4 tracks.
+proc on_m4_grid {y} {
+  expr {0.012 + 0.048 * floor(($y - 0.012) / 0.048 + 1e-9)}
+}
+
+set staging {}
+set translation {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram7_64x256 { lappend staging $inst }
+    fakeram7_64x28  { lappend translation $inst }
+  }
+}
+set staging [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $staging]
+if {[llength $staging] != 2 || [llength $translation] != 1} {
+  error "expected two staging macros and one translation macro, found [llength $staging] and [llength $translation]"
+}
+
+# Staging pair stacked against the east edge under the keep-out, pins west
+set staging_gap 4.8
+set staging_height 46.8
+set staging_x [expr {0.048 * floor(($die_width - 33.25) / 0.048)}]
+set top_y [expr {$keepout_y - $staging_height}]
+foreach inst [lreverse $staging] {
+  set y [on_m4_grid $top_y]
+  $inst setOrient R0
+  $inst setLocation [expr {round($staging_x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  set top_y [expr {$y - $staging_gap - $staging_height}]
+}
+
+# Translation macro flush with the west edge at the horizontal channel,
+# mirrored so that its pins face the strip's logic
+set channel_mid [expr {$south_y + $part_height + $channel / 2}]
+set inst [lindex $translation 0]
+set y [on_m4_grid [expr {$channel_mid - 3.0}]]
+$inst setOrient MY
+$inst setLocation 0 [expr {round($y * $dbu)}]
+$inst setPlacementStatus FIRM
+
+# ----------------------------------------------------------------------------
+# Keep-out, channels and corridor
+# ----------------------------------------------------------------------------
+
+proc dbu_box {box} {
+  global dbu
+  lmap value $box { expr {round($value * $dbu)} }
+}
+
+set keepout_box [list $column_x $keepout_y $die_width $die_height]
+create_blockage -region $keepout_box
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] {*}[dbu_box $keepout_box]
+}
+
+set channel_boxes [list \
+  [list $west_x 0 $column_x $south_y] \
+  [list $west_x [expr {$north_y - $channel}] $column_x $north_y] \
+  [list [expr {$west_x + $part_width}] $south_y $east_x $die_height]]
+foreach box $channel_boxes {
+  create_blockage -region $box
+}
+
+# ----------------------------------------------------------------------------
+# Rows
+# ----------------------------------------------------------------------------
+
+# Rows are kept only in the west strip and in the east column below the
+# keep-out, less a halo around every macro; pieces too short for taps go.
+set halo 2.0
+set min_row 5.0
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+
+set keep_out_of {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keep_out_of [list \
+      [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box yMin] / double($dbu) - $halo}] \
+      [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
+  }
+}
+lappend keep_out_of $keepout_box
+
+proc row_pieces {low high bottom top blocked} {
+  set pieces [list [list $low $high]]
+  foreach box $blocked {
+    lassign $box x1 y1 x2 y2
+    if {$y2 <= $bottom || $y1 >= $top} continue
+    set cut {}
+    foreach piece $pieces {
+      lassign $piece a b
+      if {$x2 <= $a || $x1 >= $b} {
+        lappend cut $piece
+        continue
+      }
+      if {$x1 > $a} { lappend cut [list $a $x1] }
+      if {$x2 < $b} { lappend cut [list $x2 $b] }
+    }
+    set pieces $cut
+  }
+  return $pieces
+}
+
+set row_count 0
+foreach row [$block getRows] {
+  set site   [$row getSite]
+  set orient [$row getOrient]
+  set row_box [$row getBBox]
+  set bottom [expr {[$row_box yMin] / double($dbu)}]
+  set top    [expr {[$row_box yMax] / double($dbu)}]
+  set spans [list [list 0 $west_x] [list $column_x $die_width]]
+  odb::dbRow_destroy $row
+  foreach span $spans {
+    foreach piece [row_pieces {*}$span $bottom $top $keep_out_of] {
+      lassign $piece a b
+      set first [expr {int(ceil($a / $site_width - 1e-9))}]
+      set last  [expr {int(floor($b / $site_width + 1e-9))}]
+      if {($last - $first) * $site_width < $min_row} continue
+      odb::dbRow_create $block "ROW_$row_count" $site [expr {round($first * $site_width * $dbu)}] \
+        [$row_box yMin] $orient HORIZONTAL [expr {$last - $first}] [$site getWidth]
+      incr row_count
+    }
+  }
+}
+utl::info FLW 901 "Top rows: $row_count pieces in the west strip and east column."
+
+# ----------------------------------------------------------------------------
+# Fences
+# ----------------------------------------------------------------------------
+
+# Each fence holds its units' cells at 48% of its row area. The west one
+# grows about the horizontal channel, the east one down from the keep-out.
+set fence_utilization 0.48
+set fences [list \
+  west [list 0 $west_x] $channel_mid both {u_west/*} \
+  east [list $column_x $die_width] $keepout_y down {u_east/*}]
+
+proc row_area {x1 y1 x2 y2} {
+  global block dbu
+  set area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set a [expr {max($x1, [$box xMin] / double($dbu))}]
+    set b [expr {min($x2, [$box xMax] / double($dbu))}]
+    set c [expr {max($y1, [$box yMin] / double($dbu))}]
+    set d [expr {min($y2, [$box yMax] / double($dbu))}]
+    if {$b > $a && $d > $c} {
+      set area [expr {$area + ($b - $a) * ($d - $c)}]
+    }
+  }
+  return $area
+}
+
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+foreach {name span anchor direction patterns} $fences {
+  set members {}
+  set cell_area 0.0
+  # Hierarchical names arrive with escaped dividers (u_lsx\/...)
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        lappend members $inst
+        set master [$inst getMaster]
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+        break
+      }
+    }
+  }
+  if {![llength $members]} {
+    utl::warn FLW 902 "Fence $name: no instance matches $patterns."
+    continue
+  }
+
+  lassign $span x1 x2
+  set need [expr {$cell_area / $fence_utilization}]
+  set reach $row_height
+  while 1 {
+    if {$direction eq "both"} {
+      set y1 [expr {max(0.0, $anchor - $reach)}]
+      set y2 [expr {min($die_height, $anchor + $reach)}]
+    } else {
+      set y1 [expr {max(0.0, $anchor - 2 * $reach)}]
+      set y2 $anchor
+    }
+    set rows [row_area $x1 $y1 $x2 $y2]
+    if {$rows >= $need} break
+    set whole [expr {$direction eq "both" ? $y1 <= 0.0 && $y2 >= $die_height : $y1 <= 0.0}]
+    if {$whole} {
+      utl::warn FLW 905 [format "Fence %s: %.0f um2 of cells need %.0f um2 of rows at %.0f%%, the whole span has %.0f." \
+        $name $cell_area $need [expr {100 * $fence_utilization}] $rows]
+      break
+    }
+    set reach [expr {$reach + $row_height}]
+  }
+
+  set region [odb::dbRegion_create $block "fence_$name"]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[dbu_box [list $x1 $y1 $x2 $y2]]
+  set group [odb::dbGroup_create $region "fence_$name"]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  utl::info FLW 903 [format "Fence %s: %d cells, %.0f um2, rows %.0f um2 in %.2f-%.2f x %.2f-%.2f um (%.1f%%)." \
+    $name [llength $members] $cell_area $rows $x1 $x2 $y1 $y2 [expr {100.0 * $cell_area / $rows}]]
+}
+
+source [file join [file dirname [info script]] pins.tcl]
