@@ -41,12 +41,15 @@ the block holds about 119,000 cells and 35 macros (32 bank macros, two staging
 macros and one translation macro).
 
 The sizing parameter is ``WARP_SLOTS``, the default of a ``dsa_part``
-parameter (16, range 12 to 24) that is never overridden at instantiation. It
+parameter (range 12 to 24) that is never overridden at instantiation. It
 changes the map and nothing else, and a warp slot is always 5 bits wide at
 the ports. Cells are counted at the first synthesis and again at the first
 placement, because SRAM hold buffers and scan add cells after synthesis.
 ``WARP_SLOTS`` is then set within its range so that the placed total comes
-nearest 119,000.
+nearest 119,000. The first placement at 16 warp slots gave 42,716 standard
+cells in each partition, so the placed total lies above 119,000 at every value
+in the range, and ``WARP_SLOTS`` is 12, the value nearest the estimate. The
+excess and its causes are recorded with the runs.
 
 Pages and storage mapping
 =========================

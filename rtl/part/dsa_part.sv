@@ -6,7 +6,7 @@
 module dsa_part
   import dsa_pkg::*;
 #(
-  parameter int WARP_SLOTS = 16
+  parameter int WARP_SLOTS = 12
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -115,6 +115,10 @@ module dsa_part
   logic [8:0]  request_served_key;
   logic        result_served;
   logic [8:0]  result_served_key;
+  logic        pending_valid;
+  logic [4:0]  pending_warp;
+  logic [15:0] pending_pages;
+  logic [15:0] release_transit;
 
   dsa_part_map #(
     .WARP_SLOTS (WARP_SLOTS)
@@ -139,7 +143,9 @@ module dsa_part
     .request_served     (request_served),
     .request_served_key (request_served_key),
     .result_served      (result_served),
-    .result_served_key  (result_served_key)
+    .result_served_key  (result_served_key),
+    .release_warp       (pending_warp),
+    .release_transit    (release_transit)
   );
 
   // ==========================================================================
@@ -208,9 +214,6 @@ module dsa_part
   logic          spill_valid;
   logic [8:0]    spill_key;
   logic          spill_busy;
-  logic          pending_valid;
-  logic [4:0]    pending_warp;
-  logic [15:0]   pending_pages;
   logic [8:0]    release_key;
   logic          release_busy;
   logic          release_waiting;
@@ -311,6 +314,7 @@ module dsa_part
     .update_page   (update_page),
     .busy          (release_busy),
     .waiting       (release_waiting),
+    .transit       (release_transit),
     .change_want   (release_change_want),
     .change_write  (release_change_write),
     .change_key    (release_change_key),

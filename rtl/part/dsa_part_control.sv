@@ -176,13 +176,14 @@ module dsa_part_control
   assign current_state    = late_forward ? update_state : look_state;
   assign current_page     = late_forward ? update_page : look_page;
   assign current_replay   = late_forward ? update_replay : look_replay;
-  assign named_in_release = pending_valid && !pending_stalled
-                         && (pending_warp == command_warp) && pending_pages[command_vpage];
+  assign named_in_release = pending_valid && (pending_warp == command_warp) && pending_pages[command_vpage];
+
+  // A released page is never replayed, so a named page skips the replay
+  // check and is refused only while its release can go ahead.
   assign eligible         = (32'(command_warp) < WARP_SLOTS)
                          && (current_state == PAGE_RESIDENT)
                          && (current_page == command_page)
-                         && !current_replay
-                         && !named_in_release;
+                         && (named_in_release ? pending_stalled : !current_replay);
 
   assign spill_valid = command_valid && (phase == PHASE_WAIT);
   assign spill_key   = command_key;
@@ -280,19 +281,43 @@ module dsa_part_control
     endcase
   end
 
+  // One fill started by reads at a time
+  logic       read_fill_busy;
+  logic [8:0] read_fill_key;
+  logic       read_fill_done;
+  logic       fill_grant;
+
+  assign read_fill_done = command_grant && (phase == PHASE_START) && (command_op == 3'(CMD_FILLED))
+                       && (command_key == read_fill_key);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_fill_busy <= 1'b0;
+    end else if (fill_grant) begin
+      read_fill_busy <= 1'b1;
+    end else if (read_fill_done) begin
+      read_fill_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_grant) begin
+      read_fill_key <= fill_key;
+    end
+  end
+
   // Update arbitration: commands, releases, results, then request fills
   logic event_free;
   logic command_eligible;
   logic release_eligible;
   logic result_eligible;
   logic fill_eligible;
-  logic fill_grant;
 
   assign event_free       = !pg_evt_valid;
   assign command_eligible = command_valid && command_want && (!command_event || event_free);
   assign release_eligible = release_want && event_free;
   assign result_eligible  = result_want && event_free;
-  assign fill_eligible    = fill_want && event_free;
+  assign fill_eligible    = fill_want && event_free && !read_fill_busy;
 
   assign command_grant = command_eligible;
   assign release_grant = release_eligible && !command_eligible;

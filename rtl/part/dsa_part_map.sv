@@ -38,7 +38,11 @@ module dsa_part_map
   input  logic        request_served,
   input  logic [8:0]  request_served_key,
   input  logic        result_served,
-  input  logic [8:0]  result_served_key
+  input  logic [8:0]  result_served_key,
+
+  // Entries in transit for the releasing warp
+  input  logic [4:0]  release_warp,
+  output logic [15:0] release_transit
 );
 
   localparam int ENTRIES = WARP_SLOTS * VPAGES_PER_WARP;
@@ -72,6 +76,23 @@ module dsa_part_map
   assign control_state  = state_view[control_key];
   assign control_page   = page_view[control_key];
   assign control_replay = replay_view[control_key];
+
+  // Clearing, spilling or filling, by warp
+  logic [15:0] warp_transit [32];
+
+  for (genvar w = 0; w < 32; w++) begin : g_transit
+    for (genvar v = 0; v < VPAGES_PER_WARP; v++) begin : g_vpage
+      if (w < WARP_SLOTS) begin : g_used
+        assign warp_transit[w][v] = (state[w*VPAGES_PER_WARP+v] == PAGE_CLEARING)
+                                 || (state[w*VPAGES_PER_WARP+v] == PAGE_SPILLING)
+                                 || (state[w*VPAGES_PER_WARP+v] == PAGE_FILLING);
+      end else begin : g_unused
+        assign warp_transit[w][v] = 1'b0;
+      end
+    end
+  end
+
+  assign release_transit = warp_transit[release_warp];
 
   // Entry state and flags
   // An access served in the cycle that writes the entry saw the new state by

@@ -31,9 +31,12 @@ module dsa_part_release
   input  page_state_e update_state,
   input  logic [4:0]  update_page,
 
-  // Buffered results on the current page
+  // Buffered results of the release
   input  logic        busy,
   input  logic        waiting,
+
+  // Named pages clearing, spilling or filling
+  input  logic [15:0] transit,
 
   // Map change request
   output logic        change_want,
@@ -130,16 +133,14 @@ module dsa_part_release
   assign pending_warp  = held_warp;
   assign pending_pages = held_pages;
 
-  // The spill refusal for named pages is lifted while the current page is clearing
-  // or filling or holds a half not yet looked up. Its progress can then hang on a
-  // page that the allocator can only free by spilling a named page.
+  // Named pages are refused as victims only while the release can finish
+  // without a new page. A named page in transit or a half not yet looked up
+  // may need a victim first, and the release then drops what was spilled.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stalled <= 1'b0;
-    end else if (accept) begin
-      stalled <= 1'b0;
-    end else if (fresh) begin
-      stalled <= (state == PAGE_CLEARING) || (state == PAGE_FILLING) || waiting;
+    end else begin
+      stalled <= pending_valid && ((|(held_pages & transit)) || waiting);
     end
   end
 

@@ -284,7 +284,8 @@ module dsa_part_result
     assign hazard_match[e]     = live && (entry_warp[e] == hazard_warp) && (entry_reg[e] == hazard_reg);
     assign spill_match[e]      = live && entry_resolved[e] && (entry_key[e] == spill_key);
     assign release_match[e]    = live && (entry_key[e] == release_key);
-    assign release_unlooked[e] = release_match[e] && !entry_resolved[e];
+    assign release_unlooked[e] = live && !entry_resolved[e] && release_valid
+                              && (entry_warp[e] == release_warp) && release_pages[entry_reg[e][6:3]];
   end
 
   assign hazard_hit      = |hazard_match;

@@ -13,7 +13,7 @@ module dsa_part_tb;
   // ==========================================================================
   // Clock and plusargs
   // ==========================================================================
-  localparam int SLOTS = 16;
+  localparam int SLOTS = 12;
 
   real   period_ns;
   string test_name;
