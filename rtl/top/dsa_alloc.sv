@@ -79,11 +79,10 @@ module dsa_alloc
   output logic [4:0]      error_warp
 );
 
-  // Pending fills are kept as one bit per map entry, sized for the largest
-  // WARP_SLOTS of the partition. Faults come from results only, and a faulting
-  // result holds the partition's result port, so four fault slots never fill.
-  localparam int NEED_WARPS  = 24;
-  localparam int FAULT_SLOTS = 4;
+  // A partition has at most one fill started by reads, one fill started by
+  // results and one fault outstanding. The fourth slot holds a granted entry
+  // in the cycle before it leaves.
+  localparam int NEED_SLOTS = 4;
 
   // --------------------------------------------------------------------------
   // State
@@ -98,18 +97,12 @@ module dsa_alloc
   logic [3:0]        ev_push;
   logic [3:0]        ev_valid_next;
 
-  logic [15:0]       fill_pend [4][NEED_WARPS];
-  logic [3:0][8:0]   fill_count;
-  logic [3:0][NEED_WARPS-1:0] fill_ptr;
-  logic [3:0][4:0]   fill_warp;
-  logic [3:0]        fill_valid_head;
-  logic [3:0][8:0]   fill_head;
-  logic [8:0]        fault_data [4][FAULT_SLOTS];
-  logic [3:0][2:0]   fault_count;
-  logic [3:0]        fault_push;
-  logic [3:0]        fault_pop;
-  logic [3:0]        fill_push;
-  logic [3:0]        fill_pop;
+  logic [9:0]        need_data [4][NEED_SLOTS];
+  logic [3:0][NEED_SLOTS:0] need_tail;
+  logic [3:0]        need_push;
+  logic [3:0]        need_load;
+  logic [3:0]        need_unload;
+  logic [9:0]        need_entry;
   logic [3:0]        need_valid;
   logic [3:0][9:0]   need_head;
   logic [3:0]        need_pop;
@@ -171,158 +164,50 @@ module dsa_alloc
   end
 
   // --------------------------------------------------------------------------
-  // Pending faults, one shifting queue per partition with its head in entry 0
+  // Pending faults and fills in arrival order, head in slot 0
   // --------------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fault_count <= '0;
-    end else begin
-      for (int q = 0; q < 4; q++) begin
-        if (fault_push[q] && !fault_pop[q]) begin
-          fault_count[q] <= fault_count[q] + 3'd1;
-        end else if (fault_pop[q] && !fault_push[q]) begin
-          fault_count[q] <= fault_count[q] - 3'd1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < 4; q++) begin
-      for (int i = 0; i < FAULT_SLOTS; i++) begin
-        if (fault_pop[q] && i < FAULT_SLOTS - 1) begin
-          fault_data[q][i] <= fault_data[q][(i + 1) % FAULT_SLOTS];
-        end
-        if (fault_push[q] && 3'(i) == fault_count[q] - 3'(fault_pop[q])) begin
-          fault_data[q][i] <= {ev_warp[q], ev_vpage[q]};
-        end
-      end
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Pending fills, one bit per map entry
-  // --------------------------------------------------------------------------
-
-  // The head fill is registered. The one-hot pointer stays on a warp while it
-  // has fills left and then moves to the next warp that has any.
-  logic [3:0][NEED_WARPS-1:0] row_any;
-  logic [3:0][NEED_WARPS-1:0] row_above;
-  logic [3:0][NEED_WARPS-1:0] row_next;
-  logic [3:0][NEED_WARPS-1:0] row_seen;
-  logic [3:0][NEED_WARPS-1:0] row_first;
-  logic [3:0][15:0]           row_left;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      for (int w = 0; w < NEED_WARPS; w++) begin
-        row_any[q][w] = fill_pend[q][w] != '0;
-      end
-      row_above[q][0] = 1'b0;
-      for (int w = 1; w < NEED_WARPS; w++) begin
-        row_above[q][w] = row_above[q][w - 1] || fill_ptr[q][w - 1];
-      end
-      row_next[q]     = ((row_any[q] & row_above[q]) != '0) ? (row_any[q] & row_above[q]) : row_any[q];
-      row_seen[q][0]  = 1'b0;
-      row_first[q][0] = row_next[q][0];
-      for (int w = 1; w < NEED_WARPS; w++) begin
-        row_seen[q][w]  = row_seen[q][w - 1] || row_next[q][w - 1];
-        row_first[q][w] = row_next[q][w] && !row_seen[q][w];
-      end
-      row_left[q]  = '0;
-      fill_warp[q] = '0;
-      for (int w = 0; w < NEED_WARPS; w++) begin
-        if (fill_ptr[q][w]) begin
-          row_left[q]  = row_left[q] | fill_pend[q][w];
-          fill_warp[q] = fill_warp[q] | 5'(w);
-        end
-      end
-      if (fill_pop[q]) begin
-        row_left[q][fill_head[q][3:0]] = 1'b0;
-      end
+      need_valid[q] = !need_tail[q][0];
+      need_head[q]  = need_data[q][0];
     end
   end
 
-  // The count only feeds victim search, so it follows a cycle late
-  logic [3:0] count_push;
-  logic [3:0] count_pop;
-
+  // The tail is kept one-hot, bit i set when i slots are in use
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count_push      <= '0;
-      count_pop       <= '0;
-      fill_count      <= '0;
-      fill_ptr        <= {4{NEED_WARPS'(1)}};
-      fill_valid_head <= '0;
-      fill_head       <= '0;
+      need_tail <= {4{(NEED_SLOTS + 1)'(1)}};
     end else begin
-      count_push <= fill_push;
-      count_pop  <= fill_pop;
       for (int q = 0; q < 4; q++) begin
-        if (count_push[q] && !count_pop[q]) begin
-          fill_count[q] <= fill_count[q] + 9'd1;
-        end else if (count_pop[q] && !count_push[q]) begin
-          fill_count[q] <= fill_count[q] - 9'd1;
-        end
-        fill_valid_head[q] <= row_left[q] != '0;
-        for (int v = 15; v >= 0; v--) begin
-          if (row_left[q][v]) begin
-            fill_head[q] <= {fill_warp[q], 4'(v)};
-          end
-        end
-        if (row_left[q] == '0 && row_any[q] != '0) begin
-          fill_ptr[q] <= row_first[q];
+        if (need_load[q] && !need_unload[q]) begin
+          need_tail[q] <= need_tail[q] << 1;
+        end else if (need_unload[q] && !need_load[q]) begin
+          need_tail[q] <= need_tail[q] >> 1;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int q = 0; q < 4; q++) begin
-        for (int w = 0; w < NEED_WARPS; w++) begin
-          fill_pend[q][w] <= '0;
-        end
-      end
-    end else begin
-      for (int q = 0; q < 4; q++) begin
-        for (int w = 0; w < NEED_WARPS; w++) begin
-          if (fill_pop[q] && fill_ptr[q][w]) begin
-            fill_pend[q][w][fill_head[q][3:0]] <= 1'b0;
-          end
-          if (fill_push[q] && ev_warp[q] == 5'(w)) begin
-            fill_pend[q][w][ev_vpage[q]] <= 1'b1;
-          end
-        end
-      end
-    end
-  end
-
-  // The offered need is a register of its own, loaded the cycle after the
-  // previous one was taken. Faults go first, because each one holds a result.
-  always_comb begin
     for (int q = 0; q < 4; q++) begin
-      fault_pop[q] = !need_valid[q] && fault_count[q] != '0;
-      fill_pop[q]  = !need_valid[q] && fault_count[q] == '0 && fill_valid_head[q];
+      for (int i = 0; i < NEED_SLOTS; i++) begin
+        if (need_unload[q] && i < NEED_SLOTS - 1) begin
+          need_data[q][i] <= need_data[q][(i + 1) % NEED_SLOTS];
+        end
+        if (need_load[q] && (need_unload[q] ? need_tail[q][i + 1] : need_tail[q][i])) begin
+          need_data[q][i] <= need_entry;
+        end
+      end
     end
   end
 
+  // Bound on outstanding faults and fills
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      need_valid <= '0;
-      need_head  <= '0;
-    end else begin
-      for (int q = 0; q < 4; q++) begin
-        if (fault_pop[q]) begin
-          need_valid[q] <= 1'b1;
-          need_head[q]  <= {1'b0, fault_data[q][0]};
-        end else if (fill_pop[q]) begin
-          need_valid[q] <= 1'b1;
-          need_head[q]  <= {1'b1, fill_head[q]};
-        end else if (need_pop[q]) begin
-          need_valid[q] <= 1'b0;
-        end
+    for (int q = 0; q < 4; q++) begin
+      if (rst_n && need_load[q] && !need_unload[q]) begin
+        assert (!need_tail[q][NEED_SLOTS])
+          else $error("partition %0d has more faults and fills outstanding than slots", q);
       end
     end
   end
@@ -376,12 +261,8 @@ module dsa_alloc
 
   assign can_alloc = low_valid & ~alloc_recent & ~alloc_older;
 
-  // Every event but a fault beyond the slots completes at once
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      ev_ok[q] = ev_valid[q] && !(ev_op[q] == EVT_FAULT && fault_count[q] == 3'(FAULT_SLOTS));
-    end
-  end
+  // Every event completes at once
+  assign ev_ok = ev_valid;
 
   // Needs that can be granted now
   always_comb begin
@@ -466,19 +347,6 @@ module dsa_alloc
     end
   end
 
-  // Free counts follow each decision at once
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int p = 0; p < 4; p++) begin
-        free_count[p] <= 6'd32;
-      end
-    end else if (do_alloc) begin
-      free_count[alloc_part] <= free_count[alloc_part] - 6'd1;
-    end else if (do_free) begin
-      free_count[free_ppn[6:5]] <= free_count[free_ppn[6:5]] + 6'd1;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_recent <= '0;
@@ -492,26 +360,31 @@ module dsa_alloc
     end
   end
 
-  // Masks and owner table are written one cycle after the decision
-  logic       upd_alloc;
-  logic       upd_free;
-  logic [6:0] upd_ppn;
-  logic [1:0] upd_kind;
-  logic [4:0] upd_warp;
-  logic [5:0] upd_vpage;
+  // Masks and owner table are written one cycle after the decision, through
+  // a registered one-hot select that keeps the wide decode off the decision.
+  // Owner fields are written on a free too, where nothing reads them.
+  logic [6:0]  upd_target;
+  logic [7:0]  upd_group;
+  logic [15:0] upd_page;
+  logic [7:0]  upd_set;
+  logic [1:0]  upd_kind;
+  logic [4:0]  upd_warp;
+  logic [5:0]  upd_vpage;
+
+  assign upd_target = do_free ? free_ppn : alloc_ppn;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      upd_alloc <= 1'b0;
-      upd_free  <= 1'b0;
-      upd_ppn   <= '0;
+      upd_group <= '0;
+      upd_page  <= '0;
+      upd_set   <= '0;
       upd_kind  <= '0;
       upd_warp  <= '0;
       upd_vpage <= '0;
     end else begin
-      upd_alloc <= do_alloc;
-      upd_free  <= do_free && !do_alloc;
-      upd_ppn   <= do_alloc ? alloc_ppn : free_ppn;
+      upd_group <= (do_alloc || do_free) ? 8'd1 << upd_target[6:4] : 8'd0;
+      upd_page  <= 16'd1 << upd_target[3:0];
+      upd_set   <= {8{do_alloc}};
       upd_kind  <= alloc_kind;
       upd_warp  <= alloc_warp;
       upd_vpage <= alloc_vpage;
@@ -522,20 +395,43 @@ module dsa_alloc
     if (!rst_n) begin
       free_mask <= '1;
       own_valid <= '0;
-    end else if (upd_alloc) begin
-      free_mask[upd_ppn[6:5]][upd_ppn[4:0]] <= 1'b0;
-      own_valid[upd_ppn]                    <= 1'b1;
-    end else if (upd_free) begin
-      free_mask[upd_ppn[6:5]][upd_ppn[4:0]] <= 1'b1;
-      own_valid[upd_ppn]                    <= 1'b0;
+    end else begin
+      for (int g = 0; g < 8; g++) begin
+        for (int b = 0; b < 16; b++) begin
+          if (upd_group[g] && upd_page[b]) begin
+            free_mask[g / 2][16*(g % 2) + b] <= !upd_set[g];
+            own_valid[16*g + b]              <= upd_set[g];
+          end
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (upd_alloc) begin
-      own_kind[upd_ppn]  <= upd_kind;
-      own_warp[upd_ppn]  <= upd_warp;
-      own_vpage[upd_ppn] <= upd_vpage;
+    for (int g = 0; g < 8; g++) begin
+      for (int b = 0; b < 16; b++) begin
+        if (upd_group[g] && upd_page[b]) begin
+          own_kind[16*g + b]  <= upd_kind;
+          own_warp[16*g + b]  <= upd_warp;
+          own_vpage[16*g + b] <= upd_vpage;
+        end
+      end
+    end
+  end
+
+  // Free counts follow the masks. A partition is skipped for two cycles after
+  // each of its allocations, so it never sees its own count a cycle late.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        free_count[p] <= 6'd32;
+      end
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (upd_group[2*p] || upd_group[2*p + 1]) begin
+          free_count[p] <= upd_set[2*p] ? free_count[p] - 6'd1 : free_count[p] + 6'd1;
+        end
+      end
     end
   end
 
@@ -562,18 +458,33 @@ module dsa_alloc
   // --------------------------------------------------------------------------
 
   always_comb begin
-    ev_pop     = '0;
-    fault_push = '0;
-    fill_push  = '0;
-    need_pop   = '0;
+    ev_pop    = '0;
+    need_push = '0;
+    need_pop  = '0;
     if (take_event) begin
-      ev_pop[ev_pick]     = 1'b1;
-      fault_push[ev_pick] = pick_op == EVT_FAULT;
-      fill_push[ev_pick]  = pick_op == EVT_FILL && ev_warp[ev_pick] < 5'(NEED_WARPS);
+      ev_pop[ev_pick]    = 1'b1;
+      need_push[ev_pick] = pick_op == EVT_FAULT || pick_op == EVT_FILL;
     end
     if (take_need) begin
       need_pop[need_pick] = 1'b1;
     end
+  end
+
+  // A taken fault or fill enters its queue one cycle later, and a granted one
+  // leaves it one cycle later. Its head is still offered in that cycle, when
+  // the partition is skipped for its recent allocation.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      need_load   <= '0;
+      need_unload <= '0;
+    end else begin
+      need_load   <= need_push;
+      need_unload <= need_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    need_entry <= {pick_op == EVT_FILL, ev_warp[ev_pick], ev_vpage[ev_pick]};
   end
 
   always_ff @(posedge clk) begin
@@ -615,7 +526,7 @@ module dsa_alloc
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      starved[q] = (need_valid[q] || fault_count[q] != '0 || fill_count[q] != '0) && (free_count[q] == '0);
+      starved[q] = need_valid[q] && free_count[q] == '0;
     end
   end
 
@@ -666,23 +577,30 @@ module dsa_alloc
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scan_ptr   <= '0;
-      scan_held  <= 1'b0;
+      scan_ptr  <= '0;
+      scan_held <= 1'b0;
+    end else if (scan_read) begin
+      scan_ptr[scan_part] <= scan_page + 5'd1;
+      scan_held           <= 1'b1;
+    end else if (scan_drop) begin
+      scan_held <= 1'b0;
+    end
+  end
+
+  // The owner entry is read every cycle until one is held, which keeps the scan decision off its enable
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       held_valid <= 1'b0;
       held_kind  <= '0;
       held_warp  <= '0;
       held_vpage <= '0;
       held_ppn   <= '0;
-    end else if (scan_read) begin
-      scan_ptr[scan_part] <= scan_page + 5'd1;
-      scan_held           <= 1'b1;
-      held_valid          <= own_valid[scan_ppn];
-      held_kind           <= own_kind[scan_ppn];
-      held_warp           <= own_warp[scan_ppn];
-      held_vpage          <= own_vpage[scan_ppn];
-      held_ppn            <= scan_ppn;
-    end else if (scan_drop) begin
-      scan_held <= 1'b0;
+    end else if (!scan_held) begin
+      held_valid <= own_valid[scan_ppn];
+      held_kind  <= own_kind[scan_ppn];
+      held_warp  <= own_warp[scan_ppn];
+      held_vpage <= own_vpage[scan_ppn];
+      held_ppn   <= scan_ppn;
     end
   end
 
@@ -808,12 +726,13 @@ module dsa_alloc
       ls_free_taken <= take_lsfree;
       filled_taken  <= take_filled;
       ls_need_taken <= take_ls;
-      if (ev_ack) begin
-        spill_ppn <= {ev_pick, ev_page[ev_pick]};
-        spill_key <= {KIND_REGISTER, ev_pick, ev_warp[ev_pick], 2'b00, ev_vpage[ev_pick], 1'b0};
-      end else if (vic_ack) begin
+      // Loaded every cycle, read only with spill_valid
+      if (vic_ack) begin
         spill_ppn <= vic_ppn;
         spill_key <= vic_key;
+      end else begin
+        spill_ppn <= {ev_pick, ev_page[ev_pick]};
+        spill_key <= {KIND_REGISTER, ev_pick, ev_warp[ev_pick], 2'b00, ev_vpage[ev_pick], 1'b0};
       end
       fill_valid <= (take_need && need_head[need_pick][9]) || (take_ls && ls_need_fill);
       fill_ppn   <= alloc_ppn;

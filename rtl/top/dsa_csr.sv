@@ -220,10 +220,10 @@ module dsa_csr (
   logic        core_live;
   logic        clear_counters;
   logic        clear_errors;
-  logic [4:0][15:0] cnt_lo;
-  logic [4:0][15:0] cnt_hi;
-  logic [4:0][15:0] lo_next;
-  logic [4:0]       lo_full;
+  logic [4:0][3:0][7:0] cnt_byte;
+  logic [4:0][3:0][7:0] byte_next;
+  logic [4:0][2:0]      byte_full;
+  logic [4:0][3:0]      byte_carry;
   logic [4:0]  event_r;
   logic        err_valid;
   logic [7:0]  err_count;
@@ -275,24 +275,30 @@ module dsa_csr (
     end
   end
 
-  // Each counter is split in halves. The upper half takes the carry from a flop that
-  // tells whether the lower half is all ones, so no carry chain is longer than 16 bits.
+  // Each counter is split in bytes. A byte takes the carry from flops that tell
+  // whether the lower bytes are all ones, so no carry chain is longer than 8 bits.
   always_comb begin
     for (int i = 0; i < 5; i++) begin
-      lo_next[i] = cnt_lo[i] + 16'(event_r[i]);
+      byte_carry[i][0] = event_r[i];
+      for (int k = 1; k < 4; k++) begin
+        byte_carry[i][k] = byte_carry[i][k - 1] && byte_full[i][k - 1];
+      end
+      for (int k = 0; k < 4; k++) begin
+        byte_next[i][k] = cnt_byte[i][k] + 8'(byte_carry[i][k]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear_counters) begin
-      cnt_lo  <= '0;
-      cnt_hi  <= '0;
-      lo_full <= '0;
+      cnt_byte  <= '0;
+      byte_full <= '0;
     end else begin
+      cnt_byte <= byte_next;
       for (int i = 0; i < 5; i++) begin
-        cnt_lo[i]  <= lo_next[i];
-        lo_full[i] <= lo_next[i] == 16'hFFFF;
-        cnt_hi[i]  <= cnt_hi[i] + 16'(event_r[i] && lo_full[i]);
+        for (int k = 0; k < 3; k++) begin
+          byte_full[i][k] <= byte_next[i][k] == 8'hFF;
+        end
       end
     end
   end
@@ -358,11 +364,11 @@ module dsa_csr (
       REG_FREE1:      read_value = {26'd0, free_count[1]};
       REG_FREE2:      read_value = {26'd0, free_count[2]};
       REG_FREE3:      read_value = {26'd0, free_count[3]};
-      REG_CNT_FAULT:  read_value = {cnt_hi[0], cnt_lo[0]};
-      REG_CNT_FILL:   read_value = {cnt_hi[1], cnt_lo[1]};
-      REG_CNT_SPILL:  read_value = {cnt_hi[2], cnt_lo[2]};
-      REG_CNT_LS:     read_value = {cnt_hi[3], cnt_lo[3]};
-      REG_CNT_RETRY:  read_value = {cnt_hi[4], cnt_lo[4]};
+      REG_CNT_FAULT:  read_value = cnt_byte[0];
+      REG_CNT_FILL:   read_value = cnt_byte[1];
+      REG_CNT_SPILL:  read_value = cnt_byte[2];
+      REG_CNT_LS:     read_value = cnt_byte[3];
+      REG_CNT_RETRY:  read_value = cnt_byte[4];
       REG_ERR_LOG:    read_value = {err_valid, 7'd0, err_count, 8'd0, err_code};
       REG_ERR_INFO:   read_value = {27'd0, err_warp};
       default:        read_hit   = 1'b0;

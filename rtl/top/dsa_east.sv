@@ -184,7 +184,10 @@ module dsa_east (
   logic              mreq_grant;
   logic [3:0]        mrsp_valid;
   logic [3:0][6:0]   mrsp_tag;
-  logic [3:0][511:0] mrsp_rdata;
+  logic [511:0]      near_rdata;
+  logic              tx_req_hold;
+  logic [3:0]        rx_rsp_chunk;
+  logic [127:0]      rx_rsp_data;
 
   dsa_spill u_spill (
     .clk                 (clk),
@@ -214,9 +217,12 @@ module dsa_east (
     .mreq_wdata          (mreq_wdata),
     .mreq_tag            (mreq_tag),
     .mreq_grant          (mreq_grant),
+    .mreq_hold           (tx_req_hold),
     .mrsp_valid          (mrsp_valid),
     .mrsp_tag            (mrsp_tag),
-    .mrsp_rdata          (mrsp_rdata),
+    .mrsp_rdata          (near_rdata),
+    .mrsp_chunk          (rx_rsp_chunk),
+    .mrsp_chunk_data     (rx_rsp_data),
     .l1_spill_valid      (l1_spill_valid),
     .l1_spill_last       (l1_spill_last),
     .l1_spill_type       (l1_spill_type),
@@ -250,7 +256,6 @@ module dsa_east (
   logic             rx_rsp_valid;
   logic             rx_rsp_high;
   logic [5:0]       rx_rsp_tag;
-  logic [511:0]     rx_rsp_rdata;
 
   // Responses tagged 0 in bit 6 belong to the load/store crossbar in the west
   always_comb begin
@@ -263,6 +268,7 @@ module dsa_east (
   dsa_link_tx u_tx (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .req_valid     (mreq_valid && !mreq_part[0]),
     .req_high      (mreq_part[1]),
     .req_write     (mreq_write),
@@ -272,6 +278,7 @@ module dsa_east (
     .req_tag       (mreq_tag[5:0]),
     .req_wdata     (mreq_wdata),
     .req_taken     (tx_req_taken),
+    .req_hold      (tx_req_hold),
     .reserve_valid (reserve_valid),
     .reserve_high  (rx_req_high),
     .reserve_write (rx_req_write),
@@ -290,6 +297,7 @@ module dsa_east (
   dsa_link_rx u_rx (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .link_valid    (eastward_valid),
     .link_response (eastward_response),
     .link_last     (eastward_last),
@@ -308,7 +316,8 @@ module dsa_east (
     .rsp_valid     (rx_rsp_valid),
     .rsp_high      (rx_rsp_high),
     .rsp_tag       (rx_rsp_tag),
-    .rsp_rdata     (rx_rsp_rdata)
+    .rsp_chunk     (rx_rsp_chunk),
+    .rsp_data      (rx_rsp_data)
   );
 
   // --------------------------------------------------------------------------
@@ -363,10 +372,7 @@ module dsa_east (
     mrsp_tag[3]   = mem_rsp_tag[1];
     mrsp_tag[0]   = {1'b1, rx_rsp_tag};
     mrsp_tag[2]   = {1'b1, rx_rsp_tag};
-    mrsp_rdata[1] = mem_rsp_rdata[0];
-    mrsp_rdata[3] = mem_rsp_rdata[1];
-    mrsp_rdata[0] = rx_rsp_rdata;
-    mrsp_rdata[2] = rx_rsp_rdata;
+    near_rdata    = ({512{mrsp_valid[1]}} & mem_rsp_rdata[0]) | ({512{mrsp_valid[3]}} & mem_rsp_rdata[1]);
   end
 
 endmodule

@@ -3,11 +3,10 @@
 // Crossing link receiver, one direction
 // ----------------------------------------------------------------------------
 
-module dsa_link_rx #(
-  parameter int REQUEST_SLOTS = 2
-) (
+module dsa_link_rx (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // Link
   input  logic          link_valid,
@@ -17,7 +16,7 @@ module dsa_link_rx #(
   input  logic [127:0]  link_data,
   output logic          link_credit,
 
-  // Oldest request, to the near arbiters
+  // Request slot, to the near arbiters
   output logic          req_valid,
   output logic          req_high,
   output logic          req_write,
@@ -28,14 +27,13 @@ module dsa_link_rx #(
   output logic [511:0]  req_wdata,
   input  logic          req_taken,
 
-  // Responses, always accepted
+  // Responses, always accepted, data written chunk by chunk at the destination
   output logic          rsp_valid,
   output logic          rsp_high,
   output logic [5:0]    rsp_tag,
-  output logic [511:0]  rsp_rdata
+  output logic [3:0]    rsp_chunk,
+  output logic [127:0]  rsp_data
 );
-
-  localparam int SLOT_BITS = $clog2(REQUEST_SLOTS);
 
   // --------------------------------------------------------------------------
   // Pin registers
@@ -73,7 +71,7 @@ module dsa_link_rx #(
   logic       single;
   logic [6:0] first_head;
 
-  assign single = position == 2'd0;
+  assign single = position == 2'd0 && in_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -84,80 +82,81 @@ module dsa_link_rx #(
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid && single) begin
+    if (in_valid && position == 2'd0) begin
       first_head <= in_head[6:0];
     end
   end
 
   // --------------------------------------------------------------------------
-  // Request slots, filled in order
+  // Request slot, one message, returned as credit when taken
   // --------------------------------------------------------------------------
 
-  logic [511:0]         slot_data  [REQUEST_SLOTS];
-  logic [31:0]          slot_head  [REQUEST_SLOTS];
-  logic                 slot_write [REQUEST_SLOTS];
-  logic [REQUEST_SLOTS-1:0] slot_full;
-  logic [SLOT_BITS-1:0] slot_wr;
-  logic [SLOT_BITS-1:0] slot_rd;
-  logic                 req_flit;
-  logic                 req_end;
+  logic        req_flit;
+  logic        req_end;
+  logic [31:0] slot_head;
 
   assign req_flit = in_valid && !in_response;
   assign req_end  = req_flit && in_last;
 
+  for (genvar c = 0; c < 4; c++) begin : g_slot
+    logic         chunk_clk;
+    logic [127:0] chunk_data;
+
+    dsa_clock_gate u_chunk_gate (
+      .clk         (clk),
+      .enable      (req_flit && !single && position == 2'(c)),
+      .test_enable (scan_en),
+      .gated_clk   (chunk_clk)
+    );
+
+    always_ff @(posedge chunk_clk) begin
+      chunk_data <= in_data;
+    end
+
+    assign req_wdata[128*c +: 128] = chunk_data;
+  end
+
   always_ff @(posedge clk) begin
     if (req_flit) begin
-      slot_data[slot_wr][128*position +: 128] <= in_data;
-      slot_head[slot_wr][8*position +: 8]     <= in_head;
+      slot_head[8*position +: 8] <= in_head;
     end
     if (req_end) begin
-      slot_write[slot_wr] <= !single;
+      req_write <= !single;
       if (single) begin
-        slot_head[slot_wr] <= in_data[31:0];
+        slot_head <= in_data[31:0];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_full   <= '0;
-      slot_wr     <= '0;
-      slot_rd     <= '0;
+      req_valid   <= 1'b0;
       link_credit <= 1'b0;
     end else begin
       link_credit <= req_taken;
       if (req_end) begin
-        slot_full[slot_wr] <= 1'b1;
-        slot_wr            <= slot_wr + SLOT_BITS'(1);
-      end
-      if (req_taken) begin
-        slot_full[slot_rd] <= 1'b0;
-        slot_rd            <= slot_rd + SLOT_BITS'(1);
+        req_valid <= 1'b1;
+      end else if (req_taken) begin
+        req_valid <= 1'b0;
       end
     end
   end
 
-  assign req_valid = slot_full[slot_rd];
-  assign req_write = slot_write[slot_rd];
-  assign req_wdata = slot_data[slot_rd];
-  assign req_high  = slot_head[slot_rd][0];
-  assign req_tag   = slot_head[slot_rd][6:1];
-  assign req_page  = slot_head[slot_rd][11:7];
-  assign req_beat  = slot_head[slot_rd][15:12];
-  assign req_mask  = slot_head[slot_rd][31:16];
+  assign req_high = slot_head[0];
+  assign req_tag  = slot_head[6:1];
+  assign req_page = slot_head[11:7];
+  assign req_beat = slot_head[15:12];
+  assign req_mask = slot_head[31:16];
 
   // --------------------------------------------------------------------------
   // Responses leave with their last flit
   // --------------------------------------------------------------------------
 
-  logic [383:0] gather;
-  logic [6:0]   rsp_head;
+  logic [6:0] rsp_head;
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 3; c++) begin
-      if (in_valid && in_response && !in_last && position == 2'(c)) begin
-        gather[128*c +: 128] <= in_data;
-      end
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      rsp_chunk[c] = in_valid && in_response && !single && position == 2'(c);
     end
   end
 
@@ -165,7 +164,6 @@ module dsa_link_rx #(
   assign rsp_valid = in_valid && in_response && in_last;
   assign rsp_high  = rsp_head[0];
   assign rsp_tag   = rsp_head[6:1];
-  // A write acknowledgement carries zero data, as the partition sends it
-  assign rsp_rdata = single ? '0 : {in_data, gather};
+  assign rsp_data  = in_data;
 
 endmodule

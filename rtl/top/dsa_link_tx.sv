@@ -4,13 +4,13 @@
 // ----------------------------------------------------------------------------
 
 module dsa_link_tx #(
-  parameter int REQUEST_SLOTS  = 2,
   parameter int RESPONSE_SLOTS = 2
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
-  // Requests for the far partitions
+  // Requests for the far partitions, held by their source
   input  logic              req_valid,
   input  logic              req_high,
   input  logic              req_write,
@@ -20,6 +20,7 @@ module dsa_link_tx #(
   input  logic [5:0]        req_tag,
   input  logic [511:0]      req_wdata,
   output logic              req_taken,
+  output logic              req_hold,
 
   // Response slots for the near partitions
   input  logic              reserve_valid,
@@ -41,14 +42,13 @@ module dsa_link_tx #(
 
   localparam int SLOT_BITS = $clog2(RESPONSE_SLOTS);
   localparam int HELD_BITS = $clog2(RESPONSE_SLOTS + 1);
-  localparam int CRED_BITS = $clog2(REQUEST_SLOTS + 1);
 
   // --------------------------------------------------------------------------
   // Write flags of reserved responses, in order per near partition
   // --------------------------------------------------------------------------
 
   // A reservation is booked a cycle after its grant, which keeps the grant off
-  // the counters. The response comes at least three cycles after the grant.
+  // the counters
   logic                           booked;
   logic                           booked_high;
   logic                           booked_write;
@@ -102,43 +102,48 @@ module dsa_link_tx #(
   end
 
   // --------------------------------------------------------------------------
-  // Response queue, up to two entries written per cycle
+  // Response heads in arrival order, up to two written per cycle
   // --------------------------------------------------------------------------
 
-  logic [511:0]         queue_data  [RESPONSE_SLOTS];
   logic [6:0]           queue_head  [RESPONSE_SLOTS];
   logic                 queue_write [RESPONSE_SLOTS];
   logic [SLOT_BITS-1:0] queue_rd;
   logic [SLOT_BITS-1:0] queue_wr;
   logic [HELD_BITS-1:0] queue_count;
   logic [HELD_BITS-1:0] held;
+  logic                 read_held;
   logic                 load_req;
   logic                 load_rsp;
+  logic                 read_done;
   logic [1:0]           push_count;
 
-  assign push_count   = 2'(rsp_valid[0]) + 2'(rsp_valid[1]);
-  assign reserve_room = held + HELD_BITS'(booked) < HELD_BITS'(RESPONSE_SLOTS);
+  assign push_count = 2'(rsp_valid[0]) + 2'(rsp_valid[1]);
 
   always_ff @(posedge clk) begin
     if (rsp_valid[0]) begin
-      queue_data[queue_wr]  <= rsp_rdata[0];
       queue_head[queue_wr]  <= {rsp_tag[0], 1'b0};
       queue_write[queue_wr] <= flag_head[0];
     end
     if (rsp_valid[1]) begin
-      queue_data[queue_wr + SLOT_BITS'(rsp_valid[0])]  <= rsp_rdata[1];
       queue_head[queue_wr + SLOT_BITS'(rsp_valid[0])]  <= {rsp_tag[1], 1'b1};
       queue_write[queue_wr + SLOT_BITS'(rsp_valid[0])] <= flag_head[1];
     end
   end
 
-  // Reservations are held until the response enters the serializer
+  // A reservation is held until its response starts to leave. Only one read
+  // may be reserved at a time, because its data has one register. The next
+  // read response can only arrive after the last chunk of this one has left,
+  // because a response comes at least three cycles after its grant.
+  assign reserve_room = held + HELD_BITS'(booked) < HELD_BITS'(RESPONSE_SLOTS)
+                        && (reserve_write || !(read_held || (booked && !booked_write)));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_rd    <= '0;
       queue_wr    <= '0;
       queue_count <= '0;
       held        <= '0;
+      read_held   <= 1'b0;
     end else begin
       queue_wr    <= queue_wr + SLOT_BITS'(push_count);
       queue_count <= queue_count + HELD_BITS'(push_count) - HELD_BITS'(load_rsp);
@@ -146,23 +151,56 @@ module dsa_link_tx #(
       if (load_rsp) begin
         queue_rd <= queue_rd + SLOT_BITS'(1);
       end
+      if (booked && !booked_write) begin
+        read_held <= 1'b1;
+      end else if (read_done) begin
+        read_held <= 1'b0;
+      end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Request credits, one per receiver slot
+  // Read data, one register shared by both near partitions
   // --------------------------------------------------------------------------
 
-  logic                 credit_in;
-  logic [CRED_BITS-1:0] credits;
+  logic         store_load;
+  logic         store_clk;
+  logic [511:0] store;
+  logic [1:0]   rsp_read;
+
+  assign rsp_read[0] = rsp_valid[0] && !flag_head[0];
+  assign rsp_read[1] = rsp_valid[1] && !flag_head[1];
+  assign store_load  = |rsp_read;
+
+  dsa_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (store_load),
+    .test_enable (scan_en),
+    .gated_clk   (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    store <= rsp_read[1] ? rsp_rdata[1] : rsp_rdata[0];
+  end
+
+  // --------------------------------------------------------------------------
+  // Request credit, one receiver slot
+  // --------------------------------------------------------------------------
+
+  logic credit_in;
+  logic credit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_in <= 1'b0;
-      credits   <= CRED_BITS'(REQUEST_SLOTS);
+      credit    <= 1'b1;
     end else begin
       credit_in <= link_credit;
-      credits   <= credits + CRED_BITS'(credit_in) - CRED_BITS'(load_req);
+      if (load_req) begin
+        credit <= 1'b0;
+      end else if (credit_in) begin
+        credit <= 1'b1;
+      end
     end
   end
 
@@ -180,7 +218,7 @@ module dsa_link_tx #(
   logic       req_waiting;
 
   assign idle      = left == 2'd0;
-  assign req_ok    = req_valid && (credits != '0 || credit_in);
+  assign req_ok    = req_valid && (credit || credit_in);
   assign rsp_ok    = queue_count != '0;
   assign load_rsp  = idle && rsp_ok && (rsp_turn || !req_waiting);
   assign load_req  = idle && req_ok && !load_rsp;
@@ -201,21 +239,31 @@ module dsa_link_tx #(
   end
 
   // --------------------------------------------------------------------------
-  // Serializer. A data message sends chunk i with head byte i on flit i. A
-  // single-flit message carries its whole head word in data bits [31:0].
+  // Serializer. Chunk i of a data message goes on flit i with head byte i. The
+  // data is read straight from the held source, the head word is kept here. A single-flit message carries its whole
+  // head word in data bits [31:0].
   // --------------------------------------------------------------------------
 
   logic [31:0]  req_head;
-  logic [31:0]  rsp_head;
-  logic [511:0] rsp_data;
+  logic [6:0]   rsp_head;
   logic         rsp_long;
-  logic [383:0] rest_data;
+  logic [1:0]   chunk;
+  logic         from_rsp;
+  logic [127:0] req_chunk;
+  logic [127:0] rsp_chunk;
+  logic         last_flit;
   logic [23:0]  rest_head;
 
-  assign req_head = {req_mask, req_beat, req_page, req_tag, req_high};
-  assign rsp_head = {25'd0, queue_head[queue_rd]};
-  assign rsp_data = queue_data[queue_rd];
-  assign rsp_long = !queue_write[queue_rd];
+  assign req_head  = {req_mask, req_beat, req_page, req_tag, req_high};
+  assign rsp_head  = queue_head[queue_rd];
+  assign rsp_long  = !queue_write[queue_rd];
+  assign chunk     = 2'd0 - left;
+  assign from_rsp  = idle ? load_rsp : link_response;
+  assign req_chunk = req_wdata[128*chunk +: 128];
+  assign rsp_chunk = store[128*chunk +: 128];
+  assign req_hold  = !idle && !link_response;
+  assign last_flit = left == 2'd1;
+  assign read_done = load_rsp && rsp_long;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -224,39 +272,47 @@ module dsa_link_tx #(
       link_response <= 1'b0;
       link_last     <= 1'b0;
       link_head     <= '0;
+      rest_head     <= '0;
     end else begin
       link_valid <= load_req || load_rsp || !idle;
       if (load_rsp) begin
         left          <= rsp_long ? 2'd3 : 2'd0;
         link_response <= 1'b1;
         link_last     <= !rsp_long;
-        link_head     <= rsp_head[7:0];
+        link_head     <= {1'b0, rsp_head};
+        rest_head     <= '0;
       end else if (load_req) begin
         left          <= req_write ? 2'd3 : 2'd0;
         link_response <= 1'b0;
         link_last     <= !req_write;
         link_head     <= req_head[7:0];
+        rest_head     <= req_head[31:8];
       end else if (!idle) begin
         left      <= left - 2'd1;
-        link_last <= left == 2'd1;
+        link_last <= last_flit;
         link_head <= rest_head[7:0];
+        rest_head <= {8'd0, rest_head[23:8]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_rsp) begin
-      link_data <= rsp_long ? rsp_data[127:0] : {96'd0, rsp_head};
-      rest_data <= rsp_data[511:128];
-      rest_head <= rsp_head[31:8];
-    end else if (idle) begin
-      link_data <= req_write ? req_wdata[127:0] : {96'd0, req_head};
-      rest_data <= req_wdata[511:128];
-      rest_head <= req_head[31:8];
+    if (load_rsp && !rsp_long) begin
+      link_data <= {121'd0, rsp_head};
+    end else if (load_req && !req_write) begin
+      link_data <= {96'd0, req_head};
+    end else if (from_rsp) begin
+      link_data <= rsp_chunk;
     end else begin
-      link_data <= rest_data[127:0];
-      rest_data <= {128'd0, rest_data[383:128]};
-      rest_head <= {8'd0, rest_head[23:8]};
+      link_data <= req_chunk;
+    end
+  end
+
+  // Read data never lands on a response still being sent
+  always_ff @(posedge clk) begin
+    if (rst_n && store_load) begin
+      assert (!((load_rsp && rsp_long) || (link_response && left[1])))
+        else $error("read response overwrites the one being sent");
     end
   end
 

@@ -35,9 +35,12 @@ module dsa_lsx
   output logic [511:0]     mreq_wdata,
   output logic [6:0]       mreq_tag,
   input  logic             mreq_grant,
+  input  logic             mreq_hold,
   input  logic [3:0]       mrsp_valid,
   input  logic [3:0][5:0]  mrsp_tag,
-  input  logic [3:0][511:0] mrsp_rdata,
+  input  logic [511:0]     mrsp_rdata,
+  input  logic [3:0]       mrsp_chunk,
+  input  logic [127:0]     mrsp_chunk_data,
 
   // Allocator
   output logic             need_valid,
@@ -81,17 +84,20 @@ module dsa_lsx
   // --------------------------------------------------------------------------
 
   page_state_e   state [64];
+  logic [63:0]   replay;
   lookup_state_e lk_state;
 
   logic          r0_valid;
   logic          r0_op;
   logic [5:0]    r0_vpage;
+  logic [63:0]   r0_hot;
   logic [3:0]    r0_beat;
   logic [15:0]   r0_mask;
   logic [511:0]  r0_wdata;
   logic [5:0]    r0_tag;
   logic          r0_take;
   logic          r0_done;
+  logic          r0_read;
 
   logic [6:0]    ppn_r;
   logic          owner_ok;
@@ -117,13 +123,14 @@ module dsa_lsx
       count_request <= 1'b0;
     end else begin
       r0_valid      <= (r0_valid && !r0_done) || r0_take;
-      ls_req_ready  <= core_open && !((r0_valid && !r0_done) || r0_take);
+      ls_req_ready  <= core_open && !((r0_valid && !r0_done) || r0_take) && !r0_read;
       count_request <= r0_take;
     end
   end
 
+  // Request fields
   always_ff @(posedge clk) begin
-    if (!r0_valid) begin
+    if (!r0_valid && !mreq_hold) begin
       r0_op    <= ls_req_op;
       r0_vpage <= ls_req_vpage;
       r0_beat  <= ls_req_beat;
@@ -132,12 +139,17 @@ module dsa_lsx
     end
   end
 
+  // Decoded vpage, ready by the lookup cycle
+  always_ff @(posedge clk) begin
+    r0_hot <= 64'd1 << r0_vpage;
+  end
+
   // Write data, clock gated
   logic wdata_clk;
 
   dsa_clock_gate u_wdata_gate (
     .clk         (clk),
-    .enable      (!r0_valid),
+    .enable      (!r0_valid && !mreq_hold),
     .test_enable (scan_en),
     .gated_clk   (wdata_clk)
   );
@@ -147,12 +159,42 @@ module dsa_lsx
   end
 
   // --------------------------------------------------------------------------
+  // Translation updates, registered and decoded on arrival
+  // --------------------------------------------------------------------------
+
+  logic        xl_seen;
+  logic [5:0]  xl_seen_vpage;
+  logic [6:0]  xl_seen_ppn;
+  logic        xl_seen_write;
+  logic        xl_seen_resident;
+  logic [63:0] xl_hot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xl_seen <= 1'b0;
+    end else begin
+      xl_seen <= xl_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    xl_seen_vpage    <= xl_vpage;
+    xl_seen_ppn      <= xl_ppn;
+    xl_seen_write    <= xl_write;
+    xl_seen_resident <= xl_resident;
+    xl_hot           <= 64'd1 << xl_vpage;
+  end
+
+  // --------------------------------------------------------------------------
   // Translation macro holding {15'b0, vpage, ppn}
   // --------------------------------------------------------------------------
 
   page_state_e r0_state;
-  page_state_e rel_state;
-  page_state_e vic_state;
+  logic [2:0]  r0_bits;
+  logic [63:0] rel_hot;
+  logic [63:0] rel_here;
+  logic [63:0] rel_gone;
+  logic [63:0] rel_drop;
   logic        macro_write;
   logic        rel_start;
   logic        rel_skip;
@@ -163,20 +205,32 @@ module dsa_lsx
   logic [27:0] tr_wdata;
   logic [27:0] tr_rdata;
 
-  assign r0_state  = state[r0_vpage];
-  assign rel_state = state[rel_vp];
-  assign vic_state = state[vic_vpage];
+  always_comb begin
+    r0_bits = '0;
+    for (int v = 0; v < 64; v++) begin
+      r0_bits = r0_bits | ({3{r0_hot[v]}} & state[v]);
+    end
+  end
 
-  assign macro_write = xl_valid && xl_write;
-  assign rel_start   = lk_state == LK_IDLE && rel_pend && rel_state == PAGE_RESIDENT && !macro_write;
-  assign rel_skip    = lk_state == LK_IDLE && rel_pend
-                       && (rel_state == PAGE_UNMAPPED || rel_state == PAGE_SPILLED);
+  assign r0_state = page_state_e'(r0_bits);
+  // The released entry is found through a one-hot copy of its vpage
+  always_comb begin
+    for (int v = 0; v < 64; v++) begin
+      rel_here[v] = rel_hot[v] && state[v] == PAGE_RESIDENT;
+      rel_gone[v] = rel_hot[v] && (state[v] == PAGE_UNMAPPED || state[v] == PAGE_SPILLED);
+    end
+  end
+
+
+  assign macro_write = xl_seen && xl_seen_write;
+  assign rel_start   = lk_state == LK_IDLE && rel_pend && rel_here != '0 && !macro_write;
+  assign rel_skip    = lk_state == LK_IDLE && rel_pend && rel_gone != '0;
   assign req_start   = lk_state == LK_IDLE && r0_valid && !rel_start && !rel_skip && !macro_write;
 
   assign tr_ce    = macro_write || rel_start || req_start;
   assign tr_we    = macro_write;
-  assign tr_addr  = macro_write ? xl_vpage : (rel_start ? rel_vp : r0_vpage);
-  assign tr_wdata = {15'd0, xl_vpage, xl_ppn};
+  assign tr_addr  = macro_write ? xl_seen_vpage : (rel_start ? rel_vp : r0_vpage);
+  assign tr_wdata = {15'd0, xl_seen_vpage, xl_seen_ppn};
 
   dsa_sram_64x28 u_xlate (
     .clk   (clk),
@@ -201,18 +255,33 @@ module dsa_lsx
   // Decision
   // --------------------------------------------------------------------------
 
-  // The entry state is looked up a cycle ahead. A write to the entry in that cycle makes the
-  // copy stale, and the decision then waits one cycle.
+  // The entry state is looked up a cycle ahead. A write to the entry after its lookup makes
+  // the copy and the page number stale, and the lookup then starts again.
   page_state_e seen_state;
   logic        seen_stale;
   logic        vic_accept;
+  logic        vic_named;
+  logic        vic_seen;
+  logic [63:0] vic_hot;
+  logic [5:0]  vic_seen_vpage;
+  logic [1:0]  vic_seen_part;
+  logic [63:0] vic_take;
   logic        vic_commit;
   logic        rel_clear;
   logic        touched;
 
   assign rel_clear = rel_skip || (lk_state == LK_REL_FREE && free_taken);
-  assign touched   = (xl_valid && xl_resident && xl_vpage == r0_vpage) || (vic_accept && vic_vpage == r0_vpage)
+  assign touched   = (xl_seen && xl_seen_resident && xl_seen_vpage == r0_vpage)
+                     || (vic_accept && vic_seen_vpage == r0_vpage)
                      || (vic_commit && vic_vp == r0_vpage) || (rel_clear && rel_vp == r0_vpage);
+
+  // Per entry, which keeps the search for the released entry off the state writes
+  always_comb begin
+    for (int v = 0; v < 64; v++) begin
+      rel_drop[v] = (lk_state == LK_IDLE && rel_pend && rel_gone[v])
+                    || (rel_hot[v] && lk_state == LK_REL_FREE && free_taken);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -237,7 +306,6 @@ module dsa_lsx
 
   assign deciding   = lk_state == LK_REQ_DECIDE && !seen_stale;
   assign target     = ppn_r[6:5];
-  assign in_order   = out_count == '0;
   assign need_free  = !need_valid && !need_wait;
   assign can_issue  = (in_order || out_part == target) && out_count != 4'd15 && !(vic_hold && vic_pt == target);
 
@@ -250,6 +318,9 @@ module dsa_lsx
   assign mreq_wdata = r0_wdata;
   assign mreq_tag   = {1'b0, r0_tag};
   assign issue      = mreq_valid && mreq_grant;
+
+  // The link sender reads a write for partitions 1 and 3 in the cycles after taking it
+  assign r0_read    = (issue && target[0] && r0_op) || mreq_hold;
 
   // Immediate answers wait for earlier accesses so that answers stay in order
   assign immediate  = deciding && in_order && !(seen_state == PAGE_RESIDENT && owner_ok);
@@ -281,7 +352,7 @@ module dsa_lsx
           lk_state <= LK_REQ_DECIDE;
         end
         LK_REQ_DECIDE: begin
-          if (r0_done) begin
+          if (r0_done || seen_stale) begin
             lk_state <= LK_IDLE;
           end
         end
@@ -302,11 +373,21 @@ module dsa_lsx
     end
   end
 
-  assign free_valid = lk_state == LK_REL_FREE;
-  assign free_ppn   = ppn_r;
+  // Free request from a flop of its own, high exactly in LK_REL_FREE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_valid <= 1'b0;
+    end else if (lk_state == LK_REL_WAIT && (in_order || out_part != target)) begin
+      free_valid <= 1'b1;
+    end else if (free_taken) begin
+      free_valid <= 1'b0;
+    end
+  end
+
+  assign free_ppn = ppn_r;
 
   // --------------------------------------------------------------------------
-  // Outstanding accesses
+  // Outstanding accesses, none outstanding kept as a flop of its own
   // --------------------------------------------------------------------------
 
   assign rsp_from_part = |mrsp_valid;
@@ -315,14 +396,17 @@ module dsa_lsx
     if (!rst_n) begin
       out_count <= '0;
       out_part  <= '0;
+      in_order  <= 1'b1;
     end else begin
       if (issue) begin
         out_part <= target;
       end
       if (issue && !rsp_from_part) begin
         out_count <= out_count + 4'd1;
+        in_order  <= 1'b0;
       end else if (rsp_from_part && !issue) begin
         out_count <= out_count - 4'd1;
+        in_order  <= out_count == 4'd1;
       end
     end
   end
@@ -331,19 +415,21 @@ module dsa_lsx
   // Responses
   // --------------------------------------------------------------------------
 
-  logic [511:0] rsp_data;
-  logic [5:0]   rsp_tag;
+  // Far read data arrives in chunks ahead of its response. A response without
+  // chunks loads the whole register, with zeros unless a near partition sends data.
+  logic [5:0] rsp_tag;
+  logic       rsp_whole;
 
   always_comb begin
-    rsp_data = '0;
-    rsp_tag  = r0_tag;
+    rsp_tag = r0_tag;
     for (int p = 0; p < 4; p++) begin
       if (mrsp_valid[p]) begin
-        rsp_data = rsp_data | mrsp_rdata[p];
-        rsp_tag  = mrsp_tag[p];
+        rsp_tag = mrsp_tag[p];
       end
     end
   end
+
+  assign rsp_whole = (rsp_from_part || immediate) && mrsp_chunk == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -361,8 +447,22 @@ module dsa_lsx
     end
   end
 
-  always_ff @(posedge clk) begin
-    ls_rsp_rdata <= rsp_data;
+  for (genvar c = 0; c < 4; c++) begin : g_rsp
+    logic         rsp_clk;
+    logic [127:0] rsp_data;
+
+    dsa_clock_gate u_rsp_gate (
+      .clk         (clk),
+      .enable      (mrsp_chunk[c] || rsp_whole),
+      .test_enable (scan_en),
+      .gated_clk   (rsp_clk)
+    );
+
+    always_ff @(posedge rsp_clk) begin
+      rsp_data <= mrsp_chunk[c] ? mrsp_chunk_data : mrsp_rdata[128*c +: 128];
+    end
+
+    assign ls_rsp_rdata[128*c +: 128] = rsp_data;
   end
 
   // --------------------------------------------------------------------------
@@ -384,7 +484,7 @@ module dsa_lsx
         need_valid <= 1'b0;
         need_wait  <= 1'b1;
       end
-      if (xl_valid && xl_resident) begin
+      if (xl_seen && xl_seen_resident) begin
         need_wait <= 1'b0;
       end
     end
@@ -394,7 +494,31 @@ module dsa_lsx
   // Victim commit and release
   // --------------------------------------------------------------------------
 
-  assign vic_accept = vic_valid && vic_state == PAGE_RESIDENT && !(rel_pend && rel_vp == vic_vpage);
+  // A proposal is registered and decoded first, and judged against the entry as it is then
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vic_seen <= 1'b0;
+    end else begin
+      vic_seen <= vic_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    vic_hot        <= 64'd1 << vic_vpage;
+    vic_seen_vpage <= vic_vpage;
+    vic_seen_part  <= vic_part;
+  end
+
+  // A page named in a pending release is refused for the release, so its replay never holds it
+  assign vic_named = rel_pend && rel_vp == vic_seen_vpage;
+
+  always_comb begin
+    for (int v = 0; v < 64; v++) begin
+      vic_take[v] = vic_seen && vic_hot[v] && state[v] == PAGE_RESIDENT && !replay[v] && !vic_named;
+    end
+  end
+
+  assign vic_accept = vic_take != '0;
   assign vic_commit = vic_hold && (in_order || out_part != vic_pt);
   assign rel_busy   = rel_pend;
 
@@ -407,11 +531,13 @@ module dsa_lsx
       vic_refuse <= 1'b0;
     end else begin
       vic_ack    <= vic_commit;
-      vic_refuse <= vic_valid && !vic_accept;
+      vic_refuse <= vic_seen && !vic_accept;
+      if (!vic_hold) begin
+        vic_vp <= vic_seen_vpage;
+        vic_pt <= vic_seen_part;
+      end
       if (vic_accept) begin
         vic_hold <= 1'b1;
-        vic_vp   <= vic_vpage;
-        vic_pt   <= vic_part;
       end else if (vic_commit) begin
         vic_hold <= 1'b0;
       end
@@ -422,9 +548,11 @@ module dsa_lsx
     if (!rst_n) begin
       rel_pend <= 1'b0;
       rel_vp   <= '0;
+      rel_hot  <= '0;
     end else if (rel_valid && !rel_pend) begin
       rel_pend <= 1'b1;
       rel_vp   <= rel_vpage;
+      rel_hot  <= 64'd1 << rel_vpage;
     end else if (rel_clear) begin
       rel_pend <= 1'b0;
     end
@@ -434,26 +562,55 @@ module dsa_lsx
   // Entry states
   // --------------------------------------------------------------------------
 
+  // Replay pending from allocation or fill until the first access is issued
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay <= '0;
+    end else begin
+      for (int v = 0; v < 64; v++) begin
+        if (issue && r0_hot[v]) begin
+          replay[v] <= 1'b0;
+        end
+      end
+      for (int v = 0; v < 64; v++) begin
+        if (rel_drop[v]) begin
+          replay[v] <= 1'b0;
+        end
+      end
+      for (int v = 0; v < 64; v++) begin
+        if (xl_seen && xl_seen_resident && xl_hot[v]) begin
+          replay[v] <= 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int v = 0; v < 64; v++) begin
         state[v] <= PAGE_UNMAPPED;
       end
     end else begin
-      if (xl_valid && xl_resident) begin
-        state[xl_vpage] <= PAGE_RESIDENT;
+      for (int v = 0; v < 64; v++) begin
+        if (xl_seen && xl_seen_resident && xl_hot[v]) begin
+          state[v] <= PAGE_RESIDENT;
+        end
+        if (start_need && r0_hot[v]) begin
+          state[v] <= (seen_state == PAGE_SPILLED) ? PAGE_FILLING : PAGE_CLEARING;
+        end
       end
-      if (start_need) begin
-        state[r0_vpage] <= (seen_state == PAGE_SPILLED) ? PAGE_FILLING : PAGE_CLEARING;
-      end
-      if (vic_accept) begin
-        state[vic_vpage] <= PAGE_SPILLING;
+      for (int v = 0; v < 64; v++) begin
+        if (vic_take[v]) begin
+          state[v] <= PAGE_SPILLING;
+        end
       end
       if (vic_commit) begin
         state[vic_vp] <= PAGE_SPILLED;
       end
-      if (rel_clear) begin
-        state[rel_vp] <= PAGE_UNMAPPED;
+      for (int v = 0; v < 64; v++) begin
+        if (rel_drop[v]) begin
+          state[v] <= PAGE_UNMAPPED;
+        end
       end
     end
   end

@@ -37,9 +37,12 @@ module dsa_spill
   output logic [511:0]     mreq_wdata,
   output logic [6:0]       mreq_tag,
   input  logic             mreq_grant,
+  input  logic             mreq_hold,
   input  logic [3:0]       mrsp_valid,
   input  logic [3:0][6:0]  mrsp_tag,
-  input  logic [3:0][511:0] mrsp_rdata,
+  input  logic [511:0]     mrsp_rdata,
+  input  logic [3:0]       mrsp_chunk,
+  input  logic [127:0]     mrsp_chunk_data,
 
   // L1 spill link
   output logic             l1_spill_valid,
@@ -215,18 +218,37 @@ module dsa_spill
     end
   end
 
-  // Copied beat, clock gated
-  logic hold_clk;
+  // One spill at a time, whole message out before the next, so spill
+  // messages leave in the order of their SPILL_ACK
+  always_ff @(posedge clk) begin
+    if (rst_n && spill_valid) begin
+      assert (spill_ready)
+        else $error("spill job while the previous one is still in the engine");
+    end
+  end
 
-  dsa_clock_gate u_hold_gate (
-    .clk         (clk),
-    .enable      (sp_state == SP_WAIT && sp_rsp),
-    .test_enable (scan_en),
-    .gated_clk   (hold_clk)
-  );
+  // Copied beat, one clock gate per chunk. Far read data arrives in chunks
+  // ahead of its response, a near response loads all four at once.
+  logic sp_whole;
 
-  always_ff @(posedge hold_clk) begin
-    sp_hold <= mrsp_rdata[sp_ppn[6:5]];
+  assign sp_whole = sp_state == SP_WAIT && sp_rsp && mrsp_chunk == '0;
+
+  for (genvar c = 0; c < 4; c++) begin : g_hold
+    logic         hold_clk;
+    logic [127:0] hold_data;
+
+    dsa_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (mrsp_chunk[c] || sp_whole),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold_data <= mrsp_chunk[c] ? mrsp_chunk_data : mrsp_rdata[128*c +: 128];
+    end
+
+    assign sp_hold[128*c +: 128] = hold_data;
   end
 
   // --------------------------------------------------------------------------
@@ -235,6 +257,7 @@ module dsa_spill
 
   logic [15:0] kt_key  [4];
   logic [5:0]  kt_left [4];
+  logic [3:0]  kt_last;
   logic [1:0]  kt_rd;
   logic [1:0]  kt_wr;
   logic [2:0]  kt_count;
@@ -245,7 +268,7 @@ module dsa_spill
 
   assign kt_push   = sp_send_head;
   assign kt_retire = credit_in && kt_count != '0;
-  assign kt_pop    = kt_retire && kt_left[kt_rd] == 6'd1;
+  assign kt_pop    = kt_retire && kt_last[kt_rd];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -253,13 +276,16 @@ module dsa_spill
       kt_wr    <= '0;
       kt_count <= '0;
       kt_valid <= '0;
+      kt_last  <= '0;
       for (int i = 0; i < 4; i++) begin
         kt_key[i]  <= '0;
         kt_left[i] <= '0;
       end
     end else begin
+      // One credit left is kept as a flag, off the count path
       if (kt_retire) begin
         kt_left[kt_rd] <= kt_left[kt_rd] - 6'd1;
+        kt_last[kt_rd] <= kt_left[kt_rd] == 6'd2;
       end
       if (kt_pop) begin
         kt_rd           <= kt_rd + 2'd1;
@@ -269,6 +295,7 @@ module dsa_spill
         kt_valid[kt_wr] <= 1'b1;
         kt_key[kt_wr]   <= sp_key;
         kt_left[kt_wr]  <= MESSAGE_BEATS;
+        kt_last[kt_wr]  <= 1'b0;
         kt_wr           <= kt_wr + 2'd1;
       end
       if (kt_push && !kt_pop) begin
@@ -308,9 +335,9 @@ module dsa_spill
   logic [1:0]    ord_rd;
   logic [1:0]    ord_wr;
   logic [1:0]    ord_head;
+  logic [1:0]    ord_next;
   logic [4:0]    fin_word;
   logic [6:0]    req_avail;
-  logic          take_buffer;
   logic [1:0]    new_buffer;
   logic          req_any;
   logic [1:0]    req_buffer;
@@ -321,17 +348,32 @@ module dsa_spill
   logic [3:0]    fb_fresh;
 
   always_comb begin
-    take_buffer = 1'b0;
-    new_buffer  = 2'd1;
+    new_buffer = 2'd1;
     for (int b = 3; b >= 1; b--) begin
       if (fb_state[b] == FB_FREE) begin
-        take_buffer = 1'b1;
-        new_buffer  = 2'(b);
+        new_buffer = 2'(b);
       end
     end
   end
 
-  assign fill_ready = take_buffer;
+  // Registered. A reservation still on its way from the allocator is counted
+  // as taken, and a buffer freed shows a cycle late.
+  logic [1:0] free_buffers;
+
+  always_comb begin
+    free_buffers = '0;
+    for (int b = 1; b < 4; b++) begin
+      free_buffers = free_buffers + 2'(fb_state[b] == FB_FREE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_ready <= 1'b0;
+    end else begin
+      fill_ready <= free_buffers > 2'(fill_valid);
+    end
+  end
 
   // Fill request held while a spill of the same key is not fully credited. The compare is
   // registered, so a buffer waits one extra cycle after it is reserved.
@@ -367,7 +409,7 @@ module dsa_spill
   end
 
   assign req_send = req_any && req_avail != '0 && !pipe_data;
-  assign ord_head = ord_id[ord_rd];
+  assign ord_next = ord_rd + 2'(fin_done);
   assign fin_done = fin_valid && (fin_word == 5'd31 || fin_last);
 
   always_ff @(posedge clk) begin
@@ -384,6 +426,7 @@ module dsa_spill
     if (!rst_n) begin
       ord_rd   <= '0;
       ord_wr   <= '0;
+      ord_head <= 2'd1;
       fin_word <= '0;
       for (int i = 0; i < 4; i++) begin
         ord_id[i] <= 2'd1;
@@ -398,6 +441,12 @@ module dsa_spill
       end
       if (fin_done) begin
         ord_rd <= ord_rd + 2'd1;
+      end
+      // Registered head, which keeps the list read off the macro enables
+      if (req_send && ord_wr == ord_next) begin
+        ord_head <= req_buffer;
+      end else begin
+        ord_head <= ord_id[ord_next];
       end
     end
   end
@@ -436,8 +485,12 @@ module dsa_spill
   assign fo_rsp       = mrsp_valid[fo_ppn[6:5]] && mrsp_tag[fo_ppn[6:5]][5];
   assign fo_release   = fo_state == FO_DONE && filled_taken;
   assign filled_valid = fo_state == FO_DONE;
-  assign filled_ppn   = fo_ppn;
-  assign filled_key   = fb_key[fo_buffer];
+
+  // Finished page, registered. The buffer does not change from FO_READ to the release.
+  always_ff @(posedge clk) begin
+    filled_ppn <= fo_ppn;
+    filled_key <= fb_key[fo_buffer];
+  end
 
   always_comb begin
     fo_any  = 1'b0;
@@ -555,8 +608,9 @@ module dsa_spill
   assign sp_read_ok   = sp_state == SP_SEND && sp_avail != '0 && !m0_fill;
   assign sp_send_data = sp_read_ok;
   assign sp_send_head = sp_state == SP_HEAD && sp_avail != '0 && kt_count != 3'd4 && !pipe_data && !req_send;
-  assign m0_fo        = fo_state == FO_READ && fo_buffer[1] == 1'b0 && !m0_fill && !sp_write_ok && !sp_read_ok;
-  assign m1_fo        = fo_state == FO_READ && fo_buffer[1] == 1'b1 && !m1_fill;
+  assign m0_fo        = fo_state == FO_READ && !mreq_hold && fo_buffer[1] == 1'b0 && !m0_fill && !sp_write_ok
+                        && !sp_read_ok;
+  assign m1_fo        = fo_state == FO_READ && !mreq_hold && fo_buffer[1] == 1'b1 && !m1_fill;
   assign fo_read_ok   = m0_fo || m1_fo;
 
   always_comb begin

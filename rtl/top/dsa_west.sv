@@ -119,7 +119,10 @@ module dsa_west (
   logic             mreq_grant;
   logic [3:0]       mrsp_valid;
   logic [3:0][5:0]  mrsp_tag;
-  logic [3:0][511:0] mrsp_rdata;
+  logic [511:0]     near_rdata;
+  logic             tx_req_hold;
+  logic [3:0]       rx_rsp_chunk;
+  logic [127:0]     rx_rsp_data;
   logic             count_request;
   logic             count_retry;
   logic             ls_error;
@@ -128,57 +131,60 @@ module dsa_west (
   logic             rel_busy;
 
   dsa_lsx u_lsx (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .core_open     (core_open),
-    .ls_req_valid  (ls_req_valid),
-    .ls_req_ready  (ls_req_ready),
-    .ls_req_op     (ls_req_op),
-    .ls_req_vpage  (ls_req_vpage),
-    .ls_req_beat   (ls_req_beat),
-    .ls_req_mask   (ls_req_mask),
-    .ls_req_wdata  (ls_req_wdata),
-    .ls_req_tag    (ls_req_tag),
-    .ls_rsp_valid  (ls_rsp_valid),
-    .ls_rsp_tag    (ls_rsp_tag),
-    .ls_rsp_status (ls_rsp_status),
-    .ls_rsp_rdata  (ls_rsp_rdata),
-    .mreq_valid    (mreq_valid),
-    .mreq_part     (mreq_part),
-    .mreq_write    (mreq_write),
-    .mreq_page     (mreq_page),
-    .mreq_beat     (mreq_beat),
-    .mreq_mask     (mreq_mask),
-    .mreq_wdata    (mreq_wdata),
-    .mreq_tag      (mreq_tag),
-    .mreq_grant    (mreq_grant),
-    .mrsp_valid    (mrsp_valid),
-    .mrsp_tag      (mrsp_tag),
-    .mrsp_rdata    (mrsp_rdata),
-    .need_valid    (ls_need_valid),
-    .need_fill     (ls_need_fill),
-    .need_vpage    (ls_need_vpage),
-    .need_taken    (ls_need_taken),
-    .xl_valid      (xl_valid),
-    .xl_vpage      (xl_vpage),
-    .xl_ppn        (xl_ppn),
-    .xl_write      (xl_write),
-    .xl_resident   (xl_resident),
-    .vic_valid     (vic_valid),
-    .vic_vpage     (vic_vpage),
-    .vic_part      (vic_part),
-    .vic_ack       (vic_ack),
-    .vic_refuse    (vic_refuse),
-    .free_valid    (ls_free_valid),
-    .free_ppn      (ls_free_ppn),
-    .free_taken    (ls_free_taken),
-    .rel_valid     (rel_valid),
-    .rel_vpage     (rel_vpage),
-    .rel_busy      (rel_busy),
-    .count_request (count_request),
-    .count_retry   (count_retry),
-    .error_valid   (ls_error)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .core_open       (core_open),
+    .ls_req_valid    (ls_req_valid),
+    .ls_req_ready    (ls_req_ready),
+    .ls_req_op       (ls_req_op),
+    .ls_req_vpage    (ls_req_vpage),
+    .ls_req_beat     (ls_req_beat),
+    .ls_req_mask     (ls_req_mask),
+    .ls_req_wdata    (ls_req_wdata),
+    .ls_req_tag      (ls_req_tag),
+    .ls_rsp_valid    (ls_rsp_valid),
+    .ls_rsp_tag      (ls_rsp_tag),
+    .ls_rsp_status   (ls_rsp_status),
+    .ls_rsp_rdata    (ls_rsp_rdata),
+    .mreq_valid      (mreq_valid),
+    .mreq_part       (mreq_part),
+    .mreq_write      (mreq_write),
+    .mreq_page       (mreq_page),
+    .mreq_beat       (mreq_beat),
+    .mreq_mask       (mreq_mask),
+    .mreq_wdata      (mreq_wdata),
+    .mreq_tag        (mreq_tag),
+    .mreq_grant      (mreq_grant),
+    .mreq_hold       (tx_req_hold),
+    .mrsp_valid      (mrsp_valid),
+    .mrsp_tag        (mrsp_tag),
+    .mrsp_rdata      (near_rdata),
+    .mrsp_chunk      (rx_rsp_chunk),
+    .mrsp_chunk_data (rx_rsp_data),
+    .need_valid      (ls_need_valid),
+    .need_fill       (ls_need_fill),
+    .need_vpage      (ls_need_vpage),
+    .need_taken      (ls_need_taken),
+    .xl_valid        (xl_valid),
+    .xl_vpage        (xl_vpage),
+    .xl_ppn          (xl_ppn),
+    .xl_write        (xl_write),
+    .xl_resident     (xl_resident),
+    .vic_valid       (vic_valid),
+    .vic_vpage       (vic_vpage),
+    .vic_part        (vic_part),
+    .vic_ack         (vic_ack),
+    .vic_refuse      (vic_refuse),
+    .free_valid      (ls_free_valid),
+    .free_ppn        (ls_free_ppn),
+    .free_taken      (ls_free_taken),
+    .rel_valid       (rel_valid),
+    .rel_vpage       (rel_vpage),
+    .rel_busy        (rel_busy),
+    .count_request   (count_request),
+    .count_retry     (count_retry),
+    .error_valid     (ls_error)
   );
 
   // --------------------------------------------------------------------------
@@ -202,7 +208,6 @@ module dsa_west (
   logic             rx_rsp_valid;
   logic             rx_rsp_high;
   logic [5:0]       rx_rsp_tag;
-  logic [511:0]     rx_rsp_rdata;
   logic             mask_unused;
 
   // Spill/fill writes always carry a full mask
@@ -219,6 +224,7 @@ module dsa_west (
   dsa_link_tx u_tx (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .req_valid     (mreq_valid && mreq_part[0]),
     .req_high      (mreq_part[1]),
     .req_write     (mreq_write),
@@ -228,6 +234,7 @@ module dsa_west (
     .req_tag       (mreq_tag[5:0]),
     .req_wdata     (mreq_wdata),
     .req_taken     (tx_req_taken),
+    .req_hold      (tx_req_hold),
     .reserve_valid (reserve_valid),
     .reserve_high  (rx_req_high),
     .reserve_write (rx_req_write),
@@ -246,6 +253,7 @@ module dsa_west (
   dsa_link_rx u_rx (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .link_valid    (westward_valid),
     .link_response (westward_response),
     .link_last     (westward_last),
@@ -264,7 +272,8 @@ module dsa_west (
     .rsp_valid     (rx_rsp_valid),
     .rsp_high      (rx_rsp_high),
     .rsp_tag       (rx_rsp_tag),
-    .rsp_rdata     (rx_rsp_rdata)
+    .rsp_chunk     (rx_rsp_chunk),
+    .rsp_data      (rx_rsp_data)
   );
 
   // --------------------------------------------------------------------------
@@ -319,10 +328,7 @@ module dsa_west (
     mrsp_tag[2]   = mem_rsp_tag[1][5:0];
     mrsp_tag[1]   = rx_rsp_tag;
     mrsp_tag[3]   = rx_rsp_tag;
-    mrsp_rdata[0] = mem_rsp_rdata[0];
-    mrsp_rdata[2] = mem_rsp_rdata[1];
-    mrsp_rdata[1] = rx_rsp_rdata;
-    mrsp_rdata[3] = rx_rsp_rdata;
+    near_rdata    = ({512{mrsp_valid[0]}} & mem_rsp_rdata[0]) | ({512{mrsp_valid[2]}} & mem_rsp_rdata[1]);
   end
 
   // --------------------------------------------------------------------------
