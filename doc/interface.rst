@@ -442,7 +442,8 @@ RESIDENT             OK      Register data
 UNMAPPED             OK      Zero data, nothing allocated
 CLEARING             RETRY
 SPILLING             RETRY
-SPILLED              RETRY   EVT_FILL (once), entry turns FILLING
+SPILLED              RETRY   EVT_FILL (once), entry turns FILLING, unless
+                             another read-started fill is outstanding
 FILLING              RETRY
 Warp out of range    ERROR   Zero data, no event
 ===================  ======  ===================================================
@@ -539,7 +540,7 @@ Each command and event is one transfer. The handshakes run as follows.
   top allocates a page, writes the 16 beats over the memory port, and sends
   CMD_FILLED. The entry turns RESIDENT with replay pending.
 * Spill. The top sends CMD_SPILL with the victim. If the entry is RESIDENT,
-  maps that page, has no release pending and no replay pending, the partition
+  maps that page and is not refused by the release and replay rules below, the partition
   marks it SPILLING at the third edge after the command is accepted, writes
   out a buffered half of it at once, waits until its in-flight count is zero, makes
   it SPILLED and sends EVT_SPILL_ACK. Otherwise it sends EVT_SPILL_REFUSE. The
@@ -552,17 +553,36 @@ Each command and event is one transfer. The handshakes run as follows.
 
 The partition holds one command at a time, and ``pg_cmd_ready`` is low from
 the edge that accepts a command until the command has finished. CMD_SPILL is
-refused when the warp slot is out of range, the entry is not RESIDENT, it
-maps another page, replay is pending, or the pending release still names the
-page.
+refused when the warp slot is out of range, the entry is not RESIDENT, or it
+maps another page. It is also refused when replay is pending and the pending
+release does not name the page (a released page is never replayed), and when
+the pending release names the page and can go ahead now. A release can go
+ahead when none of its named pages is CLEARING, SPILLING or FILLING and no
+half of any named page waits in the half-buffer without having been looked
+up. A named page that is spilled while its release cannot go ahead is then
+handled by the release as SPILLED (EVT_DROP). The release state is taken one
+cycle late, which only moves a decision by a cycle and is safe either way.
 
 The partition has one event register and sends at most one event every 2
 cycles. When several changes want it in one cycle, the order is a command,
 then the release, then a result lookup, then a fill started by a read. A fill
 started by a read is best effort. If it does not get the event register, the
 entry stays SPILLED and the read, answered RETRY, starts the fill again when
-it is replayed. EVT_FILL is sent exactly once per fill. While an event waits
+it is replayed. At most one fill started by a read is outstanding in a
+partition, from its EVT_FILL until the CMD_FILLED for that entry. A read of
+another SPILLED entry meanwhile is answered RETRY, sends no event and leaves
+the entry SPILLED. Fills started by results are not limited by this, but the
+result buffer is looked up in order and stops at the first half whose page is
+not resident, so at most one FAULT or FILL from results is outstanding. A
+partition therefore has at most two FAULT or FILL events outstanding at a
+time. EVT_FILL is sent exactly once per fill. While an event waits
 for ``pg_evt_ready``, the changes that need the event register wait too.
+
+The top takes each event into a register of its own and decides on it in a
+later cycle, one action per cycle for the whole top. A FAULT or FILL then
+waits in a queue of four per partition, in arrival order, until a page can
+be given. A fill is answered only after its data is written, so CMD_GRANT
+and CMD_FILLED can reach a partition in another order than its events.
 
 Load/store
 ----------
@@ -572,8 +592,23 @@ macro and sends the beat to the owning partition's memory port. Each request
 gets one response. The latency is not fixed, and responses return in request
 order. Up to 15 accesses may be outstanding to one partition. An access to
 another partition, or one answered at once without a memory beat, waits until
-those have drained. The outcomes depend on the state of the virtual page, as
-the following table shows.
+those have drained. Accesses to partitions 1 and 3 cross the crossing link
+to the east column. A write to them is sent straight from the request
+register, so ``ls_req_ready`` stays low until its last link flit has left.
+The latency and throughput measured in simulation of the RTL, with no other
+traffic, are given in the following table.
+
+==============================  ==================  ==================
+Figure                          Partitions 0 and 2  Partitions 1 and 3
+==============================  ==================  ==================
+Read or write, acceptance to    10 cycles           19 cycles
+response
+8 reads accepted in             29 cycles           50 cycles
+8 writes accepted in            29 cycles           57 cycles
+==============================  ==================  ==================
+
+The outcomes depend on the state of the virtual page, as the following table
+shows.
 
 ===============  ======  ======================================================
 State            Status  Effect
@@ -594,8 +629,13 @@ The crossbar has one allocation or fill outstanding at a time. An access that
 would start another while one is outstanding is answered RETRY and starts
 nothing.
 
-A page just allocated or filled is not taken as a victim until the first
-load/store access to it has been accepted.
+A page just made resident (cleared or filled) is refused as a victim until
+the first access to it has been sent to its partition, or until it is
+released. A page named in a pending TG_RELEASE is refused because of the
+release, and the release clears the mark, so a page that is never accessed
+is not held by it. The crossbar registers each victim proposal and each
+translation update from the allocator before it acts on them, so an access
+right after a clear may be answered RETRY once more.
 
 L1 links
 --------
@@ -605,7 +645,9 @@ rest zero) and 32 data beats, all of type 0, with ``l1_spill_last`` on the
 33rd. A fill request is one beat of type 1 with the page key in
 ``l1_spill_data[15:0]`` and ``l1_spill_last`` high. Each type 0 beat uses one
 spill-beat credit and each fill request one fill-request credit, so a fill
-request never waits behind spill data for a credit.
+request never waits behind spill data for a credit. The engine copies one
+spill at a time, and the messages leave in the order in which the allocator
+took their acknowledgements (EVT_SPILL_ACK or the crossbar's).
 
 L1 returns spill-beat credits in beat order. A returned credit means that the
 beat is stored at L1 and visible to every later fill request. The header beat
@@ -767,7 +809,8 @@ Load/store access and spill         RETRY from the edge the page is marked
                                     spilling
 Load/store access and TG_RELEASE    Looked up before the release starts:
                                     completes first. Later: unmapped
-Allocation and free of a page       A freed page is granted from the next edge
+Allocation and free of a page       A freed page can be granted from the third
+                                    edge after the free
 Fill request and an earlier spill   Fill request held until every spill beat of
 of the same page                    that key has its credit back
 Memory beats, clears and quadrant   Round-robin among background cycles, at most
@@ -812,7 +855,8 @@ Release and page transitions
 
 A release handles a named page only when it is not CLEARING, SPILLING or
 FILLING and no half of it is in the half-buffer. A CMD_SPILL for a page that
-the pending release still names is refused. Requests and results to a named
+the pending release still names is refused while that release can go ahead,
+and accepted otherwise (section on page-control handshakes). Requests and results to a named
 page accepted after the release and before it handles that page are order
 free with respect to it. The quadrant must stop them for the release to
 complete.
@@ -827,18 +871,23 @@ the spill, and a read among them returns data. Result halves accepted at C+1
 or earlier act before the spill when no earlier half holds back their lookup,
 so their data is in the spilled page. Later requests get RETRY and later
 halves wait. A release naming the entry accepted at C+2 or earlier that has
-not yet handled it makes the command refuse. A replay served at an edge up to
+not yet handled it makes the command refuse if that release can go ahead. A replay served at an edge up to
 C+1 (a read accepted at C-1 or earlier, or a half looked up by then) counts
-as served, and a later one leaves the command to refuse.
+as served, and a later one leaves the command to refuse. The release and
+replay refusals follow the page-control rules, so a release that cannot go
+ahead does not refuse, and a page named by the release is not refused for
+replay pending.
 
 Load/store access and spill or release
 --------------------------------------
 
-The load/store crossbar marks a threadgroup or tile victim SPILLING in one
-cycle. All accesses accepted from that edge on are answered RETRY. Accesses
-accepted before it complete before the page is copied out, so each write
-answered OK is in the spilled data and an access answered RETRY has no
-effect.
+The load/store crossbar registers a victim proposal and judges it in the
+next cycle against the entry as it is then. An accepted victim is marked
+SPILLING at the edge that ends that cycle, and every access decided after
+that edge is answered RETRY. Accesses sent to the partition up to that edge
+complete before the crossbar acknowledges, because it waits until nothing
+is outstanding to the victim's partition. Each write answered OK is
+therefore in the spilled data, and an access answered RETRY has no effect.
 
 A TG_RELEASE executed at edge X is posted to the crossbar at edge X+2. The
 crossbar starts it at its next free lookup once the page is resident,
@@ -851,10 +900,13 @@ and accesses to it proceed as usual.
 Allocation and free
 -------------------
 
-A page freed at edge F (EVT_FREE taken, last spill read answered, or a
-threadgroup release acting) can be granted from edge F+1. An allocation in the
-same cycle picks from the free mask as it stood before F. A page is never
-granted twice. FREE_PAGES_p shows the count after both.
+Let the allocator take a free at edge F (an EVT_FREE, the last read of a
+spill copy, or a threadgroup release). The page enters the free mask and
+FREE_PAGES_p at edge F+1, and an allocation taken at edge F+3 or later can
+grant it. An allocation taken earlier picks from the mask as it stood
+before. An allocation taken at edge A removes its page from the mask and
+FREE_PAGES_p at A+1, and the partition gets no other allocation at A+1 or
+A+2, so a page is never granted twice.
 
 Fill and earlier spill of one page
 ----------------------------------

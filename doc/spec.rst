@@ -209,7 +209,11 @@ tile page may therefore be taken from a partition only if it has at least four
 free pages. Among those partitions the one with the most free pages is taken,
 and ties go in the order 0, 2, 1, 3. The allocator takes one action per
 cycle, frees before allocations, and gives the lowest free page of the chosen
-partition. When no partition has more than 3 free pages, a threadgroup or
+partition. Each partition event is taken at once, and faults and fills wait
+in a queue of four per partition, in arrival order. The free masks are
+written one cycle after each decision, and the lowest free page of each
+partition is registered, so a partition is given no page in the two cycles
+after an allocation. When no partition has more than 3 free pages, a threadgroup or
 tile allocation spills victims in the partition with the most free pages.
 
 When a partition has no page to give, the allocator proposes a victim of
@@ -237,6 +241,18 @@ in, and the engine then sends a header beat and 32 data beats on
 ``l1_spill``. A fill
 receives 32 beats on ``l1_fill``, writes the 16 page beats over the memory
 port and then sends CMD_FILLED, or marks the load/store translation resident.
+Spill messages leave in the order of their acknowledgements.
+
+Copies to and from partitions 0 and 2 cross the crossing link (section
+5.4). The page copy times measured in simulation of the RTL are given in the
+following table.
+
+===========================  ==================  ==================
+Copy of one page             Partitions 1 and 3  Partitions 0 and 2
+===========================  ==================  ==================
+Spill copy out of the banks  146 cycles          290 cycles
+Fill write into the banks    72 cycles           141 cycles
+===========================  ==================  ==================
 
 Both L1 links are 256 bits wide with beat credits. The spill link also carries
 fill requests, which have a credit of their own so that they never wait
@@ -260,6 +276,48 @@ resident is answered RETRY. A write to an unmapped page allocates a page,
 which the partition clears (CMD_CLEAR) before it turns resident. An access
 whose translation owner field does not match its virtual page is answered
 ERROR and logged.
+
+A page that has just been cleared or filled is refused as a victim until the
+first access to it has been sent to its partition or it is released, and a
+page named in a pending TG_RELEASE is refused as well. Victim proposals and
+translation updates from the allocator are registered on arrival, which
+adds a cycle to each.
+
+Crossing link
+-------------
+
+The crossing link joins the west strip and the east column. The eastward
+direction carries load/store requests to partitions 1 and 3 and the read
+data of spill copies from partitions 0 and 2. The westward direction
+carries spill reads and fill writes to partitions 0 and 2 and the load/store
+responses of partitions 1 and 3. Each direction has the wires in the
+following table, 140 in all, and uses one corridor.
+
+===============  =====  =====================================================
+Wire             Width  Meaning
+===============  =====  =====================================================
+valid            1      Flit valid
+response         1      1 for a response, 0 for a request
+last             1      Last flit of a message
+head             8      Byte i of the head word on flit i
+data             128    Chunk i of the 512-bit beat on flit i
+credit           1      Runs the other way, the request slot is free again
+===============  =====  =====================================================
+
+A request head word is {mask[15:0], beat[3:0], page[4:0], tag[5:0], high},
+where high selects the upper partition at the far end (2 or 3). A response
+head is {tag[5:0], high} in its head byte. Write requests and read
+responses take 4 flits. Read requests and write acknowledgements take one
+flit, with the whole head in data bits [31:0]. When a request and a
+response both wait, the sender alternates between them.
+
+A request is sent straight from its source register, which holds it until
+the last flit has left. Each receiver has one request slot, so each sender
+has one credit. Responses need no credit. Each end keeps two response slots
+and one 512-bit register for read data from its own partitions, and a
+request from the link is passed to a memory port only when its response has
+a slot (a read only when no other read holds the register). Every wire of
+the link runs from a flop to a flop across its corridor.
 
 Control registers
 -----------------
@@ -303,8 +361,10 @@ credits of every earlier spill
 beat of its page
 L1 gives all its initial credits    The engine counts a credit as a return only
 before the first spill header       while a sent message is short of credits.
-A freed page is granted from the    The free mask is read before it is updated,
-next edge                           so a page is never granted twice.
+A freed page can be granted from    The masks are written and their lowest free
+the third edge after the free       pages registered off the decision path, and a
+                                    partition waits two cycles after each of its
+                                    allocations, so a page is never granted twice.
 The memory port holds one beat      A spill read or fill write never needs a
 at a time, and a background bank    response reordered, and no beat starves.
 cycle waits at most 16 cycles
@@ -437,64 +497,88 @@ the cell site, a row pair and every routing pitch. The eight bank macros are
 =====================================  ===============================
 Item                                   Value
 =====================================  ===============================
-Outline                                164.16 um x 146.88 um
-                                       (19 x 8.64 by 17 x 8.64)
-Outline area                           24,111.82 um2
+Outline                                172.80 um x 155.52 um
+                                       (20 x 8.64 by 18 x 8.64)
+Core, 1.08 um margin                   170.64 um x 153.36 um,
+                                       26,169.35 um2
 Macros, 8 x 16.72 um x 84.0 um         11,235.84 um2
-Core less macro footprints             12,875.98 um2
-Cell area at 46% utilization           5,922.95 um2
-Cells (estimate)                       26,000
-Mean cell area allowed                 0.228 um2
+Core less macro footprints             14,933.51 um2
+Cell area at 46% utilization           6,869.41 um2
+Cells and taps at first placement      6,633.5 um2 (44.4%)
 =====================================  ===============================
 
-The mean of 0.228 um2 lies between a small gate (0.044 um2 for INVx1) and a
-scan flop (0.365 um2 for SDFHx1), which suits a partition rich in flops. The
-count at first placement, with hold buffers and scan, checks it.
+The first estimate was 164.16 um by 146.88 um (19 x 8.64 by 17 x 8.64). It
+allowed 5,923 um2 of cells for the 26,000 cells estimated, a mean of
+0.228 um2. The first placement, at 16 warp slots, gave 42,716 cells with a
+mean of 0.152 um2, or 6,508.9 um2 and 124.6 um2 of taps. That is 54.3% of
+the first core less its macros before hold buffers and the clock tree are
+added, so each side grew by one 8.64 um step. In the present outline the
+same cells take 44.4%, which leaves 236 um2 below 46% for hold buffers and
+the clock tree.
 
-The macros stand in one row along the inner horizontal edge, in four pairs
-whose pin edges face a common channel. The row takes 133.76 um of the width
-and leaves 30.40 um for the pin channels and the memory-port logic at the
-outward end. It takes 84.0 um of the height and leaves 62.88 um between the
-row and the quadrant edge for the map, arbiter and collector. The crossbar
-leaves the pin channels on M5 and M6 over the macros. The macros' clock pins
-are driven from the register tree, not a separate tree, to keep their hold
-repair small.
+The macros stand in one row near the inner horizontal edge, in four pairs
+whose pin edges face a common channel of 4.66 um. The row is 154.10 um long,
+channels included, and starts 17.28 um from the outward edge. The strip
+at the outward end carries the memory port's read data to its pins and
+holds the memory-port logic. The row's lower edge lies 18.73 um above the
+inner edge, so that the memory port's write data reaches each channel
+through the strip below it. The 52.79 um between the row and the quadrant
+edge hold the map, arbiter and collector. The crossbar leaves the pin
+channels on M5 and M6 over the macros. The macros' clock pins are driven
+from the register tree, not a separate tree, to keep their hold repair
+small.
 
 Die
 ---
 
-The die is 450.0 um by 316.8 um (1.42:1). Its columns and rows are given in
-the following table, from west to east and from south to north.
+The die is 482.40 um by 339.84 um (1.42:1). Its columns and rows are given
+in the following table, from west to east and from south to north.
 
 =====================  =========  ==============================================
 Column or row          Size       Contents
 =====================  =========  ==============================================
-West strip             20.16 um   Load/store crossbar, translation macro,
-                                  control registers
-West partitions        164.16 um  Partitions 0 and 2
+West strip             28.80 um   Load/store crossbar, translation macro,
+                                  control registers, memory-port arbiters of
+                                  partitions 0 and 2, west end of the crossing
+                                  link
+West partitions        172.80 um  Partitions 0 and 2
 Vertical channel       11.52 um   Clock entry, clock trunk
-East partitions        164.16 um  Partitions 1 and 3
-East column            90.00 um   A fifth of the width. Keep-out at the north
-                                  end, allocator, spill/fill engine, staging
-                                  macros and L1 links below it.
-Width                  450.00 um  20.16 + 2 x 164.16 + 11.52 + 90.00
-South corridor         11.52 um   East-west wires, no cells
-South partitions       146.88 um  Partitions 0 and 1
+East partitions        172.80 um  Partitions 1 and 3
+East column            96.48 um   A fifth of the width. Keep-out at the north
+                                  end. Allocator, spill/fill engine, staging
+                                  macros, L1 links, memory-port arbiters of
+                                  partitions 1 and 3 and the east end of the
+                                  crossing link below it.
+Width                  482.40 um  28.80 + 2 x 172.80 + 11.52 + 96.48
+South corridor         11.52 um   East-west wires, and the port buffers of
+                                  quadrants 0 and 1 in a 2.88 um band along
+                                  the south edge
+South partitions       155.52 um  Partitions 0 and 1
 Horizontal channel     11.52 um   East-west wires, no cells
-North partitions       146.88 um  Partitions 2 and 3, meeting the north edge
-Height                 316.80 um  11.52 + 2 x 146.88 + 11.52
+North partitions       155.52 um  Partitions 2 and 3
+North strip            5.76 um    Port buffers of quadrants 2 and 3
+Height                 339.84 um  11.52 + 2 x 155.52 + 11.52 + 5.76
 =====================  =========  ==============================================
 
-The keep-out is the 90 um square at the north end of the east column, for
-the core's process monitor and thermal diode. It takes no cells and no
-routing below M8. It starts at y = 226.80 um, and partition 3 spans y =
-169.92 um to 316.80 um, so 56.88 um of partition 3's east edge stays free.
+The east column is a fifth of the width, so the width is five fourths of
+the rest, (28.80 + 2 x 172.80 + 11.52) x 5 / 4 = 385.92 x 1.25 = 482.40 um,
+and the column is 96.48 um wide. The first estimate of the die was 450.0 um
+by 316.8 um, with a 20.16 um west strip, a 90 um east column and no north
+strip. It grew with the partitions, with the north strip and with the west
+strip. The west strip is 28.80 um because the memory pins of partitions 0
+and 2 and the west logic at 48% need that width.
 
-Each channel is 11.52 um, within the 12 um allowed. The west strip is wider
-than the top's logic needs because the 14.63 um translation macro sets it,
-and the east column because the keep-out sets it. The top's logic is placed
-in fenced regions next to its pins and sized for 48%. The rest holds
-corridors, decap and fill.
+The keep-out is the 96.48 um square at the north end of the east column
+(x = 385.92 um to 482.40 um, y = 243.36 um to 339.84 um), for the core's
+process monitor and thermal diode. It takes no cells and no routing below
+M8. Partition 3 spans y = 178.56 um to 334.08 um, so 64.80 um of its east
+edge stays free. The east column below the keep-out is 96.48 um by
+243.36 um (23,479 um2).
+
+Each channel is 11.52 um, within the 12 um allowed. The east column is
+wider than the top's logic needs because the keep-out sets it. The top's
+logic is placed in fenced regions next to its pins and sized for 48%. The
+rest holds corridors, decap and fill.
 
 Partition placement
 -------------------
@@ -506,10 +590,10 @@ as the following table shows.
 ==========  ========  ===========  ====================  ================
 Partition   Position  Orientation  Origin (um)           Quadrant edge
 ==========  ========  ===========  ====================  ================
-2           NW        R0           (20.16, 169.92)       North
-3           NE        MY           (195.84, 169.92)      North
-0           SW        MX           (20.16, 11.52)        South
-1           SE        R180         (195.84, 11.52)       South
+2           NW        R0           (28.80, 178.56)       North
+3           NE        MY           (213.12, 178.56)      North
+0           SW        MX           (28.80, 11.52)        South
+1           SE        R180         (213.12, 11.52)       South
 ==========  ========  ===========  ====================  ================
 
 Both levels set the M4 to M7 tracks at half-pitch offsets, so that the pins of
@@ -535,7 +619,8 @@ Supply                     M6 straps
 =========================  =================================================
 
 The 55 um window holds 1,145 M4 and 859 M6 tracks, so the 1,105 memory and
-page-control pins take about 55% of them and fit beside the keep-out. The
+page-control pins take about 55% of them and fit in the 64.80 um that the
+keep-out leaves. The
 top's pins lie on the edges in the following table.
 
 =========================  =================================================
@@ -557,10 +642,11 @@ Top routing
 Top routing may cross a partition only on M7, which runs north-south, so
 east-west wires use the horizontal channel and the south corridor. Each has
 240 M4 and 180 M6 tracks, about 420 in all, and neither is planned above 60%
-of them. The crossing link carries load/store beats to partitions 1 and 3 and
-spill and fill beats to partitions 0 and 2, at 128 bits in each direction,
-one direction in each corridor. The page-control ports of partitions 0 and 2
-and the traffic to the east column share the remaining tracks.
+of them. The crossing link (section 5.4) carries load/store beats to
+partitions 1 and 3 and spill and fill beats to partitions 0 and 2, at 128
+bits in each direction, one direction in each corridor. Its 140 wires take
+a third of a corridor's tracks. The page-control ports of partitions 0 and 2
+and the other traffic to the east column share the remaining tracks.
 
 Power grid
 ==========
