@@ -15,7 +15,7 @@ TOP_SYNTH_LIBS := $(foreach vt,RVT LVT, \
                     $(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
                   $(TOP_LIB_DIR)/fakeram7_64x256.lib \
                   $(TOP_LIB_DIR)/fakeram7_64x28.lib \
-                  $(PART_LIB)
+                  $(TOP_PART_LIB)
 
 # The west and east groups stay modules, so that their cells carry the
 # instance names by which the floorplan fences them; registers keep their source
