@@ -19,7 +19,7 @@ PART_FLOORPLAN_FILES := $(addprefix flow/part/,config.mk tracks.tcl floorplan.tc
                           pdn.tcl rules.tcl scan.tcl check_floorplan.tcl)
 PART_PLACE_FILES     := $(addprefix flow/part/,stitch.tcl repair.tcl report_place.tcl check_scan.tcl)
 PART_CTS_FILES       := $(addprefix flow/part/,pre_cts.tcl post_cts.tcl report_timing.tcl)
-PART_ROUTE_FILES     := $(addprefix flow/part/,report_route.tcl)
+PART_ROUTE_FILES     := $(addprefix flow/part/,pre_route.tcl)
 PART_VIEWS_FILES     := $(addprefix flow/part/,views.tcl)
 PART_STAMPS  := $(PART_DIR)/stamps
 PART_KIT     := $(FLOW_HOME)/platforms/asap7
@@ -30,6 +30,7 @@ PART_LEF        := $(PART_DIR)/dsa_part.lef
 PART_FINAL_DIR  := $(PART_DIR)/final
 PART_VIEWS_DIR  := $(PART_DIR)/views
 PART_RESULTS    := $(PART_DIR)/flow/results/asap7/dsa_part/base
+PART_LOGS       := $(PART_DIR)/flow/logs/asap7/dsa_part/base
 
 # ---- Libraries -------------------------------------------------------------
 
@@ -68,7 +69,7 @@ PART_FLOORPLAN_KEY := $(call hash,$(PART_FLOORPLAN_FILES),$(PART_SYNTH_KEY) $(PA
 PART_PLACE_KEY     := $(call hash,$(PART_PLACE_FILES),$(PART_FLOORPLAN_KEY))
 PART_CTS_KEY       := $(call hash,$(PART_CTS_FILES),$(PART_PLACE_KEY))
 PART_ROUTE_KEY     := $(call hash,$(PART_ROUTE_FILES),$(PART_CTS_KEY))
-PART_FINAL_KEY     := $(call hash,$(PART_ROUTE_FILES),$(PART_ROUTE_KEY) final)
+PART_FINAL_KEY     := $(call hash,/dev/null,$(PART_ROUTE_KEY) final)
 PART_VIEWS_KEY     := $(call hash,$(PART_VIEWS_FILES),$(PART_FINAL_KEY))
 
 # The platform sets the tracks and the cells to avoid after the design's
@@ -103,7 +104,7 @@ part_timing = STAGE_DB=$(1) STAGE=$(2) \
 # ---- Synthesis -------------------------------------------------------------
 
 $(PART_STAMPS)/synth-%:
-	rm -rf $(PART_STAMPS) $(PART_DIR)/flow
+	rm -rf $(PART_STAMPS) $(PART_DIR)/flow $(PART_DIR)/synth/stages
 	mkdir -p $(PART_STAMPS) $(dir $(PART_NETLIST))
 	SYNTH_LIBRARIES='$(PART_LIBRARIES)' \
 	SYNTH_MACRO_LIBRARY=$(PART_MACRO_LIBRARY) \
@@ -159,14 +160,11 @@ $(PART_STAMPS)/route-%: | $(PART_STAMPS)/cts-$(PART_CTS_KEY)
 	rm -f $(PART_STAMPS)/route-*
 	$(PART_LAYOUT) do-5_1_grt
 	cp $(PART_RESULTS)/5_1_grt.odb $(PART_DIR)/global_route.odb
-	ROUTE_LOG=$(PART_DIR)/flow/logs/asap7/dsa_part/base/5_1_grt.log \
-	  CONGESTION=$(PART_DIR)/flow/reports/asap7/dsa_part/base/congestion.rpt \
-	  $(LAYOUT_SHELL) flow/part/report_route.tcl > $(PART_DIR)/global_route.txt
+	grep -E 'GRT-90(10|11|38)|GRT-0018|^(M[1-6]|Total) ' $(PART_LOGS)/5_1_grt.log > $(PART_DIR)/global_route.txt
 	$(PART_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(PART_RESULTS)/5_route.odb $(PART_DIR)/routed.odb
-	ROUTE_LOG=$(PART_DIR)/flow/logs/asap7/dsa_part/base/5_2_route.log \
-	  DRC_REPORT=$(PART_DIR)/flow/reports/asap7/dsa_part/base/5_route_drc.rpt \
-	  $(LAYOUT_SHELL) flow/part/report_route.tcl > $(PART_DIR)/routed.txt
+	grep -iE 'violations|elapsed' $(PART_LOGS)/5_2_route.log > $(PART_DIR)/routed.txt
+	$(call part_timing,$(PART_DIR)/routed.odb,route)
 	touch $@
 
 # ---- Final layout ----------------------------------------------------------
@@ -174,7 +172,7 @@ $(PART_STAMPS)/route-%: | $(PART_STAMPS)/cts-$(PART_CTS_KEY)
 $(PART_STAMPS)/final-%: | $(PART_STAMPS)/route-$(PART_ROUTE_KEY)
 	rm -f $(PART_STAMPS)/final-*
 	$(PART_LAYOUT) do-finish
-	$(PART_LAYOUT) $(abspath $(PART_RESULTS))/6_final.gds
+	$(PART_LAYOUT) do-gds
 	mkdir -p $(PART_FINAL_DIR)
 	cp $(PART_RESULTS)/6_final.odb $(PART_FINAL_DIR)/dsa_part.odb
 	cp $(PART_RESULTS)/6_final.def $(PART_FINAL_DIR)/dsa_part.def
@@ -212,7 +210,7 @@ $(PART_VIEWS_DIR)/dsa_part_SS.lib: | $(PART_STAMPS)/views-$(PART_VIEWS_KEY) ; @t
 # ---- Checks ----------------------------------------------------------------
 
 part-check: part-place
-	FLOORPLAN_DB=$(PART_RESULTS)/2_floorplan.odb $(LAYOUT_SHELL) flow/part/check_floorplan.tcl
+	FLOORPLAN_DB=$(PART_DIR)/placed.odb $(LAYOUT_SHELL) flow/part/check_floorplan.tcl
 	PLACED_DB=$(PART_DIR)/placed.odb $(LAYOUT_SHELL) flow/part/check_scan.tcl
 
 # ---- Equivalence -----------------------------------------------------------

@@ -30,7 +30,6 @@ sdc  = ["constraints/dsa_part_shift.sdc"]
 
 [[timing.port]]
 name      = "q_*"
-modes     = ["func"]
 input_ns  = [0.0, 0.45]
 output_ns = [0.0, 0.40]
 driver    = "BUFx2_ASAP7_75t_R"
@@ -38,7 +37,6 @@ load_ff   = 5.0
 
 [[timing.port]]
 name      = "*"
-modes     = ["func"]
 input_ns  = [0.0, 0.50]
 output_ns = [0.0, 0.50]
 driver    = "BUFx2_ASAP7_75t_R"

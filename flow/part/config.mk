@@ -87,7 +87,7 @@ export HOLD_SLACK_MARGIN      = 10
 
 # ---- Routing ---------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL   = $(PART_SCRIPTS)/rules.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(PART_SCRIPTS)/pre_route.tcl
 export PRE_DETAIL_ROUTE_TCL   = $(PART_SCRIPTS)/rules.tcl
 
 # ---- Final -----------------------------------------------------------------

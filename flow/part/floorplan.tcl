@@ -24,17 +24,17 @@ set banks [lsort -dictionary -index 0 $banks]
 # first bank of a pair is mirrored (MY) so that both pin edges face the
 # channel between them. The memory-port logic takes the west end.
 set bank_width   16.72
-set pair_channel 3.584
+set pair_channel 4.664
 set back_gap     0.56
-set row_x        12.96
+set row_x        17.28
 
-# The row stands 9 um above the core's south edge, so that the memory port's
-# wires reach each channel through the strip below it. With the row on the
-# edge they had only the narrow west strip and M6 over the macros, and global
-# routing overflowed.
-# A bottom edge on 10.092 um puts every macro pin (0.060 um above its
+# The row stands 17.6 um above the core's south edge, so that the memory
+# port's write data reaches each channel through the strip below it. With the
+# row on the edge these wires had only the narrow west strip and M6 over the
+# macros, and with a 9 um strip they still overflowed at its west end.
+# A bottom edge on 18.732 um puts every macro pin (0.060 um above its
 # 0.288 um step) on an M4 track of the half-pitch grid.
-set row_y        10.092
+set row_y        18.732
 
 set x $row_x
 for {set chunk 0} {$chunk < 4} {incr chunk} {
@@ -54,7 +54,10 @@ foreach bank $banks {
 
 # The strip west of the row carries the memory port's read data down to its
 # pins. A soft blockage keeps the placer's cells out of it, to leave its
-# lower layers for routing; legalization and repair may still use it.
+# lower layers for routing; legalization and repair may still use it. At
+# 12 um wide the strip and the M5 tracks over the first bank pair overflowed
+# in global routing by about 100 tracks. The strip is 16 um wide, and the row
+# ends 0.3 um short of the core's east edge.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set strip [odb::dbBlockage_create $block [$core xMin] [$core yMin] \

@@ -71,13 +71,14 @@ puts [format "%-34s %9.1f%%" "utilization, whole core" [expr {100.0 * ($cell_are
 
 # ---- Padding ---------------------------------------------------------------
 
-# Every cell with four or more signal inputs keeps one free site each side.
+# Every cell with four or more signal inputs keeps one free site each side,
+# or a fill cell there once the layout is routed.
 set site_width 0
 foreach row [$block getRows] { set site_width [[$row getSite] getWidth]; break }
 set rows {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isCore]} continue
+    if {![$master isCore] || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
     set box [$inst getBBox]
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }

@@ -27,8 +27,12 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
+    set spef [file rootname $::env(STAGE_DB)].spef
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
