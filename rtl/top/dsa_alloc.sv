@@ -17,6 +17,8 @@ module dsa_alloc
   output logic [3:0][4:0] pg_cmd_warp,
   output logic [3:0][3:0] pg_cmd_vpage,
   output logic [3:0][4:0] pg_cmd_page,
+  output logic [3:0]      pg_cmd_send,
+  input  logic [3:0]      pg_cmd_done,
 
   // Page events
   input  logic [3:0]      pg_evt_valid,
@@ -25,6 +27,7 @@ module dsa_alloc
   input  logic [3:0][4:0] pg_evt_warp,
   input  logic [3:0][3:0] pg_evt_vpage,
   input  logic [3:0][4:0] pg_evt_page,
+  output logic [3:0]      pg_evt_done,
 
   // Load/store allocation and fill needs
   input  logic            ls_need_valid,
@@ -84,6 +87,12 @@ module dsa_alloc
   // in the cycle before it leaves.
   localparam int NEED_SLOTS = 4;
 
+  // Partitions 0 and 2 sit across the die behind a relay in the west strip.
+  // Their commands leave as a send pulse and their slot stays busy until the
+  // relay reports acceptance. Their events arrive as a pulse into an empty
+  // register, and each pop returns the relay's single credit.
+  localparam logic [3:0] FAR = 4'b0101;
+
   // --------------------------------------------------------------------------
   // State
   // --------------------------------------------------------------------------
@@ -139,16 +148,18 @@ module dsa_alloc
   // Event registers
   // --------------------------------------------------------------------------
 
-  assign ev_push       = pg_evt_valid & pg_evt_ready;
+  assign ev_push       = pg_evt_valid & (pg_evt_ready | FAR);
   assign ev_valid_next = (ev_valid & ~ev_pop) | ev_push;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ev_valid     <= '0;
       pg_evt_ready <= '0;
+      pg_evt_done  <= '0;
     end else begin
       ev_valid     <= ev_valid_next;
-      pg_evt_ready <= {4{core_open}} & ~ev_valid_next;
+      pg_evt_ready <= {4{core_open}} & ~ev_valid_next & ~FAR;
+      pg_evt_done  <= ev_pop & FAR;
     end
   end
 
@@ -298,14 +309,33 @@ module dsa_alloc
   assign filled_reg = filled_key[15:14] == KIND_REGISTER;
   assign ls_room    = free_count[best_part] > 6'(REG_RESERVE) && can_alloc[best_part];
 
+  // The crossbar's valid falls three cycles after a take, so it is ignored for that long
+  logic [1:0] need_gone;
+  logic [1:0] free_gone;
+  logic       ls_need_live;
+  logic       ls_free_live;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      need_gone <= '0;
+      free_gone <= '0;
+    end else begin
+      need_gone <= {need_gone[0], ls_need_taken};
+      free_gone <= {free_gone[0], ls_free_taken};
+    end
+  end
+
+  assign ls_need_live = ls_need_valid && !ls_need_taken && need_gone == '0;
+  assign ls_free_live = ls_free_valid && !ls_free_taken && free_gone == '0;
+
   // One action per cycle, frees first
   assign take_copy   = copy_valid && !copy_taken;
-  assign take_lsfree = ls_free_valid && !ls_free_taken && !take_copy;
+  assign take_lsfree = ls_free_live && !take_copy;
   assign take_filled = filled_valid && !filled_taken && (!filled_reg || cmd_free[filled_ppn[6:5]])
                        && !take_copy && !take_lsfree;
   assign take_event  = ev_any && !take_copy && !take_lsfree && !take_filled;
   assign take_need   = need_any && !take_copy && !take_lsfree && !take_filled && !take_event;
-  assign take_ls     = ls_need_valid && !ls_need_taken && ls_room
+  assign take_ls     = ls_need_live && ls_room
                        && (ls_need_fill ? fill_slot : cmd_free[best_part])
                        && !take_copy && !take_lsfree && !take_filled && !take_event && !take_need;
 
@@ -361,9 +391,8 @@ module dsa_alloc
   end
 
   // Masks and owner table are written one cycle after the decision, through
-  // a registered one-hot select that keeps the wide decode off the decision.
+  // a registered one-hot select. Both decodes are formed ahead of the decision.
   // Owner fields are written on a free too, where nothing reads them.
-  logic [6:0]  upd_target;
   logic [7:0]  upd_group;
   logic [15:0] upd_page;
   logic [7:0]  upd_set;
@@ -371,7 +400,6 @@ module dsa_alloc
   logic [4:0]  upd_warp;
   logic [5:0]  upd_vpage;
 
-  assign upd_target = do_free ? free_ppn : alloc_ppn;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -382,8 +410,8 @@ module dsa_alloc
       upd_warp  <= '0;
       upd_vpage <= '0;
     end else begin
-      upd_group <= (do_alloc || do_free) ? 8'd1 << upd_target[6:4] : 8'd0;
-      upd_page  <= 16'd1 << upd_target[3:0];
+      upd_group <= do_free ? 8'd1 << free_ppn[6:4] : (do_alloc ? 8'd1 << alloc_ppn[6:4] : 8'd0);
+      upd_page  <= do_free ? 16'd1 << free_ppn[3:0] : 16'd1 << alloc_ppn[3:0];
       upd_set   <= {8{do_alloc}};
       upd_kind  <= alloc_kind;
       upd_warp  <= alloc_warp;
@@ -530,7 +558,7 @@ module dsa_alloc
     end
   end
 
-  assign ls_starved = ls_need_valid && !ls_need_taken && free_count[best_part] <= 6'(REG_RESERVE);
+  assign ls_starved = ls_need_live && free_count[best_part] <= 6'(REG_RESERVE);
 
   always_comb begin
     want_any  = 1'b1;
@@ -587,6 +615,21 @@ module dsa_alloc
     end
   end
 
+  // Each partition's entry is picked by its own pointer first, and the partition last
+  logic [3:0]      look_valid;
+  logic [3:0][1:0] look_kind;
+  logic [3:0][4:0] look_warp;
+  logic [3:0][5:0] look_vpage;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      look_valid[p] = own_valid[{2'(p), scan_ptr[p]}];
+      look_kind[p]  = own_kind[{2'(p), scan_ptr[p]}];
+      look_warp[p]  = own_warp[{2'(p), scan_ptr[p]}];
+      look_vpage[p] = own_vpage[{2'(p), scan_ptr[p]}];
+    end
+  end
+
   // The owner entry is read every cycle until one is held, which keeps the scan decision off its enable
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -596,10 +639,10 @@ module dsa_alloc
       held_vpage <= '0;
       held_ppn   <= '0;
     end else if (!scan_held) begin
-      held_valid <= own_valid[scan_ppn];
-      held_kind  <= own_kind[scan_ppn];
-      held_warp  <= own_warp[scan_ppn];
-      held_vpage <= own_vpage[scan_ppn];
+      held_valid <= look_valid[scan_part];
+      held_kind  <= look_kind[scan_part];
+      held_warp  <= look_warp[scan_part];
+      held_vpage <= look_vpage[scan_part];
       held_ppn   <= scan_ppn;
     end
   end
@@ -663,11 +706,13 @@ module dsa_alloc
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pg_cmd_valid <= '0;
+      pg_cmd_send  <= '0;
       pg_cmd_op    <= '0;
       pg_cmd_warp  <= '0;
       pg_cmd_vpage <= '0;
       pg_cmd_page  <= '0;
     end else begin
+      pg_cmd_send <= FAR & (action_cmd | ({3'b000, scan_spill_cmd} << scan_part));
       for (int q = 0; q < 4; q++) begin
         if (action_cmd[q]) begin
           pg_cmd_valid[q] <= 1'b1;
@@ -693,7 +738,7 @@ module dsa_alloc
           pg_cmd_warp[q]  <= held_warp;
           pg_cmd_vpage[q] <= held_vpage[3:0];
           pg_cmd_page[q]  <= held_ppn[4:0];
-        end else if (pg_cmd_ready[q]) begin
+        end else if (FAR[q] ? pg_cmd_done[q] : pg_cmd_ready[q]) begin
           pg_cmd_valid[q] <= 1'b0;
         end
       end

@@ -9,8 +9,10 @@ module dsa_east (
   input  logic              scan_en,
   input  logic              core_open,
 
-  // Page control of all partitions
+  // Page control of partitions 1 and 3, and of the relay for 0 and 2
   output logic [3:0]        pg_cmd_valid,
+  output logic [3:0]        pg_cmd_send,
+  input  logic [3:0]        pg_cmd_done,
   input  logic [3:0]        pg_cmd_ready,
   output logic [3:0][2:0]   pg_cmd_op,
   output logic [3:0][4:0]   pg_cmd_warp,
@@ -22,6 +24,7 @@ module dsa_east (
   input  logic [3:0][4:0]   pg_evt_warp,
   input  logic [3:0][3:0]   pg_evt_vpage,
   input  logic [3:0][4:0]   pg_evt_page,
+  output logic [3:0]        pg_evt_done,
 
   // Memory ports of partitions 1 and 3
   output logic [1:0]        mem_req_valid,
@@ -93,6 +96,59 @@ module dsa_east (
 );
 
   // --------------------------------------------------------------------------
+  // Landing flops for the west strip and the far partitions
+  // --------------------------------------------------------------------------
+
+  // Everything arriving from across the die enters a plain flop first
+  localparam logic [3:0] FAR = 4'b0101;
+
+  logic [3:0]      land_cmd_done;
+  logic [3:0]      land_evt_valid;
+  logic [3:0][2:0] land_evt_op;
+  logic [3:0][4:0] land_evt_warp;
+  logic [3:0][3:0] land_evt_vpage;
+  logic [3:0][4:0] land_evt_page;
+  logic            land_need_valid;
+  logic            land_need_fill;
+  logic [5:0]      land_need_vpage;
+  logic            land_vic_ack;
+  logic            land_vic_refuse;
+  logic            land_free_valid;
+  logic [6:0]      land_free_ppn;
+
+  always_ff @(posedge clk) begin
+    land_cmd_done   <= pg_cmd_done;
+    land_evt_valid  <= pg_evt_valid;
+    land_evt_op     <= pg_evt_op;
+    land_evt_warp   <= pg_evt_warp;
+    land_evt_vpage  <= pg_evt_vpage;
+    land_evt_page   <= pg_evt_page;
+    land_need_valid <= ls_need_valid;
+    land_need_fill  <= ls_need_fill;
+    land_need_vpage <= ls_need_vpage;
+    land_vic_ack    <= vic_ack;
+    land_vic_refuse <= vic_refuse;
+    land_free_valid <= ls_free_valid;
+    land_free_ppn   <= ls_free_ppn;
+  end
+
+  logic [3:0]      evt_valid;
+  logic [3:0][2:0] evt_op;
+  logic [3:0][4:0] evt_warp;
+  logic [3:0][3:0] evt_vpage;
+  logic [3:0][4:0] evt_page;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      evt_valid[q] = FAR[q] ? land_evt_valid[q] : pg_evt_valid[q];
+      evt_op[q]    = FAR[q] ? land_evt_op[q]    : pg_evt_op[q];
+      evt_warp[q]  = FAR[q] ? land_evt_warp[q]  : pg_evt_warp[q];
+      evt_vpage[q] = FAR[q] ? land_evt_vpage[q] : pg_evt_vpage[q];
+      evt_page[q]  = FAR[q] ? land_evt_page[q]  : pg_evt_page[q];
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Page allocator
   // --------------------------------------------------------------------------
 
@@ -122,15 +178,18 @@ module dsa_east (
     .pg_cmd_warp   (pg_cmd_warp),
     .pg_cmd_vpage  (pg_cmd_vpage),
     .pg_cmd_page   (pg_cmd_page),
-    .pg_evt_valid  (pg_evt_valid),
+    .pg_cmd_send   (pg_cmd_send),
+    .pg_cmd_done   (land_cmd_done),
+    .pg_evt_valid  (evt_valid),
     .pg_evt_ready  (pg_evt_ready),
-    .pg_evt_op     (pg_evt_op),
-    .pg_evt_warp   (pg_evt_warp),
-    .pg_evt_vpage  (pg_evt_vpage),
-    .pg_evt_page   (pg_evt_page),
-    .ls_need_valid (ls_need_valid),
-    .ls_need_fill  (ls_need_fill),
-    .ls_need_vpage (ls_need_vpage),
+    .pg_evt_op     (evt_op),
+    .pg_evt_warp   (evt_warp),
+    .pg_evt_vpage  (evt_vpage),
+    .pg_evt_page   (evt_page),
+    .pg_evt_done   (pg_evt_done),
+    .ls_need_valid (land_need_valid),
+    .ls_need_fill  (land_need_fill),
+    .ls_need_vpage (land_need_vpage),
     .ls_need_taken (ls_need_taken),
     .xl_valid      (xl_valid),
     .xl_vpage      (xl_vpage),
@@ -140,10 +199,10 @@ module dsa_east (
     .vic_valid     (vic_valid),
     .vic_vpage     (vic_vpage),
     .vic_part      (vic_part),
-    .vic_ack       (vic_ack),
-    .vic_refuse    (vic_refuse),
-    .ls_free_valid (ls_free_valid),
-    .ls_free_ppn   (ls_free_ppn),
+    .vic_ack       (land_vic_ack),
+    .vic_refuse    (land_vic_refuse),
+    .ls_free_valid (land_free_valid),
+    .ls_free_ppn   (land_free_ppn),
     .ls_free_taken (ls_free_taken),
     .spill_valid   (spill_valid),
     .spill_ppn     (spill_ppn),

@@ -45,22 +45,13 @@ module dsa_link_rx (
   logic [7:0]   in_head;
   logic [127:0] in_data;
 
+  // Plain landing flops, the sender holds its outputs low through reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_valid    <= 1'b0;
-      in_response <= 1'b0;
-      in_last     <= 1'b0;
-      in_head     <= '0;
-    end else begin
-      in_valid    <= link_valid;
-      in_response <= link_response;
-      in_last     <= link_last;
-      in_head     <= link_head;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    in_data <= link_data;
+    in_valid    <= link_valid;
+    in_response <= link_response;
+    in_last     <= link_last;
+    in_head     <= link_head;
+    in_data     <= link_data;
   end
 
   // --------------------------------------------------------------------------

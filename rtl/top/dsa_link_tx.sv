@@ -191,11 +191,13 @@ module dsa_link_tx #(
   logic credit;
 
   always_ff @(posedge clk) begin
+    credit_in <= link_credit;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_in <= 1'b0;
-      credit    <= 1'b1;
+      credit <= 1'b1;
     end else begin
-      credit_in <= link_credit;
       if (load_req) begin
         credit <= 1'b0;
       end else if (credit_in) begin

@@ -304,7 +304,18 @@ module dsa_lsx
   logic       start_need;
   logic       rsp_from_part;
 
-  assign deciding   = lk_state == LK_REQ_DECIDE && !seen_stale;
+  // Deciding is kept as a flop of its own, equal to being in LK_REQ_DECIDE with a fresh lookup
+  logic decide_r;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decide_r <= 1'b0;
+    end else begin
+      decide_r <= (lk_state == LK_REQ_LOOK || (lk_state == LK_REQ_DECIDE && !r0_done && !seen_stale)) && !touched;
+    end
+  end
+
+  assign deciding   = decide_r;
   assign target     = ppn_r[6:5];
   assign need_free  = !need_valid && !need_wait;
   assign can_issue  = (in_order || out_part == target) && out_count != 4'd15 && !(vic_hold && vic_pt == target);
@@ -472,14 +483,10 @@ module dsa_lsx
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       need_valid <= 1'b0;
-      need_fill  <= 1'b0;
-      need_vpage <= '0;
       need_wait  <= 1'b0;
     end else begin
       if (start_need) begin
         need_valid <= 1'b1;
-        need_fill  <= seen_state == PAGE_SPILLED;
-        need_vpage <= r0_vpage;
       end else if (need_taken) begin
         need_valid <= 1'b0;
         need_wait  <= 1'b1;
@@ -487,6 +494,17 @@ module dsa_lsx
       if (xl_seen && xl_seen_resident) begin
         need_wait <= 1'b0;
       end
+    end
+  end
+
+  // Fields follow the decision until the need is raised, which keeps them off its enable
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      need_fill  <= 1'b0;
+      need_vpage <= '0;
+    end else if (!need_valid) begin
+      need_fill  <= seen_state == PAGE_SPILLED;
+      need_vpage <= r0_vpage;
     end
   end
 

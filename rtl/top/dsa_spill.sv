@@ -306,14 +306,25 @@ module dsa_spill
     end
   end
 
-  // Credits returned while no beat is outstanding are initial credits
+  // Credits returned while no beat is outstanding are initial credits.
+  // Both neighbours of the count are formed ahead, so the late send decision only selects.
+  logic [9:0] sp_avail_up;
+  logic [9:0] sp_avail_down;
+  logic       sp_spend;
+
+  assign sp_avail_up   = sp_avail + 10'd1;
+  assign sp_avail_down = sp_avail - 10'd1;
+  assign sp_spend      = sp_send_head || sp_send_data;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sp_avail <= '0;
-    end else if (credit_in && !(sp_send_head || sp_send_data)) begin
-      sp_avail <= sp_avail + 10'd1;
-    end else if (!credit_in && (sp_send_head || sp_send_data)) begin
-      sp_avail <= sp_avail - 10'd1;
+    end else begin
+      case ({credit_in, sp_spend})
+        2'b10:   sp_avail <= sp_avail_up;
+        2'b01:   sp_avail <= sp_avail_down;
+        default: sp_avail <= sp_avail;
+      endcase
     end
   end
 

@@ -204,6 +204,46 @@ module dsa_top (
   logic [3:0][3:0]    pg_evt_vpage;
   logic [3:0][4:0]    pg_evt_page;
 
+  // Allocator side of the page control ports, partitions 0 and 2 through the west relay
+  logic [3:0]         alloc_cmd_valid;
+  logic [3:0]         alloc_cmd_ready;
+  logic [3:0][2:0]    alloc_cmd_op;
+  logic [3:0][4:0]    alloc_cmd_warp;
+  logic [3:0][3:0]    alloc_cmd_vpage;
+  logic [3:0][4:0]    alloc_cmd_page;
+  logic [3:0]         alloc_cmd_send;
+  logic [3:0]         alloc_cmd_done;
+  logic [3:0]         alloc_evt_valid;
+  logic [3:0]         alloc_evt_ready;
+  logic [3:0][2:0]    alloc_evt_op;
+  logic [3:0][4:0]    alloc_evt_warp;
+  logic [3:0][3:0]    alloc_evt_vpage;
+  logic [3:0][4:0]    alloc_evt_page;
+  logic [3:0]         alloc_evt_done;
+  logic               far_unused;
+
+  for (genvar n = 1; n < 4; n += 2) begin : g_near
+    assign pg_cmd_valid[n]    = alloc_cmd_valid[n];
+    assign pg_cmd_op[n]       = alloc_cmd_op[n];
+    assign pg_cmd_warp[n]     = alloc_cmd_warp[n];
+    assign pg_cmd_vpage[n]    = alloc_cmd_vpage[n];
+    assign pg_cmd_page[n]     = alloc_cmd_page[n];
+    assign pg_evt_ready[n]    = alloc_evt_ready[n];
+    assign alloc_cmd_ready[n] = pg_cmd_ready[n];
+    assign alloc_evt_valid[n] = pg_evt_valid[n];
+    assign alloc_evt_op[n]    = pg_evt_op[n];
+    assign alloc_evt_warp[n]  = pg_evt_warp[n];
+    assign alloc_evt_vpage[n] = pg_evt_vpage[n];
+    assign alloc_evt_page[n]  = pg_evt_page[n];
+    assign alloc_cmd_done[n]  = 1'b0;
+  end
+
+  assign alloc_cmd_ready[0] = 1'b0;
+  assign alloc_cmd_ready[2] = 1'b0;
+
+  assign far_unused = ^{alloc_cmd_valid[2], alloc_cmd_valid[0], alloc_evt_ready[2], alloc_evt_ready[0],
+                        alloc_cmd_send[3], alloc_cmd_send[1], alloc_evt_done[3], alloc_evt_done[1]};
+
   // Scan is inserted later; the top chains are tied off here
   logic scan_unused;
 
@@ -534,6 +574,30 @@ module dsa_top (
     .mem_rsp_valid     ({mem_rsp_valid[2], mem_rsp_valid[0]}),
     .mem_rsp_tag       ({mem_rsp_tag[2], mem_rsp_tag[0]}),
     .mem_rsp_rdata     ({mem_rsp_rdata[2], mem_rsp_rdata[0]}),
+    .pg_cmd_valid      ({pg_cmd_valid[2], pg_cmd_valid[0]}),
+    .pg_cmd_ready      ({pg_cmd_ready[2], pg_cmd_ready[0]}),
+    .pg_cmd_op         ({pg_cmd_op[2], pg_cmd_op[0]}),
+    .pg_cmd_warp       ({pg_cmd_warp[2], pg_cmd_warp[0]}),
+    .pg_cmd_vpage      ({pg_cmd_vpage[2], pg_cmd_vpage[0]}),
+    .pg_cmd_page       ({pg_cmd_page[2], pg_cmd_page[0]}),
+    .pg_evt_valid      ({pg_evt_valid[2], pg_evt_valid[0]}),
+    .pg_evt_ready      ({pg_evt_ready[2], pg_evt_ready[0]}),
+    .pg_evt_op         ({pg_evt_op[2], pg_evt_op[0]}),
+    .pg_evt_warp       ({pg_evt_warp[2], pg_evt_warp[0]}),
+    .pg_evt_vpage      ({pg_evt_vpage[2], pg_evt_vpage[0]}),
+    .pg_evt_page       ({pg_evt_page[2], pg_evt_page[0]}),
+    .far_cmd_send      ({alloc_cmd_send[2], alloc_cmd_send[0]}),
+    .far_cmd_op        ({alloc_cmd_op[2], alloc_cmd_op[0]}),
+    .far_cmd_warp      ({alloc_cmd_warp[2], alloc_cmd_warp[0]}),
+    .far_cmd_vpage     ({alloc_cmd_vpage[2], alloc_cmd_vpage[0]}),
+    .far_cmd_page      ({alloc_cmd_page[2], alloc_cmd_page[0]}),
+    .far_cmd_done      ({alloc_cmd_done[2], alloc_cmd_done[0]}),
+    .far_evt_send      ({alloc_evt_valid[2], alloc_evt_valid[0]}),
+    .far_evt_op        ({alloc_evt_op[2], alloc_evt_op[0]}),
+    .far_evt_warp      ({alloc_evt_warp[2], alloc_evt_warp[0]}),
+    .far_evt_vpage     ({alloc_evt_vpage[2], alloc_evt_vpage[0]}),
+    .far_evt_page      ({alloc_evt_page[2], alloc_evt_page[0]}),
+    .far_evt_done      ({alloc_evt_done[2], alloc_evt_done[0]}),
     .eastward_valid    (eastward_valid),
     .eastward_response (eastward_response),
     .eastward_last     (eastward_last),
@@ -582,18 +646,21 @@ module dsa_top (
     .rst_n               (top_rst_n),
     .scan_en             (scan_en),
     .core_open           (core_open),
-    .pg_cmd_valid        (pg_cmd_valid),
-    .pg_cmd_ready        (pg_cmd_ready),
-    .pg_cmd_op           (pg_cmd_op),
-    .pg_cmd_warp         (pg_cmd_warp),
-    .pg_cmd_vpage        (pg_cmd_vpage),
-    .pg_cmd_page         (pg_cmd_page),
-    .pg_evt_valid        (pg_evt_valid),
-    .pg_evt_ready        (pg_evt_ready),
-    .pg_evt_op           (pg_evt_op),
-    .pg_evt_warp         (pg_evt_warp),
-    .pg_evt_vpage        (pg_evt_vpage),
-    .pg_evt_page         (pg_evt_page),
+    .pg_cmd_valid        (alloc_cmd_valid),
+    .pg_cmd_send         (alloc_cmd_send),
+    .pg_cmd_done         (alloc_cmd_done),
+    .pg_cmd_ready        (alloc_cmd_ready),
+    .pg_cmd_op           (alloc_cmd_op),
+    .pg_cmd_warp         (alloc_cmd_warp),
+    .pg_cmd_vpage        (alloc_cmd_vpage),
+    .pg_cmd_page         (alloc_cmd_page),
+    .pg_evt_valid        (alloc_evt_valid),
+    .pg_evt_ready        (alloc_evt_ready),
+    .pg_evt_op           (alloc_evt_op),
+    .pg_evt_warp         (alloc_evt_warp),
+    .pg_evt_vpage        (alloc_evt_vpage),
+    .pg_evt_page         (alloc_evt_page),
+    .pg_evt_done         (alloc_evt_done),
     .mem_req_valid       ({mem_req_valid[3], mem_req_valid[1]}),
     .mem_req_ready       ({mem_req_ready[3], mem_req_ready[1]}),
     .mem_req_write       ({mem_req_write[3], mem_req_write[1]}),

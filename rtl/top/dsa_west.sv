@@ -62,6 +62,34 @@ module dsa_west (
   input  logic [1:0][6:0]   mem_rsp_tag,
   input  logic [1:0][511:0] mem_rsp_rdata,
 
+  // Page control of partitions 0 and 2
+  output logic [1:0]        pg_cmd_valid,
+  input  logic [1:0]        pg_cmd_ready,
+  output logic [1:0][2:0]   pg_cmd_op,
+  output logic [1:0][4:0]   pg_cmd_warp,
+  output logic [1:0][3:0]   pg_cmd_vpage,
+  output logic [1:0][4:0]   pg_cmd_page,
+  input  logic [1:0]        pg_evt_valid,
+  output logic [1:0]        pg_evt_ready,
+  input  logic [1:0][2:0]   pg_evt_op,
+  input  logic [1:0][4:0]   pg_evt_warp,
+  input  logic [1:0][3:0]   pg_evt_vpage,
+  input  logic [1:0][4:0]   pg_evt_page,
+
+  // Page control relay to the allocator
+  input  logic [1:0]        far_cmd_send,
+  input  logic [1:0][2:0]   far_cmd_op,
+  input  logic [1:0][4:0]   far_cmd_warp,
+  input  logic [1:0][3:0]   far_cmd_vpage,
+  input  logic [1:0][4:0]   far_cmd_page,
+  output logic [1:0]        far_cmd_done,
+  output logic [1:0]        far_evt_send,
+  output logic [1:0][2:0]   far_evt_op,
+  output logic [1:0][4:0]   far_evt_warp,
+  output logic [1:0][3:0]   far_evt_vpage,
+  output logic [1:0][4:0]   far_evt_page,
+  input  logic [1:0]        far_evt_done,
+
   // Link to the east column
   output logic              eastward_valid,
   output logic              eastward_response,
@@ -103,6 +131,105 @@ module dsa_west (
   input  logic [1:0]        part_error_code,
   input  logic [4:0]        part_error_warp
 );
+
+  // --------------------------------------------------------------------------
+  // Landing flops for the east column
+  // --------------------------------------------------------------------------
+
+  // Everything arriving from across the die enters a plain flop first
+  logic            land_need_taken;
+  logic            land_xl_valid;
+  logic [5:0]      land_xl_vpage;
+  logic [6:0]      land_xl_ppn;
+  logic            land_xl_write;
+  logic            land_xl_resident;
+  logic            land_vic_valid;
+  logic [5:0]      land_vic_vpage;
+  logic [1:0]      land_vic_part;
+  logic            land_free_taken;
+  logic [3:0][5:0] land_free_count;
+  logic            land_count_fault;
+  logic            land_count_fill;
+  logic            land_count_spill;
+  logic            land_error;
+  logic [1:0]      land_error_source;
+  logic [1:0]      land_error_code;
+  logic [4:0]      land_error_warp;
+  logic [1:0]      land_cmd_send;
+  logic [1:0]      land_evt_done;
+
+  always_ff @(posedge clk) begin
+    land_need_taken   <= ls_need_taken;
+    land_xl_valid     <= xl_valid;
+    land_xl_vpage     <= xl_vpage;
+    land_xl_ppn       <= xl_ppn;
+    land_xl_write     <= xl_write;
+    land_xl_resident  <= xl_resident;
+    land_vic_valid    <= vic_valid;
+    land_vic_vpage    <= vic_vpage;
+    land_vic_part     <= vic_part;
+    land_free_taken   <= ls_free_taken;
+    land_free_count   <= free_count;
+    land_count_fault  <= count_fault;
+    land_count_fill   <= count_fill;
+    land_count_spill  <= count_spill;
+    land_error        <= part_error;
+    land_error_source <= part_error_source;
+    land_error_code   <= part_error_code;
+    land_error_warp   <= part_error_warp;
+    land_cmd_send     <= far_cmd_send;
+    pg_cmd_op         <= far_cmd_op;
+    pg_cmd_warp       <= far_cmd_warp;
+    pg_cmd_vpage      <= far_cmd_vpage;
+    pg_cmd_page       <= far_cmd_page;
+    land_evt_done     <= far_evt_done;
+  end
+
+  // --------------------------------------------------------------------------
+  // Page control relay of partitions 0 and 2
+  // --------------------------------------------------------------------------
+
+  // The allocator keeps a command steady until it hears the acceptance, so the
+  // landing flops drive the command fields. One event is held here and sent
+  // on only with the allocator's credit, which returns when it pops the event.
+  logic [1:0] evt_held;
+  logic [1:0] evt_credit;
+  logic [1:0] evt_take;
+  logic [1:0] evt_send;
+  logic [1:0] evt_held_next;
+
+  assign evt_take      = pg_evt_valid & pg_evt_ready;
+  assign evt_send      = evt_held & evt_credit;
+  assign evt_held_next = (evt_held & ~evt_send) | evt_take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pg_cmd_valid      <= '0;
+      far_cmd_done      <= '0;
+      evt_held          <= '0;
+      far_evt_send      <= '0;
+      evt_credit        <= '1;
+      pg_evt_ready      <= '0;
+    end else begin
+      pg_cmd_valid      <= land_cmd_send | (pg_cmd_valid & ~pg_cmd_ready);
+      far_cmd_done      <= pg_cmd_valid & pg_cmd_ready;
+      evt_held          <= evt_held_next;
+      far_evt_send      <= evt_send;
+      evt_credit        <= (evt_credit & ~evt_send) | land_evt_done;
+      pg_evt_ready      <= {2{core_open}} & ~evt_held_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 2; n++) begin
+      if (evt_take[n]) begin
+        far_evt_op[n]    <= pg_evt_op[n];
+        far_evt_warp[n]  <= pg_evt_warp[n];
+        far_evt_vpage[n] <= pg_evt_vpage[n];
+        far_evt_page[n]  <= pg_evt_page[n];
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Load/store crossbar
@@ -165,20 +292,20 @@ module dsa_west (
     .need_valid      (ls_need_valid),
     .need_fill       (ls_need_fill),
     .need_vpage      (ls_need_vpage),
-    .need_taken      (ls_need_taken),
-    .xl_valid        (xl_valid),
-    .xl_vpage        (xl_vpage),
-    .xl_ppn          (xl_ppn),
-    .xl_write        (xl_write),
-    .xl_resident     (xl_resident),
-    .vic_valid       (vic_valid),
-    .vic_vpage       (vic_vpage),
-    .vic_part        (vic_part),
+    .need_taken      (land_need_taken),
+    .xl_valid        (land_xl_valid),
+    .xl_vpage        (land_xl_vpage),
+    .xl_ppn          (land_xl_ppn),
+    .xl_write        (land_xl_write),
+    .xl_resident     (land_xl_resident),
+    .vic_valid       (land_vic_valid),
+    .vic_vpage       (land_vic_vpage),
+    .vic_part        (land_vic_part),
     .vic_ack         (vic_ack),
     .vic_refuse      (vic_refuse),
     .free_valid      (ls_free_valid),
     .free_ppn        (ls_free_ppn),
-    .free_taken      (ls_free_taken),
+    .free_taken      (land_free_taken),
     .rel_valid       (rel_valid),
     .rel_vpage       (rel_vpage),
     .rel_busy        (rel_busy),
@@ -362,16 +489,16 @@ module dsa_west (
     .axi_rready        (axi_rready),
     .axi_rdata         (axi_rdata),
     .axi_rresp         (axi_rresp),
-    .free_count        (free_count),
-    .count_fault       (count_fault),
-    .count_fill        (count_fill),
-    .count_spill       (count_spill),
+    .free_count        (land_free_count),
+    .count_fault       (land_count_fault),
+    .count_fill        (land_count_fill),
+    .count_spill       (land_count_spill),
     .count_request     (count_request),
     .count_retry       (count_retry),
-    .part_error        (part_error),
-    .part_error_source (part_error_source),
-    .part_error_code   (part_error_code),
-    .part_error_warp   (part_error_warp),
+    .part_error        (land_error),
+    .part_error_source (land_error_source),
+    .part_error_code   (land_error_code),
+    .part_error_warp   (land_error_warp),
     .ls_error          (ls_error),
     .rel_valid         (rel_valid),
     .rel_vpage         (rel_vpage),
