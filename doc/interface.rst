@@ -584,6 +584,18 @@ waits in a queue of four per partition, in arrival order, until a page can
 be given. A fill is answered only after its data is written, so CMD_GRANT
 and CMD_FILLED can reach a partition in another order than its events.
 
+The page-control pins of partitions 0 and 2 are driven and sampled by a relay
+in the west strip, registered at both ends of the path across the die. The
+relay holds one event of each of these partitions, and ``pg_evt_ready``
+returns only after the allocator has taken the previous event, about 6 to 7
+cycles per event. Their commands arrive 2 cycles later than those of
+partitions 1 and 3, and a partition's next command follows at the earliest 6
+cycles after the previous one was issued. Faults, fills, spills and frees of
+quadrants 0 and 2 therefore take a few cycles longer, and so
+``q_res_ready`` and ``q_rel_ready`` of those quadrants stay low longer. The
+control registers see free counts, counters and error-log entries one cycle
+after they change in the allocator.
+
 Load/store
 ----------
 
@@ -595,6 +607,9 @@ another partition, or one answered at once without a memory beat, waits until
 those have drained. Accesses to partitions 1 and 3 cross the crossing link
 to the east column. A write to them is sent straight from the request
 register, so ``ls_req_ready`` stays low until its last link flit has left.
+Requests for allocation and fills pass between the crossbar and the allocator
+over registered paths across the die, so an access that needs a page is
+answered RETRY for a few cycles longer than the table below implies.
 The latency and throughput measured in simulation of the RTL, with no other
 traffic, are given in the following table.
 
