@@ -885,8 +885,10 @@ SPILLING at C+3. Requests to that entry accepted at C+1 or earlier act before
 the spill, and a read among them returns data. Result halves accepted at C+1
 or earlier act before the spill when no earlier half holds back their lookup,
 so their data is in the spilled page. Later requests get RETRY and later
-halves wait. A release naming the entry accepted at C+2 or earlier that has
-not yet handled it makes the command refuse if that release can go ahead. A replay served at an edge up to
+halves wait. A release naming the entry accepted at C or earlier that has
+not yet handled it makes the command refuse if that release can go ahead. A
+release accepted at C+1 or C+2 is seen one cycle late, so the command may
+refuse whether or not that release can go ahead. A replay served at an edge up to
 C+1 (a read accepted at C-1 or earlier, or a half looked up by then) counts
 as served, and a later one leaves the command to refuse. The release and
 replay refusals follow the page-control rules, so a release that cannot go

@@ -45,16 +45,19 @@ package dsa_part_model_pkg;
     int           served_sure;
     bit           release_pending;
     int           release_edge;
+    int           release_done;
     bit           spill_open;
     int           spill_edge;
     logic [4:0]   spill_page;
     logic [4:0]   spill_mapped;
     bit           spill_release;
+    bit           spill_replay;
     verdict_e     verdict;
     int           verdict_edge;
     bit           spill_ok_after;
     bit           spill_retry_after;
     bit           fill_allowed;
+    int           fill_deferred;
     int           last_read;
     int           since;
   } entry_t;
@@ -110,6 +113,13 @@ package dsa_part_model_pkg;
     half_t tile_data  [32][16];
     bit    tile_known [32][16];
     bit    tile_clearing [32];
+    bit    tile_dirty [32][16];
+
+    // Read-started fill outstanding (one per partition)
+    bit         read_fill_open;
+    logic [4:0] read_fill_warp;
+    logic [3:0] read_fill_vpage;
+    int         read_fill_load;
 
     int error_count [32][4];
     int command_edge;
@@ -132,7 +142,7 @@ package dsa_part_model_pkg;
       for (int w = 0; w < 32; w++) begin
         for (int v = 0; v < 16; v++) begin
           entry[w][v] = '{state: M_UNMAPPED, page: '0, verdict: V_OPEN, served_early: NEVER, served_sure: NEVER,
-                          last_read: -NEVER, default: 0};
+                          last_read: -NEVER, release_done: NEVER, fill_deferred: -NEVER, default: 0};
           changes[w][v].delete();
         end
         for (int r = 0; r < 128; r++)
@@ -144,8 +154,12 @@ package dsa_part_model_pkg;
       halves.delete();
       for (int t = 0; t < 32; t++)
         read_busy[t] = 0;
-      for (int p = 0; p < 32; p++)
+      for (int p = 0; p < 32; p++) begin
         tile_clearing[p] = 0;
+        for (int b = 0; b < 16; b++)
+          tile_dirty[p][b] = 0;
+      end
+      read_fill_open = 0;
       command_op   = -1;
       release_warp = -1;
     endfunction
@@ -250,19 +264,23 @@ package dsa_part_model_pkg;
         e  = entry[h.warp][h.register[6:3]];
         lo = h.accepted + 1 > early + 1 ? h.accepted + 1 : early + 1;
         hi = h.accepted + 1 > late + 1 ? h.accepted + 1 : late + 1;
-        // A half that may have been looked up before a spill mark leaves every later lookup time open
-        if (e.state != M_RESIDENT && (vague || h.lookup_soft)) begin
+        // A half that may have been looked up before a spill mark leaves every later lookup open
+        if (vague || (e.state != M_RESIDENT && h.lookup_soft)) begin
           vague = 1;
           halves[i].lookup_soft = 1;
           if (halves[i].lookup_early > lo)
             halves[i].lookup_early = lo;
+          if (e.state == M_RESIDENT && e.replay) begin
+            int served;
+            served = changes_first(h.warp, h.register[6:3]) + 1 > lo ? changes_first(h.warp, h.register[6:3]) + 1 : lo;
+            if (served < e.served_early)
+              entry[h.warp][h.register[6:3]].served_early = served;
+          end
           early = lo;
           continue;
         end
         if (e.state != M_RESIDENT)
           break;
-        if (vague)
-          hi = now;
         if (e.since + 1 > hi)
           hi = e.since + 1;
         if (h.lookup_soft && h.lookup_early < lo)
@@ -352,8 +370,13 @@ package dsa_part_model_pkg;
       read_busy[tag] = 1;
       if (in_range(warp)) begin
         entry[warp][register[6:3]].last_read = stamp;
-        if (entry[warp][register[6:3]].state == M_SPILLED)
-          entry[warp][register[6:3]].fill_allowed = 1;
+        if (entry[warp][register[6:3]].state == M_SPILLED) begin
+          if (read_fill_open && stamp > read_fill_load + 2 &&
+              !(read_fill_warp == warp && read_fill_vpage == register[6:3]))
+            entry[warp][register[6:3]].fill_deferred = stamp;
+          else
+            entry[warp][register[6:3]].fill_allowed = 1;
+        end
       end
       return "";
     endfunction
@@ -471,6 +494,7 @@ package dsa_part_model_pkg;
         if (entry[warp][v].state != M_UNMAPPED || halves_waiting(warp, 4'(v))) begin
           entry[warp][v].release_pending = 1;
           entry[warp][v].release_edge    = stamp;
+          entry[warp][v].release_done    = NEVER;
         end
         if (entry[warp][v].spill_open && entry[warp][v].verdict == V_OPEN && stamp <= entry[warp][v].spill_edge + 2)
           entry[warp][v].spill_release = 1;
@@ -514,6 +538,7 @@ package dsa_part_model_pkg;
       entry[warp][vpage].spill_page        = page;
       entry[warp][vpage].spill_mapped      = entry[warp][vpage].page;
       entry[warp][vpage].spill_release     = entry[warp][vpage].release_pending;
+      entry[warp][vpage].spill_replay      = entry[warp][vpage].replay;
       entry[warp][vpage].verdict           = V_OPEN;
       entry[warp][vpage].verdict_edge      = NEVER;
       entry[warp][vpage].spill_ok_after    = 0;
@@ -535,6 +560,13 @@ package dsa_part_model_pkg;
       command_vpage = vpage;
       command_edge  = stamp;
       if (op == CMD_FILLED && in_range(warp)) begin
+        if (read_fill_open && read_fill_warp == warp && read_fill_vpage == vpage) begin
+          read_fill_open = 0;
+          for (int w = 0; w < 32; w++)
+            for (int v = 0; v < 16; v++)
+              if (entry[w][v].state == M_SPILLED && entry[w][v].fill_deferred >= stamp - 3)
+                entry[w][v].fill_allowed = 1;
+        end
         entry[warp][vpage].replay       = 1;
         entry[warp][vpage].served_early = NEVER;
         entry[warp][vpage].served_sure  = NEVER;
@@ -558,16 +590,27 @@ package dsa_part_model_pkg;
       entry_t e;
       int seen;
       int c;
+      int release_go;
       bit may_ack;
       bit may_refuse;
       e = entry[warp][vpage];
       c = e.spill_edge;
-      if (!in_range(warp) || e.spill_mapped != e.spill_page || e.spill_release)
+      if (!in_range(warp) || e.spill_mapped != e.spill_page)
         return 2;
       seen       = states_seen(warp, vpage, c + 1);
       may_ack    = (seen & (1 << M_RESIDENT)) != 0;
       may_refuse = seen != (1 << M_RESIDENT);
-      if (e.replay) begin
+
+      // Release naming the page refuses only when it can go ahead
+      if (e.spill_release) begin
+        release_go = release_free(warp, c);
+        if (release_go == 2) begin
+          may_ack    = 0;
+          may_refuse = 1;
+        end else if (release_go == 1) begin
+          may_refuse = 1;
+        end
+      end else if (e.spill_replay) begin
         if (e.served_early > c + 1) begin
           may_ack    = 0;
           may_refuse = 1;
@@ -575,11 +618,58 @@ package dsa_part_model_pkg;
           may_refuse = 1;
         end
       end
+
       if (e.spill_ok_after)
         may_ack = 0;
       if (e.spill_retry_after)
         may_refuse = 0;
       return (may_ack ? 1 : 0) + (may_refuse ? 2 : 0);
+    endfunction
+
+    // The release pending at C+2 can go ahead: 2 surely, 1 maybe, 0 never, over the edges C+1 and C+2
+    function int release_free(logic [4:0] warp, int c);
+      bit sure;
+      bit maybe;
+      sure  = 1;
+      maybe = 0;
+      for (int t = c + 1; t <= c + 2; t++) begin
+        bit sure_at;
+        bit maybe_at;
+        sure_at  = 1;
+        maybe_at = 1;
+        for (int v = 0; v < 16; v++) begin
+          int seen;
+          int holding;
+          if (!release_names(warp, 4'(v), c))
+            continue;
+          holding = (1 << M_CLEARING) | (1 << M_SPILLING) | (1 << M_FILLING);
+          seen    = states_seen(warp, 4'(v), t);
+          if ((seen & holding) != 0)
+            sure_at = 0;
+          if ((seen & ~holding) == 0)
+            maybe_at = 0;
+          if (entry[warp][v].spill_open && entry[warp][v].verdict == V_OPEN && entry[warp][v].spill_edge + 2 <= t + 1)
+            sure_at = 0;
+        end
+        foreach (halves[i]) begin
+          buffered_t h;
+          h = halves[i];
+          if (h.warp != warp || !release_names(warp, h.register[6:3], c) || h.accepted > t + 1)
+            continue;
+          if (!h.looked || h.lookup_soft || h.lookup_late >= t - 1)
+            sure_at = 0;
+          if (h.accepted <= t - 1 && !h.lookup_soft && (!h.looked || h.lookup_early > t + 1))
+            maybe_at = 0;
+        end
+        sure  = sure & sure_at;
+        maybe = maybe | maybe_at;
+      end
+      return sure ? 2 : (maybe ? 1 : 0);
+    endfunction
+
+    function bit release_names(logic [4:0] warp, logic [3:0] vpage, int c);
+      return entry[warp][vpage].release_edge <= c + 2 && entry[warp][vpage].release_done > c + 2 &&
+             (entry[warp][vpage].release_pending || entry[warp][vpage].release_done != NEVER);
     endfunction
 
     // Open spill checks that wait for the reads before the command
@@ -600,10 +690,11 @@ package dsa_part_model_pkg;
             return $sformatf("EVT_SPILL_ACK warp %0d vpage %0d for CMD_SPILL at %0d, expected EVT_SPILL_REFUSE%s", w,
                              v, e.spill_edge, e.spill_ok_after ? " (a later read was answered OK)" : "");
           if (e.verdict == V_REFUSE && (allowed & 2) == 0)
-            return $sformatf("EVT_SPILL_REFUSE warp %0d vpage %0d page %0d for CMD_SPILL at %0d: entry resident, no %s",
+            return $sformatf("EVT_SPILL_REFUSE warp %0d vpage %0d page %0d for CMD_SPILL at %0d: entry resident, %s%s",
                              w, v, e.spill_page, e.spill_edge,
-                             e.spill_retry_after ? "release or replay pending, and a later read got RETRY"
-                                                 : "release or replay pending");
+                             e.spill_release ? "the release naming it cannot go ahead" :
+                             e.spill_replay ? "replay served by C+1" : "no release or replay pending",
+                             e.spill_retry_after ? ", and a later read got RETRY" : "");
         end
       return "";
     endfunction
@@ -696,6 +787,19 @@ package dsa_part_model_pkg;
             return $sformatf("EVT_FILL warp %0d vpage %0d without an access to the spilled entry", warp, vpage);
           if (page != 0)
             return $sformatf("EVT_FILL warp %0d vpage %0d with page %0d, expected zero", warp, vpage, page);
+          if (!halves_waiting(warp, vpage)) begin
+            if (read_fill_open)
+              return $sformatf("EVT_FILL warp %0d vpage %0d started by a read while the read fill of warp %0d vpage %0d is outstanding",
+                               warp, vpage, read_fill_warp, read_fill_vpage);
+            read_fill_open  = 1;
+            read_fill_warp  = warp;
+            read_fill_vpage = vpage;
+            read_fill_load  = load;
+            for (int w = 0; w < 32; w++)
+              for (int v = 0; v < 16; v++)
+                if (entry[w][v].fill_allowed && entry[w][v].last_read < load - 3)
+                  entry[w][v].fill_allowed = 0;
+          end
           entry[warp][vpage].fill_allowed = 0;
           change(warp, vpage, load - 1, load, M_FILLING);
         end
@@ -732,6 +836,7 @@ package dsa_part_model_pkg;
             return $sformatf("EVT_FREE warp %0d vpage %0d while a half of it waits for lookup", warp, vpage);
           check_release_order(warp, vpage);
           entry[warp][vpage].release_pending = 0;
+          entry[warp][vpage].release_done    = load;
           entry[warp][vpage].replay          = 0;
           change(warp, vpage, load - 1, load, M_UNMAPPED);
         end
@@ -745,6 +850,7 @@ package dsa_part_model_pkg;
           if (page != 0)
             return $sformatf("EVT_DROP warp %0d vpage %0d with page %0d, expected zero", warp, vpage, page);
           entry[warp][vpage].release_pending = 0;
+          entry[warp][vpage].release_done    = load;
           entry[warp][vpage].fill_allowed    = 0;
           change(warp, vpage, load - 1, load, M_UNMAPPED);
         end
@@ -756,7 +862,8 @@ package dsa_part_model_pkg;
           tile_clearing[page] = 0;
           for (int b = 0; b < 16; b++) begin
             tile_data[page][b]  = '0;
-            tile_known[page][b] = 1;
+            tile_known[page][b] = !tile_dirty[page][b];
+            tile_dirty[page][b] = 0;
           end
         end
         default: return $sformatf("event code %0d", op);
@@ -790,7 +897,7 @@ package dsa_part_model_pkg;
     // Entries that wait on the partition for too long
     function string overdue(int stamp);
       foreach (halves[i])
-        if (!halves[i].looked && stamp - halves[i].accepted > settle_cycles)
+        if (!halves[i].looked && !halves[i].lookup_soft && stamp - halves[i].accepted > settle_cycles)
           return $sformatf("half of warp %0d r%0d accepted at %0d not looked up after %0d cycles", halves[i].warp,
                            halves[i].register, halves[i].accepted, settle_cycles);
       for (int w = 0; w < 32; w++)
@@ -811,7 +918,10 @@ package dsa_part_model_pkg;
     // ========================================================================
     // Memory port on tile pages
     // ========================================================================
+    // Beats written while a clear runs may end either way
     function void tile_write(logic [4:0] page, logic [3:0] beat, mask_t mask, half_t data);
+      if (tile_clearing[page])
+        tile_dirty[page][beat] = 1;
       tile_data[page][beat] = merge_half(tile_data[page][beat], data, mask);
       if (mask != 16'hffff && !tile_known[page][beat])
         tile_known[page][beat] = 0;

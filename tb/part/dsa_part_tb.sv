@@ -144,6 +144,7 @@ module dsa_part_tb;
   cmd_item_t cmd_queue[$];
   mem_item_t mem_wait[$];
   logic [6:0] mem_tag_wait[$];
+  bit mem_zero_ok[$];
 
   // Presented transfers
   req_item_t req_shown;
@@ -317,6 +318,7 @@ module dsa_part_tb;
     cmd_queue.delete();
     mem_wait.delete();
     mem_tag_wait.delete();
+    mem_zero_ok.delete();
     rel_open.delete();
     rel_accept_edge.delete();
     fault_wait.delete();
@@ -493,6 +495,16 @@ module dsa_part_tb;
         CMD_CLEAR:  check(model.clear(cmd_shown.page));
         default: ;
       endcase
+
+      // Beats in flight meet the clear in either order
+      if (cmd_shown.op == CMD_CLEAR)
+        foreach (mem_wait[i])
+          if (mem_wait[i].kind == MEM_TILE && mem_wait[i].page == cmd_shown.page) begin
+            if (mem_wait[i].write)
+              model.tile_dirty[cmd_shown.page][mem_wait[i].beat] = 1;
+            else
+              mem_zero_ok[i] = 1;
+          end
       model.command_accepted(cmd_shown.op, cmd_shown.warp, cmd_shown.vpage, edge_count);
       cmd_open        = 1;
       cmd_accept_edge = edge_count;
@@ -510,10 +522,12 @@ module dsa_part_tb;
           tile_writes++;
         end else begin
           tile_reads++;
-          item.expect_known = model.tile_known[item.page][item.beat];
+          item.expect_known = model.tile_known[item.page][item.beat] &&
+                              !(model.tile_clearing[item.page] && model.tile_dirty[item.page][item.beat]);
           item.expect_data  = model.tile_data[item.page][item.beat];
         end
       end
+      mem_zero_ok.push_back(item.kind == MEM_TILE && model.tile_clearing[item.page]);
       mem_wait.push_back(item);
       mem_tag_wait.push_back(mem_tag_next);
       mem_tag_next     = mem_tag_next + 7'd1;
@@ -591,21 +605,23 @@ module dsa_part_tb;
   task automatic take_memory_response();
     mem_item_t item;
     logic [6:0] tag;
+    bit zero_ok;
     if (mem_wait.size() == 0) begin
       fail("memory response without a request");
       return;
     end
-    item = mem_wait.pop_front();
-    tag  = mem_tag_wait.pop_front();
+    item    = mem_wait.pop_front();
+    tag     = mem_tag_wait.pop_front();
+    zero_ok = mem_zero_ok.pop_front();
     if (mem_rsp_tag !== tag)
       fail($sformatf("memory response tag %0d, expected %0d (request order)", mem_rsp_tag, tag));
     if (item.write && mem_rsp_rdata !== '0)
       fail($sformatf("memory write response page %0d beat %0d with non-zero data", item.page, item.beat));
     case (item.kind)
       MEM_TILE:
-        if (!item.write && item.expect_known && mem_rsp_rdata !== item.expect_data)
-          fail($sformatf("memory read page %0d beat %0d got %h expected %h", item.page, item.beat, mem_rsp_rdata,
-                         item.expect_data));
+        if (!item.write && item.expect_known && mem_rsp_rdata !== item.expect_data && !(zero_ok && mem_rsp_rdata === '0))
+          fail($sformatf("memory read page %0d beat %0d got %h expected %h%s", item.page, item.beat, mem_rsp_rdata,
+                         item.expect_data, zero_ok ? " or zero (clear running)" : ""));
       MEM_CHECK:
         if (mem_rsp_rdata !== item.expect_data)
           fail($sformatf("memory read page %0d beat %0d got %h expected %h", item.page, item.beat, mem_rsp_rdata,
@@ -1412,6 +1428,97 @@ module dsa_part_tb;
     end
     $display("release held: %0d frees, %0d drops, %0d spills acknowledged, %0d refused", evt_count[EVT_FREE],
              evt_count[EVT_DROP], evt_count[EVT_SPILL_ACK], evt_count[EVT_SPILL_REFUSE]);
+
+    release_during_fill(0);
+    release_during_fill(1);
+    read_fill_limit();
+  endtask
+
+  // Release of a filling page and of the only other page, which the top spills to finish the fill
+  task automatic release_during_fill(bit fresh);
+    logic [4:0] saved[$];
+    int acks;
+    int refusals;
+    int drops;
+    int frees;
+    int fills;
+    string which;
+    which = "release during fill";
+    if (fresh)
+      which = "release during fill, vpage 1 freshly filled";
+    fill_page_data(5'd8, 4'd0);
+    fill_page_data(5'd8, 4'd1);
+    send_spill(5'd8, 4'd0, model.page_of(5'd8, 4'd0));
+    if (fresh)
+      send_spill(5'd8, 4'd1, model.page_of(5'd8, 4'd1));
+    wait_idle();
+    if (fresh) begin
+      read_register(5'd8, 7'd9);
+      wait_idle();
+      if (!model.replay_pending(5'd8, 4'd1))
+        fail("bench: vpage 1 of warp 8 was not freshly filled");
+    end
+
+    // Read starts the fill of vpage 0 with no page free
+    saved = free_pages;
+    free_pages.delete();
+    fills = evt_count[EVT_FILL];
+    read_register(5'd8, 7'd2);
+    while (evt_count[EVT_FILL] == fills && edge_count < 120000)
+      @(negedge clk);
+    acks     = evt_count[EVT_SPILL_ACK];
+    refusals = evt_count[EVT_SPILL_REFUSE];
+    drops    = evt_count[EVT_DROP];
+    frees    = evt_count[EVT_FREE];
+    blocked[8][0] = 1;
+    blocked[8][1] = 1;
+    rel_queue.push_back('{warp: 5'd8, pages: 16'h0003});
+    while (rel_queue.size() > 0)
+      @(negedge clk);
+    send_spill(5'd8, 4'd1, model.page_of(5'd8, 4'd1));
+    wait_idle();
+    foreach (saved[i])
+      free_pages.push_back(saved[i]);
+
+    if (evt_count[EVT_SPILL_ACK] != acks + 1 || evt_count[EVT_SPILL_REFUSE] != refusals)
+      fail($sformatf("%s: spill of vpage 1 got %0d acknowledgements and %0d refusals, expected 1 and 0",
+                     which, evt_count[EVT_SPILL_ACK] - acks,
+                     evt_count[EVT_SPILL_REFUSE] - refusals));
+    if (evt_count[EVT_DROP] != drops + 1 || evt_count[EVT_FREE] != frees + 1)
+      fail($sformatf("%s: %0d EVT_DROP and %0d EVT_FREE, expected 1 and 1", which, evt_count[EVT_DROP] - drops,
+                     evt_count[EVT_FREE] - frees));
+  endtask
+
+  // A read of a second spilled page waits while a read fill is outstanding, a result does not
+  task automatic read_fill_limit();
+    int fills;
+    fill_page_data(5'd8, 4'd2);
+    fill_page_data(5'd8, 4'd3);
+    send_spill(5'd8, 4'd2, model.page_of(5'd8, 4'd2));
+    send_spill(5'd8, 4'd3, model.page_of(5'd8, 4'd3));
+    wait_idle();
+    fill_hold = 200;
+    fills     = evt_count[EVT_FILL];
+    read_register(5'd8, 7'd16);
+    while (evt_count[EVT_FILL] == fills && edge_count < 120000)
+      @(negedge clk);
+    for (int k = 0; k < 4; k++) begin
+      read_register(5'd8, 7'(24 + k));
+      cycles(6);
+    end
+    cycles(20);
+    if (evt_count[EVT_FILL] != fills + 1)
+      fail($sformatf("reads of a second spilled page started %0d fills while a read fill was outstanding",
+                     evt_count[EVT_FILL] - fills - 1));
+    res_queue.push_back('{warp: 5'd8, register: 7'd29, half: 0, mask: 16'hffff, data: rnd_half(), instr: -1});
+    cycles(60);
+    if (evt_count[EVT_FILL] != fills + 2)
+      fail("a result to a spilled page started no fill while a read fill was outstanding");
+    fill_hold = 0;
+    wait_idle();
+    read_page(5'd8, 4'd2);
+    read_page(5'd8, 4'd3);
+    wait_idle();
   endtask
 
   // Warp slots at and above WARP_SLOTS

@@ -1,0 +1,37 @@
+.. ----------------------------------------------------------------------------
+.. index.rst
+.. Table of the implementation runs
+.. ----------------------------------------------------------------------------
+
+====
+Runs
+====
+
+.. sectnum::
+
+Run table
+=========
+
+Each run that decided something has a record of its own in this folder. The
+following table gives the stage each run reached and its main figures. Slack
+is worst setup slack at SS with the 5% derates, in ps. Utilization is that of
+the partition core less its macros, or of the top's fenced regions.
+
+=====================  ========  ===============  =======  =====  ====  ==========  =====  ===========  =======
+Run                    Level     Stage reached    WNS      TNS    Hold  Overflow    DRC    Utilization  Cells
+=====================  ========  ===============  =======  =====  ====  ==========  =====  ===========  =======
+part-place-1           dsa_part  detailed place   +39.8    0      --    --          --     54.3%        42,716
+part-route-1           dsa_part  final            +53.9    0      +9.9  62 tracks   0      43.4%        42,833
+top-place-1            dsa_top   global place     -716     --     --    955% peak   --     59.8% west   63,002
+=====================  ========  ===============  =======  =====  ====  ==========  =====  ===========  =======
+
+Records
+=======
+
+.. toctree::
+   :maxdepth: 1
+
+   sizing
+   part-place-1
+   part-route-1
+   top-place-1
