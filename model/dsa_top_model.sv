@@ -250,29 +250,12 @@ package dsa_top_model_pkg;
         void'(write_log.pop_front());
     endfunction
 
-    // A read accepted at edge R sees halves accepted at R-2 or earlier, and later ones may show
+    // A read accepted at edge R answered OK holds every half accepted up to R+1 and none later
     function bit half_matches(int quadrant, int warp, int register_index, bit half,
                               int read_cycle, half_t observed);
-      int        key;
       register_t value;
-      half_t     candidate;
-      key = register_key(quadrant, warp, register_index);
-      value = read_register(quadrant, warp, register_index);
-      candidate = half ? value[1023:512] : value[511:0];
-      for (int index = write_log.size() - 1; index >= 0; index--)
-        if (write_log[index].key == key && write_log[index].half == half
-            && write_log[index].cycle >= read_cycle - 1)
-          candidate = write_log[index].old_value;
-      if (candidate === observed)
-        return 1;
-      foreach (write_log[index])
-        if (write_log[index].key == key && write_log[index].half == half
-            && write_log[index].cycle >= read_cycle - 1) begin
-          candidate = write_log[index].new_value;
-          if (candidate === observed)
-            return 1;
-        end
-      return 0;
+      value = register_before(quadrant, warp, register_index, read_cycle + 2);
+      return (half ? value[1023:512] : value[511:0]) === observed;
     endfunction
 
     // Value before every write accepted at or after a cut, for halves still held when a spill is marked

@@ -15,7 +15,6 @@ module dsa_top_tb;
   // ==========================================================================
 
   localparam int MODE_STRICT   = 1;
-  localparam int MODE_LATENCY  = 2;
   localparam int MODE_WORKLOAD = 4;
   localparam int MODE_ANY      = 8;
 
@@ -363,6 +362,7 @@ module dsa_top_tb;
   bit            ls_shown;
   int            ls_tag;
   int            ls_vpage_busy [64];
+  int            ls_tag_order [$];
 
   // Workload
   instruction_t  instructions [4][int];
@@ -382,6 +382,7 @@ module dsa_top_tb;
   int            core_reset_end;
   int            axi_reset_start;
   int            axi_reset_end;
+  int            core_axi_ready_edge;
   bit            core_in_reset;
   bit            axi_in_reset;
   bit            hold_valids_in_reset;
@@ -473,10 +474,9 @@ module dsa_top_tb;
       end else begin
         read_slots[quadrant][tag].busy = 0;
         latency = cycle - slot.accept_cycle;
-        if (latency < 6)
-          fail($sformatf("cycle %0d: quadrant %0d response %0d cycles after its request, earlier than E+6", cycle, quadrant, latency));
-        if ((slot.item.mode & MODE_LATENCY) && latency != 6)
-          fail($sformatf("cycle %0d: quadrant %0d uncontended response after %0d cycles, expected 6", cycle, quadrant, latency));
+        if (latency != 6)
+          fail_once("operand latency", $sformatf("cycle %0d: quadrant %0d response sampled %0d edges after its request, expected 6",
+                         cycle, quadrant, latency));
         if (slot.item.warp >= SLOTS_SURELY_OUT) begin
           if (q_opd_status[quadrant] !== STATUS_ERROR || q_opd_lo[quadrant] !== '0 || q_opd_hi[quadrant] !== '0)
             fail($sformatf("cycle %0d: quadrant %0d warp %0d status %0d, expected ERROR with zero data",
@@ -555,6 +555,7 @@ module dsa_top_tb;
       ls_shown = 0;
       ls_accepted_total++;
       ls_accept_edges.push_back(cycle);
+      ls_tag_order.push_back(ls_tag);
       model.ls_accepted();
       if (first_ls_accept < 0)
         first_ls_accept = cycle;
@@ -571,6 +572,14 @@ module dsa_top_tb;
       if (!slot.busy || slot.accept_cycle < 0) begin
         fail($sformatf("cycle %0d: load/store response with tag %0d, which is not outstanding", cycle, tag));
       end else begin
+        if (ls_tag_order.size() > 0 && ls_tag_order[0] != tag)
+          fail_once("load/store order", $sformatf("cycle %0d: load/store response with tag %0d ahead of the older tag %0d",
+                         cycle, tag, ls_tag_order[0]));
+        foreach (ls_tag_order[index])
+          if (ls_tag_order[index] == tag) begin
+            ls_tag_order.delete(index);
+            break;
+          end
         ls_slots[tag].busy = 0;
         item = slot.item;
         if (item.write) begin
@@ -620,31 +629,42 @@ module dsa_top_tb;
   task automatic check_reset_outputs();
     bit quadrant_window;
     bit top_window;
-    if (core_reset_start >= 0 && core_reset_start < 4 && cycle < core_reset_start + 8)
-      return;
-    quadrant_window = core_reset_start >= 0 && cycle >= core_reset_start + 5
-                      && (core_in_reset || cycle <= core_reset_end + 5);
-    top_window      = core_reset_start >= 0 && cycle >= core_reset_start + 2
+    bit axi_window;
+    quadrant_window = core_reset_start >= 0 && cycle >= core_reset_start + 6
                       && (core_in_reset || cycle <= core_reset_end + 6);
+    top_window      = core_reset_start >= 0 && cycle >= core_reset_start + 2
+                      && (core_in_reset || cycle <= core_reset_end + 7);
     for (int quadrant = 0; quadrant < 4; quadrant++)
       if (quadrant_window) begin
         if (q_req_ready[quadrant] !== 1'b0 || q_res_ready[quadrant] !== 1'b0 || q_rel_ready[quadrant] !== 1'b0)
-          fail_once("quadrant ready in reset", $sformatf("cycle %0d: quadrant %0d ready %b%b%b while its partition is in reset (rst_n low at %0d)",
+          fail_once("quadrant ready in reset", $sformatf("cycle %0d: quadrant %0d ready %b%b%b while its partition is in reset (rst_n low at %0d, high at %0d)",
                          cycle, quadrant, q_req_ready[quadrant], q_res_ready[quadrant], q_rel_ready[quadrant],
-                         core_reset_start));
+                         core_reset_start, core_in_reset ? -1 : core_reset_end));
         if (q_opd_valid[quadrant] !== 1'b0)
           fail_once("quadrant ready in reset", $sformatf("cycle %0d: quadrant %0d operand valid while its partition is in reset", cycle, quadrant));
       end
     if (top_window) begin
       if (ls_req_ready !== 1'b0)
-        fail($sformatf("cycle %0d: ls_req_ready high while the core is in reset", cycle));
+        fail($sformatf("cycle %0d: ls_req_ready high while the core is in reset (rst_n low at %0d)", cycle, core_reset_start));
       if (l1_fill_credit !== 1'b0)
-        fail($sformatf("cycle %0d: l1_fill_credit high while the core is in reset", cycle));
-      if (ls_rsp_valid !== 1'b0 || l1_spill_valid !== 1'b0)
-        fail($sformatf("cycle %0d: load/store response or spill beat while the core is in reset", cycle));
+        fail($sformatf("cycle %0d: l1_fill_credit high while the core is in reset (rst_n low at %0d)", cycle, core_reset_start));
+      if (cycle >= core_reset_start + 3 && (ls_rsp_valid !== 1'b0 || l1_spill_valid !== 1'b0))
+        fail($sformatf("cycle %0d: load/store response or spill beat while the core is in reset (rst_n low at %0d)",
+                       cycle, core_reset_start));
     end
-    if (aclk_edge && ((core_reset_start >= 0 && cycle >= core_reset_start + 4 && (core_in_reset || cycle <= core_reset_end + 6))
-                      || (axi_reset_start >= 0 && cycle >= axi_reset_start + 2 && axi_in_reset)))
+
+    // Initial fill credits, one per cycle from E+7
+    if (!core_in_reset && core_reset_end >= 0 && cycle >= core_reset_end + 8
+        && cycle < core_reset_end + 8 + 3 * LINK_BEATS && l1_fill_credit !== 1'b1)
+      fail_once("initial fill credits", $sformatf("cycle %0d: initial fill credit pulse %0d of %0d missing (rst_n high at %0d)",
+                     cycle, cycle - core_reset_end - 8, 3 * LINK_BEATS, core_reset_end));
+
+    // AXI readies low from the first aclk edge after S, and from the slave's own reset stages
+    axi_window = (core_reset_start >= 0 && cycle >= core_reset_start + 3
+                  && (core_in_reset || cycle <= core_axi_ready_edge))
+                 || (axi_reset_start >= 0 && cycle >= axi_reset_start + 6
+                     && (axi_in_reset || cycle <= axi_reset_end + 4));
+    if (aclk_edge && axi_window)
       if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)
         fail_once("axi ready in reset", $sformatf("cycle %0d: AXI ready %b%b%b during a reset (rst_n low at %0d, aresetn low at %0d)",
                        cycle, axi_awready, axi_wready, axi_arready, core_reset_start, axi_reset_start));
@@ -660,6 +680,7 @@ module dsa_top_tb;
     if (rst_n && core_in_reset) begin
       core_in_reset  = 0;
       core_reset_end = cycle;
+      core_axi_ready_edge = cycle + (aclk_edge ? 8 : 7);
       $display("cycle %0d: rst_n released after %0d cycles", cycle, cycle - core_reset_start);
       model.core_reset();
       for (int quadrant = 0; quadrant < 4; quadrant++) begin
@@ -713,6 +734,7 @@ module dsa_top_tb;
       release_waiting[quadrant] = 0;
     end
     ls_queue.delete();
+    ls_tag_order.delete();
     foreach (ls_slots[tag])
       ls_slots[tag].busy = 0;
     foreach (ls_vpage_busy[vpage])
@@ -848,6 +870,20 @@ module dsa_top_tb;
     @(negedge clk);
   endtask
 
+  // Executed at W+2, answered then in aclk or two edges later for a write acting in clk
+  function automatic int write_response_delay(logic [11:0] address);
+    if ({address[11:2], 2'b00} inside {ADDR_CMD, ADDR_TG_RELEASE})
+      return 6;
+    return 4;
+  endfunction
+
+  function automatic logic [31:0] strobed(logic [31:0] data, logic [3:0] strobe);
+    logic [31:0] value;
+    for (int lane = 0; lane < 4; lane++)
+      value[lane*8 +: 8] = strobe[lane] ? data[lane*8 +: 8] : 8'h00;
+    return value;
+  endfunction
+
   task automatic axi_write_bus(input logic [11:0] address, input logic [31:0] data,
                                output logic [1:0] response, output int accept_edge);
     bit address_done;
@@ -906,9 +942,9 @@ module dsa_top_tb;
     end while (axi_bvalid !== 1'b1);
     response      = axi_bresp;
     response_edge = cycle;
-    if (exact_axi_timing && response_edge != accept_edge + 6 && !(address == ADDR_TG_RELEASE))
-      fail_once("write response time", $sformatf("cycle %0d: AXI write accepted at %0d answered at %0d, expected %0d",
-                     cycle, accept_edge, response_edge, accept_edge + 6));
+    if (exact_axi_timing && response_edge != accept_edge + write_response_delay(address))
+      fail_once("write response time", $sformatf("cycle %0d: AXI write to %h accepted at %0d answered at %0d, expected %0d",
+                     cycle, address, accept_edge, response_edge, accept_edge + write_response_delay(address)));
     axi_drive_point();
     axi_bready = 1'b0;
   endtask
@@ -1033,7 +1069,7 @@ module dsa_top_tb;
     if (response !== (model.csr_decoded(address) ? RESP_OKAY : RESP_DECERR))
       fail($sformatf("cycle %0d: AXI write to %h answered %b", cycle, address, response));
     if (address == ADDR_CTRL && response === RESP_OKAY)
-      model.ctrl = data & 32'h1;
+      model.ctrl = strobed(data, write_strobe) & 32'h1;
   endtask
 
   task automatic csr_read(logic [11:0] address, output logic [31:0] data);
@@ -1292,7 +1328,7 @@ module dsa_top_tb;
   task automatic uncontended_reads(int warp, int first_register);
     for (int index = 0; index < 6; index++) begin
       for (int quadrant = 0; quadrant < 4; quadrant++)
-        read_register(quadrant, warp, first_register + 9 * index, MODE_STRICT | MODE_LATENCY);
+        read_register(quadrant, warp, first_register + 9 * index, MODE_STRICT);
       wait_cycles(12);
     end
     wait_quiet();
@@ -1538,6 +1574,14 @@ module dsa_top_tb;
   always @(posedge clk)
     rst_history[cycle] = rst_n;
 
+  // SLVERR when rst_n is low at X or the core reset-done (falls at S+1, rises at E+6) is low after X
+  function automatic bit reset_seen_before_execution(int execution_edge);
+    for (int edge_number = execution_edge - 6; edge_number <= execution_edge; edge_number++)
+      if (rst_history.exists(edge_number) && rst_history[edge_number] === 1'b0)
+        return 1;
+    return 0;
+  endfunction
+
   task automatic core_reset_after(int edges, int length);
     wait_cycles(edges);
     core_reset(length);
@@ -1545,20 +1589,20 @@ module dsa_top_tb;
 
   task automatic check_first_accepts(string what);
     for (int quadrant = 0; quadrant < 4; quadrant++) begin
-      if (first_request_accept[quadrant] != core_reset_end + 6)
-        fail($sformatf("%s: quadrant %0d request accepted at E+%0d, expected E+6", what, quadrant,
+      if (first_request_accept[quadrant] != core_reset_end + 7)
+        fail($sformatf("%s: quadrant %0d request accepted at E+%0d, expected E+7", what, quadrant,
                        first_request_accept[quadrant] - core_reset_end));
-      if (first_result_accept[quadrant] != core_reset_end + 6)
-        fail($sformatf("%s: quadrant %0d result accepted at E+%0d, expected E+6", what, quadrant,
+      if (first_result_accept[quadrant] != core_reset_end + 7)
+        fail($sformatf("%s: quadrant %0d result accepted at E+%0d, expected E+7", what, quadrant,
                        first_result_accept[quadrant] - core_reset_end));
-      if (first_release_accept[quadrant] != core_reset_end + 6)
-        fail($sformatf("%s: quadrant %0d release accepted at E+%0d, expected E+6", what, quadrant,
+      if (first_release_accept[quadrant] != core_reset_end + 7)
+        fail($sformatf("%s: quadrant %0d release accepted at E+%0d, expected E+7", what, quadrant,
                        first_release_accept[quadrant] - core_reset_end));
     end
-    if (first_ls_accept != core_reset_end + 7)
-      fail($sformatf("%s: load/store accepted at E+%0d, expected E+7", what, first_ls_accept - core_reset_end));
-    if (first_fill_credit < core_reset_end + 7)
-      fail($sformatf("%s: first fill credit at E+%0d, before E+7", what, first_fill_credit - core_reset_end));
+    if (first_ls_accept != core_reset_end + 8)
+      fail($sformatf("%s: load/store accepted at E+%0d, expected E+8", what, first_ls_accept - core_reset_end));
+    if (first_fill_credit != core_reset_end + 8)
+      fail($sformatf("%s: first fill credit seen at E+%0d, expected E+8", what, first_fill_credit - core_reset_end));
   endtask
 
   // Accesses waiting at every core port when rst_n rises
@@ -1648,6 +1692,8 @@ module dsa_top_tb;
     logic [1:0]  response;
     int          accept_edge;
     int          start;
+    bit          write_taken;
+    bit          read_taken;
 
     // Mid-traffic AXI reset with accesses in flight
     fork
@@ -1703,18 +1749,20 @@ module dsa_top_tb;
     start = cycle;
     while (axi_awvalid || axi_wvalid || axi_arvalid) begin
       axi_step();
-      if (axi_awvalid && axi_awready === 1'b1 && axi_wvalid && axi_wready === 1'b1) begin
-        if (cycle <= axi_reset_end || cycle > axi_reset_end + 8)
-          fail($sformatf("write waiting at the AXI reset accepted at EA+%0d, later than EA+8", cycle - axi_reset_end));
-        @(negedge clk);
+      write_taken = axi_awvalid && axi_awready === 1'b1 && axi_wvalid && axi_wready === 1'b1;
+      read_taken  = axi_arvalid && axi_arready === 1'b1;
+      if (write_taken && cycle != axi_reset_end + 6)
+        fail($sformatf("write waiting at the AXI reset accepted at G+%0d, expected G+6", cycle - axi_reset_end));
+      if (read_taken && cycle != axi_reset_end + 6)
+        fail($sformatf("read waiting at the AXI reset accepted at G+%0d, expected G+6", cycle - axi_reset_end));
+      @(negedge clk);
+      if (write_taken) begin
         axi_awvalid = 1'b0;
         axi_wvalid  = 1'b0;
         axi_bready  = 1'b1;
         model.ctrl  = 0;
-      end else if (axi_arvalid && axi_arready === 1'b1) begin
-        if (cycle <= axi_reset_end || cycle > axi_reset_end + 8)
-          fail($sformatf("read waiting at the AXI reset accepted at EA+%0d, later than EA+8", cycle - axi_reset_end));
-        @(negedge clk);
+      end
+      if (read_taken) begin
         axi_arvalid = 1'b0;
         axi_rready  = 1'b1;
       end
@@ -1738,7 +1786,11 @@ module dsa_top_tb;
     while (!aclk_edge)
       @(negedge clk);
     aresetn = 1'b0;
-    repeat (2 * aclk_cycles) begin
+
+    // Valids stay low for two aclk edges, because the slave enters reset through two flops
+    repeat (4)
+      @(negedge clk);
+    repeat (2 * aclk_cycles - 4) begin
       axi_awvalid = 1'(random_word());
       axi_awaddr  = 12'(random_word());
       axi_wvalid  = 1'(random_word());
@@ -1885,9 +1937,9 @@ module dsa_top_tb;
         join
         if (accept_edge < 0)
           fail($sformatf("core reset at W+(%0d): write never accepted", offset));
-        else if (response !== (rst_history[accept_edge + 1] === 1'b0 ? RESP_SLVERR : RESP_OKAY))
-          fail($sformatf("core reset at W+(%0d): write to %h accepted at W+(%0d) answered %b, rst_n at W+1 was %b",
-                         offset, address, accept_edge - predicted, response, rst_history[accept_edge + 1]));
+        else if (response !== (reset_seen_before_execution(accept_edge + 2) ? RESP_SLVERR : RESP_OKAY))
+          fail($sformatf("core reset at W+(%0d): write to %h accepted at W+(%0d) answered %b, rst_n low at some edge X-6..X is %b",
+                         offset, address, accept_edge - predicted, response, reset_seen_before_execution(accept_edge + 2)));
         wait_core_ready();
         csr_expect(ADDR_STATUS, 32'hF1, "STATUS after the core reset");
         check_counters();
@@ -1977,7 +2029,13 @@ module dsa_top_tb;
     csr_expect(ADDR_CTRL, 32'h0, "CTRL");
     write_strobe = 4'h0;
     csr_write(ADDR_CTRL, 32'h1);
-    csr_expect(ADDR_CTRL, 32'h1, "CTRL written with no strobe bit set");
+    csr_expect(ADDR_CTRL, 32'h0, "CTRL written with no strobe bit set");
+    write_strobe = 4'hE;
+    csr_write(ADDR_CTRL, 32'h1);
+    csr_expect(ADDR_CTRL, 32'h0, "CTRL written without the strobe of byte 0");
+    write_strobe = 4'h1;
+    csr_write(ADDR_CTRL, 32'h1);
+    csr_expect(ADDR_CTRL, 32'h1, "CTRL written with the strobe of byte 0 alone");
     write_strobe = 4'hF;
     csr_write(ADDR_CTRL, 32'h1);
     expect_decode(12'h014);
@@ -1999,6 +2057,10 @@ module dsa_top_tb;
     if (!parity_seen[0] || !parity_seen[1])
       fail("load/store events did not fall on both odd and even edges");
     csr_expect(ADDR_CNT_LS, 9, "CNT_LS after nine single events");
+    write_strobe = 4'h0;
+    csr_write(ADDR_CMD, 32'h3);
+    write_strobe = 4'hF;
+    csr_expect(ADDR_CNT_LS, 9, "CNT_LS after a clear written with no strobe bit set");
 
     // Reads while events stream
     clear_counters_quietly();
@@ -2006,9 +2068,9 @@ module dsa_top_tb;
     for (int index = 0; index < 4; index++) begin
       wait_cycles(index);
       axi_read(ADDR_CNT_LS, data, response, accept_edge);
-      expected = ls_accepts_between(ls_count_base, accept_edge);
+      expected = ls_accepts_between(ls_count_base, accept_edge - 1);
       if (data != expected)
-        fail($sformatf("CNT_LS read at A=%0d gave %0d, expected %0d (events up to A; %0d accepted at A, %0d at A-1)",
+        fail($sformatf("CNT_LS read at A=%0d gave %0d, expected %0d (events up to A-1; %0d accepted at A, %0d at A-1)",
                        accept_edge, data, expected, ls_accepts_between(accept_edge, accept_edge),
                        ls_accepts_between(accept_edge - 1, accept_edge - 1)));
     end
@@ -2209,6 +2271,123 @@ module dsa_top_tb;
         write_full_register(quadrant, warp, vpage * 8 + (warp + vpage) % 8);
   endtask
 
+  // Key of the next spill header, -1 when none comes within the limit
+  task automatic next_spill_header(int headers_before, int limit, output int key);
+    int start;
+    start = cycle;
+    key   = -1;
+    while (l1.spill_headers == headers_before && cycle - start < limit)
+      wait_cycles(1);
+    if (l1.spill_headers > headers_before)
+      key = int'(l1.message_key);
+  endtask
+
+  // Fill one spilled page of quadrant 3 by a read that is not replayed, so its replay stays pending
+  task automatic fill_without_replay(int key);
+    int fills_before;
+    fills_before = l1.fills_of_key.exists(key) ? l1.fills_of_key[key] : 0;
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      read_register(3, int'(key[11:7]), int'(key[6:1]) * 8, MODE_ANY);
+      wait_quiet();
+      wait_cycles(120);
+      if (l1.fills_of_key.exists(key) && l1.fills_of_key[key] > fills_before)
+        return;
+    end
+    fail($sformatf("cycle %0d: reads of spilled page %h started no fill", cycle, key));
+  endtask
+
+  // Spilled, released, written and spilled again while the first message waits for credits
+  task automatic test_respill_after_release();
+    int          key;
+    int          victim;
+    int          headers;
+    int          warp;
+    int          vpage;
+    int          credited_before;
+    int          fills_before;
+    bit          respilled;
+    bit          first_waiting;
+
+    // Every page but two of partition 3 filled and left with replay pending
+    l1.data_depth     = 4 * (LINK_BEATS + 1);
+    l1.request_depth  = 2;
+    l1.drain_interval = 1;
+    l1.serve_delay    = 2;
+    core_reset(16);
+    wait_core_ready();
+    fill_partition(3, 2);
+    write_full_register(3, 2, 0);
+    wait_quiet();
+    for (int page = 0; page < 30; page++) begin
+      key = spilled_register_page(3);
+      for (int wait_count = 0; wait_count < 3000 && key < 0; wait_count++) begin
+        wait_cycles(1);
+        key = spilled_register_page(3);
+      end
+      if (key < 0) begin
+        fail($sformatf("cycle %0d: no spilled page of quadrant 3 after %0d fills", cycle, page));
+        return;
+      end
+      fill_without_replay(key);
+    end
+    wait_quiet();
+
+    // First spill of the victim, then its release and a new write
+    l1.drain_interval = 100;
+    headers = l1.spill_headers;
+    write_full_register(3, 3, 0);
+    next_spill_header(headers, 4000, victim);
+    if (victim < 0) begin
+      fail("respill after release: a new page spilled nothing");
+      return;
+    end
+    warp  = int'(victim[11:7]);
+    vpage = int'(victim[6:1]);
+    credited_before = l1.beats_credited.exists(victim) ? l1.beats_credited[victim] : 0;
+    fills_before    = l1.fills_of_key.exists(victim) ? l1.fills_of_key[victim] : 0;
+    while (l1.in_message)
+      wait_cycles(1);
+    release_vpages(3, warp, 16'(1 << vpage));
+    while (release_queue[3].size() > 0 || release_waiting[3])
+      wait_cycles(1);
+    headers = l1.spill_headers;
+    write_full_register(3, warp, vpage * 8 + 1);
+
+    // New pages until the victim spills again
+    respilled     = 0;
+    first_waiting = 0;
+    for (int page = 1; page < 10 && !respilled; page++) begin
+      next_spill_header(headers, 12000, key);
+      headers = l1.spill_headers;
+      if (key < 0)
+        break;
+      if (key == victim) begin
+        respilled     = 1;
+        first_waiting = (l1.beats_credited.exists(victim) ? l1.beats_credited[victim] : 0)
+                        < credited_before + LINK_BEATS + 1;
+        $display("cycle %0d: page %h spilled again after %0d other spills, %0d beats of its first message credited",
+                 cycle, victim, page - 1,
+                 (l1.beats_credited.exists(victim) ? l1.beats_credited[victim] : 0) - credited_before);
+      end else
+        write_full_register(3, 3, page * 8);
+    end
+    if (!respilled)
+      fail($sformatf("respill after release: page %h was not spilled again", victim));
+    else if (!first_waiting)
+      fail($sformatf("respill after release: page %h spilled again only after its first message was credited", victim));
+
+    // A later fill returns the newest data
+    l1.drain_interval = 1;
+    wait_quiet(80000);
+    read_register(3, warp, vpage * 8 + 1);
+    read_register(3, warp, vpage * 8);
+    wait_quiet(80000);
+    if (!l1.fills_of_key.exists(victim) || l1.fills_of_key[victim] == fills_before)
+      fail($sformatf("respill after release: page %h was not filled again", victim));
+    read_back_all();
+    check_counters();
+  endtask
+
   task automatic test_fills();
     int spills_before;
 
@@ -2262,6 +2441,7 @@ module dsa_top_tb;
       fail("the spill link never carried both beat types");
     if (!l1.request_beside_blocked_spill)
       fail("no fill request was sent while spill beats waited for credits");
+    test_respill_after_release();
     $display("fills: %0d spills, %0d fill requests, %0d pages filled, at most %0d fill credits held",
              l1.spill_messages, l1.fill_requests, l1.fill_pages_sent, l1.max_fill_credits);
   endtask
@@ -2292,6 +2472,7 @@ module dsa_top_tb;
     core_reset_end   = -1;
     axi_reset_start  = -1;
     axi_reset_end    = -1;
+    core_axi_ready_edge = -1;
     core_in_reset    = 0;
     axi_in_reset     = 0;
     hold_valids_in_reset = 0;

@@ -58,6 +58,7 @@ module dsa_top_tb_l1
   int             data_credits_held;
   int             request_credits_held;
   int             data_credits_due;
+  int             initial_credits_due;
   int             request_credits_due;
   int             credit_keys_due[$];
   int             credit_keys_sent[$];
@@ -87,6 +88,7 @@ module dsa_top_tb_l1
   int             start_countdown;
   bit             started;
   int             spill_messages;
+  int             spill_headers;
   int             fill_requests;
   int             fill_pages_sent;
   int             max_fill_credits;
@@ -117,6 +119,7 @@ module dsa_top_tb_l1
     data_credits_held    = 0;
     request_credits_held = 0;
     data_credits_due     = 0;
+    initial_credits_due  = 0;
     request_credits_due  = 0;
     fill_credits         = 0;
     drain_timer          = 0;
@@ -129,6 +132,7 @@ module dsa_top_tb_l1
 
   initial begin
     spill_messages   = 0;
+    spill_headers    = 0;
     fill_requests    = 0;
     fill_pages_sent  = 0;
     max_fill_credits = 0;
@@ -218,10 +222,13 @@ module dsa_top_tb_l1
             message_key  = spill_data[15:0];
             message_beat = 0;
             in_message   = 1;
+            spill_headers++;
             if (!key_is_valid(message_key) || spill_data[255:16] != '0)
               fail($sformatf("cycle %0d: spill header with bad key %h", cycle, spill_data[15:0]));
             if (spill_last)
               fail($sformatf("cycle %0d: spill header marked last", cycle));
+            if (!started || initial_credits_due > 0)
+              fail($sformatf("cycle %0d: spill header before L1 had given its %0d initial credits", cycle, data_depth));
             expect_page(message_key);
             buffer.push_back('{message_key, -1, spill_data});
           end else begin
@@ -309,8 +316,8 @@ module dsa_top_tb_l1
         fill_credits++;
         if (fill_credits > max_fill_credits)
           max_fill_credits = fill_credits;
-        if (fill_credits > 4 * LINK_BEATS)
-          fail($sformatf("cycle %0d: %0d fill credits outstanding, more than four pages", cycle, fill_credits));
+        if (fill_credits > 3 * LINK_BEATS)
+          fail($sformatf("cycle %0d: %0d fill credits outstanding, more than three fill buffers", cycle, fill_credits));
       end
 
       // Initial credit run
@@ -320,6 +327,7 @@ module dsa_top_tb_l1
         else begin
           started             = 1;
           data_credits_due    = data_depth;
+          initial_credits_due = data_depth;
           request_credits_due = request_depth;
           repeat (data_depth)
             credit_keys_due.push_back(-1);
@@ -365,6 +373,8 @@ module dsa_top_tb_l1
       if (data_credits_due > 0) begin
         spill_credit <= 1'b1;
         data_credits_due--;
+        if (initial_credits_due > 0)
+          initial_credits_due--;
         credit_keys_sent.push_back(credit_keys_due.pop_front());
       end
       if (request_credits_due > 0) begin
