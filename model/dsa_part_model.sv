@@ -51,6 +51,7 @@ package dsa_part_model_pkg;
     logic [4:0]   spill_page;
     logic [4:0]   spill_mapped;
     bit           spill_release;
+    bit           spill_release_late;
     bit           spill_replay;
     verdict_e     verdict;
     int           verdict_edge;
@@ -240,6 +241,21 @@ package dsa_part_model_pkg;
       foreach (halves[i])
         if (halves[i].warp == warp && halves[i].register[6:3] == vpage && halves[i].flush > edge_at)
           halves[i].flush = edge_at;
+    endfunction
+
+    // A half that may have been looked up before a spill mark, now known to be looked up by edge_at
+    function void settle_soft(int index, int edge_at);
+      if (halves[index].looked || !halves[index].lookup_soft)
+        return;
+      halves[index].looked      = 1;
+      halves[index].lookup_late = edge_at;
+    endfunction
+
+    // A release handles a page only once no half of it is buffered
+    function void settle_page_halves(logic [4:0] warp, logic [3:0] vpage, int edge_at);
+      foreach (halves[i])
+        if (halves[i].warp == warp && halves[i].register[6:3] == vpage)
+          settle_soft(i, edge_at);
     endfunction
 
     // Lookups in arrival order, as far as the entry states are known
@@ -471,6 +487,10 @@ package dsa_part_model_pkg;
       foreach (halves[i])
         if (halves[i].flush > stamp)
           halves[i].flush = stamp;
+
+      // The buffer holds 4 halves, so every half 4 or more places ahead has been looked up
+      for (int i = 0; i <= halves.size() - 4; i++)
+        settle_soft(i, stamp);
       halves.push_back('{warp: warp, register: register, half: half, accepted: stamp, looked: 0,
                          lookup_early: NEVER, lookup_late: NEVER, lookup_soft: 0, second: partner,
                          flush: partner ? stamp : NEVER});
@@ -496,10 +516,15 @@ package dsa_part_model_pkg;
           entry[warp][v].release_edge    = stamp;
           entry[warp][v].release_done    = NEVER;
         end
-        if (entry[warp][v].spill_open && entry[warp][v].verdict == V_OPEN && stamp <= entry[warp][v].spill_edge + 2)
-          entry[warp][v].spill_release = 1;
+        if (entry[warp][v].spill_open && entry[warp][v].verdict == V_OPEN &&
+            stamp <= entry[warp][v].spill_edge + 2) begin
+          entry[warp][v].spill_release      = 1;
+          entry[warp][v].spill_release_late = stamp > entry[warp][v].spill_edge;
+        end
         flush_page(warp, 4'(v), stamp + 1);
-        zero_page(warp, v[3:0], stamp);
+
+        // Zero one edge late, because a read accepted just before the release returns the old data
+        zero_page(warp, v[3:0], stamp + 1);
       end
       return "";
     endfunction
@@ -533,16 +558,17 @@ package dsa_part_model_pkg;
     function string spill(logic [4:0] warp, logic [3:0] vpage, logic [4:0] page, int stamp);
       if (entry[warp][vpage].spill_open)
         return $sformatf("bench: second spill of warp %0d vpage %0d", warp, vpage);
-      entry[warp][vpage].spill_open        = 1;
-      entry[warp][vpage].spill_edge        = stamp;
-      entry[warp][vpage].spill_page        = page;
-      entry[warp][vpage].spill_mapped      = entry[warp][vpage].page;
-      entry[warp][vpage].spill_release     = entry[warp][vpage].release_pending;
-      entry[warp][vpage].spill_replay      = entry[warp][vpage].replay;
-      entry[warp][vpage].verdict           = V_OPEN;
-      entry[warp][vpage].verdict_edge      = NEVER;
-      entry[warp][vpage].spill_ok_after    = 0;
-      entry[warp][vpage].spill_retry_after = 0;
+      entry[warp][vpage].spill_open         = 1;
+      entry[warp][vpage].spill_edge         = stamp;
+      entry[warp][vpage].spill_page         = page;
+      entry[warp][vpage].spill_mapped       = entry[warp][vpage].page;
+      entry[warp][vpage].spill_release      = entry[warp][vpage].release_pending;
+      entry[warp][vpage].spill_release_late = 0;
+      entry[warp][vpage].spill_replay       = entry[warp][vpage].replay;
+      entry[warp][vpage].verdict            = V_OPEN;
+      entry[warp][vpage].verdict_edge       = NEVER;
+      entry[warp][vpage].spill_ok_after     = 0;
+      entry[warp][vpage].spill_retry_after  = 0;
       return "";
     endfunction
 
@@ -601,8 +627,10 @@ package dsa_part_model_pkg;
       may_ack    = (seen & (1 << M_RESIDENT)) != 0;
       may_refuse = seen != (1 << M_RESIDENT);
 
-      // Release naming the page refuses only when it can go ahead
-      if (e.spill_release) begin
+      // Release naming the page refuses only when it can go ahead, and may always when accepted at C+1 or C+2
+      if (e.spill_release && e.spill_release_late) begin
+        may_refuse = 1;
+      end else if (e.spill_release) begin
         release_go = release_free(warp, c);
         if (release_go == 2) begin
           may_ack    = 0;
@@ -692,6 +720,7 @@ package dsa_part_model_pkg;
           if (e.verdict == V_REFUSE && (allowed & 2) == 0)
             return $sformatf("EVT_SPILL_REFUSE warp %0d vpage %0d page %0d for CMD_SPILL at %0d: entry resident, %s%s",
                              w, v, e.spill_page, e.spill_edge,
+                             e.spill_release_late ? "release accepted at C+1 or C+2" :
                              e.spill_release ? "the release naming it cannot go ahead" :
                              e.spill_replay ? "replay served by C+1" : "no release or replay pending",
                              e.spill_retry_after ? ", and a later read got RETRY" : "");
@@ -835,6 +864,7 @@ package dsa_part_model_pkg;
           if (halves_waiting(warp, vpage, 1))
             return $sformatf("EVT_FREE warp %0d vpage %0d while a half of it waits for lookup", warp, vpage);
           check_release_order(warp, vpage);
+          settle_page_halves(warp, vpage, load);
           entry[warp][vpage].release_pending = 0;
           entry[warp][vpage].release_done    = load;
           entry[warp][vpage].replay          = 0;
@@ -849,6 +879,7 @@ package dsa_part_model_pkg;
             return $sformatf("EVT_DROP warp %0d vpage %0d while a half of it is buffered", warp, vpage);
           if (page != 0)
             return $sformatf("EVT_DROP warp %0d vpage %0d with page %0d, expected zero", warp, vpage, page);
+          settle_page_halves(warp, vpage, load);
           entry[warp][vpage].release_pending = 0;
           entry[warp][vpage].release_done    = load;
           entry[warp][vpage].fill_allowed    = 0;
