@@ -14,19 +14,23 @@ include tools/tools.mk
 include flow/part.mk
 include flow/top.mk
 include model/model.mk
+include tools/sim.mk
 
 # ----------------------------------------------------------------------------
 # Entry points
 # ----------------------------------------------------------------------------
 
-.PHONY: help test bench early floorplan-check signoff
+.PHONY: help test bench early floorplan-check
 
 help:
 	@echo "make test       continuous-integration checks (bench, partition to global placement, equivalence, early sign-off)"
 	@echo "make model      protocol model checking"
+	@echo "make sim        every bench run of both levels in the four-state simulator"
 	@echo "make signoff    every level from a clean checkout to GDS, then the sign-off command"
 
 test: bench part-place part-equivalence early floorplan-check
+
+floorplan-check: part-check
 
 # ----------------------------------------------------------------------------
 # Function: design and bench at both levels
@@ -40,6 +44,9 @@ bench:
 # Early sign-off of constraints and taps
 # ----------------------------------------------------------------------------
 
-early: part-place top-synth
-	$(SIGNOFF) run signoff/dsa_part.toml --early $(PART_PLACED_DEF)
-	$(SIGNOFF) run signoff/dsa_top.toml --early $(TOP_SYNTH_NETLIST)
+# The top is synthesized here with the partition as a bare black box, so that
+# this check does not wait for the partition's routed timing views.
+early: part-place
+	$(MAKE) --no-print-directory top-synth TOP_PART_LIB=
+	$(SIGNOFF) run signoff/dsa_part.toml --early $(PART_PLACED_DEF) --out $(BUILD)/signoff/ci_part_early
+	$(SIGNOFF) run signoff/dsa_top.toml --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/signoff/ci_top_early
