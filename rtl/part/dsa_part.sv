@@ -80,12 +80,14 @@ module dsa_part
   // Reset
   // ==========================================================================
 
+  logic entry_rst_n;
   logic logic_rst_n;
   logic reset_done;
 
   dsa_part_reset u_reset (
     .clk         (clk),
     .rst_n       (rst_n),
+    .entry_rst_n (entry_rst_n),
     .logic_rst_n (logic_rst_n),
     .reset_done  (reset_done)
   );
@@ -172,6 +174,7 @@ module dsa_part
     .clk          (clk),
     .rst_n        (logic_rst_n),
     .reset_done   (reset_done),
+    .entry_rst_n  (entry_rst_n),
     .q_req_valid  (q_req_valid),
     .q_req_ready  (q_req_ready),
     .q_req_warp   (q_req_warp),
@@ -233,6 +236,7 @@ module dsa_part
     .clk             (clk),
     .rst_n           (logic_rst_n),
     .reset_done      (reset_done),
+    .entry_rst_n     (entry_rst_n),
     .q_res_valid     (q_res_valid),
     .q_res_ready     (q_res_ready),
     .q_res_warp      (q_res_warp),
@@ -299,6 +303,7 @@ module dsa_part
     .clk           (clk),
     .rst_n         (logic_rst_n),
     .reset_done    (reset_done),
+    .entry_rst_n   (entry_rst_n),
     .q_rel_valid   (q_rel_valid),
     .q_rel_ready   (q_rel_ready),
     .q_rel_warp    (q_rel_warp),
@@ -341,6 +346,7 @@ module dsa_part
     .clk              (clk),
     .rst_n            (logic_rst_n),
     .reset_done       (reset_done),
+    .entry_rst_n      (entry_rst_n),
     .pg_cmd_valid     (pg_cmd_valid),
     .pg_cmd_ready     (pg_cmd_ready),
     .pg_cmd_op        (pg_cmd_op),
@@ -412,6 +418,7 @@ module dsa_part
     .clk            (clk),
     .rst_n          (logic_rst_n),
     .reset_done     (reset_done),
+    .entry_rst_n    (entry_rst_n),
     .mem_req_valid  (mem_req_valid),
     .mem_req_ready  (mem_req_ready),
     .mem_req_write  (mem_req_write),

@@ -11,6 +11,7 @@ module dsa_part_control
   input  logic        clk,
   input  logic        rst_n,
   input  logic        reset_done,
+  input  logic        entry_rst_n,
 
   // Page-control command
   input  logic        pg_cmd_valid,
@@ -110,15 +111,20 @@ module dsa_part_control
   assign command_key  = {command_warp, command_vpage};
   assign command_next = (command_valid && !command_done) || accept;
 
+  // Ready drops with the first reset stage, ahead of the logic
+  logic command_open;
+
+  assign pg_cmd_ready = command_open && entry_rst_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
-      pg_cmd_ready  <= 1'b0;
+      command_open  <= 1'b0;
       phase         <= PHASE_START;
       clear_count   <= 3'd0;
     end else begin
       command_valid <= command_next;
-      pg_cmd_ready  <= reset_done && !command_next;
+      command_open  <= reset_done && !command_next;
       if (accept) begin
         phase       <= PHASE_START;
         clear_count <= 3'd0;

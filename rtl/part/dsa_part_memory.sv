@@ -7,6 +7,7 @@ module dsa_part_memory (
   input  logic           clk,
   input  logic           rst_n,
   input  logic           reset_done,
+  input  logic           entry_rst_n,
 
   // Memory request
   input  logic           mem_req_valid,
@@ -67,15 +68,20 @@ module dsa_part_memory (
   assign response_half  = held_beat[0];
   assign response_tag   = held_tag;
 
+  // Ready drops with the first reset stage, ahead of the logic
+  logic memory_open;
+
+  assign mem_req_ready = memory_open && entry_rst_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held          <= 1'b0;
       merge_busy    <= 1'b0;
-      mem_req_ready <= 1'b0;
+      memory_open   <= 1'b0;
     end else begin
       held          <= held_next;
       merge_busy    <= op_grant && partial;
-      mem_req_ready <= reset_done && !held_next;
+      memory_open   <= reset_done && !held_next;
     end
   end
 

@@ -11,6 +11,7 @@ module dsa_part_release
   input  logic        clk,
   input  logic        rst_n,
   input  logic        reset_done,
+  input  logic        entry_rst_n,
 
   // Quadrant release
   input  logic        q_rel_valid,
@@ -111,15 +112,20 @@ module dsa_part_release
   // An unmapped page still waits for buffered halves, which may fault it in
   assign step = fresh && !busy && ((state == PAGE_UNMAPPED) || (settled && change_grant));
 
+  // Ready drops with the first reset stage, ahead of the logic
+  logic release_open;
+
+  assign q_rel_ready = release_open && entry_rst_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held        <= 1'b0;
-      q_rel_ready <= 1'b0;
-      held_warp   <= 5'd0;
-      held_pages  <= 16'd0;
+      held         <= 1'b0;
+      release_open <= 1'b0;
+      held_warp    <= 5'd0;
+      held_pages   <= 16'd0;
     end else begin
-      held        <= held_next;
-      q_rel_ready <= reset_done && !held_next;
+      held         <= held_next;
+      release_open <= reset_done && !held_next;
       if (accept) begin
         held_warp  <= q_rel_warp;
         held_pages <= q_rel_pages;

@@ -11,6 +11,7 @@ module dsa_part_request
   input  logic        clk,
   input  logic        rst_n,
   input  logic        reset_done,
+  input  logic        entry_rst_n,
 
   // Quadrant request
   input  logic        q_req_valid,
@@ -60,13 +61,18 @@ module dsa_part_request
   logic [6:0] pin_reg;
   logic [4:0] pin_tag;
 
+  // Ready drops with the first reset stage, ahead of the logic
+  logic request_open;
+
+  assign q_req_ready = request_open && entry_rst_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pin_valid   <= 1'b0;
-      q_req_ready <= 1'b0;
+      pin_valid    <= 1'b0;
+      request_open <= 1'b0;
     end else begin
-      pin_valid   <= q_req_valid && q_req_ready;
-      q_req_ready <= reset_done && !drop_ready;
+      pin_valid    <= q_req_valid && q_req_ready;
+      request_open <= reset_done && !drop_ready;
     end
   end
 

@@ -6,6 +6,7 @@
 module dsa_part_reset (
   input  logic clk,
   input  logic rst_n,
+  output logic entry_rst_n,
   output logic logic_rst_n,
   output logic reset_done
 );
@@ -17,6 +18,8 @@ module dsa_part_reset (
     stage1_n    <= rst_n;
     logic_rst_n <= stage1_n;
   end
+
+  assign entry_rst_n = stage1_n;
 
   // Rises one cycle after the last stage releases
   always_ff @(posedge clk) begin

@@ -11,6 +11,7 @@ module dsa_part_result
   input  logic           clk,
   input  logic           rst_n,
   input  logic           reset_done,
+  input  logic           entry_rst_n,
 
   // Quadrant result
   input  logic           q_res_valid,
@@ -99,17 +100,22 @@ module dsa_part_result
   assign push       = q_res_valid && q_res_ready;
   assign count_next = count + 3'(push) - 3'(pop_count);
 
+  // Ready drops with the first reset stage, ahead of the logic
+  logic result_open;
+
+  assign q_res_ready = result_open && entry_rst_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head        <= 2'd0;
       tail        <= 2'd0;
       count       <= 3'd0;
-      q_res_ready <= 1'b0;
+      result_open <= 1'b0;
     end else begin
       head        <= head + pop_count;
       tail        <= tail + 2'(push);
       count       <= count_next;
-      q_res_ready <= reset_done && (count_next < 3'(DEPTH));
+      result_open <= reset_done && (count_next < 3'(DEPTH));
     end
   end
 

@@ -129,12 +129,15 @@ module dsa_alloc
   logic [3:0]        alloc_recent;
   logic [3:0]        alloc_older;
   logic [1:0]        best_part;
+  logic [3:0]        best_hot;
+  logic [3:0]        room;
   logic [5:0]        tg_vpage;
 
   logic              vic_busy;
   logic [6:0]        vic_ppn;
   logic [15:0]       vic_key;
   logic [1:0]        scan_part;
+  logic [3:0]        scan_hot;
   logic              scan_want;
   logic [3:0][4:0]   scan_ptr;
   logic              scan_held;
@@ -306,8 +309,48 @@ module dsa_alloc
     end
   end
 
+  // One-hot copies of the picks, which select without a decode
+  logic [3:0] need_hot;
+  logic [6:0] need_ppn;
+  logic [3:0] ev_hot;
+  logic [2:0] pick_op;
+
+  always_comb begin
+    pick_op = '0;
+    for (int q = 0; q < 4; q++) begin
+      ev_hot[q] = ev_first[q];
+      for (int r = 0; r < q; r++) begin
+        if (ev_first[r]) begin
+          ev_hot[q] = 1'b0;
+        end
+      end
+      pick_op = pick_op | ({3{ev_hot[q]}} & ev_op[q]);
+    end
+  end
+
+  always_comb begin
+    need_ppn = '0;
+    for (int q = 0; q < 4; q++) begin
+      need_hot[q] = need_first[q];
+      for (int r = 0; r < q; r++) begin
+        if (need_first[r]) begin
+          need_hot[q] = 1'b0;
+        end
+      end
+      need_ppn = need_ppn | ({7{need_hot[q]}} & {2'(q), low_page[q]});
+    end
+  end
+
   assign filled_reg = filled_key[15:14] == KIND_REGISTER;
-  assign ls_room    = free_count[best_part] > 6'(REG_RESERVE) && can_alloc[best_part];
+
+  // Partition of the finished fill, a cycle late. The engine holds the page from
+  // the start of the fill-out, long before the fill is offered.
+  logic [3:0] filled_hot;
+
+  always_ff @(posedge clk) begin
+    filled_hot <= 4'd1 << filled_ppn[6:5];
+  end
+  assign ls_room    = |(best_hot & room & can_alloc);
 
   // The crossbar's valid falls three cycles after a take, so it is ignored for that long
   logic [1:0] need_gone;
@@ -328,16 +371,19 @@ module dsa_alloc
   assign ls_need_live = ls_need_valid && !ls_need_taken && need_gone == '0;
   assign ls_free_live = ls_free_valid && !ls_free_taken && free_gone == '0;
 
-  // One action per cycle, frees first
+  // One action per cycle, frees first. Each take is its candidate with every higher candidate idle.
+  logic filled_here;
+  logic filled_cand;
+
+  assign filled_here = filled_valid && !filled_taken;
+  assign filled_cand = filled_here && (!filled_reg || |(filled_hot & cmd_free));
   assign take_copy   = copy_valid && !copy_taken;
   assign take_lsfree = ls_free_live && !take_copy;
-  assign take_filled = filled_valid && !filled_taken && (!filled_reg || cmd_free[filled_ppn[6:5]])
-                       && !take_copy && !take_lsfree;
-  assign take_event  = ev_any && !take_copy && !take_lsfree && !take_filled;
-  assign take_need   = need_any && !take_copy && !take_lsfree && !take_filled && !take_event;
-  assign take_ls     = ls_need_live && ls_room
-                       && (ls_need_fill ? fill_slot : cmd_free[best_part])
-                       && !take_copy && !take_lsfree && !take_filled && !take_event && !take_need;
+  assign take_filled = filled_cand && !(take_copy || ls_free_live);
+  assign take_event  = ev_any && !(take_copy || ls_free_live || filled_cand);
+  assign take_need   = need_any && !(take_copy || ls_free_live || filled_cand || ev_any);
+  assign take_ls     = ls_need_live && ls_room && (ls_need_fill ? fill_slot : |(best_hot & cmd_free))
+                       && !(take_copy || ls_free_live || filled_cand || ev_any || need_any);
 
   // --------------------------------------------------------------------------
   // Allocation and free
@@ -352,28 +398,34 @@ module dsa_alloc
   logic [5:0]      alloc_vpage;
   logic            do_free;
   logic [6:0]      free_ppn;
-  logic [2:0]      pick_op;
   logic [1:0]      tg_kind;
 
-  assign pick_op = ev_op[ev_pick];
   assign tg_kind = ls_need_vpage[5] ? KIND_TILE : KIND_THREADGROUP;
 
   assign do_alloc    = take_need || take_ls;
-  assign alloc_part  = take_need ? need_pick : best_part;
-  assign alloc_page  = low_page[alloc_part];
-  assign alloc_ppn   = {alloc_part, alloc_page};
-  assign alloc_kind  = take_need ? KIND_REGISTER : tg_kind;
-  assign alloc_warp  = take_need ? need_head[need_pick][8:4] : 5'd0;
-  assign alloc_vpage = take_need ? {2'b00, need_head[need_pick][3:0]} : ls_need_vpage;
+  assign alloc_ppn   = need_any ? need_ppn : {best_part, low_page[best_part]};
+  assign alloc_part  = alloc_ppn[6:5];
+  assign alloc_page  = alloc_ppn[4:0];
+  assign alloc_kind  = need_any ? KIND_REGISTER : tg_kind;
+  assign alloc_warp  = need_any ? need_head[need_pick][8:4] : 5'd0;
+  assign alloc_vpage = need_any ? {2'b00, need_head[need_pick][3:0]} : ls_need_vpage;
 
   assign do_free = take_copy || take_lsfree || (take_event && pick_op == EVT_FREE);
+
+  // Page of the action, chosen by the candidates alone. It is used only when
+  // the action frees or allocates, and then no higher candidate is waiting.
+  logic [6:0] act_ppn;
 
   always_comb begin
     free_ppn = {ev_pick, ev_page[ev_pick]};
     if (take_copy) begin
       free_ppn = copy_ppn;
-    end else if (take_lsfree) begin
+    end else if (ls_free_live) begin
       free_ppn = ls_free_ppn;
+    end
+    act_ppn = free_ppn;
+    if (!take_copy && !ls_free_live && !ev_any) begin
+      act_ppn = alloc_ppn;
     end
   end
 
@@ -393,6 +445,9 @@ module dsa_alloc
   // Masks and owner table are written one cycle after the decision, through
   // a registered one-hot select. Both decodes are formed ahead of the decision.
   // Owner fields are written on a free too, where nothing reads them.
+  logic        upd_valid;
+  logic [3:0]  upd_take;
+  logic [3:0]  upd_give;
   logic [7:0]  upd_group;
   logic [15:0] upd_page;
   logic [7:0]  upd_set;
@@ -403,6 +458,9 @@ module dsa_alloc
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      upd_valid <= 1'b0;
+      upd_take  <= '0;
+      upd_give  <= '0;
       upd_group <= '0;
       upd_page  <= '0;
       upd_set   <= '0;
@@ -410,8 +468,11 @@ module dsa_alloc
       upd_warp  <= '0;
       upd_vpage <= '0;
     end else begin
-      upd_group <= do_free ? 8'd1 << free_ppn[6:4] : (do_alloc ? 8'd1 << alloc_ppn[6:4] : 8'd0);
-      upd_page  <= do_free ? 16'd1 << free_ppn[3:0] : 16'd1 << alloc_ppn[3:0];
+      upd_valid <= do_free || do_alloc;
+      upd_take  <= do_alloc ? 4'd1 << act_ppn[6:5] : 4'd0;
+      upd_give  <= do_free ? 4'd1 << act_ppn[6:5] : 4'd0;
+      upd_group <= 8'd1 << act_ppn[6:4];
+      upd_page  <= 16'd1 << act_ppn[3:0];
       upd_set   <= {8{do_alloc}};
       upd_kind  <= alloc_kind;
       upd_warp  <= alloc_warp;
@@ -426,7 +487,7 @@ module dsa_alloc
     end else begin
       for (int g = 0; g < 8; g++) begin
         for (int b = 0; b < 16; b++) begin
-          if (upd_group[g] && upd_page[b]) begin
+          if (upd_valid && upd_group[g] && upd_page[b]) begin
             free_mask[g / 2][16*(g % 2) + b] <= !upd_set[g];
             own_valid[16*g + b]              <= upd_set[g];
           end
@@ -438,7 +499,7 @@ module dsa_alloc
   always_ff @(posedge clk) begin
     for (int g = 0; g < 8; g++) begin
       for (int b = 0; b < 16; b++) begin
-        if (upd_group[g] && upd_page[b]) begin
+        if (upd_valid && upd_group[g] && upd_page[b]) begin
           own_kind[16*g + b]  <= upd_kind;
           own_warp[16*g + b]  <= upd_warp;
           own_vpage[16*g + b] <= upd_vpage;
@@ -456,27 +517,42 @@ module dsa_alloc
       end
     end else begin
       for (int p = 0; p < 4; p++) begin
-        if (upd_group[2*p] || upd_group[2*p + 1]) begin
-          free_count[p] <= upd_set[2*p] ? free_count[p] - 6'd1 : free_count[p] + 6'd1;
+        if (upd_take[p]) begin
+          free_count[p] <= free_count[p] - 6'd1;
+        end else if (upd_give[p]) begin
+          free_count[p] <= free_count[p] + 6'd1;
         end
       end
     end
   end
 
-  // Placement: most free pages, ties in the order 0, 2, 1, 3
+  // Placement: most free pages, ties in the order 0, 2, 1, 3. The room flags are a
+  // cycle late like the choice, which the two skipped cycles after an allocation cover.
+  logic [1:0] best_next;
+
+  always_comb begin
+    best_next = 2'd0;
+    if (free_count[2] > free_count[0]) begin
+      best_next = 2'd2;
+    end
+    if (free_count[1] > free_count[0] && free_count[1] > free_count[2]) begin
+      best_next = 2'd1;
+    end
+    if (free_count[3] > free_count[0] && free_count[3] > free_count[2] && free_count[3] > free_count[1]) begin
+      best_next = 2'd3;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       best_part <= 2'd0;
+      best_hot  <= 4'b0001;
+      room      <= '1;
     end else begin
-      best_part <= 2'd0;
-      if (free_count[2] > free_count[0]) begin
-        best_part <= 2'd2;
-      end
-      if (free_count[1] > free_count[0] && free_count[1] > free_count[2]) begin
-        best_part <= 2'd1;
-      end
-      if (free_count[3] > free_count[0] && free_count[3] > free_count[2] && free_count[3] > free_count[1]) begin
-        best_part <= 2'd3;
+      best_part <= best_next;
+      best_hot  <= 4'd1 << best_next;
+      for (int p = 0; p < 4; p++) begin
+        room[p] <= free_count[p] > 6'(REG_RESERVE);
       end
     end
   end
@@ -584,9 +660,11 @@ module dsa_alloc
     if (!rst_n) begin
       scan_want <= 1'b0;
       scan_part <= '0;
+      scan_hot  <= 4'b0001;
     end else begin
       scan_want <= want_any;
       scan_part <= want_part;
+      scan_hot  <= 4'd1 << want_part;
     end
   end
 
@@ -598,8 +676,19 @@ module dsa_alloc
   assign scan_decide = scan_go && scan_held && held_ppn[6:5] == scan_part;
   assign held_reg    = held_kind == KIND_REGISTER;
 
-  // A register victim needs the command slot of its partition
-  assign scan_spill_cmd = scan_decide && held_valid && held_reg && cmd_free[scan_part] && !action_cmd[scan_part];
+  // A register victim needs the command slot of its partition, and waits while any
+  // command for that partition is a candidate, so the command fields never depend on
+  // which action is taken
+  logic [3:0] act_cand;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      act_cand[q] = (filled_here && filled_reg && filled_hot[q]) || (need_ok[q] && !need_head[q][9])
+                    || (ls_need_live && ls_room && !ls_need_fill && best_hot[q]);
+    end
+  end
+
+  assign scan_spill_cmd = scan_decide && held_valid && held_reg && cmd_free[scan_part] && !act_cand[scan_part];
   assign scan_propose   = scan_spill_cmd || (scan_decide && held_valid && !held_reg);
   assign scan_drop      = scan_held && (!scan_decide || !held_valid || scan_propose);
 
@@ -621,12 +710,16 @@ module dsa_alloc
   logic [3:0][4:0] look_warp;
   logic [3:0][5:0] look_vpage;
 
-  always_comb begin
+  // Registered every cycle. A pointer moves only when an entry is held, and the
+  // next entry is held at the earliest a cycle after it is released, so the read
+  // always matches the pointer. The owner fields may be a cycle older, as the
+  // held entry may be for as long as it is held.
+  always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      look_valid[p] = own_valid[{2'(p), scan_ptr[p]}];
-      look_kind[p]  = own_kind[{2'(p), scan_ptr[p]}];
-      look_warp[p]  = own_warp[{2'(p), scan_ptr[p]}];
-      look_vpage[p] = own_vpage[{2'(p), scan_ptr[p]}];
+      look_valid[p] <= own_valid[{2'(p), scan_ptr[p]}];
+      look_kind[p]  <= own_kind[{2'(p), scan_ptr[p]}];
+      look_warp[p]  <= own_warp[{2'(p), scan_ptr[p]}];
+      look_vpage[p] <= own_vpage[{2'(p), scan_ptr[p]}];
     end
   end
 
@@ -639,10 +732,17 @@ module dsa_alloc
       held_vpage <= '0;
       held_ppn   <= '0;
     end else if (!scan_held) begin
-      held_valid <= look_valid[scan_part];
-      held_kind  <= look_kind[scan_part];
-      held_warp  <= look_warp[scan_part];
-      held_vpage <= look_vpage[scan_part];
+      held_valid <= |(scan_hot & look_valid);
+      held_kind  <= '0;
+      held_warp  <= '0;
+      held_vpage <= '0;
+      for (int p = 0; p < 4; p++) begin
+        if (scan_hot[p]) begin
+          held_kind  <= look_kind[p];
+          held_warp  <= look_warp[p];
+          held_vpage <= look_vpage[p];
+        end
+      end
       held_ppn   <= scan_ppn;
     end
   end
@@ -659,12 +759,17 @@ module dsa_alloc
       vic_busy <= 1'b0;
       vic_ppn  <= '0;
       vic_key  <= '0;
-    end else if (scan_propose) begin
-      vic_busy <= 1'b1;
-      vic_ppn  <= held_ppn;
-      vic_key  <= {held_kind, held_reg ? scan_part : 2'd0, held_warp, held_vpage, 1'b0};
-    end else if (ev_ack || ev_refuse || vic_ack || vic_refuse) begin
-      vic_busy <= 1'b0;
+    end else begin
+      if (scan_propose) begin
+        vic_busy <= 1'b1;
+      end else if (ev_ack || ev_refuse || vic_ack || vic_refuse) begin
+        vic_busy <= 1'b0;
+      end
+      // Fields follow the held entry until a proposal is out
+      if (!vic_busy) begin
+        vic_ppn <= held_ppn;
+        vic_key <= {held_kind, held_reg ? scan_part : 2'd0, held_warp, held_vpage, 1'b0};
+      end
     end
   end
 
@@ -699,7 +804,7 @@ module dsa_alloc
       action_cmd[need_pick] = 1'b1;
     end
     if (take_ls && !ls_need_fill) begin
-      action_cmd[best_part] = 1'b1;
+      action_cmd = best_hot;
     end
   end
 
@@ -714,14 +819,24 @@ module dsa_alloc
     end else begin
       pg_cmd_send <= FAR & (action_cmd | ({3'b000, scan_spill_cmd} << scan_part));
       for (int q = 0; q < 4; q++) begin
-        if (action_cmd[q]) begin
+        if (action_cmd[q] || (scan_spill_cmd && scan_part == 2'(q))) begin
           pg_cmd_valid[q] <= 1'b1;
-          if (take_filled) begin
+        end else if (FAR[q] ? pg_cmd_done[q] : pg_cmd_ready[q]) begin
+          pg_cmd_valid[q] <= 1'b0;
+        end
+        // Fields follow the candidates while the slot is free
+        if (cmd_free[q]) begin
+          if (scan_held && held_valid && held_reg && scan_part == 2'(q) && !act_cand[q]) begin
+            pg_cmd_op[q]    <= CMD_SPILL;
+            pg_cmd_warp[q]  <= held_warp;
+            pg_cmd_vpage[q] <= held_vpage[3:0];
+            pg_cmd_page[q]  <= held_ppn[4:0];
+          end else if (filled_here && filled_reg && filled_hot[q]) begin
             pg_cmd_op[q]    <= CMD_FILLED;
             pg_cmd_warp[q]  <= filled_key[11:7];
             pg_cmd_vpage[q] <= filled_key[4:1];
             pg_cmd_page[q]  <= filled_ppn[4:0];
-          end else if (take_need) begin
+          end else if (need_hot[q]) begin
             pg_cmd_op[q]    <= CMD_GRANT;
             pg_cmd_warp[q]  <= alloc_warp;
             pg_cmd_vpage[q] <= alloc_vpage[3:0];
@@ -732,14 +847,6 @@ module dsa_alloc
             pg_cmd_vpage[q] <= '0;
             pg_cmd_page[q]  <= alloc_page;
           end
-        end else if (scan_spill_cmd && scan_part == 2'(q)) begin
-          pg_cmd_valid[q] <= 1'b1;
-          pg_cmd_op[q]    <= CMD_SPILL;
-          pg_cmd_warp[q]  <= held_warp;
-          pg_cmd_vpage[q] <= held_vpage[3:0];
-          pg_cmd_page[q]  <= held_ppn[4:0];
-        end else if (FAR[q] ? pg_cmd_done[q] : pg_cmd_ready[q]) begin
-          pg_cmd_valid[q] <= 1'b0;
         end
       end
     end
@@ -798,17 +905,18 @@ module dsa_alloc
       xl_resident <= 1'b0;
     end else begin
       xl_valid    <= ev_cleared || (take_ls && !ls_need_fill) || (take_filled && !filled_reg);
-      xl_write    <= !ev_cleared;
-      xl_resident <= !take_ls;
-      if (ev_cleared) begin
-        xl_vpage <= tg_vpage;
-        xl_ppn   <= {ev_pick, ev_page[ev_pick]};
-      end else if (take_ls) begin
-        xl_vpage <= ls_need_vpage;
-        xl_ppn   <= alloc_ppn;
-      end else begin
+      // Fields chosen by the candidates, which match the action whenever one is sent
+      xl_write    <= (filled_here && !filled_reg) || !ev_any;
+      xl_resident <= (filled_here && !filled_reg) || ev_any;
+      if (filled_here && !filled_reg) begin
         xl_vpage <= filled_key[6:1];
         xl_ppn   <= filled_ppn;
+      end else if (ev_any) begin
+        xl_vpage <= tg_vpage;
+        xl_ppn   <= {ev_pick, ev_page[ev_pick]};
+      end else begin
+        xl_vpage <= ls_need_vpage;
+        xl_ppn   <= alloc_ppn;
       end
     end
   end

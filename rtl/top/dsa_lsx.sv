@@ -86,6 +86,9 @@ module dsa_lsx
   page_state_e   state [64];
   logic [63:0]   replay;
   lookup_state_e lk_state;
+  lookup_state_e lk_next;
+  logic          lk_idle;
+  logic          lk_rel_free;
 
   logic          r0_valid;
   logic          r0_op;
@@ -223,9 +226,9 @@ module dsa_lsx
 
 
   assign macro_write = xl_seen && xl_seen_write;
-  assign rel_start   = lk_state == LK_IDLE && rel_pend && rel_here != '0 && !macro_write;
-  assign rel_skip    = lk_state == LK_IDLE && rel_pend && rel_gone != '0;
-  assign req_start   = lk_state == LK_IDLE && r0_valid && !rel_start && !rel_skip && !macro_write;
+  assign rel_start   = lk_idle && rel_pend && rel_here != '0 && !macro_write;
+  assign rel_skip    = lk_idle && rel_pend && rel_gone != '0;
+  assign req_start   = lk_idle && r0_valid && !rel_start && !rel_skip && !macro_write;
 
   assign tr_ce    = macro_write || rel_start || req_start;
   assign tr_we    = macro_write;
@@ -270,7 +273,7 @@ module dsa_lsx
   logic        rel_clear;
   logic        touched;
 
-  assign rel_clear = rel_skip || (lk_state == LK_REL_FREE && free_taken);
+  assign rel_clear = rel_skip || (lk_rel_free && free_taken);
   assign touched   = (xl_seen && xl_seen_resident && xl_seen_vpage == r0_vpage)
                      || (vic_accept && vic_seen_vpage == r0_vpage)
                      || (vic_commit && vic_vp == r0_vpage) || (rel_clear && rel_vp == r0_vpage);
@@ -278,8 +281,7 @@ module dsa_lsx
   // Per entry, which keeps the search for the released entry off the state writes
   always_comb begin
     for (int v = 0; v < 64; v++) begin
-      rel_drop[v] = (lk_state == LK_IDLE && rel_pend && rel_gone[v])
-                    || (rel_hot[v] && lk_state == LK_REL_FREE && free_taken);
+      rel_drop[v] = (lk_idle && rel_pend && rel_gone[v]) || (rel_hot[v] && lk_rel_free && free_taken);
     end
   end
 
@@ -347,40 +349,50 @@ module dsa_lsx
     end
   end
 
+  always_comb begin
+    lk_next = lk_state;
+    case (lk_state)
+      LK_IDLE: begin
+        if (rel_start) begin
+          lk_next = LK_REL_LOOK;
+        end else if (req_start) begin
+          lk_next = LK_REQ_LOOK;
+        end
+      end
+      LK_REQ_LOOK: begin
+        lk_next = LK_REQ_DECIDE;
+      end
+      LK_REQ_DECIDE: begin
+        if (r0_done || seen_stale) begin
+          lk_next = LK_IDLE;
+        end
+      end
+      LK_REL_LOOK: begin
+        lk_next = LK_REL_WAIT;
+      end
+      LK_REL_WAIT: begin
+        if (in_order || out_part != target) begin
+          lk_next = LK_REL_FREE;
+        end
+      end
+      default: begin
+        if (free_taken) begin
+          lk_next = LK_IDLE;
+        end
+      end
+    endcase
+  end
+
+  // Idle and free flags are flops of their own, off the state decode that fans out to every entry
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lk_state <= LK_IDLE;
+      lk_state    <= LK_IDLE;
+      lk_idle     <= 1'b1;
+      lk_rel_free <= 1'b0;
     end else begin
-      case (lk_state)
-        LK_IDLE: begin
-          if (rel_start) begin
-            lk_state <= LK_REL_LOOK;
-          end else if (req_start) begin
-            lk_state <= LK_REQ_LOOK;
-          end
-        end
-        LK_REQ_LOOK: begin
-          lk_state <= LK_REQ_DECIDE;
-        end
-        LK_REQ_DECIDE: begin
-          if (r0_done || seen_stale) begin
-            lk_state <= LK_IDLE;
-          end
-        end
-        LK_REL_LOOK: begin
-          lk_state <= LK_REL_WAIT;
-        end
-        LK_REL_WAIT: begin
-          if (in_order || out_part != target) begin
-            lk_state <= LK_REL_FREE;
-          end
-        end
-        default: begin
-          if (free_taken) begin
-            lk_state <= LK_IDLE;
-          end
-        end
-      endcase
+      lk_state    <= lk_next;
+      lk_idle     <= lk_next == LK_IDLE;
+      lk_rel_free <= lk_next == LK_REL_FREE;
     end
   end
 
@@ -527,8 +539,15 @@ module dsa_lsx
     vic_seen_part  <= vic_part;
   end
 
-  // A page named in a pending release is refused for the release, so its replay never holds it
-  assign vic_named = rel_pend && rel_vp == vic_seen_vpage;
+  // A page named in a pending release is refused for the release, so its replay never holds it.
+  // The match is registered with the victim, and a release that ends meanwhile still refuses.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vic_named <= 1'b0;
+    end else begin
+      vic_named <= (rel_pend && rel_vp == vic_vpage) || (rel_valid && rel_vpage == vic_vpage);
+    end
+  end
 
   always_comb begin
     for (int v = 0; v < 64; v++) begin

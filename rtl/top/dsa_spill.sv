@@ -69,6 +69,9 @@ module dsa_spill
   logic         credit_in;
   logic         req_credit_in;
   logic         fin_valid;
+  logic         m0_fill;
+  logic         m1_fill;
+  logic [1:0]   ord_head_next;
   logic         fin_last;
   logic [255:0] fin_data;
 
@@ -78,11 +81,15 @@ module dsa_spill
       req_credit_in <= 1'b0;
       fin_valid     <= 1'b0;
       fin_last      <= 1'b0;
+      m0_fill       <= 1'b0;
+      m1_fill       <= 1'b0;
     end else begin
       credit_in     <= l1_spill_credit;
       req_credit_in <= l1_spill_req_credit;
       fin_valid     <= l1_fill_valid;
       fin_last      <= l1_fill_last;
+      m0_fill       <= l1_fill_valid && !ord_head_next[1];
+      m1_fill       <= l1_fill_valid && ord_head_next[1];
     end
   end
 
@@ -147,11 +154,18 @@ module dsa_spill
   logic         sp_write_ok;
   logic         sp_read_ok;
 
-  assign spill_ready = sp_state == SP_IDLE;
-  assign copy_valid  = sp_state == SP_FREE;
+  logic         sp_copying;
+  logic         copy_wsel;
+  logic         copy_whigh;
+  logic         sp_reading;
+  logic         fill1_owed;
+
+  // Buffer 1 shares staging macro 0 with the spill buffer. A copy reads no beat
+  // while L1 still owes beats of buffer 1, and buffer 1 is not requested while a
+  // copy runs, so fill beats and copy writes never meet on the macro.
   assign copy_ppn    = sp_ppn;
   assign sp_rsp      = mrsp_valid[sp_ppn[6:5]] && !mrsp_tag[sp_ppn[6:5]][5];
-  assign sp_mreq     = sp_state == SP_READ;
+  assign sp_mreq     = sp_reading && !fill1_owed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -218,6 +232,40 @@ module dsa_spill
     end
   end
 
+  // Job handshakes from flops of their own, equal to SP_IDLE and SP_FREE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_ready <= 1'b1;
+      copy_valid  <= 1'b0;
+    end else begin
+      spill_ready <= (sp_state == SP_SEND && sp_send_data && sp_word == 5'd31) || (spill_ready && !spill_valid);
+      copy_valid  <= (sp_state == SP_WRITE_HI && sp_beat == 4'd15) || (copy_valid && !copy_taken);
+    end
+  end
+
+  // Copy and send flags, copies of SP_READ to SP_WRITE_HI and of SP_SEND
+  logic sp_sending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sp_copying <= 1'b0;
+      sp_sending <= 1'b0;
+    end else begin
+      sp_copying <= (sp_state == SP_IDLE && spill_valid) || (sp_copying && !(sp_state == SP_WRITE_HI && sp_beat == 4'd15));
+      sp_sending <= (sp_state == SP_HEAD && sp_send_head) || (sp_sending && !(sp_send_data && sp_word == 5'd31));
+    end
+  end
+
+  // Read flag, a copy of SP_READ kept off the state decode
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sp_reading <= 1'b0;
+    end else begin
+      sp_reading <= (sp_state == SP_IDLE && spill_valid) || (sp_state == SP_WRITE_HI && sp_beat != 4'd15)
+                    || (sp_reading && !(mreq_grant && !fo_mreq));
+    end
+  end
+
   // One spill at a time, whole message out before the next, so spill
   // messages leave in the order of their SPILL_ACK
   always_ff @(posedge clk) begin
@@ -255,38 +303,46 @@ module dsa_spill
   // Spill credits and keys of messages not yet credited
   // --------------------------------------------------------------------------
 
-  logic [15:0] kt_key  [4];
-  logic [5:0]  kt_left [4];
-  logic [3:0]  kt_last;
+  logic [15:0] kt_key [4];
+  logic [3:0]  kt_valid;
   logic [1:0]  kt_rd;
   logic [1:0]  kt_wr;
   logic [2:0]  kt_count;
-  logic [3:0]  kt_valid;
+  logic        kt_any;
+  logic        kt_full;
+  logic [5:0]  head_credits;
+  logic        head_last;
   logic        kt_push;
   logic        kt_retire;
   logic        kt_pop;
 
+  // Credits come back in message order, so one count serves the oldest message
   assign kt_push   = sp_send_head;
-  assign kt_retire = credit_in && kt_count != '0;
-  assign kt_pop    = kt_retire && kt_last[kt_rd];
+  assign kt_retire = credit_in && kt_any;
+  assign kt_pop    = kt_retire && head_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_credits <= '0;
+      head_last    <= 1'b0;
+    end else if (kt_pop) begin
+      head_credits <= '0;
+      head_last    <= 1'b0;
+    end else if (kt_retire) begin
+      head_credits <= head_credits + 6'd1;
+      head_last    <= head_credits == MESSAGE_BEATS - 6'd2;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       kt_rd    <= '0;
       kt_wr    <= '0;
-      kt_count <= '0;
       kt_valid <= '0;
-      kt_last  <= '0;
       for (int i = 0; i < 4; i++) begin
-        kt_key[i]  <= '0;
-        kt_left[i] <= '0;
+        kt_key[i] <= '0;
       end
     end else begin
-      // One credit left is kept as a flag, off the count path
-      if (kt_retire) begin
-        kt_left[kt_rd] <= kt_left[kt_rd] - 6'd1;
-        kt_last[kt_rd] <= kt_left[kt_rd] == 6'd2;
-      end
       if (kt_pop) begin
         kt_rd           <= kt_rd + 2'd1;
         kt_valid[kt_rd] <= 1'b0;
@@ -294,36 +350,60 @@ module dsa_spill
       if (kt_push) begin
         kt_valid[kt_wr] <= 1'b1;
         kt_key[kt_wr]   <= sp_key;
-        kt_left[kt_wr]  <= MESSAGE_BEATS;
-        kt_last[kt_wr]  <= 1'b0;
         kt_wr           <= kt_wr + 2'd1;
-      end
-      if (kt_push && !kt_pop) begin
-        kt_count <= kt_count + 3'd1;
-      end else if (kt_pop && !kt_push) begin
-        kt_count <= kt_count - 3'd1;
       end
     end
   end
 
-  // Credits returned while no beat is outstanding are initial credits.
-  // Both neighbours of the count are formed ahead, so the late send decision only selects.
-  logic [9:0] sp_avail_up;
-  logic [9:0] sp_avail_down;
+  // Message count with its zero and full flags formed ahead
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kt_count <= '0;
+      kt_any   <= 1'b0;
+      kt_full  <= 1'b0;
+    end else if (kt_push && !kt_pop) begin
+      kt_count <= kt_count + 3'd1;
+      kt_any   <= 1'b1;
+      kt_full  <= kt_count == 3'd3;
+    end else if (kt_pop && !kt_push) begin
+      kt_count <= kt_count - 3'd1;
+      kt_any   <= kt_count != 3'd1;
+      kt_full  <= 1'b0;
+    end
+  end
+
+  // Credits returned while no beat is outstanding are initial credits. The
+  // count follows the events a cycle late, which keeps the wide update off the
+  // send decision. The credit flag alone is exact.
+  logic       credit_seen;
+  logic       spend_seen;
+  logic       sp_avail_one;
+  logic       sp_any;
   logic       sp_spend;
 
-  assign sp_avail_up   = sp_avail + 10'd1;
-  assign sp_avail_down = sp_avail - 10'd1;
-  assign sp_spend      = sp_send_head || sp_send_data;
+  assign sp_spend     = sp_send_head || sp_send_data;
+  assign sp_avail_one = (sp_avail == 10'd1 && credit_seen == spend_seen)
+                        || (sp_avail == 10'd0 && credit_seen && !spend_seen)
+                        || (sp_avail == 10'd2 && spend_seen && !credit_seen);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sp_avail <= '0;
+      credit_seen <= 1'b0;
+      spend_seen  <= 1'b0;
+      sp_avail    <= '0;
+      sp_any      <= 1'b0;
     end else begin
-      case ({credit_in, sp_spend})
-        2'b10:   sp_avail <= sp_avail_up;
-        2'b01:   sp_avail <= sp_avail_down;
+      credit_seen <= credit_in;
+      spend_seen  <= sp_spend;
+      case ({credit_seen, spend_seen})
+        2'b10:   sp_avail <= sp_avail + 10'd1;
+        2'b01:   sp_avail <= sp_avail - 10'd1;
         default: sp_avail <= sp_avail;
+      endcase
+      case ({credit_in, sp_spend})
+        2'b10:   sp_any <= 1'b1;
+        2'b01:   sp_any <= !sp_avail_one;
+        default: sp_any <= sp_any;
       endcase
     end
   end
@@ -346,9 +426,12 @@ module dsa_spill
   logic [1:0]    ord_rd;
   logic [1:0]    ord_wr;
   logic [1:0]    ord_head;
-  logic [1:0]    ord_next;
+  logic [1:0]    ord_after;
+  logic [1:0]    head_now;
+  logic [1:0]    head_after;
   logic [4:0]    fin_word;
   logic [6:0]    req_avail;
+  logic          req_any_credit;
   logic [1:0]    new_buffer;
   logic          req_any;
   logic [1:0]    req_buffer;
@@ -412,26 +495,49 @@ module dsa_spill
     req_any    = 1'b0;
     req_buffer = 2'd1;
     for (int b = 3; b >= 1; b--) begin
-      if (fb_state[b] == FB_RESERVED && !key_clash[b] && !fb_fresh[b]) begin
+      if (fb_state[b] == FB_RESERVED && !key_clash[b] && !fb_fresh[b] && !(b == 1 && sp_copying)) begin
         req_any    = 1'b1;
         req_buffer = 2'(b);
       end
     end
   end
 
-  assign req_send = req_any && req_avail != '0 && !pipe_data;
-  assign ord_next = ord_rd + 2'(fin_done);
+  assign req_send = req_any && req_any_credit && !pipe_data;
+  assign ord_after = ord_rd + 2'd1;
   assign fin_done = fin_valid && (fin_word == 5'd31 || fin_last);
+
+  // Request credits, counted a cycle late like the data credits
+  logic req_credit_seen;
+  logic req_send_seen;
+  logic req_avail_one;
+
+  assign req_avail_one = (req_avail == 7'd1 && req_credit_seen == req_send_seen)
+                         || (req_avail == 7'd0 && req_credit_seen && !req_send_seen)
+                         || (req_avail == 7'd2 && req_send_seen && !req_credit_seen);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_avail <= '0;
-    end else if (req_credit_in && !req_send) begin
-      req_avail <= req_avail + 7'd1;
-    end else if (!req_credit_in && req_send) begin
-      req_avail <= req_avail - 7'd1;
+      req_credit_seen <= 1'b0;
+      req_send_seen   <= 1'b0;
+      req_avail       <= '0;
+      req_any_credit  <= 1'b0;
+    end else begin
+      req_credit_seen <= req_credit_in;
+      req_send_seen   <= req_send;
+      case ({req_credit_seen, req_send_seen})
+        2'b10:   req_avail <= req_avail + 7'd1;
+        2'b01:   req_avail <= req_avail - 7'd1;
+        default: req_avail <= req_avail;
+      endcase
+      case ({req_credit_in, req_send})
+        2'b10:   req_any_credit <= 1'b1;
+        2'b01:   req_any_credit <= !req_avail_one;
+        default: req_any_credit <= req_any_credit;
+      endcase
     end
   end
+
+  assign fill1_owed = fb_state[1] == FB_REQUESTED;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -454,13 +560,15 @@ module dsa_spill
         ord_rd <= ord_rd + 2'd1;
       end
       // Registered head, which keeps the list read off the macro enables
-      if (req_send && ord_wr == ord_next) begin
-        ord_head <= req_buffer;
-      end else begin
-        ord_head <= ord_id[ord_next];
-      end
+      ord_head <= ord_head_next;
     end
   end
+
+  // Both possible heads formed ahead of the fill's last beat. A request's first
+  // beat comes at least a cycle after the request leaves, by when the list holds it.
+  assign head_now      = ord_id[ord_rd];
+  assign head_after    = ord_id[ord_after];
+  assign ord_head_next = fin_done ? head_after : head_now;
 
   // Buffer states
   always_ff @(posedge clk) begin
@@ -491,14 +599,15 @@ module dsa_spill
   // Fill-out to the destination page
   // --------------------------------------------------------------------------
 
-  assign fo_ppn       = fb_ppn[fo_buffer];
-  assign fo_mreq      = fo_state == FO_REQUEST;
   assign fo_rsp       = mrsp_valid[fo_ppn[6:5]] && mrsp_tag[fo_ppn[6:5]][5];
   assign fo_release   = fo_state == FO_DONE && filled_taken;
-  assign filled_valid = fo_state == FO_DONE;
 
-  // Finished page, registered. The buffer does not change from FO_READ to the release.
+  // Destination and finished page, registered. The buffer does not change from
+  // FO_READ to the release.
   always_ff @(posedge clk) begin
+    if (fo_state == FO_IDLE) begin
+      fo_ppn <= fb_ppn[fo_pick];
+    end
     filled_ppn <= fo_ppn;
     filled_key <= fb_key[fo_buffer];
   end
@@ -565,6 +674,17 @@ module dsa_spill
     end
   end
 
+  // Request and finished flags, copies of FO_REQUEST and FO_DONE kept off the state decode
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fo_mreq      <= 1'b0;
+      filled_valid <= 1'b0;
+    end else begin
+      fo_mreq      <= fo_state == FO_LAST || (fo_mreq && !mreq_grant);
+      filled_valid <= (fo_state == FO_WAIT && fo_acks == 5'd16) || (filled_valid && !filled_taken);
+    end
+  end
+
   // Write acknowledgements of the current fill
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -593,8 +713,6 @@ module dsa_spill
   // Staging macros, buffer b in macro b[1] at rows {b[0], word}
   // --------------------------------------------------------------------------
 
-  logic         m0_fill;
-  logic         m1_fill;
   logic         m0_fo;
   logic         m1_fo;
   logic         m0_ce;
@@ -611,31 +729,45 @@ module dsa_spill
   logic         fo_pipe_half;
   logic         fo_pipe_macro;
 
-  assign m0_fill = fin_valid && ord_head[1] == 1'b0;
-  assign m1_fill = fin_valid && ord_head[1] == 1'b1;
-
-  // Incoming fill beats always win, then the spill copy, then reads
-  assign sp_write_ok  = (sp_state == SP_WRITE_LO || sp_state == SP_WRITE_HI) && !m0_fill;
-  assign sp_read_ok   = sp_state == SP_SEND && sp_avail != '0 && !m0_fill;
+  // Writes first, then the spill send, then the fill-out read
+  assign sp_write_ok  = sp_state == SP_WRITE_LO || sp_state == SP_WRITE_HI;
+  assign sp_read_ok   = sp_sending && sp_any && !m0_fill;
   assign sp_send_data = sp_read_ok;
-  assign sp_send_head = sp_state == SP_HEAD && sp_avail != '0 && kt_count != 3'd4 && !pipe_data && !req_send;
-  assign m0_fo        = fo_state == FO_READ && !mreq_hold && fo_buffer[1] == 1'b0 && !m0_fill && !sp_write_ok
+  assign sp_send_head = sp_state == SP_HEAD && sp_any && !kt_full && !pipe_data && !req_send;
+  assign m0_fo        = fo_state == FO_READ && !mreq_hold && fo_buffer[1] == 1'b0 && !m0_fill && !copy_wsel
                         && !sp_read_ok;
   assign m1_fo        = fo_state == FO_READ && !mreq_hold && fo_buffer[1] == 1'b1 && !m1_fill;
   assign fo_read_ok   = m0_fo || m1_fo;
+
+  // Write data select from flops of its own, off the macro control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_wsel  <= 1'b0;
+      copy_whigh <= 1'b0;
+    end else begin
+      copy_wsel  <= (sp_state == SP_WAIT && sp_rsp) || sp_state == SP_WRITE_LO;
+      copy_whigh <= sp_state == SP_WRITE_LO;
+    end
+  end
+
+  always_comb begin
+    case ({copy_wsel, copy_whigh})
+      2'b10:   m0_wdata = sp_hold[255:0];
+      2'b11:   m0_wdata = sp_hold[511:256];
+      default: m0_wdata = fin_data;
+    endcase
+  end
 
   always_comb begin
     m0_ce    = 1'b1;
     m0_we    = 1'b0;
     m0_addr  = {1'b1, fo_beat, fo_half};
-    m0_wdata = fin_data;
     if (m0_fill) begin
       m0_we   = 1'b1;
       m0_addr = {ord_head[0], fin_word};
-    end else if (sp_write_ok) begin
+    end else if (copy_wsel) begin
       m0_we    = 1'b1;
-      m0_addr  = {1'b0, sp_beat, sp_state == SP_WRITE_HI};
-      m0_wdata = (sp_state == SP_WRITE_HI) ? sp_hold[511:256] : sp_hold[255:0];
+      m0_addr  = {1'b0, sp_beat, copy_whigh};
     end else if (sp_read_ok) begin
       m0_addr = {1'b0, sp_word};
     end else if (!m0_fo) begin
@@ -667,6 +799,33 @@ module dsa_spill
     .wdata (m1_wdata),
     .rdata (m1_rdata)
   );
+
+  // Flag copies follow their states
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (spill_ready == (sp_state == SP_IDLE) && copy_valid == (sp_state == SP_FREE)
+              && sp_reading == (sp_state == SP_READ) && fo_mreq == (fo_state == FO_REQUEST)
+              && filled_valid == (fo_state == FO_DONE) && sp_sending == (sp_state == SP_SEND)
+              && sp_copying == (sp_state inside {SP_READ, SP_WAIT, SP_WRITE_LO, SP_WRITE_HI})
+              && copy_wsel == sp_write_ok && copy_whigh == (sp_state == SP_WRITE_HI))
+        else $error("engine flag differs from its state");
+    end
+  end
+
+  // Staging writes are never deferred, so a write that meets another is lost
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(m0_fill && sp_write_ok))
+        else $error("fill beat and spill copy write collide on staging macro 0");
+      assert (!m0_fill || (m0_we && m0_addr == {ord_head[0], fin_word} && m0_wdata == fin_data))
+        else $error("fill beat dropped at staging macro 0");
+      assert (!m1_fill || (m1_we && m1_addr == {ord_head[0], fin_word}))
+        else $error("fill beat dropped at staging macro 1");
+      assert (!sp_write_ok || (m0_we && m0_addr == {1'b0, sp_beat, sp_state == SP_WRITE_HI}
+                               && m0_wdata == (sp_state == SP_WRITE_HI ? sp_hold[511:256] : sp_hold[255:0])))
+        else $error("spill copy write dropped at staging macro 0");
+    end
+  end
 
   // Read data steering
   always_ff @(posedge clk) begin
