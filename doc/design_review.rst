@@ -190,3 +190,87 @@ following table.
      - A beat-type output and a second credit input give the spill link 261
        pins.
      - planned: testbench test four_fills_min_credit
+
+Review of the grown floorplan and the crossing link
+===================================================
+
+After the first placements the partition and die grew and the crossing link
+was built. The changed design (specification and interface datasheet) was
+reviewed again on the same terms. The following table gives its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - T1
+     - A link or page-control wire across the horizontal channel runs about
+       360 um with no room for a repeater, and its far-end slew is 350 to
+       585 ps against the 320 ps limit at SS.
+     - High
+     - Repeaters are allowed in a cell band where the channels cross and in
+       the horizontal channel, and those nets are repeated there.
+     - open: top global route and sign-off electrical check
+   * - T2
+     - The port-buffer band in the south corridor takes about 105 of its
+       420 M4 and M6 tracks, leaving fewer than the east-west wires need at
+       60%.
+     - Medium
+     - The corridor is counted as 315 tracks, and the surplus east-west
+       wires route over partition 3 on M7 or through the north strip.
+     - open: top global route, corridor track figures
+   * - T3
+     - Spill buffer 0 and fill buffer 1 share staging macro 0, so a burst of
+       32 fill beats during a spill copy asks for 39 writes in 32 cycles of a
+       single-port macro.
+     - Medium
+     - The fill buffer that shares the spill macro is requested only while
+       no spill copy runs, and a copy reads only while that buffer owes no
+       beat. Assertions fire on a collision or a lost write.
+     - run: RTL assertions with a 32-beat fill burst held until a copy runs
+       (fails on the earlier RTL); planned: top bench case
+   * - T4
+     - The mirrored copies run the quadrant bit order west to east for
+       quadrants 0 and 2 and east to west for quadrants 1 and 3.
+     - Medium
+     - Stated in the integration notes: quadrants 1 and 3 are mirrored, so
+       each quadrant's pins are in its own bit order.
+     - doc: integration notes
+   * - T5
+     - The 55% pin-window figure leaves out the reserved M6 tracks, and
+       60.3% of the slots are needed.
+     - Low
+     - Pins are placed at one-track pitch off reserved and strap tracks; the
+       figure is corrected.
+     - run: partition floorplan check
+   * - T6
+     - Partition 3's reset and scan pins above the memory window have only
+       9.8 um below the keep-out.
+     - Low
+     - These pins lie between 55.0 and 64.8 um of the inner end.
+     - open: top pin check
+   * - T7
+     - Every fifth M6 track reserved from the partition's first track lands
+       on a different phase of the top's tracks in mirrored copies.
+     - Low
+     - Reserve tracks k with k mod 5 equal to 2, a set that mirrors onto
+       itself.
+     - open: partition rule script
+   * - T8
+     - The partition's readies are still high in the cycle that ends at the
+       first edge its logic is in reset, so a transfer can be accepted then.
+     - Medium
+     - The readies are gated by the first reset stage, as at the top.
+     - run: reset-entry check at each edge from P+1 to P+5 (fails on the
+       earlier RTL); top bench reset runs
+   * - T9
+     - The top's ``clk`` chain holds about 6,000 flops and its ``aclk``
+       chain about 120, so shift time is set by the first.
+     - Low
+     - Not taken: the plan splits the top's chains by clock to keep every
+       chain in one domain, and a lockup latch between clocks is avoided.
+     - none

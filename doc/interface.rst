@@ -797,8 +797,12 @@ When ``rst_n`` is first sampled low at edge S, ``ls_req_ready``,
 ``l1_fill_credit`` and the top's ``pg_evt_ready`` are low from S+1, the top's
 core reset-done falls at S+1, and the ``clk`` logic of the top is in reset at
 every edge from S+2 until it is released. The AXI ready outputs are low from
-the first ``aclk`` edge after S. Each partition's logic, ready outputs and
-reset-done are reset at every edge from S+5. The minimum reset lengths and
+the first ``aclk`` edge after S. The quadrant ready outputs are low from
+S+3, and each partition's logic and reset-done are reset at every edge from
+S+5. Taken at the partition's own ``rst_n`` input, with P the first edge at
+which it is sampled low, the partition's ready outputs are low from P (they
+are gated by the partition's first reset stage) and its logic is in reset
+from P+2, so no transfer is accepted at P+1 or later. The minimum reset lengths and
 what a reset of one domain alone does are given in the specification
 (section Resets).
 

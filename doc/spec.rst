@@ -228,8 +228,13 @@ Spill/fill engine
 
 The spill/fill engine (``dsa_spill``) copies pages between the partitions and
 L1 through two 64x256 staging macros. A page is 32 words of 256 bits, so each
-macro holds two pages and the engine has four page buffers. One macro is
-written while the other is read.
+macro holds two pages and the engine has four page buffers. Buffer 1 shares
+macro 0 with the spill buffer, so at most one writer may use that macro at a
+time. A fill into buffer 1 is not requested while a spill copy runs, from its
+first read to its last write, and a spill copy issues no read while buffer 1
+still has beats owed by L1. Each macro then takes at most one write in any
+cycle, and no write waits. A spill copy can wait for buffer 1's fill (L1's
+latency plus 32 cycles), and a fill into buffer 1 for one spill copy.
 
 Buffer b lies in macro b[1] at rows {b[0], word}. Buffer 0 is kept for
 spills, one spill at a time, and buffers 1 to 3 hold fills. A fill request is
