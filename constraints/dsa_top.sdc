@@ -6,6 +6,7 @@
 # Times in ps, capacitances in fF. The sign-off mode files set the periods
 # and the scan enable case before they source this file; the flow reads it
 # alone, at speed, with scan_en free so that shift paths also get hold repair.
+set flow_only [expr {![info exists clk_period]}]
 if {![info exists clk_period]}  { set clk_period  1000 }
 if {![info exists aclk_period]} { set aclk_period 2000 }
 
@@ -116,3 +117,17 @@ set_input_delay  {*}$axi_edge -max 1000 $axi_test_in
 set_input_delay  {*}$axi_edge -min 0    $axi_test_in
 set_output_delay {*}$axi_edge -max 1000 $axi_test_out
 set_output_delay {*}$axi_edge -min 0    $axi_test_out
+
+# scan_en changes only between shift and capture, and the chains shift
+# only under the 100 MHz test clock, so in the flow these paths get ten
+# periods of clk. The partition's view asks for 1.37 ns of setup at its
+# scan_en pin and 0.4 ns at its scan inputs, which with the port budgets
+# leaves less than nothing at 1 GHz. Sign-off holds scan_en constant in
+# each mode, so only the flow reads these lines.
+if {$flow_only} {
+  set_multicycle_path -setup 10 -from [get_ports {scan_en scan_in*}]
+  set_multicycle_path -hold  9  -from [get_ports {scan_en scan_in*}]
+  set_multicycle_path -setup 10 -to   [get_ports scan_out*]
+  set_multicycle_path -hold  9  -to   [get_ports scan_out*]
+}
+

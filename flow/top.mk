@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # top.mk
-# Make rules of the top: synthesis, floorplan, placement
+# Make rules of the top, synthesis to global route
 # ----------------------------------------------------------------------------
 
 TOP_BUILD         := $(BUILD)/dsa_top
@@ -16,9 +16,11 @@ TOP_RTL := rtl/common/dsa_pkg.sv \
            rtl/part/dsa_part.sv
 TOP_SDC := constraints/dsa_top.sdc
 
-# Views of the hardened partition; without a Liberty view it is timed as a box
-PART_LEF ?= $(BUILD)/dsa_part/dsa_part.lef
-PART_LIB ?= $(wildcard $(BUILD)/dsa_part/views/dsa_part_SS.lib)
+# Views of the hardened partition. The Liberty view goes first, because its
+# rule makes both. Either can be given on the command line, and without a
+# Liberty view the partition is timed as a box.
+TOP_PART_LIB ?= $(PART_VIEWS_DIR)/dsa_part_SS.lib
+TOP_PART_LEF ?= $(PART_VIEWS_DIR)/dsa_part.lef
 
 # DFFHQx4 has no scan twin, and scan flops come in only by the swap
 TOP_LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
@@ -40,10 +42,10 @@ $(TOP_BUILD)/keys/%.key: top-recheck
 	@{ echo '$(TOP_KEY_SETTINGS)'; sha256sum $(filter-out top-recheck,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-TOP_KEY_SETTINGS = $(PART_LEF) $(PART_LIB) $(TOP_SYNTH_DONT_USE) $(TOP_LAYOUT_DONT_USE) $(TOP_THREADS)
+TOP_KEY_SETTINGS = $(TOP_PART_LIB) $(TOP_PART_LEF) $(TOP_SYNTH_DONT_USE) $(TOP_LAYOUT_DONT_USE) $(TOP_THREADS)
 
-$(TOP_BUILD)/keys/synth.key: $(TOP_RTL) $(TOP_SDC) $(PART_LIB) tools/top.mk
-$(TOP_BUILD)/keys/floorplan.key: $(TOP_SYNTH_NETLIST) $(TOP_SDC) $(PART_LEF) $(PART_LIB) $(TOP_FLOW_FILES)
+$(TOP_BUILD)/keys/synth.key: $(TOP_RTL) $(TOP_SDC) $(TOP_PART_LIB) tools/top.mk
+$(TOP_BUILD)/keys/floorplan.key: $(TOP_SYNTH_NETLIST) $(TOP_SDC) $(TOP_PART_LIB) $(TOP_PART_LEF) $(TOP_FLOW_FILES)
 $(TOP_BUILD)/keys/place.key: $(TOP_BUILD)/keys/floorplan.key
 
 # ----------------------------------------------------------------------------
@@ -66,8 +68,8 @@ TOP_LAYOUT = $(LAYOUT_FLOW) \
   MAKE_TRACKS=$(abspath flow/top/tracks.tcl) \
   WORK_HOME=$(abspath $(TOP_FLOW_HOME)) \
   TOP_NETLIST=$(abspath $(TOP_SYNTH_NETLIST)) \
-  PART_LEF=$(abspath $(PART_LEF)) \
-  PART_LIB="$(abspath $(PART_LIB))" \
+  PART_LEF=$(abspath $(TOP_PART_LEF)) \
+  PART_LIB="$(abspath $(TOP_PART_LIB))" \
   NUM_CORES=$(TOP_THREADS) \
   DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)'
 
@@ -75,7 +77,7 @@ TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
            $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
            $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
            $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef \
-           $(abspath $(PART_LEF))
+           $(abspath $(TOP_PART_LEF))
 
 .PHONY: top-floorplan
 top-floorplan: $(TOP_BUILD)/floorplan.png
@@ -104,5 +106,23 @@ $(TOP_BUILD)/place/dsa_top.def: $(TOP_BUILD)/floorplan/dsa_top.def $(TOP_BUILD)/
 	ODB=$(TOP_RESULTS)/3_4_place_resized.odb GUIDES=$(@D)/route.guide \
 	  $(TOP_LAYOUT_SHELL) flow/top/congestion.tcl > $(@D)/congestion.log 2>&1
 	ODB_FILE=$(TOP_RESULTS)/3_4_place_resized.odb DEF_FILE=$@ $(WRITE_DEF)
-	LEFS="$(TOP_LEFS)" DEF=$(abspath $@) IMAGE=$(abspath $(@D))/placement.png CELLS=1 QT_QPA_PLATFORM=offscreen \
+	LEFS="$(TOP_LEFS)" DEF=$(abspath $@) IMAGE=$(abspath $(TOP_BUILD))/place.png CELLS=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/top/image.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree, timing repair and global route
+# ----------------------------------------------------------------------------
+
+.PHONY: top-route
+top-route: $(TOP_BUILD)/route/dsa_top.def
+
+$(TOP_BUILD)/route/dsa_top.def: $(TOP_BUILD)/place/dsa_top.def
+	@mkdir -p $(@D)
+	$(TOP_LAYOUT) do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts do-5_1_grt
+	cp $(TOP_LOGS)/4_1_cts.log $(@D)/clock_tree.log
+	cp $(TOP_LOGS)/5_1_grt.log $(@D)/global_route.log
+	ODB=$(TOP_RESULTS)/5_1_grt.odb GUIDES=$(TOP_RESULTS)/route.guide ROUTED=1 \
+	  $(TOP_LAYOUT_SHELL) flow/top/congestion.tcl > $(@D)/congestion.log 2>&1
+	ODB_FILE=$(TOP_RESULTS)/5_1_grt.odb DEF_FILE=$@ $(WRITE_DEF)
+	LEFS="$(TOP_LEFS)" DEF=$(abspath $@) IMAGE=$(abspath $(TOP_BUILD))/route.png CELLS=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/top/image.tcl

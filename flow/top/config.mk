@@ -34,8 +34,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export DIE_AREA  = 0 0 450.0 316.8
-export CORE_AREA = 0 0 450.0 316.8
+# Derived and checked in floorplan.tcl
+export DIE_AREA  = 0 0 482.40 339.84
+export CORE_AREA = 0 0 482.40 339.84
 
 # The platform sets MAKE_TRACKS unconditionally, so the make rules pass
 # tracks.tcl on the command line
@@ -55,14 +56,13 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_post.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-# Quadrant ports meet partition pins straight across the corridor or at
-# the north edge, so only the other ports get buffers, by place.tcl.
+# place.tcl buffers every port at its pin, into the bands and fences
 export DONT_BUFFER_PORTS = 1
 
 export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/report.tcl
 export POST_RESIZE_TCL       = $(TOP_FLOW_DIR)/report.tcl
-export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/rules.tcl
+export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/clock.tcl
 export PRE_CTS_TCL           = $(TOP_FLOW_DIR)/rules.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/rules.tcl
 
@@ -71,3 +71,11 @@ export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 export NUM_CORES ?= 4
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The route finishes with overflow where it has to, so that the congestion
+# map and the timing after it can be read
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

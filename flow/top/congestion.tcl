@@ -3,11 +3,14 @@
 # Global-route congestion of the corridors after placement
 # ----------------------------------------------------------------------------
 
-# Arguments come from the environment: ODB and GUIDES
+# Arguments come from the environment: ODB, GUIDES, and ROUTED where the
+# guides come from the flow's own global route
 read_db $::env(ODB)
 source [file join [file dirname [info script]] rules.tcl]
 
-global_route -allow_congestion -guide_file $::env(GUIDES)
+if {![info exists ::env(ROUTED)]} {
+  global_route -allow_congestion -guide_file $::env(GUIDES)
+}
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -17,13 +20,14 @@ set dbu   [$block getDbUnitsPerMicron]
 # Wires across each corridor
 # ----------------------------------------------------------------------------
 
-# A guide counts where it runs along a corridor through its middle. The
-# plan holds each corridor to 60% of its M4 and M6 tracks.
+# A guide counts where it runs along a corridor across a cut through the
+# middle of each partition column. The plan holds each corridor to 60% of
+# its M4 and M6 tracks.
 set corridors {
-  south      0.0   11.52
-  horizontal 158.4 169.92
+  south      0.0    11.52
+  horizontal 167.04 178.56
 }
-set cut_x [expr {round(270.0 * $dbu)}]
+set cuts {115.2 299.52}
 
 set used {}
 set net ""
@@ -35,10 +39,14 @@ while {[gets $file line] >= 0} {
   }
   if {[llength $line] != 5} continue
   lassign $line x1 y1 x2 y2 layer
-  if {$layer ni {M4 M6} || $x1 > $cut_x || $x2 < $cut_x} continue
-  foreach {name low high} $corridors {
-    if {$y1 >= round($low * $dbu) && $y2 <= round($high * $dbu)} {
-      dict set used $name $layer $net 1
+  if {$layer ni {M4 M6}} continue
+  foreach cut $cuts {
+    set cut_x [expr {round($cut * $dbu)}]
+    if {$x1 > $cut_x || $x2 < $cut_x} continue
+    foreach {name low high} $corridors {
+      if {$y1 >= round($low * $dbu) && $y2 <= round($high * $dbu)} {
+        dict set used "$name $cut" $layer $net 1
+      }
     }
   }
 }
@@ -46,16 +54,20 @@ close $file
 
 foreach {name low high} $corridors {
   set tracks 0
-  set wires 0
   foreach layer {M4 M6} {
     set grid [$block findTrackGrid [$tech findLayer $layer]]
     foreach y [$grid getGridY] {
       if {$y > round($low * $dbu) && $y < round($high * $dbu)} { incr tracks }
     }
-    if {[dict exists $used $name $layer]} {
-      incr wires [dict size [dict get $used $name $layer]]
-    }
   }
-  puts [format "corridor %-10s at x 270 um: %4d M4/M6 wires on %4d tracks (%.0f%%)" \
-    $name $wires $tracks [expr {100.0 * $wires / $tracks}]]
+  foreach cut $cuts {
+    set wires 0
+    foreach layer {M4 M6} {
+      if {[dict exists $used "$name $cut" $layer]} {
+        incr wires [dict size [dict get $used "$name $cut" $layer]]
+      }
+    }
+    puts [format "corridor %-10s at x %6.2f um: %4d M4/M6 wires on %4d tracks (%.0f%%, limit 60%%)" \
+      $name $cut $wires $tracks [expr {100.0 * $wires / $tracks}]]
+  }
 }

@@ -14,29 +14,42 @@ set dbu   [$block getDbUnitsPerMicron]
 # Die plan (um)
 # ----------------------------------------------------------------------------
 
-set west_strip   20.16
-set part_width   164.16
-set part_height  146.88
+set west_strip   28.80
+set part_width   172.80
+set part_height  155.52
 set channel      11.52
 set corridor     11.52
-set east_column  90.0
-set keepout      90.0
+set north_strip  5.76
 set origin_grid  2.88
 
-set die_width  [expr {$west_strip + 2 * $part_width + $channel + $east_column}]
-set die_height [expr {$corridor + 2 * $part_height + $channel}]
+# The east column and the keep-out are a fifth of the die width, so the
+# die is five fourths of everything west of the column.
+set die_width   [expr {($west_strip + 2 * $part_width + $channel) * 5.0 / 4.0}]
+set east_column [expr {$die_width / 5.0}]
+set keepout     $east_column
+set die_height  [expr {$corridor + 2 * $part_height + $channel + $north_strip}]
+
 set die [$block getDieArea]
 if {abs([$die dx] - round($die_width * $dbu)) > 0 || abs([$die dy] - round($die_height * $dbu)) > 0} {
   error [format "die %.2f x %.2f um, plan %.2f x %.2f um" \
     [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $die_width $die_height]
 }
 
-set west_x  $west_strip
-set east_x  [expr {$west_strip + $part_width + $channel}]
-set south_y $corridor
-set north_y [expr {$corridor + $part_height + $channel}]
-set column_x [expr {$east_x + $part_width}]
+set west_x    $west_strip
+set east_x    [expr {$west_strip + $part_width + $channel}]
+set south_y   $corridor
+set north_y   [expr {$corridor + $part_height + $channel}]
+set column_x  [expr {$east_x + $part_width}]
 set keepout_y [expr {$die_height - $keepout}]
+set north_band_y [expr {$north_y + $part_height}]
+
+# Partition 3 must keep part of its east edge clear of the keep-out
+set east_edge_free [expr {$keepout_y - $north_y}]
+if {$east_edge_free <= 0} {
+  error "keep-out covers the whole east edge of partition 3"
+}
+utl::info FLW 900 [format "Die %.2f x %.2f um (ratio %.2f), east column and keep-out %.2f um, partition 3 east edge free %.2f um." \
+  $die_width $die_height [expr {$die_width / $die_height}] $east_column $east_edge_free]
 
 # ----------------------------------------------------------------------------
 # Partitions
@@ -145,6 +158,26 @@ $inst setLocation 0 [expr {round($y * $dbu)}]
 $inst setPlacementStatus FIRM
 
 # ----------------------------------------------------------------------------
+# Bands for port and clock buffers
+# ----------------------------------------------------------------------------
+
+# Quadrant port buffers sit in a band along the south edge of the corridor
+# (quadrants 0 and 1) and in the north strip (quadrants 2 and 3), each band
+# as wide as its partition. The clock band runs up the middle of the
+# vertical channel from the clock pins to the northern partitions.
+set south_band  2.88
+set clock_band  5.76
+set channel_mid_x [expr {$west_x + $part_width + $channel / 2}]
+set clock_box [list [expr {$channel_mid_x - $clock_band / 2}] 0 \
+                    [expr {$channel_mid_x + $clock_band / 2}] $north_y]
+
+set port_bands [list \
+  0 [list $west_x 0 [expr {$west_x + $part_width}] $south_band] \
+  1 [list $east_x 0 $column_x $south_band] \
+  2 [list $west_x $north_band_y [expr {$west_x + $part_width}] $die_height] \
+  3 [list $east_x $north_band_y $column_x $die_height]]
+
+# ----------------------------------------------------------------------------
 # Keep-out, channels and corridor
 # ----------------------------------------------------------------------------
 
@@ -153,59 +186,80 @@ proc dbu_box {box} {
   lmap value $box { expr {round($value * $dbu)} }
 }
 
+# Pieces of a box left outside a list of holes
+proc box_minus {box holes} {
+  set pieces [list $box]
+  foreach hole $holes {
+    lassign $hole hx1 hy1 hx2 hy2
+    set cut {}
+    foreach piece $pieces {
+      lassign $piece x1 y1 x2 y2
+      if {$hx2 <= $x1 || $hx1 >= $x2 || $hy2 <= $y1 || $hy1 >= $y2} {
+        lappend cut $piece
+        continue
+      }
+      if {$hx1 > $x1} { lappend cut [list $x1 $y1 $hx1 $y2] }
+      if {$hx2 < $x2} { lappend cut [list $hx2 $y1 $x2 $y2] }
+      set mx1 [expr {max($x1, $hx1)}]
+      set mx2 [expr {min($x2, $hx2)}]
+      if {$hy1 > $y1} { lappend cut [list $mx1 $y1 $mx2 $hy1] }
+      if {$hy2 < $y2} { lappend cut [list $mx1 $hy2 $mx2 $y2] }
+    }
+    set pieces $cut
+  }
+  return $pieces
+}
+
 set keepout_box [list $column_x $keepout_y $die_width $die_height]
 create_blockage -region $keepout_box
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [$tech findLayer $layer] {*}[dbu_box $keepout_box]
 }
 
+# Channels, corridor and north strip, less the bands
+set band_boxes [list $clock_box]
+foreach {quadrant box} $port_bands {
+  lappend band_boxes $box
+}
 set channel_boxes [list \
   [list $west_x 0 $column_x $south_y] \
   [list $west_x [expr {$north_y - $channel}] $column_x $north_y] \
-  [list [expr {$west_x + $part_width}] $south_y $east_x $die_height]]
+  [list [expr {$west_x + $part_width}] $south_y $east_x $die_height] \
+  [list $west_x $north_band_y $column_x $die_height]]
 foreach box $channel_boxes {
-  create_blockage -region $box
+  foreach piece [box_minus $box $band_boxes] {
+    create_blockage -region $piece
+  }
 }
+
+# The clock band is blocked for global placement only. The grid script
+# lets its straps in, and clock.tcl removes it before detailed placement.
+set blockage [odb::dbBlockage_create $block {*}[dbu_box $clock_box]]
+odb::dbBoolProperty_create $blockage clock_band 1
 
 # ----------------------------------------------------------------------------
 # Rows
 # ----------------------------------------------------------------------------
 
-# Rows are kept only in the west strip and in the east column below the
-# keep-out, less a halo around every macro; pieces too short for taps go.
+# Rows are kept in the west strip, the east column below the keep-out and
+# the bands, less a halo around each SRAM; pieces too short for taps go.
 set halo 2.0
 set min_row 5.0
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 
+set row_boxes [concat \
+  [list [list 0 0 $west_x $die_height] [list $column_x 0 $die_width $keepout_y]] \
+  $band_boxes]
+
 set keep_out_of {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ne "dsa_part"} {
     set box [$inst getBBox]
     lappend keep_out_of [list \
       [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box yMin] / double($dbu) - $halo}] \
       [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
   }
-}
-lappend keep_out_of $keepout_box
-
-proc row_pieces {low high bottom top blocked} {
-  set pieces [list [list $low $high]]
-  foreach box $blocked {
-    lassign $box x1 y1 x2 y2
-    if {$y2 <= $bottom || $y1 >= $top} continue
-    set cut {}
-    foreach piece $pieces {
-      lassign $piece a b
-      if {$x2 <= $a || $x1 >= $b} {
-        lappend cut $piece
-        continue
-      }
-      if {$x1 > $a} { lappend cut [list $a $x1] }
-      if {$x2 < $b} { lappend cut [list $x2 $b] }
-    }
-    set pieces $cut
-  }
-  return $pieces
 }
 
 set row_count 0
@@ -215,11 +269,18 @@ foreach row [$block getRows] {
   set row_box [$row getBBox]
   set bottom [expr {[$row_box yMin] / double($dbu)}]
   set top    [expr {[$row_box yMax] / double($dbu)}]
-  set spans [list [list 0 $west_x] [list $column_x $die_width]]
   odb::dbRow_destroy $row
+  set spans {}
+  foreach box $row_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$bottom >= $y1 - 1e-6 && $top <= $y2 + 1e-6} {
+      lappend spans [list $x1 $bottom $x2 $top]
+    }
+  }
   foreach span $spans {
-    foreach piece [row_pieces {*}$span $bottom $top $keep_out_of] {
-      lassign $piece a b
+    foreach piece [box_minus $span $keep_out_of] {
+      lassign $piece a y1 b y2
+      if {$y1 > $bottom + 1e-6 || $y2 < $top - 1e-6} continue
       set first [expr {int(ceil($a / $site_width - 1e-9))}]
       set last  [expr {int(floor($b / $site_width + 1e-9))}]
       if {($last - $first) * $site_width < $min_row} continue
@@ -229,7 +290,20 @@ foreach row [$block getRows] {
     }
   }
 }
-utl::info FLW 901 "Top rows: $row_count pieces in the west strip and east column."
+utl::info FLW 901 "Top rows: $row_count pieces in the strips, the east column and the bands."
+
+# ----------------------------------------------------------------------------
+# Port buffer bands
+# ----------------------------------------------------------------------------
+
+# Exclusive regions, filled with the quadrant port buffers before placement
+foreach {quadrant box} $port_bands {
+  set region [odb::dbRegion_create $block "ports_q$quadrant"]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[dbu_box $box]
+  odb::dbGroup_create $region "ports_q$quadrant"
+}
+
 
 # ----------------------------------------------------------------------------
 # Fences

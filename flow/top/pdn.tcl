@@ -26,11 +26,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Channels kept clear
 # ----------------------------------------------------------------------------
 
-# The rails' M5 and M6 straps belong in the strips alone. While the grid is
-# built, obstructions over every hard placement blockage (channels,
-# corridor and keep-out) keep them out, and pdn_post.tcl removes them again.
+# The rails' M5 and M6 straps belong in the strips and bands alone. While
+# the grid is built, obstructions over every hard placement blockage
+# (channels, corridor and keep-out) keep them out, and pdn_post.tcl removes
+# them again. The clock band is blocked for placement only, and gets straps.
 foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} continue
+  if {[$blockage isSoft] || [odb::dbBoolProperty_find $blockage clock_band] ne "NULL"} continue
   set box [$blockage getBBox]
   foreach layer {M5 M6} {
     set obstruction [odb::dbObstruction_create $block [$tech findLayer $layer] \
@@ -51,10 +52,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 
-# Mesh over everything
+# Mesh over everything; the M9 straps alternate every 25 um, so each rail
+# has a feed point every 50 um
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 10.9  -pitch 25.0 -offset 6.25
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 10.9  -pitch 25.0 -offset 6.25
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 23.4  -pitch 50.0 -offset 12.5
 
 # Via cut pitches keep V6 and V8 spacing legal
 add_pdn_connect -grid top -layers {M1 M2}

@@ -66,15 +66,24 @@ foreach quadrant {0 1 2 3} {
 # West: load/store, control, resets and scan around the horizontal channel,
 # clear of the translation macro, two M4 tracks apart. East: the L1 links
 # on every M4 and M6 track just below the staging macros, which keeps them
-# beside the east fence.
+# beside the east fence. The scan chains of partitions 1 and 3, whose
+# pins face the east column, enter from the east as well.
 set pitch_m4 0.048
 set pitch_m6 0.064
 set spacing [expr {2 * $pitch_m4}]
 
+set east_chains {}
+foreach chain {4 5 6 7 12 13 14 15} {
+  lappend east_chains "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"
+}
+set scan_names [port_names {scan_in* scan_out*}]
+set east_scan  [port_names $east_chains]
+set west_scan  [lmap name $scan_names { if {$name in $east_scan} continue; set name }]
+
 set west_names [concat \
   [port_names {ls_req_*}] [port_names {ls_rsp_*}] [port_names {axi_*}] \
-  [port_names {rst_n aresetn scan_en}] [port_names {scan_in* scan_out*}]]
-set east_names [concat [port_names {l1_spill_*}] [port_names {l1_fill_*}]]
+  [port_names {rst_n aresetn scan_en}] $west_scan]
+set east_names [concat [port_names {l1_spill_*}] [port_names {l1_fill_*}] $east_scan]
 
 set blocked_west {}
 set lowest_staging $die_height

@@ -32,9 +32,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Logic rows lie in the west strip and the east column, outside the bands
+set die [$block getDieArea]
+set west_edge [expr {round(28.80 * $dbu)}]
+set east_edge [expr {[$die xMax] - round([$die dx] / 5.0)}]
 set row_area 0.0
+set logic_row_area 0.0
 foreach row [$block getRows] {
-  set row_area [expr {$row_area + [um2 [$row getBBox]]}]
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [um2 $box]}]
+  if {[$box xMax] <= $west_edge || [$box xMin] >= $east_edge} {
+    set logic_row_area [expr {$logic_row_area + [um2 $box]}]
+  }
 }
 
 puts [format "top cells           %8d" $cells]
@@ -42,6 +51,7 @@ puts [format "top cell area       %8.0f um2" $cell_area]
 puts [format "macro area          %8.0f um2" $macro_area]
 puts [format "free row area       %8.0f um2" $row_area]
 puts [format "free-area use       %8.1f %%" [expr {100.0 * $cell_area / $row_area}]]
+puts [format "logic row area      %8.0f um2" $logic_row_area]
 
 foreach region [$block getRegions] {
   set area 0.0
