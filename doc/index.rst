@@ -11,3 +11,4 @@ following documents.
    spec
    interface
    design_review
+   integration

@@ -17,13 +17,14 @@ following table gives the stage each run reached and its main figures. Slack
 is worst setup slack at SS with the 5% derates, in ps. Utilization is that of
 the partition core less its macros, or of the top's fenced regions.
 
-=====================  ========  ===============  =======  =====  ====  ==========  =====  ===========  =======
-Run                    Level     Stage reached    WNS      TNS    Hold  Overflow    DRC    Utilization  Cells
-=====================  ========  ===============  =======  =====  ====  ==========  =====  ===========  =======
-part-place-1           dsa_part  detailed place   +39.8    0      --    --          --     54.3%        42,716
-part-route-1           dsa_part  final            +53.9    0      +9.9  62 tracks   0      43.4%        42,833
-top-place-1            dsa_top   global place     -716     --     --    955% peak   --     59.8% west   63,002
-=====================  ========  ===============  =======  =====  ====  ==========  =====  ===========  =======
+==============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
+Run             Level       Stage reached     WNS       TNS          Hold      Overflow       DRC    Utilization    Cells
+==============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
+part-place-1    dsa_part    detailed place    +39.8     0            --        --             --     54.3%          42,716
+part-route-1    dsa_part    final             +53.9     0            +9.9      62 tracks      0      43.4%          42,833
+top-place-1     dsa_top     global place      -716      --           --        955% peak      --     59.8% west     63,002
+top-place-2     dsa_top     global route      -1,299    -1,584 ns    -1,056    1,399% peak    --     57.4% west     46,821
+==============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
 =======
@@ -35,3 +36,4 @@ Records
    part-place-1
    part-route-1
    top-place-1
+   top-place-2
