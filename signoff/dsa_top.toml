@@ -26,6 +26,42 @@ name = "shift"
 sdc  = ["constraints/dsa_top_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets in shift mode: the functional budgets, held in both modes
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "q*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.40]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "ls_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.40]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "l1_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------------
 # Macros and the hardened partition
 # ----------------------------------------------------------------------------
 
