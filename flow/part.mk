@@ -19,7 +19,7 @@ PART_FLOORPLAN_FILES := $(addprefix flow/part/,config.mk tracks.tcl floorplan.tc
                           pdn.tcl rules.tcl scan.tcl check_floorplan.tcl)
 PART_PLACE_FILES     := $(addprefix flow/part/,stitch.tcl repair.tcl report_place.tcl check_scan.tcl)
 PART_CTS_FILES       := $(addprefix flow/part/,pre_cts.tcl post_cts.tcl report_timing.tcl)
-PART_ROUTE_FILES     := $(addprefix flow/part/,pre_route.tcl)
+PART_ROUTE_FILES     := $(addprefix flow/part/,pre_route.tcl check_clock.tcl)
 PART_VIEWS_FILES     := $(addprefix flow/part/,views.tcl)
 PART_STAMPS  := $(PART_DIR)/stamps
 PART_KIT     := $(FLOW_HOME)/platforms/asap7
@@ -101,6 +101,12 @@ part_timing = STAGE_DB=$(1) STAGE=$(2) \
               EXTRACTION_RULES=$(PART_KIT)/rcx_patterns.rules \
               $(LAYOUT_SHELL) flow/part/report_timing.tcl > $(PART_DIR)/$(2)_timing.txt
 
+# $(call part_clock_slew,DATABASE,SPEF) checks the register clock-pin slew at TT
+part_clock_slew = CLOCK_DB=$(1) CLOCK_SPEF=$(2) \
+                  CLOCK_LIBRARIES='$(call part_corner_libraries,TT)' \
+                  FLOW_SDC=$(PART_SDC) RC_RULES=$(PART_KIT)/setRC.tcl \
+                  $(LAYOUT_SHELL) flow/part/check_clock.tcl
+
 # ---- Synthesis -------------------------------------------------------------
 
 $(PART_STAMPS)/synth-%:
@@ -165,6 +171,8 @@ $(PART_STAMPS)/route-%: | $(PART_STAMPS)/cts-$(PART_CTS_KEY)
 	cp $(PART_RESULTS)/5_route.odb $(PART_DIR)/routed.odb
 	grep -iE 'violations|elapsed' $(PART_LOGS)/5_2_route.log > $(PART_DIR)/routed.txt
 	$(call part_timing,$(PART_DIR)/routed.odb,route)
+	$(call part_clock_slew,$(PART_DIR)/routed.odb,$(PART_DIR)/routed.spef) > $(PART_DIR)/routed_clock.txt 2>&1 \
+	  || { tail -n 8 $(PART_DIR)/routed_clock.txt; false; }
 	touch $@
 
 # ---- Final layout ----------------------------------------------------------
@@ -179,6 +187,8 @@ $(PART_STAMPS)/final-%: | $(PART_STAMPS)/route-$(PART_ROUTE_KEY)
 	cp $(PART_RESULTS)/6_final.gds $(PART_FINAL_DIR)/dsa_part.gds
 	cp $(PART_RESULTS)/6_final.v   $(PART_FINAL_DIR)/dsa_part.v
 	$(call part_timing,$(PART_FINAL_DIR)/dsa_part.odb,final)
+	$(call part_clock_slew,$(PART_FINAL_DIR)/dsa_part.odb,$(PART_FINAL_DIR)/dsa_part.spef) > $(PART_DIR)/final_clock.txt 2>&1 \
+	  || { tail -n 8 $(PART_DIR)/final_clock.txt; false; }
 	PLACED_DB=$(PART_FINAL_DIR)/dsa_part.odb $(LAYOUT_SHELL) flow/part/report_place.tcl > $(PART_DIR)/final.txt
 	touch $@
 

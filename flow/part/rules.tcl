@@ -27,10 +27,15 @@ set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # ---- Reserved M6 tracks ----------------------------------------------------
 
-# Every fifth M6 track is kept for the core's long wires. The track grid is
-# rebuilt without them, so neither router nor pin placer can use them.
-set m6      [$tech findLayer M6]
-set m6_grid [$block findTrackGrid $m6]
+# One M6 track in five is kept for the core's long wires, and the track grid
+# is rebuilt without them, so neither router nor pin placer can use them.
+# The reserved tracks are those with index k mod 5 == 2. The partition has
+# 2430 M6 tracks, and a mirrored copy puts track k on track 2429 - k, which
+# keeps this set (and no other residue) in place. All four copies then
+# reserve the same tracks of the top.
+set m6         [$tech findLayer M6]
+set m6_grid    [$block findTrackGrid $m6]
+set m6_reserve 2
 if {$m6_grid ne "NULL" && [$m6_grid getNumGridPatternsY] == 1} {
     set across [$m6_grid getGridX]
     set along  [$m6_grid getGridY]
@@ -39,7 +44,8 @@ if {$m6_grid ne "NULL" && [$m6_grid getNumGridPatternsY] == 1} {
 
     set m6_grid [odb::dbTrackGrid_create $block $m6]
     $m6_grid addGridPatternX [lindex $across 0] [llength $across] [expr {[lindex $across 1] - [lindex $across 0]}]
-    for {set phase 0} {$phase < 4} {incr phase} {
+    for {set phase 0} {$phase < 5} {incr phase} {
+        if {$phase == $m6_reserve} continue
         set count [expr {([llength $along] - $phase + 4) / 5}]
         $m6_grid addGridPatternY [lindex $along $phase] $count [expr {5 * $pitch}]
     }
