@@ -1,3 +1,8 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst
+.. Findings of the design reviews
+.. ----------------------------------------------------------------------------
+
 ================
 Design Review
 ================

@@ -1,3 +1,8 @@
+.. ----------------------------------------------------------------------------
+.. index.rst
+.. Table of the block documents
+.. ----------------------------------------------------------------------------
+
 ===========================
 Storage Allocator Documents
 ===========================

@@ -1,3 +1,8 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst
+.. Ports, registers and ordering of the block
+.. ----------------------------------------------------------------------------
+
 ==============================
 Storage Allocator Interface
 ==============================

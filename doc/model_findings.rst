@@ -1,3 +1,8 @@
+.. ----------------------------------------------------------------------------
+.. model_findings.rst
+.. Results of the protocol models
+.. ----------------------------------------------------------------------------
+
 The page lifecycle was model-checked with Murphi before its RTL was written.
 Two models are kept in ``model/murphi`` and both are built and run by
 ``make model`` (each checker runs on 4 threads and must finish inside five

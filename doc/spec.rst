@@ -1,3 +1,8 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst
+.. Specification of the storage allocator
+.. ----------------------------------------------------------------------------
+
 ===================================
 Storage Allocator Specification
 ===================================
