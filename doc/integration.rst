@@ -24,7 +24,7 @@ View                       Made by                                        State
 =========================  =============================================  ==================
 Partition GDS              ``make part-final``                            built, routed
 Partition abstract (LEF)   ``make part-views``                            built
-Partition timing (Liberty) ``make part-views``, one corner per session    built, SS, TT, FF
+Partition timing (Liberty) ``make part-views``, one corner per run        built, SS, TT, FF
 Partition netlist, SPEF    ``make part-final``                            built
 Top GDS, LEF, Liberty      top flow after routing                         not built
 Constraints (SDC)          ``constraints/``, by level and mode            written

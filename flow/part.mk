@@ -194,7 +194,7 @@ $(PART_STAMPS)/final-%: | $(PART_STAMPS)/route-$(PART_ROUTE_KEY)
 
 # ---- Views for the top -----------------------------------------------------
 
-# Each timing view is written in a session with its own corner alone, and
+# Each timing view is written in a run of its own with one corner loaded, and
 # from constraints without driving cells, which would count into every arc.
 $(PART_STAMPS)/views-%: | $(PART_STAMPS)/final-$(PART_FINAL_KEY)
 	rm -f $(PART_STAMPS)/views-*
