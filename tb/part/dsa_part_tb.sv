@@ -186,6 +186,14 @@ module dsa_part_tb;
   int tile_reads;
   int tile_writes;
 
+  // Background wait bounds (0 = not checked)
+  int mem_edge_wait[$];
+  int mem_wait_limit;
+  int mem_wait_max;
+  int clear_accept_edge [32];
+  int clear_wait_limit;
+  int clear_wait_max;
+
   // Page-control agent
   bit  agent_on;
   bit  auto_spill;
@@ -319,6 +327,7 @@ module dsa_part_tb;
     mem_wait.delete();
     mem_tag_wait.delete();
     mem_zero_ok.delete();
+    mem_edge_wait.delete();
     rel_open.delete();
     rel_accept_edge.delete();
     fault_wait.delete();
@@ -505,6 +514,8 @@ module dsa_part_tb;
             else
               mem_zero_ok[i] = 1;
           end
+      if (cmd_shown.op == CMD_CLEAR)
+        clear_accept_edge[cmd_shown.page] = edge_count;
       model.command_accepted(cmd_shown.op, cmd_shown.warp, cmd_shown.vpage, edge_count);
       cmd_open        = 1;
       cmd_accept_edge = edge_count;
@@ -528,6 +539,7 @@ module dsa_part_tb;
         end
       end
       mem_zero_ok.push_back(item.kind == MEM_TILE && model.tile_clearing[item.page]);
+      mem_edge_wait.push_back(edge_count);
       mem_wait.push_back(item);
       mem_tag_wait.push_back(mem_tag_next);
       mem_tag_next     = mem_tag_next + 7'd1;
@@ -606,6 +618,7 @@ module dsa_part_tb;
     mem_item_t item;
     logic [6:0] tag;
     bit zero_ok;
+    int wait_edges;
     if (mem_wait.size() == 0) begin
       fail("memory response without a request");
       return;
@@ -613,6 +626,12 @@ module dsa_part_tb;
     item    = mem_wait.pop_front();
     tag     = mem_tag_wait.pop_front();
     zero_ok = mem_zero_ok.pop_front();
+    wait_edges = edge_count - mem_edge_wait.pop_front();
+    if (wait_edges > mem_wait_max)
+      mem_wait_max = wait_edges;
+    if (mem_wait_limit > 0 && wait_edges > mem_wait_limit + (item.write && item.mask != 16'hffff ? 17 : 0))
+      fail($sformatf("memory %s page %0d beat %0d mask %h answered %0d edges after acceptance (limit %0d)",
+                     item.write ? "write" : "read", item.page, item.beat, item.mask, wait_edges, mem_wait_limit));
     if (mem_rsp_tag !== tag)
       fail($sformatf("memory response tag %0d, expected %0d (request order)", mem_rsp_tag, tag));
     if (item.write && mem_rsp_rdata !== '0)
@@ -682,8 +701,14 @@ module dsa_part_tb;
         copy_dropped[warp][vpage] = 1;
         l1_valid[warp][vpage]     = 0;
       end
-      EVT_CLEARED:
+      EVT_CLEARED: begin
         tile_busy[page] = 0;
+        if (edge_count - clear_accept_edge[page] > clear_wait_max)
+          clear_wait_max = edge_count - clear_accept_edge[page];
+        if (clear_wait_limit > 0 && edge_count - clear_accept_edge[page] > clear_wait_limit)
+          fail($sformatf("EVT_CLEARED page %0d taken %0d edges after CMD_CLEAR (limit %0d)", page,
+                         edge_count - clear_accept_edge[page], clear_wait_limit));
+      end
       default: ;
     endcase
   endtask
@@ -1223,9 +1248,47 @@ module dsa_part_tb;
       read_register(5'(rnd_range(SLOTS, 31)), 7'(rnd()));
     end
     wait_idle();
+    background_load();
     $display("latency: responses seen %0d to %0d edges after acceptance", latency_min, latency_max);
     if (latency_max > 6)
       fail("a response took more than 6 cycles");
+  endtask
+
+  // Memory beats, clears and merges beside a read in every cycle
+  task automatic background_load();
+    int clears;
+    free_pages = free_pages.find(x) with (x != 5'd20 && x != 5'd21);
+    for (int b = 0; b < 16; b++)
+      mem_queue.push_back('{write: 1, page: 5'd20, beat: 4'(b), mask: 16'hffff, wdata: rnd_half(), kind: MEM_TILE,
+                            warp: '0, vpage: '0, expect_data: '0, expect_known: 0});
+    wait_idle();
+    mem_wait_limit   = 20;
+    clear_wait_limit = 8 * 17 + 12;
+    clears = evt_count[EVT_CLEARED];
+    for (int c = 0; c < 900; c++) begin
+      if (req_queue.size() < 3)
+        read_register(5'd1, 7'(24 + rnd_range(0, 7)));
+      if (res_queue.size() < 4)
+        res_queue.push_back('{warp: 5'd0, register: 7'(rnd_range(0, 7)), half: 1'(rnd()), mask: 16'(rnd()) | 16'h0001,
+                              data: rnd_half(), instr: -1});
+      if (mem_queue.size() < 2)
+        mem_queue.push_back('{write: 1'(rnd()), page: 5'd20, beat: 4'(rnd()), mask: rnd_mask(), wdata: rnd_half(),
+                              kind: MEM_TILE, warp: '0, vpage: '0, expect_data: '0, expect_known: 0});
+      if (!tile_busy[21] && !tile_queued(5'd21) && c < 800) begin
+        tile_busy[21] = 1;
+        cmd_queue.push_back('{op: CMD_CLEAR, warp: '0, vpage: '0, page: 5'd21});
+      end
+      @(negedge clk);
+    end
+    wait_idle();
+    mem_wait_limit   = 0;
+    clear_wait_limit = 0;
+    $display("background load: %0d clears, memory answered within %0d edges, clears within %0d edges",
+             evt_count[EVT_CLEARED] - clears, mem_wait_max, clear_wait_max);
+    if (evt_count[EVT_CLEARED] - clears < 4)
+      fail("background load finished too few clears");
+    read_page(5'd0, 4'd0);
+    wait_idle();
   endtask
 
   // Released page granted again reads zero, and a partial write merges zeros
@@ -1278,6 +1341,7 @@ module dsa_part_tb;
     read_page(5'd7, 4'd15);
     wait_idle();
     expect_events(EVT_FAULT, 4, "faults");
+    sweep_entries(0, SLOTS / 2 - 1);
   endtask
 
   // Spill proposed between the two halves of a result
@@ -1521,6 +1585,172 @@ module dsa_part_tb;
     wait_idle();
   endtask
 
+  // ==========================================================================
+  // Sweep over every map entry
+  // ==========================================================================
+
+  // Page of vpage v in the first grant round, complemented for fills
+  function automatic logic [4:0] sweep_page(int warp, int vpage);
+    return {1'(warp), 4'((vpage + warp) % 16)};
+  endfunction
+
+  task automatic wait_event(int op, int count, int limit = 400);
+    int start;
+    start = edge_count;
+    while (evt_count[op] < count && !failed && edge_count - start < limit)
+      @(negedge clk);
+  endtask
+
+  task automatic expect_step(int acks, int refusals, int frees, int drops, string what);
+    if (evt_count[EVT_SPILL_ACK] != acks || evt_count[EVT_SPILL_REFUSE] != refusals || evt_count[EVT_FREE] != frees ||
+        evt_count[EVT_DROP] != drops)
+      fail($sformatf("%s: %0d acks, %0d refusals, %0d frees, %0d drops, expected %0d, %0d, %0d, %0d", what,
+                     evt_count[EVT_SPILL_ACK], evt_count[EVT_SPILL_REFUSE], evt_count[EVT_FREE], evt_count[EVT_DROP],
+                     acks, refusals, frees, drops));
+  endtask
+
+  task automatic sweep_entries(int first_warp, int last_warp);
+    int acks;
+    int refusals;
+    int frees;
+    int drops;
+    logic [4:0] page;
+    logic [15:0] mapped;
+    evt_ready_pct = 100;
+
+    // Every page free first
+    for (int w = 0; w < SLOTS; w++) begin
+      mapped = '0;
+      for (int v = 0; v < 16; v++)
+        if (model.state_of(5'(w), 4'(v)) != M_UNMAPPED) begin
+          mapped[v]     = 1'b1;
+          blocked[w][v] = 1;
+        end
+      if (mapped != '0)
+        rel_queue.push_back('{warp: 5'(w), pages: mapped});
+      wait_idle();
+    end
+    set_pool(0, 32);
+
+    for (int w = first_warp; w <= last_warp; w++) begin
+      acks     = evt_count[EVT_SPILL_ACK];
+      refusals = evt_count[EVT_SPILL_REFUSE];
+      frees    = evt_count[EVT_FREE];
+      drops    = evt_count[EVT_DROP];
+
+      // Unmapped reads, then grants in vpage order
+      for (int v = 0; v < 16; v++)
+        read_register(5'(w), {4'(v), 3'(w + v)});
+      wait_idle();
+      free_pages.delete();
+      for (int v = 15; v >= 0; v--)
+        free_pages.push_back(sweep_page(w, v));
+      for (int v = 0; v < 16; v++) begin
+        write_register(5'(w), {4'(v), 3'd0}, rnd_half(), rnd_half());
+        write_register(5'(w), {4'(v), 3'd7}, rnd_half(), rnd_half(), rnd_mask(), rnd_mask());
+      end
+      wait_idle();
+      for (int v = 0; v < 16; v++)
+        if (model.page_of(5'(w), 4'(v)) != sweep_page(w, v))
+          fail($sformatf("bench: warp %0d vpage %0d granted page %0d, planned %0d", w, v,
+                         model.page_of(5'(w), 4'(v)), sweep_page(w, v)));
+      for (int p = 0; p < 16; p++)
+        free_pages.push_back(sweep_page(w, p) ^ 5'h1f);
+      for (int v = 0; v < 16; v++) begin
+        read_register(5'(w), {4'(v), 3'd0});
+        read_register(5'(w), {4'(v), 3'd7});
+      end
+      wait_idle();
+
+      // Spill, fill into the complement page, refuse while replay is pending
+      for (int v = 0; v < 16; v++) begin
+        write_register(5'(w), {4'(v), 3'd2}, rnd_half(), rnd_half());
+        write_register(5'(w), {4'(v), 3'd4}, rnd_half(), rnd_half());
+        wait_idle();
+        send_spill(5'(w), 4'(v), sweep_page(w, v));
+        wait_idle();
+        acks++;
+        expect_step(acks, refusals, frees, drops, "spill of a resident page");
+        page = sweep_page(w, v) ^ 5'h1f;
+        free_pages = free_pages.find(x) with (x != page);
+        free_pages.push_back(page);
+        read_register(5'(w), {4'(v), 3'd2});
+        wait_idle();
+        if (model.state_of(5'(w), 4'(v)) != M_RESIDENT || model.page_of(5'(w), 4'(v)) != page)
+          fail($sformatf("bench: warp %0d vpage %0d not filled into page %0d", w, v, page));
+        read_register(5'((w + 1) % SLOTS), {4'(v), 3'd1});
+        if (v < 15) begin
+          read_register(5'(w), {4'(v + 1), 3'd1});
+          write_register(5'(w), {4'(v + 1), 3'd3}, rnd_half(), rnd_half());
+        end
+        wait_idle();
+        send_spill(5'(w), 4'(v), page);
+        wait_idle();
+        refusals++;
+        expect_step(acks, refusals, frees, drops, "spill with replay pending");
+        if (v % 2 == 0) begin
+          read_register(5'(w), {4'(v), 3'd0});
+          read_register(5'(w), {4'(v), 3'd7});
+        end else begin
+          write_register(5'(w), {4'(v), 3'd5}, rnd_half(), rnd_half(), rnd_mask(), 16'hffff);
+        end
+        wait_idle();
+        send_spill(5'(w), 4'(v), page);
+        wait_idle();
+        acks++;
+        expect_step(acks, refusals, frees, drops, "spill after the replay");
+      end
+
+      // Release of a filling page and of vpage 15, spilled meanwhile
+      for (int v = 0; v < 15; v++) begin
+        if (model.state_of(5'(w), 4'd15) == M_SPILLED)
+          read_register(5'(w), 7'(120 + v % 8));
+        else
+          write_register(5'(w), 7'(120 + v % 8), rnd_half(), rnd_half());
+        wait_idle();
+        settle_page(5'(w), 4'd15);
+        fill_hold = 30;
+        read_register(5'(w), {4'(v), 3'd2});
+        wait_event(EVT_FILL, evt_count[EVT_FILL] + 1);
+        blocked[w][v]  = 1;
+        blocked[w][15] = 1;
+        rel_queue.push_back('{warp: 5'(w), pages: 16'h8000 | 16'(1 << v)});
+        while (rel_open.size() == 0 && !failed)
+          @(negedge clk);
+        send_spill(5'(w), 4'd15, model.page_of(5'(w), 4'd15));
+        wait_idle();
+        fill_hold = 0;
+        acks++;
+        frees++;
+        drops++;
+        expect_step(acks, refusals, frees, drops, "spill named by a release held by a filling page");
+      end
+
+      // Release that can go ahead refuses a spill of a page it names
+      for (int v = 0; v < 16; v++)
+        write_register(5'(w), {4'(v), 3'(v)}, rnd_half(), rnd_half());
+      wait_idle();
+      for (int v = 0; v < 16; v++)
+        settle_page(5'(w), 4'(v));
+      read_page(5'(w), 4'd15);
+      wait_idle();
+      evt_ready_pct = 20;
+      for (int v = 0; v < 16; v++)
+        blocked[w][v] = 1;
+      rel_queue.push_back('{warp: 5'(w), pages: 16'hffff});
+      while (rel_open.size() == 0 && !failed)
+        @(negedge clk);
+      send_spill(5'(w), 4'd15, model.page_of(5'(w), 4'd15));
+      wait_idle();
+      evt_ready_pct = 100;
+      refusals++;
+      frees += 16;
+      wait_event(EVT_FREE, frees);
+      expect_step(acks, refusals, frees, drops, "spill named by a release that can go ahead");
+    end
+    set_pool(0, 32);
+  endtask
+
   // Warp slots at and above WARP_SLOTS
   task automatic test_warp_range();
     evt_ready_pct = 100;
@@ -1550,6 +1780,7 @@ module dsa_part_tb;
     expect_events(EVT_FAULT, 2, "faults");
     if (model.errors_expected() != 0)
       fail("EVT_ERROR events missing");
+    sweep_entries(SLOTS / 2, SLOTS - 1);
   endtask
 
   // Reset in mid-traffic and an access in the first cycle after it
@@ -1731,6 +1962,10 @@ module dsa_part_tb;
     gen_on        = 0;
     replay_retry  = 0;
     latency_limit = 0;
+    mem_wait_limit   = 0;
+    clear_wait_limit = 0;
+    mem_wait_max     = 0;
+    clear_wait_max   = 0;
     latency_min   = 1000;
     latency_max   = 0;
     evt_ready_pct = 100;
@@ -1785,7 +2020,7 @@ module dsa_part_tb;
   end
 
   always @(posedge clk)
-    if (edge_count > 120000)
+    if (edge_count > 200000)
       fail("watchdog: run did not finish");
 
 endmodule
