@@ -83,7 +83,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram7_64x256",
-    "fakeram7_64x28"
+    "fakeram7_64x28",
+    "dsa_part"
   ],
   "platform": "asap7",
   "flow": {
