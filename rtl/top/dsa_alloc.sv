@@ -216,10 +216,27 @@ module dsa_alloc
     end
   end
 
+  // Checks start after a reset of two cycles or more. Flops start at random
+  // before that, the reset stages included.
+  logic reset_low;
+  logic reset_seen;
+
+  initial begin
+    reset_low  = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Bound on outstanding faults and fills
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
-      if (rst_n && need_load[q] && !need_unload[q]) begin
+      if (reset_seen && rst_n && need_load[q] && !need_unload[q]) begin
         assert (!need_tail[q][NEED_SLOTS])
           else $error("partition %0d has more faults and fills outstanding than slots", q);
       end
@@ -716,7 +733,11 @@ module dsa_alloc
   // held entry may be for as long as it is held.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      look_valid[p] <= own_valid[{2'(p), scan_ptr[p]}];
+      if (!rst_n) begin
+        look_valid[p] <= 1'b0;
+      end else begin
+        look_valid[p] <= own_valid[{2'(p), scan_ptr[p]}];
+      end
       look_kind[p]  <= own_kind[{2'(p), scan_ptr[p]}];
       look_warp[p]  <= own_warp[{2'(p), scan_ptr[p]}];
       look_vpage[p] <= own_vpage[{2'(p), scan_ptr[p]}];

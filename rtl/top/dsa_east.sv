@@ -117,18 +117,30 @@ module dsa_east (
   logic [6:0]      land_free_ppn;
 
   always_ff @(posedge clk) begin
-    land_cmd_done   <= pg_cmd_done;
-    land_evt_valid  <= pg_evt_valid;
+    if (!rst_n) begin
+      land_cmd_done   <= '0;
+      land_evt_valid  <= '0;
+      land_need_valid <= 1'b0;
+      land_vic_ack    <= 1'b0;
+      land_vic_refuse <= 1'b0;
+      land_free_valid <= 1'b0;
+    end else begin
+      land_cmd_done   <= pg_cmd_done;
+      land_evt_valid  <= pg_evt_valid;
+      land_need_valid <= ls_need_valid;
+      land_vic_ack    <= vic_ack;
+      land_vic_refuse <= vic_refuse;
+      land_free_valid <= ls_free_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     land_evt_op     <= pg_evt_op;
     land_evt_warp   <= pg_evt_warp;
     land_evt_vpage  <= pg_evt_vpage;
     land_evt_page   <= pg_evt_page;
-    land_need_valid <= ls_need_valid;
     land_need_fill  <= ls_need_fill;
     land_need_vpage <= ls_need_vpage;
-    land_vic_ack    <= vic_ack;
-    land_vic_refuse <= vic_refuse;
-    land_free_valid <= ls_free_valid;
     land_free_ppn   <= ls_free_ppn;
   end
 

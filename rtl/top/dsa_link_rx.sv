@@ -45,13 +45,22 @@ module dsa_link_rx (
   logic [7:0]   in_head;
   logic [127:0] in_data;
 
-  // Plain landing flops, the sender holds its outputs low through reset
+  // Landing flops
   always_ff @(posedge clk) begin
-    in_valid    <= link_valid;
-    in_response <= link_response;
-    in_last     <= link_last;
-    in_head     <= link_head;
-    in_data     <= link_data;
+    if (!rst_n) begin
+      in_valid    <= 1'b0;
+      in_response <= 1'b0;
+      in_last     <= 1'b0;
+    end else begin
+      in_valid    <= link_valid;
+      in_response <= link_response;
+      in_last     <= link_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_head <= link_head;
+    in_data <= link_data;
   end
 
   // --------------------------------------------------------------------------
@@ -108,8 +117,10 @@ module dsa_link_rx (
   end
 
   always_ff @(posedge clk) begin
-    if (req_flit) begin
-      slot_head[8*position +: 8] <= in_head;
+    for (int b = 0; b < 4; b++) begin
+      if (req_flit && position == 2'(b)) begin
+        slot_head[8*b +: 8] <= in_head;
+      end
     end
     if (req_end) begin
       req_write <= !single;

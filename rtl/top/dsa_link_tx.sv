@@ -191,7 +191,11 @@ module dsa_link_tx #(
   logic credit;
 
   always_ff @(posedge clk) begin
-    credit_in <= link_credit;
+    if (!rst_n) begin
+      credit_in <= 1'b0;
+    end else begin
+      credit_in <= link_credit;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -310,9 +314,26 @@ module dsa_link_tx #(
     end
   end
 
+  // Checks start after a reset of two cycles or more. Flops start at random
+  // before that, the reset stages included.
+  logic reset_low;
+  logic reset_seen;
+
+  initial begin
+    reset_low  = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Read data never lands on a response still being sent
   always_ff @(posedge clk) begin
-    if (rst_n && store_load) begin
+    if (reset_seen && rst_n && store_load) begin
       assert (!((load_rsp && rsp_long) || (link_response && left[1])))
         else $error("read response overwrites the one being sent");
     end

@@ -133,7 +133,13 @@ module dsa_lsx
 
   // Request fields
   always_ff @(posedge clk) begin
-    if (!r0_valid && !mreq_hold) begin
+    if (!rst_n) begin
+      r0_op    <= 1'b0;
+      r0_vpage <= '0;
+      r0_beat  <= '0;
+      r0_mask  <= '0;
+      r0_tag   <= '0;
+    end else if (!r0_valid && !mreq_hold) begin
       r0_op    <= ls_req_op;
       r0_vpage <= ls_req_vpage;
       r0_beat  <= ls_req_beat;
@@ -144,7 +150,11 @@ module dsa_lsx
 
   // Decoded vpage, ready by the lookup cycle
   always_ff @(posedge clk) begin
-    r0_hot <= 64'd1 << r0_vpage;
+    if (!rst_n) begin
+      r0_hot <= '0;
+    end else begin
+      r0_hot <= 64'd1 << r0_vpage;
+    end
   end
 
   // Write data, clock gated
@@ -181,11 +191,21 @@ module dsa_lsx
   end
 
   always_ff @(posedge clk) begin
-    xl_seen_vpage    <= xl_vpage;
-    xl_seen_ppn      <= xl_ppn;
-    xl_seen_write    <= xl_write;
-    xl_seen_resident <= xl_resident;
-    xl_hot           <= 64'd1 << xl_vpage;
+    if (!rst_n) begin
+      xl_seen_vpage    <= '0;
+      xl_seen_write    <= 1'b0;
+      xl_seen_resident <= 1'b0;
+      xl_hot           <= '0;
+    end else begin
+      xl_seen_vpage    <= xl_vpage;
+      xl_seen_write    <= xl_write;
+      xl_seen_resident <= xl_resident;
+      xl_hot           <= 64'd1 << xl_vpage;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    xl_seen_ppn <= xl_ppn;
   end
 
   // --------------------------------------------------------------------------
@@ -470,22 +490,25 @@ module dsa_lsx
     end
   end
 
-  for (genvar c = 0; c < 4; c++) begin : g_rsp
-    logic         rsp_clk;
-    logic [127:0] rsp_data;
+  // One gate for all four chunks. Separate gates would leave the output port
+  // driven from four clocks once the hierarchy is flattened.
+  logic rsp_clk;
 
-    dsa_clock_gate u_rsp_gate (
-      .clk         (clk),
-      .enable      (mrsp_chunk[c] || rsp_whole),
-      .test_enable (scan_en),
-      .gated_clk   (rsp_clk)
-    );
+  dsa_clock_gate u_rsp_gate (
+    .clk         (clk),
+    .enable      (mrsp_chunk != '0 || rsp_whole),
+    .test_enable (scan_en),
+    .gated_clk   (rsp_clk)
+  );
 
-    always_ff @(posedge rsp_clk) begin
-      rsp_data <= mrsp_chunk[c] ? mrsp_chunk_data : mrsp_rdata[128*c +: 128];
+  always_ff @(posedge rsp_clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (mrsp_chunk[c]) begin
+        ls_rsp_rdata[128*c +: 128] <= mrsp_chunk_data;
+      end else if (rsp_whole) begin
+        ls_rsp_rdata[128*c +: 128] <= mrsp_rdata[128*c +: 128];
+      end
     end
-
-    assign ls_rsp_rdata[128*c +: 128] = rsp_data;
   end
 
   // --------------------------------------------------------------------------

@@ -266,10 +266,27 @@ module dsa_spill
     end
   end
 
+  // Checks start after a reset of two cycles or more. Flops start at random
+  // before that, the reset stages included.
+  logic reset_low;
+  logic reset_seen;
+
+  initial begin
+    reset_low  = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // One spill at a time, whole message out before the next, so spill
   // messages leave in the order of their SPILL_ACK
   always_ff @(posedge clk) begin
-    if (rst_n && spill_valid) begin
+    if (reset_seen && rst_n && spill_valid) begin
       assert (spill_ready)
         else $error("spill job while the previous one is still in the engine");
     end
@@ -605,10 +622,15 @@ module dsa_spill
   // Destination and finished page, registered. The buffer does not change from
   // FO_READ to the release.
   always_ff @(posedge clk) begin
-    if (fo_state == FO_IDLE) begin
-      fo_ppn <= fb_ppn[fo_pick];
+    if (!rst_n) begin
+      fo_ppn     <= '0;
+      filled_ppn <= '0;
+    end else begin
+      if (fo_state == FO_IDLE) begin
+        fo_ppn <= fb_ppn[fo_pick];
+      end
+      filled_ppn <= fo_ppn;
     end
-    filled_ppn <= fo_ppn;
     filled_key <= fb_key[fo_buffer];
   end
 
@@ -802,7 +824,7 @@ module dsa_spill
 
   // Flag copies follow their states
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (spill_ready == (sp_state == SP_IDLE) && copy_valid == (sp_state == SP_FREE)
               && sp_reading == (sp_state == SP_READ) && fo_mreq == (fo_state == FO_REQUEST)
               && filled_valid == (fo_state == FO_DONE) && sp_sending == (sp_state == SP_SEND)
@@ -814,7 +836,7 @@ module dsa_spill
 
   // Staging writes are never deferred, so a write that meets another is lost
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(m0_fill && sp_write_ok))
         else $error("fill beat and spill copy write collide on staging macro 0");
       assert (!m0_fill || (m0_we && m0_addr == {ord_head[0], fin_word} && m0_wdata == fin_data))

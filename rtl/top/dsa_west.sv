@@ -159,30 +159,46 @@ module dsa_west (
   logic [1:0]      land_evt_done;
 
   always_ff @(posedge clk) begin
-    land_need_taken   <= ls_need_taken;
-    land_xl_valid     <= xl_valid;
+    if (!rst_n) begin
+      land_need_taken  <= 1'b0;
+      land_xl_valid    <= 1'b0;
+      land_vic_valid   <= 1'b0;
+      land_free_taken  <= 1'b0;
+      land_count_fault <= 1'b0;
+      land_count_fill  <= 1'b0;
+      land_count_spill <= 1'b0;
+      land_error       <= 1'b0;
+      land_cmd_send    <= '0;
+      land_evt_done    <= '0;
+    end else begin
+      land_need_taken  <= ls_need_taken;
+      land_xl_valid    <= xl_valid;
+      land_vic_valid   <= vic_valid;
+      land_free_taken  <= ls_free_taken;
+      land_count_fault <= count_fault;
+      land_count_fill  <= count_fill;
+      land_count_spill <= count_spill;
+      land_error       <= part_error;
+      land_cmd_send    <= far_cmd_send;
+      land_evt_done    <= far_evt_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     land_xl_vpage     <= xl_vpage;
     land_xl_ppn       <= xl_ppn;
     land_xl_write     <= xl_write;
     land_xl_resident  <= xl_resident;
-    land_vic_valid    <= vic_valid;
     land_vic_vpage    <= vic_vpage;
     land_vic_part     <= vic_part;
-    land_free_taken   <= ls_free_taken;
     land_free_count   <= free_count;
-    land_count_fault  <= count_fault;
-    land_count_fill   <= count_fill;
-    land_count_spill  <= count_spill;
-    land_error        <= part_error;
     land_error_source <= part_error_source;
     land_error_code   <= part_error_code;
     land_error_warp   <= part_error_warp;
-    land_cmd_send     <= far_cmd_send;
     pg_cmd_op         <= far_cmd_op;
     pg_cmd_warp       <= far_cmd_warp;
     pg_cmd_vpage      <= far_cmd_vpage;
     pg_cmd_page       <= far_cmd_page;
-    land_evt_done     <= far_evt_done;
   end
 
   // --------------------------------------------------------------------------
