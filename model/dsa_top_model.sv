@@ -231,7 +231,12 @@ package dsa_top_model_pkg;
           cnt_fault++;
       end
       key = register_key(quadrant, warp, register_index);
-      value = registers.exists(key) ? registers[key] : '0;
+      // A wide associative read inside ?: gives random bits for a missing key
+      // in the compiled simulator under a random start, so it is an if here.
+      if (registers.exists(key))
+        value = registers[key];
+      else
+        value = '0;
       record.cycle = cycle;
       record.key   = key;
       record.half  = half;
@@ -357,6 +362,7 @@ package dsa_top_model_pkg;
     function void ls_write(int vpage, int beat, logic [15:0] mask, half_t data);
       int key;
       int part;
+      half_t old_beat;
       key = vpage * BEATS_PER_PAGE + beat;
       if (!tg_is_mapped(vpage)) begin
         tg_mapped[vpage] = 1;
@@ -365,7 +371,11 @@ package dsa_top_model_pkg;
         if (part >= 0)
           free_pages[part]--;
       end
-      tg_beats[key] = merge_lanes(tg_beats.exists(key) ? tg_beats[key] : '0, data, mask);
+      if (tg_beats.exists(key))
+        old_beat = tg_beats[key];
+      else
+        old_beat = '0;
+      tg_beats[key] = merge_lanes(old_beat, data, mask);
     endfunction
 
     function void tg_release(int vpage);

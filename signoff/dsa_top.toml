@@ -92,3 +92,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched by the layout flow; the RTL ties the top's scan outputs low"
+
+# ----------------------------------------------------------------------------
+# Clock, reset and scan ports, in both modes
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.40]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
