@@ -1740,6 +1740,9 @@ module dsa_part_tb;
       rel_queue.push_back('{warp: 5'(w), pages: 16'hffff});
       while (rel_open.size() == 0 && !failed)
         @(negedge clk);
+      // Past the window in which the release is seen one cycle late
+      repeat (3)
+        @(negedge clk);
       send_spill(5'(w), 4'd15, model.page_of(5'(w), 4'd15));
       wait_idle();
       evt_ready_pct = 100;
