@@ -33,15 +33,16 @@ covers it.
        different rows, so the second leaves in cycle 7.
      - High
      - A request names one register and returns both halves in one cycle.
-     - planned: testbench latency check, placed timing of the macro to
-       collector path
+     - run: partition bench latency run, top bench (every read exactly 6
+       cycles); partition sign-off slack at SS and FF
    * - R2
      - A page granted after another warp released it returns that warp's
        data for registers never written.
      - High
      - The partition clears the 8 rows before the entry turns resident, and
        threadgroup and tile pages likewise.
-     - planned: testbench test release_reallocate, page message model
+     - run: partition bench realloc and warp_range (every map entry), top
+       bench pool (a released page comes back cleared); page message model
    * - R3
      - A spill proposed between the two halves of a result copies the page
        while half 1 is still to come, and half 1 lands in the new owner's
@@ -49,22 +50,23 @@ covers it.
      - High
      - The translating unit marks the page spilling, answers RETRY, waits for
        zero accesses in flight, then acknowledges.
-     - planned: partition pipeline model, testbench test
-       spill_between_halves
+     - run: partition pipeline model, partition bench spill_split
    * - R4
      - Threadgroup pages placed in partitions 0 and 2 first leave quadrant 0
        eight pages short while 1 and 3 have free pages.
      - Medium
      - Threadgroup and tile pages go to the partition with the most free
        pages, ties to 0 and 2.
-     - planned: testbench test tg_placement_load
+     - open: the top bench's pool run fills every threadgroup and tile page
+       but does not hold the exact load of the finding or check for no spill
    * - R5
      - A one-cycle ``clk`` error pulse is missed by an ``aclk`` counter, and
        an AXI write strobe acts twice in ``clk``.
      - Medium
      - Counters and the error log run on ``clk``, and each AXI write is one
        ``clk`` pulse qualified by a phase flop.
-     - planned: testbench test counter_phase
+     - run: top bench counters (single events on odd and even edges, a CMD
+       clear at each AXI reset offset), reset_cross
    * - R6
      - With threadgroup pages filling a partition, a register fault finds no
        page and nothing to spill, and a result for an out-of-range slot
@@ -72,75 +74,84 @@ covers it.
      - High
      - Three pages per partition are kept for registers, filled pages are no
        victims until replayed, out-of-range results are dropped and logged.
-     - planned: page message model, testbench test full_pool
+     - run: page message model, top bench pool (every threadgroup and tile
+       page in use, out-of-range slots), partition bench warp_range
    * - R7
      - Four fills into a full partition take all four staging buffers and
        the spills they need have none.
      - High
      - One buffer is kept for spills, a fill is requested only with a page
        and a buffer reserved, fill requests have their own credit.
-     - planned: page message model, testbench test four_fills_min_credit
+     - run: page message model, top bench fills (four concurrent fills in
+       every partition with one credit of each kind)
    * - R8
      - A page released while filling is granted to another warp and the
        remaining fill beats overwrite it.
      - High
      - ``q_rel_ready`` stays low while a named page is clearing, spilling or
        filling.
-     - planned: page message model, testbench test release_during_fill
+     - run: page message model, partition bench release_held, top bench
+       pool (release during spill and fill)
    * - R9
      - After a core reset the translation macro keeps stale entries and the
        load/store port opens before the partitions leave reset.
      - Medium
      - Translation valid and state bits are flops cleared by reset, and every
        ready and credit comes from a reset-done flop.
-     - planned: testbench reset tests, four-state simulation
+     - run: top bench reset_core, reset_axi, reset_min, reset_cross and
+       partition bench reset_traffic, reset_min, in both simulators; the
+       four-state reset script is open
    * - R10
      - Pins of mirrored partitions fall half a pitch off the top's M4 to M7
        tracks.
      - High
      - Both levels use half-pitch track offsets, and a script holds every
        pin centre to a top track.
-     - planned: pin-on-track script in CI
+     - run: partition floorplan check in CI, top floorplan script (pins on
+       the top's tracks)
    * - R11
      - Unrelated port clocks, clocks entering on two edges, ICGs with the
        test pin held at 1 and a top chain mixing clocks fail sign-off.
      - Medium
      - Related clocks, clock entry on the south edge, ``scan_en`` left free
        in the flow, top chains split by clock.
-     - planned: full sign-off run in both modes
+     - run: partition whole sign-off in both modes; open for the top
    * - R12
      - The west strip came out at 8.96 um, narrower than the 14.63 um
        translation macro.
      - High
      - A 20.16 um strip, giving a 450.0 um by 316.8 um die.
-     - planned: top floorplan run, utilization script
+     - superseded: the strip is now 28.80 um (third review); top placement
+       runs top-place-1 and top-place-2
    * - R13
      - The horizontal channel had about 420 M4 and M6 tracks for 540 to 610
        wires.
      - High
      - A second 11.52 um corridor along the south edge, 128-bit crossing
        link each way, at most 60% of the tracks in each.
-     - planned: top global-route congestion run
+     - run: top-place-2 global route, 59% of the horizontal channel's
+       tracks; open until the top is routed
    * - R14
      - SRAM hold buffers add about 25,000 cells after synthesis, so a count
        taken there sets ``WARP_SLOTS`` too high.
      - Medium
      - Cells are counted at synthesis and at first placement, and
        ``WARP_SLOTS`` follows the placed count.
-     - planned: first placement run, cell-count table
+     - run: part-place-1 and the sizing record
    * - R15
      - About 1,110 memory and page-control pins must fit on the 57 um of
        partition 3's east edge beside the keep-out.
      - Medium
      - One-track spacing on M4 and M6 within 55 um of the inner corner.
-     - planned: pin script, CI floorplan check
+     - run: partition floorplan check (pin window) in CI
    * - R16
      - An ``aclk`` tree of about 150 ps against ``clk`` registers near 500 ps
        fails hold by about 300 ps.
      - Medium
      - ``aclk`` enters beside ``clk`` and is balanced to the same 600 ps
        insertion delay.
-     - planned: flat hierarchical timing at FF, skew script
+     - open: flat timing and the hierarchy skew script wait for the routed
+       top
 
 Second review
 =============
@@ -164,37 +175,36 @@ following table.
      - The fill request waits until L1 has returned the credit of every
        spill beat of that page, and a returned credit means the beat is
        visible to later fills.
-     - planned: page message model, testbench test fill_after_spill
+     - run: page message model, top bench fills (respill after release with
+       a slow L1)
    * - S2
      - A spill marked between the two halves of a result waits for the
        buffered half, which waits for a partner that is held, and both stop.
      - High
      - The buffered half is written out alone as soon as the page is marked
        spilling.
-     - planned: partition pipeline model, testbench test
-       spill_between_halves
+     - run: partition pipeline model, partition bench spill_split
    * - S3
      - A release frees a page while a result half to it is still in flight,
        and the half is written into the page's next owner.
      - High
      - A release acts only when every named page has no access in flight,
        after any buffered half has been written out.
-     - planned: partition pipeline model, testbench test
-       release_with_half
+     - run: partition pipeline model, partition bench release_inflight
    * - S4
      - With only the core in reset, the AXI slave accepts a write whose
        ``clk`` action is lost without an error.
      - Medium
      - AXI readies stay low until both domains are out of reset, and a
        write already accepted whose action falls in reset gets SLVERR.
-     - planned: testbench test axi_core_reset
+     - run: top bench reset_core and reset_cross
    * - S5
      - The spill link has no way to mark a fill request or to credit it
        apart from spill data, so the S1 and R7 fixes cannot be built.
      - Medium
      - A beat-type output and a second credit input give the spill link 261
        pins.
-     - planned: testbench test four_fills_min_credit
+     - run: top bench fills and its L1 credit checks
 
 Review of the grown floorplan and the crossing link
 ===================================================
