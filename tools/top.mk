@@ -34,3 +34,6 @@ TOP_SYNTHESIZE = $(GATESYN) --top dsa_top \
 
 # The layout tool run alone, for the top's report scripts
 TOP_LAYOUT_SHELL = $(LAYPNR) -exit
+
+# Hook of the global route step, sourced by flow/top/route.tcl
+TOP_ROUTE_HOOK := $(abspath tools/top_route.tcl)
