@@ -26,7 +26,7 @@ TOP_PART_LEF ?= $(PART_VIEWS_DIR)/dsa_part.lef
 TOP_LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 TOP_SYNTH_DONT_USE  := $(TOP_LAYOUT_DONT_USE) SDF*
 
-TOP_FLOW_FILES := flow/top/config.mk $(sort $(wildcard flow/top/*.tcl)) tools/top.mk
+TOP_FLOW_FILES := flow/top/config.mk $(sort $(wildcard flow/top/*.tcl)) tools/top.mk tools/top_route.tcl
 
 include tools/top.mk
 
@@ -71,6 +71,7 @@ TOP_LAYOUT = $(LAYOUT_FLOW) \
   PART_LEF=$(abspath $(TOP_PART_LEF)) \
   PART_LIB="$(abspath $(TOP_PART_LIB))" \
   NUM_CORES=$(TOP_THREADS) \
+  ROUTE_HOOK=$(TOP_ROUTE_HOOK) \
   DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)'
 
 TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

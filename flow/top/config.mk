@@ -18,6 +18,10 @@ export PLATFORM        = asap7
 export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE            = $(TOP_ROOT)/constraints/dsa_top.sdc
 
+# The flow drops SDC_FILE after the clock tree, so the post-tree hooks read
+# the constraints by this name
+export TOP_FLOW_SDC        = $(SDC_FILE)
+
 # RVT is the base flavour; synthesis adds LVT and repair may add SLVT on
 # late paths. Placement is timed at the slow corner.
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -61,16 +65,33 @@ export DONT_BUFFER_PORTS = 1
 
 export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/report.tcl
-export POST_RESIZE_TCL       = $(TOP_FLOW_DIR)/report.tcl
+export POST_RESIZE_TCL       = $(TOP_FLOW_DIR)/repair.tcl
 export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/clock.tcl
-export PRE_CTS_TCL           = $(TOP_FLOW_DIR)/rules.tcl
-export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/rules.tcl
 
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 export NUM_CORES ?= 4
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The top's registers share a skew budget of 30 ps. CTS_ARGS replaces the
+# flow's own options, so clustering and net repair are named again.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                  -root_buf BUFx16f_ASAP7_75t_L
+
+export PRE_CTS_TCL  = $(TOP_FLOW_DIR)/rules.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+
+# Timing is repaired in the post-tree hook, once the port budgets have been
+# read again against the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route.tcl
 
 # ----------------------------------------------------------------------------
 # Global route

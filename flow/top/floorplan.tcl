@@ -210,6 +210,15 @@ proc box_minus {box holes} {
   return $pieces
 }
 
+# Repeater band along the middle of the horizontal channel, for the
+# repeaters of the registered hops between the west strip and the east
+# column and for the clock legs to both. Where it crosses the clock band,
+# the clock band holds the rows.
+set repeater_band 2.88
+set repeater_box [list $west_x [expr {$channel_mid - $repeater_band / 2}] \
+                       $column_x [expr {$channel_mid + $repeater_band / 2}]]
+set repeater_boxes [box_minus $repeater_box [list $clock_box]]
+
 set keepout_box [list $column_x $keepout_y $die_width $die_height]
 create_blockage -region $keepout_box
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
@@ -217,7 +226,7 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 }
 
 # Channels, corridor and north strip, less the bands
-set band_boxes [list $clock_box]
+set band_boxes [concat [list $clock_box] $repeater_boxes]
 foreach {quadrant box} $port_bands {
   lappend band_boxes $box
 }
@@ -232,10 +241,16 @@ foreach box $channel_boxes {
   }
 }
 
-# The clock band is blocked for global placement only. The grid script
-# lets its straps in, and clock.tcl removes it before detailed placement.
+# The clock and repeater bands are blocked for global placement only, so
+# that no logic settles there. The grid script lets their straps in, and
+# clock.tcl removes them before detailed placement, which leaves the bands
+# to the repair buffers and the clock tree.
 set blockage [odb::dbBlockage_create $block {*}[dbu_box $clock_box]]
 odb::dbBoolProperty_create $blockage clock_band 1
+foreach box $repeater_boxes {
+  set blockage [odb::dbBlockage_create $block {*}[dbu_box $box]]
+  odb::dbBoolProperty_create $blockage repeater_band 1
+}
 
 # ----------------------------------------------------------------------------
 # Rows

@@ -29,9 +29,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The rails' M5 and M6 straps belong in the strips and bands alone. While
 # the grid is built, obstructions over every hard placement blockage
 # (channels, corridor and keep-out) keep them out, and pdn_post.tcl removes
-# them again. The clock band is blocked for placement only, and gets straps.
+# them again. The clock and repeater bands are blocked for placement only,
+# and get straps.
 foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft] || [odb::dbBoolProperty_find $blockage clock_band] ne "NULL"} continue
+  if {[$blockage isSoft]} continue
+  if {[odb::dbBoolProperty_find $blockage clock_band] ne "NULL"} continue
+  if {[odb::dbBoolProperty_find $blockage repeater_band] ne "NULL"} continue
   set box [$blockage getBBox]
   foreach layer {M5 M6} {
     set obstruction [odb::dbObstruction_create $block [$tech findLayer $layer] \

@@ -1,0 +1,10 @@
+# ----------------------------------------------------------------------------
+# route.tcl
+# Rules, port budgets and tool settings before global route
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] rules.tcl]
+source [file join [file dirname [info script]] budgets.tcl]
+
+# Settings of the layout tool itself live with the tool files
+source $::env(ROUTE_HOOK)
