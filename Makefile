@@ -23,7 +23,7 @@ include tools/sim.mk
 .PHONY: help test bench early floorplan-check
 
 help:
-	@echo "make test       continuous-integration checks (bench, partition to global placement, equivalence, early sign-off)"
+	@echo "make test       continuous-integration checks (bench and mutants, partition placement, equivalence, early sign-off)"
 	@echo "make model      protocol model checking"
 	@echo "make sim        every bench run of both levels in the four-state simulator"
 	@echo "make signoff    every level from a clean checkout to GDS, then the sign-off command"
@@ -33,12 +33,12 @@ test: bench part-place part-equivalence early floorplan-check
 floorplan-check: part-check
 
 # ----------------------------------------------------------------------------
-# Function: design and bench at both levels
+# Function: design, bench and mutants at both levels
 # ----------------------------------------------------------------------------
 
 bench:
-	$(SIGNOFF) run signoff/dsa_part.toml --only lock,design,bench --out $(BUILD)/signoff/ci_part_bench
-	$(SIGNOFF) run signoff/dsa_top.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top_bench
+	$(SIGNOFF) run signoff/dsa_part.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_part_bench
+	$(SIGNOFF) run signoff/dsa_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top_bench
 
 # ----------------------------------------------------------------------------
 # Early sign-off of constraints and taps

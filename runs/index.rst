@@ -24,6 +24,7 @@ part-place-1    dsa_part    detailed place    +39.8     0            --        -
 part-route-1    dsa_part    final             +53.9     0            +9.9      62 tracks      0      43.4%          42,833
 top-place-1     dsa_top     global place      -716      --           --        955% peak      --     59.8% west     63,002
 top-place-2     dsa_top     global route      -1,299    -1,584 ns    -1,056    1,399% peak    --     57.4% west     46,821
+top-place-3     dsa_top     global route      -50.7     -268.5 ps    +5.2      428% peak      --     58.3% west     47,531
 ==============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
@@ -37,3 +38,4 @@ Records
    part-route-1
    top-place-1
    top-place-2
+   top-place-3
