@@ -22,6 +22,7 @@ Run             Level       Stage reached     WNS       TNS          Hold      O
 ==============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 part-place-1    dsa_part    detailed place    +39.8     0            --        --             --     54.3%          42,716
 part-route-1    dsa_part    final             +53.9     0            +9.9      62 tracks      0      43.4%          42,833
+part-route-2    dsa_part    final             +58.4     0            +9.8      402 tracks     0      42.5%          40,842
 top-place-1     dsa_top     global place      -716      --           --        955% peak      --     59.8% west     63,002
 top-place-2     dsa_top     global route      -1,299    -1,584 ns    -1,056    1,399% peak    --     57.4% west     46,821
 top-place-3     dsa_top     global route      -50.7     -268.5 ps    +5.2      428% peak      --     58.3% west     47,531
@@ -36,6 +37,7 @@ Records
    sizing
    part-place-1
    part-route-1
+   part-route-2
    top-place-1
    top-place-2
    top-place-3
