@@ -344,7 +344,7 @@ is given in the Storage Allocator Interface (section Control registers).
 Protocol decisions
 ==================
 
-The plan leaves the order of requests that meet on one register, page, bank
+This specification leaves the order of requests that meet on one register, page, bank
 or table entry to the interface. The rules settled there are summarized in
 the following table with the reason for each. The Storage Allocator Interface
 (section Order where requests meet) gives the exact cycles.
