@@ -59,3 +59,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched by the layout flow; the RTL ties the scan outputs low"
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "dsa_part_control"
+text   = ["default: begin"]
+reason = "The phase register is reset to the start phase and only ever loads one of the six named phases, so no input leads to codes 6 and 7."
