@@ -15,6 +15,9 @@ include flow/part.mk
 include flow/top.mk
 include model/model.mk
 include tools/sim.mk
+include tools/check_sim.mk
+include checks/sim.mk
+include checks/layout.mk
 
 # ----------------------------------------------------------------------------
 # Entry points
