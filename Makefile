@@ -18,6 +18,7 @@ include tools/sim.mk
 include tools/check_sim.mk
 include checks/sim.mk
 include checks/layout.mk
+include checks/timing.mk
 
 # ----------------------------------------------------------------------------
 # Entry points
