@@ -216,6 +216,9 @@ $(PART_LEF):        | $(PART_STAMPS)/abstract-$(PART_PLACE_KEY) ; @true
 $(PART_FINAL_DIR)/dsa_part.def: | $(PART_STAMPS)/final-$(PART_FINAL_KEY) ; @true
 $(PART_FINAL_DIR)/dsa_part.gds: | $(PART_STAMPS)/final-$(PART_FINAL_KEY) ; @true
 $(PART_VIEWS_DIR)/dsa_part_SS.lib: | $(PART_STAMPS)/views-$(PART_VIEWS_KEY) ; @true
+$(PART_VIEWS_DIR)/dsa_part_FF.lib: | $(PART_STAMPS)/views-$(PART_VIEWS_KEY) ; @true
+$(PART_VIEWS_DIR)/dsa_part.lef: | $(PART_STAMPS)/views-$(PART_VIEWS_KEY) ; @true
+$(PART_VIEWS_DIR)/dsa_part_clock.txt: | $(PART_STAMPS)/views-$(PART_VIEWS_KEY) ; @true
 
 # ---- Checks ----------------------------------------------------------------
 

@@ -36,4 +36,10 @@ write_timing_model -library_name dsa_part_$corner $::env(VIEW_DIR)/dsa_part_$cor
 
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/dsa_part.lef
+
+    # Mean clock arrival at the registers from the clock pin, which the top
+    # adds to its partition clock legs to meet its own registers' arrival
+    set insertion [open $::env(VIEW_DIR)/dsa_part_clock.txt w]
+    puts $insertion [format "%.1f" [mean_clock_arrival clk]]
+    close $insertion
 }
