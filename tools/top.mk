@@ -35,5 +35,7 @@ TOP_SYNTHESIZE = $(GATESYN) --top dsa_top \
 # The layout tool run alone, for the top's report scripts
 TOP_LAYOUT_SHELL = $(LAYPNR) -exit
 
-# Hook of the global route step, sourced by flow/top/route.tcl
-TOP_ROUTE_HOOK := $(abspath tools/top_route.tcl)
+# Hooks of the global route and placement repair steps, sourced by
+# flow/top/route.tcl and flow/top/repair.tcl
+TOP_ROUTE_HOOK  := $(abspath tools/top_route.tcl)
+TOP_REPAIR_HOOK := $(abspath tools/top_repair.tcl)
