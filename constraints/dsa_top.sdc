@@ -119,15 +119,20 @@ set_output_delay {*}$axi_edge -max 1000 $axi_test_out
 set_output_delay {*}$axi_edge -min 0    $axi_test_out
 
 # scan_en changes only between shift and capture, and the chains shift
-# only under the 100 MHz test clock, so in the flow these paths get ten
-# periods of clk. The partition's view asks for 1.37 ns of setup at its
-# scan_en pin and 0.4 ns at its scan inputs, which with the port budgets
-# leaves less than nothing at 1 GHz. Sign-off holds scan_en constant in
-# each mode, so only the flow reads these lines.
+# only under the 100 MHz test clock, so in the flow these paths get 10 ns,
+# counted in periods of the capturing clock. The partition's view asks for
+# 1.37 ns of setup at its scan_en pin and 0.4 ns at its scan inputs, which
+# with the port budgets leaves less than nothing at 1 GHz. Sign-off holds
+# scan_en constant in each mode, so only the flow reads these lines.
 if {$flow_only} {
-  set_multicycle_path -setup 10 -from [get_ports {scan_en scan_in*}]
-  set_multicycle_path -hold  9  -from [get_ports {scan_en scan_in*}]
-  set_multicycle_path -setup 10 -to   [get_ports scan_out*]
-  set_multicycle_path -hold  9  -to   [get_ports scan_out*]
+  set test_in [get_ports {scan_en scan_in*}]
+  set_multicycle_path -setup 10 -from $test_in -to [get_clocks clk]
+  set_multicycle_path -hold  9  -from $test_in -to [get_clocks clk]
+  set_multicycle_path -setup 5  -from $test_in -to [get_clocks aclk]
+  set_multicycle_path -hold  4  -from $test_in -to [get_clocks aclk]
+  set_multicycle_path -setup 10 -to $core_test_out
+  set_multicycle_path -hold  9  -to $core_test_out
+  set_multicycle_path -setup 5  -to $axi_test_out
+  set_multicycle_path -hold  4  -to $axi_test_out
 }
 

@@ -289,3 +289,60 @@ reviewed again on the same terms. The following table gives its findings.
      - Not taken: the plan splits the top's chains by clock to keep every
        chain in one domain, and a lockup latch between clocks is avoided.
      - none
+
+Fourth review
+=============
+
+The west strip grew from 28.80 um to 43.20 um after global route found it
+short of vertical tracks (run top-place-3), and the die, the west pin order,
+the translation macro, the partition clock legs and the top's scan chains
+changed with it. The change was reviewed on the same terms, and its findings
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - T10
+     - Global routing takes 75% of the tracks as capacity, so the 43.20 um
+       strip offers about 1,880 vertical tracks against the 1,466 to 1,889
+       wires counted across it at 28.80 um.
+     - High
+     - The load/store data pins alternate about the channel in bit order,
+       so each bit lies between its two memory-port pins, and the
+       translation macro leaves the crossing. The wires across the strip
+       at the channel's height are counted at every global route.
+     - run: top global route, strip cut figure in the congestion report
+   * - T11
+     - Read-data pins on M6 at two-track pitch land on the strip's M6 supply
+       straps (60 of 512), and 36 of the east edge's M6 pins do too.
+     - Medium
+     - M6 pin slots keep one track clear of the strap pattern on both
+       edges.
+     - run: top detailed route and sign-off routing check
+   * - T12
+     - The die's ratio moves from 1.42 to 1.47, away from about 1.4:1.
+     - Low
+     - Taken: the strip and the east column, a fifth of the width, set it.
+       The specification states the ratio and its cause.
+     - doc: specification, die
+   * - T13
+     - Stitching left the port buffer of each top scan output floating with
+       its tie cell, and the clk chain ended about 146 um from its port.
+     - Low
+     - The last flop drives the port buffer's input and the tie cell goes;
+       the east column is walked from north to south, so the chain ends
+       near its port on the east edge.
+     - run: scan shift check on the top netlist
+   * - T14
+     - The pin table put the partition's reset and scan pins above the
+       memory window, where the pin script places them inside it.
+     - Low
+     - The table is corrected. The pins lie 6.20 um below the keep-out at
+       partition 3 in either case.
+     - doc: specification, pin edges

@@ -541,25 +541,25 @@ small.
 Die
 ---
 
-The die is 482.40 um by 339.84 um (1.42:1). Its columns and rows are given
+The die is 500.40 um by 339.84 um (1.47:1). Its columns and rows are given
 in the following table, from west to east and from south to north.
 
 =====================  =========  ==============================================
 Column or row          Size       Contents
 =====================  =========  ==============================================
-West strip             28.80 um   Load/store crossbar, translation macro,
+West strip             43.20 um   Load/store crossbar, translation macro,
                                   control registers, memory-port arbiters of
                                   partitions 0 and 2, west end of the crossing
                                   link
 West partitions        172.80 um  Partitions 0 and 2
 Vertical channel       11.52 um   Clock entry, clock trunk
 East partitions        172.80 um  Partitions 1 and 3
-East column            96.48 um   A fifth of the width. Keep-out at the north
+East column            100.08 um  A fifth of the width. Keep-out at the north
                                   end. Allocator, spill/fill engine, staging
                                   macros, L1 links, memory-port arbiters of
                                   partitions 1 and 3 and the east end of the
                                   crossing link below it.
-Width                  482.40 um  28.80 + 2 x 172.80 + 11.52 + 96.48
+Width                  500.40 um  43.20 + 2 x 172.80 + 11.52 + 100.08
 South corridor         11.52 um   East-west wires, and the port buffers of
                                   quadrants 0 and 1 in a 2.88 um band along
                                   the south edge
@@ -571,19 +571,29 @@ Height                 339.84 um  11.52 + 2 x 155.52 + 11.52 + 5.76
 =====================  =========  ==============================================
 
 The east column is a fifth of the width, so the width is five fourths of
-the rest, (28.80 + 2 x 172.80 + 11.52) x 5 / 4 = 385.92 x 1.25 = 482.40 um,
-and the column is 96.48 um wide. The first estimate of the die was 450.0 um
+the rest, (43.20 + 2 x 172.80 + 11.52) x 5 / 4 = 400.32 x 1.25 = 500.40 um,
+and the column is 100.08 um wide. The first estimate of the die was 450.0 um
 by 316.8 um, with a 20.16 um west strip, a 90 um east column and no north
 strip. It grew with the partitions, with the north strip and with the west
-strip. The west strip is 28.80 um because the memory pins of partitions 0
-and 2 and the west logic at 48% need that width.
+strip. The west strip is 43.20 um because every load/store beat and both
+west memory ports cross it vertically at the horizontal channel. Bit k of
+the load/store write data goes to bit k of the memory ports of partitions 0
+and 2, which lie mirrored about the channel, and the read data of both comes
+back to one set of pins, so about 1,300 wires cross the channel's height in
+the strip whatever the pin order. At 28.80 um, global route counted 1,466 to
+1,889 such wires against about 1,690 vertical tracks on M3, M5 and M7
+(run top-place-3). At 43.20 um the strip has about 2,510, of which global
+routing takes 75% as capacity. The translation macro sits against the west
+edge just south of partition 0's memory pins, out of that crossing. The die
+is wider than the 1.4:1 of the first estimate because of this strip and of
+the east column, which grows with it, and its ratio is 1.47.
 
-The keep-out is the 96.48 um square at the north end of the east column
-(x = 385.92 um to 482.40 um, y = 243.36 um to 339.84 um), for the core's
+The keep-out is the 100.08 um square at the north end of the east column
+(x = 400.32 um to 500.40 um, y = 239.76 um to 339.84 um), for the core's
 process monitor and thermal diode. It takes no cells and no routing below
-M8. Partition 3 spans y = 178.56 um to 334.08 um, so 64.80 um of its east
-edge stays free. The east column below the keep-out is 96.48 um by
-243.36 um (23,479 um2).
+M8. Partition 3 spans y = 178.56 um to 334.08 um, so 61.20 um of its east
+edge stays free. The east column below the keep-out is 100.08 um by
+239.76 um (23,995 um2).
 
 Each channel is 11.52 um, within the 12 um allowed. The east column is
 wider than the top's logic needs because the keep-out sets it. The top's
@@ -600,10 +610,10 @@ as the following table shows.
 ==========  ========  ===========  ====================  ================
 Partition   Position  Orientation  Origin (um)           Quadrant edge
 ==========  ========  ===========  ====================  ================
-2           NW        R0           (28.80, 178.56)       North
-3           NE        MY           (213.12, 178.56)      North
-0           SW        MX           (28.80, 11.52)        South
-1           SE        R180         (213.12, 11.52)       South
+2           NW        R0           (43.20, 178.56)       North
+3           NE        MY           (227.52, 178.56)      North
+0           SW        MX           (43.20, 11.52)        South
+1           SE        R180         (227.52, 11.52)       South
 ==========  ========  ===========  ====================  ================
 
 Both levels set the M4 to M7 tracks at half-pitch offsets, so that the pins of
@@ -624,12 +634,13 @@ Quadrant ports             North (outer horizontal) edge, in the quadrant's
 Memory and page-control    West (outward) edge, within 55 um of the south
                            end, at one-track spacing on M4 and M6
 clk                        South-east corner, nearest the die centre
-rst_n, scan                West (outward) edge, above the memory port
+rst_n, scan                West (outward) edge, inside the memory window,
+                           between the write data and the page-control pins
 Supply                     M6 straps
 =========================  =================================================
 
 The 55 um window holds 1,145 M4 and 859 M6 tracks, so the 1,105 memory and
-page-control pins take about 55% of them and fit in the 64.80 um that the
+page-control pins take about 55% of them and fit in the 61.20 um that the
 keep-out leaves. The
 top's pins lie on the edges in the following table.
 

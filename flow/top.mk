@@ -8,7 +8,7 @@ TOP_SYNTH_NETLIST := $(TOP_BUILD)/synth/dsa_top.v
 TOP_FLOW_HOME     := $(TOP_BUILD)/flow
 TOP_RESULTS       := $(TOP_FLOW_HOME)/results/asap7/dsa_top/base
 TOP_LOGS          := $(TOP_FLOW_HOME)/logs/asap7/dsa_top/base
-TOP_THREADS       ?= 4
+TOP_THREADS       ?= 8
 
 TOP_RTL := rtl/common/dsa_pkg.sv \
            $(filter-out rtl/common/dsa_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
@@ -19,14 +19,21 @@ TOP_SDC := constraints/dsa_top.sdc
 # Views of the hardened partition. The Liberty view goes first, because its
 # rule makes both. Either can be given on the command line, and without a
 # Liberty view the partition is timed as a box.
-TOP_PART_LIB ?= $(PART_VIEWS_DIR)/dsa_part_SS.lib
-TOP_PART_LEF ?= $(PART_VIEWS_DIR)/dsa_part.lef
+TOP_PART_LIB      ?= $(PART_VIEWS_DIR)/dsa_part_SS.lib
+TOP_PART_FAST_LIB ?= $(PART_VIEWS_DIR)/dsa_part_FF.lib
+TOP_PART_LEF      ?= $(PART_VIEWS_DIR)/dsa_part.lef
+TOP_PART_CLOCK    ?= $(PART_VIEWS_DIR)/dsa_part_clock.txt
+TOP_PART_GDS      ?= $(PART_FINAL_DIR)/dsa_part.gds
 
 # DFFHQx4 has no scan twin, and scan flops come in only by the swap
 TOP_LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 TOP_SYNTH_DONT_USE  := $(TOP_LAYOUT_DONT_USE) SDF*
 
-TOP_FLOW_FILES := flow/top/config.mk $(sort $(wildcard flow/top/*.tcl)) tools/top.mk tools/top_route.tcl
+# Scripts by the stage that first runs them; the settings file serves all
+TOP_FLOORPLAN_FILES := flow/top/config.mk tools/top.mk flow/part/scan.tcl \
+                       $(addprefix flow/top/,floorplan.tcl pins.tcl pdn.tcl pdn_post.tcl tracks.tcl rules.tcl image.tcl)
+TOP_PLACE_FILES     := $(addprefix flow/top/,place.tcl stitch.tcl report.tcl repair.tcl congestion.tcl) tools/top_repair.tcl
+TOP_ROUTE_FILES     := $(addprefix flow/top/,clock.tcl post_cts.tcl budgets.tcl route.tcl) tools/top_route.tcl
 
 include tools/top.mk
 
@@ -42,11 +49,13 @@ $(TOP_BUILD)/keys/%.key: top-recheck
 	@{ echo '$(TOP_KEY_SETTINGS)'; sha256sum $(filter-out top-recheck,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-TOP_KEY_SETTINGS = $(TOP_PART_LIB) $(TOP_PART_LEF) $(TOP_SYNTH_DONT_USE) $(TOP_LAYOUT_DONT_USE) $(TOP_THREADS)
+TOP_KEY_SETTINGS = $(TOP_PART_LIB) $(TOP_PART_FAST_LIB) $(TOP_PART_LEF) $(TOP_SYNTH_DONT_USE) $(TOP_LAYOUT_DONT_USE) $(TOP_THREADS)
 
 $(TOP_BUILD)/keys/synth.key: $(TOP_RTL) $(TOP_SDC) $(TOP_PART_LIB) tools/top.mk
-$(TOP_BUILD)/keys/floorplan.key: $(TOP_SYNTH_NETLIST) $(TOP_SDC) $(TOP_PART_LIB) $(TOP_PART_LEF) $(TOP_FLOW_FILES)
-$(TOP_BUILD)/keys/place.key: $(TOP_BUILD)/keys/floorplan.key
+$(TOP_BUILD)/keys/floorplan.key: $(TOP_SYNTH_NETLIST) $(TOP_SDC) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB) $(TOP_PART_LEF) \
+                                 $(TOP_PART_CLOCK) $(TOP_FLOORPLAN_FILES)
+$(TOP_BUILD)/keys/place.key: $(TOP_BUILD)/keys/floorplan.key $(TOP_PLACE_FILES)
+$(TOP_BUILD)/keys/route.key: $(TOP_BUILD)/keys/place.key $(TOP_ROUTE_FILES)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -69,9 +78,13 @@ TOP_LAYOUT = $(LAYOUT_FLOW) \
   WORK_HOME=$(abspath $(TOP_FLOW_HOME)) \
   TOP_NETLIST=$(abspath $(TOP_SYNTH_NETLIST)) \
   PART_LEF=$(abspath $(TOP_PART_LEF)) \
+  PART_GDS=$(abspath $(TOP_PART_GDS)) \
   PART_LIB="$(abspath $(TOP_PART_LIB))" \
+  PART_FAST_LIB="$(abspath $(TOP_PART_FAST_LIB))" \
+  PART_CLOCK_INSERTION=$$(cat $(TOP_PART_CLOCK)) \
   NUM_CORES=$(TOP_THREADS) \
   ROUTE_HOOK=$(TOP_ROUTE_HOOK) \
+  REPAIR_HOOK=$(TOP_REPAIR_HOOK) \
   DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)'
 
 TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -117,7 +130,7 @@ $(TOP_BUILD)/place/dsa_top.def: $(TOP_BUILD)/floorplan/dsa_top.def $(TOP_BUILD)/
 .PHONY: top-route
 top-route: $(TOP_BUILD)/route/dsa_top.def
 
-$(TOP_BUILD)/route/dsa_top.def: $(TOP_BUILD)/place/dsa_top.def
+$(TOP_BUILD)/route/dsa_top.def: $(TOP_BUILD)/place/dsa_top.def $(TOP_BUILD)/keys/route.key
 	@mkdir -p $(@D)
 	$(TOP_LAYOUT) do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts do-5_1_grt
 	cp $(TOP_LOGS)/4_1_cts.log $(@D)/clock_tree.log
@@ -126,4 +139,27 @@ $(TOP_BUILD)/route/dsa_top.def: $(TOP_BUILD)/place/dsa_top.def
 	  $(TOP_LAYOUT_SHELL) flow/top/congestion.tcl > $(@D)/congestion.log 2>&1
 	ODB_FILE=$(TOP_RESULTS)/5_1_grt.odb DEF_FILE=$@ $(WRITE_DEF)
 	LEFS="$(TOP_LEFS)" DEF=$(abspath $@) IMAGE=$(abspath $(TOP_BUILD))/route.png CELLS=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/top/image.tcl
+
+# ----------------------------------------------------------------------------
+# Detailed route, fill and stream
+# ----------------------------------------------------------------------------
+
+TOP_FINAL := $(TOP_BUILD)/final
+
+.PHONY: top-final
+top-final: $(TOP_FINAL)/dsa_top.def
+
+$(TOP_FINAL)/dsa_top.def: $(TOP_BUILD)/route/dsa_top.def $(TOP_PART_GDS)
+	@mkdir -p $(@D)
+	$(TOP_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -iE 'violations|elapsed' $(TOP_LOGS)/5_2_route.log > $(@D)/routed.txt
+	$(TOP_LAYOUT) do-finish
+	$(TOP_LAYOUT) do-gds
+	cp $(TOP_RESULTS)/6_final.odb $(@D)/dsa_top.odb
+	cp $(TOP_RESULTS)/6_final.gds $(@D)/dsa_top.gds
+	cp $(TOP_RESULTS)/6_final.v   $(@D)/dsa_top.v
+	ODB_FILE=$(TOP_RESULTS)/6_final.odb DEF_FILE=$@.new $(WRITE_DEF)
+	mv $@.new $@
+	LEFS="$(TOP_LEFS)" DEF=$(abspath $@) IMAGE=$(abspath $(TOP_BUILD))/final.png CELLS=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/top/image.tcl

@@ -34,13 +34,22 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib \
                          $(PART_LIB)
 
+# Repair sees the slow and the fast corner, each with the partition's view
+# of that corner
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib \
+                        $(PART_FAST_LIB)
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 
 # Derived and checked in floorplan.tcl
-export DIE_AREA  = 0 0 482.40 339.84
-export CORE_AREA = 0 0 482.40 339.84
+export DIE_AREA  = 0 0 500.40 339.84
+export CORE_AREA = 0 0 500.40 339.84
 
 # The platform sets MAKE_TRACKS unconditionally, so the make rules pass
 # tracks.tcl on the command line
@@ -53,6 +62,9 @@ export MACRO_PLACE_HALO  = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
+# Every flop becomes its scan twin by the partition's own swap script
+export POST_MACRO_PLACE_TCL = $(TOP_ROOT)/flow/part/scan.tcl
+
 export PDN_TCL      = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_post.tcl
 
@@ -64,7 +76,7 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_post.tcl
 export DONT_BUFFER_PORTS = 1
 
 export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/place.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/report.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/stitch.tcl
 export POST_RESIZE_TCL       = $(TOP_FLOW_DIR)/repair.tcl
 export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/clock.tcl
 
@@ -100,3 +112,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route.tcl
 # The route finishes with overflow where it has to, so that the congestion
 # map and the timing after it can be read
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# ----------------------------------------------------------------------------
+# Final layout
+# ----------------------------------------------------------------------------
+
+# The partition's stream is merged in; the staging and translation macros
+# have no layout in the kit
+export ADDITIONAL_GDS  = $(PART_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -23,11 +23,20 @@ set dbu   [$block getDbUnitsPerMicron]
 # A guide counts where it runs along a corridor across a cut through the
 # middle of each partition column. The plan holds each corridor to 60% of
 # its M4 and M6 tracks.
-set corridors {
-  south      0.0    11.52
-  horizontal 167.04 178.56
-}
-set cuts {115.2 299.52}
+set south_box [[[ord::get_db_block] findInst u_part0] getBBox]
+set north_box [[[ord::get_db_block] findInst u_part2] getBBox]
+set east_box  [[[ord::get_db_block] findInst u_part1] getBBox]
+set corridors [list \
+  south      0.0 [expr {[$south_box yMin] / 1000.0}] \
+  horizontal [expr {[$south_box yMax] / 1000.0}] [expr {[$north_box yMin] / 1000.0}]]
+set cuts [list [expr {([$south_box xMin] + [$south_box xMax]) / 2000.0}] \
+               [expr {([$east_box xMin] + [$east_box xMax]) / 2000.0}]]
+
+# The west strip is crossed vertically at the channel's middle by every
+# load/store beat and both west memory ports
+set strip_x   [$south_box xMin]
+set strip_cut [expr {([$south_box yMax] + [$north_box yMin]) / 2}]
+set strip_used {}
 
 set used {}
 set net ""
@@ -39,6 +48,9 @@ while {[gets $file line] >= 0} {
   }
   if {[llength $line] != 5} continue
   lassign $line x1 y1 x2 y2 layer
+  if {$layer in {M3 M5 M7} && $x2 <= $strip_x && $y1 < $strip_cut && $y2 > $strip_cut} {
+    dict set strip_used $layer $net 1
+  }
   if {$layer ni {M4 M6}} continue
   foreach cut $cuts {
     set cut_x [expr {round($cut * $dbu)}]
@@ -71,3 +83,15 @@ foreach {name low high} $corridors {
       $name $cut $wires $tracks [expr {100.0 * $wires / $tracks}]]
   }
 }
+
+set wires 0
+set tracks 0
+foreach layer {M3 M5 M7} {
+  if {[dict exists $strip_used $layer]} { incr wires [dict size [dict get $strip_used $layer]] }
+  set grid [$block findTrackGrid [$tech findLayer $layer]]
+  foreach x [$grid getGridX] {
+    if {$x < $strip_x} { incr tracks }
+  }
+}
+puts [format "west strip at y %6.2f um: %4d M3/M5/M7 wires on %4d tracks (%.0f%%)" \
+  [expr {$strip_cut / double($dbu)}] $wires $tracks [expr {100.0 * $wires / $tracks}]]

@@ -14,7 +14,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Die plan (um)
 # ----------------------------------------------------------------------------
 
-set west_strip   28.80
+set west_strip   43.20
 set part_width   172.80
 set part_height  155.52
 set channel      11.52
@@ -148,11 +148,15 @@ foreach inst [lreverse $staging] {
   set top_y [expr {$y - $staging_gap - $staging_height}]
 }
 
-# Translation macro flush with the west edge at the horizontal channel,
-# mirrored so that its pins face the strip's logic
+# Translation macro flush with the west edge just south of partition 0's
+# memory pins, mirrored so that its pins face the strip's logic. Every load
+# and store beat and both memory ports cross the strip at the channel, so
+# the macro keeps out of that span and leaves it all its layers.
 set channel_mid [expr {$south_y + $part_height + $channel / 2}]
+set memory_window 55.0
 set inst [lindex $translation 0]
-set y [on_m4_grid [expr {$channel_mid - 3.0}]]
+set macro_height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+set y [on_m4_grid [expr {$south_y + $part_height - $memory_window - $macro_height - 2.0}]]
 $inst setOrient MY
 $inst setLocation 0 [expr {round($y * $dbu)}]
 $inst setPlacementStatus FIRM
@@ -262,8 +266,11 @@ set halo 2.0
 set min_row 5.0
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 
+# The east column's rows stop one row short of the keep-out, whose edge
+# would otherwise carry the last row's rail with no strap to reach it
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 set row_boxes [concat \
-  [list [list 0 0 $west_x $die_height] [list $column_x 0 $die_width $keepout_y]] \
+  [list [list 0 0 $west_x $die_height] [list $column_x 0 $die_width [expr {$keepout_y - $row_height}]]] \
   $band_boxes]
 
 set keep_out_of {}
@@ -359,6 +366,10 @@ foreach {name span anchor direction patterns} $fences {
       if {[string match $pattern $inst_name]} {
         lappend members $inst
         set master [$inst getMaster]
+        # A flop is counted at the size of the scan twin that replaces it
+        if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive flavour]} {
+          set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+        }
         set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
         break
       }
@@ -398,6 +409,8 @@ foreach {name span anchor direction patterns} $fences {
   foreach inst $members {
     $group addInst $inst
   }
+  # Kept for the utilization report, since the fences are lifted later
+  odb::dbStringProperty_create $block fence_$name [format "%.3f %.3f %.3f %.3f" $x1 $y1 $x2 $y2]
   utl::info FLW 903 [format "Fence %s: %d cells, %.0f um2, rows %.0f um2 in %.2f-%.2f x %.2f-%.2f um (%.1f%%)." \
     $name [llength $members] $cell_area $rows $x1 $x2 $y1 $y2 [expr {100.0 * $cell_area / $rows}]]
 }

@@ -63,11 +63,13 @@ foreach quadrant {0 1 2 3} {
 # Edge groups
 # ----------------------------------------------------------------------------
 
-# West: load/store, control, resets and scan around the horizontal channel,
-# clear of the translation macro, two M4 tracks apart. East: the L1 links
-# on every M4 and M6 track just below the staging macros, which keeps them
-# beside the east fence. The scan chains of partitions 1 and 3, whose
-# pins face the east column, enter from the east as well.
+# West: the load/store data pins straddle the horizontal channel, the rest
+# of load/store below them and control, resets and scan above, two tracks
+# apart and clear of the translation macro. East: the L1 links on every M4
+# and M6 track just below the staging macros, which keeps them beside the
+# east fence. The scan chains of partitions 1 and 3, whose pins face the
+# east column, enter from the east as well, and so does the end of the top's
+# clk chain.
 set pitch_m4 0.048
 set pitch_m6 0.064
 set spacing [expr {2 * $pitch_m4}]
@@ -76,13 +78,19 @@ set east_chains {}
 foreach chain {4 5 6 7 12 13 14 15} {
   lappend east_chains "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"
 }
+# The top's clk chain ends in the east column
+lappend east_chains "scan_out\\\[16\\\]"
 set scan_names [port_names {scan_in* scan_out*}]
 set east_scan  [port_names $east_chains]
 set west_scan  [lmap name $scan_names { if {$name in $east_scan} continue; set name }]
 
-set west_names [concat \
-  [port_names {ls_req_*}] [port_names {ls_rsp_*}] [port_names {axi_*}] \
-  [port_names {rst_n aresetn scan_en}] $west_scan]
+set write_data [port_names {ls_req_wdata*}]
+set read_data  [port_names {ls_rsp_rdata*}]
+set west_below [lmap name [concat [port_names {ls_req_*}] [port_names {ls_rsp_*}]] {
+  if {$name in $write_data || $name in $read_data} continue
+  set name
+}]
+set west_above [concat [port_names {axi_*}] [port_names {rst_n aresetn scan_en}] $west_scan]
 set east_names [concat [port_names {l1_spill_*}] [port_names {l1_fill_*}] $east_scan]
 
 set blocked_west {}
@@ -113,9 +121,51 @@ proc edge_slots {count first step blocked} {
   return $slots
 }
 
-set west_span [expr {[llength $west_names] * $spacing + ([lindex $blocked_west 1] - [lindex $blocked_west 0])}]
-set west_first [on_track [expr {$channel_mid - $west_span / 2}] $pitch_m4]
-foreach name $west_names y [edge_slots [llength $west_names] $west_first $spacing $blocked_west] {
+# The grid's M6 straps (pdn.tcl) are pairs 0.672 um wide every 5.4 um from
+# y = 0.513 um, and M6 pins keep one track clear of them
+proc clear_of_m6_straps {y} {
+  set phase [expr {fmod($y - 0.513 + 54.0, 5.4)}]
+  expr {$phase > 0.672 + 0.080 && $phase < 5.4 - 0.080}
+}
+
+# Bit k of a beat meets bit k of both west partitions' memory ports, which
+# lie mirrored about the channel, so its pin alternates below and above the
+# channel in bit order. Write data is on M4 and read data on M6.
+set data_low  $channel_mid
+set data_high $channel_mid
+foreach {names layer pitch} [list $write_data M4 $pitch_m4 $read_data M6 $pitch_m6] {
+  set step [expr {2 * $pitch}]
+  set below [expr {$channel_mid - $step / 2}]
+  set above [expr {$channel_mid + $step / 2}]
+  set index 0
+  foreach name $names {
+    while 1 {
+      set y [on_track [expr {$index % 2 ? $above : $below}] $pitch]
+      if {$index % 2} {
+        set above [expr {$above + $step}]
+      } else {
+        set below [expr {$below - $step}]
+      }
+      if {$layer ne "M6" || [clear_of_m6_straps $y]} break
+    }
+    foreach {low high} $blocked_west {
+      if {$y >= $low && $y <= $high} { error "data pin $name at $y um meets the translation macro" }
+    }
+    place_pin -pin_name $name -layer $layer -location [list 0 $y] -force_to_die_boundary
+    set data_low  [expr {min($data_low, $y)}]
+    set data_high [expr {max($data_high, $y)}]
+    incr placed
+    incr index
+  }
+}
+
+set first [on_track [expr {$data_low - $spacing}] $pitch_m4]
+foreach name $west_below y [edge_slots [llength $west_below] $first -$spacing $blocked_west] {
+  place_pin -pin_name $name -layer M4 -location [list 0 $y] -force_to_die_boundary
+  incr placed
+}
+set first [on_track [expr {$data_high + $spacing}] $pitch_m4]
+foreach name $west_above y [edge_slots [llength $west_above] $first $spacing $blocked_west] {
   place_pin -pin_name $name -layer M4 -location [list 0 $y] -force_to_die_boundary
   incr placed
 }
@@ -127,7 +177,9 @@ foreach {layer pitch} [list M4 $pitch_m4 M6 $pitch_m6] {
   set y [on_track $east_top $pitch]
   while {$y > $east_top} { set y [expr {$y - $pitch}] }
   for {set index 0} {$index < [llength $east_names]} {incr index} {
-    lappend east_slots [list [expr {$y - $index * $pitch}] $layer]
+    set slot [expr {$y - $index * $pitch}]
+    if {$layer eq "M6" && ![clear_of_m6_straps $slot]} continue
+    lappend east_slots [list $slot $layer]
   }
 }
 set east_slots [lrange [lsort -real -decreasing -index 0 $east_slots] 0 [llength $east_names]-1]

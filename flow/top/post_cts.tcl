@@ -9,6 +9,7 @@ source [file join [file dirname [info script]] budgets.tcl]
 # aclk aligned with clk
 # ----------------------------------------------------------------------------
 
+# Two corners are loaded, so every arrival below is read at the slow one.
 # The aclk tree holds about 80 registers and comes out some 200 ps ahead of
 # the clk tree, while the control registers time aclk against clk without
 # groups. Buffers between the aclk port buffer and its tree bring the mean
@@ -19,11 +20,11 @@ set port_buffer [[lindex [[[$block findBTerm aclk] getNet] getITerms] 0] getInst
 set box [$port_buffer getBBox]
 set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMax] / 1000.0 + 1.0}]]
 
-set clk_arrival [mean_clock_arrival clk]
+set clk_arrival [mean_clock_arrival clk slow]
 set delays 0
-while {[mean_clock_arrival aclk] < $clk_arrival - 10} {
+while {[mean_clock_arrival aclk slow] < $clk_arrival - 10} {
   if {$delays == 30} {
-    utl::error FLW 940 "aclk still [expr {$clk_arrival - [mean_clock_arrival aclk]}] ps ahead of clk after 30 buffers."
+    utl::error FLW 940 "aclk still [expr {$clk_arrival - [mean_clock_arrival aclk slow]}] ps ahead of clk after 30 buffers."
   }
   set root [[$port_buffer findITerm Y] getNet]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$root getName] -location $location \
@@ -31,9 +32,49 @@ while {[mean_clock_arrival aclk] < $clk_arrival - 10} {
   incr delays
 }
 utl::info FLW 941 [format "aclk delayed by %d buffers: mean arrival %.1f ps, clk %.1f ps." \
-  $delays [mean_clock_arrival aclk] $clk_arrival]
+  $delays [mean_clock_arrival aclk slow] $clk_arrival]
 
-# The budgets follow the new aclk arrival
+# ----------------------------------------------------------------------------
+# Partition clock legs
+# ----------------------------------------------------------------------------
+
+# The partitions' clock pins sit at the channel crossing next to the clock
+# entry, so the tree reaches them far earlier than the top's registers in
+# the strips. Each pin gets delay buffers until its arrival plus the
+# partition's own mean insertion (PART_CLOCK_INSERTION, from the partition's
+# timing view run) lies within 10 ps of the top's mean arrival. That keeps
+# both levels' registers within the budget between levels, and the quadrant
+# ports' budgets, which count from the top's mean, meet the partitions.
+proc pin_arrival {pin_name} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin_name]]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    utl::error FLW 945 "No clk arrival at $pin_name: $text"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# The buffers go in the clock band at the height of the pin
+set part_insertion $::env(PART_CLOCK_INSERTION)
+set west_box [[$block findInst u_part0] getBBox]
+set east_box [[$block findInst u_part1] getBBox]
+set band_x [expr {([$west_box xMax] + [$east_box xMin]) / 2000.0}]
+foreach part {u_part0 u_part1 u_part2 u_part3} {
+  set pin_box [[[$block findInst $part] findITerm clk] getBBox]
+  set location [list $band_x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2000.0}]]
+  set delays 0
+  while {[pin_arrival $part/clk] + $part_insertion < $clk_arrival - 10} {
+    if {$delays == 30} {
+      utl::error FLW 943 "$part clock pin still early after 30 buffers."
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $part/clk] -location $location \
+      -buffer_name ${part}_clock_delay -net_name ${part}_clock_net
+    incr delays
+  }
+  utl::info FLW 944 [format "%s clock pin delayed by %d buffers: %.1f ps, registers about %.1f ps." \
+    $part $delays [pin_arrival $part/clk] [expr {[pin_arrival $part/clk] + $part_insertion}]]
+}
+
+# The budgets follow the new arrivals
 source [file join [file dirname [info script]] budgets.tcl]
 
 # ----------------------------------------------------------------------------

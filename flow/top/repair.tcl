@@ -8,6 +8,9 @@
 # fan-out as bare long wires. Setup is repaired here with ideal clocks,
 # ahead of legalization into the repeater band.
 
+# Settings of the layout tool's own repair live with the tool files
+source $::env(REPAIR_HOOK)
+
 estimate_parasitics -placement
 repair_timing_helper -setup
 

@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
 
 # Logic rows lie in the west strip and the east column, outside the bands
 set die [$block getDieArea]
-set west_edge [expr {round(28.80 * $dbu)}]
+set west_edge [[[$block findInst u_part0] getBBox] xMin]
 set east_edge [expr {[$die xMax] - round([$die dx] / 5.0)}]
 set row_area 0.0
 set logic_row_area 0.0
