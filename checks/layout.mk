@@ -12,7 +12,7 @@ PYTHON           ?= python3
 CHECK_PART_DB        ?= $(CHECK_BUILD)/dsa_part/final/dsa_part.odb
 CHECK_TOP_DB         ?= $(CHECK_BUILD)/dsa_top/final/dsa_top.odb
 CHECK_CONGESTION_LOG ?= $(CHECK_BUILD)/dsa_top/route/congestion.log
-CHECK_PART_SIGNOFF   ?= $(CHECK_BUILD)/signoff/dsa_part_full2/report.json
+CHECK_PART_SIGNOFF   ?= $(CHECK_BUILD)/signoff/dsa_part/report.json
 CHECK_TOP_SIGNOFF    ?= $(CHECK_BUILD)/signoff/dsa_top/report.json
 
 # ---- Limits ----------------------------------------------------------------

@@ -10,11 +10,11 @@ TIMING_KIT     := $(FLOW_HOME)/platforms/asap7
 # ---- Inputs ----------------------------------------------------------------
 
 # Each SPEF folder holds one file a corner (SS.spef, FF.spef). The
-# partition's come from its sign-off run, the top's from its extraction.
+# partition's and the top's come from their sign-off runs.
 TIMING_TOP_NETLIST   ?= $(BUILD)/dsa_top/final/dsa_top.v
-TIMING_TOP_SPEF_DIR  ?= $(BUILD)/dsa_top/final/parasitics
+TIMING_TOP_SPEF_DIR  ?= $(BUILD)/signoff/dsa_top/parasitics
 TIMING_PART_NETLIST  ?= $(BUILD)/dsa_part/final/dsa_part.v
-TIMING_PART_SPEF_DIR ?= $(BUILD)/signoff/dsa_part_full3/parasitics
+TIMING_PART_SPEF_DIR ?= $(BUILD)/signoff/dsa_part/parasitics
 
 TIMING_MODES   := func shift
 TIMING_CORNERS := SS FF

@@ -84,6 +84,44 @@ gds  = "build/dsa_part/final/dsa_part.gds"
 lib  = { slow = "build/dsa_part/views/dsa_part_SS.lib", typical = "build/dsa_part/views/dsa_part_TT.lib", fast = "build/dsa_part/views/dsa_part_FF.lib" }
 
 # ----------------------------------------------------------------------------
+# Power: feed points on the M9 straps, every 50 um along each rail's straps
+# ----------------------------------------------------------------------------
+
+[power]
+sources.VDD = [
+    ["M9", 37.5, 20.0], ["M9", 37.5, 70.0], ["M9", 37.5, 120.0], ["M9", 37.5, 170.0], ["M9", 37.5, 220.0],
+    ["M9", 37.5, 270.0], ["M9", 37.5, 320.0], ["M9", 87.5, 20.0], ["M9", 87.5, 70.0], ["M9", 87.5, 120.0],
+    ["M9", 87.5, 170.0], ["M9", 87.5, 220.0], ["M9", 87.5, 270.0], ["M9", 87.5, 320.0], ["M9", 137.5, 20.0],
+    ["M9", 137.5, 70.0], ["M9", 137.5, 120.0], ["M9", 137.5, 170.0], ["M9", 137.5, 220.0], ["M9", 137.5, 270.0],
+    ["M9", 137.5, 320.0], ["M9", 187.5, 20.0], ["M9", 187.5, 70.0], ["M9", 187.5, 120.0], ["M9", 187.5, 170.0],
+    ["M9", 187.5, 220.0], ["M9", 187.5, 270.0], ["M9", 187.5, 320.0], ["M9", 237.5, 20.0], ["M9", 237.5, 70.0],
+    ["M9", 237.5, 120.0], ["M9", 237.5, 170.0], ["M9", 237.5, 220.0], ["M9", 237.5, 270.0], ["M9", 237.5, 320.0],
+    ["M9", 287.5, 20.0], ["M9", 287.5, 70.0], ["M9", 287.5, 120.0], ["M9", 287.5, 170.0], ["M9", 287.5, 220.0],
+    ["M9", 287.5, 270.0], ["M9", 287.5, 320.0], ["M9", 337.5, 20.0], ["M9", 337.5, 70.0], ["M9", 337.5, 120.0],
+    ["M9", 337.5, 170.0], ["M9", 337.5, 220.0], ["M9", 337.5, 270.0], ["M9", 337.5, 320.0], ["M9", 387.5, 20.0],
+    ["M9", 387.5, 70.0], ["M9", 387.5, 120.0], ["M9", 387.5, 170.0], ["M9", 387.5, 220.0], ["M9", 387.5, 270.0],
+    ["M9", 387.5, 320.0], ["M9", 437.5, 20.0], ["M9", 437.5, 70.0], ["M9", 437.5, 120.0], ["M9", 437.5, 170.0],
+    ["M9", 437.5, 220.0], ["M9", 437.5, 270.0], ["M9", 437.5, 320.0], ["M9", 487.5, 20.0], ["M9", 487.5, 70.0],
+    ["M9", 487.5, 120.0], ["M9", 487.5, 170.0], ["M9", 487.5, 220.0], ["M9", 487.5, 270.0], ["M9", 487.5, 320.0],
+]
+sources.VSS = [
+    ["M9", 12.5, 20.0], ["M9", 12.5, 70.0], ["M9", 12.5, 120.0], ["M9", 12.5, 170.0], ["M9", 12.5, 220.0],
+    ["M9", 12.5, 270.0], ["M9", 12.5, 320.0], ["M9", 62.5, 20.0], ["M9", 62.5, 70.0], ["M9", 62.5, 120.0],
+    ["M9", 62.5, 170.0], ["M9", 62.5, 220.0], ["M9", 62.5, 270.0], ["M9", 62.5, 320.0], ["M9", 112.5, 20.0],
+    ["M9", 112.5, 70.0], ["M9", 112.5, 120.0], ["M9", 112.5, 170.0], ["M9", 112.5, 220.0], ["M9", 112.5, 270.0],
+    ["M9", 112.5, 320.0], ["M9", 162.5, 20.0], ["M9", 162.5, 70.0], ["M9", 162.5, 120.0], ["M9", 162.5, 170.0],
+    ["M9", 162.5, 220.0], ["M9", 162.5, 270.0], ["M9", 162.5, 320.0], ["M9", 212.5, 20.0], ["M9", 212.5, 70.0],
+    ["M9", 212.5, 120.0], ["M9", 212.5, 170.0], ["M9", 212.5, 220.0], ["M9", 212.5, 270.0], ["M9", 212.5, 320.0],
+    ["M9", 262.5, 20.0], ["M9", 262.5, 70.0], ["M9", 262.5, 120.0], ["M9", 262.5, 170.0], ["M9", 262.5, 220.0],
+    ["M9", 262.5, 270.0], ["M9", 262.5, 320.0], ["M9", 312.5, 20.0], ["M9", 312.5, 70.0], ["M9", 312.5, 120.0],
+    ["M9", 312.5, 170.0], ["M9", 312.5, 220.0], ["M9", 312.5, 270.0], ["M9", 312.5, 320.0], ["M9", 362.5, 20.0],
+    ["M9", 362.5, 70.0], ["M9", 362.5, 120.0], ["M9", 362.5, 170.0], ["M9", 362.5, 220.0], ["M9", 362.5, 270.0],
+    ["M9", 362.5, 320.0], ["M9", 412.5, 20.0], ["M9", 412.5, 70.0], ["M9", 412.5, 120.0], ["M9", 412.5, 170.0],
+    ["M9", 412.5, 220.0], ["M9", 412.5, 270.0], ["M9", 412.5, 320.0], ["M9", 462.5, 20.0], ["M9", 462.5, 70.0],
+    ["M9", 462.5, 120.0], ["M9", 462.5, 170.0], ["M9", 462.5, 220.0], ["M9", 462.5, 270.0], ["M9", 462.5, 320.0],
+]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
