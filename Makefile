@@ -24,25 +24,30 @@ include checks/timing.mk
 # Entry points
 # ----------------------------------------------------------------------------
 
-.PHONY: help test bench early floorplan-check
+.PHONY: help test bench early floorplan-check reset-check signoff own-checks
 
 help:
-	@echo "make test       continuous-integration checks (bench and mutants, partition placement, equivalence, early sign-off)"
+	@echo "make test       continuous-integration checks (bench, coverage and mutants, reset check, partition placement,"
+	@echo "                equivalence, early sign-off)"
 	@echo "make model      protocol model checking"
 	@echo "make sim        every bench run of both levels in the four-state simulator"
-	@echo "make signoff    every level from a clean checkout to GDS, then the sign-off command"
+	@echo "make signoff    every level from a clean checkout to GDS, then the sign-off command and the own checks"
+	@echo "make own-checks the project's own sign-off scripts on the built levels"
 
-test: bench part-place part-equivalence early floorplan-check
+test: bench reset-check part-place part-equivalence early floorplan-check
 
 floorplan-check: part-check
 
 # ----------------------------------------------------------------------------
-# Function: design, bench and mutants at both levels
+# Function: design, bench, coverage and mutants at both levels
 # ----------------------------------------------------------------------------
 
 bench:
-	$(SIGNOFF) run signoff/dsa_part.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_part_bench
-	$(SIGNOFF) run signoff/dsa_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top_bench
+	$(SIGNOFF) run signoff/dsa_part.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_part_bench
+	$(SIGNOFF) run signoff/dsa_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top_bench
+
+# Four-state reset check on the RTL of both levels
+reset-check: check-reset-rtl-part check-reset-rtl-top
 
 # ----------------------------------------------------------------------------
 # Early sign-off of constraints and taps
@@ -54,3 +59,30 @@ early: part-place
 	$(MAKE) --no-print-directory top-synth TOP_PART_LIB=
 	$(SIGNOFF) run signoff/dsa_part.toml --early $(PART_PLACED_DEF) --out $(BUILD)/signoff/ci_part_early
 	$(SIGNOFF) run signoff/dsa_top.toml --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/signoff/ci_top_early
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------------
+
+# Every level is built to GDS, then the sign-off command runs on each, one at
+# a time, and then the project's own scripts. Each step runs even when an
+# earlier one failed, and the target fails if any did.
+OWN_CHECKS := check-scan check-reset check-utilization check-slvt check-corridors \
+              check-ir-sum check-rules check-flat-timing check-hierarchy-clock
+
+signoff: part-views
+	$(MAKE) --no-print-directory top-final
+	failed=; \
+	$(SIGNOFF) run signoff/dsa_part.toml || failed="$$failed dsa_part"; \
+	$(SIGNOFF) run signoff/dsa_top.toml || failed="$$failed dsa_top"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+own-checks:
+	failed=; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
