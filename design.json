@@ -63,9 +63,10 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 25,
     "plusargs": [
       "+test=workload",
+      "+test=exact_load",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",

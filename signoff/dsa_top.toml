@@ -141,3 +141,22 @@ input_ns  = [0.0, 0.45]
 output_ns = [0.0, 0.40]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions of the top bench
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "dsa_part_control"
+text   = ["default: begin"]
+reason = "the command phase is reset to a listed code and only ever loaded with listed codes, so codes 6 and 7 never occur"
+
+[[coverage.exclude]]
+module = "dsa_spill"
+text   = ["if (sp_write_ok) begin"]
+reason = "sp_write_ok is high in every cycle of the two copy-write states, so the engine never waits in them"
+
+[[coverage.exclude]]
+module = "dsa_csr"
+text   = ["end else if (!err_valid && lerr_r) begin"]
+reason = "a load/store error alone needs a translation owner mismatch, and every entry made resident was written with its own vpage, so only a macro fault gives one"

@@ -350,6 +350,8 @@ module dsa_top_tb;
   int            request_tag [4];
   result_item_t  result_queue [4][$];
   bit            result_shown [4];
+  int            last_result_warp [4];
+  int            last_result_register [4];
   release_item_t release_queue [4][$];
   bit            release_shown [4];
   int            release_accept_cycle [4];
@@ -515,6 +517,8 @@ module dsa_top_tb;
       model.write_result(quadrant, result.warp, result.register_index, result.half, result.mask,
                          result.data, cycle);
       result_shown[quadrant] = 0;
+      last_result_warp[quadrant]     = result.warp;
+      last_result_register[quadrant] = result.register_index;
       if (first_result_accept[quadrant] < 0)
         first_result_accept[quadrant] = cycle;
       if (result.instruction >= 0 && result.half) begin
@@ -615,7 +619,9 @@ module dsa_top_tb;
           if (item.retries > 2000) begin
             fail($sformatf("cycle %0d: load/store access to vpage %0d retried 2000 times", cycle, item.vpage));
             ls_vpage_busy[item.vpage]--;
-          end else
+          end else if (item.mode & MODE_ANY)
+            ls_vpage_busy[item.vpage]--;
+          else
             ls_queue.push_back(item);
         end else begin
           fail($sformatf("cycle %0d: load/store status %b", cycle, ls_rsp_status));
@@ -730,6 +736,7 @@ module dsa_top_tb;
         read_slots[quadrant][tag].busy = 0;
       request_shown[quadrant]   = 0;
       result_shown[quadrant]    = 0;
+      last_result_warp[quadrant] = -1;
       release_shown[quadrant]   = 0;
       release_waiting[quadrant] = 0;
     end
@@ -1150,6 +1157,15 @@ module dsa_top_tb;
     end
   endtask
 
+  // Results looked up in order, so a read of the last one answered OK means every earlier fault is served
+  task automatic settle_results();
+    wait_quiet();
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      if (last_result_warp[quadrant] >= 0 && last_result_warp[quadrant] < SLOTS_SURELY_OUT)
+        read_register(quadrant, last_result_warp[quadrant], last_result_register[quadrant]);
+    wait_quiet();
+  endtask
+
   // Load/store accesses answered, other traffic may go on
   task automatic wait_ls_done();
     int start;
@@ -1334,8 +1350,29 @@ module dsa_top_tb;
     wait_quiet();
   endtask
 
-  task automatic test_workload();
+  // Sustained two-source instructions on warps 0 to 2 of every quadrant
+  task automatic measure_throughput();
     int figure;
+    window_start = cycle + 300;
+    window_end   = window_start + 3000;
+    fork
+      issue_instructions(0);
+      issue_instructions(1);
+      issue_instructions(2);
+      issue_instructions(3);
+    join
+    wait_quiet();
+    figure = slowest_window_count() * 1000 / (window_end - window_start);
+    $display("FIGURE instr_per_kcycle %0d", figure);
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      $display("quadrant %0d: %0d instructions, %0d request stalls, %0d result stalls, %0d idle cycles in %0d",
+               quadrant, window_count[quadrant], request_stalls[quadrant], result_stalls[quadrant],
+               idle_cycles[quadrant], window_end - window_start);
+    if (figure < 330)
+      fail($sformatf("slowest quadrant completed %0d instructions per 1000 cycles, below 330", figure));
+  endtask
+
+  task automatic test_workload();
 
     // Uncontended latency on unmapped pages
     uncontended_reads(0, 0);
@@ -1363,30 +1400,62 @@ module dsa_top_tb;
     // Uncontended latency on resident pages
     uncontended_reads(1, 2);
 
-    // Sustained two-source instructions
-    window_start = cycle + 300;
-    window_end   = window_start + 3000;
-    fork
-      issue_instructions(0);
-      issue_instructions(1);
-      issue_instructions(2);
-      issue_instructions(3);
-    join
-    wait_quiet();
-    figure = slowest_window_count() * 1000 / (window_end - window_start);
-    $display("FIGURE instr_per_kcycle %0d", figure);
-    for (int quadrant = 0; quadrant < 4; quadrant++)
-      $display("quadrant %0d: %0d instructions, %0d request stalls, %0d result stalls, %0d idle cycles in %0d",
-               quadrant, window_count[quadrant], request_stalls[quadrant], result_stalls[quadrant],
-               idle_cycles[quadrant], window_end - window_start);
-    if (figure < 330)
-      fail($sformatf("slowest quadrant completed %0d instructions per 1000 cycles, below 330", figure));
+    measure_throughput();
 
     // Nothing spilled, every page in use
     if (l1.spill_messages != 0)
       fail($sformatf("%0d pages spilled under a load that fits the pool", l1.spill_messages));
     read_back_all(MODE_STRICT);
     check_free_pages();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Exact load: 32 threadgroup pages and 24 register pages per quadrant
+  // --------------------------------------------------------------------------
+
+  task automatic expect_free_everywhere(int pages, string when);
+    for (int part = 0; part < 4; part++)
+      csr_expect(ADDR_FREE_PAGES + 12'(4 * part), pages, $sformatf("FREE_PAGES_%0d %s", part, when));
+  endtask
+
+  task automatic test_exact_load();
+
+    // Threadgroup pages back to back, spread evenly by most free pages
+    for (int vpage = 0; vpage < 32; vpage++)
+      ls_access(1, vpage, 0, 16'hFFFF, random_half());
+    wait_ls_done();
+    expect_free_everywhere(24, "after 32 threadgroup pages");
+
+    // Register pages while the threadgroup pages are written in full
+    fork
+      for (int warp = 0; warp < 3; warp++)
+        for (int vpage = 0; vpage < 8; vpage++)
+          for (int quadrant = 0; quadrant < 4; quadrant++)
+            write_full_register(quadrant, warp, vpage * 8);
+      for (int vpage = 0; vpage < 32; vpage++)
+        for (int beat = 1; beat < 16; beat++)
+          ls_access(1, vpage, beat, random_mask(), random_half());
+    join
+    settle_results();
+    expect_free_everywhere(0, "with the pool exactly full");
+    check_free_pages();
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      for (int warp = 0; warp < 3; warp++)
+        for (int register_index = 0; register_index < 64; register_index++)
+          if (register_index % 8 != 0)
+            write_full_register(quadrant, warp, register_index);
+    wait_quiet();
+
+    measure_throughput();
+
+    // No page left its partition
+    read_back_all(MODE_STRICT);
+    if (l1.spill_messages != 0 || l1.fill_requests != 0)
+      fail($sformatf("%0d spills and %0d fills under the exact load", l1.spill_messages, l1.fill_requests));
+    csr_expect(ADDR_CNT_SPILL, 0, "CNT_SPILL under the exact load");
+    csr_expect(ADDR_CNT_FILL, 0, "CNT_FILL under the exact load");
+    expect_free_everywhere(0, "after the exact load");
     check_counters();
   endtask
 
@@ -2155,6 +2224,15 @@ module dsa_top_tb;
     wait_quiet();
     check_free_pages();
     check_counters();
+
+    // A release that arrives while its page is being cleared waits for the clear
+    ls_access(1, 8, 0, 16'hFFFF, random_half(), MODE_ANY);
+    wait_ls_done();
+    tg_release(8);
+    ls_access(0, 8, 0, 16'h0, '0);
+    wait_quiet();
+    check_free_pages();
+    check_counters();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2169,13 +2247,133 @@ module dsa_top_tb;
     return -1;
   endfunction
 
+  // Read of a spilled page, then its release, which must wait for the fill
+  task automatic release_during_fill(int quadrant, int key, int ls_vpage);
+    int warp;
+    int vpage;
+    int fills_before;
+    int accept;
+    bit streaming;
+    warp  = key[11:7];
+    vpage = key[6:1];
+    l1.serve_delay = 150;
+    fills_before = l1.fill_pages_sent;
+    streaming = ls_vpage >= 0;
+    read_register(quadrant, warp, vpage * 8, MODE_ANY);
+    fork
+      begin
+        wait_cycles(30);
+        release_vpages(quadrant, warp, 16'(1 << vpage));
+        while (release_queue[quadrant].size() > 0)
+          wait_cycles(1);
+        accept = cycle;
+        while (q_rel_ready[quadrant] !== 1'b1)
+          wait_cycles(1);
+        streaming = 0;
+      end
+
+      // Load/store reads meet the spill copy and the fill at the partition's memory port
+      while (streaming) begin
+        if (ls_queue.size() < 2)
+          ls_access(0, ls_vpage, random_below(16), 16'h0, '0);
+        wait_cycles(1);
+      end
+    join
+    if (l1.fill_pages_sent == fills_before)
+      fail($sformatf("release accepted at %0d acted at %0d before its page had filled", accept, cycle));
+    l1.serve_delay = 2;
+    wait_quiet();
+    read_register(quadrant, warp, vpage * 8, MODE_STRICT);
+    wait_quiet();
+  endtask
+
+  // Every map entry of every partition, two warp slots filling each partition at a time
+  task automatic sweep_map_entries();
+    int spills_before;
+    int warp;
+    spills_before = l1.spill_messages;
+
+    // The warp written second takes pages 16 to 31, and both use the same rows
+    for (int first_warp = 0; first_warp < SLOTS_SURELY_VALID; first_warp += 2) begin
+      for (int order = 0; order < 2; order++) begin
+        warp = first_warp + ((first_warp / 2) % 2 == 0 ? 1 - order : order);
+        for (int vpage = 0; vpage < 16; vpage++)
+          for (int quadrant = 0; quadrant < 4; quadrant++)
+            write_full_register(quadrant, warp, vpage * 8 + (first_warp / 2 + vpage) % 8);
+      end
+      settle_results();
+      check_free_pages();
+      for (warp = first_warp; warp < first_warp + 2; warp++)
+        for (int vpage = 0; vpage < 16; vpage++)
+          for (int quadrant = 0; quadrant < 4; quadrant++)
+            read_register(quadrant, warp, vpage * 8 + (first_warp / 2 + vpage) % 8, MODE_STRICT);
+      wait_quiet();
+      for (int quadrant = 0; quadrant < 4; quadrant++) begin
+        release_vpages(quadrant, first_warp, 16'hFFFF);
+        release_vpages(quadrant, first_warp + 1, 16'hFFFF);
+      end
+      wait_quiet();
+      check_free_pages();
+      for (warp = first_warp; warp < first_warp + 2; warp++)
+        for (int vpage = 0; vpage < 16; vpage++)
+          for (int quadrant = 0; quadrant < 4; quadrant++)
+            read_register(quadrant, warp, vpage * 8 + (first_warp / 2 + vpage + 1) % 8, MODE_STRICT);
+      wait_quiet();
+    end
+    if (l1.spill_messages != spills_before)
+      fail($sformatf("%0d pages spilled while every partition held exactly 32 register pages",
+                     l1.spill_messages - spills_before));
+  endtask
+
   task automatic test_pool();
+    int          spills_before;
     int          key;
     int          warp;
     int          vpage;
-    int          fills_before;
-    int          accept;
     int          quadrant;
+
+    sweep_map_entries();
+
+    // Quadrant 1 over-full, with a threadgroup page in partition 1 waiting for its first access
+    for (quadrant = 0; quadrant < 4; quadrant++)
+      if (quadrant != 1)
+        write_full_register(quadrant, 0, 0);
+    settle_results();
+    ls_access(1, 9, 0, 16'hFFFF, random_half(), MODE_ANY);
+    wait_ls_done();
+    wait_cycles(100);
+    // The write was answered RETRY and not replayed, so the model maps the page here
+    model.ls_write(9, 0, 16'h0, '0);
+    check_free_pages();
+    write_full_register(1, 3, 15 * 8);
+    for (vpage = 0; vpage < 16; vpage++)
+      write_full_register(1, 4, vpage * 8);
+    for (vpage = 0; vpage < 14; vpage++)
+      write_full_register(1, 5, vpage * 8);
+    settle_results();
+    check_free_pages();
+    spills_before = l1.spill_messages;
+    write_full_register(1, 5, 14 * 8);
+    settle_results();
+    while (l1.spill_messages == spills_before && cycle < watchdog_cycles)
+      wait_cycles(1);
+    wait_quiet();
+
+    // Release while the page fills, with load/store reads to partition 1 meanwhile
+    key = spilled_register_page(1);
+    $display("cycle %0d: quadrant 1 spilled page %h", cycle, l1.message_key);
+    if (key < 0)
+      fail("no spilled register page of quadrant 1 to fill");
+    else
+      release_during_fill(1, key, 9);
+    read_back_all();
+    for (quadrant = 0; quadrant < 4; quadrant++)
+      for (warp = 0; warp < 6; warp++)
+        release_vpages(quadrant, warp, 16'hFFFF);
+    wait_quiet();
+    tg_release(9);
+    check_free_pages();
+    check_counters();
 
     // Released page comes back cleared
     for (int register_index = 0; register_index < 8; register_index++)
@@ -2218,26 +2416,8 @@ module dsa_top_tb;
     end
     if (key < 0)
       fail("no spilled register page of quadrants 0 and 2 to fill");
-    else begin
-      warp  = key[11:7];
-      vpage = key[6:1];
-      l1.serve_delay = 150;
-      fills_before = l1.fill_pages_sent;
-      read_register(quadrant, warp, vpage * 8, MODE_ANY);
-      wait_cycles(30);
-      release_vpages(quadrant, warp, 16'(1 << vpage));
-      while (release_queue[quadrant].size() > 0)
-        wait_cycles(1);
-      accept = cycle;
-      while (q_rel_ready[quadrant] !== 1'b1)
-        wait_cycles(1);
-      if (l1.fill_pages_sent == fills_before)
-        fail($sformatf("release accepted at %0d acted at %0d before its page had filled", accept, cycle));
-      l1.serve_delay = 2;
-      wait_quiet();
-      read_register(quadrant, warp, vpage * 8, MODE_STRICT);
-      wait_quiet();
-    end
+    else
+      release_during_fill(quadrant, key, -1);
 
     read_back_all();
     check_counters();
@@ -2390,6 +2570,38 @@ module dsa_top_tb;
 
   task automatic test_fills();
     int spills_before;
+    int key;
+
+    // Fill requests from three partitions at once with one request credit
+    l1.data_depth     = 8;
+    l1.request_depth  = 1;
+    l1.drain_interval = 1;
+    l1.serve_delay    = 40;
+    core_reset(16);
+    wait_core_ready();
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      fill_partition(quadrant, 2);
+    wait_quiet();
+    spills_before = l1.spill_messages;
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      write_full_register(quadrant, 2, 0);
+    settle_results();
+    while (l1.spill_messages < spills_before + 4 && cycle < watchdog_cycles)
+      wait_cycles(1);
+    wait_quiet();
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      release_vpages(quadrant, 2, 16'h0001);
+    wait_quiet();
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      key = spilled_register_page(quadrant);
+      if (key < 0)
+        fail($sformatf("no spilled register page of quadrant %0d to fill", quadrant));
+      else
+        read_register(quadrant, int'(key[11:7]), int'(key[6:1]) * 8);
+    end
+    wait_quiet(60000);
+    read_back_all();
+    check_counters();
 
     // Four concurrent fills in every partition with one credit of each kind
     l1.data_depth     = 1;
@@ -2515,6 +2727,7 @@ module dsa_top_tb;
     power_on_reset();
     case (test_name)
       "workload":    test_workload();
+      "exact_load":  test_exact_load();
       "random":      test_random();
       "reset_core":  test_reset_core();
       "reset_axi":   test_reset_axi();
