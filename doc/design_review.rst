@@ -57,8 +57,9 @@ covers it.
      - Medium
      - Threadgroup and tile pages go to the partition with the most free
        pages, ties to 0 and 2.
-     - open: the top bench's pool run fills every threadgroup and tile page
-       but does not hold the exact load of the finding or check for no spill
+     - run: top bench exact_load (32 threadgroup pages and 24 register pages
+       per quadrant, 8 threadgroup pages in each partition, no spill or fill,
+       333 instructions per 1,000 cycles): passes
    * - R5
      - A one-cycle ``clk`` error pulse is missed by an ``aclk`` counter, and
        an AXI write strobe acts twice in ``clk``.
@@ -100,7 +101,8 @@ covers it.
        ready and credit comes from a reset-done flop.
      - run: top bench reset_core, reset_axi, reset_min, reset_cross and
        partition bench reset_traffic, reset_min, in both simulators; the
-       four-state reset script is open
+       four-state reset check on the RTL and the routed netlists of both
+       levels: passes
    * - R10
      - Pins of mirrored partitions fall half a pitch off the top's M4 to M7
        tracks.
@@ -108,29 +110,32 @@ covers it.
      - Both levels use half-pitch track offsets, and a script holds every
        pin centre to a top track.
      - run: partition floorplan check in CI, top floorplan script (pins on
-       the top's tracks)
+       the top's tracks); the top routed with all four mirrored copies and
+       0 router violations (top-route-2): passes
    * - R11
      - Unrelated port clocks, clocks entering on two edges, ICGs with the
        test pin held at 1 and a top chain mixing clocks fail sign-off.
      - Medium
      - Related clocks, clock entry on the south edge, ``scan_en`` left free
        in the flow, top chains split by clock.
-     - run: partition whole sign-off in both modes; open for the top
+     - run: whole sign-off of both levels in both modes (top-signoff-1):
+       crossings and shift-mode hold at FF pass at both levels
    * - R12
      - The west strip came out at 8.96 um, narrower than the 14.63 um
        translation macro.
      - High
      - A 20.16 um strip, giving a 450.0 um by 316.8 um die.
-     - superseded: the strip is now 28.80 um (third review); top placement
-       runs top-place-1 and top-place-2
+     - superseded: the strip is now 43.20 um (fourth review); runs
+       top-route-1 and top-route-2
    * - R13
      - The horizontal channel had about 420 M4 and M6 tracks for 540 to 610
        wires.
      - High
      - A second 11.52 um corridor along the south edge, 128-bit crossing
        link each way, at most 60% of the tracks in each.
-     - run: top-place-2 global route, 59% of the horizontal channel's
-       tracks; open until the top is routed
+     - run: corridor script on the routed top (top-route-2): south
+       corridor 3%, horizontal channel 61% and 63% of its tracks, over the
+       60% plan (open)
    * - R14
      - SRAM hold buffers add about 25,000 cells after synthesis, so a count
        taken there sets ``WARP_SLOTS`` too high.
@@ -150,8 +155,9 @@ covers it.
      - Medium
      - ``aclk`` enters beside ``clk`` and is balanced to the same 600 ps
        insertion delay.
-     - open: flat timing and the hierarchy skew script wait for the routed
-       top
+     - run: flat timing on the routed top (top-route-2): every aclk-clk
+       hold path meets at FF (worst 25.5 ps); the hierarchy clock script's
+       figures are in runs/top-signoff-1
 
 Second review
 =============

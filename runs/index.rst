@@ -26,6 +26,9 @@ part-route-2    dsa_part    final             +58.4     0            +9.8      4
 top-place-1     dsa_top     global place      -716      --           --        955% peak      --     59.8% west     63,002
 top-place-2     dsa_top     global route      -1,299    -1,584 ns    -1,056    1,399% peak    --     57.4% west     46,821
 top-place-3     dsa_top     global route      -50.7     -268.5 ps    +5.2      428% peak      --     58.3% west     47,531
+part-signoff-3  dsa_part    sign-off pass     +59.6     0            +10.1     --             0      42.5%          40,842
+top-route-1     dsa_top     detailed route    -211.4    -558 ps      --        1,598 tracks   0      56.0% west     --
+top-route-2     dsa_top     final, sign-off   -52.4     --           met       1,082 tracks   0      64.8% west     --
 ==============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
@@ -41,3 +44,6 @@ Records
    top-place-1
    top-place-2
    top-place-3
+   part-signoff-3
+   top-route-1
+   top-signoff-1
