@@ -17,7 +17,7 @@ PART_SDC     := constraints/dsa_part.sdc
 PART_CONFIG  := flow/part/config.mk
 PART_FLOORPLAN_FILES := $(addprefix flow/part/,config.mk tracks.tcl floorplan.tcl pins.tcl \
                           pdn.tcl rules.tcl scan.tcl check_floorplan.tcl)
-PART_PLACE_FILES     := $(addprefix flow/part/,stitch.tcl repair.tcl report_place.tcl check_scan.tcl)
+PART_PLACE_FILES     := $(addprefix flow/part/,stitch.tcl ports.tcl repair.tcl report_place.tcl check_scan.tcl)
 PART_CTS_FILES       := $(addprefix flow/part/,pre_cts.tcl post_cts.tcl report_timing.tcl)
 PART_ROUTE_FILES     := $(addprefix flow/part/,pre_route.tcl check_clock.tcl)
 PART_VIEWS_FILES     := $(addprefix flow/part/,views.tcl)

@@ -66,6 +66,10 @@ export PLACE_DENSITY          = 0.55
 export POST_GLOBAL_PLACE_TCL  = $(PART_SCRIPTS)/stitch.tcl
 export POST_RESIZE_TCL        = $(PART_SCRIPTS)/repair.tcl
 export SETUP_SLACK_MARGIN     = 20
+
+# Timing repair may otherwise take out a port buffer and leave the pin on
+# the inner wire
+export SKIP_BUFFER_REMOVAL    = 1
 export PRE_DETAIL_PLACE_TCL   = $(PART_SCRIPTS)/rules.tcl
 
 # ---- Clock tree -------------------------------------------------------------

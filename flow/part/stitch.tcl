@@ -83,3 +83,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
     utl::info FLW 913 "Scan chain $chain: [expr {$last - $first + 1}] flops."
 }
+
+# ---- Port buffers ----------------------------------------------------------
+
+source [file join [file dirname [info script]] ports.tcl]
