@@ -17,20 +17,16 @@ TOP_SYNTH_LIBS := $(foreach vt,RVT LVT, \
                   $(TOP_LIB_DIR)/fakeram7_64x28.lib \
                   $(TOP_PART_LIB)
 
-# The west and east groups stay modules, so that their cells carry the
-# instance names by which the floorplan fences them; registers keep their source
-# names for the sign-off register checks. The partition is a black box,
-# timed by its Liberty view where one is given.
+# The west and east groups stay modules, and the partition is a black box;
+# tools/top_synth.tcl gives the reasons
 TOP_KEPT_MODULES := dsa_west dsa_east dsa_reset_pipe
 
-TOP_SYNTHESIZE = $(GATESYN) --top dsa_top \
-  $(addprefix --lib ,$(TOP_SYNTH_LIBS)) \
-  --threads $(TOP_THREADS) \
-  $(foreach cell,$(TOP_SYNTH_DONT_USE),--dont-use '$(cell)') \
-  --sdc $(TOP_SDC) --sdc-dir /opt/signoff \
-  --same-polarity --registers keep \
-  $(addprefix --keep ,$(TOP_KEPT_MODULES)) --blackbox dsa_part \
-  -o $@ $(TOP_RTL)
+TOP_SYNTHESIZE = SYNTH_LIBRARIES="$(filter-out %fakeram7_64x256.lib %fakeram7_64x28.lib $(TOP_PART_LIB),$(TOP_SYNTH_LIBS))" \
+  SYNTH_MACRO_LIBRARIES="$(filter %fakeram7_64x256.lib %fakeram7_64x28.lib $(TOP_PART_LIB),$(TOP_SYNTH_LIBS))" \
+  SYNTH_DONT_USE="$(TOP_SYNTH_DONT_USE)" \
+  SYNTH_KEPT_MODULES="$(TOP_KEPT_MODULES)" \
+  SYNTH_THREADS=$(TOP_THREADS) \
+  $(GATESYN) tools/top_synth.tcl $@ $(TOP_SDC) $(TOP_RTL)
 
 # The layout tool run alone, for the top's report scripts
 TOP_LAYOUT_SHELL = $(LAYPNR) -exit
