@@ -29,16 +29,22 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
     utl::error FLW 914 "Scan port $name is not stitched."
   }
+  # The port keeps a net of its own name, since the netlist writes a net
+  # named as a port as that port.
   set buffer [odb::dbInst_create $block [$library findMaster BUFx4_ASAP7_75t_R] "scan_port_buffer_$scan_buffers"]
-  set port_net [odb::dbNet_create $block "scan_port_net_$scan_buffers"]
-  $bterm disconnect
-  $bterm connect $port_net
+  set new_net [odb::dbNet_create $block "scan_port_net_$scan_buffers"]
   if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-  } else {
+    foreach pin [$net getITerms] {
+      $pin disconnect
+      $pin connect $new_net
+    }
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm Y] connect $new_net
+  } else {
+    $bterm disconnect
+    $bterm connect $new_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
   }
   [$buffer findITerm VDD] connect [$block findNet VDD]
   [$buffer findITerm VSS] connect [$block findNet VSS]
