@@ -123,13 +123,15 @@ set_output_delay {*}$axi_edge -min 0    $axi_test_out
 # counted in periods of the capturing clock. The partition's view asks for
 # 1.37 ns of setup at its scan_en pin and 0.4 ns at its scan inputs, which
 # with the port budgets leaves less than nothing at 1 GHz. Sign-off holds
-# scan_en constant in each mode, so only the flow reads these lines.
+# scan_en constant in each mode, so only the flow reads these lines. Hold
+# moves in periods of the capturing clock too (-end), because scan_en is
+# launched on clk and captured by aclk flops.
 if {$flow_only} {
   set test_in [get_ports {scan_en scan_in*}]
   set_multicycle_path -setup 10 -from $test_in -to [get_clocks clk]
-  set_multicycle_path -hold  9  -from $test_in -to [get_clocks clk]
+  set_multicycle_path -hold  9  -end -from $test_in -to [get_clocks clk]
   set_multicycle_path -setup 5  -from $test_in -to [get_clocks aclk]
-  set_multicycle_path -hold  4  -from $test_in -to [get_clocks aclk]
+  set_multicycle_path -hold  4  -end -from $test_in -to [get_clocks aclk]
   set_multicycle_path -setup 10 -to $core_test_out
   set_multicycle_path -hold  9  -to $core_test_out
   set_multicycle_path -setup 5  -to $axi_test_out

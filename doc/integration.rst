@@ -26,18 +26,21 @@ Partition GDS              ``make part-final``                            built,
 Partition abstract (LEF)   ``make part-views``                            built
 Partition timing (Liberty) ``make part-views``, one corner per run        built, SS, TT, FF
 Partition netlist, SPEF    ``make part-final``                            built
-Top GDS, LEF, Liberty      top flow after routing                         not built
+Top GDS, netlist           ``make top-final``                             built, routed
+Top LEF, Liberty           not written yet                                not built
 Constraints (SDC)          ``constraints/``, by level and mode            written
 =========================  =============================================  ==================
 
 The partition's Liberty views rest on the bank macros' typical-only views,
-so their arcs through the banks are estimates.
+so their arcs through the banks are estimates. Every partition port is
+buffered next to its pin (outputs by a 4x buffer that repair leaves in
+place), so the views hold for any wire that the parent adds at the pin.
 
 Floorplan at the boundary
 =========================
 
-The die is 482.40 by 339.84 um. The keep-out for the core's process monitor
-and thermal diode is the 96.48 um square at the north-east corner. The block
+The die is 500.40 by 339.84 um. The keep-out for the core's process monitor
+and thermal diode is the 100.08 um square at the north-east corner. The block
 has no cells and no routing below M8 there, and M8 and M9 pass over it.
 
 The quadrant ports of quadrants 0 and 1 lie on the south edge and those of

@@ -597,8 +597,14 @@ edge stays free. The east column below the keep-out is 100.08 um by
 
 Each channel is 11.52 um, within the 12 um allowed. The east column is
 wider than the top's logic needs because the keep-out sets it. The top's
-logic is placed in fenced regions next to its pins and sized for 48%. The
-rest holds corridors, decap and fill.
+logic is placed in fenced regions next to its pins, each sized so that its
+synthesized cells fill 48% of its rows. Scan, port and hold buffers and
+timing repair add to that, and the utilization target is not met (fences
+sized for the added cells moved the reset pipeline away from its pin and
+missed setup by 262 ps at global route). The rest holds corridors, decap
+and fill.
+No row lies on the die's south or north edge, where its outer rail could not
+be reached by a strap.
 
 Partition placement
 -------------------
@@ -674,8 +680,13 @@ Power grid
 
 The partitions use M1 and M2 rails with M5 and M6 straps, and their supply
 pins are the M6 straps. The top adds an M7, M8 and M9 mesh, fed at M9 points
-on a 50 um pitch for each rail. M8 and M9 pass over the keep-out, and nothing
-below M8 enters it. The static IR drop limit of 3% per rail is divided between
+on a 50 um pitch for each rail. M7 straps (0.544 um) repeat every 10.8 um for
+each rail, as M7 also carries the top's north-south signals. M8 and M9 carry
+supply only and are dense meshes of 2 um straps, the layers' widest, every
+10 um for each rail, because the current of a 50 um by 50 um area has to
+gather into each feed point. Each rail's feed points lie on the centres of
+its M9 straps. M8 and M9 pass over the keep-out, and nothing below M8 enters
+it. The static IR drop limit of 3% per rail is divided between
 the levels, because their drops add: 2.0% for the top and 1.0% for a
 partition. The macro power used for the IR analysis rests on the budgets in
 section 14 and is an estimate.

@@ -143,6 +143,25 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
 # ----------------------------------------------------------------------------
+# Inputs that no logic reads
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_awprot", "axi_arprot"]
+reason = "the control registers are 32-bit words, so address bits [1:0] are ignored, and the protection bits are ignored, as the interface specifies"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wdata[6]", "axi_wdata[7]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]",
+          "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]",
+          "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]",
+          "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]",
+          "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+          "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "no writable field of any control register lies in these data bits, so their data and the strobes of bytes 2 and 3 select nothing"
+
+# ----------------------------------------------------------------------------
 # Coverage exclusions of the top bench
 # ----------------------------------------------------------------------------
 

@@ -81,6 +81,10 @@ export POST_RESIZE_TCL       = $(TOP_FLOW_DIR)/repair.tcl
 export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/clock.tcl
 
 export PLACE_DENSITY          = 0.55
+
+# Timing repair took out the port buffer of axi_arvalid in the first routed
+# top, which left the port on a gate
+export SKIP_BUFFER_REMOVAL    = 1
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 

@@ -168,8 +168,9 @@ $inst setPlacementStatus FIRM
 # Quadrant port buffers sit in a band along the south edge of the corridor
 # (quadrants 0 and 1) and in the north strip (quadrants 2 and 3), each band
 # as wide as its partition. The clock band runs up the middle of the
-# vertical channel from the clock pins to the northern partitions.
-set south_band  2.88
+# vertical channel from the clock pins to the northern partitions. The south
+# band is 11 rows tall, since its first row stays empty (see Rows below).
+set south_band  2.97
 set clock_band  5.76
 set channel_mid_x [expr {$west_x + $part_width + $channel / 2}]
 set clock_box [list [expr {$channel_mid_x - $clock_band / 2}] 0 \
@@ -266,8 +267,10 @@ set halo 2.0
 set min_row 5.0
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 
-# The east column's rows stop one row short of the keep-out, whose edge
-# would otherwise carry the last row's rail with no strap to reach it
+# The east column's rows stop one row short of the keep-out, and every row
+# one row short of the die's south and north edges, since a rail on such an
+# edge has no strap to reach it (the first routed top's VSS rail along the
+# south edge was fed only from its ends)
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 set row_boxes [concat \
   [list [list 0 0 $west_x $die_height] [list $column_x 0 $die_width [expr {$keepout_y - $row_height}]]] \
@@ -292,6 +295,10 @@ foreach row [$block getRows] {
   set bottom [expr {[$row_box yMin] / double($dbu)}]
   set top    [expr {[$row_box yMax] / double($dbu)}]
   odb::dbRow_destroy $row
+  if {$bottom < $row_height - 1e-6 || $top > $die_height - $row_height + 1e-6} continue
+
+  # Abutting spans become one row, so that the grid gives it rails and
+  # vias along its whole length
   set spans {}
   foreach box $row_boxes {
     lassign $box x1 y1 x2 y2
@@ -299,7 +306,15 @@ foreach row [$block getRows] {
       lappend spans [list $x1 $bottom $x2 $top]
     }
   }
-  foreach span $spans {
+  set merged {}
+  foreach span [lsort -real -index 0 $spans] {
+    if {[llength $merged] && [lindex $span 0] <= [lindex $merged end 2] + 1e-6} {
+      lset merged end 2 [expr {max([lindex $merged end 2], [lindex $span 2])}]
+    } else {
+      lappend merged $span
+    }
+  }
+  foreach span $merged {
     foreach piece [box_minus $span $keep_out_of] {
       lassign $piece a y1 b y2
       if {$y1 > $bottom + 1e-6 || $y2 < $top - 1e-6} continue
@@ -333,6 +348,10 @@ foreach {quadrant box} $port_bands {
 
 # Each fence holds its units' cells at 48% of its row area. The west one
 # grows about the horizontal channel, the east one down from the keep-out.
+# Fences sized for 1.35 times the synthesized area (the growth seen in the
+# first routed top) pushed the reset pipeline away from its pin and the
+# crossing traffic into the south corridor, and global route missed setup by
+# 262 ps, so the fences are sized for the synthesized area.
 set fence_utilization 0.48
 set fences [list \
   west [list 0 $west_x] $channel_mid both {u_west/*} \

@@ -55,11 +55,15 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 
-# Mesh over everything; the M9 straps alternate every 25 um, so each rail
-# has a feed point every 50 um
+# Mesh over everything. The supply is fed at single M9 points, 50 um apart
+# for each rail, and the current has to gather into them: M8 and M9 are
+# dense meshes of straps at the layers' widest (2 um, every 10 um for each
+# rail), which cut the drop at the partitions' pins to about a third of the
+# first routed top's sparse straps. Each rail's feed points lie on the
+# centres of its M9 straps (VSS at x = 12.5 + 50k um, VDD at 37.5 + 50k um).
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 10.9  -pitch 25.0 -offset 6.25
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 23.4  -pitch 50.0 -offset 12.5
+add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 3.0   -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid top -layer M9 -width 2.0   -spacing 3.0   -pitch 10.0 -offset 2.5
 
 # Via cut pitches keep V6 and V8 spacing legal
 add_pdn_connect -grid top -layers {M1 M2}

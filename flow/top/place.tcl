@@ -36,17 +36,22 @@ utl::info FLW 923 "Scan flops returned to their fences: $rejoined."
 # Port buffers
 # ----------------------------------------------------------------------------
 
-# Fixes a cell on the first site at or after x in the bottom row
+# Fixes a cell on the first site at or after x in the lowest row there
 proc fix_on_row {inst x} {
   global block dbu
+  set at [expr {round($x * $dbu)}]
+  set lowest NULL
   foreach row [$block getRows] {
     set box [$row getBBox]
-    set at [expr {round($x * $dbu)}]
-    if {[$box yMin] != 0 || $at < [$box xMin] || $at >= [$box xMax]} continue
-    set site [$row getSpacing]
+    if {$at < [$box xMin] || $at >= [$box xMax]} continue
+    if {$lowest eq "NULL" || [$box yMin] < [[$lowest getBBox] yMin]} { set lowest $row }
+  }
+  if {$lowest ne "NULL"} {
+    set box [$lowest getBBox]
+    set site [$lowest getSpacing]
     set column [expr {[$box xMin] + $site * int(ceil(double($at - [$box xMin]) / $site))}]
-    $inst setOrient [$row getOrient]
-    $inst setLocation $column 0
+    $inst setOrient [$lowest getOrient]
+    $inst setLocation $column [$box yMin]
     $inst setPlacementStatus FIRM
     return
   }
