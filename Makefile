@@ -24,7 +24,7 @@ include checks/timing.mk
 # Entry points
 # ----------------------------------------------------------------------------
 
-.PHONY: help test bench early floorplan-check reset-check signoff own-checks
+.PHONY: help test layout-test bench bench-part bench-top early floorplan-check reset-check signoff own-checks
 
 help:
 	@echo "make test       continuous-integration checks (bench, coverage and mutants, reset check, partition placement,"
@@ -34,7 +34,11 @@ help:
 	@echo "make signoff    every level from a clean checkout to GDS, then the sign-off command and the own checks"
 	@echo "make own-checks the project's own sign-off scripts on the built levels"
 
-test: bench reset-check part-place part-equivalence early floorplan-check
+# The two benches and the layout checks are independent and run side by side
+test:
+	$(MAKE) --no-print-directory -j 3 bench-part bench-top layout-test
+
+layout-test: reset-check part-place part-equivalence early floorplan-check
 
 floorplan-check: part-check
 
@@ -42,8 +46,12 @@ floorplan-check: part-check
 # Function: design, bench, coverage and mutants at both levels
 # ----------------------------------------------------------------------------
 
-bench:
+bench: bench-part bench-top
+
+bench-part:
 	$(SIGNOFF) run signoff/dsa_part.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_part_bench
+
+bench-top:
 	$(SIGNOFF) run signoff/dsa_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top_bench
 
 # Four-state reset check on the RTL of both levels
@@ -64,14 +72,15 @@ early: part-place
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 
-# Every level is built to GDS, then the sign-off command runs on each, one at
-# a time, and then the project's own scripts. Each step runs even when an
-# earlier one failed, and the target fails if any did.
+# Every level is built to GDS and its hand-off views, then the sign-off
+# command runs on each, one at a time, and then the project's own scripts.
+# Each step runs even when an earlier one failed, and the target fails if
+# any did.
 OWN_CHECKS := check-scan check-reset check-utilization check-slvt check-corridors \
               check-ir-sum check-rules check-flat-timing check-hierarchy-clock
 
 signoff: part-views
-	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory top-final top-views
 	failed=; \
 	$(SIGNOFF) run signoff/dsa_part.toml || failed="$$failed dsa_part"; \
 	$(SIGNOFF) run signoff/dsa_top.toml || failed="$$failed dsa_top"; \

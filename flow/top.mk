@@ -51,7 +51,7 @@ $(TOP_BUILD)/keys/%.key: top-recheck
 
 TOP_KEY_SETTINGS = $(TOP_PART_LIB) $(TOP_PART_FAST_LIB) $(TOP_PART_LEF) $(TOP_SYNTH_DONT_USE) $(TOP_LAYOUT_DONT_USE) $(TOP_THREADS)
 
-$(TOP_BUILD)/keys/synth.key: $(TOP_RTL) $(TOP_SDC) $(TOP_PART_LIB) tools/top.mk
+$(TOP_BUILD)/keys/synth.key: $(TOP_RTL) $(TOP_SDC) $(TOP_PART_LIB) tools/top.mk tools/top_synth.tcl
 $(TOP_BUILD)/keys/floorplan.key: $(TOP_SYNTH_NETLIST) $(TOP_SDC) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB) $(TOP_PART_LEF) \
                                  $(TOP_PART_CLOCK) $(TOP_FLOORPLAN_FILES)
 $(TOP_BUILD)/keys/place.key: $(TOP_BUILD)/keys/floorplan.key $(TOP_PLACE_FILES)
@@ -163,3 +163,40 @@ $(TOP_FINAL)/dsa_top.def: $(TOP_BUILD)/route/dsa_top.def $(TOP_PART_GDS)
 	mv $@.new $@
 	LEFS="$(TOP_LEFS)" DEF=$(abspath $@) IMAGE=$(abspath $(TOP_BUILD))/final.png CELLS=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/top/image.tcl
+
+# ----------------------------------------------------------------------------
+# Picture for the documents
+# ----------------------------------------------------------------------------
+
+# The README's picture of the routed top, scaled to 960 pixels wide
+.PHONY: doc-image
+doc-image: $(TOP_FINAL)/dsa_top.def
+	convert $(TOP_BUILD)/final.png -resize 960x doc/images/layout.png
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# One run a corner, each with its own libraries and the partition's view of
+# that corner, from the functional constraints without driving cells
+TOP_VIEWS := $(TOP_BUILD)/views
+
+top_view_libraries = $(call part_corner_libraries,$(1)) \
+                     $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib \
+                     $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x28.lib \
+                     $(abspath $(PART_VIEWS_DIR))/dsa_part_$(1).lib
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)/dsa_top_SS.lib
+
+$(TOP_VIEWS)/dsa_top_SS.lib: $(TOP_FINAL)/dsa_top.def flow/top/views.tcl constraints/dsa_top.sdc constraints/dsa_top_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' constraints/dsa_top.sdc > $(@D)/dsa_top.sdc
+	cp constraints/dsa_top_func.sdc $(@D)/dsa_top_func.sdc
+	for corner in FF TT SS; do \
+	  VIEW_DB=$(abspath $(TOP_FINAL))/dsa_top.odb VIEW_CORNER=$$corner \
+	  VIEW_LIBRARIES="$(call top_view_libraries,$${corner})" \
+	  VIEW_SDC=$(abspath $(@D))/dsa_top_func.sdc VIEW_DIR=$(abspath $(@D)) \
+	  EXTRACTION_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  $(LAYOUT_SHELL) flow/top/views.tcl > $(@D)/views_$$corner.log 2>&1 || { tail -n 20 $(@D)/views_$$corner.log; exit 1; }; \
+	done
