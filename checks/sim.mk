@@ -86,7 +86,9 @@ check-scan-case: $(CHECK_SIM_OUT)/vt_models.v
 
 # Seen to fail: a copy of the partition netlist with two SI nets swapped and
 # one with an SI pin cut. The tracer must refuse both, and the shift bench,
-# given the chains of the good netlist, must fail on both.
+# given the chains of the good netlist, must fail on both. A third copy,
+# whose scan_in[0] also drives a flop's D pin, must be refused by the
+# tracer, since the functional constraints hold no setup from scan inputs.
 CHECK_SCAN_MUTANT = $(CHECK_SIM_OUT)/scan/mutant
 
 check-scan-mutant: check-scan-part
@@ -105,6 +107,12 @@ check-scan-mutant: check-scan-part
 	  grep -q '^SCAN FAIL' $$dir/shift.log; \
 	done
 	@echo "scan mutants: both refused by the tracer and failed by the bench"
+	dir=$(CHECK_SCAN_MUTANT)/tap; mkdir -p $$dir; \
+	python3 checks/scan/break_chain.py $(CHECK_PART_NETLIST) $$dir/dsa_part.v tap 5; \
+	if python3 checks/scan/trace_chains.py --top dsa_part --chains 4 --out $$dir $$dir/dsa_part.v > $$dir/trace.log; then \
+	  echo "tap: tracer passed a scan input that drives a data pin"; exit 1; fi; \
+	grep '^FAULT' $$dir/trace.log | head -2
+	@echo "scan mutant tap: refused by the tracer"
 
 # ----------------------------------------------------------------------------
 # Reset

@@ -11,3 +11,10 @@ set aclk_period 2000
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] dsa_top.sdc]
+
+# A scan input reaches only the scan pins of its chain's first flop, which
+# ignores them while scan_en is 0 (the scan trace check refuses a netlist in
+# which a scan input drives any other pin), so functional mode checks no
+# setup from the scan inputs. Their hold check stays, and shift mode times
+# them at the test clock.
+set_false_path -setup -from [get_ports scan_in*]

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # break_chain.py
-# Netlist copy with one scan input swapped or cut
+# Netlist copy with one scan input swapped, cut or tapped
 # ----------------------------------------------------------------------------
-"""Usage: break_chain.py NETLIST OUTPUT swap|cut [FIRST [SECOND]]
+"""Usage: break_chain.py NETLIST OUTPUT swap|cut|tap [FIRST [SECOND]]
 
 Scan flops are counted in file order from 0. 'swap' exchanges the SI nets of
 flops FIRST and SECOND (default 0 and 100), 'cut' leaves the SI pin of flop
-FIRST open. The rest of the netlist is copied as it is.
+FIRST open, and 'tap' connects the D pin of flop FIRST to port scan_in[0].
+The rest of the netlist is copied as it is.
 """
 
 import re
@@ -15,6 +16,7 @@ import sys
 
 INSTANCE = re.compile(r"^\s*SDF[HL]x\w+\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
 SCAN_INPUT = re.compile(r"\.SI\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+DATA_INPUT = re.compile(r"\.D\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 
 
 def main():
@@ -27,6 +29,16 @@ def main():
     flops = list(INSTANCE.finditer(text))
     if len(flops) <= max(picks):
         sys.exit(f"{source}: only {len(flops)} scan flops")
+    if mode == "tap":
+        flop = flops[picks[0]]
+        pin = DATA_INPUT.search(text, flop.start(2), flop.end(2))
+        if not pin:
+            sys.exit(f"{source}: flop {flop.group(1)} has no D connection")
+        text = text[:pin.start()] + ".D(scan_in[0])" + text[pin.end():]
+        print(f"tapped scan_in[0] into D of {flop.group(1)} (was {pin.group(1).strip()})")
+        open(target, "w").write(text)
+        return
+
     pins = []
     for index in picks:
         flop = flops[index]

@@ -393,6 +393,28 @@ class Tracer:
                     frontier.append((self.design.cells[index][2].get("Y"), not inverted, depth + 1))
         return found
 
+    def side_loads(self, net):
+        """Pins other than scan inputs and repeaters that a scan-in port drives."""
+        found = []
+        seen = set()
+        frontier = [(net, 0)]
+        while frontier:
+            net, depth = frontier.pop()
+            if net in seen or depth > REPEATER_DEPTH:
+                continue
+            seen.add(net)
+            for index, pin in self.loads[net]:
+                path, master, pins = self.design.cells[index]
+                if self.drivers.get(net) == index and pin == self.output_pin(master):
+                    continue
+                if pin == "SI" and SCAN_FLOP.match(master):
+                    continue
+                if pin == "A" and (BUFFER.match(master) or INVERTER.match(master)):
+                    frontier.append((pins.get("Y"), depth + 1))
+                    continue
+                found.append(f"{path}/{pin}")
+        return found
+
     def clock_root(self, net):
         for _ in range(REPEATER_DEPTH):
             for label, direction in self.port_of[net]:
@@ -446,6 +468,11 @@ class Tracer:
                 self.members.append([])
                 continue
             net = self.design.ports[label][0]
+            # Functional mode holds no setup check from a scan input, which
+            # is sound only while it reaches nothing but scan inputs
+            side = self.side_loads(net)
+            if side:
+                self.faults.append(f"chain {chain}: {label} also drives {len(side)} other pins: {side[:4]}")
             inverted = False
             flops = []
             while True:
