@@ -133,9 +133,9 @@ covers it.
      - High
      - A second 11.52 um corridor along the south edge, 128-bit crossing
        link each way, at most 60% of the tracks in each.
-     - run: corridor script on the routed top (top-route-2): south
-       corridor 3%, horizontal channel 61% and 63% of its tracks, over the
-       60% plan (open)
+     - run: corridor script on the routed top (top-route-4): south
+       corridor 3%, horizontal channel 59.5% and 60.0% of its tracks:
+       passes (top-route-2 had 61% and 63%)
    * - R14
      - SRAM hold buffers add about 25,000 cells after synthesis, so a count
        taken there sets ``WARP_SLOTS`` too high.
@@ -243,7 +243,8 @@ reviewed again on the same terms. The following table gives its findings.
      - Medium
      - The corridor is counted as 315 tracks, and the surplus east-west
        wires route over partition 3 on M7 or through the north strip.
-     - open: top global route, corridor track figures
+     - run: corridor script on the routed top (top-route-4): the south
+       corridor carries 12 and 13 wires on 420 tracks (3%): passes
    * - T3
      - Spill buffer 0 and fill buffer 1 share staging macro 0, so a burst of
        32 fill beats during a spill copy asks for 39 writes in 32 cycles of a
@@ -280,7 +281,9 @@ reviewed again on the same terms. The following table gives its findings.
      - Low
      - Reserve tracks k with k mod 5 equal to 2, a set that mirrors onto
        itself.
-     - open: partition rule script
+     - run: rule report on part-route-3 and top-route-4: reserved phase 2
+       of 5 in the partition, 0 segments on reserved M6 and M7 tracks at
+       both levels: passes
    * - T8
      - The partition's readies are still high in the cycle that ends at the
        first edge its logic is in reset, so a transfer can be accepted then.

@@ -27,7 +27,7 @@ Partition abstract (LEF)   ``make part-views``                            built
 Partition timing (Liberty) ``make part-views``, one corner per run        built, SS, TT, FF
 Partition netlist, SPEF    ``make part-final``                            built
 Top GDS, netlist           ``make top-final``                             built, routed
-Top LEF, Liberty           not written yet                                not built
+Top LEF, Liberty, SPEF     ``make top-views``, one corner per run         built, SS, TT, FF
 Constraints (SDC)          ``constraints/``, by level and mode            written
 =========================  =============================================  ==================
 
@@ -35,6 +35,8 @@ The partition's Liberty views rest on the bank macros' typical-only views,
 so their arcs through the banks are estimates. Every partition port is
 buffered next to its pin (outputs by a 4x buffer that repair leaves in
 place), so the views hold for any wire that the parent adds at the pin.
+The top's views are written from its functional constraints. The top is
+not signed off, and its views carry the open items listed in the README.
 
 Floorplan at the boundary
 =========================

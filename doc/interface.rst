@@ -52,8 +52,8 @@ rst_n         in    1      clk    Synchronous reset, active low, driven by a top
 scan_en       in    1      clk    Scan shift enable, also the test enable of
                                   every clock gate
 scan_in       in    4      clk    Scan chain inputs
-scan_out      out   4      clk    Scan chain outputs (tied low until scan
-                                  insertion)
+scan_out      out   4      clk    Scan chain outputs, each buffered at its
+                                  pin
 ============  ====  =====  =====  ================================================
 
 Quadrant ports
@@ -265,6 +265,11 @@ scan_in       in    18     clk    Chains 4n to 4n+3 feed partition n, chain 16
                                   ``aclk`` flops
 scan_out      out   18     clk    Scan chain outputs, numbered as scan_in
 ============  ====  =====  =====  ================================================
+
+The scan ports are timed for shifting only. ``scan_out`` follows its
+chain's last flop in every mode, but it is defined only while ``scan_en``
+is 1 and must be sampled only then, and ``scan_in`` is ignored while
+``scan_en`` is 0.
 
 Quadrant ports of the top
 -------------------------

@@ -29,6 +29,10 @@ top-place-3     dsa_top     global route      -50.7     -268.5 ps    +5.2      4
 part-signoff-3  dsa_part    sign-off pass     +59.6     0            +10.1     --             0      42.5%          40,842
 top-route-1     dsa_top     detailed route    -211.4    -558 ps      --        1,598 tracks   0      56.0% west     --
 top-route-2     dsa_top     final, sign-off   -52.4     --           met       1,082 tracks   0      64.8% west     --
+part-route-3    dsa_part    final, sign-off   +41.5     0            +10.6     --             0      43.9%          42,951
+part-signoff-5  dsa_part    sign-off pass     +60.0     0            +8.5      --             0      43.9%          42,951
+top-route-3     dsa_top     global route      -262.4    -19.3 ns     --        --             --     35.5% west     --
+top-route-4     dsa_top     final, sign-off   +17.3     0            --        2,196 tracks   0      62.9% west     --
 ==============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
@@ -47,3 +51,7 @@ Records
    part-signoff-3
    top-route-1
    top-signoff-1
+   part-route-3
+   part-signoff-5
+   top-route-3
+   top-route-4
