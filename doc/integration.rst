@@ -24,7 +24,7 @@ View                       Made by                                        State
 =========================  =============================================  ==================
 Partition GDS              ``make part-final``                            built, routed
 Partition abstract (LEF)   ``make part-views``                            built
-Partition timing (Liberty) ``make part-views``, one corner per run        built, SS, TT, FF
+Partition Liberty          ``make part-views``, one corner per run        built, SS, TT, FF
 Partition netlist, SPEF    ``make part-final``                            built
 Top GDS, netlist           ``make top-final``                             built, routed
 Top LEF, Liberty, SPEF     ``make top-views``, one corner per run         built, SS, TT, FF

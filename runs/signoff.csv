@@ -13,15 +13,15 @@ dsa_part,synth_cells,33922
 dsa_part,timed_endpoints,38706
 dsa_part,wire_length_um,689174
 dsa_top,bench_instr_per_kcycle,333
-dsa_top,cell_area_um2,8641.22
-dsa_top,core_area_um2,169954
+dsa_top,cell_area_um2,8607.92
+dsa_top,core_area_um2,169683
 dsa_top,die_area_um2,170056
-dsa_top,excepted_endpoints,0
-dsa_top,exceptions,2
-dsa_top,hold_slack_ns,0.003612
+dsa_top,excepted_endpoints,36
+dsa_top,exceptions,4
+dsa_top,hold_slack_ns,0.002085
 dsa_top,period_ns,1
-dsa_top,power_mw,285.597
-dsa_top,setup_slack_ns,-0.052419
-dsa_top,synth_cells,34959
-dsa_top,timed_endpoints,66272
-dsa_top,wire_length_um,890577
+dsa_top,power_mw,289.941
+dsa_top,setup_slack_ns,0.002938
+dsa_top,synth_cells,35765
+dsa_top,timed_endpoints,66998
+dsa_top,wire_length_um,915869
