@@ -15,6 +15,9 @@ source [file join [file dirname [info script]] dsa_top.sdc]
 # A scan input reaches only the scan pins of its chain's first flop, which
 # ignores them while scan_en is 0 (the scan trace check refuses a netlist in
 # which a scan input drives any other pin), so functional mode checks no
-# setup from the scan inputs. Their hold check stays, and shift mode times
-# them at the test clock.
+# setup from the scan inputs. A scan output carries only its chain's last
+# flop through repeaters (the same check) and is sampled only while
+# shifting, as the interface specifies. The hold checks stay, and shift
+# mode times both at the test clock.
 set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to   [get_ports scan_out*]
