@@ -57,6 +57,17 @@ the west edge. The L1 links lie on the east edge below the keep-out. Both
 clocks enter at the south edge in the vertical channel between the
 partitions.
 
+Power
+=====
+
+The block's supply is fed from above at M9, on a 50 um pitch for each rail.
+The static IR drop figures assume feed points at (22.5 + 50i, 2.5 + 50j) um
+for VSS and (47.5 + 50i, 27.5 + 50j) um for VDD, each on a crossing of its
+rail's M8 and M9 straps, and are estimates because they rest on the SRAM
+power budgets. The parent's bumps or supply straps must reach the block's
+M9 straps at those points or more densely. The drop limit of 3% per rail is
+divided into 2.0% for the top's mesh and 1.0% for each partition.
+
 Clocks and resets
 =================
 

@@ -682,11 +682,16 @@ The partitions use M1 and M2 rails with M5 and M6 straps, and their supply
 pins are the M6 straps. The top adds an M7, M8 and M9 mesh, fed at M9 points
 on a 50 um pitch for each rail. M7 straps (0.544 um) repeat every 10.8 um for
 each rail, as M7 also carries the top's north-south signals. M8 and M9 carry
-supply only and are dense meshes of 2 um straps, the layers' widest, every
-10 um for each rail, because the current of a 50 um by 50 um area has to
-gather into each feed point. Each rail's feed points lie on the centres of
-its M9 straps. M8 and M9 pass over the keep-out, and nothing below M8 enters
-it. The static IR drop limit of 3% per rail is divided between
+supply only, because the current of a 50 um by 50 um area has to gather
+into each feed point. Every 10 um each rail has a 4 um M9 strap, a 2 um M8
+strap (the layer's widest) and a 1 um M8 strap in the gap between the wide
+ones. Each feed point lies on a crossing of its rail's M8 and M9 straps, at
+(22.5 + 50i, 2.5 + 50j) um for VSS and (47.5 + 50i, 27.5 + 50j) um for VDD,
+so every partition's middle lies within 18 um of a feed column of each
+rail. Two M7 straps of each rail run down the middle of each partition,
+joined to every supply pin below and to the M8 straps above, and two M5
+straps of each rail cross the middle of each SRAM in the same way. M8 and
+M9 pass over the keep-out, and nothing below M8 enters it. The static IR drop limit of 3% per rail is divided between
 the levels, because their drops add: 2.0% for the top and 1.0% for a
 partition. The macro power used for the IR analysis rests on the budgets in
 section 14 and is an estimate.

@@ -84,41 +84,41 @@ gds  = "build/dsa_part/final/dsa_part.gds"
 lib  = { slow = "build/dsa_part/views/dsa_part_SS.lib", typical = "build/dsa_part/views/dsa_part_TT.lib", fast = "build/dsa_part/views/dsa_part_FF.lib" }
 
 # ----------------------------------------------------------------------------
-# Power: feed points on the M9 straps, every 50 um along each rail's straps
+# Power: feed points 50 um apart on crossings of each rail's M8 and M9 straps
 # ----------------------------------------------------------------------------
 
 [power]
 sources.VDD = [
-    ["M9", 37.5, 20.0], ["M9", 37.5, 70.0], ["M9", 37.5, 120.0], ["M9", 37.5, 170.0], ["M9", 37.5, 220.0],
-    ["M9", 37.5, 270.0], ["M9", 37.5, 320.0], ["M9", 87.5, 20.0], ["M9", 87.5, 70.0], ["M9", 87.5, 120.0],
-    ["M9", 87.5, 170.0], ["M9", 87.5, 220.0], ["M9", 87.5, 270.0], ["M9", 87.5, 320.0], ["M9", 137.5, 20.0],
-    ["M9", 137.5, 70.0], ["M9", 137.5, 120.0], ["M9", 137.5, 170.0], ["M9", 137.5, 220.0], ["M9", 137.5, 270.0],
-    ["M9", 137.5, 320.0], ["M9", 187.5, 20.0], ["M9", 187.5, 70.0], ["M9", 187.5, 120.0], ["M9", 187.5, 170.0],
-    ["M9", 187.5, 220.0], ["M9", 187.5, 270.0], ["M9", 187.5, 320.0], ["M9", 237.5, 20.0], ["M9", 237.5, 70.0],
-    ["M9", 237.5, 120.0], ["M9", 237.5, 170.0], ["M9", 237.5, 220.0], ["M9", 237.5, 270.0], ["M9", 237.5, 320.0],
-    ["M9", 287.5, 20.0], ["M9", 287.5, 70.0], ["M9", 287.5, 120.0], ["M9", 287.5, 170.0], ["M9", 287.5, 220.0],
-    ["M9", 287.5, 270.0], ["M9", 287.5, 320.0], ["M9", 337.5, 20.0], ["M9", 337.5, 70.0], ["M9", 337.5, 120.0],
-    ["M9", 337.5, 170.0], ["M9", 337.5, 220.0], ["M9", 337.5, 270.0], ["M9", 337.5, 320.0], ["M9", 387.5, 20.0],
-    ["M9", 387.5, 70.0], ["M9", 387.5, 120.0], ["M9", 387.5, 170.0], ["M9", 387.5, 220.0], ["M9", 387.5, 270.0],
-    ["M9", 387.5, 320.0], ["M9", 437.5, 20.0], ["M9", 437.5, 70.0], ["M9", 437.5, 120.0], ["M9", 437.5, 170.0],
-    ["M9", 437.5, 220.0], ["M9", 437.5, 270.0], ["M9", 437.5, 320.0], ["M9", 487.5, 20.0], ["M9", 487.5, 70.0],
-    ["M9", 487.5, 120.0], ["M9", 487.5, 170.0], ["M9", 487.5, 220.0], ["M9", 487.5, 270.0], ["M9", 487.5, 320.0],
+    ["M9", 47.5, 27.5], ["M9", 47.5, 77.5], ["M9", 47.5, 127.5], ["M9", 47.5, 177.5], ["M9", 47.5, 227.5],
+    ["M9", 47.5, 277.5], ["M9", 47.5, 327.5], ["M9", 97.5, 27.5], ["M9", 97.5, 77.5], ["M9", 97.5, 127.5],
+    ["M9", 97.5, 177.5], ["M9", 97.5, 227.5], ["M9", 97.5, 277.5], ["M9", 97.5, 327.5], ["M9", 147.5, 27.5],
+    ["M9", 147.5, 77.5], ["M9", 147.5, 127.5], ["M9", 147.5, 177.5], ["M9", 147.5, 227.5], ["M9", 147.5, 277.5],
+    ["M9", 147.5, 327.5], ["M9", 197.5, 27.5], ["M9", 197.5, 77.5], ["M9", 197.5, 127.5], ["M9", 197.5, 177.5],
+    ["M9", 197.5, 227.5], ["M9", 197.5, 277.5], ["M9", 197.5, 327.5], ["M9", 247.5, 27.5], ["M9", 247.5, 77.5],
+    ["M9", 247.5, 127.5], ["M9", 247.5, 177.5], ["M9", 247.5, 227.5], ["M9", 247.5, 277.5], ["M9", 247.5, 327.5],
+    ["M9", 297.5, 27.5], ["M9", 297.5, 77.5], ["M9", 297.5, 127.5], ["M9", 297.5, 177.5], ["M9", 297.5, 227.5],
+    ["M9", 297.5, 277.5], ["M9", 297.5, 327.5], ["M9", 347.5, 27.5], ["M9", 347.5, 77.5], ["M9", 347.5, 127.5],
+    ["M9", 347.5, 177.5], ["M9", 347.5, 227.5], ["M9", 347.5, 277.5], ["M9", 347.5, 327.5], ["M9", 397.5, 27.5],
+    ["M9", 397.5, 77.5], ["M9", 397.5, 127.5], ["M9", 397.5, 177.5], ["M9", 397.5, 227.5], ["M9", 397.5, 277.5],
+    ["M9", 397.5, 327.5], ["M9", 447.5, 27.5], ["M9", 447.5, 77.5], ["M9", 447.5, 127.5], ["M9", 447.5, 177.5],
+    ["M9", 447.5, 227.5], ["M9", 447.5, 277.5], ["M9", 447.5, 327.5], ["M9", 497.5, 27.5], ["M9", 497.5, 77.5],
+    ["M9", 497.5, 127.5], ["M9", 497.5, 177.5], ["M9", 497.5, 227.5], ["M9", 497.5, 277.5], ["M9", 497.5, 327.5],
 ]
 sources.VSS = [
-    ["M9", 12.5, 20.0], ["M9", 12.5, 70.0], ["M9", 12.5, 120.0], ["M9", 12.5, 170.0], ["M9", 12.5, 220.0],
-    ["M9", 12.5, 270.0], ["M9", 12.5, 320.0], ["M9", 62.5, 20.0], ["M9", 62.5, 70.0], ["M9", 62.5, 120.0],
-    ["M9", 62.5, 170.0], ["M9", 62.5, 220.0], ["M9", 62.5, 270.0], ["M9", 62.5, 320.0], ["M9", 112.5, 20.0],
-    ["M9", 112.5, 70.0], ["M9", 112.5, 120.0], ["M9", 112.5, 170.0], ["M9", 112.5, 220.0], ["M9", 112.5, 270.0],
-    ["M9", 112.5, 320.0], ["M9", 162.5, 20.0], ["M9", 162.5, 70.0], ["M9", 162.5, 120.0], ["M9", 162.5, 170.0],
-    ["M9", 162.5, 220.0], ["M9", 162.5, 270.0], ["M9", 162.5, 320.0], ["M9", 212.5, 20.0], ["M9", 212.5, 70.0],
-    ["M9", 212.5, 120.0], ["M9", 212.5, 170.0], ["M9", 212.5, 220.0], ["M9", 212.5, 270.0], ["M9", 212.5, 320.0],
-    ["M9", 262.5, 20.0], ["M9", 262.5, 70.0], ["M9", 262.5, 120.0], ["M9", 262.5, 170.0], ["M9", 262.5, 220.0],
-    ["M9", 262.5, 270.0], ["M9", 262.5, 320.0], ["M9", 312.5, 20.0], ["M9", 312.5, 70.0], ["M9", 312.5, 120.0],
-    ["M9", 312.5, 170.0], ["M9", 312.5, 220.0], ["M9", 312.5, 270.0], ["M9", 312.5, 320.0], ["M9", 362.5, 20.0],
-    ["M9", 362.5, 70.0], ["M9", 362.5, 120.0], ["M9", 362.5, 170.0], ["M9", 362.5, 220.0], ["M9", 362.5, 270.0],
-    ["M9", 362.5, 320.0], ["M9", 412.5, 20.0], ["M9", 412.5, 70.0], ["M9", 412.5, 120.0], ["M9", 412.5, 170.0],
-    ["M9", 412.5, 220.0], ["M9", 412.5, 270.0], ["M9", 412.5, 320.0], ["M9", 462.5, 20.0], ["M9", 462.5, 70.0],
-    ["M9", 462.5, 120.0], ["M9", 462.5, 170.0], ["M9", 462.5, 220.0], ["M9", 462.5, 270.0], ["M9", 462.5, 320.0],
+    ["M9", 22.5, 2.5], ["M9", 22.5, 52.5], ["M9", 22.5, 102.5], ["M9", 22.5, 152.5], ["M9", 22.5, 202.5],
+    ["M9", 22.5, 252.5], ["M9", 22.5, 302.5], ["M9", 72.5, 2.5], ["M9", 72.5, 52.5], ["M9", 72.5, 102.5],
+    ["M9", 72.5, 152.5], ["M9", 72.5, 202.5], ["M9", 72.5, 252.5], ["M9", 72.5, 302.5], ["M9", 122.5, 2.5],
+    ["M9", 122.5, 52.5], ["M9", 122.5, 102.5], ["M9", 122.5, 152.5], ["M9", 122.5, 202.5], ["M9", 122.5, 252.5],
+    ["M9", 122.5, 302.5], ["M9", 172.5, 2.5], ["M9", 172.5, 52.5], ["M9", 172.5, 102.5], ["M9", 172.5, 152.5],
+    ["M9", 172.5, 202.5], ["M9", 172.5, 252.5], ["M9", 172.5, 302.5], ["M9", 222.5, 2.5], ["M9", 222.5, 52.5],
+    ["M9", 222.5, 102.5], ["M9", 222.5, 152.5], ["M9", 222.5, 202.5], ["M9", 222.5, 252.5], ["M9", 222.5, 302.5],
+    ["M9", 272.5, 2.5], ["M9", 272.5, 52.5], ["M9", 272.5, 102.5], ["M9", 272.5, 152.5], ["M9", 272.5, 202.5],
+    ["M9", 272.5, 252.5], ["M9", 272.5, 302.5], ["M9", 322.5, 2.5], ["M9", 322.5, 52.5], ["M9", 322.5, 102.5],
+    ["M9", 322.5, 152.5], ["M9", 322.5, 202.5], ["M9", 322.5, 252.5], ["M9", 322.5, 302.5], ["M9", 372.5, 2.5],
+    ["M9", 372.5, 52.5], ["M9", 372.5, 102.5], ["M9", 372.5, 152.5], ["M9", 372.5, 202.5], ["M9", 372.5, 252.5],
+    ["M9", 372.5, 302.5], ["M9", 422.5, 2.5], ["M9", 422.5, 52.5], ["M9", 422.5, 102.5], ["M9", 422.5, 152.5],
+    ["M9", 422.5, 202.5], ["M9", 422.5, 252.5], ["M9", 422.5, 302.5], ["M9", 472.5, 2.5], ["M9", 472.5, 52.5],
+    ["M9", 472.5, 102.5], ["M9", 472.5, 152.5], ["M9", 472.5, 202.5], ["M9", 472.5, 252.5], ["M9", 472.5, 302.5],
 ]
 
 # ----------------------------------------------------------------------------

@@ -57,13 +57,15 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offs
 
 # Mesh over everything. The supply is fed at single M9 points, 50 um apart
 # for each rail, and the current has to gather into them: M8 and M9 are
-# dense meshes of straps at the layers' widest (2 um, every 10 um for each
-# rail), which cut the drop at the partitions' pins to about a third of the
-# first routed top's sparse straps. Each rail's feed points lie on the
-# centres of its M9 straps (VSS at x = 12.5 + 50k um, VDD at 37.5 + 50k um).
+# dense meshes, every 10 um for each rail, of straps at M8's widest (2 um)
+# and at 4 um on M9, whose spacing then falls to 1 um. mesh.tcl fills the
+# M8 gaps after placement. Each feed point lies on a crossing of its rail's
+# M8 and M9 straps (VSS at 22.5 + 50i, 2.5 + 50j um, VDD at 47.5 + 50i,
+# 27.5 + 50j um), which puts every partition's middle within 18 um of a
+# feed column of each rail.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 3.0   -pitch 10.0 -offset 2.5
-add_pdn_stripe -grid top -layer M9 -width 2.0   -spacing 3.0   -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid top -layer M9 -width 4.0   -spacing 1.0   -pitch 10.0 -offset 2.5
 
 # Via cut pitches keep V6 and V8 spacing legal
 add_pdn_connect -grid top -layers {M1 M2}

@@ -3,6 +3,9 @@
 # Rules, port budgets and tool settings before global route
 # ----------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] rails.tcl]
+source [file join [file dirname [info script]] macro_straps.tcl]
+source [file join [file dirname [info script]] mesh.tcl]
 source [file join [file dirname [info script]] rules.tcl]
 source [file join [file dirname [info script]] budgets.tcl]
 
