@@ -51,3 +51,18 @@ foreach region [$block getRegions] {
 if {$lifted != 2} {
   error "expected two fences, found $lifted"
 }
+
+# ----------------------------------------------------------------------------
+# Port buffers kept
+# ----------------------------------------------------------------------------
+
+# Timing repair may remove buffers from here on (see post_cts.tcl), so the
+# port buffers are marked to stay.
+set kept 0
+foreach inst [$block getInsts] {
+  if {[string match port_buffer* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+utl::info FLW 925 "Port buffers kept: $kept."

@@ -83,7 +83,9 @@ export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/clock.tcl
 export PLACE_DENSITY          = 0.55
 
 # Timing repair took out the port buffer of axi_arvalid in the first routed
-# top, which left the port on a gate
+# top, which left the port on a gate. Placement keeps every buffer; the
+# later repairs may remove buffers once the port buffers are marked to stay
+# (clock.tcl, post_cts.tcl).
 export SKIP_BUFFER_REMOVAL    = 1
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1

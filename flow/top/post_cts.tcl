@@ -5,6 +5,13 @@
 
 source [file join [file dirname [info script]] budgets.tcl]
 
+# Repair after the tree and at global route may remove buffers. Placement's
+# repair leaves chains of single-fanout buffers on the reset's long nets, one
+# of which climbed to the die's north-west corner and back (runs/top-route-6);
+# only their removal lets the repair take such a detour out. The port buffers
+# are kept by clock.tcl.
+set ::env(SKIP_BUFFER_REMOVAL) 0
+
 # ----------------------------------------------------------------------------
 # aclk aligned with clk
 # ----------------------------------------------------------------------------
