@@ -125,6 +125,17 @@ sources.VSS = [
 # Scan
 # ----------------------------------------------------------------------------
 
+# The functional constraints time no setup from the scan inputs, so the
+# search takes them as asynchronous there. Each drives only scan-in pins
+# (the scan trace check proves it on the netlist), which a flop ignores
+# while scan_en is 0; in shift mode they are timed at 100 MHz.
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_part*.scan_in"]
+modes  = ["func"]
+reason = "scan inputs reach only scan-in pins, which are not sampled while scan_en is 0; timed in shift mode"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
