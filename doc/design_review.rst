@@ -133,9 +133,10 @@ covers it.
      - High
      - A second 11.52 um corridor along the south edge, 128-bit crossing
        link each way, at most 60% of the tracks in each.
-     - run: corridor script on the routed top (top-route-4): south
-       corridor 3%, horizontal channel 59.5% and 60.0% of its tracks:
-       passes (top-route-2 had 61% and 63%)
+     - run: corridor script on the routed top (top-route-6): south
+       corridor 6.0% and 4.8%, horizontal channel 64.3% and 62.6% of its
+       tracks: fails, listed in signoff/pending (top-route-4 had 59.5% and
+       60.0%, before the repair after global route could remove buffers)
    * - R14
      - SRAM hold buffers add about 25,000 cells after synthesis, so a count
        taken there sets ``WARP_SLOTS`` too high.
@@ -243,8 +244,8 @@ reviewed again on the same terms. The following table gives its findings.
      - Medium
      - The corridor is counted as 315 tracks, and the surplus east-west
        wires route over partition 3 on M7 or through the north strip.
-     - run: corridor script on the routed top (top-route-4): the south
-       corridor carries 12 and 13 wires on 420 tracks (3%): passes
+     - run: corridor script on the routed top (top-route-6): the south
+       corridor carries 25 and 20 wires on 420 tracks (6%): passes
    * - T3
      - Spill buffer 0 and fill buffer 1 share staging macro 0, so a burst of
        32 fill beats during a spill copy asks for 39 writes in 32 cycles of a
@@ -281,7 +282,7 @@ reviewed again on the same terms. The following table gives its findings.
      - Low
      - Reserve tracks k with k mod 5 equal to 2, a set that mirrors onto
        itself.
-     - run: rule report on part-route-3 and top-route-4: reserved phase 2
+     - run: rule report on part-route-3 and top-route-6: reserved phase 2
        of 5 in the partition, 0 segments on reserved M6 and M7 tracks at
        both levels: passes
    * - T8

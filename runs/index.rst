@@ -33,6 +33,11 @@ part-route-3    dsa_part    final, sign-off   +41.5     0            +10.6     -
 part-signoff-5  dsa_part    sign-off pass     +60.0     0            +8.5      --             0      43.9%          42,951
 top-route-3     dsa_top     global route      -262.4    -19.3 ns     --        --             --     35.5% west     --
 top-route-4     dsa_top     final, sign-off   +17.3     0            --        2,196 tracks   0      62.9% west     --
+top-signoff-2   dsa_top     sign-off fail     +2.9      0            +2.1      --             0      62.9% west     --
+top-route-5     dsa_top     global route      -179.7    -160.9 ns    --        2,903 tracks   --     --             --
+part-signoff-6  dsa_part    sign-off pass     +60.0     0            +8.5      --             0      43.9%          42,951
+top-route-6     dsa_top     final, sign-off   +33.9     0            +4.9      482 tracks     0      63.2% west     --
+top-signoff-3   dsa_top     sign-off pass     +33.9     0            +4.9      --             0      63.2% west     --
 ==============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
@@ -55,3 +60,8 @@ Records
    part-signoff-5
    top-route-3
    top-route-4
+   top-signoff-2
+   top-route-5
+   part-signoff-6
+   top-route-6
+   top-signoff-3

@@ -1,0 +1,97 @@
+.. ----------------------------------------------------------------------------
+.. top-signoff-3.rst
+.. Whole top sign-off run on top-route-6
+.. ----------------------------------------------------------------------------
+
+======================================
+Whole top sign-off run on top-route-6
+======================================
+
+.. sectnum::
+
+Run
+===
+
+The whole sign-off command ran with ``--record`` and six cores on the final
+database, GDS and netlist of top-route-6, with the partition of
+part-signoff-6. It took 71 minutes and ended with::
+
+  SIGNOFF PASS dsa_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Two earlier starts on the same layout did not finish. The first, on the
+build before buffer removal, was stopped when the slack check alone had
+shown the -9.2 ps miss of top-route-6. The second ran out of memory while
+the scan and reset simulations ran beside it, after its crossing check had
+failed on 16 unlisted crossings from the scan inputs into the partitions'
+scan pins, which the functional constraints no longer time. Those are now
+listed under ``[[crossing]]`` with their reason, and a run of that check
+alone passed before this one started.
+
+Result
+======
+
+The following table compares the main figures of report.json with
+top-signoff-2. Power and IR drop rest on the SRAM budgets and typical-only
+views and are estimates.
+
+=====================================  =========================  =========================
+Figure                                 top-signoff-2              top-signoff-3
+=====================================  =========================  =========================
+Verdict                                SIGNOFF FAIL               SIGNOFF PASS
+Setup slack, SS                        +2.9 ps (rerun)            +33.9 ps
+Hold slack, FF                         +2.1 ps (rerun)            +4.9 ps
+Static IR drop, VDD                    23.4%                      1.76% (12.3 mV)
+Static IR drop, VSS                    4.8%                       1.55%
+Power at TT on the workload            289.9 mW                   289.8 mW (275.8 in macros
+                                                                  and partitions)
+Clock-pin slew at TT                   38.3 ps                    39.9 ps
+Clock skew at the top                  --                         21.3 ps
+Lines and branches covered             100% and 99.8%             100% and 99.8%
+Mutants caught, all and control        27 of 30, 17 of 20         27 of 30, 17 of 20
+Router and DRC violations              0, 0                       0, 0
+=====================================  =========================  =========================
+
+Three mutants of the whole set survive, all in the partition and all
+bits of constant indices (``dsa_part_control.sv`` line 360,
+``dsa_part_map.sv`` lines 63 and 87); they stay listed until the benches
+get cases that catch them.
+
+Own scripts on this layout
+==========================
+
+The following table gives the project's own scripts on top-route-6, with
+this run's parasitics for the top and part-signoff-6's for the partition.
+
+==================================  ==========================================  ==================
+Check                               Result                                      Target
+==================================  ==========================================  ==================
+Flat timing, SS func                setup +39.6 ps, hold +22.3 ps               no negative slack
+Flat timing, FF func                hold +5.0 ps (5.0 ps across boundaries)     no negative slack
+Flat timing, shift                  clean at SS and FF                          no negative slack
+``aclk`` to ``clk`` hold at FF      worst +43.3 ps (``clk`` to ``aclk``         0
+                                    +27.1 ps)
+Clock insertion                     414.3 to 443.5 ps                           600 ps
+Skew through the hierarchy          29.2 ps (top 20.7, partitions 28.3,         100 ps
+                                    between level means 2.5)
+IR sum over the levels              VDD 2.31%, VSS 2.03%                        3%
+Scan shift                          PASS, 18 chains (11,595 and 84 top flops)   --
+Four-state reset                    PASS, RTL and netlists                      --
+SLVT share                          top 2.2%, partition 11.4%                   28%
+Fence utilization                   west 63.2%, east 57.1%                      48%
+Corridor tracks                     south 6.0% / 4.8%, horizontal 64.3% /       60%
+                                    62.6%
+Rule report                         partition clean; top: 87 clock trunk        clean
+                                    segments below M6
+==================================  ==========================================  ==================
+
+Both levels now end in SIGNOFF PASS. The block is still not signed off,
+because three of the project's own scripts fail: the fence utilization,
+the horizontal channel's tracks (which the repair's buffer removal pushed
+over 60%) and the clock trunk segments below M6. Each stands in
+``signoff/pending``.
+
+Left unchecked
+==============
+
+As before, the kit has no antenna rules, and DRC markers in rules that
+stock blocks also break were not judged by the command.
