@@ -53,8 +53,9 @@ Router and DRC violations              0, 0                       0, 0
 
 Three mutants of the whole set survive, all in the partition and all
 bits of constant indices (``dsa_part_control.sv`` line 360,
-``dsa_part_map.sv`` lines 63 and 87); they stay listed until the benches
-get cases that catch them.
+``dsa_part_map.sv`` lines 63 and 87), and three of the control set
+(``dsa_part_result.sv`` line 327, ``dsa_csr.sv`` line 287, ``dsa_lsx.sv``
+line 577). They stay listed until the benches get cases that catch them.
 
 Own scripts on this layout
 ==========================
