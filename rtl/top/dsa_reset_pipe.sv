@@ -7,6 +7,7 @@ module dsa_reset_pipe (
   input  logic       clk,
   input  logic       rst_n,
   output logic       top_rst_n,
+  output logic       east_rst_n,
   output logic       entry_rst_n,
   output logic [3:0] part_rst_n,
   output logic [3:0] part_done,
@@ -16,6 +17,7 @@ module dsa_reset_pipe (
 
   logic       stage1;
   logic       stage2;
+  logic       east_stage2;
   logic [3:0] part_stage1;
   logic [3:0] part_stage2;
 
@@ -25,8 +27,16 @@ module dsa_reset_pipe (
     stage2 <= stage1;
   end
 
+  // Second stage copy for the east column. One second stage for both sides
+  // fanned out across the die and set the worst setup path (runs
+  // top-route-3 and top-route-6); the copy is placed with the east units.
+  always_ff @(posedge clk) begin
+    east_stage2 <= stage1;
+  end
+
   assign entry_rst_n = stage1;
   assign top_rst_n   = stage2;
+  assign east_rst_n  = east_stage2;
 
   // One flop per partition, placed beside it
   always_ff @(posedge clk) begin

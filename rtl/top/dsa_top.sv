@@ -159,6 +159,7 @@ module dsa_top (
   // --------------------------------------------------------------------------
 
   logic       top_rst_n;
+  logic       east_rst_n;
   logic       entry_rst_n;
   logic [3:0] part_rst_n;
   logic [3:0] part_done;
@@ -169,6 +170,7 @@ module dsa_top (
     .clk         (clk),
     .rst_n       (rst_n),
     .top_rst_n   (top_rst_n),
+    .east_rst_n  (east_rst_n),
     .entry_rst_n (entry_rst_n),
     .part_rst_n  (part_rst_n),
     .part_done   (part_done),
@@ -643,7 +645,7 @@ module dsa_top (
 
   dsa_east u_east (
     .clk                 (clk),
-    .rst_n               (top_rst_n),
+    .rst_n               (east_rst_n),
     .scan_en             (scan_en),
     .core_open           (core_open),
     .pg_cmd_valid        (alloc_cmd_valid),
