@@ -31,7 +31,7 @@ TOP_SYNTH_DONT_USE  := $(TOP_LAYOUT_DONT_USE) SDF*
 
 # Scripts by the stage that first runs them; the settings file serves all
 TOP_FLOORPLAN_FILES := flow/top/config.mk tools/top.mk flow/part/scan.tcl \
-                       $(addprefix flow/top/,floorplan.tcl pins.tcl pdn.tcl pdn_post.tcl tracks.tcl rules.tcl image.tcl)
+                       $(addprefix flow/top/,floorplan.tcl fences.tcl pins.tcl pdn.tcl pdn_post.tcl tracks.tcl rules.tcl image.tcl)
 TOP_PLACE_FILES     := $(addprefix flow/top/,place.tcl stitch.tcl report.tcl repair.tcl congestion.tcl) tools/top_repair.tcl
 TOP_ROUTE_FILES     := $(addprefix flow/top/,clock.tcl post_cts.tcl budgets.tcl rails.tcl macro_straps.tcl mesh.tcl route.tcl) tools/top_route.tcl
 

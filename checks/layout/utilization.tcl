@@ -142,7 +142,16 @@ if {$level eq "top"} {
   }
   set fenced_cells 0.0
   set fenced_rows  0.0
-  foreach fence {fence_west fence_east} {
+  # The west and east fences must be there; any other fence found is
+  # held to the same limit
+  set fences {fence_west fence_east}
+  foreach region [$block getRegions] {
+    if {[string match fence_* [$region getName]]} { lappend fences [$region getName] }
+  }
+  foreach name {link_west link_east} {
+    if {[odb::dbStringProperty_find $block fence_$name] ne "NULL"} { lappend fences fence_$name }
+  }
+  foreach fence [lsort -unique $fences] {
     set region [$block findRegion $fence]
     set property [odb::dbStringProperty_find $block $fence]
     set members {}

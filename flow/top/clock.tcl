@@ -22,8 +22,8 @@ foreach blockage [$block getBlockages] {
     incr repeater_bands
   }
 }
-if {$clock_bands != 1 || $repeater_bands != 2} {
-  error "expected one clock band and two repeater band blockages, found $clock_bands and $repeater_bands"
+if {$clock_bands != 1 || $repeater_bands != 4} {
+  error "expected one clock band and four repeater band blockages, found $clock_bands and $repeater_bands"
 }
 
 # ----------------------------------------------------------------------------
@@ -48,8 +48,8 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
   incr lifted
 }
-if {$lifted != 2} {
-  error "expected two fences, found $lifted"
+if {$lifted != 4} {
+  error "expected four fences, found $lifted"
 }
 
 # ----------------------------------------------------------------------------

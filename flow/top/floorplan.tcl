@@ -224,6 +224,14 @@ set repeater_box [list $west_x [expr {$channel_mid - $repeater_band / 2}] \
                        $column_x [expr {$channel_mid + $repeater_band / 2}]]
 set repeater_boxes [box_minus $repeater_box [list $clock_box]]
 
+# A second band runs along the south corridor between the port band and the
+# partitions, for the westward direction of the crossing link, which keeps
+# to this corridor (see Crossing link ends below)
+set corridor_mid [expr {($south_band + $south_y) / 2}]
+set corridor_box [list $west_x [expr {$corridor_mid - $repeater_band / 2}] \
+                       $column_x [expr {$corridor_mid + $repeater_band / 2}]]
+lappend repeater_boxes {*}[box_minus $corridor_box [list $clock_box]]
+
 set keepout_box [list $column_x $keepout_y $die_width $die_height]
 create_blockage -region $keepout_box
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
@@ -346,16 +354,23 @@ foreach {quadrant box} $port_bands {
 # Fences
 # ----------------------------------------------------------------------------
 
-# Each fence holds its units' cells at 48% of its row area. The west one
-# grows about the horizontal channel, the east one down from the keep-out.
-# Fences sized for 1.35 times the synthesized area (the growth seen in the
-# first routed top) pushed the reset pipeline away from its pin and the
-# crossing traffic into the south corridor, and global route missed setup by
-# 262 ps, so the fences are sized for the synthesized area.
+# Each fence is sized so that its cells fill 48% of its rows once scan,
+# port, hold and repair buffers have been added. The growth from the
+# synthesized area (flops counted at their scan twins) to the routed cells
+# inside each box was 1.26 in the west strip and 1.16 in the east column in
+# top-route-6, and the factors below leave a margin over those. The west
+# fence grows about the horizontal channel, the east one down from the
+# keep-out, and the two regions of the crossing link's westward flops up
+# from the south end of the strip and of the column.
+source [file join [file dirname [info script]] fences.tcl]
+
 set fence_utilization 0.48
+set link_width $west_strip
 set fences [list \
-  west [list 0 $west_x] $channel_mid both {u_west/*} \
-  east [list $column_x $die_width] $keepout_y down {u_east/*}]
+  west      [list 0 $west_x]                                  $channel_mid both 1.35 \
+  east      [list $column_x $die_width]                       $keepout_y   down 1.25 \
+  link_west [list [expr {$west_x - $link_width}] $west_x]     $row_height  up   1.35 \
+  link_east [list $column_x [expr {$column_x + $link_width}]] $row_height  up   1.35]
 
 proc row_area {x1 y1 x2 y2} {
   global block dbu
@@ -374,48 +389,55 @@ proc row_area {x1 y1 x2 y2} {
 }
 
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
-foreach {name span anchor direction patterns} $fences {
-  set members {}
-  set cell_area 0.0
-  # Hierarchical names arrive with escaped dividers (u_lsx\/...)
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set inst_name [string map {\\ {}} [$inst getName]]
-    foreach pattern $patterns {
-      if {[string match $pattern $inst_name]} {
-        lappend members $inst
-        set master [$inst getMaster]
-        # A flop is counted at the size of the scan twin that replaces it
-        if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive flavour]} {
-          set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
-        }
-        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-        break
-      }
-    }
+# Hierarchical names arrive with escaped dividers (u_lsx\/...)
+set members {}
+set cell_area {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set fence [fence_of [string map {\\ {}} [$inst getName]]]
+  if {$fence eq ""} continue
+  dict lappend members $fence $inst
+  set master [$inst getMaster]
+  # A flop is counted at the size of the scan twin that replaces it
+  if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive flavour]} {
+    set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
   }
-  if {![llength $members]} {
-    utl::warn FLW 902 "Fence $name: no instance matches $patterns."
-    continue
+  dict set cell_area $fence [expr {([dict exists $cell_area $fence] ? [dict get $cell_area $fence] : 0.0) \
+    + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+}
+
+foreach {name span anchor direction growth} $fences {
+  if {![dict exists $members $name]} {
+    error "fence $name: no instance matches [dict get $::fence_patterns $name]"
   }
+  set cells [dict get $members $name]
+  set area [dict get $cell_area $name]
 
   lassign $span x1 x2
-  set need [expr {$cell_area / $fence_utilization}]
+  set need [expr {$area * $growth / $fence_utilization}]
   set reach $row_height
   while 1 {
-    if {$direction eq "both"} {
-      set y1 [expr {max(0.0, $anchor - $reach)}]
-      set y2 [expr {min($die_height, $anchor + $reach)}]
-    } else {
-      set y1 [expr {max(0.0, $anchor - 2 * $reach)}]
-      set y2 $anchor
+    switch $direction {
+      both {
+        set y1 [expr {max(0.0, $anchor - $reach)}]
+        set y2 [expr {min($die_height, $anchor + $reach)}]
+      }
+      down {
+        set y1 [expr {max(0.0, $anchor - 2 * $reach)}]
+        set y2 $anchor
+      }
+      up {
+        set y1 $anchor
+        set y2 [expr {min($die_height, $anchor + 2 * $reach)}]
+      }
     }
     set rows [row_area $x1 $y1 $x2 $y2]
     if {$rows >= $need} break
-    set whole [expr {$direction eq "both" ? $y1 <= 0.0 && $y2 >= $die_height : $y1 <= 0.0}]
+    set whole [expr {$y1 <= 0.0 && $y2 >= $die_height || $direction eq "down" && $y1 <= 0.0
+                     || $direction eq "up" && $y2 >= $die_height}]
     if {$whole} {
       utl::warn FLW 905 [format "Fence %s: %.0f um2 of cells need %.0f um2 of rows at %.0f%%, the whole span has %.0f." \
-        $name $cell_area $need [expr {100 * $fence_utilization}] $rows]
+        $name $area $need [expr {100 * $fence_utilization}] $rows]
       break
     }
     set reach [expr {$reach + $row_height}]
@@ -425,13 +447,13 @@ foreach {name span anchor direction patterns} $fences {
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region {*}[dbu_box [list $x1 $y1 $x2 $y2]]
   set group [odb::dbGroup_create $region "fence_$name"]
-  foreach inst $members {
+  foreach inst $cells {
     $group addInst $inst
   }
   # Kept for the utilization report, since the fences are lifted later
   odb::dbStringProperty_create $block fence_$name [format "%.3f %.3f %.3f %.3f" $x1 $y1 $x2 $y2]
-  utl::info FLW 903 [format "Fence %s: %d cells, %.0f um2, rows %.0f um2 in %.2f-%.2f x %.2f-%.2f um (%.1f%%)." \
-    $name [llength $members] $cell_area $rows $x1 $x2 $y1 $y2 [expr {100.0 * $cell_area / $rows}]]
+  utl::info FLW 903 [format "Fence %s: %d cells, %.0f um2, rows %.0f um2 in %.2f-%.2f x %.2f-%.2f um (%.1f%% synthesized, %.1f%% grown)." \
+    $name [llength $cells] $area $rows $x1 $x2 $y1 $y2 [expr {100.0 * $area / $rows}] [expr {100.0 * $area * $growth / $rows}]]
 }
 
 source [file join [file dirname [info script]] pins.tcl]

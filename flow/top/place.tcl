@@ -17,17 +17,14 @@ set die   [$block getDieArea]
 
 # The scan swap after the floorplan makes each flop anew, outside any group,
 # and an exclusive fence would then keep it away from its own logic
-set fence_groups [list u_west/* fence_west u_east/* fence_east]
+source [file join [file dirname [info script]] fences.tcl]
 set rejoined 0
 foreach inst [$block getInsts] {
   if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-  set inst_name [string map {\\ {}} [$inst getName]]
-  foreach {pattern group_name} $fence_groups {
-    if {[string match $pattern $inst_name]} {
-      [$block findGroup $group_name] addInst $inst
-      incr rejoined
-      break
-    }
+  set fence [fence_of [string map {\\ {}} [$inst getName]]]
+  if {$fence ne ""} {
+    [$block findGroup fence_$fence] addInst $inst
+    incr rejoined
   }
 }
 utl::info FLW 923 "Scan flops returned to their fences: $rejoined."
