@@ -563,11 +563,13 @@ East column            100.08 um  A fifth of the width. Keep-out at the north
                                   partitions 1 and 3 and the east end of the
                                   crossing link below it.
 Width                  500.40 um  43.20 + 2 x 172.80 + 11.52 + 100.08
-South corridor         11.52 um   East-west wires, and the port buffers of
-                                  quadrants 0 and 1 in a 2.88 um band along
-                                  the south edge
+South corridor         11.52 um   East-west wires, the port buffers of
+                                  quadrants 0 and 1 in a 2.97 um band along
+                                  the south edge, and a 2.88 um repeater
+                                  band above it
 South partitions       155.52 um  Partitions 0 and 1
-Horizontal channel     11.52 um   East-west wires, no cells
+Horizontal channel     11.52 um   East-west wires, and their repeaters in a
+                                  2.88 um band along the middle
 North partitions       155.52 um  Partitions 2 and 3
 North strip            5.76 um    Port buffers of quadrants 2 and 3
 Height                 339.84 um  11.52 + 2 x 155.52 + 11.52 + 5.76
@@ -600,12 +602,30 @@ edge stays free. The east column below the keep-out is 100.08 um by
 
 Each channel is 11.52 um, within the 12 um allowed. The east column is
 wider than the top's logic needs because the keep-out sets it. The top's
-logic is placed in fenced regions next to its pins, each sized so that its
-synthesized cells fill 48% of its rows. Scan, port and hold buffers and
-timing repair add to that, and the utilization target is not met (fences
-sized for the added cells moved the reset pipeline away from its pin and
-missed setup by 262 ps at global route). The rest holds corridors, decap
-and fill.
+logic is placed in fenced regions next to its pins, as the following table
+shows. Each fence is sized so that its cells fill 48% of its rows once scan,
+port, hold and repair buffers are added, from the growth seen between the
+synthesized and the routed cells of each region (1.26 in the west strip and
+1.16 in the east column), with a margin. The reset pipeline is fenced with
+the west strip's units, so that a wide fence cannot push its first stage
+away from ``rst_n``.
+
+=============  ==========================  ===================================
+Region         Span                        Contents
+=============  ==========================  ===================================
+West fence     West strip, about the       Load/store crossbar, control
+               horizontal channel          registers, west end of the crossing
+                                           link, reset pipeline
+East fence     East column, down from the  Allocator, spill/fill engine, L1
+               keep-out                    links, east end of the crossing
+                                           link, east reset copy
+Link, west     South end of the west       Receiving flops of the link's
+               strip                       westward direction
+Link, east     South end of the east       Sending flops of the link's
+               column                      westward direction
+=============  ==========================  ===================================
+
+The rest holds corridors, decap and fill.
 No row lies on the die's south or north edge, where its outer rail could not
 be reached by a strap.
 
@@ -674,8 +694,11 @@ east-west wires use the horizontal channel and the south corridor. Each has
 240 M4 and 180 M6 tracks, about 420 in all, and neither is planned above 60%
 of them. The crossing link (section 5.4) carries load/store beats to
 partitions 1 and 3 and spill and fill beats to partitions 0 and 2, at 128
-bits in each direction, one direction in each corridor. Its 140 wires take
-a third of a corridor's tracks. The page-control ports of partitions 0 and 2
+bits in each direction, one direction in each corridor. The eastward
+direction uses the horizontal channel. The westward direction uses the
+south corridor, because its sending and receiving flops are placed at the
+south end of the east column and of the west strip. Its 140 wires take a
+third of a corridor's tracks. The page-control ports of partitions 0 and 2
 and the other traffic to the east column share the remaining tracks.
 
 Power grid

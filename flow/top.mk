@@ -33,7 +33,8 @@ TOP_SYNTH_DONT_USE  := $(TOP_LAYOUT_DONT_USE) SDF*
 TOP_FLOORPLAN_FILES := flow/top/config.mk tools/top.mk flow/part/scan.tcl \
                        $(addprefix flow/top/,floorplan.tcl fences.tcl pins.tcl pdn.tcl pdn_post.tcl tracks.tcl rules.tcl image.tcl)
 TOP_PLACE_FILES     := $(addprefix flow/top/,place.tcl stitch.tcl report.tcl repair.tcl congestion.tcl) tools/top_repair.tcl
-TOP_ROUTE_FILES     := $(addprefix flow/top/,clock.tcl post_cts.tcl budgets.tcl rails.tcl macro_straps.tcl mesh.tcl route.tcl) tools/top_route.tcl
+TOP_ROUTE_FILES     := $(addprefix flow/top/,clock.tcl post_cts.tcl budgets.tcl rails.tcl macro_straps.tcl mesh.tcl route.tcl trunks.tcl) tools/top_route.tcl
+TOP_FINAL_FILES     := $(addprefix flow/top/,trunks.tcl detail_route.tcl eco.tcl) tools/top_detail_route.tcl tools/top_eco.tcl
 
 include tools/top.mk
 
@@ -56,6 +57,7 @@ $(TOP_BUILD)/keys/floorplan.key: $(TOP_SYNTH_NETLIST) $(TOP_SDC) $(TOP_PART_LIB)
                                  $(TOP_PART_CLOCK) $(TOP_FLOORPLAN_FILES)
 $(TOP_BUILD)/keys/place.key: $(TOP_BUILD)/keys/floorplan.key $(TOP_PLACE_FILES)
 $(TOP_BUILD)/keys/route.key: $(TOP_BUILD)/keys/place.key $(TOP_ROUTE_FILES)
+$(TOP_BUILD)/keys/final.key: $(TOP_BUILD)/keys/route.key $(TOP_FINAL_FILES)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -84,6 +86,10 @@ TOP_LAYOUT = $(LAYOUT_FLOW) \
   PART_CLOCK_INSERTION=$$(cat $(TOP_PART_CLOCK)) \
   NUM_CORES=$(TOP_THREADS) \
   ROUTE_HOOK=$(TOP_ROUTE_HOOK) \
+  DETAIL_ROUTE_HOOK=$(TOP_DETAIL_ROUTE_HOOK) \
+  ECO_HOOK=$(TOP_ECO_HOOK) \
+  PRE_DETAIL_ROUTE_TCL=$(abspath flow/top/detail_route.tcl) \
+  POST_DETAIL_ROUTE_TCL=$(abspath flow/top/eco.tcl) \
   REPAIR_HOOK=$(TOP_REPAIR_HOOK) \
   DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)'
 
@@ -150,7 +156,7 @@ TOP_FINAL := $(TOP_BUILD)/final
 .PHONY: top-final
 top-final: $(TOP_FINAL)/dsa_top.def
 
-$(TOP_FINAL)/dsa_top.def: $(TOP_BUILD)/route/dsa_top.def $(TOP_PART_GDS)
+$(TOP_FINAL)/dsa_top.def: $(TOP_BUILD)/route/dsa_top.def $(TOP_BUILD)/keys/final.key $(TOP_PART_GDS)
 	@mkdir -p $(@D)
 	$(TOP_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	grep -iE 'violations|elapsed' $(TOP_LOGS)/5_2_route.log > $(@D)/routed.txt

@@ -394,7 +394,7 @@ set members {}
 set cell_area {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
-  set fence [fence_of [string map {\\ {}} [$inst getName]]]
+  set fence [inst_fence $inst]
   if {$fence eq ""} continue
   dict lappend members $fence $inst
   set master [$inst getMaster]

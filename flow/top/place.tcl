@@ -21,7 +21,7 @@ source [file join [file dirname [info script]] fences.tcl]
 set rejoined 0
 foreach inst [$block getInsts] {
   if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-  set fence [fence_of [string map {\\ {}} [$inst getName]]]
+  set fence [inst_fence $inst]
   if {$fence ne ""} {
     [$block findGroup fence_$fence] addInst $inst
     incr rejoined
