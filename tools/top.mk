@@ -31,7 +31,10 @@ TOP_SYNTHESIZE = SYNTH_LIBRARIES="$(filter-out %fakeram7_64x256.lib %fakeram7_64
 # The layout tool run alone, for the top's report scripts
 TOP_LAYOUT_SHELL = $(LAYPNR) -exit
 
-# Hooks of the global route and placement repair steps, sourced by
-# flow/top/route.tcl and flow/top/repair.tcl
-TOP_ROUTE_HOOK  := $(abspath tools/top_route.tcl)
-TOP_REPAIR_HOOK := $(abspath tools/top_repair.tcl)
+# Hooks of the placement repair, global route, detailed route and ECO
+# steps, sourced by flow/top/repair.tcl, route.tcl, detail_route.tcl and
+# eco.tcl
+TOP_ROUTE_HOOK        := $(abspath tools/top_route.tcl)
+TOP_REPAIR_HOOK       := $(abspath tools/top_repair.tcl)
+TOP_DETAIL_ROUTE_HOOK := $(abspath tools/top_detail_route.tcl)
+TOP_ECO_HOOK          := $(abspath tools/top_eco.tcl)
