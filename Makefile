@@ -8,6 +8,9 @@ SHELL       := /bin/bash
 BUILD       ?= build
 SIGNOFF     ?= signoff
 
+# Commit of this checkout, marked when a tracked file differs from it
+SOURCE_COMMIT = $(shell git rev-parse --short=7 HEAD)$(if $(shell git status --porcelain --untracked-files=no),-modified)
+
 .DEFAULT_GOAL := help
 
 include tools/tools.mk

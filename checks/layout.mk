@@ -30,6 +30,9 @@ CHECK_IR_DROP_SUM      := 3
 CHECK_PART_RULES = RESERVED_LAYER=M6 RESERVED_PHASE=2 CLOCK_PORTS=clk CLOCK_LAYERS='M5 M6'
 CHECK_TOP_RULES  = RESERVED_LAYER=M7 RESERVED_PHASE=4 CLOCK_PORTS='clk aclk' CLOCK_LAYERS='M6 M7'
 
+# Each run leaves a summary of its counts and faults here
+RULES_DIR ?= $(CHECK_BUILD)/checks/rules
+
 # Trunk wire below the clock layers passes as a pin-access stub while both
 # its ends lie within this many um of one pin of its net. On the routed
 # partition the via stacks from the cell pins reach at most 0.53 um.
@@ -42,7 +45,7 @@ CHECK_STUB_REACH := 1.0
 .PHONY: check-utilization check-utilization-part check-utilization-top \
         check-slvt check-slvt-part check-slvt-top \
         check-corridors check-ir-sum \
-        check-rules check-rules-part check-rules-top
+        check-rules check-rules-part check-rules-top doc-rules
 
 check-utilization: check-utilization-part check-utilization-top
 check-slvt:        check-slvt-part check-slvt-top
@@ -70,9 +73,32 @@ check-ir-sum:
 	  dsa_top=$(CHECK_TOP_SIGNOFF) dsa_part=$(CHECK_PART_SIGNOFF)
 
 check-rules-part:
+	@mkdir -p $(RULES_DIR)
 	CHECK_DB=$(CHECK_PART_DB) $(CHECK_PART_RULES) STUB_REACH=$(CHECK_STUB_REACH) \
+	RULES_SUMMARY=$(RULES_DIR)/dsa_part.txt \
 	  $(LAYOUT_SHELL) $(CHECK_LAYOUT_DIR)/rule_report.tcl
 
 check-rules-top:
+	@mkdir -p $(RULES_DIR)
 	CHECK_DB=$(CHECK_TOP_DB) $(CHECK_TOP_RULES) STUB_REACH=$(CHECK_STUB_REACH) \
+	RULES_SUMMARY=$(RULES_DIR)/dsa_top.txt \
 	  $(LAYOUT_SHELL) $(CHECK_LAYOUT_DIR)/rule_report.tcl
+
+# ---- Rule report document --------------------------------------------------
+
+# The rule report document from both levels' summaries, named after the run given as
+# RULES_RUN. The old summaries are removed first, so that a level whose
+# script stops early leaves none and the document is not written. The
+# document is written before the target fails on a violation.
+RULES_COMMIT ?= $(SOURCE_COMMIT)
+RULES_DOC    ?= doc/rules.rst
+
+doc-rules:
+	@test -n '$(RULES_RUN)' || { echo "RULES_RUN must name the run of the databases"; false; }
+	rm -f $(RULES_DIR)/dsa_part.txt $(RULES_DIR)/dsa_top.txt
+	failed=; \
+	$(MAKE) --no-print-directory check-rules-part || failed="$$failed dsa_part"; \
+	$(MAKE) --no-print-directory check-rules-top || failed="$$failed dsa_top"; \
+	$(PYTHON) $(CHECK_LAYOUT_DIR)/rules_doc.py --run '$(RULES_RUN)' --commit '$(RULES_COMMIT)' \
+	  --output $(RULES_DOC) $(RULES_DIR)/dsa_part.txt $(RULES_DIR)/dsa_top.txt || failed="$$failed document"; \
+	if [ -n "$$failed" ]; then echo "rule report failed:$$failed"; exit 1; fi

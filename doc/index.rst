@@ -7,8 +7,8 @@
 Storage Allocator Documents
 ===========================
 
-The storage allocator's specification, interface and design review are the
-following documents.
+The storage allocator's specification, interface, design review,
+integration notes and rule report are the following documents.
 
 .. toctree::
    :maxdepth: 2
@@ -17,3 +17,4 @@ following documents.
    interface
    design_review
    integration
+   rules

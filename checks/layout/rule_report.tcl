@@ -6,7 +6,8 @@
 # Counts three kinds of fault and lists the first of each: signal and clock
 # wire on reserved tracks, wide-input cells without a free site on each side,
 # and clock trunks routed below their layers. Any fault, or a database with
-# no detailed routing, ends the run with an error.
+# no detailed routing, ends the run with an error. With RULES_SUMMARY set,
+# the counts and every fault are written to that file before the verdict.
 
 foreach name {CHECK_DB RESERVED_LAYER RESERVED_PHASE CLOCK_PORTS CLOCK_LAYERS STUB_REACH} {
   if {![info exists ::env($name)]} {
@@ -192,8 +193,10 @@ foreach line $lines {
 }
 puts [format "Reserved tracks: %s every %s um from %s um, phase %d of 5; grid phases present: %s" \
   $::env(RESERVED_LAYER) [um $pitch] [um $origin] $reserved_phase [lsort -integer [dict keys $phases]]]
+set grid_faults {}
 if {[dict exists $phases $reserved_phase] || [dict size $phases] != 4} {
   lappend failures "the $::env(RESERVED_LAYER) track grid does not leave out phase $reserved_phase alone"
+  lappend grid_faults "track grid of $::env(RESERVED_LAYER) holds phases [lsort -integer [dict keys $phases]] of 5"
 }
 
 set clock_layers $::env(CLOCK_LAYERS)
@@ -222,6 +225,7 @@ foreach code {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA END_DECODE}
 }
 
 set routed 0
+set reserved_checked 0
 set reserved_hits {}
 set low_segments {}
 set trunk_segments 0
@@ -256,6 +260,7 @@ foreach net [$block getNets] {
             if {$layer eq $reserved_layer} {
               set along [expr {$horizontal ? $y0 == $y : $x0 == $x}]
               set at [expr {$horizontal ? $y : $x}]
+              incr reserved_checked $along
               if {$along && ($at - $origin) % $pitch == 0 && (($at - $origin) / $pitch) % 5 == $reserved_phase} {
                 lappend reserved_hits "[$net getName] [$layer getName] ([um $x0], [um $y0])-([um $x], [um $y]) um"
               }
@@ -291,11 +296,44 @@ if {[llength $reserved_hits]} {
 puts [format "Clock trunks: %d segments, %d below %s and more than %s um from a pin" \
   $trunk_segments [llength $low_segments] [join $clock_layers -] $::env(STUB_REACH)]
 show "segment" $low_segments
+set trunk_faults $low_segments
 if {![dict size $trunk]} {
   lappend failures "no clock trunk found from $::env(CLOCK_PORTS)"
+  lappend trunk_faults "no clock trunk net from $::env(CLOCK_PORTS)"
 }
 if {[llength $low_segments]} {
   lappend failures "[llength $low_segments] clock trunk segments below [join $clock_layers -]"
+}
+
+# ---- Summary ---------------------------------------------------------------
+
+# One line a rule in the specification's order (number, name, count checked,
+# count in violation, what was checked), one line a fault, and a closing
+# line, so that a cut-off file can be told from a clean one
+if {[info exists ::env(RULES_SUMMARY)]} {
+  set rules [list \
+    [list 1 clock $trunk_segments $trunk_faults \
+      "Clock trunk segments ([dict size $trunk] nets from [join $::env(CLOCK_PORTS) { and }]) on [join $clock_layers { or }], or within $::env(STUB_REACH) um of a pin"] \
+    [list 2 padding $wide $crowded \
+      "Cells with four or more signal inputs, one free site on each side"] \
+    [list 3 tracks $reserved_checked [concat $grid_faults $reserved_hits] \
+      "Signal and clock wire segments along $::env(RESERVED_LAYER), off the tracks of phase $reserved_phase of 5, which the track grid leaves out"]]
+  set summary [open $::env(RULES_SUMMARY) w]
+  puts $summary "rules 1"
+  puts $summary "design [$block getName]"
+  puts $summary "database [file normalize $::env(CHECK_DB)]"
+  foreach rule $rules {
+    lassign $rule number name checked faults what
+    puts $summary "rule $number $name $checked [llength $faults] $what"
+  }
+  foreach rule $rules {
+    lassign $rule number name - faults
+    foreach fault $faults {
+      puts $summary "fault $number $fault"
+    }
+  }
+  puts $summary "end"
+  close $summary
 }
 
 # ---- Verdict ---------------------------------------------------------------
