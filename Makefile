@@ -22,6 +22,7 @@ include tools/check_sim.mk
 include checks/sim.mk
 include checks/layout.mk
 include checks/timing.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Entry points
@@ -36,6 +37,7 @@ help:
 	@echo "make sim        every bench run of both levels in the four-state simulator"
 	@echo "make signoff    every level from a clean checkout to GDS, then the sign-off command and the own checks"
 	@echo "make own-checks the project's own sign-off scripts on the built levels"
+	@echo "make handoff    both levels built and packed into $(BUILD)/handoff, with a manifest each"
 
 # The two benches and the layout checks are independent and run side by side
 test:
