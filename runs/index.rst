@@ -65,3 +65,4 @@ Records
    part-signoff-6
    top-route-6
    top-signoff-3
+   handoff-1
