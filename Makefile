@@ -8,6 +8,9 @@ SHELL       := /bin/bash
 BUILD       ?= build
 SIGNOFF     ?= signoff
 
+# Commit of this checkout, marked when a tracked file differs from it
+SOURCE_COMMIT = $(shell git rev-parse --short=7 HEAD)$(if $(shell git status --porcelain --untracked-files=no),-modified)
+
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
@@ -19,6 +22,7 @@ include tools/check_sim.mk
 include checks/sim.mk
 include checks/layout.mk
 include checks/timing.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Entry points
@@ -33,6 +37,7 @@ help:
 	@echo "make sim        every bench run of both levels in the four-state simulator"
 	@echo "make signoff    every level from a clean checkout to GDS, then the sign-off command and the own checks"
 	@echo "make own-checks the project's own sign-off scripts on the built levels"
+	@echo "make handoff    both levels built and packed into $(BUILD)/handoff, with a manifest each"
 
 # The two benches and the layout checks are independent and run side by side
 test:
