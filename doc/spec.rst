@@ -42,8 +42,8 @@ dsa_top    Control registers             AXI4-Lite slave, counters, error log   
 =========  ============================  ===============================================  ===========
 
 A partition therefore comes to about 26,000 cells and the top to 15,000, so
-the block holds about 119,000 cells and 35 macros (32 bank macros, two staging
-macros and one translation macro).
+the first estimate of the block was about 119,000 cells. The block holds 35
+macros (32 bank macros, two staging macros and one translation macro).
 
 The sizing parameter is ``WARP_SLOTS``, the default of a ``dsa_part``
 parameter (range 12 to 24) that is never overridden at instantiation. It
@@ -53,8 +53,33 @@ placement, because SRAM hold buffers and scan add cells after synthesis.
 ``WARP_SLOTS`` is then set within its range so that the placed total comes
 nearest 119,000. The first placement at 16 warp slots gave 42,716 standard
 cells in each partition, so the placed total lies above 119,000 at every value
-in the range, and ``WARP_SLOTS`` is 12, the value nearest the estimate. The
-excess and its causes are recorded with the runs.
+in the range, and ``WARP_SLOTS`` is 12, the value nearest the estimate.
+
+The planned size is the count measured at 12 warp slots. It is given in the
+following table beside the first estimate. A count is of the standard cells
+placed in the final routed layout, clock tree, hold and port buffers
+included, and leaves out taps, fill and decap cells.
+
+===============================  ==============  ============  ==============
+Level                            First estimate  Planned size  Run
+===============================  ==============  ============  ==============
+``dsa_part``, each copy          26,000          42,951        part-signoff-6
+``dsa_top``, its own cells       15,000          57,757        top-signoff-3
+Block, four partitions and top   119,000         229,561       both above
+===============================  ==============  ============  ==============
+
+The estimate fell short for reasons found at the first synthesis and
+placement of each level. A partition holds 8,335 registers at 12 warp slots.
+The collector's three 1,024-bit stages hold 3,072 of them and the result
+half-buffer about 2,200. Every register is a scan flop whose only output is
+inverted, and synthesis keeps each register in its own polarity, which puts
+an inverter behind nearly every one (about 8,300 in each partition). Hold
+buffers on the bank inputs add about 1,800 cells after the clock tree. At the
+top, the crossing link took the first synthesis of the units from 27,068 cells
+to 32,900 in its lean form. The top's own cells then grew from 35,765 at
+synthesis to 47,022 after placement and 57,757 in the final layout, of which
+8,170 are port buffers and 8,188 hold buffers (top-route-6). No function was
+cut or padded to move the count.
 
 Pages and storage mapping
 =========================
