@@ -81,6 +81,15 @@ synthesis to 47,022 after placement and 57,757 in the final layout, of which
 8,170 are port buffers and 8,188 hold buffers (top-route-6). No function was
 cut or padded to move the count.
 
+The specification also sets a cell limit on the synthesized netlist of each
+level, 52,000 for the partition and 30,000 for the top. It is not the planned
+size. Each limit is twice its level's first estimate, because synthesis
+settings alone move the count by about half, and sign-off holds the
+synthesized cells of a level within 1.5 times its limit (78,000 and 45,000).
+Synthesis gave 33,922 cells for the partition (part-signoff-6) and 35,765 for
+the top (top-signoff-3), so the top lies above its limit and within the
+margin that sign-off allows.
+
 Pages and storage mapping
 =========================
 
