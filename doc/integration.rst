@@ -9,74 +9,274 @@ Integration Notes
 
 .. sectnum::
 
-The block is delivered as the top ``dsa_top`` with four placed copies of the
-hardened partition ``dsa_part``. The notes below cover what the core around
-it must provide and what it must expect.
+The block is handed to the core as one hard macro, the top ``dsa_top``
+(500.40 um by 339.84 um), which holds four placed copies of the hardened
+partition ``dsa_part``. The figures below come from the partition of
+part-signoff-6, the top layout of top-route-6 and its sign-off run
+top-signoff-3, and each names its run. Power and IR-drop figures rest on the
+SRAM power budgets, and timing through the SRAMs rests on their typical-only
+views, so those figures are estimates.
 
-Hand-off views
-==============
+Outline and pins
+================
 
-The following table lists the views that the build writes, and their state at
-this release.
+Top
+---
 
-=========================  =============================================  ==================
-View                       Made by                                        State
-=========================  =============================================  ==================
-Partition GDS              ``make part-final``                            built, routed
-Partition abstract (LEF)   ``make part-views``                            built
-Partition Liberty          ``make part-views``, one corner per run        built, SS, TT, FF
-Partition netlist, SPEF    ``make part-final``                            built
-Top GDS, netlist           ``make top-final``                             built, routed
-Top LEF, Liberty, SPEF     ``make top-views``, one corner per run         built, SS, TT, FF
-Constraints (SDC)          ``constraints/``, by level and mode            written
-=========================  =============================================  ==================
+The top's pins lie on the die edges as the following table gives them. The
+quadrant pins of a copy lie straight out from its partition's pins, in the
+quadrant's bit order, so the bit order of quadrants 0 and 2 runs from west to
+east and that of quadrants 1 and 3 from east to west. The core's quadrants
+must be mirrored the same way. Spans are along the edge, from the die's
+south-west corner.
 
-The partition's Liberty views rest on the bank macros' typical-only views,
-so their arcs through the banks are estimates. Every partition port is
-buffered next to its pin (outputs by a 4x buffer that repair leaves in
-place), so the views hold for any wire that the parent adds at the pin.
-The top's views are written from its functional constraints. The top is
-not signed off, and its views carry the open items listed in the README.
+======  =====  =====  =============================================  ======================
+Edge    Layer  Pins   Ports                                          Span (um)
+======  =====  =====  =============================================  ======================
+South   M5     3,234  Quadrants 0 and 1, 1,617 each                  x 44.23 to 214.87 and
+                                                                     228.65 to 399.29
+South   M5     2      ``clk``, ``aclk``                              x 219.864 and 223.656
+North   M5     3,234  Quadrants 2 and 3, 1,617 each                  as on the south edge
+West    M4     556    Load/store requests and response control       y 130.15 to 197.35
+West    M6     512    Load/store read data                           y 134.37 to 212.00
+West    M4     112    AXI4-Lite                                      y 212.09 to 222.74
+West    M4     22     ``rst_n``, ``aresetn``, ``scan_en`` and the    y 222.84 to 224.86
+                      scan pins of chains 0 to 3, 8 to 11, 16
+                      (input) and 17
+East    M4     320    L1 spill and fill links                        y 124.01 to 139.32
+East    M6     200    L1 spill and fill links                        y 124.06 to 139.30
+East    M4/M6  17     Scan pins of chains 4 to 7 and 12 to 15,       y 123.55 to 124.00
+                      ``scan_out[16]``
+Above   M9     2      ``VDD``, ``VSS`` (section 5)                   whole outline
+======  =====  =====  =============================================  ======================
 
-Floorplan at the boundary
-=========================
+These add up to the 8,209 signal pins of the Storage Allocator Interface
+(section Pin count), and were counted on the final layout of top-route-6.
+The load/store write data straddles the middle of the horizontal channel
+(y = 172.80 um), with bit k alternately below and above it, so that it meets
+bit k of both west partitions' memory ports.
 
-The die is 500.40 by 339.84 um. The keep-out for the core's process monitor
-and thermal diode is the 100.08 um square at the north-east corner. The block
-has no cells and no routing below M8 there, and M8 and M9 pass over it.
+The following picture shows the top of top-route-6 with its wires, fill and
+taps hidden: the four partitions, the west strip and east column with their
+cells, the keep-out (the dark square at the north-east corner) with the two
+staging macros below it, the translation macro against the west edge and the
+pins.
 
-The quadrant ports of quadrants 0 and 1 lie on the south edge and those of
-quadrants 2 and 3 on the north edge, above or below their partition. The
-partition is hardened once and its copies for quadrants 1 and 3 are mirrored
-east to west. Each quadrant's pins are in that quadrant's bit order, so the
-bit order of quadrants 0 and 2 runs from west to east and that of quadrants 1
-and 3 from east to west. The core's quadrants must be mirrored the same way.
+.. image:: images/top.png
+   :width: 640
 
-The load/store port, the AXI4-Lite port, the resets and the scan ports lie on
-the west edge. The L1 links lie on the east edge below the keep-out. Both
-clocks enter at the south edge in the vertical channel between the
-partitions.
+Partition
+---------
+
+The partition's pins, for the R0 copy (partition 2), lie on its edges as the
+following table gives them. Spans are from the partition's south-west
+corner.
+
+=======  =====  =====  =============================================  ======================
+Edge     Layer  Pins   Ports                                          Span (um)
+=======  =====  =====  =============================================  ======================
+North    M5     1,617  Quadrant ports                                 x 1.03 to 171.67
+West     M4     727    Memory port (697), page control (23),          y 1.03 to 54.89
+                       ``rst_n``, ``scan_en``, scan (5)
+West     M6     388    Memory port (370), page control (15),          y 1.06 to 54.94
+                       scan (3)
+East     M6     1      ``clk``, at the south-east corner              y 1.056
+Above    M6     2      ``VDD``, ``VSS``, 29 straps each, 0.16 um      whole width
+                       wide
+=======  =====  =====  =============================================  ======================
+
+The page-control, reset and scan pins lie inside the memory window, at
+y = 25.90 um to 28.06 um. The partition's outline is 172.80 um by 155.52 um,
+and the copies of partitions 3, 0 and 1 are placed MY, MX and R180 (the
+Storage Allocator Specification, section Partition placement).
+The following picture shows the partition of part-signoff-6 drawn in the
+same way: the eight bank macros in a row above the inner edge, the logic
+between them and the quadrant pins along the north edge, and the memory pins
+at the south end of the west edge.
+
+.. image:: images/part.png
+   :width: 400
+
+Both pictures are made by ``make doc-image`` from the final layouts.
+
+Keep-out and reserved tracks
+============================
+
+The keep-out for the core's process monitor and thermal diode is the square
+at x = 400.32 um to 500.40 um and y = 239.76 um to 339.84 um. The top layout
+has a placement blockage and routing blockages on M1 to M7 there, so it holds
+no cells and no block wiring below M8. The M8 and M9 supply straps pass over
+it.
+
+Every fifth M7 track of the top is left for the core's long wires. The
+reserved tracks run north and south over the whole block, partitions
+included, at x = 0.288 + 0.320 m um for m = 0 to 1,562 (1,563 tracks). The
+project's rule report found no block signal wire on them in top-route-6
+(top-signoff-3). The top's own M7 supply straps cover 181 of them for part of
+their length (section 10).
+
+In each partition every fifth M6 track is reserved in the same way, at
+y = 0.160 + 0.320 m um for m = 0 to 485 in the partition's own frame (486
+tracks). The rule report found them clear in part-signoff-6's layout, and
+the partition's supply straps lie between them.
+
+Clocks
+======
+
+``clk`` (1.0 GHz) and ``aclk`` (500 MHz) enter at the south edge in the
+vertical channel. ``aclk`` must be ``clk`` divided by two upstream, with
+rising edges aligned at the pins. The two are timed as related clocks, and
+no synchronizer lies between them.
+
+The insertion delay of each clock, from its pin to the mean arrival at the
+registers, is given in the following table. It is the arrival from which the
+port budgets count (section 4). The top's figures are those of
+top-signoff-3 and the partition's, from its own ``clk`` pin, those of
+part-signoff-6.
+
+=====================  ==========  ==========  ==========
+Clock                  SS          TT          FF
+=====================  ==========  ==========  ==========
+``clk``, top           426.1 ps    321.5 ps    263.0 ps
+``aclk``, top          426.6 ps    327.3 ps    269.0 ps
+``clk``, partition     253.9 ps    193.5 ps    159.7 ps
+=====================  ==========  ==========  ==========
+
+The project's hierarchy clock script found every register clock pin of both
+clocks, 45,054 in all, between 414.3 ps and 443.5 ps after the pins at SS
+(top-signoff-3). The top's trunk reaches the partitions' clock pins in
+189.9 ps to 190.6 ps, against 250 ps, and the partition trees take 252.6 ps
+to 252.9 ps, against 350 ps. The block's skew over all its registers is
+29.2 ps, against its budget of 100 ps. Of that budget, the top's registers
+take 20.7 ps of 30 ps, each partition 28.3 ps of 40 ps, and the difference
+between the level means 2.5 ps of 30 ps. The port registers lie within
+7.0 ps of the mean at the top (top-signoff-3) and 18.9 ps in the partition
+(part-signoff-6), against the 30 ps that sign-off allows.
+
+The block's own timing includes 30 ps of setup and 8 ps of hold uncertainty
+on every path, port paths included. The skew between the core's registers and
+the block's mean arrival is left to the core, inside its share of each port
+budget, and the core's tree must deliver ``clk`` and ``aclk`` to the pins
+early by the insertion delay of the table.
+
+Any skew between the two clock pins adds to the transfers between the clocks.
+With the pins aligned, the worst hold slack of those transfers at FF was
++27.1 ps from ``clk`` to ``aclk`` and +43.3 ps from ``aclk`` to ``clk``
+(flat timing, top-signoff-3). ``aclk`` must therefore not reach its pin more
+than 27.1 ps after ``clk``, nor ``clk`` more than 43.3 ps after ``aclk``.
+
+Port budgets
+============
+
+A port budget is the core's part of the cycle, counted from the mean clock
+arrival at the block's registers. The input delay is the time the core takes
+before the pin, and the output delay the time it needs after the pin, its
+setup included. Every minimum delay is 0. Each input is driven by a
+``BUFx2_ASAP7_75t_R`` and each output loaded with 5 fF. The top's budgets are
+given in the following table, in both modes.
+
+=====================  ========================================  =====  ========  ========
+Interface              Ports                                     Clock  Input     Output
+=====================  ========================================  =====  ========  ========
+Quadrants              ``q<n>_*``                                clk    450 ps    400 ps
+Load/store             ``ls_*``                                  clk    450 ps    400 ps
+L1 links               ``l1_*``                                  clk    550 ps    550 ps
+AXI4-Lite              ``axi_*``                                 aclk   1,000 ps  1,000 ps
+Core reset and scan    ``rst_n``, ``scan_en``,                   clk    450 ps    400 ps
+                       ``scan_in[16:0]``, ``scan_out[16:0]``
+AXI reset and scan     ``aresetn``, ``scan_in[17]``,             aclk   1,000 ps  1,000 ps
+                       ``scan_out[17]``
+=====================  ========================================  =====  ========  ========
+
+The two modes are given in the following table.
+
+=====  ============================  =======  ================================================
+Mode   Clocks                        scan_en  Checks
+=====  ============================  =======  ================================================
+func   ``clk`` 1.0 ns, ``aclk``      0        No setup from ``scan_in`` or to ``scan_out``,
+       2.0 ns                                 hold on every port
+shift  Both 10 ns                    1        Every port, with the budgets above
+=====  ============================  =======  ================================================
+
+The partition, handed off as a macro of its own, has the budgets of the
+following table in both modes. Its memory, page-control, reset and scan
+ports meet registers of the top, so the cycle is split evenly between the
+levels.
+
+===================================================  =====  ========  ========
+Ports                                                Clock  Input     Output
+===================================================  =====  ========  ========
+``q_*``                                              clk    450 ps    400 ps
+``mem_*``, ``pg_*``, ``rst_n``, ``scan_en``,         clk    500 ps    500 ps
+``scan_in``, ``scan_out``
+===================================================  =====  ========  ========
+
+With these budgets the levels met timing at SS and FF in both modes. The
+following table gives the worst slacks. Paths through the SRAMs take their
+typical-only views with a 10% derate, so the slacks are estimates.
+
+==================================  ==============  ==============  ==================
+Level                               Setup, SS       Hold, FF        Run
+==================================  ==============  ==============  ==================
+``dsa_part``                        +60.0 ps        +8.5 ps         part-signoff-6
+``dsa_top``, partitions as views    +33.9 ps        +4.9 ps         top-signoff-3
+Flat, func mode                     +39.6 ps        +5.0 ps         top-signoff-3
+==================================  ==============  ==============  ==================
 
 Power
 =====
 
-The block's supply is fed from above at M9, on a 50 um pitch for each rail.
-The static IR drop figures assume feed points at (22.5 + 50i, 2.5 + 50j) um
-for VSS and (47.5 + 50i, 27.5 + 50j) um for VDD, each on a crossing of its
-rail's M8 and M9 straps, and are estimates because they rest on the SRAM
-power budgets. The parent's bumps or supply straps must reach the block's
-M9 straps at those points or more densely. The drop limit of 3% per rail is
-divided into 2.0% for the top's mesh and 1.0% for each partition.
+The supply pins are ``VDD`` and ``VSS`` on M9. Each rail has 50 straps 4 um
+wide over the whole height, ``VSS`` at x = 2.5 + 10k um and ``VDD`` at
+x = 7.5 + 10k um (k = 0 to 49), on an M8 mesh. The core connects at M9. The
+IR figures assume feed points on a 50 um pitch, 70 for each rail, at
+(22.5 + 50i, 2.5 + 50j) um for ``VSS`` and (47.5 + 50i, 27.5 + 50j) um for
+``VDD`` (i = 0 to 9, j = 0 to 6), each on a crossing of its rail's M8 and M9
+straps. The core's bumps or straps must reach the block at these points or
+more densely.
 
-Clocks and resets
-=================
+The power and static IR drop are given in the following table, at TT on the
+bench workload. The macro power rests on the budgets of the Storage Allocator
+Specification (section Budgets), so every figure is an estimate.
 
-``aclk`` must be ``clk`` divided by two upstream, with rising edges aligned.
-The two are timed as related clocks, and no synchronizer lies between them.
-Both resets are synchronous and active low. ``rst_n`` must be held for at
-least 16 ``clk`` cycles and ``aresetn`` for at least 8 ``aclk`` cycles. The
-edges at which each port stops and starts accepting transfers are given in
-the interface datasheet, section Resets at the ports.
+=====================================  ==============================  ===============
+Figure                                 Value                           Run
+=====================================  ==============================  ===============
+Power, block                           289.8 mW, of which 275.8 mW     top-signoff-3
+                                       in macros and partitions
+Power, one partition                   66.4 mW, of which 38.0 mW in    part-signoff-6
+                                       the banks
+IR drop, top mesh, VDD / VSS           1.76% (12.3 mV) / 1.55%         top-signoff-3
+IR drop, partition, VDD / VSS          0.55% (3.8 mV) / 0.48%          part-signoff-6
+IR drop summed, VDD / VSS              2.31% / 2.03%, limit 3%         top-signoff-3
+=====================================  ==============================  ===============
+
+At 0.7 V the block draws about 414 mA on each rail. The 3% limit is divided
+between the levels, 2.0% for the top's mesh and 1.0% for each partition, and
+counts from the feed points, which the analysis holds at the supply. The drop
+in the core's own grid and package up to those points lies outside it and is
+left to the core. The summed figures leave 0.69% on ``VDD`` and 0.97% on
+``VSS`` of the block's 3% unused.
+
+Resets
+======
+
+Both resets are synchronous and active low, and both pins lie on the west
+edge on M4. They are timed as ports of their clocks (section 4). The minimum
+lengths are given in the following table and derived in the Storage Allocator
+Specification (section Resets).
+
+=========  ======  =====================  =======================
+Reset      Clock   Minimum length         Pin
+=========  ======  =====================  =======================
+rst_n      clk     16 ``clk`` cycles      West, y = 222.936 um
+aresetn    aclk    8 ``aclk`` cycles      West, y = 222.840 um
+=========  ======  =====================  =======================
+
+The edges at which each port stops and starts accepting transfers are given
+in the Storage Allocator Interface (section Resets at the ports). The
+four-state reset check found no unknown control output after reset in the RTL
+or the netlists of both levels (top-signoff-3).
 
 L1 links
 ========
@@ -90,7 +290,94 @@ requests.
 Scan
 ====
 
-Each partition has four chains and the top two, one of ``clk`` flops and one
-of ``aclk`` flops, on ``scan_in[17:0]`` and ``scan_out[17:0]``. The top's
-chains are unequal in length, since the ``aclk`` domain holds only the AXI
-slave's flops. ``scan_en`` must be held at 0 in functional mode.
+The top has 18 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``. Chains 4n
+to 4n+3 pass through partition n, chain 16 holds the top's ``clk`` flops and
+chain 17 its ``aclk`` flops. The chains are given in the following table,
+as the project's scan shift check found them in the netlists of
+top-route-6 (top-signoff-3). On an inverting chain ``scan_out`` gives the
+complement of the bit shifted in.
+
+===================================  ==========  ======  =========  =========
+Chains                               Flops each  Clock   Inverting  Pins
+===================================  ==========  ======  =========  =========
+0, 8                                 2,083       clk     yes        West
+1 to 3, 9 to 11                      2,084       clk     no         West
+4, 12                                2,083       clk     yes        East
+5 to 7, 13 to 15                     2,084       clk     no         East
+16                                   11,595      clk     yes        In west,
+                                                                    out east
+17                                   84          aclk    no         West
+===================================  ==========  ======  =========  =========
+
+The chains shift with both clocks at 100 MHz and ``scan_en`` at 1, and the
+check passed all 18 in 34,801 cycles. ``scan_en`` is also the test enable of
+the top's 22 clock gates. It must be held at 0 in functional mode. Its paths
+were built for 10 ns and are held constant at sign-off, so ``scan_en`` must
+settle for a 10 ns period before the next clock edge. ``scan_out`` is defined
+only while ``scan_en`` is 1, and ``scan_in`` is ignored while it is 0.
+
+Hand-off
+========
+
+The hand-off is built by ``make handoff``, which writes one folder for each
+level with the views of the following table and a manifest of them. The
+figures in these notes were read from the builds of the runs named, not from
+a hand-off folder.
+
+=====================  ============================================  ===========================
+View                   Contents                                      Built now by
+=====================  ============================================  ===========================
+GDS                    Final layout, filled                          ``make part-final``,
+                                                                     ``make top-final``
+LEF                    Abstract with pins and obstructions           ``make part-views``,
+                                                                     ``make top-views``
+Liberty                SS, TT and FF, one corner a run               ``make part-views``,
+                                                                     ``make top-views``
+Netlist                Routed netlist                                ``make part-final``,
+                                                                     ``make top-final``
+SPEF                   One for each extraction corner                ``make part-views``,
+                                                                     ``make top-views``
+SDC                    One for each mode, func and shift             ``constraints/``
+=====================  ============================================  ===========================
+
+The Liberty views are written from the functional constraints without the
+driving cells, each in a run with one corner loaded. The partition's views
+rest on the bank macros' typical-only views, so their arcs through the banks
+are estimates, and the top's views carry the same estimates through the
+partitions and its own SRAMs. Every partition port is buffered next to its
+pin (outputs by a 4x buffer that repair leaves in place), so the views hold
+for any wire that the parent adds at the pin. ASAP7 has one set of extraction
+rules, so the SPEF files of a level carry the same parasitics.
+
+Known limits
+============
+
+The block is not signed off. Both levels end in SIGNOFF PASS, but three of
+the project's own scripts fail on top-route-6 (top-signoff-3):
+
+* The top's fenced logic fills 63.2% (west) and 57.1% (east) of its rows,
+  against 48%.
+* The horizontal channel carries 64.3% and 62.6% of its M4 and M6 tracks,
+  against 60%.
+* 87 segments of the top's clock trunks run below M6.
+
+These lie inside the block and change no pin, budget or view that the core
+sees. The following limits bear on the integration:
+
+* Timing through the SRAMs and every power and IR-drop figure are estimates,
+  because the SRAMs have typical-only timing views and budgeted power.
+* The abstracts obstruct every layer over the whole outline (M1 to M9 at the
+  top, M1 to M6 in the partition), the keep-out and the reserved tracks
+  included. A router that reads them will not use the reserved M7 tracks or
+  route in the keep-out until the abstract opens them.
+* The top's M7 supply straps (0.544 um every 10.8 um for each rail, and two
+  of each rail down the middle of each partition) cover 181 of the 1,563
+  reserved M7 tracks for part of their length, 56,903 um of the 531,170 um
+  reserved (11%). The rule report counts signal wiring only, so it did not
+  flag them.
+* The mode constraints source the sign-off command's SDC procedures to set
+  each port budget against the mean clock arrival. A tool without it must be given the
+  reference register, or the budgets count from the clock pins.
+* The kit has no antenna rules and no LVS deck, and DRC markers in rules that
+  stock blocks also break were not judged (31,835 in the partition,
+  part-signoff-6, and 366,505 at the top, top-signoff-3).
