@@ -356,3 +356,48 @@ are listed in the following table.
      - The table is corrected. The pins lie 6.20 um below the keep-out at
        partition 3 in either case.
      - doc: specification, pin edges
+
+
+Fifth review
+============
+
+After RTL freeze the east column got its own copy of the core reset's
+second stage, because one second stage for both sides set the worst setup
+path of the top after layout (runs top-route-3 and top-route-6). The change
+was reviewed on the same terms: the reset cycles, the readies, the
+four-state start, scan, synthesis and the placement were worked through it,
+and the old and new pipelines were simulated side by side from random
+states for 2,056 cycles without a mismatch. The faults found are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - T15
+     - The east reset copy has only an inverted output, and its inverter
+       was fenced with the west units, so the east column's reset net
+       crossed the die twice (placement repair read -1,514 ps on it).
+     - Medium
+     - The reset pipeline's unnamed gates join the fence of the flop that
+       drives them.
+     - run: top-route-10, placement of ``u_reset`` cells
+   * - T16
+     - Without a fence of its own, the copy was placed over partition 2,
+       273 um west of the east column.
+     - Low
+     - The copy joins the east fence by name.
+     - run: top-route-10
+   * - T17
+     - The specification said that no reset net crosses the die and that a
+       flop is placed beside each partition, neither of which holds: the
+       first stage now crosses to the copy, and the partition reset flops
+       settle in the west strip.
+     - Low
+     - The specification is corrected.
+     - doc: specification, resets

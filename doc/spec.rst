@@ -458,9 +458,10 @@ edges. ``rst_n`` resets the core (``clk``) domain and ``aresetn`` the AXI
 At the top, ``rst_n`` enters a two-stage pipeline (``dsa_reset_pipe``). Its
 second stage has two copies, both loaded from the first stage. One is placed
 in the west strip and drives the west strip's units and, through one more
-flop placed near each partition, the partition's ``rst_n`` input. The other is
-placed in the east column and drives the east column's units, so that no
-reset net of the top's units crosses the die in the cycle after its flop. Inside the partition the
+flop for each partition, the partition's ``rst_n`` input. The other is
+placed in the east column and drives the east column's units, so that
+their reset net stays inside the column and the one net across the die is
+the single load from the first stage to the copy. Inside the partition the
 reset passes two more stages (``dsa_part_reset``). Each level's ready and
 credit outputs come from a reset-done flop that rises one cycle after its last
 stage releases. The top's reset-done flop rises only after every partition's

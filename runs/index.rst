@@ -38,6 +38,7 @@ top-route-5     dsa_top     global route      -179.7    -160.9 ns    --        2
 part-signoff-6  dsa_part    sign-off pass     +60.0     0            +8.5      --             0      43.9%          42,951
 top-route-6     dsa_top     final, sign-off   +33.9     0            +4.9      482 tracks     0      63.2% west     --
 top-signoff-3   dsa_top     sign-off pass     +33.9     0            +4.9      --             0      63.2% west     --
+top-route-10    dsa_top     final, ECO        +15.2     0            +7.2      --             0      48.5% west     --
 ==============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
@@ -65,4 +66,5 @@ Records
    part-signoff-6
    top-route-6
    top-signoff-3
+   top-route-10
    handoff-1
