@@ -2462,12 +2462,12 @@ module dsa_top_tb;
       key = int'(l1.message_key);
   endtask
 
-  // Fill one spilled page of quadrant 3 by a read that is not replayed, so its replay stays pending
+  // Fill one spilled register page by a read that is not replayed, so its replay stays pending
   task automatic fill_without_replay(int key);
     int fills_before;
     fills_before = l1.fills_of_key.exists(key) ? l1.fills_of_key[key] : 0;
     for (int attempt = 0; attempt < 6; attempt++) begin
-      read_register(3, int'(key[11:7]), int'(key[6:1]) * 8, MODE_ANY);
+      read_register(int'(key[13:12]), int'(key[11:7]), int'(key[6:1]) * 8, MODE_ANY);
       wait_quiet();
       wait_cycles(120);
       if (l1.fills_of_key.exists(key) && l1.fills_of_key[key] > fills_before)
@@ -2658,6 +2658,143 @@ module dsa_top_tb;
              l1.spill_messages, l1.fill_requests, l1.fill_pages_sent, l1.max_fill_credits);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Victim refusals and threadgroup victims
+  // --------------------------------------------------------------------------
+
+  // Spill headers by key, sampled away from the L1 agent's own edge
+  int header_count_of [int];
+  int headers_logged = 0;
+
+  always @(negedge clk) begin
+    if (l1.spill_headers != headers_logged) begin
+      headers_logged = l1.spill_headers;
+      if (!header_count_of.exists(int'(l1.message_key)))
+        header_count_of[int'(l1.message_key)] = 0;
+      header_count_of[int'(l1.message_key)]++;
+    end
+  end
+
+  function automatic int headers_of(logic [15:0] key);
+    return header_count_of.exists(int'(key)) ? header_count_of[int'(key)] : 0;
+  endfunction
+
+  // One register in each of the virtual pages, written in order
+  task automatic map_pages(int quadrant, int warp, int first_vpage, int count);
+    for (int vpage = first_vpage; vpage < first_vpage + count; vpage++)
+      write_full_register(quadrant, warp, vpage * 8 + vpage % 8);
+  endtask
+
+  // After a reset each partition hands out its pages lowest first, so the page
+  // written first below lies where the allocator's victim search starts.
+  task automatic test_victims();
+    logic [15:0] key;
+    int          earlier;
+    int          headers;
+    int          spills;
+    int          vpage;
+
+    // Partitions 0, 1 and 3 full, threadgroup page 23 in partition 3
+    write_full_register(0, 9, 14 * 8);
+    write_full_register(1, 11, 15 * 8);
+    write_full_register(2, 0, 0);
+    settle_results();
+    ls_access(1, 23, 0, 16'hFFFF, random_half());
+    wait_ls_done();
+    write_full_register(0, 5, 0);
+    map_pages(0, 11, 0, 16);
+    map_pages(0, 10, 0, 14);
+    map_pages(1, 10, 0, 16);
+    map_pages(1, 9, 0, 15);
+    map_pages(3, 0, 0, 16);
+    map_pages(3, 1, 0, 15);
+    settle_results();
+    check_free_pages();
+
+    // A release that can go ahead keeps its pages from a spill. Pages 0 to 14
+    // of the warp are unmapped, so page 15 stays named for a while, and the
+    // fault that needs a victim comes after the release was accepted.
+    key = register_page_key(1, 11, 15);
+    release_vpages(1, 11, 16'hFFFF);
+    while (release_queue[1].size() > 0)
+      wait_cycles(1);
+    earlier = headers_of(key);
+    write_full_register(1, 3, 15 * 8);
+    settle_results();
+    if (headers_of(key) != earlier)
+      fail($sformatf("cycle %0d: page %h spilled while a release that could go ahead named it", cycle, key));
+
+    // A page filled by a read that was not replayed is refused as a victim
+    key = register_page_key(0, 9, 14);
+    for (vpage = 0; vpage < 8 && !l1.spilled_now.exists(int'(key)); vpage++) begin
+      write_full_register(0, 8, vpage * 8);
+      settle_results();
+    end
+    if (!l1.spilled_now.exists(int'(key))) begin
+      fail($sformatf("cycle %0d: page %h was not spilled by %0d new pages", cycle, key, vpage));
+    end else begin
+      release_vpages(0, 5, 16'h0001);
+      wait_quiet();
+      fill_without_replay(int'(key));
+      wait_quiet();
+      wait_cycles(300);
+      earlier = headers_of(key);
+      for (int page = vpage; page < vpage + 3; page++)
+        write_full_register(0, 8, page * 8);
+      settle_results();
+      if (headers_of(key) != earlier)
+        fail($sformatf("cycle %0d: page %h spilled with its replay pending", cycle, key));
+    end
+
+    // Within one round of the victim search every resident page is proposed,
+    // so a threadgroup page that has had its first access is spilled.
+    key    = tg_key(23);
+    spills = 0;
+    for (vpage = 0; spills < 33 && headers_of(key) == 0; vpage++) begin
+      headers = l1.spill_headers;
+      write_full_register(3, 2 + vpage / 16, (vpage % 16) * 8);
+      settle_results();
+      spills += l1.spill_headers - headers;
+    end
+    if (headers_of(key) == 0)
+      fail($sformatf("cycle %0d: %0d spills of partition 3 never took threadgroup page 23", cycle, spills));
+
+    read_back_all();
+    check_counters();
+    $display("victims: %0d spills, %0d fill requests", l1.spill_messages, l1.fill_requests);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Dropped result halves behind a buffered pair
+  // --------------------------------------------------------------------------
+
+  // Each round queues a pair with partial masks, which takes two bank cycles,
+  // then a half for a slot out of range, so the dropped half is looked up
+  // while the pair still waits. Rounds of three halves move the dropped half
+  // through every buffer position. Reads keep the banks busy meanwhile. One
+  // quadrant at a time, so that the error log's first entry is known.
+  task automatic test_dropped_halves();
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      for (int register_index = 0; register_index < 8; register_index++)
+        write_full_register(quadrant, 0, register_index);
+      write_full_register(quadrant, 1, 8);
+    end
+    settle_results();
+
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      for (int round = 0; round < 8; round++) begin
+        write_register(quadrant, 1, 8 + round, 0, 16'(random_word()) & 16'h7FFF, random_half());
+        write_register(quadrant, 1, 8 + round, 1, 16'(random_word()) & 16'hFFFE, random_half());
+        write_register(quadrant, SLOTS_SURELY_OUT + round, round, 1'(round), 16'hFFFF, random_half());
+        for (int register_index = 0; register_index < 8; register_index++)
+          read_register(quadrant, 0, register_index);
+      end
+      settle_results();
+    end
+    read_back_all();
+    check_counters();
+  endtask
+
   // ==========================================================================
   // Run control
   // ==========================================================================
@@ -2726,17 +2863,19 @@ module dsa_top_tb;
 
     power_on_reset();
     case (test_name)
-      "workload":    test_workload();
-      "exact_load":  test_exact_load();
-      "random":      test_random();
-      "reset_core":  test_reset_core();
-      "reset_axi":   test_reset_axi();
-      "reset_min":   test_reset_min();
-      "reset_cross": test_reset_cross();
-      "counters":    test_counters();
-      "pool":        test_pool();
-      "fills":       test_fills();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "workload":       test_workload();
+      "exact_load":     test_exact_load();
+      "random":         test_random();
+      "reset_core":     test_reset_core();
+      "reset_axi":      test_reset_axi();
+      "reset_min":      test_reset_min();
+      "reset_cross":    test_reset_cross();
+      "counters":       test_counters();
+      "pool":           test_pool();
+      "fills":          test_fills();
+      "victims":        test_victims();
+      "dropped_halves": test_dropped_halves();
+      default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("test %s seed %0d ran %0d cycles", test_name, seed, cycle);
