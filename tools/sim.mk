@@ -6,27 +6,44 @@
 POPPY      ?= /usr/local/bin/poppy
 SIM_BUILD  ?= $(BUILD)/sim
 SIM_SEED   ?= 1
-SIM_LEVELS := dsa_part:designs/dsa_part.json dsa_top:design.json
+SIM_LEVELS := dsa_part:designs/dsa_part.json:signoff/dsa_part.toml dsa_top:design.json:signoff/dsa_top.toml
 
 .PHONY: sim
 
-# Each run passes only when its last BENCH line says PASS. The file list is
-# the design's RTL, the macro and clock-gate models, then the bench.
+# Writes NAME.K.f, NAME.K.top and NAME.K.runs for the design's bench (K = 0)
+# and for each extra bench of the sign-off configuration. A file list is the
+# design's RTL, the macro and clock-gate models, then the bench.
+define SIM_BENCHES
+import glob, json, sys, tomllib
+name, design, config, out = sys.argv[1:5]
+stated = json.load(open(design))
+extra = tomllib.load(open(config, "rb")).get("extra_bench", [])
+for number, bench in enumerate([stated["bench"]] + extra):
+    files = stated["files"] + sorted(glob.glob("tb/macros/*.sv")) + bench["files"]
+    open(f"{out}/{name}.{number}.f", "w").write("\n".join(files) + "\n")
+    open(f"{out}/{name}.{number}.top", "w").write(bench["top"] + "\n")
+    open(f"{out}/{name}.{number}.runs", "w").write("\n".join(bench["plusargs"]) + "\n")
+endef
+export SIM_BENCHES
+
+# Each run passes only when its last BENCH line says PASS
 sim:
 	mkdir -p $(SIM_BUILD)
 	failed=0; \
 	for level in $(SIM_LEVELS); do \
-	  name=$${level%%:*}; json=$${level#*:}; \
-	  python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print("\n".join(d["files"] + sorted(__import__("glob").glob("tb/macros/*.sv")) + d["bench"]["files"]))' $$json > $(SIM_BUILD)/$$name.f; \
-	  top=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $$json); \
-	  python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $$json > $(SIM_BUILD)/$$name.runs; \
-	  while read -r run; do \
-	    log=$(SIM_BUILD)/$$name.$$(echo "$$run" | tr -d '+' | tr ' =' ',-').log; \
-	    $(POPPY) sim -f $(SIM_BUILD)/$$name.f --top $$top --seed $(SIM_SEED) --threads 1 --build-threads 4 \
-	      --cache $(SIM_BUILD)/cache $$run +period_ns=1.0 > $$log 2>&1 < /dev/null; \
-	    verdict=$$(grep -a '^BENCH' $$log | tail -1); \
-	    echo "$$name $$run: $${verdict:-no verdict}"; \
-	    case "$$verdict" in "BENCH PASS") ;; *) failed=1 ;; esac; \
-	  done < $(SIM_BUILD)/$$name.runs; \
+	  name=$${level%%:*}; rest=$${level#*:}; json=$${rest%%:*}; config=$${rest#*:}; \
+	  rm -f $(SIM_BUILD)/$$name.*.f; \
+	  python3 -c "$$SIM_BENCHES" $$name $$json $$config $(SIM_BUILD); \
+	  for list in $(SIM_BUILD)/$$name.*.f; do \
+	    bench=$${list%.f}; top=$$(cat $$bench.top); \
+	    while read -r run; do \
+	      log=$(SIM_BUILD)/$$name.$$(echo "$$run" | tr -d '+' | tr ' =' ',-').log; \
+	      $(POPPY) sim -f $$list --top $$top --seed $(SIM_SEED) --threads 1 --build-threads 4 \
+	        --cache $(SIM_BUILD)/cache $$run +period_ns=1.0 > $$log 2>&1 < /dev/null; \
+	      verdict=$$(grep -a '^BENCH' $$log | tail -1); \
+	      echo "$$name $$run: $${verdict:-no verdict}"; \
+	      case "$$verdict" in "BENCH PASS") ;; *) failed=1 ;; esac; \
+	    done < $$bench.runs; \
+	  done; \
 	done; \
 	test $$failed = 0
