@@ -32,9 +32,10 @@ TOP_SYNTHESIZE = SYNTH_LIBRARIES="$(filter-out %fakeram7_64x256.lib %fakeram7_64
 TOP_LAYOUT_SHELL = $(LAYPNR) -exit
 
 # Hooks of the placement repair, global route, detailed route and ECO
-# steps, sourced by flow/top/repair.tcl, route.tcl, detail_route.tcl and
-# eco.tcl
+# steps, sourced by flow/top/repair.tcl, route.tcl, detail_route.tcl,
+# eco.tcl and the trunk route of trunks.tcl
 TOP_ROUTE_HOOK        := $(abspath tools/top_route.tcl)
 TOP_REPAIR_HOOK       := $(abspath tools/top_repair.tcl)
 TOP_DETAIL_ROUTE_HOOK := $(abspath tools/top_detail_route.tcl)
 TOP_ECO_HOOK          := $(abspath tools/top_eco.tcl)
+TOP_TRUNK_ROUTE_HOOK  := $(abspath tools/top_trunk_route.tcl)

@@ -1,0 +1,9 @@
+# ----------------------------------------------------------------------------
+# top_trunk_route.tcl
+# Layout tool route of the trunks taken up again
+# ----------------------------------------------------------------------------
+
+# laypnr's detailed_route routes only the nets without wire here, the
+# -first_nets ahead of the rest
+set_net_routing -layers M6-M7 $trunk_names
+detailed_route -verbose 1 -first_nets $trunk_names
