@@ -34,7 +34,8 @@ TOP_FLOORPLAN_FILES := flow/top/config.mk tools/top.mk flow/part/scan.tcl \
                        $(addprefix flow/top/,floorplan.tcl fences.tcl pins.tcl pdn.tcl pdn_post.tcl tracks.tcl rules.tcl image.tcl)
 TOP_PLACE_FILES     := $(addprefix flow/top/,place.tcl stitch.tcl report.tcl repair.tcl congestion.tcl) tools/top_repair.tcl
 TOP_ROUTE_FILES     := $(addprefix flow/top/,clock.tcl post_cts.tcl budgets.tcl rails.tcl macro_straps.tcl mesh.tcl route.tcl trunks.tcl) tools/top_route.tcl
-TOP_FINAL_FILES     := $(addprefix flow/top/,trunks.tcl detail_route.tcl eco.tcl) tools/top_detail_route.tcl tools/top_eco.tcl
+TOP_FINAL_FILES     := $(addprefix flow/top/,trunks.tcl detail_route.tcl eco.tcl) tools/top_detail_route.tcl tools/top_eco.tcl \
+                       tools/top_trunk_route.tcl
 
 include tools/top.mk
 
@@ -88,6 +89,7 @@ TOP_LAYOUT = $(LAYOUT_FLOW) \
   ROUTE_HOOK=$(TOP_ROUTE_HOOK) \
   DETAIL_ROUTE_HOOK=$(TOP_DETAIL_ROUTE_HOOK) \
   ECO_HOOK=$(TOP_ECO_HOOK) \
+  TRUNK_ROUTE_HOOK=$(TOP_TRUNK_ROUTE_HOOK) \
   PRE_DETAIL_ROUTE_TCL=$(abspath flow/top/detail_route.tcl) \
   POST_DETAIL_ROUTE_TCL=$(abspath flow/top/eco.tcl) \
   REPAIR_HOOK=$(TOP_REPAIR_HOOK) \

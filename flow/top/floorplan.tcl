@@ -357,8 +357,9 @@ foreach {quadrant box} $port_bands {
 # Each fence is sized so that its cells fill 48% of its rows once scan,
 # port, hold and repair buffers have been added. The growth from the
 # synthesized area (flops counted at their scan twins) to the routed cells
-# inside each box was 1.26 in the west strip and 1.16 in the east column in
-# top-route-6, and the factors below leave a margin over those. The west
+# inside each box was 1.37 in the west strip and 1.18 in the east column in
+# top-route-10, whose routed-timing repair added the hold buffers, and the
+# factors below leave a margin of about 6% over those. The west
 # fence grows about the horizontal channel, the east one down from the
 # keep-out, and the two regions of the crossing link's westward flops up
 # from the south end of the strip and of the column.
@@ -367,7 +368,7 @@ source [file join [file dirname [info script]] fences.tcl]
 set fence_utilization 0.48
 set link_width $west_strip
 set fences [list \
-  west      [list 0 $west_x]                                  $channel_mid both 1.35 \
+  west      [list 0 $west_x]                                  $channel_mid both 1.45 \
   east      [list $column_x $die_width]                       $keepout_y   down 1.25 \
   link_west [list [expr {$west_x - $link_width}] $west_x]     $row_height  up   1.35 \
   link_east [list $column_x [expr {$column_x + $link_width}]] $row_height  up   1.35]
