@@ -50,5 +50,8 @@ The warp-slot count changes the map and nothing else, so the placed total is
 smallest at 12. At 12 the four partitions alone hold about 171,000 placed
 cells, so every value in the range gives a total above 119,000, and 12 is the
 value nearest the estimate. The total placed count of the block, with the top,
-is about 210,000, 77% above the estimate. No function was cut or padded to
-move it.
+was about 210,000 when this record was written, 77% above the estimate. In the
+final layouts of part-signoff-6 and top-signoff-3 it is 229,561 (four
+partitions of 42,951 and 57,757 at the top), 93% above the estimate, since
+scan, hold and port buffers were added at the top after this record. No
+function was cut or padded to move it.
