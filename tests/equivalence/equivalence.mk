@@ -18,9 +18,10 @@ eq_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sy
 # Changed copies of the design's files, as mutant_rtl.py names them in DIR
 eq_copies = $(addprefix $(2)/,$(notdir $(filter-out %_pkg.sv,$(call eq_files,$(1)))))
 
-# $(call eq_aiger,TOP,FILES,AIGER) elaborates TOP and writes it as AIGER
+# $(call eq_aiger,TOP,FILES,AIGER[,PASSES]) elaborates TOP and writes it as
+# AIGER, with PASSES run on the processes' result
 define eq_aiger
-$(YOSYS) -q -l $(3:.aig=.log) -p 'read_slang $(2) --top $(1); hierarchy -top $(1); proc; chformal -lower; \
+$(YOSYS) -q -l $(3:.aig=.log) -p 'read_slang $(2) --top $(1); hierarchy -top $(1); proc; $(4) chformal -lower; \
   flatten; opt -full; memory_collect; memory_map; opt -full; delete t:$$scopeinfo; techmap; opt -fast; \
   dffunmap; setundef -init -zero; setundef -undriven -expose; aigmap; opt_clean; write_aiger -zinit $(3)' 2>/dev/null
 endef
@@ -29,7 +30,7 @@ endef
 eq_verdict = grep -a -q -E '^(Networks are equivalent|UNSATISFIABLE)' $(1) \
                && echo "$(2): proved" || { echo "$(2): not proved, see $(1)"; exit 1; }
 
-.PHONY: transit
+.PHONY: transit default_page alloc_page
 
 # ----------------------------------------------------------------------------
 # Release transit of warp 11, vpage 15 in the partition map
@@ -50,3 +51,37 @@ transit:
 	  $(EQ_DIR)/fakeram_free.sv $(EQ_DIR)/part_miter.sv,$(EQ_OUT)/transit/miter.aig)
 	$(ABC) -c 'read $(EQ_OUT)/transit/miter.aig; scorr -c; fold; dprove' > $(EQ_OUT)/transit/miter.abc.log 2>&1
 	$(call eq_verdict,$(EQ_OUT)/transit/miter.abc.log,transit miter)
+
+# ----------------------------------------------------------------------------
+# Page of the control unit's default choice: 8 in place of 0
+# ----------------------------------------------------------------------------
+
+# The changed page reaches the map only with CLEARING or FILLING, where no
+# unit reads it, and the event pins only on EVT_FAULT, EVT_FILL and a dropped
+# result's EVT_ERROR, where the interface names no page. The miter compares
+# every port but the event page, and that on the events that name it, with
+# the steps of the induction asserted beside. alloc_page then shows that the
+# top does not read the page of the other events.
+default_page:
+	mkdir -p $(EQ_OUT)/default_page
+	python3 $(EQ_DIR)/mutant_rtl.py $(EQ_PART) default_page $(EQ_OUT)/default_page/rtl
+	$(call eq_aiger,part_page_miter,$(call eq_files,$(EQ_PART)) $(call eq_copies,$(EQ_PART),$(EQ_OUT)/default_page/rtl) \
+	  $(EQ_DIR)/fakeram_free.sv $(EQ_DIR)/part_page_miter.sv,$(EQ_OUT)/default_page/miter.aig)
+	$(ABC) -c 'read $(EQ_OUT)/default_page/miter.aig; scorr -c; fold; dprove' > $(EQ_OUT)/default_page/miter.abc.log 2>&1
+	$(call eq_verdict,$(EQ_OUT)/default_page/miter.abc.log,default_page miter)
+
+# ----------------------------------------------------------------------------
+# The allocator reads an event's page only where the interface names it
+# ----------------------------------------------------------------------------
+
+# Two allocators whose event pages may differ wherever an event names no
+# page. Their outputs are compared as their readers take them, spill_ppn with
+# spill_valid and xl_ppn with xl_valid. The allocator's own check on
+# outstanding faults, which holds of partitions and not of free inputs, is
+# left out.
+alloc_page:
+	mkdir -p $(EQ_OUT)/alloc_page
+	$(call eq_aiger,alloc_page_miter,rtl/common/dsa_pkg.sv rtl/top/dsa_alloc.sv $(EQ_DIR)/alloc_page_miter.sv,\
+	  $(EQ_OUT)/alloc_page/miter.aig,chformal -remove t:$$check a:src=*dsa_alloc.sv* %i;)
+	$(ABC) -c 'read $(EQ_OUT)/alloc_page/miter.aig; scorr -c; fold; dprove' > $(EQ_OUT)/alloc_page/miter.abc.log 2>&1
+	$(call eq_verdict,$(EQ_OUT)/alloc_page/miter.abc.log,alloc_page miter)

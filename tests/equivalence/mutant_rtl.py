@@ -21,6 +21,10 @@ CHANGES = {
                 "                                 || (state[w*VPAGES_PER_WARP+v] == PAGE_SPILLING)",
                 "                                 || (state[(w*VPAGES_PER_WARP+v) == 191 ? 63 : w*VPAGES_PER_WARP+v]"
                 " == PAGE_SPILLING)"),
+    # The page chosen for a result, a fill or no grant is 8 in place of 0
+    "default_page": ("rtl/part/dsa_part_control.sv",
+                     "    chosen_page      = 5'd0;",
+                     "    chosen_page      = 5'd8;"),
 }
 
 design, change, out = sys.argv[1:4]
