@@ -57,6 +57,24 @@ bits of constant indices (``dsa_part_control.sv`` line 360,
 (``dsa_part_result.sv`` line 327, ``dsa_csr.sv`` line 287, ``dsa_lsx.sv``
 line 577). They stay listed until the benches get cases that catch them.
 
+Since this run, the victims and dropped_halves runs catch the replay view,
+dropped flag and victim acceptance mutants: a mutation check on the RTL and
+benches of commit ``41cb388`` caught 28 of 30 and 19 of 20. The two of
+the whole set that remain cannot be caught at the top's ports. The map
+mutant at line 87 changes no port of the partition (``make -f
+tests/equivalence/equivalence.mk transit``). The control mutant at line
+360, in partition 2, gives the page 8 in place of 0 to EVT_FAULT, EVT_FILL
+and a dropped result's EVT_ERROR, whose page the Storage Allocator
+Interface (section Encodings) wants zero; a random run of the partition's
+bench (seed 1) on the changed partition fails on an EVT_FAULT with page 8. It
+writes that page into the map only with CLEARING or FILLING, where no unit
+reads it. The target ``default_page`` proves that the partition and its
+changed copy agree at every port, the event page on the events that name
+a page, and ``alloc_page`` that the allocator, the top's only reader of
+the event page (partition 2's through the west relay, beside its code),
+gives the same outputs when the other events' pages differ. The control
+set's ``dsa_csr.sv`` line 287 has no case yet.
+
 Own scripts on this layout
 ==========================
 
