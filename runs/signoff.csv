@@ -13,15 +13,15 @@ dsa_part,synth_cells,33922
 dsa_part,timed_endpoints,38706
 dsa_part,wire_length_um,689174
 dsa_top,bench_instr_per_kcycle,333
-dsa_top,cell_area_um2,8473.95
+dsa_top,cell_area_um2,8633.62
 dsa_top,core_area_um2,169683
 dsa_top,die_area_um2,170056
 dsa_top,excepted_endpoints,36
 dsa_top,exceptions,4
-dsa_top,hold_slack_ns,0.00486
+dsa_top,hold_slack_ns,0.009417
 dsa_top,period_ns,1
-dsa_top,power_mw,289.778
-dsa_top,setup_slack_ns,0.0339
-dsa_top,synth_cells,35765
-dsa_top,timed_endpoints,66998
-dsa_top,wire_length_um,901156
+dsa_top,power_mw,290.573
+dsa_top,setup_slack_ns,0.001055
+dsa_top,synth_cells,35731
+dsa_top,timed_endpoints,67002
+dsa_top,wire_length_um,1.048e+06
