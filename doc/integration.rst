@@ -11,9 +11,11 @@ Integration Notes
 
 The block is handed to the core as one hard macro, the top ``dsa_top``
 (500.40 um by 339.84 um), which holds four placed copies of the hardened
-partition ``dsa_part``. The figures below come from the partition of
-part-signoff-6, the top layout of top-route-6 and its sign-off run
-top-signoff-3, and each names its run. Power and IR-drop figures rest on the
+partition ``dsa_part``. The figures below come from the whole sign-off run
+release-1, made from a clean checkout of commit ``29c8172``. Its level runs
+are part-signoff-7 for the partition and top-signoff-4 for the top, on the
+top layout of top-route-11, and the project's own scripts were run on the
+same builds. Each figure names its run. Power and IR-drop figures rest on the
 SRAM power budgets, and timing through the SRAMs rests on their typical-only
 views, so those figures are estimates.
 
@@ -51,7 +53,9 @@ Above   M9     2      ``VDD``, ``VSS`` (section 5)                   whole outli
 ======  =====  =====  =============================================  ======================
 
 These add up to the 8,209 signal pins of the Storage Allocator Interface
-(section Pin count), and were counted on the final layout of top-route-6.
+(section Pin count). The read-back of the release-1 hand-off found them,
+with ``VDD`` and ``VSS`` 8,211 pins, in both the abstract and the GDS of
+top-route-11, and the spans of the table agree with that abstract.
 The load/store write data straddles the middle of the horizontal channel
 (y = 172.80 um), with bit k alternately below and above it, so that it meets
 bit k of both west partitions' memory ports.
@@ -111,13 +115,13 @@ it.
 Every fifth M7 track of the top is left for the core's long wires. The
 reserved tracks run north and south over the whole block, partitions
 included, at x = 0.288 + 0.320 m um for m = 0 to 1,562 (1,563 tracks). The
-project's rule report found no block signal wire on them in top-route-6
-(top-signoff-3). The top's own M7 supply straps cover 181 of them for part of
+project's rule report found no block signal wire on them in top-route-11
+(top-signoff-4). The top's own M7 supply straps cover 181 of them for part of
 their length (section 10).
 
 In each partition every fifth M6 track is reserved in the same way, at
 y = 0.160 + 0.320 m um for m = 0 to 485 in the partition's own frame (486
-tracks). The rule report found them clear in part-signoff-6's layout, and
+tracks). The rule report found them clear in part-signoff-7's layout, and
 the partition's supply straps lie between them.
 
 Clocks
@@ -131,27 +135,28 @@ no synchronizer lies between them.
 The insertion delay of each clock, from its pin to the mean arrival at the
 registers, is given in the following table. It is the arrival from which the
 port budgets count (section 4). The top's figures are those of
-top-signoff-3 and the partition's, from its own ``clk`` pin, those of
-part-signoff-6.
+top-signoff-4 and the partition's, from its own ``clk`` pin, those of
+part-signoff-7.
 
 =====================  ==========  ==========  ==========
 Clock                  SS          TT          FF
 =====================  ==========  ==========  ==========
-``clk``, top           426.1 ps    321.5 ps    263.0 ps
-``aclk``, top          426.6 ps    327.3 ps    269.0 ps
+``clk``, top           492.1 ps    368.7 ps    299.1 ps
+``aclk``, top          493.3 ps    379.6 ps    312.6 ps
 ``clk``, partition     253.9 ps    193.5 ps    159.7 ps
 =====================  ==========  ==========  ==========
 
 The project's hierarchy clock script found every register clock pin of both
-clocks, 45,054 in all, between 414.3 ps and 443.5 ps after the pins at SS
-(top-signoff-3). The top's trunk reaches the partitions' clock pins in
-189.9 ps to 190.6 ps, against 250 ps, and the partition trees take 252.6 ps
-to 252.9 ps, against 350 ps. The block's skew over all its registers is
-29.2 ps, against its budget of 100 ps. Of that budget, the top's registers
-take 20.7 ps of 30 ps, each partition 28.3 ps of 40 ps, and the difference
-between the level means 2.5 ps of 30 ps. The port registers lie within
-7.0 ps of the mean at the top (top-signoff-3) and 18.9 ps in the partition
-(part-signoff-6), against the 30 ps that sign-off allows.
+clocks, 45,055 in all, between 463.2 ps and 516.0 ps after the pins at SS
+(top-signoff-4), against 600 ps. The top's trunk reaches the partitions'
+clock pins in 238.8 ps to 239.2 ps, and partition 3's (``u_part3``) in
+263.2 ps, against 250 ps (section 10). The partition trees take 252.6 ps to
+252.8 ps, against 350 ps. The block's skew over all its registers is
+52.8 ps, against its budget of 100 ps. Of that budget, the top's registers
+take 24.1 ps of 30 ps, each partition 28.3 ps of 40 ps, and the difference
+between the level means 24.5 ps of 30 ps. The port registers lie within
+13.4 ps of the mean at the top (top-signoff-4) and 18.9 ps in the partition
+(part-signoff-7), against the 30 ps that sign-off allows.
 
 The block's own timing includes 30 ps of setup and 8 ps of hold uncertainty
 on every path, port paths included. The skew between the core's registers and
@@ -161,9 +166,9 @@ early by the insertion delay of the table.
 
 Any skew between the two clock pins adds to the transfers between the clocks.
 With the pins aligned, the worst hold slack of those transfers at FF was
-+27.1 ps from ``clk`` to ``aclk`` and +43.3 ps from ``aclk`` to ``clk``
-(flat timing, top-signoff-3). ``aclk`` must therefore not reach its pin more
-than 27.1 ps after ``clk``, nor ``clk`` more than 43.3 ps after ``aclk``.
++43.3 ps from ``clk`` to ``aclk`` and +26.2 ps from ``aclk`` to ``clk``
+(flat timing, top-signoff-4). ``aclk`` must therefore not reach its pin more
+than 43.3 ps after ``clk``, nor ``clk`` more than 26.2 ps after ``aclk``.
 
 Port budgets
 ============
@@ -218,9 +223,9 @@ typical-only views with a 10% derate, so the slacks are estimates.
 ==================================  ==============  ==============  ==================
 Level                               Setup, SS       Hold, FF        Run
 ==================================  ==============  ==============  ==================
-``dsa_part``                        +60.0 ps        +8.5 ps         part-signoff-6
-``dsa_top``, partitions as views    +33.9 ps        +4.9 ps         top-signoff-3
-Flat, func mode                     +39.6 ps        +5.0 ps         top-signoff-3
+``dsa_part``                        +60.0 ps        +8.5 ps         part-signoff-7
+``dsa_top``, partitions as views    +1.1 ps         +9.4 ps         top-signoff-4
+Flat, func mode                     +16.6 ps        +9.1 ps         top-signoff-4
 ==================================  ==============  ==============  ==================
 
 Power
@@ -242,16 +247,16 @@ Specification (section Budgets), so every figure is an estimate.
 =====================================  ==============================  ===============
 Figure                                 Value                           Run
 =====================================  ==============================  ===============
-Power, block                           289.8 mW, of which 275.8 mW     top-signoff-3
+Power, block                           290.6 mW, of which 275.8 mW     top-signoff-4
                                        in macros and partitions
-Power, one partition                   66.4 mW, of which 38.0 mW in    part-signoff-6
+Power, one partition                   66.4 mW, of which 38.0 mW in    part-signoff-7
                                        the banks
-IR drop, top mesh, VDD / VSS           1.76% (12.3 mV) / 1.55%         top-signoff-3
-IR drop, partition, VDD / VSS          0.55% (3.8 mV) / 0.48%          part-signoff-6
-IR drop summed, VDD / VSS              2.31% / 2.03%, limit 3%         top-signoff-3
+IR drop, top mesh, VDD / VSS           1.76% (12.3 mV) / 1.55%         top-signoff-4
+IR drop, partition, VDD / VSS          0.55% (3.8 mV) / 0.48%          part-signoff-7
+IR drop summed, VDD / VSS              2.31% / 2.03%, limit 3%         release-1
 =====================================  ==============================  ===============
 
-At 0.7 V the block draws about 414 mA on each rail. The 3% limit is divided
+At 0.7 V the block draws about 415 mA on each rail. The 3% limit is divided
 between the levels, 2.0% for the top's mesh and 1.0% for each partition, and
 counts from the feed points, which the analysis holds at the supply. The drop
 in the core's own grid and package up to those points lies outside it and is
@@ -276,7 +281,8 @@ aresetn    aclk    8 ``aclk`` cycles      West, y = 222.840 um
 The edges at which each port stops and starts accepting transfers are given
 in the Storage Allocator Interface (section Resets at the ports). The
 four-state reset check found no unknown control output after reset in the RTL
-or the netlists of both levels (top-signoff-3).
+or the netlists of both levels (part-signoff-7 and top-route-11, in
+release-1).
 
 L1 links
 ========
@@ -294,7 +300,7 @@ The top has 18 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``. Chains 4n
 to 4n+3 pass through partition n, chain 16 holds the top's ``clk`` flops and
 chain 17 its ``aclk`` flops. The chains are given in the following table,
 as the project's scan shift check found them in the netlists of
-top-route-6 (top-signoff-3). On an inverting chain ``scan_out`` gives the
+top-route-11 (top-signoff-4). On an inverting chain ``scan_out`` gives the
 complement of the bit shifted in.
 
 ===================================  ==========  ======  =========  =========
@@ -304,13 +310,13 @@ Chains                               Flops each  Clock   Inverting  Pins
 1 to 3, 9 to 11                      2,084       clk     no         West
 4, 12                                2,083       clk     yes        East
 5 to 7, 13 to 15                     2,084       clk     no         East
-16                                   11,595      clk     yes        In west,
+16                                   11,596      clk     no         In west,
                                                                     out east
 17                                   84          aclk    no         West
 ===================================  ==========  ======  =========  =========
 
 The chains shift with both clocks at 100 MHz and ``scan_en`` at 1, and the
-check passed all 18 in 34,801 cycles. ``scan_en`` is also the test enable of
+check passed all 18 in 34,804 cycles. ``scan_en`` is also the test enable of
 the top's 22 clock gates. It must be held at 0 in functional mode. Its paths
 were built for 10 ns and are held constant at sign-off, so ``scan_en`` must
 settle for a 10 ns period before the next clock edge. ``scan_out`` is defined
@@ -320,9 +326,7 @@ Hand-off
 ========
 
 The hand-off is built by ``make handoff``, which writes one folder for each
-level with the views of the following table and a manifest of them. The
-figures in these notes were read from the builds of the runs named, not from
-a hand-off folder.
+level with the views of the following table and a manifest of them.
 
 =====================  ============================================  ===========================
 View                   Contents                                      Built now by
@@ -349,20 +353,47 @@ pin (outputs by a 4x buffer that repair leaves in place), so the views hold
 for any wire that the parent adds at the pin. ASAP7 has one set of extraction
 rules, so the SPEF files of a level carry the same parasitics.
 
+The folder of release-1 was packed from that run's build by
+``make handoff-pack`` and read back with ``make check-handoff``. The pins and
+labels of both levels match the GDS, 2,735 pins in the partition and 8,211
+at the top. Flat timing of the packed netlists and parasitics gave a setup
+slack of +13.7 ps at SS and a hold slack of +9.1 ps at FF in the functional
+mode, and both modes were clean at both corners. The sign-off command, which
+times the top with the partition's Liberty views, gave +1.1 ps and +9.4 ps
+(top-signoff-4), and the project's flat timing script with the sign-off
+parasitics gave +16.6 ps and +9.1 ps. The packed SPEF files are those of the
+layout flow's extraction, whereas the sign-off figures rest on the sign-off
+command's own extraction.
+
 Known limits
 ============
 
-The block is not signed off. Both levels end in SIGNOFF PASS, but three of
-the project's own scripts fail on top-route-6 (top-signoff-3):
+Both levels end in SIGNOFF PASS in release-1, and every one of the project's
+own scripts passes on its builds. The rule report is clean at both levels,
+with no segment of the top's clock trunks below M6. The top's fenced logic
+fills 44.9% (west) and 45.5% (east) of its rows, against 48%. The
+horizontal channel is 43.8% and 45.0% full at the corridor script's two
+cuts and the south corridor 28.6% at both, against 60%.
 
-* The top's fenced logic fills 63.2% (west) and 57.1% (east) of its rows,
-  against 48%.
-* The horizontal channel carries 64.3% and 62.6% of its M4 and M6 tracks,
-  against 60%.
-* 87 segments of the top's clock trunks run below M6.
+The following points stay open inside the block. They change no pin, budget
+or view that the core sees.
 
-These lie inside the block and change no pin, budget or view that the core
-sees. The following limits bear on the integration:
+* Three mutants survive the top's benches (top-signoff-4). Two of them, in
+  the partition's control unit and map, are proved to change no port of the
+  top. The third, in the control registers' byte carry, belongs to the
+  control set and has no bench case yet. The partition's own benches leave
+  two more, in its release unit and map (part-signoff-7), which are still
+  being examined.
+* In the hierarchy clock split the top's trunk to ``u_part3/clk`` takes
+  263.2 ps, against its 250 ps share of the insertion budget, where the other
+  three take 238.8 ps to 239.2 ps (top-signoff-4). The total insertion
+  (516.0 ps at most, against 600 ps) and the skew (52.8 ps, against 100 ps)
+  are met. The script prints the split but judges only the totals.
+
+The clock insertion at SS rose from 414 ps to 443 ps in top-signoff-3 to
+463 ps to 516 ps in release-1 (top-signoff-4), and the core's tree must
+deliver the clocks early by the insertion delays of section 3. The following
+limits bear on the integration:
 
 * Timing through the SRAMs and every power and IR-drop figure are estimates,
   because the SRAMs have typical-only timing views and budgeted power.
@@ -376,8 +407,10 @@ sees. The following limits bear on the integration:
   reserved (11%). The rule report counts signal wiring only, so it did not
   flag them.
 * The mode constraints source the sign-off command's SDC procedures to set
-  each port budget against the mean clock arrival. A tool without it must be given the
-  reference register, or the budgets count from the clock pins.
+  each port budget against the mean clock arrival. The packed constraints
+  source them by an absolute path outside the hand-off folder. A tool without
+  them must be given the reference register, or the budgets count from the
+  clock pins.
 * The kit has no antenna rules and no LVS deck, and DRC markers in rules that
   stock blocks also break were not judged (31,835 in the partition,
-  part-signoff-6, and 366,505 at the top, top-signoff-3).
+  part-signoff-7, and 354,044 at the top, top-signoff-4).
