@@ -60,7 +60,7 @@ The load/store write data straddles the middle of the horizontal channel
 (y = 172.80 um), with bit k alternately below and above it, so that it meets
 bit k of both west partitions' memory ports.
 
-The following picture shows the top of top-route-6 with its wires, fill and
+The following picture shows the top of release-1 with its wires, fill and
 taps hidden: the four partitions, the west strip and east column with their
 cells, the keep-out (the dark square at the north-east corner) with the two
 staging macros below it, the translation macro against the west edge and the
@@ -93,7 +93,7 @@ The page-control, reset and scan pins lie inside the memory window, at
 y = 25.90 um to 28.06 um. The partition's outline is 172.80 um by 155.52 um,
 and the copies of partitions 3, 0 and 1 are placed MY, MX and R180 (the
 Storage Allocator Specification, section Partition placement).
-The following picture shows the partition of part-signoff-6 drawn in the
+The following picture shows the partition of release-1 drawn in the
 same way: the eight bank macros in a row above the inner edge, the logic
 between them and the quadrant pins along the north edge, and the memory pins
 at the south end of the west edge.

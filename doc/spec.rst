@@ -63,9 +63,9 @@ included, and leaves out taps, fill and decap cells.
 ===============================  ==============  ============  ==============
 Level                            First estimate  Planned size  Run
 ===============================  ==============  ============  ==============
-``dsa_part``, each copy          26,000          42,951        part-signoff-6
-``dsa_top``, its own cells       15,000          57,757        top-signoff-3
-Block, four partitions and top   119,000         229,561       both above
+``dsa_part``, each copy          26,000          42,951        part-signoff-7
+``dsa_top``, its own cells       15,000          60,389        top-signoff-4
+Block, four partitions and top   119,000         232,193       both above
 ===============================  ==============  ============  ==============
 
 The estimate fell short for reasons found at the first synthesis and
@@ -78,16 +78,17 @@ buffers on the bank inputs add about 1,800 cells after the clock tree. At the
 top, the crossing link took the first synthesis of the units from 27,068 cells
 to 32,900 in its lean form. The top's own cells then grew from 35,765 at
 synthesis to 47,022 after placement and 57,757 in the final layout, of which
-8,170 are port buffers and 8,188 hold buffers (top-route-6). No function was
-cut or padded to move the count.
+8,170 are port buffers and 8,188 hold buffers (top-route-6). The east reset
+copy, the fences and the routed-timing repair took the final layout to 60,389
+(top-signoff-4). No function was cut or padded to move the count.
 
 The specification also sets a cell limit on the synthesized netlist of each
 level, 52,000 for the partition and 30,000 for the top. It is not the planned
 size. Each limit is twice its level's first estimate, because synthesis
 settings alone move the count by about half, and sign-off holds the
 synthesized cells of a level within 1.5 times its limit (78,000 and 45,000).
-Synthesis gave 33,922 cells for the partition (part-signoff-6) and 35,765 for
-the top (top-signoff-3), so the top lies above its limit and within the
+Synthesis gave 33,922 cells for the partition (part-signoff-7) and 35,731 for
+the top (top-signoff-4), so the top lies above its limit and within the
 margin that sign-off allows.
 
 Pages and storage mapping
