@@ -40,6 +40,8 @@ top-route-6     dsa_top     final, sign-off   +33.9     0            +4.9      4
 top-signoff-3   dsa_top     sign-off pass     +33.9     0            +4.9      --             0      63.2% west     --
 top-route-10    dsa_top     final, ECO        +15.2     0            +7.2      --             0      48.5% west     --
 top-route-11    dsa_top     final, ECO        +1.1      0            +9.4      1,851 tracks   0      44.9% west     --
+part-signoff-7  dsa_part    sign-off pass     +60.0     0            +8.5      --             0      43.9%          42,951
+top-signoff-4   dsa_top     sign-off pass     +1.1      0            +9.4      --             0      44.9% west     60,389
 ==============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
@@ -69,4 +71,5 @@ Records
    top-signoff-3
    top-route-10
    top-route-11
+   release-1
    handoff-1

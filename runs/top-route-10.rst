@@ -66,8 +66,8 @@ Figure                             top-route-6  top-route-7  top-route-8  top-ro
 =================================  ===========  ===========  ===========  ============
 Trunk segments below M6            87           0            1            4
 Fence utilization, west / east     63.2 / 57.1  --           47.0 / 45.1  48.5 / 45.2
-Horizontal channel, M4 and M6      64.3 / 62.6  60.5 / 61.7  46.4 / 50.0  50.7 / 49.0
-South corridor, M4 and M6          6.0 / 4.8    5.7 / 4.8    24.0 / 25.0  23.8 / 24.3
+Horizontal channel, two cuts       64.3 / 62.6  60.5 / 61.7  46.4 / 50.0  50.7 / 49.0
+South corridor, two cuts           6.0 / 4.8    5.7 / 4.8    24.0 / 25.0  23.8 / 24.3
 Setup slack, sign-off, ps          +33.9        +27.5        +13.7        +15.2
 Hold slack, sign-off, ps           +4.9         +5.5         -1.7         +7.2
 Slew limit violations              0            0            1            0

@@ -59,8 +59,8 @@ Figure                             top-route-10  top-route-11
 Trunk segments below M6            4             0
 Fence utilization, west / east     48.5 / 45.2   44.9 / 45.5
 Link fences, west / east           33.4 / 31.7   34.3 / 35.2
-Horizontal channel, M4 and M6      50.7 / 49.0   43.8 / 45.0
-South corridor, M4 and M6          23.8 / 24.3   28.6 / 28.6
+Horizontal channel, two cuts       50.7 / 49.0   43.8 / 45.0
+South corridor, two cuts           23.8 / 24.3   28.6 / 28.6
 Global route overflow, tracks      --            1,851
 Setup slack, flow, ps              --            +13.7
 Hold slack, flow, ps               --            +5.1
@@ -69,6 +69,9 @@ Hold slack, sign-off, ps           +7.2          +9.4
 Slew limit violations              0             0
 Detailed route violations          0             0
 =================================  ============  ============
+
+The corridor figures count the M4 and M6 wires against their tracks at
+two cuts, x = 129.60 um and x = 313.92 um.
 
 The flow's route log shows the repair at work::
 
