@@ -30,7 +30,7 @@ endef
 eq_verdict = grep -a -q -E '^(Networks are equivalent|UNSATISFIABLE)' $(1) \
                && echo "$(2): proved" || { echo "$(2): not proved, see $(1)"; exit 1; }
 
-.PHONY: transit default_page alloc_page
+.PHONY: transit clearing default_page alloc_page
 
 # ----------------------------------------------------------------------------
 # Release transit of warp 11, vpage 15 in the partition map
@@ -51,6 +51,27 @@ transit:
 	  $(EQ_DIR)/fakeram_free.sv $(EQ_DIR)/part_miter.sv,$(EQ_OUT)/transit/miter.aig)
 	$(ABC) -c 'read $(EQ_OUT)/transit/miter.aig; scorr -c; fold; dprove' > $(EQ_OUT)/transit/miter.abc.log 2>&1
 	$(call eq_verdict,$(EQ_OUT)/transit/miter.abc.log,transit miter)
+
+# ----------------------------------------------------------------------------
+# Clearing entries left out of the release transit in the partition map
+# ----------------------------------------------------------------------------
+
+# Only a spill decision reads the release's stalled flag. When one decides,
+# a named CLEARING page still has its faulting half waiting unlooked, which
+# stalls the release anyway, because CMD_GRANT, the other way to CLEARING,
+# finishes before the next command. The lemma states this of the partition
+# and the miter assumes it of the unchanged copy. The lemma is still
+# undecided, so this target fails at its first verdict.
+clearing:
+	mkdir -p $(EQ_OUT)/clearing
+	python3 $(EQ_DIR)/mutant_rtl.py $(EQ_PART) clearing $(EQ_OUT)/clearing/rtl
+	$(call eq_aiger,part_clearing,$(call eq_files,$(EQ_PART)) $(EQ_DIR)/fakeram_free.sv $(EQ_DIR)/part_clearing.sv,$(EQ_OUT)/clearing/lemma.aig)
+	$(ABC) -c 'read $(EQ_OUT)/clearing/lemma.aig; scorr; dprove' > $(EQ_OUT)/clearing/lemma.abc.log 2>&1
+	$(call eq_verdict,$(EQ_OUT)/clearing/lemma.abc.log,clearing lemma)
+	$(call eq_aiger,part_clearing_miter,$(call eq_files,$(EQ_PART)) $(call eq_copies,$(EQ_PART),$(EQ_OUT)/clearing/rtl) \
+	  $(EQ_DIR)/fakeram_free.sv $(EQ_DIR)/part_clearing_miter.sv,$(EQ_OUT)/clearing/miter.aig)
+	$(ABC) -c 'read $(EQ_OUT)/clearing/miter.aig; scorr -c; fold; dprove' > $(EQ_OUT)/clearing/miter.abc.log 2>&1
+	$(call eq_verdict,$(EQ_OUT)/clearing/miter.abc.log,clearing miter)
 
 # ----------------------------------------------------------------------------
 # Page of the control unit's default choice: 8 in place of 0

@@ -21,6 +21,10 @@ CHANGES = {
                 "                                 || (state[w*VPAGES_PER_WARP+v] == PAGE_SPILLING)",
                 "                                 || (state[(w*VPAGES_PER_WARP+v) == 191 ? 63 : w*VPAGES_PER_WARP+v]"
                 " == PAGE_SPILLING)"),
+    # A clearing entry no longer counts as in transit for the release
+    "clearing": ("rtl/part/dsa_part_map.sv",
+                 "        assign warp_transit[w][v] = (state[w*VPAGES_PER_WARP+v] == PAGE_CLEARING)\n",
+                 "        assign warp_transit[w][v] = 1'b0\n"),
     # The page chosen for a result, a fill or no grant is 8 in place of 0
     "default_page": ("rtl/part/dsa_part_control.sv",
                      "    chosen_page      = 5'd0;",
