@@ -22,6 +22,7 @@ include tools/check_sim.mk
 include checks/sim.mk
 include checks/layout.mk
 include checks/timing.mk
+include eco/m7_straps/eco.mk
 include flow/handoff.mk
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------------
+# eco.mk
+# Top ECO 1: M7 supply straps off the reserved tracks
+# ----------------------------------------------------------------------------
+
+# The ECO starts from the routed and filled top of release 1.0, which the
+# top's own rules rebuild, and changes M7, V6 and V7 alone.
+ECO1_BUILD   := $(BUILD)/dsa_top_eco1
+ECO1_RESULTS := $(ECO1_BUILD)/flow/results/asap7/dsa_top/base
+ECO1_LOGS    := $(ECO1_BUILD)/flow/logs/asap7/dsa_top/base
+ECO1_FILES   := eco/m7_straps/m7_straps.tcl
+
+# Reserved phase of the M7 tracks, as the top's rules leave it out
+ECO1_RESERVED_PHASE := 4
+
+$(TOP_BUILD)/keys/eco1.key: $(TOP_BUILD)/keys/final.key $(ECO1_FILES)
+
+.PHONY: top-eco1 top-eco1-views
+
+# ----------------------------------------------------------------------------
+# Straps, DEF and stream
+# ----------------------------------------------------------------------------
+
+top-eco1: $(ECO1_BUILD)/dsa_top.def
+
+$(ECO1_BUILD)/dsa_top.def: $(TOP_FINAL)/dsa_top.def $(TOP_BUILD)/keys/eco1.key
+	@mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS)
+	ECO_START=$(TOP_FINAL)/dsa_top.odb ECO_DB=$(@D)/dsa_top.odb ECO_LOG=$(@D)/straps.txt \
+	RESERVED_PHASE=$(ECO1_RESERVED_PHASE) \
+	  $(LAYOUT_SHELL) eco/m7_straps/m7_straps.tcl > $(@D)/straps.log 2>&1 || { tail -n 20 $(@D)/straps.log; false; }
+	cp $(TOP_FINAL)/dsa_top.v $(@D)/dsa_top.v
+	ODB_FILE=$(@D)/dsa_top.odb DEF_FILE=$(ECO1_RESULTS)/6_final.def $(WRITE_DEF)
+	$(TOP_LAYOUT) WORK_HOME=$(abspath $(ECO1_BUILD))/flow do-gds
+	cp $(ECO1_RESULTS)/6_final.gds $(@D)/dsa_top.gds
+	cp $(ECO1_RESULTS)/6_final.def $@.new
+	mv $@.new $@
+	LEFS="$(TOP_LEFS)" DEF=$(abspath $@) IMAGE=$(abspath $(@D))/final.png CELLS=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/top/image.tcl
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# As the top's views, one run a corner, from the ECO's database
+ECO1_VIEWS := $(ECO1_BUILD)/views
+
+top-eco1-views: $(ECO1_VIEWS)/dsa_top_SS.lib
+
+$(ECO1_VIEWS)/dsa_top_SS.lib: $(ECO1_BUILD)/dsa_top.def flow/top/views.tcl constraints/dsa_top.sdc constraints/dsa_top_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' constraints/dsa_top.sdc > $(@D)/dsa_top.sdc
+	cp constraints/dsa_top_func.sdc $(@D)/dsa_top_func.sdc
+	for corner in FF TT SS; do \
+	  VIEW_DB=$(abspath $(ECO1_BUILD))/dsa_top.odb VIEW_CORNER=$$corner \
+	  VIEW_LIBRARIES="$(call top_view_libraries,$${corner})" \
+	  VIEW_SDC=$(abspath $(@D))/dsa_top_func.sdc VIEW_DIR=$(abspath $(@D)) \
+	  EXTRACTION_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  $(LAYOUT_SHELL) flow/top/views.tcl > $(@D)/views_$$corner.log 2>&1 || { tail -n 20 $(@D)/views_$$corner.log; exit 1; }; \
+	done

@@ -1,0 +1,282 @@
+# ----------------------------------------------------------------------------
+# m7_straps.tcl
+# Top M7 supply straps moved off the reserved tracks
+# ----------------------------------------------------------------------------
+
+# Runs on the routed and filled top. Every M7 supply strap of release 1.0
+# (0.544 um) is replaced by 0.16 um straps in the gaps between reserved
+# tracks that lie wholly inside its old footprint, and each V6 and V7 via of
+# the old strap is drawn again, with fewer cut columns, on each new strap at
+# the same height. Nothing else is touched.
+
+foreach name {ECO_START ECO_DB ECO_LOG RESERVED_PHASE} {
+  if {![info exists ::env($name)]} {
+    utl::error ECO 1 "$name is not set."
+  }
+}
+read_db $::env(ECO_START)
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set m7    [$tech findLayer M7]
+
+proc um {value} {
+  global dbu
+  format %.3f [expr {double($value) / $dbu}]
+}
+
+proc via_of {sbox} {
+  expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}
+}
+
+# ----------------------------------------------------------------------------
+# Reserved tracks
+# ----------------------------------------------------------------------------
+
+# The full M7 grid is rebuilt from the track grid, which leaves out exactly
+# the reserved phase. A new strap sits midway between two reserved tracks.
+set grid  [$block findTrackGrid $m7]
+set lines [lsort -integer -unique [$grid getGridX]]
+set origin [lindex $lines 0]
+set pitch 0
+for {set index 1} {$index < [llength $lines]} {incr index} {
+  set step [expr {[lindex $lines $index] - [lindex $lines $index-1]}]
+  if {!$pitch || $step < $pitch} { set pitch $step }
+}
+set phase $::env(RESERVED_PHASE)
+foreach line $lines {
+  if {(($line - $origin) / $pitch) % 5 == $phase} {
+    utl::error ECO 2 "The M7 track grid holds reserved track [um $line] um."
+  }
+}
+set reserved_pitch [expr {5 * $pitch}]
+set first_reserved [expr {$origin + $phase * $pitch}]
+
+# The widest strap of the layer's width table that fits a gap: 0.16 um,
+# since the next width (0.288 um) is wider than the gap, and a V6 cut must
+# be as long as the M7 wire is wide, which the cut classes allow only for
+# the table's widths.
+set strap_width [expr {round(0.16 * $dbu)}]
+set half_width  [expr {$strap_width / 2}]
+
+# Middles of the gaps that lie wholly inside x1..x2
+proc gap_middles {x1 x2} {
+  global first_reserved reserved_pitch half_width
+  set middles {}
+  set step [expr {int(ceil(double($x1 + $half_width - $first_reserved - $reserved_pitch / 2) / $reserved_pitch))}]
+  while 1 {
+    set middle [expr {$first_reserved + $step * $reserved_pitch + $reserved_pitch / 2}]
+    if {$middle + $half_width > $x2} break
+    if {$middle - $half_width >= $x1} { lappend middles $middle }
+    incr step
+  }
+  return $middles
+}
+
+# ----------------------------------------------------------------------------
+# Old straps and vias
+# ----------------------------------------------------------------------------
+
+set old_straps {}
+set old_vias {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [via_of $sbox]
+        if {$m7 ni [list [$via getBottomLayer] [$via getTopLayer]]} continue
+        lappend old_vias [list $net_name $via [expr {([$sbox xMin] + [$sbox xMax]) / 2}] \
+          [expr {([$sbox yMin] + [$sbox yMax]) / 2}] [$sbox getWireShapeType]]
+      } elseif {[$sbox getTechLayer] eq $m7} {
+        lappend old_straps [list $net_name [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] [$sbox getWireShapeType]]
+      } else {
+        continue
+      }
+      odb::dbSBox_destroy $sbox
+    }
+  }
+}
+utl::info ECO 3 "Removed [llength $old_straps] M7 straps and [llength $old_vias] V6 and V7 vias."
+
+# ----------------------------------------------------------------------------
+# Signal wiring on M7
+# ----------------------------------------------------------------------------
+
+# Every M7 segment and via landing of the signal and clock nets, by track,
+# as {x y1 y2 net}. The new straps lie inside the old ones, which the router
+# kept clear, so none should be met; any that is cuts the strap there.
+set opcodes {}
+foreach code {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA END_DECODE} {
+  dict set opcodes [set odb::dbWireDecoder_$code] $code
+}
+set signal_m7 {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  while 1 {
+    set code [$decoder next]
+    set op [expr {[dict exists $opcodes $code] ? [dict get $opcodes $code] : "OTHER"}]
+    if {$op eq "END_DECODE"} break
+    if {$op in {PATH JUNCTION SHORT VWIRE}} {
+      set previous {}
+    } elseif {$op in {VIA TECH_VIA}} {
+      if {[llength $previous]} { lset previous 0 [$decoder getLayer] }
+    } elseif {$op in {POINT POINT_EXT}} {
+      lassign [$decoder getPoint] x y
+      set layer [$decoder getLayer]
+      if {$layer eq $m7} {
+        set y1 $y
+        if {[llength $previous] && [lindex $previous 0] eq $layer} {
+          set y1 [lindex $previous 2]
+        }
+        dict lappend signal_m7 [expr {$x / $pitch}] [list $x [expr {min($y, $y1)}] [expr {max($y, $y1)}] [$net getName]]
+      }
+      set previous [list $layer $x $y]
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+}
+
+utl::info ECO 7 "Signal and clock wiring on M7: [tcl::mathop::+ 0 {*}[lmap {track segments} $signal_m7 {llength $segments}]] segments and landings on [dict size $signal_m7] tracks."
+
+# A signal wire is half a minimum width wide and keeps the wide-wire
+# spacing of the layer's spacing table from a strap, along and at its ends
+set keep [expr {[$m7 getWidth] / 2 + round(0.072 * $dbu)}]
+
+# The y spans of x1..x2, y1..y2 that no signal wire comes near, and the
+# wires that cut it
+proc clear_spans {x1 x2 y1 y2} {
+  global signal_m7 keep pitch
+  set cuts {}
+  set met {}
+  for {set track [expr {($x1 - $keep) / $pitch}]} {$track <= ($x2 + $keep) / $pitch + 1} {incr track} {
+    if {![dict exists $signal_m7 $track]} continue
+    foreach segment [dict get $signal_m7 $track] {
+      lassign $segment x low high net
+      if {$x <= $x1 - $keep || $x >= $x2 + $keep} continue
+      if {$high <= $y1 - $keep || $low >= $y2 + $keep} continue
+      lappend cuts [list [expr {$low - $keep}] [expr {$high + $keep}]]
+      lappend met $net
+    }
+  }
+  set spans {}
+  set start $y1
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut low high
+    if {$low > $start} { lappend spans [list $start [expr {min($low, $y2)}]] }
+    set start [expr {max($start, $high)}]
+  }
+  if {$start < $y2} { lappend spans [list $start $y2] }
+  return [list $spans [lsort -unique $met]]
+}
+
+# ----------------------------------------------------------------------------
+# Vias for the new width
+# ----------------------------------------------------------------------------
+
+# The old via's cut array, with as many cut columns as the 0.16 um strap
+# holds at the old cut pitch and enclosure, and the M7 enclosure widened to
+# the strap's edges
+proc narrow_via {via} {
+  global block strap_width m7
+  set name "[$via getName]_m7_$strap_width"
+  set narrow [$block findVia $name]
+  if {$narrow ne "NULL"} { return $narrow }
+  set params [$via getViaParams]
+  set cut   [$params getXCutSize]
+  set space [$params getXCutSpacing]
+  if {[$via getBottomLayer] eq $m7} {
+    set enclosure [$params getXBottomEnclosure]
+  } else {
+    set enclosure [$params getXTopEnclosure]
+  }
+  set columns [expr {($strap_width - 2 * $enclosure - $cut) / ($cut + $space) + 1}]
+  set span [expr {$columns * $cut + ($columns - 1) * $space}]
+  $params setNumCutCols $columns
+  if {[$via getBottomLayer] eq $m7} {
+    $params setXBottomEnclosure [expr {($strap_width - $span) / 2}]
+  } else {
+    $params setXTopEnclosure [expr {($strap_width - $span) / 2}]
+  }
+  set narrow [odb::dbVia_create $block $name]
+  $narrow setViaParams $params
+  return $narrow
+}
+
+# ----------------------------------------------------------------------------
+# New straps and vias
+# ----------------------------------------------------------------------------
+
+set swires [dict create]
+foreach net_name {VDD VSS} {
+  dict set swires $net_name [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+}
+
+set log [open $::env(ECO_LOG) w]
+set added_straps 0
+set added_vias 0
+set left_out 0
+set dropped_vias 0
+set single 0
+set matched [dict create]
+foreach strap $old_straps {
+  lassign $strap net_name x1 y1 x2 y2 shape
+  set swire [dict get $swires $net_name]
+  set middles [gap_middles $x1 $x2]
+  if {![llength $middles]} {
+    utl::error ECO 4 "No gap between reserved tracks inside the $net_name strap at x [um $x1]-[um $x2] um."
+  }
+  if {[llength $middles] == 1} { incr single }
+  set mine [lsearch -all -inline -index 0 $old_vias $net_name]
+  foreach middle $middles {
+    set left  [expr {$middle - $half_width}]
+    set right [expr {$middle + $half_width}]
+    lassign [clear_spans $left $right $y1 $y2] spans met
+    if {[llength $met]} {
+      incr left_out
+      puts $log [format "left out: %s strap at x %s um, y %s-%s um, beside %s" \
+        $net_name [um $middle] [um $y1] [um $y2] [join $met { }]]
+    }
+    foreach span $spans {
+      lassign $span low high
+      odb::dbSBox_create $swire $m7 $left $low $right $high $shape
+      incr added_straps
+    }
+    foreach old $mine {
+      lassign $old - via x y via_shape
+      if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} continue
+      dict set matched $old 1
+      set narrow [narrow_via $via]
+      set box [$narrow getBBox]
+      set inside 0
+      foreach span $spans {
+        lassign $span low high
+        if {$y - [$box dy] / 2 >= $low && $y + [$box dy] / 2 <= $high} { set inside 1 }
+      }
+      if {!$inside} {
+        incr dropped_vias
+        continue
+      }
+      odb::dbSBox_create $swire $narrow $middle $y $via_shape
+      incr added_vias
+    }
+  }
+}
+
+if {[dict size $matched] != [llength $old_vias]} {
+  utl::error ECO 6 "[expr {[llength $old_vias] - [dict size $matched]}] old vias lie on no old strap."
+}
+
+set summary [format "%d old straps: %d new straps of %s um (%d old straps with one gap inside, %d with two), %d vias; %d straps cut beside a signal wire, %d vias left out" \
+  [llength $old_straps] $added_straps [um $strap_width] $single [expr {[llength $old_straps] - $single}] \
+  $added_vias $left_out $dropped_vias]
+puts $log $summary
+close $log
+utl::info ECO 5 $summary
+
+write_db $::env(ECO_DB)
