@@ -3,9 +3,10 @@
 # Manufacturability rules on a routed database
 # ----------------------------------------------------------------------------
 
-# Counts three kinds of fault and lists the first of each: signal and clock
-# wire on reserved tracks, wide-input cells without a free site on each side,
-# and clock trunks routed below their layers. Any fault, or a database with
+# Counts the faults of the three rules and lists the first of each kind:
+# signal and clock wire on reserved tracks, supply wiring over them,
+# wide-input cells without a free site on each side, and clock trunks routed
+# below their layers. Any fault, or a database with
 # no detailed routing, ends the run with an error. With RULES_SUMMARY set,
 # the counts and every fault are written to that file before the verdict.
 
@@ -293,6 +294,112 @@ if {[llength $reserved_hits]} {
   lappend failures "[llength $reserved_hits] wire segments on reserved tracks"
 }
 
+# ---- Supply wiring on reserved tracks ---------------------------------------
+
+# Supply wiring is block wiring too. Every special wire box on the reserved
+# layer counts: straps, and the metal of each via whose bottom or top layer
+# is the reserved layer, taken as the via's shape on that layer. A box is a
+# fault where its extent across the tracks overlaps the footprint of a
+# reserved track, the track's centre line plus and minus half the layer's
+# minimum width. Only reserved tracks whose centre lies in the die count.
+# Coordinates are doubled so that half the width stays an integer.
+set min_width [$reserved_layer getMinWidth]
+if {$min_width <= 0} {
+  utl::error CHK 309 "Layer $::env(RESERVED_LAYER) has no minimum width."
+}
+set die [$block getDieArea]
+set reserved_base [expr {$origin + $reserved_phase * $pitch}]
+set reserved_step [expr {5 * $pitch}]
+set die_low  [expr {$horizontal ? [$die yMin] : [$die xMin]}]
+set die_high [expr {$horizontal ? [$die yMax] : [$die xMax]}]
+set first_track [expr {-(($reserved_base - $die_low) / $reserved_step)}]
+set last_track  [expr {($die_high - $reserved_base) / $reserved_step}]
+set reserved_count [expr {$last_track - $first_track + 1}]
+if {$reserved_count <= 0} {
+  utl::error CHK 310 "No reserved $::env(RESERVED_LAYER) track crosses the die of $::env(CHECK_DB)."
+}
+set axis [expr {$horizontal ? "y" : "x"}]
+
+# Boxes of a via on the reserved layer, relative to its origin
+set via_boxes {}
+proc reserved_via_boxes {via} {
+  global via_boxes reserved_layer
+  if {![dict exists $via_boxes $via]} {
+    set boxes {}
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] eq $reserved_layer} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {![llength $boxes]} {
+      utl::error CHK 311 "Via [$via getName] reaches [$reserved_layer getName] but has no shape on it."
+    }
+    dict set via_boxes $via $boxes
+  }
+  dict get $via_boxes $via
+}
+
+# Faults on wires are listed before those on via metal, which mostly lies on
+# the same wires.
+set supply_shapes 0
+set wire_hits {}
+set via_hits {}
+set covered {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+        if {$via eq "NULL"} {
+          utl::error CHK 312 "A via of net [$net getName] at ([um [$sbox xMin]], [um [$sbox yMin]]) um has no definition."
+        }
+        if {[$via getBottomLayer] ne $reserved_layer && [$via getTopLayer] ne $reserved_layer} continue
+        lassign [$sbox getViaXY] via_x via_y
+        set kind "via [$via getName]"
+        set hits via_hits
+        set boxes [lmap box [reserved_via_boxes $via] {
+          lassign $box x0 y0 x1 y1
+          list [expr {$via_x + $x0}] [expr {$via_y + $y0}] [expr {$via_x + $x1}] [expr {$via_y + $y1}]
+        }]
+      } else {
+        if {[$sbox getTechLayer] ne $reserved_layer} continue
+        set kind [string tolower [$sbox getWireShapeType]]
+        set hits wire_hits
+        set boxes [list [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]
+      }
+      foreach box $boxes {
+        incr supply_shapes
+        lassign $box x0 y0 x1 y1
+        set low  [expr {$horizontal ? $y0 : $x0}]
+        set high [expr {$horizontal ? $y1 : $x1}]
+        # Tracks m with 2 low < 2 centre + width and 2 high > 2 centre - width
+        set from [expr {(2 * ($low - $reserved_base) - $min_width) / (2 * $reserved_step) + 1}]
+        set to   [expr {-((2 * ($reserved_base - $high) - $min_width) / (2 * $reserved_step)) - 1}]
+        set from [expr {max($from, $first_track)}]
+        set to   [expr {min($to, $last_track)}]
+        if {$from > $to} continue
+        for {set track $from} {$track <= $to} {incr track} {
+          dict set covered $track 1
+        }
+        set tracks [expr {$to - $from + 1}]
+        lappend $hits [format "%s %s (%s, %s)-(%s, %s) um, %s, over %d reserved track%s at %s = %s%s um" \
+          [$net getName] [$reserved_layer getName] [um $x0] [um $y0] [um $x1] [um $y1] $kind \
+          $tracks [expr {$tracks == 1 ? "" : "s"}] $axis [um [expr {$reserved_base + $from * $reserved_step}]] \
+          [expr {$tracks == 1 ? "" : " to [um [expr {$reserved_base + $to * $reserved_step}]]"}]]
+      }
+    }
+  }
+}
+
+set supply_hits [concat $wire_hits $via_hits]
+puts [format "Reserved tracks: %d supply shapes on %s, %d over reserved tracks, covering %d of the %d reserved tracks across the die" \
+  $supply_shapes $::env(RESERVED_LAYER) [llength $supply_hits] [dict size $covered] $reserved_count]
+show "supply" $supply_hits
+if {[llength $supply_hits]} {
+  lappend failures "[llength $supply_hits] supply shapes over [dict size $covered] of $reserved_count reserved tracks"
+}
+
 puts [format "Clock trunks: %d segments, %d below %s and more than %s um from a pin" \
   $trunk_segments [llength $low_segments] [join $clock_layers -] $::env(STUB_REACH)]
 show "segment" $low_segments
@@ -308,8 +415,11 @@ if {[llength $low_segments]} {
 # ---- Summary ---------------------------------------------------------------
 
 # One line a rule in the specification's order (number, name, count checked,
-# count in violation, what was checked), one line a fault, and a closing
-# line, so that a cut-off file can be told from a clean one
+# count in violation, what was checked), then rule 3's supply wiring on a line
+# of its own (number, name, shapes checked, shapes in violation, reserved
+# tracks covered, reserved tracks across the die, what was checked), one line
+# a fault ("fault" for the rules, "supply-fault" for supply wiring), and a
+# closing line, so that a cut-off file can be told from a clean one
 if {[info exists ::env(RULES_SUMMARY)]} {
   set rules [list \
     [list 1 clock $trunk_segments $trunk_faults \
@@ -326,11 +436,17 @@ if {[info exists ::env(RULES_SUMMARY)]} {
     lassign $rule number name checked faults what
     puts $summary "rule $number $name $checked [llength $faults] $what"
   }
+  puts $summary [format "supply 3 tracks %d %d %d %d %s" $supply_shapes [llength $supply_hits] \
+    [dict size $covered] $reserved_count \
+    "Supply wire shapes on $::env(RESERVED_LAYER) (straps and via metal) over the footprint of a reserved track of phase $reserved_phase of 5, its centre line plus and minus [um [expr {$min_width / 2.0}]] um"]
   foreach rule $rules {
     lassign $rule number name - faults
     foreach fault $faults {
       puts $summary "fault $number $fault"
     }
+  }
+  foreach fault $supply_hits {
+    puts $summary "supply-fault 3 $fault"
   }
   puts $summary "end"
   close $summary
