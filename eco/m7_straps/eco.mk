@@ -57,3 +57,25 @@ $(ECO1_VIEWS)/dsa_top_SS.lib: $(ECO1_BUILD)/dsa_top.def flow/top/views.tcl const
 	  EXTRACTION_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  $(LAYOUT_SHELL) flow/top/views.tcl > $(@D)/views_$$corner.log 2>&1 || { tail -n 20 $(@D)/views_$$corner.log; exit 1; }; \
 	done
+
+# ----------------------------------------------------------------------------
+# Checks against the start
+# ----------------------------------------------------------------------------
+
+# The sign-off command's frozen check holds every layer but M6 to M8 and
+# their cuts, since it counts a via's landings as shapes of M6 and M8. The
+# first check holds the cells, pins and every signal and clock wire, M7
+# included, to the start database's. The second holds every shape of the
+# top's own on the other layers, and every cell and via but the supply vias
+# through V6 and V7, to the start GDS.
+ECO1_GDS_LAYERS := 65 70 75
+
+.PHONY: check-eco check-eco-wiring check-eco-layers
+check-eco: check-eco-wiring check-eco-layers
+
+check-eco-wiring:
+	$(PYTHON) checks/layout/same_wiring.py $(TOP_FINAL)/dsa_top.def $(ECO1_BUILD)/dsa_top.def
+
+check-eco-layers:
+	$(PYTHON_EXE) checks/layout/same_layers.py $(TOP_FINAL)/dsa_top.gds $(ECO1_BUILD)/dsa_top.gds \
+	  --changed $(ECO1_GDS_LAYERS)

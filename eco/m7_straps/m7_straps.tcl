@@ -209,6 +209,56 @@ proc narrow_via {via} {
 }
 
 # ----------------------------------------------------------------------------
+# Groups of old straps
+# ----------------------------------------------------------------------------
+
+# Each mesh strap is a group of its own, and its new straps take the gaps
+# inside its footprint. The drop analysis takes a partition's current into
+# the middle of each supply pin, where four straps (VDD, VSS, VDD, VSS) ran
+# down each partition's middle. Those four form one group, whose gaps take
+# the two nets in turn from its west end, so that each rail keeps a strap
+# within one gap of the middle.
+set groups {}
+set grouped {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dsa_part"} continue
+  set box [$inst getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set members {}
+  foreach strap $old_straps {
+    lassign $strap - x1 y1 x2 y2
+    if {abs(($x1 + $x2) / 2 - $middle) > 2 * $dbu} continue
+    if {$y1 != [$box yMin] || $y2 != [$box yMax]} continue
+    lappend members $strap
+  }
+  if {[llength $members] != 4} {
+    utl::error ECO 8 "[llength $members] straps run down the middle of [$inst getName], not 4."
+  }
+  set members [lsort -integer -index 1 $members]
+  set nets [lmap strap [lrange $members 0 1] { lindex $strap 0 }]
+  set x1 [lindex $members 0 1]
+  set x2 [lindex $members end 3]
+  set gaps {}
+  set turn 0
+  foreach middle [gap_middles $x1 $x2] {
+    lappend gaps [list $middle [lindex $nets [expr {$turn % 2}]]]
+    incr turn
+  }
+  lappend groups [list $members $gaps [$box yMin] [$box yMax] [lindex $members 0 5]]
+  foreach strap $members { dict set grouped $strap 1 }
+}
+set middle_groups [llength $groups]
+foreach strap $old_straps {
+  if {[dict exists $grouped $strap]} continue
+  lassign $strap net_name x1 y1 x2 y2 shape
+  set gaps [lmap middle [gap_middles $x1 $x2] { list $middle $net_name }]
+  if {![llength $gaps]} {
+    utl::error ECO 4 "No gap between reserved tracks inside the $net_name strap at x [um $x1]-[um $x2] um."
+  }
+  lappend groups [list [list $strap] $gaps $y1 $y2 $shape]
+}
+
+# ----------------------------------------------------------------------------
 # New straps and vias
 # ----------------------------------------------------------------------------
 
@@ -217,23 +267,33 @@ foreach net_name {VDD VSS} {
   dict set swires $net_name [odb::dbSWire_create [$block findNet $net_name] ROUTED]
 }
 
+# Old vias of each net on the old straps of a group, as {via y shape}
+proc group_vias {members net_name} {
+  global old_vias matched
+  set found {}
+  foreach strap $members {
+    lassign $strap strap_net x1 y1 x2 y2
+    foreach old $old_vias {
+      lassign $old via_net via x y shape
+      if {$via_net ne $strap_net || $x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} continue
+      dict set matched $old 1
+      if {$via_net eq $net_name} { lappend found [list $via $y $shape] }
+    }
+  }
+  return $found
+}
+
 set log [open $::env(ECO_LOG) w]
 set added_straps 0
 set added_vias 0
 set left_out 0
 set dropped_vias 0
-set single 0
 set matched [dict create]
-foreach strap $old_straps {
-  lassign $strap net_name x1 y1 x2 y2 shape
-  set swire [dict get $swires $net_name]
-  set middles [gap_middles $x1 $x2]
-  if {![llength $middles]} {
-    utl::error ECO 4 "No gap between reserved tracks inside the $net_name strap at x [um $x1]-[um $x2] um."
-  }
-  if {[llength $middles] == 1} { incr single }
-  set mine [lsearch -all -inline -index 0 $old_vias $net_name]
-  foreach middle $middles {
+foreach group $groups {
+  lassign $group members gaps y1 y2 shape
+  foreach gap $gaps {
+    lassign $gap middle net_name
+    set swire [dict get $swires $net_name]
     set left  [expr {$middle - $half_width}]
     set right [expr {$middle + $half_width}]
     lassign [clear_spans $left $right $y1 $y2] spans met
@@ -247,10 +307,8 @@ foreach strap $old_straps {
       odb::dbSBox_create $swire $m7 $left $low $right $high $shape
       incr added_straps
     }
-    foreach old $mine {
-      lassign $old - via x y via_shape
-      if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} continue
-      dict set matched $old 1
+    foreach old [group_vias $members $net_name] {
+      lassign $old via y via_shape
       set narrow [narrow_via $via]
       set box [$narrow getBBox]
       set inside 0
@@ -272,8 +330,8 @@ if {[dict size $matched] != [llength $old_vias]} {
   utl::error ECO 6 "[expr {[llength $old_vias] - [dict size $matched]}] old vias lie on no old strap."
 }
 
-set summary [format "%d old straps: %d new straps of %s um (%d old straps with one gap inside, %d with two), %d vias; %d straps cut beside a signal wire, %d vias left out" \
-  [llength $old_straps] $added_straps [um $strap_width] $single [expr {[llength $old_straps] - $single}] \
+set summary [format "%d old straps in %d groups (%d down the partitions' middles): %d new straps of %s um, %d vias; %d straps cut beside a signal wire, %d vias left out" \
+  [llength $old_straps] [llength $groups] $middle_groups $added_straps [um $strap_width] \
   $added_vias $left_out $dropped_vias]
 puts $log $summary
 close $log
