@@ -238,7 +238,9 @@ IR figures assume feed points on a 50 um pitch, 70 for each rail, at
 (22.5 + 50i, 2.5 + 50j) um for ``VSS`` and (47.5 + 50i, 27.5 + 50j) um for
 ``VDD`` (i = 0 to 9, j = 0 to 6), each on a crossing of its rail's M8 and M9
 straps. The core's bumps or straps must reach the block at these points or
-more densely.
+more densely. The GDS also carries small pin shapes of both rails on M1, M2,
+M6 and M8 (18 nm to 40 nm wide) where the rails and straps end at the west
+edge. They are left out of the abstract and need no connection.
 
 The power and static IR drop are given in the following table, at TT on the
 bench workload. The macro power rests on the budgets of the Storage Allocator

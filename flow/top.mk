@@ -196,8 +196,10 @@ doc-image: $(TOP_FINAL)/dsa_top.def $(PART_FINAL_DIR)/dsa_part.def
 # ----------------------------------------------------------------------------
 
 # One run a corner, each with its own libraries and the partition's view of
-# that corner, from the functional constraints without driving cells
-TOP_VIEWS := $(TOP_BUILD)/views
+# that corner, from the functional constraints without driving cells. The
+# database can be given, for views of a layout changed after top-final.
+TOP_VIEWS    := $(TOP_BUILD)/views
+TOP_VIEWS_DB ?= $(TOP_FINAL)/dsa_top.odb
 
 top_view_libraries = $(call part_corner_libraries,$(1)) \
                      $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib \
@@ -207,12 +209,15 @@ top_view_libraries = $(call part_corner_libraries,$(1)) \
 .PHONY: top-views
 top-views: $(TOP_VIEWS)/dsa_top_SS.lib
 
-$(TOP_VIEWS)/dsa_top_SS.lib: $(TOP_FINAL)/dsa_top.def flow/top/views.tcl constraints/dsa_top.sdc constraints/dsa_top_func.sdc
+# Written by the rule of top-final, ahead of the DEF
+$(TOP_FINAL)/dsa_top.odb: | $(TOP_FINAL)/dsa_top.def ; @true
+
+$(TOP_VIEWS)/dsa_top_SS.lib: $(TOP_VIEWS_DB) flow/top/views.tcl constraints/dsa_top.sdc constraints/dsa_top_func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' constraints/dsa_top.sdc > $(@D)/dsa_top.sdc
 	cp constraints/dsa_top_func.sdc $(@D)/dsa_top_func.sdc
 	for corner in FF TT SS; do \
-	  VIEW_DB=$(abspath $(TOP_FINAL))/dsa_top.odb VIEW_CORNER=$$corner \
+	  VIEW_DB=$(abspath $(TOP_VIEWS_DB)) VIEW_CORNER=$$corner \
 	  VIEW_LIBRARIES="$(call top_view_libraries,$${corner})" \
 	  VIEW_SDC=$(abspath $(@D))/dsa_top_func.sdc VIEW_DIR=$(abspath $(@D)) \
 	  EXTRACTION_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
