@@ -3,11 +3,17 @@
 # Hand-off folders of both levels and their read-back checks
 # ----------------------------------------------------------------------------
 
-HANDOFF_SOURCE ?= $(BUILD)
-HANDOFF_DIR    ?= $(BUILD)/handoff
-HANDOFF_COMMIT ?= $(SOURCE_COMMIT)
-HANDOFF_KIT    := $(FLOW_HOME)/platforms/asap7
-PYTHON_EXE     ?= python3
+HANDOFF_SOURCE   ?= $(BUILD)
+HANDOFF_DIR      ?= $(BUILD)/handoff
+HANDOFF_COMMIT   ?= $(SOURCE_COMMIT)
+HANDOFF_KIT      := $(FLOW_HOME)/platforms/asap7
+HANDOFF_THREADS  ?= 4
+PYTHON_EXE       ?= python3
+
+HANDOFF_MODES    := func shift
+HANDOFF_CORNERS  := SS TT FF
+HANDOFF_ARRIVALS ?= $(BUILD)/handoff_arrivals
+SDC_HELPER       ?= /opt/signoff/sdc.tcl
 
 .PHONY: handoff handoff-pack check-handoff check-handoff-pins check-handoff-timing
 
@@ -21,13 +27,32 @@ handoff: part-views
 	$(MAKE) --no-print-directory top-final top-views
 	$(MAKE) --no-print-directory handoff-pack
 
+# $(call handoff_arrivals,LEVEL,MODE,CORNER,DATABASE,SPEF,LIBRARIES) lists
+# the reference registers that the constraints resolve on one final layout
+handoff_arrivals = log=$(HANDOFF_ARRIVALS)/$(1)_$(2)_$(3).log; \
+  ARRIVAL_DB=$(strip $(4)) ARRIVAL_SPEF=$(strip $(5)) ARRIVAL_LIBRARIES='$(strip $(6))' \
+  ARRIVAL_SDC=constraints/$(1)_$(2).sdc ARRIVAL_THREADS=$(HANDOFF_THREADS) \
+  ARRIVAL_OUTPUT=$(HANDOFF_ARRIVALS)/$(1)_$(2)_$(3).txt \
+    $(LAYOUT_SHELL) flow/handoff/arrivals.tcl > $$log 2>&1 \
+    || { tail -n 20 $$log; exit 1; }; \
+  echo "$(1) $(2) $(3): $$(grep -E '^\S+ +[0-9.-]+ ps' $$log | tr -s ' ' | paste -sd ';')";
+
 # Packs an already built folder: GDS, abstract, Liberty and SPEF of each
-# corner, routed netlist, mode constraints and a manifest for each level
+# corner, routed netlist, a manifest, and constraints for each mode and
+# corner. The packed constraints carry the reference registers of the port
+# budgets as this step resolves them, so they read no other file.
 handoff-pack:
 	@test -n '$(HANDOFF_RUN)' || { echo "HANDOFF_RUN must name the run"; false; }
-	@mkdir -p $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_ARRIVALS)
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(call handoff_arrivals,dsa_part,$(mode),$(corner),$(HANDOFF_SOURCE)/dsa_part/final/dsa_part.odb, \
+	    $(HANDOFF_SOURCE)/dsa_part/views/dsa_part_$(corner).spef,$(call timing_libraries,$(corner))) \
+	  $(call handoff_arrivals,dsa_top,$(mode),$(corner),$(HANDOFF_SOURCE)/dsa_top/final/dsa_top.odb, \
+	    $(HANDOFF_SOURCE)/dsa_top/views/dsa_top_$(corner).spef, \
+	    $(call timing_libraries,$(corner)) $(HANDOFF_SOURCE)/dsa_part/views/dsa_part_$(corner).lib))) true
 	$(PYTHON) flow/handoff/pack.py --build $(HANDOFF_SOURCE) --constraints constraints \
-	  --output $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' --commit '$(HANDOFF_COMMIT)'
+	  --helper $(SDC_HELPER) --arrivals $(HANDOFF_ARRIVALS) \
+	  --output $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' --commit '$(HANDOFF_COMMIT)' --packed-by '$(SOURCE_COMMIT)'
 
 # ----------------------------------------------------------------------------
 # Read-back
