@@ -19,6 +19,11 @@ TIMING_PART_SPEF_DIR ?= $(BUILD)/signoff/dsa_part/parasitics
 TIMING_MODES   := func shift
 TIMING_CORNERS := SS FF
 
+# Top constraints of each session, with {mode} and {corner} in the name
+# replaced by the session's
+TIMING_SDC ?= constraints/dsa_top_{mode}.sdc
+timing_sdc  = $(subst {corner},$(1),$(subst {mode},$(2),$(TIMING_SDC)))
+
 timing_libraries = $(call part_corner_libraries,$(1)) \
                    $(TIMING_KIT)/lib/NLDM/fakeram7_64x256.lib \
                    $(TIMING_KIT)/lib/NLDM/fakeram7_64x28.lib
@@ -53,7 +58,7 @@ $(TIMING_STANDIN_DIR)/dsa_top.v: $(TIMING_STANDIN_DB) checks/timing/top_standin.
 # $(call flat_session,CORNER,MODE) times one corner in one mode and sets
 # failed, so that every session runs before the target fails
 flat_session = log=$(TIMING_DIR)/flat/$(1)_$(2).log; \
-  FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=constraints/dsa_top_$(2).sdc \
+  FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(call timing_sdc,$(1),$(2)) \
   FLAT_LIBRARIES='$(call timing_libraries,$(1))' \
   FLAT_REPORTS=$(TIMING_DIR)/flat FLAT_THREADS=$(TIMING_THREADS) \
   TOP_NETLIST=$(TIMING_TOP_NETLIST) TOP_SPEF=$(TIMING_TOP_SPEF_DIR)/$(1).spef \

@@ -15,7 +15,7 @@ HANDOFF_CORNERS  := SS TT FF
 HANDOFF_ARRIVALS ?= $(BUILD)/handoff_arrivals
 SDC_HELPER       ?= /opt/signoff/sdc.tcl
 
-.PHONY: handoff handoff-pack check-handoff check-handoff-pins check-handoff-timing
+.PHONY: handoff handoff-pack check-handoff check-handoff-pins check-handoff-timing check-handoff-sdc
 
 # ----------------------------------------------------------------------------
 # Build and pack
@@ -58,7 +58,7 @@ handoff-pack:
 # Read-back
 # ----------------------------------------------------------------------------
 
-check-handoff: check-handoff-pins check-handoff-timing
+check-handoff: check-handoff-pins check-handoff-timing check-handoff-sdc
 
 check-handoff-pins:
 	failed=; \
@@ -69,9 +69,20 @@ check-handoff-pins:
 	[ -z "$$failed" ]
 
 # Flat timing of the packed netlists and parasitics, through the project's
-# flat timing target. That target takes one SPEF folder a level with a file
-# named after each corner, so links to the packed files are made first.
+# flat timing target, once with the project's constraints and once with the
+# packed ones. That target takes one SPEF folder a level with a file named
+# after each corner, so links to the packed files are made first.
+#
+# The two flat runs can differ on port paths. In a flat session the
+# project's constraints take the register nearest the mean arrival at all
+# registers, the partitions' included, as the top's reference, whereas
+# sign-off and the packed files take the one nearest the mean of the top's
+# own registers. check-handoff-sdc compares the two exactly, level by level.
 HANDOFF_TIMING_DIR ?= $(BUILD)/checks/handoff
+
+handoff_flat = $(MAKE) --no-print-directory check-flat-timing \
+  TIMING_TOP_NETLIST=$(HANDOFF_DIR)/dsa_top/dsa_top.v TIMING_TOP_SPEF_DIR=$(HANDOFF_TIMING_DIR)/dsa_top \
+  TIMING_PART_NETLIST=$(HANDOFF_DIR)/dsa_part/dsa_part.v TIMING_PART_SPEF_DIR=$(HANDOFF_TIMING_DIR)/dsa_part
 
 check-handoff-timing:
 	@for level in dsa_part dsa_top; do \
@@ -80,6 +91,41 @@ check-handoff-timing:
 	    ln -sfn $(abspath $(HANDOFF_DIR))/$$level/$${level}_$$corner.spef $(HANDOFF_TIMING_DIR)/$$level/$$corner.spef; \
 	  done; \
 	done
-	$(MAKE) --no-print-directory check-flat-timing TIMING_DIR=$(HANDOFF_TIMING_DIR) \
-	  TIMING_TOP_NETLIST=$(HANDOFF_DIR)/dsa_top/dsa_top.v TIMING_TOP_SPEF_DIR=$(HANDOFF_TIMING_DIR)/dsa_top \
-	  TIMING_PART_NETLIST=$(HANDOFF_DIR)/dsa_part/dsa_part.v TIMING_PART_SPEF_DIR=$(HANDOFF_TIMING_DIR)/dsa_part
+	@failed=0; \
+	echo "Project constraints"; \
+	$(handoff_flat) TIMING_DIR=$(HANDOFF_TIMING_DIR) || failed=1; \
+	echo "Packed constraints"; \
+	$(handoff_flat) TIMING_DIR=$(HANDOFF_TIMING_DIR)/packed \
+	  TIMING_SDC='$(abspath $(HANDOFF_DIR))/dsa_top/dsa_top_{mode}_{corner}.sdc' || failed=1; \
+	[ $$failed = 0 ]
+
+# Each level timed on its own, as sign-off times it, in every mode and
+# corner, once with the project's constraints and once with the packed file
+# of that mode and corner. Every worst and total slack and every port's
+# slack must be the same.
+HANDOFF_SDC_DIR ?= $(HANDOFF_TIMING_DIR)/levels
+
+HANDOFF_CASES = $(foreach level,dsa_part dsa_top,$(foreach mode,$(HANDOFF_MODES), \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(mode)_$(corner))))
+
+# $(call handoff_level_libraries,LEVEL,CORNER)
+handoff_level_libraries = $(call timing_libraries,$(2)) \
+  $(if $(filter dsa_top,$(1)),$(HANDOFF_DIR)/dsa_part/dsa_part_$(2).lib)
+
+# $(call handoff_level,LEVEL,MODE,CORNER,KIND,SDC) times one level and sets
+# failed, so that every session runs before the target fails
+handoff_level = log=$(HANDOFF_SDC_DIR)/$(1)_$(2)_$(3).$(4).log; \
+  LEVEL_TOP=$(1) LEVEL_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v LEVEL_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
+  LEVEL_SDC=$(strip $(5)) LEVEL_LIBRARIES='$(strip $(call handoff_level_libraries,$(1),$(3)))' \
+  LEVEL_THREADS=$(HANDOFF_THREADS) LEVEL_FIGURES=$(HANDOFF_SDC_DIR)/$(1)_$(2)_$(3).$(4).txt \
+    $(LAYOUT_SHELL) checks/timing/level_slacks.tcl > $$log 2>&1 || { tail -n 5 $$log; failed=1; };
+
+check-handoff-sdc:
+	@mkdir -p $(HANDOFF_SDC_DIR)
+	@rm -f $(HANDOFF_SDC_DIR)/*.txt
+	@failed=0; \
+	$(foreach level,dsa_part dsa_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(call handoff_level,$(level),$(mode),$(corner),project,constraints/$(level)_$(mode).sdc) \
+	  $(call handoff_level,$(level),$(mode),$(corner),packed,$(HANDOFF_DIR)/$(level)/$(level)_$(mode)_$(corner).sdc)))) \
+	$(PYTHON_EXE) checks/timing/compare_slacks.py $(HANDOFF_SDC_DIR) $(HANDOFF_CASES) || failed=1; \
+	[ $$failed = 0 ]
