@@ -10,6 +10,14 @@ HANDOFF_KIT      := $(FLOW_HOME)/platforms/asap7
 HANDOFF_THREADS  ?= 4
 PYTHON_EXE       ?= python3
 
+# The top can be packed from a database and views of another folder, such
+# as a later layout change of the same netlist. Its GDS and netlist are
+# taken from the database's folder.
+HANDOFF_TOP_DB           ?= $(HANDOFF_SOURCE)/dsa_top/final/dsa_top.odb
+HANDOFF_TOP_VIEWS        ?= $(HANDOFF_SOURCE)/dsa_top/views
+HANDOFF_TOP_COMMIT       ?= $(HANDOFF_COMMIT)
+HANDOFF_TOP_VIEWS_COMMIT ?= $(HANDOFF_TOP_COMMIT)
+
 HANDOFF_MODES    := func shift
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_ARRIVALS ?= $(BUILD)/handoff_arrivals
@@ -47,12 +55,14 @@ handoff-pack:
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 	  $(call handoff_arrivals,dsa_part,$(mode),$(corner),$(HANDOFF_SOURCE)/dsa_part/final/dsa_part.odb, \
 	    $(HANDOFF_SOURCE)/dsa_part/views/dsa_part_$(corner).spef,$(call timing_libraries,$(corner))) \
-	  $(call handoff_arrivals,dsa_top,$(mode),$(corner),$(HANDOFF_SOURCE)/dsa_top/final/dsa_top.odb, \
-	    $(HANDOFF_SOURCE)/dsa_top/views/dsa_top_$(corner).spef, \
+	  $(call handoff_arrivals,dsa_top,$(mode),$(corner),$(HANDOFF_TOP_DB), \
+	    $(HANDOFF_TOP_VIEWS)/dsa_top_$(corner).spef, \
 	    $(call timing_libraries,$(corner)) $(HANDOFF_SOURCE)/dsa_part/views/dsa_part_$(corner).lib))) true
 	$(PYTHON) flow/handoff/pack.py --build $(HANDOFF_SOURCE) --constraints constraints \
 	  --helper $(SDC_HELPER) --arrivals $(HANDOFF_ARRIVALS) \
-	  --output $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' --commit '$(HANDOFF_COMMIT)' --packed-by '$(SOURCE_COMMIT)'
+	  --output $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' --commit '$(HANDOFF_COMMIT)' --packed-by '$(SOURCE_COMMIT)' \
+	  --top-database $(HANDOFF_TOP_DB) --top-views $(HANDOFF_TOP_VIEWS) \
+	  --top-commit '$(HANDOFF_TOP_COMMIT)' --top-views-commit '$(HANDOFF_TOP_VIEWS_COMMIT)'
 
 # ----------------------------------------------------------------------------
 # Read-back

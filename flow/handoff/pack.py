@@ -23,13 +23,14 @@ class PackError(Exception):
 
 
 class Level:
-    """Final database, views folder and commit of one level."""
+    """Final database, views folder and commits of one level."""
 
-    def __init__(self, name, database, views, commit):
+    def __init__(self, name, database, views, commit, views_commit):
         self.name = name
         self.database = database
         self.views = views
         self.commit = commit
+        self.views_commit = views_commit
 
     @property
     def final(self):
@@ -260,6 +261,14 @@ def copy(source, target):
     return os.path.getsize(target), hasher.hexdigest(), named
 
 
+def database_name(build, database):
+    """The database's path in the build folder, or its folder and name when it lies elsewhere."""
+    relative = os.path.relpath(os.path.realpath(database), os.path.realpath(build))
+    if relative.startswith(os.pardir):
+        relative = os.path.join(os.path.basename(os.path.dirname(database)), os.path.basename(database))
+    return relative
+
+
 def pack(level, files, written, output, header):
     final = os.path.join(output, level)
     partial = final + ".partial"
@@ -311,19 +320,31 @@ def main(argv):
     parser.add_argument("--run", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--packed-by", required=True, help="commit of the constraints and of this script")
+    parser.add_argument("--top-database")
+    parser.add_argument("--top-views")
+    parser.add_argument("--top-commit")
+    parser.add_argument("--top-views-commit")
     args = parser.parse_args(argv[1:])
 
     if not re.fullmatch(r"[\w.+-]+", args.run):
         print(f"Hand-off not packed: run name '{args.run}' is empty or not one word.")
         return 1
-    for commit in (args.commit, args.packed_by):
+    commits = [args.commit, args.packed_by, args.top_commit or args.commit,
+               args.top_views_commit or args.top_commit or args.commit]
+    for commit in commits:
         if not re.fullmatch(r"[0-9a-f]{7,40}(-modified)?", commit):
             print(f"Hand-off not packed: '{commit}' is not a commit.")
             return 1
 
-    levels = {name: Level(name, os.path.join(args.build, name, "final", f"{name}.odb"),
-                          os.path.join(args.build, name, "views"), args.commit)
-              for name in ("dsa_part", "dsa_top")}
+    top_commit = args.top_commit or args.commit
+    levels = {
+        "dsa_part": Level("dsa_part", os.path.join(args.build, "dsa_part", "final", "dsa_part.odb"),
+                          os.path.join(args.build, "dsa_part", "views"), args.commit, args.commit),
+        "dsa_top": Level("dsa_top",
+                         args.top_database or os.path.join(args.build, "dsa_top", "final", "dsa_top.odb"),
+                         args.top_views or os.path.join(args.build, "dsa_top", "views"),
+                         top_commit, args.top_views_commit or top_commit),
+    }
     files = {name: contents(level) for name, level in levels.items()}
     try:
         for name, level in levels.items():
@@ -349,8 +370,10 @@ def main(argv):
                 ("level", name),
                 ("run", args.run),
                 ("commit", level.commit),
+                ("database", f"{database_name(args.build, level.database)}, sha256 {digest(level.database)}"),
+                ("views", f"written from that database by commit {level.views_commit}"),
                 ("sdc", f"one file a mode and corner, written by commit {args.packed_by} with the port budgets"),
-                ("sdc", "resolved on the final database with the SPEF of the corner"),
+                ("sdc", "resolved on that database with the SPEF of the corner"),
             ]
             if name == "dsa_top":
                 header.append(("note", f"placed and routed on the partition's {' '.join(matched)} "
