@@ -316,6 +316,7 @@ def main(argv):
     parser.add_argument("--constraints", required=True)
     parser.add_argument("--helper", required=True, help="budget procedures that the constraints source")
     parser.add_argument("--arrivals", required=True, help="folder of the resolved reference registers")
+    parser.add_argument("--rules", required=True, help="extraction rules of the views' SPEF")
     parser.add_argument("--output", required=True)
     parser.add_argument("--run", required=True)
     parser.add_argument("--commit", required=True)
@@ -348,7 +349,7 @@ def main(argv):
     files = {name: contents(level) for name, level in levels.items()}
     try:
         for name, level in levels.items():
-            check_sources(name, list(files[name].values()) + [level.database])
+            check_sources(name, list(files[name].values()) + [level.database, args.rules])
             check_views_after_layout(name, files[name])
         partition = {name: digest(files["dsa_part"][name])
                      for name in ("dsa_part_SS.lib", "dsa_part_FF.lib", "dsa_part.lef")}
@@ -365,6 +366,7 @@ def main(argv):
                                                         clocks, args.run)
                     written[name][sdc_name] = text
 
+        rules = f"{os.path.basename(args.rules)} of the kit, sha256 {digest(args.rules)}"
         for name, level in levels.items():
             header = [
                 ("level", name),
@@ -374,6 +376,9 @@ def main(argv):
                 ("views", f"written from that database by commit {level.views_commit}"),
                 ("sdc", f"one file a mode and corner, written by commit {args.packed_by} with the port budgets"),
                 ("sdc", "resolved on that database with the SPEF of the corner"),
+                ("spef", f"the layout flow's extraction in the views step, rules {rules}"),
+                ("spef", "one extraction corner, written once for each of SS, TT and FF"),
+                ("spef", "not the sign-off command's, which adds the kit's via resistances to the same rules"),
             ]
             if name == "dsa_top":
                 header.append(("note", f"placed and routed on the partition's {' '.join(matched)} "
