@@ -341,9 +341,9 @@ Liberty                SS, TT and FF, one corner a run               ``make part
                                                                      ``make top-views``
 Netlist                Routed netlist                                ``make part-final``,
                                                                      ``make top-final``
-SPEF                   One for each extraction corner                ``make part-views``,
+SPEF                   One for each corner                           ``make part-views``,
                                                                      ``make top-views``
-SDC                    One for each mode, func and shift             ``constraints/``
+SDC                    One for each mode and corner                  ``make handoff-pack``
 =====================  ============================================  ===========================
 
 The Liberty views are written from the functional constraints without the
@@ -352,20 +352,64 @@ rest on the bank macros' typical-only views, so their arcs through the banks
 are estimates, and the top's views carry the same estimates through the
 partitions and its own SRAMs. Every partition port is buffered next to its
 pin (outputs by a 4x buffer that repair leaves in place), so the views hold
-for any wire that the parent adds at the pin. ASAP7 has one set of extraction
-rules, so the SPEF files of a level carry the same parasitics.
+for any wire that the parent adds at the pin.
 
-The folder of release-1 was packed from that run's build by
-``make handoff-pack`` and read back with ``make check-handoff``. The pins and
-labels of both levels match the GDS, 2,735 pins in the partition and 8,211
-at the top. Flat timing of the packed netlists and parasitics gave a setup
-slack of +13.7 ps at SS and a hold slack of +9.1 ps at FF in the functional
-mode, and both modes were clean at both corners. The sign-off command, which
-times the top with the partition's Liberty views, gave +1.1 ps and +9.4 ps
-(top-signoff-4), and the project's flat timing script with the sign-off
-parasitics gave +16.6 ps and +9.1 ps. The packed SPEF files are those of the
-layout flow's extraction, whereas the sign-off figures rest on the sign-off
-command's own extraction.
+The packed SPEF files come from the layout flow's extraction in the views
+step, with the kit's rules file ``rcx_patterns.rules`` and its one extraction
+corner, written once for each of SS, TT and FF, so the three files of a level
+differ only in rounding. They are not the sign-off command's extraction,
+which reads the same rules and adds the kit's via resistances, and on which
+every sign-off figure of these notes rests. With the packed SPEF the clocks
+reach the top's registers earlier, at SS by 11.2 ps on the mean of ``clk``.
+Each manifest states the source of its SPEF.
+
+Each packed constraint file holds the project's constraints of one mode, the
+top's common file included, and reads no other file. In place of the
+mean-arrival procedures it names the register from which each clock's port
+budgets count (section 4), the one nearest the clock's mean arrival on the
+final layout with the packed SPEF of its corner. The registers are given in
+the following table.
+
+========  =====  ======  ========  ===================================================
+Level     Clock  Corner  Mean      Reference register, at its CLK pin
+========  =====  ======  ========  ===================================================
+dsa_part  clk    SS      252.6 ps  ``u_map.state[169][1]$_SDFFE_PP0P_``
+dsa_part  clk    TT      192.1 ps  ``u_result.entry_data[3][197]$_DFFE_PP_``
+dsa_part  clk    FF      158.2 ps  ``u_collector.q_opd_hi[17]$_DFF_P_``
+dsa_top   clk    SS      480.9 ps  ``u_west/g_mem[0].u_arb.mem_req_wdata[229]$_DFF_P_``
+dsa_top   clk    TT      358.9 ps  ``u_west/g_mem[1].u_arb.mem_req_wdata[196]$_DFF_P_``
+dsa_top   clk    FF      290.0 ps  ``u_east/u_alloc.own_kind[118][1]$_DFFE_PP_``
+dsa_top   aclk   SS      481.7 ps  ``u_west/u_csr.act_sel_cmd$_DFFE_PP_``
+dsa_top   aclk   TT      367.9 ps  ``u_west/u_csr.axi_rdata[12]$_DFFE_PP_``
+dsa_top   aclk   FF      301.2 ps  ``u_west/u_csr.axi_rdata[12]$_DFFE_PP_``
+========  =====  ======  ========  ===================================================
+
+The folders of release-1 were packed again from that run's build
+(handoff-2), with the top's abstract written again by the current views
+script, and read back with ``make check-handoff``. The pins and labels of
+both levels match the GDS, 2,735 pins in the partition and 8,211 at the top.
+Each level was timed on its own, as sign-off times it, in both modes at SS,
+TT and FF, once with the project's constraints and once with the packed
+files, and every worst slack and every port's slack agreed. Flat timing of
+the packed netlists and parasitics was clean in both modes at SS and FF
+with either set of constraints. The following table gives the functional
+mode's worst slacks.
+
+==================================  ==============  ==============  ==================
+Timing of the packed folders        Setup, SS       Hold, FF        Run
+==================================  ==============  ==============  ==================
+``dsa_part`` alone                  +41.5 ps        +8.3 ps         handoff-2
+``dsa_top``, partitions as views    +8.2 ps         +7.0 ps         handoff-2
+Flat, project constraints           +13.7 ps        +9.1 ps         handoff-2
+Flat, packed constraints            +8.0 ps         +7.4 ps         handoff-2
+==================================  ==============  ==============  ==================
+
+The two flat rows differ on port paths alone. In a flat session the
+project's constraints take the top's reference register from the mean over
+all registers, the partitions' included, whereas the packed files, like
+sign-off, take it from the mean over the top's own registers. The sign-off
+command, which times the top with the partition's Liberty views and its own
+extraction, gave +1.1 ps and +9.4 ps (top-signoff-4).
 
 Known limits
 ============
@@ -408,11 +452,11 @@ limits bear on the integration:
   reserved M7 tracks for part of their length, 56,903 um of the 531,170 um
   reserved (11%). The rule report counts signal wiring only, so it did not
   flag them.
-* The mode constraints source the sign-off command's SDC procedures to set
-  each port budget against the mean clock arrival. The packed constraints
-  source them by an absolute path outside the hand-off folder. A tool without
-  them must be given the reference register, or the budgets count from the
-  clock pins.
+* The packed constraints count each budget from a fixed register, chosen
+  with the packed SPEF. Under the sign-off command's extraction that
+  register lies within 0.3 ps of the mean arrival in the partition and for
+  ``aclk``, but 3.0 ps after it for the top's ``clk`` at SS and 1.7 ps
+  before it at FF.
 * The kit has no antenna rules and no LVS deck, and DRC markers in rules that
   stock blocks also break were not judged (31,835 in the partition,
   part-signoff-7, and 354,044 at the top, top-signoff-4).
