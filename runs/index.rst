@@ -73,3 +73,4 @@ Records
    top-route-11
    release-1
    handoff-1
+   handoff-2
