@@ -21,7 +21,7 @@ HANDOFF_TOP_VIEWS_COMMIT ?= $(HANDOFF_TOP_COMMIT)
 HANDOFF_MODES    := func shift
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_ARRIVALS ?= $(BUILD)/handoff_arrivals
-SDC_HELPER       ?= /opt/signoff/sdc.tcl
+SDC_PROCEDURES   ?= /opt/signoff/sdc.tcl
 
 .PHONY: handoff handoff-pack check-handoff check-handoff-pins check-handoff-timing check-handoff-sdc
 
@@ -59,7 +59,7 @@ handoff-pack:
 	    $(HANDOFF_TOP_VIEWS)/dsa_top_$(corner).spef, \
 	    $(call timing_libraries,$(corner)) $(HANDOFF_SOURCE)/dsa_part/views/dsa_part_$(corner).lib))) true
 	$(PYTHON) flow/handoff/pack.py --build $(HANDOFF_SOURCE) --constraints constraints \
-	  --helper $(SDC_HELPER) --arrivals $(HANDOFF_ARRIVALS) --rules $(HANDOFF_KIT)/rcx_patterns.rules \
+	  --procedures $(SDC_PROCEDURES) --arrivals $(HANDOFF_ARRIVALS) --rules $(HANDOFF_KIT)/rcx_patterns.rules \
 	  --output $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' --commit '$(HANDOFF_COMMIT)' --packed-by '$(SOURCE_COMMIT)' \
 	  --top-database $(HANDOFF_TOP_DB) --top-views $(HANDOFF_TOP_VIEWS) \
 	  --top-commit '$(HANDOFF_TOP_COMMIT)' --top-views-commit '$(HANDOFF_TOP_VIEWS_COMMIT)'

@@ -173,7 +173,7 @@ def read_constraints(path):
     return description, expanded
 
 
-def resolve(lines, helper, clocks, corner):
+def resolve(lines, procedures, clocks, corner):
     """The constraint lines with each use of the budget procedures replaced by what they resolved."""
     words = {clock: f"-clock {clock} -reference_pin [get_pins {{{pin}}}]" for clock, (pin, _) in clocks.items()}
 
@@ -191,7 +191,7 @@ def resolve(lines, helper, clocks, corner):
     resolved = []
     for line in lines:
         indent = line[:len(line) - len(line.lstrip())]
-        if line.split() == ["source", helper]:
+        if line.split() == ["source", procedures]:
             resolved += [indent + text for text in (
                 "# The clock trees are built, so the clocks are propagated, and each",
                 f"# budget names the register nearest its clock's mean arrival at {corner}:",
@@ -210,7 +210,7 @@ def resolve(lines, helper, clocks, corner):
         resolved.append(line)
 
     text = "\n".join(resolved)
-    leftovers = [word for word in ("at_mean_arrival", "mean_clock_arrival", helper) if word in text]
+    leftovers = [word for word in ("at_mean_arrival", "mean_clock_arrival", procedures) if word in text]
     leftovers += [f"${name}" for name in variables if re.search(r"\$\{?" + name + r"\b", text)]
     if re.search(r"^\s*source\b", text, re.MULTILINE):
         leftovers.append("source")
@@ -219,12 +219,12 @@ def resolve(lines, helper, clocks, corner):
     return resolved
 
 
-def packed_constraints(level, mode, corner, constraints, helper, clocks, run):
+def packed_constraints(level, mode, corner, constraints, procedures, clocks, run):
     source = f"{level}_{mode}.sdc"
     name = f"{level}_{mode}_{corner}.sdc"
     description, lines = read_constraints(os.path.join(constraints, source))
     try:
-        body = resolve(lines, helper, clocks, corner)
+        body = resolve(lines, procedures, clocks, corner)
     except PackError as error:
         raise PackError(f"{level}: {source} at {corner}: {error}")
     rule = "# " + "-" * 76
@@ -314,7 +314,7 @@ def main(argv):
     parser = argparse.ArgumentParser(description="Pack the hand-off folders of both levels.")
     parser.add_argument("--build", required=True)
     parser.add_argument("--constraints", required=True)
-    parser.add_argument("--helper", required=True, help="budget procedures that the constraints source")
+    parser.add_argument("--procedures", required=True, help="budget procedures that the constraints source")
     parser.add_argument("--arrivals", required=True, help="folder of the resolved reference registers")
     parser.add_argument("--rules", required=True, help="extraction rules of the views' SPEF")
     parser.add_argument("--output", required=True)
@@ -362,7 +362,7 @@ def main(argv):
                 for corner in CORNERS:
                     clocks = read_arrivals(os.path.join(args.arrivals, f"{name}_{mode}_{corner}.txt"),
                                            level.database, files[name][f"{name}_{corner}.spef"])
-                    sdc_name, text = packed_constraints(name, mode, corner, args.constraints, args.helper,
+                    sdc_name, text = packed_constraints(name, mode, corner, args.constraints, args.procedures,
                                                         clocks, args.run)
                     written[name][sdc_name] = text
 
