@@ -213,7 +213,10 @@ proc narrow_via {via} {
 # ----------------------------------------------------------------------------
 
 # Each mesh strap is a group of its own, and its new straps take the gaps
-# inside its footprint. The drop analysis takes a partition's current into
+# inside its footprint widened by one reserved pitch on each side, where no
+# signal wire runs. A 0.16 um strap holds two columns of V6 cuts where the
+# old one held seven, so the widening keeps the cuts at each crossing near
+# the old count. The drop analysis takes a partition's current into
 # the middle of each supply pin, where four straps (VDD, VSS, VDD, VSS) ran
 # down each partition's middle. Those four form one group, whose gaps take
 # the two nets in turn from its west end, so that each rail keeps a strap
@@ -251,7 +254,7 @@ set middle_groups [llength $groups]
 foreach strap $old_straps {
   if {[dict exists $grouped $strap]} continue
   lassign $strap net_name x1 y1 x2 y2 shape
-  set gaps [lmap middle [gap_middles $x1 $x2] { list $middle $net_name }]
+  set gaps [lmap middle [gap_middles [expr {$x1 - $reserved_pitch}] [expr {$x2 + $reserved_pitch}]] { list $middle $net_name }]
   if {![llength $gaps]} {
     utl::error ECO 4 "No gap between reserved tracks inside the $net_name strap at x [um $x1]-[um $x2] um."
   }
@@ -288,6 +291,7 @@ set added_straps 0
 set added_vias 0
 set left_out 0
 set dropped_vias 0
+set floating 0
 set matched [dict create]
 foreach group $groups {
   lassign $group members gaps y1 y2 shape
@@ -297,31 +301,51 @@ foreach group $groups {
     set left  [expr {$middle - $half_width}]
     set right [expr {$middle + $half_width}]
     lassign [clear_spans $left $right $y1 $y2] spans met
-    if {[llength $met]} {
-      incr left_out
-      puts $log [format "left out: %s strap at x %s um, y %s-%s um, beside %s" \
-        $net_name [um $middle] [um $y1] [um $y2] [join $met { }]]
-    }
+    if {[llength $met]} { incr left_out }
+    # A piece of strap between two signal wires is drawn only with a via
+    # on it, since a piece without one would float.
+    set vias [group_vias $members $net_name]
+    set placed {}
+    set drawn_spans {}
     foreach span $spans {
       lassign $span low high
-      odb::dbSBox_create $swire $m7 $left $low $right $high $shape
-      incr added_straps
-    }
-    foreach old [group_vias $members $net_name] {
-      lassign $old via y via_shape
-      set narrow [narrow_via $via]
-      set box [$narrow getBBox]
-      set inside 0
-      foreach span $spans {
-        lassign $span low high
-        if {$y - [$box dy] / 2 >= $low && $y + [$box dy] / 2 <= $high} { set inside 1 }
+      set held {}
+      foreach old $vias {
+        lassign $old via y via_shape
+        set narrow [narrow_via $via]
+        set reach [expr {[[$narrow getBBox] dy] / 2}]
+        if {$y - $reach >= $low && $y + $reach <= $high} {
+          lappend held [list $narrow $y $via_shape]
+        }
       }
-      if {!$inside} {
-        incr dropped_vias
+      if {![llength $held]} {
+        incr floating
         continue
       }
-      odb::dbSBox_create $swire $narrow $middle $y $via_shape
-      incr added_vias
+      odb::dbSBox_create $swire $m7 $left $low $right $high $shape
+      lappend drawn_spans $span
+      incr added_straps
+      foreach via $held {
+        lassign $via narrow y via_shape
+        odb::dbSBox_create $swire $narrow $middle $y $via_shape
+        incr added_vias
+      }
+      lappend placed {*}$held
+    }
+    incr dropped_vias [expr {[llength $vias] - [llength $placed]}]
+
+    # Where the strap is left out, and the signal nets beside it
+    set drawn [lsort -integer -index 0 $drawn_spans]
+    set start $y1
+    set missing {}
+    foreach span [concat $drawn [list [list $y2 $y2]]] {
+      lassign $span low high
+      if {$low > $start} { lappend missing "[um $start]-[um $low]" }
+      set start [expr {max($start, $high)}]
+    }
+    if {[llength $missing]} {
+      puts $log [format "%s strap at x %s um left out over y %s um, beside %s" \
+        $net_name [um $middle] [join $missing {, }] [join $met { }]]
     }
   }
 }
@@ -330,9 +354,9 @@ if {[dict size $matched] != [llength $old_vias]} {
   utl::error ECO 6 "[expr {[llength $old_vias] - [dict size $matched]}] old vias lie on no old strap."
 }
 
-set summary [format "%d old straps in %d groups (%d down the partitions' middles): %d new straps of %s um, %d vias; %d straps cut beside a signal wire, %d vias left out" \
+set summary [format "%d old straps in %d groups (%d down the partitions' middles): %d new straps of %s um, %d vias; %d straps cut beside a signal wire, %d pieces without a via and %d vias left out" \
   [llength $old_straps] [llength $groups] $middle_groups $added_straps [um $strap_width] \
-  $added_vias $left_out $dropped_vias]
+  $added_vias $left_out $floating $dropped_vias]
 puts $log $summary
 close $log
 utl::info ECO 5 $summary
