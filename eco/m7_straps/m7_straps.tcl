@@ -111,6 +111,7 @@ foreach code {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA END_DECODE}
   dict set opcodes [set odb::dbWireDecoder_$code] $code
 }
 set signal_m7 {}
+set clock_m7 {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
@@ -134,7 +135,10 @@ foreach net [$block getNets] {
         if {[llength $previous] && [lindex $previous 0] eq $layer} {
           set y1 [lindex $previous 2]
         }
-        dict lappend signal_m7 [expr {$x / $pitch}] [list $x [expr {min($y, $y1)}] [expr {max($y, $y1)}] [$net getName]]
+        set clock [expr {[$net getSigType] eq "CLOCK"}]
+        set segment [list $x [expr {min($y, $y1)}] [expr {max($y, $y1)}] [$net getName] $clock]
+        dict lappend signal_m7 [expr {$x / $pitch}] $segment
+        if {$clock && $y1 != $y} { lappend clock_m7 $segment }
       }
       set previous [list $layer $x $y]
     }
@@ -244,21 +248,130 @@ foreach inst [$block getInsts] {
   set gaps {}
   set turn 0
   foreach middle [gap_middles $x1 $x2] {
-    lappend gaps [list $middle [lindex $nets [expr {$turn % 2}]]]
+    lappend gaps [list $middle [lindex $nets [expr {$turn % 2}]] inside]
     incr turn
   }
   lappend groups [list $members $gaps [$box yMin] [$box yMax] [lindex $members 0 5]]
   foreach strap $members { dict set grouped $strap 1 }
 }
 set middle_groups [llength $groups]
+
+# The old straps ran as close as 0.1 um beside some clock wires on M7, the
+# top's trunk up the vertical channel among them, and their coupling is
+# part of the clock's delay, which the partitions' input budgets depend on.
+# Beside each clock segment that ran within 0.2 um of an old strap, the
+# strap's group also takes the gap, on either side, whose strap would lie
+# nearest the old distance from the clock wire, and 0.072 um to 0.2 um
+# from it, so that the clock keeps a supply wire at about the old
+# distance.
+set near_clock [expr {round(0.2 * $dbu)}]
+set wire_half  [expr {[$m7 getWidth] / 2}]
+set spacing    [expr {round(0.072 * $dbu)}]
+proc edge_distance {x strap_left strap_right} {
+  global wire_half
+  expr {max($strap_left - ($x + $wire_half), ($x - $wire_half) - $strap_right)}
+}
+proc shield_middles {x1 y1 x2 y2} {
+  global clock_m7 near_clock spacing half_width reserved_pitch
+  set found {}
+  foreach segment $clock_m7 {
+    lassign $segment x low high
+    if {$high <= $y1 || $low >= $y2} continue
+    set before [edge_distance $x $x1 $x2]
+    if {$before < 0 || $before > $near_clock} continue
+    set best {}
+    foreach middle [gap_middles [expr {$x - 2 * $reserved_pitch}] [expr {$x + 2 * $reserved_pitch}]] {
+      set after [edge_distance $x [expr {$middle - $half_width}] [expr {$middle + $half_width}]]
+      if {$after < $spacing || $after > $near_clock} continue
+      set change [expr {abs($after - $before)}]
+      if {![llength $best] || $change < [lindex $best 1]} { set best [list $middle $change] }
+    }
+    if {[llength $best] && [lindex $best 0] ni $found} { lappend found [lindex $best 0] }
+  }
+  return $found
+}
+
+set shields 0
 foreach strap $old_straps {
   if {[dict exists $grouped $strap]} continue
   lassign $strap net_name x1 y1 x2 y2 shape
-  set gaps [lmap middle [gap_middles [expr {$x1 - $reserved_pitch}] [expr {$x2 + $reserved_pitch}]] { list $middle $net_name }]
+  set gaps [lmap middle [gap_middles $x1 $x2] { list $middle $net_name inside }]
+  foreach middle [gap_middles [expr {$x1 - $reserved_pitch}] [expr {$x2 + $reserved_pitch}]] {
+    if {$middle < $x1 + $half_width || $middle > $x2 - $half_width} {
+      lappend gaps [list $middle $net_name widened]
+    }
+  }
+  foreach middle [shield_middles $x1 $y1 $x2 $y2] {
+    if {$middle ni [lmap gap $gaps { lindex $gap 0 }]} {
+      lappend gaps [list $middle $net_name shield]
+      incr shields
+    }
+  }
   if {![llength $gaps]} {
     utl::error ECO 4 "No gap between reserved tracks inside the $net_name strap at x [um $x1]-[um $x2] um."
   }
   lappend groups [list [list $strap] $gaps $y1 $y2 $shape]
+}
+
+# ----------------------------------------------------------------------------
+# Landings of the vias
+# ----------------------------------------------------------------------------
+
+# A redrawn via lands on the M6 or M8 shape of its net that the old one
+# landed on: a top strap or a partition's supply pin, all of them
+# horizontal. A via beyond the end of that shape would land on nothing, so
+# it is left out. Shapes are kept by net, layer and each micron of height
+# that they cover.
+set landings [dict create]
+proc add_landing {net_name layer x1 y1 x2 y2} {
+  global landings dbu
+  for {set row [expr {$y1 / $dbu}]} {$row <= $y2 / $dbu} {incr row} {
+    dict lappend landings "$net_name [$layer getName] $row" [list $x1 $y1 $x2 $y2]
+  }
+}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getTechLayer] eq $m7} continue
+      add_landing $net_name [$sbox getTechLayer] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dsa_part"} continue
+  set transform [$inst getTransform]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set pin [odb::Rect]
+        $pin init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        $transform apply $pin
+        add_landing [$mterm getName] [$shape getTechLayer] [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]
+      }
+    }
+  }
+}
+
+# Whether the via's metal off M7 at x, y lies on a shape of the net
+proc lands {via net_name x y} {
+  global landings m7 dbu
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer eq $m7 || [$layer getType] ne "ROUTING"} continue
+    set x1 [expr {$x + [$box xMin]}]
+    set x2 [expr {$x + [$box xMax]}]
+    set y1 [expr {$y + [$box yMin]}]
+    set y2 [expr {$y + [$box yMax]}]
+    set key "$net_name [$layer getName] [expr {$y / $dbu}]"
+    if {![dict exists $landings $key]} { return 0 }
+    foreach shape [dict get $landings $key] {
+      lassign $shape left bottom right top
+      if {$x1 >= $left && $x2 <= $right && $y1 >= $bottom && $y2 <= $top} { return 1 }
+    }
+    return 0
+  }
+  return 0
 }
 
 # ----------------------------------------------------------------------------
@@ -292,11 +405,26 @@ set added_vias 0
 set left_out 0
 set dropped_vias 0
 set floating 0
+set unlanded 0
 set matched [dict create]
+# Groups come in order, the partitions' middles first, and a gap that an
+# earlier group took is left to it.
+set claimed [dict create]
+set drawn_gaps [dict create inside 0 widened 0 shield 0]
+set taken 0
 foreach group $groups {
   lassign $group members gaps y1 y2 shape
+  set group_vias [dict create]
+  foreach net_name {VDD VSS} {
+    dict set group_vias $net_name [group_vias $members $net_name]
+  }
   foreach gap $gaps {
-    lassign $gap middle net_name
+    lassign $gap middle net_name kind
+    if {[dict exists $claimed $middle]} {
+      incr taken
+      continue
+    }
+    dict set claimed $middle 1
     set swire [dict get $swires $net_name]
     set left  [expr {$middle - $half_width}]
     set right [expr {$middle + $half_width}]
@@ -304,7 +432,7 @@ foreach group $groups {
     if {[llength $met]} { incr left_out }
     # A piece of strap between two signal wires is drawn only with a via
     # on it, since a piece without one would float.
-    set vias [group_vias $members $net_name]
+    set vias [dict get $group_vias $net_name]
     set placed {}
     set drawn_spans {}
     foreach span $spans {
@@ -314,9 +442,12 @@ foreach group $groups {
         lassign $old via y via_shape
         set narrow [narrow_via $via]
         set reach [expr {[[$narrow getBBox] dy] / 2}]
-        if {$y - $reach >= $low && $y + $reach <= $high} {
-          lappend held [list $narrow $y $via_shape]
+        if {$y - $reach < $low || $y + $reach > $high} continue
+        if {![lands $narrow $net_name $middle $y]} {
+          incr unlanded
+          continue
         }
+        lappend held [list $narrow $y $via_shape]
       }
       if {![llength $held]} {
         incr floating
@@ -333,6 +464,7 @@ foreach group $groups {
       lappend placed {*}$held
     }
     incr dropped_vias [expr {[llength $vias] - [llength $placed]}]
+    if {[llength $drawn_spans]} { dict incr drawn_gaps $kind }
 
     # Where the strap is left out, and the signal nets beside it
     set drawn [lsort -integer -index 0 $drawn_spans]
@@ -354,10 +486,11 @@ if {[dict size $matched] != [llength $old_vias]} {
   utl::error ECO 6 "[expr {[llength $old_vias] - [dict size $matched]}] old vias lie on no old strap."
 }
 
-set summary [format "%d old straps in %d groups (%d down the partitions' middles): %d new straps of %s um, %d vias; %d straps cut beside a signal wire, %d pieces without a via and %d vias left out" \
-  [llength $old_straps] [llength $groups] $middle_groups $added_straps [um $strap_width] \
-  $added_vias $left_out $floating $dropped_vias]
+set summary [format "%d old straps in %d groups (%d down the partitions' middles, %d gaps beside clock wires, %d gaps taken by an earlier group): %d new straps of %s um, %d vias; %d straps cut beside a signal wire, %d pieces without a via and %d vias left out, %d of them beyond the shape below or above" \
+  [llength $old_straps] [llength $groups] $middle_groups $shields $taken $added_straps [um $strap_width] \
+  $added_vias $left_out $floating $dropped_vias $unlanded]
 puts $log $summary
+puts $log "gaps with a strap: [dict get $drawn_gaps inside] inside an old footprint, [dict get $drawn_gaps widened] beside one, [dict get $drawn_gaps shield] beside a clock wire"
 close $log
 utl::info ECO 5 $summary
 
