@@ -39,6 +39,7 @@ help:
 	@echo "make signoff    every level and the top's ECO from a clean checkout to GDS, then the sign-off command"
 	@echo "                and the own checks"
 	@echo "make own-checks the project's own sign-off scripts on the partition and the top's ECO"
+	@echo "make top-eco1   the top's ECO 1 (M7 supply straps) on the routed top, and check-eco against its start"
 	@echo "make handoff    both levels built and packed into $(BUILD)/handoff, with a manifest each"
 
 # The two benches and the layout checks are independent and run side by side

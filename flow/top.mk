@@ -173,25 +173,6 @@ $(TOP_FINAL)/dsa_top.def: $(TOP_BUILD)/route/dsa_top.def $(TOP_BUILD)/keys/final
 	  openroad -no_init -exit flow/top/image.tcl
 
 # ----------------------------------------------------------------------------
-# Picture for the documents
-# ----------------------------------------------------------------------------
-
-# The README's picture of the routed top, scaled to 960 pixels wide, and
-# plan pictures of both levels for the integration notes
-PLAN_IMAGE      = QT_QPA_PLATFORM=offscreen openroad -no_init -exit doc/images/plan.tcl
-PART_IMAGE_LEFS = $(PART_TECH_LEF) \
-                  $(foreach vt,R L SL,$(PART_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                  $(PART_KIT)/lef/fakeram_256x128.lef
-
-.PHONY: doc-image
-doc-image: $(TOP_FINAL)/dsa_top.def $(PART_FINAL_DIR)/dsa_part.def
-	convert $(TOP_BUILD)/final.png -resize 960x doc/images/layout.png
-	LEFS="$(TOP_LEFS)" DEF=$(abspath $(TOP_FINAL))/dsa_top.def IMAGE=$(abspath $(TOP_BUILD))/plan.png $(PLAN_IMAGE)
-	convert $(TOP_BUILD)/plan.png -resize 640x doc/images/top.png
-	LEFS="$(PART_IMAGE_LEFS)" DEF=$(abspath $(PART_FINAL_DIR))/dsa_part.def IMAGE=$(abspath $(PART_DIR))/plan.png $(PLAN_IMAGE)
-	convert $(PART_DIR)/plan.png -resize 400x doc/images/part.png
-
-# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
