@@ -149,13 +149,17 @@ foreach net [$block getNets] {
 utl::info ECO 7 "Signal and clock wiring on M7: [tcl::mathop::+ 0 {*}[lmap {track segments} $signal_m7 {llength $segments}]] segments and landings on [dict size $signal_m7] tracks."
 
 # A signal wire is half a minimum width wide and keeps the wide-wire
-# spacing of the layer's spacing table from a strap, along and at its ends
-set keep [expr {[$m7 getWidth] / 2 + round(0.072 * $dbu)}]
+# spacing of the layer's spacing table from a strap beside it. Beyond its
+# end points the wire and its via landings reach up to one minimum width,
+# and the strap's end keeps the same spacing from there: at half a width
+# the sign-off routing check found 612 strap ends 0.061 um from a wire end.
+set keep     [expr {[$m7 getWidth] / 2 + round(0.072 * $dbu)}]
+set keep_end [expr {[$m7 getWidth] + round(0.08 * $dbu)}]
 
 # The y spans of x1..x2, y1..y2 that no signal wire comes near, and the
 # wires that cut it
 proc clear_spans {x1 x2 y1 y2} {
-  global signal_m7 keep pitch
+  global signal_m7 keep keep_end pitch
   set cuts {}
   set met {}
   for {set track [expr {($x1 - $keep) / $pitch}]} {$track <= ($x2 + $keep) / $pitch + 1} {incr track} {
@@ -163,8 +167,8 @@ proc clear_spans {x1 x2 y1 y2} {
     foreach segment [dict get $signal_m7 $track] {
       lassign $segment x low high net
       if {$x <= $x1 - $keep || $x >= $x2 + $keep} continue
-      if {$high <= $y1 - $keep || $low >= $y2 + $keep} continue
-      lappend cuts [list [expr {$low - $keep}] [expr {$high + $keep}]]
+      if {$high <= $y1 - $keep_end || $low >= $y2 + $keep_end} continue
+      lappend cuts [list [expr {$low - $keep_end}] [expr {$high + $keep_end}]]
       lappend met $net
     }
   }
