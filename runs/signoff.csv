@@ -25,3 +25,16 @@ dsa_top,setup_slack_ns,0.001055
 dsa_top,synth_cells,35731
 dsa_top,timed_endpoints,67002
 dsa_top,wire_length_um,1.048e+06
+dsa_top_eco1,bench_instr_per_kcycle,333
+dsa_top_eco1,cell_area_um2,8633.62
+dsa_top_eco1,core_area_um2,169683
+dsa_top_eco1,die_area_um2,170056
+dsa_top_eco1,excepted_endpoints,36
+dsa_top_eco1,exceptions,4
+dsa_top_eco1,hold_slack_ns,0.009417
+dsa_top_eco1,period_ns,1
+dsa_top_eco1,power_mw,290.573
+dsa_top_eco1,setup_slack_ns,0.001055
+dsa_top_eco1,synth_cells,35731
+dsa_top_eco1,timed_endpoints,67002
+dsa_top_eco1,wire_length_um,1.048e+06
