@@ -412,7 +412,9 @@ set floating 0
 set unlanded 0
 set matched [dict create]
 # Groups come in order, the partitions' middles first, and a gap that an
-# earlier group took is left to it.
+# earlier group took over the same heights is left to it. A gap is claimed
+# by x and height, since the partitions above and below each other share
+# their middles' gaps.
 set claimed [dict create]
 set drawn_gaps [dict create inside 0 widened 0 shield 0]
 set taken 0
@@ -424,11 +426,18 @@ foreach group $groups {
   }
   foreach gap $gaps {
     lassign $gap middle net_name kind
+    set overlap 0
     if {[dict exists $claimed $middle]} {
+      foreach span [dict get $claimed $middle] {
+        lassign $span low high
+        if {$low < $y2 && $high > $y1} { set overlap 1 }
+      }
+    }
+    if {$overlap} {
       incr taken
       continue
     }
-    dict set claimed $middle 1
+    dict lappend claimed $middle [list $y1 $y2]
     set swire [dict get $swires $net_name]
     set left  [expr {$middle - $half_width}]
     set right [expr {$middle + $half_width}]
