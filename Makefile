@@ -92,6 +92,7 @@ OWN_CHECKS := check-scan check-reset check-utilization check-slvt check-corridor
 OWN_CHECK_TOP = CHECK_TOP_DB=$(ECO1_BUILD)/dsa_top.odb \
                 CHECK_TOP_NETLIST=$(ECO1_BUILD)/dsa_top.v \
                 CHECK_TOP_SIGNOFF=$(BUILD)/signoff/dsa_top_eco1/report.json \
+                CHECK_TOP_NAME=dsa_top_eco1 \
                 TIMING_TOP_NETLIST=$(ECO1_BUILD)/dsa_top.v \
                 TIMING_TOP_SPEF_DIR=$(BUILD)/signoff/dsa_top_eco1/parasitics
 

@@ -14,6 +14,7 @@ CHECK_TOP_DB         ?= $(CHECK_BUILD)/dsa_top/final/dsa_top.odb
 CHECK_CONGESTION_LOG ?= $(CHECK_BUILD)/dsa_top/route/congestion.log
 CHECK_PART_SIGNOFF   ?= $(CHECK_BUILD)/signoff/dsa_part/report.json
 CHECK_TOP_SIGNOFF    ?= $(CHECK_BUILD)/signoff/dsa_top/report.json
+CHECK_TOP_NAME       ?= dsa_top
 
 # ---- Limits ----------------------------------------------------------------
 
@@ -70,7 +71,7 @@ check-corridors:
 
 check-ir-sum:
 	$(PYTHON) $(CHECK_LAYOUT_DIR)/ir_sum.py $(CHECK_IR_DROP_SUM) \
-	  dsa_top=$(CHECK_TOP_SIGNOFF) dsa_part=$(CHECK_PART_SIGNOFF)
+	  $(CHECK_TOP_NAME)=$(CHECK_TOP_SIGNOFF) dsa_part=$(CHECK_PART_SIGNOFF)
 
 check-rules-part:
 	@mkdir -p $(RULES_DIR)
