@@ -742,21 +742,82 @@ Power grid
 
 The partitions use M1 and M2 rails with M5 and M6 straps, and their supply
 pins are the M6 straps. The top adds an M7, M8 and M9 mesh, fed at M9 points
-on a 50 um pitch for each rail. M7 straps (0.544 um) repeat every 10.8 um for
-each rail, as M7 also carries the top's north-south signals. M8 and M9 carry
-supply only, because the current of a 50 um by 50 um area has to gather
-into each feed point. Every 10 um each rail has a 4 um M9 strap, a 2 um M8
-strap (the layer's widest) and a 1 um M8 strap in the gap between the wide
-ones. Each feed point lies on a crossing of its rail's M8 and M9 straps, at
-(22.5 + 50i, 2.5 + 50j) um for VSS and (47.5 + 50i, 27.5 + 50j) um for VDD,
-so every partition's middle lies within 18 um of a feed column of each
-rail. Two M7 straps of each rail run down the middle of each partition,
+on a 50 um pitch for each rail. The M7 straps lie between the reserved M7
+tracks, in groups that repeat every 10.8 um for each rail, as M7 also
+carries the top's north-south signals. M8 and M9 carry supply only, because
+the current of a 50 um by 50 um area has to gather into each feed point.
+Every 10 um each rail has a 4 um M9 strap, a 2 um M8 strap (the layer's
+widest) and a 1 um M8 strap in the gap between the wide ones. Each feed
+point lies on a crossing of its rail's M8 and M9 straps, at (22.5 + 50i,
+2.5 + 50j) um for VSS and (47.5 + 50i, 27.5 + 50j) um for VDD, so every
+partition's middle lies within 18 um of a feed column of each rail. Eight
+M7 straps, VDD and VSS in turn, run down the middle of each partition,
 joined to every supply pin below and to the M8 straps above, and two M5
 straps of each rail cross the middle of each SRAM in the same way. M8 and
-M9 pass over the keep-out, and nothing below M8 enters it. The static IR drop limit of 3% per rail is divided between
-the levels, because their drops add: 2.0% for the top and 1.0% for a
-partition. The macro power used for the IR analysis rests on the budgets in
-section 14 and is an estimate.
+M9 pass over the keep-out, and nothing below M8 enters it.
+
+The static IR drop limit of 3% per rail is divided between the levels,
+because their drops add: 2.0% for the top and 1.0% for a partition. The
+macro power used for the IR analysis rests on the budgets in section 14 and
+is an estimate.
+
+M7 straps
+---------
+
+Every fifth M7 track is reserved, so reserved tracks lie 0.32 um apart and
+a minimum-width wire on one takes 0.032 um. Between the footprints of two
+reserved tracks 0.288 um are left. M7 takes only the widths of its width
+table (0.032, 0.16, 0.288, 0.416 and 0.544 um), and a V6 cut must be as
+long as the M7 wire above it is wide. A 0.288 um strap would meet both
+footprints, so each strap is 0.16 um wide and lies in the middle of a gap,
+0.064 um from each footprint. It holds two columns of V6 and V7 cuts at
+the grid's cut pitch of 0.078 um, where a 0.544 um strap held seven.
+
+The mesh keeps its 10.8 um pitch for each rail, so that every strap keeps
+its crossings with the M8 straps above and with the M6 straps and
+partition pins below, and no other layer moves. Each group of straps
+replaces one 0.544 um strap of release 1.0 and takes every gap inside that
+strap's footprint, widened by one reserved pitch on each side, except
+where a signal wire runs. The four straps that ran down each partition's
+middle form one group of eight gaps, which take VDD and VSS in turn, so
+that each rail has a strap within 0.19 um of the partition's middle. The
+drop analysis takes a partition's current into the middle of each supply
+pin, and the current then runs along the 0.16 um M6 pin to the nearest
+strap of its rail. Beside each clock wire that a 1.0 strap ran within
+0.2 um of, the group also takes the gap nearest that distance, because
+that coupling is part of the clock's delay.
+
+The number of gaps was set by the top's share of the drop. The following
+table gives the drop of each layout tried, from the sign-off command's
+drop analysis at the M9 feed points. Figures rest on the SRAM power
+budgets and are estimates.
+
+==========================================  ======  ======  ======  ======  ==================================
+M7 straps                                   Straps  Vias    VDD     VSS     Worst point
+==========================================  ======  ======  ======  ======  ==================================
+Release 1.0, 0.544 um (top-signoff-4)       110     12,262  1.76%   1.55%   Middle of ``u_part2``'s pins
+One per gap inside each old footprint       133     15,034  2.34%   2.13%   Middle of ``u_part0``'s pins
+ (eco1-ir-1)
+Middle groups of eight (eco1-ir-2)          149     17,902  1.97%   1.87%   Translation macro, west strip
+Widened by one reserved pitch              658     40,349  1.65%   1.49%   Middle of ``u_part2``'s pins
+ (eco1-signoff-2)
+==========================================  ======  ======  ======  ======  ==================================
+
+In the first layout the nearest VDD strap lay 0.45 um and 1.15 um from the
+middle of ``u_part0``'s pins, along which 3.1 mA flows. The middle groups
+cure that. In the second, the translation macro in the west strip is fed
+through V6 crossings of two cut columns in place of seven. Widening each
+group restores the cuts at a crossing to about the old count, and the
+final layout drops 0.11 points less on VDD and 0.06 less on VSS than
+release 1.0, since the middle groups bring a strap of each rail nearer the
+partitions' middles than before. Summed with the partition's 0.55% and
+0.48%, the drop is 2.20% on VDD and 1.97% on VSS, against 3% per rail.
+
+A minimum-width wire on a reserved track beside a strap is 0.064 um from
+it. That meets the rule deck's M7 spacing of 0.032 um, but the router's
+spacing table asks 0.072 um beside a wire wider than 0.033 um, so a router
+that keeps that table will not use a reserved track beside a strap. The
+partition's M6 straps lie between its reserved tracks in the same way.
 
 Clock plan
 ==========
