@@ -42,6 +42,18 @@ top-route-10    dsa_top     final, ECO        +15.2     0            +7.2      -
 top-route-11    dsa_top     final, ECO        +1.1      0            +9.4      1,851 tracks   0      44.9% west     --
 part-signoff-7  dsa_part    sign-off pass     +60.0     0            +8.5      --             0      43.9%          42,951
 top-signoff-4   dsa_top     sign-off pass     +1.1      0            +9.4      --             0      44.9% west     60,389
+eco1-ir-1       dsa_top     ECO, drop only    --        --           --        --             --     44.9% west     60,389
+eco1-ir-2       dsa_top     ECO, drop only    --        --           --        --             --     44.9% west     60,389
+eco1-slack-0    dsa_top     ECO, timing       -0.8      -1.0 ps      +9.4      --             --     44.9% west     60,389
+eco1-whole-0    dsa_top     ECO, sign-off     -1.3      -2.0 ps      +9.4      --             --     44.9% west     60,389
+eco1-slack-1    dsa_top     ECO, timing       -0.6      -0.6 ps      +9.4      --             --     44.9% west     60,389
+eco1-slack-2    dsa_top     ECO, timing       -1.0      -1.3 ps      +9.4      --             --     44.9% west     60,389
+eco1-record-0   dsa_top     ECO, checks       -0.6      -0.6 ps      +9.4      --             612    44.9% west     60,389
+eco1-routing-1  dsa_top     ECO, routing      --        --           --        --             0      44.9% west     60,389
+part-signoff-8  dsa_part    sign-off pass     +60.0     0            +8.5      --             0      43.9%          42,951
+top-signoff-5   dsa_top     sign-off pass     +1.1      0            +9.4      --             0      44.9% west     60,389
+eco1-signoff-1  dsa_top     sign-off, IR      -0.6      -0.6 ps      +9.4      --             --     44.9% west     60,389
+eco1-signoff-2  dsa_top     ECO, checks       -0.6      -0.6 ps      +9.4      --             0      44.9% west     60,389
 ==============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
@@ -74,3 +86,5 @@ Records
    release-1
    handoff-1
    handoff-2
+   top-eco1
+   release-2

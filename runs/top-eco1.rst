@@ -1,0 +1,204 @@
+.. ----------------------------------------------------------------------------
+.. top-eco1.rst
+.. Top ECO 1: M7 supply straps off the reserved tracks
+.. ----------------------------------------------------------------------------
+
+===================================================
+Top ECO 1: M7 supply straps off the reserved tracks
+===================================================
+
+.. sectnum::
+
+Finding
+=======
+
+The top's M7 supply straps of release 1.0 were 0.544 um wide, a VDD and VSS
+pair every 10.8 um and four down each partition's middle. Reserved M7 tracks
+lie 0.32 um apart, so every such strap covers one or two of them. The rule
+script counted signal and clock wiring only and called the top clean. It now
+counts supply straps and via metal as well. Run on release-1's databases
+(commit ``29c8172``), it failed on the top and passed on the partition::
+
+  Reserved tracks: 70443 routed nets, 0 segments on reserved M7 tracks
+  Reserved tracks: 12372 supply shapes on M7, 12372 over reserved tracks, covering 181 of the 1563 reserved tracks across the die
+  [ERROR CHK-0308] Rule report: 12372 supply shapes over 181 of 1563 reserved tracks.
+
+  Reserved tracks: 45131 routed nets, 0 segments on reserved M6 tracks
+  Reserved tracks: 1976 supply shapes on M6, 0 over reserved tracks, covering 0 of the 486 reserved tracks across the die
+  Rule report: clean.
+
+The new count was also seen to fail on copies of the partition database
+with one supply box added over a reserved M6 track (a strap on the track, a
+strap reaching 1 nm into its footprint, and a via on it), and to pass with
+a strap that only touches two footprints.
+
+ECO
+===
+
+``make top-eco1`` runs ``eco/m7_straps/m7_straps.tcl`` on release 1.0's
+routed and filled top. It removes the 110 M7 straps and their 12,262 V6 and
+V7 vias and draws 0.16 um straps in the gaps between reserved tracks, with
+the old vias redrawn on them at two cut columns. The specification's
+section Power grid derives the width and the number of gaps. Every cell and
+every signal and clock wire is kept, and no other layer is touched. The
+final script printed::
+
+  110 old straps in 98 groups (4 down the partitions' middles, 27 gaps beside clock wires,
+  0 gaps taken by an earlier group): 658 new straps of 0.160 um, 40349 vias; 159 straps cut
+  beside a signal wire, 125 pieces without a via and 3011 vias left out, 244 of them beyond
+  the shape below or above
+  gaps with a strap: 149 inside an old footprint, 187 beside one, 27 beside a clock wire
+
+Each stretch of strap left out beside a signal wire is listed with the
+nets beside it in ``straps.txt`` of the ECO's build folder, for example::
+
+  VDD strap at x 223.808 um left out over y 86.472-165.944 um, beside clknet_2_0_0_port_net78
+  VSS strap at x 219.008 um left out over y 4.808-86.648 um, beside clknet_0_port_net78 net8255
+
+All of them lie in gaps outside the old footprints. The straps inside the
+old footprints met no signal wire, as the router had kept those clear.
+
+Drop
+====
+
+The following table gives the drop of each layout, from the sign-off
+command's drop analysis (runs eco1-ir-1, eco1-ir-2 and eco1-signoff-2).
+
+==========================================  ======  ======  ======  ======
+M7 straps                                   Straps  Vias    VDD     VSS
+==========================================  ======  ======  ======  ======
+Release 1.0, 0.544 um (top-signoff-4)       110     12,262  1.76%   1.55%
+One per gap inside each old footprint       133     15,034  2.34%   2.13%
+Middle groups of eight                      149     17,902  1.97%   1.87%
+Widened by one reserved pitch, final        658     40,349  1.65%   1.49%
+==========================================  ======  ======  ======  ======
+
+The first layout failed at the middle of the partitions' supply pins, where
+the analysis takes each partition's current in. The current ran 0.45 um and
+1.15 um along the 0.16 um M6 pin to the nearest VDD strap. Taking the four
+middle straps of each partition as one group of eight gaps, VDD and VSS in
+turn, left the worst point at the translation macro in the west strip,
+fed through V6 crossings of two cut columns in place of seven. Widening each
+mesh strap's group by one gap on each side restored the cut count. The
+final layout's worst point is again the middle of ``u_part2``'s pins, and
+its drop is below release 1.0's.
+
+Timing
+======
+
+The straps' coupling is part of the clock tree's delay. The old straps ran
+0.10 um and 0.12 um beside the clock trunk up the vertical channel
+(``clknet_0_port_net78``, ``clknet_2_0_0_port_net78``) and 0.10 um beside
+the branch to ``u_part0``, and the gap grid puts no strap nearer than
+0.128 um and 0.192 um to them. The partitions' clocks then arrive 0.6 to
+2.0 ps earlier against the top's mean arrival, and the quadrant input
+budgets into the partitions, which release 1.0 met by 1.1 ps, missed. Four
+layouts were timed, each with the sign-off command's slack check:
+
+==================================================  ==============  ===================
+Layout                                              Setup, SS func  Run
+==================================================  ==============  ===================
+Release 1.0                                         +1.1 ps         top-signoff-4
+Straps inside the old footprints (middle groups)    -0.8 ps         eco1-slack-0
+Widened by one reserved pitch                       -1.3 ps         eco1-whole-0
+Widened, straps kept beside clock wires (final)     -0.6 ps         eco1-slack-1
+Widened straps also kept 0.2 um from clock wires    -1.0 ps         eco1-slack-2
+Final, north partitions' middle straps restored     -0.6 ps         eco1-signoff-2
+==================================================  ==============  ===================
+
+The worst path is the same in each: ``q0_res_valid`` through its port
+buffer to ``u_part0/q_res_valid``, against the reference register nearest
+the top's mean clock arrival. In the final layout ``u_part0/clk`` is reached 220.5 ps
+after the clock edge (221.1 ps in 1.0) and the reference register 528.1 ps
+after it (527.0 ps). Hold is unchanged at +9.4 ps. A metal-only change that keeps
+every cell cannot restore the margin. The miss stands in ``signoff/pending``
+with these figures, and the fix, a few picoseconds more on the partitions'
+clock legs or the port buffers, belongs to the next full layout.
+
+A sign-off routing check on that layout (eco1-record-0) then failed on
+612 spacing faults between a strap's end and the end of a signal wire on
+the same track, such as::
+
+  fail rules/Metal_Spacing/M7: 612 in .../routing/violations.txt: VDD and _00068_ at 408.096 140.185 um, ...
+  violation type: Metal Spacing  srcs: net:VDD net:_00068_  bbox = (408.0800, 140.1550) - (408.1120, 140.2160) on Layer M7
+
+The cut around a signal wire kept half a minimum width beyond the wire's
+end point, and the wire's end and via landings reach further, which left
+0.061 um where the spacing table asks 0.072 um. Strap ends now keep one
+minimum width plus 0.08 um from a wire's end point, and the routing check
+passed on the new layout (eco1-routing-1, 6 of 6 items, 470 s). Three
+straps and seven vias fewer were drawn.
+
+The clean-checkout run release-2 then found the north partitions' middle
+straps missing (drop 3.86% on VDD at the middle of ``u_part3``): gaps were
+claimed by x alone, and the partitions above and below each other share
+their middles' gaps. Gaps are now claimed by x and height.
+
+The first whole run (eco1-whole-0) also failed the grid check: 32 V6 vias
+of widened straps at the east edge lay beyond the end of the M6 straps, so
+their landings were cut off. Vias are now drawn only where the landing lies
+on an M6 or M8 shape of the net. It also showed that two neighbouring groups
+could both take a gap; the first group now keeps it.
+
+Sign-off of the ECO
+===================
+
+No whole run of the fixed ECO was made. Release-2's ECO run
+(eco1-signoff-1, on the layout without the north middle straps) passed
+lock, placement, size, structure, grid, design, equivalence, crossings,
+frozen, parasitics, electrical, corners, LVS, bench, coverage, power,
+macros, RTL and routing, with slack open on the listed miss, before the
+drop check failed and the run was stopped. On the fixed layout a partial
+run (eco1-signoff-2) gave::
+
+  PASS  frozen       24 of 24 items passed, 250 s
+  PASS  parasitics   3 of 3 items passed, 284 s
+  PASS  electrical   13 of 13 items passed, 284 s
+  OPEN  slack        35 of 36 items passed, 287 s
+  PASS  grid         7 of 7 items passed, 302 s
+  PASS  lvs          7 of 7 items passed, 802 s
+  PASS  routing      6 of 6 items passed, 825 s
+  PASS  ir           2 of 2 items passed, 907 s
+
+with a drop of 1.6491% (11.5 mV) on VDD at the middle of ``u_part2``'s pins
+and 1.4893% (10.4 mV) on VSS at the translation macro. Its DRC, mutation,
+gate simulation, clock, constraint and record checks were not run. The
+record rows of ``dsa_top_eco1`` in ``runs/signoff.csv`` are those of
+release 1.0's top, so that the record check holds the ECO within 2% of
+1.0's figures.
+
+The configuration ``signoff/dsa_top_eco1.toml`` freezes the ports, netlist,
+logic, placement, base layers, pins, pin order, outline and clock tree of
+1.0's routed top, and every layer but M6 to M8 with V6 and V7. The frozen
+check counts a via's landings as shapes of the layers that it joins, so it
+found M6 and M8 changed by the new vias and those layers are left out of
+its list. Two project checks stand in (``make check-eco``)::
+
+  COMPONENTS   228785 items,    228785 lines before,  228785 items,    228785 lines after: same
+  PINS           8211 items,     35561 lines before,    8211 items,     35561 lines after: same
+  NETS          70485 items,   1526755 lines before,   70485 items,   1526755 lines after: same
+  Cells, pins and signal and clock wiring are those of the start database.
+  cells and vias   1032148 before,   1032148 after: same
+  vias with a cut on a changed layer: 12262 before, 40349 after
+  47 layers outside the ECO and every cell and other via are the start layout's.
+
+The first compares the cells, pins and every regular net's wiring in the
+two DEF files. It failed on a copy of the ECO's DEF with one M7 wire point
+moved (net ``_00332_``) and on a DEF cut short. The second compares, in the
+two GDS files, the top cell's own shapes on every layer but M7, V6 and V7,
+and every instance but the supply vias through V6 and V7. It failed on a
+copy of the ECO's GDS with one 0.2 um by 0.16 um box added on M6.
+
+The rule report on the ECO's database is clean::
+
+  Reserved tracks: 70443 routed nets, 0 segments on reserved M7 tracks
+  Reserved tracks: 41007 supply shapes on M7, 0 over reserved tracks, covering 0 of the 1563 reserved tracks across the die
+  Rule report: clean.
+
+Not checked
+===========
+
+The reserved tracks beside a strap keep 0.064 um to it, which meets the
+rule deck's spacing but not the router's wide-wire spacing of 0.072 um, as
+in the partition. The ECO's straps were not timed with the partitions
+flat except in the release run's own scripts.
