@@ -11,11 +11,14 @@ Integration Notes
 
 The block is handed to the core as one hard macro, the top ``dsa_top``
 (500.40 um by 339.84 um), which holds four placed copies of the hardened
-partition ``dsa_part``. The figures below come from the whole sign-off run
-release-1, made from a clean checkout of commit ``29c8172``. Its level runs
-are part-signoff-7 for the partition and top-signoff-4 for the top, on the
-top layout of top-route-11, and the project's own scripts were run on the
-same builds. Each figure names its run. Power and IR-drop figures rest on the
+partition ``dsa_part``. The top handed off is release 1.0's routed top
+(top-route-11) after ECO 1, a metal-only change that moves its M7 supply
+straps off the reserved tracks. The figures below come from the whole
+sign-off run release-2, made from a clean checkout of commit ``5948828``,
+whose level runs are part-signoff-8 for the partition and top-signoff-5
+for release 1.0's top. The top after the ECO, as fixed at commit
+``f60ae0d``, was checked by the partial run eco1-signoff-2 and the
+project's own scripts. Each figure names its run. Power and IR-drop figures rest on the
 SRAM power budgets, and timing through the SRAMs rests on their typical-only
 views, so those figures are estimates.
 
@@ -53,9 +56,9 @@ Above   M9     2      ``VDD``, ``VSS`` (section 5)                   whole outli
 ======  =====  =====  =============================================  ======================
 
 These add up to the 8,209 signal pins of the Storage Allocator Interface
-(section Pin count). The read-back of the release-1 hand-off found them,
+(section Pin count). The read-back of the release-2 hand-off found them,
 with ``VDD`` and ``VSS`` 8,211 pins, in both the abstract and the GDS of
-top-route-11, and the spans of the table agree with that abstract.
+the ECO's top, and the spans of the table agree with that abstract.
 The load/store write data straddles the middle of the horizontal channel
 (y = 172.80 um), with bit k alternately below and above it, so that it meets
 bit k of both west partitions' memory ports.
@@ -115,9 +118,10 @@ it.
 Every fifth M7 track of the top is left for the core's long wires. The
 reserved tracks run north and south over the whole block, partitions
 included, at x = 0.288 + 0.320 m um for m = 0 to 1,562 (1,563 tracks). The
-project's rule report found no block signal wire on them in top-route-11
-(top-signoff-4). The top's own M7 supply straps cover 181 of them for part of
-their length (section 10).
+project's rule report found no block wiring on them in the ECO's top
+(release-2), supply straps and vias included. The top's M7 supply straps,
+0.16 um wide, lie midway between two reserved tracks, 0.064 um from the
+footprint of a minimum-width wire on each.
 
 In each partition every fifth M6 track is reserved in the same way, at
 y = 0.160 + 0.320 m um for m = 0 to 485 in the partition's own frame (486
@@ -216,16 +220,17 @@ Ports                                                Clock  Input     Output
 ``scan_in``, ``scan_out``
 ===================================================  =====  ========  ========
 
-With these budgets the levels met timing at SS and FF in both modes. The
-following table gives the worst slacks. Paths through the SRAMs take their
+With these budgets the partition met timing at SS and FF in both modes, and
+the top met it but for one quadrant input budget, missed after the ECO by
+0.6 ps (section 10). The following table gives the worst slacks. Paths through the SRAMs take their
 typical-only views with a 10% derate, so the slacks are estimates.
 
 ==================================  ==============  ==============  ==================
 Level                               Setup, SS       Hold, FF        Run
 ==================================  ==============  ==============  ==================
-``dsa_part``                        +60.0 ps        +8.5 ps         part-signoff-7
-``dsa_top``, partitions as views    +1.1 ps         +9.4 ps         top-signoff-4
-Flat, func mode                     +16.6 ps        +9.1 ps         top-signoff-4
+``dsa_part``                        +60.0 ps        +8.5 ps         part-signoff-8
+``dsa_top`` after the ECO           -0.6 ps         +9.4 ps         eco1-signoff-2
+Flat, func mode                     +16.6 ps        +9.2 ps         release-2
 ==================================  ==============  ==============  ==================
 
 Power
@@ -249,20 +254,19 @@ Specification (section Budgets), so every figure is an estimate.
 =====================================  ==============================  ===============
 Figure                                 Value                           Run
 =====================================  ==============================  ===============
-Power, block                           290.6 mW, of which 275.8 mW     top-signoff-4
+Power, block                           290.6 mW, of which 275.8 mW     top-signoff-5
                                        in macros and partitions
-Power, one partition                   66.4 mW, of which 38.0 mW in    part-signoff-7
-                                       the banks
-IR drop, top mesh, VDD / VSS           1.76% (12.3 mV) / 1.55%         top-signoff-4
-IR drop, partition, VDD / VSS          0.55% (3.8 mV) / 0.48%          part-signoff-7
-IR drop summed, VDD / VSS              2.31% / 2.03%, limit 3%         release-1
+Power, one partition                   66.4 mW                       part-signoff-8
+IR drop, top mesh, VDD / VSS           1.65% (11.5 mV) / 1.49%                   eco1-signoff-2
+IR drop, partition, VDD / VSS          0.55% / 0.48%                   part-signoff-8
+IR drop summed, VDD / VSS              2.20% / 1.97%, limit 3%         release-2
 =====================================  ==============================  ===============
 
 At 0.7 V the block draws about 415 mA on each rail. The 3% limit is divided
 between the levels, 2.0% for the top's mesh and 1.0% for each partition, and
 counts from the feed points, which the analysis holds at the supply. The drop
 in the core's own grid and package up to those points lies outside it and is
-left to the core. The summed figures leave 0.69% on ``VDD`` and 0.97% on
+left to the core. The summed figures leave 0.80% on ``VDD`` and 1.03% on
 ``VSS`` of the block's 3% unused.
 
 Resets
@@ -334,15 +338,15 @@ level with the views of the following table and a manifest of them.
 View                   Contents                                      Built now by
 =====================  ============================================  ===========================
 GDS                    Final layout, filled                          ``make part-final``,
-                                                                     ``make top-final``
+                                                                     ``make top-eco1``
 LEF                    Abstract with pins and obstructions           ``make part-views``,
-                                                                     ``make top-views``
+                                                                     ``make top-eco1-views``
 Liberty                SS, TT and FF, one corner a run               ``make part-views``,
-                                                                     ``make top-views``
+                                                                     ``make top-eco1-views``
 Netlist                Routed netlist                                ``make part-final``,
-                                                                     ``make top-final``
+                                                                     ``make top-eco1``
 SPEF                   One for each corner                           ``make part-views``,
-                                                                     ``make top-views``
+                                                                     ``make top-eco1-views``
 SDC                    One for each mode and corner                  ``make handoff-pack``
 =====================  ============================================  ===========================
 
@@ -376,17 +380,16 @@ Level     Clock  Corner  Mean      Reference register, at its CLK pin
 dsa_part  clk    SS      252.6 ps  ``u_map.state[169][1]$_SDFFE_PP0P_``
 dsa_part  clk    TT      192.1 ps  ``u_result.entry_data[3][197]$_DFFE_PP_``
 dsa_part  clk    FF      158.2 ps  ``u_collector.q_opd_hi[17]$_DFF_P_``
-dsa_top   clk    SS      480.9 ps  ``u_west/g_mem[0].u_arb.mem_req_wdata[229]$_DFF_P_``
-dsa_top   clk    TT      358.9 ps  ``u_west/g_mem[1].u_arb.mem_req_wdata[196]$_DFF_P_``
-dsa_top   clk    FF      290.0 ps  ``u_east/u_alloc.own_kind[118][1]$_DFFE_PP_``
-dsa_top   aclk   SS      481.7 ps  ``u_west/u_csr.act_sel_cmd$_DFFE_PP_``
-dsa_top   aclk   TT      367.9 ps  ``u_west/u_csr.axi_rdata[12]$_DFFE_PP_``
-dsa_top   aclk   FF      301.2 ps  ``u_west/u_csr.axi_rdata[12]$_DFFE_PP_``
+dsa_top   clk    SS      480.3 ps  ``u_east/g_mem[0].u_arb.mem_req_wdata[253]$_DFF_P_``
+dsa_top   clk    TT      358.4 ps  ``u_east/u_rx.g_slot[0].chunk_data[117]$_DFF_P_``
+dsa_top   clk    FF      289.6 ps  ``u_east/u_alloc.own_vpage[118][5]$_DFFE_PP_``
+dsa_top   aclk   SS      482.2 ps  ``u_west/u_csr.axi_rdata[10]$_DFFE_PP_``
+dsa_top   aclk   TT      368.3 ps  ``u_west/u_csr.axi_rdata[10]$_DFFE_PP_``
+dsa_top   aclk   FF      301.6 ps  ``u_west/u_csr.axi_rdata[10]$_DFFE_PP_``
 ========  =====  ======  ========  ===================================================
 
-The folders of release-1 were packed again from that run's build
-(handoff-2), with the top's abstract written again by the current views
-script, and read back with ``make check-handoff``. The pins and labels of
+The folders of release-2 were packed with the top from the ECO's database
+and views, and read back with ``make check-handoff`` (release-2). The pins and labels of
 both levels match the GDS, 2,735 pins in the partition and 8,211 at the top.
 Each level was timed on its own, as sign-off times it, in both modes at SS,
 TT and FF, once with the project's constraints and once with the packed
@@ -398,10 +401,10 @@ mode's worst slacks.
 ==================================  ==============  ==============  ==================
 Timing of the packed folders        Setup, SS       Hold, FF        Run
 ==================================  ==============  ==============  ==================
-``dsa_part`` alone                  +41.5 ps        +8.3 ps         handoff-2
-``dsa_top``, partitions as views    +8.2 ps         +7.0 ps         handoff-2
-Flat, project constraints           +13.7 ps        +9.1 ps         handoff-2
-Flat, packed constraints            +8.0 ps         +7.4 ps         handoff-2
+``dsa_part`` alone                  +41.5 ps        +8.3 ps         release-2
+``dsa_top``, partitions as views    +7.7 ps         +7.1 ps         release-2
+Flat, project constraints           +13.1 ps        +9.5 ps         release-2
+Flat, packed constraints            +7.4 ps         +7.4 ps         release-2
 ==================================  ==============  ==============  ==================
 
 The two flat rows differ on port paths alone. In a flat session the
@@ -414,32 +417,39 @@ extraction, gave +1.1 ps and +9.4 ps (top-signoff-4).
 Known limits
 ============
 
-Both levels end in SIGNOFF PASS in release-1, and every one of the project's
-own scripts passes on its builds. The rule report is clean at both levels,
-with no segment of the top's clock trunks below M6. The top's fenced logic
-fills 44.9% (west) and 45.5% (east) of its rows, against 48%. The
-horizontal channel is 43.8% and 45.0% full at the corridor script's two
-cuts and the south corridor 28.6% at both, against 60%.
+In release-2 the partition and release 1.0's top end in SIGNOFF PASS. The
+top after ECO 1, which is handed off, has had no whole sign-off run: its
+partial run leaves the setup miss below open, and its DRC, mutation, gate
+simulation and clock checks were not run on the fixed layout. Every one of
+the project's own scripts passes on the partition and on the ECO's top. The
+rule report is clean at both levels, supply wiring included, with no
+segment of the top's clock trunks below M6. The top's fenced logic fills
+44.9% (west) and 45.5% (east) of its rows, against 48%. The horizontal
+channel is 43.8% and 45.0% full at the corridor script's two cuts and the
+south corridor 28.6% at both, against 60%.
 
-The following points stay open inside the block. They change no pin, budget
-or view that the core sees.
+The following points stay open inside the block.
 
-* Three mutants survive the top's benches (top-signoff-4). Two of them, in
-  the partition's control unit and map, are proved to change no port of the
-  top. The third, in the control registers' byte carry, belongs to the
-  control set and has no bench case yet. The partition's own benches leave
-  two more, in its release unit and map (part-signoff-7), which are still
-  being examined.
+* After the ECO the quadrant 0 result-valid input budget into ``u_part0``
+  misses setup at SS by 0.6 ps (eco1-signoff-2), where release 1.0 met it by
+  1.1 ps. The old M7 straps ran 0.10 um to 0.12 um beside the clock trunk to
+  the partitions, and the gaps between reserved tracks allow no strap
+  nearer than 0.128 um, so the partitions' clocks arrive about 2 ps earlier
+  against the top's mean arrival. The other quadrant budgets into the
+  partitions are met by under 3 ps. The core sees the budget as specified.
+* Three mutants survive the top's benches. Two of them, in the partition's
+  control unit and map, are proved to change no port of the top. The third,
+  in the control registers' byte carry, belongs to the control set and has
+  no bench case yet. The partition's own benches leave two more, in its
+  release unit and map.
 * In the hierarchy clock split the top's trunk to ``u_part3/clk`` takes
-  263.2 ps, against its 250 ps share of the insertion budget, where the other
-  three take 238.8 ps to 239.2 ps (top-signoff-4). The total insertion
-  (516.0 ps at most, against 600 ps) and the skew (52.8 ps, against 100 ps)
-  are met. The script prints the split but judges only the totals.
+  262.6 ps, against its 250 ps share of the insertion budget (release-2). The
+  total insertion (515.3 ps at most, against 600 ps) and the skew (52.8 ps,
+  against 100 ps) are met. The script prints the split but judges only the
+  totals.
 
-The clock insertion at SS rose from 414 ps to 443 ps in top-signoff-3 to
-463 ps to 516 ps in release-1 (top-signoff-4), and the core's tree must
-deliver the clocks early by the insertion delays of section 3. The following
-limits bear on the integration:
+The core's tree must deliver the clocks early by the insertion delays of
+section 3. The following limits bear on the integration:
 
 * Timing through the SRAMs and every power and IR-drop figure are estimates,
   because the SRAMs have typical-only timing views and budgeted power.
@@ -447,11 +457,11 @@ limits bear on the integration:
   top, M1 to M6 in the partition), the keep-out and the reserved tracks
   included. A router that reads them will not use the reserved M7 tracks or
   route in the keep-out until the abstract opens them.
-* The top's M7 supply straps (0.544 um every 10.8 um for each rail, and two
-  of each rail down the middle of each partition) cover 181 of the 1,563
-  reserved M7 tracks for part of their length, 56,903 um of the 531,170 um
-  reserved (11%). The rule report counts signal wiring only, so it did not
-  flag them.
+* A minimum-width wire on a reserved track beside one of the top's M7
+  supply straps (or the partition's M6 straps) lies 0.064 um from it. That
+  meets the rule deck's spacing of 0.032 um, but the router's spacing table
+  asks 0.072 um beside a wire wider than 0.033 um, so a router that keeps
+  that table will not use such a track next to a strap.
 * The packed constraints count each budget from a fixed register, chosen
   with the packed SPEF. Under the sign-off command's extraction that
   register lies within 0.3 ps of the mean arrival in the partition and for
@@ -459,4 +469,5 @@ limits bear on the integration:
   before it at FF.
 * The kit has no antenna rules and no LVS deck, and DRC markers in rules that
   stock blocks also break were not judged (31,835 in the partition,
-  part-signoff-7, and 354,044 at the top, top-signoff-4).
+  part-signoff-8, and 354,044 at release 1.0's top, top-signoff-5; the
+  ECO's DRC was not run).
