@@ -230,7 +230,7 @@ Level                               Setup, SS       Hold, FF        Run
 ==================================  ==============  ==============  ==================
 ``dsa_part``                        +60.0 ps        +8.5 ps         part-signoff-8
 ``dsa_top`` after the ECO           -0.6 ps         +9.4 ps         eco1-signoff-2
-Flat, func mode                     +16.6 ps        +9.2 ps         release-2
+Flat, func mode                     +16.6 ps        +9.2 ps         eco1-signoff-2
 ==================================  ==============  ==============  ==================
 
 Power
@@ -259,7 +259,7 @@ Power, block                           290.6 mW, of which 275.8 mW     top-signo
 Power, one partition                   66.4 mW                       part-signoff-8
 IR drop, top mesh, VDD / VSS           1.65% (11.5 mV) / 1.49%                   eco1-signoff-2
 IR drop, partition, VDD / VSS          0.55% / 0.48%                   part-signoff-8
-IR drop summed, VDD / VSS              2.20% / 1.97%, limit 3%         release-2
+IR drop summed, VDD / VSS              2.20% / 1.97%, limit 3%         eco1-signoff-2
 =====================================  ==============================  ===============
 
 At 0.7 V the block draws about 415 mA on each rail. The 3% limit is divided
@@ -388,8 +388,9 @@ dsa_top   aclk   TT      368.3 ps  ``u_west/u_csr.axi_rdata[10]$_DFFE_PP_``
 dsa_top   aclk   FF      301.6 ps  ``u_west/u_csr.axi_rdata[10]$_DFFE_PP_``
 ========  =====  ======  ========  ===================================================
 
-The folders of release-2 were packed with the top from the ECO's database
-and views, and read back with ``make check-handoff`` (release-2). The pins and labels of
+The folders were packed from the build of commit ``f60ae0d`` (handoff-3),
+with the top from the fixed ECO's database and views, and read back with
+``make check-handoff``. The pins and labels of
 both levels match the GDS, 2,735 pins in the partition and 8,211 at the top.
 Each level was timed on its own, as sign-off times it, in both modes at SS,
 TT and FF, once with the project's constraints and once with the packed
@@ -401,10 +402,10 @@ mode's worst slacks.
 ==================================  ==============  ==============  ==================
 Timing of the packed folders        Setup, SS       Hold, FF        Run
 ==================================  ==============  ==============  ==================
-``dsa_part`` alone                  +41.5 ps        +8.3 ps         release-2
-``dsa_top``, partitions as views    +7.7 ps         +7.1 ps         release-2
-Flat, project constraints           +13.1 ps        +9.5 ps         release-2
-Flat, packed constraints            +7.4 ps         +7.4 ps         release-2
+``dsa_part`` alone                  +41.5 ps        +8.3 ps         handoff-3
+``dsa_top``, partitions as views    +7.7 ps         +7.1 ps         handoff-3
+Flat, project constraints           +13.1 ps        +9.5 ps         handoff-3
+Flat, packed constraints            +7.4 ps         +7.4 ps         handoff-3
 ==================================  ==============  ==============  ==================
 
 The two flat rows differ on port paths alone. In a flat session the
