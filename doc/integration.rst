@@ -256,8 +256,8 @@ Figure                                 Value                           Run
 =====================================  ==============================  ===============
 Power, block                           290.6 mW, of which 275.8 mW     top-signoff-5
                                        in macros and partitions
-Power, one partition                   66.4 mW                       part-signoff-8
-IR drop, top mesh, VDD / VSS           1.65% (11.5 mV) / 1.49%                   eco1-signoff-2
+Power, one partition                   66.4 mW                         part-signoff-8
+IR drop, top mesh, VDD / VSS           1.65% (11.5 mV) / 1.49%         eco1-signoff-2
 IR drop, partition, VDD / VSS          0.55% / 0.48%                   part-signoff-8
 IR drop summed, VDD / VSS              2.20% / 1.97%, limit 3%         eco1-signoff-2
 =====================================  ==============================  ===============

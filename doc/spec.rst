@@ -795,12 +795,10 @@ budgets and are estimates.
 ==========================================  ======  ======  ======  ======  ==================================
 M7 straps                                   Straps  Vias    VDD     VSS     Worst point
 ==========================================  ======  ======  ======  ======  ==================================
-Release 1.0, 0.544 um (top-signoff-4)       110     12,262  1.76%   1.55%   Middle of ``u_part2``'s pins
-One per gap inside each old footprint       133     15,034  2.34%   2.13%   Middle of ``u_part0``'s pins
- (eco1-ir-1)
-Middle groups of eight (eco1-ir-2)          149     17,902  1.97%   1.87%   Translation macro, west strip
-Widened by one reserved pitch              658     40,349  1.65%   1.49%   Middle of ``u_part2``'s pins
- (eco1-signoff-2)
+Release 1.0, 0.544 um, top-signoff-4        110     12,262  1.76%   1.55%   Middle of ``u_part2``'s pins
+One per gap in each footprint, eco1-ir-1    133     15,034  2.34%   2.13%   Middle of ``u_part0``'s pins
+Middle groups of eight, eco1-ir-2           149     17,902  1.97%   1.87%   Translation macro, west strip
+Widened one pitch, eco1-signoff-2           658     40,349  1.65%   1.49%   Middle of ``u_part2``'s pins
 ==========================================  ======  ======  ======  ======  ==================================
 
 In the first layout the nearest VDD strap lay 0.45 um and 1.15 um from the
