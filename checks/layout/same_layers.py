@@ -19,9 +19,18 @@ def load(path):
     return layout
 
 
-def own_shapes(layout, layer_index):
-    """The top cell's own shapes on a layer, vias and cells left out."""
-    return db.Region(layout.top_cell().shapes(layer_index))
+def standard_cells(layout):
+    return [cell.cell_index() for cell in layout.each_cell() if "_ASAP7_75t_" in cell.name]
+
+
+def mask(layout, layer_index, skipped):
+    """A layer as drawn, merged: the top cell's shapes with every via, macro
+    and partition below it, standard cells left out. A via moved within its
+    wire or its partition's pin then does not count, but metal beyond it
+    does."""
+    shapes = layout.top_cell().begin_shapes_rec(layer_index)
+    shapes.unselect_cells(skipped)
+    return db.Region(shapes).merged()
 
 
 def instances(layout, changed):
@@ -67,15 +76,17 @@ def main():
 
     layers = {(info.layer, info.datatype) for info in start.layer_infos()}
     layers |= {(info.layer, info.datatype) for info in eco.layer_infos()}
+    start_skipped = standard_cells(start)
+    eco_skipped = standard_cells(eco)
     compared = 0
     for layer, datatype in sorted(layers):
         if layer in changed:
             continue
-        old = own_shapes(start, start.layer(layer, datatype))
-        new = own_shapes(eco, eco.layer(layer, datatype))
+        old = mask(start, start.layer(layer, datatype), start_skipped)
+        new = mask(eco, eco.layer(layer, datatype), eco_skipped)
         area = (old ^ new).area() * start.dbu ** 2
         compared += 1
-        print(f"layer {layer:>3}/{datatype:<3} {old.count():>9} shapes before, {new.count():>9} after, "
+        print(f"layer {layer:>3}/{datatype:<3} {old.count():>9} polygons before, {new.count():>9} after, "
               f"difference {area:.6f} um2")
         if area:
             failed = True

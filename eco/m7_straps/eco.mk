@@ -81,12 +81,12 @@ $(ECO1_VIEWS)/dsa_top_SS.lib: $(ECO1_BUILD)/dsa_top.def flow/top/views.tcl const
 # Checks against the start
 # ----------------------------------------------------------------------------
 
-# The sign-off command's frozen check holds every layer but M6 to M8 and
-# their cuts, since it counts a via's landings as shapes of M6 and M8. The
-# first check holds the cells, pins and every signal and clock wire, M7
-# included, to the start database's. The second holds every shape of the
-# top's own on the other layers, and every cell and via but the supply vias
-# through V6 and V7, to the start GDS.
+# The sign-off command's frozen check counts each new V6 and V7 via as a
+# change of M6 and M8 (listed in signoff/pending), so the second check judges
+# those layers as drawn. The first holds the cells, pins and every signal and
+# clock wire, M7 included, to the start database's. The second holds every
+# layer but M7, V6 and V7, merged with its vias, macros and partitions, and
+# every cell and via but the supply vias through V6 and V7, to the start GDS.
 ECO1_GDS_LAYERS := 65 70 75
 
 .PHONY: check-eco check-eco-wiring check-eco-layers
