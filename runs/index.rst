@@ -54,6 +54,13 @@ part-signoff-8  dsa_part    sign-off pass     +60.0     0            +8.5      -
 top-signoff-5   dsa_top     sign-off pass     +1.1      0            +9.4      --             0      44.9% west     60,389
 eco1-signoff-1  dsa_top     sign-off, IR      -0.6      -0.6 ps      +9.4      --             --     44.9% west     60,389
 eco1-signoff-2  dsa_top     ECO, checks       -0.6      -0.6 ps      +9.4      --             0      44.9% west     60,389
+part-signoff-9  dsa_part    sign-off pass     +60.0     0            +8.5      --             0      43.9%          42,951
+top-signoff-6   dsa_top     sign-off pass     +1.1      0            +9.4      --             0      44.9% west     60,389
+eco1-signoff-3  dsa_top     sign-off open     -0.6      -0.6 ps      +9.4      --             0      44.9% west     60,389
+eco1-frozen-3   dsa_top     ECO, frozen       --        --           --        --             --     44.9% west     60,389
+eco1-frozen-5   dsa_top     ECO, frozen       --        --           --        --             --     44.9% west     60,389
+part-release-3  dsa_part    release pass      +60.0     0            +8.5      --             0      43.9%          42,951
+handoff-4       both        hand-off          +7.4      0            +7.4      --             --     --             --
 ==============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
@@ -88,3 +95,4 @@ Records
    handoff-2
    top-eco1
    release-2
+   release-3

@@ -143,13 +143,9 @@ could both take a gap; the first group now keeps it.
 Sign-off of the ECO
 ===================
 
-No whole run of the fixed ECO was made. Release-2's ECO run
-(eco1-signoff-1, on the layout without the north middle straps) passed
-lock, placement, size, structure, grid, design, equivalence, crossings,
-frozen, parasitics, electrical, corners, LVS, bench, coverage, power,
-macros, RTL and routing, with slack open on the listed miss, before the
-drop check failed and the run was stopped. On the fixed layout a partial
-run (eco1-signoff-2) gave::
+Release-2's ECO run (eco1-signoff-1, on the layout without the north middle
+straps) was stopped after its drop check failed. On the fixed layout a
+partial run (eco1-signoff-2) gave::
 
   PASS  frozen       24 of 24 items passed, 250 s
   PASS  parasitics   3 of 3 items passed, 284 s
@@ -161,18 +157,22 @@ run (eco1-signoff-2) gave::
   PASS  ir           2 of 2 items passed, 907 s
 
 with a drop of 1.6491% (11.5 mV) on VDD at the middle of ``u_part2``'s pins
-and 1.4893% (10.4 mV) on VSS at the translation macro. Its DRC, mutation,
-gate simulation, clock, constraint and record checks were not run. The
-record rows of ``dsa_top_eco1`` in ``runs/signoff.csv`` are those of
-release 1.0's top, so that the record check holds the ECO within 2% of
-1.0's figures.
+and 1.4893% (10.4 mV) on VSS at the translation macro. The first whole run
+of the fixed ECO is eco1-signoff-3, in the clean-checkout run release-3
+(runs/release-3.rst). It ended in SIGNOFF OPEN with 30 checks passed, DRC,
+mutation, gate simulation, clock, constraint, goal and record checks
+included, and slack open on the listed miss alone. The record rows of
+``dsa_top_eco1`` in ``runs/signoff.csv`` are those of release 1.0's top, so
+that the record check holds the ECO within 2% of 1.0's figures.
 
 The configuration ``signoff/dsa_top_eco1.toml`` freezes the ports, netlist,
 logic, placement, base layers, pins, pin order, outline and clock tree of
-1.0's routed top, and every layer but M6 to M8 with V6 and V7. The frozen
-check counts a via's landings as shapes of the layers that it joins, so it
-found M6 and M8 changed by the new vias and those layers are left out of
-its list. Two project checks stand in (``make check-eco``)::
+1.0's routed top, and every layer but M7, V6 and V7. The frozen check
+counts each new V6 and V7 via as a change of M6 and M8, so its items
+layer/M6 and layer/M8 fail and stand in ``signoff/pending`` with a
+``tool:`` reason (eco1-frozen-3, eco1-frozen-5). Until commit ``68a49ec``
+M6 and M8 were left out of the list instead, as in eco1-signoff-3. Two
+project checks stand in (``make check-eco``)::
 
   COMPONENTS   228785 items,    228785 lines before,  228785 items,    228785 lines after: same
   PINS           8211 items,     35561 lines before,    8211 items,     35561 lines after: same
@@ -185,9 +185,13 @@ its list. Two project checks stand in (``make check-eco``)::
 The first compares the cells, pins and every regular net's wiring in the
 two DEF files. It failed on a copy of the ECO's DEF with one M7 wire point
 moved (net ``_00332_``) and on a DEF cut short. The second compares, in the
-two GDS files, the top cell's own shapes on every layer but M7, V6 and V7,
-and every instance but the supply vias through V6 and V7. It failed on a
-copy of the ECO's GDS with one 0.2 um by 0.16 um box added on M6.
+two GDS files, every layer but M7, V6 and V7 as drawn, merged with every
+via, macro and partition below the top cell, and every instance but the
+supply vias through V6 and V7. It failed on a copy of the ECO's GDS with
+one 0.2 um by 0.16 um box added on M6, and, once it judged the via
+landings, on a copy with one V6 via moved 0.4 um off its strap
+(difference 0.0123 um2 on M6). Before that change it compared the top
+cell's own shapes alone and did not see the landings.
 
 The rule report on the ECO's database is clean::
 
@@ -200,5 +204,5 @@ Not checked
 
 The reserved tracks beside a strap keep 0.064 um to it, which meets the
 rule deck's spacing but not the router's wide-wire spacing of 0.072 um, as
-in the partition. The ECO's straps were not timed with the partitions
-flat except in the release run's own scripts.
+in the partition. The ECO's straps were timed with the partitions flat
+only by the release runs' own scripts.
