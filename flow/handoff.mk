@@ -23,7 +23,7 @@ HANDOFF_CORNERS  := SS TT FF
 HANDOFF_ARRIVALS ?= $(BUILD)/handoff_arrivals
 SDC_PROCEDURES   ?= /opt/signoff/sdc.tcl
 
-.PHONY: handoff handoff-pack check-handoff check-handoff-pins check-handoff-timing check-handoff-sdc
+.PHONY: handoff handoff-pack check-handoff check-handoff-pins check-handoff-abstract check-handoff-timing check-handoff-sdc
 
 # ----------------------------------------------------------------------------
 # Build and pack
@@ -68,7 +68,7 @@ handoff-pack:
 # Read-back
 # ----------------------------------------------------------------------------
 
-check-handoff: check-handoff-pins check-handoff-timing check-handoff-sdc
+check-handoff: check-handoff-pins check-handoff-abstract check-handoff-timing check-handoff-sdc
 
 check-handoff-pins:
 	failed=; \
@@ -77,6 +77,12 @@ check-handoff-pins:
 	    $(HANDOFF_DIR)/$$level/$$level.lef $(HANDOFF_DIR)/$$level/$$level.gds || failed=1; \
 	done; \
 	[ -z "$$failed" ]
+
+# The top's abstract against its GDS: every drawn shape obstructed, and
+# room for a wire only in the keep-out and on the reserved tracks
+check-handoff-abstract:
+	$(PYTHON_EXE) checks/layout/abstract_open.py $(HANDOFF_DIR)/dsa_top/dsa_top.lef $(HANDOFF_DIR)/dsa_top/dsa_top.gds \
+	  --layer-map $(HANDOFF_KIT)/KLayout/asap7.lyt
 
 # Flat timing of the packed netlists and parasitics, through the project's
 # flat timing target, once with the project's constraints and once with the

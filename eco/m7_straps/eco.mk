@@ -60,12 +60,14 @@ doc-image: $(ECO1_BUILD)/dsa_top.def $(PART_FINAL_DIR)/dsa_part.def
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# As the top's views, one run a corner, from the ECO's database
+# As the top's views, one run a corner, from the ECO's database. The
+# abstract is then opened over the keep-out and the reserved tracks.
 ECO1_VIEWS := $(ECO1_BUILD)/views
 
 top-eco1-views: $(ECO1_VIEWS)/dsa_top_SS.lib
 
-$(ECO1_VIEWS)/dsa_top_SS.lib: $(ECO1_BUILD)/dsa_top.def flow/top/views.tcl constraints/dsa_top.sdc constraints/dsa_top_func.sdc
+$(ECO1_VIEWS)/dsa_top_SS.lib: $(ECO1_BUILD)/dsa_top.def flow/top/views.tcl constraints/dsa_top.sdc constraints/dsa_top_func.sdc \
+                              flow/handoff/open_abstract.py $(PART_FINAL_DIR)/dsa_part.def
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' constraints/dsa_top.sdc > $(@D)/dsa_top.sdc
 	cp constraints/dsa_top_func.sdc $(@D)/dsa_top_func.sdc
@@ -76,6 +78,9 @@ $(ECO1_VIEWS)/dsa_top_SS.lib: $(ECO1_BUILD)/dsa_top.def flow/top/views.tcl const
 	  EXTRACTION_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  $(LAYOUT_SHELL) flow/top/views.tcl > $(@D)/views_$$corner.log 2>&1 || { tail -n 20 $(@D)/views_$$corner.log; exit 1; }; \
 	done
+	$(PYTHON_EXE) flow/handoff/open_abstract.py --lef $(@D)/dsa_top.lef --output $(@D)/dsa_top.lef \
+	  --gds $(ECO1_BUILD)/dsa_top.gds --top-def $(ECO1_BUILD)/dsa_top.def --part-def $(PART_FINAL_DIR)/dsa_part.def \
+	  --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 # ----------------------------------------------------------------------------
 # Checks against the start
