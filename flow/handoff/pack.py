@@ -51,6 +51,21 @@ def contents(level):
     return files
 
 
+OPENED = "# OBS of M1 to M7 rewritten by flow/handoff/open_abstract.py"
+
+
+def abstract_note(level, path):
+    """What the abstract obstructs. The top's must leave the keep-out and reserved tracks open."""
+    with open(path) as lef_file:
+        opened = any(line.startswith(OPENED) for line in lef_file.read(4096).splitlines())
+    if level == "dsa_top" and not opened:
+        raise PackError(f"{level}: {path} obstructs the whole outline, keep-out and reserved tracks included")
+    if opened:
+        return ("lef obstructing every layer but M1 to M7 over the keep-out, the reserved M7 tracks over the die "
+                "and the reserved M6 tracks over the partitions, each drawn shape included")
+    return "lef obstructing every layer over the whole outline"
+
+
 def digest(path):
     hasher = hashlib.sha256()
     with open(path, "rb") as source:
@@ -374,6 +389,7 @@ def main(argv):
                 ("commit", level.commit),
                 ("database", f"{database_name(args.build, level.database)}, sha256 {digest(level.database)}"),
                 ("views", f"written from that database by commit {level.views_commit}"),
+                ("views", abstract_note(name, files[name][f"{name}.lef"])),
                 ("sdc", f"one file a mode and corner, written by commit {args.packed_by} with the port budgets"),
                 ("sdc", "resolved on that database with the SPEF of the corner"),
                 ("spef", f"the layout flow's extraction in the views step, rules {rules}"),
