@@ -61,6 +61,8 @@ eco1-frozen-3   dsa_top     ECO, frozen       --        --           --        -
 eco1-frozen-5   dsa_top     ECO, frozen       --        --           --        --             --     44.9% west     60,389
 part-release-3  dsa_part    release pass      +60.0     0            +8.5      --             0      43.9%          42,951
 handoff-4       both        hand-off          +7.4      0            +7.4      --             --     --             --
+eco1-frozen-6   dsa_top     ECO, frozen       --        --           --        --             --     44.9% west     60,389
+eco1-mean-1     dsa_top     ECO, budget       -0.6      --           --        --             --     44.9% west     60,389
 ==============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records

@@ -90,10 +90,9 @@ The straps' coupling is part of the clock tree's delay. The old straps ran
 0.10 um and 0.12 um beside the clock trunk up the vertical channel
 (``clknet_0_port_net78``, ``clknet_2_0_0_port_net78``) and 0.10 um beside
 the branch to ``u_part0``, and the gap grid puts no strap nearer than
-0.128 um and 0.192 um to them. The partitions' clocks then arrive 0.6 to
-2.0 ps earlier against the top's mean arrival, and the quadrant input
-budgets into the partitions, which release 1.0 met by 1.1 ps, missed. Four
-layouts were timed, each with the sign-off command's slack check:
+0.128 um and 0.192 um to them. The quadrant input budgets into the
+partitions, which release 1.0 met by 1.1 ps, then missed. Four layouts were
+timed, each with the sign-off command's slack check:
 
 ==================================================  ==============  ===================
 Layout                                              Setup, SS func  Run
@@ -107,13 +106,27 @@ Final, north partitions' middle straps restored     -0.6 ps         eco1-signoff
 ==================================================  ==============  ===================
 
 The worst path is the same in each: ``q0_res_valid`` through its port
-buffer to ``u_part0/q_res_valid``, against the reference register nearest
-the top's mean clock arrival. In the final layout ``u_part0/clk`` is reached 220.5 ps
-after the clock edge (221.1 ps in 1.0) and the reference register 528.1 ps
-after it (527.0 ps). Hold is unchanged at +9.4 ps. A metal-only change that keeps
-every cell cannot restore the margin. The miss stands in ``signoff/pending``
-with these figures, and the fix, a few picoseconds more on the partitions'
-clock legs or the port buffers, belongs to the next full layout.
+buffer to ``u_part0/q_res_valid``. Its budget counts from the register whose
+clock arrival lies nearest the mean of the top's registers, each taken
+midway between its early and late arrival. A session of the timer on
+release-3's two top databases with the sign-off command's SS parasitics and
+the functional constraints (eco1-mean-1) printed that mean, through the
+constraints' own ``mean_clock_arrival``, and the register chosen::
+
+  release 1.0   mean 492.08 ps   u_east/u_alloc.look_vpage[20]   492.08 ps   u_east/u_spill.fo_hi[202]   492.12 ps
+  ECO 1         mean 491.53 ps   u_east/u_spill.fo_hi[202]       491.53 ps   u_east/u_alloc.look_vpage[20]   491.61 ps
+
+The new straps moved the mean 0.55 ps earlier, but the register nearest it
+changed, and the new one's late arrival, the launch edge of the budget,
+lies 1.1 ps later (528.1 ps against 527.0 ps), because more of its tree is
+derated. ``u_part0/clk`` is reached 0.6 ps sooner (220.5 ps against
+221.1 ps), so the path lost 1.7 ps. Hold is unchanged at +9.4 ps. A
+metal-only change that keeps every cell adds no margin to the path itself.
+A strap layout could move the mean until a register with a smaller spread
+lies nearest it, but that would choose the reference rather than add
+margin, and was not tried. The miss stands in ``signoff/pending`` with these
+figures. The fix, a few picoseconds more on the partitions' clock legs or
+on the port buffers, belongs to the next full layout.
 
 A sign-off routing check on that layout (eco1-record-0) then failed on
 612 spacing faults between a strap's end and the end of a signal wire on
@@ -170,9 +183,16 @@ logic, placement, base layers, pins, pin order, outline and clock tree of
 1.0's routed top, and every layer but M7, V6 and V7. The frozen check
 counts each new V6 and V7 via as a change of M6 and M8, so its items
 layer/M6 and layer/M8 fail and stand in ``signoff/pending`` with a
-``tool:`` reason (eco1-frozen-3, eco1-frozen-5). Until commit ``68a49ec``
-M6 and M8 were left out of the list instead, as in eco1-signoff-3. Two
-project checks stand in (``make check-eco``)::
+``tool:`` reason (eco1-frozen-3, eco1-frozen-5). Run again with the same
+command version on release-3's build (eco1-frozen-6, 111 s), the check gave
+the same two changes::
+
+  OPEN  frozen       24 of 26 items passed, 109 s
+        fail layer/M6: 2 changes: VDD (via6_7_544_160_2_7_78_78_m7_160 new at 51.008 13.12), VSS (...)
+        fail layer/M8: 2 changes: VDD (mesh_M7_544_1000_m7_160 new at 7.808 105), VSS (...)
+
+Until commit ``68a49ec`` M6 and M8 were left out of the list instead, as in
+eco1-signoff-3. Two project checks stand in (``make check-eco``)::
 
   COMPONENTS   228785 items,    228785 lines before,  228785 items,    228785 lines after: same
   PINS           8211 items,     35561 lines before,    8211 items,     35561 lines after: same
