@@ -14,9 +14,9 @@ The block is handed to the core as one hard macro, the top ``dsa_top``
 partition ``dsa_part``. The top handed off is release 1.0's routed top
 (top-route-11) after ECO 1, a metal-only change that moves its M7 supply
 straps off the reserved tracks. The figures below come from the whole
-sign-off run release-3, made from a clean checkout of commit ``a3bc888``,
-whose level runs are part-signoff-9 for the partition, top-signoff-6 for
-release 1.0's top and eco1-signoff-3 for the top after the ECO. Each
+sign-off run release-4, made from a clean checkout of commit ``a2c5feb``,
+whose level runs are part-signoff-10 for the partition, top-signoff-7 for
+release 1.0's top and eco1-signoff-4 for the top after the ECO. Each
 figure names its run. Power and IR-drop figures rest on the SRAM power
 budgets, and timing through the SRAMs rests on their typical-only views,
 so those figures are estimates.
@@ -55,7 +55,7 @@ Above   M9     2      ``VDD``, ``VSS`` (section 5)                   whole outli
 ======  =====  =====  =============================================  ======================
 
 These add up to the 8,209 signal pins of the Storage Allocator Interface
-(section Pin count). The read-back of the hand-off (handoff-4) found them,
+(section Pin count). The read-back of the hand-off (handoff-5) found them,
 with ``VDD`` and ``VSS`` 8,211 pins, in both the abstract and the GDS of
 the ECO's top, and the spans of the table agree with that abstract.
 The load/store write data straddles the middle of the horizontal channel
@@ -118,7 +118,7 @@ Every fifth M7 track of the top is left for the core's long wires. The
 reserved tracks run north and south over the whole block, partitions
 included, at x = 0.288 + 0.320 m um for m = 0 to 1,562 (1,563 tracks). The
 project's rule report found no block wiring on them in the ECO's top
-(release-3), supply straps and vias included. The top's M7 supply straps,
+(release-4), supply straps and vias included. The top's M7 supply straps,
 0.16 um wide, lie midway between two reserved tracks, 0.064 um from the
 footprint of a minimum-width wire on each.
 
@@ -126,6 +126,31 @@ In each partition every fifth M6 track is reserved in the same way, at
 y = 0.160 + 0.320 m um for m = 0 to 485 in the partition's own frame (486
 tracks). The rule report found them clear in part-signoff-7's layout, and
 the partition's supply straps lie between them.
+
+The top's abstract leaves both free to a router that reads it. M1 to M7
+are open over the keep-out. On M7 over the whole die, and on M6 over each
+partition, every track but the reserved ones is obstructed by a strip of
+minimum width, and every drawn shape of the two layers is obstructed as
+drawn, so a supply strap appears at its real width and keeps the router's
+wide-wire spacing. The following table gives the reserved length that a
+minimum-width wire can use, at the rule deck's spacing and at the router's
+spacing beside a wider shape, from the read-back of the hand-off (handoff-5).
+
+=======================================  ======  ================  ================
+Reserved tracks                          Tracks  Open at 0.032 um  Open at 0.072 um
+=======================================  ======  ================  ================
+M7, over the die outside the keep-out    1,563   499,811 um        367,607 um
+M6, over each partition                  486     83,934 um         69,035 um
+=======================================  ======  ================  ================
+
+The tracks are open almost over their whole length at the deck's spacing.
+At the router's spacing about a quarter of the M7 length and a sixth of the
+M6 length is lost beside the straps. The abstract's outline stays the full
+rectangle, because the kit's technology defines no overlap layer for a
+rectilinear footprint, so a core that places its monitor and diode in the
+keep-out must allow its own placement inside the block's outline there. The
+partition's abstract, which the top's flow reads, stays obstructed over its
+whole outline, so that the top's router keeps off the partition's tracks.
 
 Clocks
 ======
@@ -227,9 +252,9 @@ typical-only views with a 10% derate, so the slacks are estimates.
 ==================================  ==============  ==============  ==================
 Level                               Setup, SS       Hold, FF        Run
 ==================================  ==============  ==============  ==================
-``dsa_part``                        +60.0 ps        +8.5 ps         part-signoff-9
-``dsa_top`` after the ECO           -0.6 ps         +9.4 ps         eco1-signoff-3
-Flat, func mode                     +16.6 ps        +9.2 ps         eco1-signoff-3
+``dsa_part``                        +60.0 ps        +8.5 ps         part-signoff-10
+``dsa_top`` after the ECO           -0.6 ps         +9.4 ps         eco1-signoff-4
+Flat, func mode                     +16.6 ps        +9.2 ps         eco1-signoff-4
 ==================================  ==============  ==============  ==================
 
 Power
@@ -253,12 +278,12 @@ Specification (section Budgets), so every figure is an estimate.
 =====================================  ==============================  ===============
 Figure                                 Value                           Run
 =====================================  ==============================  ===============
-Power, block                           290.6 mW, of which 275.8 mW     eco1-signoff-3
+Power, block                           290.6 mW, of which 275.8 mW     eco1-signoff-4
                                        in macros and partitions
-Power, one partition                   66.4 mW                         part-signoff-9
-IR drop, top mesh, VDD / VSS           1.65% (11.5 mV) / 1.49%         eco1-signoff-3
-IR drop, partition, VDD / VSS          0.55% / 0.48%                   part-signoff-9
-IR drop summed, VDD / VSS              2.20% / 1.97%, limit 3%         eco1-signoff-3
+Power, one partition                   66.4 mW                         part-signoff-10
+IR drop, top mesh, VDD / VSS           1.65% (11.5 mV) / 1.49%         eco1-signoff-4
+IR drop, partition, VDD / VSS          0.55% / 0.48%                   part-signoff-10
+IR drop summed, VDD / VSS              2.20% / 1.97%, limit 3%         eco1-signoff-4
 =====================================  ==============================  ===============
 
 At 0.7 V the block draws about 415 mA on each rail. The 3% limit is divided
@@ -387,8 +412,8 @@ dsa_top   aclk   TT      368.3 ps  ``u_west/u_csr.axi_rdata[10]$_DFFE_PP_``
 dsa_top   aclk   FF      301.6 ps  ``u_west/u_csr.axi_rdata[10]$_DFFE_PP_``
 ========  =====  ======  ========  ===================================================
 
-The folders were packed from release-3's build of commit ``a3bc888``
-(handoff-4), with the top from the ECO's database and views, and read back
+The folders were packed from release-4's build of commit ``a2c5feb``
+(handoff-5), with the top from the ECO's database and views, and read back
 with ``make check-handoff``. The pins and labels of
 both levels match the GDS, 2,735 pins in the partition and 8,211 at the top.
 Each level was timed on its own, as sign-off times it, in both modes at SS,
@@ -401,10 +426,10 @@ mode's worst slacks.
 ==================================  ==============  ==============  ==================
 Timing of the packed folders        Setup, SS       Hold, FF        Run
 ==================================  ==============  ==============  ==================
-``dsa_part`` alone                  +41.5 ps        +8.3 ps         handoff-4
-``dsa_top``, partitions as views    +7.7 ps         +7.1 ps         handoff-4
-Flat, project constraints           +13.1 ps        +9.5 ps         handoff-4
-Flat, packed constraints            +7.4 ps         +7.4 ps         handoff-4
+``dsa_part`` alone                  +41.5 ps        +8.3 ps         handoff-5
+``dsa_top``, partitions as views    +7.7 ps         +7.1 ps         handoff-5
+Flat, project constraints           +13.1 ps        +9.5 ps         handoff-5
+Flat, packed constraints            +7.4 ps         +7.4 ps         handoff-5
 ==================================  ==============  ==============  ==================
 
 The two flat rows differ on port paths alone. In a flat session the
@@ -417,7 +442,7 @@ extraction, gave +1.1 ps and +9.4 ps (top-signoff-4).
 Known limits
 ============
 
-In release-3 the partition and release 1.0's top end in SIGNOFF PASS. The
+In release-4 the partition and release 1.0's top end in SIGNOFF PASS. The
 top after ECO 1, which is handed off, ends in SIGNOFF OPEN: every check of
 its whole run passes but slack, which leaves the setup miss below open.
 Every one of the project's own scripts passes on the partition and on the
@@ -431,11 +456,11 @@ south corridor 28.6% at both, against 60%.
 The following points stay open inside the block.
 
 * After the ECO the quadrant 0 result-valid input budget into ``u_part0``
-  misses setup at SS by 0.6 ps (eco1-signoff-3), where release 1.0 met it by
-  1.1 ps. The old M7 straps ran 0.10 um to 0.12 um beside the clock trunk to
-  the partitions, and the gaps between reserved tracks allow no strap
-  nearer than 0.128 um, so the partitions' clocks arrive about 2 ps earlier
-  against the top's mean arrival. The other quadrant budgets into the
+  misses setup at SS by 0.6 ps (eco1-signoff-4), where release 1.0 met it by
+  1.1 ps. The budget counts from the register nearest the top's mean clock
+  arrival. The new straps moved that mean 0.55 ps earlier, the register
+  nearest it changed to one whose late arrival is 1.1 ps later, and
+  ``u_part0/clk`` is reached 0.6 ps sooner (eco1-mean-1). The other quadrant budgets into the
   partitions are met by under 3 ps. The core sees the budget as specified.
 * Three mutants survive the top's benches. Two of them, in the partition's
   control unit and map, are proved to change no port of the top. The third,
@@ -443,7 +468,7 @@ The following points stay open inside the block.
   no bench case yet. The partition's own benches leave two more, in its
   release unit and map.
 * In the hierarchy clock split the top's trunk to ``u_part3/clk`` takes
-  262.6 ps, against its 250 ps share of the insertion budget (release-3). The
+  262.6 ps, against its 250 ps share of the insertion budget (release-4). The
   total insertion (515.3 ps at most, against 600 ps) and the skew (52.8 ps,
   against 100 ps) are met. The script prints the split but judges only the
   totals.
@@ -453,15 +478,16 @@ section 3. The following limits bear on the integration:
 
 * Timing through the SRAMs and every power and IR-drop figure are estimates,
   because the SRAMs have typical-only timing views and budgeted power.
-* The abstracts obstruct every layer over the whole outline (M1 to M9 at the
-  top, M1 to M6 in the partition), the keep-out and the reserved tracks
-  included. A router that reads them will not use the reserved M7 tracks or
-  route in the keep-out until the abstract opens them.
+* The partition's abstract obstructs every layer over its whole outline.
+  The top's abstract opens the keep-out and the reserved tracks (section 2),
+  but its outline is the full rectangle.
 * A minimum-width wire on a reserved track beside one of the top's M7
   supply straps (or the partition's M6 straps) lies 0.064 um from it. That
   meets the rule deck's spacing of 0.032 um, but the router's spacing table
   asks 0.072 um beside a wire wider than 0.033 um, so a router that keeps
-  that table will not use such a track next to a strap.
+  that table will not use such a track next to a strap. That leaves 26% of
+  the reserved M7 length and 18% of the partitions' reserved M6 length
+  closed to it (section 2).
 * The packed constraints count each budget from a fixed register, chosen
   with the packed SPEF. Under the sign-off command's extraction that
   register lies within 0.3 ps of the mean arrival in the partition and for
@@ -469,6 +495,6 @@ section 3. The following limits bear on the integration:
   before it at FF.
 * The kit has no antenna rules and no LVS deck, and DRC markers in rules that
   stock blocks also break were not judged (31,835 in the partition,
-  part-signoff-9, and 313,214 at the top after the ECO, eco1-signoff-3).
+  part-signoff-10, and 313,214 at the top after the ECO, eco1-signoff-4).
   The deck ran on 58 of the partition's 288 windows and 347 of the top's
   1,734.

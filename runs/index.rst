@@ -17,53 +17,57 @@ following table gives the stage each run reached and its main figures. Slack
 is worst setup slack at SS with the 5% derates, in ps. Utilization is that of
 the partition core less its macros, or of the top's fenced regions.
 
-==============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
-Run             Level       Stage reached     WNS       TNS          Hold      Overflow       DRC    Utilization    Cells
-==============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
-part-place-1    dsa_part    detailed place    +39.8     0            --        --             --     54.3%          42,716
-part-route-1    dsa_part    final             +53.9     0            +9.9      62 tracks      0      43.4%          42,833
-part-route-2    dsa_part    final             +58.4     0            +9.8      402 tracks     0      42.5%          40,842
-top-place-1     dsa_top     global place      -716      --           --        955% peak      --     59.8% west     63,002
-top-place-2     dsa_top     global route      -1,299    -1,584 ns    -1,056    1,399% peak    --     57.4% west     46,821
-top-place-3     dsa_top     global route      -50.7     -268.5 ps    +5.2      428% peak      --     58.3% west     47,531
-part-signoff-3  dsa_part    sign-off pass     +59.6     0            +10.1     --             0      42.5%          40,842
-top-route-1     dsa_top     detailed route    -211.4    -558 ps      --        1,598 tracks   0      56.0% west     --
-top-route-2     dsa_top     final, sign-off   -52.4     --           met       1,082 tracks   0      64.8% west     --
-part-route-3    dsa_part    final, sign-off   +41.5     0            +10.6     --             0      43.9%          42,951
-part-signoff-5  dsa_part    sign-off pass     +60.0     0            +8.5      --             0      43.9%          42,951
-top-route-3     dsa_top     global route      -262.4    -19.3 ns     --        --             --     35.5% west     --
-top-route-4     dsa_top     final, sign-off   +17.3     0            --        2,196 tracks   0      62.9% west     --
-top-signoff-2   dsa_top     sign-off fail     +2.9      0            +2.1      --             0      62.9% west     --
-top-route-5     dsa_top     global route      -179.7    -160.9 ns    --        2,903 tracks   --     --             --
-part-signoff-6  dsa_part    sign-off pass     +60.0     0            +8.5      --             0      43.9%          42,951
-top-route-6     dsa_top     final, sign-off   +33.9     0            +4.9      482 tracks     0      63.2% west     --
-top-signoff-3   dsa_top     sign-off pass     +33.9     0            +4.9      --             0      63.2% west     --
-top-route-10    dsa_top     final, ECO        +15.2     0            +7.2      --             0      48.5% west     --
-top-route-11    dsa_top     final, ECO        +1.1      0            +9.4      1,851 tracks   0      44.9% west     --
-part-signoff-7  dsa_part    sign-off pass     +60.0     0            +8.5      --             0      43.9%          42,951
-top-signoff-4   dsa_top     sign-off pass     +1.1      0            +9.4      --             0      44.9% west     60,389
-eco1-ir-1       dsa_top     ECO, drop only    --        --           --        --             --     44.9% west     60,389
-eco1-ir-2       dsa_top     ECO, drop only    --        --           --        --             --     44.9% west     60,389
-eco1-slack-0    dsa_top     ECO, timing       -0.8      -1.0 ps      +9.4      --             --     44.9% west     60,389
-eco1-whole-0    dsa_top     ECO, sign-off     -1.3      -2.0 ps      +9.4      --             --     44.9% west     60,389
-eco1-slack-1    dsa_top     ECO, timing       -0.6      -0.6 ps      +9.4      --             --     44.9% west     60,389
-eco1-slack-2    dsa_top     ECO, timing       -1.0      -1.3 ps      +9.4      --             --     44.9% west     60,389
-eco1-record-0   dsa_top     ECO, checks       -0.6      -0.6 ps      +9.4      --             612    44.9% west     60,389
-eco1-routing-1  dsa_top     ECO, routing      --        --           --        --             0      44.9% west     60,389
-part-signoff-8  dsa_part    sign-off pass     +60.0     0            +8.5      --             0      43.9%          42,951
-top-signoff-5   dsa_top     sign-off pass     +1.1      0            +9.4      --             0      44.9% west     60,389
-eco1-signoff-1  dsa_top     sign-off, IR      -0.6      -0.6 ps      +9.4      --             --     44.9% west     60,389
-eco1-signoff-2  dsa_top     ECO, checks       -0.6      -0.6 ps      +9.4      --             0      44.9% west     60,389
-part-signoff-9  dsa_part    sign-off pass     +60.0     0            +8.5      --             0      43.9%          42,951
-top-signoff-6   dsa_top     sign-off pass     +1.1      0            +9.4      --             0      44.9% west     60,389
-eco1-signoff-3  dsa_top     sign-off open     -0.6      -0.6 ps      +9.4      --             0      44.9% west     60,389
-eco1-frozen-3   dsa_top     ECO, frozen       --        --           --        --             --     44.9% west     60,389
-eco1-frozen-5   dsa_top     ECO, frozen       --        --           --        --             --     44.9% west     60,389
-part-release-3  dsa_part    release pass      +60.0     0            +8.5      --             0      43.9%          42,951
-handoff-4       both        hand-off          +7.4      0            +7.4      --             --     --             --
-eco1-frozen-6   dsa_top     ECO, frozen       --        --           --        --             --     44.9% west     60,389
-eco1-mean-1     dsa_top     ECO, budget       -0.6      --           --        --             --     44.9% west     60,389
-==============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
+===============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
+Run              Level       Stage reached     WNS       TNS          Hold      Overflow       DRC    Utilization    Cells
+===============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
+part-place-1     dsa_part    detailed place    +39.8     0            --        --             --     54.3%          42,716
+part-route-1     dsa_part    final             +53.9     0            +9.9      62 tracks      0      43.4%          42,833
+part-route-2     dsa_part    final             +58.4     0            +9.8      402 tracks     0      42.5%          40,842
+top-place-1      dsa_top     global place      -716      --           --        955% peak      --     59.8% west     63,002
+top-place-2      dsa_top     global route      -1,299    -1,584 ns    -1,056    1,399% peak    --     57.4% west     46,821
+top-place-3      dsa_top     global route      -50.7     -268.5 ps    +5.2      428% peak      --     58.3% west     47,531
+part-signoff-3   dsa_part    sign-off pass     +59.6     0            +10.1     --             0      42.5%          40,842
+top-route-1      dsa_top     detailed route    -211.4    -558 ps      --        1,598 tracks   0      56.0% west     --
+top-route-2      dsa_top     final, sign-off   -52.4     --           met       1,082 tracks   0      64.8% west     --
+part-route-3     dsa_part    final, sign-off   +41.5     0            +10.6     --             0      43.9%          42,951
+part-signoff-5   dsa_part    sign-off pass     +60.0     0            +8.5      --             0      43.9%          42,951
+top-route-3      dsa_top     global route      -262.4    -19.3 ns     --        --             --     35.5% west     --
+top-route-4      dsa_top     final, sign-off   +17.3     0            --        2,196 tracks   0      62.9% west     --
+top-signoff-2    dsa_top     sign-off fail     +2.9      0            +2.1      --             0      62.9% west     --
+top-route-5      dsa_top     global route      -179.7    -160.9 ns    --        2,903 tracks   --     --             --
+part-signoff-6   dsa_part    sign-off pass     +60.0     0            +8.5      --             0      43.9%          42,951
+top-route-6      dsa_top     final, sign-off   +33.9     0            +4.9      482 tracks     0      63.2% west     --
+top-signoff-3    dsa_top     sign-off pass     +33.9     0            +4.9      --             0      63.2% west     --
+top-route-10     dsa_top     final, ECO        +15.2     0            +7.2      --             0      48.5% west     --
+top-route-11     dsa_top     final, ECO        +1.1      0            +9.4      1,851 tracks   0      44.9% west     --
+part-signoff-7   dsa_part    sign-off pass     +60.0     0            +8.5      --             0      43.9%          42,951
+top-signoff-4    dsa_top     sign-off pass     +1.1      0            +9.4      --             0      44.9% west     60,389
+eco1-ir-1        dsa_top     ECO, drop only    --        --           --        --             --     44.9% west     60,389
+eco1-ir-2        dsa_top     ECO, drop only    --        --           --        --             --     44.9% west     60,389
+eco1-slack-0     dsa_top     ECO, timing       -0.8      -1.0 ps      +9.4      --             --     44.9% west     60,389
+eco1-whole-0     dsa_top     ECO, sign-off     -1.3      -2.0 ps      +9.4      --             --     44.9% west     60,389
+eco1-slack-1     dsa_top     ECO, timing       -0.6      -0.6 ps      +9.4      --             --     44.9% west     60,389
+eco1-slack-2     dsa_top     ECO, timing       -1.0      -1.3 ps      +9.4      --             --     44.9% west     60,389
+eco1-record-0    dsa_top     ECO, checks       -0.6      -0.6 ps      +9.4      --             612    44.9% west     60,389
+eco1-routing-1   dsa_top     ECO, routing      --        --           --        --             0      44.9% west     60,389
+part-signoff-8   dsa_part    sign-off pass     +60.0     0            +8.5      --             0      43.9%          42,951
+top-signoff-5    dsa_top     sign-off pass     +1.1      0            +9.4      --             0      44.9% west     60,389
+eco1-signoff-1   dsa_top     sign-off, IR      -0.6      -0.6 ps      +9.4      --             --     44.9% west     60,389
+eco1-signoff-2   dsa_top     ECO, checks       -0.6      -0.6 ps      +9.4      --             0      44.9% west     60,389
+part-signoff-9   dsa_part    sign-off pass     +60.0     0            +8.5      --             0      43.9%          42,951
+top-signoff-6    dsa_top     sign-off pass     +1.1      0            +9.4      --             0      44.9% west     60,389
+eco1-signoff-3   dsa_top     sign-off open     -0.6      -0.6 ps      +9.4      --             0      44.9% west     60,389
+eco1-frozen-3    dsa_top     ECO, frozen       --        --           --        --             --     44.9% west     60,389
+eco1-frozen-5    dsa_top     ECO, frozen       --        --           --        --             --     44.9% west     60,389
+part-release-3   dsa_part    release pass      +60.0     0            +8.5      --             0      43.9%          42,951
+handoff-4        both        hand-off          +7.4      0            +7.4      --             --     --             --
+eco1-frozen-6    dsa_top     ECO, frozen       --        --           --        --             --     44.9% west     60,389
+eco1-mean-1      dsa_top     ECO, budget       -0.6      --           --        --             --     44.9% west     60,389
+part-signoff-10  dsa_part    sign-off pass     +60.0     0            +8.5      --             0      43.9%          42,951
+top-signoff-7    dsa_top     sign-off pass     +1.1      0            +9.4      --             0      44.9% west     60,389
+eco1-signoff-4   dsa_top     sign-off open     -0.6      -0.6 ps      +9.4      --             0      44.9% west     60,389
+handoff-5        both        hand-off          +7.4      0            +7.4      --             --     --             --
+===============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
 =======
@@ -98,3 +102,4 @@ Records
    top-eco1
    release-2
    release-3
+   release-4
