@@ -497,4 +497,5 @@ section 3. The following limits bear on the integration:
   stock blocks also break were not judged (31,835 in the partition,
   part-signoff-10, and 313,214 at the top after the ECO, eco1-signoff-4).
   The deck ran on 58 of the partition's 288 windows and 347 of the top's
-  1,734.
+  1,734. A second draw of windows of each (part-drc-seed-2, eco1-drc-seed-2)
+  also passed, with 32,382 and 308,918 markers in those rules.

@@ -108,10 +108,24 @@ constraints giving every level's slack exactly in 12 modes and corners, and
 flat timing of the packed files clean with +13.1 ps and +9.5 ps under the
 project's constraints and +7.4 ps and +7.4 ps under the packed ones.
 
+A second draw of DRC windows
+============================
+
+The DRC check samples windows, so after the run it was repeated alone on
+this run's build with another draw (``signoff run ... --only drc --seed 2``).
+Both passed::
+
+  part-drc-seed-2   PASS  drc  3 of 3 items passed, 235 s   58 of 288 windows, 32382 markers in 10 stock rules
+  eco1-drc-seed-2   PASS  drc  3 of 3 items passed, 1547 s  347 of 1734 windows, 308918 markers in 14 stock rules
+
+The marker counts differ from the first draw's (31,835 and 313,214), so the
+windows differ, but how many windows the two draws share was not
+determined.
+
 Not run
 =======
 
 The release runs (``--release``) of the two tops and a second draw of
-mutants or DRC windows (``--seed``) were not made. The partition's release
+mutants (``--seed``) were not made. The partition's release
 run was not repeated, since its database equals part-release-3's. No router
 was run against the opened abstract beyond reading it.
