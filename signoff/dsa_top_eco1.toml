@@ -15,15 +15,17 @@ gds   = "build/dsa_top_eco1/dsa_top.gds"
 # ----------------------------------------------------------------------------
 
 # The layers listed are those held unchanged: every layer but M7, V6 and V7.
-# The check counts each new V6 and V7 via as a change of M6 and M8, although
-# its landing there lies inside the strap or partition pin that it joins, so
-# layer/M6 and layer/M8 stand in signoff/pending, and the project's layer
-# comparison (make check-eco-layers) judges those two layers as drawn.
+# The check counts a via as a shape on both of its metals, so the new V6 and
+# V7 vias of the straps show as changes of the supply nets on M6 and M8, and
+# the supply nets are excepted. The run's notes give the layers where the
+# exception allowed a change, and the project's layer comparison (make
+# check-eco-layers) holds the drawn M6 and M8, supply included.
 [frozen]
 start  = "build/dsa_top/final/dsa_top.def"
 keep   = ["ports", "netlist", "logic", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+except = ["VDD", "VSS"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M8", "M9", "Pad", "V0", "V1", "V2", "V3", "V4", "V5", "V8", "V9"]
-reason = "the supply straps on M7 move between the reserved tracks; cells, signal and clock wiring and every other layer stay as routed"
+reason = "the supply straps on M7 move between the reserved tracks, with new V6 and V7 vias to M6 and M8; cells, signal and clock wiring and every other layer stay as routed"
 
 # ----------------------------------------------------------------------------
 # Timing held to release 1.0: within 2% of the period of its figures

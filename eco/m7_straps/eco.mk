@@ -87,8 +87,8 @@ $(ECO1_VIEWS)/dsa_top_SS.lib: $(ECO1_BUILD)/dsa_top.def flow/top/views.tcl const
 # ----------------------------------------------------------------------------
 
 # The sign-off command's frozen check counts each new V6 and V7 via as a
-# change of M6 and M8 (listed in signoff/pending), so the second check judges
-# those layers as drawn. The first holds the cells, pins and every signal and
+# change of M6 and M8, and excepts the supply nets for it, so the second
+# check judges those layers as drawn. The first holds the cells, pins and every signal and
 # clock wire, M7 included, to the start database's. The second holds every
 # layer but M7, V6 and V7, merged with its vias, macros and partitions, and
 # every cell and via but the supply vias through V6 and V7, to the start GDS.
