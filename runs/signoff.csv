@@ -33,8 +33,8 @@ dsa_top_eco1,excepted_endpoints,36
 dsa_top_eco1,exceptions,4
 dsa_top_eco1,hold_slack_ns,0.009417
 dsa_top_eco1,period_ns,1
-dsa_top_eco1,power_mw,290.573
-dsa_top_eco1,setup_slack_ns,0.001055
+dsa_top_eco1,power_mw,290.574
+dsa_top_eco1,setup_slack_ns,-0.000601
 dsa_top_eco1,synth_cells,35731
 dsa_top_eco1,timed_endpoints,67002
 dsa_top_eco1,wire_length_um,1.048e+06
