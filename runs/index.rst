@@ -69,6 +69,8 @@ eco1-signoff-4   dsa_top     sign-off open     -0.6      -0.6 ps      +9.4      
 handoff-5        both        hand-off          +7.4      0            +7.4      --             --     --             --
 part-drc-seed-2  dsa_part    DRC, second draw  --        --           --        --             0      43.9%          42,951
 eco1-drc-seed-2  dsa_top     DRC, second draw  --        --           --        --             0      44.9% west     60,389
+eco1-frozen-7    dsa_top     ECO, frozen       --        --           --        --             --     44.9% west     60,389
+eco1-record-2    dsa_top     ECO, record       -0.6      -0.6 ps      +9.4      --             --     44.9% west     60,389
 ===============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records

@@ -175,24 +175,48 @@ of the fixed ECO is eco1-signoff-3, in the clean-checkout run release-3
 (runs/release-3.rst). It ended in SIGNOFF OPEN with 30 checks passed, DRC,
 mutation, gate simulation, clock, constraint, goal and record checks
 included, and slack open on the listed miss alone. The record rows of
-``dsa_top_eco1`` in ``runs/signoff.csv`` are those of release 1.0's top, so
-that the record check holds the ECO within 2% of 1.0's figures.
+``dsa_top_eco1`` in ``runs/signoff.csv`` were copies of release 1.0's top's
+until commit ``d053ed4``. A run of the checks that give those figures with
+``--record`` on the working build (eco1-record-2) then wrote them from the
+ECO's layout. All 13 equal 1.0's but the setup slack (-0.000601 ns against
++0.001055 ns) and the last digit of the power (290.574 mW)::
+
+  figures: bench_instr_per_kcycle=333 synth_cells=35731 die_area_um2=1.7006e+05 core_area_um2=1.6968e+05
+           cell_area_um2=8633.6 wire_length_um=1.048e+06 power_mw=290.57 period_ns=1
+           setup_slack_ns=-0.000601 hold_slack_ns=0.009417 timed_endpoints=67002 ...
+  SIGNOFF PARTIAL dsa_top_eco1 (not signed off): 7 passed; open: slack; not applicable: record; ...
 
 The configuration ``signoff/dsa_top_eco1.toml`` freezes the ports, netlist,
 logic, placement, base layers, pins, pin order, outline and clock tree of
 1.0's routed top, and every layer but M7, V6 and V7. The frozen check
-counts each new V6 and V7 via as a change of M6 and M8, so its items
-layer/M6 and layer/M8 fail and stand in ``signoff/pending`` with a
-``tool:`` reason (eco1-frozen-3, eco1-frozen-5). Run again with the same
-command version on release-3's build (eco1-frozen-6, 111 s), the check gave
-the same two changes::
+counts a via as a shape on both of its metals, so each new V6 and V7 via
+shows as a change of the supply nets on M6 and M8. Before commit
+``5f6b201`` the items layer/M6 and layer/M8 failed and stood in
+``signoff/pending`` with a ``tool:`` reason (eco1-frozen-3, eco1-frozen-5,
+and with the same command version on release-3's build eco1-frozen-6)::
 
   OPEN  frozen       24 of 26 items passed, 109 s
         fail layer/M6: 2 changes: VDD (via6_7_544_160_2_7_78_78_m7_160 new at 51.008 13.12), VSS (...)
         fail layer/M8: 2 changes: VDD (mesh_M7_544_1000_m7_160 new at 7.808 105), VSS (...)
 
+The command takes intended changes by name under the table's ``except``
+key, as it takes a removed cell in a placement ECO, and an exception that
+matches no change fails. The supply nets ``VDD`` and ``VSS`` are now listed
+there, and the rows are removed. A pattern on the printed via name was
+tried first and failed as matching no change, since the key takes net
+names. Run alone on the working build (eco1-frozen-7, 130 s), the check
+passes and names M6 and M8 as the only layers where the exception allowed a
+change::
+
+  PASS  frozen       27 of 27 items passed, 130 s
+        pass listed: 0 frozen.except names that match no change
+        note: layer/M6: frozen.except allows 2 changes
+        note: layer/M8: frozen.except allows 2 changes
+  figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=2
+
 Until commit ``68a49ec`` M6 and M8 were left out of the list instead, as in
-eco1-signoff-3. Two project checks stand in (``make check-eco``)::
+eco1-signoff-3. Two project checks hold the drawn M6 and M8 and the supply
+wiring on every other layer (``make check-eco``)::
 
   COMPONENTS   228785 items,    228785 lines before,  228785 items,    228785 lines after: same
   PINS           8211 items,     35561 lines before,    8211 items,     35561 lines after: same
