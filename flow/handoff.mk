@@ -23,7 +23,8 @@ HANDOFF_CORNERS  := SS TT FF
 HANDOFF_ARRIVALS ?= $(BUILD)/handoff_arrivals
 SDC_PROCEDURES   ?= /opt/signoff/sdc.tcl
 
-.PHONY: handoff handoff-pack check-handoff check-handoff-pins check-handoff-abstract check-handoff-timing check-handoff-sdc
+.PHONY: handoff handoff-pack check-handoff check-handoff-pins check-handoff-abstract check-handoff-route check-handoff-timing \
+        check-handoff-sdc
 
 # ----------------------------------------------------------------------------
 # Build and pack
@@ -68,7 +69,7 @@ handoff-pack:
 # Read-back
 # ----------------------------------------------------------------------------
 
-check-handoff: check-handoff-pins check-handoff-abstract check-handoff-timing check-handoff-sdc
+check-handoff: check-handoff-pins check-handoff-abstract check-handoff-route check-handoff-timing check-handoff-sdc
 
 check-handoff-pins:
 	failed=; \
@@ -83,6 +84,19 @@ check-handoff-pins:
 check-handoff-abstract:
 	$(PYTHON_EXE) checks/layout/abstract_open.py $(HANDOFF_DIR)/dsa_top/dsa_top.lef $(HANDOFF_DIR)/dsa_top/dsa_top.gds \
 	  --layer-map $(HANDOFF_KIT)/KLayout/asap7.lyt
+
+# The core's side of the abstract: nets routed across it and into the
+# keep-out by the router, in a die around the packed abstract
+HANDOFF_ROUTE_DIR ?= $(BUILD)/checks/handoff_route
+
+check-handoff-route:
+	@mkdir -p $(HANDOFF_ROUTE_DIR)
+	rm -f $(HANDOFF_ROUTE_DIR)/route_over.def $(HANDOFF_ROUTE_DIR)/route_drc.rpt
+	ROUTE_PLATFORM=$(HANDOFF_KIT) ROUTE_ABSTRACT=$(abspath $(HANDOFF_DIR))/dsa_top/dsa_top.lef \
+	ROUTE_TRACKS=flow/top/tracks.tcl ROUTE_DIR=$(abspath $(HANDOFF_ROUTE_DIR)) ROUTE_THREADS=$(HANDOFF_THREADS) \
+	  $(LAYOUT_SHELL) flow/handoff/route_over.tcl > $(HANDOFF_ROUTE_DIR)/route_over.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_ROUTE_DIR)/route_over.log; false; }
+	$(PYTHON) checks/layout/route_over.py $(HANDOFF_ROUTE_DIR)/route_over.def $(HANDOFF_ROUTE_DIR)/route_drc.rpt
 
 # Flat timing of the packed netlists and parasitics, through the project's
 # flat timing target, once with the project's constraints and once with the
