@@ -71,6 +71,7 @@ part-drc-seed-2  dsa_part    DRC, second draw  --        --           --        
 eco1-drc-seed-2  dsa_top     DRC, second draw  --        --           --        --             0      44.9% west     60,389
 eco1-frozen-7    dsa_top     ECO, frozen       --        --           --        --             --     44.9% west     60,389
 eco1-record-2    dsa_top     ECO, record       -0.6      -0.6 ps      +9.4      --             --     44.9% west     60,389
+route-over-1     dsa_top     abstract routed   --        --           --        0 tracks       0      --             --
 ===============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
@@ -107,3 +108,4 @@ Records
    release-2
    release-3
    release-4
+   route-over-1
