@@ -145,7 +145,12 @@ M6, over each partition                  486     83,934 um         69,035 um
 
 The tracks are open almost over their whole length at the deck's spacing.
 At the router's spacing about a quarter of the M7 length and a sixth of the
-M6 length is lost beside the straps. The abstract's outline stays the full
+M6 length is lost beside the straps. A router run over the packed abstract
+(``make check-handoff-route``, route-over-1) took nine test nets across the
+block on reserved M7 tracks, with a jog on a partition's reserved M6 track,
+and into a buffer placed in the keep-out, with no violation. One net whose
+ports lay on a track between two straps moved to another reserved track
+6.7 um away. The abstract's outline stays the full
 rectangle, because the kit's technology defines no overlap layer for a
 rectilinear footprint, so a core that places its monitor and diode in the
 keep-out must allow its own placement inside the block's outline there. The
