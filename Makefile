@@ -98,13 +98,15 @@ OWN_CHECK_TOP = CHECK_TOP_DB=$(ECO1_BUILD)/dsa_top.odb \
 
 # The ECO's run also reads its start layout for the frozen check, and with
 # every core it ran out of the machine's 48 GB, so its checks run on four.
+# The top's own run was killed out of memory the same way in release-5.
 ECO1_SIGNOFF_JOBS ?= 4
+TOP_SIGNOFF_JOBS ?= 4
 
 signoff: part-views
 	$(MAKE) --no-print-directory top-final top-eco1 top-eco1-views
 	failed=; \
 	$(SIGNOFF) run signoff/dsa_part.toml || failed="$$failed dsa_part"; \
-	$(SIGNOFF) run signoff/dsa_top.toml || failed="$$failed dsa_top"; \
+	$(SIGNOFF) run signoff/dsa_top.toml -j $(TOP_SIGNOFF_JOBS) || failed="$$failed dsa_top"; \
 	$(SIGNOFF) run signoff/dsa_top_eco1.toml -j $(ECO1_SIGNOFF_JOBS) || failed="$$failed dsa_top_eco1"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(OWN_CHECK_TOP) || failed="$$failed $$check"; \
