@@ -87,7 +87,7 @@ Check                               Result                                      
 Flat timing, SS func                setup +39.6 ps, hold +22.3 ps               no negative slack
 Flat timing, FF func                hold +5.0 ps (5.0 ps across boundaries)     no negative slack
 Flat timing, shift                  clean at SS and FF                          no negative slack
-``aclk`` to ``clk`` hold at FF      worst +43.3 ps (``clk`` to ``aclk``         0
+``clk`` to ``aclk`` hold at FF      worst +43.3 ps (``aclk`` to ``clk``         0
                                     +27.1 ps)
 Clock insertion                     414.3 to 443.5 ps                           600 ps
 Skew through the hierarchy          29.2 ps (top 20.7, partitions 28.3,         100 ps
@@ -102,6 +102,14 @@ Corridor tracks                     south 6.0% / 4.8%, horizontal 64.3% /       
 Rule report                         partition clean; top: 87 clock trunk        clean
                                     segments below M6
 ==================================  ==========================================  ==================
+
+The crossing hold row first named the two directions the other way round.
+The flat timing script prints ``aclk`` to ``clk`` (17 endpoints) before
+``clk`` to ``aclk`` (36 endpoints), and on release 1.0's top, whose layout
+release-1 first built and release-5 rebuilt with the same figures, it gave
+``aclk`` to ``clk`` +26.2 ps and ``clk`` to ``aclk`` +43.3 ps at FF. The
+row above was corrected to that order. This run's own log is no longer
+kept, so the figures themselves were not read again.
 
 Both levels now end in SIGNOFF PASS. The block is still not signed off,
 because three of the project's own scripts fail: the fence utilization,
