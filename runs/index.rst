@@ -72,6 +72,12 @@ eco1-drc-seed-2  dsa_top     DRC, second draw  --        --           --        
 eco1-frozen-7    dsa_top     ECO, frozen       --        --           --        --             --     44.9% west     60,389
 eco1-record-2    dsa_top     ECO, record       -0.6      -0.6 ps      +9.4      --             --     44.9% west     60,389
 route-over-1     dsa_top     abstract routed   --        --           --        0 tracks       0      --             --
+part-signoff-11  dsa_part    sign-off pass     +60.0     0            +8.5      --             0      43.9%          42,951
+top-signoff-8    dsa_top     killed, memory    --        --           --        --             --     44.9% west     60,389
+eco1-signoff-5   dsa_top     sign-off open     -0.6      -0.6 ps      +9.4      --             0      44.9% west     60,389
+top-signoff-9    dsa_top     sign-off pass     +1.1      0            +9.4      --             0      44.9% west     60,389
+handoff-6        both        hand-off          +7.4      0            +7.4      --             --     --             --
+top-flat-10      dsa_top     flat timing       +16.6     0            +9.1      --             --     44.9% west     60,389
 ===============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
@@ -109,3 +115,4 @@ Records
    release-3
    release-4
    route-over-1
+   release-5
