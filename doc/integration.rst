@@ -14,9 +14,9 @@ The block is handed to the core as one hard macro, the top ``dsa_top``
 partition ``dsa_part``. The top handed off is release 1.0's routed top
 (top-route-11) after ECO 1, a metal-only change that moves its M7 supply
 straps off the reserved tracks. The figures below come from the whole
-sign-off run release-4, made from a clean checkout of commit ``a2c5feb``,
-whose level runs are part-signoff-10 for the partition, top-signoff-7 for
-release 1.0's top and eco1-signoff-4 for the top after the ECO. Each
+sign-off run release-5, made from a clean checkout of commit ``9e6e8a2``,
+whose level runs are part-signoff-11 for the partition, top-signoff-9 for
+release 1.0's top and eco1-signoff-5 for the top after the ECO. Each
 figure names its run. Power and IR-drop figures rest on the SRAM power
 budgets, and timing through the SRAMs rests on their typical-only views,
 so those figures are estimates.
@@ -55,7 +55,7 @@ Above   M9     2      ``VDD``, ``VSS`` (section 5)                   whole outli
 ======  =====  =====  =============================================  ======================
 
 These add up to the 8,209 signal pins of the Storage Allocator Interface
-(section Pin count). The read-back of the hand-off (handoff-5) found them,
+(section Pin count). The read-back of the hand-off (handoff-6) found them,
 with ``VDD`` and ``VSS`` 8,211 pins, in both the abstract and the GDS of
 the ECO's top, and the spans of the table agree with that abstract.
 The load/store write data straddles the middle of the horizontal channel
@@ -118,7 +118,7 @@ Every fifth M7 track of the top is left for the core's long wires. The
 reserved tracks run north and south over the whole block, partitions
 included, at x = 0.288 + 0.320 m um for m = 0 to 1,562 (1,563 tracks). The
 project's rule report found no block wiring on them in the ECO's top
-(release-4), supply straps and vias included. The top's M7 supply straps,
+(release-5), supply straps and vias included. The top's M7 supply straps,
 0.16 um wide, lie midway between two reserved tracks, 0.064 um from the
 footprint of a minimum-width wire on each.
 
@@ -134,7 +134,7 @@ minimum width, and every drawn shape of the two layers is obstructed as
 drawn, so a supply strap appears at its real width and keeps the router's
 wide-wire spacing. The following table gives the reserved length that a
 minimum-width wire can use, at the rule deck's spacing and at the router's
-spacing beside a wider shape, from the read-back of the hand-off (handoff-5).
+spacing beside a wider shape, from the read-back of the hand-off (handoff-6).
 
 =======================================  ======  ================  ================
 Reserved tracks                          Tracks  Open at 0.032 um  Open at 0.072 um
@@ -257,9 +257,9 @@ typical-only views with a 10% derate, so the slacks are estimates.
 ==================================  ==============  ==============  ==================
 Level                               Setup, SS       Hold, FF        Run
 ==================================  ==============  ==============  ==================
-``dsa_part``                        +60.0 ps        +8.5 ps         part-signoff-10
-``dsa_top`` after the ECO           -0.6 ps         +9.4 ps         eco1-signoff-4
-Flat, func mode                     +16.6 ps        +9.2 ps         eco1-signoff-4
+``dsa_part``                        +60.0 ps        +8.5 ps         part-signoff-11
+``dsa_top`` after the ECO           -0.6 ps         +9.4 ps         eco1-signoff-5
+Flat, func mode                     +16.6 ps        +9.2 ps         eco1-signoff-5
 ==================================  ==============  ==============  ==================
 
 Power
@@ -283,12 +283,12 @@ Specification (section Budgets), so every figure is an estimate.
 =====================================  ==============================  ===============
 Figure                                 Value                           Run
 =====================================  ==============================  ===============
-Power, block                           290.6 mW, of which 275.8 mW     eco1-signoff-4
+Power, block                           290.6 mW, of which 275.8 mW     eco1-signoff-5
                                        in macros and partitions
-Power, one partition                   66.4 mW                         part-signoff-10
-IR drop, top mesh, VDD / VSS           1.65% (11.5 mV) / 1.49%         eco1-signoff-4
-IR drop, partition, VDD / VSS          0.55% / 0.48%                   part-signoff-10
-IR drop summed, VDD / VSS              2.20% / 1.97%, limit 3%         eco1-signoff-4
+Power, one partition                   66.4 mW                         part-signoff-11
+IR drop, top mesh, VDD / VSS           1.65% (11.5 mV) / 1.49%         eco1-signoff-5
+IR drop, partition, VDD / VSS          0.55% / 0.48%                   part-signoff-11
+IR drop summed, VDD / VSS              2.20% / 1.97%, limit 3%         eco1-signoff-5
 =====================================  ==============================  ===============
 
 At 0.7 V the block draws about 415 mA on each rail. The 3% limit is divided
@@ -417,8 +417,8 @@ dsa_top   aclk   TT      368.3 ps  ``u_west/u_csr.axi_rdata[10]$_DFFE_PP_``
 dsa_top   aclk   FF      301.6 ps  ``u_west/u_csr.axi_rdata[10]$_DFFE_PP_``
 ========  =====  ======  ========  ===================================================
 
-The folders were packed from release-4's build of commit ``a2c5feb``
-(handoff-5), with the top from the ECO's database and views, and read back
+The folders were packed from release-5's build of commit ``9e6e8a2``
+(handoff-6), with the top from the ECO's database and views, and read back
 with ``make check-handoff``. The pins and labels of
 both levels match the GDS, 2,735 pins in the partition and 8,211 at the top.
 Each level was timed on its own, as sign-off times it, in both modes at SS,
@@ -431,10 +431,10 @@ mode's worst slacks.
 ==================================  ==============  ==============  ==================
 Timing of the packed folders        Setup, SS       Hold, FF        Run
 ==================================  ==============  ==============  ==================
-``dsa_part`` alone                  +41.5 ps        +8.3 ps         handoff-5
-``dsa_top``, partitions as views    +7.7 ps         +7.1 ps         handoff-5
-Flat, project constraints           +13.1 ps        +9.5 ps         handoff-5
-Flat, packed constraints            +7.4 ps         +7.4 ps         handoff-5
+``dsa_part`` alone                  +41.5 ps        +8.3 ps         handoff-6
+``dsa_top``, partitions as views    +7.7 ps         +7.1 ps         handoff-6
+Flat, project constraints           +13.1 ps        +9.5 ps         handoff-6
+Flat, packed constraints            +7.4 ps         +7.4 ps         handoff-6
 ==================================  ==============  ==============  ==================
 
 The two flat rows differ on port paths alone. In a flat session the
@@ -447,7 +447,7 @@ extraction, gave +1.1 ps and +9.4 ps (top-signoff-4).
 Known limits
 ============
 
-In release-4 the partition and release 1.0's top end in SIGNOFF PASS. The
+In release-5 the partition and release 1.0's top end in SIGNOFF PASS. The
 top after ECO 1, which is handed off, ends in SIGNOFF OPEN: every check of
 its whole run passes but slack, which leaves the setup miss below open.
 Every one of the project's own scripts passes on the partition and on the
@@ -461,7 +461,7 @@ south corridor 28.6% at both, against 60%.
 The following points stay open inside the block.
 
 * After the ECO the quadrant 0 result-valid input budget into ``u_part0``
-  misses setup at SS by 0.6 ps (eco1-signoff-4), where release 1.0 met it by
+  misses setup at SS by 0.6 ps (eco1-signoff-5), where release 1.0 met it by
   1.1 ps. The budget counts from the register nearest the top's mean clock
   arrival. The new straps moved that mean 0.55 ps earlier, the register
   nearest it changed to one whose late arrival is 1.1 ps later, and
@@ -473,7 +473,7 @@ The following points stay open inside the block.
   no bench case yet. The partition's own benches leave two more, in its
   release unit and map.
 * In the hierarchy clock split the top's trunk to ``u_part3/clk`` takes
-  262.6 ps, against its 250 ps share of the insertion budget (release-4). The
+  262.6 ps, against its 250 ps share of the insertion budget (release-5). The
   total insertion (515.3 ps at most, against 600 ps) and the skew (52.8 ps,
   against 100 ps) are met. The script prints the split but judges only the
   totals.
@@ -500,7 +500,7 @@ section 3. The following limits bear on the integration:
   before it at FF.
 * The kit has no antenna rules and no LVS deck, and DRC markers in rules that
   stock blocks also break were not judged (31,835 in the partition,
-  part-signoff-10, and 313,214 at the top after the ECO, eco1-signoff-4).
+  part-signoff-11, and 313,214 at the top after the ECO, eco1-signoff-5).
   The deck ran on 58 of the partition's 288 windows and 347 of the top's
   1,734. A second draw of windows of each (part-drc-seed-2, eco1-drc-seed-2)
   also passed, with 32,382 and 308,918 markers in those rules.
