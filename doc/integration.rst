@@ -324,7 +324,10 @@ L1 links
 
 L1 must return all its initial spill credits before the block sends its
 first spill header, and a returned data credit must mean that the beat is
-stored and visible to later fill requests. The block gives 96 fill-beat
+stored and visible to later fill requests. L1 gives the initial credits at
+edge E+2 or later, where E is the first edge at which ``rst_n`` is sampled
+high (Storage Allocator Interface, section Resets at the ports). A pulse
+sampled earlier is lost. The block gives 96 fill-beat
 credits after reset. Fill data must return in the order of the fill
 requests.
 

@@ -30,7 +30,8 @@ memory responses, load/store responses, L1 links) must be taken in the cycle
 they are driven.
 
 Every ready and credit output is low while the logic behind it is in reset and
-until its reset-done flop rises. Section 7 gives the times.
+until its reset-done flop rises. Every valid output is low after each edge at
+which the logic behind it is in reset. Section 7 gives the times.
 
 Partition ports
 ===============
@@ -465,8 +466,8 @@ resident.
 A two-source instruction is two requests and one result with both halves.
 With all pages resident and no bank conflict, a quadrant that sends that
 pattern every three cycles sees no stall, which gives 333 instructions per
-1,000 cycles. The bank arbiter may take one request cycle in four from it
-(section 8.9).
+1,000 cycles. The bank arbiter may take one request cycle in four for each
+background source that waits, so up to three in four (section 8.9).
 
 Result write
 ------------
@@ -526,12 +527,13 @@ Warp out of range    Release accepted and dropped, EVT_ERROR with vpage 2
 Memory beats
 ------------
 
-The memory port holds one request at a time. ``mem_req_ready`` is low from
-the edge that accepts a request until its last bank cycle, so at most one
-beat is accepted every 2 cycles. A read or a write with a full mask takes one
-bank cycle, and a write with a partial mask takes two (read, then merge and
-write). If the last bank cycle ends at edge G, ``mem_rsp_valid`` is high from
-edge G+3 for one cycle, with zero data for a write. Each bank cycle waits at
+The memory port holds one request at a time. A read or a write with a full
+mask takes one bank cycle, and a write with a partial mask takes two (read,
+then merge and write). Let G be the edge that ends the request's last bank
+cycle. ``mem_req_ready`` is low from the edge that accepts a request, and
+high again from edge G, so at most one beat is accepted every 2 cycles.
+``mem_rsp_valid`` is high from edge G+3 for one cycle, with zero data for a
+write. Each bank cycle waits at
 most 16 cycles at the arbiter (section 8.9). A read of a beat returns every
 write to that beat accepted before it on the memory port. The top sends memory beats only to pages that
 the quadrant cannot reach at that time (threadgroup and tile pages, a SPILLED
@@ -548,10 +550,13 @@ Each command and event is one transfer. The handshakes run as follows.
   half proceeds.
 * Fill. An access meets a SPILLED entry. The partition sends EVT_FILL. The
   top allocates a page, writes the 16 beats over the memory port, and sends
-  CMD_FILLED. The entry turns RESIDENT with replay pending.
+  CMD_FILLED. The entry turns RESIDENT with replay pending. Let D be the edge
+  that accepts CMD_FILLED. A read accepted at edge D or later finds the entry
+  RESIDENT, and one accepted at D-1 or earlier finds it FILLING.
 * Spill. The top sends CMD_SPILL with the victim. If the entry is RESIDENT,
   maps that page and is not refused by the release and replay rules below, the partition
-  marks it SPILLING at the third edge after the command is accepted, writes
+  marks it SPILLING at the third edge after the command is accepted, or later
+  while the event register is busy (section 8.5), writes
   out a buffered half of it at once, waits until its in-flight count is zero, makes
   it SPILLED and sends EVT_SPILL_ACK. Otherwise it sends EVT_SPILL_REFUSE. The
   top then reads the 16 beats over the memory port and frees the page after
@@ -575,7 +580,9 @@ cycle late, which only moves a decision by a cycle and is safe either way.
 
 The partition has one event register and sends at most one event every 2
 cycles. When several changes want it in one cycle, the order is a command,
-then the release, then a result lookup, then a fill started by a read. A fill
+then the release, then a result lookup, then a fill started by a read. A
+result lookup that waits for the event register asks for it only every second
+cycle, so a fill started by a read can take the register ahead of it. A fill
 started by a read is best effort. If it does not get the event register, the
 entry stays SPILLED and the read, answered RETRY, starts the fill again when
 it is replayed. At most one fill started by a read is outstanding in a
@@ -621,7 +628,9 @@ Requests for allocation and fills pass between the crossbar and the allocator
 over registered paths across the die, so an access that needs a page is
 answered RETRY for a few cycles longer than the table below implies.
 The latency and throughput measured in simulation of the RTL, with no other
-traffic, are given in the following table.
+traffic, are given in the following table. The throughput figures count from
+the edge that accepts the first access to the edge that accepts the eighth,
+both included.
 
 ==============================  ==================  ==================
 Figure                          Partitions 0 and 2  Partitions 1 and 3
@@ -678,7 +687,8 @@ L1 returns spill-beat credits in beat order. A returned credit means that the
 beat is stored at L1 and visible to every later fill request. The header beat
 takes a credit like a data beat, so a message takes 33. After the core reset
 both credit counts are zero, and L1 gives its buffer depth as credit pulses.
-Every one of these initial pulses must come before the cycle in which
+L1 gives them at edge E+2 or later (section 7), and a pulse sampled earlier
+is lost. Every one of these initial pulses must come before the cycle in which
 ``l1_spill_valid`` first carries a spill header, because the block counts a
 pulse as the return of an earlier beat whenever a sent message is still short
 of credits. At most four sent messages can be short of credits at a time.
@@ -805,14 +815,22 @@ Each reset is sampled at rising edges. Let E be the first edge at which
 
 When ``rst_n`` is first sampled low at edge S, ``ls_req_ready``,
 ``l1_fill_credit`` and the top's ``pg_evt_ready`` are low from S+1, the top's
-core reset-done falls at S+1, and the ``clk`` logic of the top is in reset at
+core reset-done and its copies of the partitions' reset-done (STATUS[0] and
+STATUS[7:4]) fall at S+1, and the ``clk`` logic of the top is in reset at
 every edge from S+2 until it is released. The AXI ready outputs are low from
 the first ``aclk`` edge after S. The quadrant ready outputs are low from
 S+3, and each partition's logic and reset-done are reset at every edge from
 S+5. Taken at the partition's own ``rst_n`` input, with P the first edge at
 which it is sampled low, the partition's ready outputs are low from P (they
 are gated by the partition's first reset stage) and its logic is in reset
-from P+2, so no transfer is accepted at P+1 or later. The minimum reset lengths and
+from P+2, so no transfer is accepted at P+1 or later.
+
+When ``aresetn`` is first sampled low at an ``aclk`` edge, the AXI valid and
+ready outputs are low, and CTRL is 1, from the second ``aclk`` edge after
+it, and counting follows CTRL as after a CTRL write executed there. As AXI
+requires, the master keeps its valid outputs low while ``aresetn`` is low.
+
+The minimum reset lengths and
 what a reset of one domain alone does are given in the specification
 (section Resets).
 
@@ -832,8 +850,12 @@ Result half and spill between the   Buffered half written at once, partner held
 halves                              until the page is resident again
 Release and clear, spill, fill or   Release waits
 write in flight
-Spill command and accesses in the   Accepted up to the edge after the command:
-same cycles                         before the spill. Later: RETRY or wait.
+Spill command and accesses in the   Accepted up to the edge after the command,
+same cycles                         later while the event register is busy:
+                                    before the spill. Later: RETRY or wait.
+Operand read and CMD_FILLED         Read accepted at the edge that accepts
+                                    CMD_FILLED or later: RESIDENT. Earlier:
+                                    FILLING
 Load/store access and spill         RETRY from the edge the page is marked
                                     spilling
 Load/store access and TG_RELEASE    Looked up before the release starts:
@@ -895,7 +917,13 @@ Spill command and quadrant accesses
 
 Let CMD_SPILL be accepted at edge C. The command looks up the entry in the
 cycle that ends at C+2, decides in the next cycle and marks the entry
-SPILLING at C+3. Requests to that entry accepted at C+1 or earlier act before
+SPILLING at C+3. A decision to refuse needs the event register. While the
+register is busy, the command looks the entry up again in every cycle and can
+still accept it. It then marks the entry SPILLING one edge after the first
+cycle in which the entry is eligible, or refuses once the register is free,
+so the mark can come later than C+3. The edges C+1 and C+2 in the rules
+below, and the edge C+1 of the replay rule, then move by as many cycles as
+the mark. Requests to that entry accepted at C+1 or earlier act before
 the spill, and a read among them returns data. Result halves accepted at C+1
 or earlier act before the spill when no earlier half holds back their lookup,
 so their data is in the spilled page. Later requests get RETRY and later

@@ -404,8 +404,10 @@ A pending release refuses spills    The release and the spill cannot both own th
 A fill request waits for the        L1 would otherwise answer from an older copy.
 credits of every earlier spill
 beat of its page
-L1 gives all its initial credits    The engine counts a credit as a return only
-before the first spill header       while a sent message is short of credits.
+L1 gives all its initial credits    The engine is in reset until then, and it
+two edges or more after ``rst_n``   counts a credit as a return only while a sent
+is sampled high, and before the     message is short of credits.
+first spill header
 A freed page can be granted from    The masks are written and their lowest free
 the third edge after the free       pages registered off the decision path, and a
                                     partition waits two cycles after each of its
