@@ -168,13 +168,14 @@ names  = ["axi_wdata[6]", "axi_wdata[7]", "axi_wdata[9]", "axi_wdata[10]", "axi_
 reason = "no writable field of any control register lies in these data bits, so their data and the strobes of bytes 2 and 3 select nothing"
 
 # ----------------------------------------------------------------------------
-# Runs beyond the design's twelve: victim refusals and dropped result halves
+# Runs beyond the design's twelve: victim refusals, dropped result halves and
+# load/store allocation in an over-subscribed pool
 # ----------------------------------------------------------------------------
 
 [[extra_bench]]
 top      = "dsa_top_tb"
 files    = ["model/dsa_top_model.sv", "tb/top/dsa_top_tb_pkg.sv", "tb/top/dsa_top_tb_l1.sv", "tb/top/dsa_top_tb.sv"]
-plusargs = ["+test=victims", "+test=dropped_halves"]
+plusargs = ["+test=victims", "+test=dropped_halves", "+test=ls_starve"]
 
 # ----------------------------------------------------------------------------
 # Coverage exclusions of the top bench

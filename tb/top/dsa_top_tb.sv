@@ -2795,6 +2795,242 @@ module dsa_top_tb;
     check_counters();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Load/store allocation in an over-subscribed pool
+  // --------------------------------------------------------------------------
+
+  // Five far spills (one under way, four for room) of 290 + 16 x 16 bank waits + 33 link beats, then a fill of 60 + 32 + 141 + 256: 3,384, with room for register spills between them
+  localparam int LS_ANSWER_CYCLES  = 6000;
+
+  // Two faults or fills, each after a spill in every partition (2 x 579 + 2 x 435), behind one load/store allocation, then a fill: 2 x 2,028 + 3,384 + 489 = 7,929
+  localparam int RESULT_GAP_CYCLES = 8000;
+
+  // A result held this long waits for a page, since a clear or a bank wait is far shorter
+  localparam int PAGE_WAIT_CYCLES  = 64;
+
+  bit starve_traffic;
+  bit starve_watch;
+  int result_stall_run [4];
+  int last_result_cycle [4];
+  int longest_result_gap [4];
+
+  // Result progress of every quadrant
+  always @(posedge clk) begin
+    if (starve_watch && !core_in_reset)
+      for (int quadrant = 0; quadrant < 4; quadrant++) begin
+        if (q_res_valid[quadrant] && q_res_ready[quadrant] === 1'b1) begin
+          last_result_cycle[quadrant] = cycle;
+          result_stall_run[quadrant]  = 0;
+        end else if (q_res_valid[quadrant]) begin
+          result_stall_run[quadrant]++;
+        end else begin
+          result_stall_run[quadrant] = 0;
+        end
+        if (cycle - last_result_cycle[quadrant] > longest_result_gap[quadrant])
+          longest_result_gap[quadrant] = cycle - last_result_cycle[quadrant];
+        if (cycle - last_result_cycle[quadrant] == RESULT_GAP_CYCLES + 1)
+          fail_once($sformatf("result gap %0d", quadrant),
+                    $sformatf("cycle %0d: quadrant %0d had no result accepted for %0d cycles",
+                              cycle, quadrant, RESULT_GAP_CYCLES));
+      end
+  end
+
+  function automatic logic [511:0] starve_pattern(int beat);
+    logic [511:0] value;
+    for (int lane = 0; lane < 16; lane++)
+      value[lane*32 +: 32] = {16'h5709, 8'(beat), 8'(lane)};
+    return value;
+  endfunction
+
+  function automatic int reads_in_flight(int quadrant);
+    int count;
+    count = read_queue[quadrant].size();
+    for (int tag = 0; tag < 32; tag++)
+      if (read_slots[quadrant][tag].busy)
+        count++;
+    return count;
+  endfunction
+
+  // Reads and result halves on warp slots 0 to 4, virtual pages 0 to 7. Reads
+  // answered RETRY stay in flight, and a new read waits while four are, so
+  // that every replay is sent within a few cycles.
+  task automatic oversubscribe_quadrant(int quadrant);
+    int warp;
+    int register_index;
+    while (starve_traffic) begin
+      wait_cycles(1);
+      if (reads_in_flight(quadrant) < 4 && random_chance(50))
+        read_register(quadrant, random_below(5), random_below(64));
+      if (result_queue[quadrant].size() == 0 && random_chance(50)) begin
+        warp           = random_below(5);
+        register_index = random_below(64);
+        if (random_chance(85)) begin
+          write_register(quadrant, warp, register_index, 0, random_mask(), random_half());
+          write_register(quadrant, warp, register_index, 1, random_mask(), random_half());
+        end else begin
+          write_register(quadrant, warp, register_index, 1'(random_word()), random_mask(), random_half());
+        end
+      end
+    end
+  endtask
+
+  task automatic vary_fill_delay();
+    while (starve_traffic) begin
+      l1.serve_delay = 9 + random_below(51);
+      wait_cycles(1);
+    end
+  endtask
+
+  // Every FREE_PAGES count at zero, read over AXI, and every quadrant's results held for a page
+  task automatic wait_pool_starved(int limit);
+    logic [31:0] free;
+    int          start;
+    bit          starved;
+    start   = cycle;
+    starved = 0;
+    while (!starved && cycle - start < limit) begin
+      wait_cycles(1);
+      starved = 1;
+      for (int quadrant = 0; quadrant < 4; quadrant++)
+        if (result_stall_run[quadrant] < PAGE_WAIT_CYCLES)
+          starved = 0;
+      for (int part = 0; part < 4 && starved; part++) begin
+        csr_read(ADDR_FREE_PAGES + 12'(4 * part), free);
+        if (free != 0)
+          starved = 0;
+      end
+    end
+    if (!starved)
+      fail($sformatf("cycle %0d: the pool was not exhausted with a fault waiting in every partition after %0d cycles",
+                     cycle, limit));
+    else
+      $display("cycle %0d: every partition out of pages, every quadrant waiting for one", cycle);
+  endtask
+
+  // One beat access, sent again after each RETRY until it is answered OK or the bound runs out
+  task automatic ls_until_ok(bit write, int vpage, logic [511:0] data, output bit answered);
+    int    start;
+    int    retries_before;
+    int    attempts;
+    string what;
+    what = "read";
+    if (write)
+      what = "write";
+    start    = cycle;
+    answered = 0;
+    attempts = 0;
+    while (!answered && cycle - start <= LS_ANSWER_CYCLES) begin
+      retries_before = ls_retries_total;
+      ls_access(write, vpage, 0, write ? 16'hFFFF : 16'h0, data, MODE_ANY);
+      attempts++;
+      do
+        wait_cycles(1);
+      while (!ls_idle() && cycle - start <= LS_ANSWER_CYCLES);
+      answered = ls_idle() && ls_retries_total == retries_before;
+    end
+    if (answered)
+      $display("ls_starve %s answered OK after %0d cycles, %0d attempts", what, cycle - start, attempts);
+    else
+      fail($sformatf("cycle %0d: load/store %s of vpage %0d answered RETRY for %0d cycles, %0d attempts, bound %0d",
+                     cycle, what, vpage, cycle - start, attempts, LS_ANSWER_CYCLES));
+  endtask
+
+  task automatic test_ls_starve();
+    bit          write_answered;
+    bit          read_answered;
+    int          start;
+    int          starved_at;
+    int          mapped;
+    logic [15:0] key;
+
+    // L1 settings, then both resets at their minimum length
+    l1.data_depth     = 66;
+    l1.request_depth  = 4;
+    l1.drain_interval = 1;
+    l1.serve_delay    = 35;
+    @(negedge clk);
+    while (!aclk_edge)
+      @(negedge clk);
+    fork
+      core_reset(16);
+      axi_reset(8);
+    join
+    wait_core_ready();
+
+    // Threadgroup page 9 resident with known data
+    for (int beat = 0; beat < 16; beat++)
+      ls_access(1, 9, beat, 16'hFFFF, starve_pattern(beat));
+    wait_ls_done();
+
+    // Forty register pages per quadrant against thirty-two
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      last_result_cycle[quadrant]  = cycle;
+      longest_result_gap[quadrant] = 0;
+      result_stall_run[quadrant]   = 0;
+    end
+    write_answered = 0;
+    read_answered  = 0;
+    starve_traffic = 1;
+    starve_watch   = 1;
+    fork
+      oversubscribe_quadrant(0);
+      oversubscribe_quadrant(1);
+      oversubscribe_quadrant(2);
+      oversubscribe_quadrant(3);
+      vary_fill_delay();
+      begin
+        wait_pool_starved(8000);
+        starved_at = cycle;
+
+        // Allocation for a write
+        ls_until_ok(1, 5, starve_pattern(15), write_answered);
+
+        // Fill of the spilled page
+        key   = tg_key(9);
+        start = cycle;
+        while (!l1.spilled_now.exists(int'(key)) && cycle - start < 10000)
+          wait_cycles(1);
+        if (!l1.spilled_now.exists(int'(key)))
+          fail($sformatf("cycle %0d: threadgroup page 9 was not spilled within 10000 cycles", cycle));
+        else
+          ls_until_ok(0, 9, '0, read_answered);
+
+        // Register progress watched for two windows after the pool ran out
+        while (cycle < starved_at + 2 * RESULT_GAP_CYCLES)
+          wait_cycles(1);
+        starve_traffic = 0;
+      end
+    join
+    starve_watch = 0;
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      $display("ls_starve quadrant %0d: longest wait for a result %0d cycles", quadrant, longest_result_gap[quadrant]);
+    $display("ls_starve: %0d spills, %0d fill requests, %0d reads, %0d read retries, %0d load/store retries",
+             l1.spill_messages, l1.fill_requests, reads_accepted, read_retries, ls_retries_total);
+
+    // An unanswered access keeps the crossbar's one allocation outstanding, so the read-back could not finish
+    if (!write_answered || !read_answered) begin
+      $display("ls_starve: end checks not run, a load/store access was never answered");
+      return;
+    end
+
+    // Data, counters and pages
+    wait_quiet(60000);
+    read_back_all();
+    check_counters();
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      mapped = 0;
+      foreach (model.vpage_mapped[page_key])
+        if (model.vpage_mapped[page_key] && page_key / 512 == quadrant)
+          mapped++;
+      if (mapped <= 32)
+        fail($sformatf("quadrant %0d mapped only %0d register pages, which fit its partition", quadrant, mapped));
+      release_vpages(quadrant, 4, 16'hFFFF);
+    end
+    wait_quiet();
+    release_everything();
+    check_counters();
+  endtask
+
   // ==========================================================================
   // Run control
   // ==========================================================================
@@ -2826,6 +3062,8 @@ module dsa_top_tb;
     axi_in_reset     = 0;
     hold_valids_in_reset = 0;
     stall_percent    = 0;
+    starve_traffic   = 0;
+    starve_watch     = 0;
     exact_axi_timing = 1;
     write_strobe     = 4'hF;
     reads_accepted    = 0;
@@ -2875,6 +3113,7 @@ module dsa_top_tb;
       "fills":          test_fills();
       "victims":        test_victims();
       "dropped_halves": test_dropped_halves();
+      "ls_starve":      test_ls_starve();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
