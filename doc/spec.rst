@@ -256,12 +256,22 @@ partition is registered, so a partition is given no page in the two cycles
 after an allocation. When no partition has more than 3 free pages, a threadgroup or
 tile allocation spills victims in the partition with the most free pages.
 
+A waiting threadgroup or tile allocation or fill takes turns with register
+faults and fills. In its turn, victims are spilled in the partition with the
+most free pages, that partition's freed pages are kept from register needs
+until it has four, and the load/store need is served ahead of every register
+need. Once it is served, register needs take the next turn, which ends when
+a partition given a register victim in it has granted a register page, or
+when no partition with a register need waiting is out of pages. Neither kind
+of need then waits for more than one turn of the other.
+
 When a partition has no page to give, the allocator proposes a victim of
 any kind, round-robin among that partition's resident pages, to the unit
 that translates it: the partition (CMD_SPILL) for a register page, the
-load/store crossbar for a threadgroup or tile page. Each partition has at
-most one proposal outstanding, and proposals are made only while the spill
-engine is idle. A refused proposal moves on to the next resident page.
+load/store crossbar for a threadgroup or tile page. Partitions that are out
+of pages with register needs waiting take victims in turn. One proposal is
+outstanding at a time, and proposals are made only while the spill engine is
+idle. A refused proposal moves on to the next resident page.
 
 Spill/fill engine
 -----------------

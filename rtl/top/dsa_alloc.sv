@@ -266,6 +266,8 @@ module dsa_alloc
   logic            take_need;
   logic            take_ls;
   logic            ls_room;
+  logic            ls_cand;
+  logic            ls_first;
 
   // A command slot is reused only after it has emptied, keeping the partition's ready off the decision
   assign cmd_free  = ~pg_cmd_valid;
@@ -295,10 +297,12 @@ module dsa_alloc
   // Every event completes at once
   assign ev_ok = ev_valid;
 
-  // Needs that can be granted now
+  // Needs that can be granted now. While the load/store need comes first,
+  // its partition's pages are kept for it, and it is taken ahead of every
+  // register need in a cycle in which it can be.
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      need_ok[q] = need_valid[q] && can_alloc[q];
+      need_ok[q] = need_valid[q] && can_alloc[q] && !(ls_first && (best_hot[q] || ls_cand));
       if (need_head[q][9]) begin
         need_ok[q] = need_ok[q] && fill_slot;
       end else begin
@@ -387,6 +391,7 @@ module dsa_alloc
 
   assign ls_need_live = ls_need_valid && !ls_need_taken && need_gone == '0;
   assign ls_free_live = ls_free_valid && !ls_free_taken && free_gone == '0;
+  assign ls_cand      = ls_need_live && ls_room && (ls_need_fill ? fill_slot : |(best_hot & cmd_free));
 
   // One action per cycle, frees first. Each take is its candidate with every higher candidate idle.
   logic filled_here;
@@ -399,8 +404,7 @@ module dsa_alloc
   assign take_filled = filled_cand && !(take_copy || ls_free_live);
   assign take_event  = ev_any && !(take_copy || ls_free_live || filled_cand);
   assign take_need   = need_any && !(take_copy || ls_free_live || filled_cand || ev_any);
-  assign take_ls     = ls_need_live && ls_room && (ls_need_fill ? fill_slot : |(best_hot & cmd_free))
-                       && !(take_copy || ls_free_live || filled_cand || ev_any || need_any);
+  assign take_ls     = ls_cand && !(take_copy || ls_free_live || filled_cand || ev_any || need_any);
 
   // --------------------------------------------------------------------------
   // Allocation and free
@@ -653,20 +657,21 @@ module dsa_alloc
 
   assign ls_starved = ls_need_live && free_count[best_part] <= 6'(REG_RESERVE);
 
+  // Starved partitions take victims in turn, above the last one served first
+  logic [3:0] want_mask;
+  logic [3:0] starved_first;
+
+  assign starved_first = ((starved & want_mask) != '0) ? (starved & want_mask) : starved;
+
   always_comb begin
     want_any  = 1'b1;
     want_part = best_part;
-    if (starved[3]) begin
-      want_part = 2'd3;
-    end
-    if (starved[2]) begin
-      want_part = 2'd2;
-    end
-    if (starved[1]) begin
-      want_part = 2'd1;
-    end
-    if (starved[0]) begin
-      want_part = 2'd0;
+    if (!(ls_first && ls_starved)) begin
+      for (int q = 3; q >= 0; q--) begin
+        if (starved_first[q]) begin
+          want_part = 2'(q);
+        end
+      end
     end
     if (starved == '0 && !ls_starved) begin
       want_any = 1'b0;
@@ -774,6 +779,49 @@ module dsa_alloc
 
   assign ev_ack    = take_event && pick_op == EVT_SPILL_ACK;
   assign ev_refuse = take_event && pick_op == EVT_SPILL_REFUSE;
+
+  // --------------------------------------------------------------------------
+  // Turns between load/store and register needs
+  // --------------------------------------------------------------------------
+
+  // A waiting load/store need comes first: victims are spilled in its
+  // partition, and that partition's freed pages are kept for it. Once it is
+  // served that way, register needs come first until the partition of one
+  // register victim proposed in their turn has been granted a page, or until
+  // no partition is starved. Neither kind can then wait on the other for
+  // more than one turn.
+  logic       reg_turn;
+  logic       reg_owed;
+  logic [1:0] owed_part;
+  logic       reg_done;
+
+  assign reg_done = reg_owed ? (take_need && need_pick == owed_part) : (starved == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ls_first  <= 1'b0;
+      reg_turn  <= 1'b0;
+      reg_owed  <= 1'b0;
+      owed_part <= '0;
+      want_mask <= '0;
+    end else begin
+      ls_first <= ls_need_live && !take_ls && !reg_turn;
+      if (take_ls && ls_first) begin
+        reg_turn <= 1'b1;
+      end else if (reg_turn && reg_done) begin
+        reg_turn <= 1'b0;
+      end
+      if (reg_turn && scan_propose) begin
+        reg_owed  <= 1'b1;
+        owed_part <= scan_part;
+      end else if (reg_done || ev_refuse || vic_refuse) begin
+        reg_owed <= 1'b0;
+      end
+      if (scan_propose) begin
+        want_mask <= 4'b1110 << scan_part;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
