@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] rails.tcl]
 source [file join [file dirname [info script]] macro_straps.tcl]
 source [file join [file dirname [info script]] mesh.tcl]
+source [file join [file dirname [info script]] straps.tcl]
 source [file join [file dirname [info script]] rules.tcl]
 source [file join [file dirname [info script]] budgets.tcl]
 
