@@ -22,7 +22,6 @@ include tools/check_sim.mk
 include checks/sim.mk
 include checks/layout.mk
 include checks/timing.mk
-include eco/m7_straps/eco.mk
 include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
@@ -36,10 +35,8 @@ help:
 	@echo "                equivalence, early sign-off)"
 	@echo "make model      protocol model checking"
 	@echo "make sim        every bench run of both levels in the four-state simulator"
-	@echo "make signoff    every level and the top's ECO from a clean checkout to GDS, then the sign-off command"
-	@echo "                and the own checks"
-	@echo "make own-checks the project's own sign-off scripts on the partition and the top's ECO"
-	@echo "make top-eco1   the top's ECO 1 (M7 supply straps) on the routed top, and check-eco against its start"
+	@echo "make signoff    both levels from a clean checkout to GDS, then the sign-off command and the own checks"
+	@echo "make own-checks the project's own sign-off scripts on the partition and the top"
 	@echo "make handoff    both levels built and packed into $(BUILD)/handoff, with a manifest each"
 
 # The two benches and the layout checks are independent and run side by side
@@ -80,42 +77,30 @@ early: part-place
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 
-# Every level is built to GDS and its hand-off views: the partition, the top
-# of release 1.0, and the top's ECO, which starts from that database. The
-# sign-off command then runs on each configuration, one at a time, and the
-# project's own scripts run on the partition and on the ECO's top, which is
-# the top that is handed off. Each step runs even when an earlier one
-# failed, and the target fails if any did.
+# Both levels are built to GDS and their hand-off views, and the sign-off
+# command then runs on each, one at a time, followed by the project's own
+# scripts. Each step runs even when an earlier one failed, and the target
+# fails if any did.
 OWN_CHECKS := check-scan check-reset check-utilization check-slvt check-corridors \
-              check-ir-sum check-rules check-flat-timing check-hierarchy-clock check-eco
+              check-ir-sum check-rules check-flat-timing check-hierarchy-clock
 
-OWN_CHECK_TOP = CHECK_TOP_DB=$(ECO1_BUILD)/dsa_top.odb \
-                CHECK_TOP_NETLIST=$(ECO1_BUILD)/dsa_top.v \
-                CHECK_TOP_SIGNOFF=$(BUILD)/signoff/dsa_top_eco1/report.json \
-                CHECK_TOP_NAME=dsa_top_eco1 \
-                TIMING_TOP_NETLIST=$(ECO1_BUILD)/dsa_top.v \
-                TIMING_TOP_SPEF_DIR=$(BUILD)/signoff/dsa_top_eco1/parasitics
-
-# The ECO's run also reads its start layout for the frozen check, and with
-# every core it ran out of the machine's 48 GB, so its checks run on four.
-# The top's own run was killed out of memory the same way in release-5.
-ECO1_SIGNOFF_JOBS ?= 4
+# With every core, the top's run ran out of the machine's 48 GB in
+# release-5, so it runs on four.
 TOP_SIGNOFF_JOBS ?= 4
 
 signoff: part-views
-	$(MAKE) --no-print-directory top-final top-eco1 top-eco1-views
+	$(MAKE) --no-print-directory top-final top-views
 	failed=; \
 	$(SIGNOFF) run signoff/dsa_part.toml || failed="$$failed dsa_part"; \
 	$(SIGNOFF) run signoff/dsa_top.toml -j $(TOP_SIGNOFF_JOBS) || failed="$$failed dsa_top"; \
-	$(SIGNOFF) run signoff/dsa_top_eco1.toml -j $(ECO1_SIGNOFF_JOBS) || failed="$$failed dsa_top_eco1"; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check $(OWN_CHECK_TOP) || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 own-checks:
 	failed=; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check $(OWN_CHECK_TOP) || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -10,11 +10,10 @@ HANDOFF_KIT      := $(FLOW_HOME)/platforms/asap7
 HANDOFF_THREADS  ?= 4
 PYTHON_EXE       ?= python3
 
-# The top is packed from its ECO, a metal-only change of the same netlist,
-# and can be packed from another database and views folder. Its GDS and
-# netlist are taken from the database's folder.
-HANDOFF_TOP_DB           ?= $(HANDOFF_SOURCE)/dsa_top_eco1/dsa_top.odb
-HANDOFF_TOP_VIEWS        ?= $(HANDOFF_SOURCE)/dsa_top_eco1/views
+# The top can be packed from another database and views folder. Its GDS
+# and netlist are taken from the database's folder.
+HANDOFF_TOP_DB           ?= $(HANDOFF_SOURCE)/dsa_top/final/dsa_top.odb
+HANDOFF_TOP_VIEWS        ?= $(HANDOFF_SOURCE)/dsa_top/views
 HANDOFF_TOP_COMMIT       ?= $(HANDOFF_COMMIT)
 HANDOFF_TOP_VIEWS_COMMIT ?= $(HANDOFF_TOP_COMMIT)
 
@@ -30,10 +29,10 @@ SDC_PROCEDURES   ?= /opt/signoff/sdc.tcl
 # Build and pack
 # ----------------------------------------------------------------------------
 
-# The top and its ECO are built after the partition's views, as for
-# sign-off, so that all come from this checkout's commit.
+# The top is built after the partition's views, as for sign-off, so that
+# both come from this checkout's commit.
 handoff: part-views
-	$(MAKE) --no-print-directory top-final top-eco1 top-eco1-views
+	$(MAKE) --no-print-directory top-final top-views
 	$(MAKE) --no-print-directory handoff-pack
 
 # $(call handoff_arrivals,LEVEL,MODE,CORNER,DATABASE,SPEF,LIBRARIES) lists

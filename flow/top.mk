@@ -33,7 +33,7 @@ TOP_SYNTH_DONT_USE  := $(TOP_LAYOUT_DONT_USE) SDF*
 TOP_FLOORPLAN_FILES := flow/top/config.mk tools/top.mk flow/part/scan.tcl \
                        $(addprefix flow/top/,floorplan.tcl fences.tcl pins.tcl pdn.tcl pdn_post.tcl tracks.tcl rules.tcl image.tcl)
 TOP_PLACE_FILES     := $(addprefix flow/top/,place.tcl stitch.tcl report.tcl repair.tcl congestion.tcl) tools/top_repair.tcl
-TOP_ROUTE_FILES     := $(addprefix flow/top/,clock.tcl post_cts.tcl budgets.tcl rails.tcl macro_straps.tcl mesh.tcl route.tcl trunks.tcl) tools/top_route.tcl
+TOP_ROUTE_FILES     := $(addprefix flow/top/,clock.tcl post_cts.tcl budgets.tcl rails.tcl macro_straps.tcl mesh.tcl straps.tcl route.tcl trunks.tcl) tools/top_route.tcl
 TOP_FINAL_FILES     := $(addprefix flow/top/,trunks.tcl detail_route.tcl eco.tcl) tools/top_detail_route.tcl tools/top_eco.tcl \
                        tools/top_trunk_route.tcl
 
@@ -193,7 +193,8 @@ top-views: $(TOP_VIEWS)/dsa_top_SS.lib
 # Written by the rule of top-final, ahead of the DEF
 $(TOP_FINAL)/dsa_top.odb: | $(TOP_FINAL)/dsa_top.def ; @true
 
-$(TOP_VIEWS)/dsa_top_SS.lib: $(TOP_VIEWS_DB) flow/top/views.tcl constraints/dsa_top.sdc constraints/dsa_top_func.sdc
+$(TOP_VIEWS)/dsa_top_SS.lib: $(TOP_VIEWS_DB) flow/top/views.tcl constraints/dsa_top.sdc constraints/dsa_top_func.sdc \
+                             flow/handoff/open_abstract.py $(PART_FINAL_DIR)/dsa_part.def
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' constraints/dsa_top.sdc > $(@D)/dsa_top.sdc
 	cp constraints/dsa_top_func.sdc $(@D)/dsa_top_func.sdc
@@ -204,3 +205,25 @@ $(TOP_VIEWS)/dsa_top_SS.lib: $(TOP_VIEWS_DB) flow/top/views.tcl constraints/dsa_
 	  EXTRACTION_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  $(LAYOUT_SHELL) flow/top/views.tcl > $(@D)/views_$$corner.log 2>&1 || { tail -n 20 $(@D)/views_$$corner.log; exit 1; }; \
 	done
+	$(PYTHON_EXE) flow/handoff/open_abstract.py --lef $(@D)/dsa_top.lef --output $(@D)/dsa_top.lef \
+	  --gds $(TOP_FINAL)/dsa_top.gds --top-def $(TOP_FINAL)/dsa_top.def --part-def $(PART_FINAL_DIR)/dsa_part.def \
+	  --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+# ----------------------------------------------------------------------------
+# Pictures for the documents
+# ----------------------------------------------------------------------------
+
+# The README's picture of the routed top, scaled to 960 pixels wide, and
+# plan pictures of both levels for the integration notes
+PLAN_IMAGE      = QT_QPA_PLATFORM=offscreen openroad -no_init -exit doc/images/plan.tcl
+PART_IMAGE_LEFS = $(PART_TECH_LEF) \
+                  $(foreach vt,R L SL,$(PART_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(PART_KIT)/lef/fakeram_256x128.lef
+
+.PHONY: doc-image
+doc-image: $(TOP_FINAL)/dsa_top.def $(PART_FINAL_DIR)/dsa_part.def
+	convert $(TOP_BUILD)/final.png -resize 960x doc/images/layout.png
+	LEFS="$(TOP_LEFS)" DEF=$(abspath $(TOP_FINAL))/dsa_top.def IMAGE=$(abspath $(TOP_BUILD))/plan.png $(PLAN_IMAGE)
+	convert $(TOP_BUILD)/plan.png -resize 640x doc/images/top.png
+	LEFS="$(PART_IMAGE_LEFS)" DEF=$(abspath $(PART_FINAL_DIR))/dsa_part.def IMAGE=$(abspath $(PART_DIR))/plan.png $(PLAN_IMAGE)
+	convert $(PART_DIR)/plan.png -resize 400x doc/images/part.png
