@@ -78,6 +78,15 @@ foreach {launch capture} {aclk clk clk aclk} {
     $corner $mode $launch $capture [llength $ends] [figure $least]]
   report_checks -path_delay min -from [get_clocks $launch] -to [get_clocks $capture] \
     -group_path_count 100000 -endpoint_path_count 1 -format end > $prefix.hold_${launch}_to_${capture}.rpt
+
+  # Setup of the same paths, which a skew between the clocks takes from in
+  # the other direction. The overall setup WNS above already judges it.
+  set setup_ends [find_timing_paths -path_delay max -from [get_clocks $launch] -to [get_clocks $capture] \
+                    -group_path_count 100000 -endpoint_path_count 1]
+  set setup_slacks [lmap end $setup_ends { get_property $end slack }]
+  set setup_least [expr {[llength $setup_slacks] ? [tcl::mathfunc::min {*}$setup_slacks] : {}}]
+  puts [format "flat %s %-5s setup %4s to %-4s %5d endpoints, worst %s ps" \
+    $corner $mode $launch $capture [llength $setup_ends] [figure $setup_least]]
 }
 
 report_checks -path_delay max -group_path_count 20 -format end > $prefix.worst.rpt
