@@ -259,17 +259,20 @@ tile allocation spills victims in the partition with the most free pages.
 A waiting threadgroup or tile allocation or fill takes turns with register
 faults and fills. In its turn, victims are spilled in the partition with the
 most free pages, that partition's freed pages are kept from register needs
-until it has four, and the load/store need is served ahead of every register
-need. Once it is served, register needs take the next turn, which ends when
-a partition given a register victim in it has granted a register page, or
-when no partition with a register need waiting is out of pages. Neither kind
-of need then waits for more than one turn of the other.
+while the load/store need waits, and the load/store need is served ahead of
+every register need. Once it is served, register needs take the next turn,
+which lasts until every partition that is out of pages with a register need
+waiting has been granted a register page in it. A load/store need therefore
+waits for at most one register turn, and a starved partition is granted a
+register page in the register turn under way or, after one load/store turn,
+in the next.
 
 When a partition has no page to give, the allocator proposes a victim of
 any kind, round-robin among that partition's resident pages, to the unit
 that translates it: the partition (CMD_SPILL) for a register page, the
 load/store crossbar for a threadgroup or tile page. Partitions that are out
-of pages with register needs waiting take victims in turn. One proposal is
+of pages with register needs waiting take victims round-robin, and the
+order moves only on victims proposed for them. One proposal is
 outstanding at a time, and proposals are made only while the spill engine is
 idle. A refused proposal moves on to the next resident page.
 

@@ -52,7 +52,7 @@ package dsa_top_model_pkg;
   localparam logic [11:0] ADDR_ERR_INFO   = 12'h064;
   localparam logic [31:0] ID_VALUE        = 32'h0D5A_0100;
 
-  localparam int WRITE_LOG_CYCLES = 4096;
+  localparam int WRITE_LOG_CYCLES = 65536;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;

@@ -169,13 +169,13 @@ reason = "no writable field of any control register lies in these data bits, so 
 
 # ----------------------------------------------------------------------------
 # Runs beyond the design's twelve: victim refusals, dropped result halves and
-# load/store allocation in an over-subscribed pool
+# load/store allocations in an over-subscribed pool
 # ----------------------------------------------------------------------------
 
 [[extra_bench]]
 top      = "dsa_top_tb"
 files    = ["model/dsa_top_model.sv", "tb/top/dsa_top_tb_pkg.sv", "tb/top/dsa_top_tb_l1.sv", "tb/top/dsa_top_tb.sv"]
-plusargs = ["+test=victims", "+test=dropped_halves", "+test=ls_starve"]
+plusargs = ["+test=victims", "+test=dropped_halves", "+test=ls_starve", "+test=ls_stream"]
 
 # ----------------------------------------------------------------------------
 # Coverage exclusions of the top bench

@@ -657,16 +657,21 @@ module dsa_alloc
 
   assign ls_starved = ls_need_live && free_count[best_part] <= 6'(REG_RESERVE);
 
-  // Starved partitions take victims in turn, above the last one served first
+  // Starved partitions take victims in turn, above the last one served first.
+  // The turn moves only on victims proposed for a starved partition, so that
+  // victims for the load/store need leave it where it was.
   logic [3:0] want_mask;
   logic [3:0] starved_first;
+  logic       want_ls;
+  logic       scan_ls;
 
   assign starved_first = ((starved & want_mask) != '0) ? (starved & want_mask) : starved;
+  assign want_ls       = (ls_first && ls_starved) || starved == '0;
 
   always_comb begin
     want_any  = 1'b1;
     want_part = best_part;
-    if (!(ls_first && ls_starved)) begin
+    if (!want_ls) begin
       for (int q = 3; q >= 0; q--) begin
         if (starved_first[q]) begin
           want_part = 2'(q);
@@ -681,10 +686,12 @@ module dsa_alloc
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_want <= 1'b0;
+      scan_ls   <= 1'b0;
       scan_part <= '0;
       scan_hot  <= 4'b0001;
     end else begin
       scan_want <= want_any;
+      scan_ls   <= want_ls;
       scan_part <= want_part;
       scan_hot  <= 4'd1 << want_part;
     end
@@ -786,38 +793,34 @@ module dsa_alloc
 
   // A waiting load/store need comes first: victims are spilled in its
   // partition, and that partition's freed pages are kept for it. Once it is
-  // served that way, register needs come first until the partition of one
-  // register victim proposed in their turn has been granted a page, or until
-  // no partition is starved. Neither kind can then wait on the other for
-  // more than one turn.
+  // served that way, register needs come first until every partition that
+  // is starved has been granted a register page in their turn.
   logic       reg_turn;
-  logic       reg_owed;
-  logic [1:0] owed_part;
+  logic [3:0] reg_left;
   logic       reg_done;
 
-  assign reg_done = reg_owed ? (take_need && need_pick == owed_part) : (starved == '0);
+  assign reg_done = (reg_left & starved) == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ls_first  <= 1'b0;
       reg_turn  <= 1'b0;
-      reg_owed  <= 1'b0;
-      owed_part <= '0;
+      reg_left  <= '0;
       want_mask <= '0;
     end else begin
       ls_first <= ls_need_live && !take_ls && !reg_turn;
       if (take_ls && ls_first) begin
         reg_turn <= 1'b1;
-      end else if (reg_turn && reg_done) begin
-        reg_turn <= 1'b0;
+        reg_left <= '1;
+      end else begin
+        if (reg_turn && reg_done) begin
+          reg_turn <= 1'b0;
+        end
+        if (take_need) begin
+          reg_left[need_pick] <= 1'b0;
+        end
       end
-      if (reg_turn && scan_propose) begin
-        reg_owed  <= 1'b1;
-        owed_part <= scan_part;
-      end else if (reg_done || ev_refuse || vic_refuse) begin
-        reg_owed <= 1'b0;
-      end
-      if (scan_propose) begin
+      if (scan_propose && !scan_ls) begin
         want_mask <= 4'b1110 << scan_part;
       end
     end

@@ -2805,11 +2805,20 @@ module dsa_top_tb;
   // Two faults or fills, each after a spill in every partition (2 x 579 + 2 x 435), behind one load/store allocation, then a fill: 2 x 2,028 + 3,384 + 489 = 7,929
   localparam int RESULT_GAP_CYCLES = 8000;
 
+  // Under a stream of load/store allocations a quadrant's result can need two grants, and each can wait
+  // for one load/store turn of five spills and one register turn of four: 2 x 9 x 579 = 10,422
+  localparam int STREAM_GAP_CYCLES = 11000;
+
+  // Load/store allocations of the stream, to threadgroup pages 16 to 27
+  localparam int STREAM_PAGES      = 12;
+
   // A result held this long waits for a page, since a clear or a bank wait is far shorter
   localparam int PAGE_WAIT_CYCLES  = 64;
 
   bit starve_traffic;
   bit starve_watch;
+  int result_gap_limit = RESULT_GAP_CYCLES;
+  int starve_reads     = 4;
   int result_stall_run [4];
   int last_result_cycle [4];
   int longest_result_gap [4];
@@ -2828,10 +2837,10 @@ module dsa_top_tb;
         end
         if (cycle - last_result_cycle[quadrant] > longest_result_gap[quadrant])
           longest_result_gap[quadrant] = cycle - last_result_cycle[quadrant];
-        if (cycle - last_result_cycle[quadrant] == RESULT_GAP_CYCLES + 1)
+        if (cycle - last_result_cycle[quadrant] == result_gap_limit + 1)
           fail_once($sformatf("result gap %0d", quadrant),
                     $sformatf("cycle %0d: quadrant %0d had no result accepted for %0d cycles",
-                              cycle, quadrant, RESULT_GAP_CYCLES));
+                              cycle, quadrant, result_gap_limit));
       end
   end
 
@@ -2852,14 +2861,14 @@ module dsa_top_tb;
   endfunction
 
   // Reads and result halves on warp slots 0 to 4, virtual pages 0 to 7. Reads
-  // answered RETRY stay in flight, and a new read waits while four are, so
-  // that every replay is sent within a few cycles.
+  // answered RETRY stay in flight, and a new read waits while starve_reads
+  // are, so that every replay is sent within a few cycles.
   task automatic oversubscribe_quadrant(int quadrant);
     int warp;
     int register_index;
     while (starve_traffic) begin
       wait_cycles(1);
-      if (reads_in_flight(quadrant) < 4 && random_chance(50))
+      if (reads_in_flight(quadrant) < starve_reads && random_chance(50))
         read_register(quadrant, random_below(5), random_below(64));
       if (result_queue[quadrant].size() == 0 && random_chance(50)) begin
         warp           = random_below(5);
@@ -3031,6 +3040,88 @@ module dsa_top_tb;
     check_counters();
   endtask
 
+  // Load/store allocations one after another while every partition is out of pages. One read is
+  // in flight per quadrant by default, since reads of different spilled pages of one partition
+  // compete for its one fill started by a read (+reads=4 shows it).
+  task automatic test_ls_stream();
+    bit answered;
+    bit all_answered;
+    int starved_at;
+    int mapped;
+
+    starve_reads = 1;
+    void'($value$plusargs("reads=%d", starve_reads));
+
+    l1.data_depth     = 66;
+    l1.request_depth  = 4;
+    l1.drain_interval = 1;
+    l1.serve_delay    = 35;
+    @(negedge clk);
+    while (!aclk_edge)
+      @(negedge clk);
+    fork
+      core_reset(16);
+      axi_reset(8);
+    join
+    wait_core_ready();
+
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      last_result_cycle[quadrant]  = cycle;
+      longest_result_gap[quadrant] = 0;
+      result_stall_run[quadrant]   = 0;
+    end
+    result_gap_limit = STREAM_GAP_CYCLES;
+    all_answered     = 1;
+    starve_traffic   = 1;
+    starve_watch     = 1;
+    fork
+      oversubscribe_quadrant(0);
+      oversubscribe_quadrant(1);
+      oversubscribe_quadrant(2);
+      oversubscribe_quadrant(3);
+      vary_fill_delay();
+      begin
+        wait_pool_starved(8000);
+        starved_at = cycle;
+
+        // Each write allocates, and the next follows at once
+        for (int page = 0; page < STREAM_PAGES && all_answered; page++) begin
+          ls_until_ok(1, 16 + page, starve_pattern(page), answered);
+          all_answered = all_answered && answered;
+        end
+        $display("ls_stream: %0d allocations in %0d cycles", STREAM_PAGES, cycle - starved_at);
+        starve_traffic = 0;
+      end
+    join
+    starve_watch     = 0;
+    result_gap_limit = RESULT_GAP_CYCLES;
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      $display("ls_stream quadrant %0d: longest wait for a result %0d cycles", quadrant, longest_result_gap[quadrant]);
+    $display("ls_stream: %0d spills, %0d fill requests, %0d reads, %0d read retries, %0d load/store retries",
+             l1.spill_messages, l1.fill_requests, reads_accepted, read_retries, ls_retries_total);
+    if (!all_answered) begin
+      $display("ls_stream: end checks not run, a load/store access was never answered");
+      return;
+    end
+
+    // Data, counters and pages
+    wait_quiet(60000);
+    read_back_all();
+    check_counters();
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      mapped = 0;
+      foreach (model.vpage_mapped[page_key])
+        if (model.vpage_mapped[page_key] && page_key / 512 == quadrant)
+          mapped++;
+      if (mapped <= 32)
+        fail($sformatf("quadrant %0d mapped only %0d register pages, which fit its partition", quadrant, mapped));
+      release_vpages(quadrant, 4, 16'hFFFF);
+    end
+    wait_quiet();
+    release_everything();
+    check_counters();
+  endtask
+
   // ==========================================================================
   // Run control
   // ==========================================================================
@@ -3114,6 +3205,7 @@ module dsa_top_tb;
       "victims":        test_victims();
       "dropped_halves": test_dropped_halves();
       "ls_starve":      test_ls_starve();
+      "ls_stream":      test_ls_stream();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
