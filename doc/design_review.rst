@@ -401,3 +401,66 @@ the following table.
      - Low
      - The specification is corrected.
      - doc: specification, resets
+
+
+Sixth review
+============
+
+The page allocator was changed after RTL freeze so that a waiting
+threadgroup or tile allocation or fill and the register faults and fills
+take turns for victims and freed pages (run top-route-12). The change was
+reviewed on the same terms by reading the allocator and the specification
+and by simulating cases with the top bench and with probes of the
+allocator: deadlock and livelock of each kind of need, starvation of one
+kind by the other and of one partition by the others, double grants, the
+three-page register reserve, command fields against the action taken, and
+a core reset at three points of a turn. No page was granted twice, the
+reserve held, and the turn state cleared after refusals and resets. The
+faults found are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - T18
+     - Every victim proposed for the load/store need moved the round-robin
+       of starved partitions, so each register turn went to the same
+       starved partition. Under a stream of load/store writes with all
+       four quadrants over-subscribing, partitions 2 and 3 got no victim
+       for about 89,000 cycles.
+     - High
+     - The order moves only on victims proposed for a starved partition,
+       and a register turn lasts until every starved partition has been
+       granted a page in it.
+     - bench: ``ls_stream``
+   * - T19
+     - A read of a spilled page was retried more than 2,000 times in
+       ``ls_starve`` on seeds 11, 18, 21 and 22 of 7 to 22 (seeds 17 and
+       22 of 1 to 22 after the fix of T18). Reads of
+       different spilled pages of one partition compete for its one fill
+       started by a read, and the read that replays first after it is freed
+       starts the next.
+     - Medium
+     - None in this change: the fill started by a read is best effort in
+       the interface, and a fair choice would change the partition. Listed
+       as open.
+     - bench: ``ls_stream +reads=4`` (fails), ``signoff/pending``
+   * - T20
+     - The reference model kept 4,096 cycles of writes, and results that
+       waited longer in the half-buffer were reported as spilled data that
+       differs from the model.
+     - Low
+     - The model keeps 65,536 cycles.
+     - bench: ``ls_stream``
+   * - T21
+     - The specification said that a register turn ends at the first grant
+       in the partition of its victim, and that neither kind of need waits
+       for more than one turn of the other, which the first fault broke.
+     - Low
+     - The specification gives the turns as they now are.
+     - doc: specification, page allocator

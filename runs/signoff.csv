@@ -13,28 +13,15 @@ dsa_part,synth_cells,33922
 dsa_part,timed_endpoints,38706
 dsa_part,wire_length_um,689174
 dsa_top,bench_instr_per_kcycle,333
-dsa_top,cell_area_um2,8633.62
+dsa_top,cell_area_um2,8609.58
 dsa_top,core_area_um2,169683
 dsa_top,die_area_um2,170056
 dsa_top,excepted_endpoints,36
 dsa_top,exceptions,4
-dsa_top,hold_slack_ns,0.009417
+dsa_top,hold_slack_ns,0.006304
 dsa_top,period_ns,1
-dsa_top,power_mw,290.573
-dsa_top,setup_slack_ns,0.001055
-dsa_top,synth_cells,35731
-dsa_top,timed_endpoints,67002
-dsa_top,wire_length_um,1.048e+06
-dsa_top_eco1,bench_instr_per_kcycle,333
-dsa_top_eco1,cell_area_um2,8633.62
-dsa_top_eco1,core_area_um2,169683
-dsa_top_eco1,die_area_um2,170056
-dsa_top_eco1,excepted_endpoints,36
-dsa_top_eco1,exceptions,4
-dsa_top_eco1,hold_slack_ns,0.009417
-dsa_top_eco1,period_ns,1
-dsa_top_eco1,power_mw,290.574
-dsa_top_eco1,setup_slack_ns,-0.000601
-dsa_top_eco1,synth_cells,35731
-dsa_top_eco1,timed_endpoints,67002
-dsa_top_eco1,wire_length_um,1.048e+06
+dsa_top,power_mw,290.531
+dsa_top,setup_slack_ns,0.013972
+dsa_top,synth_cells,35671
+dsa_top,timed_endpoints,67046
+dsa_top,wire_length_um,1.04798e+06

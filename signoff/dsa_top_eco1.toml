@@ -3,6 +3,10 @@
 # Sign-off configuration of the top's M7 strap ECO
 # ----------------------------------------------------------------------------
 
+# The top's flow draws its M7 straps between the reserved tracks itself, so
+# ECO 1 is no longer built. This configuration runs at commit 8289423, where
+# make builds the ECO's layout (make top-eco1).
+
 include = "signoff/dsa_top_setup.toml"
 
 [files]
