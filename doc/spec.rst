@@ -790,17 +790,16 @@ the grid's cut pitch of 0.078 um, where a 0.544 um strap held seven.
 
 The mesh keeps its 10.8 um pitch for each rail, so that every strap keeps
 its crossings with the M8 straps above and with the M6 straps and
-partition pins below, and no other layer moves. Each group of straps
-replaces one 0.544 um strap of release 1.0 and takes every gap inside that
-strap's footprint, widened by one reserved pitch on each side, except
-where a signal wire runs. The four straps that ran down each partition's
-middle form one group of eight gaps, which take VDD and VSS in turn, so
-that each rail has a strap within 0.19 um of the partition's middle. The
-drop analysis takes a partition's current into the middle of each supply
-pin, and the current then runs along the 0.16 um M6 pin to the nearest
-strap of its rail. Beside each clock wire that a 1.0 strap ran within
-0.2 um of, the group also takes the gap nearest that distance, because
-that coupling is part of the clock's delay.
+partition pins below. The grid generator draws 0.544 um straps, and the
+flow replaces them after placement and before global route. Each group of
+straps takes every gap inside the footprint of one generated strap,
+widened by one reserved pitch on each side, and carries that strap's vias.
+A gap where no via would land on a shape below or above stays empty. The
+four straps that run down each partition's middle form one group of eight
+gaps, which take VDD and VSS in turn, so that each rail has a strap within
+0.19 um of the partition's middle. The drop analysis takes a partition's
+current into the middle of each supply pin, and the current then runs
+along the 0.16 um M6 pin to the nearest strap of its rail.
 
 The number of gaps was set by the top's share of the drop. The following
 table gives the drop of each layout tried, from the sign-off command's
@@ -814,17 +813,20 @@ Release 1.0, 0.544 um, top-signoff-4        110     12,262  1.76%   1.55%   Midd
 One per gap in each footprint, eco1-ir-1    133     15,034  2.34%   2.13%   Middle of ``u_part0``'s pins
 Middle groups of eight, eco1-ir-2           149     17,902  1.97%   1.87%   Translation macro, west strip
 Widened one pitch, eco1-signoff-2           658     40,349  1.65%   1.49%   Middle of ``u_part2``'s pins
+Widened, before routing, top-signoff-11     336     40,276  1.65%   1.57%   Middle of ``u_part2``'s pins
 ==========================================  ======  ======  ======  ======  ==================================
 
-In the first layout the nearest VDD strap lay 0.45 um and 1.15 um from the
-middle of ``u_part0``'s pins, along which 3.1 mA flows. The middle groups
-cure that. In the second, the translation macro in the west strip is fed
+The three middle layouts were drawn on release 1.0's routed top, where a
+strap beside a signal wire was cut, so a strap count there counts pieces.
+In the first the nearest VDD strap lay 0.45 um and 1.15 um from the middle
+of ``u_part0``'s pins, along which 3.1 mA flows. The middle groups cure
+that. In the second, the translation macro in the west strip is fed
 through V6 crossings of two cut columns in place of seven. Widening each
-group restores the cuts at a crossing to about the old count, and the
-final layout drops 0.11 points less on VDD and 0.06 less on VSS than
-release 1.0, since the middle groups bring a strap of each rail nearer the
-partitions' middles than before. Summed with the partition's 0.55% and
-0.48%, the drop is 2.20% on VDD and 1.97% on VSS, against 3% per rail.
+group restores the cuts at a crossing to about the old count. The flow now
+draws the widened groups before routing, and its layout drops 1.65% on VDD
+and 1.57% on VSS, the worst VSS point at the translation macro. Summed with
+the partition's 0.55% and 0.48%, the drop is 2.20% on VDD and 2.05% on
+VSS, against 3% per rail.
 
 A minimum-width wire on a reserved track beside a strap is 0.064 um from
 it. That meets the rule deck's M7 spacing of 0.032 um, but the router's
