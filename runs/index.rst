@@ -78,6 +78,17 @@ eco1-signoff-5   dsa_top     sign-off open     -0.6      -0.6 ps      +9.4      
 top-signoff-9    dsa_top     sign-off pass     +1.1      0            +9.4      --             0      44.9% west     60,389
 handoff-6        both        hand-off          +7.4      0            +7.4      --             --     --             --
 top-flat-10      dsa_top     flat timing       +16.6     0            +9.1      --             --     44.9% west     60,389
+top-route-12     dsa_top     final             +24.0     0            +7.0      3,670 tracks   0      43.7% west     60,221
+top-check-12     dsa_top     slack check       +24.0     0            +7.0      --             --     43.7% west     60,221
+top-signoff-10   dsa_top     sign-off, levels  +24.0     0            +7.0      --             0      43.7% west     60,221
+part-signoff-12  dsa_part    sign-off pass     +60.0     0            +8.5      --             0      43.9%          42,951
+top-power-10     dsa_top     power, IR only    --        --           --        --             --     43.7% west     60,221
+top-route-13     dsa_top     final             +14.0     0            +6.3      3,340 tracks   0      43.7% west     60,645
+top-check-13     dsa_top     slack check       +14.0     0            +6.3      --             --     43.7% west     60,645
+top-record-13    dsa_top     sign-off record   +14.0     0            +6.3      --             --     43.7% west     60,645
+part-signoff-13  dsa_part    sign-off pass     +60.0     0            +8.5      --             0      43.9%          42,951
+top-signoff-11   dsa_top     sign-off pass     +14.0     0            +6.3      --             0      43.7% west     60,645
+handoff-7        both        hand-off          +18.2     0            +7.3      --             --     --             --
 ===============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
@@ -116,3 +127,6 @@ Records
    release-4
    route-over-1
    release-5
+   top-route-12
+   top-route-13
+   release-6

@@ -3,9 +3,9 @@
 .. The top laid out again after the allocator's turns
 .. ----------------------------------------------------------------------------
 
-=================================================
+==================================================
 The top laid out again after the allocator's turns
-=================================================
+==================================================
 
 .. sectnum::
 
@@ -111,6 +111,8 @@ What followed
 
 The sign-off command's whole run on this layout (top-signoff-10) passed
 every check but levels, which failed because the partition had no run of
-its own in that build yet. The design review of the turns then found a
+its own in that build yet, so its power counted no partition (25.4 mW).
+After the partition's own run (part-signoff-12), a run of the power, drop
+and levels checks alone (top-power-10) counted each partition's 66.4 mW. The design review of the turns then found a
 fault in them (design review, sixth review), and the top was laid out
 again (runs/top-route-13.rst).

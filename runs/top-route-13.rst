@@ -86,4 +86,8 @@ Reserved M7 tracks under supply    0 of 1,563    0 of 1,563
 The worst setup path is again the quadrant 0 result-valid input budget
 (``q0_res_valid`` to ``u_part0/q_res_valid``, +14.0 ps at SS). The worst
 hold path at FF is a memory beat register of the east column, +6.3 ps.
-The rule report is clean at both levels.
+The rule report is clean at both levels. The top's figures in
+``runs/signoff.csv`` were recorded from this layout by the sign-off
+command's bench, size, placement, routing, power, drop, parasitics, slack,
+exceptions, constrained and levels checks (top-record-13), with the
+partition's own run of the same build.
