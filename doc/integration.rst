@@ -11,13 +11,10 @@ Integration Notes
 
 The block is handed to the core as one hard macro, the top ``dsa_top``
 (500.40 um by 339.84 um), which holds four placed copies of the hardened
-partition ``dsa_part``. The top handed off is release 1.0's routed top
-(top-route-11) after ECO 1, a metal-only change that moves its M7 supply
-straps off the reserved tracks. The figures below come from the whole
-sign-off run release-5, made from a clean checkout of commit ``9e6e8a2``,
-whose level runs are part-signoff-11 for the partition, top-signoff-9 for
-release 1.0's top and eco1-signoff-5 for the top after the ECO. Each
-figure names its run. Power and IR-drop figures rest on the SRAM power
+partition ``dsa_part``. The figures below come from the whole sign-off run
+release-6, made from a clean checkout of commit ``c0f2993``, whose level
+runs are part-signoff-13 for the partition and top-signoff-11 for the top.
+Each figure names its run. Power and IR-drop figures rest on the SRAM power
 budgets, and timing through the SRAMs rests on their typical-only views,
 so those figures are estimates.
 
@@ -55,14 +52,14 @@ Above   M9     2      ``VDD``, ``VSS`` (section 5)                   whole outli
 ======  =====  =====  =============================================  ======================
 
 These add up to the 8,209 signal pins of the Storage Allocator Interface
-(section Pin count). The read-back of the hand-off (handoff-6) found them,
+(section Pin count). The read-back of the hand-off (handoff-7) found them,
 with ``VDD`` and ``VSS`` 8,211 pins, in both the abstract and the GDS of
-the ECO's top, and the spans of the table agree with that abstract.
+the top, and the spans of the table agree with that abstract.
 The load/store write data straddles the middle of the horizontal channel
 (y = 172.80 um), with bit k alternately below and above it, so that it meets
 bit k of both west partitions' memory ports.
 
-The following picture shows the top of release-1 with its wires, fill and
+The following picture shows the top of release-6 with its wires, fill and
 taps hidden: the four partitions, the west strip and east column with their
 cells, the keep-out (the dark square at the north-east corner) with the two
 staging macros below it, the translation macro against the west edge and the
@@ -117,14 +114,14 @@ it.
 Every fifth M7 track of the top is left for the core's long wires. The
 reserved tracks run north and south over the whole block, partitions
 included, at x = 0.288 + 0.320 m um for m = 0 to 1,562 (1,563 tracks). The
-project's rule report found no block wiring on them in the ECO's top
-(release-5), supply straps and vias included. The top's M7 supply straps,
+project's rule report found no block wiring on them in the top
+(release-6), supply straps and vias included. The top's M7 supply straps,
 0.16 um wide, lie midway between two reserved tracks, 0.064 um from the
 footprint of a minimum-width wire on each.
 
 In each partition every fifth M6 track is reserved in the same way, at
 y = 0.160 + 0.320 m um for m = 0 to 485 in the partition's own frame (486
-tracks). The rule report found them clear in part-signoff-7's layout, and
+tracks). The rule report found them clear in release-6, and
 the partition's supply straps lie between them.
 
 The top's abstract leaves both free to a router that reads it. M1 to M7
@@ -134,24 +131,22 @@ minimum width, and every drawn shape of the two layers is obstructed as
 drawn, so a supply strap appears at its real width and keeps the router's
 wide-wire spacing. The following table gives the reserved length that a
 minimum-width wire can use, at the rule deck's spacing and at the router's
-spacing beside a wider shape, from the read-back of the hand-off (handoff-6).
+spacing beside a wider shape, from the read-back of the hand-off (handoff-7).
 
 =======================================  ======  ================  ================
 Reserved tracks                          Tracks  Open at 0.032 um  Open at 0.072 um
 =======================================  ======  ================  ================
-M7, over the die outside the keep-out    1,563   499,811 um        367,607 um
+M7, over the die outside the keep-out    1,563   499,811 um        368,785 um
 M6, over each partition                  486     83,934 um         69,035 um
 =======================================  ======  ================  ================
 
 The tracks are open almost over their whole length at the deck's spacing.
 At the router's spacing about a quarter of the M7 length and a sixth of the
 M6 length is lost beside the straps. A router run over the packed abstract
-(``make check-handoff-route``, route-over-1) took nine test nets across the
-block on reserved M7 tracks, with a jog on a partition's reserved M6 track,
-and into a buffer placed in the keep-out, with no violation. One net whose
-ports lay on a track between two straps moved to another reserved track
-6.7 um away. The abstract's outline stays the full
-rectangle, because the kit's technology defines no overlap layer for a
+(``make check-handoff-route``, in handoff-7) took nine test nets across the
+block, seven of them by M7 wires on reserved tracks over the abstract, and
+into a buffer placed in the keep-out, with no violation. The abstract's
+outline stays the full rectangle, because the kit's technology defines no overlap layer for a
 rectilinear footprint, so a core that places its monitor and diode in the
 keep-out must allow its own placement inside the block's outline there. The
 partition's abstract, which the top's flow reads, stays obstructed over its
@@ -168,28 +163,28 @@ no synchronizer lies between them.
 The insertion delay of each clock, from its pin to the mean arrival at the
 registers, is given in the following table. It is the arrival from which the
 port budgets count (section 4). The top's figures are those of
-top-signoff-4 and the partition's, from its own ``clk`` pin, those of
-part-signoff-7.
+top-signoff-11 and the partition's, from its own ``clk`` pin, those of
+part-signoff-13.
 
 =====================  ==========  ==========  ==========
 Clock                  SS          TT          FF
 =====================  ==========  ==========  ==========
-``clk``, top           492.1 ps    368.7 ps    299.1 ps
-``aclk``, top          493.3 ps    379.6 ps    312.6 ps
+``clk``, top           478.5 ps    359.3 ps    292.0 ps
+``aclk``, top          489.6 ps    375.7 ps    308.6 ps
 ``clk``, partition     253.9 ps    193.5 ps    159.7 ps
 =====================  ==========  ==========  ==========
 
 The project's hierarchy clock script found every register clock pin of both
-clocks, 45,055 in all, between 463.2 ps and 516.0 ps after the pins at SS
-(top-signoff-4), against 600 ps. The top's trunk reaches the partitions'
-clock pins in 238.8 ps to 239.2 ps, and partition 3's (``u_part3``) in
-263.2 ps, against 250 ps (section 10). The partition trees take 252.6 ps to
-252.8 ps, against 350 ps. The block's skew over all its registers is
-52.8 ps, against its budget of 100 ps. Of that budget, the top's registers
-take 24.1 ps of 30 ps, each partition 28.3 ps of 40 ps, and the difference
-between the level means 24.5 ps of 30 ps. The port registers lie within
-13.4 ps of the mean at the top (top-signoff-4) and 18.9 ps in the partition
-(part-signoff-7), against the 30 ps that sign-off allows.
+clocks, 45,066 in all, between 447.7 ps and 501.0 ps after the pins
+at SS (release-6), against 600 ps. The top's trunk reaches the partitions'
+clock pins in 223.3 ps to 248.2 ps, against 250 ps, and the
+partition trees take 252.6 ps to 252.8 ps, against 350 ps. The block's
+skew over all its registers is 53.3 ps, against its budget of 100 ps. Of
+that budget, each partition takes 28.3 ps of 40 ps and the difference
+between the level means 25.0 ps of 30 ps, but the top's registers take
+39.5 ps of their 30 ps share (section 10). The port registers lie
+within 7.2 ps of the mean at the top (top-signoff-11) and 18.9 ps in the
+partition (part-signoff-13), against the 30 ps that sign-off allows.
 
 The block's own timing includes 30 ps of setup and 8 ps of hold uncertainty
 on every path, port paths included. The skew between the core's registers and
@@ -197,11 +192,23 @@ the block's mean arrival is left to the core, inside its share of each port
 budget, and the core's tree must deliver ``clk`` and ``aclk`` to the pins
 early by the insertion delay of the table.
 
-Any skew between the two clock pins adds to the transfers between the clocks.
-With the pins aligned, the worst hold slack of those transfers at FF was
-+43.3 ps from ``clk`` to ``aclk`` and +26.2 ps from ``aclk`` to ``clk``
-(flat timing, top-signoff-4). ``aclk`` must therefore not reach its pin more
-than 43.3 ps after ``clk``, nor ``clk`` more than 26.2 ps after ``aclk``.
+Any skew between the two clock pins adds to the transfers between the
+clocks, and takes from the hold slack of the paths in one direction and the
+setup slack of those in the other. The following table gives their worst
+slacks with the pins aligned, from the project's flat timing of release-6.
+
+==========================  =====================  =====================
+Paths                       Hold at FF             Setup at SS
+==========================  =====================  =====================
+``clk`` to ``aclk``         +45.1 ps               +365.1 ps
+``aclk`` to ``clk``         +42.0 ps               +483.8 ps
+==========================  =====================  =====================
+
+An ``aclk`` that reaches its pin late takes from the hold slack of the
+``clk`` to ``aclk`` paths and the setup slack of the ``aclk`` to ``clk``
+paths, and a late ``clk`` the other two. ``aclk`` must therefore not reach
+its pin more than 45.1 ps after ``clk``, nor ``clk`` more than
+42.0 ps after ``aclk``.
 
 Port budgets
 ============
@@ -249,17 +256,16 @@ Ports                                                Clock  Input     Output
 ``scan_in``, ``scan_out``
 ===================================================  =====  ========  ========
 
-With these budgets the partition met timing at SS and FF in both modes, and
-the top met it but for one quadrant input budget, missed after the ECO by
-0.6 ps (section 10). The following table gives the worst slacks. Paths through the SRAMs take their
+With these budgets both levels met timing at SS and FF in both modes. The
+following table gives the worst slacks. Paths through the SRAMs take their
 typical-only views with a 10% derate, so the slacks are estimates.
 
 ==================================  ==============  ==============  ==================
 Level                               Setup, SS       Hold, FF        Run
 ==================================  ==============  ==============  ==================
-``dsa_part``                        +60.0 ps        +8.5 ps         part-signoff-11
-``dsa_top`` after the ECO           -0.6 ps         +9.4 ps         eco1-signoff-5
-Flat, func mode                     +16.6 ps        +9.2 ps         eco1-signoff-5
+``dsa_part``                        +60.0 ps        +8.5 ps         part-signoff-13
+``dsa_top``                         +14.0 ps        +6.3 ps         top-signoff-11
+Flat, func mode                     +20.4 ps        +6.3 ps         release-6
 ==================================  ==============  ==============  ==================
 
 Power
@@ -283,19 +289,19 @@ Specification (section Budgets), so every figure is an estimate.
 =====================================  ==============================  ===============
 Figure                                 Value                           Run
 =====================================  ==============================  ===============
-Power, block                           290.6 mW, of which 275.8 mW     eco1-signoff-5
+Power, block                           290.5 mW, of which 275.8 mW     top-signoff-11
                                        in macros and partitions
-Power, one partition                   66.4 mW                         part-signoff-11
-IR drop, top mesh, VDD / VSS           1.65% (11.5 mV) / 1.49%         eco1-signoff-5
-IR drop, partition, VDD / VSS          0.55% / 0.48%                   part-signoff-11
-IR drop summed, VDD / VSS              2.20% / 1.97%, limit 3%         eco1-signoff-5
+Power, one partition                   66.4 mW                         part-signoff-13
+IR drop, top mesh, VDD / VSS           1.65% (11.6 mV) / 1.57%         top-signoff-11
+IR drop, partition, VDD / VSS          0.55% / 0.48%                   part-signoff-13
+IR drop summed, VDD / VSS              2.20% / 2.05%, limit 3%         release-6
 =====================================  ==============================  ===============
 
 At 0.7 V the block draws about 415 mA on each rail. The 3% limit is divided
 between the levels, 2.0% for the top's mesh and 1.0% for each partition, and
 counts from the feed points, which the analysis holds at the supply. The drop
 in the core's own grid and package up to those points lies outside it and is
-left to the core. The summed figures leave 0.80% on ``VDD`` and 1.03% on
+left to the core. The summed figures leave 0.80% on ``VDD`` and 0.95% on
 ``VSS`` of the block's 3% unused.
 
 Resets
@@ -316,8 +322,7 @@ aresetn    aclk    8 ``aclk`` cycles      West, y = 222.840 um
 The edges at which each port stops and starts accepting transfers are given
 in the Storage Allocator Interface (section Resets at the ports). The
 four-state reset check found no unknown control output after reset in the RTL
-or the netlists of both levels (part-signoff-7 and top-route-11, in
-release-1).
+or the netlists of both levels (release-6).
 
 L1 links
 ========
@@ -338,8 +343,8 @@ The top has 18 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``. Chains 4n
 to 4n+3 pass through partition n, chain 16 holds the top's ``clk`` flops and
 chain 17 its ``aclk`` flops. The chains are given in the following table,
 as the project's scan shift check found them in the netlists of
-top-route-11 (top-signoff-4). On an inverting chain ``scan_out`` gives the
-complement of the bit shifted in.
+release-6. On an inverting chain ``scan_out`` gives the complement of the
+bit shifted in.
 
 ===================================  ==========  ======  =========  =========
 Chains                               Flops each  Clock   Inverting  Pins
@@ -348,13 +353,13 @@ Chains                               Flops each  Clock   Inverting  Pins
 1 to 3, 9 to 11                      2,084       clk     no         West
 4, 12                                2,083       clk     yes        East
 5 to 7, 13 to 15                     2,084       clk     no         East
-16                                   11,596      clk     no         In west,
+16                                   11,607      clk     yes        In west,
                                                                     out east
 17                                   84          aclk    no         West
 ===================================  ==========  ======  =========  =========
 
 The chains shift with both clocks at 100 MHz and ``scan_en`` at 1, and the
-check passed all 18 in 34,804 cycles. ``scan_en`` is also the test enable of
+check passed all 18 in 34,837 cycles. ``scan_en`` is also the test enable of
 the top's 22 clock gates. It must be held at 0 in functional mode. Its paths
 were built for 10 ns and are held constant at sign-off, so ``scan_en`` must
 settle for a 10 ns period before the next clock edge. ``scan_out`` is defined
@@ -370,15 +375,15 @@ level with the views of the following table and a manifest of them.
 View                   Contents                                      Built now by
 =====================  ============================================  ===========================
 GDS                    Final layout, filled                          ``make part-final``,
-                                                                     ``make top-eco1``
+                                                                     ``make top-final``
 LEF                    Abstract with pins and obstructions           ``make part-views``,
-                                                                     ``make top-eco1-views``
+                                                                     ``make top-views``
 Liberty                SS, TT and FF, one corner a run               ``make part-views``,
-                                                                     ``make top-eco1-views``
+                                                                     ``make top-views``
 Netlist                Routed netlist                                ``make part-final``,
-                                                                     ``make top-eco1``
+                                                                     ``make top-final``
 SPEF                   One for each corner                           ``make part-views``,
-                                                                     ``make top-eco1-views``
+                                                                     ``make top-views``
 SDC                    One for each mode and corner                  ``make handoff-pack``
 =====================  ============================================  ===========================
 
@@ -396,7 +401,7 @@ corner, written once for each of SS, TT and FF, so the three files of a level
 differ only in rounding. They are not the sign-off command's extraction,
 which reads the same rules and adds the kit's via resistances, and on which
 every sign-off figure of these notes rests. With the packed SPEF the clocks
-reach the top's registers earlier, at SS by 11.2 ps on the mean of ``clk``.
+reach the top's registers earlier, at SS by 5.0 ps on the mean of ``clk``.
 Each manifest states the source of its SPEF.
 
 Each packed constraint file holds the project's constraints of one mode, the
@@ -412,16 +417,18 @@ Level     Clock  Corner  Mean      Reference register, at its CLK pin
 dsa_part  clk    SS      252.6 ps  ``u_map.state[169][1]$_SDFFE_PP0P_``
 dsa_part  clk    TT      192.1 ps  ``u_result.entry_data[3][197]$_DFFE_PP_``
 dsa_part  clk    FF      158.2 ps  ``u_collector.q_opd_hi[17]$_DFF_P_``
-dsa_top   clk    SS      480.3 ps  ``u_east/g_mem[0].u_arb.mem_req_wdata[253]$_DFF_P_``
-dsa_top   clk    TT      358.4 ps  ``u_east/u_rx.g_slot[0].chunk_data[117]$_DFF_P_``
-dsa_top   clk    FF      289.6 ps  ``u_east/u_alloc.own_vpage[118][5]$_DFFE_PP_``
-dsa_top   aclk   SS      482.2 ps  ``u_west/u_csr.axi_rdata[10]$_DFFE_PP_``
-dsa_top   aclk   TT      368.3 ps  ``u_west/u_csr.axi_rdata[10]$_DFFE_PP_``
-dsa_top   aclk   FF      301.6 ps  ``u_west/u_csr.axi_rdata[10]$_DFFE_PP_``
+dsa_top   clk    SS      473.5 ps  ``u_east/u_spill.l1_spill_data[136]$_SDFF_PP0_``
+dsa_top   clk    TT      354.2 ps  ``u_east/u_alloc.own_vpage[62][1]$_DFFE_PP_``
+dsa_top   clk    FF      286.9 ps  ``u_east/u_spill.g_hold[0].hold_data[23]$_DFF_P_``
+dsa_top   aclk   SS      480.8 ps  ``u_west/u_csr.aw_addr[4]$_DFFE_PP_``
+dsa_top   aclk   TT      366.9 ps  ``u_west/u_csr.aw_addr[9]$_DFFE_PP_``
+dsa_top   aclk   FF      300.1 ps  ``u_west/u_csr.axi_rdata[3]$_DFFE_PP_``
 ========  =====  ======  ========  ===================================================
 
-The folders were packed from release-5's build of commit ``9e6e8a2``
-(handoff-6), with the top from the ECO's database and views, and read back
+The folders were packed (handoff-7, manifests naming commit ``c0f2993``)
+from a build of the same design files, whose final DEF and netlists of
+both levels equal release-6's byte for byte and whose GDS files differ only
+in their time stamps, and read back
 with ``make check-handoff``. The pins and labels of
 both levels match the GDS, 2,735 pins in the partition and 8,211 at the top.
 Each level was timed on its own, as sign-off times it, in both modes at SS,
@@ -434,10 +441,10 @@ mode's worst slacks.
 ==================================  ==============  ==============  ==================
 Timing of the packed folders        Setup, SS       Hold, FF        Run
 ==================================  ==============  ==============  ==================
-``dsa_part`` alone                  +41.5 ps        +8.3 ps         handoff-6
-``dsa_top``, partitions as views    +7.7 ps         +7.1 ps         handoff-6
-Flat, project constraints           +13.1 ps        +9.5 ps         handoff-6
-Flat, packed constraints            +7.4 ps         +7.4 ps         handoff-6
+``dsa_part`` alone                  +41.5 ps        +8.3 ps         handoff-7
+``dsa_top``, partitions as views    +18.5 ps        +7.3 ps         handoff-7
+Flat, project constraints           +17.3 ps        +7.3 ps         handoff-7
+Flat, packed constraints            +18.2 ps        +7.3 ps         handoff-7
 ==================================  ==============  ==============  ==================
 
 The two flat rows differ on port paths alone. In a flat session the
@@ -445,41 +452,37 @@ project's constraints take the top's reference register from the mean over
 all registers, the partitions' included, whereas the packed files, like
 sign-off, take it from the mean over the top's own registers. The sign-off
 command, which times the top with the partition's Liberty views and its own
-extraction, gave +1.1 ps and +9.4 ps (top-signoff-4).
+extraction, gave +14.0 ps and +6.3 ps (top-signoff-11).
 
 Known limits
 ============
 
-In release-5 the partition and release 1.0's top end in SIGNOFF PASS. The
-top after ECO 1, which is handed off, ends in SIGNOFF OPEN: every check of
-its whole run passes but slack, which leaves the setup miss below open.
-Every one of the project's own scripts passes on the partition and on the
-ECO's top. The
-rule report is clean at both levels, supply wiring included, with no
-segment of the top's clock trunks below M6. The top's fenced logic fills
-44.9% (west) and 45.5% (east) of its rows, against 48%. The horizontal
-channel is 43.8% and 45.0% full at the corridor script's two cuts and the
-south corridor 28.6% at both, against 60%.
+In release-6 both levels end in SIGNOFF PASS, and every one of the
+project's own scripts passes. The rule report is clean at both levels,
+supply wiring included, with no segment of the top's clock trunks below M6.
+The top's fenced logic fills 43.7% (west) and 46.0% (east) of its rows,
+against 48%. The horizontal channel is 47.1% and 46.4% full at the corridor
+script's two cuts and the south corridor 26.0% and 26.9%, against 60%.
 
 The following points stay open inside the block.
 
-* After the ECO the quadrant 0 result-valid input budget into ``u_part0``
-  misses setup at SS by 0.6 ps (eco1-signoff-5), where release 1.0 met it by
-  1.1 ps. The budget counts from the register nearest the top's mean clock
-  arrival. The new straps moved that mean 0.55 ps earlier, the register
-  nearest it changed to one whose late arrival is 1.1 ps later, and
-  ``u_part0/clk`` is reached 0.6 ps sooner (eco1-mean-1). The other quadrant budgets into the
-  partitions are met by under 3 ps. The core sees the budget as specified.
+* A read of a spilled register page can be answered RETRY without bound
+  while reads of other spilled pages of the same quadrant keep taking the
+  partition's one fill started by a read, which the Storage Allocator
+  Interface makes best effort. Under a sustained over-subscription of the
+  pool with four reads in flight per quadrant, the bench saw reads retried
+  more than 2,000 times. A quadrant that replays its reads in a fixed order
+  is not protected by the block.
 * Three mutants survive the top's benches. Two of them, in the partition's
   control unit and map, are proved to change no port of the top. The third,
   in the control registers' byte carry, belongs to the control set and has
   no bench case yet. The partition's own benches leave two more, in its
   release unit and map.
-* In the hierarchy clock split the top's trunk to ``u_part3/clk`` takes
-  262.6 ps, against its 250 ps share of the insertion budget (release-5). The
-  total insertion (515.3 ps at most, against 600 ps) and the skew (52.8 ps,
-  against 100 ps) are met. The script prints the split but judges only the
-  totals.
+* In the hierarchy clock split the top's own registers spread over
+  39.5 ps at SS, against their 30 ps share of the skew budget
+  (release-6). The block's total skew (53.3 ps, against 100 ps) and
+  insertion (501.0 ps at most, against 600 ps) are met. The script prints
+  the split but judges only the totals.
 
 The core's tree must deliver the clocks early by the insertion delays of
 section 3. The following limits bear on the integration:
@@ -497,13 +500,13 @@ section 3. The following limits bear on the integration:
   the reserved M7 length and 18% of the partitions' reserved M6 length
   closed to it (section 2).
 * The packed constraints count each budget from a fixed register, chosen
-  with the packed SPEF. Under the sign-off command's extraction that
-  register lies within 0.3 ps of the mean arrival in the partition and for
-  ``aclk``, but 3.0 ps after it for the top's ``clk`` at SS and 1.7 ps
-  before it at FF.
+  with the packed SPEF. How far that register lies from the mean arrival
+  under the sign-off command's extraction was measured on release 1.0's top
+  (3.0 ps after it for the top's ``clk`` at SS and 1.7 ps before it at FF,
+  handoff-2) and not again on this layout.
 * The kit has no antenna rules and no LVS deck, and DRC markers in rules that
   stock blocks also break were not judged (31,835 in the partition,
-  part-signoff-11, and 313,214 at the top after the ECO, eco1-signoff-5).
-  The deck ran on 58 of the partition's 288 windows and 347 of the top's
-  1,734. A second draw of windows of each (part-drc-seed-2, eco1-drc-seed-2)
-  also passed, with 32,382 and 308,918 markers in those rules.
+  part-signoff-13, and 339,193 at the top, top-signoff-11). The deck ran on 58 of the
+  partition's 288 windows and 347 of the top's 1,734. A second draw of the
+  partition's windows (part-drc-seed-2) also passed, with 32,382 markers in
+  those rules. No second draw was made on this top.
