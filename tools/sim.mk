@@ -17,7 +17,13 @@ define SIM_BENCHES
 import glob, json, sys, tomllib
 name, design, config, out = sys.argv[1:5]
 stated = json.load(open(design))
-extra = tomllib.load(open(config, "rb")).get("extra_bench", [])
+extra = []
+pending = [config]
+while pending:
+    settings = tomllib.load(open(pending.pop(0), "rb"))
+    extra += settings.get("extra_bench", [])
+    included = settings.get("include", [])
+    pending += [included] if isinstance(included, str) else included
 for number, bench in enumerate([stated["bench"]] + extra):
     files = stated["files"] + sorted(glob.glob("tb/macros/*.sv")) + bench["files"]
     open(f"{out}/{name}.{number}.f", "w").write("\n".join(files) + "\n")
