@@ -292,6 +292,7 @@ module dsa_part_control
   logic [8:0] read_fill_key;
   logic       read_fill_done;
   logic       fill_grant;
+  logic [8:0] fill_grant_key;
 
   assign read_fill_done = command_grant && (phase == PHASE_START) && (command_op == 3'(CMD_FILLED))
                        && (command_key == read_fill_key);
@@ -308,27 +309,107 @@ module dsa_part_control
 
   always_ff @(posedge clk) begin
     if (fill_grant) begin
-      read_fill_key <= fill_key;
+      read_fill_key <= fill_grant_key;
     end
   end
 
-  // Update arbitration: commands, releases, results, then request fills
+  // Fills owed to refused reads
+  // Every map write passes through the update register, so an owed entry
+  // is still SPILLED until an update names it, and the owed fill needs no
+  // second lookup. The lookup that records an entry saw the update of the
+  // same cycle by forwarding, so the record wins over that update's clear.
+  localparam int ENTRIES = WARP_SLOTS * VPAGES_PER_WARP;
+
+  logic [ENTRIES-1:0] owed;
+  logic [ENTRIES-1:0] owed_left;
+  logic               fill_record;
+  logic               candidate_valid;
+  logic [8:0]         candidate_key;
+  logic               candidate_live;
+  logic [8:0]         last_key;
+
+  assign fill_record = fill_want && !(fill_grant && !candidate_live);
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      owed_left[i] = owed[i] && !(update_valid && (update_key == 9'(i)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        owed[i] <= owed_left[i] || (fill_record && (fill_key == 9'(i)));
+      end
+    end
+  end
+
+  // Round-robin from the last entry served, registered
+  logic               next_found;
+  logic [8:0]         next_key;
+  logic               wrap_found;
+  logic [8:0]         wrap_key;
+
+  always_comb begin
+    next_found = 1'b0;
+    next_key   = 9'd0;
+    wrap_found = 1'b0;
+    wrap_key   = 9'd0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (owed_left[i] && (9'(i) > last_key)) begin
+        next_found = 1'b1;
+        next_key   = 9'(i);
+      end
+      if (owed_left[i]) begin
+        wrap_found = 1'b1;
+        wrap_key   = 9'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+      last_key        <= 9'd0;
+    end else begin
+      candidate_valid <= wrap_found;
+      if (fill_grant) begin
+        last_key <= fill_grant_key;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_key <= next_found ? next_key : wrap_key;
+  end
+
+  assign candidate_live = candidate_valid && !(update_valid && (update_key == candidate_key));
+  assign fill_grant_key = candidate_live ? candidate_key : fill_key;
+
+  // Update arbitration
+  // A command's map write goes first. An owed fill or a read's fill goes
+  // next, ahead of every other event, so that no stream of events holds it
+  // back. A command's event, the release and result lookups follow.
   logic event_free;
+  logic command_plain;
   logic command_eligible;
   logic release_eligible;
   logic result_eligible;
   logic fill_eligible;
 
   assign event_free       = !pg_evt_valid;
-  assign command_eligible = command_valid && command_want && (!command_event || event_free);
+  assign command_plain    = command_valid && command_want && !command_event;
+  assign fill_eligible    = (candidate_live || fill_want) && event_free && !read_fill_busy;
+  assign command_eligible = command_plain || (command_valid && command_want && event_free && !fill_eligible);
   assign release_eligible = release_want && event_free;
   assign result_eligible  = result_want && event_free;
-  assign fill_eligible    = fill_want && event_free && !read_fill_busy;
 
   assign command_grant = command_eligible;
-  assign release_grant = release_eligible && !command_eligible;
-  assign result_grant  = result_eligible && !command_eligible && !release_eligible;
-  assign fill_grant    = fill_eligible && !command_eligible && !release_eligible && !result_eligible;
+  assign fill_grant    = fill_eligible && !command_plain;
+  assign release_grant = release_eligible && !command_eligible && !fill_grant;
+  assign result_grant  = result_eligible && !command_eligible && !fill_grant && !release_eligible;
 
   logic        chosen_write;
   logic [8:0]  chosen_key;
@@ -341,13 +422,13 @@ module dsa_part_control
 
   always_comb begin
     chosen_write     = 1'b0;
-    chosen_key       = fill_key;
+    chosen_key       = fill_grant_key;
     chosen_state     = PAGE_FILLING;
     chosen_page      = 5'd0;
     chosen_replay    = 1'b0;
     chosen_event     = 1'b0;
     chosen_event_op  = EVT_FILL;
-    chosen_event_key = fill_key;
+    chosen_event_key = fill_grant_key;
     if (command_grant) begin
       chosen_write     = command_write;
       chosen_key       = command_key;
