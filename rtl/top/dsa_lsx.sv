@@ -294,9 +294,13 @@ module dsa_lsx
   logic        touched;
 
   assign rel_clear = rel_skip || (lk_rel_free && free_taken);
+  logic        owed_start;
+  logic [5:0]  owed_vpage;
+
   assign touched   = (xl_seen && xl_seen_resident && xl_seen_vpage == r0_vpage)
                      || (vic_accept && vic_seen_vpage == r0_vpage)
-                     || (vic_commit && vic_vp == r0_vpage) || (rel_clear && rel_vp == r0_vpage);
+                     || (vic_commit && vic_vp == r0_vpage) || (rel_clear && rel_vp == r0_vpage)
+                     || (owed_start && owed_vpage == r0_vpage);
 
   // Per entry, which keeps the search for the released entry off the state writes
   always_comb begin
@@ -323,6 +327,7 @@ module dsa_lsx
   logic       immediate;
   logic [1:0] imm_status;
   logic       need_free;
+  logic       would_start;
   logic       start_need;
   logic       rsp_from_part;
 
@@ -358,7 +363,8 @@ module dsa_lsx
   // Immediate answers wait for earlier accesses so that answers stay in order
   assign immediate  = deciding && in_order && !(seen_state == PAGE_RESIDENT && owner_ok);
   assign r0_done    = issue || immediate;
-  assign start_need = immediate && need_free && ((seen_state == PAGE_UNMAPPED && r0_op) || seen_state == PAGE_SPILLED);
+  assign would_start = immediate && ((seen_state == PAGE_UNMAPPED && r0_op) || seen_state == PAGE_SPILLED);
+  assign start_need  = would_start && need_free && !owed_start;
 
   always_comb begin
     imm_status = STATUS_RETRY;
@@ -520,7 +526,7 @@ module dsa_lsx
       need_valid <= 1'b0;
       need_wait  <= 1'b0;
     end else begin
-      if (start_need) begin
+      if (start_need || owed_start) begin
         need_valid <= 1'b1;
       end else if (need_taken) begin
         need_valid <= 1'b0;
@@ -538,9 +544,92 @@ module dsa_lsx
       need_fill  <= 1'b0;
       need_vpage <= '0;
     end else if (!need_valid) begin
-      need_fill  <= seen_state == PAGE_SPILLED;
-      need_vpage <= r0_vpage;
+      need_fill  <= owed_start ? owed_fill : seen_state == PAGE_SPILLED;
+      need_vpage <= owed_start ? owed_vpage : r0_vpage;
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Allocations and fills owed to refused accesses
+  // --------------------------------------------------------------------------
+
+  // Only a start or a release changes an UNMAPPED or SPILLED entry, and both
+  // clear its owed bit, so an owed entry needs no new lookup. An owed start
+  // waits while a release is pending, which keeps it apart from rel_drop.
+  logic [63:0] owed;
+  logic [63:0] owed_left;
+  logic [63:0] started;
+  logic        owed_record;
+  logic        owed_valid;
+  logic        owed_fill;
+  logic [5:0]  owed_last;
+
+  assign owed_start  = owed_valid && need_free && !rel_pend;
+  assign owed_record = would_start && !start_need;
+
+  always_comb begin
+    for (int v = 0; v < 64; v++) begin
+      started[v]   = (owed_start && owed_vpage == 6'(v)) || (start_need && r0_hot[v]);
+      owed_left[v] = owed[v] && !started[v] && !rel_drop[v];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed <= '0;
+    end else begin
+      for (int v = 0; v < 64; v++) begin
+        owed[v] <= owed_left[v] || (owed_record && r0_hot[v] && !started[v]);
+      end
+    end
+  end
+
+  // Round-robin from the last entry started, registered
+  logic       next_found;
+  logic [5:0] next_vpage;
+  logic       next_fill;
+  logic       wrap_found;
+  logic [5:0] wrap_vpage;
+  logic       wrap_fill;
+
+  always_comb begin
+    next_found = 1'b0;
+    next_vpage = '0;
+    next_fill  = 1'b0;
+    wrap_found = 1'b0;
+    wrap_vpage = '0;
+    wrap_fill  = 1'b0;
+    for (int v = 63; v >= 0; v--) begin
+      if (owed_left[v] && 6'(v) > owed_last) begin
+        next_found = 1'b1;
+        next_vpage = 6'(v);
+        next_fill  = state[v] == PAGE_SPILLED;
+      end
+      if (owed_left[v]) begin
+        wrap_found = 1'b1;
+        wrap_vpage = 6'(v);
+        wrap_fill  = state[v] == PAGE_SPILLED;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed_valid <= 1'b0;
+      owed_last  <= '0;
+    end else begin
+      owed_valid <= wrap_found;
+      if (owed_start) begin
+        owed_last <= owed_vpage;
+      end else if (start_need) begin
+        owed_last <= r0_vpage;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    owed_vpage <= next_found ? next_vpage : wrap_vpage;
+    owed_fill  <= next_found ? next_fill : wrap_fill;
   end
 
   // --------------------------------------------------------------------------
@@ -657,6 +746,9 @@ module dsa_lsx
         end
         if (start_need && r0_hot[v]) begin
           state[v] <= (seen_state == PAGE_SPILLED) ? PAGE_FILLING : PAGE_CLEARING;
+        end
+        if (owed_start && owed_vpage == 6'(v)) begin
+          state[v] <= owed_fill ? PAGE_FILLING : PAGE_CLEARING;
         end
       end
       for (int v = 0; v < 64; v++) begin
