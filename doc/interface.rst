@@ -453,8 +453,8 @@ RESIDENT             OK      Register data
 UNMAPPED             OK      Zero data, nothing allocated
 CLEARING             RETRY
 SPILLING             RETRY
-SPILLED              RETRY   EVT_FILL (once), entry turns FILLING, unless
-                             another read-started fill is outstanding
+SPILLED              RETRY   Entry owed a fill. EVT_FILL (once) in its turn,
+                             entry turns FILLING (section 5.5)
 FILLING              RETRY
 Warp out of range    ERROR   Zero data, no event
 ===================  ======  ===================================================
@@ -579,21 +579,41 @@ handled by the release as SPILLED (EVT_DROP). The release state is taken one
 cycle late, which only moves a decision by a cycle and is safe either way.
 
 The partition has one event register and sends at most one event every 2
-cycles. When several changes want it in one cycle, the order is a command,
-then the release, then a result lookup, then a fill started by a read. A
-result lookup that waits for the event register asks for it only every second
-cycle, so a fill started by a read can take the register ahead of it. A fill
-started by a read is best effort. If it does not get the event register, the
-entry stays SPILLED and the read, answered RETRY, starts the fill again when
-it is replayed. At most one fill started by a read is outstanding in a
-partition, from its EVT_FILL until the CMD_FILLED for that entry. A read of
-another SPILLED entry meanwhile is answered RETRY, sends no event and leaves
-the entry SPILLED. Fills started by results are not limited by this, but the
-result buffer is looked up in order and stops at the first half whose page is
-not resident, so at most one FAULT or FILL from results is outstanding. A
-partition therefore has at most two FAULT or FILL events outstanding at a
-time. EVT_FILL is sent exactly once per fill. While an event waits
-for ``pg_evt_ready``, the changes that need the event register wait too.
+cycles. When several changes want it in one cycle, the order is a command's
+map write without an event, then a fill started by a read, then a command's
+event, then the release, then a result lookup. A result lookup that waits
+for the event register asks for it only every second cycle. While an event
+waits for ``pg_evt_ready``, the changes that need the event register wait
+too.
+
+A read that finds its entry SPILLED is answered RETRY, and the entry is owed
+a fill. It stays owed until the map entry is next written, by its own fill,
+by a fill started by a result or by a release. At most one fill started by a
+read is outstanding in a partition, from its EVT_FILL until the CMD_FILLED
+for that entry. The owed entries take turns in the order of their key
+{warp, vpage}, starting after the entry of the last fill started by a read
+and wrapping from the highest key to 0. The next fill takes the event
+register in the first cycle in which it is free, no fill started by a read
+is outstanding and no command writes the map, which is at most 2 cycles
+after both are free. A read answered RETRY on a SPILLED entry therefore has
+its EVT_FILL sent after at most one fill started by a read for each other
+owed entry, so after at most ``WARP_SLOTS`` x 16 - 1 of them, however often
+and in whatever order the read and its neighbours are sent again. After the
+CMD_FILLED the entry is RESIDENT with replay pending and is refused as a
+victim until an access to it is served, so the read is answered OK the next
+time that it is sent, unless another access to the entry was served first.
+
+A quadrant must send every read answered RETRY again until it is answered
+OK, or release the page. It may choose the order and the interval, but must
+not hold back the other reads while it waits for one of them. An entry
+filled for a read that is never sent again holds its page until it is
+released.
+
+Fills started by results are not limited by the one outstanding fill
+started by a read, but the result buffer is looked up in order and stops at
+the first half whose page is not resident, so at most one FAULT or FILL
+from results is outstanding. A partition therefore has at most two FAULT or
+FILL events outstanding at a time. EVT_FILL is sent exactly once per fill.
 
 The top takes each event into a register of its own and decides on it in a
 later cycle, one action per cycle for the whole top. A FAULT or FILL then
@@ -659,9 +679,19 @@ Owner mismatch   ERROR   The owner field in the translation macro does not
                          match the virtual page. Nothing changes.
 ===============  ======  ======================================================
 
-The crossbar has one allocation or fill outstanding at a time. An access that
-would start another while one is outstanding is answered RETRY and starts
-nothing.
+The crossbar has one allocation or fill outstanding at a time, from the
+access that starts it until the translation update that makes the page
+resident. An access that would start another while one is outstanding, or
+while an owed one starts, is answered RETRY, and its entry is owed an
+allocation (a write to an UNMAPPED entry) or a fill (an access to a SPILLED
+entry). The entry stays owed until it is started or released. Owed entries
+start in the order of their virtual page, from the one after the last
+started and wrapping from 63 to 0, each as soon as none is outstanding and
+no TG_RELEASE is pending. An access that is answered RETRY for this reason
+therefore has its allocation or fill started after at most one for each
+other owed entry, so after at most 63. As for operand reads, the
+load/store unit must send such an access again until it is answered OK, or
+release the page.
 
 A page just made resident (cleared or filled) is refused as a victim until
 the first access to it has been sent to its partition, or until it is
