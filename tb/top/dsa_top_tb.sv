@@ -2864,21 +2864,26 @@ module dsa_top_tb;
   // answered RETRY stay in flight, and a new read waits while starve_reads
   // are, so that every replay is sent within a few cycles.
   task automatic oversubscribe_quadrant(int quadrant);
-    int warp;
-    int register_index;
     while (starve_traffic) begin
       wait_cycles(1);
       if (reads_in_flight(quadrant) < starve_reads && random_chance(50))
         read_register(quadrant, random_below(5), random_below(64));
-      if (result_queue[quadrant].size() == 0 && random_chance(50)) begin
-        warp           = random_below(5);
-        register_index = random_below(64);
-        if (random_chance(85)) begin
-          write_register(quadrant, warp, register_index, 0, random_mask(), random_half());
-          write_register(quadrant, warp, register_index, 1, random_mask(), random_half());
-        end else begin
-          write_register(quadrant, warp, register_index, 1'(random_word()), random_mask(), random_half());
-        end
+      random_result(quadrant);
+    end
+  endtask
+
+  // Mostly both halves back to back, now and then one half
+  task automatic random_result(int quadrant);
+    int warp;
+    int register_index;
+    if (result_queue[quadrant].size() == 0 && random_chance(50)) begin
+      warp           = random_below(5);
+      register_index = random_below(64);
+      if (random_chance(85)) begin
+        write_register(quadrant, warp, register_index, 0, random_mask(), random_half());
+        write_register(quadrant, warp, register_index, 1, random_mask(), random_half());
+      end else begin
+        write_register(quadrant, warp, register_index, 1'(random_word()), random_mask(), random_half());
       end
     end
   endtask
@@ -3040,16 +3045,13 @@ module dsa_top_tb;
     check_counters();
   endtask
 
-  // Load/store allocations one after another while every partition is out of pages. One read is
-  // in flight per quadrant by default, since reads of different spilled pages of one partition
-  // compete for its one fill started by a read (+reads=4 shows it).
+  // Load/store allocations one after another while every partition is out of pages
   task automatic test_ls_stream();
     bit answered;
     bit all_answered;
     int starved_at;
     int mapped;
 
-    starve_reads = 1;
     void'($value$plusargs("reads=%d", starve_reads));
 
     l1.data_depth     = 66;
@@ -3117,6 +3119,162 @@ module dsa_top_tb;
         fail($sformatf("quadrant %0d mapped only %0d register pages, which fit its partition", quadrant, mapped));
       release_vpages(quadrant, 4, 16'hFFFF);
     end
+    wait_quiet();
+    release_everything();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Read fills in turn
+  // --------------------------------------------------------------------------
+
+  // The six fast reads owe at most six other entries, so the slow read's fill starts after
+  // at most six other fills started by reads. Each of the seven can wait behind the one fill
+  // from results, which makes fourteen page copies. A copy reads the victim's 16 beats one
+  // after another, about 15 cycles each while the reads hold the banks (240), sends 33
+  // spill beats and the fill request, waits up to 60 cycles at L1, takes 32 fill beats and
+  // writes 16 beats at about 8 cycles each (128), 493 cycles in all. Fourteen copies of 500
+  // and 100 cycles for the last replay give the bound. The engine overlaps each fill with
+  // the next victim's spill, and that overlap is the margin.
+  localparam int SLOW_READ_CYCLES  = 14 * 500 + 100;
+
+  // A round that runs this long is given up, so that the rounds fit the watchdog
+  localparam int SLOW_READ_LIMIT   = 20000;
+
+  // Victims are proposed in turn, so a resident page is spilled within about 32 copies
+  localparam int SLOW_SPILL_CYCLES = 25000;
+
+  localparam int SLOW_READ_ROUNDS  = 6;
+  localparam int FAST_READS        = 6;
+
+  // Reads of warp slots 0 to 4 sent or answered RETRY, the shown one counted once
+  function automatic int fast_reads_in_flight(int quadrant);
+    int count;
+    count = 0;
+    for (int index = 0; index < read_queue[quadrant].size(); index++)
+      if (read_queue[quadrant][index].warp < 5)
+        count++;
+    for (int tag = 0; tag < 32; tag++)
+      if (read_slots[quadrant][tag].busy && read_slots[quadrant][tag].accept_cycle >= 0
+          && read_slots[quadrant][tag].item.warp < 5)
+        count++;
+    return count;
+  endfunction
+
+  // Results as in the over-subscribed runs, and a new read as soon as one is answered OK
+  task automatic crowd_quadrant(int quadrant);
+    while (starve_traffic) begin
+      wait_cycles(1);
+      #0;
+      while (fast_reads_in_flight(quadrant) < FAST_READS)
+        read_register(quadrant, random_below(5), random_below(64));
+      random_result(quadrant);
+    end
+  endtask
+
+  // One read sent again 16 cycles after each RETRY, until it is answered OK or the limit runs out
+  task automatic read_slowly(int quadrant, int warp, int register_index, int limit,
+                             output bit answered, output int cycles, output int attempts);
+    int  start;
+    bit  responded;
+    start     = cycle;
+    attempts  = 0;
+    answered  = 0;
+    responded = 0;
+    while (!answered && cycle - start <= limit) begin
+      read_register(quadrant, warp, register_index, MODE_ANY);
+      attempts++;
+      do begin
+        wait_cycles(1);
+        #0;
+        responded = q_opd_valid[quadrant] === 1'b1
+                    && read_slots[quadrant][int'(q_opd_tag[quadrant])].item.warp == warp;
+      end while (!responded && cycle - start <= limit);
+      if (responded && q_opd_status[quadrant] === STATUS_OK)
+        answered = 1;
+      else if (responded)
+        wait_cycles(15);
+    end
+    cycles = cycle - start;
+  endtask
+
+  task automatic test_slow_read();
+    logic [15:0] key;
+    bit          answered;
+    int          start;
+    int          fills_before;
+    int          cycles;
+    int          attempts;
+    int          longest;
+    int          mapped;
+
+    // L1 settings, then both resets at their minimum length
+    l1.data_depth     = 66;
+    l1.request_depth  = 4;
+    l1.drain_interval = 1;
+    l1.serve_delay    = 35;
+    @(negedge clk);
+    while (!aclk_edge)
+      @(negedge clk);
+    fork
+      core_reset(16);
+      axi_reset(8);
+    join
+    wait_core_ready();
+
+    // Warp slot 6, virtual page 6 resident
+    for (int row = 0; row < 8; row++)
+      write_full_register(3, 6, 6 * 8 + row);
+    settle_results();
+
+    // Forty register pages of warp slots 0 to 4 against thirty-two, and the slow read in rounds
+    key      = register_page_key(3, 6, 6);
+    longest  = 0;
+    answered = 1;
+    starve_traffic = 1;
+    fork
+      crowd_quadrant(3);
+      vary_fill_delay();
+      begin
+        for (int round = 0; round < SLOW_READ_ROUNDS && answered; round++) begin
+          start = cycle;
+          while (!l1.spilled_now.exists(int'(key)) && cycle - start < SLOW_SPILL_CYCLES)
+            wait_cycles(1);
+          if (!l1.spilled_now.exists(int'(key))) begin
+            fail($sformatf("cycle %0d: page %h was not spilled within %0d cycles", cycle, key, SLOW_SPILL_CYCLES));
+            break;
+          end
+
+          fills_before = l1.fill_requests;
+          read_slowly(3, 6, 6 * 8 + random_below(8), SLOW_READ_LIMIT, answered, cycles, attempts);
+          if (cycles > longest)
+            longest = cycles;
+          $display("slow_read round %0d: %s after %0d cycles, %0d attempts, %0d fill requests meanwhile",
+                   round, answered ? "answered OK" : "still answered RETRY", cycles, attempts,
+                   l1.fill_requests - fills_before);
+          if (cycles > SLOW_READ_CYCLES)
+            fail($sformatf("cycle %0d: read of spilled page %h %s after %0d cycles, %0d attempts, %0d fill requests meanwhile, bound %0d",
+                           cycle, key, answered ? "answered OK" : "still answered RETRY", cycles, attempts,
+                           l1.fill_requests - fills_before, SLOW_READ_CYCLES));
+        end
+        starve_traffic = 0;
+      end
+    join
+    $display("slow_read: longest round %0d cycles, bound %0d, %0d spills, %0d fill requests, %0d reads, %0d read retries",
+             longest, SLOW_READ_CYCLES, l1.spill_messages, l1.fill_requests, reads_accepted, read_retries);
+
+    // Data, counters and pages
+    wait_quiet(60000);
+    read_back_all();
+    check_counters();
+    mapped = 0;
+    foreach (model.vpage_mapped[page_key])
+      if (model.vpage_mapped[page_key] && page_key / 512 == 3)
+        mapped++;
+    if (mapped <= 32)
+      fail($sformatf("quadrant 3 mapped only %0d register pages, which fit its partition", mapped));
+    release_vpages(3, 4, 16'hFFFF);
+    release_vpages(3, 6, 16'hFFFF);
     wait_quiet();
     release_everything();
     check_counters();
@@ -3206,6 +3364,7 @@ module dsa_top_tb;
       "dropped_halves": test_dropped_halves();
       "ls_starve":      test_ls_starve();
       "ls_stream":      test_ls_stream();
+      "slow_read":      test_slow_read();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
