@@ -590,18 +590,23 @@ A read that finds its entry SPILLED is answered RETRY, and the entry is owed
 a fill. It stays owed until the map entry is next written, by its own fill,
 by a fill started by a result or by a release. At most one fill started by a
 read is outstanding in a partition, from its EVT_FILL until the CMD_FILLED
-for that entry. The owed entries take turns in the order of their key
-{warp, vpage}, starting after the entry of the last fill started by a read
-and wrapping from the highest key to 0. The next fill takes the event
-register in the first cycle in which it is free, no fill started by a read
-is outstanding and no command writes the map, which is at most 2 cycles
-after both are free. A read answered RETRY on a SPILLED entry therefore has
-its EVT_FILL sent after at most one fill started by a read for each other
-owed entry, so after at most ``WARP_SLOTS`` x 16 - 1 of them, however often
-and in whatever order the read and its neighbours are sent again. After the
-CMD_FILLED the entry is RESIDENT with replay pending and is refused as a
-victim until an access to it is served, so the read is answered OK the next
-time that it is sent, unless another access to the entry was served first.
+for that entry. The owed entries are served in rounds. A round takes every
+entry owed when the previous round ends and serves them in the order of
+their key {warp, vpage}. An entry owed during a round waits for the next
+round. The fill takes the event register in the first cycle in which it is
+free, no fill started by a read is outstanding and no command writes the
+map, which is at most 2 cycles after both are free.
+
+A read answered RETRY on a SPILLED entry therefore has its EVT_FILL sent
+after at most the fills of the entries owed when it was refused and of the
+other entries of its own round, however often and in whatever order the
+read and its neighbours are sent again. An entry stays owed only while a
+read of it waits, so a quadrant with at most N reads waiting has at most N
+entries owed, and each read's fill is sent after at most 2N - 2 other fills
+started by reads and the one outstanding. After the CMD_FILLED the entry is
+RESIDENT with replay pending and is refused as a victim until an access to
+it is served, so the read is answered OK the next time that it is sent,
+unless another access to the entry was served first.
 
 A quadrant must send every read answered RETRY again until it is answered
 OK, or release the page. It may choose the order and the interval, but must
@@ -685,13 +690,12 @@ resident. An access that would start another while one is outstanding, or
 while an owed one starts, is answered RETRY, and its entry is owed an
 allocation (a write to an UNMAPPED entry) or a fill (an access to a SPILLED
 entry). The entry stays owed until it is started or released. Owed entries
-start in the order of their virtual page, from the one after the last
-started and wrapping from 63 to 0, each as soon as none is outstanding and
-no TG_RELEASE is pending. An access that is answered RETRY for this reason
-therefore has its allocation or fill started after at most one for each
-other owed entry, so after at most 63. As for operand reads, the
-load/store unit must send such an access again until it is answered OK, or
-release the page.
+start in rounds as in a partition, each round in the order of the virtual
+page, one as soon as none is outstanding and no TG_RELEASE is pending. With
+at most N such accesses waiting, each one's allocation or fill is started
+after at most 2N - 2 others and the one outstanding. As for operand reads,
+the load/store unit must send such an access again until it is answered
+OK, or release the page.
 
 A page just made resident (cleared or filled) is refused as a victim until
 the first access to it has been sent to its partition, or until it is

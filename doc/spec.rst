@@ -199,9 +199,10 @@ A request to a page that is clearing, spilling, spilled or filling is answered
 RETRY and the quadrant replays it. A request to a spilled page also starts a
 fill. Fills started by reads go one at a time in each partition, so a read
 that cannot start its fill at once leaves the entry owed one, one flag per
-map entry. Owed entries are filled in key order after the last one filled,
-so every read's fill starts after at most one fill for each other owed
-entry, whatever the timing of the replays. Results are never dropped for a
+map entry. Owed entries are filled in rounds, each in key order, and an
+entry owed during a round waits for the next, so a read's fill starts after
+at most the fills owed before it and those of its own round, whatever the
+timing of the replays. Results are never dropped for a
 valid warp slot. A result half waits in
 the half-buffer until its page is resident, and ``q_res_ready`` falls once
 the buffer is full. A result or release for a warp slot at or
@@ -339,7 +340,7 @@ resident is answered RETRY. A write to an unmapped page allocates a page,
 which the partition clears (CMD_CLEAR) before it turns resident. The
 crossbar starts one allocation or fill at a time. An access that would
 start another meanwhile leaves its entry owed one, and owed entries start in
-the order of their virtual page after the last one started. An access
+rounds in the order of their virtual page, as in the partitions. An access
 whose translation owner field does not match its virtual page is answered
 ERROR and logged.
 

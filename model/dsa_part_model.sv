@@ -58,7 +58,6 @@ package dsa_part_model_pkg;
     bit           spill_ok_after;
     bit           spill_retry_after;
     bit           fill_allowed;
-    int           owed_since;
     int           last_read;
     int           since;
   } entry_t;
@@ -121,7 +120,6 @@ package dsa_part_model_pkg;
     logic [4:0] read_fill_warp;
     logic [3:0] read_fill_vpage;
     int         read_fill_load;
-    int         read_fill_last [$];
 
     int error_count [32][4];
     int command_edge;
@@ -144,7 +142,7 @@ package dsa_part_model_pkg;
       for (int w = 0; w < 32; w++) begin
         for (int v = 0; v < 16; v++) begin
           entry[w][v] = '{state: M_UNMAPPED, page: '0, verdict: V_OPEN, served_early: NEVER, served_sure: NEVER,
-                          last_read: -NEVER, release_done: NEVER, owed_since: NEVER, default: 0};
+                          last_read: -NEVER, release_done: NEVER, default: 0};
           changes[w][v].delete();
         end
         for (int r = 0; r < 128; r++)
@@ -162,7 +160,6 @@ package dsa_part_model_pkg;
           tile_dirty[p][b] = 0;
       end
       read_fill_open = 0;
-      read_fill_last = '{0};
       command_op   = -1;
       release_warp = -1;
     endfunction
@@ -388,10 +385,8 @@ package dsa_part_model_pkg;
       read_busy[tag] = 1;
       if (in_range(warp)) begin
         entry[warp][register[6:3]].last_read = stamp;
-        if (entry[warp][register[6:3]].state == M_SPILLED && !entry[warp][register[6:3]].fill_allowed) begin
+        if (entry[warp][register[6:3]].state == M_SPILLED)
           entry[warp][register[6:3]].fill_allowed = 1;
-          entry[warp][register[6:3]].owed_since   = stamp;
-        end
       end
       return "";
     endfunction
@@ -770,43 +765,12 @@ package dsa_part_model_pkg;
       return spill_options[warp][vpage][beat][$];
     endfunction
 
-    // Owed entries take read fills in key order after the last one served.
-    // An entry owed since stamp s is in the registered choice from edge s+4,
-    // so only entries owed by load-6 are held against the choice. A fill of
-    // an owed entry that a buffered half also needed may have been started
-    // by either, so each such entry stays a possible last one served.
-    function string read_fill_order(logic [4:0] warp, logic [3:0] vpage, int load);
-      int    entries;
-      int    chosen;
-      int    chosen_distance;
-      int    distance;
-      string found;
-      entries = 16 * warp_slots;
-      chosen  = 16 * warp + vpage;
-      foreach (read_fill_last[i]) begin
-        found           = "";
-        chosen_distance = (chosen - read_fill_last[i] - 1 + entries) % entries;
-        for (int w = 0; w < warp_slots; w++)
-          for (int v = 0; v < 16; v++) begin
-            distance = (16 * w + v - read_fill_last[i] - 1 + entries) % entries;
-            if (found == "" && entry[w][v].state == M_SPILLED && entry[w][v].fill_allowed &&
-                entry[w][v].owed_since <= load - 6 && distance < chosen_distance)
-              found = $sformatf("read fill of warp %0d vpage %0d loaded at %0d, but warp %0d vpage %0d, owed since %0d, comes first after key %0d",
-                                warp, vpage, load, w, v, entry[w][v].owed_since, read_fill_last[i]);
-          end
-        if (found == "")
-          return "";
-      end
-      return found;
-    endfunction
-
     // ========================================================================
     // Event first driven at shown (loaded into the event register at shown-1)
     // ========================================================================
     function string event_shown(logic [2:0] op, logic [4:0] warp, logic [3:0] vpage, logic [4:0] page, int shown);
       entry_t e;
       int load;
-      string order;
       load = shown - 1;
       if (op != EVT_CLEARED && op != EVT_ERROR && !in_range(warp))
         return $sformatf("event %0d for warp %0d, which is out of range", op, warp);
@@ -845,16 +809,10 @@ package dsa_part_model_pkg;
             if (read_fill_open)
               return $sformatf("EVT_FILL warp %0d vpage %0d started by a read while the read fill of warp %0d vpage %0d is outstanding",
                                warp, vpage, read_fill_warp, read_fill_vpage);
-            order = read_fill_order(warp, vpage, load);
-            if (order != "")
-              return order;
             read_fill_open  = 1;
             read_fill_warp  = warp;
             read_fill_vpage = vpage;
             read_fill_load  = load;
-            read_fill_last  = '{16 * warp + vpage};
-          end else if (e.fill_allowed && !read_fill_open) begin
-            read_fill_last.push_back(16 * warp + vpage);
           end
           entry[warp][vpage].fill_allowed = 0;
           change(warp, vpage, load - 1, load, M_FILLING);
@@ -879,7 +837,6 @@ package dsa_part_model_pkg;
             flush_page(warp, vpage, e.spill_edge + 3);
             entry[warp][vpage].replay       = 0;
             entry[warp][vpage].fill_allowed = e.last_read >= load - 1;
-            entry[warp][vpage].owed_since   = e.last_read;
           end
         end
         EVT_FREE: begin

@@ -318,53 +318,63 @@ module dsa_part_control
   // is still SPILLED until an update names it, and the owed fill needs no
   // second lookup. The lookup that records an entry saw the update of the
   // same cycle by forwarding, so the record wins over that update's clear.
+  // Owed entries are served in rounds, each in key order. An entry owed
+  // during a round waits for the next one, so that later reads cannot pass.
   localparam int ENTRIES = WARP_SLOTS * VPAGES_PER_WARP;
 
-  logic [ENTRIES-1:0] owed;
-  logic [ENTRIES-1:0] owed_left;
+  logic [ENTRIES-1:0] owed_round;
+  logic [ENTRIES-1:0] owed_wait;
+  logic [ENTRIES-1:0] round_left;
+  logic [ENTRIES-1:0] wait_left;
+  logic               round_empty;
   logic               fill_record;
   logic               candidate_valid;
   logic [8:0]         candidate_key;
   logic               candidate_live;
-  logic [8:0]         last_key;
 
   assign fill_record = fill_want && !(fill_grant && !candidate_live);
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      owed_left[i] = owed[i] && !(update_valid && (update_key == 9'(i)));
+      round_left[i] = owed_round[i] && !(update_valid && (update_key == 9'(i)));
+      wait_left[i]  = owed_wait[i] && !(update_valid && (update_key == 9'(i)));
     end
   end
+
+  assign round_empty = round_left == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      owed <= '0;
+      owed_round <= '0;
+      owed_wait  <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        owed[i] <= owed_left[i] || (fill_record && (fill_key == 9'(i)));
+        owed_round[i] <= round_empty ? wait_left[i] : round_left[i];
+        owed_wait[i]  <= (wait_left[i] && !round_empty)
+                      || (fill_record && (fill_key == 9'(i)) && !round_left[i] && !wait_left[i]);
       end
     end
   end
 
-  // Round-robin from the last entry served, registered
-  logic               next_found;
-  logic [8:0]         next_key;
-  logic               wrap_found;
-  logic [8:0]         wrap_key;
+  // Lowest key of the round, registered
+  logic       round_found;
+  logic [8:0] round_key;
+  logic       wait_found;
+  logic [8:0] wait_key;
 
   always_comb begin
-    next_found = 1'b0;
-    next_key   = 9'd0;
-    wrap_found = 1'b0;
-    wrap_key   = 9'd0;
+    round_found = 1'b0;
+    round_key   = 9'd0;
+    wait_found  = 1'b0;
+    wait_key    = 9'd0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (owed_left[i] && (9'(i) > last_key)) begin
-        next_found = 1'b1;
-        next_key   = 9'(i);
+      if (round_left[i]) begin
+        round_found = 1'b1;
+        round_key   = 9'(i);
       end
-      if (owed_left[i]) begin
-        wrap_found = 1'b1;
-        wrap_key   = 9'(i);
+      if (wait_left[i]) begin
+        wait_found = 1'b1;
+        wait_key   = 9'(i);
       end
     end
   end
@@ -372,17 +382,13 @@ module dsa_part_control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
-      last_key        <= 9'd0;
     end else begin
-      candidate_valid <= wrap_found;
-      if (fill_grant) begin
-        last_key <= fill_grant_key;
-      end
+      candidate_valid <= round_found || wait_found;
     end
   end
 
   always_ff @(posedge clk) begin
-    candidate_key <= next_found ? next_key : wrap_key;
+    candidate_key <= round_found ? round_key : wait_key;
   end
 
   assign candidate_live = candidate_valid && !(update_valid && (update_key == candidate_key));

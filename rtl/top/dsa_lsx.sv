@@ -556,59 +556,69 @@ module dsa_lsx
   // Only a start or a release changes an UNMAPPED or SPILLED entry, and both
   // clear its owed bit, so an owed entry needs no new lookup. An owed start
   // waits while a release is pending, which keeps it apart from rel_drop.
-  logic [63:0] owed;
-  logic [63:0] owed_left;
+  // Owed entries start in rounds, each in vpage order. An entry owed during
+  // a round waits for the next one, so that later accesses cannot pass.
+  logic [63:0] owed_round;
+  logic [63:0] owed_wait;
+  logic [63:0] round_left;
+  logic [63:0] wait_left;
   logic [63:0] started;
+  logic        round_empty;
   logic        owed_record;
   logic        owed_valid;
   logic        owed_fill;
-  logic [5:0]  owed_last;
 
   assign owed_start  = owed_valid && need_free && !rel_pend;
   assign owed_record = would_start && !start_need;
 
   always_comb begin
     for (int v = 0; v < 64; v++) begin
-      started[v]   = (owed_start && owed_vpage == 6'(v)) || (start_need && r0_hot[v]);
-      owed_left[v] = owed[v] && !started[v] && !rel_drop[v];
+      started[v]    = (owed_start && owed_vpage == 6'(v)) || (start_need && r0_hot[v]);
+      round_left[v] = owed_round[v] && !started[v] && !rel_drop[v];
+      wait_left[v]  = owed_wait[v] && !started[v] && !rel_drop[v];
     end
   end
+
+  assign round_empty = round_left == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      owed <= '0;
+      owed_round <= '0;
+      owed_wait  <= '0;
     end else begin
       for (int v = 0; v < 64; v++) begin
-        owed[v] <= owed_left[v] || (owed_record && r0_hot[v] && !started[v]);
+        owed_round[v] <= round_empty ? wait_left[v] : round_left[v];
+        owed_wait[v]  <= (wait_left[v] && !round_empty)
+                      || (owed_record && r0_hot[v] && !started[v] && !round_left[v] && !wait_left[v]);
       end
     end
   end
 
-  // Round-robin from the last entry started, registered
-  logic       next_found;
-  logic [5:0] next_vpage;
-  logic       next_fill;
-  logic       wrap_found;
-  logic [5:0] wrap_vpage;
-  logic       wrap_fill;
+  // Lowest vpage of the round, registered
+  logic       round_found;
+  logic [5:0] round_vpage;
+  logic       round_fill;
+  logic       wait_found;
+  logic [5:0] wait_vpage;
+  logic       wait_fill;
 
   always_comb begin
-    next_found = 1'b0;
-    next_vpage = '0;
-    next_fill  = 1'b0;
-    wrap_found = 1'b0;
-    wrap_vpage = '0;
-    wrap_fill  = 1'b0;
+    round_found = 1'b0;
+    round_vpage = '0;
+    round_fill  = 1'b0;
+    wait_found  = 1'b0;
+    wait_vpage  = '0;
+    wait_fill   = 1'b0;
     for (int v = 63; v >= 0; v--) begin
-      if (owed_left[v] && 6'(v) > owed_last) begin
-        next_found = 1'b1;
-        next_vpage = 6'(v);
-        next_fill  = state[v] == PAGE_SPILLED;
+      if (round_left[v]) begin
+        round_found = 1'b1;
+        round_vpage = 6'(v);
+        round_fill  = state[v] == PAGE_SPILLED;
       end
-      if (owed_left[v]) begin
-        wrap_found = 1'b1;
-        wrap_vpage = 6'(v);
-        wrap_fill  = state[v] == PAGE_SPILLED;
+      if (wait_left[v]) begin
+        wait_found = 1'b1;
+        wait_vpage = 6'(v);
+        wait_fill  = state[v] == PAGE_SPILLED;
       end
     end
   end
@@ -616,20 +626,14 @@ module dsa_lsx
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owed_valid <= 1'b0;
-      owed_last  <= '0;
     end else begin
-      owed_valid <= wrap_found;
-      if (owed_start) begin
-        owed_last <= owed_vpage;
-      end else if (start_need) begin
-        owed_last <= r0_vpage;
-      end
+      owed_valid <= round_found || wait_found;
     end
   end
 
   always_ff @(posedge clk) begin
-    owed_vpage <= next_found ? next_vpage : wrap_vpage;
-    owed_fill  <= next_found ? next_fill : wrap_fill;
+    owed_vpage <= round_found ? round_vpage : wait_vpage;
+    owed_fill  <= round_found ? round_fill : wait_fill;
   end
 
   // --------------------------------------------------------------------------
