@@ -49,7 +49,8 @@
       "+test=release_held",
       "+test=warp_range",
       "+test=reset_traffic",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=owed_order"
     ]
   },
   "spec": "doc/spec.rst",

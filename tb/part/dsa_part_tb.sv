@@ -13,7 +13,8 @@ module dsa_part_tb;
   // ==========================================================================
   // Clock and plusargs
   // ==========================================================================
-  localparam int SLOTS = 12;
+  localparam int SLOTS   = 12;
+  localparam int WATCHED = 1 << 20;
 
   real   period_ns;
   string test_name;
@@ -94,6 +95,7 @@ module dsa_part_tb;
     logic [4:0] warp;
     logic [6:0] register;
     int         instr;
+    int         gap;
   } req_item_t;
 
   typedef struct {
@@ -163,7 +165,36 @@ module dsa_part_tb;
   int  latency_min;
   int  latency_limit;
   bit  replay_retry;
+  int  replay_spread;
   int  last_accept_edge;
+
+  // Reads sent again after RETRY, each at its own edge
+  typedef struct {
+    req_item_t item;
+    int        due;
+  } replay_t;
+
+  replay_t replay_wait[$];
+  logic [63:0] replay_rng;
+  int replays_sent;
+
+  // Fill and read records
+  typedef struct {
+    logic [4:0] warp;
+    logic [3:0] vpage;
+    int         stamp;
+  } mark_t;
+
+  mark_t fill_log[$];
+  mark_t filled_log[$];
+  int  filled_edge [32][16];
+  int  served_edge [32][16];
+  bit  victim_served;
+  int  read_first [int];
+  int  read_ok [int];
+  int  read_retries [int];
+  logic [511:0] read_lo [int];
+  logic [511:0] read_hi [int];
 
   // Release bookkeeping
   bit  blocked [32][16];
@@ -254,6 +285,14 @@ module dsa_part_tb;
     return (rnd() % 100) < percent;
   endfunction
 
+  // Replay spacing on a stream of its own, so the traffic draws stay as they were
+  function automatic int replay_gap(int low, int high);
+    replay_rng = replay_rng ^ (replay_rng << 13);
+    replay_rng = replay_rng ^ (replay_rng >> 7);
+    replay_rng = replay_rng ^ (replay_rng << 17);
+    return low + int'(replay_rng[47:16] % (high - low + 1));
+  endfunction
+
   function automatic logic [511:0] rnd_half();
     logic [511:0] value;
     for (int lane = 0; lane < 16; lane++)
@@ -295,8 +334,9 @@ module dsa_part_tb;
                fault_wait[i].since);
     foreach (fill_wait[i])
       $display("fill waiting: warp %0d vpage %0d since %0d", fill_wait[i].warp, fill_wait[i].vpage, fill_wait[i].since);
-    $display("spills open %0d, queues req %0d res %0d rel %0d mem %0d cmd %0d", spills_open, req_queue.size(),
-             res_queue.size(), rel_queue.size(), mem_queue.size(), cmd_queue.size());
+    $display("spills open %0d, queues req %0d res %0d rel %0d mem %0d cmd %0d, replays waiting %0d", spills_open,
+             req_queue.size(), res_queue.size(), rel_queue.size(), mem_queue.size(), cmd_queue.size(),
+             replay_wait.size());
     foreach (model.halves[i])
       if (!model.halves[i].looked)
         $display("half waiting for lookup: warp %0d r%0d half %0d accepted at %0d", model.halves[i].warp,
@@ -330,6 +370,7 @@ module dsa_part_tb;
     mem_edge_wait.delete();
     rel_open.delete();
     rel_accept_edge.delete();
+    replay_wait.delete();
     fault_wait.delete();
     fill_wait.delete();
     free_pages.delete();
@@ -344,6 +385,8 @@ module dsa_part_tb;
         copy_busy[w][v]    = 0;
         copy_dropped[w][v] = 0;
         fill_busy[w][v]    = 0;
+        filled_edge[w][v]  = -1;
+        served_edge[w][v]  = -1;
       end
     for (int p = 0; p < 32; p++)
       tile_busy[p] = 0;
@@ -470,6 +513,8 @@ module dsa_part_tb;
       tag_item[q_req_tag]  = req_shown;
       tag_instr[q_req_tag] = req_shown.instr;
       last_accept_edge     = edge_count;
+      if (req_shown.instr >= WATCHED && !read_first.exists(req_shown.instr))
+        read_first[req_shown.instr] = edge_count;
       void'(req_queue.pop_front());
     end
     if (q_res_valid && q_res_ready) begin
@@ -516,6 +561,10 @@ module dsa_part_tb;
           end
       if (cmd_shown.op == CMD_CLEAR)
         clear_accept_edge[cmd_shown.page] = edge_count;
+      if (cmd_shown.op == CMD_FILLED) begin
+        filled_log.push_back('{warp: cmd_shown.warp, vpage: cmd_shown.vpage, stamp: edge_count});
+        filled_edge[cmd_shown.warp][cmd_shown.vpage] = edge_count;
+      end
       model.command_accepted(cmd_shown.op, cmd_shown.warp, cmd_shown.vpage, edge_count);
       cmd_open        = 1;
       cmd_accept_edge = edge_count;
@@ -555,6 +604,7 @@ module dsa_part_tb;
       if (tag_used[t] && edge_count - tag_edge[t] > 300)
         fail($sformatf("request tag %0d accepted at edge %0d has no response", t, tag_edge[t]));
 
+    send_replays();
     agent_cycle();
     drive();
   endtask
@@ -607,11 +657,52 @@ module dsa_part_tb;
                      item.register, tag_edge[tag], edge_count, latency, latency_limit));
     check(model.response(5'(tag), q_opd_status, q_opd_lo, q_opd_hi, edge_count));
     tag_used[tag] = 0;
-    if (q_opd_status == STATUS_RETRY && replay_retry) begin
-      req_queue.push_back(item);
-    end else if (tag_instr[tag] >= 0) begin
-      instr_part_done(tag_instr[tag]);
+    if (q_opd_status == STATUS_OK && int'(item.warp) < SLOTS)
+      served_edge[item.warp][item.register[6:3]] = tag_edge[tag];
+
+    // Watched reads
+    if (item.instr >= WATCHED) begin
+      if (q_opd_status == STATUS_RETRY) begin
+        read_retries[item.instr] = read_retries.exists(item.instr) ? read_retries[item.instr] + 1 : 1;
+      end else begin
+        read_ok[item.instr] = edge_count;
+        read_lo[item.instr] = q_opd_lo;
+        read_hi[item.instr] = q_opd_hi;
+      end
     end
+
+    // A read refused on a page under release is dropped with it
+    if (q_opd_status == STATUS_RETRY && (replay_retry || item.gap > 0) && !blocked[item.warp][item.register[6:3]])
+      schedule_replay(item);
+    else if (tag_instr[tag] >= 0)
+      instr_part_done(tag_instr[tag]);
+  endtask
+
+  task automatic schedule_replay(req_item_t item);
+    int gap;
+    gap = item.gap;
+    if (gap == 0 && replay_spread > 0)
+      gap = replay_gap(1, replay_spread);
+    replays_sent++;
+    if (gap == 0)
+      req_queue.push_back(item);
+    else
+      replay_wait.push_back('{item: item, due: edge_count + gap});
+  endtask
+
+  task automatic send_replays();
+    replay_t kept[$];
+    foreach (replay_wait[i])
+      if (replay_wait[i].due > edge_count)
+        kept.push_back(replay_wait[i]);
+      else if (!blocked[replay_wait[i].item.warp][replay_wait[i].item.register[6:3]])
+        req_queue.push_back(replay_wait[i].item);
+    replay_wait = kept;
+  endtask
+
+  // Replays of released pages are dropped
+  task automatic drop_replays(logic [4:0] warp, logic [15:0] pages);
+    replay_wait = replay_wait.find(x) with (!(x.item.warp == warp && pages[x.item.register[6:3]]));
   endtask
 
   task automatic take_memory_response();
@@ -676,6 +767,8 @@ module dsa_part_tb;
     vpage = pg_evt_vpage;
     page  = pg_evt_page;
     evt_count[op]++;
+    if (op == EVT_FILL)
+      fill_log.push_back('{warp: warp, vpage: vpage, stamp: edge_count});
     if (!agent_on)
       return;
     case (op)
@@ -801,6 +894,8 @@ module dsa_part_tb;
       w = victim_cursor / 16;
       v = victim_cursor % 16;
       if (w >= SLOTS)
+        continue;
+      if (victim_served && filled_edge[w][v] > served_edge[w][v])
         continue;
       if (model.state_of(5'(w), 4'(v)) == M_RESIDENT && !spill_queued(5'(w), 4'(v))
           && !model.release_pending(5'(w), 4'(v))) begin
@@ -948,13 +1043,13 @@ module dsa_part_tb;
     start = edge_count;
     while (req_queue.size() > 0 || res_queue.size() > 0 || rel_queue.size() > 0 || mem_queue.size() > 0 ||
            cmd_queue.size() > 0 || mem_wait.size() > 0 || model.outstanding_reads() > 0 || rel_open.size() > 0 ||
-           fault_wait.size() > 0 || fill_wait.size() > 0 || spills_open > 0 || q_req_valid || q_res_valid ||
-           q_rel_valid || mem_req_valid || pg_cmd_valid) begin
+           fault_wait.size() > 0 || fill_wait.size() > 0 || spills_open > 0 || replay_wait.size() > 0 ||
+           q_req_valid || q_res_valid || q_rel_valid || mem_req_valid || pg_cmd_valid) begin
       @(negedge clk);
       if (edge_count - start > limit) begin
-        fail($sformatf("bench did not drain in %0d cycles (req %0d res %0d rel %0d mem %0d cmd %0d wait %0d)", limit,
-                       req_queue.size(), res_queue.size(), rel_queue.size(), mem_queue.size(), cmd_queue.size(),
-                       mem_wait.size()));
+        fail($sformatf("bench did not drain in %0d cycles (req %0d res %0d rel %0d mem %0d cmd %0d wait %0d replay %0d)",
+                       limit, req_queue.size(), res_queue.size(), rel_queue.size(), mem_queue.size(),
+                       cmd_queue.size(), mem_wait.size(), replay_wait.size()));
         return;
       end
     end
@@ -968,7 +1063,7 @@ module dsa_part_tb;
   endtask
 
   task automatic read_register(logic [4:0] warp, logic [6:0] register);
-    req_queue.push_back('{warp: warp, register: register, instr: -1});
+    req_queue.push_back('{warp: warp, register: register, instr: -1, gap: 0});
   endtask
 
   // Write every register of a page and read it back until resident
@@ -1071,6 +1166,7 @@ module dsa_part_tb;
           for (int v = 0; v < 16; v++)
             if (item.pages[v])
               blocked[item.warp][v] = 1;
+        drop_replays(item.warp, item.pages);
         rel_queue.push_back(item);
       end
     end
@@ -1140,6 +1236,8 @@ module dsa_part_tb;
     cmd_queue.push_back('{op: CMD_CLEAR, warp: '0, vpage: '0, page: 5'd31});
     tile_reads  = 0;
     tile_writes = 0;
+    replay_retry  = 1;
+    replay_spread = 40;
     gen_on = 1;
     cycles(length);
     gen_on = 0;
@@ -1147,24 +1245,30 @@ module dsa_part_tb;
     $display("random seed %0d: %0d faults, %0d spills acknowledged, %0d refused, %0d fills, %0d frees, %0d drops, %0d errors, %0d clears",
              seed, evt_count[EVT_FAULT], evt_count[EVT_SPILL_ACK], evt_count[EVT_SPILL_REFUSE], evt_count[EVT_FILL],
              evt_count[EVT_FREE], evt_count[EVT_DROP], evt_count[EVT_ERROR], evt_count[EVT_CLEARED]);
-    $display("random seed %0d: %0d tile reads, %0d tile writes on the memory port", seed, tile_reads, tile_writes);
+    $display("random seed %0d: %0d tile reads, %0d tile writes on the memory port, %0d reads sent again", seed,
+             tile_reads, tile_writes, replays_sent);
     if (evt_count[EVT_FAULT] < 10 || evt_count[EVT_SPILL_ACK] < 5 || evt_count[EVT_FILL] < 3 || evt_count[EVT_FREE] < 3 ||
         evt_count[EVT_CLEARED] < 4 || tile_reads < 20 || tile_writes < 20)
       fail("random traffic reached too few faults, spills, fills, frees, clears or memory beats");
   endtask
 
   // Drain the traffic and read back every register in use
+  // Replays go on, and the read-back of every mapped page is sent at once,
+  // because a filled page is held until one of its reads is served, and a
+  // read kept back behind another page can leave that page's fill without
+  // a victim.
   task automatic drain_all();
     evt_ready_pct = 100;
+    replay_retry  = 1;
+    replay_spread = 40;
     wait_idle(8000);
-    for (int w = 0; w < gen_warps; w++)
-      for (int v = 0; v < gen_vpages; v++)
-        if (model.state_of(5'(w), 4'(v)) != M_UNMAPPED) begin
-          replay_retry = 1;
+    for (int w = 0; w < SLOTS; w++)
+      for (int v = 0; v < 16; v++)
+        if (model.state_of(5'(w), 4'(v)) != M_UNMAPPED)
           read_page(5'(w), 4'(v));
-          wait_idle(8000);
-        end
-    replay_retry = 0;
+    wait_idle(8000);
+    replay_retry  = 0;
+    replay_spread = 0;
     if (model.errors_expected() != 0)
       fail($sformatf("%0d EVT_ERROR events missing", model.errors_expected()));
   endtask
@@ -1205,8 +1309,8 @@ module dsa_part_tb;
         while (target == source_a || target == source_b)
           target = 7'(rnd_range(0, 15));
         instr_parts[instr] = 4;
-        req_queue.push_back('{warp: warp, register: source_a, instr: instr});
-        req_queue.push_back('{warp: warp, register: source_b, instr: instr});
+        req_queue.push_back('{warp: warp, register: source_a, instr: instr, gap: 0});
+        req_queue.push_back('{warp: warp, register: source_b, instr: instr, gap: 0});
         res_queue.push_back('{warp: warp, register: target, half: 0, mask: 16'hffff, data: rnd_half(), instr: instr});
         res_queue.push_back('{warp: warp, register: target, half: 1, mask: 16'hffff, data: rnd_half(), instr: instr});
         instr++;
@@ -1586,6 +1690,323 @@ module dsa_part_tb;
   endtask
 
   // ==========================================================================
+  // Fills owed to refused reads
+  // ==========================================================================
+  logic [511:0] owed_lo [16][8];
+  logic [511:0] owed_hi [16][8];
+  int next_watch;
+
+  task automatic test_owed_order();
+    evt_ready_pct = 100;
+    set_pool(0, 32);
+    next_watch = WATCHED;
+    owed_key_order();
+    for (int round = 0; round < 3; round++)
+      slow_replay(round);
+  endtask
+
+  // Every register written with data kept for the checks
+  task automatic owed_page(logic [4:0] warp, logic [3:0] vpage);
+    for (int r = 0; r < 8; r++) begin
+      owed_lo[vpage][r] = rnd_half();
+      owed_hi[vpage][r] = rnd_half();
+      write_register(warp, {vpage, 3'(r)}, owed_lo[vpage][r], owed_hi[vpage][r]);
+    end
+    wait_idle();
+    settle_page(warp, vpage);
+  endtask
+
+  task automatic owed_spill(logic [4:0] warp, logic [3:0] vpage);
+    send_spill(warp, vpage, model.page_of(warp, vpage));
+    wait_idle();
+    if (model.state_of(warp, vpage) != M_SPILLED)
+      fail($sformatf("bench: warp %0d vpage %0d was not spilled", warp, vpage));
+  endtask
+
+  task automatic watch_read(logic [4:0] warp, logic [6:0] register, int gap, output int id);
+    id = next_watch++;
+    req_queue.push_back('{warp: warp, register: register, instr: id, gap: gap});
+  endtask
+
+  task automatic check_watched(int id, logic [4:0] warp, logic [6:0] register, string what);
+    if (!read_ok.exists(id))
+      fail($sformatf("%s: read of warp %0d r%0d never answered OK", what, warp, register));
+    else if (read_lo[id] !== owed_lo[register[6:3]][register[2:0]] ||
+             read_hi[id] !== owed_hi[register[6:3]][register[2:0]])
+      fail($sformatf("%s: read of warp %0d r%0d answered OK with data other than written", what, warp, register));
+  endtask
+
+  function automatic int key_distance(int key, int last);
+    return (key - last - 1 + 16 * SLOTS) % (16 * SLOTS);
+  endfunction
+
+  function automatic string marks(mark_t list[$]);
+    string line;
+    line = "";
+    foreach (list[i])
+      line = {line, $sformatf(" %0d/%0d@%0d", list[i].warp, list[i].vpage, list[i].stamp)};
+    return line;
+  endfunction
+
+  function automatic int reads_of(logic [4:0] warp, logic [3:0] vpage);
+    int count;
+    count = 0;
+    foreach (req_queue[i])
+      if (req_queue[i].warp == warp && req_queue[i].register[6:3] == vpage)
+        count++;
+    foreach (replay_wait[i])
+      if (replay_wait[i].item.warp == warp && replay_wait[i].item.register[6:3] == vpage)
+        count++;
+    for (int t = 0; t < 32; t++)
+      if (tag_used[t] && tag_item[t].warp == warp && tag_item[t].register[6:3] == vpage)
+        count++;
+    return count;
+  endfunction
+
+  task automatic release_warp(logic [4:0] warp, logic [15:0] pages);
+    for (int v = 0; v < 16; v++)
+      if (pages[v])
+        blocked[warp][v] = 1;
+    rel_queue.push_back('{warp: warp, pages: pages});
+    wait_idle();
+  endtask
+
+  // Five spilled pages read once each, out of key order, while the first fill is held
+  task automatic owed_key_order();
+    logic [4:0] warp;
+    logic [3:0] order [5];
+    logic [15:0] pages;
+    int ids [5];
+    int expected [$];
+    int last;
+    int retries;
+    string sent;
+    string line;
+    warp  = 5'd7;
+    order = '{4'd9, 4'd3, 4'd12, 4'd2, 4'd5};
+    pages = '0;
+    foreach (order[k]) begin
+      owed_page(warp, order[k]);
+      pages[order[k]] = 1'b1;
+    end
+    foreach (order[k])
+      owed_spill(warp, order[k]);
+
+    fill_log.delete();
+    filled_log.delete();
+    fill_hold     = 100;
+    replay_retry  = 1;
+    replay_spread = 40;
+    foreach (order[k]) begin
+      watch_read(warp, {order[k], 3'(k)}, 0, ids[k]);
+      cycles(3);
+    end
+    wait_idle();
+    fill_hold     = 0;
+    replay_retry  = 0;
+    replay_spread = 0;
+
+    // First read's fill, then the owed pages in key order after it
+    last = 16 * warp + order[0];
+    expected.push_back(last);
+    for (int step = 0; step < 16 * SLOTS; step++)
+      foreach (order[k])
+        if (k > 0 && key_distance(16 * warp + order[k], last) == step)
+          expected.push_back(16 * warp + order[k]);
+
+    sent = "";
+    foreach (order[k])
+      sent = {sent, $sformatf(" %0d", order[k])};
+    line = "";
+    foreach (expected[i])
+      line = {line, $sformatf(" %0d", expected[i] % 16)};
+    retries = 0;
+    foreach (ids[k])
+      if (read_retries.exists(ids[k]))
+        retries += read_retries[ids[k]];
+    $display("owed order: warp %0d vpages read in order%s, fills expected for vpages%s", warp, sent, line);
+    $display("owed order: EVT_FILL (warp/vpage@edge)%s", marks(fill_log));
+    $display("owed order: CMD_FILLED (warp/vpage@edge)%s", marks(filled_log));
+    $display("owed order: %0d RETRY answers to the 5 reads before OK", retries);
+
+    if (fill_log.size() != 5 || filled_log.size() != 5)
+      fail($sformatf("owed order: %0d EVT_FILL and %0d CMD_FILLED, expected 5 each", fill_log.size(),
+                     filled_log.size()));
+    foreach (fill_log[i]) begin
+      if (16 * fill_log[i].warp + fill_log[i].vpage != expected[i])
+        fail($sformatf("owed order: fill %0d is warp %0d vpage %0d, expected vpage %0d", i, fill_log[i].warp,
+                       fill_log[i].vpage, expected[i] % 16));
+      if (filled_log.size() > i && (filled_log[i].warp != fill_log[i].warp || filled_log[i].vpage != fill_log[i].vpage))
+        fail($sformatf("owed order: CMD_FILLED %0d names vpage %0d, fill %0d was vpage %0d", i, filled_log[i].vpage,
+                       i, fill_log[i].vpage));
+      if (i > 0 && filled_log.size() >= i && fill_log[i].stamp <= filled_log[i - 1].stamp)
+        fail($sformatf("owed order: EVT_FILL of vpage %0d at %0d before CMD_FILLED of vpage %0d at %0d", fill_log[i].vpage,
+                       fill_log[i].stamp, filled_log[i - 1].vpage, filled_log[i - 1].stamp));
+    end
+    foreach (order[k])
+      check_watched(ids[k], warp, {order[k], 3'(k)}, "owed order");
+    release_warp(warp, pages);
+  endtask
+
+  // One read replayed every 30 cycles among three pages read continuously,
+  // with two pages for the four entries, so every fill needs a spill
+  task automatic slow_replay(int round);
+    localparam int SLOW_GAP   = 30;
+    localparam int FAST_GAP   = 1;
+    localparam int FAST_READS = 3;
+    logic [4:0] warp;
+    logic [3:0] fast [3];
+    logic [3:0] slow;
+    logic [6:0] slow_register;
+    int slow_id;
+    int slow_start;
+    int reader;
+    int start;
+    int first;
+    int slow_fill;
+    int outstanding;
+    int earlier;
+    int count [16];
+    int beat;
+    int copy;
+    int fill_worst;
+    int turn;
+    int bound;
+    int fill_max;
+    int turn_max;
+    int latency;
+    string what;
+
+    warp = 5'(9 + round);
+    fast = '{4'd1, 4'd4, 4'd7};
+    slow = round == 0 ? 4'd0 : (round == 1 ? 4'd5 : 4'd10);
+    slow_register = {slow, 3'd6};
+    what = $sformatf("slow replay round %0d", round);
+
+    set_pool(0, 32);
+    owed_page(warp, slow);
+    foreach (fast[r])
+      owed_page(warp, fast[r]);
+    owed_spill(warp, slow);
+    foreach (fast[r])
+      owed_spill(warp, fast[r]);
+    set_pool(0, 2);
+
+    // Worst fill, EVT_FILL taken to CMD_FILLED accepted, with no page free.
+    // A victim is proposed at most 9 edges after the last proposal, and 8
+    // more when the resident pages still wait for their first read. The
+    // agent can propose the second page before the first copy frees a page,
+    // so a fill waits for two spills and three page copies (two out, one
+    // in). A spill command is taken in 1 edge and acknowledged within 12.
+    // Each beat is accepted at most 2 + 16 edges after the one before (bank
+    // cycle and arbiter bound), the first one edge after its cause, and the
+    // last is answered 3 edges after its bank cycle.
+    fill_hold  = 10;
+    beat       = 2 + 16;
+    copy       = 1 + 16 * beat + 3;
+    fill_worst = fill_hold + 2 * (9 + 8 + 1 + 12) + 3 * copy + 1;
+
+    // Slow read owed by R+3. At most one fill of each of the 3 other entries
+    // comes before its own, each next fill shown within 4 edges of the last
+    // CMD_FILLED. A replay refused at D-1 is answered at D+5, sent again 31
+    // edges later, waits at most 3 for the port and is answered 6 after.
+    turn  = 4;
+    bound = 3 + (3 + 1) * (fill_worst + turn) + 5 + 31 + 3 + 6;
+
+    auto_spill    = 1;
+    victim_served = 1;
+    fill_log.delete();
+    filled_log.delete();
+    start   = edge_count;
+    reader  = 0;
+    slow_id = -1;
+
+    // The slow read starts at another phase of the fills in each round
+    slow_start = 304 + 16 * round;
+    while (!failed) begin
+      if (req_queue.size() < 2 && reads_of(warp, fast[reader]) < FAST_READS)
+        req_queue.push_back('{warp: warp, register: {fast[reader], 3'(rnd())}, instr: -1, gap: FAST_GAP});
+      reader = (reader + 1) % 3;
+      if (slow_id < 0 && edge_count - start >= slow_start)
+        watch_read(warp, slow_register, SLOW_GAP, slow_id);
+      if (slow_id >= 0 && read_ok.exists(slow_id))
+        break;
+      if (slow_id >= 0 && read_first.exists(slow_id) && edge_count - read_first[slow_id] > bound) begin
+        fail($sformatf("%s: read of warp %0d r%0d accepted at %0d not answered OK within %0d edges; fills since:%s",
+                       what, warp, slow_register, read_first[slow_id], bound, marks(fill_log)));
+        break;
+      end
+      @(negedge clk);
+    end
+    wait_idle();
+    if (failed)
+      return;
+
+    // Fills around the slow read
+    first     = read_first[slow_id];
+    slow_fill = -1;
+    foreach (fill_log[i])
+      if (slow_fill < 0 && fill_log[i].stamp > first && fill_log[i].warp == warp && fill_log[i].vpage == slow)
+        slow_fill = i;
+    outstanding = -1;
+    foreach (fill_log[i])
+      if (fill_log[i].stamp <= first && (filled_log.size() <= i || filled_log[i].stamp > first))
+        outstanding = i;
+    for (int v = 0; v < 16; v++)
+      count[v] = 0;
+    earlier = 0;
+    foreach (fill_log[i])
+      if (slow_fill >= 0 && i < slow_fill && (i == outstanding || fill_log[i].stamp > first)) begin
+        count[fill_log[i].vpage]++;
+        earlier++;
+      end
+
+    fill_max = 0;
+    turn_max = 0;
+    foreach (fill_log[i]) begin
+      if (filled_log.size() > i && filled_log[i].stamp - fill_log[i].stamp > fill_max)
+        fill_max = filled_log[i].stamp - fill_log[i].stamp;
+      if (i > 0 && filled_log.size() >= i && fill_log[i].stamp - filled_log[i - 1].stamp > turn_max)
+        turn_max = fill_log[i].stamp - filled_log[i - 1].stamp;
+    end
+    latency = read_ok[slow_id] - first;
+
+    $display("%s: warp %0d, slow vpage %0d every %0d edges, fast vpages %0d %0d %0d, pool of 2 pages", what, warp, slow,
+             SLOW_GAP, fast[0], fast[1], fast[2]);
+    $display("%s: worst fill stated %0d edges, measured %0d over %0d fills; next fill within %0d edges of CMD_FILLED",
+             what, fill_worst, fill_max, filled_log.size(), turn_max);
+    $display("%s: slow read accepted at %0d, answered OK at %0d, %0d edges (bound %0d), %0d RETRY answers", what, first,
+             read_ok[slow_id], latency, bound, read_retries.exists(slow_id) ? read_retries[slow_id] : 0);
+    $display("%s: %0d fills of other pages before its own, EVT_FILL (warp/vpage@edge)%s", what, earlier, marks(fill_log));
+
+    if (slow_fill < 0)
+      fail($sformatf("%s: no EVT_FILL for the slow page after its read at %0d", what, first));
+    for (int v = 0; v < 16; v++)
+      if (count[v] > 1)
+        fail($sformatf("%s: vpage %0d filled %0d times before the slow page owed since %0d", what, v, count[v], first));
+    if (filled_log.size() != fill_log.size())
+      fail($sformatf("%s: %0d EVT_FILL but %0d CMD_FILLED", what, fill_log.size(), filled_log.size()));
+    foreach (fill_log[i]) begin
+      if (filled_log.size() > i && (filled_log[i].warp != fill_log[i].warp || filled_log[i].vpage != fill_log[i].vpage))
+        fail($sformatf("%s: CMD_FILLED %0d names vpage %0d, fill %0d was vpage %0d", what, i, filled_log[i].vpage, i,
+                       fill_log[i].vpage));
+      if (i > 0 && filled_log.size() >= i && fill_log[i].stamp <= filled_log[i - 1].stamp)
+        fail($sformatf("%s: EVT_FILL at %0d before the CMD_FILLED of the fill before at %0d", what, fill_log[i].stamp,
+                       filled_log[i - 1].stamp));
+    end
+    if (fill_max > fill_worst)
+      fail($sformatf("%s: a fill took %0d edges, stated worst %0d", what, fill_max, fill_worst));
+    if (latency > bound)
+      fail($sformatf("%s: slow read answered after %0d edges, bound %0d", what, latency, bound));
+    check_watched(slow_id, warp, slow_register, what);
+
+    auto_spill    = 0;
+    victim_served = 0;
+    fill_hold     = 0;
+    release_warp(warp, 16'(1 << slow) | 16'(1 << fast[0]) | 16'(1 << fast[1]) | 16'(1 << fast[2]));
+  endtask
+
+  // ==========================================================================
   // Sweep over every map entry
   // ==========================================================================
 
@@ -1895,7 +2316,7 @@ module dsa_part_tb;
     q_req_warp    <= 5'd1;
     q_req_reg     <= 7'd9;
     q_req_tag     <= 5'd3;
-    req_shown     = '{warp: 5'd1, register: 7'd9, instr: -1};
+    req_shown     = '{warp: 5'd1, register: 7'd9, instr: -1, gap: 0};
     req_queue.push_back(req_shown);
     q_res_valid   <= 1'b1;
     q_res_warp    <= 5'd2;
@@ -1964,6 +2385,8 @@ module dsa_part_tb;
     fill_hold     = 0;
     gen_on        = 0;
     replay_retry  = 0;
+    replay_spread = 0;
+    victim_served = 0;
     latency_limit = 0;
     mem_wait_limit   = 0;
     clear_wait_limit = 0;
@@ -1990,7 +2413,8 @@ module dsa_part_tb;
     mem_req_write = '0; mem_req_page = '0; mem_req_beat = '0; mem_req_mask = '0; mem_req_wdata = '0; mem_req_tag = '0;
     pg_cmd_op = '0; pg_cmd_warp = '0; pg_cmd_vpage = '0; pg_cmd_page = '0;
     #0;
-    rng_state = 64'h9e3779b97f4a7c15 ^ (64'(seed) * 64'h2545f4914f6cdd1d);
+    rng_state  = 64'h9e3779b97f4a7c15 ^ (64'(seed) * 64'h2545f4914f6cdd1d);
+    replay_rng = 64'hd1b54a32d192ed03 ^ (64'(seed) * 64'h9e3779b97f4a7c15);
     void'(rnd());
     model = new(SLOTS);
 
@@ -2012,6 +2436,7 @@ module dsa_part_tb;
       "warp_range":       test_warp_range();
       "reset_traffic":    test_reset_traffic();
       "reset_min":        test_reset_min();
+      "owed_order":       test_owed_order();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
