@@ -1736,10 +1736,6 @@ module dsa_part_tb;
       fail($sformatf("%s: read of warp %0d r%0d answered OK with data other than written", what, warp, register));
   endtask
 
-  function automatic int key_distance(int key, int last);
-    return (key - last - 1 + 16 * SLOTS) % (16 * SLOTS);
-  endfunction
-
   function automatic string marks(mark_t list[$]);
     string line;
     line = "";
@@ -1778,7 +1774,6 @@ module dsa_part_tb;
     logic [15:0] pages;
     int ids [5];
     int expected [$];
-    int last;
     int retries;
     string sent;
     string line;
@@ -1806,13 +1801,14 @@ module dsa_part_tb;
     replay_retry  = 0;
     replay_spread = 0;
 
-    // First read's fill, then the owed pages in key order after it
-    last = 16 * warp + order[0];
-    expected.push_back(last);
-    for (int step = 0; step < 16 * SLOTS; step++)
+    // First read's fill, then the second read's page, which starts a round
+    // alone, then the round owed meanwhile in key order
+    expected.push_back(16 * warp + order[0]);
+    expected.push_back(16 * warp + order[1]);
+    for (int vpage = 0; vpage < 16; vpage++)
       foreach (order[k])
-        if (k > 0 && key_distance(16 * warp + order[k], last) == step)
-          expected.push_back(16 * warp + order[k]);
+        if (k > 1 && order[k] == 4'(vpage))
+          expected.push_back(16 * warp + vpage);
 
     sent = "";
     foreach (order[k])
@@ -1906,12 +1902,14 @@ module dsa_part_tb;
     copy       = 1 + 16 * beat + 3;
     fill_worst = fill_hold + 2 * (9 + 8 + 1 + 12) + 3 * copy + 1;
 
-    // Slow read owed by R+3. At most one fill of each of the 3 other entries
-    // comes before its own, each next fill shown within 4 edges of the last
-    // CMD_FILLED. A replay refused at D-1 is answered at D+5, sent again 31
-    // edges later, waits at most 3 for the port and is answered 6 after.
+    // Slow read owed by R+3. The one outstanding fill and at most two fills
+    // of each of the 3 other entries, one in the round under way and one in
+    // its own, come before its own, each next fill shown within 4 edges of
+    // the last CMD_FILLED. A replay refused at D-1 is answered at D+5, sent
+    // again 31 edges later, waits at most 3 for the port and is answered 6
+    // after.
     turn  = 4;
-    bound = 3 + (3 + 1) * (fill_worst + turn) + 5 + 31 + 3 + 6;
+    bound = 3 + (1 + 2 * 3 + 1) * (fill_worst + turn) + 5 + 31 + 3 + 6;
 
     auto_spill    = 1;
     victim_served = 1;
@@ -1982,7 +1980,7 @@ module dsa_part_tb;
     if (slow_fill < 0)
       fail($sformatf("%s: no EVT_FILL for the slow page after its read at %0d", what, first));
     for (int v = 0; v < 16; v++)
-      if (count[v] > 1)
+      if (count[v] > 2)
         fail($sformatf("%s: vpage %0d filled %0d times before the slow page owed since %0d", what, v, count[v], first));
     if (filled_log.size() != fill_log.size())
       fail($sformatf("%s: %0d EVT_FILL but %0d CMD_FILLED", what, fill_log.size(), filled_log.size()));
