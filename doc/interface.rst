@@ -593,9 +593,12 @@ read is outstanding in a partition, from its EVT_FILL until the CMD_FILLED
 for that entry. The owed entries are served in rounds. A round takes every
 entry owed when the previous round ends and serves them in the order of
 their key {warp, vpage}. An entry owed during a round waits for the next
-round. The fill takes the event register in the first cycle in which it is
-free, no fill started by a read is outstanding and no command writes the
-map, which is at most 2 cycles after both are free.
+round, and an entry named in the pending release is left to the release.
+An entry can be chosen from the second edge after the read that made it
+owed. The chosen fill then takes the event register in the first cycle in
+which the register is free, no fill started by a read is outstanding and no
+command writes the map, which is at most one cycle after the first two
+hold. A read starts its own fill at once only while no entry is owed.
 
 A read answered RETRY on a SPILLED entry therefore has its EVT_FILL sent
 after at most the fills of the entries owed when it was refused and of the

@@ -343,6 +343,20 @@ module dsa_part_control
 
   assign round_empty = round_left == '0;
 
+  // Entries named in the pending release are left to it
+  logic [ENTRIES-1:0] named;
+  logic [ENTRIES-1:0] round_pick;
+  logic [ENTRIES-1:0] wait_pick;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      named[i]      = pending_valid && (pending_warp == 5'(i / VPAGES_PER_WARP))
+                   && pending_pages[i % VPAGES_PER_WARP];
+      round_pick[i] = round_left[i] && !named[i];
+      wait_pick[i]  = wait_left[i] && !named[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owed_round <= '0;
@@ -368,11 +382,11 @@ module dsa_part_control
     wait_found  = 1'b0;
     wait_key    = 9'd0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (round_left[i]) begin
+      if (round_pick[i]) begin
         round_found = 1'b1;
         round_key   = 9'(i);
       end
-      if (wait_left[i]) begin
+      if (wait_pick[i]) begin
         wait_found = 1'b1;
         wait_key   = 9'(i);
       end
@@ -383,7 +397,7 @@ module dsa_part_control
     if (!rst_n) begin
       candidate_valid <= 1'b0;
     end else begin
-      candidate_valid <= round_found || wait_found;
+      candidate_valid <= round_found || (round_empty && wait_found);
     end
   end
 
@@ -393,6 +407,13 @@ module dsa_part_control
 
   assign candidate_live = candidate_valid && !(update_valid && (update_key == candidate_key));
   assign fill_grant_key = candidate_live ? candidate_key : fill_key;
+
+  // A read's own fill goes at once only while nothing is owed, and never
+  // for a page that the pending release names
+  logic fill_direct;
+
+  assign fill_direct = fill_want && (owed_round == '0) && (owed_wait == '0)
+                    && !(pending_valid && (pending_warp == fill_key[8:4]) && pending_pages[fill_key[3:0]]);
 
   // Update arbitration
   // A command's map write goes first. An owed fill or a read's fill goes
@@ -407,7 +428,7 @@ module dsa_part_control
 
   assign event_free       = !pg_evt_valid;
   assign command_plain    = command_valid && command_want && !command_event;
-  assign fill_eligible    = (candidate_live || fill_want) && event_free && !read_fill_busy;
+  assign fill_eligible    = (candidate_live || fill_direct) && event_free && !read_fill_busy;
   assign command_eligible = command_plain || (command_valid && command_want && event_free && !fill_eligible);
   assign release_eligible = release_want && event_free;
   assign result_eligible  = result_want && event_free;

@@ -327,6 +327,7 @@ module dsa_lsx
   logic       immediate;
   logic [1:0] imm_status;
   logic       need_free;
+  logic       nothing_owed;
   logic       would_start;
   logic       start_need;
   logic       rsp_from_part;
@@ -364,7 +365,7 @@ module dsa_lsx
   assign immediate  = deciding && in_order && !(seen_state == PAGE_RESIDENT && owner_ok);
   assign r0_done    = issue || immediate;
   assign would_start = immediate && ((seen_state == PAGE_UNMAPPED && r0_op) || seen_state == PAGE_SPILLED);
-  assign start_need  = would_start && need_free && !owed_start;
+  assign start_need  = would_start && need_free && nothing_owed;
 
   always_comb begin
     imm_status = STATUS_RETRY;
@@ -579,7 +580,10 @@ module dsa_lsx
     end
   end
 
-  assign round_empty = round_left == '0;
+  assign round_empty  = round_left == '0;
+
+  // A fresh access starts at once only while nothing is owed
+  assign nothing_owed = (owed_round == '0) && (owed_wait == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
