@@ -25,6 +25,8 @@ module dsa_top_tb;
     int instruction;
     int operand;
     int retries;
+    int first_retry;
+    int retry_cycles;
   } read_item_t;
 
   typedef struct {
@@ -55,6 +57,8 @@ module dsa_top_tb;
     logic [511:0] data;
     int           mode;
     int           retries;
+    int           first_retry;
+    int           retry_cycles;
   } ls_item_t;
 
   typedef struct {
@@ -489,6 +493,8 @@ module dsa_top_tb;
                            cycle, quadrant, slot.item.warp, slot.item.register_index, slot.accept_cycle,
                            q_opd_hi[quadrant][31:0], q_opd_lo[quadrant][31:0],
                            model.read_register(quadrant, slot.item.warp, slot.item.register_index)));
+          if (slot.item.retry_cycles > 0)
+            note_read_wait(cycle - slot.item.first_retry);
           if (slot.item.mode & MODE_WORKLOAD)
             take_operand(quadrant, slot, {q_opd_hi[quadrant], q_opd_lo[quadrant]});
         end else if (q_opd_status[quadrant] === STATUS_RETRY) begin
@@ -500,7 +506,15 @@ module dsa_top_tb;
                            cycle, quadrant, slot.item.warp, slot.item.register_index));
           item = slot.item;
           item.retries++;
-          if (item.retries > 2000)
+          if (item.first_retry < 0) begin
+            item.first_retry  = cycle;
+            item.retry_cycles = starve_read_cycles();
+          end
+          if (item.retry_cycles > 0 && cycle - item.first_retry > item.retry_cycles)
+            fail($sformatf("cycle %0d: quadrant %0d warp %0d r%0d answered RETRY for %0d cycles, %0d times, bound %0d",
+                           cycle, quadrant, item.warp, item.register_index, cycle - item.first_retry,
+                           item.retries, item.retry_cycles));
+          else if (item.retry_cycles == 0 && item.retries > 2000)
             fail($sformatf("cycle %0d: quadrant %0d warp %0d r%0d retried 2000 times", cycle, quadrant, item.warp, item.register_index));
           else if (!(item.mode & MODE_ANY))
             read_queue[quadrant].push_back(item);
@@ -616,7 +630,15 @@ module dsa_top_tb;
           if (item.mode & MODE_STRICT)
             fail($sformatf("cycle %0d: load/store access to vpage %0d answered RETRY on a resident page", cycle, item.vpage));
           item.retries++;
-          if (item.retries > 2000) begin
+          if (item.first_retry < 0) begin
+            item.first_retry  = cycle;
+            item.retry_cycles = starve_access_cycles();
+          end
+          if (item.retry_cycles > 0 && cycle - item.first_retry > item.retry_cycles) begin
+            fail($sformatf("cycle %0d: load/store access to vpage %0d answered RETRY for %0d cycles, %0d times, bound %0d",
+                           cycle, item.vpage, cycle - item.first_retry, item.retries, item.retry_cycles));
+            ls_vpage_busy[item.vpage]--;
+          end else if (item.retry_cycles == 0 && item.retries > 2000) begin
             fail($sformatf("cycle %0d: load/store access to vpage %0d retried 2000 times", cycle, item.vpage));
             ls_vpage_busy[item.vpage]--;
           end else if (item.mode & MODE_ANY)
@@ -1190,7 +1212,7 @@ module dsa_top_tb;
   endfunction
 
   task automatic read_register(int quadrant, int warp, int register_index, int mode = 0);
-    read_queue[quadrant].push_back('{warp, register_index, mode, -1, 0, 0});
+    read_queue[quadrant].push_back('{warp, register_index, mode, -1, 0, 0, -1, 0});
   endtask
 
   task automatic write_register(int quadrant, int warp, int register_index, bit half,
@@ -1210,7 +1232,7 @@ module dsa_top_tb;
   task automatic ls_access(bit write, int vpage, int beat, logic [15:0] mask,
                            logic [511:0] data, int mode = 0);
     ls_vpage_busy[vpage]++;
-    ls_queue.push_back('{write, vpage, beat, mask, data, mode, 0});
+    ls_queue.push_back('{write, vpage, beat, mask, data, mode, 0, -1, 0});
   endtask
 
   // Read every register and threadgroup beat the model holds
@@ -1335,7 +1357,7 @@ module dsa_top_tb;
           operands_back: 0};
         for (int operand = 0; operand < 2; operand++)
           read_queue[quadrant].push_back('{id % 3, instructions[quadrant][id].source[operand],
-                                           MODE_WORKLOAD | MODE_STRICT, id, operand, 0});
+                                           MODE_WORKLOAD | MODE_STRICT, id, operand, 0, -1, 0});
         id++;
       end
     end
@@ -1974,7 +1996,7 @@ module dsa_top_tb;
 
   task automatic stream_ls_reads(int count);
     for (int index = 0; index < count; index++)
-      ls_queue.push_back('{0, 60, index % 16, 16'h0, '0, 0, 0});
+      ls_queue.push_back('{0, 60, index % 16, 16'h0, '0, 0, 0, -1, 0});
     ls_vpage_busy[60] += count;
   endtask
 
@@ -2815,10 +2837,15 @@ module dsa_top_tb;
   // A result held this long waits for a page, since a clear or a bank wait is far shorter
   localparam int PAGE_WAIT_CYCLES  = 64;
 
+  // Last replay of a read or access, and a spill or clear under way at its first RETRY
+  localparam int REPLAY_CYCLES     = 100;
+
   bit starve_traffic;
   bit starve_watch;
   int result_gap_limit = RESULT_GAP_CYCLES;
   int starve_reads     = 4;
+  int starve_accesses  = 1;
+  int longest_read_wait;
   int result_stall_run [4];
   int last_result_cycle [4];
   int longest_result_gap [4];
@@ -2843,6 +2870,31 @@ module dsa_top_tb;
                               cycle, quadrant, result_gap_limit));
       end
   end
+
+  // Cycles allowed from the first RETRY of a read sent while the starve traffic
+  // runs, zero elsewhere (the retry count is limited there). With starve_reads
+  // reads in flight per quadrant, the read's own fill is at most the
+  // (2 x starve_reads)th started by reads in its partition. Each of those can
+  // wait behind one result fault or fill, and result_gap_limit covers two
+  // grants in a partition.
+  function automatic int starve_read_cycles();
+    if (!starve_traffic)
+      return 0;
+    return 2 * starve_reads * result_gap_limit + REPLAY_CYCLES;
+  endfunction
+
+  // The same for a load/store access, with starve_accesses waiting and each
+  // allocation or fill that the crossbar starts answered within LS_ANSWER_CYCLES
+  function automatic int starve_access_cycles();
+    if (!starve_traffic)
+      return 0;
+    return 2 * starve_accesses * LS_ANSWER_CYCLES + REPLAY_CYCLES;
+  endfunction
+
+  function automatic void note_read_wait(int cycles);
+    if (cycles > longest_read_wait)
+      longest_read_wait = cycles;
+  endfunction
 
   function automatic logic [511:0] starve_pattern(int beat);
     logic [511:0] value;
@@ -2986,6 +3038,8 @@ module dsa_top_tb;
     read_answered  = 0;
     starve_traffic = 1;
     starve_watch   = 1;
+    $display("ls_starve: %0d reads per quadrant, each answered OK within %0d cycles of its first RETRY",
+             starve_reads, starve_read_cycles());
     fork
       oversubscribe_quadrant(0);
       oversubscribe_quadrant(1);
@@ -3018,8 +3072,8 @@ module dsa_top_tb;
     starve_watch = 0;
     for (int quadrant = 0; quadrant < 4; quadrant++)
       $display("ls_starve quadrant %0d: longest wait for a result %0d cycles", quadrant, longest_result_gap[quadrant]);
-    $display("ls_starve: %0d spills, %0d fill requests, %0d reads, %0d read retries, %0d load/store retries",
-             l1.spill_messages, l1.fill_requests, reads_accepted, read_retries, ls_retries_total);
+    $display("ls_starve: %0d spills, %0d fill requests, %0d reads, %0d read retries, %0d load/store retries, longest read wait %0d cycles",
+             l1.spill_messages, l1.fill_requests, reads_accepted, read_retries, ls_retries_total, longest_read_wait);
 
     // An unanswered access keeps the crossbar's one allocation outstanding, so the read-back could not finish
     if (!write_answered || !read_answered) begin
@@ -3076,6 +3130,8 @@ module dsa_top_tb;
     all_answered     = 1;
     starve_traffic   = 1;
     starve_watch     = 1;
+    $display("ls_stream: %0d reads per quadrant, each answered OK within %0d cycles of its first RETRY",
+             starve_reads, starve_read_cycles());
     fork
       oversubscribe_quadrant(0);
       oversubscribe_quadrant(1);
@@ -3099,8 +3155,8 @@ module dsa_top_tb;
     result_gap_limit = RESULT_GAP_CYCLES;
     for (int quadrant = 0; quadrant < 4; quadrant++)
       $display("ls_stream quadrant %0d: longest wait for a result %0d cycles", quadrant, longest_result_gap[quadrant]);
-    $display("ls_stream: %0d spills, %0d fill requests, %0d reads, %0d read retries, %0d load/store retries",
-             l1.spill_messages, l1.fill_requests, reads_accepted, read_retries, ls_retries_total);
+    $display("ls_stream: %0d spills, %0d fill requests, %0d reads, %0d read retries, %0d load/store retries, longest read wait %0d cycles",
+             l1.spill_messages, l1.fill_requests, reads_accepted, read_retries, ls_retries_total, longest_read_wait);
     if (!all_answered) begin
       $display("ls_stream: end checks not run, a load/store access was never answered");
       return;
@@ -3128,15 +3184,17 @@ module dsa_top_tb;
   // Read fills in turn
   // --------------------------------------------------------------------------
 
-  // The six fast reads owe at most six other entries, so the slow read's fill starts after
-  // at most six other fills started by reads. Each of the seven can wait behind the one fill
-  // from results, which makes fourteen page copies. A copy reads the victim's 16 beats one
-  // after another, about 15 cycles each while the reads hold the banks (240), sends 33
-  // spill beats and the fill request, waits up to 60 cycles at L1, takes 32 fill beats and
-  // writes 16 beats at about 8 cycles each (128), 493 cycles in all. Fourteen copies of 500
-  // and 100 cycles for the last replay give the bound. The engine overlaps each fill with
-  // the next victim's spill, and that overlap is the margin.
-  localparam int SLOW_READ_CYCLES  = 14 * 500 + 100;
+  localparam int FAST_READS        = 6;
+
+  // With the six fast reads and the slow one waiting, the slow read's fill is at most the
+  // fourteenth started by reads in the partition (the rounds rule with N = 7). Each of the
+  // fourteen can wait behind the one fill from results, which makes 28 page copies. A copy
+  // reads the victim's 16 beats one after another, about 15 cycles each while the reads
+  // hold the banks (240), sends 33 spill beats and the fill request, waits up to 60 cycles
+  // at L1, takes 32 fill beats and writes 16 beats at about 8 cycles each (128), 493 cycles
+  // in all. 28 copies of 500 and 100 cycles for the last replay give the bound. The engine
+  // overlaps each fill with the next victim's spill, and that overlap is the margin.
+  localparam int SLOW_READ_CYCLES  = 2 * 2 * (FAST_READS + 1) * 500 + REPLAY_CYCLES;
 
   // A round that runs this long is given up, so that the rounds fit the watchdog
   localparam int SLOW_READ_LIMIT   = 20000;
@@ -3145,7 +3203,6 @@ module dsa_top_tb;
   localparam int SLOW_SPILL_CYCLES = 25000;
 
   localparam int SLOW_READ_ROUNDS  = 6;
-  localparam int FAST_READS        = 6;
 
   // Reads of warp slots 0 to 4 sent or answered RETRY, the shown one counted once
   function automatic int fast_reads_in_flight(int quadrant);
@@ -3231,7 +3288,10 @@ module dsa_top_tb;
     key      = register_page_key(3, 6, 6);
     longest  = 0;
     answered = 1;
+    starve_reads   = FAST_READS + 1;
     starve_traffic = 1;
+    $display("slow_read: slow read bound %0d cycles, every other read answered OK within %0d cycles of its first RETRY",
+             SLOW_READ_CYCLES, starve_read_cycles());
     fork
       crowd_quadrant(3);
       vary_fill_delay();
@@ -3260,8 +3320,8 @@ module dsa_top_tb;
         starve_traffic = 0;
       end
     join
-    $display("slow_read: longest round %0d cycles, bound %0d, %0d spills, %0d fill requests, %0d reads, %0d read retries",
-             longest, SLOW_READ_CYCLES, l1.spill_messages, l1.fill_requests, reads_accepted, read_retries);
+    $display("slow_read: longest round %0d cycles, bound %0d, %0d spills, %0d fill requests, %0d reads, %0d read retries, longest read wait %0d cycles",
+             longest, SLOW_READ_CYCLES, l1.spill_messages, l1.fill_requests, reads_accepted, read_retries, longest_read_wait);
 
     // Data, counters and pages
     wait_quiet(60000);
@@ -3275,6 +3335,168 @@ module dsa_top_tb;
       fail($sformatf("quadrant 3 mapped only %0d register pages, which fit its partition", mapped));
     release_vpages(3, 4, 16'hFFFF);
     release_vpages(3, 6, 16'hFFFF);
+    wait_quiet();
+    release_everything();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Owed load/store allocations in turn
+  // --------------------------------------------------------------------------
+
+  localparam int OWED_FAST_WRITES  = 3;
+  localparam int OWED_REPLAY       = 40;
+  localparam int OWED_ROUNDS       = 6;
+
+  // With the three fast writes and the slow one waiting, the slow write's allocation is
+  // at most the eighth that the crossbar starts (the rounds rule with N = 4), and each
+  // allocation is answered within LS_ANSWER_CYCLES. The last replay comes on top.
+  localparam int OWED_WRITE_CYCLES = 2 * (OWED_FAST_WRITES + 1) * LS_ANSWER_CYCLES + REPLAY_CYCLES;
+
+  // A round that runs this long is given up
+  localparam int OWED_WRITE_LIMIT  = OWED_WRITE_CYCLES + 10000;
+
+  int fast_writes_answered;
+
+  // Writes to threadgroup pages from 0 up, each sent again at once after a RETRY, three waiting at a time
+  task automatic keep_fast_writes(int vpage_limit);
+    int vpage;
+    int waiting [$];
+    vpage = 0;
+    fast_writes_answered = 0;
+    while (starve_traffic) begin
+      wait_cycles(1);
+      #0;
+      for (int index = waiting.size() - 1; index >= 0; index--)
+        if (ls_vpage_busy[waiting[index]] == 0) begin
+          waiting.delete(index);
+          fast_writes_answered++;
+        end
+      while (waiting.size() < OWED_FAST_WRITES && vpage < vpage_limit) begin
+        ls_access(1, vpage, 0, 16'hFFFF, starve_pattern(vpage));
+        waiting.push_back(vpage);
+        vpage++;
+      end
+    end
+  endtask
+
+  // One write sent again OWED_REPLAY cycles after each RETRY, until it is answered OK or the limit runs out
+  task automatic write_slowly(int vpage, int limit, output bit answered, output int cycles, output int attempts);
+    int start;
+    bit responded;
+    start     = cycle;
+    attempts  = 0;
+    answered  = 0;
+    responded = 0;
+    while (!answered && cycle - start <= limit) begin
+      ls_access(1, vpage, 0, 16'hFFFF, starve_pattern(vpage), MODE_ANY);
+      attempts++;
+      do begin
+        wait_cycles(1);
+        #0;
+        responded = ls_rsp_valid === 1'b1 && ls_slots[int'(ls_rsp_tag)].item.vpage == vpage;
+      end while (!responded && cycle - start <= limit);
+      if (responded && ls_rsp_status === STATUS_OK)
+        answered = 1;
+      else if (responded)
+        wait_cycles(OWED_REPLAY - 1);
+    end
+    cycles = cycle - start;
+  endtask
+
+  task automatic test_ls_owed();
+    bit answered;
+    int starved_at;
+    int cycles;
+    int attempts;
+    int longest;
+    int answered_before;
+    int mapped;
+
+    l1.data_depth     = 66;
+    l1.request_depth  = 4;
+    l1.drain_interval = 1;
+    l1.serve_delay    = 35;
+    @(negedge clk);
+    while (!aclk_edge)
+      @(negedge clk);
+    fork
+      core_reset(16);
+      axi_reset(8);
+    join
+    wait_core_ready();
+
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      last_result_cycle[quadrant]  = cycle;
+      longest_result_gap[quadrant] = 0;
+      result_stall_run[quadrant]   = 0;
+    end
+    result_gap_limit = STREAM_GAP_CYCLES;
+    starve_accesses  = OWED_FAST_WRITES + 1;
+    longest          = 0;
+    answered         = 1;
+    starve_traffic   = 1;
+    starve_watch     = 1;
+    $display("ls_owed: slow write bound %0d cycles, fast writes within %0d and reads within %0d cycles of their first RETRY",
+             OWED_WRITE_CYCLES, starve_access_cycles(), starve_read_cycles());
+    fork
+      oversubscribe_quadrant(0);
+      oversubscribe_quadrant(1);
+      oversubscribe_quadrant(2);
+      oversubscribe_quadrant(3);
+      vary_fill_delay();
+      begin
+        wait_pool_starved(8000);
+        starved_at = cycle;
+
+        // Slow writes to the top threadgroup pages, the last of each round in vpage order
+        fork
+          keep_fast_writes(32 - OWED_ROUNDS);
+          begin
+            for (int round = 0; round < OWED_ROUNDS && answered; round++) begin
+              answered_before = fast_writes_answered;
+              write_slowly(31 - round, OWED_WRITE_LIMIT, answered, cycles, attempts);
+              if (cycles > longest)
+                longest = cycles;
+              $display("ls_owed round %0d: write to vpage %0d %s after %0d cycles, %0d attempts, %0d fast writes answered meanwhile",
+                       round, 31 - round, answered ? "answered OK" : "still answered RETRY", cycles, attempts,
+                       fast_writes_answered - answered_before);
+              if (cycles > OWED_WRITE_CYCLES)
+                fail($sformatf("cycle %0d: load/store write to vpage %0d %s after %0d cycles, %0d attempts, bound %0d",
+                               cycle, 31 - round, answered ? "answered OK" : "still answered RETRY", cycles, attempts,
+                               OWED_WRITE_CYCLES));
+            end
+            starve_traffic = 0;
+          end
+        join
+        $display("ls_owed: %0d fast writes answered in %0d cycles", fast_writes_answered, cycle - starved_at);
+      end
+    join
+    starve_watch     = 0;
+    result_gap_limit = RESULT_GAP_CYCLES;
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      $display("ls_owed quadrant %0d: longest wait for a result %0d cycles", quadrant, longest_result_gap[quadrant]);
+    $display("ls_owed: longest round %0d cycles, bound %0d, %0d spills, %0d fill requests, %0d reads, %0d read retries, %0d load/store retries, longest read wait %0d cycles",
+             longest, OWED_WRITE_CYCLES, l1.spill_messages, l1.fill_requests, reads_accepted, read_retries,
+             ls_retries_total, longest_read_wait);
+    if (!answered) begin
+      $display("ls_owed: end checks not run, a load/store access was never answered");
+      return;
+    end
+
+    // Data, counters and pages
+    wait_quiet(60000);
+    read_back_all();
+    check_counters();
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      mapped = 0;
+      foreach (model.vpage_mapped[page_key])
+        if (model.vpage_mapped[page_key] && page_key / 512 == quadrant)
+          mapped++;
+      if (mapped <= 32)
+        fail($sformatf("quadrant %0d mapped only %0d register pages, which fit its partition", quadrant, mapped));
+      release_vpages(quadrant, 4, 16'hFFFF);
+    end
     wait_quiet();
     release_everything();
     check_counters();
@@ -3365,6 +3587,7 @@ module dsa_top_tb;
       "ls_starve":      test_ls_starve();
       "ls_stream":      test_ls_stream();
       "slow_read":      test_slow_read();
+      "ls_owed":        test_ls_owed();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
