@@ -187,12 +187,15 @@ module dsa_part_tb;
 
   mark_t fill_log[$];
   mark_t filled_log[$];
+  mark_t free_log[$];
+  mark_t drop_log[$];
   int  filled_edge [32][16];
   int  served_edge [32][16];
   bit  victim_served;
   int  read_first [int];
   int  read_ok [int];
   int  read_retries [int];
+  int  read_status [int];
   logic [511:0] read_lo [int];
   logic [511:0] read_hi [int];
 
@@ -201,6 +204,7 @@ module dsa_part_tb;
   rel_item_t rel_open[$];
   int  rel_accept_edge[$];
   bit  rel_ready_seen;
+  int  rel_ready_edge;
   logic [511:0] released_data [16];
 
   // Event counters
@@ -525,8 +529,10 @@ module dsa_part_tb;
       last_accept_edge = edge_count;
       void'(res_queue.pop_front());
     end
-    if (rel_ready_seen == 0 && q_rel_ready && rel_open.size() > 0)
+    if (rel_ready_seen == 0 && q_rel_ready && rel_open.size() > 0) begin
       rel_ready_seen = 1;
+      rel_ready_edge = edge_count;
+    end
     if (q_rel_valid && q_rel_ready) begin
       for (int b = 0; b < 16; b++)
         released_data[b] = model.current(rel_shown.warp, {4'(first_page(rel_shown.pages)), 3'(b / 2)}, b[0]);
@@ -665,9 +671,10 @@ module dsa_part_tb;
       if (q_opd_status == STATUS_RETRY) begin
         read_retries[item.instr] = read_retries.exists(item.instr) ? read_retries[item.instr] + 1 : 1;
       end else begin
-        read_ok[item.instr] = edge_count;
-        read_lo[item.instr] = q_opd_lo;
-        read_hi[item.instr] = q_opd_hi;
+        read_ok[item.instr]     = edge_count;
+        read_status[item.instr] = q_opd_status;
+        read_lo[item.instr]     = q_opd_lo;
+        read_hi[item.instr]     = q_opd_hi;
       end
     end
 
@@ -769,6 +776,10 @@ module dsa_part_tb;
     evt_count[op]++;
     if (op == EVT_FILL)
       fill_log.push_back('{warp: warp, vpage: vpage, stamp: edge_count});
+    if (op == EVT_FREE)
+      free_log.push_back('{warp: warp, vpage: vpage, stamp: edge_count});
+    if (op == EVT_DROP)
+      drop_log.push_back('{warp: warp, vpage: vpage, stamp: edge_count});
     if (!agent_on)
       return;
     case (op)
@@ -1695,6 +1706,7 @@ module dsa_part_tb;
   logic [511:0] owed_lo [16][8];
   logic [511:0] owed_hi [16][8];
   int next_watch;
+  int release_offsets [$];
 
   task automatic test_owed_order();
     evt_ready_pct = 100;
@@ -1703,6 +1715,15 @@ module dsa_part_tb;
     owed_key_order();
     for (int round = 0; round < 3; round++)
       slow_replay(round);
+    owed_release(0, 0);
+    for (int delay = 0; delay < 10; delay++)
+      owed_release(1, delay);
+
+    // Releases from 5 edges before the CMD_FILLED to one after meet an owed
+    // fill that is otherwise free to start before vpage 6 is handled
+    for (int offset = -5; offset <= 1; offset++)
+      if (release_offsets.find_first_index(x) with (x == offset).size() == 0)
+        fail($sformatf("bench: no owed release accepted %0d edges after the CMD_FILLED", offset));
   endtask
 
   // Every register written with data kept for the checks
@@ -2002,6 +2023,140 @@ module dsa_part_tb;
     victim_served = 0;
     fill_hold     = 0;
     release_warp(warp, 16'(1 << slow) | 16'(1 << fast[0]) | 16'(1 << fast[1]) | 16'(1 << fast[2]));
+  endtask
+
+  // Release of a warp with two owed fills while a read fill of another warp
+  // is held. The timed cases send the release a few edges after the twelfth
+  // beat of the held fill is answered, so that it meets the CMD_FILLED, from
+  // 8 edges before it to one edge after.
+  task automatic owed_release(bit timed, int delay);
+    logic [4:0] warp;
+    logic [4:0] other;
+    logic [3:0] other_vpage;
+    logic [3:0] named [3];
+    logic [15:0] pages;
+    logic [3:0] spilled [2];
+    logic [6:0] other_register;
+    int other_id;
+    int owed_ids [2];
+    int after_ids [3];
+    int fill_start;
+    int fill_end;
+    int fill_edges;
+    int accept;
+    int ready;
+    int bound;
+    string dropped;
+    string freed;
+    string what;
+
+    warp           = 5'd8;
+    other          = 5'd6;
+    other_vpage    = 4'd3;
+    other_register = {other_vpage, 3'd2};
+    named          = '{4'd0, 4'd5, 4'd6};
+    spilled        = '{4'd5, 4'd6};
+    pages          = 16'h0061;
+    what           = timed ? $sformatf("owed release, delay %0d", delay) : "owed release";
+
+    set_pool(0, 32);
+    fill_log.delete();
+    filled_log.delete();
+    free_log.delete();
+    drop_log.delete();
+    foreach (named[k])
+      owed_page(warp, named[k]);
+    owed_page(other, other_vpage);
+    foreach (spilled[k])
+      owed_spill(warp, spilled[k]);
+    owed_spill(other, other_vpage);
+
+    // Held read fill of the other warp, then one read of each spilled page
+    fill_hold = 300;
+    watch_read(other, other_register, 40, other_id);
+    while (fill_log.size() == 0 && !failed)
+      @(negedge clk);
+    foreach (spilled[k])
+      watch_read(warp, {spilled[k], 3'(k + 1)}, 0, owed_ids[k]);
+    foreach (owed_ids[k])
+      while (!read_retries.exists(owed_ids[k]) && !read_ok.exists(owed_ids[k]) && !failed)
+        @(negedge clk);
+    foreach (owed_ids[k])
+      if (read_ok.exists(owed_ids[k]))
+        fail($sformatf("%s: read of warp %0d vpage %0d answered OK while spilled", what, warp, spilled[k]));
+    if (filled_log.size() != 0)
+      fail($sformatf("%s: held fill of warp %0d vpage %0d ended before the release", what, other, other_vpage));
+
+    // Release inside the held fill, or next to its end
+    if (timed) begin
+      while (!(fill_wait.size() == 0 && fill_count[other][other_vpage] >= 12) && !failed)
+        @(negedge clk);
+      cycles(delay);
+    end
+    release_warp(warp, pages);
+    fill_hold = 0;
+    accept    = rel_accept_last;
+    ready     = rel_ready_edge;
+
+    fill_start = fill_log[0].stamp;
+    fill_end   = -1;
+    foreach (filled_log[i])
+      if (fill_end < 0 && filled_log[i].warp == other && filled_log[i].vpage == other_vpage)
+        fill_end = filled_log[i].stamp;
+    fill_edges = fill_end - fill_start;
+
+    // Release accepted at A. The first named page is looked up at A+1 and
+    // handled at A+2, and each further one takes the next event slot, 2
+    // edges later, because pg_evt_ready stays high. Ready rises at the edge
+    // after the last page and is sampled one edge later. The held fill's
+    // CMD_FILLED is the only command in the window and its map write can go
+    // ahead of one page by a cycle. No owed fill may come between.
+    bound = 2 + 2 * (3 - 1) + 2 + 1;
+
+    dropped = "";
+    foreach (drop_log[i])
+      dropped = {dropped, $sformatf(" %0d/%0d@%0d", drop_log[i].warp, drop_log[i].vpage, drop_log[i].stamp)};
+    freed = "";
+    foreach (free_log[i])
+      freed = {freed, $sformatf(" %0d/%0d@%0d", free_log[i].warp, free_log[i].vpage, free_log[i].stamp)};
+    $display("%s: warp %0d vpages 0 5 6 released at %0d, q_rel_ready back at %0d, %0d edges (bound %0d)", what, warp,
+             accept, ready, ready - accept, bound);
+    $display("%s: held fill of warp %0d vpage %0d from %0d to CMD_FILLED at %0d, %0d edges; release %0d edges after it",
+             what, other, other_vpage, fill_start, fill_end, fill_edges, accept - fill_end);
+    $display("%s: EVT_FILL%s, EVT_DROP%s, EVT_FREE%s", what, marks(fill_log), dropped, freed);
+
+    foreach (fill_log[i])
+      if (fill_log[i].warp == warp && (fill_log[i].vpage == 5 || fill_log[i].vpage == 6))
+        fail($sformatf("%s: EVT_FILL for warp %0d vpage %0d at %0d, release of vpages 0 5 6 accepted at %0d", what,
+                       warp, fill_log[i].vpage, fill_log[i].stamp, accept));
+    if (drop_log.size() != 2 || drop_log[0].warp != warp || drop_log[0].vpage != 5 || drop_log[1].warp != warp ||
+        drop_log[1].vpage != 6)
+      fail($sformatf("%s: EVT_DROP%s, expected warp %0d vpages 5 and 6", what, dropped, warp));
+    if (free_log.size() != 1 || free_log[0].warp != warp || free_log[0].vpage != 0)
+      fail($sformatf("%s: EVT_FREE%s, expected warp %0d vpage 0", what, freed, warp));
+    if (fill_end < 0)
+      fail($sformatf("%s: no CMD_FILLED for the held fill", what));
+    if (ready - accept > bound)
+      fail($sformatf("%s: q_rel_ready back %0d edges after the release, bound %0d", what, ready - accept, bound));
+    if (4 * bound > fill_edges)
+      fail($sformatf("bench: %s: bound %0d is not well below the held fill of %0d edges", what, bound, fill_edges));
+    check_watched(other_id, other, other_register, what);
+
+    // Released pages read back as unmapped
+    foreach (named[k])
+      watch_read(warp, {named[k], 3'(k + 3)}, 0, after_ids[k]);
+    wait_idle();
+    foreach (named[k])
+      if (model.state_of(warp, named[k]) != M_UNMAPPED)
+        fail($sformatf("%s: warp %0d vpage %0d still mapped after the release", what, warp, named[k]));
+    foreach (named[k])
+      if (!read_ok.exists(after_ids[k]) || read_retries.exists(after_ids[k]) ||
+          read_status[after_ids[k]] != STATUS_OK || read_lo[after_ids[k]] !== '0 || read_hi[after_ids[k]] !== '0)
+        fail($sformatf("%s: read of released warp %0d vpage %0d not answered OK with zeros", what, warp, named[k]));
+
+    if (timed)
+      release_offsets.push_back(accept - fill_end);
+    release_warp(other, 16'(1 << other_vpage));
   endtask
 
   // ==========================================================================
