@@ -71,4 +71,21 @@ package dsa_pkg;
   localparam logic LINK_SPILL_BEAT   = 1'b0;
   localparam logic LINK_FILL_REQUEST = 1'b1;
 
+  // Lowest set bit of up to 256, as {found, index}, by a tree of 2:1 muxes
+  function automatic logic [8:0] lowest_set(input logic [255:0] bits);
+    logic       found [256];
+    logic [7:0] index [256];
+    for (int i = 0; i < 256; i++) begin
+      found[i] = bits[i];
+      index[i] = 8'(i);
+    end
+    for (int width = 256; width > 1; width = width / 2) begin
+      for (int j = 0; j < width / 2; j++) begin
+        index[j] = found[2 * j] ? index[2 * j] : index[2 * j + 1];
+        found[j] = found[2 * j] || found[2 * j + 1];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
+
 endpackage

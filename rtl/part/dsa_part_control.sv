@@ -343,20 +343,6 @@ module dsa_part_control
 
   assign round_empty = round_left == '0;
 
-  // Entries named in the pending release are left to it
-  logic [ENTRIES-1:0] named;
-  logic [ENTRIES-1:0] round_pick;
-  logic [ENTRIES-1:0] wait_pick;
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      named[i]      = pending_valid && (pending_warp == 5'(i / VPAGES_PER_WARP))
-                   && pending_pages[i % VPAGES_PER_WARP];
-      round_pick[i] = round_left[i] && !named[i];
-      wait_pick[i]  = wait_left[i] && !named[i];
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owed_round <= '0;
@@ -370,42 +356,57 @@ module dsa_part_control
     end
   end
 
-  // Lowest key of the round, registered
-  logic       round_found;
-  logic [8:0] round_key;
-  logic       wait_found;
-  logic [8:0] wait_key;
+  // Entries named in the pending release are left to it
+  logic [ENTRIES-1:0] named;
 
   always_comb begin
-    round_found = 1'b0;
-    round_key   = 9'd0;
-    wait_found  = 1'b0;
-    wait_key    = 9'd0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (round_pick[i]) begin
-        round_found = 1'b1;
-        round_key   = 9'(i);
-      end
-      if (wait_pick[i]) begin
-        wait_found = 1'b1;
-        wait_key   = 9'(i);
-      end
+    for (int i = 0; i < ENTRIES; i++) begin
+      named[i] = pending_valid && (pending_warp == 5'(i / VPAGES_PER_WARP)) && pending_pages[i % VPAGES_PER_WARP];
     end
   end
+
+  // Lowest key of the round, registered. The search reads the owed flops
+  // alone, so the candidate is dropped when an update named it in the
+  // cycle before its use or in the cycle of use.
+  logic [255:0] round_pick;
+  logic [255:0] wait_pick;
+  logic [8:0]   round_first;
+  logic [8:0]   wait_first;
+
+  always_comb begin
+    round_pick = '0;
+    wait_pick  = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      round_pick[i] = owed_round[i] && !named[i];
+      wait_pick[i]  = owed_wait[i] && !named[i];
+    end
+  end
+
+  assign round_first = lowest_set(round_pick);
+  assign wait_first  = lowest_set(wait_pick);
+
+  logic       last_update_valid;
+  logic [8:0] last_update_key;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      candidate_valid <= 1'b0;
+      candidate_valid   <= 1'b0;
+      last_update_valid <= 1'b0;
     end else begin
-      candidate_valid <= round_found || (round_empty && wait_found);
+      candidate_valid   <= round_first[8] || ((owed_round == '0) && wait_first[8]);
+      last_update_valid <= update_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    candidate_key <= round_found ? round_key : wait_key;
+    candidate_key   <= {1'b0, round_first[8] ? round_first[7:0] : wait_first[7:0]};
+    last_update_key <= update_key;
   end
 
-  assign candidate_live = candidate_valid && !(update_valid && (update_key == candidate_key));
+  assign candidate_live = candidate_valid
+                       && !(update_valid && (update_key == candidate_key))
+                       && !(last_update_valid && (last_update_key == candidate_key))
+                       && !(pending_valid && (pending_warp == candidate_key[8:4]) && pending_pages[candidate_key[3:0]]);
   assign fill_grant_key = candidate_live ? candidate_key : fill_key;
 
   // A read's own fill goes at once only while nothing is owed, and never

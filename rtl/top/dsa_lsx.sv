@@ -599,45 +599,27 @@ module dsa_lsx
   end
 
   // Lowest vpage of the round, registered
-  logic       round_found;
-  logic [5:0] round_vpage;
+  logic [8:0] round_first;
+  logic [8:0] wait_first;
   logic       round_fill;
-  logic       wait_found;
-  logic [5:0] wait_vpage;
   logic       wait_fill;
 
-  always_comb begin
-    round_found = 1'b0;
-    round_vpage = '0;
-    round_fill  = 1'b0;
-    wait_found  = 1'b0;
-    wait_vpage  = '0;
-    wait_fill   = 1'b0;
-    for (int v = 63; v >= 0; v--) begin
-      if (round_left[v]) begin
-        round_found = 1'b1;
-        round_vpage = 6'(v);
-        round_fill  = state[v] == PAGE_SPILLED;
-      end
-      if (wait_left[v]) begin
-        wait_found = 1'b1;
-        wait_vpage = 6'(v);
-        wait_fill  = state[v] == PAGE_SPILLED;
-      end
-    end
-  end
+  assign round_first = lowest_set({192'd0, round_left});
+  assign wait_first  = lowest_set({192'd0, wait_left});
+  assign round_fill  = state[round_first[5:0]] == PAGE_SPILLED;
+  assign wait_fill   = state[wait_first[5:0]] == PAGE_SPILLED;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owed_valid <= 1'b0;
     end else begin
-      owed_valid <= round_found || wait_found;
+      owed_valid <= round_first[8] || wait_first[8];
     end
   end
 
   always_ff @(posedge clk) begin
-    owed_vpage <= round_found ? round_vpage : wait_vpage;
-    owed_fill  <= round_found ? round_fill : wait_fill;
+    owed_vpage <= round_first[8] ? round_first[5:0] : wait_first[5:0];
+    owed_fill  <= round_first[8] ? round_fill : wait_fill;
   end
 
   // --------------------------------------------------------------------------
