@@ -356,34 +356,21 @@ module dsa_part_control
     end
   end
 
-  // Entries named in the pending release are left to it
-  logic [ENTRIES-1:0] named;
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      named[i] = pending_valid && (pending_warp == 5'(i / VPAGES_PER_WARP)) && pending_pages[i % VPAGES_PER_WARP];
-    end
-  end
-
   // Lowest key of the round, registered. The search reads the owed flops
   // alone, so the candidate is dropped when an update named it in the
-  // cycle before its use or in the cycle of use.
-  logic [255:0] round_pick;
-  logic [255:0] wait_pick;
-  logic [8:0]   round_first;
-  logic [8:0]   wait_first;
+  // cycle before its use or in the cycle of use, and while the pending
+  // release names it, which leaves it to the release.
+  logic [255:0] owed_pick;
+  logic [8:0]   owed_first;
 
   always_comb begin
-    round_pick = '0;
-    wait_pick  = '0;
+    owed_pick = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      round_pick[i] = owed_round[i] && !named[i];
-      wait_pick[i]  = owed_wait[i] && !named[i];
+      owed_pick[i] = (owed_round == '0) ? owed_wait[i] : owed_round[i];
     end
   end
 
-  assign round_first = lowest_set(round_pick);
-  assign wait_first  = lowest_set(wait_pick);
+  assign owed_first = lowest_set(owed_pick);
 
   logic       last_update_valid;
   logic [8:0] last_update_key;
@@ -393,13 +380,13 @@ module dsa_part_control
       candidate_valid   <= 1'b0;
       last_update_valid <= 1'b0;
     end else begin
-      candidate_valid   <= round_first[8] || ((owed_round == '0) && wait_first[8]);
+      candidate_valid   <= owed_first[8];
       last_update_valid <= update_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    candidate_key   <= {1'b0, round_first[8] ? round_first[7:0] : wait_first[7:0]};
+    candidate_key   <= {1'b0, owed_first[7:0]};
     last_update_key <= update_key;
   end
 

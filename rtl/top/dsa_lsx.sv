@@ -599,27 +599,23 @@ module dsa_lsx
   end
 
   // Lowest vpage of the round, registered
-  logic [8:0] round_first;
-  logic [8:0] wait_first;
-  logic       round_fill;
-  logic       wait_fill;
+  logic [63:0] owed_pick;
+  logic [8:0]  owed_first;
 
-  assign round_first = lowest_set({192'd0, round_left});
-  assign wait_first  = lowest_set({192'd0, wait_left});
-  assign round_fill  = state[round_first[5:0]] == PAGE_SPILLED;
-  assign wait_fill   = state[wait_first[5:0]] == PAGE_SPILLED;
+  assign owed_pick  = round_empty ? wait_left : round_left;
+  assign owed_first = lowest_set({192'd0, owed_pick});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owed_valid <= 1'b0;
     end else begin
-      owed_valid <= round_first[8] || wait_first[8];
+      owed_valid <= owed_first[8];
     end
   end
 
   always_ff @(posedge clk) begin
-    owed_vpage <= round_first[8] ? round_first[5:0] : wait_first[5:0];
-    owed_fill  <= round_first[8] ? round_fill : wait_fill;
+    owed_vpage <= owed_first[5:0];
+    owed_fill  <= state[owed_first[5:0]] == PAGE_SPILLED;
   end
 
   // --------------------------------------------------------------------------
