@@ -356,43 +356,79 @@ module dsa_part_control
     end
   end
 
-  // Lowest key of the round, registered. The search reads the owed flops
-  // alone, so the candidate is dropped when an update named it in the
-  // cycle before its use or in the cycle of use, and while the pending
+  // Lowest key of the round, in two registered steps: the lowest vpage of
+  // each warp, then the lowest warp. The search reads the owed flops alone,
+  // so the candidate is dropped when an update named it in either of the
+  // two cycles before its use or in the cycle of use, and while the pending
   // release names it, which leaves it to the release.
-  logic [255:0] owed_pick;
-  logic [8:0]   owed_first;
+  logic                  round_idle;
+  logic [ENTRIES-1:0]    owed_pick;
+  logic [WARP_SLOTS-1:0] warp_found;
+  logic [3:0]            warp_vpage [WARP_SLOTS];
 
-  always_comb begin
-    owed_pick = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      owed_pick[i] = (owed_round == '0) ? owed_wait[i] : owed_round[i];
-    end
-  end
-
-  assign owed_first = lowest_set(owed_pick);
-
-  logic       last_update_valid;
-  logic [8:0] last_update_key;
+  assign round_idle = owed_round == '0;
+  assign owed_pick  = round_idle ? owed_wait : owed_round;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      candidate_valid   <= 1'b0;
-      last_update_valid <= 1'b0;
+      warp_found <= '0;
     end else begin
-      candidate_valid   <= owed_first[8];
-      last_update_valid <= update_valid;
+      for (int w = 0; w < WARP_SLOTS; w++) begin
+        warp_found[w] <= owed_pick[w*VPAGES_PER_WARP +: VPAGES_PER_WARP] != '0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    candidate_key   <= {1'b0, owed_first[7:0]};
-    last_update_key <= update_key;
+    for (int w = 0; w < WARP_SLOTS; w++) begin
+      warp_vpage[w] <= 4'd0;
+      for (int v = VPAGES_PER_WARP - 1; v >= 0; v--) begin
+        if (owed_pick[w*VPAGES_PER_WARP+v]) begin
+          warp_vpage[w] <= 4'(v);
+        end
+      end
+    end
+  end
+
+  logic       first_found;
+  logic [4:0] first_warp;
+
+  always_comb begin
+    first_found = 1'b0;
+    first_warp  = 5'd0;
+    for (int w = WARP_SLOTS - 1; w >= 0; w--) begin
+      if (warp_found[w]) begin
+        first_found = 1'b1;
+        first_warp  = 5'(w);
+      end
+    end
+  end
+
+  logic       last_update_valid [2];
+  logic [8:0] last_update_key [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid      <= 1'b0;
+      last_update_valid[0] <= 1'b0;
+      last_update_valid[1] <= 1'b0;
+    end else begin
+      candidate_valid      <= first_found;
+      last_update_valid[0] <= update_valid;
+      last_update_valid[1] <= last_update_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_key      <= {first_warp, warp_vpage[first_warp]};
+    last_update_key[0] <= update_key;
+    last_update_key[1] <= last_update_key[0];
   end
 
   assign candidate_live = candidate_valid
                        && !(update_valid && (update_key == candidate_key))
-                       && !(last_update_valid && (last_update_key == candidate_key))
+                       && !(last_update_valid[0] && (last_update_key[0] == candidate_key))
+                       && !(last_update_valid[1] && (last_update_key[1] == candidate_key))
                        && !(pending_valid && (pending_warp == candidate_key[8:4]) && pending_pages[candidate_key[3:0]]);
   assign fill_grant_key = candidate_live ? candidate_key : fill_key;
 
