@@ -322,10 +322,11 @@ module dsa_part_control
   // during a round waits for the next one, so that later reads cannot pass.
   localparam int ENTRIES = WARP_SLOTS * VPAGES_PER_WARP;
 
-  logic [ENTRIES-1:0] owed_round;
-  logic [ENTRIES-1:0] owed_wait;
-  logic [ENTRIES-1:0] round_left;
-  logic [ENTRIES-1:0] wait_left;
+  logic [ENTRIES-1:0] owed;
+  logic [ENTRIES-1:0] owed_phase;
+  logic               round_phase;
+  logic               next_phase;
+  logic [ENTRIES-1:0] owed_left;
   logic               round_empty;
   logic               fill_record;
   logic               candidate_valid;
@@ -334,24 +335,41 @@ module dsa_part_control
 
   assign fill_record = fill_want && !(fill_grant && !candidate_live);
 
+  // An owed entry whose phase equals the round's is in the round under way,
+  // and the others wait. Flipping the round's phase starts the next round.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      round_left[i] = owed_round[i] && !(update_valid && (update_key == 9'(i)));
-      wait_left[i]  = owed_wait[i] && !(update_valid && (update_key == 9'(i)));
+      owed_left[i] = owed[i] && !(update_valid && (update_key == 9'(i)));
     end
   end
 
-  assign round_empty = round_left == '0;
+  always_comb begin
+    round_empty = 1'b1;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (owed_left[i] && (owed_phase[i] == round_phase)) begin
+        round_empty = 1'b0;
+      end
+    end
+  end
+
+  assign next_phase = round_empty ? !round_phase : round_phase;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      owed_round <= '0;
-      owed_wait  <= '0;
+      owed        <= '0;
+      round_phase <= 1'b0;
     end else begin
+      round_phase <= next_phase;
       for (int i = 0; i < ENTRIES; i++) begin
-        owed_round[i] <= round_empty ? wait_left[i] : round_left[i];
-        owed_wait[i]  <= (wait_left[i] && !round_empty)
-                      || (fill_record && (fill_key == 9'(i)) && !round_left[i] && !wait_left[i]);
+        owed[i] <= owed_left[i] || (fill_record && (fill_key == 9'(i)));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (fill_record && (fill_key == 9'(i)) && !owed_left[i]) begin
+        owed_phase[i] <= !next_phase;
       end
     end
   end
@@ -362,12 +380,27 @@ module dsa_part_control
   // two cycles before its use or in the cycle of use, and while the pending
   // release names it, which leaves it to the release.
   logic                  round_idle;
+  logic                  pick_phase;
   logic [ENTRIES-1:0]    owed_pick;
   logic [WARP_SLOTS-1:0] warp_found;
   logic [3:0]            warp_vpage [WARP_SLOTS];
 
-  assign round_idle = owed_round == '0;
-  assign owed_pick  = round_idle ? owed_wait : owed_round;
+  always_comb begin
+    round_idle = 1'b1;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (owed[i] && (owed_phase[i] == round_phase)) begin
+        round_idle = 1'b0;
+      end
+    end
+  end
+
+  assign pick_phase = round_idle ? !round_phase : round_phase;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      owed_pick[i] = owed[i] && (owed_phase[i] == pick_phase);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -436,7 +469,7 @@ module dsa_part_control
   // for a page that the pending release names
   logic fill_direct;
 
-  assign fill_direct = fill_want && (owed_round == '0) && (owed_wait == '0)
+  assign fill_direct = fill_want && (owed == '0)
                     && !(pending_valid && (pending_warp == fill_key[8:4]) && pending_pages[fill_key[3:0]]);
 
   // Update arbitration
