@@ -121,6 +121,11 @@ module dsa_part
   logic [4:0]  pending_warp;
   logic [15:0] pending_pages;
   logic [15:0] release_transit;
+  logic        owe_valid;
+  logic [8:0]  owe_key;
+  logic        owe_phase;
+  logic [WARP_SLOTS*VPAGES_PER_WARP-1:0] owed;
+  logic [WARP_SLOTS*VPAGES_PER_WARP-1:0] owed_phase;
 
   dsa_part_map #(
     .WARP_SLOTS (WARP_SLOTS)
@@ -147,7 +152,12 @@ module dsa_part
     .result_served      (result_served),
     .result_served_key  (result_served_key),
     .release_warp       (pending_warp),
-    .release_transit    (release_transit)
+    .release_transit    (release_transit),
+    .owe_valid          (owe_valid),
+    .owe_key            (owe_key),
+    .owe_phase          (owe_phase),
+    .owed               (owed),
+    .owed_phase         (owed_phase)
   );
 
   // ==========================================================================
@@ -387,6 +397,11 @@ module dsa_part
     .result_grant     (result_change_grant),
     .fill_want        (fill_want),
     .fill_key         (fill_key),
+    .owe_valid        (owe_valid),
+    .owe_key          (owe_key),
+    .owe_phase        (owe_phase),
+    .owed             (owed),
+    .owed_phase       (owed_phase),
     .spill_valid      (spill_valid),
     .spill_key        (spill_key),
     .spill_busy       (spill_busy),

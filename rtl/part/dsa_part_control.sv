@@ -65,9 +65,14 @@ module dsa_part_control
   input  pg_evt_e     result_event,
   output logic        result_grant,
 
-  // Fill starts from requests
+  // Fill starts from requests, and the fills owed to refused reads
   input  logic        fill_want,
   input  logic [8:0]  fill_key,
+  output logic        owe_valid,
+  output logic [8:0]  owe_key,
+  output logic        owe_phase,
+  input  logic [WARP_SLOTS*VPAGES_PER_WARP-1:0] owed,
+  input  logic [WARP_SLOTS*VPAGES_PER_WARP-1:0] owed_phase,
 
   // Spill commit
   output logic        spill_valid,
@@ -314,19 +319,16 @@ module dsa_part_control
   end
 
   // Fills owed to refused reads
-  // Every map write passes through the update register, so an owed entry
-  // is still SPILLED until an update names it, and the owed fill needs no
-  // second lookup. The lookup that records an entry saw the update of the
-  // same cycle by forwarding, so the record wins over that update's clear.
-  // Owed entries are served in rounds, each in key order. An entry owed
-  // during a round waits for the next one, so that later reads cannot pass.
+  // The map keeps the debt in the page field of each SPILLED entry, and any
+  // later write of the entry ends it, so an owed entry needs no second
+  // lookup. Owed entries are served in rounds, each in key order. An entry
+  // owed during a round waits for the next one, so that later reads cannot
+  // pass. An owed entry whose phase equals the round's is in the round under
+  // way, and flipping the round's phase starts the next round.
   localparam int ENTRIES = WARP_SLOTS * VPAGES_PER_WARP;
 
-  logic [ENTRIES-1:0] owed;
-  logic [ENTRIES-1:0] owed_phase;
   logic               round_phase;
   logic               next_phase;
-  logic [ENTRIES-1:0] owed_left;
   logic               round_empty;
   logic               fill_record;
   logic               candidate_valid;
@@ -334,19 +336,14 @@ module dsa_part_control
   logic               candidate_live;
 
   assign fill_record = fill_want && !(fill_grant && !candidate_live);
-
-  // An owed entry whose phase equals the round's is in the round under way,
-  // and the others wait. Flipping the round's phase starts the next round.
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      owed_left[i] = owed[i] && !(update_valid && (update_key == 9'(i)));
-    end
-  end
+  assign owe_valid   = fill_record;
+  assign owe_key     = fill_key;
+  assign owe_phase   = !next_phase;
 
   always_comb begin
     round_empty = 1'b1;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (owed_left[i] && (owed_phase[i] == round_phase)) begin
+      if (owed[i] && (owed_phase[i] == round_phase) && !(update_valid && (update_key == 9'(i)))) begin
         round_empty = 1'b0;
       end
     end
@@ -356,26 +353,14 @@ module dsa_part_control
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      owed        <= '0;
       round_phase <= 1'b0;
     end else begin
       round_phase <= next_phase;
-      for (int i = 0; i < ENTRIES; i++) begin
-        owed[i] <= owed_left[i] || (fill_record && (fill_key == 9'(i)));
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (fill_record && (fill_key == 9'(i)) && !owed_left[i]) begin
-        owed_phase[i] <= !next_phase;
-      end
     end
   end
 
   // Lowest key of the round, in two registered steps: the lowest vpage of
-  // each warp, then the lowest warp. The search reads the owed flops alone,
+  // each warp, then the lowest warp. The search reads the map's flags alone,
   // so the candidate is dropped when an update named it in either of the
   // two cycles before its use or in the cycle of use, and while the pending
   // release names it, which leaves it to the release.

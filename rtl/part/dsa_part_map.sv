@@ -42,7 +42,14 @@ module dsa_part_map
 
   // Entries in transit for the releasing warp
   input  logic [4:0]  release_warp,
-  output logic [15:0] release_transit
+  output logic [15:0] release_transit,
+
+  // Fills owed to refused reads
+  input  logic                               owe_valid,
+  input  logic [8:0]                         owe_key,
+  input  logic                               owe_phase,
+  output logic [WARP_SLOTS*VPAGES_PER_WARP-1:0] owed,
+  output logic [WARP_SLOTS*VPAGES_PER_WARP-1:0] owed_phase
 );
 
   localparam int ENTRIES = WARP_SLOTS * VPAGES_PER_WARP;
@@ -97,12 +104,20 @@ module dsa_part_map
   // Entry state and flags
   // An access served in the cycle that writes the entry saw the new state by
   // forwarding, so it also consumes the replay that the write sets.
+  // A SPILLED entry has no page, so its page field holds whether a fill is
+  // owed to it and the round it belongs to. Any later write of the entry
+  // ends the debt. A read that owes the entry saw a write of the same cycle
+  // by forwarding, so a SPILLED write takes the debt with it.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic written;
     logic request_hit;
     logic result_hit;
+    logic owing;
 
     assign written     = write_valid && (write_key == 9'(i));
+    assign owing       = owe_valid && (owe_key == 9'(i));
+    assign owed[i]       = (state[i] == PAGE_SPILLED) && page[i][1];
+    assign owed_phase[i] = page[i][0];
     assign request_hit = request_served && (request_served_key == 9'(i));
     assign result_hit  = result_served && (result_served_key == 9'(i));
 
@@ -119,8 +134,12 @@ module dsa_part_map
     end
 
     always_ff @(posedge clk) begin
-      if (written) begin
+      if (written && (write_state == PAGE_SPILLED)) begin
+        page[i] <= {3'd0, owing, owe_phase};
+      end else if (written) begin
         page[i] <= write_page;
+      end else if (owing && (state[i] == PAGE_SPILLED) && !page[i][1]) begin
+        page[i] <= {3'd0, 1'b1, owe_phase};
       end
     end
   end
