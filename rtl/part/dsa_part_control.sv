@@ -322,131 +322,74 @@ module dsa_part_control
   // The map keeps the debt in the page field of each SPILLED entry, and any
   // later write of the entry ends it, so an owed entry needs no second
   // lookup. Owed entries are served in rounds, each in key order. An entry
-  // owed during a round waits for the next one, so that later reads cannot
-  // pass. An owed entry whose phase equals the round's is in the round under
-  // way, and flipping the round's phase starts the next round.
+  // owed during a round takes the other phase and waits for the next round,
+  // so that later reads cannot pass. The choice looks at one entry a cycle,
+  // stays on an entry of the round until its fill starts or its debt ends,
+  // and starts the next round after a whole pass that finds none.
   localparam int ENTRIES = WARP_SLOTS * VPAGES_PER_WARP;
 
-  logic               round_phase;
-  logic               next_phase;
-  logic               round_empty;
-  logic               fill_record;
-  logic               candidate_valid;
-  logic [8:0]         candidate_key;
-  logic               candidate_live;
+  logic       round_phase;
+  logic       next_phase;
+  logic       round_over;
+  logic       fill_record;
+  logic [8:0] look_owed_key;
+  logic       look_owed_match;
+  logic [8:0] misses;
+  logic       candidate_valid;
+  logic [8:0] candidate_key;
+  logic       candidate_live;
 
   assign fill_record = fill_want && !(fill_grant && !candidate_live);
   assign owe_valid   = fill_record;
   assign owe_key     = fill_key;
   assign owe_phase   = !next_phase;
 
-  always_comb begin
-    round_empty = 1'b1;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (owed[i] && (owed_phase[i] == round_phase) && !(update_valid && (update_key == 9'(i)))) begin
-        round_empty = 1'b0;
-      end
-    end
-  end
-
-  assign next_phase = round_empty ? !round_phase : round_phase;
+  assign look_owed_match = owed[look_owed_key] && (owed_phase[look_owed_key] == round_phase);
+  assign round_over      = !look_owed_match && (misses == 9'(ENTRIES - 1));
+  assign next_phase      = round_over ? !round_phase : round_phase;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      round_phase <= 1'b0;
+      look_owed_key   <= 9'd0;
+      misses          <= 9'd0;
+      round_phase     <= 1'b0;
+      candidate_valid <= 1'b0;
     end else begin
-      round_phase <= next_phase;
-    end
-  end
-
-  // Lowest key of the round, in two registered steps: the lowest vpage of
-  // each warp, then the lowest warp. The search reads the map's flags alone,
-  // so the candidate is dropped when an update named it in either of the
-  // two cycles before its use or in the cycle of use, and while the pending
-  // release names it, which leaves it to the release.
-  logic                  round_idle;
-  logic                  pick_phase;
-  logic [ENTRIES-1:0]    owed_pick;
-  logic [WARP_SLOTS-1:0] warp_found;
-  logic [3:0]            warp_vpage [WARP_SLOTS];
-
-  always_comb begin
-    round_idle = 1'b1;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (owed[i] && (owed_phase[i] == round_phase)) begin
-        round_idle = 1'b0;
+      round_phase     <= next_phase;
+      candidate_valid <= look_owed_match;
+      if (look_owed_match) begin
+        misses <= 9'd0;
+      end else begin
+        misses        <= round_over ? 9'd0 : misses + 9'd1;
+        look_owed_key <= (look_owed_key == 9'(ENTRIES - 1)) ? 9'd0 : look_owed_key + 9'd1;
       end
     end
   end
 
-  assign pick_phase = round_idle ? !round_phase : round_phase;
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      owed_pick[i] = owed[i] && (owed_phase[i] == pick_phase);
-    end
+  always_ff @(posedge clk) begin
+    candidate_key <= look_owed_key;
   end
+
+  // The candidate was read from the map a cycle ago, so an update of that
+  // cycle or of this one ends it
+  logic       last_update_valid;
+  logic [8:0] last_update_key;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      warp_found <= '0;
+      last_update_valid <= 1'b0;
     end else begin
-      for (int w = 0; w < WARP_SLOTS; w++) begin
-        warp_found[w] <= owed_pick[w*VPAGES_PER_WARP +: VPAGES_PER_WARP] != '0;
-      end
+      last_update_valid <= update_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int w = 0; w < WARP_SLOTS; w++) begin
-      warp_vpage[w] <= 4'd0;
-      for (int v = VPAGES_PER_WARP - 1; v >= 0; v--) begin
-        if (owed_pick[w*VPAGES_PER_WARP+v]) begin
-          warp_vpage[w] <= 4'(v);
-        end
-      end
-    end
-  end
-
-  logic       first_found;
-  logic [4:0] first_warp;
-
-  always_comb begin
-    first_found = 1'b0;
-    first_warp  = 5'd0;
-    for (int w = WARP_SLOTS - 1; w >= 0; w--) begin
-      if (warp_found[w]) begin
-        first_found = 1'b1;
-        first_warp  = 5'(w);
-      end
-    end
-  end
-
-  logic       last_update_valid [2];
-  logic [8:0] last_update_key [2];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      candidate_valid      <= 1'b0;
-      last_update_valid[0] <= 1'b0;
-      last_update_valid[1] <= 1'b0;
-    end else begin
-      candidate_valid      <= first_found;
-      last_update_valid[0] <= update_valid;
-      last_update_valid[1] <= last_update_valid[0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    candidate_key      <= {first_warp, warp_vpage[first_warp]};
-    last_update_key[0] <= update_key;
-    last_update_key[1] <= last_update_key[0];
+    last_update_key <= update_key;
   end
 
   assign candidate_live = candidate_valid
                        && !(update_valid && (update_key == candidate_key))
-                       && !(last_update_valid[0] && (last_update_key[0] == candidate_key))
-                       && !(last_update_valid[1] && (last_update_key[1] == candidate_key))
+                       && !(last_update_valid && (last_update_key == candidate_key))
                        && !(pending_valid && (pending_warp == candidate_key[8:4]) && pending_pages[candidate_key[3:0]]);
   assign fill_grant_key = candidate_live ? candidate_key : fill_key;
 

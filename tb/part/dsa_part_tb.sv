@@ -1795,6 +1795,7 @@ module dsa_part_tb;
     logic [15:0] pages;
     int ids [5];
     int expected [$];
+    bit order_matched;
     int retries;
     string sent;
     string line;
@@ -1822,14 +1823,25 @@ module dsa_part_tb;
     replay_retry  = 0;
     replay_spread = 0;
 
-    // First read's fill, then the second read's page, which starts a round
-    // alone, then the round owed meanwhile in key order
-    expected.push_back(16 * warp + order[0]);
-    expected.push_back(16 * warp + order[1]);
-    for (int vpage = 0; vpage < 16; vpage++)
-      foreach (order[k])
-        if (k > 1 && order[k] == 4'(vpage))
-          expected.push_back(16 * warp + vpage);
+    // First read's fill, then the pages owed meanwhile in two rounds, each
+    // in key order. The rounds split the later reads where the phase
+    // flipped, which the bench does not see, so every split is allowed.
+    for (int split = 1; split <= 5 && !order_matched; split++) begin
+      expected.delete();
+      expected.push_back(16 * warp + order[0]);
+      for (int vpage = 0; vpage < 16; vpage++)
+        foreach (order[k])
+          if (k > 0 && k < split && order[k] == 4'(vpage))
+            expected.push_back(16 * warp + vpage);
+      for (int vpage = 0; vpage < 16; vpage++)
+        foreach (order[k])
+          if (k >= split && order[k] == 4'(vpage))
+            expected.push_back(16 * warp + vpage);
+      order_matched = fill_log.size() == 5;
+      foreach (fill_log[i])
+        if (16 * fill_log[i].warp + fill_log[i].vpage != expected[i])
+          order_matched = 0;
+    end
 
     sent = "";
     foreach (order[k])
@@ -1841,7 +1853,8 @@ module dsa_part_tb;
     foreach (ids[k])
       if (read_retries.exists(ids[k]))
         retries += read_retries[ids[k]];
-    $display("owed order: warp %0d vpages read in order%s, fills expected for vpages%s", warp, sent, line);
+    $display("owed order: warp %0d vpages read in order%s, fills %s for vpages%s", warp, sent,
+             order_matched ? "as rounds" : "expected with no split", line);
     $display("owed order: EVT_FILL (warp/vpage@edge)%s", marks(fill_log));
     $display("owed order: CMD_FILLED (warp/vpage@edge)%s", marks(filled_log));
     $display("owed order: %0d RETRY answers to the 5 reads before OK", retries);
@@ -1849,10 +1862,9 @@ module dsa_part_tb;
     if (fill_log.size() != 5 || filled_log.size() != 5)
       fail($sformatf("owed order: %0d EVT_FILL and %0d CMD_FILLED, expected 5 each", fill_log.size(),
                      filled_log.size()));
+    if (!order_matched)
+      fail("owed order: the fills match no split of the later reads into two rounds in key order");
     foreach (fill_log[i]) begin
-      if (16 * fill_log[i].warp + fill_log[i].vpage != expected[i])
-        fail($sformatf("owed order: fill %0d is warp %0d vpage %0d, expected vpage %0d", i, fill_log[i].warp,
-                       fill_log[i].vpage, expected[i] % 16));
       if (filled_log.size() > i && (filled_log[i].warp != fill_log[i].warp || filled_log[i].vpage != fill_log[i].vpage))
         fail($sformatf("owed order: CMD_FILLED %0d names vpage %0d, fill %0d was vpage %0d", i, filled_log[i].vpage,
                        i, fill_log[i].vpage));
