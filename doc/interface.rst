@@ -594,13 +594,16 @@ for that entry. The owed entries are served in rounds. A round takes every
 entry owed when the previous round ends and serves them in the order of
 their key {warp, vpage}. An entry owed during a round waits for the next
 round, and an entry named in the pending release is left to the release.
-Let A be the edge that accepts a read which makes an entry owed. The entry
-can be chosen from edge A+4, so ``pg_evt_valid`` rises with its EVT_FILL at
-edge A+5 at the earliest. The chosen fill takes the event register in the
-first cycle in which the register is free, no fill started by a read is
-outstanding and no command writes the map, which is at most one cycle after
-the first two hold. A read starts its own fill at once, with
-``pg_evt_valid`` rising at edge A+2, only while no entry is owed.
+The partition finds the next entry of a round by looking at one map entry
+a cycle, in key order from where it stopped, and a round ends after a pass
+over all ``WARP_SLOTS`` x 16 entries that finds none of it. Finding the
+next fill can therefore take up to two such passes. The chosen fill takes
+the event register in the first cycle in which the register is free, no
+fill started by a read is outstanding and no command writes the map, which
+is at most one cycle after the first two hold. Let A be the edge that
+accepts a read that finds its entry SPILLED. While no entry is owed, the
+read starts its own fill at once, and ``pg_evt_valid`` rises with its
+EVT_FILL at edge A+2 if the register and the fill slot are free.
 
 A read answered RETRY on a SPILLED entry therefore has its EVT_FILL sent
 after at most the fills of the entries owed when it was refused and of the
