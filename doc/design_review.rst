@@ -446,10 +446,11 @@ faults found are listed in the following table.
        started by a read, and the read that replays first after it is freed
        starts the next.
      - Medium
-     - None in this change: the fill started by a read is best effort in
-       the interface, and a fair choice would change the partition. Listed
-       as open.
-     - bench: ``ls_stream +reads=4`` (fails), ``signoff/pending``
+     - A read refused on a SPILLED entry leaves it owed a fill, and owed
+       entries are filled in rounds in key order (seventh review). The
+       load/store crossbar owes its allocations and fills in the same way.
+     - bench: ``slow_read``, ``ls_owed``, ``ls_stream`` (four reads),
+       ``ls_starve`` seeds 1 to 22, partition ``owed_order``
    * - T20
      - The reference model kept 4,096 cycles of writes, and results that
        waited longer in the half-buffer were reported as spilled data that
@@ -464,3 +465,91 @@ faults found are listed in the following table.
      - Low
      - The specification gives the turns as they now are.
      - doc: specification, page allocator
+
+
+Seventh review
+==============
+
+The partition's control unit and the load/store crossbar were changed
+after RTL freeze so that a read or access refused for the one fill or
+allocation outstanding leaves its entry owed one. The first version served
+the owed entries round-robin from the last one served. It was reviewed on
+the same terms by reading the changed units, the interface and the
+specification, by simulating both benches and by synthesizing the changed
+units alone. Resets, two writers in one cycle, an EVT_FILL for an entry
+that is not SPILLED, lost or doubled events and the starvation of commands,
+releases and results by owed fills were checked and showed no fault. The
+faults found are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - T22
+     - The partition bench's random runs never send a read again after
+       RETRY. Fills owed to those reads held their pages with replay
+       pending, and random seed 3 stopped in its drain with six such pages
+       and no free page.
+     - High
+     - The random runs send every refused read again until it is answered
+       OK, as the interface now requires, and the drain reads every page at
+       once.
+     - bench: partition random seeds 1 to 8
+   * - T23
+     - ``ls_stream`` with four reads in flight failed on seeds 2, 4, 5, 6
+       and 7 on the bench's limit of 2,000 retries of one read. With every
+       partition out of pages and load/store allocations streaming, each
+       fill started by a read took about 5,000 cycles, and reads were
+       served in their turn.
+     - Medium
+     - In the runs that over-subscribe the pool, a read's wait is bounded
+       in cycles from the fill rule and the bench's own per-grant bounds.
+     - bench: ``ls_stream`` seeds 1 to 8, ``ls_starve`` seeds 1 to 22
+   * - T24
+     - Replay pending is kept per entry. Another access to the entry can
+       serve it after the owed fill, and the entry can then be spilled
+       again before the refused read is sent again, which may repeat.
+     - Medium
+     - None in this change. A record of the refused rows would cost 1,536
+       flops a partition. Listed as open.
+     - ``signoff/pending``
+   * - T25
+     - The round-robin search from the last key served synthesized as a
+       chain of about 30 cells, 51 ps short at SS before layout, and the
+       crossbar's search 3 ps short.
+     - Medium
+     - The partition's choice looks at one map entry a cycle, in key order,
+       and the debt is kept in the page field of SPILLED entries. Layouts
+       with the chain, with a tree and with a two-step search missed setup
+       by 124 ps or failed global routing or the utilization limit. The
+       crossbar's 64 entries use a tree.
+     - run: part-route-4, top-route-14
+   * - T26
+     - An owed fill could start for a page named in the pending release,
+       and the release then waited a whole fill with ``q_rel_ready`` low.
+     - Medium
+     - Entries named in the pending release are left out of the choice,
+       and a candidate chosen before the release was accepted is dropped.
+     - bench: partition ``owed_order`` (release accepted from 8 edges
+       before to 1 edge after the CMD_FILLED of the fill outstanding)
+   * - T27
+     - A fresh read could start its own fill ahead of entries owed in the
+       two cycles before the registered choice saw them, and a fresh
+       load/store access ahead of owed entries while a release held their
+       start back.
+     - Low
+     - A fresh start goes at once only while nothing is owed.
+     - bench: ``ls_owed``, partition ``owed_order`` (neither aims at the
+       two-cycle window)
+   * - T28
+     - The interface said that the owed fill takes the event register in
+       the first free cycle, but an entry is in the choice only from the
+       second edge after it became owed.
+     - Low
+     - The interface gives the delay.
+     - doc: interface, page-control handshakes
