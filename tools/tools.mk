@@ -26,5 +26,9 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # $(LAYOUT_SHELL) SCRIPT runs one Tcl script on a database
 LAYOUT_SHELL = $(LAYPNR) -exit -no_init
 
+# Hook of the partition's trunk route, sourced by flow/top/trunks.tcl from
+# the partition's detailed route step
+PART_TRUNK_ROUTE_HOOK := $(TOOLS_DIR)/part_trunk_route.tcl
+
 # $(WRITE_DEF) with ODB_FILE and DEF_FILE in the environment
 WRITE_DEF = $(LAYPNR) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
