@@ -93,6 +93,7 @@ export HOLD_SLACK_MARGIN      = 10
 
 export PRE_GLOBAL_ROUTE_TCL   = $(PART_SCRIPTS)/pre_route.tcl
 export PRE_DETAIL_ROUTE_TCL   = $(PART_SCRIPTS)/rules.tcl
+export POST_DETAIL_ROUTE_TCL  = $(PART_SCRIPTS)/post_route.tcl
 
 # ---- Final -----------------------------------------------------------------
 

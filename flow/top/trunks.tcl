@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # trunks.tcl
-# Clock trunk nets of the top
+# Clock trunk nets and their detours below the clock layers
 # ----------------------------------------------------------------------------
 
 # Every net of the two trees that drives a buffer, an inverter or a clock
@@ -11,7 +11,10 @@ proc clock_trunk_nets {} {
   set trunks {}
   set queue {}
   foreach port {clk aclk} {
-    lappend queue [[$block findBTerm $port] getNet]
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
   }
   set visited {}
   while {[llength $queue]} {
