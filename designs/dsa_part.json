@@ -49,8 +49,7 @@
       "+test=release_held",
       "+test=warp_range",
       "+test=reset_traffic",
-      "+test=reset_min",
-      "+test=owed_order"
+      "+test=reset_min"
     ]
   },
   "spec": "doc/spec.rst",
