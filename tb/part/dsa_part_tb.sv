@@ -2172,6 +2172,183 @@ module dsa_part_tb;
   endtask
 
   // ==========================================================================
+  // Owed fill of every map entry
+  // ==========================================================================
+  localparam int ENTRIES = SLOTS * 16;
+
+  int owed_bound;
+  int owed_turns[$];
+
+  // Read fill of the other entry started and held
+  task automatic owed_hold(logic [4:0] other, logic [3:0] other_vpage, string what);
+    int start;
+    if (model.state_of(other, other_vpage) == M_RESIDENT) begin
+      if (model.replay_pending(other, other_vpage)) begin
+        read_register(other, {other_vpage, 3'd1});
+        wait_idle();
+      end
+      owed_spill(other, other_vpage);
+    end
+    fill_log.delete();
+    filled_log.delete();
+    fill_hold = 1 << 30;
+    read_register(other, {other_vpage, 3'd1});
+    start = edge_count;
+    while (fill_log.size() == 0 && !failed && edge_count - start < 400)
+      @(negedge clk);
+    if (fill_log.size() != 1 || fill_log[0].warp != other || fill_log[0].vpage != other_vpage)
+      fail($sformatf("%s: read of spilled warp %0d vpage %0d started no fill of its own, EVT_FILL%s", what, other,
+                     other_vpage, marks(fill_log)));
+  endtask
+
+  // One read, answered RETRY and not sent again
+  task automatic owed_refused(logic [4:0] warp, logic [6:0] register, string what, output int id);
+    int start;
+    watch_read(warp, register, 0, id);
+    start = edge_count;
+    while (!read_retries.exists(id) && !read_ok.exists(id) && !failed && edge_count - start < 400)
+      @(negedge clk);
+    if (!read_retries.exists(id))
+      fail($sformatf("%s: read of spilled warp %0d r%0d not answered RETRY", what, warp, register));
+    if (fill_log.size() != 1)
+      fail($sformatf("%s: EVT_FILL%s while the read fill of warp %0d vpage %0d is held", what, marks(fill_log),
+                     fill_log[0].warp, fill_log[0].vpage));
+  endtask
+
+  // Next EVT_FILL after the CMD_FILLED of fill index-1 names the owed entry
+  task automatic owed_next(int index, logic [4:0] warp, logic [3:0] vpage, string what);
+    int start;
+    int done;
+    int turn;
+    start = edge_count;
+    while (filled_log.size() < index && !failed && edge_count - start < 4000)
+      @(negedge clk);
+    if (filled_log.size() < index) begin
+      fail($sformatf("%s: no CMD_FILLED for warp %0d vpage %0d", what, fill_log[index - 1].warp,
+                     fill_log[index - 1].vpage));
+      return;
+    end
+    done = filled_log[index - 1].stamp;
+    while (fill_log.size() <= index && !failed && edge_count - done <= owed_bound)
+      @(negedge clk);
+    if (fill_log.size() <= index) begin
+      fail($sformatf("%s: no EVT_FILL within %0d edges of the CMD_FILLED at %0d, warp %0d vpage %0d owed", what,
+                     owed_bound, done, warp, vpage));
+      return;
+    end
+    turn = fill_log[index].stamp - done;
+    owed_turns.push_back(turn);
+    if (fill_log[index].warp != warp || fill_log[index].vpage != vpage)
+      fail($sformatf("%s: EVT_FILL for warp %0d vpage %0d at %0d, only warp %0d vpage %0d is owed", what,
+                     fill_log[index].warp, fill_log[index].vpage, fill_log[index].stamp, warp, vpage));
+    if (turn < 0 || turn > owed_bound)
+      fail($sformatf("%s: EVT_FILL %0d edges after the CMD_FILLED at %0d, bound %0d", what, turn, done, owed_bound));
+  endtask
+
+  // One entry owed while another entry's read fill is held
+  task automatic owed_entry(logic [4:0] warp, logic [3:0] vpage, logic [4:0] other, logic [3:0] other_vpage);
+    logic [6:0] register;
+    int refused_id;
+    int id;
+    string what;
+    register = {vpage, 3'((warp + vpage) % 8)};
+    what     = $sformatf("owed sweep, warp %0d vpage %0d", warp, vpage);
+
+    if (model.state_of(warp, vpage) != M_SPILLED)
+      owed_spill(warp, vpage);
+    owed_hold(other, other_vpage, what);
+    owed_refused(warp, register, what, refused_id);
+
+    fill_hold = 0;
+    owed_next(1, warp, vpage, what);
+    wait_idle();
+    if (fill_log.size() != 2)
+      fail($sformatf("%s: EVT_FILL%s, expected the held fill and the owed one", what, marks(fill_log)));
+
+    watch_read(warp, register, 0, id);
+    wait_idle();
+    if (read_retries.exists(id))
+      fail($sformatf("%s: read after the owed fill answered RETRY", what));
+    check_watched(id, warp, register, what);
+  endtask
+
+  // Entry b below a in key order, owed while the round of a alone is under
+  // way. The bench waits two passes after a is refused, by which time that
+  // round has begun, so b must wait for the next one.
+  task automatic owed_rounds(logic [4:0] warp, logic [3:0] first, logic [3:0] second, logic [4:0] other,
+                             logic [3:0] other_vpage);
+    logic [6:0] registers [2];
+    int refused [2];
+    int ids [2];
+    string what;
+    registers = '{{first, 3'd3}, {second, 3'd5}};
+    what      = $sformatf("owed rounds, warp %0d vpages %0d then %0d", warp, first, second);
+
+    owed_hold(other, other_vpage, what);
+    owed_refused(warp, registers[0], what, refused[0]);
+    cycles(2 * ENTRIES + 8);
+    owed_refused(warp, registers[1], what, refused[1]);
+
+    fill_hold = 0;
+    owed_next(1, warp, first, what);
+    owed_next(2, warp, second, what);
+    wait_idle();
+    $display("%s: EVT_FILL%s, CMD_FILLED%s", what, marks(fill_log), marks(filled_log));
+    if (fill_log.size() != 3)
+      fail($sformatf("%s: EVT_FILL%s, expected the held fill and the two owed ones", what, marks(fill_log)));
+
+    foreach (ids[k])
+      watch_read(warp, registers[k], 0, ids[k]);
+    wait_idle();
+    foreach (ids[k])
+      check_watched(ids[k], warp, registers[k], what);
+  endtask
+
+  task automatic test_owed_sweep();
+    logic [4:0] other;
+    int first;
+    int worst;
+    evt_ready_pct = 100;
+    next_watch    = WATCHED;
+
+    // Slot free at the edge after CMD_FILLED, then two passes, the
+    // candidate register, the event register and the transfer
+    owed_bound = 2 * ENTRIES + 8;
+    $display("owed sweep: %0d entries, EVT_FILL bound %0d edges after CMD_FILLED", ENTRIES, owed_bound);
+
+    for (int w = 0; w < SLOTS; w++) begin
+      other = 5'((w + 1) % SLOTS);
+      set_pool(0, 32);
+      for (int v = 0; v < 16; v++)
+        owed_page(5'(w), 4'(v));
+      fill_page_data(other, 4'd0);
+      for (int v = 0; v < 16; v++)
+        owed_spill(5'(w), 4'(v));
+
+      if (w == SLOTS / 2)
+        owed_rounds(5'(w), 4'd11, 4'd4, other, 4'd0);
+      first = owed_turns.size();
+      for (int v = 0; v < 16; v++)
+        owed_entry(5'(w), 4'(v), other, 4'd0);
+      worst = 0;
+      for (int i = first; i < owed_turns.size(); i++)
+        if (owed_turns[i] > worst)
+          worst = owed_turns[i];
+      $display("owed sweep: warp %0d, 16 entries, EVT_FILL %0d edges after CMD_FILLED at most", w, worst);
+
+      release_warp(5'(w), 16'hffff);
+      release_warp(other, 16'h0001);
+    end
+
+    worst = 0;
+    foreach (owed_turns[i])
+      if (owed_turns[i] > worst)
+        worst = owed_turns[i];
+    $display("owed sweep: %0d owed fills, EVT_FILL %0d edges after CMD_FILLED at most (bound %0d)", owed_turns.size(),
+             worst, owed_bound);
+  endtask
+
+  // ==========================================================================
   // Sweep over every map entry
   // ==========================================================================
 
@@ -2602,6 +2779,7 @@ module dsa_part_tb;
       "reset_traffic":    test_reset_traffic();
       "reset_min":        test_reset_min();
       "owed_order":       test_owed_order();
+      "owed_sweep":       test_owed_sweep();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
