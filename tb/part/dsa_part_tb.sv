@@ -2549,6 +2549,108 @@ module dsa_part_tb;
     sweep_entries(SLOTS / 2, SLOTS - 1);
   endtask
 
+  // Buffer slots that last held a dropped half
+  task automatic test_dropped_slot();
+    logic [4:0] warp;
+    logic [3:0] vpage;
+    int offsets [4];
+    int errors;
+    evt_ready_pct = 100;
+    set_pool(0, 32);
+    next_watch = WATCHED;
+    warp  = 5'd2;
+    vpage = 4'd1;
+    owed_page(warp, vpage);
+
+    // First read of each round, in edges after the half. A read also owes the
+    // half accepted at the edge after its own, so one round starts a read early.
+    offsets = '{0, 1, 2, -1};
+    errors  = 0;
+
+    // Five halves a round, so the valid half moves on one slot each round
+    for (int round = 0; round < 4; round++) begin
+      logic [6:0] register;
+      logic       half;
+      logic [511:0] data;
+      int offset;
+      int first;
+      int last;
+      int push_edge;
+      int ids [4];
+      int sent;
+      register = {vpage, 3'(round)};
+      half     = 1'(round);
+      data     = rnd_half();
+      offset   = offsets[round];
+
+      // Every slot drops a half
+      for (int k = 0; k < 4; k++)
+        res_queue.push_back('{warp: 5'(SLOTS + 4 * round + k), register: 7'(rnd()), half: 1'(k), mask: 16'hffff,
+                              data: rnd_half(), instr: -1});
+      errors += 4;
+      wait_idle();
+      wait_event(EVT_ERROR, errors);
+      expect_events(EVT_ERROR, errors, "dropped results");
+      cycles(2);
+
+      // New half and reads of its register, one per cycle
+      first     = offset < 0 ? offset : 0;
+      last      = offset + 3;
+      push_edge = -1;
+      sent      = 0;
+      for (int step = first; step <= last; step++) begin
+        if (step == 0) begin
+          res_queue.push_back('{warp: warp, register: register, half: half, mask: 16'hffff, data: data, instr: -1});
+          if (half)
+            owed_hi[vpage][register[2:0]] = data;
+          else
+            owed_lo[vpage][register[2:0]] = data;
+        end
+        if (step >= offset) begin
+          watch_read(warp, register, 0, ids[sent]);
+          sent++;
+        end
+        @(negedge clk);
+        if (push_edge < 0 && step >= 0 && res_queue.size() == 0 && !q_res_valid)
+          push_edge = edge_count - 1;
+      end
+      while (push_edge < 0 && res_queue.size() > 0)
+        @(negedge clk);
+      if (push_edge < 0)
+        push_edge = edge_count - 1;
+      wait_idle();
+
+      // RETRY, or OK with the new half
+      for (int k = 0; k < 4; k++) begin
+        int id;
+        id = ids[k];
+        if (!read_first.exists(id) || read_first[id] - push_edge != offset + k)
+          fail($sformatf("bench: read %0d of round %0d not accepted %0d edges after the half", k, round, offset + k));
+        else if (read_ok.exists(id)) begin
+          if (read_status[id] != STATUS_OK)
+            fail($sformatf("read of warp %0d r%0d %0d edges after the half answered status %0d", warp, register,
+                           offset + k, read_status[id]));
+          else if (read_lo[id] !== owed_lo[vpage][register[2:0]] || read_hi[id] !== owed_hi[vpage][register[2:0]])
+            fail($sformatf("read of warp %0d r%0d %0d edges after the half (round %0d) answered OK without it",
+                           warp, register, offset + k, round));
+        end else if (!read_retries.exists(id)) begin
+          fail($sformatf("read of warp %0d r%0d %0d edges after the half never answered", warp, register, offset + k));
+        end
+      end
+    end
+
+    // Page holds every new half
+    for (int r = 0; r < 4; r++) begin
+      int id;
+      watch_read(warp, {vpage, 3'(r)}, 2, id);
+      wait_idle();
+      check_watched(id, warp, {vpage, 3'(r)}, "after the dropped-slot rounds");
+    end
+    expect_events(EVT_ERROR, errors, "dropped results");
+    if (model.errors_expected() != 0)
+      fail("EVT_ERROR events missing");
+  endtask
+
   // Reset in mid-traffic and an access in the first cycle after it
   task automatic test_reset_traffic();
     for (int round = 0; round < 4; round++) begin
@@ -2780,6 +2882,7 @@ module dsa_part_tb;
       "reset_min":        test_reset_min();
       "owed_order":       test_owed_order();
       "owed_sweep":       test_owed_sweep();
+      "dropped_slot":     test_dropped_slot();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
