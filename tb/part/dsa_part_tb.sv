@@ -234,6 +234,7 @@ module dsa_part_tb;
   bit  auto_spill;
   int  grant_delay;
   int  fill_hold;
+  int  watchdog_edges = 200000;
   logic [4:0] free_pages[$];
   typedef struct {
     logic [4:0] warp;
@@ -2304,11 +2305,52 @@ module dsa_part_tb;
       check_watched(ids[k], warp, registers[k], what);
   endtask
 
+  // An entry owed while a round of a higher key is under way waits for the
+  // next round, behind a lower key owed before it. The round's phase flips
+  // every pass while nothing is owed, so each case runs after two idle times
+  // that differ by one pass, once with each phase.
+  task automatic owed_middle(logic [4:0] warp, logic [3:0] low, logic [3:0] middle, logic [3:0] high,
+                             logic [4:0] other, logic [3:0] other_vpage, int idle);
+    logic [3:0] vpages [3];
+    logic [6:0] registers [3];
+    int refused [3];
+    int ids [3];
+    string what;
+    vpages    = '{high, low, middle};
+    what      = $sformatf("owed middle, warp %0d vpages %0d %0d %0d, idle %0d", warp, high, low, middle, idle);
+    foreach (vpages[k]) begin
+      registers[k] = {vpages[k], 3'(k + 1)};
+      if (model.state_of(warp, vpages[k]) != M_SPILLED)
+        owed_spill(warp, vpages[k]);
+    end
+    cycles(idle);
+
+    owed_hold(other, other_vpage, what);
+    owed_refused(warp, registers[0], what, refused[0]);
+    cycles(2 * ENTRIES + 8);
+    owed_refused(warp, registers[1], what, refused[1]);
+    owed_refused(warp, registers[2], what, refused[2]);
+
+    fill_hold = 0;
+    foreach (vpages[k])
+      owed_next(k + 1, warp, vpages[k], what);
+    wait_idle();
+    if (fill_log.size() != 4)
+      fail($sformatf("%s: EVT_FILL%s, expected the held fill and the three owed ones", what, marks(fill_log)));
+
+    foreach (ids[k])
+      watch_read(warp, registers[k], 0, ids[k]);
+    wait_idle();
+    foreach (ids[k])
+      check_watched(ids[k], warp, registers[k], what);
+  endtask
+
   task automatic test_owed_sweep();
     logic [4:0] other;
     int first;
     int worst;
-    evt_ready_pct = 100;
+    watchdog_edges = 1000000;
+    evt_ready_pct  = 100;
     next_watch    = WATCHED;
 
     // Slot free at the edge after CMD_FILLED, then two passes, the
@@ -2335,6 +2377,10 @@ module dsa_part_tb;
         if (owed_turns[i] > worst)
           worst = owed_turns[i];
       $display("owed sweep: warp %0d, 16 entries, EVT_FILL %0d edges after CMD_FILLED at most", w, worst);
+
+      for (int v = 1; v < 15; v++)
+        for (int idle = 0; idle <= ENTRIES; idle += ENTRIES)
+          owed_middle(5'(w), 4'd0, 4'(v), 4'd15, other, 4'd0, idle);
 
       release_warp(5'(w), 16'hffff);
       release_warp(other, 16'h0001);
@@ -2894,7 +2940,7 @@ module dsa_part_tb;
   end
 
   always @(posedge clk)
-    if (edge_count > 200000)
+    if (edge_count > watchdog_edges)
       fail("watchdog: run did not finish");
 
 endmodule
