@@ -175,7 +175,7 @@ reason = "no writable field of any control register lies in these data bits, so 
 [[extra_bench]]
 top      = "dsa_top_tb"
 files    = ["model/dsa_top_model.sv", "tb/top/dsa_top_tb_pkg.sv", "tb/top/dsa_top_tb_l1.sv", "tb/top/dsa_top_tb.sv"]
-plusargs = ["+test=victims", "+test=dropped_halves", "+test=ls_starve", "+test=ls_stream", "+test=slow_read", "+test=ls_owed"]
+plusargs = ["+test=victims", "+test=dropped_halves", "+test=ls_starve", "+test=ls_stream", "+test=slow_read", "+test=ls_owed", "+test=ls_owed_sweep"]
 
 # ----------------------------------------------------------------------------
 # Coverage exclusions of the top bench

@@ -404,6 +404,9 @@ module dsa_top_tb;
   int            ls_accepted_total;
   int            ls_retries_total;
   int            ls_accept_edges [$];
+  bit            ls_answer_log;
+  int            ls_answer_vpage [$];
+  logic [1:0]    ls_answer_status [$];
   bit            random_inputs;
   bit            exact_axi_timing;
   bit            quiet_now;
@@ -600,6 +603,10 @@ module dsa_top_tb;
           end
         ls_slots[tag].busy = 0;
         item = slot.item;
+        if (ls_answer_log) begin
+          ls_answer_vpage.push_back(item.vpage);
+          ls_answer_status.push_back(ls_rsp_status);
+        end
         if (item.write) begin
           key = item.vpage * 16 + item.beat;
           l1.pending_tg_write_data.delete(key);
@@ -3502,6 +3509,131 @@ module dsa_top_tb;
     check_counters();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Owed load/store allocation of every vpage
+  // --------------------------------------------------------------------------
+
+  localparam int SWEEP_PAUSE_CYCLES  = 200;
+
+  // The leading allocation and the owed one that follows it take a grant, a clear of
+  // 8 rows and the registered paths each, under 100 cycles in an idle pool. The owed
+  // vpages are left alone for the pause, and a write to partition 1 or 3 is answered
+  // in 19 cycles, so 2 x 100 + 200 + 2 x 19 from the first refusal is rounded up.
+  localparam int SWEEP_ANSWER_CYCLES = 450;
+
+  int sweep_longest;
+
+  // Leading write, writes to the vpages to be owed, then a read of the lead page
+  task automatic owe_behind(int lead, int vpages [$]);
+    int count;
+    ls_answer_vpage.delete();
+    ls_answer_status.delete();
+    ls_answer_log = 1;
+    ls_access(1, lead, 0, 16'hFFFF, starve_pattern(lead), MODE_ANY);
+    foreach (vpages[index])
+      ls_access(1, vpages[index], 0, 16'hFFFF, starve_pattern(vpages[index]), MODE_ANY);
+    ls_access(0, lead, 0, 16'h0, '0, MODE_ANY);
+    wait_ls_done();
+    ls_answer_log = 0;
+
+    count = vpages.size() + 2;
+    if (ls_answer_status.size() != count) begin
+      fail($sformatf("cycle %0d: %0d load/store answers behind leading vpage %0d, expected %0d",
+                     cycle, ls_answer_status.size(), lead, count));
+      return;
+    end
+    if (ls_answer_status[0] !== STATUS_RETRY)
+      fail($sformatf("cycle %0d: write to unmapped leading vpage %0d answered %b, expected RETRY",
+                     cycle, lead, ls_answer_status[0]));
+    foreach (vpages[index])
+      if (ls_answer_status[index + 1] !== STATUS_RETRY)
+        fail($sformatf("cycle %0d: write to unmapped vpage %0d behind leading vpage %0d answered %b, expected RETRY",
+                       cycle, vpages[index], lead, ls_answer_status[index + 1]));
+
+    // Leading page still clearing after the last refusal, so every refusal was owed
+    if (ls_answer_status[count - 1] !== STATUS_RETRY)
+      fail($sformatf("cycle %0d: leading vpage %0d resident before the writes behind it were refused, nothing owed",
+                     cycle, lead));
+  endtask
+
+  // Write sent again after each RETRY until it is answered OK, the first one expected OK
+  task automatic replay_owed(int vpage, int start, bit expect_first);
+    int  attempts;
+    bit  answered;
+    answered = 0;
+    attempts = 0;
+    while (!answered && cycle - start <= SWEEP_ANSWER_CYCLES) begin
+      ls_answer_status.delete();
+      ls_answer_log = 1;
+      ls_access(1, vpage, 0, 16'hFFFF, starve_pattern(vpage), MODE_ANY);
+      wait_ls_done();
+      ls_answer_log = 0;
+      attempts++;
+      answered = ls_answer_status.size() == 1 && ls_answer_status[0] === STATUS_OK;
+    end
+    if (!answered)
+      fail($sformatf("cycle %0d: owed vpage %0d still answered RETRY %0d cycles after its first refusal, %0d attempts, bound %0d",
+                     cycle, vpage, cycle - start, attempts, SWEEP_ANSWER_CYCLES));
+    else if (expect_first && attempts > 1)
+      fail($sformatf("cycle %0d: owed vpage %0d not allocated during the %0d-cycle pause, answered OK at attempt %0d",
+                     cycle, vpage, SWEEP_PAUSE_CYCLES, attempts));
+    if (cycle - start > sweep_longest)
+      sweep_longest = cycle - start;
+  endtask
+
+  // Pages held by the threadgroup and tile vpages, compared with the vpages written
+  task automatic check_tg_pages(int written, string when);
+    logic [31:0] free;
+    int          held;
+    check_free_pages();
+    held = 0;
+    for (int part = 0; part < 4; part++) begin
+      csr_read(ADDR_FREE_PAGES + 12'(4 * part), free);
+      held += 32 - int'(free);
+    end
+    if (held != written)
+      fail($sformatf("cycle %0d: %0d pages allocated %s, %0d vpages written", cycle, held, when, written));
+  endtask
+
+  task automatic test_ls_owed_sweep();
+    int start;
+    int lead;
+    int pair [$];
+
+    sweep_longest = 0;
+    $display("ls_owed_sweep: owed write answered OK within %0d cycles of its refusal, pause %0d cycles",
+             SWEEP_ANSWER_CYCLES, SWEEP_PAUSE_CYCLES);
+
+    // One owed vpage
+    for (int vpage = 0; vpage < 64; vpage++) begin
+      lead = vpage ^ 32;
+      start  = cycle;
+      owe_behind(lead, '{vpage});
+      wait_cycles(SWEEP_PAUSE_CYCLES);
+      replay_owed(vpage, start, 1);
+      replay_owed(lead, start, 1);
+      check_tg_pages(2, $sformatf("with vpage %0d owed behind %0d", vpage, lead));
+      release_everything();
+    end
+
+    // Two owed vpages, the higher refused first
+    for (int vpage = 0; vpage < 32; vpage++) begin
+      lead = vpage ^ 16;
+      pair   = '{vpage + 32, vpage};
+      start  = cycle;
+      owe_behind(lead, pair);
+      wait_cycles(SWEEP_PAUSE_CYCLES);
+      replay_owed(vpage, start, 1);
+      replay_owed(vpage + 32, start, 1);
+      replay_owed(lead, start, 1);
+      check_tg_pages(3, $sformatf("with vpages %0d and %0d owed behind %0d", vpage, vpage + 32, lead));
+      release_everything();
+    end
+
+    $display("ls_owed_sweep: longest owed write %0d cycles from its refusal, bound %0d", sweep_longest, SWEEP_ANSWER_CYCLES);
+    check_counters();
+  endtask
+
   // ==========================================================================
   // Run control
   // ==========================================================================
@@ -3541,6 +3673,7 @@ module dsa_top_tb;
     read_retries      = 0;
     ls_accepted_total = 0;
     ls_retries_total  = 0;
+    ls_answer_log     = 0;
     window_start = 0;
     window_end   = 0;
     for (int quadrant = 0; quadrant < 4; quadrant++) begin
@@ -3588,6 +3721,7 @@ module dsa_top_tb;
       "ls_stream":      test_ls_stream();
       "slow_read":      test_slow_read();
       "ls_owed":        test_ls_owed();
+      "ls_owed_sweep":  test_ls_owed_sweep();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
