@@ -182,7 +182,7 @@ partition trees take 252.6 ps to 252.8 ps, against 350 ps. The block's
 skew over all its registers is 53.3 ps, against its budget of 100 ps. Of
 that budget, each partition takes 28.3 ps of 40 ps and the difference
 between the level means 25.0 ps of 30 ps, but the top's registers take
-39.5 ps of their 30 ps share (section 10). The port registers lie
+39.5 ps of their 30 ps share (section 11). The port registers lie
 within 7.2 ps of the mean at the top (top-signoff-11) and 18.9 ps in the
 partition (part-signoff-13), against the 30 ps that sign-off allows.
 
@@ -323,6 +323,19 @@ The edges at which each port stops and starts accepting transfers are given
 in the Storage Allocator Interface (section Resets at the ports). The
 four-state reset check found no unknown control output after reset in the RTL
 or the netlists of both levels (release-6).
+
+Refused accesses
+================
+
+A quadrant must send every read answered RETRY again until it is answered
+OK, and the load/store unit every access answered RETRY, in any order and
+at any interval, or else release the page (Storage Allocator Interface,
+sections Page-control handshakes and Load/store). The block owes a fill or
+an allocation to each refused entry and serves them in rounds, so that with
+N accesses of a partition or of the load/store port waiting, each one's
+fill or allocation starts after at most 2N - 2 others and the one
+outstanding. An entry filled for an access that is never sent again holds
+its page until the page is released.
 
 L1 links
 ========
@@ -466,13 +479,11 @@ script's two cuts and the south corridor 26.0% and 26.9%, against 60%.
 
 The following points stay open inside the block.
 
-* A read of a spilled register page can be answered RETRY without bound
-  while reads of other spilled pages of the same quadrant keep taking the
-  partition's one fill started by a read, which the Storage Allocator
-  Interface makes best effort. Under a sustained over-subscription of the
-  pool with four reads in flight per quadrant, the bench saw reads retried
-  more than 2,000 times. A quadrant that replays its reads in a fixed order
-  is not protected by the block.
+* A refused read's fill starts within the bound of section 7, but the
+  page's replay mark is kept per entry, not per register. Another access to
+  the page can be served first, and the page can then be spilled again
+  before the read is sent again, which may repeat. No bench run has shown
+  it.
 * Three mutants survive the top's benches. Two of them, in the partition's
   control unit and map, are proved to change no port of the top. The third,
   in the control registers' byte carry, belongs to the control set and has
