@@ -499,7 +499,8 @@ faults found are listed in the following table.
      - The random runs send every refused read again until it is answered
        OK, as the interface now requires, and the drain reads every page at
        once.
-     - bench: partition random seeds 1 to 8
+     - bench: partition random seeds 1 to 6 and 8 to 10 (seed 7 fails on a
+       gap of the model, ``signoff/pending``)
    * - T23
      - ``ls_stream`` with four reads in flight failed on seeds 2, 4, 5, 6
        and 7 on the bench's limit of 2,000 retries of one read. With every

@@ -413,8 +413,9 @@ step, with the kit's rules file ``rcx_patterns.rules`` and its one extraction
 corner, written once for each of SS, TT and FF, so the three files of a level
 differ only in rounding. They are not the sign-off command's extraction,
 which reads the same rules and adds the kit's via resistances, and on which
-every sign-off figure of these notes rests. With the packed SPEF the clocks
-reach the top's registers earlier, at SS by 5.0 ps on the mean of ``clk``.
+every sign-off figure of these notes rests. On release-6's layout the
+clocks reached the top's registers 5.0 ps earlier at SS on the mean of
+``clk`` with the packed SPEF, which was not measured again on this layout.
 Each manifest states the source of its SPEF.
 
 Each packed constraint file holds the project's constraints of one mode, the
@@ -427,37 +428,35 @@ the following table.
 ========  =====  ======  ========  ===================================================
 Level     Clock  Corner  Mean      Reference register, at its CLK pin
 ========  =====  ======  ========  ===================================================
-dsa_part  clk    SS      252.6 ps  ``u_map.state[169][1]$_SDFFE_PP0P_``
-dsa_part  clk    TT      192.1 ps  ``u_result.entry_data[3][197]$_DFFE_PP_``
-dsa_part  clk    FF      158.2 ps  ``u_collector.q_opd_hi[17]$_DFF_P_``
-dsa_top   clk    SS      473.5 ps  ``u_east/u_spill.l1_spill_data[136]$_SDFF_PP0_``
-dsa_top   clk    TT      354.2 ps  ``u_east/u_alloc.own_vpage[62][1]$_DFFE_PP_``
-dsa_top   clk    FF      286.9 ps  ``u_east/u_spill.g_hold[0].hold_data[23]$_DFF_P_``
-dsa_top   aclk   SS      480.8 ps  ``u_west/u_csr.aw_addr[4]$_DFFE_PP_``
-dsa_top   aclk   TT      366.9 ps  ``u_west/u_csr.aw_addr[9]$_DFFE_PP_``
-dsa_top   aclk   FF      300.1 ps  ``u_west/u_csr.axi_rdata[3]$_DFFE_PP_``
+dsa_part  clk    SS      260.8 ps  ``u_result.decide_page[1]$_DFF_P_``
+dsa_part  clk    TT      199.5 ps  ``u_result.entry_data[0][288]$_DFFE_PP_``
+dsa_part  clk    FF      164.8 ps  ``u_collector.collect_data[463]$_DFF_P_``
+dsa_top   clk    SS      428.8 ps  ``u_east/u_alloc.own_vpage[126][4]$_DFFE_PP_``
+dsa_top   clk    TT      323.1 ps  ``u_east/u_alloc.own_warp[114][2]$_DFFE_PP_``
+dsa_top   clk    FF      264.0 ps  ``u_east/u_alloc.own_vpage[39][0]$_DFFE_PP_``
+dsa_top   aclk   SS      428.7 ps  ``u_west/u_csr.ar_full$_DFF_P_``
+dsa_top   aclk   TT      327.0 ps  ``u_west/u_csr.axi_rdata[1]$_DFFE_PP_``
+dsa_top   aclk   FF      267.5 ps  ``u_west/u_csr.axi_rdata[1]$_DFFE_PP_``
 ========  =====  ======  ========  ===================================================
 
-The folders were packed (handoff-7, manifests naming commit ``c0f2993``)
-from a build of the same design files, whose final DEF and netlists of
-both levels equal release-6's byte for byte and whose GDS files differ only
-in their time stamps, and read back
-with ``make check-handoff``. The pins and labels of
-both levels match the GDS, 2,735 pins in the partition and 8,211 at the top.
-Each level was timed on its own, as sign-off times it, in both modes at SS,
-TT and FF, once with the project's constraints and once with the packed
-files, and every worst slack and every port's slack agreed. Flat timing of
-the packed netlists and parasitics was clean in both modes at SS and FF
-with either set of constraints. The following table gives the functional
-mode's worst slacks.
+The folders were packed (handoff-8) from the development build of the
+released design files, whose final DEF and netlists of both levels equal
+release-7's byte for byte, and read back with ``make check-handoff``. The
+pins and labels of both levels match the GDS, 2,735 pins in the partition
+and 8,211 at the top. Each level was timed on its own, as sign-off times
+it, in both modes at SS, TT and FF, once with the project's constraints and
+once with the packed files, and every worst slack and every port's slack
+agreed. Flat timing of the packed netlists and parasitics was clean in both
+modes at SS and FF with either set of constraints. The following table
+gives the functional mode's worst slacks.
 
 ==================================  ==============  ==============  ==================
 Timing of the packed folders        Setup, SS       Hold, FF        Run
 ==================================  ==============  ==============  ==================
-``dsa_part`` alone                  +41.5 ps        +8.3 ps         handoff-7
-``dsa_top``, partitions as views    +18.5 ps        +7.3 ps         handoff-7
-Flat, project constraints           +17.3 ps        +7.3 ps         handoff-7
-Flat, packed constraints            +18.2 ps        +7.3 ps         handoff-7
+``dsa_part`` alone                  +69.8 ps        +7.1 ps         handoff-8
+``dsa_top``, partitions as views    +36.1 ps        +2.3 ps         handoff-8
+Flat, project constraints           +29.1 ps        +7.5 ps         handoff-8
+Flat, packed constraints            +36.1 ps        +2.3 ps         handoff-8
 ==================================  ==============  ==============  ==================
 
 The two flat rows differ on port paths alone. In a flat session the

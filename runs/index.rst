@@ -89,6 +89,11 @@ top-record-13    dsa_top     sign-off record   +14.0     0            +6.3      
 part-signoff-13  dsa_part    sign-off pass     +60.0     0            +8.5      --             0      43.9%          42,951
 top-signoff-11   dsa_top     sign-off pass     +14.0     0            +6.3      --             0      43.7% west     60,645
 handoff-7        both        hand-off          +18.2     0            +7.3      --             --     --             --
+part-route-4     dsa_part    final             +76.3     0            +3.8      38 tracks      0      45.8%          46,134
+part-record-14   dsa_part    sign-off record   +77.6     0            +6.9      --             0      45.8%          46,134
+top-route-14     dsa_top     final             +36.9     0            +5.2      3,519 tracks   0      43.7% west     59,234
+top-record-14    dsa_top     sign-off record   +23.5     0            +7.1      --             --     43.7% west     59,234
+handoff-8        both        hand-off          +36.1     0            +2.3      --             --     --             --
 ===============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
@@ -130,3 +135,5 @@ Records
    top-route-12
    top-route-13
    release-6
+   part-route-4
+   top-route-14
