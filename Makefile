@@ -39,9 +39,12 @@ help:
 	@echo "make own-checks the project's own sign-off scripts on the partition and the top"
 	@echo "make handoff    both levels built and packed into $(BUILD)/handoff, with a manifest each"
 
-# The two benches and the layout checks are independent and run side by side
+# The partition's bench and the layout checks run side by side, and the
+# top's bench runs alone after them: its mutation check proves survivors in
+# processes of about 20 GB each, which beside the others ran out of memory.
 test:
-	$(MAKE) --no-print-directory -j 3 bench-part bench-top layout-test
+	$(MAKE) --no-print-directory -j 2 bench-part layout-test
+	$(MAKE) --no-print-directory bench-top
 
 layout-test: reset-check part-place part-equivalence early floorplan-check
 
