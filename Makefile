@@ -60,7 +60,7 @@ bench-part:
 	$(SIGNOFF) run signoff/dsa_part.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_part_bench
 
 bench-top:
-	$(SIGNOFF) run signoff/dsa_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top_bench
+	$(SIGNOFF) run signoff/dsa_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_top_bench
 
 # Four-state reset check on the RTL of both levels
 reset-check: check-reset-rtl-part check-reset-rtl-top
