@@ -12,8 +12,8 @@ Integration Notes
 The block is handed to the core as one hard macro, the top ``dsa_top``
 (500.40 um by 339.84 um), which holds four placed copies of the hardened
 partition ``dsa_part``. The figures below come from the whole sign-off run
-release-6, made from a clean checkout of commit ``c0f2993``, whose level
-runs are part-signoff-13 for the partition and top-signoff-11 for the top.
+release-7, made from a clean checkout of commit ``e07537d``, whose level
+runs are part-signoff-14 for the partition and top-signoff-12 for the top.
 Each figure names its run. Power and IR-drop figures rest on the SRAM power
 budgets, and timing through the SRAMs rests on their typical-only views,
 so those figures are estimates.
@@ -59,7 +59,7 @@ The load/store write data straddles the middle of the horizontal channel
 (y = 172.80 um), with bit k alternately below and above it, so that it meets
 bit k of both west partitions' memory ports.
 
-The following picture shows the top of release-6 with its wires, fill and
+The following picture shows the top of release-7 with its wires, fill and
 taps hidden: the four partitions, the west strip and east column with their
 cells, the keep-out (the dark square at the north-east corner) with the two
 staging macros below it, the translation macro against the west edge and the
@@ -115,13 +115,13 @@ Every fifth M7 track of the top is left for the core's long wires. The
 reserved tracks run north and south over the whole block, partitions
 included, at x = 0.288 + 0.320 m um for m = 0 to 1,562 (1,563 tracks). The
 project's rule report found no block wiring on them in the top
-(release-6), supply straps and vias included. The top's M7 supply straps,
+(release-7), supply straps and vias included. The top's M7 supply straps,
 0.16 um wide, lie midway between two reserved tracks, 0.064 um from the
 footprint of a minimum-width wire on each.
 
 In each partition every fifth M6 track is reserved in the same way, at
 y = 0.160 + 0.320 m um for m = 0 to 485 in the partition's own frame (486
-tracks). The rule report found them clear in release-6, and
+tracks). The rule report found them clear in release-7, and
 the partition's supply straps lie between them.
 
 The top's abstract leaves both free to a router that reads it. M1 to M7
@@ -163,28 +163,28 @@ no synchronizer lies between them.
 The insertion delay of each clock, from its pin to the mean arrival at the
 registers, is given in the following table. It is the arrival from which the
 port budgets count (section 4). The top's figures are those of
-top-signoff-11 and the partition's, from its own ``clk`` pin, those of
-part-signoff-13.
+top-signoff-12 and the partition's, from its own ``clk`` pin, those of
+part-signoff-14.
 
 =====================  ==========  ==========  ==========
 Clock                  SS          TT          FF
 =====================  ==========  ==========  ==========
-``clk``, top           478.5 ps    359.3 ps    292.0 ps
-``aclk``, top          489.6 ps    375.7 ps    308.6 ps
-``clk``, partition     253.9 ps    193.5 ps    159.7 ps
+``clk``, top           438.6 ps    332.7 ps    273.3 ps
+``aclk``, top          438.9 ps    337.1 ps    277.2 ps
+``clk``, partition     259.2 ps    199.0 ps    165.0 ps
 =====================  ==========  ==========  ==========
 
 The project's hierarchy clock script found every register clock pin of both
-clocks, 45,066 in all, between 447.7 ps and 501.0 ps after the pins
-at SS (release-6), against 600 ps. The top's trunk reaches the partitions'
-clock pins in 223.3 ps to 248.2 ps, against 250 ps, and the
-partition trees take 252.6 ps to 252.8 ps, against 350 ps. The block's
-skew over all its registers is 53.3 ps, against its budget of 100 ps. Of
-that budget, each partition takes 28.3 ps of 40 ps and the difference
-between the level means 25.0 ps of 30 ps, but the top's registers take
-39.5 ps of their 30 ps share (section 11). The port registers lie
-within 7.2 ps of the mean at the top (top-signoff-11) and 18.9 ps in the
-partition (part-signoff-13), against the 30 ps that sign-off allows.
+clocks, 45,358 in all, between 426.9 ps and 453.2 ps after the pins
+at SS (release-7), against 600 ps. The top's trunk reaches the partitions'
+clock pins in 186.2 ps to 186.9 ps, against 250 ps, and the
+partition trees take 265.9 ps to 266.3 ps, against 350 ps. The block's
+skew over all its registers is 26.3 ps, against its budget of 100 ps. Of
+that budget, the top's registers take 20.5 ps of their 30 ps share, each
+partition 25.2 ps of 40 ps and the difference between the level means
+3.0 ps of 30 ps. The port registers lie within 8.0 ps of the
+mean at the top (top-signoff-12) and 16.5 ps in the partition
+(part-signoff-14), against the 50 ps that sign-off allows.
 
 The block's own timing includes 30 ps of setup and 8 ps of hold uncertainty
 on every path, port paths included. The skew between the core's registers and
@@ -195,20 +195,20 @@ early by the insertion delay of the table.
 Any skew between the two clock pins adds to the transfers between the
 clocks, and takes from the hold slack of the paths in one direction and the
 setup slack of those in the other. The following table gives their worst
-slacks with the pins aligned, from the project's flat timing of release-6.
+slacks with the pins aligned, from the project's flat timing of release-7.
 
 ==========================  =====================  =====================
 Paths                       Hold at FF             Setup at SS
 ==========================  =====================  =====================
-``clk`` to ``aclk``         +45.1 ps               +365.1 ps
-``aclk`` to ``clk``         +42.0 ps               +483.8 ps
+``clk`` to ``aclk``         +28.9 ps               +529.9 ps
+``aclk`` to ``clk``         +43.6 ps               +502.9 ps
 ==========================  =====================  =====================
 
 An ``aclk`` that reaches its pin late takes from the hold slack of the
 ``clk`` to ``aclk`` paths and the setup slack of the ``aclk`` to ``clk``
 paths, and a late ``clk`` the other two. ``aclk`` must therefore not reach
-its pin more than 45.1 ps after ``clk``, nor ``clk`` more than
-42.0 ps after ``aclk``.
+its pin more than 28.9 ps after ``clk``, nor ``clk`` more than
+43.6 ps after ``aclk``.
 
 Port budgets
 ============
@@ -263,9 +263,9 @@ typical-only views with a 10% derate, so the slacks are estimates.
 ==================================  ==============  ==============  ==================
 Level                               Setup, SS       Hold, FF        Run
 ==================================  ==============  ==============  ==================
-``dsa_part``                        +60.0 ps        +8.5 ps         part-signoff-13
-``dsa_top``                         +14.0 ps        +6.3 ps         top-signoff-11
-Flat, func mode                     +20.4 ps        +6.3 ps         release-6
+``dsa_part``                        +77.6 ps        +6.9 ps         part-signoff-14
+``dsa_top``                         +23.5 ps        +7.1 ps         top-signoff-12
+Flat, func mode                     +28.6 ps        +7.1 ps         release-7
 ==================================  ==============  ==============  ==================
 
 Power
@@ -289,19 +289,19 @@ Specification (section Budgets), so every figure is an estimate.
 =====================================  ==============================  ===============
 Figure                                 Value                           Run
 =====================================  ==============================  ===============
-Power, block                           290.5 mW, of which 275.8 mW     top-signoff-11
+Power, block                           292.6 mW, of which 277.5 mW     top-signoff-12
                                        in macros and partitions
-Power, one partition                   66.4 mW                         part-signoff-13
-IR drop, top mesh, VDD / VSS           1.65% (11.6 mV) / 1.57%         top-signoff-11
-IR drop, partition, VDD / VSS          0.55% / 0.48%                   part-signoff-13
-IR drop summed, VDD / VSS              2.20% / 2.05%, limit 3%         release-6
+Power, one partition                   66.8 mW                         part-signoff-14
+IR drop, top mesh, VDD / VSS           1.66% (11.7 mV) / 1.57%         top-signoff-12
+IR drop, partition, VDD / VSS          0.48% / 0.48%                   part-signoff-14
+IR drop summed, VDD / VSS              2.15% / 2.05%, limit 3%         release-7
 =====================================  ==============================  ===============
 
-At 0.7 V the block draws about 415 mA on each rail. The 3% limit is divided
+At 0.7 V the block draws about 418 mA on each rail. The 3% limit is divided
 between the levels, 2.0% for the top's mesh and 1.0% for each partition, and
 counts from the feed points, which the analysis holds at the supply. The drop
 in the core's own grid and package up to those points lies outside it and is
-left to the core. The summed figures leave 0.80% on ``VDD`` and 0.95% on
+left to the core. The summed figures leave 0.85% on ``VDD`` and 0.95% on
 ``VSS`` of the block's 3% unused.
 
 Resets
@@ -322,7 +322,7 @@ aresetn    aclk    8 ``aclk`` cycles      West, y = 222.840 um
 The edges at which each port stops and starts accepting transfers are given
 in the Storage Allocator Interface (section Resets at the ports). The
 four-state reset check found no unknown control output after reset in the RTL
-or the netlists of both levels (release-6).
+or the netlists of both levels (release-7).
 
 Refused accesses
 ================
@@ -356,23 +356,23 @@ The top has 18 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``. Chains 4n
 to 4n+3 pass through partition n, chain 16 holds the top's ``clk`` flops and
 chain 17 its ``aclk`` flops. The chains are given in the following table,
 as the project's scan shift check found them in the netlists of
-release-6. On an inverting chain ``scan_out`` gives the complement of the
+release-7. On an inverting chain ``scan_out`` gives the complement of the
 bit shifted in.
 
 ===================================  ==========  ======  =========  =========
 Chains                               Flops each  Clock   Inverting  Pins
 ===================================  ==========  ======  =========  =========
-0, 8                                 2,083       clk     yes        West
-1 to 3, 9 to 11                      2,084       clk     no         West
-4, 12                                2,083       clk     yes        East
-5 to 7, 13 to 15                     2,084       clk     no         East
-16                                   11,607      clk     yes        In west,
+0, 2, 8, 10                          2,093       clk     yes        West
+1, 3, 9, 11                          2,094       clk     no         West
+4, 6, 12, 14                         2,093       clk     yes        East
+5, 7, 13, 15                         2,094       clk     no         East
+16                                   11,743      clk     yes        In west,
                                                                     out east
 17                                   84          aclk    no         West
 ===================================  ==========  ======  =========  =========
 
 The chains shift with both clocks at 100 MHz and ``scan_en`` at 1, and the
-check passed all 18 in 34,837 cycles. ``scan_en`` is also the test enable of
+check passed all 18 in 35,245 cycles. ``scan_en`` is also the test enable of
 the top's 22 clock gates. It must be held at 0 in functional mode. Its paths
 were built for 10 ns and are held constant at sign-off, so ``scan_en`` must
 settle for a 10 ns period before the next clock edge. ``scan_out`` is defined
@@ -464,17 +464,21 @@ project's constraints take the top's reference register from the mean over
 all registers, the partitions' included, whereas the packed files, like
 sign-off, take it from the mean over the top's own registers. The sign-off
 command, which times the top with the partition's Liberty views and its own
-extraction, gave +14.0 ps and +6.3 ps (top-signoff-11).
+extraction, gave +23.5 ps and +7.1 ps (top-signoff-12).
 
 Known limits
 ============
 
-In release-6 both levels end in SIGNOFF PASS, and every one of the
-project's own scripts passes. The rule report is clean at both levels,
-supply wiring included, with no segment of the top's clock trunks below M6.
-The top's fenced logic fills 43.7% (west) and 46.0% (east) of its rows,
-against 48%. The horizontal channel is 47.1% and 46.4% full at the corridor
-script's two cuts and the south corridor 26.0% and 26.9%, against 60%.
+In release-7 the partition ends in SIGNOFF PASS. The top's whole run
+passes every check but the mutation check, whose proof of its survivors
+ran out of the machine's memory (25 of 30 caught against 26; 27 of 30 when
+the check ran alone), and every one of the project's own scripts passes. The rule report is clean at both levels,
+supply wiring included, with no segment of a clock trunk below M5 in the
+partition or M6 at the top. The partition's cells fill 45.8% of its core
+less the macros, against 46%, and the top's fenced logic 43.7% (west) and
+44.6% (east) of its rows, against 48%. The horizontal channel is 43.1% and
+44.3% full at the corridor script's two cuts and the south corridor 27.1%
+and 26.7%, against 60%.
 
 The following points stay open inside the block.
 
@@ -483,16 +487,12 @@ The following points stay open inside the block.
   the page can be served first, and the page can then be spilled again
   before the read is sent again, which may repeat. No bench run has shown
   it.
-* Three mutants survive the top's benches. Two of them, in the partition's
-  control unit and map, are proved to change no port of the top. The third,
-  in the control registers' byte carry, belongs to the control set and has
-  no bench case yet. The partition's own benches leave two more, in its
-  release unit and map.
-* In the hierarchy clock split the top's own registers spread over
-  39.5 ps at SS, against their 30 ps share of the skew budget
-  (release-6). The block's total skew (53.3 ps, against 100 ps) and
-  insertion (501.0 ps at most, against 600 ps) are met. The script prints
-  the split but judges only the totals.
+* Four mutants survive the top's benches. One, in the partition's map,
+  is caught by the partition's own bench. Two more, in the partition's
+  control unit and map, are proved to change no port of the top. The
+  fourth, in the control registers' byte carry, belongs to the control set
+  and has no bench case yet. The partition's own benches leave five, listed
+  in ``signoff/pending``.
 
 The core's tree must deliver the clocks early by the insertion delays of
 section 3. The following limits bear on the integration:
@@ -515,8 +515,8 @@ section 3. The following limits bear on the integration:
   (3.0 ps after it for the top's ``clk`` at SS and 1.7 ps before it at FF,
   handoff-2) and not again on this layout.
 * The kit has no antenna rules and no LVS deck, and DRC markers in rules that
-  stock blocks also break were not judged (31,835 in the partition,
-  part-signoff-13, and 339,193 at the top, top-signoff-11). The deck ran on 58 of the
+  stock blocks also break were not judged (33,016 in the partition,
+  part-signoff-14, and 343,841 at the top, top-signoff-12). The deck ran on 58 of the
   partition's 288 windows and 347 of the top's 1,734. A second draw of the
   partition's windows (part-drc-seed-2) also passed, with 32,382 markers in
   those rules. No second draw was made on this top.

@@ -94,6 +94,9 @@ part-record-14   dsa_part    sign-off record   +77.6     0            +6.9      
 top-route-14     dsa_top     final             +36.9     0            +5.2      3,519 tracks   0      43.7% west     59,234
 top-record-14    dsa_top     sign-off record   +23.5     0            +7.1      --             --     43.7% west     59,234
 handoff-8        both        hand-off          +36.1     0            +2.3      --             --     --             --
+part-signoff-14  dsa_part    sign-off pass     +77.6     0            +6.9      --             0      45.8%          46,134
+top-signoff-12   dsa_top     sign-off, one     +23.5     0            +7.1      --             0      43.7% west     59,234
+                             check failed
 ===============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
@@ -137,3 +140,4 @@ Records
    release-6
    part-route-4
    top-route-14
+   release-7
