@@ -131,5 +131,6 @@ mutants (``--seed``) and a second draw of the DRC windows were not made.
 ECO 1 is no longer built, so its configuration was not run. A whole run of
 the top with fewer jobs, so that the survivor proofs fit in memory, was not
 made. The dry run of the continuous-integration script that was started
-beside the release was stopped, and no complete dry run was made on the
-final commit.
+beside the release was stopped. A later dry run of ``.ci/run`` on a clean
+clone of commit ``ef749de``, alone on the machine, passed in 34 minutes,
+its top mutation check with it.
