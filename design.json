@@ -13,6 +13,7 @@
     "rtl/part/dsa_part_memory.sv",
     "rtl/part/dsa_part_release.sv",
     "rtl/part/dsa_part_request.sv",
+    "rtl/part/dsa_part_replay.sv",
     "rtl/part/dsa_part_reset.sv",
     "rtl/part/dsa_part_result.sv",
     "rtl/part/dsa_part.sv",
@@ -22,6 +23,7 @@
     "rtl/top/dsa_link_rx.sv",
     "rtl/top/dsa_link_tx.sv",
     "rtl/top/dsa_lsx.sv",
+    "rtl/top/dsa_lsx_replay.sv",
     "rtl/top/dsa_mem_arb.sv",
     "rtl/top/dsa_reset_pipe.sv",
     "rtl/top/dsa_spill.sv",

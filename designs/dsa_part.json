@@ -11,6 +11,7 @@
     "rtl/part/dsa_part_memory.sv",
     "rtl/part/dsa_part_release.sv",
     "rtl/part/dsa_part_request.sv",
+    "rtl/part/dsa_part_replay.sv",
     "rtl/part/dsa_part_reset.sv",
     "rtl/part/dsa_part_result.sv",
     "rtl/part/dsa_part.sv"

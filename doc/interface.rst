@@ -211,9 +211,9 @@ Code   Command     Fields            Action
                                      rows, then writes RESIDENT.
 2      CMD_SPILL   warp, vpage,      Victim proposal, answered by exactly one
                    page              EVT_SPILL_ACK or EVT_SPILL_REFUSE
-3      CMD_FILLED  warp, vpage,      Writes the page, RESIDENT and replay
-                   page              pending into the entry without checking
-                                     its state.
+3      CMD_FILLED  warp, vpage,      Writes the page and RESIDENT into the
+                   page              entry without checking its state.
+
 4      CMD_CLEAR   page              Clears the 8 rows of a threadgroup or tile
                                      page, answered by EVT_CLEARED
 =====  ==========  ================  ==============================================
@@ -459,9 +459,9 @@ FILLING              RETRY
 Warp out of range    ERROR   Zero data, no event
 ===================  ======  ===================================================
 
-Replay pending is cleared by the first access served on the entry, which is
-a read answered OK with the page resident or a result half looked up as
-resident.
+Every read answered RETRY is recorded until it is answered OK, and its
+record keeps the page resident once it has been made resident again
+(section 5.5).
 
 A two-source instruction is two requests and one result with both halves.
 With all pages resident and no bank conflict, a quadrant that sends that
@@ -550,11 +550,11 @@ Each command and event is one transfer. The handshakes run as follows.
   half proceeds.
 * Fill. An access meets a SPILLED entry. The partition sends EVT_FILL. The
   top allocates a page, writes the 16 beats over the memory port, and sends
-  CMD_FILLED. The entry turns RESIDENT with replay pending. Let D be the edge
+  CMD_FILLED. The entry turns RESIDENT. Let D be the edge
   that accepts CMD_FILLED. A read accepted at edge D or later finds the entry
   RESIDENT, and one accepted at D-1 or earlier finds it FILLING.
 * Spill. The top sends CMD_SPILL with the victim. If the entry is RESIDENT,
-  maps that page and is not refused by the release and replay rules below, the partition
+  maps that page and is not refused by the release and record rules below, the partition
   marks it SPILLING at the third edge after the command is accepted, or later
   while the event register is busy (section 8.5), writes
   out a buffered half of it at once, waits until its in-flight count is zero, makes
@@ -569,9 +569,11 @@ Each command and event is one transfer. The handshakes run as follows.
 The partition holds one command at a time, and ``pg_cmd_ready`` is low from
 the edge that accepts a command until the command has finished. CMD_SPILL is
 refused when the warp slot is out of range, the entry is not RESIDENT, or it
-maps another page. It is also refused when replay is pending and the pending
-release does not name the page (a released page is never replayed), and when
-the pending release names the page and can go ahead now. A release can go
+maps another page. It is also refused when a read record names the entry or
+a half of it waits in the half-buffer without having been looked up as
+resident, unless the pending release names the page (a released page is
+never read again), and when the pending release names the page and can go
+ahead now. A release can go
 ahead when none of its named pages is CLEARING, SPILLING or FILLING and no
 half of any named page waits in the half-buffer without having been looked
 up. A named page that is spilled while its release cannot go ahead is then
@@ -611,16 +613,39 @@ other entries of its own round, however often and in whatever order the
 read and its neighbours are sent again. An entry stays owed only while a
 read of it waits, so a quadrant with at most N reads waiting has at most N
 entries owed, and each read's fill is sent after at most 2N - 2 other fills
-started by reads and the one outstanding. After the CMD_FILLED the entry is
-RESIDENT with replay pending and is refused as a victim until an access to
-it is served, so the read is answered OK the next time that it is sent,
-unless another access to the entry was served first.
+started by reads and the one outstanding.
+
+Each read answered RETRY is recorded with its warp slot and register. The
+partition holds 12 records, kept in the order of their latest refusal. A
+refusal of a recorded register moves its record to the front, and a refusal
+of another register while all 12 are in use drops the record refused
+longest ago. A record ends when a read of its register is answered OK, and
+records of the pages that the pending release names end while the release
+is pending. Let R be the edge that accepts a read. Its record, or the end
+of its record, takes effect at edge R+3.
+
+CMD_SPILL is refused while a record names the entry, so an entry made
+RESIDENT for a recorded read stays RESIDENT until that read has been sent
+again and answered OK, whatever other reads and results of the page do. A
+read refused while its entry is SPILLING makes the entry owed a fill when
+it turns SPILLED. A recorded read is therefore answered OK the first time
+that it is sent after its entry turns RESIDENT (at edge D of the
+CMD_FILLED, or at the end of a CMD_GRANT's clearing), unless a half of the
+same register then waits in the half-buffer (section 8.1). Two reads of
+one register that wait at the same time share a record, so only the first
+of them to be answered OK is sure of this bound, and the other is recorded
+again if it is refused again. A quadrant with refused reads of at most 12
+registers waiting keeps all of them recorded, in whatever order and at
+whatever interval it sends them. A quadrant with more keeps the 12 that it
+sent most recently recorded, so a read that it sends again while it holds
+back the others keeps its record and is answered within the same bound.
+Records hold at most 12 pages of a partition and the load/store crossbar's
+records at most 8, so victims remain for every fill and fault.
 
 A quadrant must send every read answered RETRY again until it is answered
-OK, or release the page. It may choose the order and the interval, but must
-not hold back the other reads while it waits for one of them. An entry
-filled for a read that is never sent again holds its page until it is
-released.
+OK, or release the page. It may choose the order, the interval and the
+tag. A record of a read that is never sent again holds its page until the
+release names the page or refusals of 12 other registers push it out.
 
 Fills started by results are not limited by the one outstanding fill
 started by a read, but the result buffer is looked up in order and stops at
@@ -701,17 +726,24 @@ entry). The entry stays owed until it is started or released. Owed entries
 start in rounds as in a partition, each round in the order of the virtual
 page, one as soon as none is outstanding and no TG_RELEASE is pending. With
 at most N such accesses waiting, each one's allocation or fill is started
-after at most 2N - 2 others and the one outstanding. As for operand reads,
-the load/store unit must send such an access again until it is answered
-OK, or release the page.
+after at most 2N - 2 others and the one outstanding.
 
-A page just made resident (cleared or filled) is refused as a victim until
-the first access to it has been sent to its partition, or until it is
-released. A page named in a pending TG_RELEASE is refused because of the
-release, and the release clears the mark, so a page that is never accessed
-is not held by it. The crossbar registers each victim proposal and each
-translation update from the allocator before it acts on them, so an access
-right after a clear may be answered RETRY once more.
+The crossbar records each access answered RETRY with its virtual page, beat
+and operation. It holds 8 records, kept and replaced in the order of their
+latest refusal as in a partition. A record ends when an access with the
+same three fields is sent to its partition or answered OK at once, and
+while a TG_RELEASE of its page is pending. A page with a record is refused as a victim, so a page made
+RESIDENT for a recorded access stays RESIDENT until that access has been
+sent again, whatever other accesses to the page do. An access refused while
+its page is SPILLING makes the page owed a fill when it turns SPILLED. A
+recorded access is therefore answered OK the first time that it is sent
+after its page turns RESIDENT, with the same exception for two accesses
+that share a record. As for operand reads, the load/store unit must send
+such an access again until it is answered OK, or release the page. A page
+named in a pending TG_RELEASE is refused because of the release. The
+crossbar registers each victim proposal and each translation update from
+the allocator before it acts on them, so an access right after a clear may
+be answered RETRY once more.
 
 L1 links
 --------
@@ -964,7 +996,7 @@ register is busy, the command looks the entry up again in every cycle and can
 still accept it. It then marks the entry SPILLING one edge after the first
 cycle in which the entry is eligible, or refuses once the register is free,
 so the mark can come later than C+3. The edges C+1 and C+2 in the rules
-below, and the edge C+1 of the replay rule, then move by as many cycles as
+below, and the edge C-1 of the record rule, then move by as many cycles as
 the mark. Requests to that entry accepted at C+1 or earlier act before
 the spill, and a read among them returns data. Result halves accepted at C+1
 or earlier act before the spill when no earlier half holds back their lookup,
@@ -972,12 +1004,12 @@ so their data is in the spilled page. Later requests get RETRY and later
 halves wait. A release naming the entry accepted at C or earlier that has
 not yet handled it makes the command refuse if that release can go ahead. A
 release accepted at C+1 or C+2 is seen one cycle late, so the command may
-refuse whether or not that release can go ahead. A replay served at an edge up to
-C+1 (a read accepted at C-1 or earlier, or a half looked up by then) counts
-as served, and a later one leaves the command to refuse. The release and
-replay refusals follow the page-control rules, so a release that cannot go
-ahead does not refuse, and a page named by the release is not refused for
-replay pending.
+refuse whether or not that release can go ahead. A record made or ended by a
+read accepted at C-1 or earlier counts for the command, and a later one
+does not. A half counts as waiting when it has not been looked up as
+resident by edge C+2. The release and record refusals follow the
+page-control rules, so a release that cannot go ahead does not refuse, and
+a page named by the release is not refused for its records.
 
 Load/store access and spill or release
 --------------------------------------

@@ -105,18 +105,13 @@ module dsa_part
   logic [8:0]  control_map_key;
   page_state_e control_map_state;
   logic [4:0]  control_map_page;
-  logic        control_map_replay;
 
   logic        update_valid;
   logic [8:0]  update_key;
   page_state_e update_state;
   logic [4:0]  update_page;
-  logic        update_replay;
+  logic        update_owed;
 
-  logic        request_served;
-  logic [8:0]  request_served_key;
-  logic        result_served;
-  logic [8:0]  result_served_key;
   logic        pending_valid;
   logic [4:0]  pending_warp;
   logic [15:0] pending_pages;
@@ -141,16 +136,11 @@ module dsa_part
     .control_key        (control_map_key),
     .control_state      (control_map_state),
     .control_page       (control_map_page),
-    .control_replay     (control_map_replay),
     .write_valid        (update_valid),
     .write_key          (update_key),
     .write_state        (update_state),
     .write_page         (update_page),
-    .write_replay       (update_replay),
-    .request_served     (request_served),
-    .request_served_key (request_served_key),
-    .result_served      (result_served),
-    .result_served_key  (result_served_key),
+    .write_owed         (update_owed),
     .release_warp       (pending_warp),
     .release_transit    (release_transit),
     .owe_valid          (owe_valid),
@@ -177,6 +167,10 @@ module dsa_part
   logic        status_data;
   logic        fill_want;
   logic [8:0]  fill_key;
+  logic        read_refused;
+  logic        read_answered;
+  logic [4:0]  record_warp;
+  logic [6:0]  record_reg;
 
   dsa_part_request #(
     .WARP_SLOTS (WARP_SLOTS)
@@ -210,8 +204,10 @@ module dsa_part
     .status_data  (status_data),
     .fill_want    (fill_want),
     .fill_key     (fill_key),
-    .served       (request_served),
-    .served_key   (request_served_key)
+    .refused      (read_refused),
+    .answered     (read_answered),
+    .record_warp  (record_warp),
+    .record_reg   (record_reg)
   );
 
   // ==========================================================================
@@ -227,6 +223,8 @@ module dsa_part
   logic          spill_valid;
   logic [8:0]    spill_key;
   logic          spill_busy;
+  logic          spill_waiting;
+  logic          spill_recorded;
   logic [8:0]    release_key;
   logic          release_busy;
   logic          release_waiting;
@@ -267,8 +265,6 @@ module dsa_part
     .change_state    (result_change_state),
     .change_event    (result_change_event),
     .change_grant    (result_change_grant),
-    .served          (result_served),
-    .served_key      (result_served_key),
     .hazard_valid    (hazard_valid),
     .hazard_warp     (hazard_warp),
     .hazard_reg      (hazard_reg),
@@ -276,6 +272,7 @@ module dsa_part
     .spill_valid     (spill_valid),
     .spill_key       (spill_key),
     .spill_busy      (spill_busy),
+    .spill_waiting   (spill_waiting),
     .release_valid   (pending_valid),
     .release_warp    (pending_warp),
     .release_pages   (pending_pages),
@@ -343,6 +340,24 @@ module dsa_part
   );
 
   // ==========================================================================
+  // Refused read records
+  // ==========================================================================
+
+  dsa_part_replay u_replay (
+    .clk           (clk),
+    .rst_n         (logic_rst_n),
+    .refused       (read_refused),
+    .answered      (read_answered),
+    .read_warp     (record_warp),
+    .read_reg      (record_reg),
+    .release_valid (pending_valid),
+    .release_warp  (pending_warp),
+    .release_pages (pending_pages),
+    .check_key     (spill_key),
+    .check_hit     (spill_recorded)
+  );
+
+  // ==========================================================================
   // Page control
   // ==========================================================================
 
@@ -372,7 +387,6 @@ module dsa_part
     .map_key          (control_map_key),
     .map_state        (control_map_state),
     .map_page         (control_map_page),
-    .map_replay       (control_map_replay),
     .release_look_key (release_key),
     .look_release     (look_release),
     .look_key         (look_key),
@@ -382,7 +396,7 @@ module dsa_part
     .update_key       (update_key),
     .update_state     (update_state),
     .update_page      (update_page),
-    .update_replay    (update_replay),
+    .update_owed      (update_owed),
     .release_want     (release_change_want),
     .release_write    (release_change_write),
     .release_key      (release_change_key),
@@ -405,6 +419,8 @@ module dsa_part
     .spill_valid      (spill_valid),
     .spill_key        (spill_key),
     .spill_busy       (spill_busy),
+    .spill_waiting    (spill_waiting),
+    .spill_recorded   (spill_recorded),
     .pending_valid    (pending_valid),
     .pending_warp     (pending_warp),
     .pending_pages    (pending_pages),

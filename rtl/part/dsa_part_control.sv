@@ -33,7 +33,6 @@ module dsa_part_control
   output logic [8:0]  map_key,
   input  page_state_e map_state,
   input  logic [4:0]  map_page,
-  input  logic        map_replay,
 
   // Control lookup for the release unit
   input  logic [8:0]  release_look_key,
@@ -47,7 +46,7 @@ module dsa_part_control
   output logic [8:0]  update_key,
   output page_state_e update_state,
   output logic [4:0]  update_page,
-  output logic        update_replay,
+  output logic        update_owed,
 
   // Release changes
   input  logic        release_want,
@@ -78,6 +77,8 @@ module dsa_part_control
   output logic        spill_valid,
   output logic [8:0]  spill_key,
   input  logic        spill_busy,
+  input  logic        spill_waiting,
+  input  logic        spill_recorded,
   input  logic        pending_valid,
   input  logic [4:0]  pending_warp,
   input  logic [15:0] pending_pages,
@@ -154,7 +155,6 @@ module dsa_part_control
   // Control lookup port
   logic look_command;
   logic look_forward;
-  logic look_replay;
 
   assign look_command = command_valid && ((phase == PHASE_LOOK) || (phase == PHASE_DECIDE));
   assign map_key      = look_command ? command_key : release_look_key;
@@ -172,29 +172,26 @@ module dsa_part_control
     look_key    <= map_key;
     look_state  <= look_forward ? update_state : map_state;
     look_page   <= look_forward ? update_page : map_page;
-    look_replay <= look_forward ? update_replay : map_replay;
   end
 
   // Spill eligibility
   logic        late_forward;
   page_state_e current_state;
   logic [4:0]  current_page;
-  logic        current_replay;
   logic        named_in_release;
   logic        eligible;
 
   assign late_forward     = update_valid && (update_key == look_key);
   assign current_state    = late_forward ? update_state : look_state;
   assign current_page     = late_forward ? update_page : look_page;
-  assign current_replay   = late_forward ? update_replay : look_replay;
   assign named_in_release = pending_valid && (pending_warp == command_warp) && pending_pages[command_vpage];
 
-  // A released page is never replayed, so a named page skips the replay
+  // A released page is never read again, so a named page skips the record
   // check and is refused only while its release can go ahead.
   assign eligible         = (32'(command_warp) < WARP_SLOTS)
                          && (current_state == PAGE_RESIDENT)
                          && (current_page == command_page)
-                         && (named_in_release ? pending_stalled : !current_replay);
+                         && (named_in_release ? pending_stalled : !(spill_recorded || spill_waiting));
 
   assign spill_valid = command_valid && (phase == PHASE_WAIT);
   assign spill_key   = command_key;
@@ -205,7 +202,7 @@ module dsa_part_control
   logic        command_want;
   logic        command_write;
   page_state_e command_state;
-  logic        command_replay;
+  logic        command_owed;
   logic        command_event;
   pg_evt_e     command_event_op;
   logic [8:0]  command_event_key;
@@ -215,7 +212,7 @@ module dsa_part_control
     command_want      = 1'b0;
     command_write     = 1'b0;
     command_state     = PAGE_RESIDENT;
-    command_replay    = 1'b0;
+    command_owed      = 1'b0;
     command_event     = 1'b0;
     command_event_op  = EVT_CLEARED;
     command_event_key = command_key;
@@ -234,7 +231,6 @@ module dsa_part_control
           command_want   = 1'b1;
           command_write  = 1'b1;
           command_state  = PAGE_RESIDENT;
-          command_replay = 1'b1;
           command_done   = command_grant;
         end else if (command_op == 3'(CMD_CLEAR)) begin
           phase_next = PHASE_CLEAR;
@@ -265,6 +261,7 @@ module dsa_part_control
         command_want     = !spill_busy;
         command_write    = 1'b1;
         command_state    = PAGE_SPILLED;
+        command_owed     = spill_recorded;
         command_event    = 1'b1;
         command_event_op = EVT_SPILL_ACK;
         command_done     = command_grant;
@@ -427,7 +424,7 @@ module dsa_part_control
   logic [8:0]  chosen_key;
   page_state_e chosen_state;
   logic [4:0]  chosen_page;
-  logic        chosen_replay;
+  logic        chosen_owed;
   logic        chosen_event;
   pg_evt_e     chosen_event_op;
   logic [8:0]  chosen_event_key;
@@ -437,7 +434,7 @@ module dsa_part_control
     chosen_key       = fill_grant_key;
     chosen_state     = PAGE_FILLING;
     chosen_page      = 5'd0;
-    chosen_replay    = 1'b0;
+    chosen_owed      = 1'b0;
     chosen_event     = 1'b0;
     chosen_event_op  = EVT_FILL;
     chosen_event_key = fill_grant_key;
@@ -446,7 +443,7 @@ module dsa_part_control
       chosen_key       = command_key;
       chosen_state     = command_state;
       chosen_page      = command_page;
-      chosen_replay    = command_replay;
+      chosen_owed      = command_owed;
       chosen_event     = command_event;
       chosen_event_op  = command_event_op;
       chosen_event_key = command_event_key;
@@ -488,7 +485,7 @@ module dsa_part_control
     update_key    <= chosen_key;
     update_state  <= chosen_state;
     update_page   <= chosen_page;
-    update_replay <= chosen_replay;
+    update_owed   <= chosen_owed;
   end
 
   // Event pin register

@@ -25,20 +25,13 @@ module dsa_part_map
   input  logic [8:0]  control_key,
   output page_state_e control_state,
   output logic [4:0]  control_page,
-  output logic        control_replay,
 
   // Entry update
   input  logic        write_valid,
   input  logic [8:0]  write_key,
   input  page_state_e write_state,
   input  logic [4:0]  write_page,
-  input  logic        write_replay,
-
-  // Replay-pending clears
-  input  logic        request_served,
-  input  logic [8:0]  request_served_key,
-  input  logic        result_served,
-  input  logic [8:0]  result_served_key,
+  input  logic        write_owed,
 
   // Entries in transit for the releasing warp
   input  logic [4:0]  release_warp,
@@ -54,35 +47,30 @@ module dsa_part_map
 
   localparam int ENTRIES = WARP_SLOTS * VPAGES_PER_WARP;
 
-  page_state_e state  [ENTRIES];
-  logic [4:0]  page   [ENTRIES];
-  logic        replay [ENTRIES];
+  page_state_e state [ENTRIES];
+  logic [4:0]  page  [ENTRIES];
 
   // Padded views for 9-bit keys
-  page_state_e state_view  [512];
-  logic [4:0]  page_view   [512];
-  logic        replay_view [512];
+  page_state_e state_view [512];
+  logic [4:0]  page_view  [512];
 
   for (genvar i = 0; i < 512; i++) begin : g_view
     if (i < ENTRIES) begin : g_used
-      assign state_view[i]  = state[i];
-      assign page_view[i]   = page[i];
-      assign replay_view[i] = replay[i];
+      assign state_view[i] = state[i];
+      assign page_view[i]  = page[i];
     end else begin : g_unused
-      assign state_view[i]  = PAGE_UNMAPPED;
-      assign page_view[i]   = 5'd0;
-      assign replay_view[i] = 1'b0;
+      assign state_view[i] = PAGE_UNMAPPED;
+      assign page_view[i]  = 5'd0;
     end
   end
 
   // Read ports
-  assign request_state  = state_view[request_key];
-  assign request_page   = page_view[request_key];
-  assign result_state   = state_view[result_key];
-  assign result_page    = page_view[result_key];
-  assign control_state  = state_view[control_key];
-  assign control_page   = page_view[control_key];
-  assign control_replay = replay_view[control_key];
+  assign request_state = state_view[request_key];
+  assign request_page  = page_view[request_key];
+  assign result_state  = state_view[result_key];
+  assign result_page   = page_view[result_key];
+  assign control_state = state_view[control_key];
+  assign control_page  = page_view[control_key];
 
   // Clearing, spilling or filling, by warp
   logic [15:0] warp_transit [32];
@@ -101,41 +89,32 @@ module dsa_part_map
 
   assign release_transit = warp_transit[release_warp];
 
-  // Entry state and flags
-  // An access served in the cycle that writes the entry saw the new state by
-  // forwarding, so it also consumes the replay that the write sets.
+  // Entry state and page
   // A SPILLED entry has no page, so its page field holds whether a fill is
   // owed to it and the round it belongs to. Any later write of the entry
   // ends the debt. A read that owes the entry saw a write of the same cycle
-  // by forwarding, so a SPILLED write takes the debt with it.
+  // by forwarding, so a SPILLED write takes the debt with it, and the spill
+  // itself owes the fill when a recorded read was refused while it waited.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic written;
-    logic request_hit;
-    logic result_hit;
     logic owing;
 
     assign written     = write_valid && (write_key == 9'(i));
     assign owing       = owe_valid && (owe_key == 9'(i));
     assign owed[i]       = (state[i] == PAGE_SPILLED) && page[i][1];
     assign owed_phase[i] = page[i][0];
-    assign request_hit = request_served && (request_served_key == 9'(i));
-    assign result_hit  = result_served && (result_served_key == 9'(i));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        state[i]  <= PAGE_UNMAPPED;
-        replay[i] <= 1'b0;
+        state[i] <= PAGE_UNMAPPED;
       end else if (written) begin
-        state[i]  <= write_state;
-        replay[i] <= write_replay && !request_hit && !result_hit;
-      end else if (request_hit || result_hit) begin
-        replay[i] <= 1'b0;
+        state[i] <= write_state;
       end
     end
 
     always_ff @(posedge clk) begin
       if (written && (write_state == PAGE_SPILLED)) begin
-        page[i] <= {3'd0, owing, owe_phase};
+        page[i] <= {3'd0, owing || write_owed, owe_phase};
       end else if (written) begin
         page[i] <= write_page;
       end else if (owing && (state[i] == PAGE_SPILLED) && !page[i][1]) begin

@@ -48,11 +48,13 @@ module dsa_part_request
   output status_e     status,
   output logic        status_data,
 
-  // Fill start and replay service
+  // Fill start and read records
   output logic        fill_want,
   output logic [8:0]  fill_key,
-  output logic        served,
-  output logic [8:0]  served_key
+  output logic        refused,
+  output logic        answered,
+  output logic [4:0]  record_warp,
+  output logic [6:0]  record_reg
 );
 
   // Pin stage
@@ -150,9 +152,11 @@ module dsa_part_request
   assign status_tag   = look_tag;
   assign status_data  = resident && !hazard_hit;
 
-  assign fill_want  = look_valid && warp_ok && (current_state == PAGE_SPILLED);
-  assign fill_key   = look_key;
-  assign served     = look_valid && resident && !hazard_hit;
-  assign served_key = look_key;
+  assign fill_want   = look_valid && warp_ok && (current_state == PAGE_SPILLED);
+  assign fill_key    = look_key;
+  assign refused     = look_valid && (status == STATUS_RETRY);
+  assign answered    = look_valid && (status == STATUS_OK);
+  assign record_warp = look_warp;
+  assign record_reg  = look_reg;
 
 endmodule

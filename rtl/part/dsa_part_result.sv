@@ -40,8 +40,6 @@ module dsa_part_result
   output page_state_e    change_state,
   output pg_evt_e        change_event,
   input  logic           change_grant,
-  output logic           served,
-  output logic [8:0]     served_key,
 
   // Request hazard check
   input  logic           hazard_valid,
@@ -53,6 +51,7 @@ module dsa_part_result
   input  logic           spill_valid,
   input  logic [8:0]     spill_key,
   output logic           spill_busy,
+  output logic           spill_waiting,
   input  logic           release_valid,
   input  logic [4:0]     release_warp,
   input  logic [15:0]    release_pages,
@@ -192,9 +191,6 @@ module dsa_part_result
     end
   end
 
-  assign served     = decide_valid && resident;
-  assign served_key = decide_key;
-
   // Write scheduling at the head
   logic [1:0] next;
   logic       head_live;
@@ -280,6 +276,7 @@ module dsa_part_result
   // Checks against buffered halves
   logic [DEPTH-1:0] hazard_match;
   logic [DEPTH-1:0] spill_match;
+  logic [DEPTH-1:0] spill_unlooked;
   logic [DEPTH-1:0] release_match;
   logic [DEPTH-1:0] release_unlooked;
 
@@ -289,6 +286,7 @@ module dsa_part_result
     assign live                = entry_valid[e] && !entry_dropped[e];
     assign hazard_match[e]     = live && (entry_warp[e] == hazard_warp) && (entry_reg[e] == hazard_reg);
     assign spill_match[e]      = live && entry_resolved[e] && (entry_key[e] == spill_key);
+    assign spill_unlooked[e]   = live && !entry_resolved[e] && (entry_key[e] == spill_key);
     assign release_match[e]    = live && (entry_key[e] == release_key);
     assign release_unlooked[e] = live && !entry_resolved[e] && release_valid
                               && (entry_warp[e] == release_warp) && release_pages[entry_reg[e][6:3]];
@@ -296,6 +294,7 @@ module dsa_part_result
 
   assign hazard_hit      = |hazard_match;
   assign spill_busy      = |spill_match;
+  assign spill_waiting   = |spill_unlooked;
   assign release_busy    = |release_match;
   assign release_waiting = |release_unlooked;
 

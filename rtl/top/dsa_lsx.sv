@@ -84,7 +84,6 @@ module dsa_lsx
   // --------------------------------------------------------------------------
 
   page_state_e   state [64];
-  logic [63:0]   replay;
   lookup_state_e lk_state;
   lookup_state_e lk_next;
   logic          lk_idle;
@@ -112,6 +111,8 @@ module dsa_lsx
   logic [1:0]    vic_pt;
   logic          rel_pend;
   logic [5:0]    rel_vp;
+  logic          vic_recorded;
+  logic          commit_recorded;
 
   // --------------------------------------------------------------------------
   // Request register
@@ -572,6 +573,11 @@ module dsa_lsx
   assign owed_start  = owed_valid && need_free && !rel_pend;
   assign owed_record = would_start && !start_need;
 
+  // A spill that a recorded access waited for owes the page its fill
+  logic commit_owed;
+
+  assign commit_owed = vic_commit && commit_recorded;
+
   always_comb begin
     for (int v = 0; v < 64; v++) begin
       started[v]    = (owed_start && owed_vpage == 6'(v)) || (start_need && r0_hot[v]);
@@ -593,7 +599,8 @@ module dsa_lsx
       for (int v = 0; v < 64; v++) begin
         owed_round[v] <= round_empty ? wait_left[v] : round_left[v];
         owed_wait[v]  <= (wait_left[v] && !round_empty)
-                      || (owed_record && r0_hot[v] && !started[v] && !round_left[v] && !wait_left[v]);
+                      || (owed_record && r0_hot[v] && !started[v] && !round_left[v] && !wait_left[v])
+                      || (commit_owed && vic_vp == 6'(v) && !round_left[v] && !wait_left[v]);
       end
     end
   end
@@ -619,6 +626,26 @@ module dsa_lsx
   end
 
   // --------------------------------------------------------------------------
+  // Records of refused accesses
+  // --------------------------------------------------------------------------
+
+  dsa_lsx_replay u_replay (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .refused       (immediate && imm_status == STATUS_RETRY),
+    .answered      (issue || (immediate && imm_status == STATUS_OK)),
+    .access_vpage  (r0_vpage),
+    .access_beat   (r0_beat),
+    .access_op     (r0_op),
+    .release_valid (rel_pend),
+    .release_vpage (rel_vp),
+    .victim_vpage  (vic_seen_vpage),
+    .victim_hit    (vic_recorded),
+    .commit_vpage  (vic_vp),
+    .commit_hit    (commit_recorded)
+  );
+
+  // --------------------------------------------------------------------------
   // Victim commit and release
   // --------------------------------------------------------------------------
 
@@ -637,7 +664,7 @@ module dsa_lsx
     vic_seen_part  <= vic_part;
   end
 
-  // A page named in a pending release is refused for the release, so its replay never holds it.
+  // A page named in a pending release is refused for the release, so its records never hold it.
   // The match is registered with the victim, and a release that ends meanwhile still refuses.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -649,7 +676,7 @@ module dsa_lsx
 
   always_comb begin
     for (int v = 0; v < 64; v++) begin
-      vic_take[v] = vic_seen && vic_hot[v] && state[v] == PAGE_RESIDENT && !replay[v] && !vic_named;
+      vic_take[v] = vic_seen && vic_hot[v] && state[v] == PAGE_RESIDENT && !vic_recorded && !vic_named;
     end
   end
 
@@ -696,29 +723,6 @@ module dsa_lsx
   // --------------------------------------------------------------------------
   // Entry states
   // --------------------------------------------------------------------------
-
-  // Replay pending from allocation or fill until the first access is issued
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      replay <= '0;
-    end else begin
-      for (int v = 0; v < 64; v++) begin
-        if (issue && r0_hot[v]) begin
-          replay[v] <= 1'b0;
-        end
-      end
-      for (int v = 0; v < 64; v++) begin
-        if (rel_drop[v]) begin
-          replay[v] <= 1'b0;
-        end
-      end
-      for (int v = 0; v < 64; v++) begin
-        if (xl_seen && xl_seen_resident && xl_hot[v]) begin
-          replay[v] <= 1'b1;
-        end
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

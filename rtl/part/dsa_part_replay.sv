@@ -1,0 +1,131 @@
+// ----------------------------------------------------------------------------
+// dsa_part_replay.sv
+// Records of reads answered RETRY
+// ----------------------------------------------------------------------------
+
+module dsa_part_replay
+  import dsa_pkg::*;
+#(
+  parameter int RECORDS = 12
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Read outcomes from the request pipeline
+  input  logic        refused,
+  input  logic        answered,
+  input  logic [4:0]  read_warp,
+  input  logic [6:0]  read_reg,
+
+  // Pages named by the pending release
+  input  logic        release_valid,
+  input  logic [4:0]  release_warp,
+  input  logic [15:0] release_pages,
+
+  // Entry check for spill commands
+  input  logic [8:0]  check_key,
+  output logic        check_hit
+);
+
+  logic             valid    [RECORDS];
+  logic [4:0]       warp     [RECORDS];
+  logic [6:0]       register [RECORDS];
+
+  // Outcome register
+  logic       seen_refused;
+  logic       seen_answered;
+  logic [4:0] seen_warp;
+  logic [6:0] seen_reg;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_refused  <= 1'b0;
+      seen_answered <= 1'b0;
+    end else begin
+      seen_refused  <= refused;
+      seen_answered <= answered;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seen_warp <= read_warp;
+    seen_reg  <= read_reg;
+  end
+
+  // Matches and ends
+  logic [RECORDS-1:0] match;
+  logic [RECORDS-1:0] live;
+  logic [RECORDS-1:0] entry_hit;
+
+  for (genvar i = 0; i < RECORDS; i++) begin : g_match
+    logic named;
+
+    assign match[i]     = valid[i] && (warp[i] == seen_warp) && (register[i] == seen_reg);
+    assign named        = release_valid && (warp[i] == release_warp) && release_pages[register[i][6:3]];
+    assign live[i]      = valid[i] && !named && !(seen_answered && match[i]);
+    assign entry_hit[i] = valid[i] && ({warp[i], register[i][6:3]} == check_key);
+  end
+
+  assign check_hit = entry_hit != '0;
+
+  // Insertion point
+  // A refusal takes the record's own slot, else the first free one, else the
+  // last, and every slot ahead of it moves back by one.
+  logic [RECORDS-1:0] stop;
+  logic [RECORDS-1:0] shift;
+  logic [RECORDS-1:0] free_first;
+
+  always_comb begin
+    free_first = '0;
+    for (int i = RECORDS - 1; i >= 0; i--) begin
+      if (!live[i]) begin
+        free_first = RECORDS'(1) << i;
+      end
+    end
+  end
+
+  always_comb begin
+    if (match != '0) begin
+      stop = match;
+    end else if (free_first != '0) begin
+      stop = free_first;
+    end else begin
+      stop = RECORDS'(1) << (RECORDS - 1);
+    end
+  end
+
+  always_comb begin
+    shift[0] = 1'b0;
+    for (int i = 1; i < RECORDS; i++) begin
+      shift[i] = seen_refused && ((stop >> i) != '0);
+    end
+  end
+
+  // Record slots, most recent refusal first
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < RECORDS; i++) begin
+        valid[i] <= 1'b0;
+      end
+    end else begin
+      valid[0] <= seen_refused || live[0];
+      for (int i = 1; i < RECORDS; i++) begin
+        valid[i] <= shift[i] ? live[i-1] : live[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seen_refused) begin
+      warp[0]     <= seen_warp;
+      register[0] <= seen_reg;
+    end
+    for (int i = 1; i < RECORDS; i++) begin
+      if (shift[i]) begin
+        warp[i]     <= warp[i-1];
+        register[i] <= register[i-1];
+      end
+    end
+  end
+
+endmodule

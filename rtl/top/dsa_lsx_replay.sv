@@ -1,0 +1,140 @@
+// ----------------------------------------------------------------------------
+// dsa_lsx_replay.sv
+// Records of load/store accesses answered RETRY
+// ----------------------------------------------------------------------------
+
+module dsa_lsx_replay #(
+  parameter int RECORDS = 8
+) (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  // Access outcomes from the decision
+  input  logic       refused,
+  input  logic       answered,
+  input  logic [5:0] access_vpage,
+  input  logic [3:0] access_beat,
+  input  logic       access_op,
+
+  // Page named by the pending release
+  input  logic       release_valid,
+  input  logic [5:0] release_vpage,
+
+  // Page checks for victims and spill commits
+  input  logic [5:0] victim_vpage,
+  output logic       victim_hit,
+  input  logic [5:0] commit_vpage,
+  output logic       commit_hit
+);
+
+  logic       valid [RECORDS];
+  logic [5:0] vpage [RECORDS];
+  logic [3:0] beat  [RECORDS];
+  logic       op    [RECORDS];
+
+  // Outcome register
+  logic       seen_refused;
+  logic       seen_answered;
+  logic [5:0] seen_vpage;
+  logic [3:0] seen_beat;
+  logic       seen_op;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_refused  <= 1'b0;
+      seen_answered <= 1'b0;
+    end else begin
+      seen_refused  <= refused;
+      seen_answered <= answered;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seen_vpage <= access_vpage;
+    seen_beat  <= access_beat;
+    seen_op    <= access_op;
+  end
+
+  // Matches and ends
+  logic [RECORDS-1:0] match;
+  logic [RECORDS-1:0] live;
+  logic [RECORDS-1:0] victim_match;
+  logic [RECORDS-1:0] commit_match;
+
+  for (genvar i = 0; i < RECORDS; i++) begin : g_match
+    logic named;
+
+    assign match[i]        = valid[i] && (vpage[i] == seen_vpage) && (beat[i] == seen_beat)
+                          && (op[i] == seen_op);
+    assign named           = release_valid && (vpage[i] == release_vpage);
+    assign live[i]         = valid[i] && !named && !(seen_answered && match[i]);
+    assign victim_match[i] = valid[i] && (vpage[i] == victim_vpage);
+    assign commit_match[i] = valid[i] && (vpage[i] == commit_vpage);
+  end
+
+  assign victim_hit = victim_match != '0;
+  assign commit_hit = commit_match != '0;
+
+  // Insertion point
+  // A refusal takes the record's own slot, else the first free one, else the
+  // last, and every slot ahead of it moves back by one.
+  logic [RECORDS-1:0] stop;
+  logic [RECORDS-1:0] shift;
+  logic [RECORDS-1:0] free_first;
+
+  always_comb begin
+    free_first = '0;
+    for (int i = RECORDS - 1; i >= 0; i--) begin
+      if (!live[i]) begin
+        free_first = RECORDS'(1) << i;
+      end
+    end
+  end
+
+  always_comb begin
+    if (match != '0) begin
+      stop = match;
+    end else if (free_first != '0) begin
+      stop = free_first;
+    end else begin
+      stop = RECORDS'(1) << (RECORDS - 1);
+    end
+  end
+
+  always_comb begin
+    shift[0] = 1'b0;
+    for (int i = 1; i < RECORDS; i++) begin
+      shift[i] = seen_refused && ((stop >> i) != '0);
+    end
+  end
+
+  // Record slots, most recent refusal first
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < RECORDS; i++) begin
+        valid[i] <= 1'b0;
+      end
+    end else begin
+      valid[0] <= seen_refused || live[0];
+      for (int i = 1; i < RECORDS; i++) begin
+        valid[i] <= shift[i] ? live[i-1] : live[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seen_refused) begin
+      vpage[0] <= seen_vpage;
+      beat[0]  <= seen_beat;
+      op[0]    <= seen_op;
+    end
+    for (int i = 1; i < RECORDS; i++) begin
+      if (shift[i]) begin
+        vpage[i] <= vpage[i-1];
+        beat[i]  <= beat[i-1];
+        op[i]    <= op[i-1];
+      end
+    end
+  end
+
+endmodule
