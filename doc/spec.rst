@@ -150,8 +150,8 @@ Page lifecycle
 States
 ------
 
-Each map entry holds a state, a local page, a count of accesses in flight and
-a replay-pending flag. The states are given in the following table.
+Each map entry holds a state, a local page and a count of accesses in
+flight. The states are given in the following table.
 
 ==========  =================================================================
 State       Meaning
@@ -181,7 +181,7 @@ CLEARING    RESIDENT    Grant received and 8 rows cleared
 RESIDENT    SPILLING    Victim proposal accepted
 SPILLING    SPILLED     In-flight count zero, acknowledgement sent
 SPILLED     FILLING     First access (EVT_FILL)
-FILLING     RESIDENT    Fill data written (CMD_FILLED), replay pending set
+FILLING     RESIDENT    Fill data written (CMD_FILLED)
 RESIDENT    UNMAPPED    Release (EVT_FREE)
 SPILLED     UNMAPPED    Release (EVT_DROP)
 ==========  ==========  ==========================================================
@@ -202,8 +202,21 @@ that cannot start its fill at once leaves the entry owed one, one flag per
 map entry. Owed entries are filled in rounds, each in key order, and an
 entry owed during a round waits for the next, so a read's fill starts after
 at most the fills owed before it and those of its own round, whatever the
-timing of the replays. Results are never dropped for a
-valid warp slot. A result half waits in
+timing of the replays.
+
+Each refused read is also recorded by warp slot and register, in 12
+records per partition kept in the order of their latest refusal, the
+oldest dropped when a thirteenth register is refused. A record ends when a
+read of its register is answered OK or a release names its page. While a
+record names a page, the page is not spilled, so a refused read is answered
+OK the first time that it is sent after its page turns resident, whatever
+other accesses to the page do. Records are kept per register rather than
+per page because another read or result of the page can be served first.
+They are limited, and replaced oldest first, because a quadrant may hold
+back refused reads while it sends one of them again: pages held for reads
+that are not being sent must not take every page of the partition. Twelve
+records hold at most 12 of its 32 pages, and the load/store crossbar's 8
+records at most 8 more. Results are never dropped for a valid warp slot. A result half waits in
 the half-buffer until its page is resident, and ``q_res_ready`` falls once
 the buffer is full. A result or release for a warp slot at or
 above ``WARP_SLOTS`` is dropped and logged, and an operand request for one is
@@ -214,8 +227,8 @@ Spill commit
 
 A spill is committed by the translating unit, never by the allocator. The
 allocator proposes a victim (CMD_SPILL for a register page). The unit accepts
-it only if the entry is resident, maps that page, has no release pending and
-no replay pending. It marks the entry spilling in one cycle and answers RETRY
+it only if the entry is resident, maps that page, has no release pending,
+no read record and no result half waiting to be looked up. It marks the entry spilling in one cycle and answers RETRY
 from then on. A result half of that page waiting in the half-buffer is written
 out at once, alone. The unit then waits until the entry's in-flight count is
 zero, half-buffer, read-merge-write and crossing link included, and only then
@@ -224,8 +237,8 @@ the allocator proposes another page.
 
 After the acknowledgement the spill/fill engine reads the 16 beats over the
 memory port and sends them to L1. The allocator frees the page after the last
-read response. A page filled so recently that its waiting replay has not been
-served is never a victim, so two sources cannot evict each other forever.
+read response. A page held by a read record is never a victim, so two
+sources cannot evict each other forever.
 
 Release
 -------
@@ -344,8 +357,9 @@ rounds in the order of their virtual page, as in the partitions. An access
 whose translation owner field does not match its virtual page is answered
 ERROR and logged.
 
-A page that has just been cleared or filled is refused as a victim until the
-first access to it has been sent to its partition or it is released, and a
+Each access answered RETRY is recorded by virtual page, beat and operation,
+in 8 records kept and replaced as in a partition. A page with a record is
+refused as a victim until the access has been sent to its partition, and a
 page named in a pending TG_RELEASE is refused as well. Victim proposals and
 translation updates from the allocator are registered on arrival, which
 adds a cycle to each.
