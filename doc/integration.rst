@@ -334,8 +334,15 @@ sections Page-control handshakes and Load/store). The block owes a fill or
 an allocation to each refused entry and serves them in rounds, so that with
 N accesses of a partition or of the load/store port waiting, each one's
 fill or allocation starts after at most 2N - 2 others and the one
-outstanding. An entry filled for an access that is never sent again holds
-its page until the page is released.
+outstanding. Each refused access is also recorded, by register in a
+partition (12 records) and by virtual page, beat and operation in the
+load/store crossbar (8 records), and a page with a record is not spilled.
+A refused access is therefore answered OK the first time that it is sent
+after its page is resident again, whatever other accesses to the page do,
+as long as it is among the 12 (or 8) most recently refused. Two reads of
+one register that wait at once share a record. A record of an access that
+is never sent again holds its page until the page is released or later
+refusals push the record out.
 
 L1 links
 ========
@@ -482,11 +489,6 @@ and 26.7%, against 60%.
 
 The following points stay open inside the block.
 
-* A refused read's fill starts within the bound of section 7, but the
-  page's replay mark is kept per entry, not per register. Another access to
-  the page can be served first, and the page can then be spilled again
-  before the read is sent again, which may repeat. No bench run has shown
-  it.
 * Four mutants survive the top's benches. One, in the partition's map,
   is caught by the partition's own bench. Two more, in the partition's
   control unit and map, are proved to change no port of the top. The

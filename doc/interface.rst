@@ -459,9 +459,8 @@ FILLING              RETRY
 Warp out of range    ERROR   Zero data, no event
 ===================  ======  ===================================================
 
-Every read answered RETRY is recorded until it is answered OK, and its
-record keeps the page resident once it has been made resident again
-(section 5.5).
+Every read answered RETRY is recorded, and while its record stands the page
+is kept resident once it has been made resident again (section 5.5).
 
 A two-source instruction is two requests and one result with both halves.
 With all pages resident and no bank conflict, a quadrant that sends that
@@ -626,9 +625,10 @@ of its record, takes effect at edge R+3.
 
 CMD_SPILL is refused while a record names the entry, so an entry made
 RESIDENT for a recorded read stays RESIDENT until that read has been sent
-again and answered OK, whatever other reads and results of the page do. A
-read refused while its entry is SPILLING makes the entry owed a fill when
-it turns SPILLED. A recorded read is therefore answered OK the first time
+again and answered OK, whatever other reads and results of the page do. An
+entry that turns SPILLED while a record names it, or while a read of it is
+being refused, is owed a fill, so a recorded read refused during SPILLING
+needs no further send to start the fill. A recorded read is therefore answered OK the first time
 that it is sent after its entry turns RESIDENT (at edge D of the
 CMD_FILLED, or at the end of a CMD_GRANT's clearing), unless a half of the
 same register then waits in the half-buffer (section 8.1). Two reads of
@@ -998,16 +998,20 @@ cycle in which the entry is eligible, or refuses once the register is free,
 so the mark can come later than C+3. The edges C+1 and C+2 in the rules
 below, and the edge C-1 of the record rule, then move by as many cycles as
 the mark. Requests to that entry accepted at C+1 or earlier act before
-the spill, and a read among them returns data. Result halves accepted at C+1
-or earlier act before the spill when no earlier half holds back their lookup,
-so their data is in the spilled page. Later requests get RETRY and later
-halves wait. A release naming the entry accepted at C or earlier that has
+the spill, and a read among them returns data. Result halves of the entry
+accepted at C or earlier act before the spill when no earlier half holds
+back their lookup, so their data is in the spilled page. A half of the
+entry accepted at C+1, or one held back, is still waiting at the decision
+and makes the command refuse. Later requests get RETRY and later halves
+wait. A release naming the entry accepted at C or earlier that has
 not yet handled it makes the command refuse if that release can go ahead. A
 release accepted at C+1 or C+2 is seen one cycle late, so the command may
 refuse whether or not that release can go ahead. A record made or ended by a
 read accepted at C-1 or earlier counts for the command, and a later one
-does not. A half counts as waiting when it has not been looked up as
-resident by edge C+2. The release and record refusals follow the
+does not. A half counts as waiting when it was accepted at C+1 or earlier
+and its lookup had not found the entry RESIDENT by edge C+2 (a half is
+found resident at the second edge after its acceptance at the earliest).
+The release and record refusals follow the
 page-control rules, so a release that cannot go ahead does not refuse, and
 a page named by the release is not refused for its records.
 

@@ -225,6 +225,7 @@ module dsa_part
   logic          spill_busy;
   logic          spill_waiting;
   logic          spill_recorded;
+  logic          spill_owed;
   logic [8:0]    release_key;
   logic          release_busy;
   logic          release_waiting;
@@ -354,7 +355,8 @@ module dsa_part
     .release_warp  (pending_warp),
     .release_pages (pending_pages),
     .check_key     (spill_key),
-    .check_hit     (spill_recorded)
+    .check_hit     (spill_recorded),
+    .check_owed    (spill_owed)
   );
 
   // ==========================================================================
@@ -421,6 +423,7 @@ module dsa_part
     .spill_busy       (spill_busy),
     .spill_waiting    (spill_waiting),
     .spill_recorded   (spill_recorded),
+    .spill_owed       (spill_owed),
     .pending_valid    (pending_valid),
     .pending_warp     (pending_warp),
     .pending_pages    (pending_pages),

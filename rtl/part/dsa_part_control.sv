@@ -79,6 +79,7 @@ module dsa_part_control
   input  logic        spill_busy,
   input  logic        spill_waiting,
   input  logic        spill_recorded,
+  input  logic        spill_owed,
   input  logic        pending_valid,
   input  logic [4:0]  pending_warp,
   input  logic [15:0] pending_pages,
@@ -261,7 +262,7 @@ module dsa_part_control
         command_want     = !spill_busy;
         command_write    = 1'b1;
         command_state    = PAGE_SPILLED;
-        command_owed     = spill_recorded;
+        command_owed     = spill_owed;
         command_event    = 1'b1;
         command_event_op = EVT_SPILL_ACK;
         command_done     = command_grant;

@@ -22,9 +22,10 @@ module dsa_part_replay
   input  logic [4:0]  release_warp,
   input  logic [15:0] release_pages,
 
-  // Entry check for spill commands
+  // Entry checks for spill commands
   input  logic [8:0]  check_key,
-  output logic        check_hit
+  output logic        check_hit,
+  output logic        check_owed
 );
 
   logic             valid    [RECORDS];
@@ -67,6 +68,14 @@ module dsa_part_replay
   end
 
   assign check_hit = entry_hit != '0;
+
+  // Refusals still on their way to the records count for the spill's end
+  logic refused_now;
+  logic refused_seen;
+
+  assign refused_now  = refused && ({read_warp, read_reg[6:3]} == check_key);
+  assign refused_seen = seen_refused && ({seen_warp, seen_reg[6:3]} == check_key);
+  assign check_owed   = check_hit || refused_seen || refused_now;
 
   // Insertion point
   // A refusal takes the record's own slot, else the first free one, else the
