@@ -37,12 +37,11 @@ package dsa_part_model_pkg;
   // Spill verdict
   typedef enum int {V_OPEN, V_ACK, V_REFUSE} verdict_e;
 
+  // Decision cycles of a spill command run from mark_first to mark_last, the
+  // mark following one edge later
   typedef struct {
     entry_state_e state;
     logic [4:0]   page;
-    bit           replay;
-    int           served_early;
-    int           served_sure;
     bit           release_pending;
     int           release_edge;
     int           release_done;
@@ -50,17 +49,55 @@ package dsa_part_model_pkg;
     int           spill_edge;
     logic [4:0]   spill_page;
     logic [4:0]   spill_mapped;
-    bit           spill_release;
-    bit           spill_release_late;
-    bit           spill_replay;
+    int           spill_release_edge;
     verdict_e     verdict;
     int           verdict_edge;
-    bit           spill_ok_after;
-    bit           spill_retry_after;
+    int           mark_first;
+    int           mark_last;
+    int           ok_last;
+    int           retry_first;
+    int           owe_edge;
     bit           fill_allowed;
     int           last_read;
     int           since;
   } entry_t;
+
+  // Read records
+  localparam int RECORDS = 12;
+
+  typedef struct {
+    logic [4:0] warp;
+    logic [6:0] register;
+    bit         sure;
+  } record_t;
+
+  // Read outcome, acting on the records at edge R+3
+  typedef struct {
+    int         edge_at;
+    bit         refused;
+    logic [4:0] warp;
+    logic [6:0] register;
+  } outcome_t;
+
+  // Release naming a page in the cycles from first to last-1, the end unknown when unsure
+  typedef struct {
+    int first;
+    int last;
+    bit unsure;
+  } naming_t;
+
+  // Records of an entry after an edge: 2 surely, 1 maybe, 0 none
+  typedef struct {
+    int edge_at;
+    int level;
+  } record_seen_t;
+
+  // Event register held from the load edge until the transfer edge
+  typedef struct {
+    int load;
+    int done;
+    int op;
+  } event_use_t;
 
   // One result half in arrival order
   typedef struct {
@@ -72,6 +109,7 @@ package dsa_part_model_pkg;
     int          lookup_early;
     int          lookup_late;
     bit          lookup_soft;
+    int          soft_key;
     bit          second;
     int          flush;
   } buffered_t;
@@ -121,6 +159,20 @@ package dsa_part_model_pkg;
     logic [3:0] read_fill_vpage;
     int         read_fill_load;
 
+    // Read records, known up to three edges before the latest answers
+    record_t      records [$];
+    outcome_t     outcomes [$];
+    bit           records_started;
+    int           record_edge;
+    naming_t      namings [32][16][$];
+    record_seen_t record_seen [32][16][$];
+    int           spill_keys [$];
+    int           owe_keys [$];
+
+    // Event register use, and the half at which lookups wait for an open spill
+    event_use_t event_uses [$];
+    int         hold_index;
+
     int error_count [32][4];
     int command_edge;
     int command_op;
@@ -141,9 +193,12 @@ package dsa_part_model_pkg;
     function void reset();
       for (int w = 0; w < 32; w++) begin
         for (int v = 0; v < 16; v++) begin
-          entry[w][v] = '{state: M_UNMAPPED, page: '0, verdict: V_OPEN, served_early: NEVER, served_sure: NEVER,
-                          last_read: -NEVER, release_done: NEVER, default: 0};
+          entry[w][v] = '{state: M_UNMAPPED, page: '0, verdict: V_OPEN, spill_release_edge: NEVER,
+                          mark_first: NEVER, mark_last: NEVER, ok_last: -NEVER, retry_first: NEVER,
+                          owe_edge: NEVER, last_read: -NEVER, release_done: NEVER, default: 0};
           changes[w][v].delete();
+          namings[w][v].delete();
+          record_seen[w][v].delete();
         end
         for (int r = 0; r < 128; r++)
           for (int h = 0; h < 2; h++)
@@ -162,6 +217,13 @@ package dsa_part_model_pkg;
       read_fill_open = 0;
       command_op   = -1;
       release_warp = -1;
+      records.delete();
+      outcomes.delete();
+      spill_keys.delete();
+      owe_keys.delete();
+      event_uses.delete();
+      records_started = 0;
+      hold_index      = -1;
     endfunction
 
     function bit in_range(logic [4:0] warp);
@@ -262,12 +324,17 @@ package dsa_part_model_pkg;
       int early;
       int late;
       bit vague;
-      early = -NEVER;
-      late  = -NEVER;
-      vague = 0;
+      int vague_key;
+      hold_index = -1;
+      early      = -NEVER;
+      late       = -NEVER;
+      vague      = 0;
+      vague_key  = -1;
+      records_advance(now - 3);
       foreach (halves[i]) begin
         buffered_t h;
         entry_t e;
+        int key;
         int lo;
         int hi;
         h = halves[i];
@@ -276,21 +343,43 @@ package dsa_part_model_pkg;
           late  = h.lookup_late;
           continue;
         end
-        e  = entry[h.warp][h.register[6:3]];
-        lo = h.accepted + 1 > early + 1 ? h.accepted + 1 : early + 1;
-        hi = h.accepted + 1 > late + 1 ? h.accepted + 1 : late + 1;
+        key = 16 * h.warp + h.register[6:3];
+        e   = entry[h.warp][h.register[6:3]];
+        lo  = h.accepted + 1 > early + 1 ? h.accepted + 1 : early + 1;
+        hi  = h.accepted + 1 > late + 1 ? h.accepted + 1 : late + 1;
+
+        // Acknowledged spill: a half accepted by the first decision cycle was
+        // looked up before the mark, one accepted up to the last may have been.
+        // A page named by the release is marked with halves still waiting, so
+        // there only a lookup before the last decision cycle may come first.
+        if (e.verdict == V_ACK && e.mark_first != NEVER && h.accepted <= e.mark_last &&
+            (e.spill_release_edge > e.mark_last || lo <= e.mark_last)) begin
+          if (h.accepted <= e.mark_first && e.spill_release_edge > e.mark_last) begin
+            halves[i].looked       = 1;
+            halves[i].lookup_soft  = 0;
+            halves[i].lookup_early = lo;
+            halves[i].lookup_late  = hi < e.mark_last - 1 ? hi : (lo > e.mark_last - 1 ? lo : e.mark_last - 1);
+            early = lo;
+            late  = halves[i].lookup_late;
+            continue;
+          end
+          if (!halves[i].lookup_soft) begin
+            halves[i].lookup_soft = 1;
+            halves[i].soft_key    = key;
+          end
+          h = halves[i];
+        end
+
         // A half that may have been looked up before a spill mark leaves every later lookup open
         if (vague || (e.state != M_RESIDENT && h.lookup_soft)) begin
+          if (!vague)
+            vague_key = h.soft_key;
           vague = 1;
+          if (!halves[i].lookup_soft)
+            halves[i].soft_key = vague_key;
           halves[i].lookup_soft = 1;
           if (halves[i].lookup_early > lo)
             halves[i].lookup_early = lo;
-          if (e.state == M_RESIDENT && e.replay) begin
-            int served;
-            served = changes_first(h.warp, h.register[6:3]) + 1 > lo ? changes_first(h.warp, h.register[6:3]) + 1 : lo;
-            if (served < e.served_early)
-              entry[h.warp][h.register[6:3]].served_early = served;
-          end
           early = lo;
           continue;
         end
@@ -302,12 +391,22 @@ package dsa_part_model_pkg;
           lo = h.lookup_early;
         else if (changes_first(h.warp, h.register[6:3]) + 1 > lo)
           lo = changes_first(h.warp, h.register[6:3]) + 1;
-        if (e.spill_open && e.verdict != V_REFUSE && hi > e.spill_edge + 2) begin
-          if (e.verdict == V_OPEN || lo <= e.spill_edge + 2) begin
-            halves[i].lookup_early = lo;
-            halves[i].lookup_soft  = lo <= e.spill_edge + 2;
-            break;
+
+        // Open spill: a lookup before the last possible decision cycle may
+        // come before the mark, and then later lookups go on
+        if (e.spill_open && e.verdict == V_OPEN && hi > e.spill_edge + 2) begin
+          halves[i].lookup_early = lo;
+          if (lo < window_end(e.spill_edge, now - 3)) begin
+            if (!halves[i].lookup_soft)
+              halves[i].soft_key = key;
+            halves[i].lookup_soft = 1;
+            vague     = 1;
+            vague_key = halves[i].soft_key;
+            early     = lo;
+            continue;
           end
+          hold_index = i;
+          break;
         end
         if (hi > now)
           break;
@@ -316,21 +415,211 @@ package dsa_part_model_pkg;
         halves[i].lookup_late  = hi;
         early = lo;
         late  = hi;
-        if (entry[h.warp][h.register[6:3]].replay) begin
-          if (lo < entry[h.warp][h.register[6:3]].served_early)
-            entry[h.warp][h.register[6:3]].served_early = lo;
-          if (hi < entry[h.warp][h.register[6:3]].served_sure)
-            entry[h.warp][h.register[6:3]].served_sure = hi;
-        end
       end
       while (halves.size() > 0 && halves[0].looked && halves[0].lookup_late < now - 4000)
         void'(halves.pop_front());
+    endfunction
+
+    // A verdict ends the doubt that its open spill left on later lookups
+    function void unsettle(logic [4:0] warp, logic [3:0] vpage);
+      foreach (halves[i])
+        if (!halves[i].looked && halves[i].lookup_soft && halves[i].soft_key == 16 * warp + vpage) begin
+          halves[i].lookup_soft  = 0;
+          halves[i].soft_key     = -1;
+          halves[i].lookup_early = NEVER;
+        end
+    endfunction
+
+    // Halves of an entry waiting in decision cycle t (accepted by t, not looked
+    // up as resident by then): 2 surely, 1 maybe, 0 none
+    function int waiting_level(logic [4:0] warp, logic [3:0] vpage, int t);
+      int level;
+      level = 0;
+      foreach (halves[i]) begin
+        int lower;
+        if (halves[i].warp != warp || halves[i].register[6:3] != vpage || halves[i].accepted > t)
+          continue;
+        lower = halves[i].accepted + 1;
+        if (halves[i].lookup_early != NEVER && halves[i].lookup_early > lower)
+          lower = halves[i].lookup_early;
+        if (lower >= t)
+          return 2;
+        if (halves[i].looked) begin
+          if (halves[i].lookup_late >= t)
+            level = 1;
+        end else if (halves[i].lookup_soft || (hold_index >= 0 && i >= hold_index)) begin
+          level = 1;
+        end else begin
+          return 2;
+        end
+      end
+      return level;
     endfunction
 
     function int changes_first(logic [4:0] warp, logic [3:0] vpage);
       if (changes[warp][vpage].size() == 0)
         return -NEVER;
       return changes[warp][vpage][$].first;
+    endfunction
+
+    // ========================================================================
+    // Read records
+    // ========================================================================
+    function void records_advance(int upto);
+      if (!records_started) begin
+        records_started = 1;
+        record_edge     = upto;
+        return;
+      end
+      for (int e = record_edge + 1; e <= upto; e++)
+        record_step(e);
+      if (upto > record_edge)
+        record_edge = upto;
+    endfunction
+
+    // Records as the partition holds them after edge e
+    function void record_step(int e);
+      int kept [$];
+
+      // Pages named by the pending release in the cycle before
+      for (int i = records.size() - 1; i >= 0; i--) begin
+        int named;
+        named = naming_level(records[i].warp, records[i].register[6:3], e - 1);
+        if (named == 2)
+          records.delete(i);
+        else if (named == 1)
+          records[i].sure = 0;
+      end
+
+      // Read answered at this edge
+      while (outcomes.size() > 0 && outcomes[0].edge_at < e)
+        void'(outcomes.pop_front());
+      if (outcomes.size() > 0 && outcomes[0].edge_at == e) begin
+        outcome_t outcome;
+        int found;
+        outcome = outcomes.pop_front();
+        found   = -1;
+        foreach (records[i])
+          if (records[i].warp == outcome.warp && records[i].register == outcome.register)
+            found = i;
+        if (found >= 0)
+          records.delete(found);
+        if (outcome.refused) begin
+          if (found < 0)
+            record_room();
+          records.push_front('{warp: outcome.warp, register: outcome.register, sure: 1});
+        end
+      end
+
+      // Entries that an open spill or an owed check looks at
+      foreach (spill_keys[k]) begin
+        logic [4:0] warp;
+        logic [3:0] vpage;
+        warp  = 5'(spill_keys[k] / 16);
+        vpage = 4'(spill_keys[k] % 16);
+        if (e >= entry[warp][vpage].spill_edge + 2)
+          record_seen[warp][vpage].push_back('{edge_at: e, level: record_level_now(warp, vpage)});
+      end
+      foreach (owe_keys[k]) begin
+        logic [4:0] warp;
+        logic [3:0] vpage;
+        warp  = 5'(owe_keys[k] / 16);
+        vpage = 4'(owe_keys[k] % 16);
+        if (entry[warp][vpage].owe_edge == e) begin
+          if (record_level_now(warp, vpage) != 0 && entry[warp][vpage].state == M_SPILLED)
+            entry[warp][vpage].fill_allowed = 1;
+          entry[warp][vpage].owe_edge = NEVER;
+        end else if (entry[warp][vpage].owe_edge != NEVER) begin
+          kept.push_back(owe_keys[k]);
+        end
+      end
+      owe_keys = kept;
+    endfunction
+
+    // A new record while all are in use drops the one refused longest ago
+    function void record_room();
+      int sure;
+      sure = 0;
+      foreach (records[i])
+        sure += records[i].sure;
+      if (sure >= RECORDS) begin
+        records = records.find(x) with (x.sure);
+        void'(records.pop_back());
+      end else if (records.size() >= RECORDS) begin
+        for (int i = records.size() - 1; i >= 0; i--)
+          if (records[i].sure) begin
+            records[i].sure = 0;
+            break;
+          end
+      end
+    endfunction
+
+    // Release naming a page in a cycle: 2 surely, 1 maybe, 0 not
+    function int naming_level(logic [4:0] warp, logic [3:0] vpage, int cycle);
+      if (!in_range(warp))
+        return 0;
+      foreach (namings[warp][vpage][i]) begin
+        naming_t naming;
+        naming = namings[warp][vpage][i];
+        if (cycle < naming.first || cycle >= naming.last)
+          continue;
+        if (naming.unsure && cycle > naming.first + 1)
+          return 1;
+        return 2;
+      end
+      return 0;
+    endfunction
+
+    function int record_level_now(logic [4:0] warp, logic [3:0] vpage);
+      int level;
+      level = 0;
+      foreach (records[i])
+        if (records[i].warp == warp && records[i].register[6:3] == vpage)
+          level = records[i].sure ? 2 : (level > 1 ? level : 1);
+      return level;
+    endfunction
+
+    // Records of an entry in decision cycle t of its open spill
+    function int record_level(logic [4:0] warp, logic [3:0] vpage, int t);
+      foreach (record_seen[warp][vpage][i])
+        if (record_seen[warp][vpage][i].edge_at == t)
+          return record_seen[warp][vpage][i].level;
+      return 1;
+    endfunction
+
+    // ========================================================================
+    // Event register
+    // ========================================================================
+    function bit event_busy(int cycle);
+      foreach (event_uses[i])
+        if (event_uses[i].load <= cycle && cycle < event_uses[i].done)
+          return 1;
+      return 0;
+    endfunction
+
+    function bit fill_loaded(int load);
+      foreach (event_uses[i])
+        if (event_uses[i].op == EVT_FILL && event_uses[i].load == load)
+          return 1;
+      return 0;
+    endfunction
+
+    // Last decision cycle of a spill command accepted at c: the first from c+2
+    // in which the event register is free and no fill takes it (NEVER while
+    // the events up to limit leave it open)
+    function int window_end(int c, int limit);
+      for (int t = c + 2; t <= limit; t++)
+        if (!event_busy(t) && !fill_loaded(t + 1))
+          return t;
+      return NEVER;
+    endfunction
+
+    // Event transferred at edge
+    function void event_taken(int edge_at);
+      if (event_uses.size() > 0 && event_uses[$].done == NEVER)
+        event_uses[$].done = edge_at;
+      while (event_uses.size() > 0 && event_uses[0].done < edge_at - 5000)
+        void'(event_uses.pop_front());
     endfunction
 
     string buffer_reason;
@@ -400,6 +689,8 @@ package dsa_part_model_pkg;
       bit may_ok;
       bit may_retry;
       bit spill_open;
+      bit spill_watch;
+      int spill_only;
       string who;
       if (!read_busy[tag])
         return $sformatf("response with tag %0d that has no request outstanding", tag);
@@ -420,6 +711,11 @@ package dsa_part_model_pkg;
         seen = seen | (1 << M_RESIDENT);
       buffered   = buffered_for_read(x.warp, x.register, x.stamp);
       spill_open = e.spill_open && e.verdict == V_OPEN && x.stamp >= e.spill_edge + 2;
+
+      // Reads in the decision cycles of a spill tell where the mark fell
+      spill_watch = e.spill_open && x.stamp >= e.spill_edge + 2 &&
+                    (e.verdict == V_OPEN || (e.verdict == V_ACK && x.stamp < e.mark_last));
+      spill_only  = (1 << M_RESIDENT) | (1 << M_UNMAPPED) | (1 << M_SPILLING);
       may_ok     = (seen & ((1 << M_RESIDENT) | (1 << M_UNMAPPED))) != 0 && buffered != 2;
       may_retry  = (seen & ~((1 << M_RESIDENT) | (1 << M_UNMAPPED))) != 0 || buffered != 0 ||
                    (spill_open && (seen & (1 << M_RESIDENT)) != 0);
@@ -432,14 +728,8 @@ package dsa_part_model_pkg;
             return $sformatf("%s: half 0 got %h expected %h", who, lo, value_at(x.warp, x.register, 0, x.stamp + 1));
           if (hi !== value_at(x.warp, x.register, 1, x.stamp + 1))
             return $sformatf("%s: half 1 got %h expected %h", who, hi, value_at(x.warp, x.register, 1, x.stamp + 1));
-          if ((seen & (1 << M_RESIDENT)) != 0 && e.replay) begin
-            if (x.stamp + 2 < entry[x.warp][vpage].served_early)
-              entry[x.warp][vpage].served_early = x.stamp + 2;
-            if (x.stamp + 2 < entry[x.warp][vpage].served_sure)
-              entry[x.warp][vpage].served_sure = x.stamp + 2;
-          end
-          if (spill_open)
-            entry[x.warp][vpage].spill_ok_after = 1;
+          if (spill_watch && x.stamp > entry[x.warp][vpage].ok_last)
+            entry[x.warp][vpage].ok_last = x.stamp;
         end
         STATUS_RETRY: begin
           if (!may_retry)
@@ -449,12 +739,15 @@ package dsa_part_model_pkg;
             return $sformatf("%s: RETRY with non-zero data", who);
           if (buffered != 0)
             read_hit(x.warp, x.register, x.stamp);
-          if (spill_open && buffered == 0 && (seen & ~((1 << M_RESIDENT) | (1 << M_UNMAPPED))) == 0)
-            entry[x.warp][vpage].spill_retry_after = 1;
+          if (spill_watch && buffered == 0 && (seen & ~spill_only) == 0 && x.stamp < entry[x.warp][vpage].retry_first)
+            entry[x.warp][vpage].retry_first = x.stamp;
         end
         default:
           return $sformatf("%s: status %0d, expected %s", who, status, may_ok ? "OK" : "RETRY");
       endcase
+
+      // Every OK ends the register's record and every RETRY makes one, at R+3
+      outcomes.push_back('{edge_at: x.stamp + 3, refused: status == STATUS_RETRY, warp: x.warp, register: x.register});
       return "";
     endfunction
 
@@ -486,7 +779,7 @@ package dsa_part_model_pkg;
       for (int i = 0; i <= halves.size() - 4; i++)
         settle_soft(i, stamp);
       halves.push_back('{warp: warp, register: register, half: half, accepted: stamp, looked: 0,
-                         lookup_early: NEVER, lookup_late: NEVER, lookup_soft: 0, second: partner,
+                         lookup_early: NEVER, lookup_late: NEVER, lookup_soft: 0, soft_key: -1, second: partner,
                          flush: partner ? stamp : NEVER});
       return "";
     endfunction
@@ -510,17 +803,29 @@ package dsa_part_model_pkg;
           entry[warp][v].release_edge    = stamp;
           entry[warp][v].release_done    = NEVER;
         end
+
+        // An unmapped page is passed over at a lookup that the bench does not see
+        namings[warp][v].push_back('{first: stamp, last: NEVER, unsure: !entry[warp][v].release_pending});
+        while (namings[warp][v].size() > 3)
+          void'(namings[warp][v].pop_front());
         if (entry[warp][v].spill_open && entry[warp][v].verdict == V_OPEN &&
-            stamp <= entry[warp][v].spill_edge + 2) begin
-          entry[warp][v].spill_release      = 1;
-          entry[warp][v].spill_release_late = stamp > entry[warp][v].spill_edge;
-        end
+            entry[warp][v].spill_release_edge == NEVER)
+          entry[warp][v].spill_release_edge = stamp;
         flush_page(warp, 4'(v), stamp + 1);
 
         // Zero one edge late, because a read accepted just before the release returns the old data
         zero_page(warp, v[3:0], stamp + 1);
       end
       return "";
+    endfunction
+
+    // Release whose ready output rose again at edge_at
+    function void release_retired(logic [4:0] warp, logic [15:0] pages, int edge_at);
+      if (!in_range(warp))
+        return;
+      for (int v = 0; v < 16; v++)
+        if (pages[v] && namings[warp][v].size() > 0 && namings[warp][v][$].last == NEVER)
+          namings[warp][v][$].last = edge_at;
     endfunction
 
     function bit release_done(logic [4:0] warp, logic [15:0] pages);
@@ -556,13 +861,15 @@ package dsa_part_model_pkg;
       entry[warp][vpage].spill_edge         = stamp;
       entry[warp][vpage].spill_page         = page;
       entry[warp][vpage].spill_mapped       = entry[warp][vpage].page;
-      entry[warp][vpage].spill_release      = entry[warp][vpage].release_pending;
-      entry[warp][vpage].spill_release_late = 0;
-      entry[warp][vpage].spill_replay       = entry[warp][vpage].replay;
+      entry[warp][vpage].spill_release_edge = entry[warp][vpage].release_pending ? entry[warp][vpage].release_edge : NEVER;
       entry[warp][vpage].verdict            = V_OPEN;
       entry[warp][vpage].verdict_edge       = NEVER;
-      entry[warp][vpage].spill_ok_after     = 0;
-      entry[warp][vpage].spill_retry_after  = 0;
+      entry[warp][vpage].mark_first         = NEVER;
+      entry[warp][vpage].mark_last          = NEVER;
+      entry[warp][vpage].ok_last            = -NEVER;
+      entry[warp][vpage].retry_first        = NEVER;
+      record_seen[warp][vpage].delete();
+      spill_keys.push_back(16 * warp + vpage);
       return "";
     endfunction
 
@@ -582,9 +889,6 @@ package dsa_part_model_pkg;
       if (op == CMD_FILLED && in_range(warp)) begin
         if (read_fill_open && read_fill_warp == warp && read_fill_vpage == vpage)
           read_fill_open = 0;
-        entry[warp][vpage].replay       = 1;
-        entry[warp][vpage].served_early = NEVER;
-        entry[warp][vpage].served_sure  = NEVER;
       end
     endfunction
 
@@ -600,47 +904,129 @@ package dsa_part_model_pkg;
     // ========================================================================
     // Spill verdict
     // ========================================================================
-    // Verdicts at the lookup that ends at C+2: 1 must acknowledge, 2 must refuse, 3 either
-    function int spill_verdict(logic [4:0] warp, logic [3:0] vpage);
+    // Decision in cycle t of a spill command: 1 may mark, 2 may refuse, 3 either
+    function int decide_at(logic [4:0] warp, logic [3:0] vpage, int t);
       entry_t e;
       int seen;
-      int c;
-      int release_go;
-      bit may_ack;
+      bit may_mark;
       bit may_refuse;
       e = entry[warp][vpage];
-      c = e.spill_edge;
       if (!in_range(warp) || e.spill_mapped != e.spill_page)
         return 2;
-      seen       = states_seen(warp, vpage, c + 1);
-      may_ack    = (seen & (1 << M_RESIDENT)) != 0;
+      seen       = states_seen(warp, vpage, t - 1);
+      may_mark   = (seen & (1 << M_RESIDENT)) != 0;
       may_refuse = seen != (1 << M_RESIDENT);
 
-      // Release naming the page refuses only when it can go ahead, and may always when accepted at C+1 or C+2
-      if (e.spill_release && e.spill_release_late) begin
-        may_refuse = 1;
-      end else if (e.spill_release) begin
-        release_go = release_free(warp, c);
-        if (release_go == 2) begin
-          may_ack    = 0;
+      // A page named by the release is judged by the release alone, whose
+      // stall flag lags a cycle behind
+      if (e.spill_release_edge <= t) begin
+        if (e.spill_release_edge >= t - 1) begin
           may_refuse = 1;
-        end else if (release_go == 1) begin
-          may_refuse = 1;
+        end else begin
+          int go;
+          go = release_free(warp, t - 2);
+          if (go == 2) begin
+            may_mark   = 0;
+            may_refuse = 1;
+          end else if (go == 1) begin
+            may_refuse = 1;
+          end
         end
-      end else if (e.spill_replay) begin
-        if (e.served_early > c + 1) begin
-          may_ack    = 0;
+      end else begin
+        int recorded;
+        int waiting;
+        recorded = record_level(warp, vpage, t);
+        waiting  = waiting_level(warp, vpage, t);
+        if (recorded == 2 || waiting == 2)
+          may_mark = 0;
+        if (recorded != 0 || waiting != 0)
           may_refuse = 1;
-        end else if (e.served_sure > c + 1) begin
-          may_refuse = 1;
-        end
       end
+      return (may_mark ? 1 : 0) + (may_refuse ? 2 : 0);
+    endfunction
 
-      if (e.spill_ok_after)
-        may_ack = 0;
-      if (e.spill_retry_after)
-        may_refuse = 0;
-      return (may_ack ? 1 : 0) + (may_refuse ? 2 : 0);
+    // Why a spill command is held in cycle t
+    function string decide_reason(logic [4:0] warp, logic [3:0] vpage, int t);
+      entry_t e;
+      string reasons;
+      int level;
+      e = entry[warp][vpage];
+      if (e.spill_release_edge <= t - 2)
+        return release_free(warp, t - 2) == 2 ? "the release naming it can go ahead" : "the release naming it cannot go ahead";
+      if (e.spill_release_edge <= t)
+        return "release accepted at C+1 or C+2";
+      reasons = "";
+      level   = record_level(warp, vpage, t);
+      if (level != 0)
+        reasons = {reasons, level == 2 ? " a record names it" : " a record may name it"};
+      level = waiting_level(warp, vpage, t);
+      if (level != 0)
+        reasons = {reasons, level == 2 ? " a half of it waits" : " a half of it may wait"};
+      if (reasons == "")
+        reasons = " no record, waiting half or release";
+      return reasons.substr(1, reasons.len() - 1);
+    endfunction
+
+    // Decision cycles in which an acknowledged spill can have marked its
+    // entry, given what was known up to limit
+    function void mark_window(logic [4:0] warp, logic [3:0] vpage, int limit, output int first, output int last);
+      entry_t e;
+      int stop;
+      e     = entry[warp][vpage];
+      first = NEVER;
+      last  = NEVER;
+      stop  = window_end(e.spill_edge, limit);
+      if (stop > e.verdict_edge - 2)
+        stop = e.verdict_edge - 2;
+      for (int t = e.spill_edge + 2; t <= stop; t++) begin
+        int decision;
+        decision = decide_at(warp, vpage, t);
+        if (!fill_loaded(t + 1) && (decision & 1) != 0 && e.ok_last <= t - 1 && e.retry_first >= t) begin
+          if (first == NEVER)
+            first = t;
+          last = t;
+        end
+        if ((decision & 2) == 0)
+          break;
+      end
+    endfunction
+
+    // Acknowledgement judged at its event
+    function string spill_acked(logic [4:0] warp, logic [3:0] vpage, int limit);
+      entry_t e;
+      int first;
+      int last;
+      e = entry[warp][vpage];
+      mark_window(warp, vpage, limit, first, last);
+      if (first == NEVER)
+        return $sformatf("EVT_SPILL_ACK warp %0d vpage %0d for CMD_SPILL at %0d, expected EVT_SPILL_REFUSE (%s%s)", warp,
+                         vpage, e.spill_edge, decide_reason(warp, vpage, e.spill_edge + 2),
+                         e.ok_last >= e.spill_edge + 2 ? ", a later read was answered OK" : "");
+      entry[warp][vpage].mark_first = first;
+      entry[warp][vpage].mark_last  = last;
+      return "";
+    endfunction
+
+    // Refusal judged once the reads of its decision cycles are answered
+    function string spill_refused(logic [4:0] warp, logic [3:0] vpage, int limit);
+      entry_t e;
+      int load;
+      int stop;
+      e    = entry[warp][vpage];
+      load = e.verdict_edge;
+      stop = window_end(e.spill_edge, limit);
+      for (int t = e.spill_edge + 2; t < load; t++)
+        if ((decide_at(warp, vpage, t) & 2) == 0)
+          return $sformatf("EVT_SPILL_REFUSE warp %0d vpage %0d page %0d for CMD_SPILL at %0d: entry resident at decision cycle %0d, %s%s",
+                           warp, vpage, e.spill_page, e.spill_edge, t, decide_reason(warp, vpage, t),
+                           e.retry_first != NEVER ? ", and a later read got RETRY" : "");
+      if (e.retry_first != NEVER)
+        return $sformatf("EVT_SPILL_REFUSE warp %0d vpage %0d for CMD_SPILL at %0d, and a read accepted at %0d got RETRY",
+                         warp, vpage, e.spill_edge, e.retry_first);
+      if (stop != load - 1)
+        return $sformatf("EVT_SPILL_REFUSE warp %0d vpage %0d for CMD_SPILL at %0d loaded at %0d, the event register was free in cycle %0d",
+                         warp, vpage, e.spill_edge, load, stop);
+      return "";
     endfunction
 
     // The release pending at C+2 can go ahead: 2 surely, 1 maybe, 0 never, over the edges C+1 and C+2
@@ -689,47 +1075,67 @@ package dsa_part_model_pkg;
              (entry[warp][vpage].release_pending || entry[warp][vpage].release_done != NEVER);
     endfunction
 
-    // Open spill checks that wait for the reads before the command
+    // Spill verdicts judged once the reads of their decision cycles are answered
     function string settle_spills(int now);
-      for (int w = 0; w < 32; w++)
-        for (int v = 0; v < 16; v++) begin
-          entry_t e;
-          int allowed;
-          e = entry[w][v];
-          if (!e.spill_open || e.verdict == V_OPEN || now < e.spill_edge + 7)
-            continue;
-          allowed = spill_verdict(5'(w), 4'(v));
-          entry[w][v].spill_open = 0;
-          if (allowed == 0)
-            return $sformatf("warp %0d vpage %0d: spill at %0d, reads after it answered both OK and RETRY", w, v,
-                             e.spill_edge);
-          if (e.verdict == V_ACK && (allowed & 1) == 0)
-            return $sformatf("EVT_SPILL_ACK warp %0d vpage %0d for CMD_SPILL at %0d, expected EVT_SPILL_REFUSE%s", w,
-                             v, e.spill_edge, e.spill_ok_after ? " (a later read was answered OK)" : "");
-          if (e.verdict == V_REFUSE && (allowed & 2) == 0)
-            return $sformatf("EVT_SPILL_REFUSE warp %0d vpage %0d page %0d for CMD_SPILL at %0d: entry resident, %s%s",
-                             w, v, e.spill_page, e.spill_edge,
-                             e.spill_release_late ? "release accepted at C+1 or C+2" :
-                             e.spill_release ? "the release naming it cannot go ahead" :
-                             e.spill_replay ? "replay served by C+1" : "no release or replay pending",
-                             e.spill_retry_after ? ", and a later read got RETRY" : "");
+      int kept [$];
+      string message;
+      message = "";
+      foreach (spill_keys[k]) begin
+        logic [4:0] warp;
+        logic [3:0] vpage;
+        entry_t e;
+        int ready;
+        warp  = 5'(spill_keys[k] / 16);
+        vpage = 4'(spill_keys[k] % 16);
+        e     = entry[warp][vpage];
+        ready = e.spill_edge + 7;
+        if (e.verdict == V_REFUSE && e.verdict_edge + 5 > ready)
+          ready = e.verdict_edge + 5;
+        if (e.verdict == V_ACK && e.mark_last + 6 > ready)
+          ready = e.mark_last + 6;
+        if (!e.spill_open || e.verdict == V_OPEN || now < ready) begin
+          if (e.spill_open)
+            kept.push_back(spill_keys[k]);
+          continue;
         end
-      return "";
+        entry[warp][vpage].spill_open = 0;
+        record_seen[warp][vpage].delete();
+        if (message != "")
+          continue;
+        if (e.verdict == V_REFUSE)
+          message = spill_refused(warp, vpage, now - 2);
+        else
+          message = spill_acked(warp, vpage, now - 2);
+      end
+      spill_keys = kept;
+      return message;
     endfunction
 
-    // Values a spilled register half may hold: the halves looked up before the mark form a prefix
-    function void spill_candidates(logic [4:0] warp, logic [3:0] vpage, int mark);
+    // Values a spilled register half may hold. Every half of the entry
+    // accepted by the decision cycle is in the page, and none after it, unless
+    // the release named the page, when the halves looked up by then form a prefix.
+    function void spill_candidates(logic [4:0] warp, logic [3:0] vpage, int first, int last);
       int sure;
       int maybe;
+      bit named;
       sure  = -NEVER;
       maybe = -NEVER;
+      named = entry[warp][vpage].spill_release_edge <= last;
       foreach (halves[i]) begin
         if (halves[i].warp != warp || halves[i].register[6:3] != vpage)
           continue;
-        if (halves[i].looked && halves[i].lookup_late <= mark)
-          sure = halves[i].accepted;
-        if ((halves[i].looked || halves[i].lookup_soft) && halves[i].lookup_early <= mark)
-          maybe = halves[i].accepted;
+        if (named) begin
+          if (halves[i].looked && halves[i].lookup_late <= first)
+            sure = halves[i].accepted;
+          if ((halves[i].looked || halves[i].lookup_soft || halves[i].lookup_early != NEVER) &&
+              halves[i].lookup_early <= last)
+            maybe = halves[i].accepted;
+        end else begin
+          if (halves[i].accepted <= first)
+            sure = halves[i].accepted;
+          if (halves[i].accepted <= last)
+            maybe = halves[i].accepted;
+        end
       end
       for (int b = 0; b < 16; b++) begin
         logic [6:0] register;
@@ -772,6 +1178,7 @@ package dsa_part_model_pkg;
       entry_t e;
       int load;
       load = shown - 1;
+      event_uses.push_back('{load: load, done: NEVER, op: op});
       if (op != EVT_CLEARED && op != EVT_ERROR && !in_range(warp))
         return $sformatf("event %0d for warp %0d, which is out of range", op, warp);
       e = entry[warp][vpage];
@@ -825,18 +1232,32 @@ package dsa_part_model_pkg;
                              page, e.spill_page);
           entry[warp][vpage].verdict      = op == EVT_SPILL_ACK ? V_ACK : V_REFUSE;
           entry[warp][vpage].verdict_edge = load;
+          unsettle(warp, vpage);
           if (op == EVT_SPILL_ACK) begin
+            string message;
+            int first;
+            int last;
             if (e.state != M_RESIDENT)
               return $sformatf("EVT_SPILL_ACK warp %0d vpage %0d in state %s", warp, vpage, e.state.name());
             if (load < e.spill_edge + 3)
               return $sformatf("EVT_SPILL_ACK warp %0d vpage %0d loaded at %0d, before the mark at C+3 = %0d", warp,
                                vpage, load, e.spill_edge + 3);
-            spill_candidates(warp, vpage, e.spill_edge + 2);
-            change(warp, vpage, e.spill_edge + 2, e.spill_edge + 2, M_SPILLING);
+
+            // The mark follows the decision cycle, which a busy event register moves
+            message = spill_acked(warp, vpage, shown - 2);
+            if (message != "")
+              return message;
+            first = entry[warp][vpage].mark_first;
+            last  = entry[warp][vpage].mark_last;
+            spill_candidates(warp, vpage, first, last);
+            change(warp, vpage, first, last, M_SPILLING);
             change(warp, vpage, load - 1, load, M_SPILLED);
-            flush_page(warp, vpage, e.spill_edge + 3);
-            entry[warp][vpage].replay       = 0;
+            flush_page(warp, vpage, first + 1);
             entry[warp][vpage].fill_allowed = e.last_read >= load - 1;
+
+            // A record standing when the entry turns SPILLED owes it a fill
+            entry[warp][vpage].owe_edge = load - 1;
+            owe_keys.push_back(16 * warp + vpage);
           end
         end
         EVT_FREE: begin
@@ -852,7 +1273,7 @@ package dsa_part_model_pkg;
           settle_page_halves(warp, vpage, load);
           entry[warp][vpage].release_pending = 0;
           entry[warp][vpage].release_done    = load;
-          entry[warp][vpage].replay          = 0;
+          end_naming(warp, vpage, load);
           change(warp, vpage, load - 1, load, M_UNMAPPED);
         end
         EVT_DROP: begin
@@ -868,6 +1289,7 @@ package dsa_part_model_pkg;
           entry[warp][vpage].release_pending = 0;
           entry[warp][vpage].release_done    = load;
           entry[warp][vpage].fill_allowed    = 0;
+          end_naming(warp, vpage, load);
           change(warp, vpage, load - 1, load, M_UNMAPPED);
         end
         EVT_CLEARED: begin
@@ -888,6 +1310,12 @@ package dsa_part_model_pkg;
     endfunction
 
     string order_error;
+
+    // A handled page leaves the release at the edge of its event
+    function void end_naming(logic [4:0] warp, logic [3:0] vpage, int load);
+      if (namings[warp][vpage].size() > 0 && namings[warp][vpage][$].last == NEVER)
+        namings[warp][vpage][$].last = load;
+    endfunction
 
     // Named pages are handled lowest first
     function void check_release_order(logic [4:0] warp, logic [3:0] vpage);
@@ -962,8 +1390,20 @@ package dsa_part_model_pkg;
       return entry[warp][vpage].spill_open;
     endfunction
 
-    function bit replay_pending(logic [4:0] warp, logic [3:0] vpage);
-      return entry[warp][vpage].replay;
+    // Records naming an entry, as far as the answers are in: 2 surely, 1 maybe, 0 none
+    function int recorded(logic [4:0] warp, logic [3:0] vpage);
+      return record_level_now(warp, vpage);
+    endfunction
+
+    function bit register_recorded(logic [4:0] warp, logic [6:0] register);
+      foreach (records[i])
+        if (records[i].warp == warp && records[i].register == register)
+          return 1;
+      return 0;
+    endfunction
+
+    function int records_held();
+      return records.size();
     endfunction
 
   endclass

@@ -189,9 +189,7 @@ module dsa_part_tb;
   mark_t filled_log[$];
   mark_t free_log[$];
   mark_t drop_log[$];
-  int  filled_edge [32][16];
-  int  served_edge [32][16];
-  bit  victim_served;
+  bit  skip_recorded;
   int  read_first [int];
   int  read_ok [int];
   int  read_retries [int];
@@ -349,9 +347,9 @@ module dsa_part_tb;
     for (int w = 0; w < 32; w++)
       for (int v = 0; v < 16; v++)
         if (model.state_of(5'(w), 4'(v)) != M_UNMAPPED || model.spill_waiting(5'(w), 4'(v)))
-          $display("entry warp %0d vpage %0d: %s page %0d replay %b release %b spill %b", w, v,
+          $display("entry warp %0d vpage %0d: %s page %0d records %0d release %b spill %b", w, v,
                    model.state_of(5'(w), 4'(v)).name(), model.page_of(5'(w), 4'(v)),
-                   model.entry[w][v].replay, model.release_pending(5'(w), 4'(v)),
+                   model.recorded(5'(w), 4'(v)), model.release_pending(5'(w), 4'(v)),
                    model.spill_waiting(5'(w), 4'(v)));
   endtask
 
@@ -390,8 +388,6 @@ module dsa_part_tb;
         copy_busy[w][v]    = 0;
         copy_dropped[w][v] = 0;
         fill_busy[w][v]    = 0;
-        filled_edge[w][v]  = -1;
-        served_edge[w][v]  = -1;
       end
     for (int p = 0; p < 32; p++)
       tile_busy[p] = 0;
@@ -505,6 +501,7 @@ module dsa_part_tb;
       fail("pg_evt_valid fell before the transfer");
     end
     if (pg_evt_valid && pg_evt_ready) begin
+      model.event_taken(edge_count);
       take_event();
       evt_seen = 0;
     end
@@ -568,10 +565,8 @@ module dsa_part_tb;
           end
       if (cmd_shown.op == CMD_CLEAR)
         clear_accept_edge[cmd_shown.page] = edge_count;
-      if (cmd_shown.op == CMD_FILLED) begin
+      if (cmd_shown.op == CMD_FILLED)
         filled_log.push_back('{warp: cmd_shown.warp, vpage: cmd_shown.vpage, stamp: edge_count});
-        filled_edge[cmd_shown.warp][cmd_shown.vpage] = edge_count;
-      end
       model.command_accepted(cmd_shown.op, cmd_shown.warp, cmd_shown.vpage, edge_count);
       cmd_open        = 1;
       cmd_accept_edge = edge_count;
@@ -664,8 +659,6 @@ module dsa_part_tb;
                      item.register, tag_edge[tag], edge_count, latency, latency_limit));
     check(model.response(5'(tag), q_opd_status, q_opd_lo, q_opd_hi, edge_count));
     tag_used[tag] = 0;
-    if (q_opd_status == STATUS_OK && int'(item.warp) < SLOTS)
-      served_edge[item.warp][item.register[6:3]] = tag_edge[tag];
 
     // Watched reads
     if (item.instr >= WATCHED) begin
@@ -835,6 +828,7 @@ module dsa_part_tb;
       for (int v = 0; v < 16; v++)
         if (item.pages[v])
           blocked[item.warp][v] = 0;
+      model.release_retired(item.warp, item.pages, rel_ready_edge);
       void'(rel_open.pop_front());
       void'(rel_accept_edge.pop_front());
     end
@@ -907,7 +901,7 @@ module dsa_part_tb;
       v = victim_cursor % 16;
       if (w >= SLOTS)
         continue;
-      if (victim_served && filled_edge[w][v] > served_edge[w][v])
+      if (skip_recorded && model.recorded(5'(w), 4'(v)) == 2)
         continue;
       if (model.state_of(5'(w), 4'(v)) == M_RESIDENT && !spill_queued(5'(w), 4'(v))
           && !model.release_pending(5'(w), 4'(v))) begin
@@ -1086,14 +1080,19 @@ module dsa_part_tb;
     settle_page(warp, vpage);
   endtask
 
+  // A refused read is sent again until answered OK, so that no record of it stays
   task automatic settle_page(logic [4:0] warp, logic [3:0] vpage);
     int tries;
-    tries = 0;
+    bit resend;
+    tries  = 0;
+    resend = replay_retry;
+    replay_retry = 1;
     while (model.state_of(warp, vpage) != M_RESIDENT && tries < 200) begin
       read_register(warp, {vpage, 3'd0});
       wait_idle();
       tries++;
     end
+    replay_retry = resend;
     if (model.state_of(warp, vpage) != M_RESIDENT)
       fail($sformatf("warp %0d vpage %0d never turned resident", warp, vpage));
   endtask
@@ -1266,9 +1265,9 @@ module dsa_part_tb;
 
   // Drain the traffic and read back every register in use
   // Replays go on, and the read-back of every mapped page is sent at once,
-  // because a filled page is held until one of its reads is served, and a
-  // read kept back behind another page can leave that page's fill without
-  // a victim.
+  // because a page filled for a refused read is held until that read is
+  // answered OK, and a read kept back behind another page can leave that
+  // page's fill without a victim.
   task automatic drain_all();
     evt_ready_pct = 100;
     replay_retry  = 1;
@@ -1635,8 +1634,8 @@ module dsa_part_tb;
     if (fresh) begin
       read_register(5'd8, 7'd9);
       wait_idle();
-      if (!model.replay_pending(5'd8, 4'd1))
-        fail("bench: vpage 1 of warp 8 was not freshly filled");
+      if (model.recorded(5'd8, 4'd1) != 2)
+        fail("bench: vpage 1 of warp 8 was not filled for a read that stays recorded");
     end
 
     // Read starts the fill of vpage 0 with no page free
@@ -1923,18 +1922,20 @@ module dsa_part_tb;
     set_pool(0, 2);
 
     // Worst fill, EVT_FILL taken to CMD_FILLED accepted, with no page free.
-    // A victim is proposed at most 9 edges after the last proposal, and 8
-    // more when the resident pages still wait for their first read. The
-    // agent can propose the second page before the first copy frees a page,
-    // so a fill waits for two spills and three page copies (two out, one
-    // in). A spill command is taken in 1 edge and acknowledged within 12.
-    // Each beat is accepted at most 2 + 16 edges after the one before (bank
-    // cycle and arbiter bound), the first one edge after its cause, and the
-    // last is answered 3 edges after its bank cycle.
+    // A victim is proposed at most 9 edges after the last proposal, and 21
+    // more while records hold the resident pages. A fast read refused at D-1
+    // is answered at D+5, sent again from D+7 behind at most 8 other fast
+    // reads, and its OK, which ends the record, is seen 6 edges after it is
+    // accepted. The agent can propose the second page before the first copy
+    // frees a page, so a fill waits for two spills and three page copies
+    // (two out, one in). A spill command is taken in 1 edge and acknowledged
+    // within 12. Each beat is accepted at most 2 + 16 edges after the one
+    // before (bank cycle and arbiter bound), the first one edge after its
+    // cause, and the last is answered 3 edges after its bank cycle.
     fill_hold  = 10;
     beat       = 2 + 16;
     copy       = 1 + 16 * beat + 3;
-    fill_worst = fill_hold + 2 * (9 + 8 + 1 + 12) + 3 * copy + 1;
+    fill_worst = fill_hold + 2 * (9 + 21 + 1 + 12) + 3 * copy + 1;
 
     // Slow read owed by R+3. The one outstanding fill and at most two fills
     // of each of the 3 other entries, one in the round under way and one in
@@ -1946,7 +1947,7 @@ module dsa_part_tb;
     bound = 3 + (1 + 2 * 3 + 1) * (fill_worst + turn) + 5 + 31 + 3 + 6;
 
     auto_spill    = 1;
-    victim_served = 1;
+    skip_recorded = 1;
     fill_log.delete();
     filled_log.delete();
     start   = edge_count;
@@ -2033,7 +2034,7 @@ module dsa_part_tb;
     check_watched(slow_id, warp, slow_register, what);
 
     auto_spill    = 0;
-    victim_served = 0;
+    skip_recorded = 0;
     fill_hold     = 0;
     release_warp(warp, 16'(1 << slow) | 16'(1 << fast[0]) | 16'(1 << fast[1]) | 16'(1 << fast[2]));
   endtask
@@ -2184,7 +2185,7 @@ module dsa_part_tb;
   task automatic owed_hold(logic [4:0] other, logic [3:0] other_vpage, string what);
     int start;
     if (model.state_of(other, other_vpage) == M_RESIDENT) begin
-      if (model.replay_pending(other, other_vpage)) begin
+      if (model.register_recorded(other, {other_vpage, 3'd1})) begin
         read_register(other, {other_vpage, 3'd1});
         wait_idle();
       end
@@ -2465,13 +2466,20 @@ module dsa_part_tb;
                          model.page_of(5'(w), 4'(v)), sweep_page(w, v)));
       for (int p = 0; p < 16; p++)
         free_pages.push_back(sweep_page(w, p) ^ 5'h1f);
+
+      // A read that meets a masked half still merging is refused, and sent
+      // again so that its record ends
+      replay_retry = 1;
       for (int v = 0; v < 16; v++) begin
         read_register(5'(w), {4'(v), 3'd0});
         read_register(5'(w), {4'(v), 3'd7});
       end
       wait_idle();
+      replay_retry = 0;
 
-      // Spill, fill into the complement page, refuse while replay is pending
+      // Spill and fill into the complement page. The read that started the
+      // fill is not sent again, so its record refuses the page through other
+      // reads and results of it until that read is answered OK.
       for (int v = 0; v < 16; v++) begin
         write_register(5'(w), {4'(v), 3'd2}, rnd_half(), rnd_half());
         write_register(5'(w), {4'(v), 3'd4}, rnd_half(), rnd_half());
@@ -2496,7 +2504,7 @@ module dsa_part_tb;
         send_spill(5'(w), 4'(v), page);
         wait_idle();
         refusals++;
-        expect_step(acks, refusals, frees, drops, "spill with replay pending");
+        expect_step(acks, refusals, frees, drops, "spill of a page filled for a recorded read");
         if (v % 2 == 0) begin
           read_register(5'(w), {4'(v), 3'd0});
           read_register(5'(w), {4'(v), 3'd7});
@@ -2506,8 +2514,14 @@ module dsa_part_tb;
         wait_idle();
         send_spill(5'(w), 4'(v), page);
         wait_idle();
+        refusals++;
+        expect_step(acks, refusals, frees, drops, "spill after other accesses to the recorded page");
+        read_register(5'(w), {4'(v), 3'd2});
+        wait_idle();
+        send_spill(5'(w), 4'(v), page);
+        wait_idle();
         acks++;
-        expect_step(acks, refusals, frees, drops, "spill after the replay");
+        expect_step(acks, refusals, frees, drops, "spill after the recorded read was answered OK");
       end
 
       // Release of a filling page and of vpage 15, spilled meanwhile
@@ -2876,7 +2890,7 @@ module dsa_part_tb;
     gen_on        = 0;
     replay_retry  = 0;
     replay_spread = 0;
-    victim_served = 0;
+    skip_recorded = 0;
     latency_limit = 0;
     mem_wait_limit   = 0;
     clear_wait_limit = 0;
