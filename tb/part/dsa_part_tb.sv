@@ -187,6 +187,8 @@ module dsa_part_tb;
 
   mark_t fill_log[$];
   mark_t filled_log[$];
+  mark_t ack_log[$];
+  mark_t refuse_log[$];
   mark_t free_log[$];
   mark_t drop_log[$];
   bit  skip_recorded;
@@ -196,6 +198,15 @@ module dsa_part_tb;
   int  read_status [int];
   logic [511:0] read_lo [int];
   logic [511:0] read_hi [int];
+
+  // Every answer to a watched read
+  typedef struct {
+    int id;
+    int accepted;
+    int status;
+  } answer_t;
+
+  answer_t answer_log[$];
 
   // Release bookkeeping
   bit  blocked [32][16];
@@ -216,6 +227,8 @@ module dsa_part_tb;
   int cmd_accept_edge;
   int mem_accept_edge;
   int rel_accept_last;
+  int spill_accept_edge;
+  int res_accept_edge;
   int tile_reads;
   int tile_writes;
 
@@ -520,6 +533,7 @@ module dsa_part_tb;
       void'(req_queue.pop_front());
     end
     if (q_res_valid && q_res_ready) begin
+      res_accept_edge = edge_count;
       check(model.result(res_shown.warp, res_shown.register, res_shown.half, res_shown.mask, res_shown.data,
                          edge_count));
       if (res_shown.instr >= 0)
@@ -565,6 +579,8 @@ module dsa_part_tb;
           end
       if (cmd_shown.op == CMD_CLEAR)
         clear_accept_edge[cmd_shown.page] = edge_count;
+      if (cmd_shown.op == CMD_SPILL)
+        spill_accept_edge = edge_count;
       if (cmd_shown.op == CMD_FILLED)
         filled_log.push_back('{warp: cmd_shown.warp, vpage: cmd_shown.vpage, stamp: edge_count});
       model.command_accepted(cmd_shown.op, cmd_shown.warp, cmd_shown.vpage, edge_count);
@@ -662,6 +678,7 @@ module dsa_part_tb;
 
     // Watched reads
     if (item.instr >= WATCHED) begin
+      answer_log.push_back('{id: item.instr, accepted: tag_edge[tag], status: q_opd_status});
       if (q_opd_status == STATUS_RETRY) begin
         read_retries[item.instr] = read_retries.exists(item.instr) ? read_retries[item.instr] + 1 : 1;
       end else begin
@@ -774,6 +791,10 @@ module dsa_part_tb;
       free_log.push_back('{warp: warp, vpage: vpage, stamp: edge_count});
     if (op == EVT_DROP)
       drop_log.push_back('{warp: warp, vpage: vpage, stamp: edge_count});
+    if (op == EVT_SPILL_ACK)
+      ack_log.push_back('{warp: warp, vpage: vpage, stamp: edge_count});
+    if (op == EVT_SPILL_REFUSE)
+      refuse_log.push_back('{warp: warp, vpage: vpage, stamp: edge_count});
     if (!agent_on)
       return;
     case (op)
@@ -2396,6 +2417,531 @@ module dsa_part_tb;
   endtask
 
   // ==========================================================================
+  // Records of refused reads
+  // ==========================================================================
+  logic [511:0] kept_lo [int];
+  logic [511:0] kept_hi [int];
+
+  function automatic int marks_of(mark_t list[$], logic [4:0] warp, logic [3:0] vpage, int from, int to);
+    int count;
+    count = 0;
+    foreach (list[i])
+      if (list[i].warp == warp && list[i].vpage == vpage && list[i].stamp >= from && list[i].stamp <= to)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int marks_of_all(mark_t list[$], int limit);
+    int count;
+    count = 0;
+    foreach (list[i])
+      if (list[i].stamp < limit)
+        count++;
+    return count;
+  endfunction
+
+  // First answer to a watched read accepted at or after an edge
+  function automatic int answer_from(int id, int from);
+    foreach (answer_log[i])
+      if (answer_log[i].id == id && answer_log[i].accepted >= from)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int answers_of(int id);
+    int count;
+    count = 0;
+    foreach (answer_log[i])
+      if (answer_log[i].id == id)
+        count++;
+    return count;
+  endfunction
+
+  // A read sent at or after the first CMD_FILLED of its page that follows
+  // its first send must be answered OK
+  function automatic string filled_miss(int id, logic [4:0] warp, logic [3:0] vpage, output int filled);
+    int index;
+    filled = -1;
+    if (!read_first.exists(id))
+      return "";
+    foreach (filled_log[i])
+      if (filled < 0 && filled_log[i].warp == warp && filled_log[i].vpage == vpage &&
+          filled_log[i].stamp >= read_first[id])
+        filled = filled_log[i].stamp;
+    if (filled < 0)
+      return "";
+    index = answer_from(id, filled);
+    if (index < 0 || answer_log[index].status == STATUS_OK)
+      return "";
+    return $sformatf("read of warp %0d vpage %0d accepted at %0d, after the CMD_FILLED of its page at %0d, answered RETRY",
+                     warp, vpage, answer_log[index].accepted, filled);
+  endfunction
+
+  // A read of register a sent again only after a long interval, while a read
+  // of register b of the same page follows each refusal of a and is sent
+  // again one edge after each RETRY. Three other pages of the warp are read
+  // without pause, two registers each, with two free pages, so every fill
+  // needs a victim and the agent proposes victims in turn.
+  task automatic test_replay_other();
+    evt_ready_pct = 100;
+    next_watch    = WATCHED;
+    replay_other_round(5'd4, 4'd2, 7'd21, 7'd17, 2000);
+    replay_other_round(5'd6, 4'd11, 7'd88, 7'd94, 4000);
+  endtask
+
+  task automatic replay_other_round(logic [4:0] warp, logic [3:0] vpage, logic [6:0] register_a,
+                                    logic [6:0] register_b, int gap);
+    logic [3:0] others [3];
+    int id_a;
+    int ids_b [$];
+    int refusals;
+    int reader;
+    int start;
+    int limit;
+    int filled;
+    int index;
+    int sends_b;
+    string miss;
+    string what;
+
+    others = '{4'd6, 4'd9, 4'd13};
+    what   = $sformatf("replay other, warp %0d vpage %0d every %0d edges", warp, vpage, gap);
+
+    set_pool(0, 32);
+    owed_page(warp, vpage);
+    foreach (others[k])
+      owed_page(warp, others[k]);
+    owed_spill(warp, vpage);
+    foreach (others[k])
+      owed_spill(warp, others[k]);
+    set_pool(0, 2);
+
+    // Watchdog of the round, eight intervals of a
+    limit = 8 * (gap + 6 + 3);
+
+    auto_spill = 1;
+    fill_log.delete();
+    filled_log.delete();
+    ack_log.delete();
+    refuse_log.delete();
+    answer_log.delete();
+    watch_read(warp, register_a, gap, id_a);
+    refusals = 0;
+    reader   = 0;
+    start    = edge_count;
+    while (!failed && !read_ok.exists(id_a)) begin
+      if (req_queue.size() < 2 && reads_of(warp, others[reader]) < 2)
+        req_queue.push_back('{warp: warp, register: {others[reader], 3'(3 * rnd_range(0, 1))}, instr: -1, gap: 1});
+      reader = (reader + 1) % 3;
+
+      // b follows every refusal of a
+      if (read_retries.exists(id_a) && read_retries[id_a] > refusals) begin
+        int id;
+        refusals = read_retries[id_a];
+        watch_read(warp, register_b, 1, id);
+        ids_b.push_back(id);
+      end
+
+      miss = filled_miss(id_a, warp, vpage, filled);
+      if (miss != "") begin
+        fail($sformatf("%s: %s; EVT_SPILL_ACK of the page after it:%s", what, miss,
+                       marks(ack_log.find(x) with (x.warp == warp && x.vpage == vpage && x.stamp > filled))));
+        break;
+      end
+      if (edge_count - start > limit) begin
+        fail($sformatf("%s: read of r%0d not answered OK within %0d edges", what, register_a, limit));
+        break;
+      end
+      @(negedge clk);
+    end
+    wait_idle(8000);
+    auto_spill = 0;
+    if (failed)
+      return;
+
+    miss    = filled_miss(id_a, warp, vpage, filled);
+    index   = answer_from(id_a, filled);
+    sends_b = 0;
+    foreach (ids_b[k])
+      sends_b += answers_of(ids_b[k]);
+    $display("%s: r%0d sent %0d times from %0d, answered OK when sent at %0d; first CMD_FILLED of the page after its first send at %0d",
+             what, register_a, answers_of(id_a), read_first[id_a], index >= 0 ? answer_log[index].accepted : -1, filled);
+    $display("%s: r%0d sent %0d times, %0d fills, page spilled %0d and refused %0d times from its first CMD_FILLED to the OK",
+             what, register_b, sends_b, fill_log.size(), marks_of(ack_log, warp, vpage, filled, read_ok[id_a]),
+             marks_of(refuse_log, warp, vpage, filled, read_ok[id_a]));
+    $display("%s: EVT_FILL%s", what, marks(fill_log));
+    if (filled < 0)
+      fail($sformatf("%s: the page was never filled after the first send of r%0d", what, register_a));
+    if (miss != "")
+      fail($sformatf("%s: %s", what, miss));
+    if (index < 0 || answer_log[index].status != STATUS_OK)
+      fail($sformatf("%s: r%0d not answered OK at its first send after the CMD_FILLED at %0d", what, register_a, filled));
+    if (marks_of(refuse_log, warp, vpage, filled, read_ok[id_a]) == 0)
+      fail($sformatf("bench: %s: the page was never proposed as a victim while held", what));
+    check_watched(id_a, warp, register_a, what);
+    release_warp(warp, 16'(1 << vpage) | 16'(1 << others[0]) | 16'(1 << others[1]) | 16'(1 << others[2]));
+  endtask
+
+  // Reads of 35 spilled entries refused once each and held back. Once their
+  // fills have taken all 32 pages and the 33rd has started, the read of a
+  // 36th entry is sent and sent again every 4 edges, so its fill and the
+  // held ones left need victims among pages filled for held reads.
+  task automatic test_held_reads();
+    localparam int WARPS  = 3;
+    localparam int VPAGES = 12;
+    localparam int HELD   = WARPS * VPAGES - 1;
+    int ids [HELD];
+    int active_id;
+    int order;
+    int reads;
+    int fills;
+    int bound;
+    int stall;
+    int filled;
+    int index;
+    int first;
+    int first_fill;
+    int sent;
+    logic [4:0] active_warp;
+    logic [3:0] active_vpage;
+    logic [6:0] active_register;
+    logic [15:0] pages;
+    string miss;
+
+    watchdog_edges = 1000000;
+    evt_ready_pct  = 100;
+    next_watch     = WATCHED;
+    set_pool(0, 32);
+    active_warp     = 5'(WARPS - 1);
+    active_vpage    = 4'(VPAGES - 1);
+    active_register = {active_vpage, 3'd3};
+
+    // One register of every entry written, then the entry spilled
+    for (int w = 0; w < WARPS; w++)
+      for (int v = 0; v < VPAGES; v++) begin
+        int key;
+        key = 128 * w + 8 * v + (w + v) % 8;
+        if (w == WARPS - 1 && v == VPAGES - 1)
+          key = 128 * w + active_register;
+        kept_lo[key] = rnd_half();
+        kept_hi[key] = rnd_half();
+        write_register(5'(w), 7'(key % 128), kept_lo[key], kept_hi[key]);
+        wait_idle();
+        settle_page(5'(w), 4'(v));
+        owed_spill(5'(w), 4'(v));
+      end
+
+    // Held reads in a scrambled order, then the active one after the 33rd fill
+    fill_log.delete();
+    filled_log.delete();
+    ack_log.delete();
+    refuse_log.delete();
+    answer_log.delete();
+    auto_spill = 1;
+    for (int k = 0; k < HELD; k++) begin
+      int w;
+      int v;
+      order = (k * 11) % HELD;
+      w     = order / VPAGES;
+      v     = order % VPAGES;
+      watch_read(5'(w), {4'(v), 3'((w + v) % 8)}, 0, ids[order]);
+      cycles(2);
+    end
+
+    // Every EVT_FILL follows the last CMD_FILLED within a victim search
+    // that passes at most 12 pages held by records, each refused proposal
+    // 9 edges apart, a spill acknowledged within 12 edges, the copy out and
+    // the copy in (2 x 292 edges, as in slow replay), and the next fill
+    // found within two passes over the map (2 x 192 + 8 edges).
+    stall = 13 * 9 + 12 + 2 * 292 + 2 * ENTRIES + 8;
+    sent  = edge_count;
+    while (fill_log.size() < 33 && !failed) begin
+      if (edge_count - (fill_log.size() > 0 ? fill_log[$].stamp : sent) > 2 * stall) begin
+        fail($sformatf("held reads: only %0d EVT_FILL for the held reads", fill_log.size()));
+        break;
+      end
+      @(negedge clk);
+    end
+    watch_read(active_warp, active_register, 4, active_id);
+    while (!read_first.exists(active_id) && !failed)
+      @(negedge clk);
+    first = read_first[active_id];
+    reads = HELD + 1;
+    bound = 2 * reads - 1;
+    while (!failed && !read_ok.exists(active_id)) begin
+      int last;
+      last = fill_log.size() > 0 ? fill_log[$].stamp : first;
+      if (filled_log.size() > 0 && filled_log[$].stamp > last)
+        last = filled_log[$].stamp;
+      if (edge_count - last > stall) begin
+        fail($sformatf("held reads: read of warp %0d r%0d sent at %0d not answered OK, no EVT_FILL or CMD_FILLED for %0d edges after %0d EVT_FILL and %0d CMD_FILLED, %0d spills acknowledged and %0d refused",
+                       active_warp, active_register, first, stall, fill_log.size(), filled_log.size(), ack_log.size(),
+                       refuse_log.size()));
+        break;
+      end
+      miss = filled_miss(active_id, active_warp, active_vpage, filled);
+      if (miss != "") begin
+        fail($sformatf("held reads: %s", miss));
+        break;
+      end
+      @(negedge clk);
+    end
+    if (failed)
+      return;
+
+    fills      = 0;
+    first_fill = -1;
+    foreach (fill_log[i])
+      if (fill_log[i].stamp >= first && fill_log[i].stamp <= read_ok[active_id]) begin
+        fills++;
+        if (first_fill < 0 && fill_log[i].warp == active_warp && fill_log[i].vpage == active_vpage)
+          first_fill = fills;
+      end
+    miss  = filled_miss(active_id, active_warp, active_vpage, filled);
+    index = answer_from(active_id, filled);
+    $display("held reads: %0d reads waiting, %0d held back, warp %0d r%0d sent every 4 edges from %0d, after %0d EVT_FILL and %0d CMD_FILLED of held entries",
+             reads, HELD, active_warp, active_register, first, marks_of_all(fill_log, first), marks_of_all(filled_log, first));
+    $display("held reads: answered OK at %0d after %0d EVT_FILL (its own the %0d-th, bound %0d), sent %0d times, %0d spills acknowledged and %0d refused",
+             read_ok[active_id], fills, first_fill, bound, answers_of(active_id), ack_log.size(), refuse_log.size());
+    $display("held reads: CMD_FILLED of its page at %0d, next send accepted at %0d", filled,
+             index >= 0 ? answer_log[index].accepted : -1);
+    foreach (ids[k])
+      if (read_ok.exists(ids[k]) || !read_retries.exists(ids[k]))
+        fail($sformatf("bench: held read %0d was not refused once and held back", k));
+    if (fills > bound)
+      fail($sformatf("held reads: read answered OK after %0d EVT_FILL, bound 2N - 1 = %0d", fills, bound));
+    if (first_fill < 0)
+      fail("held reads: no EVT_FILL for the page of the active read before its OK");
+    if (miss != "" || index < 0 || answer_log[index].status != STATUS_OK)
+      fail($sformatf("held reads: not answered OK at its first send after the CMD_FILLED at %0d", filled));
+    if (read_lo[active_id] !== kept_lo[128 * active_warp + active_register] ||
+        read_hi[active_id] !== kept_hi[128 * active_warp + active_register])
+      fail("held reads: active read answered OK with data other than written");
+
+    // Releases end the held records and the fills still owed
+    pages = 16'((1 << VPAGES) - 1);
+    for (int w = 0; w < WARPS; w++) begin
+      for (int v = 0; v < VPAGES; v++)
+        blocked[w][v] = 1;
+      rel_queue.push_back('{warp: 5'(w), pages: pages});
+    end
+    wait_idle(40000);
+    auto_spill = 0;
+  endtask
+
+  // Spill command expected to be acknowledged or refused
+  task automatic spill_expect(logic [4:0] warp, logic [3:0] vpage, bit ack, string what);
+    int acks;
+    int refusals;
+    int start;
+    acks     = evt_count[EVT_SPILL_ACK];
+    refusals = evt_count[EVT_SPILL_REFUSE];
+    start    = edge_count;
+    send_spill(warp, vpage, model.page_of(warp, vpage));
+    while (evt_count[EVT_SPILL_ACK] == acks && evt_count[EVT_SPILL_REFUSE] == refusals && !failed &&
+           edge_count - start < 400)
+      @(negedge clk);
+    if (ack && evt_count[EVT_SPILL_ACK] == acks)
+      fail($sformatf("record drop: %s: spill of vpage %0d refused, expected acknowledged", what, vpage));
+    if (!ack && evt_count[EVT_SPILL_REFUSE] == refusals)
+      fail($sformatf("record drop: %s: spill of vpage %0d acknowledged, expected refused", what, vpage));
+    wait_idle();
+  endtask
+
+  // Read refused on a lone half of its register, which then leaves alone
+  task automatic hazard_refusal(logic [4:0] warp, logic [6:0] register);
+    int id;
+    logic [511:0] data;
+    data = rnd_half();
+    owed_lo[register[6:3]][register[2:0]] = data;
+    res_queue.push_back('{warp: warp, register: register, half: 0, mask: 16'hffff, data: data, instr: -1});
+    while ((res_queue.size() > 0 || q_res_valid) && !failed)
+      @(negedge clk);
+    cycles(2);
+    watch_read(warp, register, 0, id);
+    wait_idle();
+    if (!read_retries.exists(id) || read_ok.exists(id))
+      fail($sformatf("record drop: read of warp %0d r%0d on a lone buffered half not refused", warp, register));
+  endtask
+
+  // Thirteen and more refused registers, a read answered OK, a refusal of a
+  // recorded register, a waiting half and a refusal during SPILLING
+  task automatic test_record_drop();
+    logic [4:0] warp;
+    logic [4:0] other;
+    int id;
+    int acks;
+    int start;
+    int fills;
+    string verdicts;
+    string sign;
+    string outcome;
+    evt_ready_pct = 100;
+    next_watch    = WATCHED;
+    set_pool(0, 32);
+    warp  = 5'd3;
+    other = 5'd9;
+    for (int v = 0; v < 16; v++)
+      owed_page(warp, 4'(v));
+
+    // Oldest record: the read that starts the fill of vpage 0, not sent again
+    owed_spill(warp, 4'd0);
+    watch_read(warp, 7'd5, 0, id);
+    wait_idle();
+    if (!read_retries.exists(id) || model.state_of(warp, 4'd0) != M_RESIDENT)
+      fail("bench: record drop: vpage 0 was not filled for a refused read");
+    spill_expect(warp, 4'd0, 0, "vpage 0 filled for a read that is not sent again");
+
+    // Eleven newer refusals keep it, the twelfth drops it
+    for (int k = 1; k <= 12; k++) begin
+      hazard_refusal(warp, {4'(k), 3'd2});
+      if (k == 11)
+        spill_expect(warp, 4'd0, 0, "vpage 0 after 11 newer refusals");
+    end
+    spill_expect(warp, 4'd0, 1, "vpage 0 after 12 newer refusals");
+    spill_expect(warp, 4'd1, 0, "vpage 1, now the oldest record");
+
+    // A read answered OK ends the record of vpage 1
+    watch_read(warp, {4'd1, 3'd2}, 0, id);
+    wait_idle();
+    check_watched(id, warp, {4'd1, 3'd2}, "record drop");
+    spill_expect(warp, 4'd1, 1, "vpage 1 after its read was answered OK");
+
+    // vpage 2 refused again moves to the front, so the 13th record drops vpage 3
+    hazard_refusal(warp, {4'd2, 3'd2});
+    hazard_refusal(warp, {4'd13, 3'd2});
+    hazard_refusal(warp, {4'd14, 3'd2});
+    spill_expect(warp, 4'd3, 1, "vpage 3 after vpage 2 was refused again and two new registers");
+    spill_expect(warp, 4'd2, 0, "vpage 2 refused again");
+    spill_expect(warp, 4'd4, 0, "vpage 4, now the oldest record");
+    for (int v = 2; v <= 14; v++)
+      if (v != 3) begin
+        watch_read(warp, {4'(v), 3'd2}, 0, id);
+        wait_idle();
+        check_watched(id, warp, {4'(v), 3'd2}, "record drop");
+      end
+
+    // A half of vpage 15 waits behind a half of spilled vpage 0 whose fill is held
+    fill_hold = 150;
+    owed_hi[0][6] = rnd_half();
+    res_queue.push_back('{warp: warp, register: 7'd6, half: 1, mask: 16'hffff, data: owed_hi[0][6], instr: -1});
+    owed_lo[15][1] = rnd_half();
+    res_queue.push_back('{warp: warp, register: 7'd121, half: 0, mask: 16'hffff, data: owed_lo[15][1], instr: -1});
+    while ((res_queue.size() > 0 || q_res_valid) && !failed)
+      @(negedge clk);
+    if (model.recorded(warp, 4'd15) != 0)
+      fail("bench: record drop: vpage 15 is recorded");
+    spill_expect(warp, 4'd15, 0, "vpage 15 with a half waiting behind a held fill");
+    fill_hold = 0;
+    wait_idle();
+    spill_expect(warp, 4'd15, 1, "vpage 15 once its half was looked up");
+    watch_read(warp, 7'd6, 0, id);
+    replay_retry = 1;
+    wait_idle();
+    replay_retry = 0;
+    check_watched(id, warp, 7'd6, "record drop");
+
+    // Halves of vpage 14 accepted from one edge before the command to three after
+    verdicts = "";
+    for (int offset = -1; offset <= 3; offset++) begin
+      logic [511:0] data;
+      int command;
+      int half;
+      acks = evt_count[EVT_SPILL_ACK];
+      data = rnd_half();
+      owed_lo[14][4] = data;
+      if (offset < 0) begin
+        res_queue.push_back('{warp: warp, register: 7'd116, half: 0, mask: 16'hffff, data: data, instr: -1});
+        cycles(-offset);
+        send_spill(warp, 4'd14, model.page_of(warp, 4'd14));
+      end else begin
+        send_spill(warp, 4'd14, model.page_of(warp, 4'd14));
+        cycles(offset);
+        res_queue.push_back('{warp: warp, register: 7'd116, half: 0, mask: 16'hffff, data: data, instr: -1});
+      end
+      wait_idle();
+      command = spill_accept_edge;
+      half    = res_accept_edge;
+      sign     = half >= command ? "+" : "";
+      outcome  = evt_count[EVT_SPILL_ACK] > acks ? "ack" : "refuse";
+      verdicts = {verdicts, $sformatf(" C%s%0d:%s", sign, half - command, outcome)};
+      watch_read(warp, 7'd116, 2, id);
+      wait_idle();
+      check_watched(id, warp, 7'd116, "record drop");
+    end
+    $display("record drop: spill of vpage 14 with a half of it accepted at%s", verdicts);
+
+    // A read refused while vpage 13 is SPILLING owes it a fill. A fault
+    // held in the event register keeps the entry SPILLING.
+    evt_ready_pct = 0;
+    res_queue.push_back('{warp: other, register: 7'd0, half: 0, mask: 16'hffff, data: rnd_half(), instr: -1});
+    while (!pg_evt_valid && !failed)
+      @(negedge clk);
+    fill_log.delete();
+    send_spill(warp, 4'd13, model.page_of(warp, 4'd13));
+    while ((cmd_queue.size() > 0 || pg_cmd_valid) && !failed)
+      @(negedge clk);
+    cycles(4);
+    watch_read(warp, 7'd107, 0, id);
+    start = edge_count;
+    while (!read_retries.exists(id) && !read_ok.exists(id) && !failed && edge_count - start < 100)
+      @(negedge clk);
+    if (!read_retries.exists(id) || model.state_of(warp, 4'd13) != M_RESIDENT || model.spill_waiting(warp, 4'd13) == 0)
+      fail("record drop: read during the spill of vpage 13 not refused while SPILLING");
+    evt_ready_pct = 100;
+    start = edge_count;
+    while (marks_of(fill_log, warp, 4'd13, 0, edge_count) == 0 && !failed && edge_count - start < 2 * ENTRIES + 100)
+      @(negedge clk);
+    fills = marks_of(fill_log, warp, 4'd13, 0, edge_count);
+    $display("record drop: read of r107 refused during the spill of vpage 13, EVT_FILL%s", marks(fill_log));
+    if (fills == 0)
+      fail("record drop: no EVT_FILL for vpage 13 after a read was refused while it was SPILLING");
+    wait_idle();
+    watch_read(warp, 7'd107, 0, id);
+    wait_idle();
+    check_watched(id, warp, 7'd107, "record drop");
+
+    // Reads refused from four edges to one edge before the edge A that loads
+    // the acknowledgement, timed by the release of the held fault
+    verdicts = "";
+    for (int lead = 4; lead >= 1; lead--) begin
+      logic [3:0] vpage;
+      int ack;
+      vpage = 4'(8 - lead);
+      evt_ready_pct = 0;
+      res_queue.push_back('{warp: other, register: {4'(lead), 3'd0}, half: 0, mask: 16'hffff, data: rnd_half(),
+                            instr: -1});
+      while (!pg_evt_valid && !failed)
+        @(negedge clk);
+      fill_log.delete();
+      ack_log.delete();
+      send_spill(warp, vpage, model.page_of(warp, vpage));
+      while ((cmd_queue.size() > 0 || pg_cmd_valid) && !failed)
+        @(negedge clk);
+      cycles(4);
+      watch_read(warp, {vpage, 3'd1}, 0, id);
+      cycles(lead - 1);
+      evt_ready_pct = 100;
+      start = edge_count;
+      while (!failed && edge_count - start < 2 * ENTRIES + 100)
+        @(negedge clk);
+      ack = ack_log.size() > 0 ? ack_log[0].stamp - 1 : -1;
+      fills = marks_of(fill_log, warp, vpage, 0, edge_count);
+      outcome  = fills > 0 ? "EVT_FILL" : "none";
+      verdicts = {verdicts, $sformatf(" A-%0d:%s", ack - read_first[id], outcome)};
+      if (!read_retries.exists(id))
+        fail($sformatf("record drop: read of vpage %0d during its spill not refused", vpage));
+      wait_idle();
+      watch_read(warp, {vpage, 3'd1}, 2, id);
+      wait_idle();
+      check_watched(id, warp, {vpage, 3'd1}, "record drop");
+    end
+    $display("record drop: read refused while SPILLING, accepted at%s", verdicts);
+    release_warp(warp, 16'hffff);
+    release_warp(other, 16'h001f);
+  endtask
+
+  // ==========================================================================
   // Sweep over every map entry
   // ==========================================================================
 
@@ -2943,6 +3489,9 @@ module dsa_part_tb;
       "owed_order":       test_owed_order();
       "owed_sweep":       test_owed_sweep();
       "dropped_slot":     test_dropped_slot();
+      "replay_other":     test_replay_other();
+      "held_reads":       test_held_reads();
+      "record_drop":      test_record_drop();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
