@@ -1253,7 +1253,9 @@ package dsa_part_model_pkg;
             change(warp, vpage, first, last, M_SPILLING);
             change(warp, vpage, load - 1, load, M_SPILLED);
             flush_page(warp, vpage, first + 1);
-            entry[warp][vpage].fill_allowed = e.last_read >= load - 1;
+            // A read accepted from load - 3 on is refused on its way to the
+            // records or sees SPILLED, and either owes the entry a fill
+            entry[warp][vpage].fill_allowed = e.last_read >= load - 3;
 
             // A record standing when the entry turns SPILLED owes it a fill
             entry[warp][vpage].owe_edge = load - 1;
