@@ -2491,7 +2491,7 @@ module dsa_top_tb;
       key = int'(l1.message_key);
   endtask
 
-  // Fill one spilled register page by a read that is not replayed, so its replay stays pending
+  // Fill one spilled register page by a read that is not sent again, so its record holds the page
   task automatic fill_without_replay(int key);
     int fills_before;
     fills_before = l1.fills_of_key.exists(key) ? l1.fills_of_key[key] : 0;
@@ -2512,12 +2512,13 @@ module dsa_top_tb;
     int          headers;
     int          warp;
     int          vpage;
+    int          next_page;
     int          credited_before;
     int          fills_before;
     bit          respilled;
     bit          first_waiting;
 
-    // Every page but two of partition 3 filled and left with replay pending
+    // Partition 3 full, its pages handed out lowest first after the reset
     l1.data_depth     = 4 * (LINK_BEATS + 1);
     l1.request_depth  = 2;
     l1.drain_interval = 1;
@@ -2525,26 +2526,12 @@ module dsa_top_tb;
     core_reset(16);
     wait_core_ready();
     fill_partition(3, 2);
-    write_full_register(3, 2, 0);
-    wait_quiet();
-    for (int page = 0; page < 30; page++) begin
-      key = spilled_register_page(3);
-      for (int wait_count = 0; wait_count < 3000 && key < 0; wait_count++) begin
-        wait_cycles(1);
-        key = spilled_register_page(3);
-      end
-      if (key < 0) begin
-        fail($sformatf("cycle %0d: no spilled page of quadrant 3 after %0d fills", cycle, page));
-        return;
-      end
-      fill_without_replay(key);
-    end
-    wait_quiet();
+    settle_results();
 
     // First spill of the victim, then its release and a new write
     l1.drain_interval = 100;
     headers = l1.spill_headers;
-    write_full_register(3, 3, 0);
+    write_full_register(3, 2, 0);
     next_spill_header(headers, 4000, victim);
     if (victim < 0) begin
       fail("respill after release: a new page spilled nothing");
@@ -2556,11 +2543,22 @@ module dsa_top_tb;
     fills_before    = l1.fills_of_key.exists(victim) ? l1.fills_of_key[victim] : 0;
     while (l1.in_message)
       wait_cycles(1);
-    release_vpages(3, warp, 16'(1 << vpage));
+
+    // Victims are proposed round-robin, so the page after the victim's is the
+    // next one proposed. Its owner is released with the victim, and the
+    // victim's new write takes that page as the only free one.
+    next_page = (warp * 16 + vpage + 1) % PAGES_PER_PART;
+    if (next_page / 16 == warp) begin
+      release_vpages(3, warp, 16'(1 << vpage) | 16'(1 << (next_page % 16)));
+    end else begin
+      release_vpages(3, warp, 16'(1 << vpage));
+      release_vpages(3, next_page / 16, 16'(1 << (next_page % 16)));
+    end
     while (release_queue[3].size() > 0 || release_waiting[3])
       wait_cycles(1);
     headers = l1.spill_headers;
     write_full_register(3, warp, vpage * 8 + 1);
+    write_full_register(3, 3, 0);
 
     // New pages until the victim spills again
     respilled     = 0;
