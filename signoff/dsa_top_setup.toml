@@ -168,14 +168,17 @@ names  = ["axi_wdata[6]", "axi_wdata[7]", "axi_wdata[9]", "axi_wdata[10]", "axi_
 reason = "no writable field of any control register lies in these data bits, so their data and the strobes of bytes 2 and 3 select nothing"
 
 # ----------------------------------------------------------------------------
-# Runs beyond the design's twelve: victim refusals, dropped result halves and
-# load/store allocations in an over-subscribed pool
+# Runs beyond the design's twelve: victim refusals, dropped result halves,
+# load/store allocations in an over-subscribed pool and refused reads sent
+# late or held back
 # ----------------------------------------------------------------------------
 
 [[extra_bench]]
 top      = "dsa_top_tb"
 files    = ["model/dsa_top_model.sv", "tb/top/dsa_top_tb_pkg.sv", "tb/top/dsa_top_tb_l1.sv", "tb/top/dsa_top_tb.sv"]
-plusargs = ["+test=victims", "+test=dropped_halves", "+test=ls_starve", "+test=ls_stream", "+test=slow_read", "+test=ls_owed", "+test=ls_owed_sweep"]
+plusargs = ["+test=victims", "+test=dropped_halves", "+test=ls_starve", "+test=ls_stream", "+test=slow_read", "+test=ls_owed", "+test=ls_owed_sweep",
+            "+test=replay_other +seed=1", "+test=replay_other +seed=2", "+test=ls_replay_other",
+            "+test=held_reads +seed=1", "+test=held_reads +seed=2", "+test=held_reads +seed=3"]
 
 # ----------------------------------------------------------------------------
 # Coverage exclusions of the top bench

@@ -3632,6 +3632,485 @@ module dsa_top_tb;
     check_counters();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Recorded reads with other reads of their page
+  // --------------------------------------------------------------------------
+
+  // From L1's last fill beat of a page to the CMD_FILLED or translation update
+  // that makes it resident, the block writes at most the 16 beats of the page,
+  // one memory request at a time and each within 2 cycles and 16 cycles of bank
+  // wait (288), possibly behind the 16 reads of a spill copy (288 more). The
+  // command then waits for the partition's command slot and the crossing, well
+  // under 100 cycles. The 676 cycles are rounded up.
+  localparam int FILL_SETTLE_CYCLES = 1000;
+
+  // Far longer than a fill, so the recorded read's second send is checked
+  localparam int OTHER_INTERVAL     = 15000;
+  localparam int OTHER_EPISODES     = 3;
+  localparam int OTHER_SENDS        = 7;
+
+  localparam int LS_OTHER_INTERVAL  = 75000;
+  localparam int LS_OTHER_EPISODES  = 2;
+  localparam int LS_OTHER_SENDS     = 3;
+
+  // A few reads may be queued ahead, so a response comes long before this
+  localparam int ANSWER_WAIT_CYCLES = 2000;
+
+  int recorded_misses;
+  int other_answer_longest;
+
+  // One operand read, its status and acceptance edge once it is answered
+  task automatic read_once(int quadrant, int warp, int register_index,
+                           output bit ok, output int accept_edge);
+    int start;
+    int tag;
+    bit responded;
+    start = cycle;
+    read_register(quadrant, warp, register_index, MODE_ANY);
+    do begin
+      wait_cycles(1);
+      #0;
+      tag       = int'(q_opd_tag[quadrant]);
+      responded = q_opd_valid[quadrant] === 1'b1
+                  && read_slots[quadrant][tag].item.warp == warp
+                  && read_slots[quadrant][tag].item.register_index == register_index;
+    end while (!responded && cycle - start < ANSWER_WAIT_CYCLES);
+    ok          = responded && q_opd_status[quadrant] === STATUS_OK;
+    accept_edge = responded ? read_slots[quadrant][tag].accept_cycle : -1;
+    if (!responded)
+      fail($sformatf("cycle %0d: quadrant %0d read of warp %0d r%0d not answered within %0d cycles",
+                     cycle, quadrant, warp, register_index, ANSWER_WAIT_CYCLES));
+  endtask
+
+  // One load/store read, its status and acceptance edge once it is answered
+  task automatic ls_read_once(int vpage, int beat, output bit ok, output int accept_edge);
+    int start;
+    int tag;
+    bit responded;
+    start = cycle;
+    ls_access(0, vpage, beat, 16'h0, '0, MODE_ANY);
+    do begin
+      wait_cycles(1);
+      #0;
+      tag       = int'(ls_rsp_tag);
+      responded = ls_rsp_valid === 1'b1 && !ls_slots[tag].item.write
+                  && ls_slots[tag].item.vpage == vpage && ls_slots[tag].item.beat == beat;
+    end while (!responded && cycle - start < ANSWER_WAIT_CYCLES);
+    ok          = responded && ls_rsp_status === STATUS_OK;
+    accept_edge = responded ? ls_slots[tag].accept_cycle : -1;
+    if (!responded)
+      fail($sformatf("cycle %0d: load/store read of vpage %0d beat %0d not answered within %0d cycles",
+                     cycle, vpage, beat, ANSWER_WAIT_CYCLES));
+  endtask
+
+  // Row of a register page, or beat of a threadgroup page when quadrant is -1
+  task automatic page_read_once(int quadrant, int warp, int vpage, int index,
+                                output bit ok, output int accept_edge);
+    if (quadrant < 0)
+      ls_read_once(vpage, index, ok, accept_edge);
+    else
+      read_once(quadrant, warp, vpage * 8 + index, ok, accept_edge);
+  endtask
+
+  function automatic string page_read_name(int quadrant, int vpage, int index);
+    if (quadrant < 0)
+      return $sformatf("beat %0d", index);
+    return $sformatf("r%0d", vpage * 8 + index);
+  endfunction
+
+  // Sent again one cycle after each RETRY, -1 when the limit runs out first
+  task automatic page_read_until_ok(int quadrant, int warp, int vpage, int index, int limit,
+                                    output int ok_edge);
+    int start;
+    int accept_edge;
+    bit ok;
+    start   = cycle;
+    ok      = 0;
+    ok_edge = -1;
+    while (!ok && cycle - start <= limit) begin
+      page_read_once(quadrant, warp, vpage, index, ok, accept_edge);
+      if (accept_edge < 0)
+        return;
+    end
+    if (ok)
+      ok_edge = accept_edge;
+  endtask
+
+  // The recorded read is sent again an interval after each RETRY, and right
+  // after each RETRY another read of its page is sent until it is answered OK
+  task automatic recorded_episode(string test, int quadrant, int warp, int vpage, logic [15:0] key,
+                                  int interval, int sends_allowed, inout bit kept);
+    int    count;
+    int    index;
+    int    other;
+    int    start;
+    int    sends;
+    int    retries;
+    int    accept_edge;
+    int    refused_at;
+    int    fill_end;
+    int    fill_gap;
+    int    other_ok;
+    bit    ok;
+    string what;
+    count    = quadrant < 0 ? 16 : 8;
+    index    = random_below(count);
+    what     = page_read_name(quadrant, vpage, index);
+    start    = cycle;
+    fill_gap = -1;
+    sends    = 0;
+    retries  = 0;
+    ok       = 0;
+    while (!ok && sends < sends_allowed) begin
+      page_read_once(quadrant, warp, vpage, index, ok, accept_edge);
+      if (accept_edge < 0) begin
+        kept = 0;
+        return;
+      end
+      sends++;
+      fill_end = l1.fill_end_cycle.exists(int'(key)) ? l1.fill_end_cycle[int'(key)] : -1;
+      fill_gap = fill_end > start ? accept_edge - fill_end : -1;
+      if (ok)
+        break;
+
+      // Bound
+      retries++;
+      if (fill_gap >= FILL_SETTLE_CYCLES) begin
+        recorded_misses++;
+        if (kept)
+          fail($sformatf("cycle %0d: %s page %h %s answered RETRY at send %0d, accepted %0d cycles after L1's last fill beat of the page, bound %0d",
+                         cycle, test, key, what, sends, fill_gap, FILL_SETTLE_CYCLES));
+        kept = 0;
+      end
+
+      // Another read of the page
+      refused_at = cycle;
+      other      = (index + 1 + random_below(count - 1)) % count;
+      page_read_until_ok(quadrant, warp, vpage, other, interval, other_ok);
+      if (other_ok < 0) begin
+        fail($sformatf("cycle %0d: %s page %h %s still answered RETRY %0d cycles after the recorded read's refusal",
+                       cycle, test, key, page_read_name(quadrant, vpage, other), interval));
+        kept = 0;
+        return;
+      end
+      fill_end = l1.fill_end_cycle.exists(int'(key)) ? l1.fill_end_cycle[int'(key)] : -1;
+      if (fill_end > start && other_ok - fill_end > other_answer_longest)
+        other_answer_longest = other_ok - fill_end;
+      while (cycle < refused_at + interval)
+        wait_cycles(1);
+    end
+    $display("%s: page %h %s %s at send %0d, %0d cycles after the page was spilled, %0d RETRY, last fill beat %0d cycles before the last send",
+             test, key, what, ok ? "answered OK" : "still answered RETRY", sends, cycle - start, retries, fill_gap);
+    if (!ok && kept) begin
+      fail($sformatf("cycle %0d: %s page %h %s answered RETRY at each of %0d sends", cycle, test, key, what, sends));
+      kept = 0;
+    end
+  endtask
+
+  task automatic reset_for_replay();
+    l1.data_depth     = 66;
+    l1.request_depth  = 4;
+    l1.drain_interval = 1;
+    l1.serve_delay    = 35;
+    @(negedge clk);
+    while (!aclk_edge)
+      @(negedge clk);
+    fork
+      core_reset(16);
+      axi_reset(8);
+    join
+    wait_core_ready();
+  endtask
+
+  // Warp slot 6 page resident, then the crowd of warp slots 0 to 4 and the episodes
+  task automatic replay_other_phase(int quadrant, int vpage, inout bit kept);
+    logic [15:0] key;
+    int          start;
+    key = register_page_key(quadrant, 6, vpage);
+    for (int row = 0; row < 8; row++)
+      write_full_register(quadrant, 6, vpage * 8 + row);
+    settle_results();
+    starve_traffic = 1;
+    fork
+      crowd_quadrant(quadrant);
+      vary_fill_delay();
+      begin
+        for (int episode = 0; episode < OTHER_EPISODES && kept; episode++) begin
+          start = cycle;
+          while (!l1.spilled_now.exists(int'(key)) && cycle - start < SLOW_SPILL_CYCLES)
+            wait_cycles(1);
+          if (!l1.spilled_now.exists(int'(key))) begin
+            fail($sformatf("cycle %0d: page %h was not spilled within %0d cycles", cycle, key, SLOW_SPILL_CYCLES));
+            kept = 0;
+          end else
+            recorded_episode("replay_other", quadrant, 6, vpage, key, OTHER_INTERVAL, OTHER_SENDS, kept);
+        end
+        starve_traffic = 0;
+      end
+    join
+    wait_quiet(60000);
+  endtask
+
+  task automatic test_replay_other();
+    int quadrants [2];
+    int vpages [2];
+    int mapped;
+    bit kept;
+
+    // Pages 1 and 4 on quadrants 1 and 3, swapped on even seeds
+    reset_for_replay();
+    quadrants            = '{1, 3};
+    vpages               = seed % 2 ? '{1, 4} : '{4, 1};
+    starve_reads         = FAST_READS + 2;
+    recorded_misses      = 0;
+    other_answer_longest = 0;
+    kept                 = 1;
+    $display("replay_other: a recorded read is answered OK at its first send that follows L1's last fill beat of its page by %0d cycles or more, sends %0d cycles apart",
+             FILL_SETTLE_CYCLES, OTHER_INTERVAL);
+    for (int phase = 0; phase < 2 && kept; phase++)
+      replay_other_phase(quadrants[phase], vpages[phase], kept);
+    $display("replay_other: %0d RETRY past the bound, other reads answered OK at most %0d cycles after the last fill beat, %0d spills, %0d fill requests, %0d reads, %0d read retries",
+             recorded_misses, other_answer_longest, l1.spill_messages, l1.fill_requests, reads_accepted, read_retries);
+    if (!kept) begin
+      $display("replay_other: end checks not run");
+      return;
+    end
+
+    // Data, counters and pages
+    read_back_all();
+    check_counters();
+    foreach (quadrants[index]) begin
+      mapped = 0;
+      foreach (model.vpage_mapped[page_key])
+        if (model.vpage_mapped[page_key] && page_key / 512 == quadrants[index])
+          mapped++;
+      if (mapped <= 32)
+        fail($sformatf("quadrant %0d mapped only %0d register pages, which fit its partition", quadrants[index], mapped));
+      release_vpages(quadrants[index], 4, 16'hFFFF);
+      release_vpages(quadrants[index], 6, 16'hFFFF);
+    end
+    wait_quiet();
+    release_everything();
+    check_counters();
+  endtask
+
+  // Every quadrant crowded, and episodes on threadgroup pages 1, 3, 5 to 23
+  task automatic test_ls_replay_other();
+    int pages [$];
+    int spilled;
+    int vpage;
+    int start;
+    int mapped;
+    bit kept;
+
+    reset_for_replay();
+    for (int index = 0; index < 12; index++)
+      pages.push_back(2 * index + 1);
+    foreach (pages[index])
+      for (int beat = 0; beat < 16; beat++)
+        ls_access(1, pages[index], beat, random_mask(), random_half());
+    wait_ls_done();
+
+    starve_reads         = FAST_READS;
+    recorded_misses      = 0;
+    other_answer_longest = 0;
+    kept                 = 1;
+    $display("ls_replay_other: a recorded load/store read is answered OK at its first send that follows L1's last fill beat of its page by %0d cycles or more, sends %0d cycles apart",
+             FILL_SETTLE_CYCLES, LS_OTHER_INTERVAL);
+    starve_traffic = 1;
+    fork
+      crowd_quadrant(0);
+      crowd_quadrant(1);
+      crowd_quadrant(2);
+      crowd_quadrant(3);
+      vary_fill_delay();
+      begin
+        for (int episode = 0; episode < LS_OTHER_EPISODES && kept; episode++) begin
+          start   = cycle;
+          spilled = -1;
+          while (spilled < 0 && cycle - start < SLOW_SPILL_CYCLES) begin
+            wait_cycles(1);
+            foreach (pages[index])
+              if (l1.spilled_now.exists(int'(tg_key(pages[index]))) && spilled < 0)
+                spilled = index;
+          end
+          if (spilled < 0) begin
+            fail($sformatf("cycle %0d: no threadgroup page spilled within %0d cycles", cycle, SLOW_SPILL_CYCLES));
+            kept = 0;
+          end else begin
+            vpage = pages[spilled];
+            pages.delete(spilled);
+            recorded_episode("ls_replay_other", -1, 0, vpage, tg_key(vpage), LS_OTHER_INTERVAL, LS_OTHER_SENDS, kept);
+          end
+        end
+        starve_traffic = 0;
+      end
+    join
+    $display("ls_replay_other: %0d RETRY past the bound, other reads answered OK at most %0d cycles after the last fill beat, %0d spills, %0d fill requests, %0d reads, %0d read retries, %0d load/store retries",
+             recorded_misses, other_answer_longest, l1.spill_messages, l1.fill_requests, reads_accepted, read_retries,
+             ls_retries_total);
+    if (!kept) begin
+      $display("ls_replay_other: end checks not run");
+      return;
+    end
+
+    // Data, counters and pages
+    wait_quiet(60000);
+    read_back_all();
+    check_counters();
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      mapped = 0;
+      foreach (model.vpage_mapped[page_key])
+        if (model.vpage_mapped[page_key] && page_key / 512 == quadrant)
+          mapped++;
+      if (mapped <= 32)
+        fail($sformatf("quadrant %0d mapped only %0d register pages, which fit its partition", quadrant, mapped));
+      release_vpages(quadrant, 4, 16'hFFFF);
+    end
+    wait_quiet();
+    release_everything();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Refused reads held back while one read is sent again
+  // --------------------------------------------------------------------------
+
+  localparam int HELD_WARPS         = 12;
+  localparam int HELD_VPAGES        = 6;
+
+  // Fills started by reads are one at a time in a partition. Each proposes up
+  // to 12 recorded pages that are refused, about 12 cycles each (144), copies
+  // the victim's 16 beats at most 18 cycles apart (288), and its fill request
+  // then waits up to 60 cycles at L1 before 32 fill beats and 16 beat writes
+  // (288). The spill beats leave meanwhile. The 812 cycles and the commands
+  // between the steps are rounded up.
+  localparam int HELD_FILL_CYCLES   = 900;
+
+  // Two rounds, each found in up to two passes over the 192 map entries
+  localparam int HELD_SEARCH_CYCLES = 2 * 2 * 192;
+
+  // Sent again two cycles after each RETRY until it is answered OK or the bound runs out
+  task automatic read_every_two_cycles(int quadrant, int warp, int register_index, int bound,
+                                       output bit ok, output int first_edge, output int sends);
+    int start;
+    int accept_edge;
+    start      = cycle;
+    first_edge = -1;
+    sends      = 0;
+    ok         = 0;
+    while (!ok && cycle - start <= bound) begin
+      read_once(quadrant, warp, register_index, ok, accept_edge);
+      if (accept_edge < 0)
+        return;
+      if (first_edge < 0)
+        first_edge = accept_edge;
+      sends++;
+      if (!ok)
+        wait_cycles(1);
+    end
+  endtask
+
+  task automatic test_held_reads();
+    int          quadrant;
+    int          spilled [$];
+    int          held;
+    int          waiting;
+    int          retries_before;
+    int          start;
+    int          first_edge;
+    int          sends;
+    int          counted;
+    int          bound;
+    bit          own_seen;
+    bit          ok;
+    logic [15:0] key;
+
+    quadrant = 1 + int'((seed - 1) % 3);
+    reset_for_replay();
+
+    // Seventy-two pages against thirty-two
+    for (int warp = 0; warp < HELD_WARPS; warp++)
+      for (int vpage = 0; vpage < HELD_VPAGES; vpage++)
+        write_full_register(quadrant, warp, vpage * 8);
+    settle_results();
+    for (int warp = 0; warp < HELD_WARPS; warp++)
+      for (int vpage = 0; vpage < HELD_VPAGES; vpage++)
+        if (l1.spilled_now.exists(int'(register_page_key(quadrant, warp, vpage))))
+          spilled.push_back(warp * 16 + vpage);
+    $display("held_reads: quadrant %0d, %0d of %0d pages spilled, warp slots %0d to %0d",
+             quadrant, spilled.size(), HELD_WARPS * HELD_VPAGES, spilled.size() > 0 ? spilled[0] / 16 : -1,
+             spilled.size() > 0 ? spilled[$] / 16 : -1);
+    if (spilled.size() != HELD_WARPS * HELD_VPAGES - PAGES_PER_PART) begin
+      fail($sformatf("held_reads: %0d pages spilled, expected %0d", spilled.size(), HELD_WARPS * HELD_VPAGES - PAGES_PER_PART));
+      return;
+    end
+
+    // One read of each spilled page but the highest, each held back after its
+    // RETRY, then the highest page sent again two cycles after each RETRY
+    held           = spilled.size() - 1;
+    waiting        = spilled.size();
+    retries_before = read_retries;
+    key            = register_page_key(quadrant, spilled[held] / 16, spilled[held] % 16);
+
+    // Its fill request is at most the 2N-th at L1 (2N - 2 others of its rounds
+    // and the one outstanding), and the first send after its fill is answered OK
+    bound = 2 * waiting * HELD_FILL_CYCLES + HELD_SEARCH_CYCLES + REPLAY_CYCLES;
+    $display("held_reads: with %0d reads waiting, page %h is filled within %0d fill requests at L1 from its first send and read OK within %0d cycles",
+             waiting, key, 2 * waiting, bound);
+    starve_traffic = 1;
+    fork
+      vary_fill_delay();
+      begin
+        for (int index = 0; index < held; index++)
+          read_register(quadrant, spilled[index] / 16, (spilled[index] % 16) * 8, MODE_ANY);
+        while (reads_in_flight(quadrant) > 0)
+          wait_cycles(1);
+        if (read_retries - retries_before != held)
+          fail($sformatf("held_reads: %0d of %0d reads of spilled pages answered RETRY", read_retries - retries_before, held));
+        read_every_two_cycles(quadrant, spilled[held] / 16, (spilled[held] % 16) * 8, bound, ok, first_edge, sends);
+        starve_traffic = 0;
+      end
+    join
+
+    // Fill requests at L1 from the first send up to the page's own
+    counted  = 0;
+    own_seen = 0;
+    foreach (l1.request_cycle[index])
+      if (l1.request_cycle[index] >= first_edge && !own_seen) begin
+        counted++;
+        own_seen = l1.request_key[index] == key;
+      end
+    $display("held_reads: page %h %s after %0d cycles and %0d sends, %0d fill requests at L1 from its first send%s",
+             key, ok ? "answered OK" : "still answered RETRY", cycle - first_edge, sends, counted,
+             own_seen ? ", its own the last of them" : ", none of them its own");
+    if (!ok) begin
+      fail($sformatf("cycle %0d: read of page %h answered RETRY for %0d cycles, %0d sends, %0d fill requests at L1, bound %0d cycles",
+                     cycle, key, cycle - first_edge, sends, counted, bound));
+      $display("held_reads: end checks not run");
+      return;
+    end
+    if (!own_seen || counted > 2 * waiting)
+      fail($sformatf("cycle %0d: page %h filled by fill request %0d at L1 from its first send, bound %0d",
+                     cycle, key, counted, 2 * waiting));
+
+    // The held reads, each until it is answered OK
+    start = cycle;
+    for (int index = 0; index < held; index++)
+      read_register(quadrant, spilled[index] / 16, (spilled[index] % 16) * 8);
+    wait_quiet(100000);
+    $display("held_reads: the %0d held reads answered OK within %0d cycles", held, cycle - start);
+    read_back_all();
+    check_counters();
+    for (int warp = 0; warp < HELD_WARPS; warp++)
+      release_vpages(quadrant, warp, 16'hFFFF);
+    wait_quiet();
+    release_everything();
+    check_counters();
+    $display("held_reads: %0d spills, %0d fill requests, %0d reads, %0d read retries",
+             l1.spill_messages, l1.fill_requests, reads_accepted, read_retries);
+  endtask
+
   // ==========================================================================
   // Run control
   // ==========================================================================
@@ -3691,7 +4170,13 @@ module dsa_top_tb;
     seed_random(seed);
     random_inputs = 1;
 
-    watchdog_cycles = 150000;
+    // The recorded-read runs wait 15,000 or 75,000 cycles between sends
+    case (test_name)
+      "replay_other":    watchdog_cycles = 400000;
+      "ls_replay_other": watchdog_cycles = 300000;
+      "held_reads":      watchdog_cycles = 300000;
+      default:           watchdog_cycles = 150000;
+    endcase
     fork
       begin
         wait_cycles(watchdog_cycles);
@@ -3703,24 +4188,27 @@ module dsa_top_tb;
 
     power_on_reset();
     case (test_name)
-      "workload":       test_workload();
-      "exact_load":     test_exact_load();
-      "random":         test_random();
-      "reset_core":     test_reset_core();
-      "reset_axi":      test_reset_axi();
-      "reset_min":      test_reset_min();
-      "reset_cross":    test_reset_cross();
-      "counters":       test_counters();
-      "pool":           test_pool();
-      "fills":          test_fills();
-      "victims":        test_victims();
-      "dropped_halves": test_dropped_halves();
-      "ls_starve":      test_ls_starve();
-      "ls_stream":      test_ls_stream();
-      "slow_read":      test_slow_read();
-      "ls_owed":        test_ls_owed();
-      "ls_owed_sweep":  test_ls_owed_sweep();
-      default:          fail($sformatf("unknown test %s", test_name));
+      "workload":        test_workload();
+      "exact_load":      test_exact_load();
+      "random":          test_random();
+      "reset_core":      test_reset_core();
+      "reset_axi":       test_reset_axi();
+      "reset_min":       test_reset_min();
+      "reset_cross":     test_reset_cross();
+      "counters":        test_counters();
+      "pool":            test_pool();
+      "fills":           test_fills();
+      "victims":         test_victims();
+      "dropped_halves":  test_dropped_halves();
+      "ls_starve":       test_ls_starve();
+      "ls_stream":       test_ls_stream();
+      "slow_read":       test_slow_read();
+      "ls_owed":         test_ls_owed();
+      "ls_owed_sweep":   test_ls_owed_sweep();
+      "replay_other":    test_replay_other();
+      "ls_replay_other": test_ls_replay_other();
+      "held_reads":      test_held_reads();
+      default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("test %s seed %0d ran %0d cycles", test_name, seed, cycle);

@@ -95,6 +95,9 @@ module dsa_top_tb_l1
   bit             seen_type[2];
   bit             spilled_now[int];
   int             fills_of_key[int];
+  int             fill_end_cycle[int];
+  int             request_cycle[$];
+  logic [15:0]    request_key[$];
   bit             request_beside_blocked_spill;
 
   // LS writes still waiting for their response, for the threadgroup spill check
@@ -295,6 +298,8 @@ module dsa_top_tb_l1
             fills_of_key[int'(spill_data[15:0])] = 0;
           fills_of_key[int'(spill_data[15:0])]++;
           request_queue.push_back(spill_data[15:0]);
+          request_cycle.push_back(cycle);
+          request_key.push_back(spill_data[15:0]);
           fill_requests++;
           model.fill_seen();
         end
@@ -390,6 +395,7 @@ module dsa_top_tb_l1
         if (serve_beat == LINK_BEATS) begin
           serving = 0;
           fill_pages_sent++;
+          fill_end_cycle[int'(serve_key)] = cycle + 1;
         end
       end
     end
