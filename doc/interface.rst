@@ -621,7 +621,9 @@ of another register while all 12 are in use drops the record refused
 longest ago. A record ends when a read of its register is answered OK, and
 records of the pages that the pending release names end while the release
 is pending. Let R be the edge that accepts a read. Its record, or the end
-of its record, takes effect at edge R+3.
+of its record, takes effect at edge R+3. A refused read makes no record
+when the pending release names its page in the cycle that ends at R+2 or
+in the one that ends at R+3.
 
 CMD_SPILL is refused while a record names the entry, so an entry made
 RESIDENT for a recorded read stays RESIDENT until that read has been sent
@@ -732,7 +734,8 @@ The crossbar records each access answered RETRY with its virtual page, beat
 and operation. It holds 8 records, kept and replaced in the order of their
 latest refusal as in a partition. A record ends when an access with the
 same three fields is sent to its partition or answered OK at once, and
-while a TG_RELEASE of its page is pending. A page with a record is refused as a victim, so a page made
+while a TG_RELEASE of its page is pending. An access refused while such a
+release is pending, or in the cycle before one, makes no record. A page with a record is refused as a victim, so a page made
 RESIDENT for a recorded access stays RESIDENT until that access has been
 sent again, whatever other accesses to the page do. An access refused while
 its page is SPILLING makes the page owed a fill when it turns SPILLED. A

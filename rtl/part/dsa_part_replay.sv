@@ -33,20 +33,30 @@ module dsa_part_replay
   logic [6:0]       register [RECORDS];
 
   // Outcome register
+  // A refusal of a page that the pending release names makes no record, in
+  // the cycle of the refusal or in the next one, when it reaches the slots.
+  logic       read_named;
+  logic       seen_named;
+  logic       seen_kept;
   logic       seen_refused;
   logic       seen_answered;
   logic [4:0] seen_warp;
   logic [6:0] seen_reg;
+
+  assign read_named = release_valid && (read_warp == release_warp) && release_pages[read_reg[6:3]];
+  assign seen_named = release_valid && (seen_warp == release_warp) && release_pages[seen_reg[6:3]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seen_refused  <= 1'b0;
       seen_answered <= 1'b0;
     end else begin
-      seen_refused  <= refused;
+      seen_refused  <= refused && !read_named;
       seen_answered <= answered;
     end
   end
+
+  assign seen_kept = seen_refused && !seen_named;
 
   always_ff @(posedge clk) begin
     seen_warp <= read_warp;
@@ -73,8 +83,8 @@ module dsa_part_replay
   logic refused_now;
   logic refused_seen;
 
-  assign refused_now  = refused && ({read_warp, read_reg[6:3]} == check_key);
-  assign refused_seen = seen_refused && ({seen_warp, seen_reg[6:3]} == check_key);
+  assign refused_now  = refused && !read_named && ({read_warp, read_reg[6:3]} == check_key);
+  assign refused_seen = seen_kept && ({seen_warp, seen_reg[6:3]} == check_key);
   assign check_owed   = check_hit || refused_seen || refused_now;
 
   // Insertion point
@@ -106,7 +116,7 @@ module dsa_part_replay
   always_comb begin
     shift[0] = 1'b0;
     for (int i = 1; i < RECORDS; i++) begin
-      shift[i] = seen_refused && ((stop >> i) != '0);
+      shift[i] = seen_kept && ((stop >> i) != '0);
     end
   end
 
@@ -117,7 +127,7 @@ module dsa_part_replay
         valid[i] <= 1'b0;
       end
     end else begin
-      valid[0] <= seen_refused || live[0];
+      valid[0] <= seen_kept || live[0];
       for (int i = 1; i < RECORDS; i++) begin
         valid[i] <= shift[i] ? live[i-1] : live[i];
       end
@@ -125,7 +135,7 @@ module dsa_part_replay
   end
 
   always_ff @(posedge clk) begin
-    if (seen_refused) begin
+    if (seen_kept) begin
       warp[0]     <= seen_warp;
       register[0] <= seen_reg;
     end

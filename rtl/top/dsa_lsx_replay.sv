@@ -33,6 +33,11 @@ module dsa_lsx_replay #(
   logic       op    [RECORDS];
 
   // Outcome register
+  // A refusal of the page that the pending release names makes no record, in
+  // the cycle of the refusal or in the next one, when it reaches the slots.
+  logic       access_named;
+  logic       seen_named;
+  logic       seen_kept;
   logic       seen_refused;
   logic       seen_answered;
   logic [5:0] seen_vpage;
@@ -44,10 +49,14 @@ module dsa_lsx_replay #(
       seen_refused  <= 1'b0;
       seen_answered <= 1'b0;
     end else begin
-      seen_refused  <= refused;
+      seen_refused  <= refused && !access_named;
       seen_answered <= answered;
     end
   end
+
+  assign access_named = release_valid && (access_vpage == release_vpage);
+  assign seen_named   = release_valid && (seen_vpage == release_vpage);
+  assign seen_kept    = seen_refused && !seen_named;
 
   always_ff @(posedge clk) begin
     seen_vpage <= access_vpage;
@@ -73,7 +82,13 @@ module dsa_lsx_replay #(
   end
 
   assign victim_hit = victim_match != '0;
-  assign commit_hit = commit_match != '0;
+  // Refusals still on their way to the records count for the spill's end
+  logic refused_now;
+  logic refused_seen;
+
+  assign refused_now  = refused && !access_named && (access_vpage == commit_vpage);
+  assign refused_seen = seen_kept && (seen_vpage == commit_vpage);
+  assign commit_hit   = (commit_match != '0) || refused_seen || refused_now;
 
   // Insertion point
   // A refusal takes the record's own slot, else the first free one, else the
@@ -104,7 +119,7 @@ module dsa_lsx_replay #(
   always_comb begin
     shift[0] = 1'b0;
     for (int i = 1; i < RECORDS; i++) begin
-      shift[i] = seen_refused && ((stop >> i) != '0);
+      shift[i] = seen_kept && ((stop >> i) != '0);
     end
   end
 
@@ -115,7 +130,7 @@ module dsa_lsx_replay #(
         valid[i] <= 1'b0;
       end
     end else begin
-      valid[0] <= seen_refused || live[0];
+      valid[0] <= seen_kept || live[0];
       for (int i = 1; i < RECORDS; i++) begin
         valid[i] <= shift[i] ? live[i-1] : live[i];
       end
@@ -123,7 +138,7 @@ module dsa_lsx_replay #(
   end
 
   always_ff @(posedge clk) begin
-    if (seen_refused) begin
+    if (seen_kept) begin
       vpage[0] <= seen_vpage;
       beat[0]  <= seen_beat;
       op[0]    <= seen_op;
