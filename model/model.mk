@@ -26,7 +26,7 @@ $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 # limits and reports no error. A killed or truncated run counts as an overrun.
 $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%
 	rm -f $@
-	( ulimit -v $(MODEL_MEMORY) && timeout $(MODEL_SECONDS) ./$< ) > $@.run 2>&1 || \
+	( ulimit -v $(MODEL_MEMORY) && timeout $(MODEL_SECONDS) $(abspath $<) ) > $@.run 2>&1 || \
 	  { grep -v "states explored" $@.run | tail -n 40; echo "model $*: failed or overran (see $@.run)"; exit 1; }
 	grep -q "No error found" $@.run || { echo "model $*: no clean result (see $@.run)"; exit 1; }
 	grep -A2 "State Space Explored" $@.run | tail -n 1
