@@ -3,8 +3,9 @@
 .. Results of the protocol models
 .. ----------------------------------------------------------------------------
 
-The page lifecycle was model-checked with Murphi before its RTL was written.
-Two models are kept in ``model/murphi`` and both are built and run by
+The page lifecycle was model-checked with Murphi before its RTL was written,
+and again when the per-entry replay flag was replaced by records of refused
+reads. Two models are kept in ``model/murphi`` and both are built and run by
 ``make model`` (each checker runs on 4 threads and must finish inside five
 minutes). Each model is sized at the smallest point at which requests meet on
 one page, and the names, states and commands are those of the page control
@@ -13,21 +14,29 @@ port.
 Models and sizes
 ~~~~~~~~~~~~~~~~
 
-The message model (``page_messages.m``) holds one partition map, the
-allocator with its request queue and round-robin victim pointer, the
-spill/fill engine with its staging buffers, and the L1 end of both links. The
-partition and the allocator talk only through the ``pg_`` command and event
-channels, which are in-order queues, and a message that its receiver does not
-expect in its present state stops the check. The quadrant writes results,
-reads operands and releases vpages at any time, except that a warp never
-accesses a vpage named in its own pending release.
+The message model (``page_messages.m``) holds one partition map with its read
+records and owed fills, the allocator with its request queue and round-robin
+victim pointer, the spill/fill engine with its staging buffers, and the L1
+end of both links. The partition and the allocator talk only through the
+``pg_`` command and event channels, which are in-order queues, and a message
+that its receiver does not expect in its present state stops the check. The
+quadrant writes results, reads operands and releases vpages at any time,
+except that a warp never accesses a vpage named in its own pending release.
+A read answered RETRY waits in the quadrant until it is sent again and
+answered OK, or until its vpage is released. The model has three start
+states. In the first, the quadrant sends every waiting read again. In each of
+the other two, the read of one key is sent again, and the quadrant may hold
+back a waiting read of the other key for good (holding), after which it
+neither reads nor releases that key.
 
 The pipeline model (``part_pipeline.m``) steps one partition cycle by cycle.
 It holds the pin registers and ready flops, the map lookup stage for
 requests, results, releases and commands, the result half-buffer, a write
 queue, the bank stage with read priority and the one-cycle ``q_req_ready``
 drop for a waiting write or clear, the in-flight counts, the spill commit and
-the release rule. The top answers faults and fills with a free page and
+the release rule. It also holds the read records and the register for a
+read's outcome, the owed fills, and the RETRY of a read that finds a half of
+its register buffered. The top answers faults and fills with a free page and
 proposes any owned page as a victim at any time, one cycle behind the event
 pins, and frees a page at once on SPILL_ACK or FREE so that a late write is
 seen at the earliest reuse.
@@ -39,6 +48,8 @@ Item                        Message model           Pipeline model
 ==========================  ======================  ======================
 Local pages                 1                       2
 Warps x vpages              1 x 2                   1 x 2
+Registers per vpage         1                       1
+Read records                1                       1
 Staging buffers             2                       none
 Data and request credits    1 and 1                 none
 Fills started by reads      1 outstanding           any
@@ -59,27 +70,49 @@ The message model checks the following:
   spilled,
 * order: a fill request is sent only after every beat of an earlier spill of
   its key, staged or sent, has had its credit returned,
-* progress: from every reachable state a state can be reached in which no
-  result, release, allocation, spill or fill is pending (a Rumur liveness
-  property), together with the checker's deadlock detection.
+* records: an entry that turns resident while its key has a record stays
+  resident until the record ends, so the recorded read is answered OK the
+  next time that it is sent,
+* progress: in the start state without holding, from every reachable state a
+  state can be reached in which no result, release, allocation, spill, fill,
+  owed fill or waiting read is pending (a Rumur liveness property), together
+  with the checker's deadlock detection,
+* progress with holding: from every reachable state a state can be reached
+  in which the read that is sent again has been answered OK.
 
 The pipeline model checks that no write lands in a page after SPILL_ACK or
 FREE was sent for it, that a landing write still belongs to a resident or
 spilling entry that maps the page, that no two vpages map one page, that the
 result port and the release port always drain again, and that no queue or
-count overflows.
+count overflows. For the records it checks that a read of a recorded vpage
+whose entry has turned resident since the refusal finds the entry resident,
+so that it is answered RETRY only for a buffered half of its register. With
+the constant ``CHECK_LATE_REFUSALS`` set, it also checks that a read refused
+while its entry is SPILLING leaves the entry owed a fill when it turns
+SPILLED, and that a release ends the record of every read refused before it
+(Storage Allocator Interface, section Page-control handshakes).
 
 Results
 ~~~~~~~
 
-The runs of ``make model`` on 4 threads gave the following figures.
+The runs gave the following figures. The first two rows are ``make model``
+on 4 threads, and the kept pipeline model fails on its late-refusal check.
+The third is the pipeline model with ``CHECK_LATE_REFUSALS`` set to false,
+built and run from a copy with the same commands and limits.
 
-==================  ============  ============  ==========
-Model               States        Rules fired   Run time
-==================  ============  ============  ==========
-page_messages       364,209       1,386,866     10 s
-part_pipeline       101,272       841,069       20 s
-==================  ============  ============  ==========
+==============  =================  =========  ===========  =========  ========
+Model           Run                States     Rules fired  Run time   Result
+==============  =================  =========  ===========  =========  ========
+page_messages   as kept            3,224,479  15,086,986   42 s       pass
+part_pipeline   as kept            10,482     34,812       below 1 s  fail
+part_pipeline   late refusals off  499,450    4,181,360    68 s       pass
+==============  =================  =========  ===========  =========  ========
+
+A failing run stops at its first error, and with four threads the count at
+which it stops changes from run to run (6,838 to 10,482 states were seen).
+The models of the replay flag had explored 364,209 and 101,272 states. The two
+parts of the late-refusal check are open counterexamples of the record rule
+(below). With that check off, every other property of both models holds.
 
 Decisions made while writing the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -88,9 +121,9 @@ The allocator accepts every event at once and queues faults and fills in
 arrival order, so that a SPILL_ACK or SPILL_REFUSE never waits behind a fault
 that needs the spill. To bound that queue, a partition keeps at most one fill
 started by operand requests outstanding. A read of a spilled entry while that
-fill is outstanding is answered RETRY and leaves the entry spilled, so the
-allocator needs at most two queue slots per partition (one for the result
-port and one for reads) and one for the load/store crossbar.
+fill is outstanding is answered RETRY and leaves the entry owed a fill, so
+the allocator needs at most two queue slots per partition (one for the
+result port and one for reads) and one for the load/store crossbar.
 
 A victim proposal names the page, and the partition refuses it when the entry
 no longer maps that page. This covers a FREE that crosses a SPILL on the
@@ -109,6 +142,61 @@ write queue. Without this stall the model overflowed a two-entry write queue
 when reads held the banks and a spill flushed the half-buffer. The in-flight
 count of an entry must count the buffered half, queued writes and a read in
 the bank stage. It reached 4 in the model, so a three-bit counter is enough.
+
+A record names a register, and a spill of the entry is refused while any of
+its registers is recorded. Both models give each vpage one register, so the
+two keys of the message model meet on its one page and the two vpages of the
+pipeline model meet in the records. One record is enough to reach the drop
+of the oldest record, which a refusal of the second key causes.
+
+The record count was chosen against the page count. While the quadrant holds
+reads back and sends one, that read holds the latest record and names an
+entry without a page, so the records of the held-back reads hold at most one
+page fewer than there are records. One record therefore still leaves a
+victim for that read's fill among one page, as the partition's 12 records
+leave victims among its 32 pages. A copy with two records failed the
+progress property with holding after 2,425,167 states. The held-back key's
+record kept the only page, and the fill of the read that was sent again
+proposed it for ever. At one page no record count leaves a victim for
+results, faults and releases while a held-back record holds that page, so
+those are checked only in the start state without holding. A copy that
+checks them with holding as well failed after 3,224,479 states. A held-back
+read of one key kept the only page, and a release of the other key waited
+for ever for a fill of its vpage. The partition's 32 pages leave victims
+beside its 12 records and the crossbar's 8, so this case belongs to the
+model's size. The read that is sent again is fixed in the start state,
+because a quadrant free to hold back every waiting read satisfied the
+property with two records by holding back the read that it was meant to
+follow.
+
+The message model starts owed fills in any order, which includes the order of
+the rounds, and a read starts its own fill at once only while no entry is
+owed. A pending release ends the records of the vpages it names, and a named
+vpage is not refused for its records or for a held result.
+
+In the pipeline model a read's outcome enters an outcome register, and its
+record changes one cycle later, two cycles after the lookup. A map change of
+the model is seen one cycle after its decision, so the record lags the map
+as in the RTL, where a read accepted at edge R takes effect at R+3 against a
+spill decided at C+3. The promise of a record ends when the record is dropped,
+even while a new refusal of the same register is on its way, and when the
+release handles the vpage. A read that finds a half of its register in the
+half-buffer or the result pin register is answered RETRY, and that half is
+marked to be written alone, as in the RTL. The check of the record
+guarantee allows this RETRY.
+
+The top of the pipeline model sends no command while a GRANT still clears its
+page, as the partition holds that command until the clear ends. A copy
+without this passed as well. A spill proposed in the cycle after the clear
+can come before the record of a read refused during the clear, but the
+result half that faulted the page still waits in its pin register and
+refuses that spill.
+
+With the GRANT held, neither model needs the refusal of a spill while a
+result half waits to be looked up, and a copy of each without it passed. The
+half then only waits longer when its page is spilled again, and a liveness
+property of Rumur (a good state reachable from every state) cannot see a
+wait that repeats.
 
 Counterexamples and fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -139,38 +227,97 @@ states.
 
 Replay never served after a release (testbench case "release of a freshly
 filled page"). As above, but vpage 1 was filled just before the release and
-still has its replay pending. The quadrant never replays a released vpage, so
+still had its replay pending. The quadrant never replays a released vpage, so
 the replay refusal held for ever. Fix: the replay refusal does not apply to a
 vpage named in a pending release. The liveness property failed after 364,105
-states.
+states. The record rule keeps this fix, because a pending release ends the
+records of the vpages it names.
 
 Each kind of check was also seen to fail on a broken copy of its model, built
 under ``build/model`` and not kept. A spill commit that does not wait for
 in-flight zero let a write land after SPILL_ACK, a half-buffer that is not
 flushed on a spill stopped the result port, a fill request that does not
 wait for spill credits reached L1 before the spill, and a GRANT without the
-clear returned old data to a read.
+clear returned old data to a read. Copies made in the same way for the
+record rule showed that a spill that ignores the records breaks the record
+guarantee, after 267 states in the message model and 1,993 in the pipeline
+model.
+
+Open counterexamples
+~~~~~~~~~~~~~~~~~~~~
+
+Both failures of the pipeline model with ``CHECK_LATE_REFUSALS`` set come
+from the lag of a record. A read accepted at edge R is recorded at R+3
+(Storage Allocator Interface, section Page-control handshakes), while the
+spill commit and the release act on the map as it stands. The cycles below
+are read from the RTL, and the model's traces show the same order of events.
+Neither case has been run on the RTL.
+
+Read refused in the last cycles of a spill. A CMD_SPILL for an entry is
+accepted at edge C, and the entry, resident with no record and no buffered
+half, is marked SPILLING at C+3. A read of a register of that entry accepted
+at C+2 finds it SPILLING and is answered RETRY. With the event register
+free, the commit takes the next cycle and loads EVT_SPILL_ACK at C+4, but it
+looks for a record in that cycle and the read's record takes effect at C+5.
+The entry turns SPILLED with no fill owed, and no EVT_FILL is sent until the
+quadrant sends the read again. The interface states that a read refused
+while its entry is SPILLING makes the entry owed a fill when it turns
+SPILLED. In general, let S be the edge that loads EVT_SPILL_ACK. Reads
+accepted at S-3 and S-2 that find the entry SPILLING leave it unowed. The
+read's fill then waits until the read is sent again, and a quadrant that
+holds the read back leaves the entry spilled. The kept pipeline model fails
+on this check, with the read looked up in the cycle of the commit.
+
+Record that outlives its release. A read of a spilled entry is accepted at
+edge R and answered RETRY. A release naming the entry is accepted at R+1,
+looks it up in the cycle ending at R+2 and, with the event register free,
+handles it at R+3 (EVT_DROP, entry UNMAPPED), so the pending release stops
+naming the entry at R+3. The read's record is written at R+3, after the last
+cycle in which the release could end it, and it stays. When the vpage is
+mapped again by a result's fault, a CMD_SPILL for it is refused until a read
+of that register is answered OK, a later release names the vpage, or
+refusals of 12 other registers drop the record. The interface states that a
+record of a read that is never sent again holds its page only until the
+release names the page. A read accepted at the release's own edge behaves in
+the same way. The records still hold at most 12 pages, so victims remain.
+The pipeline model failed this check after 21,325 states, in a copy without
+the owed-fill check.
+
+The fix is either a statement of both windows in the interface or, in the
+RTL, a spill commit and a release that also count a refusal of the entry
+that is in the request lookup's last stage or in the outcome register.
 
 Limits of the models
 ~~~~~~~~~~~~~~~~~~~~
 
 The message model is cut down to stay within five minutes. It has one local
 page and one warp with two vpages, and it leaves out threadgroup and tile
-pages (load/store crossbar, CMD_CLEAR and EVT_CLEARED, the register reserve),
-which made the state space too large at every size tried. A run with a
-threadgroup page and two local pages was used only to find the first
-counterexample and did not finish, and a run with two warps and one local
-page had passed 15.6 million states without error when it was stopped at
-150 s. A spill message is one beat and a fill
-returns in one beat, the fill link credit is left out because a fill request
-is sent only with a reserved buffer, and the page copy over the memory port
-is one step. Only key 0 counts data versions, and the others write one fixed
-value that still names the writer. The SPILLING window and the page clear
-are single steps here and are covered by the pipeline model.
+pages (load/store crossbar, CMD_CLEAR and EVT_CLEARED, the register reserve,
+the crossbar's records), which made the state space too large at every size
+tried. A run with a threadgroup page and two local pages was used only to
+find the first counterexample and did not finish, and a run with two warps
+and one local page had passed 15.6 million states without error when it was
+stopped at 150 s. A spill message is one beat and a fill returns in one
+beat, the fill link credit is left out because a fill request is sent only
+with a reserved buffer, and the page copy over the memory port is one step.
+Only key 0 counts data versions, and the others write one fixed value that
+still names the writer. The SPILLING window and the page clear are single
+steps here and are covered by the pipeline model, which alone checks a read
+refused during SPILLING. Each vpage is one register, so neither model has
+two registers of one page with one recorded and the other served, nor the
+two reads of one register that share a record, whose second read the
+interface leaves without a bound. With one record, the model checks the
+record guarantee for one waiting register at a time. With holding, only the
+read that is sent again is checked for progress. Owed fills are started in
+any order rather than in rounds, so the round bound of a read's fill is not
+checked.
 
 The pipeline model has no data path and no read-merge-write cycle, its
 ``q_res_ready`` flop admits one result half every two cycles (so it says
-nothing about throughput), and the top is a free environment rather than the
-allocator. Ordering of a read against an older write to the same register is
-not checked, and neither are the operand response latency and the memory
-port.
+nothing about throughput), its half-buffer holds one looked-up half behind
+the pin register where the RTL holds four halves, and the top is a free
+environment rather than the allocator. It has a page for each vpage, so
+records never keep a fill from a victim there, and the held-back reads are
+checked only in the message model. Ordering of a read against an older write
+to the same register is not checked, and neither are the operand response
+latency, the memory port and the 12-record depth.

@@ -16,6 +16,7 @@ const
   DATA_CREDITS : 1;
   REQ_CREDITS  : 1;
   READ_FILLS   : 1;
+  RECORDS      : 1;
   ALLOC_DEPTH  : 4;
   EVT_DEPTH    : 4;
   CMD_DEPTH    : 3;
@@ -45,9 +46,9 @@ type
              end;
 
   Entry    : record
-               state  : State;
-               page   : Page;
-               replay : boolean;
+               state : State;
+               page  : Page;
+               owed  : boolean;
              end;
 
   Request  : record
@@ -81,12 +82,20 @@ var
   result_key     : Key;
   result_waiting : boolean;
   named          : array [Key] of boolean;
+  waiting        : array [Key] of boolean;
+  holding        : boolean;
+  kept           : Key;
+  held           : array [Key] of boolean;
 
   -- partition
   entry          : array [Key] of Entry;
   bank           : array [Page] of Data;
   read_fills     : 0..READ_FILLS;
   read_fill      : array [Key] of boolean;
+
+  -- read records, latest refusal first
+  record_count   : 0..RECORDS;
+  records        : array [0..RECORDS-1] of Key;
 
   -- page control channels
   evt_count      : 0..EVT_DEPTH;
@@ -117,6 +126,9 @@ var
   l1_req         : array [0..REQ_CREDITS-1] of Key;
   l1_store       : array [Key] of Data;
   l1_stored      : array [Key] of boolean;
+
+  -- ghost: recorded key whose entry turned resident after its refusal
+  promised       : array [Key] of boolean;
 
 -- ============================================================================
 -- Helpers
@@ -192,6 +204,67 @@ begin
   return forall v : 0..VPAGES-1 do
            !named[w * VPAGES + v] | !transient(entry[w * VPAGES + v].state)
          end;
+end;
+
+-- ============================================================================
+-- Read records
+-- ============================================================================
+
+function recorded(key : Key) : boolean;
+begin
+  return exists i : 0..RECORDS-1 do i < record_count & records[i] = key end;
+end;
+
+procedure take_out(key : Key);
+var remaining : 0..RECORDS;
+begin
+  remaining := 0;
+  for i : 0..RECORDS-1 do
+    if i < record_count then
+      if records[i] != key then
+        records[remaining] := records[i];
+        remaining := remaining + 1;
+      end;
+    end;
+  end;
+  for i : 0..RECORDS-1 do
+    if i >= remaining then
+      undefine records[i];
+    end;
+  end;
+  record_count := remaining;
+end;
+
+procedure end_record(key : Key);
+begin
+  take_out(key);
+  promised[key] := false;
+end;
+
+-- A refusal moves its record to the front, and a new record with all in use
+-- drops the one refused longest ago.
+procedure add_record(key : Key);
+var j : 0..RECORDS-1;
+begin
+  take_out(key);
+  if record_count = RECORDS then
+    promised[records[RECORDS - 1]] := false;
+    undefine records[RECORDS - 1];
+    record_count := RECORDS - 1;
+  end;
+  for i : 0..RECORDS-1 do
+    j := RECORDS - 1 - i;
+    if j > 0 & j <= record_count then
+      records[j] := records[j - 1];
+    end;
+  end;
+  records[0] := key;
+  record_count := record_count + 1;
+end;
+
+function owed_exists() : boolean;
+begin
+  return exists k : Key do entry[k].state = SPILLED & entry[k].owed end;
 end;
 
 -- ============================================================================
@@ -296,7 +369,7 @@ procedure unmap(key : Key);
 begin
   entry[key].state := UNMAPPED;
   undefine entry[key].page;
-  entry[key].replay := false;
+  entry[key].owed := false;
   expect[key] := 0;
   forget_copy(key);
 end;
@@ -305,17 +378,30 @@ end;
 -- Reset
 -- ============================================================================
 
+-- Mode 0 starts a run without holding, and mode 1 + k a run with holding in
+-- which key k is the one that is sent again.
+
+ruleset mode : 0..KEYS do
 startstate "reset"
 begin
+  holding := mode > 0;
+  if holding then
+    kept := mode - 1;
+  else
+    undefine kept;
+  end;
   undefine result_key;
   result_waiting := false;
   for k : Key do
     named[k] := false;
+    waiting[k] := false;
+    held[k] := false;
     expect[k] := 0;
     entry[k].state := UNMAPPED;
     undefine entry[k].page;
-    entry[k].replay := false;
+    entry[k].owed := false;
     read_fill[k] := false;
+    promised[k] := false;
     l1_stored[k] := false;
     undefine l1_store[k];
   end;
@@ -324,6 +410,8 @@ begin
     undefine owner[p];
   end;
   read_fills := 0;
+  record_count := 0;
+  undefine records;
 
   evt_count := 0;
   undefine evt;
@@ -350,13 +438,18 @@ begin
   l1_req_count := 0;
   undefine l1_req;
 end;
+end;
 
 -- ============================================================================
 -- Quadrant
 -- ============================================================================
 
 -- A warp presents no result or read for a vpage named in its pending release,
--- and names no vpage in a release while a result for it is held.
+-- and names no vpage in a release while a result for it is held. A read
+-- answered RETRY waits until it is sent again and answered OK, or until its
+-- vpage is released. In a run with holding, the quadrant may hold back such
+-- a read of any key but one for good, and it then sends no read of that key
+-- and names it in no release.
 
 ruleset k : Key do
 
@@ -367,31 +460,50 @@ ruleset k : Key do
     if entry[k].state = RESIDENT then
       expect[k] := next_data(k);
       bank[entry[k].page] := expect[k];
-      entry[k].replay := false;
     else
       result_key := k;
       result_waiting := true;
     end;
   end;
 
+  -- A read of a spilled entry starts its fill at once only while no other
+  -- entry is owed one, because owed entries go first.
   rule "operand read"
-    !named[k] &
-    (entry[k].state = RESIDENT | entry[k].state = UNMAPPED |
-     (entry[k].state = SPILLED & read_fills < READ_FILLS & evt_count < EVT_DEPTH))
+    !named[k] & !held[k]
   ==>
   begin
     switch entry[k].state
     case RESIDENT:
       assert bank[entry[k].page] = expect[k] "read returns stale data";
-      entry[k].replay := false;
+      end_record(k);
+      waiting[k] := false;
     case UNMAPPED:
       assert expect[k] = 0 "unmapped read of written data";
+      end_record(k);
+      waiting[k] := false;
     case SPILLED:
-      entry[k].state := FILLING;
-      read_fill[k] := true;
-      read_fills := read_fills + 1;
-      send_evt_key(EVT_FILL, k);
+      add_record(k);
+      waiting[k] := true;
+      if !entry[k].owed & !owed_exists() &
+         read_fills < READ_FILLS & evt_count < EVT_DEPTH then
+        entry[k].state := FILLING;
+        read_fill[k] := true;
+        read_fills := read_fills + 1;
+        send_evt_key(EVT_FILL, k);
+      else
+        entry[k].owed := true;
+      end;
+    else
+      add_record(k);
+      waiting[k] := true;
     end;
+  end;
+
+  rule "hold back"
+    holding & k != kept & waiting[k] & !held[k]
+  ==>
+  begin
+    held[k] := true;
   end;
 
 end;
@@ -407,7 +519,6 @@ begin
   case RESIDENT:
     expect[result_key] := next_data(result_key);
     bank[entry[result_key].page] := expect[result_key];
-    entry[result_key].replay := false;
     undefine result_key;
     result_waiting := false;
   case UNMAPPED:
@@ -415,18 +526,26 @@ begin
     send_evt_key(EVT_FAULT, result_key);
   case SPILLED:
     entry[result_key].state := FILLING;
+    entry[result_key].owed := false;
     send_evt_key(EVT_FILL, result_key);
   end;
 end;
 
+-- A release ends the records of the vpages it names and stands in for their
+-- waiting reads.
 ruleset w : Warp; m : Mask do
   rule "release issue"
     !release_pending(w) &
-    !(result_waiting & warp_of(result_key) = w & mask_bit(m, vpage_of(result_key)))
+    !(result_waiting & warp_of(result_key) = w & mask_bit(m, vpage_of(result_key))) &
+    !(exists v : 0..VPAGES-1 do mask_bit(m, v) & held[w * VPAGES + v] end)
   ==>
   begin
     for v : 0..VPAGES-1 do
       named[w * VPAGES + v] := mask_bit(m, v);
+      if mask_bit(m, v) then
+        end_record(w * VPAGES + v);
+        waiting[w * VPAGES + v] := false;
+      end;
     end;
   end;
 end;
@@ -473,13 +592,14 @@ begin
     bank[m.page] := 0;
     entry[m.key].page := m.page;
     entry[m.key].state := RESIDENT;
+    promised[m.key] := recorded(m.key);
   case CMD_SPILL:
-    -- A pending release refuses the victim only when it can be accepted, and
-    -- it cancels the replay refusal, because a release held by a filling
-    -- vpage waits for this very page and a released vpage is never replayed.
+    -- A pending release refuses the victim only when it can be accepted,
+    -- because a release held by a filling vpage waits for this very page.
+    -- Otherwise a read record or a held result refuses it.
     if entry[m.key].state = RESIDENT & entry[m.key].page = m.page &
-       !(entry[m.key].replay & !named[m.key]) &
-       !(named[m.key] & release_open(warp_of(m.key))) then
+       (named[m.key] ? !release_open(warp_of(m.key))
+                     : !recorded(m.key) & !(result_waiting & result_key = m.key)) then
       entry[m.key].state := SPILLED;
       undefine entry[m.key].page;
       send_evt(EVT_SPILL_ACK, m.key, m.page);
@@ -490,13 +610,29 @@ begin
     assert entry[m.key].state = FILLING "unexpected FILLED";
     entry[m.key].state := RESIDENT;
     entry[m.key].page := m.page;
-    entry[m.key].replay := true;
+    promised[m.key] := recorded(m.key);
     if read_fill[m.key] then
       read_fill[m.key] := false;
       read_fills := read_fills - 1;
     end;
   else
     error "event on the command channel";
+  end;
+end;
+
+-- Owed entries are started in any order, which includes the order of the
+-- rounds. An entry named in the pending release is left to the release.
+ruleset k : Key do
+  rule "owed fill"
+    entry[k].state = SPILLED & entry[k].owed & !named[k] &
+    read_fills < READ_FILLS & evt_count < EVT_DEPTH
+  ==>
+  begin
+    entry[k].state := FILLING;
+    entry[k].owed := false;
+    read_fill[k] := true;
+    read_fills := read_fills + 1;
+    send_evt_key(EVT_FILL, k);
   end;
 end;
 
@@ -774,8 +910,29 @@ end;
 invariant "one buffer kept for spills"
   fill_buffers() < BUFFERS;
 
+-- A recorded read is answered OK the next time it is sent once its entry
+-- has turned resident, so the entry stays resident while the record lasts.
+invariant "recorded entry made resident stays resident"
+  forall k : Key do
+    !promised[k] | (recorded(k) & entry[k].state = RESIDENT)
+  end;
+
+-- Without holding, every read answered RETRY is answered OK in the end.
 liveness "every request completes"
-  !result_waiting & queue_count = 0 &
-  evt_count = 0 & cmd_count = 0 & alloc_state = ALLOC_IDLE &
-  free_buffers() = BUFFERS & l1_data_count = 0 & l1_req_count = 0 &
-  forall k : Key do !named[k] & !transient(entry[k].state) end;
+  holding |
+  (!result_waiting & queue_count = 0 &
+   evt_count = 0 & cmd_count = 0 & alloc_state = ALLOC_IDLE &
+   free_buffers() = BUFFERS & l1_data_count = 0 & l1_req_count = 0 &
+   forall k : Key do
+     !named[k] & !transient(entry[k].state) & !entry[k].owed & !waiting[k]
+   end);
+
+-- With holding, the read that is sent again is answered. It holds the latest
+-- record and names an entry without a page while it waits, so the records of
+-- the held-back reads hold at most RECORDS - 1 pages. One record leaves a
+-- victim among one page as 12 leave victims among a partition's 32, and two
+-- would let a held-back read keep the only page from that read's fill for
+-- ever. Results, faults and releases are left out with holding, because at
+-- one page any held-back record can keep the page from them.
+liveness "read sent again is answered"
+  !holding | !waiting[kept];

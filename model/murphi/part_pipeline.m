@@ -13,6 +13,13 @@ const
   WRITE_DEPTH  : 2;
   EVT_DEPTH    : 4;
   MAX_INFLIGHT : 4;
+  RECORDS      : 1;
+
+  -- A read refused while its entry is spilling owes the entry a fill when it
+  -- turns SPILLED, and a release ends the record of every read refused before
+  -- it. The design misses both for a refusal whose record has not yet taken
+  -- effect, so this check fails, and false leaves it out.
+  CHECK_LATE_REFUSALS : true;
 
 type
   Vpage   : 0..VPAGES-1;
@@ -36,13 +43,21 @@ type
               state    : State;
               page     : Page;
               inflight : Count;
-              replay   : boolean;
+              owed     : boolean;
             end;
 
+  -- flush: a read has hit the half, which is then written alone
   Result  : record
               valid : boolean;
               vpage : Vpage;
               half  : Half;
+              flush : boolean;
+            end;
+
+  Outcome : record
+              valid   : boolean;
+              vpage   : Vpage;
+              refused : boolean;
             end;
 
   Access  : record
@@ -85,6 +100,11 @@ var
   read_stage   : Access;
   write_aged   : boolean;
 
+  -- read records, latest refusal first, and the read outcome register
+  record_count : 0..RECORDS;
+  records      : array [0..RECORDS-1] of Vpage;
+  seen         : Outcome;
+
   -- event queue and pin register
   evt_count    : 0..EVT_DEPTH;
   evt_queue    : array [0..EVT_DEPTH-1] of Message;
@@ -97,6 +117,12 @@ var
 
   -- ghost: page closed by SPILL_ACK or FREE until it is given out again
   closed       : array [Page] of boolean;
+
+  -- ghost: recorded vpage whose entry turned resident after its refusal
+  promised     : array [Vpage] of boolean;
+
+  -- ghost: recorded read refused while its entry was spilling
+  spill_refused : array [Vpage] of boolean;
 
 -- ============================================================================
 -- Helpers
@@ -149,6 +175,12 @@ begin
   a.valid := false;
 end;
 
+procedure clear_outcome(var o : Outcome);
+begin
+  undefine o;
+  o.valid := false;
+end;
+
 function transient(state : State) : boolean;
 begin
   return state = CLEARING | state = SPILLING | state = FILLING;
@@ -167,9 +199,62 @@ begin
   return m / 2 = 1;
 end;
 
+-- The partition takes no command while a GRANT still clears its page.
+function clear_running() : boolean;
+begin
+  return exists u : Vpage do map[u].state = CLEARING & !isundefined(map[u].page) end;
+end;
+
 function free_page_exists() : boolean;
 begin
   return exists p : Page do isundefined(top_owner[p]) end;
+end;
+
+function recorded(v : Vpage) : boolean;
+begin
+  return exists i : 0..RECORDS-1 do i < record_count & records[i] = v end;
+end;
+
+procedure take_out(v : Vpage);
+var remaining : 0..RECORDS;
+begin
+  remaining := 0;
+  for i : 0..RECORDS-1 do
+    if i < record_count then
+      if records[i] != v then
+        records[remaining] := records[i];
+        remaining := remaining + 1;
+      end;
+    end;
+  end;
+  for i : 0..RECORDS-1 do
+    if i >= remaining then
+      undefine records[i];
+    end;
+  end;
+  record_count := remaining;
+end;
+
+-- A refusal moves its record to the front, and a new record with all in use
+-- drops the one refused longest ago.
+procedure add_record(v : Vpage);
+var j : 0..RECORDS-1;
+begin
+  take_out(v);
+  if record_count = RECORDS then
+    promised[records[RECORDS - 1]] := false;
+    spill_refused[records[RECORDS - 1]] := false;
+    undefine records[RECORDS - 1];
+    record_count := RECORDS - 1;
+  end;
+  for i : 0..RECORDS-1 do
+    j := RECORDS - 1 - i;
+    if j > 0 & j <= record_count then
+      records[j] := records[j - 1];
+    end;
+  end;
+  records[0] := v;
+  record_count := record_count + 1;
 end;
 
 -- ============================================================================
@@ -185,8 +270,10 @@ begin
     map[v].state := UNMAPPED;
     undefine map[v].page;
     map[v].inflight := 0;
-    map[v].replay := false;
+    map[v].owed := false;
     top_pending[v] := NONE;
+    promised[v] := false;
+    spill_refused[v] := false;
   end;
   clear_message(cmd_pin);
   req_ready := true;
@@ -206,6 +293,10 @@ begin
     clear_message(evt_queue[i]);
   end;
   clear_message(evt_pin);
+
+  record_count := 0;
+  undefine records;
+  clear_outcome(seen);
 
   for p : Page do
     undefine top_owner[p];
@@ -231,11 +322,12 @@ rule "cycle"
               !(res != 0 & mask_bit(rel, (res - 1) / 2)) &
               !(req != 0 & mask_bit(rel, req - 1)))) &
   (top = 0 |
-   (top <= VPAGES & top_pending[top - 1] != NONE & free_page_exists() & !cmd_pin.valid) |
-   (top > VPAGES & !top_spilling & !cmd_pin.valid &
-    exists p : Page do
-      !isundefined(top_owner[p]) & top_owner[p] = top - VPAGES - 1
-    end))
+   (!cmd_pin.valid & !clear_running() &
+    ((top <= VPAGES & top_pending[top - 1] != NONE & free_page_exists()) |
+     (top > VPAGES & !top_spilling &
+      exists p : Page do
+        !isundefined(top_owner[p]) & top_owner[p] = top - VPAGES - 1
+      end))))
 ==>
 var
   old_map    : array [Vpage] of Entry;
@@ -249,6 +341,11 @@ var
   accept_rel : boolean;
   bank_busy  : boolean;
   new_read   : Access;
+  new_seen   : Outcome;
+  old_rel    : array [Vpage] of boolean;
+  hazard     : boolean;
+  started    : boolean;
+  released   : boolean;
   flush      : boolean;
 begin
   old_map := map;
@@ -257,6 +354,7 @@ begin
     old_hb_page := half_page;
   end;
   old_evt := evt_pin;
+  old_rel := rel_pin;
 
   -- Bank stage
   -- A read in the arbiter stage always takes the banks, so that the data
@@ -295,6 +393,7 @@ begin
                  exists u : Vpage do old_map[u].state = CLEARING & !isundefined(old_map[u].page) end);
 
   -- Spill commit
+  -- A record in effect now owes the spilled entry a fill.
   for u : Vpage do
     if old_map[u].state = SPILLING & old_map[u].inflight = 0 &
        !(old_hb.valid & old_hb.vpage = u) & evt_count < EVT_DEPTH then
@@ -302,6 +401,7 @@ begin
       push_evt(EVT_SPILL_ACK, u, old_map[u].page);
       closed[old_map[u].page] := true;
       map[u].state := SPILLED;
+      map[u].owed := recorded(u);
       undefine map[u].page;
     end;
   end;
@@ -317,16 +417,18 @@ begin
       assert old_map[v].state = FILLING "unexpected FILLED";
       map[v].state := RESIDENT;
       map[v].page := cmd_pin.page;
-      map[v].replay := true;
     case CMD_SPILL:
-      -- A release accepted in this cycle wins over the proposal.
+      -- A release accepted in this cycle wins over the proposal. A vpage
+      -- named in the pending release is not refused for its records or for
+      -- a half waiting to be looked up.
       accept_rel := rel_pin[v] &
                     forall u : Vpage do
                       !rel_pin[u] | (!transient(old_map[u].state) & old_map[u].inflight = 0 &
                                      !(old_hb.valid & old_hb.vpage = u))
                     end;
       if old_map[v].state = RESIDENT & old_map[v].page = cmd_pin.page &
-         !old_map[v].replay & !accept_rel then
+         (rel_pin[v] ? !accept_rel
+                     : !recorded(v) & !(res_pin.valid & res_pin.vpage = v)) then
         map[v].state := SPILLING;
       else
         push_evt(EVT_SPILL_REFUSE, v, cmd_pin.page);
@@ -354,7 +456,7 @@ begin
         end;
         map[u].state := UNMAPPED;
         undefine map[u].page;
-        map[u].replay := false;
+        map[u].owed := false;
         rel_pin[u] := false;
       end;
     end;
@@ -362,9 +464,10 @@ begin
 
   -- Half-buffer flush
   -- A buffered half goes out alone when its entry is spilling or named in a
-  -- release, because the other half may never come.
+  -- release, because the other half may never come, and when a read has hit
+  -- it.
   flush := old_hb.valid &
-           (map[old_hb.vpage].state = SPILLING | rel_pin[old_hb.vpage]);
+           (map[old_hb.vpage].state = SPILLING | rel_pin[old_hb.vpage] | old_hb.flush);
 
   -- Result lookup
   -- A half that needs a write queue slot waits in the pin register while the
@@ -378,14 +481,12 @@ begin
         hold_res := true;
       elsif old_hb.valid & old_hb.vpage = v & old_hb.half != res_pin.half then
         map[v].inflight := map[v].inflight + 1;
-        map[v].replay := false;
         push_write(v, old_map[v].page, 2);
         clear_result(half_buffer);
         undefine half_page;
         flush := false;
       else
         map[v].inflight := map[v].inflight + 1;
-        map[v].replay := false;
         if old_hb.valid then
           push_write(old_hb.vpage, old_hb_page, 1);
           flush := false;
@@ -404,6 +505,7 @@ begin
       if evt_count < EVT_DEPTH then
         push_evt_vpage(EVT_FILL, v);
         map[v].state := FILLING;
+        map[v].owed := false;
       end;
     else
       hold_res := true;
@@ -416,25 +518,103 @@ begin
   end;
 
   -- Request lookup
+  -- A read that finds a half of its register buffered, looked up or not, is
+  -- answered RETRY, and that half is then written alone. A spilled entry
+  -- whose fill cannot start now is owed one.
   clear_access(new_read);
+  clear_outcome(new_seen);
   if req_pin.valid then
     v := req_pin.vpage;
+
+    -- Only a buffered half may refuse a promised read
+    if promised[v] then
+      assert old_map[v].state = RESIDENT "recorded read refused after its entry was made resident";
+    end;
+
+    hazard := (res_pin.valid & res_pin.vpage = v) | (old_hb.valid & old_hb.vpage = v);
     switch old_map[v].state
     case RESIDENT:
       map[v].inflight := map[v].inflight + 1;
-      map[v].replay := false;
       new_read.valid := true;
       new_read.vpage := v;
       new_read.page := old_map[v].page;
     case SPILLED:
-      if evt_count < EVT_DEPTH & map[v].state = SPILLED then
-        push_evt_vpage(EVT_FILL, v);
-        map[v].state := FILLING;
+      if map[v].state = SPILLED then
+        if evt_count < EVT_DEPTH then
+          push_evt_vpage(EVT_FILL, v);
+          map[v].state := FILLING;
+          map[v].owed := false;
+        else
+          map[v].owed := true;
+        end;
       end;
     else
     end;
+    new_seen.valid := true;
+    new_seen.vpage := v;
+    new_seen.refused := hazard | !(old_map[v].state = RESIDENT | old_map[v].state = UNMAPPED);
+    if new_seen.refused then
+      if CHECK_LATE_REFUSALS & old_map[v].state = SPILLING then
+        spill_refused[v] := true;
+      end;
+      if hazard & half_buffer.valid & half_buffer.vpage = v then
+        half_buffer.flush := true;
+      end;
+      if hazard & hold_res & res_pin.vpage = v then
+        res_pin.flush := true;
+      end;
+    else
+      promised[v] := false;
+    end;
   end;
   read_stage := new_read;
+
+  -- Owed fill
+  started := false;
+  for u : Vpage do
+    if !started & old_map[u].state = SPILLED & map[u].state = SPILLED & map[u].owed &
+       !rel_pin[u] & evt_count < EVT_DEPTH then
+      push_evt_vpage(EVT_FILL, u);
+      map[u].state := FILLING;
+      map[u].owed := false;
+      started := true;
+    end;
+  end;
+
+  -- Read records
+  -- A lookup's outcome is registered, and its record takes effect or ends a
+  -- cycle later. A pending release ends the records of the vpages it names.
+  for u : Vpage do
+    if old_rel[u] then
+      take_out(u);
+    end;
+  end;
+  if seen.valid then
+    if seen.refused then
+      add_record(seen.vpage);
+    else
+      take_out(seen.vpage);
+    end;
+  end;
+  seen := new_seen;
+
+  -- Record guarantees
+  for u : Vpage do
+    released := old_rel[u] & !rel_pin[u];
+    if CHECK_LATE_REFUSALS & released then
+      assert !recorded(u) "record outlives the release of its vpage";
+    end;
+    if released | !(recorded(u) | (seen.valid & seen.refused & seen.vpage = u)) then
+      promised[u] := false;
+      spill_refused[u] := false;
+    elsif map[u].state = RESIDENT & old_map[u].state != RESIDENT then
+      promised[u] := true;
+    end;
+    if spill_refused[u] & map[u].state != SPILLING then
+      assert map[u].state = SPILLED & map[u].owed "read refused while spilling leaves the entry without a fill";
+      spill_refused[u] := false;
+    end;
+  end;
 
   -- Event pin
   if evt_count > 0 then
@@ -521,6 +701,7 @@ begin
       res_pin.valid := true;
       res_pin.vpage := (res - 1) / 2;
       res_pin.half := (res - 1) % 2;
+      res_pin.flush := false;
     else
       clear_result(res_pin);
     end;
