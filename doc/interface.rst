@@ -647,7 +647,8 @@ records at most 8, so victims remain for every fill and fault.
 A quadrant must send every read answered RETRY again until it is answered
 OK, or release the page. It may choose the order, the interval and the
 tag. A record of a read that is never sent again holds its page until the
-release names the page or refusals of 12 other registers push it out.
+release names the page or, once all 12 records are in use, refusals of 12
+other registers push it out.
 
 Fills started by results are not limited by the one outstanding fill
 started by a read, but the result buffer is looked up in order and stops at
@@ -735,7 +736,10 @@ and operation. It holds 8 records, kept and replaced in the order of their
 latest refusal as in a partition. A record ends when an access with the
 same three fields is sent to its partition or answered OK at once, and
 while a TG_RELEASE of its page is pending. An access refused while such a
-release is pending, or in the cycle before one, makes no record. A page with a record is refused as a victim, so a page made
+release is pending, or in the cycle before one, makes no record. A refusal
+counts against a victim proposal judged in the next cycle or later, and a
+spill that ends in the cycle of the refusal or later owes the page its
+fill. A page with a record is refused as a victim, so a page made
 RESIDENT for a recorded access stays RESIDENT until that access has been
 sent again, whatever other accesses to the page do. An access refused while
 its page is SPILLING makes the page owed a fill when it turns SPILLED. A

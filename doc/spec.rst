@@ -210,7 +210,10 @@ oldest dropped when a thirteenth register is refused. A record ends when a
 read of its register is answered OK or a release names its page. While a
 record names a page, the page is not spilled, so a refused read is answered
 OK the first time that it is sent after its page turns resident, whatever
-other accesses to the page do. Records are kept per register rather than
+other accesses to the page do. The exceptions are a read behind a waiting
+half of the same register, a second read of a register that shares the
+first one's record, and a read whose record was pushed out by refusals of
+12 other registers. Records are kept per register rather than
 per page because another read or result of the page can be served first.
 They are limited, and replaced oldest first, because a quadrant may hold
 back refused reads while it sends one of them again: pages held for reads
@@ -228,7 +231,8 @@ Spill commit
 A spill is committed by the translating unit, never by the allocator. The
 allocator proposes a victim (CMD_SPILL for a register page). The unit accepts
 it only if the entry is resident, maps that page, has no release pending,
-no read record and no result half waiting to be looked up. It marks the entry spilling in one cycle and answers RETRY
+no read record and no result half waiting to be looked up. A page that the
+pending release names is judged by the release alone. It marks the entry spilling in one cycle and answers RETRY
 from then on. A result half of that page waiting in the half-buffer is written
 out at once, alone. The unit then waits until the entry's in-flight count is
 zero, half-buffer, read-merge-write and crossing link included, and only then

@@ -81,7 +81,7 @@ module dsa_lsx_replay #(
     assign commit_match[i] = valid[i] && (vpage[i] == commit_vpage);
   end
 
-  assign victim_hit = victim_match != '0;
+  assign victim_hit = (victim_match != '0) || (seen_kept && (seen_vpage == victim_vpage));
   // Refusals still on their way to the records count for the spill's end
   logic refused_now;
   logic refused_seen;
