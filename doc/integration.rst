@@ -335,11 +335,11 @@ an allocation to each refused entry and serves them in rounds, so that with
 N accesses of a partition or of the load/store port waiting, each one's
 fill or allocation starts after at most 2N - 2 others and the one
 outstanding. Each refused access is also recorded, by register in a
-partition (12 records) and by virtual page, beat and operation in the
+partition (8 records) and by virtual page, beat and operation in the
 load/store crossbar (8 records), and a page with a record is not spilled.
 A refused access is therefore answered OK the first time that it is sent
 after its page is resident again, whatever other accesses to the page do,
-as long as it is among the 12 (or 8) most recently refused. Two reads of
+as long as it is among the 8 most recently refused. Two reads of
 one register that wait at once share a record. A record of an access that
 is never sent again holds its page until the page is released or later
 refusals push the record out.

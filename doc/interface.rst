@@ -615,9 +615,9 @@ entries owed, and each read's fill is sent after at most 2N - 2 other fills
 started by reads and the one outstanding.
 
 Each read answered RETRY is recorded with its warp slot and register. The
-partition holds 12 records, kept in the order of their latest refusal. A
+partition holds 8 records, kept in the order of their latest refusal. A
 refusal of a recorded register moves its record to the front, and a refusal
-of another register while all 12 are in use drops the record refused
+of another register while all 8 are in use drops the record refused
 longest ago. A record ends when a read of its register is answered OK, and
 records of the pages that the pending release names end while the release
 is pending. Let R be the edge that accepts a read. Its record, or the end
@@ -629,25 +629,26 @@ CMD_SPILL is refused while a record names the entry, so an entry made
 RESIDENT for a recorded read stays RESIDENT until that read has been sent
 again and answered OK, whatever other reads and results of the page do. An
 entry that turns SPILLED while a record names it, or while a read of it is
-being refused, is owed a fill, so a recorded read refused during SPILLING
-needs no further send to start the fill. A recorded read is therefore answered OK the first time
+being refused and the pending release does not name it, is owed a fill, so
+a recorded read refused during SPILLING needs no further send to start the
+fill. A recorded read is therefore answered OK the first time
 that it is sent after its entry turns RESIDENT (at edge D of the
 CMD_FILLED, or at the end of a CMD_GRANT's clearing), unless a half of the
 same register then waits in the half-buffer (section 8.1). Two reads of
 one register that wait at the same time share a record, so only the first
 of them to be answered OK is sure of this bound, and the other is recorded
-again if it is refused again. A quadrant with refused reads of at most 12
+again if it is refused again. A quadrant with refused reads of at most 8
 registers waiting keeps all of them recorded, in whatever order and at
-whatever interval it sends them. A quadrant with more keeps the 12 that it
+whatever interval it sends them. A quadrant with more keeps the 8 that it
 sent most recently recorded, so a read that it sends again while it holds
 back the others keeps its record and is answered within the same bound.
-Records hold at most 12 pages of a partition and the load/store crossbar's
+Records hold at most 8 pages of a partition and the load/store crossbar's
 records at most 8, so victims remain for every fill and fault.
 
 A quadrant must send every read answered RETRY again until it is answered
 OK, or release the page. It may choose the order, the interval and the
 tag. A record of a read that is never sent again holds its page until the
-release names the page or, once all 12 records are in use, refusals of 12
+release names the page or, once all 8 records are in use, refusals of 8
 other registers push it out.
 
 Fills started by results are not limited by the one outstanding fill

@@ -204,24 +204,26 @@ entry owed during a round waits for the next, so a read's fill starts after
 at most the fills owed before it and those of its own round, whatever the
 timing of the replays.
 
-Each refused read is also recorded by warp slot and register, in 12
+Each refused read is also recorded by warp slot and register, in 8
 records per partition kept in the order of their latest refusal, the
-oldest dropped when a thirteenth register is refused. A record ends when a
+oldest dropped when a ninth register is refused. A record ends when a
 read of its register is answered OK or a release names its page. While a
 record names a page, the page is not spilled, so a refused read is answered
 OK the first time that it is sent after its page turns resident, whatever
 other accesses to the page do. The exceptions are a read behind a waiting
 half of the same register, a second read of a register that shares the
 first one's record, and a read whose record was pushed out by refusals of
-12 other registers. Records are kept per register rather than
+8 other registers. Records are kept per register rather than
 per page because another read or result of the page can be served first.
 They are limited, and replaced oldest first, because a quadrant may hold
 back refused reads while it sends one of them again: pages held for reads
-that are not being sent must not take every page of the partition. Twelve
-records hold at most 12 of its 32 pages, and the load/store crossbar's 8
-records at most 8 more. Results are never dropped for a valid warp slot. A result half waits in
-the half-buffer until its page is resident, and ``q_res_ready`` falls once
-the buffer is full. A result or release for a warp slot at or
+that are not being sent must not take every page of the partition. Eight
+records hold at most 8 of its 32 pages, and the load/store crossbar's 8
+records at most 8 more.
+
+Results are never dropped for a valid warp slot. A result half waits in the
+half-buffer until its page is resident, and ``q_res_ready`` falls once the
+buffer is full. A result or release for a warp slot at or
 above ``WARP_SLOTS`` is dropped and logged, and an operand request for one is
 answered ERROR.
 

@@ -6,7 +6,7 @@
 module dsa_part_replay
   import dsa_pkg::*;
 #(
-  parameter int RECORDS = 12
+  parameter int RECORDS = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -2649,11 +2649,11 @@ module dsa_part_tb;
     end
 
     // Every EVT_FILL follows the last CMD_FILLED within a victim search
-    // that passes at most 12 pages held by records, each refused proposal
+    // that passes at most 8 pages held by records, each refused proposal
     // 9 edges apart, a spill acknowledged within 12 edges, the copy out and
     // the copy in (2 x 292 edges, as in slow replay), and the next fill
     // found within two passes over the map (2 x 192 + 8 edges).
-    stall = 13 * 9 + 12 + 2 * 292 + 2 * ENTRIES + 8;
+    stall = 9 * 9 + 12 + 2 * 292 + 2 * ENTRIES + 8;
     sent  = edge_count;
     while (fill_log.size() < 33 && !failed) begin
       if (edge_count - (fill_log.size() > 0 ? fill_log[$].stamp : sent) > 2 * stall) begin
@@ -2764,7 +2764,7 @@ module dsa_part_tb;
       fail($sformatf("record drop: read of warp %0d r%0d on a lone buffered half not refused", warp, register));
   endtask
 
-  // Thirteen and more refused registers, a read answered OK, a refusal of a
+  // Nine and more refused registers, a read answered OK, a refusal of a
   // recorded register, a waiting half and a refusal during SPILLING
   task automatic test_record_drop();
     logic [4:0] warp;
@@ -2792,13 +2792,13 @@ module dsa_part_tb;
       fail("bench: record drop: vpage 0 was not filled for a refused read");
     spill_expect(warp, 4'd0, 0, "vpage 0 filled for a read that is not sent again");
 
-    // Eleven newer refusals keep it, the twelfth drops it
-    for (int k = 1; k <= 12; k++) begin
+    // Seven newer refusals keep it, the eighth drops it
+    for (int k = 1; k <= 8; k++) begin
       hazard_refusal(warp, {4'(k), 3'd2});
-      if (k == 11)
-        spill_expect(warp, 4'd0, 0, "vpage 0 after 11 newer refusals");
+      if (k == 7)
+        spill_expect(warp, 4'd0, 0, "vpage 0 after 7 newer refusals");
     end
-    spill_expect(warp, 4'd0, 1, "vpage 0 after 12 newer refusals");
+    spill_expect(warp, 4'd0, 1, "vpage 0 after 8 newer refusals");
     spill_expect(warp, 4'd1, 0, "vpage 1, now the oldest record");
 
     // A read answered OK ends the record of vpage 1
@@ -2807,7 +2807,7 @@ module dsa_part_tb;
     check_watched(id, warp, {4'd1, 3'd2}, "record drop");
     spill_expect(warp, 4'd1, 1, "vpage 1 after its read was answered OK");
 
-    // vpage 2 refused again moves to the front, so the 13th record drops vpage 3
+    // vpage 2 refused again moves to the front, so the ninth record drops vpage 3
     hazard_refusal(warp, {4'd2, 3'd2});
     hazard_refusal(warp, {4'd13, 3'd2});
     hazard_refusal(warp, {4'd14, 3'd2});

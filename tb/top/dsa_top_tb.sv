@@ -3980,10 +3980,10 @@ module dsa_top_tb;
   localparam int HELD_VPAGES        = 6;
 
   // Fills started by reads are one at a time in a partition. Each proposes up
-  // to 12 recorded pages that are refused, about 12 cycles each (144), copies
+  // to 8 recorded pages that are refused, about 12 cycles each (96), copies
   // the victim's 16 beats at most 18 cycles apart (288), and its fill request
   // then waits up to 60 cycles at L1 before 32 fill beats and 16 beat writes
-  // (288). The spill beats leave meanwhile. The 812 cycles and the commands
+  // (288). The spill beats leave meanwhile. The 764 cycles and the commands
   // between the steps are rounded up.
   localparam int HELD_FILL_CYCLES   = 900;
 
