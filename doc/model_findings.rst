@@ -39,7 +39,9 @@ read's outcome, the owed fills, and the RETRY of a read that finds a half of
 its register buffered. The top answers faults and fills with a free page and
 proposes any owned page as a victim at any time, one cycle behind the event
 pins, and frees a page at once on SPILL_ACK or FREE so that a late write is
-seen at the earliest reuse.
+seen at the earliest reuse. The quadrant sends no access for a vpage while a
+release naming it is pending, but a read may be accepted at the release's
+own edge.
 
 The sizes are given in the following table.
 
@@ -87,32 +89,33 @@ result port and the release port always drain again, and that no queue or
 count overflows. For the records it checks that a read of a recorded vpage
 whose entry has turned resident since the refusal finds the entry resident,
 so that it is answered RETRY only for a buffered half of its register. With
-the constant ``CHECK_LATE_REFUSALS`` set, it also checks that a read refused
-while its entry is SPILLING leaves the entry owed a fill when it turns
-SPILLED, and that a release ends the record of every read refused before it
-(Storage Allocator Interface, section Page-control handshakes).
+the constant ``CHECK_LATE_REFUSALS`` set, as kept, it also checks the records
+of refusals that have not yet taken effect (Storage Allocator Interface,
+section Page-control handshakes):
+
+* a read refused while its entry is SPILLING, whose page no pending release
+  names, leaves the entry owed a fill when it turns SPILLED,
+* no record of a vpage remains after the release has handled it, and none is
+  made afterwards by a read looked up in the cycle that handled the release.
 
 Results
 ~~~~~~~
 
 The runs gave the following figures. The first two rows are ``make model``
-on 4 threads, and the kept pipeline model fails on its late-refusal check.
-The third is the pipeline model with ``CHECK_LATE_REFUSALS`` set to false,
-built and run from a copy with the same commands and limits.
+on 4 threads, and the third is the pipeline model with
+``CHECK_LATE_REFUSALS`` set to false, built and run from a copy with the same
+commands and limits.
 
-==============  =================  =========  ===========  =========  ========
-Model           Run                States     Rules fired  Run time   Result
-==============  =================  =========  ===========  =========  ========
-page_messages   as kept            3,224,479  15,086,986   42 s       pass
-part_pipeline   as kept            10,482     34,812       below 1 s  fail
-part_pipeline   late refusals off  499,450    4,181,360    68 s       pass
-==============  =================  =========  ===========  =========  ========
+==============  =================  =========  ===========  ========  ======
+Model           Run                States     Rules fired  Run time  Result
+==============  =================  =========  ===========  ========  ======
+page_messages   as kept            3,224,479  15,086,986   42 s      pass
+part_pipeline   as kept            576,342    4,911,413    85 s      pass
+part_pipeline   late refusals off  571,588    4,875,493    84 s      pass
+==============  =================  =========  ===========  ========  ======
 
-A failing run stops at its first error, and with four threads the count at
-which it stops changes from run to run (6,838 to 10,482 states were seen).
-The models of the replay flag had explored 364,209 and 101,272 states. The two
-parts of the late-refusal check are open counterexamples of the record rule
-(below). With that check off, every other property of both models holds.
+Every property of both models holds. The models of the replay flag had
+explored 364,209 and 101,272 states.
 
 Decisions made while writing the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -178,12 +181,26 @@ In the pipeline model a read's outcome enters an outcome register, and its
 record changes one cycle later, two cycles after the lookup. A map change of
 the model is seen one cycle after its decision, so the record lags the map
 as in the RTL, where a read accepted at edge R takes effect at R+3 against a
-spill decided at C+3. The promise of a record ends when the record is dropped,
+spill decided at C+3. The model's lookup cycle of a read stands for the RTL's
+cycle that ends at R+2, in which the refusal is decided. A release is looked
+up and handled in one cycle of the model, where the RTL takes two. The
+promise of a record ends when the record is dropped,
 even while a new refusal of the same register is on its way, and when the
 release handles the vpage. A read that finds a half of its register in the
 half-buffer or the result pin register is answered RETRY, and that half is
 marked to be written alone, as in the RTL. The check of the record
 guarantee allows this RETRY.
+
+The quadrant of the pipeline model may send a read at the edge that accepts
+a release naming its vpage. The interface does not forbid it, and its record
+rule for the cycle that ends at R+2 covers such a read. Both lookups then
+fall in one cycle of the model. A read that finds the entry RESIDENT as the
+release frees it is answered OK and still takes the banks, but it is not
+counted in flight, because the page cannot be given out again before that
+bank cycle. A read that finds a spilled entry named by the pending release
+leaves it owed rather than starting its fill, as in the RTL, and the release
+then ends the debt. A copy that starts the fill instead passed as well
+(576,390 states).
 
 The top of the pipeline model sends no command while a GRANT still clears its
 page, as the partition holds that command until the clear ends. A copy
@@ -201,9 +218,14 @@ wait that repeats.
 Counterexamples and fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each counterexample below was found in the protocol as first specified. The
-fix is now part of the rules above and of the models, and each becomes a
-testbench case under the title given.
+Each counterexample below was found by a model. The fix is now part of the
+rules above and of the models. The first three were found in the protocol as
+first specified, and each becomes a testbench case under the title given.
+The last two were found in the RTL's timing of the read records. They were
+closed in the RTL rather than stated in the interface as exceptions, and the
+interface now states the rules that close them. In a failing copy the count
+at which the four-thread checker stops changes from run to run, so the
+counts given for them are those of one run.
 
 Spill messages sent out of order (testbench case "respill after release").
 Warp 0 writes vpage 0, which is spilled (spill A). The warp releases it
@@ -233,6 +255,42 @@ vpage named in a pending release. The liveness property failed after 364,105
 states. The record rule keeps this fix, because a pending release ends the
 records of the vpages it names.
 
+Read refused in the last cycles of a spill. A read accepted at edge R is
+recorded at R+3 (Storage Allocator Interface, section Page-control
+handshakes), while the spill's end looked only at the records in effect. Let
+S be the edge that loads EVT_SPILL_ACK. A read accepted at S-3 or S-2 that
+finds the entry SPILLING is answered RETRY, and its record arrives at S or
+S+1. The entry turned SPILLED before that with no fill owed, so no EVT_FILL
+was sent until the quadrant sent the read again, and a quadrant that held
+the read back left the entry spilled. In the pipeline model the read was
+looked up in the cycle of the spill commit or in the one before it. Fix: the
+SPILLED write also owes the fill for a refusal of the entry held in the
+outcome register and for one decided in that cycle, unless the pending
+release names the page. Copies of the pipeline model without the first part,
+without the second part and without both failed the owed-fill check after
+11,445, 7,658 and 13,273 states.
+
+Record that outlives its release. A read of a spilled entry is accepted at
+edge R and answered RETRY. A release naming the entry is accepted at R+1,
+looked up in the cycle that ends at R+2 and, with the event register free,
+handles the entry at R+3 (EVT_DROP, entry UNMAPPED). The read's record was
+written at R+3, after the last cycle in which the release could end it, and
+it stayed. When the vpage was mapped again by a result's fault, a CMD_SPILL
+for it was refused until a read of that register was answered OK, a later
+release named the vpage, or refusals of 12 other registers dropped the
+record. A read accepted at the release's own edge is refused in the cycle
+that handles the release, and its record came one cycle later. In the
+pipeline model the refusal was in the outcome register when the release
+handled the entry, or was looked up in that cycle. Fix: a refused read makes
+no record when the pending release names its page in the cycle that decides
+the refusal (ending at R+2) or in the cycle that writes the record (ending
+at R+3). A copy of the pipeline model without either part failed the release
+check after 21,165 states. A copy without the second part failed after
+21,234 states, and one without the first part failed after 37,207 states,
+with the read at the release's own edge. The copy without the first part
+passed (454,190 states) when its quadrant sent no read at the release's own
+edge, so only such a read reaches the first part in the model.
+
 Each kind of check was also seen to fail on a broken copy of its model, built
 under ``build/model`` and not kept. A spill commit that does not wait for
 in-flight zero let a write land after SPILL_ACK, a half-buffer that is not
@@ -241,51 +299,9 @@ wait for spill credits reached L1 before the spill, and a GRANT without the
 clear returned old data to a read. Copies made in the same way for the
 record rule showed that a spill that ignores the records breaks the record
 guarantee, after 267 states in the message model and 1,993 in the pipeline
-model.
-
-Open counterexamples
-~~~~~~~~~~~~~~~~~~~~
-
-Both failures of the pipeline model with ``CHECK_LATE_REFUSALS`` set come
-from the lag of a record. A read accepted at edge R is recorded at R+3
-(Storage Allocator Interface, section Page-control handshakes), while the
-spill commit and the release act on the map as it stands. The cycles below
-are read from the RTL, and the model's traces show the same order of events.
-Neither case has been run on the RTL.
-
-Read refused in the last cycles of a spill. A CMD_SPILL for an entry is
-accepted at edge C, and the entry, resident with no record and no buffered
-half, is marked SPILLING at C+3. A read of a register of that entry accepted
-at C+2 finds it SPILLING and is answered RETRY. With the event register
-free, the commit takes the next cycle and loads EVT_SPILL_ACK at C+4, but it
-looks for a record in that cycle and the read's record takes effect at C+5.
-The entry turns SPILLED with no fill owed, and no EVT_FILL is sent until the
-quadrant sends the read again. The interface states that a read refused
-while its entry is SPILLING makes the entry owed a fill when it turns
-SPILLED. In general, let S be the edge that loads EVT_SPILL_ACK. Reads
-accepted at S-3 and S-2 that find the entry SPILLING leave it unowed. The
-read's fill then waits until the read is sent again, and a quadrant that
-holds the read back leaves the entry spilled. The kept pipeline model fails
-on this check, with the read looked up in the cycle of the commit.
-
-Record that outlives its release. A read of a spilled entry is accepted at
-edge R and answered RETRY. A release naming the entry is accepted at R+1,
-looks it up in the cycle ending at R+2 and, with the event register free,
-handles it at R+3 (EVT_DROP, entry UNMAPPED), so the pending release stops
-naming the entry at R+3. The read's record is written at R+3, after the last
-cycle in which the release could end it, and it stays. When the vpage is
-mapped again by a result's fault, a CMD_SPILL for it is refused until a read
-of that register is answered OK, a later release names the vpage, or
-refusals of 12 other registers drop the record. The interface states that a
-record of a read that is never sent again holds its page only until the
-release names the page. A read accepted at the release's own edge behaves in
-the same way. The records still hold at most 12 pages, so victims remain.
-The pipeline model failed this check after 21,325 states, in a copy without
-the owed-fill check.
-
-The fix is either a statement of both windows in the interface or, in the
-RTL, a spill commit and a release that also count a refusal of the entry
-that is in the request lookup's last stage or in the outcome register.
+model. A copy of the pipeline model that counts a read of an entry freed in
+its own lookup cycle as in flight failed the in-flight invariant after 6,393
+states.
 
 Limits of the models
 ~~~~~~~~~~~~~~~~~~~~
@@ -303,9 +319,11 @@ with a reserved buffer, and the page copy over the memory port is one step.
 Only key 0 counts data versions, and the others write one fixed value that
 still names the writer. The SPILLING window and the page clear are single
 steps here and are covered by the pipeline model, which alone checks a read
-refused during SPILLING. Each vpage is one register, so neither model has
-two registers of one page with one recorded and the other served, nor the
-two reads of one register that share a record, whose second read the
+refused during SPILLING. Reads and releases act on the records at once, so
+the message model has neither late-refusal window. Each vpage is one
+register, so neither model has two registers of one page with one recorded
+and the other served, nor the two reads of one register that share a
+record, whose second read the
 interface leaves without a bound. With one record, the model checks the
 record guarantee for one waiting register at a time. With holding, only the
 read that is sent again is checked for progress. Owed fills are started in
@@ -318,6 +336,12 @@ nothing about throughput), its half-buffer holds one looked-up half behind
 the pin register where the RTL holds four halves, and the top is a free
 environment rather than the allocator. It has a page for each vpage, so
 records never keep a fill from a victim there, and the held-back reads are
-checked only in the message model. Ordering of a read against an older write
-to the same register is not checked, and neither are the operand response
-latency, the memory port and the 12-record depth.
+checked only in the message model. A release is pending for at least one
+cycle in the model and two in the RTL, so a release that names a page in
+both the refusal cycle and the record cycle of a read without waiting, as
+one accepted at R+1 does in the RTL, is reached in the model only through a
+release that waits for another cause.
+Ordering of a read against an older write to the same register is not
+checked, and neither are the operand response latency, the memory port and
+the 12-record depth. The windows above are checked in the model with cycles
+read from the RTL, and the RTL itself is checked only by its testbenches.

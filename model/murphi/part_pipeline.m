@@ -17,8 +17,7 @@ const
 
   -- A read refused while its entry is spilling owes the entry a fill when it
   -- turns SPILLED, and a release ends the record of every read refused before
-  -- it. The design misses both for a refusal whose record has not yet taken
-  -- effect, so this check fails, and false leaves it out.
+  -- it, also while the record is still on its way. False leaves both out.
   CHECK_LATE_REFUSALS : true;
 
 type
@@ -98,6 +97,7 @@ var
   write_count  : 0..WRITE_DEPTH;
   write_queue  : array [0..WRITE_DEPTH-1] of Write;
   read_stage   : Access;
+  read_counted : boolean;
   write_aged   : boolean;
 
   -- read records, latest refusal first, and the read outcome register
@@ -123,6 +123,10 @@ var
 
   -- ghost: recorded read refused while its entry was spilling
   spill_refused : array [Vpage] of boolean;
+
+  -- ghost: the outcome register holds a refusal looked up in the cycle that
+  -- released its vpage
+  seen_late     : boolean;
 
 -- ============================================================================
 -- Helpers
@@ -286,6 +290,7 @@ begin
   write_count := 0;
   undefine write_queue;
   clear_access(read_stage);
+  read_counted := false;
   write_aged := false;
 
   evt_count := 0;
@@ -297,6 +302,7 @@ begin
   record_count := 0;
   undefine records;
   clear_outcome(seen);
+  seen_late := false;
 
   for p : Page do
     undefine top_owner[p];
@@ -313,14 +319,16 @@ end;
 -- rel 0 none or a vpage mask, top 0 idle, 1 + vpage answer that vpage,
 -- 3 + vpage propose it as victim.
 
+-- The quadrant sends no access for a vpage while a release naming it is
+-- pending, but a read may come at the release's own edge.
+
 ruleset req : 0..VPAGES; res : 0..2*VPAGES; rel : 0..3; top : 0..2*VPAGES do
 rule "cycle"
   (req = 0 | (req_ready & !rel_pin[req - 1])) &
   (res = 0 | (res_ready & !rel_pin[(res - 1) / 2])) &
   (rel = 0 | (rel_ready &
               !(res_pin.valid & mask_bit(rel, res_pin.vpage)) &
-              !(res != 0 & mask_bit(rel, (res - 1) / 2)) &
-              !(req != 0 & mask_bit(rel, req - 1)))) &
+              !(res != 0 & mask_bit(rel, (res - 1) / 2)))) &
   (top = 0 |
    (!cmd_pin.valid & !clear_running() &
     ((top <= VPAGES & top_pending[top - 1] != NONE & free_page_exists()) |
@@ -347,6 +355,7 @@ var
   started    : boolean;
   released   : boolean;
   flush      : boolean;
+  refused    : boolean;
 begin
   old_map := map;
   old_hb := half_buffer;
@@ -356,14 +365,25 @@ begin
   old_evt := evt_pin;
   old_rel := rel_pin;
 
+  -- Read outcome of this cycle
+  refused := false;
+  hazard := false;
+  if req_pin.valid then
+    v := req_pin.vpage;
+    hazard := (res_pin.valid & res_pin.vpage = v) | (old_hb.valid & old_hb.vpage = v);
+    refused := hazard | !(old_map[v].state = RESIDENT | old_map[v].state = UNMAPPED);
+  end;
+
   -- Bank stage
   -- A read in the arbiter stage always takes the banks, so that the data
   -- leaves on time. A write or clear that waited drops q_req_ready for a
   -- cycle, which opens a gap two cycles later.
   bank_busy := false;
   if read_stage.valid then
-    assert map[read_stage.vpage].inflight > 0 "read without in-flight count";
-    map[read_stage.vpage].inflight := map[read_stage.vpage].inflight - 1;
+    if read_counted then
+      assert map[read_stage.vpage].inflight > 0 "read without in-flight count";
+      map[read_stage.vpage].inflight := map[read_stage.vpage].inflight - 1;
+    end;
     bank_busy := true;
   elsif write_count > 0 then
     p := write_queue[0].page;
@@ -393,7 +413,9 @@ begin
                  exists u : Vpage do old_map[u].state = CLEARING & !isundefined(old_map[u].page) end);
 
   -- Spill commit
-  -- A record in effect now owes the spilled entry a fill.
+  -- A record in effect owes the spilled entry a fill, and so do a refusal in
+  -- the outcome register and one decided in this cycle, unless the pending
+  -- release names the entry.
   for u : Vpage do
     if old_map[u].state = SPILLING & old_map[u].inflight = 0 &
        !(old_hb.valid & old_hb.vpage = u) & evt_count < EVT_DEPTH then
@@ -401,7 +423,9 @@ begin
       push_evt(EVT_SPILL_ACK, u, old_map[u].page);
       closed[old_map[u].page] := true;
       map[u].state := SPILLED;
-      map[u].owed := recorded(u);
+      map[u].owed := recorded(u) |
+                     (!old_rel[u] & seen.valid & seen.refused & seen.vpage = u) |
+                     (!old_rel[u] & refused & req_pin.vpage = u);
       undefine map[u].page;
     end;
   end;
@@ -520,7 +544,9 @@ begin
   -- Request lookup
   -- A read that finds a half of its register buffered, looked up or not, is
   -- answered RETRY, and that half is then written alone. A spilled entry
-  -- whose fill cannot start now is owed one.
+  -- whose fill cannot start now is owed one, and so is one that the pending
+  -- release names. A refusal of a named vpage leaves the outcome register
+  -- empty.
   clear_access(new_read);
   clear_outcome(new_seen);
   if req_pin.valid then
@@ -531,16 +557,20 @@ begin
       assert old_map[v].state = RESIDENT "recorded read refused after its entry was made resident";
     end;
 
-    hazard := (res_pin.valid & res_pin.vpage = v) | (old_hb.valid & old_hb.vpage = v);
     switch old_map[v].state
     case RESIDENT:
-      map[v].inflight := map[v].inflight + 1;
+      -- A read of an entry released in this cycle still takes the banks, but
+      -- the page is not given out again before its bank cycle.
+      read_counted := map[v].state != UNMAPPED;
+      if read_counted then
+        map[v].inflight := map[v].inflight + 1;
+      end;
       new_read.valid := true;
       new_read.vpage := v;
       new_read.page := old_map[v].page;
     case SPILLED:
       if map[v].state = SPILLED then
-        if evt_count < EVT_DEPTH then
+        if evt_count < EVT_DEPTH & !old_rel[v] then
           push_evt_vpage(EVT_FILL, v);
           map[v].state := FILLING;
           map[v].owed := false;
@@ -550,11 +580,13 @@ begin
       end;
     else
     end;
-    new_seen.valid := true;
-    new_seen.vpage := v;
-    new_seen.refused := hazard | !(old_map[v].state = RESIDENT | old_map[v].state = UNMAPPED);
-    if new_seen.refused then
-      if CHECK_LATE_REFUSALS & old_map[v].state = SPILLING then
+    if !(refused & old_rel[v]) then
+      new_seen.valid := true;
+      new_seen.vpage := v;
+      new_seen.refused := refused;
+    end;
+    if refused then
+      if CHECK_LATE_REFUSALS & !old_rel[v] & old_map[v].state = SPILLING then
         spill_refused[v] := true;
       end;
       if hazard & half_buffer.valid & half_buffer.vpage = v then
@@ -568,6 +600,9 @@ begin
     end;
   end;
   read_stage := new_read;
+  if !new_read.valid then
+    read_counted := false;
+  end;
 
   -- Owed fill
   started := false;
@@ -583,7 +618,9 @@ begin
 
   -- Read records
   -- A lookup's outcome is registered, and its record takes effect or ends a
-  -- cycle later. A pending release ends the records of the vpages it names.
+  -- cycle later. A pending release ends the records of the vpages it names,
+  -- and a refusal that reaches the records while the release names its
+  -- vpage makes none.
   for u : Vpage do
     if old_rel[u] then
       take_out(u);
@@ -591,18 +628,27 @@ begin
   end;
   if seen.valid then
     if seen.refused then
-      add_record(seen.vpage);
+      if !old_rel[seen.vpage] then
+        if CHECK_LATE_REFUSALS then
+          assert !seen_late "record outlives the release of its vpage";
+        end;
+        add_record(seen.vpage);
+      end;
     else
       take_out(seen.vpage);
     end;
   end;
   seen := new_seen;
+  seen_late := false;
 
   -- Record guarantees
   for u : Vpage do
     released := old_rel[u] & !rel_pin[u];
     if CHECK_LATE_REFUSALS & released then
       assert !recorded(u) "record outlives the release of its vpage";
+      if seen.valid & seen.refused & seen.vpage = u then
+        seen_late := true;
+      end;
     end;
     if released | !(recorded(u) | (seen.valid & seen.refused & seen.vpage = u)) then
       promised[u] := false;
