@@ -516,9 +516,10 @@ faults found are listed in the following table.
        serve it after the owed fill, and the entry can then be spilled
        again before the refused read is sent again, which may repeat.
      - Medium
-     - None in this change. A record of the refused rows would cost 1,536
-       flops a partition. Listed as open.
-     - ``signoff/pending``
+     - Each refused read is recorded by register, and a page with a
+       record is not spilled (eighth review). Eight records in place of
+       the 192 per-entry flags cost no area.
+     - bench: ``replay_other`` at both levels, ``ls_replay_other``
    * - T25
      - The round-robin search from the last key served synthesized as a
        chain of about 30 cells, 51 ps short at SS before layout, and the
@@ -554,3 +555,91 @@ faults found are listed in the following table.
      - Low
      - The interface gives the delay.
      - doc: interface, page-control handshakes
+
+
+Eighth review
+=============
+
+The partition and the load/store crossbar were changed after release-7 so
+that each refused access is recorded, in eight records a unit kept in the
+order of the latest refusal, and a page with a record is not spilled. The
+change answers T24 and two further failing cases, listed as T29 and T30.
+It was reviewed on the same terms by reading the changed units, the
+interface and the specification, by directed simulations of both units,
+by both protocol models, and by both benches. Moving a record to the
+front, the choice of a free slot, the drop of the oldest, the record and
+spill edges against a delayed spill decision, a read refused on FILLING
+at the edge before CMD_FILLED, the release rule and the core reset showed
+no fault. Records and waiting halves hold fewer than 32 pages of a
+partition, so victims remain. The faults found are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - T29
+     - A load/store read of beat a of a spilled threadgroup page, sent
+       again 75,000 cycles after each RETRY, with a read of another beat
+       of the page sent right after each RETRY. The other read was served
+       first after each fill, and the page was spilled again before the
+       read of beat a came back (three RETRY in 151,900 cycles).
+     - High
+     - The crossbar records each refused access by page, beat and
+       operation, and a page with a record is refused as a victim.
+     - bench: ``ls_replay_other``
+   * - T30
+     - One quadrant holds back one refused read of each of 39 spilled pages
+       and sends a fortieth again every two cycles. The fills owed to the
+       held reads took all 32 pages, each held until an access, so no
+       victim was left for the fortieth read's fill (32 fill requests,
+       then none for 72,872 cycles).
+     - High
+     - Records are limited to eight and replaced oldest first, so a read
+       that is sent again keeps its record while held reads lose theirs.
+     - bench: ``held_reads`` at both levels, partition ``record_drop``
+   * - T31
+     - A read accepted two or three edges before the edge that loads
+       EVT_SPILL_ACK is refused on SPILLING, but its record arrives after
+       the entry turned SPILLED, which was then owed no fill.
+     - Medium
+     - The spill's end also counts the refusal held in the outcome
+       register and the one decided in that cycle.
+     - partition ``record_drop``, pipeline model
+   * - T32
+     - A read refused just before a release handled its page left a
+       record after the release, which refused spills of the page once it
+       was mapped again. A refused read of a page named by the pending
+       release also pushed out the oldest live record.
+     - Low
+     - A refusal makes no record while the pending release names its page,
+       in its refusal cycle or in the cycle that writes the record.
+     - pipeline model
+   * - T33
+     - In the crossbar, an access refused on SPILLING is decided in the
+       cycle that ends the spill, so its record never owed the fill. An
+       access refused at the edge at which its page turned RESIDENT reached
+       the records a cycle after a victim proposal of the page was judged.
+     - Medium
+     - The spill's end and the victim check also count the refusal held in
+       the outcome register, and the spill's end the one being decided.
+     - directed simulation of the crossbar only; no bench run aims at
+       either cycle (``signoff/pending``)
+   * - T34
+     - The top bench's ``fills`` run filled 30 pages for reads that were
+       never sent again to leave two victims, which records no longer
+       allow.
+     - Medium
+     - The run narrows the victims by the allocator's proposal order.
+     - bench: ``fills``
+   * - T35
+     - Twelve records a partition put its cells at 46.1% of the core less
+       the macros, over the 46% limit.
+     - Medium
+     - Eight records (45.2%).
+     - run: part-route-5
