@@ -91,7 +91,21 @@ OWN_CHECKS := check-scan check-reset check-utilization check-slvt check-corridor
 # release-5, so it runs on four.
 TOP_SIGNOFF_JOBS ?= 4
 
-signoff: part-views
+# The top's mutation check prepares its proofs in two processes of about
+# 20 GB each at the start, beside the command's own process of about 11 GB
+# in a whole run, whatever the job count, so a whole run of the top needs
+# more than 48 GB. The machine's memory and swap must reach this figure.
+SIGNOFF_MEMORY_GB ?= 60
+
+.PHONY: signoff-memory
+
+signoff-memory:
+	@total=$$(awk '/^(MemTotal|SwapTotal):/ {sum += $$2} END {print int(sum / 1048576)}' /proc/meminfo); \
+	if [ "$$total" -lt $(SIGNOFF_MEMORY_GB) ]; then \
+	  echo "memory and swap: $$total GB; the top's sign-off run needs $(SIGNOFF_MEMORY_GB) GB"; exit 1; \
+	fi
+
+signoff: signoff-memory part-views
 	$(MAKE) --no-print-directory top-final top-views
 	failed=; \
 	$(SIGNOFF) run signoff/dsa_part.toml || failed="$$failed dsa_part"; \
