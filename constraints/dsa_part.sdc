@@ -32,9 +32,13 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The top's port buffer and its wire to the partition pin take up to 30 ps
+# of the block's 450 ps input budget, so the quadrant inputs close against
+# 480 ps here. Against 450 ps, a result valid input of the top missed setup
+# by 1.3 ps at sign-off (runs/top-route-15).
 set quadrant_inputs  [get_ports -filter "direction == input"  q_*]
 set quadrant_outputs [get_ports -filter "direction == output" q_*]
-set_input_delay  {*}$outside -max 450 $quadrant_inputs
+set_input_delay  {*}$outside -max 480 $quadrant_inputs
 set_input_delay  {*}$outside -min 0   $quadrant_inputs
 set_output_delay {*}$outside -max 400 $quadrant_outputs
 set_output_delay {*}$outside -min 0   $quadrant_outputs

@@ -98,6 +98,41 @@ if {[catch {repair_timing_helper -hold -max_buffer_percent 5} message]} {
   utl::warn FLW 942 "Hold repair stopped: $message"
 }
 
+# A hold buffer between a quadrant port buffer and its partition pin joins
+# the port band of that quadrant. Left out of the band, which is exclusive,
+# one was legalized 100 um away in the east column, and its wires there and
+# back cost about 100 ps of a quadrant result input's setup budget
+# (runs/top-route-15). Chains of such buffers join one by one.
+proc band_of_neighbours {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach other [$net getITerms] {
+      set group [[$other getInst] getGroup]
+      if {$group ne "NULL" && [string match ports_q* [$group getName]]} {
+        return $group
+      }
+    }
+  }
+  return NULL
+}
+
+set banded 0
+set joined 1
+while {$joined} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![string match hold* [$inst getName]]} continue
+    set group [band_of_neighbours $inst]
+    if {$group ne "NULL"} {
+      $group addInst $inst
+      incr banded
+      set joined 1
+    }
+  }
+}
+utl::info FLW 946 "Hold buffers moved into the port bands: $banded."
+
 detailed_placement
 check_placement -verbose
 
