@@ -97,6 +97,10 @@ handoff-8        both        hand-off          +36.1     0            +2.3      
 part-signoff-14  dsa_part    sign-off pass     +77.6     0            +6.9      --             0      45.8%          46,134
 top-signoff-12   dsa_top     sign-off, one     +23.5     0            +7.1      --             0      43.7% west     59,234
                              check failed
+part-route-5     dsa_part    final             +59.8     0            +9.6      858 tracks     0      45.3%          45,428
+part-check-15    dsa_part    slack check       +57.2     0            +10.6     --             --     45.2%          46,025
+top-route-15     dsa_top     final             +57.6     0            +6.7      5,737 tracks   0      43.2% west     --
+top-check-15     dsa_top     slack check       +51.3     0            +8.1      --             --     43.2% west     --
 ===============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
@@ -141,3 +145,5 @@ Records
    part-route-4
    top-route-14
    release-7
+   part-route-5
+   top-route-15

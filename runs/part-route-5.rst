@@ -1,11 +1,11 @@
 .. ----------------------------------------------------------------------------
 .. part-route-5.rst
-.. Read records in the partition, four layouts
+.. Read records in the partition, five layouts
 .. ----------------------------------------------------------------------------
 
-============================================
-Read records in the partition, four layouts
-============================================
+=============================================
+Read records in the partition, five layouts
+=============================================
 
 .. sectnum::
 
@@ -38,11 +38,16 @@ Run   RTL                                          Setup / hold    Cells     Uti
 3     as 2, a refusal met by the pending release   +68.6 / +9.1    47,676    46.1% (cells 6,760.0 um2)
       makes no record
 4     as 3, 8 records                              +57.3 / +10.5   46,025    45.2% (cells 6,624.9 um2)
+5     as 4, quadrant inputs closed against         +59.8 / +9.6    45,428    45.3%
+      480 ps in the flow's constraints
 ====  ==========================================  ==============  ========  ===========================
 
 Run 2 was replaced by run 3 before its reports were read. Every run routed
-with no violation left. Run 4's global route ended 310 tracks over the
-adjusted capacity, all on edges with free tracks.
+with no violation left. The global route ended 310 tracks over the adjusted
+capacity in run 4 and 858 in run 5, all on edges with free tracks. Run 5
+answers a miss of the top (top-route-15): the top's port buffer and wire
+take about 27 ps of the 450 ps budget of a quadrant input before the
+partition pin.
 
 Diagnosis
 =========
@@ -59,8 +64,8 @@ Fix
 Run 4 keeps eight records. Eight cover one read sent again slowly, a
 second read of its page and six other reads waiting at once (the top
 bench's ``replay_other``), and hold at most 8 of the partition's 32 pages.
-It fills 45.2%. The sign-off command's slack and electrical checks on it
-(part-check-15) gave::
+It fills 45.2%, and run 5 45.3%. The sign-off command's slack and
+electrical checks on run 4 (part-check-15) gave::
 
   PASS  slack        36 of 36 items passed, 148 s
   figures: period_ns=1 setup_slack_ns=0.05715 hold_slack_ns=0.010561
