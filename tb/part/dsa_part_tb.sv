@@ -2942,6 +2942,147 @@ module dsa_part_tb;
   endtask
 
   // ==========================================================================
+  // Release held by a half not yet looked up
+  // ==========================================================================
+  function automatic int first_mark(mark_t list[$], logic [4:0] warp, logic [3:0] vpage, int from);
+    foreach (list[i])
+      if (list[i].warp == warp && list[i].vpage == vpage && list[i].stamp >= from)
+        return list[i].stamp;
+    return -1;
+  endfunction
+
+  // A half of named vpage 2 waits for lookup behind a half whose fill or
+  // fault is held back, and named vpage 6 is spilled meanwhile
+  task automatic unlooked_spill(logic [4:0] other, logic [3:0] other_vpage, bit fill, int delay);
+    logic [4:0] warp;
+    logic [4:0] page;
+    logic [15:0] mask;
+    int holds;
+    int acks;
+    int refusals;
+    int frees;
+    int drops;
+    int start;
+    int accepted;
+    int lifted;
+    int ack_edge;
+    int free_edge;
+    int drop_edge;
+    int id;
+    string what;
+    warp = 5'd5;
+    what = $sformatf("release unlooked, %s of warp %0d vpage %0d held, spill %0d cycles after the release",
+                     fill ? "fill" : "fault", other, other_vpage, delay);
+
+    // Named pages resident, holding page spilled or unmapped
+    owed_page(warp, 4'd2);
+    owed_page(warp, 4'd6);
+    if (fill) begin
+      owed_page(other, other_vpage);
+      owed_spill(other, other_vpage);
+    end else begin
+      owed_lo[other_vpage][3] = '0;
+    end
+    page = model.page_of(warp, 4'd2);
+
+    // Holding half, then a half of vpage 2 behind it
+    holds = evt_count[fill ? EVT_FILL : EVT_FAULT];
+    if (fill)
+      fill_hold = watchdog_edges;
+    else
+      grant_delay = watchdog_edges;
+    owed_hi[other_vpage][3] = rnd_half();
+    res_queue.push_back('{warp: other, register: {other_vpage, 3'd3}, half: 1, mask: 16'hffff,
+                          data: owed_hi[other_vpage][3], instr: -1});
+    mask = delay % 2 ? rnd_mask() : 16'hffff;
+    res_queue.push_back('{warp: warp, register: 7'd21, half: 0, mask: mask, data: rnd_half(), instr: -1});
+    while ((res_queue.size() > 0 || q_res_valid || evt_count[fill ? EVT_FILL : EVT_FAULT] == holds) && !failed)
+      @(negedge clk);
+    if (!model.halves_waiting(warp, 4'd2, 1))
+      fail($sformatf("bench: %s: the half of vpage 2 was looked up", what));
+
+    // Release of vpages 2 and 6
+    blocked[warp][2] = 1;
+    blocked[warp][6] = 1;
+    frees = evt_count[EVT_FREE];
+    drops = evt_count[EVT_DROP];
+    rel_queue.push_back('{warp: warp, pages: 16'h0044});
+    while ((rel_queue.size() > 0 || q_rel_valid) && !failed)
+      @(negedge clk);
+    accepted = rel_accept_last;
+
+    // Spill of vpage 6 while the release cannot go ahead
+    cycles(delay);
+    acks     = evt_count[EVT_SPILL_ACK];
+    refusals = evt_count[EVT_SPILL_REFUSE];
+    send_spill(warp, 4'd6, model.page_of(warp, 4'd6));
+    start = edge_count;
+    while (evt_count[EVT_SPILL_ACK] == acks && evt_count[EVT_SPILL_REFUSE] == refusals && !failed &&
+           edge_count - start < 400)
+      @(negedge clk);
+    if (evt_count[EVT_SPILL_ACK] != acks + 1 || evt_count[EVT_SPILL_REFUSE] != refusals)
+      fail($sformatf("%s: spill of vpage 6 got %0d acknowledgements and %0d refusals, expected 1 and 0", what,
+                     evt_count[EVT_SPILL_ACK] - acks, evt_count[EVT_SPILL_REFUSE] - refusals));
+    if ((fill ? fill_wait.size() : fault_wait.size()) == 0 || !model.halves_waiting(warp, 4'd2, 1))
+      fail($sformatf("bench: %s: the hold ended before the spill verdict", what));
+    if (evt_count[EVT_FREE] != frees || evt_count[EVT_DROP] != drops || rel_ready_seen)
+      fail($sformatf("%s: release acted or q_rel_ready rose while a half of vpage 2 waited for lookup", what));
+
+    // Hold lifted, vpage 2 freed after its half, then vpage 6 dropped
+    cycles(10);
+    fill_hold   = 0;
+    grant_delay = 0;
+    lifted      = edge_count;
+    wait_idle();
+    ack_edge  = first_mark(ack_log, warp, 4'd6, accepted);
+    free_edge = first_mark(free_log, warp, 4'd2, accepted);
+    drop_edge = first_mark(drop_log, warp, 4'd6, accepted);
+    $display("%s: release at %0d, CMD_SPILL at %0d, EVT_SPILL_ACK at %0d, hold lifted at %0d, EVT_FREE at %0d, EVT_DROP at %0d, q_rel_ready at %0d",
+             what, accepted, spill_accept_edge, ack_edge, lifted, free_edge, drop_edge, rel_ready_edge);
+    if (evt_count[EVT_FREE] != frees + 1 || evt_count[EVT_DROP] != drops + 1 || free_edge < 0 || drop_edge < 0)
+      fail($sformatf("%s: %0d EVT_FREE and %0d EVT_DROP, expected EVT_FREE for vpage 2 and EVT_DROP for vpage 6",
+                     what, evt_count[EVT_FREE] - frees, evt_count[EVT_DROP] - drops));
+    if (free_edge <= lifted || drop_edge <= free_edge)
+      fail($sformatf("%s: vpage 2 freed at %0d and vpage 6 dropped at %0d, expected in that order after %0d", what,
+                     free_edge, drop_edge, lifted));
+    if (rel_ready_edge <= drop_edge)
+      fail($sformatf("%s: q_rel_ready high at %0d, before the release handled vpage 6 at %0d", what, rel_ready_edge,
+                     drop_edge));
+
+    // Freed page holds the half written before the free
+    if (free_pages.find_first_index(x) with (x == page).size() == 0)
+      fail($sformatf("bench: %s: freed page %0d was taken again", what, page));
+    free_pages = free_pages.find(x) with (x != page);
+    for (int b = 0; b < 16; b++)
+      mem_queue.push_back('{write: 0, page: page, beat: 4'(b), mask: '0, wdata: '0, kind: MEM_CHECK, warp: warp,
+                            vpage: 4'd2, expect_data: released_data[b], expect_known: 1});
+    wait_idle();
+    free_pages.push_back(page);
+
+    // Holding register and the released pages read back
+    watch_read(other, {other_vpage, 3'd3}, 2, id);
+    wait_idle();
+    check_watched(id, other, {other_vpage, 3'd3}, what);
+    read_register(warp, 7'd21);
+    read_register(warp, 7'd48);
+    wait_idle();
+    release_warp(other, 16'(1 << other_vpage));
+  endtask
+
+  task automatic test_release_unlooked();
+    evt_ready_pct = 100;
+    next_watch    = WATCHED;
+    set_pool(0, 32);
+    for (int delay = 0; delay < 4; delay++) begin
+      unlooked_spill(5'd9, 4'd0, 1, delay);
+      unlooked_spill(5'd9, 4'd1, 0, delay);
+      unlooked_spill(5'd5, 4'd0, 1, delay);
+    end
+    $display("release unlooked: %0d spills acknowledged, %0d refused, %0d frees, %0d drops", evt_count[EVT_SPILL_ACK],
+             evt_count[EVT_SPILL_REFUSE], evt_count[EVT_FREE], evt_count[EVT_DROP]);
+  endtask
+
+  // ==========================================================================
   // Sweep over every map entry
   // ==========================================================================
 
@@ -3492,6 +3633,7 @@ module dsa_part_tb;
       "replay_other":     test_replay_other();
       "held_reads":       test_held_reads();
       "record_drop":      test_record_drop();
+      "release_unlooked": test_release_unlooked();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
