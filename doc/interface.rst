@@ -631,17 +631,17 @@ again and answered OK, whatever other reads and results of the page do. An
 entry that turns SPILLED while a record names it, or while a read of it is
 being refused and the pending release does not name it, is owed a fill, so
 a recorded read refused during SPILLING needs no further send to start the
-fill. A recorded read is therefore answered OK the first time
-that it is sent after its entry turns RESIDENT (at edge D of the
-CMD_FILLED, or at the end of a CMD_GRANT's clearing), unless a half of the
-same register then waits in the half-buffer (section 8.1). Two reads of
+fill. A recorded read is therefore answered OK the first time that it is
+sent after its entry turns RESIDENT (at edge D of the CMD_FILLED, or at the
+end of a CMD_GRANT's clearing), unless a half of the same register then
+waits in the half-buffer (section 8.1). Two reads of
 one register that wait at the same time share a record, so only the first
 of them to be answered OK is sure of this bound, and the other is recorded
 again if it is refused again. A quadrant with refused reads of at most 8
 registers waiting keeps all of them recorded, in whatever order and at
-whatever interval it sends them. A quadrant with more keeps the 8 that it
-sent most recently recorded, so a read that it sends again while it holds
-back the others keeps its record and is answered within the same bound.
+whatever interval it sends them. A quadrant with more keeps the 8 refused
+most recently recorded, so a read that it sends again while it holds back
+the others keeps its record and is answered within the same bound.
 Records hold at most 8 pages of a partition and the load/store crossbar's
 records at most 8, so victims remain for every fill and fault.
 
