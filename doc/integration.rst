@@ -12,8 +12,8 @@ Integration Notes
 The block is handed to the core as one hard macro, the top ``dsa_top``
 (500.40 um by 339.84 um), which holds four placed copies of the hardened
 partition ``dsa_part``. The figures below come from the whole sign-off run
-release-7, made from a clean checkout of commit ``e07537d``, whose level
-runs are part-signoff-14 for the partition and top-signoff-12 for the top.
+release-8, made from a clean checkout of commit ``4402398``, whose level
+runs are part-signoff-15 for the partition and top-signoff-13 for the top.
 Each figure names its run. Power and IR-drop figures rest on the SRAM power
 budgets, and timing through the SRAMs rests on their typical-only views,
 so those figures are estimates.
@@ -59,7 +59,7 @@ The load/store write data straddles the middle of the horizontal channel
 (y = 172.80 um), with bit k alternately below and above it, so that it meets
 bit k of both west partitions' memory ports.
 
-The following picture shows the top of release-7 with its wires, fill and
+The following picture shows the top of release-8 with its wires, fill and
 taps hidden: the four partitions, the west strip and east column with their
 cells, the keep-out (the dark square at the north-east corner) with the two
 staging macros below it, the translation macro against the west edge and the
@@ -115,13 +115,13 @@ Every fifth M7 track of the top is left for the core's long wires. The
 reserved tracks run north and south over the whole block, partitions
 included, at x = 0.288 + 0.320 m um for m = 0 to 1,562 (1,563 tracks). The
 project's rule report found no block wiring on them in the top
-(release-7), supply straps and vias included. The top's M7 supply straps,
+(release-8), supply straps and vias included. The top's M7 supply straps,
 0.16 um wide, lie midway between two reserved tracks, 0.064 um from the
 footprint of a minimum-width wire on each.
 
 In each partition every fifth M6 track is reserved in the same way, at
 y = 0.160 + 0.320 m um for m = 0 to 485 in the partition's own frame (486
-tracks). The rule report found them clear in release-7, and
+tracks). The rule report found them clear in release-8, and
 the partition's supply straps lie between them.
 
 The top's abstract leaves both free to a router that reads it. M1 to M7
@@ -163,28 +163,27 @@ no synchronizer lies between them.
 The insertion delay of each clock, from its pin to the mean arrival at the
 registers, is given in the following table. It is the arrival from which the
 port budgets count (section 4). The top's figures are those of
-top-signoff-12 and the partition's, from its own ``clk`` pin, those of
-part-signoff-14.
+top-signoff-13 and the partition's, from its own ``clk`` pin, those of
+part-signoff-15.
 
 =====================  ==========  ==========  ==========
 Clock                  SS          TT          FF
 =====================  ==========  ==========  ==========
-``clk``, top           438.6 ps    332.7 ps    273.3 ps
-``aclk``, top          438.9 ps    337.1 ps    277.2 ps
-``clk``, partition     259.2 ps    199.0 ps    165.0 ps
+``clk``, top           441.0 ps    332.5 ps    271.1 ps
+``aclk``, top          437.7 ps    334.5 ps    274.2 ps
+``clk``, partition     265.1 ps    202.0 ps    166.8 ps
 =====================  ==========  ==========  ==========
 
 The project's hierarchy clock script found every register clock pin of both
-clocks, 45,358 in all, between 426.9 ps and 453.2 ps after the pins
-at SS (release-7), against 600 ps. The top's trunk reaches the partitions'
-clock pins in 186.2 ps to 186.9 ps, against 250 ps, and the
-partition trees take 265.9 ps to 266.3 ps, against 350 ps. The block's
-skew over all its registers is 26.3 ps, against its budget of 100 ps. Of
-that budget, the top's registers take 20.5 ps of their 30 ps share, each
-partition 25.2 ps of 40 ps and the difference between the level means
-3.0 ps of 30 ps. The port registers lie within 8.0 ps of the
-mean at the top (top-signoff-12) and 16.5 ps in the partition
-(part-signoff-14), against the 50 ps that sign-off allows.
+clocks, 45,103 in all, between 429.3 ps and 461.8 ps after the pins
+at SS (release-8), against 600 ps. The top's trunk reaches the partitions'
+clock pins in 187.5 ps to 187.9 ps, against 250 ps, and the
+partition trees take 270.7 ps to 270.9 ps, against 350 ps. The block's
+skew over all its registers is 32.5 ps, against its budget of 100 ps. Of
+that budget, the top's registers take 32.5 ps, over their 30 ps share, each
+partition 23.5 ps of 40 ps and the difference between the level means
+2.4 ps of 30 ps. The partition's port registers lie within 14.7 ps of its
+mean (part-signoff-15), against the 50 ps that sign-off allows.
 
 The block's own timing includes 30 ps of setup and 8 ps of hold uncertainty
 on every path, port paths included. The skew between the core's registers and
@@ -195,20 +194,20 @@ early by the insertion delay of the table.
 Any skew between the two clock pins adds to the transfers between the
 clocks, and takes from the hold slack of the paths in one direction and the
 setup slack of those in the other. The following table gives their worst
-slacks with the pins aligned, from the project's flat timing of release-7.
+slacks with the pins aligned, from the project's flat timing of release-8.
 
 ==========================  =====================  =====================
 Paths                       Hold at FF             Setup at SS
 ==========================  =====================  =====================
-``clk`` to ``aclk``         +28.9 ps               +529.9 ps
-``aclk`` to ``clk``         +43.6 ps               +502.9 ps
+``clk`` to ``aclk``         +36.0 ps               +479.8 ps
+``aclk`` to ``clk``         +38.3 ps               +510.3 ps
 ==========================  =====================  =====================
 
 An ``aclk`` that reaches its pin late takes from the hold slack of the
 ``clk`` to ``aclk`` paths and the setup slack of the ``aclk`` to ``clk``
 paths, and a late ``clk`` the other two. ``aclk`` must therefore not reach
-its pin more than 28.9 ps after ``clk``, nor ``clk`` more than
-43.6 ps after ``aclk``.
+its pin more than 36.0 ps after ``clk``, nor ``clk`` more than
+38.3 ps after ``aclk``.
 
 Port budgets
 ============
@@ -263,9 +262,9 @@ typical-only views with a 10% derate, so the slacks are estimates.
 ==================================  ==============  ==============  ==================
 Level                               Setup, SS       Hold, FF        Run
 ==================================  ==============  ==============  ==================
-``dsa_part``                        +77.6 ps        +6.9 ps         part-signoff-14
-``dsa_top``                         +23.5 ps        +7.1 ps         top-signoff-12
-Flat, func mode                     +28.6 ps        +7.1 ps         release-7
+``dsa_part``                        +76.9 ps        +9.5 ps         part-signoff-15
+``dsa_top``                         +51.3 ps        +8.1 ps         top-signoff-13
+Flat, func mode                     +52.8 ps        +8.1 ps         release-8
 ==================================  ==============  ==============  ==================
 
 Power
@@ -289,12 +288,11 @@ Specification (section Budgets), so every figure is an estimate.
 =====================================  ==============================  ===============
 Figure                                 Value                           Run
 =====================================  ==============================  ===============
-Power, block                           292.6 mW, of which 277.5 mW     top-signoff-12
-                                       in macros and partitions
-Power, one partition                   66.8 mW                         part-signoff-14
-IR drop, top mesh, VDD / VSS           1.66% (11.7 mV) / 1.57%         top-signoff-12
-IR drop, partition, VDD / VSS          0.48% / 0.48%                   part-signoff-14
-IR drop summed, VDD / VSS              2.15% / 2.05%, limit 3%         release-7
+Power, block                           290.1 mW                        top-signoff-13
+Power, one partition                   66.2 mW                         part-signoff-15
+IR drop, top mesh, VDD / VSS           1.65% (11.5 mV) / 1.58%         top-signoff-13
+IR drop, partition, VDD / VSS          0.54% / 0.50%                   part-signoff-15
+IR drop summed, VDD / VSS              2.19% / 2.08%, limit 3%         release-8
 =====================================  ==============================  ===============
 
 At 0.7 V the block draws about 418 mA on each rail. The 3% limit is divided
@@ -322,7 +320,7 @@ aresetn    aclk    8 ``aclk`` cycles      West, y = 222.840 um
 The edges at which each port stops and starts accepting transfers are given
 in the Storage Allocator Interface (section Resets at the ports). The
 four-state reset check found no unknown control output after reset in the RTL
-or the netlists of both levels (release-7).
+or the netlists of both levels (release-8).
 
 Refused accesses
 ================
@@ -363,17 +361,17 @@ The top has 18 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``. Chains 4n
 to 4n+3 pass through partition n, chain 16 holds the top's ``clk`` flops and
 chain 17 its ``aclk`` flops. The chains are given in the following table,
 as the project's scan shift check found them in the netlists of
-release-7. On an inverting chain ``scan_out`` gives the complement of the
+release-8. On an inverting chain ``scan_out`` gives the complement of the
 bit shifted in.
 
 ===================================  ==========  ======  =========  =========
 Chains                               Flops each  Clock   Inverting  Pins
 ===================================  ==========  ======  =========  =========
-0, 2, 8, 10                          2,093       clk     yes        West
-1, 3, 9, 11                          2,094       clk     no         West
-4, 6, 12, 14                         2,093       clk     yes        East
-5, 7, 13, 15                         2,094       clk     no         East
-16                                   11,743      clk     yes        In west,
+0, 8                                 2,074       clk     no         West
+1, 2, 3, 9, 10, 11                   2,075       clk     yes        West
+4, 12                                2,074       clk     no         East
+5, 6, 7, 13, 14, 15                  2,075       clk     yes        East
+16                                   11,788      clk     no         In west,
                                                                     out east
 17                                   84          aclk    no         West
 ===================================  ==========  ======  =========  =========
@@ -435,20 +433,20 @@ the following table.
 ========  =====  ======  ========  ===================================================
 Level     Clock  Corner  Mean      Reference register, at its CLK pin
 ========  =====  ======  ========  ===================================================
-dsa_part  clk    SS      260.8 ps  ``u_result.decide_page[1]$_DFF_P_``
-dsa_part  clk    TT      199.5 ps  ``u_result.entry_data[0][288]$_DFFE_PP_``
-dsa_part  clk    FF      164.8 ps  ``u_collector.collect_data[463]$_DFF_P_``
-dsa_top   clk    SS      428.8 ps  ``u_east/u_alloc.own_vpage[126][4]$_DFFE_PP_``
-dsa_top   clk    TT      323.1 ps  ``u_east/u_alloc.own_warp[114][2]$_DFFE_PP_``
-dsa_top   clk    FF      264.0 ps  ``u_east/u_alloc.own_vpage[39][0]$_DFFE_PP_``
-dsa_top   aclk   SS      428.7 ps  ``u_west/u_csr.ar_full$_DFF_P_``
-dsa_top   aclk   TT      327.0 ps  ``u_west/u_csr.axi_rdata[1]$_DFFE_PP_``
-dsa_top   aclk   FF      267.5 ps  ``u_west/u_csr.axi_rdata[1]$_DFFE_PP_``
+dsa_part  clk    SS      265.4 ps  ``u_result.entry_data[3][466]$_DFFE_PP_``
+dsa_part  clk    TT      201.4 ps  ``u_memory.held_data[141]$_DFFE_PP_``
+dsa_part  clk    FF      165.8 ps  ``u_release.held_warp[4]$_DFFE_PP_``
+dsa_top   clk    SS      433.0 ps  ``u_west/u_lsx.r0_hot[24]$_SDFF_PP0_``
+dsa_top   clk    TT      325.2 ps  ``u_east/u_alloc.own_kind[64][0]$_DFFE_PP_``
+dsa_top   clk    FF      264.2 ps  ``u_east/land_evt_vpage[10]$_DFF_P_``
+dsa_top   aclk   SS      432.0 ps  ``u_west/u_csr.act_data[2]$_DFFE_PP_``
+dsa_top   aclk   TT      328.0 ps  ``u_west/u_csr.axi_rdata[30]$_DFFE_PP_``
+dsa_top   aclk   FF      267.7 ps  ``u_west/u_csr.axi_rdata[22]$_DFFE_PP_``
 ========  =====  ======  ========  ===================================================
 
-The folders were packed (handoff-8) from the development build of the
+The folders were packed (handoff-9) from the development build of the
 released design files, whose final DEF and netlists of both levels equal
-release-7's byte for byte, and read back with ``make check-handoff``. The
+release-8's byte for byte, and read back with ``make check-handoff``. The
 pins and labels of both levels match the GDS, 2,735 pins in the partition
 and 8,211 at the top. Each level was timed on its own, as sign-off times
 it, in both modes at SS, TT and FF, once with the project's constraints and
@@ -460,10 +458,10 @@ gives the functional mode's worst slacks.
 ==================================  ==============  ==============  ==================
 Timing of the packed folders        Setup, SS       Hold, FF        Run
 ==================================  ==============  ==============  ==================
-``dsa_part`` alone                  +69.8 ps        +7.1 ps         handoff-8
-``dsa_top``, partitions as views    +36.1 ps        +2.3 ps         handoff-8
-Flat, project constraints           +29.1 ps        +7.5 ps         handoff-8
-Flat, packed constraints            +36.1 ps        +2.3 ps         handoff-8
+``dsa_part`` alone                  +74.5 ps        +9.6 ps         handoff-9
+``dsa_top``, partitions as views    +56.9 ps        +4.2 ps         handoff-9
+Flat, project constraints           +52.1 ps        +8.4 ps         handoff-9
+Flat, packed constraints            +56.9 ps        +4.2 ps         handoff-9
 ==================================  ==============  ==============  ==================
 
 The two flat rows differ on port paths alone. In a flat session the
@@ -471,30 +469,36 @@ project's constraints take the top's reference register from the mean over
 all registers, the partitions' included, whereas the packed files, like
 sign-off, take it from the mean over the top's own registers. The sign-off
 command, which times the top with the partition's Liberty views and its own
-extraction, gave +23.5 ps and +7.1 ps (top-signoff-12).
+extraction, gave +51.3 ps and +8.1 ps (top-signoff-13).
 
 Known limits
 ============
 
-In release-7 the partition ends in SIGNOFF PASS. The top's whole run
-passes every check but the mutation check, whose proof of its survivors
-ran out of the machine's memory (25 of 30 caught against 26; 27 of 30 when
-the check ran alone), and every one of the project's own scripts passes. The rule report is clean at both levels,
+In release-8 the partition ends in SIGNOFF PASS. The top's whole run
+passes every check but the record check, whose recorded figures were
+release-7's and were renewed after the run, and every one of the project's
+own scripts passes. The rule report is clean at both levels,
 supply wiring included, with no segment of a clock trunk below M5 in the
-partition or M6 at the top. The partition's cells fill 45.8% of its core
-less the macros, against 46%, and the top's fenced logic 43.7% (west) and
-44.6% (east) of its rows, against 48%. The horizontal channel is 43.1% and
-44.3% full at the corridor script's two cuts and the south corridor 27.1%
-and 26.7%, against 60%.
+partition or M6 at the top. The partition's cells fill 45.3% of its core
+less the macros, against 46%, and the top's fenced logic 43.2% (west) and
+45.4% (east) of its rows, against 48%. The horizontal channel is 42.4% and
+46.7% full at the corridor script's two cuts and the south corridor 26.2%
+and 26.0%, against 60%.
 
 The following points stay open inside the block.
 
-* Four mutants survive the top's benches. One, in the partition's map,
+* Five mutants survive the top's benches. One, in the partition's map,
   is caught by the partition's own bench. Two more, in the partition's
-  control unit and map, are proved to change no port of the top. The
-  fourth, in the control registers' byte carry, belongs to the control set
-  and has no bench case yet. The partition's own benches leave five, listed
-  in ``signoff/pending``.
+  control unit and map, are of kinds proved on release-7's RTL to change no
+  port of the top. One, in the load/store records' choice of a free slot,
+  needs eight refused accesses recorded at once, which no top run makes.
+  The fifth, in the control registers' byte carry, belongs to the control
+  set and has no bench case yet. The partition's own benches leave five,
+  listed in ``signoff/pending``.
+* Two reads of one register that wait at once share a record, so only the
+  first answered is sure of the first-send bound.
+* The share of the clock skew among the top's registers is 32.5 ps against
+  the plan's 30 ps.
 
 The core's tree must deliver the clocks early by the insertion delays of
 section 3. The following limits bear on the integration:
@@ -517,8 +521,8 @@ section 3. The following limits bear on the integration:
   (3.0 ps after it for the top's ``clk`` at SS and 1.7 ps before it at FF,
   handoff-2) and not again on this layout.
 * The kit has no antenna rules and no LVS deck, and DRC markers in rules that
-  stock blocks also break were not judged (33,016 in the partition,
-  part-signoff-14, and 343,841 at the top, top-signoff-12). The deck ran on 58 of the
+  stock blocks also break were not judged (31,011 in the partition,
+  part-signoff-15, and 347,136 at the top, top-signoff-13). The deck ran on 58 of the
   partition's 288 windows and 347 of the top's 1,734. A second draw of the
   partition's windows (part-drc-seed-2) also passed, with 32,382 markers in
   those rules. No second draw was made on this top.

@@ -101,6 +101,11 @@ part-route-5     dsa_part    final             +59.8     0            +9.6      
 part-check-15    dsa_part    slack check       +57.2     0            +10.6     --             --     45.2%          46,025
 top-route-15     dsa_top     final             +57.6     0            +6.7      5,737 tracks   0      43.2% west     --
 top-check-15     dsa_top     slack check       +51.3     0            +8.1      --             --     43.2% west     --
+part-signoff-15  dsa_part    sign-off pass     +76.9     0            +9.5      --             0      45.3%          45,428
+top-signoff-13   dsa_top     sign-off, record  +51.3     0            +8.1      --             0      43.2% west     59,773
+                             check failed
+top-record-15    dsa_top     sign-off record   +51.3     0            --        --             --     43.2% west     59,773
+handoff-9        both        hand-off          +56.9     0            +4.2      --             --     --             --
 ===============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
@@ -147,3 +152,4 @@ Records
    release-7
    part-route-5
    top-route-15
+   release-8
