@@ -13,15 +13,15 @@ dsa_part,synth_cells,36038
 dsa_part,timed_endpoints,38862
 dsa_part,wire_length_um,708656
 dsa_top,bench_instr_per_kcycle,333
-dsa_top,cell_area_um2,8598.67
+dsa_top,cell_area_um2,8783.33
 dsa_top,core_area_um2,169683
 dsa_top,die_area_um2,170056
 dsa_top,excepted_endpoints,36
 dsa_top,exceptions,4
-dsa_top,hold_slack_ns,0.007084
+dsa_top,hold_slack_ns,0.008071
 dsa_top,period_ns,1
 dsa_top,power_mw,290.531
-dsa_top,setup_slack_ns,0.023486
+dsa_top,setup_slack_ns,0.051272
 dsa_top,synth_cells,36938
 dsa_top,timed_endpoints,67590
-dsa_top,wire_length_um,1.04529e+06
+dsa_top,wire_length_um,1.07967e+06
