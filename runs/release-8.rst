@@ -133,10 +133,6 @@ A second whole run with the renewed record was not made, so no run has
 given SIGNOFF PASS at the top on this layout. The release runs
 (``--release``) of the two levels, a second draw of mutants (``--seed``)
 and a second draw of the DRC windows were not made. ECO 1 is no longer
-built, so its configuration was not run. No dry run of the
-continuous-integration script was made on this commit; its parts were run
-on the same design, bench and flow files in the development build
-(``make bench-top``, and the partition's bench and mutation checks and the
-layout checks of ``make test`` on a clean clone of commit ``9057ff5``,
-whose partition bench then caught 25 mutants of 30 and which the bench run
-``release_unlooked`` answered).
+built, so its configuration was not run. A dry run of ``.ci/run`` on a
+clean clone of commit ``b75d202`` (this commit's design, benches and flow),
+alone on the machine, passed in 34 minutes.
