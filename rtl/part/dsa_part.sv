@@ -20,6 +20,7 @@ module dsa_part
   input  logic [4:0]    q_req_warp,
   input  logic [6:0]    q_req_reg,
   input  logic [4:0]    q_req_tag,
+  input  logic          q_req_again,
 
   // Operand response
   output logic          q_opd_valid,
@@ -171,6 +172,7 @@ module dsa_part
   logic        read_answered;
   logic [4:0]  record_warp;
   logic [6:0]  record_reg;
+  logic        record_again;
 
   dsa_part_request #(
     .WARP_SLOTS (WARP_SLOTS)
@@ -184,6 +186,7 @@ module dsa_part
     .q_req_warp   (q_req_warp),
     .q_req_reg    (q_req_reg),
     .q_req_tag    (q_req_tag),
+    .q_req_again  (q_req_again),
     .drop_ready   (drop_ready),
     .map_key      (request_map_key),
     .map_state    (request_map_state),
@@ -207,7 +210,8 @@ module dsa_part
     .refused      (read_refused),
     .answered     (read_answered),
     .record_warp  (record_warp),
-    .record_reg   (record_reg)
+    .record_reg   (record_reg),
+    .record_again (record_again)
   );
 
   // ==========================================================================
@@ -351,6 +355,7 @@ module dsa_part
     .answered      (read_answered),
     .read_warp     (record_warp),
     .read_reg      (record_reg),
+    .read_again    (record_again),
     .release_valid (pending_valid),
     .release_warp  (pending_warp),
     .release_pages (pending_pages),

@@ -6,7 +6,7 @@
 module dsa_part_replay
   import dsa_pkg::*;
 #(
-  parameter int RECORDS = 8
+  parameter int RECORDS = 20
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,6 +16,7 @@ module dsa_part_replay
   input  logic        answered,
   input  logic [4:0]  read_warp,
   input  logic [6:0]  read_reg,
+  input  logic        read_again,
 
   // Pages named by the pending release
   input  logic        release_valid,
@@ -42,6 +43,7 @@ module dsa_part_replay
   logic       seen_answered;
   logic [4:0] seen_warp;
   logic [6:0] seen_reg;
+  logic       seen_again;
 
   assign read_named = release_valid && (read_warp == release_warp) && release_pages[read_reg[6:3]];
   assign seen_named = release_valid && (seen_warp == release_warp) && release_pages[seen_reg[6:3]];
@@ -59,12 +61,16 @@ module dsa_part_replay
   assign seen_kept = seen_refused && !seen_named;
 
   always_ff @(posedge clk) begin
-    seen_warp <= read_warp;
-    seen_reg  <= read_reg;
+    seen_warp  <= read_warp;
+    seen_reg   <= read_reg;
+    seen_again <= read_again;
   end
 
   // Matches and ends
+  // Records of one register stand alike for the reads that wait on it, so a
+  // read sent again renews or ends the oldest of them.
   logic [RECORDS-1:0] match;
+  logic [RECORDS-1:0] oldest;
   logic [RECORDS-1:0] live;
   logic [RECORDS-1:0] entry_hit;
 
@@ -73,8 +79,17 @@ module dsa_part_replay
 
     assign match[i]     = valid[i] && (warp[i] == seen_warp) && (register[i] == seen_reg);
     assign named        = release_valid && (warp[i] == release_warp) && release_pages[register[i][6:3]];
-    assign live[i]      = valid[i] && !named && !(seen_answered && match[i]);
+    assign live[i]      = valid[i] && !named && !(seen_answered && seen_again && oldest[i]);
     assign entry_hit[i] = valid[i] && ({warp[i], register[i][6:3]} == check_key);
+  end
+
+  always_comb begin
+    oldest = '0;
+    for (int i = 0; i < RECORDS; i++) begin
+      if (match[i]) begin
+        oldest = RECORDS'(1) << i;
+      end
+    end
   end
 
   assign check_hit = entry_hit != '0;
@@ -88,8 +103,9 @@ module dsa_part_replay
   assign check_owed   = check_hit || refused_seen || refused_now;
 
   // Insertion point
-  // A refusal takes the record's own slot, else the first free one, else the
-  // last, and every slot ahead of it moves back by one.
+  // A refusal of a read sent again takes the slot of the oldest matching
+  // record. Any other refusal takes the first free slot, else the last. Every
+  // slot ahead of the one taken moves back by one.
   logic [RECORDS-1:0] stop;
   logic [RECORDS-1:0] shift;
   logic [RECORDS-1:0] free_first;
@@ -104,8 +120,8 @@ module dsa_part_replay
   end
 
   always_comb begin
-    if (match != '0) begin
-      stop = match;
+    if (seen_again && (match != '0)) begin
+      stop = oldest;
     end else if (free_first != '0) begin
       stop = free_first;
     end else begin

@@ -19,6 +19,7 @@ module dsa_part_request
   input  logic [4:0]  q_req_warp,
   input  logic [6:0]  q_req_reg,
   input  logic [4:0]  q_req_tag,
+  input  logic        q_req_again,
   input  logic        drop_ready,
 
   // Map request port
@@ -54,7 +55,8 @@ module dsa_part_request
   output logic        refused,
   output logic        answered,
   output logic [4:0]  record_warp,
-  output logic [6:0]  record_reg
+  output logic [6:0]  record_reg,
+  output logic        record_again
 );
 
   // Pin stage
@@ -62,6 +64,7 @@ module dsa_part_request
   logic [4:0] pin_warp;
   logic [6:0] pin_reg;
   logic [4:0] pin_tag;
+  logic       pin_again;
 
   // Ready drops with the first reset stage, ahead of the logic
   logic request_open;
@@ -79,9 +82,10 @@ module dsa_part_request
   end
 
   always_ff @(posedge clk) begin
-    pin_warp <= q_req_warp;
-    pin_reg  <= q_req_reg;
-    pin_tag  <= q_req_tag;
+    pin_warp  <= q_req_warp;
+    pin_reg   <= q_req_reg;
+    pin_tag   <= q_req_tag;
+    pin_again <= q_req_again;
   end
 
   // Lookup stage
@@ -89,6 +93,7 @@ module dsa_part_request
   logic [4:0]  look_warp;
   logic [6:0]  look_reg;
   logic [4:0]  look_tag;
+  logic        look_again;
   page_state_e look_state;
   logic [4:0]  look_page;
   logic        look_forward;
@@ -108,6 +113,7 @@ module dsa_part_request
     look_warp  <= pin_warp;
     look_reg   <= pin_reg;
     look_tag   <= pin_tag;
+    look_again <= pin_again;
     look_state <= look_forward ? update_state : map_state;
     look_page  <= look_forward ? update_page : map_page;
   end
@@ -158,5 +164,6 @@ module dsa_part_request
   assign answered    = look_valid && (status == STATUS_OK);
   assign record_warp = look_warp;
   assign record_reg  = look_reg;
+  assign record_again = look_again;
 
 endmodule

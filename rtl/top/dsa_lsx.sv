@@ -20,6 +20,7 @@ module dsa_lsx
   input  logic [15:0]      ls_req_mask,
   input  logic [511:0]     ls_req_wdata,
   input  logic [5:0]       ls_req_tag,
+  input  logic             ls_req_again,
   output logic             ls_rsp_valid,
   output logic [5:0]       ls_rsp_tag,
   output logic [1:0]       ls_rsp_status,
@@ -97,6 +98,7 @@ module dsa_lsx
   logic [15:0]   r0_mask;
   logic [511:0]  r0_wdata;
   logic [5:0]    r0_tag;
+  logic          r0_again;
   logic          r0_take;
   logic          r0_done;
   logic          r0_read;
@@ -140,12 +142,14 @@ module dsa_lsx
       r0_beat  <= '0;
       r0_mask  <= '0;
       r0_tag   <= '0;
+      r0_again <= 1'b0;
     end else if (!r0_valid && !mreq_hold) begin
       r0_op    <= ls_req_op;
       r0_vpage <= ls_req_vpage;
       r0_beat  <= ls_req_beat;
       r0_mask  <= ls_req_mask;
       r0_tag   <= ls_req_tag;
+      r0_again <= ls_req_again;
     end
   end
 
@@ -637,6 +641,7 @@ module dsa_lsx
     .access_vpage  (r0_vpage),
     .access_beat   (r0_beat),
     .access_op     (r0_op),
+    .access_again  (r0_again),
     .release_valid (rel_pend),
     .release_vpage (rel_vp),
     .victim_vpage  (vic_seen_vpage),

@@ -15,6 +15,7 @@ module dsa_lsx_replay #(
   input  logic [5:0] access_vpage,
   input  logic [3:0] access_beat,
   input  logic       access_op,
+  input  logic       access_again,
 
   // Page named by the pending release
   input  logic       release_valid,
@@ -43,6 +44,7 @@ module dsa_lsx_replay #(
   logic [5:0] seen_vpage;
   logic [3:0] seen_beat;
   logic       seen_op;
+  logic       seen_again;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -62,10 +64,14 @@ module dsa_lsx_replay #(
     seen_vpage <= access_vpage;
     seen_beat  <= access_beat;
     seen_op    <= access_op;
+    seen_again <= access_again;
   end
 
   // Matches and ends
+  // Records with the same fields stand alike for the accesses that wait on
+  // them, so an access sent again renews or ends the oldest of them.
   logic [RECORDS-1:0] match;
+  logic [RECORDS-1:0] oldest;
   logic [RECORDS-1:0] live;
   logic [RECORDS-1:0] victim_match;
   logic [RECORDS-1:0] commit_match;
@@ -76,9 +82,18 @@ module dsa_lsx_replay #(
     assign match[i]        = valid[i] && (vpage[i] == seen_vpage) && (beat[i] == seen_beat)
                           && (op[i] == seen_op);
     assign named           = release_valid && (vpage[i] == release_vpage);
-    assign live[i]         = valid[i] && !named && !(seen_answered && match[i]);
+    assign live[i]         = valid[i] && !named && !(seen_answered && seen_again && oldest[i]);
     assign victim_match[i] = valid[i] && (vpage[i] == victim_vpage);
     assign commit_match[i] = valid[i] && (vpage[i] == commit_vpage);
+  end
+
+  always_comb begin
+    oldest = '0;
+    for (int i = 0; i < RECORDS; i++) begin
+      if (match[i]) begin
+        oldest = RECORDS'(1) << i;
+      end
+    end
   end
 
   assign victim_hit = (victim_match != '0) || (seen_kept && (seen_vpage == victim_vpage));
@@ -91,8 +106,9 @@ module dsa_lsx_replay #(
   assign commit_hit   = (commit_match != '0) || refused_seen || refused_now;
 
   // Insertion point
-  // A refusal takes the record's own slot, else the first free one, else the
-  // last, and every slot ahead of it moves back by one.
+  // A refusal of an access sent again takes the slot of the oldest matching
+  // record. Any other refusal takes the first free slot, else the last. Every
+  // slot ahead of the one taken moves back by one.
   logic [RECORDS-1:0] stop;
   logic [RECORDS-1:0] shift;
   logic [RECORDS-1:0] free_first;
@@ -107,8 +123,8 @@ module dsa_lsx_replay #(
   end
 
   always_comb begin
-    if (match != '0) begin
-      stop = match;
+    if (seen_again && (match != '0)) begin
+      stop = oldest;
     end else if (free_first != '0) begin
       stop = free_first;
     end else begin
