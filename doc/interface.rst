@@ -71,6 +71,7 @@ q_req_ready   out   1      clk    Request ready
 q_req_warp    in    5      clk    Warp slot
 q_req_reg     in    7      clk    Source register
 q_req_tag     in    5      clk    Tag, returned with the response
+q_req_again   in    1      clk    Read sent again after RETRY (section 5.5)
 ============  ====  =====  =====  ================================================
 
 The operand response returns both halves of the register in one cycle and
@@ -298,6 +299,7 @@ ls_req_beat     in    4      clk    Beat 0 to 15 of the page
 ls_req_mask     in    16     clk    Lane mask of a write
 ls_req_wdata    in    512    clk    Write data
 ls_req_tag      in    6      clk    Tag, returned with the response
+ls_req_again    in    1      clk    Access sent again after RETRY
 ==============  ====  =====  =====  ==============================================
 
 Each request gets one response, which has no ready. Its signals are the
@@ -385,21 +387,21 @@ The port groups add up as in the following table.
 ==============================  ======  ===========
 Group                           Pins    Copies
 ==============================  ======  ===========
-Quadrant request                19      4
+Quadrant request                20      4
 Quadrant operand data           1,032   4
 Quadrant result                 543     4
 Quadrant release                23      4
-Load/store                      1,068   1
+Load/store                      1,069   1
 L1 spill link                   261     1
 L1 fill link                    259     1
 AXI4-Lite                       112     1
 Clocks                          2       1
 Resets and scan                 39      1
-Total of ``dsa_top``            8,209
+Total of ``dsa_top``            8,214
 Partition memory port           1,067   per partition
 Partition page-control port     38      per partition
 Partition clock, reset, scan    11      per partition
-Total of ``dsa_part``           2,733
+Total of ``dsa_part``           2,734
 ==============================  ======  ===========
 
 Pages and page key
@@ -614,16 +616,20 @@ read of it waits, so a quadrant with at most N reads waiting has at most N
 entries owed, and each read's fill is sent after at most 2N - 2 other fills
 started by reads and the one outstanding.
 
-Each read answered RETRY is recorded with its warp slot and register. The
-partition holds 8 records, kept in the order of their latest refusal. A
-refusal of a recorded register moves its record to the front, and a refusal
-of another register while all 8 are in use drops the record refused
-longest ago. A record ends when a read of its register is answered OK, and
-records of the pages that the pending release names end while the release
-is pending. Let R be the edge that accepts a read. Its record, or the end
-of its record, takes effect at edge R+3. A refused read makes no record
-when the pending release names its page in the cycle that ends at R+2 or
-in the one that ends at R+3.
+Each read answered RETRY is recorded with its warp slot and register, one
+record for each refused read. ``q_req_again`` tells a read that the quadrant
+sends again after a RETRY from a new read. The partition holds 20 records,
+kept in the order of their latest refusal. A refused new read makes a new
+record, even when its register already has one. A refused read sent again
+renews the oldest record of its register and moves it to the front, or makes
+a new record when its register has none. A read sent again that is answered
+OK ends the oldest record of its register, and a new read answered OK ends
+none. When all 20 records are in use, a refusal that needs a new record
+drops the record refused longest ago. Records of the pages that the pending
+release names end while the release is pending. Let R be the edge that
+accepts a read. Its record, or the end of its record, takes effect at edge
+R+3. A refused read makes no record when the pending release names its page
+in the cycle that ends at R+2 or in the one that ends at R+3.
 
 CMD_SPILL is refused while a record names the entry, so an entry made
 RESIDENT for a recorded read stays RESIDENT until that read has been sent
@@ -634,22 +640,22 @@ a recorded read refused during SPILLING needs no further send to start the
 fill. A recorded read is therefore answered OK the first time that it is
 sent after its entry turns RESIDENT (at edge D of the CMD_FILLED, or at the
 end of a CMD_GRANT's clearing), unless a half of the same register then
-waits in the half-buffer (section 8.1). Two reads of
-one register that wait at the same time share a record, so only the first
-of them to be answered OK is sure of this bound, and the other is recorded
-again if it is refused again. A quadrant with refused reads of at most 8
-registers waiting keeps all of them recorded, in whatever order and at
-whatever interval it sends them. A quadrant with more keeps the 8 refused
-most recently recorded, so a read that it sends again while it holds back
-the others keeps its record and is answered within the same bound.
-Records hold at most 8 pages of a partition and the load/store crossbar's
-records at most 8, so victims remain for every fill and fault.
+waits in the half-buffer (section 8.1), and its EVT_FILL is sent within the
+bound of the owed fills above. This holds for each of up to 20 refused reads
+that wait at one time, of one register or of many, in whatever order, at
+whatever interval and under whatever tags the quadrant sends them. A
+quadrant with more keeps the 20 refused most recently, and no partition can
+do better for every order (specification, section Faults, retries and
+fills). Records hold at most 20 pages of a partition and the load/store
+crossbar's records at most 8, which leaves 4 of its 32 pages for victims and
+for pages on their way in or out.
 
 A quadrant must send every read answered RETRY again until it is answered
-OK, or release the page. It may choose the order, the interval and the
-tag. A record of a read that is never sent again holds its page until the
-release names the page or, once all 8 records are in use, refusals of 8
-other registers push it out.
+OK, or release the page, and must set ``q_req_again`` on every send of a
+read after its first and on no other send. It may choose the order, the
+interval and the tag. A record of a read that is never sent again holds its
+page until the release names the page or refusals that need 20 newer
+records push it out.
 
 Fills started by results are not limited by the one outstanding fill
 started by a read, but the result buffer is looked up in order and stops at
@@ -733,21 +739,26 @@ at most N such accesses waiting, each one's allocation or fill is started
 after at most 2N - 2 others and the one outstanding.
 
 The crossbar records each access answered RETRY with its virtual page, beat
-and operation. It holds 8 records, kept and replaced in the order of their
-latest refusal as in a partition. A record ends when an access with the
-same three fields is sent to its partition or answered OK at once, and
+and operation, one record for each refused access, and ``ls_req_again``
+tells an access that the load/store unit sends again after a RETRY from a
+new one. It holds 8 records, kept, renewed and replaced as in a partition.
+A record ends when an access sent again with the same three fields is sent
+to its partition or answered OK at once, the oldest such record first, and
 while a TG_RELEASE of its page is pending. An access refused while such a
 release is pending, or in the cycle before one, makes no record. A refusal
 counts against a victim proposal judged in the next cycle or later, and a
 spill that ends in the cycle of the refusal or later owes the page its
-fill. A page with a record is refused as a victim, so a page made
-RESIDENT for a recorded access stays RESIDENT until that access has been
-sent again, whatever other accesses to the page do. An access refused while
-its page is SPILLING makes the page owed a fill when it turns SPILLED. A
-recorded access is therefore answered OK the first time that it is sent
-after its page turns RESIDENT, with the same exception for two accesses
-that share a record. As for operand reads, the load/store unit must send
-such an access again until it is answered OK, or release the page. A page
+fill. A page with a record is refused as a victim, so a page made RESIDENT
+for a recorded access stays RESIDENT until that access has been sent again,
+whatever other accesses to the page do. An access refused while its page is
+SPILLING makes the page owed a fill when it turns SPILLED. A recorded
+access is therefore answered OK the first time that it is sent after its
+page turns RESIDENT. This holds for each of up to 8 refused accesses that
+wait at one time, in whatever order, at whatever interval and under
+whatever tags the load/store unit sends them. As for operand reads, the
+load/store unit must send such an access again until it is answered OK, or
+release the page, and must set ``ls_req_again`` on every send of an access
+after its first and on no other send. A page
 named in a pending TG_RELEASE is refused because of the release. The
 crossbar registers each victim proposal and each translation update from
 the allocator before it acts on them, so an access right after a clear may
