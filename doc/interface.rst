@@ -1020,14 +1020,14 @@ the mark. Requests to that entry accepted at C+1 or earlier act before
 the spill, and a read among them returns data. Result halves of the entry
 accepted at C or earlier act before the spill when no earlier half holds
 back their lookup, so their data is in the spilled page. A half of the
-entry accepted at C+1, or one held back, is still waiting at the decision
-and makes the command refuse. Later requests get RETRY and later halves
+entry accepted at C+1 or C+2, or one held back, is still waiting at the
+decision and makes the command refuse. Later requests get RETRY and later halves
 wait. A release naming the entry accepted at C or earlier that has
 not yet handled it makes the command refuse if that release can go ahead. A
 release accepted at C+1 or C+2 is seen one cycle late, so the command may
 refuse whether or not that release can go ahead. A record made or ended by a
 read accepted at C-1 or earlier counts for the command, and a later one
-does not. A half counts as waiting when it was accepted at C+1 or earlier
+does not. A half counts as waiting when it was accepted at C+2 or earlier
 and its lookup had not found the entry RESIDENT by edge C+2 (a half is
 found resident at the second edge after its acceptance at the earliest).
 The release and record refusals follow the
