@@ -204,22 +204,36 @@ entry owed during a round waits for the next, so a read's fill starts after
 at most the fills owed before it and those of its own round, whatever the
 timing of the replays.
 
-Each refused read is also recorded by warp slot and register, in 8
-records per partition kept in the order of their latest refusal, the
-oldest dropped when a ninth register is refused. A record ends when a
-read of its register is answered OK or a release names its page. While a
+Each refused read is also recorded by warp slot and register, one record
+for each refused read, in 20 records per partition kept in the order of
+their latest refusal. The quadrant marks a read that it sends again after
+RETRY (``q_req_again``), because the partition cannot otherwise tell a
+second read of a register from the first one sent again: the tag, the
+interval and the order are the quadrant's to choose. A refused new read
+adds a record, a refused read sent again renews the oldest record of its
+register, and a read sent again that is answered OK ends the oldest record
+of its register. A release that names the page ends its records. While a
 record names a page, the page is not spilled, so a refused read is answered
 OK the first time that it is sent after its page turns resident, whatever
-other accesses to the page do. The exceptions are a read behind a waiting
-half of the same register, a second read of a register that shares the
-first one's record, and a read whose record was pushed out by refusals of
-8 other registers. Records are kept per register rather than
-per page because another read or result of the page can be served first.
-They are limited, and replaced oldest first, because a quadrant may hold
-back refused reads while it sends one of them again: pages held for reads
-that are not being sent must not take every page of the partition. Eight
-records hold at most 8 of its 32 pages, and the load/store crossbar's 8
-records at most 8 more.
+other accesses to the page or the register do. The exception is a read
+behind a waiting half of the same register.
+
+Records are kept per read rather than per page because another read or
+result of the page can be served first, and rather than per register
+because a second read of the register can be answered first and end the
+record while the first one still waits. They are limited, and replaced
+oldest first, because a quadrant may hold back refused reads while it sends
+one of them again, and pages held for reads that are not being sent must
+not take every page of the partition. Twenty records hold at most 20 of its
+32 pages and the load/store crossbar's 8 records at most 8 more, which
+leaves 4 for victims and for pages being filled or cleared. Up to 20 reads
+that wait at one time therefore each keep their record, in whatever order
+and at whatever interval they are sent. Beyond the pages that a partition
+can keep, no design can give every waiting read this bound. When a
+quadrant waits on more pages than the partition can hold and sends one read
+while it holds back the others, a page held for a held-back read must be
+given up, and the partition cannot tell that quadrant from one that sends
+the held-back read next.
 
 Results are never dropped for a valid warp slot. A result half waits in the
 half-buffer until its page is resident, and ``q_res_ready`` falls once the
@@ -364,8 +378,10 @@ whose translation owner field does not match its virtual page is answered
 ERROR and logged.
 
 Each access answered RETRY is recorded by virtual page, beat and operation,
-in 8 records kept and replaced as in a partition. A page with a record is
-refused as a victim until the access has been sent to its partition, and a
+one record for each refused access, in 8 records kept, renewed and replaced
+as in a partition. The load/store unit marks an access that it sends again
+(``ls_req_again``). A page with a record is refused as a victim until the
+access has been sent again to its partition, and a
 page named in a pending TG_RELEASE is refused as well. Victim proposals and
 translation updates from the allocator are registered on arrival, which
 adds a cycle to each.
