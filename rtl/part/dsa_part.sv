@@ -348,7 +348,9 @@ module dsa_part
   // Refused read records
   // ==========================================================================
 
-  dsa_part_replay u_replay (
+  dsa_part_replay #(
+    .WARP_SLOTS (WARP_SLOTS)
+  ) u_replay (
     .clk           (clk),
     .rst_n         (logic_rst_n),
     .refused       (read_refused),

@@ -6,7 +6,8 @@
 module dsa_part_replay
   import dsa_pkg::*;
 #(
-  parameter int RECORDS = 20
+  parameter int WARP_SLOTS = 12,
+  parameter int RECORDS    = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -29,9 +30,13 @@ module dsa_part_replay
   output logic        check_owed
 );
 
-  logic             valid    [RECORDS];
-  logic [4:0]       warp     [RECORDS];
-  logic [6:0]       register [RECORDS];
+  // Refused and answered reads are of warp slots in range, so a record
+  // keeps only the bits that such a slot needs.
+  localparam int WARP_BITS = $clog2(WARP_SLOTS);
+
+  logic                 valid    [RECORDS];
+  logic [WARP_BITS-1:0] warp     [RECORDS];
+  logic [6:0]           register [RECORDS];
 
   // Outcome register
   // A refusal of a page that the pending release names makes no record, in
@@ -77,10 +82,10 @@ module dsa_part_replay
   for (genvar i = 0; i < RECORDS; i++) begin : g_match
     logic named;
 
-    assign match[i]     = valid[i] && (warp[i] == seen_warp) && (register[i] == seen_reg);
-    assign named        = release_valid && (warp[i] == release_warp) && release_pages[register[i][6:3]];
+    assign match[i]     = valid[i] && (5'(warp[i]) == seen_warp) && (register[i] == seen_reg);
+    assign named        = release_valid && (5'(warp[i]) == release_warp) && release_pages[register[i][6:3]];
     assign live[i]      = valid[i] && !named && !(seen_answered && seen_again && oldest[i]);
-    assign entry_hit[i] = valid[i] && ({warp[i], register[i][6:3]} == check_key);
+    assign entry_hit[i] = valid[i] && ({5'(warp[i]), register[i][6:3]} == check_key);
   end
 
   always_comb begin
@@ -152,7 +157,7 @@ module dsa_part_replay
 
   always_ff @(posedge clk) begin
     if (seen_kept) begin
-      warp[0]     <= seen_warp;
+      warp[0]     <= WARP_BITS'(seen_warp);
       register[0] <= seen_reg;
     end
     for (int i = 1; i < RECORDS; i++) begin
