@@ -335,11 +335,11 @@ owes a fill or an allocation to each refused entry and serves them in
 rounds, so that with N accesses of a partition or of the load/store port
 waiting, each one's fill or allocation starts after at most 2N - 2 others
 and the one outstanding. Each refused access is also recorded, one record
-for each, by register in a partition (20 records) and by virtual page, beat
+for each, by register in a partition (16 records) and by virtual page, beat
 and operation in the load/store crossbar (8 records), and a page with a
 record is not spilled. A refused access is therefore answered OK the first
 time that it is sent after its page is resident again, whatever other
-accesses to the page or register do, for up to 20 reads of a quadrant and
+accesses to the page or register do, for up to 16 reads of a quadrant and
 8 load/store accesses waiting at once. With more waiting, the ones refused
 longest ago lose their records. A record of an access that is never sent
 again holds its page until the page is released or later refusals push

@@ -618,13 +618,13 @@ started by reads and the one outstanding.
 
 Each read answered RETRY is recorded with its warp slot and register, one
 record for each refused read. ``q_req_again`` tells a read that the quadrant
-sends again after a RETRY from a new read. The partition holds 20 records,
+sends again after a RETRY from a new read. The partition holds 16 records,
 kept in the order of their latest refusal. A refused new read makes a new
 record, even when its register already has one. A refused read sent again
 renews the oldest record of its register and moves it to the front, or makes
 a new record when its register has none. A read sent again that is answered
 OK ends the oldest record of its register, and a new read answered OK ends
-none. When all 20 records are in use, a refusal that needs a new record
+none. When all 16 records are in use, a refusal that needs a new record
 drops the record refused longest ago. Records of the pages that the pending
 release names end while the release is pending. Let R be the edge that
 accepts a read. Its record, or the end of its record, takes effect at edge
@@ -641,20 +641,20 @@ fill. A recorded read is therefore answered OK the first time that it is
 sent after its entry turns RESIDENT (at edge D of the CMD_FILLED, or at the
 end of a CMD_GRANT's clearing), unless a half of the same register then
 waits in the half-buffer (section 8.1), and its EVT_FILL is sent within the
-bound of the owed fills above. This holds for each of up to 20 refused reads
+bound of the owed fills above. This holds for each of up to 16 refused reads
 that wait at one time, of one register or of many, in whatever order, at
 whatever interval and under whatever tags the quadrant sends them. A
-quadrant with more keeps the 20 refused most recently, and no partition can
+quadrant with more keeps the 16 refused most recently, and no partition can
 do better for every order (specification, section Faults, retries and
-fills). Records hold at most 20 pages of a partition and the load/store
-crossbar's records at most 8, which leaves 4 of its 32 pages for victims and
+fills). Records hold at most 16 pages of a partition and the load/store
+crossbar's records at most 8, which leaves 8 of its 32 pages for victims and
 for pages on their way in or out.
 
 A quadrant must send every read answered RETRY again until it is answered
 OK, or release the page, and must set ``q_req_again`` on every send of a
 read after its first and on no other send. It may choose the order, the
 interval and the tag. A record of a read that is never sent again holds its
-page until the release names the page or refusals that need 20 newer
+page until the release names the page or refusals that need 16 newer
 records push it out.
 
 Fills started by results are not limited by the one outstanding fill

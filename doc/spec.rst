@@ -205,7 +205,7 @@ at most the fills owed before it and those of its own round, whatever the
 timing of the replays.
 
 Each refused read is also recorded by warp slot and register, one record
-for each refused read, in 20 records per partition kept in the order of
+for each refused read, in 16 records per partition kept in the order of
 their latest refusal. The quadrant marks a read that it sends again after
 RETRY (``q_req_again``), because the partition cannot otherwise tell a
 second read of a register from the first one sent again: the tag, the
@@ -224,9 +224,9 @@ because a second read of the register can be answered first and end the
 record while the first one still waits. They are limited, and replaced
 oldest first, because a quadrant may hold back refused reads while it sends
 one of them again, and pages held for reads that are not being sent must
-not take every page of the partition. Twenty records hold at most 20 of its
-32 pages and the load/store crossbar's 8 records at most 8 more, which
-leaves 4 for victims and for pages being filled or cleared. Up to 20 reads
+not take every page of the partition. Sixteen records hold at most 16 of
+its 32 pages and the load/store crossbar's 8 records at most 8 more, which
+leaves 8 for victims and for pages being filled or cleared. Up to 16 reads
 that wait at one time therefore each keep their record, in whatever order
 and at whatever interval they are sent. Beyond the pages that a partition
 can keep, no design can give every waiting read this bound. When a

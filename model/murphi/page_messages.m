@@ -16,7 +16,8 @@ const
   DATA_CREDITS : 1;
   REQ_CREDITS  : 1;
   READ_FILLS   : 1;
-  RECORDS      : 1;
+  RECORDS      : 2;
+  READERS      : 2;
   ALLOC_DEPTH  : 4;
   EVT_DEPTH    : 4;
   CMD_DEPTH    : 3;
@@ -82,7 +83,7 @@ var
   result_key     : Key;
   result_waiting : boolean;
   named          : array [Key] of boolean;
-  waiting        : array [Key] of boolean;
+  waiting        : array [Key] of 0..READERS;
   holding        : boolean;
   kept           : Key;
   held           : array [Key] of boolean;
@@ -93,7 +94,8 @@ var
   read_fills     : 0..READ_FILLS;
   read_fill      : array [Key] of boolean;
 
-  -- read records, latest refusal first
+  -- read records, latest refusal first, one for each refused read
+  record_limit   : 1..RECORDS;
   record_count   : 0..RECORDS;
   records        : array [0..RECORDS-1] of Key;
 
@@ -127,8 +129,8 @@ var
   l1_store       : array [Key] of Data;
   l1_stored      : array [Key] of boolean;
 
-  -- ghost: recorded key whose entry turned resident after its refusal
-  promised       : array [Key] of boolean;
+  -- ghost: recorded reads of a key that waited when its entry turned resident
+  promised       : array [Key] of 0..RECORDS;
 
 -- ============================================================================
 -- Helpers
@@ -210,18 +212,42 @@ end;
 -- Read records
 -- ============================================================================
 
-function recorded(key : Key) : boolean;
+function record_number(key : Key) : 0..RECORDS;
+var count : 0..RECORDS;
 begin
-  return exists i : 0..RECORDS-1 do i < record_count & records[i] = key end;
+  count := 0;
+  for i : 0..RECORDS-1 do
+    if i < record_count then
+      if records[i] = key then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
 end;
 
-procedure take_out(key : Key);
-var remaining : 0..RECORDS;
+function recorded(key : Key) : boolean;
 begin
+  return record_number(key) > 0;
+end;
+
+-- Takes out every record of the key, or only the oldest one
+procedure take_out(key : Key; oldest_only : boolean);
+var remaining : 0..RECORDS;
+var oldest    : 0..RECORDS;
+begin
+  oldest := RECORDS;
+  for i : 0..RECORDS-1 do
+    if i < record_count then
+      if records[i] = key then
+        oldest := i;
+      end;
+    end;
+  end;
   remaining := 0;
   for i : 0..RECORDS-1 do
     if i < record_count then
-      if records[i] != key then
+      if records[i] != key | (oldest_only & i != oldest) then
         records[remaining] := records[i];
         remaining := remaining + 1;
       end;
@@ -237,20 +263,23 @@ end;
 
 procedure end_record(key : Key);
 begin
-  take_out(key);
-  promised[key] := false;
+  take_out(key, false);
+  promised[key] := 0;
 end;
 
--- A refusal moves its record to the front, and a new record with all in use
--- drops the one refused longest ago.
+-- A new record goes to the front, and with all in use it drops the one
+-- refused longest ago.
 procedure add_record(key : Key);
 var j : 0..RECORDS-1;
+var dropped : Key;
 begin
-  take_out(key);
-  if record_count = RECORDS then
-    promised[records[RECORDS - 1]] := false;
-    undefine records[RECORDS - 1];
-    record_count := RECORDS - 1;
+  if record_count = record_limit then
+    dropped := records[record_limit - 1];
+    undefine records[record_limit - 1];
+    record_count := record_limit - 1;
+    if promised[dropped] > record_number(dropped) then
+      promised[dropped] := record_number(dropped);
+    end;
   end;
   for i : 0..RECORDS-1 do
     j := RECORDS - 1 - i;
@@ -260,6 +289,27 @@ begin
   end;
   records[0] := key;
   record_count := record_count + 1;
+end;
+
+-- A refused read sent again renews the oldest record of its key, and makes
+-- one when the key has none.
+procedure renew_record(key : Key);
+begin
+  if recorded(key) then
+    take_out(key, true);
+  end;
+  add_record(key);
+end;
+
+-- A read sent again and answered OK ends the oldest record of its key
+procedure answer_again(key : Key);
+begin
+  if recorded(key) then
+    take_out(key, true);
+  end;
+  if promised[key] > 0 then
+    promised[key] := promised[key] - 1;
+  end;
 end;
 
 function owed_exists() : boolean;
@@ -394,14 +444,14 @@ begin
   result_waiting := false;
   for k : Key do
     named[k] := false;
-    waiting[k] := false;
+    waiting[k] := 0;
     held[k] := false;
     expect[k] := 0;
     entry[k].state := UNMAPPED;
     undefine entry[k].page;
     entry[k].owed := false;
     read_fill[k] := false;
-    promised[k] := false;
+    promised[k] := 0;
     l1_stored[k] := false;
     undefine l1_store[k];
   end;
@@ -410,6 +460,7 @@ begin
     undefine owner[p];
   end;
   read_fills := 0;
+  record_limit := holding ? 1 : RECORDS;
   record_count := 0;
   undefine records;
 
@@ -467,40 +518,51 @@ ruleset k : Key do
   end;
 
   -- A read of a spilled entry starts its fill at once only while no other
-  -- entry is owed one, because owed entries go first.
+  -- entry is owed one, because owed entries go first. A new read of a key
+  -- may be sent while READERS - 1 others wait on it, and a read sent again
+  -- is one of those that wait.
+  ruleset again : boolean do
   rule "operand read"
-    !named[k] & !held[k]
+    !named[k] & !held[k] & (again ? waiting[k] > 0 : waiting[k] < READERS)
   ==>
   begin
     switch entry[k].state
     case RESIDENT:
       assert bank[entry[k].page] = expect[k] "read returns stale data";
-      end_record(k);
-      waiting[k] := false;
+      if again then
+        answer_again(k);
+        waiting[k] := waiting[k] - 1;
+      end;
     case UNMAPPED:
       assert expect[k] = 0 "unmapped read of written data";
-      end_record(k);
-      waiting[k] := false;
-    case SPILLED:
-      add_record(k);
-      waiting[k] := true;
-      if !entry[k].owed & !owed_exists() &
-         read_fills < READ_FILLS & evt_count < EVT_DEPTH then
-        entry[k].state := FILLING;
-        read_fill[k] := true;
-        read_fills := read_fills + 1;
-        send_evt_key(EVT_FILL, k);
-      else
-        entry[k].owed := true;
+      if again then
+        answer_again(k);
+        waiting[k] := waiting[k] - 1;
       end;
     else
-      add_record(k);
-      waiting[k] := true;
+      if again then
+        renew_record(k);
+      else
+        add_record(k);
+        waiting[k] := waiting[k] + 1;
+      end;
+      if entry[k].state = SPILLED then
+        if !entry[k].owed & !owed_exists() &
+           read_fills < READ_FILLS & evt_count < EVT_DEPTH then
+          entry[k].state := FILLING;
+          read_fill[k] := true;
+          read_fills := read_fills + 1;
+          send_evt_key(EVT_FILL, k);
+        else
+          entry[k].owed := true;
+        end;
+      end;
     end;
+  end;
   end;
 
   rule "hold back"
-    holding & k != kept & waiting[k] & !held[k]
+    holding & k != kept & waiting[k] > 0 & !held[k]
   ==>
   begin
     held[k] := true;
@@ -544,7 +606,7 @@ ruleset w : Warp; m : Mask do
       named[w * VPAGES + v] := mask_bit(m, v);
       if mask_bit(m, v) then
         end_record(w * VPAGES + v);
-        waiting[w * VPAGES + v] := false;
+        waiting[w * VPAGES + v] := 0;
       end;
     end;
   end;
@@ -592,7 +654,7 @@ begin
     bank[m.page] := 0;
     entry[m.key].page := m.page;
     entry[m.key].state := RESIDENT;
-    promised[m.key] := recorded(m.key);
+    promised[m.key] := waiting[m.key] < record_number(m.key) ? waiting[m.key] : record_number(m.key);
   case CMD_SPILL:
     -- A pending release refuses the victim only when it can be accepted,
     -- because a release held by a filling vpage waits for this very page.
@@ -610,7 +672,7 @@ begin
     assert entry[m.key].state = FILLING "unexpected FILLED";
     entry[m.key].state := RESIDENT;
     entry[m.key].page := m.page;
-    promised[m.key] := recorded(m.key);
+    promised[m.key] := waiting[m.key] < record_number(m.key) ? waiting[m.key] : record_number(m.key);
     if read_fill[m.key] then
       read_fill[m.key] := false;
       read_fills := read_fills - 1;
@@ -911,10 +973,12 @@ invariant "one buffer kept for spills"
   fill_buffers() < BUFFERS;
 
 -- A recorded read is answered OK the next time it is sent once its entry
--- has turned resident, so the entry stays resident while the record lasts.
+-- has turned resident, so the entry stays resident until each read that
+-- waited then has been sent again, unless refusals of other reads push
+-- its record out.
 invariant "recorded entry made resident stays resident"
   forall k : Key do
-    !promised[k] | (recorded(k) & entry[k].state = RESIDENT)
+    promised[k] = 0 | entry[k].state = RESIDENT
   end;
 
 -- Without holding, every read answered RETRY is answered OK in the end.
@@ -924,15 +988,16 @@ liveness "every request completes"
    evt_count = 0 & cmd_count = 0 & alloc_state = ALLOC_IDLE &
    free_buffers() = BUFFERS & l1_data_count = 0 & l1_req_count = 0 &
    forall k : Key do
-     !named[k] & !transient(entry[k].state) & !entry[k].owed & !waiting[k]
+     !named[k] & !transient(entry[k].state) & !entry[k].owed & waiting[k] = 0
    end);
 
 -- With holding, the read that is sent again is answered. It holds the latest
 -- record and names an entry without a page while it waits, so the records of
--- the held-back reads hold at most RECORDS - 1 pages. One record leaves a
--- victim among one page as 12 leave victims among a partition's 32, and two
--- would let a held-back read keep the only page from that read's fill for
--- ever. Results, faults and releases are left out with holding, because at
+-- the held-back reads hold at most record_limit - 1 pages. Runs with holding
+-- keep one record, which leaves a victim among one page as the partition's
+-- 16 and the crossbar's 8 leave victims among its 32, since two would let a
+-- held-back read keep the only page from that read's fill for ever. Runs
+-- without holding keep two, so that two reads of one key can wait at once. Results, faults and releases are left out with holding, because at
 -- one page any held-back record can keep the page from them.
 liveness "read sent again is answered"
-  !holding | !waiting[kept];
+  !holding | waiting[kept] = 0;
