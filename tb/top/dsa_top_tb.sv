@@ -27,6 +27,7 @@ module dsa_top_tb;
     int retries;
     int first_retry;
     int retry_cycles;
+    bit again;
   } read_item_t;
 
   typedef struct {
@@ -59,6 +60,7 @@ module dsa_top_tb;
     int           retries;
     int           first_retry;
     int           retry_cycles;
+    bit           again;
   } ls_item_t;
 
   typedef struct {
@@ -117,6 +119,7 @@ module dsa_top_tb;
   logic [4:0]   q_req_warp [4];
   logic [6:0]   q_req_reg [4];
   logic [4:0]   q_req_tag [4];
+  logic         q_req_again [4];
   logic         q_opd_valid [4];
   logic [4:0]   q_opd_tag [4];
   logic [1:0]   q_opd_status [4];
@@ -142,6 +145,7 @@ module dsa_top_tb;
   logic [15:0]  ls_req_mask;
   logic [511:0] ls_req_wdata;
   logic [5:0]   ls_req_tag;
+  logic         ls_req_again;
   logic         ls_rsp_valid;
   logic [5:0]   ls_rsp_tag;
   logic [1:0]   ls_rsp_status;
@@ -199,6 +203,7 @@ module dsa_top_tb;
     .q0_req_warp         (q_req_warp[0]),
     .q0_req_reg          (q_req_reg[0]),
     .q0_req_tag          (q_req_tag[0]),
+    .q0_req_again        (q_req_again[0]),
     .q0_opd_valid        (q_opd_valid[0]),
     .q0_opd_tag          (q_opd_tag[0]),
     .q0_opd_status       (q_opd_status[0]),
@@ -220,6 +225,7 @@ module dsa_top_tb;
     .q1_req_warp         (q_req_warp[1]),
     .q1_req_reg          (q_req_reg[1]),
     .q1_req_tag          (q_req_tag[1]),
+    .q1_req_again        (q_req_again[1]),
     .q1_opd_valid        (q_opd_valid[1]),
     .q1_opd_tag          (q_opd_tag[1]),
     .q1_opd_status       (q_opd_status[1]),
@@ -241,6 +247,7 @@ module dsa_top_tb;
     .q2_req_warp         (q_req_warp[2]),
     .q2_req_reg          (q_req_reg[2]),
     .q2_req_tag          (q_req_tag[2]),
+    .q2_req_again        (q_req_again[2]),
     .q2_opd_valid        (q_opd_valid[2]),
     .q2_opd_tag          (q_opd_tag[2]),
     .q2_opd_status       (q_opd_status[2]),
@@ -262,6 +269,7 @@ module dsa_top_tb;
     .q3_req_warp         (q_req_warp[3]),
     .q3_req_reg          (q_req_reg[3]),
     .q3_req_tag          (q_req_tag[3]),
+    .q3_req_again        (q_req_again[3]),
     .q3_opd_valid        (q_opd_valid[3]),
     .q3_opd_tag          (q_opd_tag[3]),
     .q3_opd_status       (q_opd_status[3]),
@@ -286,6 +294,7 @@ module dsa_top_tb;
     .ls_req_mask         (ls_req_mask),
     .ls_req_wdata        (ls_req_wdata),
     .ls_req_tag          (ls_req_tag),
+    .ls_req_again        (ls_req_again),
     .ls_rsp_valid        (ls_rsp_valid),
     .ls_rsp_tag          (ls_rsp_tag),
     .ls_rsp_status       (ls_rsp_status),
@@ -509,6 +518,7 @@ module dsa_top_tb;
                            cycle, quadrant, slot.item.warp, slot.item.register_index));
           item = slot.item;
           item.retries++;
+          item.again = 1;
           if (item.first_retry < 0) begin
             item.first_retry  = cycle;
             item.retry_cycles = starve_read_cycles();
@@ -637,6 +647,7 @@ module dsa_top_tb;
           if (item.mode & MODE_STRICT)
             fail($sformatf("cycle %0d: load/store access to vpage %0d answered RETRY on a resident page", cycle, item.vpage));
           item.retries++;
+          item.again = 1;
           if (item.first_retry < 0) begin
             item.first_retry  = cycle;
             item.retry_cycles = starve_access_cycles();
@@ -796,12 +807,17 @@ module dsa_top_tb;
     return -1;
   endfunction
 
+  // The again bits come from the tag words, so the random sequence of the
+  // other inputs is that of earlier runs
   task automatic drive_random_inputs();
+    int unsigned word;
     for (int quadrant = 0; quadrant < 4; quadrant++) begin
       q_req_valid[quadrant] <= 1'(random_word());
       q_req_warp[quadrant]  <= 5'(random_word());
       q_req_reg[quadrant]   <= 7'(random_word());
-      q_req_tag[quadrant]   <= 5'(random_word());
+      word                   = random_word();
+      q_req_tag[quadrant]   <= 5'(word);
+      q_req_again[quadrant] <= word[31];
       q_res_valid[quadrant] <= 1'(random_word());
       q_res_warp[quadrant]  <= 5'(random_word());
       q_res_reg[quadrant]   <= 7'(random_word());
@@ -818,7 +834,9 @@ module dsa_top_tb;
     ls_req_beat  <= 4'(random_word());
     ls_req_mask  <= 16'(random_word());
     ls_req_wdata <= random_half();
-    ls_req_tag   <= 6'(random_word());
+    word          = random_word();
+    ls_req_tag   <= 6'(word);
+    ls_req_again <= word[31];
   endtask
 
   task automatic drive_quadrant(int quadrant);
@@ -837,6 +855,7 @@ module dsa_top_tb;
       q_req_warp[quadrant] <= 5'(read_queue[quadrant][0].warp);
       q_req_reg[quadrant]  <= 7'(read_queue[quadrant][0].register_index);
       q_req_tag[quadrant]  <= 5'(request_tag[quadrant]);
+      q_req_again[quadrant] <= read_queue[quadrant][0].again;
     end
 
     if (!result_shown[quadrant] && result_queue[quadrant].size() > 0 && !random_chance(stall_percent))
@@ -878,6 +897,7 @@ module dsa_top_tb;
       ls_req_mask  <= ls_queue[0].mask;
       ls_req_wdata <= ls_queue[0].data;
       ls_req_tag   <= 6'(ls_tag);
+      ls_req_again <= ls_queue[0].again;
     end
   endtask
 
@@ -1218,8 +1238,9 @@ module dsa_top_tb;
     return 1;
   endfunction
 
-  task automatic read_register(int quadrant, int warp, int register_index, int mode = 0);
-    read_queue[quadrant].push_back('{warp, register_index, mode, -1, 0, 0, -1, 0});
+  task automatic read_register(int quadrant, int warp, int register_index, int mode = 0,
+                               bit again = 0);
+    read_queue[quadrant].push_back('{warp, register_index, mode, -1, 0, 0, -1, 0, again});
   endtask
 
   task automatic write_register(int quadrant, int warp, int register_index, bit half,
@@ -1237,9 +1258,9 @@ module dsa_top_tb;
   endtask
 
   task automatic ls_access(bit write, int vpage, int beat, logic [15:0] mask,
-                           logic [511:0] data, int mode = 0);
+                           logic [511:0] data, int mode = 0, bit again = 0);
     ls_vpage_busy[vpage]++;
-    ls_queue.push_back('{write, vpage, beat, mask, data, mode, 0, -1, 0});
+    ls_queue.push_back('{write, vpage, beat, mask, data, mode, 0, -1, 0, again});
   endtask
 
   // Read every register and threadgroup beat the model holds
@@ -1364,7 +1385,7 @@ module dsa_top_tb;
           operands_back: 0};
         for (int operand = 0; operand < 2; operand++)
           read_queue[quadrant].push_back('{id % 3, instructions[quadrant][id].source[operand],
-                                           MODE_WORKLOAD | MODE_STRICT, id, operand, 0, -1, 0});
+                                           MODE_WORKLOAD | MODE_STRICT, id, operand, 0, -1, 0, 0});
         id++;
       end
     end
@@ -2003,7 +2024,7 @@ module dsa_top_tb;
 
   task automatic stream_ls_reads(int count);
     for (int index = 0; index < count; index++)
-      ls_queue.push_back('{0, 60, index % 16, 16'h0, '0, 0, 0, -1, 0});
+      ls_queue.push_back('{0, 60, index % 16, 16'h0, '0, 0, 0, -1, 0, 0});
     ls_vpage_busy[60] += count;
   endtask
 
@@ -2494,10 +2515,15 @@ module dsa_top_tb;
   // Fill one spilled register page by a read that is not sent again, so its record holds the page
   task automatic fill_without_replay(int key);
     int fills_before;
+    int retries_before;
+    bit again;
     fills_before = l1.fills_of_key.exists(key) ? l1.fills_of_key[key] : 0;
+    again        = 0;
     for (int attempt = 0; attempt < 6; attempt++) begin
-      read_register(int'(key[13:12]), int'(key[11:7]), int'(key[6:1]) * 8, MODE_ANY);
+      retries_before = read_retries;
+      read_register(int'(key[13:12]), int'(key[11:7]), int'(key[6:1]) * 8, MODE_ANY, again);
       wait_quiet();
+      again = read_retries > retries_before;
       wait_cycles(120);
       if (l1.fills_of_key.exists(key) && l1.fills_of_key[key] > fills_before)
         return;
@@ -2992,7 +3018,7 @@ module dsa_top_tb;
     attempts = 0;
     while (!answered && cycle - start <= LS_ANSWER_CYCLES) begin
       retries_before = ls_retries_total;
-      ls_access(write, vpage, 0, write ? 16'hFFFF : 16'h0, data, MODE_ANY);
+      ls_access(write, vpage, 0, write ? 16'hFFFF : 16'h0, data, MODE_ANY, attempts > 0);
       attempts++;
       do
         wait_cycles(1);
@@ -3244,7 +3270,7 @@ module dsa_top_tb;
     answered  = 0;
     responded = 0;
     while (!answered && cycle - start <= limit) begin
-      read_register(quadrant, warp, register_index, MODE_ANY);
+      read_register(quadrant, warp, register_index, MODE_ANY, attempts > 0);
       attempts++;
       do begin
         wait_cycles(1);
@@ -3394,7 +3420,7 @@ module dsa_top_tb;
     answered  = 0;
     responded = 0;
     while (!answered && cycle - start <= limit) begin
-      ls_access(1, vpage, 0, 16'hFFFF, starve_pattern(vpage), MODE_ANY);
+      ls_access(1, vpage, 0, 16'hFFFF, starve_pattern(vpage), MODE_ANY, attempts > 0);
       attempts++;
       do begin
         wait_cycles(1);
@@ -3563,7 +3589,7 @@ module dsa_top_tb;
     while (!answered && cycle - start <= SWEEP_ANSWER_CYCLES) begin
       ls_answer_status.delete();
       ls_answer_log = 1;
-      ls_access(1, vpage, 0, 16'hFFFF, starve_pattern(vpage), MODE_ANY);
+      ls_access(1, vpage, 0, 16'hFFFF, starve_pattern(vpage), MODE_ANY, 1);
       wait_ls_done();
       ls_answer_log = 0;
       attempts++;
@@ -3660,13 +3686,13 @@ module dsa_top_tb;
   int other_answer_longest;
 
   // One operand read, its status and acceptance edge once it is answered
-  task automatic read_once(int quadrant, int warp, int register_index,
+  task automatic read_once(int quadrant, int warp, int register_index, bit again,
                            output bit ok, output int accept_edge);
     int start;
     int tag;
     bit responded;
     start = cycle;
-    read_register(quadrant, warp, register_index, MODE_ANY);
+    read_register(quadrant, warp, register_index, MODE_ANY, again);
     do begin
       wait_cycles(1);
       #0;
@@ -3683,12 +3709,12 @@ module dsa_top_tb;
   endtask
 
   // One load/store read, its status and acceptance edge once it is answered
-  task automatic ls_read_once(int vpage, int beat, output bit ok, output int accept_edge);
+  task automatic ls_read_once(int vpage, int beat, bit again, output bit ok, output int accept_edge);
     int start;
     int tag;
     bit responded;
     start = cycle;
-    ls_access(0, vpage, beat, 16'h0, '0, MODE_ANY);
+    ls_access(0, vpage, beat, 16'h0, '0, MODE_ANY, again);
     do begin
       wait_cycles(1);
       #0;
@@ -3704,12 +3730,12 @@ module dsa_top_tb;
   endtask
 
   // Row of a register page, or beat of a threadgroup page when quadrant is -1
-  task automatic page_read_once(int quadrant, int warp, int vpage, int index,
+  task automatic page_read_once(int quadrant, int warp, int vpage, int index, bit again,
                                 output bit ok, output int accept_edge);
     if (quadrant < 0)
-      ls_read_once(vpage, index, ok, accept_edge);
+      ls_read_once(vpage, index, again, ok, accept_edge);
     else
-      read_once(quadrant, warp, vpage * 8 + index, ok, accept_edge);
+      read_once(quadrant, warp, vpage * 8 + index, again, ok, accept_edge);
   endtask
 
   function automatic string page_read_name(int quadrant, int vpage, int index);
@@ -3723,14 +3749,17 @@ module dsa_top_tb;
                                     output int ok_edge);
     int start;
     int accept_edge;
+    int sends;
     bit ok;
     start   = cycle;
     ok      = 0;
     ok_edge = -1;
+    sends   = 0;
     while (!ok && cycle - start <= limit) begin
-      page_read_once(quadrant, warp, vpage, index, ok, accept_edge);
+      page_read_once(quadrant, warp, vpage, index, sends > 0, ok, accept_edge);
       if (accept_edge < 0)
         return;
+      sends++;
     end
     if (ok)
       ok_edge = accept_edge;
@@ -3762,7 +3791,7 @@ module dsa_top_tb;
     retries  = 0;
     ok       = 0;
     while (!ok && sends < sends_allowed) begin
-      page_read_once(quadrant, warp, vpage, index, ok, accept_edge);
+      page_read_once(quadrant, warp, vpage, index, sends > 0, ok, accept_edge);
       if (accept_edge < 0) begin
         kept = 0;
         return;
@@ -4000,7 +4029,7 @@ module dsa_top_tb;
     sends      = 0;
     ok         = 0;
     while (!ok && cycle - start <= bound) begin
-      read_once(quadrant, warp, register_index, ok, accept_edge);
+      read_once(quadrant, warp, register_index, sends > 0, ok, accept_edge);
       if (accept_edge < 0)
         return;
       if (first_edge < 0)
@@ -4094,10 +4123,10 @@ module dsa_top_tb;
       fail($sformatf("cycle %0d: page %h filled by fill request %0d at L1 from its first send, bound %0d",
                      cycle, key, counted, 2 * waiting));
 
-    // The held reads, each until it is answered OK
+    // The held reads, each sent again until it is answered OK
     start = cycle;
     for (int index = 0; index < held; index++)
-      read_register(quadrant, spilled[index] / 16, (spilled[index] % 16) * 8);
+      read_register(quadrant, spilled[index] / 16, (spilled[index] % 16) * 8, 0, 1);
     wait_quiet(100000);
     $display("held_reads: the %0d held reads answered OK within %0d cycles", held, cycle - start);
     read_back_all();
