@@ -28,6 +28,7 @@ module dsa_top_tb;
     int first_retry;
     int retry_cycles;
     bit again;
+    int avoid_tag;
   } read_item_t;
 
   typedef struct {
@@ -61,6 +62,7 @@ module dsa_top_tb;
     int           first_retry;
     int           retry_cycles;
     bit           again;
+    int           avoid_tag;
   } ls_item_t;
 
   typedef struct {
@@ -793,16 +795,16 @@ module dsa_top_tb;
   // Driving at the falling edge of clk
   // ==========================================================================
 
-  function automatic int free_read_tag(int quadrant);
+  function automatic int free_read_tag(int quadrant, int avoid_tag);
     for (int tag = 0; tag < 32; tag++)
-      if (!read_slots[quadrant][tag].busy)
+      if (!read_slots[quadrant][tag].busy && tag != avoid_tag)
         return tag;
     return -1;
   endfunction
 
-  function automatic int free_ls_tag();
+  function automatic int free_ls_tag(int avoid_tag);
     for (int tag = 0; tag < 64; tag++)
-      if (!ls_slots[tag].busy)
+      if (!ls_slots[tag].busy && tag != avoid_tag)
         return tag;
     return -1;
   endfunction
@@ -842,7 +844,7 @@ module dsa_top_tb;
   task automatic drive_quadrant(int quadrant);
     int tag;
     if (!request_shown[quadrant] && read_queue[quadrant].size() > 0 && !random_chance(stall_percent)) begin
-      tag = free_read_tag(quadrant);
+      tag = free_read_tag(quadrant, read_queue[quadrant][0].avoid_tag);
       if (tag >= 0) begin
         request_shown[quadrant] = 1;
         request_tag[quadrant]   = tag;
@@ -881,7 +883,7 @@ module dsa_top_tb;
   task automatic drive_load_store();
     int tag;
     if (!ls_shown && ls_queue.size() > 0 && !random_chance(stall_percent)) begin
-      tag = free_ls_tag();
+      tag = free_ls_tag(ls_queue[0].avoid_tag);
       if (tag >= 0) begin
         ls_shown = 1;
         ls_tag   = tag;
@@ -1239,8 +1241,8 @@ module dsa_top_tb;
   endfunction
 
   task automatic read_register(int quadrant, int warp, int register_index, int mode = 0,
-                               bit again = 0);
-    read_queue[quadrant].push_back('{warp, register_index, mode, -1, 0, 0, -1, 0, again});
+                               bit again = 0, int avoid_tag = -1);
+    read_queue[quadrant].push_back('{warp, register_index, mode, -1, 0, 0, -1, 0, again, avoid_tag});
   endtask
 
   task automatic write_register(int quadrant, int warp, int register_index, bit half,
@@ -1258,9 +1260,9 @@ module dsa_top_tb;
   endtask
 
   task automatic ls_access(bit write, int vpage, int beat, logic [15:0] mask,
-                           logic [511:0] data, int mode = 0, bit again = 0);
+                           logic [511:0] data, int mode = 0, bit again = 0, int avoid_tag = -1);
     ls_vpage_busy[vpage]++;
-    ls_queue.push_back('{write, vpage, beat, mask, data, mode, 0, -1, 0, again});
+    ls_queue.push_back('{write, vpage, beat, mask, data, mode, 0, -1, 0, again, avoid_tag});
   endtask
 
   // Read every register and threadgroup beat the model holds
@@ -1385,7 +1387,7 @@ module dsa_top_tb;
           operands_back: 0};
         for (int operand = 0; operand < 2; operand++)
           read_queue[quadrant].push_back('{id % 3, instructions[quadrant][id].source[operand],
-                                           MODE_WORKLOAD | MODE_STRICT, id, operand, 0, -1, 0, 0});
+                                           MODE_WORKLOAD | MODE_STRICT, id, operand, 0, -1, 0, 0, -1});
         id++;
       end
     end
@@ -2024,7 +2026,7 @@ module dsa_top_tb;
 
   task automatic stream_ls_reads(int count);
     for (int index = 0; index < count; index++)
-      ls_queue.push_back('{0, 60, index % 16, 16'h0, '0, 0, 0, -1, 0, 0});
+      ls_queue.push_back('{0, 60, index % 16, 16'h0, '0, 0, 0, -1, 0, 0, -1});
     ls_vpage_busy[60] += count;
   endtask
 
@@ -3685,14 +3687,13 @@ module dsa_top_tb;
   int recorded_misses;
   int other_answer_longest;
 
-  // One operand read, its status and acceptance edge once it is answered
-  task automatic read_once(int quadrant, int warp, int register_index, bit again,
-                           output bit ok, output int accept_edge);
+  // One operand read, its status, acceptance edge and tag once it is answered
+  task automatic read_once(int quadrant, int warp, int register_index, bit again, int avoid_tag,
+                           output bit ok, output int accept_edge, output int tag);
     int start;
-    int tag;
     bit responded;
     start = cycle;
-    read_register(quadrant, warp, register_index, MODE_ANY, again);
+    read_register(quadrant, warp, register_index, MODE_ANY, again, avoid_tag);
     do begin
       wait_cycles(1);
       #0;
@@ -3708,13 +3709,13 @@ module dsa_top_tb;
                      cycle, quadrant, warp, register_index, ANSWER_WAIT_CYCLES));
   endtask
 
-  // One load/store read, its status and acceptance edge once it is answered
-  task automatic ls_read_once(int vpage, int beat, bit again, output bit ok, output int accept_edge);
+  // One load/store read, its status, acceptance edge and tag once it is answered
+  task automatic ls_read_once(int vpage, int beat, bit again, int avoid_tag,
+                              output bit ok, output int accept_edge, output int tag);
     int start;
-    int tag;
     bit responded;
     start = cycle;
-    ls_access(0, vpage, beat, 16'h0, '0, MODE_ANY, again);
+    ls_access(0, vpage, beat, 16'h0, '0, MODE_ANY, again, avoid_tag);
     do begin
       wait_cycles(1);
       #0;
@@ -3730,12 +3731,12 @@ module dsa_top_tb;
   endtask
 
   // Row of a register page, or beat of a threadgroup page when quadrant is -1
-  task automatic page_read_once(int quadrant, int warp, int vpage, int index, bit again,
-                                output bit ok, output int accept_edge);
+  task automatic page_read_once(int quadrant, int warp, int vpage, int index, bit again, int avoid_tag,
+                                output bit ok, output int accept_edge, output int tag);
     if (quadrant < 0)
-      ls_read_once(vpage, index, again, ok, accept_edge);
+      ls_read_once(vpage, index, again, avoid_tag, ok, accept_edge, tag);
     else
-      read_once(quadrant, warp, vpage * 8 + index, again, ok, accept_edge);
+      read_once(quadrant, warp, vpage * 8 + index, again, avoid_tag, ok, accept_edge, tag);
   endtask
 
   function automatic string page_read_name(int quadrant, int vpage, int index);
@@ -3746,17 +3747,17 @@ module dsa_top_tb;
 
   // Sent again one cycle after each RETRY, -1 when the limit runs out first
   task automatic page_read_until_ok(int quadrant, int warp, int vpage, int index, int limit,
-                                    output int ok_edge);
+                                    int avoid_tag, output int ok_edge, output int sends);
     int start;
     int accept_edge;
-    int sends;
+    int tag;
     bit ok;
     start   = cycle;
     ok      = 0;
     ok_edge = -1;
     sends   = 0;
     while (!ok && cycle - start <= limit) begin
-      page_read_once(quadrant, warp, vpage, index, sends > 0, ok, accept_edge);
+      page_read_once(quadrant, warp, vpage, index, sends > 0, avoid_tag, ok, accept_edge, tag);
       if (accept_edge < 0)
         return;
       sends++;
@@ -3766,9 +3767,11 @@ module dsa_top_tb;
   endtask
 
   // The recorded read is sent again an interval after each RETRY, and right
-  // after each RETRY another read of its page is sent until it is answered OK
+  // after each RETRY another read of its page is sent until it is answered OK.
+  // With same_index the other read is a new read of the recorded read's own
+  // register or beat, under another tag.
   task automatic recorded_episode(string test, int quadrant, int warp, int vpage, logic [15:0] key,
-                                  int interval, int sends_allowed, inout bit kept);
+                                  int interval, int sends_allowed, bit same_index, inout bit kept);
     int    count;
     int    index;
     int    other;
@@ -3776,22 +3779,28 @@ module dsa_top_tb;
     int    sends;
     int    retries;
     int    accept_edge;
+    int    tag;
     int    refused_at;
     int    fill_end;
     int    fill_gap;
+    int    fills_before;
     int    other_ok;
+    int    other_sends;
+    int    other_now;
     bit    ok;
     string what;
-    count    = quadrant < 0 ? 16 : 8;
-    index    = random_below(count);
-    what     = page_read_name(quadrant, vpage, index);
-    start    = cycle;
-    fill_gap = -1;
-    sends    = 0;
-    retries  = 0;
-    ok       = 0;
+    count        = quadrant < 0 ? 16 : 8;
+    index        = random_below(count);
+    what         = page_read_name(quadrant, vpage, index);
+    start        = cycle;
+    fills_before = l1.fills_of_key.exists(int'(key)) ? l1.fills_of_key[int'(key)] : 0;
+    fill_gap     = -1;
+    sends        = 0;
+    retries      = 0;
+    other_sends  = 0;
+    ok           = 0;
     while (!ok && sends < sends_allowed) begin
-      page_read_once(quadrant, warp, vpage, index, sends > 0, ok, accept_edge);
+      page_read_once(quadrant, warp, vpage, index, sends > 0, -1, ok, accept_edge, tag);
       if (accept_edge < 0) begin
         kept = 0;
         return;
@@ -3814,8 +3823,9 @@ module dsa_top_tb;
 
       // Another read of the page
       refused_at = cycle;
-      other      = (index + 1 + random_below(count - 1)) % count;
-      page_read_until_ok(quadrant, warp, vpage, other, interval, other_ok);
+      other      = same_index ? index : (index + 1 + random_below(count - 1)) % count;
+      page_read_until_ok(quadrant, warp, vpage, other, interval, same_index ? tag : -1, other_ok, other_now);
+      other_sends += other_now;
       if (other_ok < 0) begin
         fail($sformatf("cycle %0d: %s page %h %s still answered RETRY %0d cycles after the recorded read's refusal",
                        cycle, test, key, page_read_name(quadrant, vpage, other), interval));
@@ -3828,8 +3838,9 @@ module dsa_top_tb;
       while (cycle < refused_at + interval)
         wait_cycles(1);
     end
-    $display("%s: page %h %s %s at send %0d, %0d cycles after the page was spilled, %0d RETRY, last fill beat %0d cycles before the last send",
-             test, key, what, ok ? "answered OK" : "still answered RETRY", sends, cycle - start, retries, fill_gap);
+    $display("%s: page %h %s %s at send %0d, %0d cycles after the page was spilled, %0d RETRY, page filled %0d times, last fill beat %0d cycles before the last send, %0d sends of the other reads",
+             test, key, what, ok ? "answered OK" : "still answered RETRY", sends, cycle - start, retries,
+             (l1.fills_of_key.exists(int'(key)) ? l1.fills_of_key[int'(key)] : 0) - fills_before, fill_gap, other_sends);
     if (!ok && kept) begin
       fail($sformatf("cycle %0d: %s page %h %s answered RETRY at each of %0d sends", cycle, test, key, what, sends));
       kept = 0;
@@ -3852,7 +3863,8 @@ module dsa_top_tb;
   endtask
 
   // Warp slot 6 page resident, then the crowd of warp slots 0 to 4 and the episodes
-  task automatic replay_other_phase(int quadrant, int vpage, inout bit kept);
+  task automatic replay_other_phase(string test, int quadrant, int vpage, bit same_index, int sends_allowed,
+                                    inout bit kept);
     logic [15:0] key;
     int          start;
     key = register_page_key(quadrant, 6, vpage);
@@ -3872,7 +3884,7 @@ module dsa_top_tb;
             fail($sformatf("cycle %0d: page %h was not spilled within %0d cycles", cycle, key, SLOW_SPILL_CYCLES));
             kept = 0;
           end else
-            recorded_episode("replay_other", quadrant, 6, vpage, key, OTHER_INTERVAL, OTHER_SENDS, kept);
+            recorded_episode(test, quadrant, 6, vpage, key, OTHER_INTERVAL, sends_allowed, same_index, kept);
         end
         starve_traffic = 0;
       end
@@ -3897,7 +3909,7 @@ module dsa_top_tb;
     $display("replay_other: a recorded read is answered OK at its first send that follows L1's last fill beat of its page by %0d cycles or more, sends %0d cycles apart",
              FILL_SETTLE_CYCLES, OTHER_INTERVAL);
     for (int phase = 0; phase < 2 && kept; phase++)
-      replay_other_phase(quadrants[phase], vpages[phase], kept);
+      replay_other_phase("replay_other", quadrants[phase], vpages[phase], 0, OTHER_SENDS, kept);
     $display("replay_other: %0d RETRY past the bound, other reads answered OK at most %0d cycles after the last fill beat, %0d spills, %0d fill requests, %0d reads, %0d read retries",
              recorded_misses, other_answer_longest, l1.spill_messages, l1.fill_requests, reads_accepted, read_retries);
     if (!kept) begin
@@ -3924,7 +3936,7 @@ module dsa_top_tb;
   endtask
 
   // Every quadrant crowded, and episodes on threadgroup pages 1, 3, 5 to 23
-  task automatic test_ls_replay_other();
+  task automatic ls_replay_run(string test, bit same_index, int sends_allowed);
     int pages [$];
     int spilled;
     int vpage;
@@ -3944,8 +3956,8 @@ module dsa_top_tb;
     recorded_misses      = 0;
     other_answer_longest = 0;
     kept                 = 1;
-    $display("ls_replay_other: a recorded load/store read is answered OK at its first send that follows L1's last fill beat of its page by %0d cycles or more, sends %0d cycles apart",
-             FILL_SETTLE_CYCLES, LS_OTHER_INTERVAL);
+    $display("%s: a recorded load/store read is answered OK at its first send that follows L1's last fill beat of its page by %0d cycles or more, sends %0d cycles apart%s",
+             test, FILL_SETTLE_CYCLES, LS_OTHER_INTERVAL, same_index ? ", a new read of its beat after each RETRY" : "");
     starve_traffic = 1;
     fork
       crowd_quadrant(0);
@@ -3969,17 +3981,17 @@ module dsa_top_tb;
           end else begin
             vpage = pages[spilled];
             pages.delete(spilled);
-            recorded_episode("ls_replay_other", -1, 0, vpage, tg_key(vpage), LS_OTHER_INTERVAL, LS_OTHER_SENDS, kept);
+            recorded_episode(test, -1, 0, vpage, tg_key(vpage), LS_OTHER_INTERVAL, sends_allowed, same_index, kept);
           end
         end
         starve_traffic = 0;
       end
     join
-    $display("ls_replay_other: %0d RETRY past the bound, other reads answered OK at most %0d cycles after the last fill beat, %0d spills, %0d fill requests, %0d reads, %0d read retries, %0d load/store retries",
-             recorded_misses, other_answer_longest, l1.spill_messages, l1.fill_requests, reads_accepted, read_retries,
+    $display("%s: %0d RETRY past the bound, other reads answered OK at most %0d cycles after the last fill beat, %0d spills, %0d fill requests, %0d reads, %0d read retries, %0d load/store retries",
+             test, recorded_misses, other_answer_longest, l1.spill_messages, l1.fill_requests, reads_accepted, read_retries,
              ls_retries_total);
     if (!kept) begin
-      $display("ls_replay_other: end checks not run");
+      $display("%s: end checks not run", test);
       return;
     end
 
@@ -3999,6 +4011,71 @@ module dsa_top_tb;
     wait_quiet();
     release_everything();
     check_counters();
+  endtask
+
+  task automatic test_ls_replay_other();
+    ls_replay_run("ls_replay_other", 0, LS_OTHER_SENDS);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Two refused reads of one register or beat
+  // --------------------------------------------------------------------------
+
+  // Sends of the first read. The second send is the first after its fill, and
+  // the two more show whether a missed read ever recovers.
+  localparam int SHARED_SENDS    = 4;
+  localparam int LS_SHARED_SENDS = 3;
+
+  // Bound: the first read of a register of warp slot 6 is answered OK at its
+  // first send accepted FILL_SETTLE_CYCLES or more after L1's last fill beat
+  // of its page, though a new read of the same register, sent right after each
+  // of its RETRY, is answered OK long before it. Quadrant 1 on odd seeds, 3 on
+  // even ones.
+  task automatic test_shared_read();
+    int quadrant;
+    int vpage;
+    int mapped;
+    bit kept;
+
+    reset_for_replay();
+    quadrant             = seed % 2 ? 1 : 3;
+    vpage                = random_below(16);
+    starve_reads         = FAST_READS + 2;
+    recorded_misses      = 0;
+    other_answer_longest = 0;
+    kept                 = 1;
+    $display("shared_read: quadrant %0d, a recorded read is answered OK at its first send that follows L1's last fill beat of its page by %0d cycles or more, sends %0d cycles apart, a new read of its register after each RETRY",
+             quadrant, FILL_SETTLE_CYCLES, OTHER_INTERVAL);
+    replay_other_phase("shared_read", quadrant, vpage, 1, SHARED_SENDS, kept);
+    $display("shared_read: %0d RETRY past the bound, second reads answered OK at most %0d cycles after the last fill beat, %0d spills, %0d fill requests, %0d reads, %0d read retries",
+             recorded_misses, other_answer_longest, l1.spill_messages, l1.fill_requests, reads_accepted, read_retries);
+    if (!kept) begin
+      $display("shared_read: end checks not run");
+      return;
+    end
+
+    // Data, counters and pages
+    read_back_all();
+    check_counters();
+    mapped = 0;
+    foreach (model.vpage_mapped[page_key])
+      if (model.vpage_mapped[page_key] && page_key / 512 == quadrant)
+        mapped++;
+    if (mapped <= 32)
+      fail($sformatf("quadrant %0d mapped only %0d register pages, which fit its partition", quadrant, mapped));
+    release_vpages(quadrant, 4, 16'hFFFF);
+    release_vpages(quadrant, 6, 16'hFFFF);
+    wait_quiet();
+    release_everything();
+    check_counters();
+  endtask
+
+  // Bound: the first load/store read of a beat of a spilled threadgroup page is
+  // answered OK at its first send accepted FILL_SETTLE_CYCLES or more after
+  // L1's last fill beat of its page, though a new read of the same beat, sent
+  // right after each of its RETRY, is answered OK long before it
+  task automatic test_ls_shared_read();
+    ls_replay_run("ls_shared_read", 1, LS_SHARED_SENDS);
   endtask
 
   // --------------------------------------------------------------------------
@@ -4024,12 +4101,13 @@ module dsa_top_tb;
                                        output bit ok, output int first_edge, output int sends);
     int start;
     int accept_edge;
+    int tag;
     start      = cycle;
     first_edge = -1;
     sends      = 0;
     ok         = 0;
     while (!ok && cycle - start <= bound) begin
-      read_once(quadrant, warp, register_index, sends > 0, ok, accept_edge);
+      read_once(quadrant, warp, register_index, sends > 0, -1, ok, accept_edge, tag);
       if (accept_edge < 0)
         return;
       if (first_edge < 0)
@@ -4204,6 +4282,8 @@ module dsa_top_tb;
       "replay_other":    watchdog_cycles = 400000;
       "ls_replay_other": watchdog_cycles = 300000;
       "held_reads":      watchdog_cycles = 300000;
+      "shared_read":     watchdog_cycles = 250000;
+      "ls_shared_read":  watchdog_cycles = 300000;
       default:           watchdog_cycles = 150000;
     endcase
     fork
@@ -4237,6 +4317,8 @@ module dsa_top_tb;
       "replay_other":    test_replay_other();
       "ls_replay_other": test_ls_replay_other();
       "held_reads":      test_held_reads();
+      "shared_read":     test_shared_read();
+      "ls_shared_read":  test_ls_shared_read();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
