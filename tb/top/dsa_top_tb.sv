@@ -52,6 +52,12 @@ module dsa_top_tb;
   } release_item_t;
 
   typedef struct {
+    int warp;
+    int register_index;
+    int accept_cycle;
+  } accepted_half_t;
+
+  typedef struct {
     bit           write;
     int           vpage;
     int           beat;
@@ -364,6 +370,7 @@ module dsa_top_tb;
   bit            request_shown [4];
   int            request_tag [4];
   result_item_t  result_queue [4][$];
+  accepted_half_t result_log [4][$];
   bit            result_shown [4];
   int            last_result_warp [4];
   int            last_result_register [4];
@@ -546,6 +553,9 @@ module dsa_top_tb;
       model.write_result(quadrant, result.warp, result.register_index, result.half, result.mask,
                          result.data, cycle);
       result_shown[quadrant] = 0;
+      result_log[quadrant].push_back('{result.warp, result.register_index, cycle});
+      if (result_log[quadrant].size() > 16)
+        void'(result_log[quadrant].pop_front());
       last_result_warp[quadrant]     = result.warp;
       last_result_register[quadrant] = result.register_index;
       if (first_result_accept[quadrant] < 0)
@@ -772,6 +782,7 @@ module dsa_top_tb;
     for (int quadrant = 0; quadrant < 4; quadrant++) begin
       read_queue[quadrant].delete();
       result_queue[quadrant].delete();
+      result_log[quadrant].delete();
       release_queue[quadrant].delete();
       instructions[quadrant].delete();
       for (int tag = 0; tag < 32; tag++)
@@ -4218,6 +4229,215 @@ module dsa_top_tb;
              l1.spill_messages, l1.fill_requests, reads_accepted, read_retries);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Refused reads of many registers waiting at once
+  // --------------------------------------------------------------------------
+
+  localparam int MANY_READS        = 16;
+  localparam int MANY_INTERVAL     = 20000;
+  localparam int MANY_CYCLES       = 200000;
+
+  // After the last new read, each waiting one has two more sends for a fill
+  // that waits behind the other 2N - 2
+  localparam int MANY_DRAIN_CYCLES = 3 * MANY_INTERVAL;
+
+  typedef struct {
+    int warp;
+    int register_index;
+    int queued;
+    int first_retry;
+    int fills_before;
+    int sends;
+    int next_send;
+  } waiting_read_t;
+
+  // A half of the register accepted at the edge after the read's or earlier
+  // may still be in the half-buffer, which makes the read RETRY. The buffer
+  // holds 4 halves in order, so a half followed by 4 others has left it.
+  // Gives the acceptance edge of such a half, else -1.
+  function automatic int half_may_wait(int quadrant, int warp, int register_index, int read_edge);
+    int later;
+    later = 0;
+    for (int index = result_log[quadrant].size() - 1; index >= 0 && later < 4; index--)
+      if (result_log[quadrant][index].accept_cycle <= read_edge + 1) begin
+        if (result_log[quadrant][index].warp == warp
+            && result_log[quadrant][index].register_index == register_index)
+          return result_log[quadrant][index].accept_cycle;
+        later++;
+      end
+    return -1;
+  endfunction
+
+  // Bound: every read answered RETRY is answered OK at its first send accepted
+  // FILL_SETTLE_CYCLES or more after L1's last fill beat of its page, when that
+  // fill came after the read was first sent. Up to 16 reads of distinct
+  // registers of warp slots 0 to 4 wait at once, each sent again
+  // MANY_INTERVAL cycles after each RETRY. Quadrant 1 on odd seeds, 3 on even
+  // ones.
+  task automatic test_many_waiting();
+    waiting_read_t waiting [$];
+    waiting_read_t entry;
+    read_item_t    item;
+    int            quadrant;
+    int            start;
+    int            tag;
+    int            found;
+    int            accept_edge;
+    int            fill_end;
+    int            half_edge;
+    int            fills;
+    int            warp;
+    int            register_index;
+    int            mapped;
+    logic [15:0]   key;
+    int            new_reads;
+    int            refused;
+    int            sends;
+    int            most_sends;
+    int            most_fills;
+    int            refilled;
+    int            misses;
+    int            excused;
+    int            longest_wait;
+    int            most_waiting;
+    bit            duplicate;
+
+    quadrant = seed % 2 ? 1 : 3;
+    reset_for_replay();
+    new_reads    = 0;
+    refused      = 0;
+    sends        = 0;
+    most_sends   = 0;
+    most_fills   = 0;
+    refilled     = 0;
+    misses       = 0;
+    excused      = 0;
+    longest_wait = 0;
+    most_waiting = 0;
+    $display("many_waiting: quadrant %0d, up to %0d refused reads waiting, each sent again %0d cycles after each RETRY and answered OK at its first send that follows L1's last fill beat of its page by %0d cycles or more",
+             quadrant, MANY_READS, MANY_INTERVAL, FILL_SETTLE_CYCLES);
+
+    starve_traffic = 1;
+    fork
+      vary_fill_delay();
+      begin
+        start = cycle;
+        while (cycle - start < MANY_CYCLES
+               || (waiting.size() > 0 && cycle - start < MANY_CYCLES + MANY_DRAIN_CYCLES)) begin
+          wait_cycles(1);
+          #0;
+
+          // Response
+          found = -1;
+          if (q_opd_valid[quadrant] === 1'b1) begin
+            tag  = int'(q_opd_tag[quadrant]);
+            item = read_slots[quadrant][tag].item;
+            foreach (waiting[index])
+              if (waiting[index].warp == item.warp && waiting[index].register_index == item.register_index
+                  && waiting[index].next_send < 0)
+                found = index;
+          end
+          if (found >= 0) begin
+            entry       = waiting[found];
+            accept_edge = read_slots[quadrant][tag].accept_cycle;
+            key         = register_page_key(quadrant, entry.warp, entry.register_index / 8);
+            fill_end    = l1.fill_end_cycle.exists(int'(key)) ? l1.fill_end_cycle[int'(key)] : -1;
+            fills       = (l1.fills_of_key.exists(int'(key)) ? l1.fills_of_key[int'(key)] : 0) - entry.fills_before;
+            entry.sends++;
+            if (q_opd_status[quadrant] === STATUS_OK) begin
+              if (entry.sends > most_sends)
+                most_sends = entry.sends;
+              if (fills > most_fills)
+                most_fills = fills;
+              if (fills > 1)
+                refilled++;
+              if (entry.first_retry >= 0 && cycle - entry.first_retry > longest_wait)
+                longest_wait = cycle - entry.first_retry;
+              waiting.delete(found);
+            end else begin
+              if (entry.first_retry < 0) begin
+                entry.first_retry = cycle;
+                refused++;
+              end
+              if (fill_end > entry.queued && accept_edge - fill_end >= FILL_SETTLE_CYCLES) begin
+                half_edge = half_may_wait(quadrant, entry.warp, entry.register_index, accept_edge);
+                if (half_edge >= 0) begin
+                  excused++;
+                  $display("cycle %0d: many_waiting page %h r%0d answered RETRY at send %0d accepted at %0d, a half of the register accepted at %0d",
+                           cycle, key, entry.register_index, entry.sends, accept_edge, half_edge);
+                end else begin
+                  misses++;
+                  fail_once("many_waiting bound",
+                            $sformatf("cycle %0d: many_waiting page %h r%0d answered RETRY at send %0d, accepted %0d cycles after L1's last fill beat of the page, page filled %0d times since the read was first sent, bound %0d",
+                                      cycle, key, entry.register_index, entry.sends, accept_edge - fill_end, fills,
+                                      FILL_SETTLE_CYCLES));
+                end
+              end
+              entry.next_send = cycle + MANY_INTERVAL;
+              waiting[found] = entry;
+            end
+          end
+
+          // Sends again
+          foreach (waiting[index])
+            if (waiting[index].next_send >= 0 && cycle >= waiting[index].next_send) begin
+              read_register(quadrant, waiting[index].warp, waiting[index].register_index, MODE_ANY, 1);
+              waiting[index].next_send = -1;
+              sends++;
+            end
+
+          // New read of a register with none waiting
+          if (cycle - start < MANY_CYCLES && random_below(20) == 0) begin
+            warp           = random_below(5);
+            register_index = random_below(64);
+            duplicate      = 0;
+            foreach (waiting[index])
+              if (waiting[index].warp == warp && waiting[index].register_index == register_index)
+                duplicate = 1;
+            if (waiting.size() < MANY_READS && !duplicate) begin
+              key = register_page_key(quadrant, warp, register_index / 8);
+              waiting.push_back('{warp, register_index, cycle, -1,
+                                  l1.fills_of_key.exists(int'(key)) ? l1.fills_of_key[int'(key)] : 0, 0, -1});
+              read_register(quadrant, warp, register_index, MODE_ANY);
+              new_reads++;
+              sends++;
+            end
+          end
+          if (waiting.size() > most_waiting)
+            most_waiting = waiting.size();
+
+          random_result(quadrant);
+        end
+        starve_traffic = 0;
+      end
+    join
+    $display("many_waiting: %0d new reads, %0d refused, %0d sends in %0d cycles, at most %0d waiting, at most %0d sends of one read, longest wait %0d cycles from the first RETRY",
+             new_reads, refused, sends, cycle - start, most_waiting, most_sends, longest_wait);
+    $display("many_waiting: %0d RETRY past the bound, %0d after a half of the same register, %0d reads saw their page filled more than once (at most %0d times), %0d still waiting, %0d spills, %0d fill requests",
+             misses, excused, refilled, most_fills, waiting.size(), l1.spill_messages, l1.fill_requests);
+    if (waiting.size() > 0) begin
+      fail($sformatf("cycle %0d: many_waiting %0d reads still answered RETRY %0d cycles after the last new read",
+                     cycle, waiting.size(), MANY_DRAIN_CYCLES));
+      $display("many_waiting: end checks not run");
+      return;
+    end
+
+    // Data, counters and pages
+    wait_quiet(60000);
+    read_back_all();
+    check_counters();
+    mapped = 0;
+    foreach (model.vpage_mapped[page_key])
+      if (model.vpage_mapped[page_key] && page_key / 512 == quadrant)
+        mapped++;
+    if (mapped <= 32)
+      fail($sformatf("quadrant %0d mapped only %0d register pages, which fit its partition", quadrant, mapped));
+    release_vpages(quadrant, 4, 16'hFFFF);
+    wait_quiet();
+    release_everything();
+    check_counters();
+  endtask
+
   // ==========================================================================
   // Run control
   // ==========================================================================
@@ -4277,13 +4497,14 @@ module dsa_top_tb;
     seed_random(seed);
     random_inputs = 1;
 
-    // The recorded-read runs wait 15,000 or 75,000 cycles between sends
+    // The recorded-read runs wait 15,000, 20,000 or 75,000 cycles between sends
     case (test_name)
       "replay_other":    watchdog_cycles = 400000;
       "ls_replay_other": watchdog_cycles = 300000;
       "held_reads":      watchdog_cycles = 300000;
       "shared_read":     watchdog_cycles = 250000;
       "ls_shared_read":  watchdog_cycles = 300000;
+      "many_waiting":    watchdog_cycles = 400000;
       default:           watchdog_cycles = 150000;
     endcase
     fork
@@ -4319,6 +4540,7 @@ module dsa_top_tb;
       "held_reads":      test_held_reads();
       "shared_read":     test_shared_read();
       "ls_shared_read":  test_ls_shared_read();
+      "many_waiting":    test_many_waiting();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
