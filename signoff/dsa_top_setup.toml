@@ -169,8 +169,9 @@ reason = "no writable field of any control register lies in these data bits, so 
 
 # ----------------------------------------------------------------------------
 # Runs beyond the design's twelve: victim refusals, dropped result halves,
-# load/store allocations in an over-subscribed pool and refused reads sent
-# late or held back
+# load/store allocations in an over-subscribed pool, refused reads sent late
+# or held back, two refused reads of one register or beat, and up to 16
+# refused reads waiting at once
 # ----------------------------------------------------------------------------
 
 [[extra_bench]]
@@ -178,6 +179,8 @@ top      = "dsa_top_tb"
 files    = ["model/dsa_top_model.sv", "tb/top/dsa_top_tb_pkg.sv", "tb/top/dsa_top_tb_l1.sv", "tb/top/dsa_top_tb.sv"]
 plusargs = ["+test=victims", "+test=dropped_halves", "+test=ls_starve", "+test=ls_stream", "+test=slow_read", "+test=ls_owed", "+test=ls_owed_sweep",
             "+test=replay_other +seed=1", "+test=replay_other +seed=2", "+test=ls_replay_other",
+            "+test=shared_read +seed=1", "+test=shared_read +seed=2", "+test=ls_shared_read",
+            "+test=many_waiting +seed=1", "+test=many_waiting +seed=2",
             "+test=held_reads +seed=1", "+test=held_reads +seed=2", "+test=held_reads +seed=3"]
 
 # ----------------------------------------------------------------------------
