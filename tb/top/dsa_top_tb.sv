@@ -27,6 +27,8 @@ module dsa_top_tb;
     int retries;
     int first_retry;
     int retry_cycles;
+    bit again;
+    int avoid_tag;
   } read_item_t;
 
   typedef struct {
@@ -50,6 +52,12 @@ module dsa_top_tb;
   } release_item_t;
 
   typedef struct {
+    int warp;
+    int register_index;
+    int accept_cycle;
+  } accepted_half_t;
+
+  typedef struct {
     bit           write;
     int           vpage;
     int           beat;
@@ -59,6 +67,8 @@ module dsa_top_tb;
     int           retries;
     int           first_retry;
     int           retry_cycles;
+    bit           again;
+    int           avoid_tag;
   } ls_item_t;
 
   typedef struct {
@@ -117,6 +127,7 @@ module dsa_top_tb;
   logic [4:0]   q_req_warp [4];
   logic [6:0]   q_req_reg [4];
   logic [4:0]   q_req_tag [4];
+  logic         q_req_again [4];
   logic         q_opd_valid [4];
   logic [4:0]   q_opd_tag [4];
   logic [1:0]   q_opd_status [4];
@@ -142,6 +153,7 @@ module dsa_top_tb;
   logic [15:0]  ls_req_mask;
   logic [511:0] ls_req_wdata;
   logic [5:0]   ls_req_tag;
+  logic         ls_req_again;
   logic         ls_rsp_valid;
   logic [5:0]   ls_rsp_tag;
   logic [1:0]   ls_rsp_status;
@@ -199,6 +211,7 @@ module dsa_top_tb;
     .q0_req_warp         (q_req_warp[0]),
     .q0_req_reg          (q_req_reg[0]),
     .q0_req_tag          (q_req_tag[0]),
+    .q0_req_again        (q_req_again[0]),
     .q0_opd_valid        (q_opd_valid[0]),
     .q0_opd_tag          (q_opd_tag[0]),
     .q0_opd_status       (q_opd_status[0]),
@@ -220,6 +233,7 @@ module dsa_top_tb;
     .q1_req_warp         (q_req_warp[1]),
     .q1_req_reg          (q_req_reg[1]),
     .q1_req_tag          (q_req_tag[1]),
+    .q1_req_again        (q_req_again[1]),
     .q1_opd_valid        (q_opd_valid[1]),
     .q1_opd_tag          (q_opd_tag[1]),
     .q1_opd_status       (q_opd_status[1]),
@@ -241,6 +255,7 @@ module dsa_top_tb;
     .q2_req_warp         (q_req_warp[2]),
     .q2_req_reg          (q_req_reg[2]),
     .q2_req_tag          (q_req_tag[2]),
+    .q2_req_again        (q_req_again[2]),
     .q2_opd_valid        (q_opd_valid[2]),
     .q2_opd_tag          (q_opd_tag[2]),
     .q2_opd_status       (q_opd_status[2]),
@@ -262,6 +277,7 @@ module dsa_top_tb;
     .q3_req_warp         (q_req_warp[3]),
     .q3_req_reg          (q_req_reg[3]),
     .q3_req_tag          (q_req_tag[3]),
+    .q3_req_again        (q_req_again[3]),
     .q3_opd_valid        (q_opd_valid[3]),
     .q3_opd_tag          (q_opd_tag[3]),
     .q3_opd_status       (q_opd_status[3]),
@@ -286,6 +302,7 @@ module dsa_top_tb;
     .ls_req_mask         (ls_req_mask),
     .ls_req_wdata        (ls_req_wdata),
     .ls_req_tag          (ls_req_tag),
+    .ls_req_again        (ls_req_again),
     .ls_rsp_valid        (ls_rsp_valid),
     .ls_rsp_tag          (ls_rsp_tag),
     .ls_rsp_status       (ls_rsp_status),
@@ -353,6 +370,7 @@ module dsa_top_tb;
   bit            request_shown [4];
   int            request_tag [4];
   result_item_t  result_queue [4][$];
+  accepted_half_t result_log [4][$];
   bit            result_shown [4];
   int            last_result_warp [4];
   int            last_result_register [4];
@@ -509,6 +527,7 @@ module dsa_top_tb;
                            cycle, quadrant, slot.item.warp, slot.item.register_index));
           item = slot.item;
           item.retries++;
+          item.again = 1;
           if (item.first_retry < 0) begin
             item.first_retry  = cycle;
             item.retry_cycles = starve_read_cycles();
@@ -534,6 +553,9 @@ module dsa_top_tb;
       model.write_result(quadrant, result.warp, result.register_index, result.half, result.mask,
                          result.data, cycle);
       result_shown[quadrant] = 0;
+      result_log[quadrant].push_back('{result.warp, result.register_index, cycle});
+      if (result_log[quadrant].size() > 16)
+        void'(result_log[quadrant].pop_front());
       last_result_warp[quadrant]     = result.warp;
       last_result_register[quadrant] = result.register_index;
       if (first_result_accept[quadrant] < 0)
@@ -637,6 +659,7 @@ module dsa_top_tb;
           if (item.mode & MODE_STRICT)
             fail($sformatf("cycle %0d: load/store access to vpage %0d answered RETRY on a resident page", cycle, item.vpage));
           item.retries++;
+          item.again = 1;
           if (item.first_retry < 0) begin
             item.first_retry  = cycle;
             item.retry_cycles = starve_access_cycles();
@@ -759,6 +782,7 @@ module dsa_top_tb;
     for (int quadrant = 0; quadrant < 4; quadrant++) begin
       read_queue[quadrant].delete();
       result_queue[quadrant].delete();
+      result_log[quadrant].delete();
       release_queue[quadrant].delete();
       instructions[quadrant].delete();
       for (int tag = 0; tag < 32; tag++)
@@ -782,26 +806,31 @@ module dsa_top_tb;
   // Driving at the falling edge of clk
   // ==========================================================================
 
-  function automatic int free_read_tag(int quadrant);
+  function automatic int free_read_tag(int quadrant, int avoid_tag);
     for (int tag = 0; tag < 32; tag++)
-      if (!read_slots[quadrant][tag].busy)
+      if (!read_slots[quadrant][tag].busy && tag != avoid_tag)
         return tag;
     return -1;
   endfunction
 
-  function automatic int free_ls_tag();
+  function automatic int free_ls_tag(int avoid_tag);
     for (int tag = 0; tag < 64; tag++)
-      if (!ls_slots[tag].busy)
+      if (!ls_slots[tag].busy && tag != avoid_tag)
         return tag;
     return -1;
   endfunction
 
+  // The again bits come from the tag words, so the random sequence of the
+  // other inputs is that of earlier runs
   task automatic drive_random_inputs();
+    int unsigned word;
     for (int quadrant = 0; quadrant < 4; quadrant++) begin
       q_req_valid[quadrant] <= 1'(random_word());
       q_req_warp[quadrant]  <= 5'(random_word());
       q_req_reg[quadrant]   <= 7'(random_word());
-      q_req_tag[quadrant]   <= 5'(random_word());
+      word                   = random_word();
+      q_req_tag[quadrant]   <= 5'(word);
+      q_req_again[quadrant] <= word[31];
       q_res_valid[quadrant] <= 1'(random_word());
       q_res_warp[quadrant]  <= 5'(random_word());
       q_res_reg[quadrant]   <= 7'(random_word());
@@ -818,13 +847,15 @@ module dsa_top_tb;
     ls_req_beat  <= 4'(random_word());
     ls_req_mask  <= 16'(random_word());
     ls_req_wdata <= random_half();
-    ls_req_tag   <= 6'(random_word());
+    word          = random_word();
+    ls_req_tag   <= 6'(word);
+    ls_req_again <= word[31];
   endtask
 
   task automatic drive_quadrant(int quadrant);
     int tag;
     if (!request_shown[quadrant] && read_queue[quadrant].size() > 0 && !random_chance(stall_percent)) begin
-      tag = free_read_tag(quadrant);
+      tag = free_read_tag(quadrant, read_queue[quadrant][0].avoid_tag);
       if (tag >= 0) begin
         request_shown[quadrant] = 1;
         request_tag[quadrant]   = tag;
@@ -837,6 +868,7 @@ module dsa_top_tb;
       q_req_warp[quadrant] <= 5'(read_queue[quadrant][0].warp);
       q_req_reg[quadrant]  <= 7'(read_queue[quadrant][0].register_index);
       q_req_tag[quadrant]  <= 5'(request_tag[quadrant]);
+      q_req_again[quadrant] <= read_queue[quadrant][0].again;
     end
 
     if (!result_shown[quadrant] && result_queue[quadrant].size() > 0 && !random_chance(stall_percent))
@@ -862,7 +894,7 @@ module dsa_top_tb;
   task automatic drive_load_store();
     int tag;
     if (!ls_shown && ls_queue.size() > 0 && !random_chance(stall_percent)) begin
-      tag = free_ls_tag();
+      tag = free_ls_tag(ls_queue[0].avoid_tag);
       if (tag >= 0) begin
         ls_shown = 1;
         ls_tag   = tag;
@@ -878,6 +910,7 @@ module dsa_top_tb;
       ls_req_mask  <= ls_queue[0].mask;
       ls_req_wdata <= ls_queue[0].data;
       ls_req_tag   <= 6'(ls_tag);
+      ls_req_again <= ls_queue[0].again;
     end
   endtask
 
@@ -1218,8 +1251,9 @@ module dsa_top_tb;
     return 1;
   endfunction
 
-  task automatic read_register(int quadrant, int warp, int register_index, int mode = 0);
-    read_queue[quadrant].push_back('{warp, register_index, mode, -1, 0, 0, -1, 0});
+  task automatic read_register(int quadrant, int warp, int register_index, int mode = 0,
+                               bit again = 0, int avoid_tag = -1);
+    read_queue[quadrant].push_back('{warp, register_index, mode, -1, 0, 0, -1, 0, again, avoid_tag});
   endtask
 
   task automatic write_register(int quadrant, int warp, int register_index, bit half,
@@ -1237,9 +1271,9 @@ module dsa_top_tb;
   endtask
 
   task automatic ls_access(bit write, int vpage, int beat, logic [15:0] mask,
-                           logic [511:0] data, int mode = 0);
+                           logic [511:0] data, int mode = 0, bit again = 0, int avoid_tag = -1);
     ls_vpage_busy[vpage]++;
-    ls_queue.push_back('{write, vpage, beat, mask, data, mode, 0, -1, 0});
+    ls_queue.push_back('{write, vpage, beat, mask, data, mode, 0, -1, 0, again, avoid_tag});
   endtask
 
   // Read every register and threadgroup beat the model holds
@@ -1364,7 +1398,7 @@ module dsa_top_tb;
           operands_back: 0};
         for (int operand = 0; operand < 2; operand++)
           read_queue[quadrant].push_back('{id % 3, instructions[quadrant][id].source[operand],
-                                           MODE_WORKLOAD | MODE_STRICT, id, operand, 0, -1, 0});
+                                           MODE_WORKLOAD | MODE_STRICT, id, operand, 0, -1, 0, 0, -1});
         id++;
       end
     end
@@ -2003,7 +2037,7 @@ module dsa_top_tb;
 
   task automatic stream_ls_reads(int count);
     for (int index = 0; index < count; index++)
-      ls_queue.push_back('{0, 60, index % 16, 16'h0, '0, 0, 0, -1, 0});
+      ls_queue.push_back('{0, 60, index % 16, 16'h0, '0, 0, 0, -1, 0, 0, -1});
     ls_vpage_busy[60] += count;
   endtask
 
@@ -2494,10 +2528,15 @@ module dsa_top_tb;
   // Fill one spilled register page by a read that is not sent again, so its record holds the page
   task automatic fill_without_replay(int key);
     int fills_before;
+    int retries_before;
+    bit again;
     fills_before = l1.fills_of_key.exists(key) ? l1.fills_of_key[key] : 0;
+    again        = 0;
     for (int attempt = 0; attempt < 6; attempt++) begin
-      read_register(int'(key[13:12]), int'(key[11:7]), int'(key[6:1]) * 8, MODE_ANY);
+      retries_before = read_retries;
+      read_register(int'(key[13:12]), int'(key[11:7]), int'(key[6:1]) * 8, MODE_ANY, again);
       wait_quiet();
+      again = read_retries > retries_before;
       wait_cycles(120);
       if (l1.fills_of_key.exists(key) && l1.fills_of_key[key] > fills_before)
         return;
@@ -2992,7 +3031,7 @@ module dsa_top_tb;
     attempts = 0;
     while (!answered && cycle - start <= LS_ANSWER_CYCLES) begin
       retries_before = ls_retries_total;
-      ls_access(write, vpage, 0, write ? 16'hFFFF : 16'h0, data, MODE_ANY);
+      ls_access(write, vpage, 0, write ? 16'hFFFF : 16'h0, data, MODE_ANY, attempts > 0);
       attempts++;
       do
         wait_cycles(1);
@@ -3244,7 +3283,7 @@ module dsa_top_tb;
     answered  = 0;
     responded = 0;
     while (!answered && cycle - start <= limit) begin
-      read_register(quadrant, warp, register_index, MODE_ANY);
+      read_register(quadrant, warp, register_index, MODE_ANY, attempts > 0);
       attempts++;
       do begin
         wait_cycles(1);
@@ -3394,7 +3433,7 @@ module dsa_top_tb;
     answered  = 0;
     responded = 0;
     while (!answered && cycle - start <= limit) begin
-      ls_access(1, vpage, 0, 16'hFFFF, starve_pattern(vpage), MODE_ANY);
+      ls_access(1, vpage, 0, 16'hFFFF, starve_pattern(vpage), MODE_ANY, attempts > 0);
       attempts++;
       do begin
         wait_cycles(1);
@@ -3563,7 +3602,7 @@ module dsa_top_tb;
     while (!answered && cycle - start <= SWEEP_ANSWER_CYCLES) begin
       ls_answer_status.delete();
       ls_answer_log = 1;
-      ls_access(1, vpage, 0, 16'hFFFF, starve_pattern(vpage), MODE_ANY);
+      ls_access(1, vpage, 0, 16'hFFFF, starve_pattern(vpage), MODE_ANY, 1);
       wait_ls_done();
       ls_answer_log = 0;
       attempts++;
@@ -3659,14 +3698,13 @@ module dsa_top_tb;
   int recorded_misses;
   int other_answer_longest;
 
-  // One operand read, its status and acceptance edge once it is answered
-  task automatic read_once(int quadrant, int warp, int register_index,
-                           output bit ok, output int accept_edge);
+  // One operand read, its status, acceptance edge and tag once it is answered
+  task automatic read_once(int quadrant, int warp, int register_index, bit again, int avoid_tag,
+                           output bit ok, output int accept_edge, output int tag);
     int start;
-    int tag;
     bit responded;
     start = cycle;
-    read_register(quadrant, warp, register_index, MODE_ANY);
+    read_register(quadrant, warp, register_index, MODE_ANY, again, avoid_tag);
     do begin
       wait_cycles(1);
       #0;
@@ -3682,13 +3720,13 @@ module dsa_top_tb;
                      cycle, quadrant, warp, register_index, ANSWER_WAIT_CYCLES));
   endtask
 
-  // One load/store read, its status and acceptance edge once it is answered
-  task automatic ls_read_once(int vpage, int beat, output bit ok, output int accept_edge);
+  // One load/store read, its status, acceptance edge and tag once it is answered
+  task automatic ls_read_once(int vpage, int beat, bit again, int avoid_tag,
+                              output bit ok, output int accept_edge, output int tag);
     int start;
-    int tag;
     bit responded;
     start = cycle;
-    ls_access(0, vpage, beat, 16'h0, '0, MODE_ANY);
+    ls_access(0, vpage, beat, 16'h0, '0, MODE_ANY, again, avoid_tag);
     do begin
       wait_cycles(1);
       #0;
@@ -3704,12 +3742,12 @@ module dsa_top_tb;
   endtask
 
   // Row of a register page, or beat of a threadgroup page when quadrant is -1
-  task automatic page_read_once(int quadrant, int warp, int vpage, int index,
-                                output bit ok, output int accept_edge);
+  task automatic page_read_once(int quadrant, int warp, int vpage, int index, bit again, int avoid_tag,
+                                output bit ok, output int accept_edge, output int tag);
     if (quadrant < 0)
-      ls_read_once(vpage, index, ok, accept_edge);
+      ls_read_once(vpage, index, again, avoid_tag, ok, accept_edge, tag);
     else
-      read_once(quadrant, warp, vpage * 8 + index, ok, accept_edge);
+      read_once(quadrant, warp, vpage * 8 + index, again, avoid_tag, ok, accept_edge, tag);
   endtask
 
   function automatic string page_read_name(int quadrant, int vpage, int index);
@@ -3720,26 +3758,31 @@ module dsa_top_tb;
 
   // Sent again one cycle after each RETRY, -1 when the limit runs out first
   task automatic page_read_until_ok(int quadrant, int warp, int vpage, int index, int limit,
-                                    output int ok_edge);
+                                    int avoid_tag, output int ok_edge, output int sends);
     int start;
     int accept_edge;
+    int tag;
     bit ok;
     start   = cycle;
     ok      = 0;
     ok_edge = -1;
+    sends   = 0;
     while (!ok && cycle - start <= limit) begin
-      page_read_once(quadrant, warp, vpage, index, ok, accept_edge);
+      page_read_once(quadrant, warp, vpage, index, sends > 0, avoid_tag, ok, accept_edge, tag);
       if (accept_edge < 0)
         return;
+      sends++;
     end
     if (ok)
       ok_edge = accept_edge;
   endtask
 
   // The recorded read is sent again an interval after each RETRY, and right
-  // after each RETRY another read of its page is sent until it is answered OK
+  // after each RETRY another read of its page is sent until it is answered OK.
+  // With same_index the other read is a new read of the recorded read's own
+  // register or beat, under another tag.
   task automatic recorded_episode(string test, int quadrant, int warp, int vpage, logic [15:0] key,
-                                  int interval, int sends_allowed, inout bit kept);
+                                  int interval, int sends_allowed, bit same_index, inout bit kept);
     int    count;
     int    index;
     int    other;
@@ -3747,22 +3790,28 @@ module dsa_top_tb;
     int    sends;
     int    retries;
     int    accept_edge;
+    int    tag;
     int    refused_at;
     int    fill_end;
     int    fill_gap;
+    int    fills_before;
     int    other_ok;
+    int    other_sends;
+    int    other_now;
     bit    ok;
     string what;
-    count    = quadrant < 0 ? 16 : 8;
-    index    = random_below(count);
-    what     = page_read_name(quadrant, vpage, index);
-    start    = cycle;
-    fill_gap = -1;
-    sends    = 0;
-    retries  = 0;
-    ok       = 0;
+    count        = quadrant < 0 ? 16 : 8;
+    index        = random_below(count);
+    what         = page_read_name(quadrant, vpage, index);
+    start        = cycle;
+    fills_before = l1.fills_of_key.exists(int'(key)) ? l1.fills_of_key[int'(key)] : 0;
+    fill_gap     = -1;
+    sends        = 0;
+    retries      = 0;
+    other_sends  = 0;
+    ok           = 0;
     while (!ok && sends < sends_allowed) begin
-      page_read_once(quadrant, warp, vpage, index, ok, accept_edge);
+      page_read_once(quadrant, warp, vpage, index, sends > 0, -1, ok, accept_edge, tag);
       if (accept_edge < 0) begin
         kept = 0;
         return;
@@ -3785,8 +3834,9 @@ module dsa_top_tb;
 
       // Another read of the page
       refused_at = cycle;
-      other      = (index + 1 + random_below(count - 1)) % count;
-      page_read_until_ok(quadrant, warp, vpage, other, interval, other_ok);
+      other      = same_index ? index : (index + 1 + random_below(count - 1)) % count;
+      page_read_until_ok(quadrant, warp, vpage, other, interval, same_index ? tag : -1, other_ok, other_now);
+      other_sends += other_now;
       if (other_ok < 0) begin
         fail($sformatf("cycle %0d: %s page %h %s still answered RETRY %0d cycles after the recorded read's refusal",
                        cycle, test, key, page_read_name(quadrant, vpage, other), interval));
@@ -3799,8 +3849,9 @@ module dsa_top_tb;
       while (cycle < refused_at + interval)
         wait_cycles(1);
     end
-    $display("%s: page %h %s %s at send %0d, %0d cycles after the page was spilled, %0d RETRY, last fill beat %0d cycles before the last send",
-             test, key, what, ok ? "answered OK" : "still answered RETRY", sends, cycle - start, retries, fill_gap);
+    $display("%s: page %h %s %s at send %0d, %0d cycles after the page was spilled, %0d RETRY, page filled %0d times, last fill beat %0d cycles before the last send, %0d sends of the other reads",
+             test, key, what, ok ? "answered OK" : "still answered RETRY", sends, cycle - start, retries,
+             (l1.fills_of_key.exists(int'(key)) ? l1.fills_of_key[int'(key)] : 0) - fills_before, fill_gap, other_sends);
     if (!ok && kept) begin
       fail($sformatf("cycle %0d: %s page %h %s answered RETRY at each of %0d sends", cycle, test, key, what, sends));
       kept = 0;
@@ -3823,7 +3874,8 @@ module dsa_top_tb;
   endtask
 
   // Warp slot 6 page resident, then the crowd of warp slots 0 to 4 and the episodes
-  task automatic replay_other_phase(int quadrant, int vpage, inout bit kept);
+  task automatic replay_other_phase(string test, int quadrant, int vpage, bit same_index, int sends_allowed,
+                                    inout bit kept);
     logic [15:0] key;
     int          start;
     key = register_page_key(quadrant, 6, vpage);
@@ -3843,7 +3895,7 @@ module dsa_top_tb;
             fail($sformatf("cycle %0d: page %h was not spilled within %0d cycles", cycle, key, SLOW_SPILL_CYCLES));
             kept = 0;
           end else
-            recorded_episode("replay_other", quadrant, 6, vpage, key, OTHER_INTERVAL, OTHER_SENDS, kept);
+            recorded_episode(test, quadrant, 6, vpage, key, OTHER_INTERVAL, sends_allowed, same_index, kept);
         end
         starve_traffic = 0;
       end
@@ -3868,7 +3920,7 @@ module dsa_top_tb;
     $display("replay_other: a recorded read is answered OK at its first send that follows L1's last fill beat of its page by %0d cycles or more, sends %0d cycles apart",
              FILL_SETTLE_CYCLES, OTHER_INTERVAL);
     for (int phase = 0; phase < 2 && kept; phase++)
-      replay_other_phase(quadrants[phase], vpages[phase], kept);
+      replay_other_phase("replay_other", quadrants[phase], vpages[phase], 0, OTHER_SENDS, kept);
     $display("replay_other: %0d RETRY past the bound, other reads answered OK at most %0d cycles after the last fill beat, %0d spills, %0d fill requests, %0d reads, %0d read retries",
              recorded_misses, other_answer_longest, l1.spill_messages, l1.fill_requests, reads_accepted, read_retries);
     if (!kept) begin
@@ -3895,7 +3947,7 @@ module dsa_top_tb;
   endtask
 
   // Every quadrant crowded, and episodes on threadgroup pages 1, 3, 5 to 23
-  task automatic test_ls_replay_other();
+  task automatic ls_replay_run(string test, bit same_index, int sends_allowed);
     int pages [$];
     int spilled;
     int vpage;
@@ -3915,8 +3967,8 @@ module dsa_top_tb;
     recorded_misses      = 0;
     other_answer_longest = 0;
     kept                 = 1;
-    $display("ls_replay_other: a recorded load/store read is answered OK at its first send that follows L1's last fill beat of its page by %0d cycles or more, sends %0d cycles apart",
-             FILL_SETTLE_CYCLES, LS_OTHER_INTERVAL);
+    $display("%s: a recorded load/store read is answered OK at its first send that follows L1's last fill beat of its page by %0d cycles or more, sends %0d cycles apart%s",
+             test, FILL_SETTLE_CYCLES, LS_OTHER_INTERVAL, same_index ? ", a new read of its beat after each RETRY" : "");
     starve_traffic = 1;
     fork
       crowd_quadrant(0);
@@ -3940,17 +3992,17 @@ module dsa_top_tb;
           end else begin
             vpage = pages[spilled];
             pages.delete(spilled);
-            recorded_episode("ls_replay_other", -1, 0, vpage, tg_key(vpage), LS_OTHER_INTERVAL, LS_OTHER_SENDS, kept);
+            recorded_episode(test, -1, 0, vpage, tg_key(vpage), LS_OTHER_INTERVAL, sends_allowed, same_index, kept);
           end
         end
         starve_traffic = 0;
       end
     join
-    $display("ls_replay_other: %0d RETRY past the bound, other reads answered OK at most %0d cycles after the last fill beat, %0d spills, %0d fill requests, %0d reads, %0d read retries, %0d load/store retries",
-             recorded_misses, other_answer_longest, l1.spill_messages, l1.fill_requests, reads_accepted, read_retries,
+    $display("%s: %0d RETRY past the bound, other reads answered OK at most %0d cycles after the last fill beat, %0d spills, %0d fill requests, %0d reads, %0d read retries, %0d load/store retries",
+             test, recorded_misses, other_answer_longest, l1.spill_messages, l1.fill_requests, reads_accepted, read_retries,
              ls_retries_total);
     if (!kept) begin
-      $display("ls_replay_other: end checks not run");
+      $display("%s: end checks not run", test);
       return;
     end
 
@@ -3970,6 +4022,71 @@ module dsa_top_tb;
     wait_quiet();
     release_everything();
     check_counters();
+  endtask
+
+  task automatic test_ls_replay_other();
+    ls_replay_run("ls_replay_other", 0, LS_OTHER_SENDS);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Two refused reads of one register or beat
+  // --------------------------------------------------------------------------
+
+  // Sends of the first read. The second send is the first after its fill, and
+  // the two more show whether a missed read ever recovers.
+  localparam int SHARED_SENDS    = 4;
+  localparam int LS_SHARED_SENDS = 3;
+
+  // Bound: the first read of a register of warp slot 6 is answered OK at its
+  // first send accepted FILL_SETTLE_CYCLES or more after L1's last fill beat
+  // of its page, though a new read of the same register, sent right after each
+  // of its RETRY, is answered OK long before it. Quadrant 1 on odd seeds, 3 on
+  // even ones.
+  task automatic test_shared_read();
+    int quadrant;
+    int vpage;
+    int mapped;
+    bit kept;
+
+    reset_for_replay();
+    quadrant             = seed % 2 ? 1 : 3;
+    vpage                = random_below(16);
+    starve_reads         = FAST_READS + 2;
+    recorded_misses      = 0;
+    other_answer_longest = 0;
+    kept                 = 1;
+    $display("shared_read: quadrant %0d, a recorded read is answered OK at its first send that follows L1's last fill beat of its page by %0d cycles or more, sends %0d cycles apart, a new read of its register after each RETRY",
+             quadrant, FILL_SETTLE_CYCLES, OTHER_INTERVAL);
+    replay_other_phase("shared_read", quadrant, vpage, 1, SHARED_SENDS, kept);
+    $display("shared_read: %0d RETRY past the bound, second reads answered OK at most %0d cycles after the last fill beat, %0d spills, %0d fill requests, %0d reads, %0d read retries",
+             recorded_misses, other_answer_longest, l1.spill_messages, l1.fill_requests, reads_accepted, read_retries);
+    if (!kept) begin
+      $display("shared_read: end checks not run");
+      return;
+    end
+
+    // Data, counters and pages
+    read_back_all();
+    check_counters();
+    mapped = 0;
+    foreach (model.vpage_mapped[page_key])
+      if (model.vpage_mapped[page_key] && page_key / 512 == quadrant)
+        mapped++;
+    if (mapped <= 32)
+      fail($sformatf("quadrant %0d mapped only %0d register pages, which fit its partition", quadrant, mapped));
+    release_vpages(quadrant, 4, 16'hFFFF);
+    release_vpages(quadrant, 6, 16'hFFFF);
+    wait_quiet();
+    release_everything();
+    check_counters();
+  endtask
+
+  // Bound: the first load/store read of a beat of a spilled threadgroup page is
+  // answered OK at its first send accepted FILL_SETTLE_CYCLES or more after
+  // L1's last fill beat of its page, though a new read of the same beat, sent
+  // right after each of its RETRY, is answered OK long before it
+  task automatic test_ls_shared_read();
+    ls_replay_run("ls_shared_read", 1, LS_SHARED_SENDS);
   endtask
 
   // --------------------------------------------------------------------------
@@ -3995,12 +4112,13 @@ module dsa_top_tb;
                                        output bit ok, output int first_edge, output int sends);
     int start;
     int accept_edge;
+    int tag;
     start      = cycle;
     first_edge = -1;
     sends      = 0;
     ok         = 0;
     while (!ok && cycle - start <= bound) begin
-      read_once(quadrant, warp, register_index, ok, accept_edge);
+      read_once(quadrant, warp, register_index, sends > 0, -1, ok, accept_edge, tag);
       if (accept_edge < 0)
         return;
       if (first_edge < 0)
@@ -4094,10 +4212,10 @@ module dsa_top_tb;
       fail($sformatf("cycle %0d: page %h filled by fill request %0d at L1 from its first send, bound %0d",
                      cycle, key, counted, 2 * waiting));
 
-    // The held reads, each until it is answered OK
+    // The held reads, each sent again until it is answered OK
     start = cycle;
     for (int index = 0; index < held; index++)
-      read_register(quadrant, spilled[index] / 16, (spilled[index] % 16) * 8);
+      read_register(quadrant, spilled[index] / 16, (spilled[index] % 16) * 8, 0, 1);
     wait_quiet(100000);
     $display("held_reads: the %0d held reads answered OK within %0d cycles", held, cycle - start);
     read_back_all();
@@ -4109,6 +4227,215 @@ module dsa_top_tb;
     check_counters();
     $display("held_reads: %0d spills, %0d fill requests, %0d reads, %0d read retries",
              l1.spill_messages, l1.fill_requests, reads_accepted, read_retries);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Refused reads of many registers waiting at once
+  // --------------------------------------------------------------------------
+
+  localparam int MANY_READS        = 16;
+  localparam int MANY_INTERVAL     = 20000;
+  localparam int MANY_CYCLES       = 200000;
+
+  // After the last new read, each waiting one has two more sends for a fill
+  // that waits behind the other 2N - 2
+  localparam int MANY_DRAIN_CYCLES = 3 * MANY_INTERVAL;
+
+  typedef struct {
+    int warp;
+    int register_index;
+    int queued;
+    int first_retry;
+    int fills_before;
+    int sends;
+    int next_send;
+  } waiting_read_t;
+
+  // A half of the register accepted at the edge after the read's or earlier
+  // may still be in the half-buffer, which makes the read RETRY. The buffer
+  // holds 4 halves in order, so a half followed by 4 others has left it.
+  // Gives the acceptance edge of such a half, else -1.
+  function automatic int half_may_wait(int quadrant, int warp, int register_index, int read_edge);
+    int later;
+    later = 0;
+    for (int index = result_log[quadrant].size() - 1; index >= 0 && later < 4; index--)
+      if (result_log[quadrant][index].accept_cycle <= read_edge + 1) begin
+        if (result_log[quadrant][index].warp == warp
+            && result_log[quadrant][index].register_index == register_index)
+          return result_log[quadrant][index].accept_cycle;
+        later++;
+      end
+    return -1;
+  endfunction
+
+  // Bound: every read answered RETRY is answered OK at its first send accepted
+  // FILL_SETTLE_CYCLES or more after L1's last fill beat of its page, when that
+  // fill came after the read was first sent. Up to 16 reads of distinct
+  // registers of warp slots 0 to 4 wait at once, each sent again
+  // MANY_INTERVAL cycles after each RETRY. Quadrant 1 on odd seeds, 3 on even
+  // ones.
+  task automatic test_many_waiting();
+    waiting_read_t waiting [$];
+    waiting_read_t entry;
+    read_item_t    item;
+    int            quadrant;
+    int            start;
+    int            tag;
+    int            found;
+    int            accept_edge;
+    int            fill_end;
+    int            half_edge;
+    int            fills;
+    int            warp;
+    int            register_index;
+    int            mapped;
+    logic [15:0]   key;
+    int            new_reads;
+    int            refused;
+    int            sends;
+    int            most_sends;
+    int            most_fills;
+    int            refilled;
+    int            misses;
+    int            excused;
+    int            longest_wait;
+    int            most_waiting;
+    bit            duplicate;
+
+    quadrant = seed % 2 ? 1 : 3;
+    reset_for_replay();
+    new_reads    = 0;
+    refused      = 0;
+    sends        = 0;
+    most_sends   = 0;
+    most_fills   = 0;
+    refilled     = 0;
+    misses       = 0;
+    excused      = 0;
+    longest_wait = 0;
+    most_waiting = 0;
+    $display("many_waiting: quadrant %0d, up to %0d refused reads waiting, each sent again %0d cycles after each RETRY and answered OK at its first send that follows L1's last fill beat of its page by %0d cycles or more",
+             quadrant, MANY_READS, MANY_INTERVAL, FILL_SETTLE_CYCLES);
+
+    starve_traffic = 1;
+    fork
+      vary_fill_delay();
+      begin
+        start = cycle;
+        while (cycle - start < MANY_CYCLES
+               || (waiting.size() > 0 && cycle - start < MANY_CYCLES + MANY_DRAIN_CYCLES)) begin
+          wait_cycles(1);
+          #0;
+
+          // Response
+          found = -1;
+          if (q_opd_valid[quadrant] === 1'b1) begin
+            tag  = int'(q_opd_tag[quadrant]);
+            item = read_slots[quadrant][tag].item;
+            foreach (waiting[index])
+              if (waiting[index].warp == item.warp && waiting[index].register_index == item.register_index
+                  && waiting[index].next_send < 0)
+                found = index;
+          end
+          if (found >= 0) begin
+            entry       = waiting[found];
+            accept_edge = read_slots[quadrant][tag].accept_cycle;
+            key         = register_page_key(quadrant, entry.warp, entry.register_index / 8);
+            fill_end    = l1.fill_end_cycle.exists(int'(key)) ? l1.fill_end_cycle[int'(key)] : -1;
+            fills       = (l1.fills_of_key.exists(int'(key)) ? l1.fills_of_key[int'(key)] : 0) - entry.fills_before;
+            entry.sends++;
+            if (q_opd_status[quadrant] === STATUS_OK) begin
+              if (entry.sends > most_sends)
+                most_sends = entry.sends;
+              if (fills > most_fills)
+                most_fills = fills;
+              if (fills > 1)
+                refilled++;
+              if (entry.first_retry >= 0 && cycle - entry.first_retry > longest_wait)
+                longest_wait = cycle - entry.first_retry;
+              waiting.delete(found);
+            end else begin
+              if (entry.first_retry < 0) begin
+                entry.first_retry = cycle;
+                refused++;
+              end
+              if (fill_end > entry.queued && accept_edge - fill_end >= FILL_SETTLE_CYCLES) begin
+                half_edge = half_may_wait(quadrant, entry.warp, entry.register_index, accept_edge);
+                if (half_edge >= 0) begin
+                  excused++;
+                  $display("cycle %0d: many_waiting page %h r%0d answered RETRY at send %0d accepted at %0d, a half of the register accepted at %0d",
+                           cycle, key, entry.register_index, entry.sends, accept_edge, half_edge);
+                end else begin
+                  misses++;
+                  fail_once("many_waiting bound",
+                            $sformatf("cycle %0d: many_waiting page %h r%0d answered RETRY at send %0d, accepted %0d cycles after L1's last fill beat of the page, page filled %0d times since the read was first sent, bound %0d",
+                                      cycle, key, entry.register_index, entry.sends, accept_edge - fill_end, fills,
+                                      FILL_SETTLE_CYCLES));
+                end
+              end
+              entry.next_send = cycle + MANY_INTERVAL;
+              waiting[found] = entry;
+            end
+          end
+
+          // Sends again
+          foreach (waiting[index])
+            if (waiting[index].next_send >= 0 && cycle >= waiting[index].next_send) begin
+              read_register(quadrant, waiting[index].warp, waiting[index].register_index, MODE_ANY, 1);
+              waiting[index].next_send = -1;
+              sends++;
+            end
+
+          // New read of a register with none waiting
+          if (cycle - start < MANY_CYCLES && random_below(20) == 0) begin
+            warp           = random_below(5);
+            register_index = random_below(64);
+            duplicate      = 0;
+            foreach (waiting[index])
+              if (waiting[index].warp == warp && waiting[index].register_index == register_index)
+                duplicate = 1;
+            if (waiting.size() < MANY_READS && !duplicate) begin
+              key = register_page_key(quadrant, warp, register_index / 8);
+              waiting.push_back('{warp, register_index, cycle, -1,
+                                  l1.fills_of_key.exists(int'(key)) ? l1.fills_of_key[int'(key)] : 0, 0, -1});
+              read_register(quadrant, warp, register_index, MODE_ANY);
+              new_reads++;
+              sends++;
+            end
+          end
+          if (waiting.size() > most_waiting)
+            most_waiting = waiting.size();
+
+          random_result(quadrant);
+        end
+        starve_traffic = 0;
+      end
+    join
+    $display("many_waiting: %0d new reads, %0d refused, %0d sends in %0d cycles, at most %0d waiting, at most %0d sends of one read, longest wait %0d cycles from the first RETRY",
+             new_reads, refused, sends, cycle - start, most_waiting, most_sends, longest_wait);
+    $display("many_waiting: %0d RETRY past the bound, %0d after a half of the same register, %0d reads saw their page filled more than once (at most %0d times), %0d still waiting, %0d spills, %0d fill requests",
+             misses, excused, refilled, most_fills, waiting.size(), l1.spill_messages, l1.fill_requests);
+    if (waiting.size() > 0) begin
+      fail($sformatf("cycle %0d: many_waiting %0d reads still answered RETRY %0d cycles after the last new read",
+                     cycle, waiting.size(), MANY_DRAIN_CYCLES));
+      $display("many_waiting: end checks not run");
+      return;
+    end
+
+    // Data, counters and pages
+    wait_quiet(60000);
+    read_back_all();
+    check_counters();
+    mapped = 0;
+    foreach (model.vpage_mapped[page_key])
+      if (model.vpage_mapped[page_key] && page_key / 512 == quadrant)
+        mapped++;
+    if (mapped <= 32)
+      fail($sformatf("quadrant %0d mapped only %0d register pages, which fit its partition", quadrant, mapped));
+    release_vpages(quadrant, 4, 16'hFFFF);
+    wait_quiet();
+    release_everything();
+    check_counters();
   endtask
 
   // ==========================================================================
@@ -4170,11 +4497,14 @@ module dsa_top_tb;
     seed_random(seed);
     random_inputs = 1;
 
-    // The recorded-read runs wait 15,000 or 75,000 cycles between sends
+    // The recorded-read runs wait 15,000, 20,000 or 75,000 cycles between sends
     case (test_name)
       "replay_other":    watchdog_cycles = 400000;
       "ls_replay_other": watchdog_cycles = 300000;
       "held_reads":      watchdog_cycles = 300000;
+      "shared_read":     watchdog_cycles = 250000;
+      "ls_shared_read":  watchdog_cycles = 300000;
+      "many_waiting":    watchdog_cycles = 400000;
       default:           watchdog_cycles = 150000;
     endcase
     fork
@@ -4208,6 +4538,9 @@ module dsa_top_tb;
       "replay_other":    test_replay_other();
       "ls_replay_other": test_ls_replay_other();
       "held_reads":      test_held_reads();
+      "shared_read":     test_shared_read();
+      "ls_shared_read":  test_ls_shared_read();
+      "many_waiting":    test_many_waiting();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
