@@ -330,7 +330,8 @@ OK, and the load/store unit every access answered RETRY, in any order and
 at any interval, or else release the page (Storage Allocator Interface,
 sections Page-control handshakes and Load/store). Every send of a read
 after its first carries ``q<n>_req_again``, and every send of a load/store
-access after its first ``ls_req_again``, and no other send does. The block
+access after its first ``ls_req_again``, and no other send does. A refused
+access of a released page is not sent again. The block
 owes a fill or an allocation to each refused entry and serves them in
 rounds, so that with N accesses of a partition or of the load/store port
 waiting, each one's fill or allocation starts after at most 2N - 2 others
@@ -339,9 +340,11 @@ for each, by register in a partition (16 records) and by virtual page, beat
 and operation in the load/store crossbar (8 records), and a page with a
 record is not spilled. A refused access is therefore answered OK the first
 time that it is sent after its page is resident again, whatever other
-accesses to the page or register do, for up to 16 reads of a quadrant and
-8 load/store accesses waiting at once. With more waiting, the ones refused
-longest ago lose their records. A record of an access that is never sent
+accesses to the page or register do, while no more than 16 reads of a
+quadrant or 8 load/store accesses have waited at once since the oldest one
+now waiting was refused. With more waiting, the ones refused longest ago
+lose their records, and when such a one is answered OK it can end the
+record of a later read of its register. A record of an access that is never sent
 again holds its page until the page is released or later refusals push
 the record out.
 

@@ -641,18 +641,23 @@ fill. A recorded read is therefore answered OK the first time that it is
 sent after its entry turns RESIDENT (at edge D of the CMD_FILLED, or at the
 end of a CMD_GRANT's clearing), unless a half of the same register then
 waits in the half-buffer (section 8.1), and its EVT_FILL is sent within the
-bound of the owed fills above. This holds for each of up to 16 refused reads
-that wait at one time, of one register or of many, in whatever order, at
-whatever interval and under whatever tags the quadrant sends them. A
-quadrant with more keeps the 16 refused most recently, and no partition can
-do better for every order (specification, section Faults, retries and
+bound of the owed fills above. This holds for each refused read, of one
+register or of many, in whatever order, at whatever interval and under
+whatever tags the quadrant sends them, as long as no more than 16 refused
+reads have waited at one time since the oldest read now waiting was
+refused. Once more have waited, a read that lost its record and is then
+answered OK can end the record of a later read of its register, and that
+read then has no record. Beyond the pages that a partition can keep, no
+design bounds every order (specification, section Faults, retries and
 fills). Records hold at most 16 pages of a partition and the load/store
 crossbar's records at most 8, which leaves 8 of its 32 pages for victims and
 for pages on their way in or out.
 
 A quadrant must send every read answered RETRY again until it is answered
 OK, or release the page, and must set ``q_req_again`` on every send of a
-read after its first and on no other send. It may choose the order, the
+read after its first and on no other send. A refused read of a page that the
+quadrant has released is not sent again, and a later read of that page is a
+new read. It may choose the order, the
 interval and the tag. A record of a read that is never sent again holds its
 page until the release names the page or refusals that need 16 newer
 records push it out.
@@ -753,12 +758,15 @@ for a recorded access stays RESIDENT until that access has been sent again,
 whatever other accesses to the page do. An access refused while its page is
 SPILLING makes the page owed a fill when it turns SPILLED. A recorded
 access is therefore answered OK the first time that it is sent after its
-page turns RESIDENT. This holds for each of up to 8 refused accesses that
-wait at one time, in whatever order, at whatever interval and under
-whatever tags the load/store unit sends them. As for operand reads, the
+page turns RESIDENT. This holds for each refused access, in whatever order,
+at whatever interval and under whatever tags the load/store unit sends
+them, as long as no more than 8 refused accesses have waited at one time
+since the oldest access now waiting was refused. As for operand reads, the
 load/store unit must send such an access again until it is answered OK, or
 release the page, and must set ``ls_req_again`` on every send of an access
-after its first and on no other send. A page
+after its first and on no other send. A refused access of a page named in a
+TG_RELEASE is not sent again, and a later access of that page is a new
+one. A page
 named in a pending TG_RELEASE is refused because of the release. The
 crossbar registers each victim proposal and each translation update from
 the allocator before it acts on them, so an access right after a clear may

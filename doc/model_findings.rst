@@ -51,7 +51,8 @@ Item                        Message model           Pipeline model
 Local pages                 1                       2
 Warps x vpages              1 x 2                   1 x 2
 Registers per vpage         1                       1
-Read records                1                       1
+Reads waiting per vpage     2                       1
+Read records                2, or 1 with holding    1
 Staging buffers             2                       none
 Data and request credits    1 and 1                 none
 Fills started by reads      1 outstanding           any
@@ -72,9 +73,9 @@ The message model checks the following:
   spilled,
 * order: a fill request is sent only after every beat of an earlier spill of
   its key, staged or sent, has had its credit returned,
-* records: an entry that turns resident while its key has a record stays
-  resident until the record ends, so the recorded read is answered OK the
-  next time that it is sent,
+* records: each read that waits with a record when its entry turns
+  resident, of one key or of both, finds the entry still resident when it
+  is sent again, so it is answered OK then,
 * progress: in the start state without holding, from every reachable state a
   state can be reached in which no result, release, allocation, spill, fill,
   owed fill or waiting read is pending (a Rumur liveness property), together
@@ -146,8 +147,16 @@ when reads held the banks and a spill flushed the half-buffer. The in-flight
 count of an entry must count the buffered half, queued writes and a read in
 the bank stage. It reached 4 in the model, so a three-bit counter is enough.
 
-A record names a register, and a spill of the entry is refused while any of
-its registers is recorded. Both models give each vpage one register, so the
+A record names a register, one for each refused read, and a spill of the
+entry is refused while any of its registers is recorded. In the message
+model a read of a key is sent new or again, and up to two reads of one key
+wait at once, so that a second read of the register can be answered before
+the first. A copy in which any read answered OK ends every record of its
+key, as one record for each register did, failed the records property after
+1,306 states: the second read's answer ended the record, the entry was
+spilled, and the first read found it spilled again. The pipeline model
+keeps one read for each vpage, so there a read sent again is always the one
+recorded. Both models give each vpage one register, so the
 two keys of the message model meet on its one page and the two vpages of the
 pipeline model meet in the records. One record is enough to reach the drop
 of the oldest record, which a refusal of the second key causes.
@@ -156,8 +165,8 @@ The record count was chosen against the page count. While the quadrant holds
 reads back and sends one, that read holds the latest record and names an
 entry without a page, so the records of the held-back reads hold at most one
 page fewer than there are records. One record therefore still leaves a
-victim for that read's fill among one page, as the partition's 12 records
-leave victims among its 32 pages. A copy with two records failed the
+victim for that read's fill among one page, as the partition's 16 records
+and the crossbar's 8 leave victims among its 32 pages. A copy with two records failed the
 progress property with holding after 2,425,167 states. The held-back key's
 record kept the only page, and the fill of the read that was sent again
 proposed it for ever. At one page no record count leaves a victim for
@@ -166,7 +175,7 @@ those are checked only in the start state without holding. A copy that
 checks them with holding as well failed after 3,224,479 states. A held-back
 read of one key kept the only page, and a release of the other key waited
 for ever for a fill of its vpage. The partition's 32 pages leave victims
-beside its 12 records and the crossbar's 8, so this case belongs to the
+beside its 16 records and the crossbar's 8, so this case belongs to the
 model's size. The read that is sent again is fixed in the start state,
 because a quadrant free to hold back every waiting read satisfied the
 property with two records by holding back the read that it was meant to

@@ -47,7 +47,8 @@ macros (32 bank macros, two staging macros and one translation macro).
 
 The sizing parameter is ``WARP_SLOTS``, the default of a ``dsa_part``
 parameter (range 12 to 24) that is never overridden at instantiation. It
-changes the map and nothing else, and a warp slot is always 5 bits wide at
+changes the map and the warp field of the read records (4 bits up to 16
+slots, 5 above) and nothing else, and a warp slot is always 5 bits wide at
 the ports. Cells are counted at the first synthesis and again at the first
 placement, because SRAM hold buffers and scan add cells after synthesis.
 ``WARP_SLOTS`` is then set within its range so that the placed total comes
@@ -226,9 +227,12 @@ oldest first, because a quadrant may hold back refused reads while it sends
 one of them again, and pages held for reads that are not being sent must
 not take every page of the partition. Sixteen records hold at most 16 of
 its 32 pages and the load/store crossbar's 8 records at most 8 more, which
-leaves 8 for victims and for pages being filled or cleared. Up to 16 reads
-that wait at one time therefore each keep their record, in whatever order
-and at whatever interval they are sent. Beyond the pages that a partition
+leaves 8 for victims and for pages being filled or cleared. While no more
+than 16 reads wait at one time, each keeps its record, in whatever order and
+at whatever interval they are sent. After more have waited, a read that lost
+its record and is then answered OK ends the oldest record of its register,
+which may be a later read's, because the partition cannot tell which read a
+record belongs to. Beyond the pages that a partition
 can keep, no design can give every waiting read this bound. When a
 quadrant waits on more pages than the partition can hold and sends one read
 while it holds back the others, a page held for a held-back read must be
