@@ -63,7 +63,7 @@ package dsa_part_model_pkg;
   } entry_t;
 
   // Read records
-  localparam int RECORDS = 8;
+  localparam int RECORDS = 20;
 
   typedef struct {
     logic [4:0] warp;
@@ -75,6 +75,7 @@ package dsa_part_model_pkg;
   typedef struct {
     int         edge_at;
     bit         refused;
+    bit         again;
     logic [4:0] warp;
     logic [6:0] register;
   } outcome_t;
@@ -118,6 +119,7 @@ package dsa_part_model_pkg;
     bit    status_ok;
     bit    status_retry;
     bit    status_error;
+    bit    again;
     logic  [4:0] warp;
     logic  [6:0] register;
     int    stamp;
@@ -497,15 +499,28 @@ package dsa_part_model_pkg;
       if (outcomes.size() > 0 && outcomes[0].edge_at == e) begin
         outcome_t outcome;
         int found;
+        bit doubt;
         outcome = outcomes.pop_front();
         found   = -1;
-        foreach (records[i])
-          if (records[i].warp == outcome.warp && records[i].register == outcome.register)
-            found = i;
-        if (found >= 0)
+        doubt   = 0;
+        if (outcome.again)
+          foreach (records[i])
+            if (records[i].warp == outcome.warp && records[i].register == outcome.register)
+              found = i;
+
+        // A read sent again renews or ends the oldest record of its register.
+        // When that record may be gone already, the partition acts on a newer
+        // one or makes a new one, so every record of the register is in doubt.
+        if (found >= 0) begin
+          doubt = !records[found].sure;
           records.delete(found);
+          if (doubt)
+            foreach (records[i])
+              if (records[i].warp == outcome.warp && records[i].register == outcome.register)
+                records[i].sure = 0;
+        end
         if (outcome.refused) begin
-          if (found < 0)
+          if (found < 0 || doubt)
             record_room();
           records.push_front('{warp: outcome.warp, register: outcome.register, sure: 1});
         end
@@ -666,10 +681,10 @@ package dsa_part_model_pkg;
     // ========================================================================
     // Operand request accepted at stamp, judged at its response
     // ========================================================================
-    function string request(logic [4:0] warp, logic [6:0] register, logic [4:0] tag, int stamp);
+    function string request(logic [4:0] warp, logic [6:0] register, logic [4:0] tag, bit again, int stamp);
       if (read_busy[tag])
         return $sformatf("tag %0d reused while outstanding", tag);
-      reads[tag]     = '{status_ok: 0, status_retry: 0, status_error: !in_range(warp), warp: warp,
+      reads[tag]     = '{status_ok: 0, status_retry: 0, status_error: !in_range(warp), again: again, warp: warp,
                          register: register, stamp: stamp};
       read_busy[tag] = 1;
       if (in_range(warp)) begin
@@ -746,8 +761,9 @@ package dsa_part_model_pkg;
           return $sformatf("%s: status %0d, expected %s", who, status, may_ok ? "OK" : "RETRY");
       endcase
 
-      // Every OK ends the register's record and every RETRY makes one, at R+3
-      outcomes.push_back('{edge_at: x.stamp + 3, refused: status == STATUS_RETRY, warp: x.warp, register: x.register});
+      // Records move at R+3, and only a read sent again renews or ends one
+      outcomes.push_back('{edge_at: x.stamp + 3, refused: status == STATUS_RETRY, again: x.again, warp: x.warp,
+                           register: x.register});
       return "";
     endfunction
 
