@@ -1165,6 +1165,11 @@ package dsa_part_model_pkg;
         foreach (history[warp][register][b[0]][i])
           if (history[warp][register][b[0]][i].stamp > cut && history[warp][register][b[0]][i].stamp <= maybe)
             spill_options[warp][vpage][b].push_back(history[warp][register][b[0]][i].value);
+
+        // The release zeroes the registers as the quadrant sees them, not the
+        // page, so the copy may still hold what the release found
+        if (named && cut > entry[warp][vpage].spill_release_edge)
+          spill_options[warp][vpage][b].push_back(value_at(warp, register, b[0], entry[warp][vpage].spill_release_edge));
       end
     endfunction
 
