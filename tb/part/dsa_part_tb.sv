@@ -46,6 +46,7 @@ module dsa_part_tb;
   logic [4:0]    q_req_warp;
   logic [6:0]    q_req_reg;
   logic [4:0]    q_req_tag;
+  logic          q_req_again;
   logic          q_opd_valid;
   logic [4:0]    q_opd_tag;
   logic [1:0]    q_opd_status;
@@ -91,11 +92,15 @@ module dsa_part_tb;
   // ==========================================================================
   // Bench state
   // ==========================================================================
+  // A read not marked again or fresh is sent as the oldest refused read of
+  // its register that waits to be sent again, when there is one
   typedef struct {
     logic [4:0] warp;
     logic [6:0] register;
     int         instr;
     int         gap;
+    bit         again;
+    bit         fresh;
   } req_item_t;
 
   typedef struct {
@@ -177,6 +182,10 @@ module dsa_part_tb;
   replay_t replay_wait[$];
   logic [63:0] replay_rng;
   int replays_sent;
+
+  // Refused reads that wait to be sent again with no replay queued, by warp and register
+  int  refused_waiting [int];
+  bit  req_paired;
 
   // Fill and read records
   typedef struct {
@@ -387,6 +396,7 @@ module dsa_part_tb;
     rel_open.delete();
     rel_accept_edge.delete();
     replay_wait.delete();
+    refused_waiting.delete();
     fault_wait.delete();
     fill_wait.delete();
     free_pages.delete();
@@ -522,7 +532,9 @@ module dsa_part_tb;
 
     // Quadrant transfers
     if (q_req_valid && q_req_ready) begin
-      check(model.request(req_shown.warp, req_shown.register, q_req_tag, edge_count));
+      check(model.request(req_shown.warp, req_shown.register, q_req_tag, req_shown.again, edge_count));
+      if (req_paired && refused_waiting.exists(128 * req_shown.warp + req_shown.register))
+        refused_waiting[128 * req_shown.warp + req_shown.register]--;
       tag_used[q_req_tag]  = 1;
       tag_edge[q_req_tag]  = edge_count;
       tag_item[q_req_tag]  = req_shown;
@@ -546,6 +558,7 @@ module dsa_part_tb;
       rel_ready_edge = edge_count;
     end
     if (q_rel_valid && q_rel_ready) begin
+      forget_refused(rel_shown.warp, rel_shown.pages);
       for (int b = 0; b < 16; b++)
         released_data[b] = model.current(rel_shown.warp, {4'(first_page(rel_shown.pages)), 3'(b / 2)}, b[0]);
       check(model.release_pages(rel_shown.warp, rel_shown.pages, edge_count));
@@ -694,10 +707,22 @@ module dsa_part_tb;
       schedule_replay(item);
     else if (tag_instr[tag] >= 0)
       instr_part_done(tag_instr[tag]);
+    if (q_opd_status == STATUS_RETRY && !(replay_retry || item.gap > 0) && !blocked[item.warp][item.register[6:3]])
+      refused_waiting[128 * item.warp + item.register] = refused_waiting.exists(128 * item.warp + item.register) ?
+                                                         refused_waiting[128 * item.warp + item.register] + 1 : 1;
+  endtask
+
+  // Refused reads of released pages need no further send
+  task automatic forget_refused(logic [4:0] warp, logic [15:0] pages);
+    for (int v = 0; v < 16; v++)
+      if (pages[v])
+        for (int r = 0; r < 8; r++)
+          refused_waiting.delete(128 * warp + 8 * v + r);
   endtask
 
   task automatic schedule_replay(req_item_t item);
     int gap;
+    item.again = 1;
     gap = item.gap;
     if (gap == 0 && replay_spread > 0)
       gap = replay_gap(1, replay_spread);
@@ -970,10 +995,15 @@ module dsa_part_tb;
         tag = free_tag();
         if (tag >= 0) begin
           req_shown   = req_queue[0];
+          req_paired  = !req_shown.again && !req_shown.fresh &&
+                        refused_waiting.exists(128 * req_shown.warp + req_shown.register) &&
+                        refused_waiting[128 * req_shown.warp + req_shown.register] > 0;
+          req_shown.again = req_shown.again || req_paired;
           q_req_valid <= 1'b1;
           q_req_warp  <= req_queue[0].warp;
           q_req_reg   <= req_queue[0].register;
           q_req_tag   <= 5'(tag);
+          q_req_again <= req_shown.again;
         end else begin
           q_req_valid <= 1'b0;
         end
@@ -1090,7 +1120,7 @@ module dsa_part_tb;
   endtask
 
   task automatic read_register(logic [4:0] warp, logic [6:0] register);
-    req_queue.push_back('{warp: warp, register: register, instr: -1, gap: 0});
+    req_queue.push_back('{warp: warp, register: register, instr: -1, gap: 0, again: 0, fresh: 0});
   endtask
 
   // Write every register of a page and read it back until resident
@@ -1341,8 +1371,8 @@ module dsa_part_tb;
         while (target == source_a || target == source_b)
           target = 7'(rnd_range(0, 15));
         instr_parts[instr] = 4;
-        req_queue.push_back('{warp: warp, register: source_a, instr: instr, gap: 0});
-        req_queue.push_back('{warp: warp, register: source_b, instr: instr, gap: 0});
+        req_queue.push_back('{warp: warp, register: source_a, instr: instr, gap: 0, again: 0, fresh: 0});
+        req_queue.push_back('{warp: warp, register: source_b, instr: instr, gap: 0, again: 0, fresh: 0});
         res_queue.push_back('{warp: warp, register: target, half: 0, mask: 16'hffff, data: rnd_half(), instr: instr});
         res_queue.push_back('{warp: warp, register: target, half: 1, mask: 16'hffff, data: rnd_half(), instr: instr});
         instr++;
@@ -1765,9 +1795,9 @@ module dsa_part_tb;
       fail($sformatf("bench: warp %0d vpage %0d was not spilled", warp, vpage));
   endtask
 
-  task automatic watch_read(logic [4:0] warp, logic [6:0] register, int gap, output int id);
+  task automatic watch_read(logic [4:0] warp, logic [6:0] register, int gap, output int id, input bit fresh = 0);
     id = next_watch++;
-    req_queue.push_back('{warp: warp, register: register, instr: id, gap: gap});
+    req_queue.push_back('{warp: warp, register: register, instr: id, gap: gap, again: 0, fresh: fresh});
   endtask
 
   task automatic check_watched(int id, logic [4:0] warp, logic [6:0] register, string what);
@@ -1979,7 +2009,8 @@ module dsa_part_tb;
     slow_start = 304 + 16 * round;
     while (!failed) begin
       if (req_queue.size() < 2 && reads_of(warp, fast[reader]) < FAST_READS)
-        req_queue.push_back('{warp: warp, register: {fast[reader], 3'(rnd())}, instr: -1, gap: FAST_GAP});
+        req_queue.push_back('{warp: warp, register: {fast[reader], 3'(rnd())}, instr: -1, gap: FAST_GAP, again: 0,
+                              fresh: 0});
       reader = (reader + 1) % 3;
       if (slow_id < 0 && edge_count - start >= slow_start)
         watch_read(warp, slow_register, SLOW_GAP, slow_id);
@@ -2531,7 +2562,8 @@ module dsa_part_tb;
     start    = edge_count;
     while (!failed && !read_ok.exists(id_a)) begin
       if (req_queue.size() < 2 && reads_of(warp, others[reader]) < 2)
-        req_queue.push_back('{warp: warp, register: {others[reader], 3'(3 * rnd_range(0, 1))}, instr: -1, gap: 1});
+        req_queue.push_back('{warp: warp, register: {others[reader], 3'(3 * rnd_range(0, 1))}, instr: -1, gap: 1,
+                              again: 0, fresh: 0});
       reader = (reader + 1) % 3;
 
       // b follows every refusal of a
@@ -3469,6 +3501,7 @@ module dsa_part_tb;
     q_req_warp    <= 5'(rnd());
     q_req_reg     <= 7'(rnd());
     q_req_tag     <= 5'(rnd());
+    q_req_again   <= 1'(rnd());
     q_res_valid   <= 1'(rnd());
     q_res_warp    <= 5'(rnd());
     q_res_reg     <= 7'(rnd());
@@ -3507,7 +3540,9 @@ module dsa_part_tb;
     q_req_warp    <= 5'd1;
     q_req_reg     <= 7'd9;
     q_req_tag     <= 5'd3;
-    req_shown     = '{warp: 5'd1, register: 7'd9, instr: -1, gap: 0};
+    q_req_again   <= 1'b0;
+    req_shown     = '{warp: 5'd1, register: 7'd9, instr: -1, gap: 0, again: 0, fresh: 0};
+    req_paired    = 0;
     req_queue.push_back(req_shown);
     q_res_valid   <= 1'b1;
     q_res_warp    <= 5'd2;
@@ -3598,7 +3633,8 @@ module dsa_part_tb;
     mem_req_valid = 1'b0;
     pg_cmd_valid  = 1'b0;
     pg_evt_ready  = 1'b0;
-    q_req_warp = '0; q_req_reg = '0; q_req_tag = '0;
+    q_req_warp = '0; q_req_reg = '0; q_req_tag = '0; q_req_again = '0;
+    req_paired = 0;
     q_res_warp = '0; q_res_reg = '0; q_res_half = '0; q_res_mask = '0; q_res_data = '0;
     q_rel_warp = '0; q_rel_pages = '0;
     mem_req_write = '0; mem_req_page = '0; mem_req_beat = '0; mem_req_mask = '0; mem_req_wdata = '0; mem_req_tag = '0;
