@@ -2681,11 +2681,11 @@ module dsa_part_tb;
     end
 
     // Every EVT_FILL follows the last CMD_FILLED within a victim search
-    // that passes at most 8 pages held by records, each refused proposal
+    // that passes at most 20 pages held by records, each refused proposal
     // 9 edges apart, a spill acknowledged within 12 edges, the copy out and
     // the copy in (2 x 292 edges, as in slow replay), and the next fill
     // found within two passes over the map (2 x 192 + 8 edges).
-    stall = 9 * 9 + 12 + 2 * 292 + 2 * ENTRIES + 8;
+    stall = (RECORDS + 1) * 9 + 12 + 2 * 292 + 2 * ENTRIES + 8;
     sent  = edge_count;
     while (fill_log.size() < 33 && !failed) begin
       if (edge_count - (fill_log.size() > 0 ? fill_log[$].stamp : sent) > 2 * stall) begin
@@ -2780,8 +2780,9 @@ module dsa_part_tb;
     wait_idle();
   endtask
 
-  // Read refused on a lone half of its register, which then leaves alone
-  task automatic hazard_refusal(logic [4:0] warp, logic [6:0] register);
+  // Read refused on a lone half of its register, which then leaves alone. A
+  // fresh read is a new read even when a refused read of the register waits.
+  task automatic hazard_refusal(logic [4:0] warp, logic [6:0] register, bit fresh = 0);
     int id;
     logic [511:0] data;
     data = rnd_half();
@@ -2790,14 +2791,28 @@ module dsa_part_tb;
     while ((res_queue.size() > 0 || q_res_valid) && !failed)
       @(negedge clk);
     cycles(2);
-    watch_read(warp, register, 0, id);
+    watch_read(warp, register, 0, id, fresh);
     wait_idle();
     if (!read_retries.exists(id) || read_ok.exists(id))
       fail($sformatf("record drop: read of warp %0d r%0d on a lone buffered half not refused", warp, register));
   endtask
 
-  // Nine and more refused registers, a read answered OK, a refusal of a
-  // recorded register, a waiting half and a refusal during SPILLING
+  // Read sent again, or a new one, expected to be answered OK at once
+  task automatic record_read(logic [4:0] warp, logic [6:0] register, bit fresh);
+    int id;
+    if (!fresh && !(refused_waiting.exists(128 * warp + register) && refused_waiting[128 * warp + register] > 0))
+      fail($sformatf("bench: record drop: no refused read of warp %0d r%0d waits to be sent again", warp, register));
+    watch_read(warp, register, 0, id, fresh);
+    wait_idle();
+    if (read_retries.exists(id))
+      fail($sformatf("record drop: read of warp %0d r%0d on a resident page answered RETRY", warp, register));
+    check_watched(id, warp, register, "record drop");
+  endtask
+
+  // Twenty and more refused reads, two records of one register, reads
+  // answered OK new and sent again, a refused read sent again, a waiting half
+  // and a refusal during SPILLING. The partition holds 20 records, so the
+  // oldest survives 19 newer refusals and the 20th drops it.
   task automatic test_record_drop();
     logic [4:0] warp;
     logic [4:0] other;
@@ -2824,34 +2839,48 @@ module dsa_part_tb;
       fail("bench: record drop: vpage 0 was not filled for a refused read");
     spill_expect(warp, 4'd0, 0, "vpage 0 filled for a read that is not sent again");
 
-    // Seven newer refusals keep it, the eighth drops it
-    for (int k = 1; k <= 8; k++) begin
-      hazard_refusal(warp, {4'(k), 3'd2});
-      if (k == 7)
-        spill_expect(warp, 4'd0, 0, "vpage 0 after 7 newer refusals");
-    end
-    spill_expect(warp, 4'd0, 1, "vpage 0 after 8 newer refusals");
+    // Fifteen registers refused, then new reads of four of them refused
+    // again, each making a second record of its register. These 19 newer
+    // records keep the oldest and a 20th new read of vpage 11 drops it.
+    for (int v = 1; v <= 15; v++)
+      hazard_refusal(warp, {4'(v), 3'd2});
+    for (int v = 12; v <= 15; v++)
+      hazard_refusal(warp, {4'(v), 3'd2}, 1);
+    spill_expect(warp, 4'd0, 0, "vpage 0 after 19 newer refusals, 4 of them second records of a register");
+    hazard_refusal(warp, {4'd11, 3'd2}, 1);
+    spill_expect(warp, 4'd0, 1, "vpage 0 after 20 newer refusals");
     spill_expect(warp, 4'd1, 0, "vpage 1, now the oldest record");
+    $display("record drop: %0d records, the oldest kept through 19 newer refusals, 4 of them second records of a register, and dropped by the 20th",
+             RECORDS);
 
-    // A read answered OK ends the record of vpage 1
-    watch_read(warp, {4'd1, 3'd2}, 0, id);
-    wait_idle();
-    check_watched(id, warp, {4'd1, 3'd2}, "record drop");
-    spill_expect(warp, 4'd1, 1, "vpage 1 after its read was answered OK");
+    // A new read answered OK ends no record, the refused read sent again does
+    record_read(warp, {4'd1, 3'd2}, 1);
+    spill_expect(warp, 4'd1, 0, "vpage 1 after a new read of its register was answered OK");
+    record_read(warp, {4'd1, 3'd2}, 0);
+    spill_expect(warp, 4'd1, 1, "vpage 1 after its refused read was sent again and answered OK");
 
-    // vpage 2 refused again moves to the front, so the ninth record drops vpage 3
+    // vpage 2 refused again renews its record at the front, so with 19
+    // records two new refusals drop the record of vpage 3
     hazard_refusal(warp, {4'd2, 3'd2});
-    hazard_refusal(warp, {4'd13, 3'd2});
-    hazard_refusal(warp, {4'd14, 3'd2});
-    spill_expect(warp, 4'd3, 1, "vpage 3 after vpage 2 was refused again and two new registers");
+    hazard_refusal(warp, {4'd9, 3'd5}, 1);
+    hazard_refusal(warp, {4'd10, 3'd5}, 1);
+    spill_expect(warp, 4'd3, 1, "vpage 3 after vpage 2 was refused again and two new reads");
     spill_expect(warp, 4'd2, 0, "vpage 2 refused again");
     spill_expect(warp, 4'd4, 0, "vpage 4, now the oldest record");
-    for (int v = 2; v <= 14; v++)
-      if (v != 3) begin
-        watch_read(warp, {4'(v), 3'd2}, 0, id);
-        wait_idle();
-        check_watched(id, warp, {4'(v), 3'd2}, "record drop");
-      end
+
+    // Two records of vpage 12 end one at a time
+    record_read(warp, {4'd12, 3'd2}, 0);
+    spill_expect(warp, 4'd12, 0, "vpage 12 with one of its two records ended");
+    record_read(warp, {4'd12, 3'd2}, 0);
+    spill_expect(warp, 4'd12, 1, "vpage 12 with both records ended");
+
+    // Every refused read of a resident page sent again. Those of spilled
+    // vpages 0 and 3 are left to the release.
+    for (int v = 2; v <= 15; v++)
+      for (int r = 0; r < 8; r++)
+        while (v != 3 && refused_waiting.exists(128 * warp + 8 * v + r) && refused_waiting[128 * warp + 8 * v + r] > 0 &&
+               !failed)
+          record_read(warp, 7'(8 * v + r), 0);
 
     // A half of vpage 15 waits behind a half of spilled vpage 0 whose fill is held
     fill_hold = 150;
