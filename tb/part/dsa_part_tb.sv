@@ -2614,6 +2614,314 @@ module dsa_part_tb;
     release_warp(warp, 16'(1 << vpage) | 16'(1 << others[0]) | 16'(1 << others[1]) | 16'(1 << others[2]));
   endtask
 
+  // Two reads of register a wait at once. The first is sent again only a
+  // long interval after each RETRY. A new read of a follows each of its
+  // refusals and is sent again one edge after each RETRY until OK. Three
+  // other pages of the warp are read without pause with two free pages, and
+  // the top proposes the page as a victim whenever it is resident. Bound: the
+  // first read is answered OK at its first send accepted at or after the
+  // first CMD_FILLED of its page that follows its first send.
+  task automatic test_shared_read();
+    evt_ready_pct = 100;
+    next_watch    = WATCHED;
+    shared_read_round(5'd4, 4'd2, 7'd21, 3000);
+    shared_read_round(5'd6, 4'd11, 7'd90, 6000);
+  endtask
+
+  task automatic shared_read_round(logic [4:0] warp, logic [3:0] vpage, logic [6:0] register, int gap);
+    logic [3:0] others [3];
+    int id_a;
+    int ids_b [$];
+    int refusals;
+    int reader;
+    int start;
+    int limit;
+    int filled;
+    int index;
+    int sends_b;
+    int refused_b;
+    int proposed;
+    int proposals;
+    int last_ok_b;
+    int before_b;
+    string miss;
+    string what;
+
+    others = '{4'd6, 4'd9, 4'd13};
+    what   = $sformatf("shared read, warp %0d r%0d sent again %0d edges after each RETRY", warp, register, gap);
+
+    set_pool(0, 32);
+    owed_page(warp, vpage);
+    foreach (others[k])
+      owed_page(warp, others[k]);
+    owed_spill(warp, vpage);
+    foreach (others[k])
+      owed_spill(warp, others[k]);
+    set_pool(0, 2);
+
+    // Watchdog of the round, eight intervals of the first read
+    limit = 8 * (gap + 6 + 3);
+
+    auto_spill = 1;
+    fill_log.delete();
+    filled_log.delete();
+    ack_log.delete();
+    refuse_log.delete();
+    answer_log.delete();
+    watch_read(warp, register, gap, id_a);
+    refusals  = 0;
+    reader    = 0;
+    proposed  = -100;
+    proposals = 0;
+    start     = edge_count;
+    while (!failed && !read_ok.exists(id_a)) begin
+      if (req_queue.size() < 2 && reads_of(warp, others[reader]) < 2)
+        req_queue.push_back('{warp: warp, register: {others[reader], 3'(3 * rnd_range(0, 1))}, instr: -1, gap: 1,
+                              again: 0, fresh: 0});
+      reader = (reader + 1) % 3;
+
+      // A new read of the same register follows every refusal of the first
+      if (read_retries.exists(id_a) && read_retries[id_a] > refusals) begin
+        int id;
+        refusals = read_retries[id_a];
+        watch_read(warp, register, 1, id, 1);
+        ids_b.push_back(id);
+      end
+
+      // The page proposed as a victim whenever it is resident
+      if (model.state_of(warp, vpage) == M_RESIDENT && !spill_queued(warp, vpage) && spills_open == 0 &&
+          edge_count - last_spill_edge > 8 && edge_count - proposed >= 32) begin
+        send_spill(warp, vpage, model.page_of(warp, vpage));
+        proposed = edge_count;
+        proposals++;
+      end
+
+      miss = filled_miss(id_a, warp, vpage, filled);
+      if (miss != "") begin
+        fail($sformatf("%s: %s; EVT_SPILL_ACK of the page after it:%s", what, miss,
+                       marks(ack_log.find(x) with (x.warp == warp && x.vpage == vpage && x.stamp > filled))));
+        break;
+      end
+      if (edge_count - start > limit) begin
+        fail($sformatf("%s: first read not answered OK within %0d edges", what, limit));
+        break;
+      end
+      @(negedge clk);
+    end
+    wait_idle(8000);
+    auto_spill = 0;
+    if (failed)
+      return;
+
+    miss      = filled_miss(id_a, warp, vpage, filled);
+    index     = answer_from(id_a, filled);
+    sends_b   = 0;
+    refused_b = 0;
+    last_ok_b = -1;
+    before_b  = 0;
+    foreach (ids_b[k]) begin
+      sends_b += answers_of(ids_b[k]);
+      if (read_retries.exists(ids_b[k]))
+        refused_b++;
+      if (read_ok.exists(ids_b[k]) && read_ok[ids_b[k]] > last_ok_b)
+        last_ok_b = read_ok[ids_b[k]];
+      if (read_retries.exists(ids_b[k]) && read_ok.exists(ids_b[k]) && read_ok[ids_b[k]] < read_ok[id_a])
+        before_b++;
+    end
+    $display("%s: first read sent %0d times from %0d, answered OK when sent at %0d; first CMD_FILLED of the page after its first send at %0d (bound: OK at the first send from then)",
+             what, answers_of(id_a), read_first[id_a], index >= 0 ? answer_log[index].accepted : -1, filled);
+    $display("%s: %0d second reads, %0d of them refused, sent %0d times, the last answered OK at %0d",
+             what, ids_b.size(), refused_b, sends_b, last_ok_b);
+    $display("%s: %0d victim proposals of the page, spilled %0d and refused %0d times from its first CMD_FILLED to the OK; EVT_FILL%s",
+             what, proposals, marks_of(ack_log, warp, vpage, filled, read_ok[id_a]),
+             marks_of(refuse_log, warp, vpage, filled, read_ok[id_a]), marks(fill_log));
+    if (filled < 0)
+      fail($sformatf("%s: the page was never filled after the first send of the first read", what));
+    if (miss != "")
+      fail($sformatf("%s: %s", what, miss));
+    if (index < 0 || answer_log[index].status != STATUS_OK)
+      fail($sformatf("%s: first read not answered OK at its first send after the CMD_FILLED at %0d", what, filled));
+    if (before_b == 0)
+      fail($sformatf("bench: %s: no second read was refused and answered OK while the first waited", what));
+    if (marks_of(refuse_log, warp, vpage, filled, read_ok[id_a]) == 0)
+      fail($sformatf("bench: %s: the page was never proposed as a victim while held", what));
+    check_watched(id_a, warp, register, what);
+    foreach (ids_b[k])
+      check_watched(ids_b[k], warp, register, what);
+    release_warp(warp, 16'(1 << vpage) | 16'(1 << others[0]) | 16'(1 << others[1]) | 16'(1 << others[2]));
+  endtask
+
+  // Reads of even registers of 40 pages (warps 0 to 4, vpages 0 to 7) against
+  // 32 partition pages, with result halves to odd registers in every other
+  // cycle, so pages are spilled and filled all the time. A new read starts
+  // with chance 1 in 20 a cycle unless 20 reads wait or one of its register
+  // does, and each read answered RETRY is sent again exactly 5,000 edges
+  // later. Bound: every read is answered OK at its first send accepted at or
+  // after the first CMD_FILLED of its page that follows its first send.
+  task automatic test_many_waiting();
+    localparam int WARPS   = 5;
+    localparam int VPAGES  = 8;
+    localparam int WAITING = 20;
+    localparam int GAP     = 5000;
+    localparam int LENGTH  = 200000;
+    int waiting [$];
+    int reads;
+    int refused;
+    int most;
+    int misses;
+    int filled_seen;
+    int answers_seen;
+    int worst_sends;
+    int worst_latency;
+    int worst_fills;
+    int start;
+    int first_id;
+    bit busy [int];
+    int page_fills [int];
+    int filled_at [int];
+    logic [4:0] warp_of [int];
+    logic [6:0] register_of [int];
+    string first_miss;
+
+    watchdog_edges = 2000000;
+    evt_ready_pct  = 100;
+    next_watch     = WATCHED;
+    first_id       = next_watch;
+    set_pool(0, 32);
+    auto_spill = 1;
+    for (int w = 0; w < WARPS; w++)
+      for (int v = 0; v < VPAGES; v++) begin
+        for (int r = 0; r < 8; r++)
+          write_register(5'(w), {4'(v), 3'(r)}, rnd_half(), rnd_half());
+        wait_idle(8000);
+      end
+
+    fill_log.delete();
+    filled_log.delete();
+    ack_log.delete();
+    refuse_log.delete();
+    answer_log.delete();
+    reads         = 0;
+    refused       = 0;
+    most          = 0;
+    misses        = 0;
+    filled_seen   = 0;
+    answers_seen  = 0;
+    worst_sends   = 0;
+    worst_latency = 0;
+    worst_fills   = 0;
+    first_miss    = "";
+    start         = edge_count;
+    while (!failed && (edge_count - start < LENGTH || waiting.size() > 0)) begin
+      int kept [$];
+
+      // Result halves, mostly pairs, to odd registers
+      if (res_queue.size() < 4 && chance(50)) begin
+        logic [4:0] warp;
+        logic [6:0] register;
+        warp     = 5'(rnd_range(0, WARPS - 1));
+        register = {4'(rnd_range(0, VPAGES - 1)), 3'(2 * rnd_range(0, 3) + 1)};
+        if (chance(85))
+          write_register(warp, register, rnd_half(), rnd_half(), rnd_mask(), rnd_mask());
+        else
+          res_queue.push_back('{warp: warp, register: register, half: 1'(rnd()), mask: rnd_mask(), data: rnd_half(),
+                                instr: -1});
+      end
+
+      // New reads of even registers
+      if (edge_count - start < LENGTH && waiting.size() < WAITING && rnd() % 20 == 0) begin
+        logic [4:0] warp;
+        logic [6:0] register;
+        int id;
+        warp     = 5'(rnd_range(0, WARPS - 1));
+        register = {4'(rnd_range(0, VPAGES - 1)), 3'(2 * rnd_range(0, 3))};
+        if (!busy.exists(128 * warp + register)) begin
+          watch_read(warp, register, GAP, id);
+          busy[128 * warp + register] = 1;
+          warp_of[id]     = warp;
+          register_of[id] = register;
+          waiting.push_back(id);
+          reads++;
+        end
+      end
+      if (waiting.size() > most)
+        most = waiting.size();
+
+      // CMD_FILLED of the page of a waiting read after its first send
+      while (filled_seen < filled_log.size()) begin
+        mark_t mark;
+        mark = filled_log[filled_seen++];
+        foreach (waiting[k]) begin
+          int id;
+          id = waiting[k];
+          if (read_first.exists(id) && mark.stamp >= read_first[id] && mark.warp == warp_of[id] &&
+              mark.vpage == register_of[id][6:3]) begin
+            page_fills[id] = page_fills.exists(id) ? page_fills[id] + 1 : 1;
+            if (!filled_at.exists(id))
+              filled_at[id] = mark.stamp;
+          end
+        end
+      end
+
+      // A RETRY at a send accepted from that CMD_FILLED on is a miss
+      while (answers_seen < answer_log.size()) begin
+        answer_t answer;
+        answer = answer_log[answers_seen++];
+        if (answer.status == STATUS_RETRY && filled_at.exists(answer.id) && answer.accepted >= filled_at[answer.id]) begin
+          misses++;
+          if (first_miss == "")
+            first_miss = $sformatf("read of warp %0d r%0d first sent at %0d, after the CMD_FILLED of its page at %0d, answered RETRY at a send accepted at %0d",
+                                   warp_of[answer.id], register_of[answer.id], read_first[answer.id],
+                                   filled_at[answer.id], answer.accepted);
+          filled_at.delete(answer.id);
+        end
+      end
+
+      // Reads answered OK leave
+      foreach (waiting[k]) begin
+        int id;
+        id = waiting[k];
+        if (!read_ok.exists(id)) begin
+          kept.push_back(id);
+          continue;
+        end
+        busy.delete(128 * warp_of[id] + register_of[id]);
+        if (read_retries.exists(id)) begin
+          refused++;
+          if (read_retries[id] + 1 > worst_sends)
+            worst_sends = read_retries[id] + 1;
+          if (read_ok[id] - read_first[id] > worst_latency)
+            worst_latency = read_ok[id] - read_first[id];
+          if (page_fills.exists(id) && page_fills[id] > worst_fills)
+            worst_fills = page_fills[id];
+        end
+      end
+      waiting = kept;
+
+      if (edge_count - start > LENGTH + 40 * GAP) begin
+        fail($sformatf("many waiting: %0d reads still waiting %0d edges after the last new read", waiting.size(),
+                       40 * GAP));
+        break;
+      end
+      @(negedge clk);
+    end
+    wait_idle(40000);
+    auto_spill = 0;
+    if (failed)
+      return;
+
+    $display("many waiting: %0d reads over %0d edges, %0d refused, at most %0d waiting at once (limit %0d), each sent again %0d edges after its RETRY",
+             reads, edge_count - start, refused, most, WAITING, GAP);
+    $display("many waiting: a refused read sent at most %0d times, answered OK at most %0d edges after its first send, its page filled at most %0d times meanwhile",
+             worst_sends, worst_latency, worst_fills);
+    $display("many waiting: %0d EVT_FILL, %0d spills acknowledged and %0d refused; %0d sends refused after the first CMD_FILLED of the page (bound 0)",
+             fill_log.size(), ack_log.size(), refuse_log.size(), misses);
+    if (misses > 0)
+      fail($sformatf("many waiting: %0d sends refused after a fill made for the read, first: %s", misses, first_miss));
+    if (most <= 8 || refused < 40)
+      fail($sformatf("bench: many waiting: at most %0d reads waited at once and %0d were refused", most, refused));
+  endtask
+
   // Reads of 35 spilled entries refused once each and held back. Once their
   // fills have taken all 32 pages and the 33rd has started, the read of a
   // 36th entry is sent and sent again every 4 edges, so its fill and the
@@ -3699,6 +4007,8 @@ module dsa_part_tb;
       "held_reads":       test_held_reads();
       "record_drop":      test_record_drop();
       "release_unlooked": test_release_unlooked();
+      "shared_read":      test_shared_read();
+      "many_waiting":     test_many_waiting();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
