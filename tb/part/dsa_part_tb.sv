@@ -46,6 +46,7 @@ module dsa_part_tb;
   logic [4:0]    q_req_warp;
   logic [6:0]    q_req_reg;
   logic [4:0]    q_req_tag;
+  logic          q_req_again;
   logic          q_opd_valid;
   logic [4:0]    q_opd_tag;
   logic [1:0]    q_opd_status;
@@ -91,11 +92,15 @@ module dsa_part_tb;
   // ==========================================================================
   // Bench state
   // ==========================================================================
+  // A read not marked again or fresh is sent as the oldest refused read of
+  // its register that waits to be sent again, when there is one
   typedef struct {
     logic [4:0] warp;
     logic [6:0] register;
     int         instr;
     int         gap;
+    bit         again;
+    bit         fresh;
   } req_item_t;
 
   typedef struct {
@@ -177,6 +182,10 @@ module dsa_part_tb;
   replay_t replay_wait[$];
   logic [63:0] replay_rng;
   int replays_sent;
+
+  // Refused reads that wait to be sent again with no replay queued, by warp and register
+  int  refused_waiting [int];
+  bit  req_paired;
 
   // Fill and read records
   typedef struct {
@@ -387,6 +396,7 @@ module dsa_part_tb;
     rel_open.delete();
     rel_accept_edge.delete();
     replay_wait.delete();
+    refused_waiting.delete();
     fault_wait.delete();
     fill_wait.delete();
     free_pages.delete();
@@ -522,7 +532,9 @@ module dsa_part_tb;
 
     // Quadrant transfers
     if (q_req_valid && q_req_ready) begin
-      check(model.request(req_shown.warp, req_shown.register, q_req_tag, edge_count));
+      check(model.request(req_shown.warp, req_shown.register, q_req_tag, req_shown.again, edge_count));
+      if (req_paired && refused_waiting.exists(128 * req_shown.warp + req_shown.register))
+        refused_waiting[128 * req_shown.warp + req_shown.register]--;
       tag_used[q_req_tag]  = 1;
       tag_edge[q_req_tag]  = edge_count;
       tag_item[q_req_tag]  = req_shown;
@@ -546,6 +558,7 @@ module dsa_part_tb;
       rel_ready_edge = edge_count;
     end
     if (q_rel_valid && q_rel_ready) begin
+      forget_refused(rel_shown.warp, rel_shown.pages);
       for (int b = 0; b < 16; b++)
         released_data[b] = model.current(rel_shown.warp, {4'(first_page(rel_shown.pages)), 3'(b / 2)}, b[0]);
       check(model.release_pages(rel_shown.warp, rel_shown.pages, edge_count));
@@ -694,10 +707,22 @@ module dsa_part_tb;
       schedule_replay(item);
     else if (tag_instr[tag] >= 0)
       instr_part_done(tag_instr[tag]);
+    if (q_opd_status == STATUS_RETRY && !(replay_retry || item.gap > 0) && !blocked[item.warp][item.register[6:3]])
+      refused_waiting[128 * item.warp + item.register] = refused_waiting.exists(128 * item.warp + item.register) ?
+                                                         refused_waiting[128 * item.warp + item.register] + 1 : 1;
+  endtask
+
+  // Refused reads of released pages need no further send
+  task automatic forget_refused(logic [4:0] warp, logic [15:0] pages);
+    for (int v = 0; v < 16; v++)
+      if (pages[v])
+        for (int r = 0; r < 8; r++)
+          refused_waiting.delete(128 * warp + 8 * v + r);
   endtask
 
   task automatic schedule_replay(req_item_t item);
     int gap;
+    item.again = 1;
     gap = item.gap;
     if (gap == 0 && replay_spread > 0)
       gap = replay_gap(1, replay_spread);
@@ -970,10 +995,15 @@ module dsa_part_tb;
         tag = free_tag();
         if (tag >= 0) begin
           req_shown   = req_queue[0];
+          req_paired  = !req_shown.again && !req_shown.fresh &&
+                        refused_waiting.exists(128 * req_shown.warp + req_shown.register) &&
+                        refused_waiting[128 * req_shown.warp + req_shown.register] > 0;
+          req_shown.again = req_shown.again || req_paired;
           q_req_valid <= 1'b1;
           q_req_warp  <= req_queue[0].warp;
           q_req_reg   <= req_queue[0].register;
           q_req_tag   <= 5'(tag);
+          q_req_again <= req_shown.again;
         end else begin
           q_req_valid <= 1'b0;
         end
@@ -1090,7 +1120,7 @@ module dsa_part_tb;
   endtask
 
   task automatic read_register(logic [4:0] warp, logic [6:0] register);
-    req_queue.push_back('{warp: warp, register: register, instr: -1, gap: 0});
+    req_queue.push_back('{warp: warp, register: register, instr: -1, gap: 0, again: 0, fresh: 0});
   endtask
 
   // Write every register of a page and read it back until resident
@@ -1341,8 +1371,8 @@ module dsa_part_tb;
         while (target == source_a || target == source_b)
           target = 7'(rnd_range(0, 15));
         instr_parts[instr] = 4;
-        req_queue.push_back('{warp: warp, register: source_a, instr: instr, gap: 0});
-        req_queue.push_back('{warp: warp, register: source_b, instr: instr, gap: 0});
+        req_queue.push_back('{warp: warp, register: source_a, instr: instr, gap: 0, again: 0, fresh: 0});
+        req_queue.push_back('{warp: warp, register: source_b, instr: instr, gap: 0, again: 0, fresh: 0});
         res_queue.push_back('{warp: warp, register: target, half: 0, mask: 16'hffff, data: rnd_half(), instr: instr});
         res_queue.push_back('{warp: warp, register: target, half: 1, mask: 16'hffff, data: rnd_half(), instr: instr});
         instr++;
@@ -1765,9 +1795,9 @@ module dsa_part_tb;
       fail($sformatf("bench: warp %0d vpage %0d was not spilled", warp, vpage));
   endtask
 
-  task automatic watch_read(logic [4:0] warp, logic [6:0] register, int gap, output int id);
+  task automatic watch_read(logic [4:0] warp, logic [6:0] register, int gap, output int id, input bit fresh = 0);
     id = next_watch++;
-    req_queue.push_back('{warp: warp, register: register, instr: id, gap: gap});
+    req_queue.push_back('{warp: warp, register: register, instr: id, gap: gap, again: 0, fresh: fresh});
   endtask
 
   task automatic check_watched(int id, logic [4:0] warp, logic [6:0] register, string what);
@@ -1979,7 +2009,8 @@ module dsa_part_tb;
     slow_start = 304 + 16 * round;
     while (!failed) begin
       if (req_queue.size() < 2 && reads_of(warp, fast[reader]) < FAST_READS)
-        req_queue.push_back('{warp: warp, register: {fast[reader], 3'(rnd())}, instr: -1, gap: FAST_GAP});
+        req_queue.push_back('{warp: warp, register: {fast[reader], 3'(rnd())}, instr: -1, gap: FAST_GAP, again: 0,
+                              fresh: 0});
       reader = (reader + 1) % 3;
       if (slow_id < 0 && edge_count - start >= slow_start)
         watch_read(warp, slow_register, SLOW_GAP, slow_id);
@@ -2531,7 +2562,8 @@ module dsa_part_tb;
     start    = edge_count;
     while (!failed && !read_ok.exists(id_a)) begin
       if (req_queue.size() < 2 && reads_of(warp, others[reader]) < 2)
-        req_queue.push_back('{warp: warp, register: {others[reader], 3'(3 * rnd_range(0, 1))}, instr: -1, gap: 1});
+        req_queue.push_back('{warp: warp, register: {others[reader], 3'(3 * rnd_range(0, 1))}, instr: -1, gap: 1,
+                              again: 0, fresh: 0});
       reader = (reader + 1) % 3;
 
       // b follows every refusal of a
@@ -2580,6 +2612,314 @@ module dsa_part_tb;
       fail($sformatf("bench: %s: the page was never proposed as a victim while held", what));
     check_watched(id_a, warp, register_a, what);
     release_warp(warp, 16'(1 << vpage) | 16'(1 << others[0]) | 16'(1 << others[1]) | 16'(1 << others[2]));
+  endtask
+
+  // Two reads of register a wait at once. The first is sent again only a
+  // long interval after each RETRY. A new read of a follows each of its
+  // refusals and is sent again one edge after each RETRY until OK. Three
+  // other pages of the warp are read without pause with two free pages, and
+  // the top proposes the page as a victim whenever it is resident. Bound: the
+  // first read is answered OK at its first send accepted at or after the
+  // first CMD_FILLED of its page that follows its first send.
+  task automatic test_shared_read();
+    evt_ready_pct = 100;
+    next_watch    = WATCHED;
+    shared_read_round(5'd4, 4'd2, 7'd21, 3000);
+    shared_read_round(5'd6, 4'd11, 7'd90, 6000);
+  endtask
+
+  task automatic shared_read_round(logic [4:0] warp, logic [3:0] vpage, logic [6:0] register, int gap);
+    logic [3:0] others [3];
+    int id_a;
+    int ids_b [$];
+    int refusals;
+    int reader;
+    int start;
+    int limit;
+    int filled;
+    int index;
+    int sends_b;
+    int refused_b;
+    int proposed;
+    int proposals;
+    int last_ok_b;
+    int before_b;
+    string miss;
+    string what;
+
+    others = '{4'd6, 4'd9, 4'd13};
+    what   = $sformatf("shared read, warp %0d r%0d sent again %0d edges after each RETRY", warp, register, gap);
+
+    set_pool(0, 32);
+    owed_page(warp, vpage);
+    foreach (others[k])
+      owed_page(warp, others[k]);
+    owed_spill(warp, vpage);
+    foreach (others[k])
+      owed_spill(warp, others[k]);
+    set_pool(0, 2);
+
+    // Watchdog of the round, eight intervals of the first read
+    limit = 8 * (gap + 6 + 3);
+
+    auto_spill = 1;
+    fill_log.delete();
+    filled_log.delete();
+    ack_log.delete();
+    refuse_log.delete();
+    answer_log.delete();
+    watch_read(warp, register, gap, id_a);
+    refusals  = 0;
+    reader    = 0;
+    proposed  = -100;
+    proposals = 0;
+    start     = edge_count;
+    while (!failed && !read_ok.exists(id_a)) begin
+      if (req_queue.size() < 2 && reads_of(warp, others[reader]) < 2)
+        req_queue.push_back('{warp: warp, register: {others[reader], 3'(3 * rnd_range(0, 1))}, instr: -1, gap: 1,
+                              again: 0, fresh: 0});
+      reader = (reader + 1) % 3;
+
+      // A new read of the same register follows every refusal of the first
+      if (read_retries.exists(id_a) && read_retries[id_a] > refusals) begin
+        int id;
+        refusals = read_retries[id_a];
+        watch_read(warp, register, 1, id, 1);
+        ids_b.push_back(id);
+      end
+
+      // The page proposed as a victim whenever it is resident
+      if (model.state_of(warp, vpage) == M_RESIDENT && !spill_queued(warp, vpage) && spills_open == 0 &&
+          edge_count - last_spill_edge > 8 && edge_count - proposed >= 32) begin
+        send_spill(warp, vpage, model.page_of(warp, vpage));
+        proposed = edge_count;
+        proposals++;
+      end
+
+      miss = filled_miss(id_a, warp, vpage, filled);
+      if (miss != "") begin
+        fail($sformatf("%s: %s; EVT_SPILL_ACK of the page after it:%s", what, miss,
+                       marks(ack_log.find(x) with (x.warp == warp && x.vpage == vpage && x.stamp > filled))));
+        break;
+      end
+      if (edge_count - start > limit) begin
+        fail($sformatf("%s: first read not answered OK within %0d edges", what, limit));
+        break;
+      end
+      @(negedge clk);
+    end
+    wait_idle(8000);
+    auto_spill = 0;
+    if (failed)
+      return;
+
+    miss      = filled_miss(id_a, warp, vpage, filled);
+    index     = answer_from(id_a, filled);
+    sends_b   = 0;
+    refused_b = 0;
+    last_ok_b = -1;
+    before_b  = 0;
+    foreach (ids_b[k]) begin
+      sends_b += answers_of(ids_b[k]);
+      if (read_retries.exists(ids_b[k]))
+        refused_b++;
+      if (read_ok.exists(ids_b[k]) && read_ok[ids_b[k]] > last_ok_b)
+        last_ok_b = read_ok[ids_b[k]];
+      if (read_retries.exists(ids_b[k]) && read_ok.exists(ids_b[k]) && read_ok[ids_b[k]] < read_ok[id_a])
+        before_b++;
+    end
+    $display("%s: first read sent %0d times from %0d, answered OK when sent at %0d; first CMD_FILLED of the page after its first send at %0d (bound: OK at the first send from then)",
+             what, answers_of(id_a), read_first[id_a], index >= 0 ? answer_log[index].accepted : -1, filled);
+    $display("%s: %0d second reads, %0d of them refused, sent %0d times, the last answered OK at %0d",
+             what, ids_b.size(), refused_b, sends_b, last_ok_b);
+    $display("%s: %0d victim proposals of the page, spilled %0d and refused %0d times from its first CMD_FILLED to the OK; EVT_FILL%s",
+             what, proposals, marks_of(ack_log, warp, vpage, filled, read_ok[id_a]),
+             marks_of(refuse_log, warp, vpage, filled, read_ok[id_a]), marks(fill_log));
+    if (filled < 0)
+      fail($sformatf("%s: the page was never filled after the first send of the first read", what));
+    if (miss != "")
+      fail($sformatf("%s: %s", what, miss));
+    if (index < 0 || answer_log[index].status != STATUS_OK)
+      fail($sformatf("%s: first read not answered OK at its first send after the CMD_FILLED at %0d", what, filled));
+    if (before_b == 0)
+      fail($sformatf("bench: %s: no second read was refused and answered OK while the first waited", what));
+    if (marks_of(refuse_log, warp, vpage, filled, read_ok[id_a]) == 0)
+      fail($sformatf("bench: %s: the page was never proposed as a victim while held", what));
+    check_watched(id_a, warp, register, what);
+    foreach (ids_b[k])
+      check_watched(ids_b[k], warp, register, what);
+    release_warp(warp, 16'(1 << vpage) | 16'(1 << others[0]) | 16'(1 << others[1]) | 16'(1 << others[2]));
+  endtask
+
+  // Reads of even registers of 40 pages (warps 0 to 4, vpages 0 to 7) against
+  // 32 partition pages, with result halves to odd registers in every other
+  // cycle, so pages are spilled and filled all the time. A new read starts
+  // with chance 1 in 20 a cycle unless 20 reads wait or one of its register
+  // does, and each read answered RETRY is sent again exactly 5,000 edges
+  // later. Bound: every read is answered OK at its first send accepted at or
+  // after the first CMD_FILLED of its page that follows its first send.
+  task automatic test_many_waiting();
+    localparam int WARPS   = 5;
+    localparam int VPAGES  = 8;
+    localparam int WAITING = 20;
+    localparam int GAP     = 5000;
+    localparam int LENGTH  = 200000;
+    int waiting [$];
+    int reads;
+    int refused;
+    int most;
+    int misses;
+    int filled_seen;
+    int answers_seen;
+    int worst_sends;
+    int worst_latency;
+    int worst_fills;
+    int start;
+    int first_id;
+    bit busy [int];
+    int page_fills [int];
+    int filled_at [int];
+    logic [4:0] warp_of [int];
+    logic [6:0] register_of [int];
+    string first_miss;
+
+    watchdog_edges = 2000000;
+    evt_ready_pct  = 100;
+    next_watch     = WATCHED;
+    first_id       = next_watch;
+    set_pool(0, 32);
+    auto_spill = 1;
+    for (int w = 0; w < WARPS; w++)
+      for (int v = 0; v < VPAGES; v++) begin
+        for (int r = 0; r < 8; r++)
+          write_register(5'(w), {4'(v), 3'(r)}, rnd_half(), rnd_half());
+        wait_idle(8000);
+      end
+
+    fill_log.delete();
+    filled_log.delete();
+    ack_log.delete();
+    refuse_log.delete();
+    answer_log.delete();
+    reads         = 0;
+    refused       = 0;
+    most          = 0;
+    misses        = 0;
+    filled_seen   = 0;
+    answers_seen  = 0;
+    worst_sends   = 0;
+    worst_latency = 0;
+    worst_fills   = 0;
+    first_miss    = "";
+    start         = edge_count;
+    while (!failed && (edge_count - start < LENGTH || waiting.size() > 0)) begin
+      int kept [$];
+
+      // Result halves, mostly pairs, to odd registers
+      if (res_queue.size() < 4 && chance(50)) begin
+        logic [4:0] warp;
+        logic [6:0] register;
+        warp     = 5'(rnd_range(0, WARPS - 1));
+        register = {4'(rnd_range(0, VPAGES - 1)), 3'(2 * rnd_range(0, 3) + 1)};
+        if (chance(85))
+          write_register(warp, register, rnd_half(), rnd_half(), rnd_mask(), rnd_mask());
+        else
+          res_queue.push_back('{warp: warp, register: register, half: 1'(rnd()), mask: rnd_mask(), data: rnd_half(),
+                                instr: -1});
+      end
+
+      // New reads of even registers
+      if (edge_count - start < LENGTH && waiting.size() < WAITING && rnd() % 20 == 0) begin
+        logic [4:0] warp;
+        logic [6:0] register;
+        int id;
+        warp     = 5'(rnd_range(0, WARPS - 1));
+        register = {4'(rnd_range(0, VPAGES - 1)), 3'(2 * rnd_range(0, 3))};
+        if (!busy.exists(128 * warp + register)) begin
+          watch_read(warp, register, GAP, id);
+          busy[128 * warp + register] = 1;
+          warp_of[id]     = warp;
+          register_of[id] = register;
+          waiting.push_back(id);
+          reads++;
+        end
+      end
+      if (waiting.size() > most)
+        most = waiting.size();
+
+      // CMD_FILLED of the page of a waiting read after its first send
+      while (filled_seen < filled_log.size()) begin
+        mark_t mark;
+        mark = filled_log[filled_seen++];
+        foreach (waiting[k]) begin
+          int id;
+          id = waiting[k];
+          if (read_first.exists(id) && mark.stamp >= read_first[id] && mark.warp == warp_of[id] &&
+              mark.vpage == register_of[id][6:3]) begin
+            page_fills[id] = page_fills.exists(id) ? page_fills[id] + 1 : 1;
+            if (!filled_at.exists(id))
+              filled_at[id] = mark.stamp;
+          end
+        end
+      end
+
+      // A RETRY at a send accepted from that CMD_FILLED on is a miss
+      while (answers_seen < answer_log.size()) begin
+        answer_t answer;
+        answer = answer_log[answers_seen++];
+        if (answer.status == STATUS_RETRY && filled_at.exists(answer.id) && answer.accepted >= filled_at[answer.id]) begin
+          misses++;
+          if (first_miss == "")
+            first_miss = $sformatf("read of warp %0d r%0d first sent at %0d, after the CMD_FILLED of its page at %0d, answered RETRY at a send accepted at %0d",
+                                   warp_of[answer.id], register_of[answer.id], read_first[answer.id],
+                                   filled_at[answer.id], answer.accepted);
+          filled_at.delete(answer.id);
+        end
+      end
+
+      // Reads answered OK leave
+      foreach (waiting[k]) begin
+        int id;
+        id = waiting[k];
+        if (!read_ok.exists(id)) begin
+          kept.push_back(id);
+          continue;
+        end
+        busy.delete(128 * warp_of[id] + register_of[id]);
+        if (read_retries.exists(id)) begin
+          refused++;
+          if (read_retries[id] + 1 > worst_sends)
+            worst_sends = read_retries[id] + 1;
+          if (read_ok[id] - read_first[id] > worst_latency)
+            worst_latency = read_ok[id] - read_first[id];
+          if (page_fills.exists(id) && page_fills[id] > worst_fills)
+            worst_fills = page_fills[id];
+        end
+      end
+      waiting = kept;
+
+      if (edge_count - start > LENGTH + 40 * GAP) begin
+        fail($sformatf("many waiting: %0d reads still waiting %0d edges after the last new read", waiting.size(),
+                       40 * GAP));
+        break;
+      end
+      @(negedge clk);
+    end
+    wait_idle(40000);
+    auto_spill = 0;
+    if (failed)
+      return;
+
+    $display("many waiting: %0d reads over %0d edges, %0d refused, at most %0d waiting at once (limit %0d), each sent again %0d edges after its RETRY",
+             reads, edge_count - start, refused, most, WAITING, GAP);
+    $display("many waiting: a refused read sent at most %0d times, answered OK at most %0d edges after its first send, its page filled at most %0d times meanwhile",
+             worst_sends, worst_latency, worst_fills);
+    $display("many waiting: %0d EVT_FILL, %0d spills acknowledged and %0d refused; %0d sends refused after the first CMD_FILLED of the page (bound 0)",
+             fill_log.size(), ack_log.size(), refuse_log.size(), misses);
+    if (misses > 0)
+      fail($sformatf("many waiting: %0d sends refused after a fill made for the read, first: %s", misses, first_miss));
+    if (most <= 8 || refused < 40)
+      fail($sformatf("bench: many waiting: at most %0d reads waited at once and %0d were refused", most, refused));
   endtask
 
   // Reads of 35 spilled entries refused once each and held back. Once their
@@ -2649,11 +2989,11 @@ module dsa_part_tb;
     end
 
     // Every EVT_FILL follows the last CMD_FILLED within a victim search
-    // that passes at most 8 pages held by records, each refused proposal
+    // that passes at most 20 pages held by records, each refused proposal
     // 9 edges apart, a spill acknowledged within 12 edges, the copy out and
     // the copy in (2 x 292 edges, as in slow replay), and the next fill
     // found within two passes over the map (2 x 192 + 8 edges).
-    stall = 9 * 9 + 12 + 2 * 292 + 2 * ENTRIES + 8;
+    stall = (RECORDS + 1) * 9 + 12 + 2 * 292 + 2 * ENTRIES + 8;
     sent  = edge_count;
     while (fill_log.size() < 33 && !failed) begin
       if (edge_count - (fill_log.size() > 0 ? fill_log[$].stamp : sent) > 2 * stall) begin
@@ -2748,8 +3088,9 @@ module dsa_part_tb;
     wait_idle();
   endtask
 
-  // Read refused on a lone half of its register, which then leaves alone
-  task automatic hazard_refusal(logic [4:0] warp, logic [6:0] register);
+  // Read refused on a lone half of its register, which then leaves alone. A
+  // fresh read is a new read even when a refused read of the register waits.
+  task automatic hazard_refusal(logic [4:0] warp, logic [6:0] register, bit fresh = 0);
     int id;
     logic [511:0] data;
     data = rnd_half();
@@ -2758,14 +3099,28 @@ module dsa_part_tb;
     while ((res_queue.size() > 0 || q_res_valid) && !failed)
       @(negedge clk);
     cycles(2);
-    watch_read(warp, register, 0, id);
+    watch_read(warp, register, 0, id, fresh);
     wait_idle();
     if (!read_retries.exists(id) || read_ok.exists(id))
       fail($sformatf("record drop: read of warp %0d r%0d on a lone buffered half not refused", warp, register));
   endtask
 
-  // Nine and more refused registers, a read answered OK, a refusal of a
-  // recorded register, a waiting half and a refusal during SPILLING
+  // Read sent again, or a new one, expected to be answered OK at once
+  task automatic record_read(logic [4:0] warp, logic [6:0] register, bit fresh);
+    int id;
+    if (!fresh && !(refused_waiting.exists(128 * warp + register) && refused_waiting[128 * warp + register] > 0))
+      fail($sformatf("bench: record drop: no refused read of warp %0d r%0d waits to be sent again", warp, register));
+    watch_read(warp, register, 0, id, fresh);
+    wait_idle();
+    if (read_retries.exists(id))
+      fail($sformatf("record drop: read of warp %0d r%0d on a resident page answered RETRY", warp, register));
+    check_watched(id, warp, register, "record drop");
+  endtask
+
+  // Twenty and more refused reads, two records of one register, reads
+  // answered OK new and sent again, a refused read sent again, a waiting half
+  // and a refusal during SPILLING. The partition holds 20 records, so the
+  // oldest survives 19 newer refusals and the 20th drops it.
   task automatic test_record_drop();
     logic [4:0] warp;
     logic [4:0] other;
@@ -2792,34 +3147,48 @@ module dsa_part_tb;
       fail("bench: record drop: vpage 0 was not filled for a refused read");
     spill_expect(warp, 4'd0, 0, "vpage 0 filled for a read that is not sent again");
 
-    // Seven newer refusals keep it, the eighth drops it
-    for (int k = 1; k <= 8; k++) begin
-      hazard_refusal(warp, {4'(k), 3'd2});
-      if (k == 7)
-        spill_expect(warp, 4'd0, 0, "vpage 0 after 7 newer refusals");
-    end
-    spill_expect(warp, 4'd0, 1, "vpage 0 after 8 newer refusals");
+    // Fifteen registers refused, then new reads of four of them refused
+    // again, each making a second record of its register. These 19 newer
+    // records keep the oldest and a 20th new read of vpage 11 drops it.
+    for (int v = 1; v <= 15; v++)
+      hazard_refusal(warp, {4'(v), 3'd2});
+    for (int v = 12; v <= 15; v++)
+      hazard_refusal(warp, {4'(v), 3'd2}, 1);
+    spill_expect(warp, 4'd0, 0, "vpage 0 after 19 newer refusals, 4 of them second records of a register");
+    hazard_refusal(warp, {4'd11, 3'd2}, 1);
+    spill_expect(warp, 4'd0, 1, "vpage 0 after 20 newer refusals");
     spill_expect(warp, 4'd1, 0, "vpage 1, now the oldest record");
+    $display("record drop: %0d records, the oldest kept through 19 newer refusals, 4 of them second records of a register, and dropped by the 20th",
+             RECORDS);
 
-    // A read answered OK ends the record of vpage 1
-    watch_read(warp, {4'd1, 3'd2}, 0, id);
-    wait_idle();
-    check_watched(id, warp, {4'd1, 3'd2}, "record drop");
-    spill_expect(warp, 4'd1, 1, "vpage 1 after its read was answered OK");
+    // A new read answered OK ends no record, the refused read sent again does
+    record_read(warp, {4'd1, 3'd2}, 1);
+    spill_expect(warp, 4'd1, 0, "vpage 1 after a new read of its register was answered OK");
+    record_read(warp, {4'd1, 3'd2}, 0);
+    spill_expect(warp, 4'd1, 1, "vpage 1 after its refused read was sent again and answered OK");
 
-    // vpage 2 refused again moves to the front, so the ninth record drops vpage 3
+    // vpage 2 refused again renews its record at the front, so with 19
+    // records two new refusals drop the record of vpage 3
     hazard_refusal(warp, {4'd2, 3'd2});
-    hazard_refusal(warp, {4'd13, 3'd2});
-    hazard_refusal(warp, {4'd14, 3'd2});
-    spill_expect(warp, 4'd3, 1, "vpage 3 after vpage 2 was refused again and two new registers");
+    hazard_refusal(warp, {4'd9, 3'd5}, 1);
+    hazard_refusal(warp, {4'd10, 3'd5}, 1);
+    spill_expect(warp, 4'd3, 1, "vpage 3 after vpage 2 was refused again and two new reads");
     spill_expect(warp, 4'd2, 0, "vpage 2 refused again");
     spill_expect(warp, 4'd4, 0, "vpage 4, now the oldest record");
-    for (int v = 2; v <= 14; v++)
-      if (v != 3) begin
-        watch_read(warp, {4'(v), 3'd2}, 0, id);
-        wait_idle();
-        check_watched(id, warp, {4'(v), 3'd2}, "record drop");
-      end
+
+    // Two records of vpage 12 end one at a time
+    record_read(warp, {4'd12, 3'd2}, 0);
+    spill_expect(warp, 4'd12, 0, "vpage 12 with one of its two records ended");
+    record_read(warp, {4'd12, 3'd2}, 0);
+    spill_expect(warp, 4'd12, 1, "vpage 12 with both records ended");
+
+    // Every refused read of a resident page sent again. Those of spilled
+    // vpages 0 and 3 are left to the release.
+    for (int v = 2; v <= 15; v++)
+      for (int r = 0; r < 8; r++)
+        while (v != 3 && refused_waiting.exists(128 * warp + 8 * v + r) && refused_waiting[128 * warp + 8 * v + r] > 0 &&
+               !failed)
+          record_read(warp, 7'(8 * v + r), 0);
 
     // A half of vpage 15 waits behind a half of spilled vpage 0 whose fill is held
     fill_hold = 150;
@@ -3469,6 +3838,7 @@ module dsa_part_tb;
     q_req_warp    <= 5'(rnd());
     q_req_reg     <= 7'(rnd());
     q_req_tag     <= 5'(rnd());
+    q_req_again   <= 1'(rnd());
     q_res_valid   <= 1'(rnd());
     q_res_warp    <= 5'(rnd());
     q_res_reg     <= 7'(rnd());
@@ -3507,7 +3877,9 @@ module dsa_part_tb;
     q_req_warp    <= 5'd1;
     q_req_reg     <= 7'd9;
     q_req_tag     <= 5'd3;
-    req_shown     = '{warp: 5'd1, register: 7'd9, instr: -1, gap: 0};
+    q_req_again   <= 1'b0;
+    req_shown     = '{warp: 5'd1, register: 7'd9, instr: -1, gap: 0, again: 0, fresh: 0};
+    req_paired    = 0;
     req_queue.push_back(req_shown);
     q_res_valid   <= 1'b1;
     q_res_warp    <= 5'd2;
@@ -3598,7 +3970,8 @@ module dsa_part_tb;
     mem_req_valid = 1'b0;
     pg_cmd_valid  = 1'b0;
     pg_evt_ready  = 1'b0;
-    q_req_warp = '0; q_req_reg = '0; q_req_tag = '0;
+    q_req_warp = '0; q_req_reg = '0; q_req_tag = '0; q_req_again = '0;
+    req_paired = 0;
     q_res_warp = '0; q_res_reg = '0; q_res_half = '0; q_res_mask = '0; q_res_data = '0;
     q_rel_warp = '0; q_rel_pages = '0;
     mem_req_write = '0; mem_req_page = '0; mem_req_beat = '0; mem_req_mask = '0; mem_req_wdata = '0; mem_req_tag = '0;
@@ -3634,6 +4007,8 @@ module dsa_part_tb;
       "held_reads":       test_held_reads();
       "record_drop":      test_record_drop();
       "release_unlooked": test_release_unlooked();
+      "shared_read":      test_shared_read();
+      "many_waiting":     test_many_waiting();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
