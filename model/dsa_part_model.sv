@@ -63,7 +63,7 @@ package dsa_part_model_pkg;
   } entry_t;
 
   // Read records
-  localparam int RECORDS = 20;
+  localparam int RECORDS = 16;
 
   typedef struct {
     logic [4:0] warp;

@@ -1278,6 +1278,7 @@ module dsa_part_tb;
 
   // Random traffic against the model
   task automatic test_random(int length);
+    int extra;
     gen_warps     = 4;
     gen_vpages    = 4;
     gen_req_pct   = 45;
@@ -1302,17 +1303,30 @@ module dsa_part_tb;
     replay_spread = 40;
     gen_on = 1;
     cycles(length);
+
+    // Tile clears are rare draws, so the traffic goes on past its length,
+    // for at most twice that again, until every event count has its floor.
+    // The two simulators draw the same numbers but reach other edges.
+    extra = 0;
+    while (!random_floors_met() && extra < 2 * length) begin
+      cycles(100);
+      extra += 100;
+    end
     gen_on = 0;
     drain_all();
     $display("random seed %0d: %0d faults, %0d spills acknowledged, %0d refused, %0d fills, %0d frees, %0d drops, %0d errors, %0d clears",
              seed, evt_count[EVT_FAULT], evt_count[EVT_SPILL_ACK], evt_count[EVT_SPILL_REFUSE], evt_count[EVT_FILL],
              evt_count[EVT_FREE], evt_count[EVT_DROP], evt_count[EVT_ERROR], evt_count[EVT_CLEARED]);
-    $display("random seed %0d: %0d tile reads, %0d tile writes on the memory port, %0d reads sent again", seed,
-             tile_reads, tile_writes, replays_sent);
-    if (evt_count[EVT_FAULT] < 10 || evt_count[EVT_SPILL_ACK] < 5 || evt_count[EVT_FILL] < 3 || evt_count[EVT_FREE] < 3 ||
-        evt_count[EVT_CLEARED] < 4 || tile_reads < 20 || tile_writes < 20)
+    $display("random seed %0d: %0d tile reads, %0d tile writes on the memory port, %0d reads sent again, %0d edges past the length",
+             seed, tile_reads, tile_writes, replays_sent, extra);
+    if (!random_floors_met())
       fail("random traffic reached too few faults, spills, fills, frees, clears or memory beats");
   endtask
+
+  function automatic bit random_floors_met();
+    return evt_count[EVT_FAULT] >= 10 && evt_count[EVT_SPILL_ACK] >= 5 && evt_count[EVT_FILL] >= 3 &&
+           evt_count[EVT_FREE] >= 3 && evt_count[EVT_CLEARED] >= 4 && tile_reads >= 20 && tile_writes >= 20;
+  endfunction
 
   // Drain the traffic and read back every register in use
   // Replays go on, and the read-back of every mapped page is sent at once,
@@ -2754,14 +2768,14 @@ module dsa_part_tb;
   // Reads of even registers of 40 pages (warps 0 to 4, vpages 0 to 7) against
   // 32 partition pages, with result halves to odd registers in every other
   // cycle, so pages are spilled and filled all the time. A new read starts
-  // with chance 1 in 20 a cycle unless 20 reads wait or one of its register
+  // with chance 1 in 20 a cycle unless 16 reads wait or one of its register
   // does, and each read answered RETRY is sent again exactly 5,000 edges
   // later. Bound: every read is answered OK at its first send accepted at or
   // after the first CMD_FILLED of its page that follows its first send.
   task automatic test_many_waiting();
     localparam int WARPS   = 5;
     localparam int VPAGES  = 8;
-    localparam int WAITING = 20;
+    localparam int WAITING = 16;
     localparam int GAP     = 5000;
     localparam int LENGTH  = 200000;
     int waiting [$];
@@ -2989,7 +3003,7 @@ module dsa_part_tb;
     end
 
     // Every EVT_FILL follows the last CMD_FILLED within a victim search
-    // that passes at most 20 pages held by records, each refused proposal
+    // that passes at most 16 pages held by records, each refused proposal
     // 9 edges apart, a spill acknowledged within 12 edges, the copy out and
     // the copy in (2 x 292 edges, as in slow replay), and the next fill
     // found within two passes over the map (2 x 192 + 8 edges).
@@ -3117,10 +3131,10 @@ module dsa_part_tb;
     check_watched(id, warp, register, "record drop");
   endtask
 
-  // Twenty and more refused reads, two records of one register, reads
+  // Sixteen and more refused reads, two records of one register, reads
   // answered OK new and sent again, a refused read sent again, a waiting half
-  // and a refusal during SPILLING. The partition holds 20 records, so the
-  // oldest survives 19 newer refusals and the 20th drops it.
+  // and a refusal during SPILLING. The partition holds 16 records, so the
+  // oldest survives 15 newer refusals and the 16th drops it.
   task automatic test_record_drop();
     logic [4:0] warp;
     logic [4:0] other;
@@ -3147,18 +3161,18 @@ module dsa_part_tb;
       fail("bench: record drop: vpage 0 was not filled for a refused read");
     spill_expect(warp, 4'd0, 0, "vpage 0 filled for a read that is not sent again");
 
-    // Fifteen registers refused, then new reads of four of them refused
-    // again, each making a second record of its register. These 19 newer
-    // records keep the oldest and a 20th new read of vpage 11 drops it.
-    for (int v = 1; v <= 15; v++)
+    // Eleven registers refused, then new reads of four of them refused
+    // again, each making a second record of its register. These 15 newer
+    // records keep the oldest and a 16th new read of vpage 7 drops it.
+    for (int v = 1; v <= 11; v++)
       hazard_refusal(warp, {4'(v), 3'd2});
-    for (int v = 12; v <= 15; v++)
+    for (int v = 8; v <= 11; v++)
       hazard_refusal(warp, {4'(v), 3'd2}, 1);
-    spill_expect(warp, 4'd0, 0, "vpage 0 after 19 newer refusals, 4 of them second records of a register");
-    hazard_refusal(warp, {4'd11, 3'd2}, 1);
-    spill_expect(warp, 4'd0, 1, "vpage 0 after 20 newer refusals");
+    spill_expect(warp, 4'd0, 0, "vpage 0 after 15 newer refusals, 4 of them second records of a register");
+    hazard_refusal(warp, {4'd7, 3'd2}, 1);
+    spill_expect(warp, 4'd0, 1, "vpage 0 after 16 newer refusals");
     spill_expect(warp, 4'd1, 0, "vpage 1, now the oldest record");
-    $display("record drop: %0d records, the oldest kept through 19 newer refusals, 4 of them second records of a register, and dropped by the 20th",
+    $display("record drop: %0d records, the oldest kept through 15 newer refusals, 4 of them second records of a register, and dropped by the 16th",
              RECORDS);
 
     // A new read answered OK ends no record, the refused read sent again does
@@ -3167,7 +3181,7 @@ module dsa_part_tb;
     record_read(warp, {4'd1, 3'd2}, 0);
     spill_expect(warp, 4'd1, 1, "vpage 1 after its refused read was sent again and answered OK");
 
-    // vpage 2 refused again renews its record at the front, so with 19
+    // vpage 2 refused again renews its record at the front, so with 15
     // records two new refusals drop the record of vpage 3
     hazard_refusal(warp, {4'd2, 3'd2});
     hazard_refusal(warp, {4'd9, 3'd5}, 1);
@@ -3176,11 +3190,11 @@ module dsa_part_tb;
     spill_expect(warp, 4'd2, 0, "vpage 2 refused again");
     spill_expect(warp, 4'd4, 0, "vpage 4, now the oldest record");
 
-    // Two records of vpage 12 end one at a time
-    record_read(warp, {4'd12, 3'd2}, 0);
-    spill_expect(warp, 4'd12, 0, "vpage 12 with one of its two records ended");
-    record_read(warp, {4'd12, 3'd2}, 0);
-    spill_expect(warp, 4'd12, 1, "vpage 12 with both records ended");
+    // Two records of vpage 11 end one at a time
+    record_read(warp, {4'd11, 3'd2}, 0);
+    spill_expect(warp, 4'd11, 0, "vpage 11 with one of its two records ended");
+    record_read(warp, {4'd11, 3'd2}, 0);
+    spill_expect(warp, 4'd11, 1, "vpage 11 with both records ended");
 
     // Every refused read of a resident page sent again. Those of spilled
     // vpages 0 and 3 are left to the release.
