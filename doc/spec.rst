@@ -612,12 +612,12 @@ Item                                   Value
 =====================================  ===============================
 Outline                                172.80 um x 155.52 um
                                        (20 x 8.64 by 18 x 8.64)
-Core, 1.08 um margin                   170.64 um x 153.36 um,
-                                       26,169.35 um2
+Core, 1.08 um margin on the south and  171.18 um x 153.90 um,
+west, 0.54 um on the north and east    26,344.60 um2
 Macros, 8 x 16.72 um x 84.0 um         11,235.84 um2
-Core less macro footprints             14,933.51 um2
-Cell area at 46% utilization           6,869.41 um2
-Cells and taps at first placement      6,633.5 um2 (44.4%)
+Core less macro footprints             15,108.76 um2
+Cell area at 46% utilization           6,950.03 um2
+Cells and taps at first placement      6,633.5 um2 (43.9%)
 =====================================  ===============================
 
 The first estimate was 164.16 um by 146.88 um (19 x 8.64 by 17 x 8.64). It
@@ -626,8 +626,10 @@ allowed 5,923 um2 of cells for the 26,000 cells estimated, a mean of
 mean of 0.152 um2, or 6,508.9 um2 and 124.6 um2 of taps. That is 54.3% of
 the first core less its macros before hold buffers and the clock tree are
 added, so each side grew by one 8.64 um step. In the present outline the
-same cells take 44.4%, which leaves 236 um2 below 46% for hold buffers and
-the clock tree.
+same cells take 43.9%, which leaves 317 um2 below 46% for hold buffers and
+the clock tree. The core keeps 1.08 um from the south and west edges, where
+its origin sets the rows and the supply straps, and 0.54 um from the north
+and east edges.
 
 The macros stand in one row near the inner horizontal edge, in four pairs
 whose pin edges face a common channel of 4.66 um. The row is 154.10 um long,

@@ -75,7 +75,11 @@ set_propagated_clock [all_clocks]
 
 # ---- Repair ----------------------------------------------------------------
 
+# Setup only: hold is repaired once, at global route, on the routes'
+# parasitics. Repaired here too, the two repairs together inserted as many
+# hold buffers, and the buffers put in on placement estimates cost the
+# final setup slack 12 ps (part-route-6).
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
