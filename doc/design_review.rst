@@ -643,3 +643,97 @@ following table.
      - Medium
      - Eight records (45.2%).
      - run: part-route-5
+
+
+Ninth review
+============
+
+After release-8 the records were changed to one for each refused access,
+and the quadrant and the load/store unit now mark an access that they send
+again (``q<n>_req_again``, ``ls_req_again``). The change answers T36 to T38.
+It was reviewed on the same terms by reading the changed units, the
+interface and the specification, by directed simulations of the partition
+and of the crossbar's records, by the message model, and by both benches.
+Record timing at R+3, the spill edges C to C+3 with refusals accepted at C
+to C+3 and a delayed decision, refusals during SPILLING and FILLING and on
+an unmapped page behind a waiting half, the slot choice, renewal, drop and
+release ends, the reset, the warp field's width over 12 to 24 slots, the
+crossbar's record ends, victim and commit checks, and the count of 16 and 8
+records against 32 pages showed no fault. The faults found are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - T36
+     - ``dsa_top``, one quadrant crowding 40 pages into 32. A read of a
+       spilled page is sent again 15,000 cycles after each RETRY, and a
+       second read of the same register, under another tag, right after
+       each RETRY. The second read was answered OK first after each fill,
+       ended the record that both shared, and the page was spilled again
+       before the first came back (RETRY after about 46,500 cycles and 4
+       sends, the page filled 4 times).
+     - High
+     - The quadrant marks a read sent again. A refused new read makes its
+       own record, and only a read sent again that is answered OK ends one.
+     - bench: ``shared_read`` at both levels; message model
+   * - T37
+     - The same with two load/store reads of one beat of a spilled
+       threadgroup page, the first sent again 75,000 cycles after each
+       RETRY (RETRY after about 151,000 cycles and 3 sends).
+     - High
+     - As T36 at the crossbar, with ``ls_req_again``.
+     - bench: ``ls_shared_read``
+   * - T38
+     - Up to 16 reads of distinct registers wait at once, each sent again
+       exactly 20,000 cycles after its RETRY. More than 8 registers were
+       refused within one interval, so records were pushed out before their
+       reads came back (14 to 24 reads a run refused after their fill, the
+       worst after 7 sends and 120,036 cycles).
+     - High
+     - Sixteen partition records, which with the crossbar's 8 hold at most
+       24 of 32 pages.
+     - bench: ``many_waiting`` at both levels
+   * - T39
+     - Twenty records filled 46.4% of the partition's core less the
+       macros, and sixteen 46.1%, over the 46% limit.
+     - Medium
+     - Sixteen records with the warp field sized by ``WARP_SLOTS``, the
+       core widened on its north and east edges, and hold repaired at
+       global route only.
+     - run: part-route-6
+   * - T40
+     - After more than 16 reads have waited, a read whose record was
+       dropped and that is then answered OK ends the oldest record of its
+       register, which can be a later read's. That read then finds its page
+       spilled again at its first send after the fill.
+     - Medium
+     - The interface states the bound for reads refused while no more than
+       16 (8 at the crossbar) have waited since the oldest read now
+       waiting, since the partition cannot tell which read a record
+       belongs to.
+     - doc: interface, page-control handshakes and load/store
+   * - T41
+     - A refused read is sent again, marked, after a release of its page
+       and a new fault of it, and renews the record of a new read of the
+       same register. One record then stands for two reads, and the old
+       read's answer ends it.
+     - Low
+     - The interface forbids sending a refused read of a released page
+       again. A later read of the page is a new read.
+     - doc: interface, page-control handshakes and load/store
+   * - T42
+     - The interface said that a result half of the entry accepted at C+2
+       waits and lets CMD_SPILL go ahead, but the half-buffer's check sees
+       it in the decision cycle and the command refuses.
+     - Low
+     - The interface says that a half accepted at C+1 or C+2 makes the
+       command refuse. A refusal is safe, since the half is written to the
+       resident page.
+     - doc: interface, spill command and quadrant accesses

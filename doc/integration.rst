@@ -34,11 +34,11 @@ south-west corner.
 ======  =====  =====  =============================================  ======================
 Edge    Layer  Pins   Ports                                          Span (um)
 ======  =====  =====  =============================================  ======================
-South   M5     3,234  Quadrants 0 and 1, 1,617 each                  x 44.23 to 214.87 and
+South   M5     3,236  Quadrants 0 and 1, 1,618 each                  x 44.23 to 214.87 and
                                                                      228.65 to 399.29
 South   M5     2      ``clk``, ``aclk``                              x 219.864 and 223.656
-North   M5     3,234  Quadrants 2 and 3, 1,617 each                  as on the south edge
-West    M4     556    Load/store requests and response control       y 130.15 to 197.35
+North   M5     3,236  Quadrants 2 and 3, 1,618 each                  as on the south edge
+West    M4     557    Load/store requests and response control       y 130.06 to 197.35
 West    M6     512    Load/store read data                           y 134.37 to 212.00
 West    M4     112    AXI4-Lite                                      y 212.09 to 222.74
 West    M4     22     ``rst_n``, ``aresetn``, ``scan_en`` and the    y 222.84 to 224.86
@@ -51,7 +51,7 @@ East    M4/M6  17     Scan pins of chains 4 to 7 and 12 to 15,       y 123.55 to
 Above   M9     2      ``VDD``, ``VSS`` (section 5)                   whole outline
 ======  =====  =====  =============================================  ======================
 
-These add up to the 8,209 signal pins of the Storage Allocator Interface
+These add up to the 8,214 signal pins of the Storage Allocator Interface
 (section Pin count). The read-back of the hand-off (handoff-7) found them,
 with ``VDD`` and ``VSS`` 8,211 pins, in both the abstract and the GDS of
 the top, and the spans of the table agree with that abstract.
