@@ -106,6 +106,15 @@ top-signoff-13   dsa_top     sign-off, record  +51.3     0            +8.1      
                              check failed
 top-record-15    dsa_top     sign-off record   +51.3     0            --        --             --     43.2% west     59,773
 handoff-9        both        hand-off          +56.9     0            +4.2      --             --     --             --
+part-route-6     dsa_part    final, 20 rec.    --        --           --        --             --     46.4%          46,787
+part-route-6     dsa_part    final, 16 rec.    +44.8     0            +8.0      --             --     46.1%          46,751
+part-route-6     dsa_part    final, wider      +40.6     0            +8.8      --             --     46.0%          47,345
+                             core
+part-route-6     dsa_part    final, hold at    +52.9     0            +9.4      --             0      45.9%          47,370
+                             global route
+part-record-16   dsa_part    sign-off record   +59.2     0            +9.2      --             --     45.9%          47,370
+top-route-16     dsa_top     final             +37.6     0            --        6,924 tracks   0      --             --
+top-record-16    dsa_top     sign-off record   +23.1     0            +7.8      --             --     --             --
 ===============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
@@ -153,3 +162,6 @@ Records
    part-route-5
    top-route-15
    release-8
+   part-route-6
+   bench-again-1
+   top-route-16
