@@ -52,8 +52,8 @@ Above   M9     2      ``VDD``, ``VSS`` (section 5)                   whole outli
 ======  =====  =====  =============================================  ======================
 
 These add up to the 8,214 signal pins of the Storage Allocator Interface
-(section Pin count). The read-back of the hand-off (handoff-7) found them,
-with ``VDD`` and ``VSS`` 8,211 pins, in both the abstract and the GDS of
+(section Pin count). The read-back of the hand-off (handoff-10) found them,
+with ``VDD`` and ``VSS`` 8,216 pins, in both the abstract and the GDS of
 the top, and the spans of the table agree with that abstract.
 The load/store write data straddles the middle of the horizontal channel
 (y = 172.80 um), with bit k alternately below and above it, so that it meets
@@ -439,22 +439,22 @@ the following table.
 ========  =====  ======  ========  ===================================================
 Level     Clock  Corner  Mean      Reference register, at its CLK pin
 ========  =====  ======  ========  ===================================================
-dsa_part  clk    SS      265.4 ps  ``u_result.entry_data[3][466]$_DFFE_PP_``
-dsa_part  clk    TT      201.4 ps  ``u_memory.held_data[141]$_DFFE_PP_``
-dsa_part  clk    FF      165.8 ps  ``u_release.held_warp[4]$_DFFE_PP_``
-dsa_top   clk    SS      433.0 ps  ``u_west/u_lsx.r0_hot[24]$_SDFF_PP0_``
-dsa_top   clk    TT      325.2 ps  ``u_east/u_alloc.own_kind[64][0]$_DFFE_PP_``
-dsa_top   clk    FF      264.2 ps  ``u_east/land_evt_vpage[10]$_DFF_P_``
-dsa_top   aclk   SS      432.0 ps  ``u_west/u_csr.act_data[2]$_DFFE_PP_``
-dsa_top   aclk   TT      328.0 ps  ``u_west/u_csr.axi_rdata[30]$_DFFE_PP_``
-dsa_top   aclk   FF      267.7 ps  ``u_west/u_csr.axi_rdata[22]$_DFFE_PP_``
+dsa_part  clk    SS      251.6 ps  ``u_result.entry_data[1][470]$_DFFE_PP_``
+dsa_part  clk    TT      193.2 ps  ``u_collector.collect_data[376]$_DFF_P_``
+dsa_part  clk    FF      160.9 ps  ``u_result.entry_data[1][102]$_DFFE_PP_``
+dsa_top   clk    SS      429.4 ps  ``u_west/far_cmd_done[0]$_SDFF_PP0_``
+dsa_top   clk    TT      322.8 ps  ``u_east/u_alloc.own_vpage[123][3]$_DFFE_PP_``
+dsa_top   clk    FF      263.2 ps  ``u_east/u_alloc.free_mask[82]$_SDFFE_PP1P_``
+dsa_top   aclk   SS      427.8 ps  ``u_west/u_csr.aw_addr[5]$_DFFE_PP_``
+dsa_top   aclk   TT      324.2 ps  ``u_west/u_csr.act_data[1]$_DFFE_PP_``
+dsa_top   aclk   FF      264.0 ps  ``u_west/u_csr.axi_rdata[30]$_DFFE_PP_``
 ========  =====  ======  ========  ===================================================
 
-The folders were packed (handoff-9) from the development build of the
+The folders were packed (handoff-10) from the development build of the
 released design files, whose final DEF and netlists of both levels equal
-release-8's byte for byte, and read back with ``make check-handoff``. The
-pins and labels of both levels match the GDS, 2,735 pins in the partition
-and 8,211 at the top. Each level was timed on its own, as sign-off times
+release-9's byte for byte, and read back with ``make check-handoff``. The
+pins and labels of both levels match the GDS, 2,736 pins in the partition
+and 8,216 at the top. Each level was timed on its own, as sign-off times
 it, in both modes at SS, TT and FF, once with the project's constraints and
 once with the packed files, and every worst slack and every port's slack
 agreed. Flat timing of the packed netlists and parasitics was clean in both
@@ -464,10 +464,10 @@ gives the functional mode's worst slacks.
 ==================================  ==============  ==============  ==================
 Timing of the packed folders        Setup, SS       Hold, FF        Run
 ==================================  ==============  ==============  ==================
-``dsa_part`` alone                  +74.5 ps        +9.6 ps         handoff-9
-``dsa_top``, partitions as views    +56.9 ps        +4.2 ps         handoff-9
-Flat, project constraints           +52.1 ps        +8.4 ps         handoff-9
-Flat, packed constraints            +56.9 ps        +4.2 ps         handoff-9
+``dsa_part`` alone                  +52.5 ps        +9.4 ps         handoff-10
+``dsa_top``, partitions as views    +32.7 ps        +5.5 ps         handoff-10
+Flat, project constraints           +31.2 ps        +8.0 ps         handoff-10
+Flat, packed constraints            +32.7 ps        +5.5 ps         handoff-10
 ==================================  ==============  ==============  ==================
 
 The two flat rows differ on port paths alone. In a flat session the
