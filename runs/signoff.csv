@@ -9,7 +9,7 @@ dsa_part,hold_slack_ns,0.00922
 dsa_part,period_ns,1
 dsa_part,power_mw,66.8122
 dsa_part,setup_slack_ns,0.059187
-dsa_part,synth_cells,36038
+dsa_part,synth_cells,37271
 dsa_part,timed_endpoints,38862
 dsa_part,wire_length_um,699258
 dsa_top,bench_instr_per_kcycle,333
@@ -22,6 +22,6 @@ dsa_top,hold_slack_ns,0.00781
 dsa_top,period_ns,1
 dsa_top,power_mw,290.531
 dsa_top,setup_slack_ns,0.023052
-dsa_top,synth_cells,36938
+dsa_top,synth_cells,37580
 dsa_top,timed_endpoints,67590
 dsa_top,wire_length_um,1.06173e+06
