@@ -12,8 +12,8 @@ Integration Notes
 The block is handed to the core as one hard macro, the top ``dsa_top``
 (500.40 um by 339.84 um), which holds four placed copies of the hardened
 partition ``dsa_part``. The figures below come from the whole sign-off run
-release-8, made from a clean checkout of commit ``4402398``, whose level
-runs are part-signoff-15 for the partition and top-signoff-13 for the top.
+release-9, made from a clean checkout of commit ``64e2a51``, whose level
+runs are part-signoff-16 for the partition and top-signoff-14 for the top.
 Each figure names its run. Power and IR-drop figures rest on the SRAM power
 budgets, and timing through the SRAMs rests on their typical-only views,
 so those figures are estimates.
@@ -59,7 +59,7 @@ The load/store write data straddles the middle of the horizontal channel
 (y = 172.80 um), with bit k alternately below and above it, so that it meets
 bit k of both west partitions' memory ports.
 
-The following picture shows the top of release-8 with its wires, fill and
+The following picture shows the top of release-9 with its wires, fill and
 taps hidden: the four partitions, the west strip and east column with their
 cells, the keep-out (the dark square at the north-east corner) with the two
 staging macros below it, the translation macro against the west edge and the
@@ -115,13 +115,13 @@ Every fifth M7 track of the top is left for the core's long wires. The
 reserved tracks run north and south over the whole block, partitions
 included, at x = 0.288 + 0.320 m um for m = 0 to 1,562 (1,563 tracks). The
 project's rule report found no block wiring on them in the top
-(release-8), supply straps and vias included. The top's M7 supply straps,
+(release-9), supply straps and vias included. The top's M7 supply straps,
 0.16 um wide, lie midway between two reserved tracks, 0.064 um from the
 footprint of a minimum-width wire on each.
 
 In each partition every fifth M6 track is reserved in the same way, at
 y = 0.160 + 0.320 m um for m = 0 to 485 in the partition's own frame (486
-tracks). The rule report found them clear in release-8, and
+tracks). The rule report found them clear in release-9, and
 the partition's supply straps lie between them.
 
 The top's abstract leaves both free to a router that reads it. M1 to M7
@@ -163,27 +163,28 @@ no synchronizer lies between them.
 The insertion delay of each clock, from its pin to the mean arrival at the
 registers, is given in the following table. It is the arrival from which the
 port budgets count (section 4). The top's figures are those of
-top-signoff-13 and the partition's, from its own ``clk`` pin, those of
-part-signoff-15.
+top-signoff-14 and the partition's, from its own ``clk`` pin, those of
+part-signoff-16.
 
 =====================  ==========  ==========  ==========
 Clock                  SS          TT          FF
 =====================  ==========  ==========  ==========
-``clk``, top           441.0 ps    332.5 ps    271.1 ps
-``aclk``, top          437.7 ps    334.5 ps    274.2 ps
-``clk``, partition     265.1 ps    202.0 ps    166.8 ps
+``clk``, top           437.0 ps    330.2 ps    270.4 ps
+``aclk``, top          433.1 ps    329.8 ps    269.6 ps
+``clk``, partition     252.3 ps    194.6 ps    162.6 ps
 =====================  ==========  ==========  ==========
 
 The project's hierarchy clock script found every register clock pin of both
-clocks, 45,103 in all, between 429.3 ps and 461.8 ps after the pins
-at SS (release-8), against 600 ps. The top's trunk reaches the partitions'
-clock pins in 187.5 ps to 187.9 ps, against 250 ps, and the
-partition trees take 270.7 ps to 270.9 ps, against 350 ps. The block's
-skew over all its registers is 32.5 ps, against its budget of 100 ps. Of
-that budget, the top's registers take 32.5 ps, over their 30 ps share, each
-partition 23.5 ps of 40 ps and the difference between the level means
-2.4 ps of 30 ps. The partition's port registers lie within 14.7 ps of its
-mean (part-signoff-15), against the 50 ps that sign-off allows.
+clocks, 45,469 in all, between 417.2 ps and 453.1 ps after the pins
+at SS (release-9), against 600 ps. The top's trunk reaches the partitions'
+clock pins in 186.9 ps to 187.3 ps, against 250 ps, and the
+partition trees take 265.6 ps to 265.8 ps, against 350 ps. The block's
+skew over all its registers is 35.9 ps, against its budget of 100 ps. Of
+that budget, the top's registers take 24.9 ps of their 30 ps share, each
+partition 35.4 ps of 40 ps and the difference between the level means
+7.2 ps of 30 ps. The partition's port registers lie within 22.8 ps of its
+mean (part-signoff-16), and the top's within 14.7 ps (top-signoff-14),
+against the 50 ps that sign-off allows.
 
 The block's own timing includes 30 ps of setup and 8 ps of hold uncertainty
 on every path, port paths included. The skew between the core's registers and
@@ -194,20 +195,20 @@ early by the insertion delay of the table.
 Any skew between the two clock pins adds to the transfers between the
 clocks, and takes from the hold slack of the paths in one direction and the
 setup slack of those in the other. The following table gives their worst
-slacks with the pins aligned, from the project's flat timing of release-8.
+slacks with the pins aligned, from the project's flat timing of release-9.
 
 ==========================  =====================  =====================
 Paths                       Hold at FF             Setup at SS
 ==========================  =====================  =====================
-``clk`` to ``aclk``         +36.0 ps               +479.8 ps
-``aclk`` to ``clk``         +38.3 ps               +510.3 ps
+``clk`` to ``aclk``         +35.1 ps               +467.5 ps
+``aclk`` to ``clk``         +42.4 ps               +475.8 ps
 ==========================  =====================  =====================
 
 An ``aclk`` that reaches its pin late takes from the hold slack of the
 ``clk`` to ``aclk`` paths and the setup slack of the ``aclk`` to ``clk``
 paths, and a late ``clk`` the other two. ``aclk`` must therefore not reach
-its pin more than 36.0 ps after ``clk``, nor ``clk`` more than
-38.3 ps after ``aclk``.
+its pin more than 35.1 ps after ``clk``, nor ``clk`` more than
+42.4 ps after ``aclk``.
 
 Port budgets
 ============
@@ -262,9 +263,9 @@ typical-only views with a 10% derate, so the slacks are estimates.
 ==================================  ==============  ==============  ==================
 Level                               Setup, SS       Hold, FF        Run
 ==================================  ==============  ==============  ==================
-``dsa_part``                        +76.9 ps        +9.5 ps         part-signoff-15
-``dsa_top``                         +51.3 ps        +8.1 ps         top-signoff-13
-Flat, func mode                     +52.8 ps        +8.1 ps         release-8
+``dsa_part``                        +59.2 ps        +9.2 ps         part-signoff-16
+``dsa_top``                         +23.1 ps        +7.8 ps         top-signoff-14
+Flat, func mode                     +34.2 ps        +7.8 ps         release-9
 ==================================  ==============  ==============  ==================
 
 Power
@@ -288,11 +289,11 @@ Specification (section Budgets), so every figure is an estimate.
 =====================================  ==============================  ===============
 Figure                                 Value                           Run
 =====================================  ==============================  ===============
-Power, block                           290.1 mW                        top-signoff-13
-Power, one partition                   66.2 mW                         part-signoff-15
-IR drop, top mesh, VDD / VSS           1.65% (11.5 mV) / 1.58%         top-signoff-13
-IR drop, partition, VDD / VSS          0.54% / 0.50%                   part-signoff-15
-IR drop summed, VDD / VSS              2.19% / 2.08%, limit 3%         release-8
+Power, block                           293.0 mW                        top-signoff-14
+Power, one partition                   66.9 mW                         part-signoff-16
+IR drop, top mesh, VDD / VSS           1.67% (11.7 mV) / 1.57%         top-signoff-14
+IR drop, partition, VDD / VSS          0.50% / 0.52%                   part-signoff-16
+IR drop summed, VDD / VSS              2.17% / 2.09%, limit 3%         release-9
 =====================================  ==============================  ===============
 
 At 0.7 V the block draws about 418 mA on each rail. The 3% limit is divided
@@ -320,7 +321,7 @@ aresetn    aclk    8 ``aclk`` cycles      West, y = 222.840 um
 The edges at which each port stops and starts accepting transfers are given
 in the Storage Allocator Interface (section Resets at the ports). The
 four-state reset check found no unknown control output after reset in the RTL
-or the netlists of both levels (release-8).
+or the netlists of both levels (release-9).
 
 Refused accesses
 ================
@@ -367,23 +368,23 @@ The top has 18 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``. Chains 4n
 to 4n+3 pass through partition n, chain 16 holds the top's ``clk`` flops and
 chain 17 its ``aclk`` flops. The chains are given in the following table,
 as the project's scan shift check found them in the netlists of
-release-8. On an inverting chain ``scan_out`` gives the complement of the
+release-9. On an inverting chain ``scan_out`` gives the complement of the
 bit shifted in.
 
 ===================================  ==========  ======  =========  =========
 Chains                               Flops each  Clock   Inverting  Pins
 ===================================  ==========  ======  =========  =========
-0, 8                                 2,074       clk     no         West
-1, 2, 3, 9, 10, 11                   2,075       clk     yes        West
-4, 12                                2,074       clk     no         East
-5, 6, 7, 13, 14, 15                  2,075       clk     yes        East
-16                                   11,788      clk     no         In west,
+0, 2, 8, 10                          2,097       clk     yes        West
+1, 3, 9, 11                          2,098       clk     no         West
+4, 6, 12, 14                         2,097       clk     yes        East
+5, 7, 13, 15                         2,098       clk     no         East
+16                                   11,790      clk     no         In west,
                                                                     out east
 17                                   84          aclk    no         West
 ===================================  ==========  ======  =========  =========
 
 The chains shift with both clocks at 100 MHz and ``scan_en`` at 1, and the
-check passed all 18 in 35,245 cycles. ``scan_en`` is also the test enable of
+check passed all 18 in 35,386 cycles. ``scan_en`` is also the test enable of
 the top's 22 clock gates. It must be held at 0 in functional mode. Its paths
 were built for 10 ns and are held constant at sign-off, so ``scan_en`` must
 settle for a 10 ns period before the next clock edge. ``scan_out`` is defined
@@ -475,21 +476,19 @@ project's constraints take the top's reference register from the mean over
 all registers, the partitions' included, whereas the packed files, like
 sign-off, take it from the mean over the top's own registers. The sign-off
 command, which times the top with the partition's Liberty views and its own
-extraction, gave +51.3 ps and +8.1 ps (top-signoff-13).
+extraction, gave +23.1 ps and +7.8 ps (top-signoff-14).
 
 Known limits
 ============
 
-In release-8 the partition ends in SIGNOFF PASS. The top's whole run
-passes every check but the record check, whose recorded figures were
-release-7's and were renewed after the run, and every one of the project's
-own scripts passes. The rule report is clean at both levels,
+In release-9 both levels end in SIGNOFF PASS, and every one of the
+project's own scripts passes. The rule report is clean at both levels,
 supply wiring included, with no segment of a clock trunk below M5 in the
-partition or M6 at the top. The partition's cells fill 45.3% of its core
-less the macros, against 46%, and the top's fenced logic 43.2% (west) and
-45.4% (east) of its rows, against 48%. The horizontal channel is 42.4% and
-46.7% full at the corridor script's two cuts and the south corridor 26.2%
-and 26.0%, against 60%.
+partition or M6 at the top. The partition's cells fill 45.9% of its core
+less the macros, against 46%, and the top's fenced logic 44.1% (west) and
+45.5% (east) of its rows, against 48%. The horizontal channel is 44.0%
+full at both of the corridor script's cuts and the south corridor 27.6%,
+against 60%.
 
 The following points stay open inside the block.
 
@@ -498,13 +497,13 @@ The following points stay open inside the block.
   control unit and map, are of kinds proved on release-7's RTL to change no
   port of the top. One, in the load/store records' choice of a free slot,
   needs eight refused accesses recorded at once, which no top run makes.
-  The fifth, in the control registers' byte carry, belongs to the control
-  set and has no bench case yet. The partition's own benches leave five,
-  listed in ``signoff/pending``.
-* Two reads of one register that wait at once share a record, so only the
-  first answered is sure of the first-send bound.
-* The share of the clock skew among the top's registers is 32.5 ps against
-  the plan's 30 ps.
+  The fifth, in the control registers' byte carry, has no bench case yet.
+  The partition's own benches leave six, listed in ``signoff/pending``.
+* A quadrant with more than 16 refused reads waiting at once, or a
+  load/store unit with more than 8, can see the one refused longest ago
+  lose its record and its page spilled again before it is sent again, and
+  once more have waited, a read without a record can end a later read's
+  (section Refused accesses).
 
 The core's tree must deliver the clocks early by the insertion delays of
 section 3. The following limits bear on the integration:
@@ -527,8 +526,8 @@ section 3. The following limits bear on the integration:
   (3.0 ps after it for the top's ``clk`` at SS and 1.7 ps before it at FF,
   handoff-2) and not again on this layout.
 * The kit has no antenna rules and no LVS deck, and DRC markers in rules that
-  stock blocks also break were not judged (31,011 in the partition,
-  part-signoff-15, and 347,136 at the top, top-signoff-13). The deck ran on 58 of the
+  stock blocks also break were not judged (31,899 in the partition,
+  part-signoff-16, and 346,120 at the top, top-signoff-14). The deck ran on 58 of the
   partition's 288 windows and 347 of the top's 1,734. A second draw of the
   partition's windows (part-drc-seed-2) also passed, with 32,382 markers in
   those rules. No second draw was made on this top.

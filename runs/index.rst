@@ -115,6 +115,9 @@ part-route-6     dsa_part    final, hold at    +52.9     0            +9.4      
 part-record-16   dsa_part    sign-off record   +59.2     0            +9.2      --             --     45.9%          47,370
 top-route-16     dsa_top     final             +37.6     0            --        6,924 tracks   0      --             --
 top-record-16    dsa_top     sign-off record   +23.1     0            +7.8      --             --     --             --
+part-signoff-16  dsa_part    sign-off pass     +59.2     0            +9.2      --             0      45.9%          47,370
+top-signoff-14   dsa_top     sign-off pass     +23.1     0            +7.8      --             0      44.1% west     59,922
+handoff-10       both        hand-off          +32.7     0            +5.5      --             --     --             --
 ===============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
@@ -165,3 +168,4 @@ Records
    part-route-6
    bench-again-1
    top-route-16
+   release-9
