@@ -50,18 +50,18 @@ module dsa_part_map
   page_state_e state [ENTRIES];
   logic [4:0]  page  [ENTRIES];
 
-  // Padded views for 9-bit keys
+  // Padded views for 9-bit keys. They take the entries as whole arrays, so
+  // that no tool reads the map as one memory with a read port for each use
+  // of an entry.
   page_state_e state_view [512];
   logic [4:0]  page_view  [512];
 
-  for (genvar i = 0; i < 512; i++) begin : g_view
-    if (i < ENTRIES) begin : g_used
-      assign state_view[i] = state[i];
-      assign page_view[i]  = page[i];
-    end else begin : g_unused
-      assign state_view[i] = PAGE_UNMAPPED;
-      assign page_view[i]  = 5'd0;
-    end
+  assign state_view[0:ENTRIES-1] = state;
+  assign page_view[0:ENTRIES-1]  = page;
+
+  for (genvar i = ENTRIES; i < 512; i++) begin : g_unused
+    assign state_view[i] = PAGE_UNMAPPED;
+    assign page_view[i]  = 5'd0;
   end
 
   // Read ports
