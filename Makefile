@@ -40,8 +40,8 @@ help:
 	@echo "make handoff    both levels built and packed into $(BUILD)/handoff, with a manifest each"
 
 # The partition's bench and the layout checks run side by side, and the
-# top's bench runs alone after them: its mutation check proves survivors in
-# processes of about 20 GB each, which beside the others ran out of memory.
+# top's bench runs after them on four jobs, so that the three do not share
+# the cores.
 test:
 	$(MAKE) --no-print-directory -j 2 bench-part layout-test
 	$(MAKE) --no-print-directory bench-top
@@ -91,25 +91,28 @@ OWN_CHECKS := check-scan check-reset check-utilization check-slvt check-corridor
 # release-5, so it runs on four.
 TOP_SIGNOFF_JOBS ?= 4
 
-# The top's mutation check prepares its proofs in two processes of about
-# 20 GB each at the start, beside the command's own process of about 11 GB
-# in a whole run, whatever the job count, so a whole run of the top needs
-# more than 48 GB. The machine's memory and swap must reach this figure.
-SIGNOFF_MEMORY_GB ?= 60
+# The top's run starts only where memory and swap together reach this
+# figure, and is failed at once where they do not; the partition's run and
+# the own checks run either way. runs/memory-1.rst gives the top's peak.
+SIGNOFF_MEMORY_GB ?= 40
 
 .PHONY: signoff-memory
 
 signoff-memory:
 	@total=$$(awk '/^(MemTotal|SwapTotal):/ {sum += $$2} END {print int(sum / 1048576)}' /proc/meminfo); \
 	if [ "$$total" -lt $(SIGNOFF_MEMORY_GB) ]; then \
-	  echo "memory and swap: $$total GB; the top's sign-off run needs $(SIGNOFF_MEMORY_GB) GB"; exit 1; \
+	  echo "memory and swap: $$total GB; the top's sign-off run needs $(SIGNOFF_MEMORY_GB) GB, and was not started"; exit 1; \
 	fi
 
-signoff: signoff-memory part-views
+signoff: part-views
 	$(MAKE) --no-print-directory top-final top-views
 	failed=; \
 	$(SIGNOFF) run signoff/dsa_part.toml || failed="$$failed dsa_part"; \
-	$(SIGNOFF) run signoff/dsa_top.toml -j $(TOP_SIGNOFF_JOBS) || failed="$$failed dsa_top"; \
+	if $(MAKE) --no-print-directory signoff-memory; then \
+	  $(SIGNOFF) run signoff/dsa_top.toml -j $(TOP_SIGNOFF_JOBS) || failed="$$failed dsa_top"; \
+	else \
+	  failed="$$failed dsa_top"; \
+	fi; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
