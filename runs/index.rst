@@ -118,6 +118,15 @@ top-record-16    dsa_top     sign-off record   +23.1     0            +7.8      
 part-signoff-16  dsa_part    sign-off pass     +59.2     0            +9.2      --             0      45.9%          47,370
 top-signoff-14   dsa_top     sign-off pass     +23.1     0            +7.8      --             0      44.1% west     59,922
 handoff-10       both        hand-off          +32.7     0            +5.5      --             --     --             --
+top-mutants-10   dsa_top     mutants alone,    --        --           --        --             --     --             --
+                             39.6 GB
+top-signoff-15   dsa_top     stopped, 41.5 GB  --        --           --        --             --     --             --
+part-bench-1     dsa_part    bench checks      --        --           --        --             --     --             --
+top-bench-1      dsa_top     bench checks,     --        --           --        --             --     --             --
+                             9.1 GB
+part-signoff-17  dsa_part    sign-off pass     +59.2     0            +9.2      --             0      45.9%          47,370
+top-signoff-16   dsa_top     stopped, 25       --        --           --        --             --     --             --
+                             checks passed
 ===============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
@@ -169,3 +178,5 @@ Records
    bench-again-1
    top-route-16
    release-9
+   memory-1
+   release-10
