@@ -493,12 +493,16 @@ against 60%.
 The following points stay open inside the block.
 
 * Five mutants survive the top's benches. One, in the partition's map,
-  is caught by the partition's own bench. Two more, in the partition's
-  control unit and map, are of kinds proved on release-7's RTL to change no
-  port of the top. One, in the load/store records' choice of a free slot,
-  needs eight refused accesses recorded at once, which no top run makes.
-  The fifth, in the control registers' byte carry, has no bench case yet.
-  The partition's own benches leave six, listed in ``signoff/pending``.
+  is caught by the partition's own bench. One more, in the partition's
+  control unit, is of a kind proved on release-7's RTL to change no port
+  of the top. One, in the load/store records' choice of a free slot, needs
+  eight refused accesses recorded at once, which no top run makes. One, in
+  the control registers' byte carry, has no bench case yet. The fifth, in
+  the partition's map, lets a refused read sent again faster than the
+  owed-fill search move its page's debt to the next round each time, and
+  no bench run at either level sends reads of one owed page again that
+  fast. The partition's own benches leave four, listed in
+  ``signoff/pending``.
 * A quadrant with more than 16 refused reads waiting at once, or a
   load/store unit with more than 8, can see the one refused longest ago
   lose its record and its page spilled again before it is sent again, and
