@@ -127,6 +127,8 @@ top-bench-1      dsa_top     bench checks,     --        --           --        
 part-signoff-17  dsa_part    sign-off pass     +59.2     0            +9.2      --             0      45.9%          47,370
 top-signoff-16   dsa_top     stopped, 25       --        --           --        --             --     --             --
                              checks passed
+part-signoff-18  dsa_part    sign-off pass     +59.2     0            +9.2      --             0      45.9%          47,370
+top-signoff-17   dsa_top     sign-off pass     +23.1     0            +7.8      --             0      44.1% west     59,922
 ===============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
@@ -180,3 +182,4 @@ Records
    release-9
    memory-1
    release-10
+   release-11
