@@ -14,7 +14,10 @@ The block is handed to the core as one hard macro, the top ``dsa_top``
 partition ``dsa_part``. The figures below come from the whole sign-off run
 release-9, made from a clean checkout of commit ``64e2a51``, whose level
 runs are part-signoff-16 for the partition and top-signoff-14 for the top.
-Each figure names its run. Power and IR-drop figures rest on the SRAM power
+The later whole run release-11, from a clean checkout of commit
+``ee9ce7a``, rebuilt the same netlists and layouts byte for byte and gave
+the same figures (part-signoff-18 and top-signoff-17). Each figure names
+its run. Power and IR-drop figures rest on the SRAM power
 budgets, and timing through the SRAMs rests on their typical-only views,
 so those figures are estimates.
 
@@ -481,8 +484,8 @@ extraction, gave +23.1 ps and +7.8 ps (top-signoff-14).
 Known limits
 ============
 
-In release-9 both levels end in SIGNOFF PASS, and every one of the
-project's own scripts passes. The rule report is clean at both levels,
+In release-9 and release-11 both levels end in SIGNOFF PASS, and every
+one of the project's own scripts passes. The rule report is clean at both levels,
 supply wiring included, with no segment of a clock trunk below M5 in the
 partition or M6 at the top. The partition's cells fill 45.9% of its core
 less the macros, against 46%, and the top's fenced logic 44.1% (west) and
