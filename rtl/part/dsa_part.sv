@@ -71,7 +71,10 @@ module dsa_part
   output logic [2:0]    pg_evt_op,
   output logic [4:0]    pg_evt_warp,
   output logic [3:0]    pg_evt_vpage,
-  output logic [4:0]    pg_evt_page
+  output logic [4:0]    pg_evt_page,
+
+  // Crossbar records, counted against this partition's
+  input  logic [3:0]    pg_ls_records
 );
 
   // Scan chains are stitched after synthesis
@@ -171,7 +174,7 @@ module dsa_part
   logic        read_refused;
   logic        read_answered;
   logic [4:0]  record_warp;
-  logic [6:0]  record_reg;
+  logic [3:0]  record_vpage;
   logic        record_again;
 
   dsa_part_request #(
@@ -210,7 +213,7 @@ module dsa_part
     .refused      (read_refused),
     .answered     (read_answered),
     .record_warp  (record_warp),
-    .record_reg   (record_reg),
+    .record_vpage (record_vpage),
     .record_again (record_again)
   );
 
@@ -348,6 +351,11 @@ module dsa_part
   // Refused read records
   // ==========================================================================
 
+  // Only a release writes an entry UNMAPPED, and its records end with it
+  logic update_unmap;
+
+  assign update_unmap = update_valid && (update_state == PAGE_UNMAPPED);
+
   dsa_part_replay #(
     .WARP_SLOTS (WARP_SLOTS)
   ) u_replay (
@@ -356,11 +364,14 @@ module dsa_part
     .refused       (read_refused),
     .answered      (read_answered),
     .read_warp     (record_warp),
-    .read_reg      (record_reg),
+    .read_vpage    (record_vpage),
     .read_again    (record_again),
     .release_valid (pending_valid),
     .release_warp  (pending_warp),
     .release_pages (pending_pages),
+    .unmap_valid   (update_unmap),
+    .unmap_key     (update_key),
+    .shared        (pg_ls_records),
     .check_key     (spill_key),
     .check_hit     (spill_recorded),
     .check_owed    (spill_owed)

@@ -7,7 +7,7 @@ module dsa_part_replay
   import dsa_pkg::*;
 #(
   parameter int WARP_SLOTS = 12,
-  parameter int RECORDS    = 16
+  parameter int RECORDS    = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,13 +16,18 @@ module dsa_part_replay
   input  logic        refused,
   input  logic        answered,
   input  logic [4:0]  read_warp,
-  input  logic [6:0]  read_reg,
+  input  logic [3:0]  read_vpage,
   input  logic        read_again,
 
-  // Pages named by the pending release
+  // Pages named by the pending release, and map entries it unmaps
   input  logic        release_valid,
   input  logic [4:0]  release_warp,
   input  logic [15:0] release_pages,
+  input  logic        unmap_valid,
+  input  logic [8:0]  unmap_key,
+
+  // Crossbar records, which every partition counts against its own
+  input  logic [3:0]  shared,
 
   // Entry checks for spill commands
   input  logic [8:0]  check_key,
@@ -33,10 +38,10 @@ module dsa_part_replay
   // Refused and answered reads are of warp slots in range, so a record
   // keeps only the bits that such a slot needs.
   localparam int WARP_BITS = $clog2(WARP_SLOTS);
+  localparam int KEY_BITS  = WARP_BITS + 4;
 
-  logic                 valid    [RECORDS];
-  logic [WARP_BITS-1:0] warp     [RECORDS];
-  logic [6:0]           register [RECORDS];
+  logic                valid [RECORDS];
+  logic [KEY_BITS-1:0] key   [RECORDS];
 
   // Outcome register
   // A refusal of a page that the pending release names makes no record, in
@@ -47,11 +52,11 @@ module dsa_part_replay
   logic       seen_refused;
   logic       seen_answered;
   logic [4:0] seen_warp;
-  logic [6:0] seen_reg;
+  logic [3:0] seen_vpage;
   logic       seen_again;
 
-  assign read_named = release_valid && (read_warp == release_warp) && release_pages[read_reg[6:3]];
-  assign seen_named = release_valid && (seen_warp == release_warp) && release_pages[seen_reg[6:3]];
+  assign read_named = release_valid && (read_warp == release_warp) && release_pages[read_vpage];
+  assign seen_named = release_valid && (seen_warp == release_warp) && release_pages[seen_vpage];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -67,25 +72,69 @@ module dsa_part_replay
 
   always_ff @(posedge clk) begin
     seen_warp  <= read_warp;
-    seen_reg   <= read_reg;
+    seen_vpage <= read_vpage;
     seen_again <= read_again;
   end
 
+  // Page budget
+  // The crossbar's records come first, so while more than RECORDS - shared
+  // records are held, the one refused longest ago is dropped at each edge.
+  logic [3:0]         shared_seen;
+  logic [5:0]         kept;
+  logic               over;
+  logic [RECORDS-1:0] last_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shared_seen <= '0;
+    end else begin
+      shared_seen <= shared;
+    end
+  end
+
+  always_comb begin
+    kept = '0;
+    for (int i = 0; i < RECORDS; i++) begin
+      kept = kept + 6'(valid[i]);
+    end
+  end
+
+  always_comb begin
+    last_valid = '0;
+    for (int i = 0; i < RECORDS; i++) begin
+      if (valid[i]) begin
+        last_valid = RECORDS'(1) << i;
+      end
+    end
+  end
+
+  assign over = (kept + 6'(shared_seen)) > 6'(RECORDS);
+
   // Matches and ends
-  // Records of one register stand alike for the reads that wait on it, so a
+  // Records of one page stand alike for the reads that wait on it, so a
   // read sent again renews or ends the oldest of them.
+  logic [8:0]         entry_key;
   logic [RECORDS-1:0] match;
   logic [RECORDS-1:0] oldest;
   logic [RECORDS-1:0] live;
   logic [RECORDS-1:0] entry_hit;
 
-  for (genvar i = 0; i < RECORDS; i++) begin : g_match
-    logic named;
+  // The spill check and the release's unmap share one compare a record. An
+  // unmap follows the edge that loaded the release's event, so the event
+  // register is busy, and a spill command held by the forced hit decides a
+  // cycle later.
+  assign entry_key = unmap_valid ? unmap_key : check_key;
 
-    assign match[i]     = valid[i] && (5'(warp[i]) == seen_warp) && (register[i] == seen_reg);
-    assign named        = release_valid && (5'(warp[i]) == release_warp) && release_pages[register[i][6:3]];
-    assign live[i]      = valid[i] && !named && !(seen_answered && seen_again && oldest[i]);
-    assign entry_hit[i] = valid[i] && ({5'(warp[i]), register[i][6:3]} == check_key);
+  for (genvar i = 0; i < RECORDS; i++) begin : g_match
+    logic [4:0] record_warp;
+    logic [3:0] record_vpage;
+
+    assign record_warp  = 5'(key[i][KEY_BITS-1:4]);
+    assign record_vpage = key[i][3:0];
+    assign match[i]     = valid[i] && (record_warp == seen_warp) && (record_vpage == seen_vpage);
+    assign entry_hit[i] = valid[i] && ({record_warp, record_vpage} == entry_key);
+    assign live[i]      = valid[i] && !(unmap_valid && entry_hit[i])
+                       && !(seen_answered && seen_again && oldest[i]) && !(over && last_valid[i]);
   end
 
   always_comb begin
@@ -97,14 +146,14 @@ module dsa_part_replay
     end
   end
 
-  assign check_hit = entry_hit != '0;
+  assign check_hit = unmap_valid || (entry_hit != '0);
 
   // Refusals still on their way to the records count for the spill's end
   logic refused_now;
   logic refused_seen;
 
-  assign refused_now  = refused && !read_named && ({read_warp, read_reg[6:3]} == check_key);
-  assign refused_seen = seen_kept && ({seen_warp, seen_reg[6:3]} == check_key);
+  assign refused_now  = refused && !read_named && ({read_warp, read_vpage} == check_key);
+  assign refused_seen = seen_kept && ({seen_warp, seen_vpage} == check_key);
   assign check_owed   = check_hit || refused_seen || refused_now;
 
   // Insertion point
@@ -157,13 +206,11 @@ module dsa_part_replay
 
   always_ff @(posedge clk) begin
     if (seen_kept) begin
-      warp[0]     <= WARP_BITS'(seen_warp);
-      register[0] <= seen_reg;
+      key[0] <= {WARP_BITS'(seen_warp), seen_vpage};
     end
     for (int i = 1; i < RECORDS; i++) begin
       if (shift[i]) begin
-        warp[i]     <= warp[i-1];
-        register[i] <= register[i-1];
+        key[i] <= key[i-1];
       end
     end
   end

@@ -55,7 +55,7 @@ module dsa_part_request
   output logic        refused,
   output logic        answered,
   output logic [4:0]  record_warp,
-  output logic [6:0]  record_reg,
+  output logic [3:0]  record_vpage,
   output logic        record_again
 );
 
@@ -158,12 +158,12 @@ module dsa_part_request
   assign status_tag   = look_tag;
   assign status_data  = resident && !hazard_hit;
 
-  assign fill_want   = look_valid && warp_ok && (current_state == PAGE_SPILLED);
-  assign fill_key    = look_key;
-  assign refused     = look_valid && (status == STATUS_RETRY);
-  assign answered    = look_valid && (status == STATUS_OK);
-  assign record_warp = look_warp;
-  assign record_reg  = look_reg;
+  assign fill_want    = look_valid && warp_ok && (current_state == PAGE_SPILLED);
+  assign fill_key     = look_key;
+  assign refused      = look_valid && (status == STATUS_RETRY);
+  assign answered     = look_valid && (status == STATUS_OK);
+  assign record_warp  = look_warp;
+  assign record_vpage = look_reg[6:3];
   assign record_again = look_again;
 
 endmodule

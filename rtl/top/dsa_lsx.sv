@@ -62,6 +62,9 @@ module dsa_lsx
   output logic [6:0]       free_ppn,
   input  logic             free_taken,
 
+  // Crossbar records, counted by every partition
+  output logic [3:0]       ls_records,
+
   // Control registers
   input  logic             rel_valid,
   input  logic [5:0]       rel_vpage,
@@ -647,7 +650,8 @@ module dsa_lsx
     .victim_vpage  (vic_seen_vpage),
     .victim_hit    (vic_recorded),
     .commit_vpage  (vic_vp),
-    .commit_hit    (commit_recorded)
+    .commit_hit    (commit_recorded),
+    .in_use        (ls_records)
   );
 
   // --------------------------------------------------------------------------

@@ -25,7 +25,10 @@ module dsa_lsx_replay #(
   input  logic [5:0] victim_vpage,
   output logic       victim_hit,
   input  logic [5:0] commit_vpage,
-  output logic       commit_hit
+  output logic       commit_hit,
+
+  // Records in use, which every partition counts against its own
+  output logic [3:0] in_use
 );
 
   logic       valid [RECORDS];
@@ -165,6 +168,24 @@ module dsa_lsx_replay #(
         beat[i]  <= beat[i-1];
         op[i]    <= op[i-1];
       end
+    end
+  end
+
+  // Records in use, registered
+  logic [3:0] count;
+
+  always_comb begin
+    count = '0;
+    for (int i = 0; i < RECORDS; i++) begin
+      count = count + 4'(valid[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_use <= '0;
+    end else begin
+      in_use <= count;
     end
   end
 

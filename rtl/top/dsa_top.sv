@@ -210,6 +210,7 @@ module dsa_top (
   logic [3:0][4:0]    pg_evt_warp;
   logic [3:0][3:0]    pg_evt_vpage;
   logic [3:0][4:0]    pg_evt_page;
+  logic [3:0]         ls_records;
 
   // Allocator side of the page control ports, partitions 0 and 2 through the west relay
   logic [3:0]         alloc_cmd_valid;
@@ -311,7 +312,8 @@ module dsa_top (
     .pg_evt_op      (pg_evt_op[0]),
     .pg_evt_warp    (pg_evt_warp[0]),
     .pg_evt_vpage   (pg_evt_vpage[0]),
-    .pg_evt_page    (pg_evt_page[0])
+    .pg_evt_page    (pg_evt_page[0]),
+    .pg_ls_records  (ls_records)
   );
 
   // --------------------------------------------------------------------------
@@ -368,7 +370,8 @@ module dsa_top (
     .pg_evt_op      (pg_evt_op[1]),
     .pg_evt_warp    (pg_evt_warp[1]),
     .pg_evt_vpage   (pg_evt_vpage[1]),
-    .pg_evt_page    (pg_evt_page[1])
+    .pg_evt_page    (pg_evt_page[1]),
+    .pg_ls_records  (ls_records)
   );
 
   // --------------------------------------------------------------------------
@@ -425,7 +428,8 @@ module dsa_top (
     .pg_evt_op      (pg_evt_op[2]),
     .pg_evt_warp    (pg_evt_warp[2]),
     .pg_evt_vpage   (pg_evt_vpage[2]),
-    .pg_evt_page    (pg_evt_page[2])
+    .pg_evt_page    (pg_evt_page[2]),
+    .pg_ls_records  (ls_records)
   );
 
   // --------------------------------------------------------------------------
@@ -482,7 +486,8 @@ module dsa_top (
     .pg_evt_op      (pg_evt_op[3]),
     .pg_evt_warp    (pg_evt_warp[3]),
     .pg_evt_vpage   (pg_evt_vpage[3]),
-    .pg_evt_page    (pg_evt_page[3])
+    .pg_evt_page    (pg_evt_page[3]),
+    .pg_ls_records  (ls_records)
   );
 
   // --------------------------------------------------------------------------
@@ -598,6 +603,7 @@ module dsa_top (
     .pg_evt_warp       ({pg_evt_warp[2], pg_evt_warp[0]}),
     .pg_evt_vpage      ({pg_evt_vpage[2], pg_evt_vpage[0]}),
     .pg_evt_page       ({pg_evt_page[2], pg_evt_page[0]}),
+    .ls_records        (ls_records),
     .far_cmd_send      ({alloc_cmd_send[2], alloc_cmd_send[0]}),
     .far_cmd_op        ({alloc_cmd_op[2], alloc_cmd_op[0]}),
     .far_cmd_warp      ({alloc_cmd_warp[2], alloc_cmd_warp[0]}),

@@ -77,6 +77,9 @@ module dsa_west (
   input  logic [1:0][3:0]   pg_evt_vpage,
   input  logic [1:0][4:0]   pg_evt_page,
 
+  // Crossbar records, counted by every partition
+  output logic [3:0]        ls_records,
+
   // Page control relay to the allocator
   input  logic [1:0]        far_cmd_send,
   input  logic [1:0][2:0]   far_cmd_op,
@@ -324,6 +327,7 @@ module dsa_west (
     .free_valid      (ls_free_valid),
     .free_ppn        (ls_free_ppn),
     .free_taken      (land_free_taken),
+    .ls_records      (ls_records),
     .rel_valid       (rel_valid),
     .rel_vpage       (rel_vpage),
     .rel_busy        (rel_busy),
