@@ -62,12 +62,15 @@ package dsa_part_model_pkg;
     int           since;
   } entry_t;
 
-  // Read records
-  localparam int RECORDS = 16;
+  // Read records, shared with the crossbar's records
+  localparam int RECORDS    = 24;
+  localparam int LS_RECORDS = 8;
 
+  // A record names a page, made or last renewed at edge made
   typedef struct {
     logic [4:0] warp;
-    logic [6:0] register;
+    logic [3:0] vpage;
+    int         made;
     bit         sure;
   } record_t;
 
@@ -77,8 +80,22 @@ package dsa_part_model_pkg;
     bit         refused;
     bit         again;
     logic [4:0] warp;
-    logic [6:0] register;
+    logic [3:0] vpage;
   } outcome_t;
+
+  // Entry written UNMAPPED by the release at an edge from first to last
+  typedef struct {
+    logic [4:0] warp;
+    logic [3:0] vpage;
+    int         first;
+    int         last;
+  } unmap_t;
+
+  // Crossbar records sampled at edge_at and the edges after it
+  typedef struct {
+    int edge_at;
+    int count;
+  } shared_t;
 
   // Release naming a page in the cycles from first to last-1, the end unknown when unsure
   typedef struct {
@@ -167,6 +184,8 @@ package dsa_part_model_pkg;
     bit           records_started;
     int           record_edge;
     naming_t      namings [32][16][$];
+    unmap_t       unmaps [$];
+    shared_t      shared [$];
     record_seen_t record_seen [32][16][$];
     int           spill_keys [$];
     int           owe_keys [$];
@@ -221,6 +240,8 @@ package dsa_part_model_pkg;
       release_warp = -1;
       records.delete();
       outcomes.delete();
+      unmaps.delete();
+      shared.delete();
       spill_keys.delete();
       owe_keys.delete();
       event_uses.delete();
@@ -479,51 +500,105 @@ package dsa_part_model_pkg;
         record_edge = upto;
     endfunction
 
-    // Records as the partition holds them after edge e
+    // Records as the partition holds them after edge e. The budget, the
+    // release and the read answered at e all act on the records held before
+    // e, so a record that two of them name goes once.
     function void record_step(int e);
       int kept [$];
+      bit gone [$];
+      record_t left [$];
+      outcome_t outcome;
+      bit have;
+      int found;
+      int named;
+      bit doubt;
+      int limit;
+      int sure;
+      int oldest_sure;
 
-      // Pages named by the pending release in the cycle before
-      for (int i = records.size() - 1; i >= 0; i--) begin
-        int named;
-        named = naming_level(records[i].warp, records[i].register[6:3], e - 1);
-        if (named == 2)
-          records.delete(i);
-        else if (named == 1)
-          records[i].sure = 0;
+      found = -1;
+      named = 0;
+      doubt = 0;
+
+      foreach (records[i])
+        gone.push_back(0);
+
+      // Budget left by the crossbar's records sampled at the edge before
+      limit       = RECORDS - shared_at(e - 1);
+      sure        = 0;
+      oldest_sure = -1;
+      foreach (records[i])
+        if (records[i].sure) begin
+          sure++;
+          oldest_sure = i;
+        end
+      if (records.size() > limit) begin
+        if (records[$].sure && sure > limit) begin
+          gone[$] = 1;
+        end else begin
+          // Either the unsure oldest goes or it was gone already
+          if (!records[$].sure && sure > limit)
+            gone[$] = 1;
+          if (oldest_sure >= 0 && !gone[oldest_sure])
+            records[oldest_sure].sure = 0;
+        end
       end
+
+      // Entries that the release unmaps end their records
+      foreach (unmaps[u])
+        if (e >= unmaps[u].first && e <= unmaps[u].last)
+          foreach (records[i])
+            if (records[i].warp == unmaps[u].warp && records[i].vpage == unmaps[u].vpage && records[i].made < e) begin
+              if (e == unmaps[u].last && records[i].made < unmaps[u].first)
+                gone[i] = 1;
+              else
+                records[i].sure = 0;
+            end
+      unmaps = unmaps.find(x) with (x.last > e);
 
       // Read answered at this edge
       while (outcomes.size() > 0 && outcomes[0].edge_at < e)
         void'(outcomes.pop_front());
-      if (outcomes.size() > 0 && outcomes[0].edge_at == e) begin
-        outcome_t outcome;
-        int found;
-        bit doubt;
+      have = outcomes.size() > 0 && outcomes[0].edge_at == e;
+      if (have)
         outcome = outcomes.pop_front();
-        found   = -1;
-        doubt   = 0;
-        if (outcome.again)
-          foreach (records[i])
-            if (records[i].warp == outcome.warp && records[i].register == outcome.register)
-              found = i;
+      if (have && outcome.again)
+        foreach (records[i])
+          if (records[i].warp == outcome.warp && records[i].vpage == outcome.vpage)
+            found = i;
 
-        // A read sent again renews or ends the oldest record of its register.
-        // When that record may be gone already, the partition acts on a newer
-        // one or makes a new one, so every record of the register is in doubt.
-        if (found >= 0) begin
-          doubt = !records[found].sure;
-          records.delete(found);
-          if (doubt)
-            foreach (records[i])
-              if (records[i].warp == outcome.warp && records[i].register == outcome.register)
-                records[i].sure = 0;
-        end
-        if (outcome.refused) begin
-          if (found < 0 || doubt)
-            record_room();
-          records.push_front('{warp: outcome.warp, register: outcome.register, sure: 1});
-        end
+      // A refusal makes no record while the release names its page in the
+      // cycles that end at R+2 and R+3, and then leaves the records alone
+      if (have && outcome.refused) begin
+        named = naming_level(outcome.warp, outcome.vpage, e - 2);
+        if (naming_level(outcome.warp, outcome.vpage, e - 1) > named)
+          named = naming_level(outcome.warp, outcome.vpage, e - 1);
+      end
+      if (named == 2) begin
+        found = -1;
+        outcome.refused = 0;
+      end
+
+      // A read sent again renews or ends the oldest record of its page.
+      // When that record may be gone already, the partition acts on a newer
+      // one or makes a new one, so every record of the page is in doubt.
+      if (found >= 0) begin
+        doubt = !records[found].sure || named == 1;
+        if (named == 0)
+          gone[found] = 1;
+        if (doubt)
+          foreach (records[i])
+            if (records[i].warp == outcome.warp && records[i].vpage == outcome.vpage)
+              records[i].sure = 0;
+      end
+      foreach (records[i])
+        if (!gone[i])
+          left.push_back(records[i]);
+      records = left;
+      if (have && outcome.refused) begin
+        if (found < 0 || doubt)
+          record_room();
+        records.push_front('{warp: outcome.warp, vpage: outcome.vpage, made: e, sure: named == 0});
       end
 
       // Entries that an open spill or an owed check looks at
@@ -549,6 +624,26 @@ package dsa_part_model_pkg;
         end
       end
       owe_keys = kept;
+    endfunction
+
+    // Crossbar records sampled at an edge, 0 to 8
+    function string ls_sampled(int count, int edge_at);
+      if (shared.size() == 0 || shared[$].count != count)
+        shared.push_back('{edge_at: edge_at, count: count});
+      while (shared.size() > 1 && shared[1].edge_at < record_edge - 4)
+        void'(shared.pop_front());
+      if (count > LS_RECORDS)
+        return $sformatf("bench: pg_ls_records %0d above %0d", count, LS_RECORDS);
+      return "";
+    endfunction
+
+    function int shared_at(int edge_at);
+      int count;
+      count = 0;
+      foreach (shared[i])
+        if (shared[i].edge_at <= edge_at)
+          count = shared[i].count;
+      return count;
     endfunction
 
     // A new record while all are in use drops the one refused longest ago
@@ -589,7 +684,7 @@ package dsa_part_model_pkg;
       int level;
       level = 0;
       foreach (records[i])
-        if (records[i].warp == warp && records[i].register[6:3] == vpage)
+        if (records[i].warp == warp && records[i].vpage == vpage)
           level = records[i].sure ? 2 : (level > 1 ? level : 1);
       return level;
     endfunction
@@ -763,7 +858,7 @@ package dsa_part_model_pkg;
 
       // Records move at R+3, and only a read sent again renews or ends one
       outcomes.push_back('{edge_at: x.stamp + 3, refused: status == STATUS_RETRY, again: x.again, warp: x.warp,
-                           register: x.register});
+                           vpage: vpage});
       return "";
     endfunction
 
@@ -958,7 +1053,21 @@ package dsa_part_model_pkg;
         if (recorded != 0 || waiting != 0)
           may_refuse = 1;
       end
+
+      // The record check serves the record ends in the cycle after the
+      // release writes an entry UNMAPPED, while its event holds the register
+      if (unmap_cycle(t)) begin
+        may_mark   = 0;
+        may_refuse = 1;
+      end
       return (may_mark ? 1 : 0) + (may_refuse ? 2 : 0);
+    endfunction
+
+    function bit unmap_cycle(int t);
+      foreach (event_uses[i])
+        if ((event_uses[i].op == EVT_FREE || event_uses[i].op == EVT_DROP) && event_uses[i].load == t)
+          return 1;
+      return 0;
     endfunction
 
     // Why a spill command is held in cycle t
@@ -972,6 +1081,8 @@ package dsa_part_model_pkg;
       if (e.spill_release_edge <= t)
         return "release accepted at C+1 or C+2";
       reasons = "";
+      if (unmap_cycle(t))
+        reasons = " the release wrote an entry UNMAPPED at the edge before";
       level   = record_level(warp, vpage, t);
       if (level != 0)
         reasons = {reasons, level == 2 ? " a record names it" : " a record may name it"};
@@ -1129,7 +1240,9 @@ package dsa_part_model_pkg;
 
     // Values a spilled register half may hold. Every half of the entry
     // accepted by the decision cycle is in the page, and none after it, unless
-    // the release named the page, when the halves looked up by then form a prefix.
+    // the release named the page, when the halves looked up by then form a
+    // prefix. The release writes every other buffered half of the page out
+    // before it drops the copy, so those may be in the copy as well.
     function void spill_candidates(logic [4:0] warp, logic [3:0] vpage, int first, int last);
       int sure;
       int maybe;
@@ -1143,9 +1256,7 @@ package dsa_part_model_pkg;
         if (named) begin
           if (halves[i].looked && halves[i].lookup_late <= first)
             sure = halves[i].accepted;
-          if ((halves[i].looked || halves[i].lookup_soft || halves[i].lookup_early != NEVER) &&
-              halves[i].lookup_early <= last)
-            maybe = halves[i].accepted;
+          maybe = halves[i].accepted;
         end else begin
           if (halves[i].accepted <= first)
             sure = halves[i].accepted;
@@ -1297,6 +1408,7 @@ package dsa_part_model_pkg;
           entry[warp][vpage].release_pending = 0;
           entry[warp][vpage].release_done    = load;
           end_naming(warp, vpage, load);
+          unmapped(warp, vpage, load);
           change(warp, vpage, load - 1, load, M_UNMAPPED);
         end
         EVT_DROP: begin
@@ -1313,6 +1425,7 @@ package dsa_part_model_pkg;
           entry[warp][vpage].release_done    = load;
           entry[warp][vpage].fill_allowed    = 0;
           end_naming(warp, vpage, load);
+          unmapped(warp, vpage, load);
           change(warp, vpage, load - 1, load, M_UNMAPPED);
         end
         EVT_CLEARED: begin
@@ -1338,6 +1451,12 @@ package dsa_part_model_pkg;
     function void end_naming(logic [4:0] warp, logic [3:0] vpage, int load);
       if (namings[warp][vpage].size() > 0 && namings[warp][vpage][$].last == NEVER)
         namings[warp][vpage][$].last = load;
+    endfunction
+
+    // The release writes the entry UNMAPPED with its event, and the records
+    // of the page end at the load edge or one edge either side of it
+    function void unmapped(logic [4:0] warp, logic [3:0] vpage, int load);
+      unmaps.push_back('{warp: warp, vpage: vpage, first: load - 1, last: load + 1});
     endfunction
 
     // Named pages are handled lowest first
@@ -1418,15 +1537,21 @@ package dsa_part_model_pkg;
       return record_level_now(warp, vpage);
     endfunction
 
-    function bit register_recorded(logic [4:0] warp, logic [6:0] register);
+    // Records surely held
+    function int records_held();
+      int count;
+      count = 0;
       foreach (records[i])
-        if (records[i].warp == warp && records[i].register == register)
-          return 1;
-      return 0;
+        count += records[i].sure;
+      return count;
     endfunction
 
-    function int records_held();
-      return records.size();
+    // Pages of the records surely held, the one refused longest ago first
+    function void record_pages(output int keys [$]);
+      keys.delete();
+      for (int i = records.size() - 1; i >= 0; i--)
+        if (records[i].sure)
+          keys.push_back(16 * records[i].warp + records[i].vpage);
     endfunction
 
   endclass

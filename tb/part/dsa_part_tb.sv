@@ -86,6 +86,7 @@ module dsa_part_tb;
   logic [4:0]    pg_evt_warp;
   logic [3:0]    pg_evt_vpage;
   logic [4:0]    pg_evt_page;
+  logic [3:0]    pg_ls_records;
 
   dsa_part dut (.*);
 
@@ -362,6 +363,14 @@ module dsa_part_tb;
     $display("spills open %0d, queues req %0d res %0d rel %0d mem %0d cmd %0d, replays waiting %0d", spills_open,
              req_queue.size(), res_queue.size(), rel_queue.size(), mem_queue.size(), cmd_queue.size(),
              replay_wait.size());
+    line = "";
+    foreach (model.records[i]) begin
+      string doubt;
+      doubt = model.records[i].sure ? "" : "?";
+      line  = {line, $sformatf(" %0d/%0d@%0d%s", model.records[i].warp, model.records[i].vpage, model.records[i].made,
+                               doubt)};
+    end
+    $display("records, newest first, with pg_ls_records %0d:%s", pg_ls_records, line);
     foreach (model.halves[i])
       if (!model.halves[i].looked)
         $display("half waiting for lookup: warp %0d r%0d half %0d accepted at %0d", model.halves[i].warp,
@@ -448,6 +457,9 @@ module dsa_part_tb;
 
   task automatic bench_cycle();
     string message;
+
+    // Crossbar records sampled at this edge
+    check(model.ls_sampled(int'(pg_ls_records), edge_count));
 
     // Reset window
     if (trace && reset_start >= 0)
@@ -2251,7 +2263,7 @@ module dsa_part_tb;
   task automatic owed_hold(logic [4:0] other, logic [3:0] other_vpage, string what);
     int start;
     if (model.state_of(other, other_vpage) == M_RESIDENT) begin
-      if (model.register_recorded(other, {other_vpage, 3'd1})) begin
+      if (model.recorded(other, other_vpage) != 0) begin
         read_register(other, {other_vpage, 3'd1});
         wait_idle();
       end
@@ -2524,9 +2536,11 @@ module dsa_part_tb;
 
   // A read of register a sent again only after a long interval, while a read
   // of register b of the same page follows each refusal of a and is sent
-  // again one edge after each RETRY. Three other pages of the warp are read
-  // without pause, two registers each, with two free pages, so every fill
-  // needs a victim and the agent proposes victims in turn.
+  // again one edge after each RETRY. Records name the page, so the sends of
+  // b renew and end records that a's refusals made, and a keeps one as long
+  // as it waits. Three other pages of the warp are read without pause, two
+  // registers each, with two free pages, so every fill needs a victim and the
+  // agent proposes victims in turn.
   task automatic test_replay_other();
     evt_ready_pct = 100;
     next_watch    = WATCHED;
@@ -2768,16 +2782,26 @@ module dsa_part_tb;
   // Reads of even registers of 40 pages (warps 0 to 4, vpages 0 to 7) against
   // 32 partition pages, with result halves to odd registers in every other
   // cycle, so pages are spilled and filled all the time. A new read starts
-  // with chance 1 in 20 a cycle unless 16 reads wait or one of its register
-  // does, and each read answered RETRY is sent again exactly 5,000 edges
-  // later. Bound: every read is answered OK at its first send accepted at or
-  // after the first CMD_FILLED of its page that follows its first send.
+  // with chance 1 in 20 a cycle unless as many reads wait as +reads gives (16
+  // by default, at most 24) or one of its register does, and each read
+  // answered RETRY is sent again exactly 5,000 edges later. Bound: every read
+  // is answered OK at its first send accepted at or after the first
+  // CMD_FILLED of its page that follows its first send.
   task automatic test_many_waiting();
+    int limit;
+    limit = 16;
+    void'($value$plusargs("reads=%d", limit));
+    if (limit < 1 || limit > RECORDS)
+      fail($sformatf("bench: many waiting: +reads=%0d outside 1 to %0d", limit, RECORDS));
+    next_watch = WATCHED;
+    many_waiting_run(limit, 200000, 5000, 0, "many waiting");
+  endtask
+
+  // The run of many waiting. With vary_budget set, pg_ls_records changes
+  // every 50 to 800 edges, to 8 half the time and else to a value from 0 to 7.
+  task automatic many_waiting_run(int limit, int length, int gap, bit vary_budget, string what);
     localparam int WARPS   = 5;
     localparam int VPAGES  = 8;
-    localparam int WAITING = 16;
-    localparam int GAP     = 5000;
-    localparam int LENGTH  = 200000;
     int waiting [$];
     int reads;
     int refused;
@@ -2785,6 +2809,8 @@ module dsa_part_tb;
     int misses;
     int filled_seen;
     int answers_seen;
+    int budget_next;
+    int budget_most;
     int worst_sends;
     int worst_latency;
     int worst_fills;
@@ -2799,7 +2825,6 @@ module dsa_part_tb;
 
     watchdog_edges = 2000000;
     evt_ready_pct  = 100;
-    next_watch     = WATCHED;
     first_id       = next_watch;
     set_pool(0, 32);
     auto_spill = 1;
@@ -2825,9 +2850,19 @@ module dsa_part_tb;
     worst_latency = 0;
     worst_fills   = 0;
     first_miss    = "";
+    budget_next   = 0;
+    budget_most   = 0;
     start         = edge_count;
-    while (!failed && (edge_count - start < LENGTH || waiting.size() > 0)) begin
+    while (!failed && (edge_count - start < length || waiting.size() > 0)) begin
       int kept [$];
+
+      // Crossbar records
+      if (vary_budget && edge_count - start >= budget_next) begin
+        pg_ls_records = chance(50) ? 4'(LS_RECORDS) : 4'(rnd_range(0, LS_RECORDS - 1));
+        budget_next   = edge_count - start + rnd_range(50, 800);
+        if (int'(pg_ls_records) > budget_most)
+          budget_most = pg_ls_records;
+      end
 
       // Result halves, mostly pairs, to odd registers
       if (res_queue.size() < 4 && chance(50)) begin
@@ -2843,14 +2878,14 @@ module dsa_part_tb;
       end
 
       // New reads of even registers
-      if (edge_count - start < LENGTH && waiting.size() < WAITING && rnd() % 20 == 0) begin
+      if (edge_count - start < length && waiting.size() < limit && rnd() % 20 == 0) begin
         logic [4:0] warp;
         logic [6:0] register;
         int id;
         warp     = 5'(rnd_range(0, WARPS - 1));
         register = {4'(rnd_range(0, VPAGES - 1)), 3'(2 * rnd_range(0, 3))};
         if (!busy.exists(128 * warp + register)) begin
-          watch_read(warp, register, GAP, id);
+          watch_read(warp, register, gap, id);
           busy[128 * warp + register] = 1;
           warp_of[id]     = warp;
           register_of[id] = register;
@@ -2912,28 +2947,31 @@ module dsa_part_tb;
       end
       waiting = kept;
 
-      if (edge_count - start > LENGTH + 40 * GAP) begin
-        fail($sformatf("many waiting: %0d reads still waiting %0d edges after the last new read", waiting.size(),
-                       40 * GAP));
+      if (edge_count - start > length + 40 * gap) begin
+        fail($sformatf("%s: %0d reads still waiting %0d edges after the last new read", what, waiting.size(), 40 * gap));
         break;
       end
       @(negedge clk);
     end
+    pg_ls_records = '0;
     wait_idle(40000);
     auto_spill = 0;
     if (failed)
       return;
 
-    $display("many waiting: %0d reads over %0d edges, %0d refused, at most %0d waiting at once (limit %0d), each sent again %0d edges after its RETRY",
-             reads, edge_count - start, refused, most, WAITING, GAP);
-    $display("many waiting: a refused read sent at most %0d times, answered OK at most %0d edges after its first send, its page filled at most %0d times meanwhile",
-             worst_sends, worst_latency, worst_fills);
-    $display("many waiting: %0d EVT_FILL, %0d spills acknowledged and %0d refused; %0d sends refused after the first CMD_FILLED of the page (bound 0)",
-             fill_log.size(), ack_log.size(), refuse_log.size(), misses);
+    $display("%s: %0d reads over %0d edges, %0d refused, at most %0d waiting at once (limit %0d), each sent again %0d edges after its RETRY",
+             what, reads, edge_count - start, refused, most, limit, gap);
+    if (vary_budget)
+      $display("%s: pg_ls_records varied from 0 to %0d, so at most %0d records were kept", what, budget_most,
+               RECORDS - budget_most);
+    $display("%s: a refused read sent at most %0d times, answered OK at most %0d edges after its first send, its page filled at most %0d times meanwhile",
+             what, worst_sends, worst_latency, worst_fills);
+    $display("%s: %0d EVT_FILL, %0d spills acknowledged and %0d refused; %0d sends refused after the first CMD_FILLED of the page (bound 0)",
+             what, fill_log.size(), ack_log.size(), refuse_log.size(), misses);
     if (misses > 0)
-      fail($sformatf("many waiting: %0d sends refused after a fill made for the read, first: %s", misses, first_miss));
+      fail($sformatf("%s: %0d sends refused after a fill made for the read, first: %s", what, misses, first_miss));
     if (most <= 8 || refused < 40)
-      fail($sformatf("bench: many waiting: at most %0d reads waited at once and %0d were refused", most, refused));
+      fail($sformatf("bench: %s: at most %0d reads waited at once and %0d were refused", what, most, refused));
   endtask
 
   // Reads of 35 spilled entries refused once each and held back. Once their
@@ -3003,7 +3041,7 @@ module dsa_part_tb;
     end
 
     // Every EVT_FILL follows the last CMD_FILLED within a victim search
-    // that passes at most 16 pages held by records, each refused proposal
+    // that passes at most RECORDS (24) pages held by records, each refused proposal
     // 9 edges apart, a spill acknowledged within 12 edges, the copy out and
     // the copy in (2 x 292 edges, as in slow replay), and the next fill
     // found within two passes over the map (2 x 192 + 8 edges).
@@ -3084,7 +3122,13 @@ module dsa_part_tb;
   endtask
 
   // Spill command expected to be acknowledged or refused
-  task automatic spill_expect(logic [4:0] warp, logic [3:0] vpage, bit ack, string what);
+  task automatic spill_expect(logic [4:0] warp, logic [3:0] vpage, bit ack, string what, string test = "record drop");
+    spill_now(warp, vpage, ack, what, test);
+    wait_idle();
+  endtask
+
+  // Spill judged as soon as it is answered, with other work still open
+  task automatic spill_now(logic [4:0] warp, logic [3:0] vpage, bit ack, string what, string test);
     int acks;
     int refusals;
     int start;
@@ -3096,15 +3140,14 @@ module dsa_part_tb;
            edge_count - start < 400)
       @(negedge clk);
     if (ack && evt_count[EVT_SPILL_ACK] == acks)
-      fail($sformatf("record drop: %s: spill of vpage %0d refused, expected acknowledged", what, vpage));
+      fail($sformatf("%s: %s: spill of warp %0d vpage %0d refused, expected acknowledged", test, what, warp, vpage));
     if (!ack && evt_count[EVT_SPILL_REFUSE] == refusals)
-      fail($sformatf("record drop: %s: spill of vpage %0d acknowledged, expected refused", what, vpage));
-    wait_idle();
+      fail($sformatf("%s: %s: spill of warp %0d vpage %0d acknowledged, expected refused", test, what, warp, vpage));
   endtask
 
   // Read refused on a lone half of its register, which then leaves alone. A
   // fresh read is a new read even when a refused read of the register waits.
-  task automatic hazard_refusal(logic [4:0] warp, logic [6:0] register, bit fresh = 0);
+  task automatic hazard_refusal(logic [4:0] warp, logic [6:0] register, bit fresh = 0, string what = "record drop");
     int id;
     logic [511:0] data;
     data = rnd_half();
@@ -3116,7 +3159,7 @@ module dsa_part_tb;
     watch_read(warp, register, 0, id, fresh);
     wait_idle();
     if (!read_retries.exists(id) || read_ok.exists(id))
-      fail($sformatf("record drop: read of warp %0d r%0d on a lone buffered half not refused", warp, register));
+      fail($sformatf("%s: read of warp %0d r%0d on a lone buffered half not refused", what, warp, register));
   endtask
 
   // Read sent again, or a new one, expected to be answered OK at once
@@ -3131,10 +3174,11 @@ module dsa_part_tb;
     check_watched(id, warp, register, "record drop");
   endtask
 
-  // Sixteen and more refused reads, two records of one register, reads
-  // answered OK new and sent again, a refused read sent again, a waiting half
-  // and a refusal during SPILLING. The partition holds 16 records, so the
-  // oldest survives 15 newer refusals and the 16th drops it.
+  // Twenty-four and more refused reads, second records of a page from the
+  // same register and from another, reads answered OK new and sent again, a
+  // read of another register renewing the record of its page, a waiting half
+  // and a refusal during SPILLING. The partition holds 24 records, so the
+  // oldest survives 23 newer refusals and the 24th drops it.
   task automatic test_record_drop();
     logic [4:0] warp;
     logic [4:0] other;
@@ -3161,18 +3205,23 @@ module dsa_part_tb;
       fail("bench: record drop: vpage 0 was not filled for a refused read");
     spill_expect(warp, 4'd0, 0, "vpage 0 filled for a read that is not sent again");
 
-    // Eleven registers refused, then new reads of four of them refused
-    // again, each making a second record of its register. These 15 newer
-    // records keep the oldest and a 16th new read of vpage 7 drops it.
-    for (int v = 1; v <= 11; v++)
+    // Fifteen pages refused, then second records of eight of them, from new
+    // reads of the same register (vpages 8 to 11) and of another register
+    // (vpages 12 to 15). These 23 newer records keep the oldest and a 24th
+    // new read of vpage 7 drops it.
+    for (int v = 1; v <= 15; v++)
       hazard_refusal(warp, {4'(v), 3'd2});
     for (int v = 8; v <= 11; v++)
       hazard_refusal(warp, {4'(v), 3'd2}, 1);
-    spill_expect(warp, 4'd0, 0, "vpage 0 after 15 newer refusals, 4 of them second records of a register");
+    for (int v = 12; v <= 15; v++)
+      hazard_refusal(warp, {4'(v), 3'd6});
+    if (model.records_held() != RECORDS)
+      fail($sformatf("bench: record drop: %0d records held, expected %0d", model.records_held(), RECORDS));
+    spill_expect(warp, 4'd0, 0, "vpage 0 after 23 newer refusals, 8 of them second records of a page");
     hazard_refusal(warp, {4'd7, 3'd2}, 1);
-    spill_expect(warp, 4'd0, 1, "vpage 0 after 16 newer refusals");
+    spill_expect(warp, 4'd0, 1, "vpage 0 after 24 newer refusals");
     spill_expect(warp, 4'd1, 0, "vpage 1, now the oldest record");
-    $display("record drop: %0d records, the oldest kept through 15 newer refusals, 4 of them second records of a register, and dropped by the 16th",
+    $display("record drop: %0d records, the oldest kept through 23 newer refusals, 8 of them second records of a page, and dropped by the 24th",
              RECORDS);
 
     // A new read answered OK ends no record, the refused read sent again does
@@ -3181,13 +3230,17 @@ module dsa_part_tb;
     record_read(warp, {4'd1, 3'd2}, 0);
     spill_expect(warp, 4'd1, 1, "vpage 1 after its refused read was sent again and answered OK");
 
-    // vpage 2 refused again renews its record at the front, so with 15
-    // records two new refusals drop the record of vpage 3
-    hazard_refusal(warp, {4'd2, 3'd2});
+    // A new read of r22 gives vpage 2 a second record, and sent again and
+    // refused it renews the oldest record of the page, made by r18. That
+    // leaves vpage 3 the oldest, and one new refusal drops it.
+    hazard_refusal(warp, {4'd2, 3'd6});
+    hazard_refusal(warp, {4'd2, 3'd6});
+    if (model.records_held() != RECORDS)
+      fail($sformatf("bench: record drop: %0d records held after vpage 2 was renewed, expected %0d",
+                     model.records_held(), RECORDS));
     hazard_refusal(warp, {4'd9, 3'd5}, 1);
-    hazard_refusal(warp, {4'd10, 3'd5}, 1);
-    spill_expect(warp, 4'd3, 1, "vpage 3 after vpage 2 was refused again and two new reads");
-    spill_expect(warp, 4'd2, 0, "vpage 2 refused again");
+    spill_expect(warp, 4'd3, 1, "vpage 3 after r22 renewed the oldest record of vpage 2 and one new read");
+    spill_expect(warp, 4'd2, 0, "vpage 2 with two records");
     spill_expect(warp, 4'd4, 0, "vpage 4, now the oldest record");
 
     // Two records of vpage 11 end one at a time
@@ -3195,6 +3248,13 @@ module dsa_part_tb;
     spill_expect(warp, 4'd11, 0, "vpage 11 with one of its two records ended");
     record_read(warp, {4'd11, 3'd2}, 0);
     spill_expect(warp, 4'd11, 1, "vpage 11 with both records ended");
+
+    // A read of r102 sent again ends the oldest record of vpage 12, made by
+    // r98, and the page keeps the one of r102
+    record_read(warp, {4'd12, 3'd6}, 0);
+    spill_expect(warp, 4'd12, 0, "vpage 12 after r102 was sent again and answered OK");
+    record_read(warp, {4'd12, 3'd2}, 0);
+    spill_expect(warp, 4'd12, 1, "vpage 12 with both records ended");
 
     // Every refused read of a resident page sent again. Those of spilled
     // vpages 0 and 3 are left to the release.
@@ -3322,6 +3382,340 @@ module dsa_part_tb;
     $display("record drop: read refused while SPILLING, accepted at%s", verdicts);
     release_warp(warp, 16'hffff);
     release_warp(other, 16'h001f);
+  endtask
+
+  // ==========================================================================
+  // Records shared with the crossbar
+  // ==========================================================================
+  // Every mapped page of every warp released, with the pool whole again
+  task automatic release_all();
+    for (int w = 0; w < SLOTS; w++) begin
+      logic [15:0] mapped;
+      mapped = '0;
+      for (int v = 0; v < 16; v++)
+        if (model.state_of(5'(w), 4'(v)) != M_UNMAPPED)
+          mapped[v] = 1'b1;
+      if (mapped != '0)
+        release_warp(5'(w), mapped);
+    end
+    set_pool(0, 32);
+  endtask
+
+  // Records refused on lone halves of resident pages, one a page, in order
+  task automatic budget_refusals(int keys [$], string what);
+    foreach (keys[k])
+      hazard_refusal(5'(keys[k] / 16), {4'(keys[k] % 16), 3'd2}, 1, what);
+  endtask
+
+  // Records as the bench expects them, oldest first
+  task automatic budget_order(int order [$], string what);
+    int keys [$];
+    bit same;
+    model.record_pages(keys);
+    same = keys.size() == order.size();
+    foreach (keys[k])
+      if (same && keys[k] != order[k])
+        same = 0;
+    if (!same)
+      fail($sformatf("bench: %s: %0d records held, %0d expected in the order of their refusals", what, keys.size(),
+                     order.size()));
+  endtask
+
+  // 24 records, then pg_ls_records raised from 0 to count at the edge S that
+  // samples it. The records refused longest ago go one an edge from S+1 on,
+  // so the index-th oldest goes at S+1+index. A spill accepted at C is
+  // decided on the records after C+2 with the event register free, so it is
+  // acknowledged from C = S+index-1 on (offset 0) and refused one edge
+  // earlier (offset -1). The record after the dropped ones stays, and the
+  // dropped ones stay dropped once pg_ls_records falls back to 0.
+  task automatic budget_round(int count, int index, int offset, bit at_limit, int limit_offset, ref int order [$]);
+    int sample;
+    int command;
+    int last;
+    int acks;
+    int refusals;
+    int other;
+    int kept [$];
+    int dropped [$];
+    logic [4:0] warp;
+    logic [3:0] vpage;
+    string what;
+    what    = $sformatf("shared budget, pg_ls_records 0 to %0d, spill of record %0d at S%s%0d", count, index,
+                        index - 1 + offset >= 0 ? "+" : "-", index - 1 + offset >= 0 ? index - 1 + offset :
+                        1 - index - offset);
+    warp    = 5'(order[index] / 16);
+    vpage   = 4'(order[index] % 16);
+    acks    = evt_count[EVT_SPILL_ACK];
+    refusals = evt_count[EVT_SPILL_REFUSE];
+    sample  = edge_count + 4;
+    command = sample + index - 1 + offset;
+    last    = sample > command - 1 ? sample : command - 1;
+    while (edge_count <= last && !failed) begin
+      if (edge_count == command - 1)
+        send_spill(warp, vpage, model.page_of(warp, vpage));
+      if (edge_count == sample)
+        pg_ls_records = 4'(count);
+      @(negedge clk);
+    end
+    while (evt_count[EVT_SPILL_ACK] == acks && evt_count[EVT_SPILL_REFUSE] == refusals && !failed &&
+           edge_count - command < 400)
+      @(negedge clk);
+    if (spill_accept_edge != command)
+      fail($sformatf("bench: %s: spill accepted at %0d, planned %0d", what, spill_accept_edge, command));
+    if (offset >= 0 && evt_count[EVT_SPILL_ACK] == acks)
+      fail($sformatf("%s: spill of warp %0d vpage %0d refused, its record should be dropped at S+%0d", what, warp,
+                     vpage, index + 1));
+    if (offset < 0 && evt_count[EVT_SPILL_REFUSE] == refusals)
+      fail($sformatf("%s: spill of warp %0d vpage %0d acknowledged, its record should stand until S+%0d", what,
+                     warp, vpage, index + 1));
+    wait_idle();
+    if (!failed)
+      spill_expect(5'(order[count] / 16), 4'(order[count] % 16), 0,
+                   $sformatf("oldest record kept, with %0d held", RECORDS - count), what);
+    for (int k = count; k < RECORDS; k++)
+      kept.push_back(order[k]);
+    for (int k = 0; k < count; k++)
+      dropped.push_back(order[k]);
+    other = offset < 0 ? index : (index + 1) % count;
+    if (at_limit && !failed)
+      budget_limit(limit_offset, order[other], kept, dropped);
+
+    // After the fall
+    pg_ls_records = '0;
+    cycles(4);
+    if (!failed && !(offset >= 0 && other == index))
+      spill_expect(5'(order[other] / 16), 4'(order[other] % 16), 1, "dropped record after pg_ls_records fell to 0",
+                   what);
+
+    // Dropped pages filled again and refused anew, now the newest records
+    foreach (dropped[k])
+      if (model.state_of(5'(dropped[k] / 16), 4'(dropped[k] % 16)) == M_SPILLED)
+        settle_page(5'(dropped[k] / 16), 4'(dropped[k] % 16));
+    budget_order(kept, what);
+    budget_refusals(dropped, what);
+    order = kept;
+    foreach (dropped[k])
+      order.push_back(dropped[k]);
+    budget_order(order, what);
+  endtask
+
+  // With the partition at its limit, a refusal accepted at R makes a new
+  // record at R+3 and the oldest goes at R+4, as the budget is then exceeded
+  // and no more than 24 records are held. A spill of the oldest page accepted
+  // at R+2+offset is refused for offset -1 and acknowledged for offset 0. The
+  // refused page is the newest resident one of the dropped, other than avoid.
+  task automatic budget_limit(int offset, int avoid, ref int kept [$], ref int dropped [$]);
+    int accepted;
+    int command;
+    int acks;
+    int refusals;
+    int id;
+    int oldest;
+    int refused;
+    logic [511:0] data;
+    string what;
+    oldest  = kept[0];
+    refused = -1;
+    foreach (dropped[k])
+      if (dropped[k] != avoid && model.state_of(5'(dropped[k] / 16), 4'(dropped[k] % 16)) == M_RESIDENT)
+        refused = dropped[k];
+    if (refused < 0) begin
+      fail("bench: shared budget: no resident dropped page to refuse at the limit");
+      return;
+    end
+    what    = $sformatf("shared budget, refusal at the limit and a spill at R+%0d", 2 + offset);
+    data    = rnd_half();
+    owed_lo[refused % 16][2] = data;
+    res_queue.push_back('{warp: 5'(refused / 16), register: {4'(refused % 16), 3'd2}, half: 0, mask: 16'hffff,
+                          data: data, instr: -1});
+    while ((res_queue.size() > 0 || q_res_valid) && !failed)
+      @(negedge clk);
+    cycles(2);
+    acks     = evt_count[EVT_SPILL_ACK];
+    refusals = evt_count[EVT_SPILL_REFUSE];
+    accepted = edge_count + 1;
+    command  = accepted + 2 + offset;
+    watch_read(5'(refused / 16), {4'(refused % 16), 3'd2}, 0, id, 1);
+    while (edge_count <= command - 1 && !failed) begin
+      if (edge_count == command - 1)
+        send_spill(5'(oldest / 16), 4'(oldest % 16), model.page_of(5'(oldest / 16), 4'(oldest % 16)));
+      @(negedge clk);
+    end
+    while (evt_count[EVT_SPILL_ACK] == acks && evt_count[EVT_SPILL_REFUSE] == refusals && !failed &&
+           edge_count - command < 400)
+      @(negedge clk);
+    if (!read_first.exists(id) || read_first[id] != accepted || spill_accept_edge != command)
+      fail($sformatf("bench: %s: read accepted at %0d and spill at %0d, planned %0d and %0d", what,
+                     read_first.exists(id) ? read_first[id] : -1, spill_accept_edge, accepted, command));
+    if (offset >= 0 && evt_count[EVT_SPILL_ACK] == acks)
+      fail($sformatf("%s: spill of warp %0d vpage %0d refused, its record should be dropped at R+4", what,
+                     oldest / 16, oldest % 16));
+    if (offset < 0 && evt_count[EVT_SPILL_REFUSE] == refusals)
+      fail($sformatf("%s: spill of warp %0d vpage %0d acknowledged, its record should stand until R+4", what,
+                     oldest / 16, oldest % 16));
+    wait_idle();
+    if (!read_retries.exists(id))
+      fail($sformatf("%s: read of warp %0d r%0d on a lone buffered half not refused", what, refused / 16,
+                     8 * (refused % 16) + 2));
+    void'(kept.pop_front());
+    dropped = dropped.find(x) with (x != refused);
+    kept.push_back(refused);
+    dropped.push_back(oldest);
+  endtask
+
+  // A release that names a recorded page keeps its record until it unmaps
+  // the entry. The release waits on vpage 0 of warp 4, filling for a result
+  // half under a held fill, and names vpage 9, which holds the newest of 24
+  // records. With pg_ls_records raised to 2, the budget drops the two oldest
+  // records, those of warp 6 vpages 0 and 1, and the third oldest stays.
+  // Once the release has unmapped vpage 9, 21 records are left, so a budget
+  // of 21 drops none.
+  task automatic budget_release();
+    logic [4:0] warp;
+    logic [4:0] other;
+    int keys [$];
+    int fills;
+    string what;
+    warp  = 5'd4;
+    other = 5'd6;
+    what  = "shared budget, release";
+    keys  = '{16 * other, 16 * other + 1};
+    for (int v = 1; v <= 15; v++)
+      if (v != 9)
+        keys.push_back(16 * warp + v);
+    for (int v = 0; v <= 6; v++)
+      keys.push_back(16 * 7 + v);
+    keys.push_back(16 * warp + 9);
+    fill_page_data(warp, 4'd0);
+    foreach (keys[k])
+      fill_page_data(5'(keys[k] / 16), 4'(keys[k] % 16));
+    budget_refusals(keys, what);
+    budget_order(keys, what);
+
+    // Release held by vpage 0
+    owed_spill(warp, 4'd0);
+    fill_hold = 1 << 30;
+    fills     = evt_count[EVT_FILL];
+    res_queue.push_back('{warp: warp, register: 7'd3, half: 0, mask: 16'hffff, data: rnd_half(), instr: -1});
+    while (evt_count[EVT_FILL] == fills && !failed)
+      @(negedge clk);
+    blocked[warp][0] = 1;
+    blocked[warp][9] = 1;
+    rel_queue.push_back('{warp: warp, pages: 16'h0201});
+    while (rel_open.size() == 0 && !failed)
+      @(negedge clk);
+    cycles(4);
+    if (model.state_of(warp, 4'd0) != M_FILLING || !model.release_pending(warp, 4'd9))
+      fail($sformatf("bench: %s: the release of vpages 0 and 9 is not held by the fill of vpage 0", what));
+
+    pg_ls_records = 4'd2;
+    cycles(4);
+    spill_now(other, 4'd1, 1, "second oldest record with vpage 9 named by the release", "shared budget");
+    spill_now(warp, 4'd1, 0, "third oldest record with vpage 9 named by the release", "shared budget");
+    fill_hold = 0;
+    wait_idle();
+    if (model.state_of(warp, 4'd9) != M_UNMAPPED)
+      fail($sformatf("bench: %s: vpage 9 not released", what));
+
+    pg_ls_records = 4'd3;
+    cycles(4);
+    spill_expect(warp, 4'd1, 0, "oldest record with 21 held, after vpage 9 was unmapped", "shared budget");
+    pg_ls_records = '0;
+    $display("shared budget: a release held by another page kept the record of a named page until it unmapped it");
+  endtask
+
+  // The cycle after the edge at which the release writes an entry UNMAPPED
+  // is never eligible for a spill, so a spill decided in it marks its entry
+  // one edge later. The release of vpage 1 is accepted from 3 edges before
+  // the CMD_SPILL of vpage 0 at C to the same edge, and a read of vpage 0
+  // accepted at C+2 is refused unless that edge U, one before EVT_FREE is
+  // taken, is C+2, when the read still returns data.
+  task automatic budget_unmap();
+    string verdicts;
+    bit late;
+    verdicts = "";
+    late     = 0;
+    for (int lead = 3; lead >= 0; lead--) begin
+      int command;
+      int release_at;
+      int id;
+      int first;
+      int unmap;
+      string status;
+      fill_page_data(5'd2, 4'd0);
+      fill_page_data(5'd2, 4'd1);
+      command       = edge_count + 6;
+      release_at    = command - lead;
+      blocked[2][1] = 1;
+      while (edge_count <= command + 1 && !failed) begin
+        if (edge_count == release_at - 1)
+          rel_queue.push_back('{warp: 5'd2, pages: 16'h0002});
+        if (edge_count == command - 1)
+          send_spill(5'd2, 4'd0, model.page_of(5'd2, 4'd0));
+        if (edge_count == command + 1)
+          watch_read(5'd2, 7'd3, 3, id);
+        @(negedge clk);
+      end
+      wait_idle();
+      if (failed)
+        return;
+      if (rel_accept_last != release_at || spill_accept_edge != command || read_first[id] != command + 2)
+        fail($sformatf("bench: shared budget, unmap: release at %0d, spill at %0d and read at %0d, planned %0d, %0d and %0d",
+                       rel_accept_last, spill_accept_edge, read_first[id], release_at, command, command + 2));
+      unmap  = free_log[$].stamp - 1;
+      first  = answer_from(id, 0);
+      status = "RETRY";
+      if (first >= 0 && answer_log[first].status == STATUS_OK)
+        status = "OK";
+      if (unmap == command + 2)
+        late = 1;
+      if (first < 0 || (status == "OK") != (unmap == command + 2))
+        fail($sformatf("shared budget, unmap: read of warp 2 r3 accepted at C+2 answered %s with U = C%s%0d", status,
+                       unmap >= command ? "+" : "-", unmap >= command ? unmap - command : command - unmap));
+      verdicts = {verdicts, $sformatf(" U=C%s%0d:%s", unmap >= command ? "+" : "-",
+                                      unmap >= command ? unmap - command : command - unmap, status)};
+    end
+    $display("shared budget: spill of vpage 0 at C while the release unmaps vpage 1 at U, read at C+2 answered%s", verdicts);
+    if (!late)
+      fail("bench: shared budget, unmap: the release never unmapped vpage 1 at C+2");
+  endtask
+
+  // Rounds of budget drops, the release case, reads waiting against a varied
+  // budget, and spills decided while the release unmaps a page. At most 16
+  // reads wait, so with pg_ls_records at most 8 every read keeps its record
+  // and meets the bound of many waiting.
+  task automatic test_shared_budget();
+    int order [$];
+    int rounds [10][5];
+    evt_ready_pct = 100;
+    next_watch    = WATCHED;
+    set_pool(0, 32);
+
+    // Pages of the rounds: warps 1 and 2, vpages 0 to 11
+    for (int k = 0; k < RECORDS; k++) begin
+      order.push_back(16 * (1 + k / 12) + k % 12);
+      fill_page_data(5'(order[k] / 16), 4'(order[k] % 16));
+    end
+    budget_refusals(order, "shared budget");
+    budget_order(order, "shared budget");
+    // Count, index and offset of each round, then whether a refusal at the
+    // limit follows, and its offset
+    rounds = '{'{8, 0, -1, 0, 0}, '{8, 0, 0, 0, 0}, '{8, 3, -1, 1, -1}, '{8, 3, 0, 1, 0}, '{8, 7, -1, 0, 0},
+               '{8, 7, 0, 0, 0}, '{3, 2, -1, 1, 0}, '{3, 2, 0, 1, -1}, '{1, 0, -1, 0, 0}, '{1, 0, 0, 0, 0}};
+    foreach (rounds[r])
+      if (!failed)
+        budget_round(rounds[r][0], rounds[r][1], rounds[r][2], rounds[r][3] != 0, rounds[r][4], order);
+    $display("shared budget: %0d rounds, the records refused longest ago dropped one an edge from the edge after the one that sampled pg_ls_records",
+             $size(rounds));
+
+    release_all();
+    if (model.records_held() != 0)
+      fail($sformatf("bench: shared budget: %0d records left after every page was released", model.records_held()));
+    budget_release();
+    release_all();
+    many_waiting_run(16, 100000, 2000, 1, "shared budget");
+    release_all();
+    budget_unmap();
   endtask
 
   // ==========================================================================
@@ -3950,6 +4344,7 @@ module dsa_part_tb;
     rst_n         = 1'b0;
     scan_en       = 1'b0;
     scan_in       = '0;
+    pg_ls_records = '0;
     reset_start   = 0;
     reset_end     = -1;
     expect_first_accept = 0;
@@ -4023,6 +4418,7 @@ module dsa_part_tb;
       "release_unlooked": test_release_unlooked();
       "shared_read":      test_shared_read();
       "many_waiting":     test_many_waiting();
+      "shared_budget":    test_shared_budget();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();

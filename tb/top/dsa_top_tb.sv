@@ -4270,15 +4270,16 @@ module dsa_top_tb;
 
   // Bound: every read answered RETRY is answered OK at its first send accepted
   // FILL_SETTLE_CYCLES or more after L1's last fill beat of its page, when that
-  // fill came after the read was first sent. Up to 16 reads of distinct
-  // registers of warp slots 0 to 4 wait at once, each sent again
-  // MANY_INTERVAL cycles after each RETRY. Quadrant 1 on odd seeds, 3 on even
-  // ones.
+  // fill came after the read was first sent. Up to N reads (+reads=N,
+  // MANY_READS by default) of distinct registers of warp slots 0 to 4 wait at
+  // once, each sent again MANY_INTERVAL cycles after each RETRY. Quadrant 1 on
+  // odd seeds, 3 on even ones.
   task automatic test_many_waiting();
     waiting_read_t waiting [$];
     waiting_read_t entry;
     read_item_t    item;
     int            quadrant;
+    int            reads;
     int            start;
     int            tag;
     int            found;
@@ -4303,6 +4304,8 @@ module dsa_top_tb;
     bit            duplicate;
 
     quadrant = seed % 2 ? 1 : 3;
+    reads    = MANY_READS;
+    void'($value$plusargs("reads=%d", reads));
     reset_for_replay();
     new_reads    = 0;
     refused      = 0;
@@ -4315,7 +4318,7 @@ module dsa_top_tb;
     longest_wait = 0;
     most_waiting = 0;
     $display("many_waiting: quadrant %0d, up to %0d refused reads waiting, each sent again %0d cycles after each RETRY and answered OK at its first send that follows L1's last fill beat of its page by %0d cycles or more",
-             quadrant, MANY_READS, MANY_INTERVAL, FILL_SETTLE_CYCLES);
+             quadrant, reads, MANY_INTERVAL, FILL_SETTLE_CYCLES);
 
     starve_traffic = 1;
     fork
@@ -4394,7 +4397,7 @@ module dsa_top_tb;
             foreach (waiting[index])
               if (waiting[index].warp == warp && waiting[index].register_index == register_index)
                 duplicate = 1;
-            if (waiting.size() < MANY_READS && !duplicate) begin
+            if (waiting.size() < reads && !duplicate) begin
               key = register_page_key(quadrant, warp, register_index / 8);
               waiting.push_back('{warp, register_index, cycle, -1,
                                   l1.fills_of_key.exists(int'(key)) ? l1.fills_of_key[int'(key)] : 0, 0, -1});
