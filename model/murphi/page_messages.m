@@ -593,8 +593,8 @@ begin
   end;
 end;
 
--- A release ends the records of the vpages it names and stands in for their
--- waiting reads.
+-- A release stands in for the waiting reads of the vpages it names. Their
+-- records end when it unmaps the entries.
 ruleset w : Warp; m : Mask do
   rule "release issue"
     !release_pending(w) &
@@ -605,7 +605,7 @@ ruleset w : Warp; m : Mask do
     for v : 0..VPAGES-1 do
       named[w * VPAGES + v] := mask_bit(m, v);
       if mask_bit(m, v) then
-        end_record(w * VPAGES + v);
+        promised[w * VPAGES + v] := 0;
         waiting[w * VPAGES + v] := 0;
       end;
     end;
@@ -631,6 +631,7 @@ ruleset w : Warp do
           send_evt_key(EVT_DROP, k);
         end;
         unmap(k);
+        end_record(k);
         named[k] := false;
       end;
     end;
