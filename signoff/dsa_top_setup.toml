@@ -170,8 +170,8 @@ reason = "no writable field of any control register lies in these data bits, so 
 # ----------------------------------------------------------------------------
 # Runs beyond the design's twelve: victim refusals, dropped result halves,
 # load/store allocations in an over-subscribed pool, refused reads sent late
-# or held back, two refused reads of one register or beat, and up to 16
-# refused reads waiting at once
+# or held back, two refused reads of one register or beat, and up to 16 or
+# 24 refused reads waiting at once
 # ----------------------------------------------------------------------------
 
 [[extra_bench]]
@@ -181,6 +181,7 @@ plusargs = ["+test=victims", "+test=dropped_halves", "+test=ls_starve", "+test=l
             "+test=replay_other +seed=1", "+test=replay_other +seed=2", "+test=ls_replay_other",
             "+test=shared_read +seed=1", "+test=shared_read +seed=2", "+test=ls_shared_read",
             "+test=many_waiting +seed=1", "+test=many_waiting +seed=2",
+            "+test=many_waiting +reads=24 +seed=1", "+test=many_waiting +reads=24 +seed=2",
             "+test=held_reads +seed=1", "+test=held_reads +seed=2", "+test=held_reads +seed=3"]
 
 # ----------------------------------------------------------------------------
