@@ -737,3 +737,77 @@ the following table.
        command refuse. A refusal is safe, since the half is written to the
        resident page.
      - doc: interface, spill command and quadrant accesses
+
+Tenth review
+============
+
+After release-11 the partition's records were raised from 16 to 24, so
+that a quadrant with two refused reads for each of its 12 warp slots keeps
+every record, and the load/store crossbar's records were counted in the
+same 24 pages. The change was reviewed on the same terms, by reading the
+proposal, the changed rules, the units and the earlier findings, and by a
+small model of the 24-record store in random runs. Two reads of one
+register, reads of several registers of one page, release ends with page
+keys, the hold-back case, the slot order against the mask of newest
+records, k changing while a spill is judged, and the owed-fill rounds
+showed no fault. A read refused without a record, because a pending
+release named its page, was found to end another read's record only when
+it is sent again, which T41's rule forbids. The faults found are listed in
+the following table, against the first version of the change, which gave
+each record the partition of its page and let the crossbar take up to 24
+of them. The fixes, and the record ends at the unmap through the spill
+check's compare, were not reviewed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - T43
+     - A crossbar record made in the cycle of a fill's translation update
+       takes the page's old partition from the translation macro. After
+       nine such pages, partition 2 counts none of the crossbar's pages
+       that it holds, and with 23 held-back reads of quadrant 2 all 32
+       pages are held.
+     - High
+     - The crossbar sends the number of its records in use to every
+       partition, without a partition, since a page that a record names
+       can be filled into any partition.
+     - bench: partition ``shared_budget``
+   * - T44
+     - The crossbar counted records, not pages, and could take all 24.
+       With 24 load/store reads of one page waiting, quadrant 1 kept no
+       record and its reads were refused after each fill.
+     - High
+     - The crossbar keeps its 8 records, so a partition always keeps at
+       least 16.
+     - bench: top ``many_waiting`` with 24 reads
+   * - T45
+     - A read whose record was dropped while more reads waited than the
+       records hold can end the record of a later read of its page after
+       the others have been answered, so the later read finds its page
+       spilled again with few reads waiting.
+     - Medium
+     - The interface states the bound over the time since the read's page
+       last had no read waiting.
+     - doc: interface, page-control handshakes
+   * - T46
+     - A crossbar record counts in the partition's limit three edges after
+       it takes effect, so the two can hold up to three pages more than
+       24 in between.
+     - Low
+     - Stated in the interface. Pages leave the partition's records at one
+       an edge, and progress returns once they have.
+     - doc: interface, page-control handshakes
+   * - T47
+     - Twenty-four records, each with its own match on the pending release,
+       filled 46.4% of the partition's core less the macros.
+     - Medium
+     - Records name the page. The release ends them when it unmaps the
+       entry, through the compare that the spill check uses. The core keeps
+       a 0.54 um margin on every edge (45.5%).
+     - run: partition layout of the change

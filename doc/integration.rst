@@ -340,17 +340,19 @@ owes a fill or an allocation to each refused entry and serves them in
 rounds, so that with N accesses of a partition or of the load/store port
 waiting, each one's fill or allocation starts after at most 2N - 2 others
 and the one outstanding. Each refused access is also recorded, one record
-for each, by register in a partition (16 records) and by virtual page, beat
-and operation in the load/store crossbar (8 records), and a page with a
-record is not spilled. A refused access is therefore answered OK the first
+for each, by page in a partition (up to 24 records) and by virtual page,
+beat and operation in the load/store crossbar (8 records), and a page with
+a record is not spilled. A partition keeps 24 records less the crossbar's
+records in use, since a page that a crossbar record names can be filled
+into any partition. A refused access is therefore answered OK the first
 time that it is sent after its page is resident again, whatever other
-accesses to the page or register do, while no more than 16 reads of a
-quadrant or 8 load/store accesses have waited at once since the oldest one
-now waiting was refused. With more waiting, the ones refused longest ago
-lose their records, and when such a one is answered OK it can end the
-record of a later read of its register. A record of an access that is never sent
-again holds its page until the page is released or later refusals push
-the record out.
+accesses to the page or register do, while no more than 24 reads of a
+quadrant less the crossbar's records (at least 16), or 8 load/store
+accesses, have waited at once since its page last had none waiting. With
+more waiting, the ones refused longest ago lose their records, and when
+such a one is answered OK it can end the record of another read of its
+page. A record of an access that is never sent again holds its page until
+the page is released or later refusals push the record out.
 
 L1 links
 ========
@@ -506,11 +508,11 @@ The following points stay open inside the block.
   no bench run at either level sends reads of one owed page again that
   fast. The partition's own benches leave four, listed in
   ``signoff/pending``.
-* A quadrant with more than 16 refused reads waiting at once, or a
-  load/store unit with more than 8, can see the one refused longest ago
-  lose its record and its page spilled again before it is sent again, and
-  once more have waited, a read without a record can end a later read's
-  (section Refused accesses).
+* A quadrant with more than 24 refused reads waiting at once less the
+  crossbar's records, or a load/store unit with more than 8, can see the
+  one refused longest ago lose its record and its page spilled again
+  before it is sent again, and once more have waited, a read without a
+  record can end another read's of its page (section Refused accesses).
 
 The core's tree must deliver the clocks early by the insertion delays of
 section 3. The following limits bear on the integration:

@@ -172,6 +172,7 @@ pg_evt_op       out   3      clk    Event code (section 2.5)
 pg_evt_warp     out   5      clk    Warp slot
 pg_evt_vpage    out   4      clk    Virtual register page, or error code
 pg_evt_page     out   5      clk    Local page
+pg_ls_records   in    4      clk    Records of the load/store crossbar, 0 to 8
 ==============  ====  =====  =====  ==============================================
 
 Encodings
@@ -616,20 +617,29 @@ read of it waits, so a quadrant with at most N reads waiting has at most N
 entries owed, and each read's fill is sent after at most 2N - 2 other fills
 started by reads and the one outstanding.
 
-Each read answered RETRY is recorded with its warp slot and register, one
-record for each refused read. ``q_req_again`` tells a read that the quadrant
-sends again after a RETRY from a new read. The partition holds 16 records,
-kept in the order of their latest refusal. A refused new read makes a new
-record, even when its register already has one. A refused read sent again
-renews the oldest record of its register and moves it to the front, or makes
-a new record when its register has none. A read sent again that is answered
-OK ends the oldest record of its register, and a new read answered OK ends
-none. When all 16 records are in use, a refusal that needs a new record
-drops the record refused longest ago. Records of the pages that the pending
-release names end while the release is pending. Let R be the edge that
-accepts a read. Its record, or the end of its record, takes effect at edge
-R+3. A refused read makes no record when the pending release names its page
-in the cycle that ends at R+2 or in the one that ends at R+3.
+Each read answered RETRY is recorded with its warp slot and virtual page,
+one record for each refused read. ``q_req_again`` tells a read that the
+quadrant sends again after a RETRY from a new read. The partition holds up
+to 24 records, kept in the order of their latest refusal. A refused new read
+makes a new record, even when its page already has one. A refused read sent
+again renews the oldest record of its page and moves it to the front, or
+makes a new record when its page has none. A read sent again that is
+answered OK ends the oldest record of its page, and a new read answered OK
+ends none. The records of a page end at the edge at which the release
+writes its entry UNMAPPED. Let R be the edge that accepts a read. Its record, or the end of
+its record, takes effect at edge R+3. A refused read makes no record when
+the pending release names its page in the cycle that ends at R+2 or in the
+one that ends at R+3.
+
+The partition shares its pages for waiting accesses with the load/store
+crossbar, whose records in use ``pg_ls_records`` gives (section 5.6).
+With K the value sampled at an edge, the partition drops the record refused
+longest ago at the next edge if it then holds more than 24 - K records, one
+record an edge for as long as it holds more. A refusal that needs a new
+record at such an edge takes the slot of the dropped record, and a record
+renewed at the edge of its drop is kept, the next one going at the next
+edge. With no drop due, a refusal that needs a new record while all 24 are
+in use drops the record refused longest ago.
 
 CMD_SPILL is refused while a record names the entry, so an entry made
 RESIDENT for a recorded read stays RESIDENT until that read has been sent
@@ -643,24 +653,29 @@ end of a CMD_GRANT's clearing), unless a half of the same register then
 waits in the half-buffer (section 8.1), and its EVT_FILL is sent within the
 bound of the owed fills above. This holds for each refused read, of one
 register or of many, in whatever order, at whatever interval and under
-whatever tags the quadrant sends them, as long as no more than 16 refused
-reads have waited at one time since the oldest read now waiting was
-refused. Once more have waited, a read that lost its record and is then
-answered OK can end the record of a later read of its register, and that
-read then has no record. Beyond the pages that a partition can keep, no
+whatever tags the quadrant sends them, as long as no more than 24 - K
+refused reads have waited at one time since its page last had none waiting,
+where K is the most records that the crossbar has held in that time and a
+read of a page that a release names counts as waiting until the release has
+written the entry UNMAPPED. K is at
+most 8, so 16 waiting reads are always within the bound, and 24 while no
+load/store access waits. Once more have waited, a read that lost its record
+and is then answered OK can end the record of another read of its page, and
+that read then has no record. Beyond the pages that a partition can keep, no
 design bounds every order (specification, section Faults, retries and
-fills). Records hold at most 16 pages of a partition and the load/store
-crossbar's records at most 8, which leaves 8 of its 32 pages for victims and
-for pages on their way in or out.
+fills). The partition's records and the crossbar's together hold at most 24
+of its 32 pages, which leaves 8 for victims and for pages on their way in or
+out. A crossbar record counts in the partition's limit from the third edge
+after it takes effect, so in the cycles between the two may hold up to
+three pages more.
 
 A quadrant must send every read answered RETRY again until it is answered
 OK, or release the page, and must set ``q_req_again`` on every send of a
 read after its first and on no other send. A refused read of a page that the
 quadrant has released is not sent again, and a later read of that page is a
-new read. It may choose the order, the
-interval and the tag. A record of a read that is never sent again holds its
-page until the release names the page or refusals that need 16 newer
-records push it out.
+new read. It may choose the order, the interval and the tag. A record of a
+read that is never sent again holds its page until the release unmaps the
+page, or until newer refusals or the crossbar's records push it out.
 
 Fills started by results are not limited by the one outstanding fill
 started by a read, but the result buffer is looked up in order and stops at
@@ -747,6 +762,9 @@ The crossbar records each access answered RETRY with its virtual page, beat
 and operation, one record for each refused access, and ``ls_req_again``
 tells an access that the load/store unit sends again after a RETRY from a
 new one. It holds 8 records, kept, renewed and replaced as in a partition.
+The number of records in use goes to every partition on ``pg_ls_records``,
+because a page that a record names can be filled into any partition, and a
+record that takes effect at edge X changes it at edge X+1.
 A record ends when an access sent again with the same three fields is sent
 to its partition or answered OK at once, the oldest such record first, and
 while a TG_RELEASE of its page is pending. An access refused while such a
@@ -761,7 +779,8 @@ access is therefore answered OK the first time that it is sent after its
 page turns RESIDENT. This holds for each refused access, in whatever order,
 at whatever interval and under whatever tags the load/store unit sends
 them, as long as no more than 8 refused accesses have waited at one time
-since the oldest access now waiting was refused. As for operand reads, the
+since the last time that no access with its virtual page, beat and
+operation was waiting. As for operand reads, the
 load/store unit must send such an access again until it is answered OK, or
 release the page, and must set ``ls_req_again`` on every send of an access
 after its first and on no other send. A refused access of a page named in a
@@ -1022,7 +1041,10 @@ SPILLING at C+3. A decision to refuse needs the event register. While the
 register is busy, the command looks the entry up again in every cycle and can
 still accept it. It then marks the entry SPILLING one edge after the first
 cycle in which the entry is eligible, or refuses once the register is free,
-so the mark can come later than C+3. The edges C+1 and C+2 in the rules
+so the mark can come later than C+3. The cycle that ends at an edge at
+which the release writes an entry UNMAPPED is never eligible, since the
+record check then serves the release's record ends, and the event register
+is busy in that cycle with the release's event. The edges C+1 and C+2 in the rules
 below, and the edge C-1 of the record rule, then move by as many cycles as
 the mark. Requests to that entry accepted at C+1 or earlier act before
 the spill, and a read among them returns data. Result halves of the entry

@@ -60,6 +60,11 @@ Event and command queues    4 and 3                 4 and pin register
 Write queue                 none                    2
 ==========================  ======================  ======================
 
+Neither model holds the load/store crossbar's records or the share of a
+partition's pages that they take, so the partition's drops for that share
+are left to the partition bench (run ``shared_budget``). In the message
+model the records of a vpage end when the release unmaps its entry.
+
 Properties
 ~~~~~~~~~~
 
@@ -103,15 +108,16 @@ Results
 ~~~~~~~
 
 The runs gave the following figures. The first two rows are ``make model``
-on 4 threads, and the third is the pipeline model with
-``CHECK_LATE_REFUSALS`` set to false, built and run from a copy with the same
-commands and limits.
+on 4 threads, beside other jobs on the machine, and the third is the
+pipeline model with ``CHECK_LATE_REFUSALS`` set to false, built and run from
+a copy with the same commands and limits before the message model's records
+were made to end at the unmap (that row was not run again).
 
 ==============  =================  =========  ===========  ========  ======
 Model           Run                States     Rules fired  Run time  Result
 ==============  =================  =========  ===========  ========  ======
-page_messages   as kept            3,224,479  15,086,986   42 s      pass
-part_pipeline   as kept            576,342    4,911,413    85 s      pass
+page_messages   as kept            8,318,477  43,527,534   204 s     pass
+part_pipeline   as kept            576,342    4,911,413    102 s     pass
 part_pipeline   late refusals off  571,588    4,875,493    84 s      pass
 ==============  =================  =========  ===========  ========  ======
 
