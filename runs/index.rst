@@ -129,6 +129,16 @@ top-signoff-16   dsa_top     stopped, 25       --        --           --        
                              checks passed
 part-signoff-18  dsa_part    sign-off pass     +59.2     0            +9.2      --             0      45.9%          47,370
 top-signoff-17   dsa_top     sign-off pass     +23.1     0            +7.8      --             0      44.1% west     59,922
+part-route-7     dsa_part    place, 24 rec.    --        --           --        --             --     44.9%          46,493
+part-route-7     dsa_part    final, own        +38.5     0            +8.7      --             --     46.4%          --
+                             unmap compare
+part-route-7     dsa_part    final, shared     +57.4     0            +9.2      --             0      45.5%          46,850
+                             compare
+part-check-19    dsa_part    slack check       +60.5     0            +8.8      --             --     45.5%          46,850
+top-route-17     dsa_top     final             +39.0     0            --        4,263 tracks   0      45.0% west     --
+top-check-18     dsa_top     slack check       +30.3     0            +7.2      --             --     45.0% west     --
+part-bench-2     dsa_part    bench checks      --        --           --        --             --     --             --
+top-bench-2      dsa_top     bench checks      --        --           --        --             --     --             --
 ===============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
@@ -183,3 +193,6 @@ Records
    memory-1
    release-10
    release-11
+   bench-records-1
+   part-route-7
+   top-route-17
