@@ -79,5 +79,6 @@ Not checked
 ===========
 
 These layouts ran on 4 threads, where ``make signoff`` runs the partition on
-8. A rebuild on 8 threads was not compared. The partition's whole sign-off
-was not run on this layout.
+8. A rebuild of run 3 on 8 threads, from the committed design files, gave
+the same synthesized netlist, placed DEF and final DEF byte for byte. The
+partition's whole sign-off was not run on this layout.
