@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // dsa_part_replay.sv
-// Records of reads answered RETRY
+// Records of pages with reads answered RETRY
 // ----------------------------------------------------------------------------
 
 module dsa_part_replay
@@ -37,14 +37,21 @@ module dsa_part_replay
 
   // Refused and answered reads are of warp slots in range, so a record
   // keeps only the bits that such a slot needs.
-  localparam int WARP_BITS = $clog2(WARP_SLOTS);
-  localparam int KEY_BITS  = WARP_BITS + 4;
+  localparam int WARP_BITS  = $clog2(WARP_SLOTS);
+  localparam int KEY_BITS   = WARP_BITS + 4;
+  localparam int COUNT_BITS = 4;
 
-  logic                valid [RECORDS];
-  logic [KEY_BITS-1:0] key   [RECORDS];
+  // A count that reaches COUNT_FULL is no longer lowered, so its record
+  // stands until the release unmaps the entry or the budget drops it. An
+  // undercount could end a record while one of its reads still waits.
+  localparam logic [COUNT_BITS-1:0] COUNT_FULL = '1;
+
+  logic                  valid [RECORDS];
+  logic [KEY_BITS-1:0]   key   [RECORDS];
+  logic [COUNT_BITS-1:0] count [RECORDS];
 
   // Outcome register
-  // A refusal of a page that the pending release names makes no record, in
+  // A refusal of a page that the pending release names is not counted, in
   // the cycle of the refusal or in the next one, when it reaches the slots.
   logic       read_named;
   logic       seen_named;
@@ -76,6 +83,76 @@ module dsa_part_replay
     seen_again <= read_again;
   end
 
+  // Matches
+  // A page has at most one record, since a record is made only for a page
+  // that has none.
+  logic [8:0]            entry_key;
+  logic [RECORDS-1:0]    match;
+  logic [RECORDS-1:0]    entry_hit;
+  logic [COUNT_BITS-1:0] match_count;
+
+  // The spill check and the release's unmap share one compare a record. An
+  // unmap follows the edge that loaded the release's event, so the event
+  // register is busy, and a spill command held by the forced hit decides a
+  // cycle later.
+  assign entry_key = unmap_valid ? unmap_key : check_key;
+
+  for (genvar i = 0; i < RECORDS; i++) begin : g_match
+    logic [4:0] record_warp;
+    logic [3:0] record_vpage;
+
+    assign record_warp  = 5'(key[i][KEY_BITS-1:4]);
+    assign record_vpage = key[i][3:0];
+    assign match[i]     = valid[i] && (record_warp == seen_warp) && (record_vpage == seen_vpage);
+    assign entry_hit[i] = valid[i] && ({record_warp, record_vpage} == entry_key);
+  end
+
+  always_comb begin
+    match_count = '0;
+    for (int i = 0; i < RECORDS; i++) begin
+      match_count = match_count | (count[i] & {COUNT_BITS{match[i]}});
+    end
+  end
+
+  assign check_hit = unmap_valid || (entry_hit != '0);
+
+  // Refusals still on their way to the records count for the spill's end
+  logic refused_now;
+  logic refused_seen;
+
+  assign refused_now  = refused && !read_named && ({read_warp, read_vpage} == check_key);
+  assign refused_seen = seen_kept && ({seen_warp, seen_vpage} == check_key);
+  assign check_owed   = check_hit || refused_seen || refused_now;
+
+  // Counts
+  // A refused new read adds one to its page's count, and a read sent again
+  // and answered OK takes one off. A refused read sent again leaves the count
+  // as it is, or counts 1 when its page has no record.
+  logic                  lowered;
+  logic                  emptied;
+  logic [RECORDS-1:0]    ended;
+  logic [COUNT_BITS-1:0] renewed_count;
+  logic [COUNT_BITS-1:0] lowered_count;
+
+  assign lowered = seen_answered && seen_again && (match_count != COUNT_FULL);
+  assign emptied = lowered && (match_count == COUNT_BITS'(1));
+
+  for (genvar i = 0; i < RECORDS; i++) begin : g_ended
+    assign ended[i] = (unmap_valid && entry_hit[i]) || (emptied && match[i]);
+  end
+
+  assign lowered_count = match_count - COUNT_BITS'(1);
+
+  always_comb begin
+    if (match == '0) begin
+      renewed_count = COUNT_BITS'(1);
+    end else if (!seen_again && (match_count != COUNT_FULL)) begin
+      renewed_count = match_count + COUNT_BITS'(1);
+    end else begin
+      renewed_count = match_count;
+    end
+  end
+
   // Page budget
   // The crossbar's records come first, so while more than RECORDS - shared
   // records are held, the one refused longest ago is dropped at each edge.
@@ -83,6 +160,7 @@ module dsa_part_replay
   logic [5:0]         kept;
   logic               over;
   logic [RECORDS-1:0] last_valid;
+  logic [RECORDS-1:0] live;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -110,56 +188,14 @@ module dsa_part_replay
 
   assign over = (kept + 6'(shared_seen)) > 6'(RECORDS);
 
-  // Matches and ends
-  // Records of one page stand alike for the reads that wait on it, so a
-  // read sent again renews or ends the oldest of them.
-  logic [8:0]         entry_key;
-  logic [RECORDS-1:0] match;
-  logic [RECORDS-1:0] oldest;
-  logic [RECORDS-1:0] live;
-  logic [RECORDS-1:0] entry_hit;
-
-  // The spill check and the release's unmap share one compare a record. An
-  // unmap follows the edge that loaded the release's event, so the event
-  // register is busy, and a spill command held by the forced hit decides a
-  // cycle later.
-  assign entry_key = unmap_valid ? unmap_key : check_key;
-
-  for (genvar i = 0; i < RECORDS; i++) begin : g_match
-    logic [4:0] record_warp;
-    logic [3:0] record_vpage;
-
-    assign record_warp  = 5'(key[i][KEY_BITS-1:4]);
-    assign record_vpage = key[i][3:0];
-    assign match[i]     = valid[i] && (record_warp == seen_warp) && (record_vpage == seen_vpage);
-    assign entry_hit[i] = valid[i] && ({record_warp, record_vpage} == entry_key);
-    assign live[i]      = valid[i] && !(unmap_valid && entry_hit[i])
-                       && !(seen_answered && seen_again && oldest[i]) && !(over && last_valid[i]);
+  for (genvar i = 0; i < RECORDS; i++) begin : g_live
+    assign live[i] = valid[i] && !ended[i] && !(over && last_valid[i]);
   end
-
-  always_comb begin
-    oldest = '0;
-    for (int i = 0; i < RECORDS; i++) begin
-      if (match[i]) begin
-        oldest = RECORDS'(1) << i;
-      end
-    end
-  end
-
-  assign check_hit = unmap_valid || (entry_hit != '0);
-
-  // Refusals still on their way to the records count for the spill's end
-  logic refused_now;
-  logic refused_seen;
-
-  assign refused_now  = refused && !read_named && ({read_warp, read_vpage} == check_key);
-  assign refused_seen = seen_kept && ({seen_warp, seen_vpage} == check_key);
-  assign check_owed   = check_hit || refused_seen || refused_now;
 
   // Insertion point
-  // A refusal of a read sent again takes the slot of the oldest matching
-  // record. Any other refusal takes the first free slot, else the last. Every
-  // slot ahead of the one taken moves back by one.
+  // A refusal of a page with a record moves that record to the front. Any
+  // other refusal takes the first free slot, else the last. Every slot ahead
+  // of the one taken moves back by one.
   logic [RECORDS-1:0] stop;
   logic [RECORDS-1:0] shift;
   logic [RECORDS-1:0] free_first;
@@ -174,8 +210,8 @@ module dsa_part_replay
   end
 
   always_comb begin
-    if (seen_again && (match != '0)) begin
-      stop = oldest;
+    if (match != '0) begin
+      stop = match;
     end else if (free_first != '0) begin
       stop = free_first;
     end else begin
@@ -206,11 +242,17 @@ module dsa_part_replay
 
   always_ff @(posedge clk) begin
     if (seen_kept) begin
-      key[0] <= {WARP_BITS'(seen_warp), seen_vpage};
+      key[0]   <= {WARP_BITS'(seen_warp), seen_vpage};
+      count[0] <= renewed_count;
+    end else if (lowered && match[0]) begin
+      count[0] <= lowered_count;
     end
     for (int i = 1; i < RECORDS; i++) begin
       if (shift[i]) begin
-        key[i] <= key[i-1];
+        key[i]   <= key[i-1];
+        count[i] <= count[i-1];
+      end else if (lowered && match[i]) begin
+        count[i] <= lowered_count;
       end
     end
   end
