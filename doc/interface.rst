@@ -613,23 +613,26 @@ A read answered RETRY on a SPILLED entry therefore has its EVT_FILL sent
 after at most the fills of the entries owed when it was refused and of the
 other entries of its own round, however often and in whatever order the
 read and its neighbours are sent again. An entry stays owed only while a
-read of it waits, so a quadrant with at most N reads waiting has at most N
-entries owed, and each read's fill is sent after at most 2N - 2 other fills
-started by reads and the one outstanding.
+read of it waits, so a quadrant with reads waiting on at most N entries has
+at most N entries owed, and each read's fill is sent after at most 2N - 2
+other fills started by reads and the one outstanding.
 
-Each read answered RETRY is recorded with its warp slot and virtual page,
-one record for each refused read. ``q_req_again`` tells a read that the
-quadrant sends again after a RETRY from a new read. The partition holds up
-to 24 records, kept in the order of their latest refusal. A refused new read
-makes a new record, even when its page already has one. A refused read sent
-again renews the oldest record of its page and moves it to the front, or
-makes a new record when its page has none. A read sent again that is
-answered OK ends the oldest record of its page, and a new read answered OK
-ends none. The records of a page end at the edge at which the release
-writes its entry UNMAPPED. Let R be the edge that accepts a read. Its record, or the end of
-its record, takes effect at edge R+3. A refused read makes no record when
-the pending release names its page in the cycle that ends at R+2 or in the
-one that ends at R+3.
+The partition keeps a record for each page with refused reads waiting,
+holding the warp slot, the virtual page and a count of the reads. A page
+has at most one record. ``q_req_again`` tells a read that the quadrant sends
+again after a RETRY from a new read. The partition holds up to 24 records,
+kept in the order of their latest refusal, and a refusal moves the record
+of its page to the front. A refused new read adds 1 to the count of its
+page, and a refused read sent again leaves the count as it is. Either one
+makes a record with a count of 1 when its page has none. A read sent again
+that is answered OK takes 1 off the count of its page and ends the record
+when the count reaches 0, and a new read answered OK changes no record. A
+count stops at 15, and a record whose count has reached 15 is not changed
+by reads answered OK. The record of a page ends at the edge at which the
+release writes its entry UNMAPPED. Let R be the edge that accepts a read.
+Its change to the records takes effect at edge R+3. A refused read changes
+no record when the pending release names its page in the cycle that ends
+at R+2 or in the one that ends at R+3.
 
 The partition shares its pages for waiting accesses with the load/store
 crossbar, whose records in use ``pg_ls_records`` gives (section 5.6).
@@ -642,26 +645,31 @@ edge. With no drop due, a refusal that needs a new record while all 24 are
 in use drops the record refused longest ago.
 
 CMD_SPILL is refused while a record names the entry, so an entry made
-RESIDENT for a recorded read stays RESIDENT until that read has been sent
-again and answered OK, whatever other reads and results of the page do. An
-entry that turns SPILLED while a record names it, or while a read of it is
-being refused and the pending release does not name it, is owed a fill, so
-a recorded read refused during SPILLING needs no further send to start the
-fill. A recorded read is therefore answered OK the first time that it is
-sent after its entry turns RESIDENT (at edge D of the CMD_FILLED, or at the
-end of a CMD_GRANT's clearing), unless a half of the same register then
-waits in the half-buffer (section 8.1), and its EVT_FILL is sent within the
-bound of the owed fills above. This holds for each refused read, of one
-register or of many, in whatever order, at whatever interval and under
-whatever tags the quadrant sends them, as long as no more than 24 - K
-refused reads have waited at one time since its page last had none waiting,
-where K is the most records that the crossbar has held in that time and a
-read of a page that a release names counts as waiting until the release has
-written the entry UNMAPPED. K is at
-most 8, so 16 waiting reads are always within the bound, and 24 while no
-load/store access waits. Once more have waited, a read that lost its record
-and is then answered OK can end the record of another read of its page, and
-that read then has no record. Beyond the pages that a partition can keep, no
+RESIDENT for a recorded page stays RESIDENT until every read counted in the
+record has been sent again and answered OK, whatever other reads and
+results of the page do. An entry that turns SPILLED while a record names
+it, or while a read of it is being refused and the pending release does
+not name it, is owed a fill, so a recorded read refused during SPILLING
+needs no further send to start the fill. A counted read is therefore
+answered OK the first time that it is sent after its entry turns RESIDENT
+(at edge D of the CMD_FILLED, or at the end of a CMD_GRANT's clearing),
+unless a half of the same register then waits in the half-buffer (section
+8.1), and its EVT_FILL is sent within the bound of the owed fills above.
+
+Every refused read is counted, and its page keeps its record until the
+read is answered OK, as long as no more than 24 - K pages have had refused
+reads waiting at one time since its page last had none waiting. K is the
+most records that the crossbar has held in that time. A page counts as
+waiting while a read of it waits, and also, until the release has written
+the entry UNMAPPED, while the release names it or its count stands at 15.
+This holds however many reads wait on each page, of one register or of
+many, in whatever order, at whatever interval and under whatever tags the
+quadrant sends them. K is at most 8, so reads waiting on 16 pages are
+always within the bound, and on 24 pages while no load/store access waits.
+Once more pages have had reads waiting, a record can be dropped. A read of
+that page refused again then makes a record that counts only itself, and
+another read of the page answered OK first can end that record while the
+first read still waits. Beyond the pages that a partition can keep, no
 design bounds every order (specification, section Faults, retries and
 fills). The partition's records and the crossbar's together hold at most 24
 of its 32 pages, which leaves 8 for victims and for pages on their way in or
@@ -673,9 +681,10 @@ A quadrant must send every read answered RETRY again until it is answered
 OK, or release the page, and must set ``q_req_again`` on every send of a
 read after its first and on no other send. A refused read of a page that the
 quadrant has released is not sent again, and a later read of that page is a
-new read. It may choose the order, the interval and the tag. A record of a
-read that is never sent again holds its page until the release unmaps the
-page, or until newer refusals or the crossbar's records push it out.
+new read. It may choose the order, the interval and the tag. A read that is never
+sent again keeps the record of its page, and so the page, until the release
+unmaps the page, or until newer refusals or the crossbar's records push the
+record out.
 
 Fills started by results are not limited by the one outstanding fill
 started by a read, but the result buffer is looked up in order and stops at
@@ -761,7 +770,10 @@ after at most 2N - 2 others and the one outstanding.
 The crossbar records each access answered RETRY with its virtual page, beat
 and operation, one record for each refused access, and ``ls_req_again``
 tells an access that the load/store unit sends again after a RETRY from a
-new one. It holds 8 records, kept, renewed and replaced as in a partition.
+new one. It holds 8 records, kept in the order of their latest refusal. A
+refused new access makes a record, a refused access sent again renews the
+oldest record with the same three fields or makes one when there is none,
+and a new refusal with all 8 in use drops the record refused longest ago.
 The number of records in use goes to every partition on ``pg_ls_records``,
 because a page that a record names can be filled into any partition, and a
 record that takes effect at edge X changes it at edge X+1.
