@@ -205,44 +205,51 @@ entry owed during a round waits for the next, so a read's fill starts after
 at most the fills owed before it and those of its own round, whatever the
 timing of the replays.
 
-Each refused read is also recorded by warp slot and virtual page, one
-record for each refused read, in up to 24 records per partition kept in the
-order of their latest refusal. The quadrant marks a read that it sends
-again after RETRY (``q_req_again``), because the partition cannot otherwise
-tell a second read of a register from the first one sent again: the tag,
-the interval and the order are the quadrant's to choose. A refused new read
-adds a record, a refused read sent again renews the oldest record of its
-page, and a read sent again that is answered OK ends the oldest record of
-its page. The release ends the records of a page when it unmaps the entry.
-While a record names a page, the page is not spilled, so a refused read is
-answered OK the first time that it is sent after its page turns resident,
-whatever other accesses to the page or the register do. The exception is a
-read behind a waiting half of the same register.
+Each page with refused reads waiting also has a record, by warp slot and
+virtual page, that counts those reads. A partition keeps up to 24 records
+in the order of their latest refusal. The quadrant marks a read that it
+sends again after RETRY (``q_req_again``), because the partition cannot
+otherwise tell a second read of a register from the first one sent again:
+the tag, the interval and the order are the quadrant's to choose. A refused
+new read adds 1 to its page's count, making the record if there is none, a
+refused read sent again moves the record to the front, and a read sent
+again that is answered OK takes 1 off and ends the record at 0. The release
+ends the record of a page when it unmaps the entry. While a record names a
+page, the page is not spilled, so a refused read is answered OK the first
+time that it is sent after its page turns resident, whatever other
+accesses to the page or the register do. The exception is a read behind a
+waiting half of the same register.
 
-Records are kept per read rather than per page because another read or
-result of the page can be served first, and a second read of the page can
-be answered first and end a record while the first one still waits. They
-name the page and not the register, because every record of a page holds
-the same page. They are limited, and replaced oldest first, because a
-quadrant may hold back refused reads while it sends one of them again, and
-pages held for reads that are not being sent must not take every page of
-the partition. A partition keeps pages for 24 waiting accesses, its own
-reads and the load/store crossbar's records together. The crossbar holds at
-most 8 records, and a page that one names can be filled into any partition,
-so each partition counts all of them: with K in use it keeps at most 24 - K
-records of its own, and drops the one refused longest ago while it holds
-more. That leaves at least 8 of its 32 pages for victims and for pages
-being filled or cleared. While no more than 24 - K reads have waited at one
-time since a read's page last had none waiting, the read keeps a record,
-in whatever order and at whatever interval the reads are sent. After more
-have waited, a read that lost its record and is then answered OK ends the
-oldest record of its page, which may be another read's, because the
-partition cannot tell which read a record belongs to. Beyond the pages that
-a partition can keep, no design can give every waiting read this bound.
-When a quadrant waits on more pages than the partition can hold and sends
-one read while it holds back the others, a page held for a held-back read
-must be given up, and the partition cannot tell that quadrant from one that
-sends the held-back read next.
+Records are kept per page because pages, not reads, are what a partition
+holds for waiting reads, and any number of reads may wait on one page (the
+two sources of an instruction often lie in one page of a warp). The count
+keeps the page until its last waiting read comes back, although another
+read or result of the page can be served first and a second read of the
+page can be answered first. A record names the page and not the register,
+because every read of a page needs the same page. A count stops at 15, well
+above the 8 registers of a page, and a record that reaches 15 holds its
+page until the release. Records are limited, and replaced oldest first,
+because a quadrant may hold back refused reads while it sends one of them
+again, and pages held for reads that are not being sent must not take
+every page of the partition. A partition keeps pages for 24 waiting
+accesses, its own reads and the load/store crossbar's records together.
+The crossbar holds at most 8 records, and a page that one names can be
+filled into any partition, so each partition counts all of them: with K in
+use it keeps at most 24 - K records of its own, and drops the one refused
+longest ago while it holds more. That leaves at least 8 of its 32 pages for
+victims and for pages being filled or cleared. While reads have waited on
+no more than 24 - K pages at one time since a read's page last had none
+waiting, the read's page keeps its record and the read is counted, however
+many reads wait on each page and in whatever order and at whatever
+interval they are sent. After reads have waited on more pages, a record can
+be dropped, and a read of that page refused again starts a count of 1,
+which another read of the page can end while the first still waits,
+because the partition cannot tell which read a count holds. Beyond the
+pages that a partition can keep, no design can give every waiting read
+this bound. When a quadrant waits on more pages than the partition can hold
+and sends one read while it holds back the others, a page held for a
+held-back read must be given up, and the partition cannot tell that
+quadrant from one that sends the held-back read next.
 
 Results are never dropped for a valid warp slot. A result half waits in the
 half-buffer until its page is resident, and ``q_res_ready`` falls once the
@@ -387,8 +394,9 @@ whose translation owner field does not match its virtual page is answered
 ERROR and logged.
 
 Each access answered RETRY is recorded by virtual page, beat and operation,
-one record for each refused access, in 8 records kept, renewed and replaced
-as in a partition. The load/store unit marks an access that it sends again
+one record for each refused access, in 8 records kept in the order of their
+latest refusal, renewed by an access sent again and replaced oldest first.
+The load/store unit marks an access that it sends again
 (``ls_req_again``). The number of records in use goes to every partition,
 which keeps that many fewer records of its own (section Faults, retries and
 fills). A page with a record is refused as a victim until the
