@@ -170,8 +170,8 @@ reason = "no writable field of any control register lies in these data bits, so 
 # ----------------------------------------------------------------------------
 # Runs beyond the design's twelve: victim refusals, dropped result halves,
 # load/store allocations in an over-subscribed pool, refused reads sent late
-# or held back, two refused reads of one register or beat, and up to 16 or
-# 24 refused reads waiting at once
+# or held back, two refused reads of one register or beat, up to 16 or 24
+# refused reads waiting at once, and 32 or 40 waiting on 24 or 20 pages
 # ----------------------------------------------------------------------------
 
 [[extra_bench]]
@@ -182,6 +182,8 @@ plusargs = ["+test=victims", "+test=dropped_halves", "+test=ls_starve", "+test=l
             "+test=shared_read +seed=1", "+test=shared_read +seed=2", "+test=ls_shared_read",
             "+test=many_waiting +seed=1", "+test=many_waiting +seed=2",
             "+test=many_waiting +reads=24 +seed=1", "+test=many_waiting +reads=24 +seed=2",
+            "+test=many_waiting +reads=32 +pages=24 +seed=1", "+test=many_waiting +reads=32 +pages=24 +seed=2",
+            "+test=many_waiting +reads=40 +pages=20 +seed=1", "+test=many_waiting +reads=40 +pages=20 +seed=2",
             "+test=held_reads +seed=1", "+test=held_reads +seed=2", "+test=held_reads +seed=3"]
 
 # ----------------------------------------------------------------------------

@@ -4272,8 +4272,8 @@ module dsa_top_tb;
   // FILL_SETTLE_CYCLES or more after L1's last fill beat of its page, when that
   // fill came after the read was first sent. Up to N reads (+reads=N,
   // MANY_READS by default) of distinct registers of warp slots 0 to 4 wait at
-  // once, each sent again MANY_INTERVAL cycles after each RETRY. Quadrant 1 on
-  // odd seeds, 3 on even ones.
+  // once, naming at most P pages with +pages=P, each sent again MANY_INTERVAL
+  // cycles after each RETRY. Quadrant 1 on odd seeds, 3 on even ones.
   task automatic test_many_waiting();
     waiting_read_t waiting [$];
     waiting_read_t entry;
@@ -4301,11 +4301,17 @@ module dsa_top_tb;
     int            excused;
     int            longest_wait;
     int            most_waiting;
+    int            pages;
+    int            page;
+    int            most_pages;
+    int            page_reads [int];
     bit            duplicate;
 
     quadrant = seed % 2 ? 1 : 3;
     reads    = MANY_READS;
     void'($value$plusargs("reads=%d", reads));
+    pages = reads;
+    void'($value$plusargs("pages=%d", pages));
     reset_for_replay();
     new_reads    = 0;
     refused      = 0;
@@ -4317,8 +4323,9 @@ module dsa_top_tb;
     excused      = 0;
     longest_wait = 0;
     most_waiting = 0;
-    $display("many_waiting: quadrant %0d, up to %0d refused reads waiting, each sent again %0d cycles after each RETRY and answered OK at its first send that follows L1's last fill beat of its page by %0d cycles or more",
-             quadrant, reads, MANY_INTERVAL, FILL_SETTLE_CYCLES);
+    most_pages   = 0;
+    $display("many_waiting: quadrant %0d, up to %0d refused reads waiting on up to %0d pages, each sent again %0d cycles after each RETRY and answered OK at its first send that follows L1's last fill beat of its page by %0d cycles or more",
+             quadrant, reads, pages, MANY_INTERVAL, FILL_SETTLE_CYCLES);
 
     starve_traffic = 1;
     fork
@@ -4356,6 +4363,10 @@ module dsa_top_tb;
                 refilled++;
               if (entry.first_retry >= 0 && cycle - entry.first_retry > longest_wait)
                 longest_wait = cycle - entry.first_retry;
+              page = 8 * entry.warp + entry.register_index / 8;
+              page_reads[page]--;
+              if (page_reads[page] == 0)
+                page_reads.delete(page);
               waiting.delete(found);
             end else begin
               if (entry.first_retry < 0) begin
@@ -4389,15 +4400,17 @@ module dsa_top_tb;
               sends++;
             end
 
-          // New read of a register with none waiting
+          // New read of a register with none waiting, within the page limit
           if (cycle - start < MANY_CYCLES && random_below(20) == 0) begin
             warp           = random_below(5);
             register_index = random_below(64);
+            page           = 8 * warp + register_index / 8;
             duplicate      = 0;
             foreach (waiting[index])
               if (waiting[index].warp == warp && waiting[index].register_index == register_index)
                 duplicate = 1;
-            if (waiting.size() < reads && !duplicate) begin
+            if (waiting.size() < reads && !duplicate && (page_reads.exists(page) || page_reads.num() < pages)) begin
+              page_reads[page] = page_reads.exists(page) ? page_reads[page] + 1 : 1;
               key = register_page_key(quadrant, warp, register_index / 8);
               waiting.push_back('{warp, register_index, cycle, -1,
                                   l1.fills_of_key.exists(int'(key)) ? l1.fills_of_key[int'(key)] : 0, 0, -1});
@@ -4408,14 +4421,16 @@ module dsa_top_tb;
           end
           if (waiting.size() > most_waiting)
             most_waiting = waiting.size();
+          if (page_reads.num() > most_pages)
+            most_pages = page_reads.num();
 
           random_result(quadrant);
         end
         starve_traffic = 0;
       end
     join
-    $display("many_waiting: %0d new reads, %0d refused, %0d sends in %0d cycles, at most %0d waiting, at most %0d sends of one read, longest wait %0d cycles from the first RETRY",
-             new_reads, refused, sends, cycle - start, most_waiting, most_sends, longest_wait);
+    $display("many_waiting: %0d new reads, %0d refused, %0d sends in %0d cycles, at most %0d waiting on at most %0d pages, at most %0d sends of one read, longest wait %0d cycles from the first RETRY",
+             new_reads, refused, sends, cycle - start, most_waiting, most_pages, most_sends, longest_wait);
     $display("many_waiting: %0d RETRY past the bound, %0d after a half of the same register, %0d reads saw their page filled more than once (at most %0d times), %0d still waiting, %0d spills, %0d fill requests",
              misses, excused, refilled, most_fills, waiting.size(), l1.spill_messages, l1.fill_requests);
     if (waiting.size() > 0) begin
