@@ -72,7 +72,8 @@ top      = "dsa_part_tb"
 files    = ["model/dsa_part_model.sv", "tb/part/dsa_part_tb.sv"]
 plusargs = ["+test=owed_order", "+test=owed_sweep", "+test=dropped_slot", "+test=replay_other", "+test=held_reads",
             "+test=record_drop", "+test=release_unlooked", "+test=shared_read", "+test=many_waiting",
-            "+test=many_waiting +reads=24", "+test=shared_budget"]
+            "+test=many_waiting +reads=24", "+test=many_waiting +reads=32 +pages=24",
+            "+test=many_waiting +reads=40 +pages=20", "+test=shared_budget"]
 
 
 [[coverage.exclude]]

@@ -2784,28 +2784,40 @@ module dsa_part_tb;
   // cycle, so pages are spilled and filled all the time. A new read starts
   // with chance 1 in 20 a cycle unless as many reads wait as +reads gives (16
   // by default, at most 24) or one of its register does, and each read
-  // answered RETRY is sent again exactly 5,000 edges later. Bound: every read
+  // answered RETRY is sent again exactly 5,000 edges later. With +pages=P (at
+  // most 24) a read of a page that none waits on also waits until fewer than
+  // P pages are waited on, and +reads may then go up to 48. Bound: every read
   // is answered OK at its first send accepted at or after the first
   // CMD_FILLED of its page that follows its first send.
   task automatic test_many_waiting();
     int limit;
+    int page_limit;
     limit = 16;
     void'($value$plusargs("reads=%d", limit));
-    if (limit < 1 || limit > RECORDS)
-      fail($sformatf("bench: many waiting: +reads=%0d outside 1 to %0d", limit, RECORDS));
+    if ($value$plusargs("pages=%d", page_limit)) begin
+      if (page_limit < 1 || page_limit > RECORDS)
+        fail($sformatf("bench: many waiting: +pages=%0d outside 1 to %0d", page_limit, RECORDS));
+      if (limit < 1 || limit > 2 * RECORDS)
+        fail($sformatf("bench: many waiting: +reads=%0d outside 1 to %0d", limit, 2 * RECORDS));
+    end else begin
+      page_limit = limit;
+      if (limit < 1 || limit > RECORDS)
+        fail($sformatf("bench: many waiting: +reads=%0d outside 1 to %0d", limit, RECORDS));
+    end
     next_watch = WATCHED;
-    many_waiting_run(limit, 200000, 5000, 0, "many waiting");
+    many_waiting_run(limit, page_limit, 200000, 5000, 0, "many waiting");
   endtask
 
   // The run of many waiting. With vary_budget set, pg_ls_records changes
   // every 50 to 800 edges, to 8 half the time and else to a value from 0 to 7.
-  task automatic many_waiting_run(int limit, int length, int gap, bit vary_budget, string what);
+  task automatic many_waiting_run(int limit, int page_limit, int length, int gap, bit vary_budget, string what);
     localparam int WARPS   = 5;
     localparam int VPAGES  = 8;
     int waiting [$];
     int reads;
     int refused;
     int most;
+    int most_pages;
     int misses;
     int filled_seen;
     int answers_seen;
@@ -2817,6 +2829,7 @@ module dsa_part_tb;
     int start;
     int first_id;
     bit busy [int];
+    int page_reads [int];
     int page_fills [int];
     int filled_at [int];
     logic [4:0] warp_of [int];
@@ -2843,6 +2856,7 @@ module dsa_part_tb;
     reads         = 0;
     refused       = 0;
     most          = 0;
+    most_pages    = 0;
     misses        = 0;
     filled_seen   = 0;
     answers_seen  = 0;
@@ -2882,11 +2896,14 @@ module dsa_part_tb;
         logic [4:0] warp;
         logic [6:0] register;
         int id;
+        int page;
         warp     = 5'(rnd_range(0, WARPS - 1));
         register = {4'(rnd_range(0, VPAGES - 1)), 3'(2 * rnd_range(0, 3))};
-        if (!busy.exists(128 * warp + register)) begin
+        page     = 16 * warp + register[6:3];
+        if (!busy.exists(128 * warp + register) && (page_reads.exists(page) || page_reads.num() < page_limit)) begin
           watch_read(warp, register, gap, id);
           busy[128 * warp + register] = 1;
+          page_reads[page] = page_reads.exists(page) ? page_reads[page] + 1 : 1;
           warp_of[id]     = warp;
           register_of[id] = register;
           waiting.push_back(id);
@@ -2895,6 +2912,8 @@ module dsa_part_tb;
       end
       if (waiting.size() > most)
         most = waiting.size();
+      if (page_reads.num() > most_pages)
+        most_pages = page_reads.num();
 
       // CMD_FILLED of the page of a waiting read after its first send
       while (filled_seen < filled_log.size()) begin
@@ -2929,12 +2948,17 @@ module dsa_part_tb;
       // Reads answered OK leave
       foreach (waiting[k]) begin
         int id;
+        int page;
         id = waiting[k];
         if (!read_ok.exists(id)) begin
           kept.push_back(id);
           continue;
         end
         busy.delete(128 * warp_of[id] + register_of[id]);
+        page = 16 * warp_of[id] + register_of[id][6:3];
+        page_reads[page]--;
+        if (page_reads[page] == 0)
+          page_reads.delete(page);
         if (read_retries.exists(id)) begin
           refused++;
           if (read_retries[id] + 1 > worst_sends)
@@ -2959,8 +2983,8 @@ module dsa_part_tb;
     if (failed)
       return;
 
-    $display("%s: %0d reads over %0d edges, %0d refused, at most %0d waiting at once (limit %0d), each sent again %0d edges after its RETRY",
-             what, reads, edge_count - start, refused, most, limit, gap);
+    $display("%s: %0d reads over %0d edges, %0d refused, at most %0d waiting at once (limit %0d) on at most %0d pages (limit %0d), each sent again %0d edges after its RETRY",
+             what, reads, edge_count - start, refused, most, limit, most_pages, page_limit, gap);
     if (vary_budget)
       $display("%s: pg_ls_records varied from 0 to %0d, so at most %0d records were kept", what, budget_most,
                RECORDS - budget_most);
@@ -3713,7 +3737,7 @@ module dsa_part_tb;
       fail($sformatf("bench: shared budget: %0d records left after every page was released", model.records_held()));
     budget_release();
     release_all();
-    many_waiting_run(16, 100000, 2000, 1, "shared budget");
+    many_waiting_run(16, 16, 100000, 2000, 1, "shared budget");
     release_all();
     budget_unmap();
   endtask
