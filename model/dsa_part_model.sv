@@ -66,10 +66,15 @@ package dsa_part_model_pkg;
   localparam int RECORDS    = 24;
   localparam int LS_RECORDS = 8;
 
-  // A record names a page, made or last renewed at edge made
+  localparam int COUNT_FULL = 15;
+
+  // A record names a page and counts its waiting reads, from low to high when
+  // the count is in doubt. It was made or last renewed at edge made.
   typedef struct {
     logic [4:0] warp;
     logic [3:0] vpage;
+    int         low;
+    int         high;
     int         made;
     bit         sure;
   } record_t;
@@ -502,23 +507,28 @@ package dsa_part_model_pkg;
 
     // Records as the partition holds them after edge e. The budget, the
     // release and the read answered at e all act on the records held before
-    // e, so a record that two of them name goes once.
+    // e, so a record that two of them name goes once. A page has one record
+    // that is sure, or any number of unsure ones that stand for where and
+    // with what count its one record may be.
     function void record_step(int e);
       int kept [$];
       bit gone [$];
+      int mine [$];
       record_t left [$];
       outcome_t outcome;
       bit have;
-      int found;
+      bit refused;
+      bit lowered;
+      bit held;
       int named;
-      bit doubt;
+      int low;
+      int high;
+      int bump;
       int limit;
       int sure;
       int oldest_sure;
 
-      found = -1;
       named = 0;
-      doubt = 0;
 
       foreach (records[i])
         gone.push_back(0);
@@ -560,45 +570,81 @@ package dsa_part_model_pkg;
       while (outcomes.size() > 0 && outcomes[0].edge_at < e)
         void'(outcomes.pop_front());
       have = outcomes.size() > 0 && outcomes[0].edge_at == e;
-      if (have)
+      if (have) begin
         outcome = outcomes.pop_front();
-      if (have && outcome.again)
         foreach (records[i])
           if (records[i].warp == outcome.warp && records[i].vpage == outcome.vpage)
-            found = i;
+            mine.push_back(i);
+      end
 
-      // A refusal makes no record while the release names its page in the
-      // cycles that end at R+2 and R+3, and then leaves the records alone
+      // A refusal changes no record while the release names its page in the
+      // cycles that end at R+2 and R+3
       if (have && outcome.refused) begin
         named = naming_level(outcome.warp, outcome.vpage, e - 2);
         if (naming_level(outcome.warp, outcome.vpage, e - 1) > named)
           named = naming_level(outcome.warp, outcome.vpage, e - 1);
       end
-      if (named == 2) begin
-        found = -1;
-        outcome.refused = 0;
+      refused = have && outcome.refused && named < 2;
+      lowered = have && !outcome.refused && outcome.again;
+
+      // A read sent again and answered OK takes 1 off, ending the record at
+      // 0. A count of 15 stays.
+      if (lowered)
+        foreach (mine[k])
+          if (records[mine[k]].low < COUNT_FULL) begin
+            records[mine[k]].low--;
+            if (records[mine[k]].high < COUNT_FULL)
+              records[mine[k]].high--;
+            if (records[mine[k]].high == 0) begin
+              gone[mine[k]] = 1;
+            end else if (records[mine[k]].low == 0) begin
+              records[mine[k]].low  = 1;
+              records[mine[k]].sure = 0;
+            end
+          end
+
+      // A refused new read adds 1, a refused read sent again leaves the
+      // count, and a page without a record starts at 1. The budget's drop
+      // at this edge spares a record that the refusal renews.
+      held = 0;
+      low  = 1;
+      high = 1;
+      bump = have && !outcome.again;
+      if (refused && mine.size() > 0) begin
+        low  = COUNT_FULL;
+        high = 0;
+        foreach (mine[k]) begin
+          held = held || records[mine[k]].sure;
+          if (records[mine[k]].low + bump < low)
+            low = records[mine[k]].low + bump;
+          if (records[mine[k]].high + bump > high)
+            high = records[mine[k]].high + bump;
+        end
+        if (low > COUNT_FULL)
+          low = COUNT_FULL;
+        if (high > COUNT_FULL)
+          high = COUNT_FULL;
+        if (!held)
+          low = 1;
       end
 
-      // A read sent again renews or ends the oldest record of its page.
-      // When that record may be gone already, the partition acts on a newer
-      // one or makes a new one, so every record of the page is in doubt.
-      if (found >= 0) begin
-        doubt = !records[found].sure || named == 1;
-        if (named == 0)
-          gone[found] = 1;
-        if (doubt)
-          foreach (records[i])
-            if (records[i].warp == outcome.warp && records[i].vpage == outcome.vpage)
-              records[i].sure = 0;
-      end
+      // A refusal that may not have acted leaves the records of its page in
+      // place as well as renewed
+      if (refused)
+        foreach (mine[k])
+          if (named == 0)
+            gone[mine[k]] = 1;
+          else
+            records[mine[k]].sure = 0;
       foreach (records[i])
         if (!gone[i])
           left.push_back(records[i]);
       records = left;
-      if (have && outcome.refused) begin
-        if (found < 0 || doubt)
-          record_room();
-        records.push_front('{warp: outcome.warp, vpage: outcome.vpage, made: e, sure: named == 0});
+      if (refused) begin
+        if (!held)
+          record_room(named != 0);
+        records.push_front('{warp: outcome.warp, vpage: outcome.vpage, low: low, high: high, made: e,
+                             sure: named == 0});
       end
 
       // Entries that an open spill or an owed check looks at
@@ -646,14 +692,16 @@ package dsa_part_model_pkg;
       return count;
     endfunction
 
-    // A new record while all are in use drops the one refused longest ago
-    function void record_room();
+    // A new record while all are in use drops the one refused longest ago.
+    // When the refusal may not have acted, that record may stand.
+    function void record_room(bit maybe);
       int sure;
       sure = 0;
       foreach (records[i])
         sure += records[i].sure;
-      if (sure >= RECORDS) begin
+      if (sure >= RECORDS)
         records = records.find(x) with (x.sure);
+      if (sure >= RECORDS && !maybe) begin
         void'(records.pop_back());
       end else if (records.size() >= RECORDS) begin
         for (int i = records.size() - 1; i >= 0; i--)
@@ -856,7 +904,7 @@ package dsa_part_model_pkg;
           return $sformatf("%s: status %0d, expected %s", who, status, may_ok ? "OK" : "RETRY");
       endcase
 
-      // Records move at R+3, and only a read sent again renews or ends one
+      // Records change at R+3, and a read answered OK changes one only when sent again
       outcomes.push_back('{edge_at: x.stamp + 3, refused: status == STATUS_RETRY, again: x.again, warp: x.warp,
                            vpage: vpage});
       return "";
@@ -1537,7 +1585,15 @@ package dsa_part_model_pkg;
       return record_level_now(warp, vpage);
     endfunction
 
-    // Records surely held
+    // Count of the record surely naming an entry, -1 when none or in doubt
+    function int record_count(logic [4:0] warp, logic [3:0] vpage);
+      foreach (records[i])
+        if (records[i].warp == warp && records[i].vpage == vpage && records[i].sure && records[i].low == records[i].high)
+          return records[i].low;
+      return -1;
+    endfunction
+
+    // Pages surely recorded
     function int records_held();
       int count;
       count = 0;

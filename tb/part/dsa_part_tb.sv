@@ -366,9 +366,13 @@ module dsa_part_tb;
     line = "";
     foreach (model.records[i]) begin
       string doubt;
+      string count;
       doubt = model.records[i].sure ? "" : "?";
-      line  = {line, $sformatf(" %0d/%0d@%0d%s", model.records[i].warp, model.records[i].vpage, model.records[i].made,
-                               doubt)};
+      count = $sformatf("x%0d", model.records[i].low);
+      if (model.records[i].high != model.records[i].low)
+        count = $sformatf("x%0d-%0d", model.records[i].low, model.records[i].high);
+      line  = {line, $sformatf(" %0d/%0d%s@%0d%s", model.records[i].warp, model.records[i].vpage, count,
+                               model.records[i].made, doubt)};
     end
     $display("records, newest first, with pg_ls_records %0d:%s", pg_ls_records, line);
     foreach (model.halves[i])
@@ -2536,9 +2540,9 @@ module dsa_part_tb;
 
   // A read of register a sent again only after a long interval, while a read
   // of register b of the same page follows each refusal of a and is sent
-  // again one edge after each RETRY. Records name the page, so the sends of
-  // b renew and end records that a's refusals made, and a keeps one as long
-  // as it waits. Three other pages of the warp are read without pause, two
+  // again one edge after each RETRY. Both are counted in the one record of
+  // the page, so the OKs of b leave it standing as long as a waits. Three
+  // other pages of the warp are read without pause, two
   // registers each, with two free pages, so every fill needs a victim and the
   // agent proposes victims in turn.
   task automatic test_replay_other();
@@ -3174,11 +3178,13 @@ module dsa_part_tb;
     check_watched(id, warp, register, "record drop");
   endtask
 
-  // Twenty-four and more refused reads, second records of a page from the
-  // same register and from another, reads answered OK new and sent again, a
-  // read of another register renewing the record of its page, a waiting half
-  // and a refusal during SPILLING. The partition holds 24 records, so the
-  // oldest survives 23 newer refusals and the 24th drops it.
+  // Records of 24 pages and a 25th that drops the oldest, second reads of a
+  // page from the same register and from another counted in its record, a
+  // record that ends only when every counted read has been sent again and
+  // answered OK, a refused read sent again renewing its page, a count held at
+  // 15 until the release, a waiting half and a refusal during SPILLING. Pages
+  // of warp 9 hold the data of warp 3 and are refused on r7 only, so the
+  // bench's copy of the data serves both warps.
   task automatic test_record_drop();
     logic [4:0] warp;
     logic [4:0] other;
@@ -3196,6 +3202,12 @@ module dsa_part_tb;
     other = 5'd9;
     for (int v = 0; v < 16; v++)
       owed_page(warp, 4'(v));
+    for (int v = 0; v <= 12; v++) begin
+      for (int r = 0; r < 8; r++)
+        write_register(other, {4'(v), 3'(r)}, owed_lo[v][r], owed_hi[v][r]);
+      wait_idle();
+      settle_page(other, 4'(v));
+    end
 
     // Oldest record: the read that starts the fill of vpage 0, not sent again
     owed_spill(warp, 4'd0);
@@ -3205,23 +3217,29 @@ module dsa_part_tb;
       fail("bench: record drop: vpage 0 was not filled for a refused read");
     spill_expect(warp, 4'd0, 0, "vpage 0 filled for a read that is not sent again");
 
-    // Fifteen pages refused, then second records of eight of them, from new
-    // reads of the same register (vpages 8 to 11) and of another register
-    // (vpages 12 to 15). These 23 newer records keep the oldest and a 24th
-    // new read of vpage 7 drops it.
+    // Vpages 1 to 15 and vpages 0 to 6 of warp 9 refused once. Second reads
+    // of vpages 8 to 11 (same register, new reads) and 12 to 15 (another
+    // register) add to their counts, so the 24th page keeps the oldest and a
+    // 25th drops it.
     for (int v = 1; v <= 15; v++)
       hazard_refusal(warp, {4'(v), 3'd2});
+    for (int v = 0; v <= 6; v++)
+      hazard_refusal(other, {4'(v), 3'd7});
     for (int v = 8; v <= 11; v++)
       hazard_refusal(warp, {4'(v), 3'd2}, 1);
     for (int v = 12; v <= 15; v++)
       hazard_refusal(warp, {4'(v), 3'd6});
-    if (model.records_held() != RECORDS)
-      fail($sformatf("bench: record drop: %0d records held, expected %0d", model.records_held(), RECORDS));
-    spill_expect(warp, 4'd0, 0, "vpage 0 after 23 newer refusals, 8 of them second records of a page");
-    hazard_refusal(warp, {4'd7, 3'd2}, 1);
-    spill_expect(warp, 4'd0, 1, "vpage 0 after 24 newer refusals");
+    for (int v = 8; v <= 15; v++)
+      if (model.record_count(warp, 4'(v)) != 2)
+        fail($sformatf("bench: record drop: vpage %0d counts %0d reads, expected 2", v, model.record_count(warp, 4'(v))));
+    if (model.records_held() != RECORDS - 1)
+      fail($sformatf("bench: record drop: %0d records held, expected %0d", model.records_held(), RECORDS - 1));
+    hazard_refusal(other, {4'd7, 3'd7});
+    spill_expect(warp, 4'd0, 0, "vpage 0 after 23 newer pages, 8 of them read twice");
+    hazard_refusal(other, {4'd8, 3'd7});
+    spill_expect(warp, 4'd0, 1, "vpage 0 after 24 newer pages");
     spill_expect(warp, 4'd1, 0, "vpage 1, now the oldest record");
-    $display("record drop: %0d records, the oldest kept through 23 newer refusals, 8 of them second records of a page, and dropped by the 24th",
+    $display("record drop: %0d records, the oldest kept through 23 newer pages, 8 of them read twice, and dropped by the 24th",
              RECORDS);
 
     // A new read answered OK ends no record, the refused read sent again does
@@ -3230,39 +3248,63 @@ module dsa_part_tb;
     record_read(warp, {4'd1, 3'd2}, 0);
     spill_expect(warp, 4'd1, 1, "vpage 1 after its refused read was sent again and answered OK");
 
-    // A new read of r22 gives vpage 2 a second record, and sent again and
-    // refused it renews the oldest record of the page, made by r18. That
-    // leaves vpage 3 the oldest, and one new refusal drops it.
-    hazard_refusal(warp, {4'd2, 3'd6});
-    hazard_refusal(warp, {4'd2, 3'd6});
-    if (model.records_held() != RECORDS)
-      fail($sformatf("bench: record drop: %0d records held after vpage 2 was renewed, expected %0d",
-                     model.records_held(), RECORDS));
-    hazard_refusal(warp, {4'd9, 3'd5}, 1);
-    spill_expect(warp, 4'd3, 1, "vpage 3 after r22 renewed the oldest record of vpage 2 and one new read");
-    spill_expect(warp, 4'd2, 0, "vpage 2 with two records");
-    spill_expect(warp, 4'd4, 0, "vpage 4, now the oldest record");
-
-    // Two records of vpage 11 end one at a time
-    record_read(warp, {4'd11, 3'd2}, 0);
-    spill_expect(warp, 4'd11, 0, "vpage 11 with one of its two records ended");
-    record_read(warp, {4'd11, 3'd2}, 0);
-    spill_expect(warp, 4'd11, 1, "vpage 11 with both records ended");
-
-    // A read of r102 sent again ends the oldest record of vpage 12, made by
-    // r98, and the page keeps the one of r102
+    // Counts of 2 end one read at a time, two reads of r66 on vpage 8 and
+    // reads of r98 and r102 on vpage 12
+    record_read(warp, {4'd8, 3'd2}, 0);
+    spill_expect(warp, 4'd8, 0, "vpage 8 with one of its two reads of r66 answered OK");
+    record_read(warp, {4'd8, 3'd2}, 0);
+    spill_expect(warp, 4'd8, 1, "vpage 8 with both reads of r66 answered OK");
     record_read(warp, {4'd12, 3'd6}, 0);
-    spill_expect(warp, 4'd12, 0, "vpage 12 after r102 was sent again and answered OK");
+    spill_expect(warp, 4'd12, 0, "vpage 12 with r102 answered OK and r98 waiting");
     record_read(warp, {4'd12, 3'd2}, 0);
-    spill_expect(warp, 4'd12, 1, "vpage 12 with both records ended");
+    spill_expect(warp, 4'd12, 1, "vpage 12 with r98 and r102 answered OK");
+
+    // Three more pages make 24 records again. The read of r18 sent again and
+    // refused renews vpage 2 with its count of 1 and leaves vpage 3 the
+    // oldest, which a 25th page drops.
+    for (int v = 9; v <= 11; v++)
+      hazard_refusal(other, {4'(v), 3'd7});
+    hazard_refusal(warp, {4'd2, 3'd2});
+    if (model.records_held() != RECORDS || model.record_count(warp, 4'd2) != 1)
+      fail($sformatf("bench: record drop: %0d records held and vpage 2 counts %0d after r18 was refused again, expected %0d and 1",
+                     model.records_held(), model.record_count(warp, 4'd2), RECORDS));
+    hazard_refusal(other, {4'd12, 3'd7});
+    spill_expect(warp, 4'd3, 1, "vpage 3 after r18 renewed vpage 2 and a 25th page was refused");
+    spill_expect(warp, 4'd2, 0, "vpage 2 renewed by r18 sent again and refused");
+    spill_expect(warp, 4'd4, 0, "vpage 4, now the oldest record");
+    record_read(warp, {4'd2, 3'd2}, 0);
+    spill_expect(warp, 4'd2, 1, "vpage 2 after r18 was answered OK, its refusal sent again counted once");
+
+    // Sixteen reads of vpage 13 hold its count at 15, which reads answered
+    // OK leave as it is until the release unmaps the entry
+    for (int k = 0; k < 14; k++)
+      hazard_refusal(warp, {4'd13, 3'(k % 8)}, 1);
+    if (model.record_count(warp, 4'd13) != 15)
+      fail($sformatf("bench: record drop: vpage 13 counts %0d reads, expected 15", model.record_count(warp, 4'd13)));
+    for (int r = 0; r < 8; r++)
+      while (refused_waiting.exists(128 * warp + 8 * 13 + r) && refused_waiting[128 * warp + 8 * 13 + r] > 0 && !failed)
+        record_read(warp, {4'd13, 3'(r)}, 0);
+    spill_expect(warp, 4'd13, 0, "vpage 13 at a count of 15 after its 16 reads were answered OK");
+    release_warp(warp, 16'h2000);
+    owed_page(warp, 4'd13);
+    spill_expect(warp, 4'd13, 1, "vpage 13 released at a count of 15 and written again");
+    settle_page(warp, 4'd13);
+    $display("record drop: a page renewed by a read sent again, and a count of 15 held until the release");
 
     // Every refused read of a resident page sent again. Those of spilled
     // vpages 0 and 3 are left to the release.
-    for (int v = 2; v <= 15; v++)
+    for (int v = 0; v <= 15; v++)
       for (int r = 0; r < 8; r++)
-        while (v != 3 && refused_waiting.exists(128 * warp + 8 * v + r) && refused_waiting[128 * warp + 8 * v + r] > 0 &&
-               !failed)
+        while (model.state_of(warp, 4'(v)) == M_RESIDENT && refused_waiting.exists(128 * warp + 8 * v + r) &&
+               refused_waiting[128 * warp + 8 * v + r] > 0 && !failed)
           record_read(warp, 7'(8 * v + r), 0);
+    for (int v = 0; v <= 12; v++)
+      while (refused_waiting.exists(128 * other + 8 * v + 7) && refused_waiting[128 * other + 8 * v + 7] > 0 && !failed)
+        record_read(other, {4'(v), 3'd7}, 0);
+    if (model.records_held() != 0)
+      fail($sformatf("bench: record drop: %0d records held after every read of a resident page was answered OK",
+                     model.records_held()));
+    release_warp(other, 16'h1fff);
 
     // A half of vpage 15 waits behind a half of spilled vpage 0 whose fill is held
     fill_hold = 150;
@@ -3682,8 +3724,8 @@ module dsa_part_tb;
 
   // Rounds of budget drops, the release case, reads waiting against a varied
   // budget, and spills decided while the release unmaps a page. At most 16
-  // reads wait, so with pg_ls_records at most 8 every read keeps its record
-  // and meets the bound of many waiting.
+  // reads wait, so with pg_ls_records at most 8 the page of every read keeps
+  // its record and the reads meet the bound of many waiting.
   task automatic test_shared_budget();
     int order [$];
     int rounds [10][5];
