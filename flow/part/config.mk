@@ -38,12 +38,12 @@ export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ---- Floorplan -------------------------------------------------------------
 
-# 172.80 x 155.52 um (20 and 18 times 8.64 um). The core keeps a 0.54 um
-# margin (two rows, ten sites) on every edge. Its origin sets the rows and
+# 172.80 x 155.52 um (20 and 18 times 8.64 um). The core keeps a 0.27 um
+# margin (one row, five sites) on every edge. Its origin sets the rows and
 # the supply straps, whose offsets in pdn.tcl keep them where they were with
 # a 1.08 um margin on the south and west.
 export DIE_AREA               = 0 0 172.80 155.52
-export CORE_AREA              = 0.54 0.54 172.26 154.98
+export CORE_AREA              = 0.27 0.27 172.53 155.25
 
 export POST_FLOORPLAN_TCL     = $(PART_SCRIPTS)/floorplan.tcl
 export POST_MACRO_PLACE_TCL   = $(PART_SCRIPTS)/scan.tcl

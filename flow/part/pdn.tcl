@@ -20,8 +20,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.840
-add_pdn_stripe -grid core -layer M6 -width 0.16  -spacing 0.16  -pitch 5.44 -offset 0.740
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 1.110
+add_pdn_stripe -grid core -layer M6 -width 0.16  -spacing 0.16  -pitch 5.44 -offset 1.010
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
