@@ -23,6 +23,10 @@ const
   CMD_DEPTH    : 3;
   DIRTY        : 2 * KEYS + 1;
 
+  -- A count never passes the reads waiting on its key, so this stop is never
+  -- reached here. The partition stops at 15.
+  SATURATION   : READERS + 1;
+
 type
   Page     : 0..PAGES-1;
   Warp     : 0..WARPS-1;
@@ -59,6 +63,11 @@ type
 
   AllocState : enum { ALLOC_IDLE, ALLOC_VICTIM, ALLOC_COPY };
 
+  ReadRecord : record
+                 key   : Key;
+                 reads : 1..SATURATION;
+               end;
+
   BufferUse  : enum { BUF_FREE, BUF_SPILL, BUF_FILL_REQUEST, BUF_FILL_WAIT, BUF_FILL_WRITE };
 
   StagingBuffer : record
@@ -94,10 +103,11 @@ var
   read_fills     : 0..READ_FILLS;
   read_fill      : array [Key] of boolean;
 
-  -- read records, latest refusal first, one for each refused read
+  -- read records, one for each key with refused reads waiting, latest
+  -- refusal first
   record_limit   : 1..RECORDS;
   record_count   : 0..RECORDS;
-  records        : array [0..RECORDS-1] of Key;
+  records        : array [0..RECORDS-1] of ReadRecord;
 
   -- page control channels
   evt_count      : 0..EVT_DEPTH;
@@ -129,8 +139,12 @@ var
   l1_store       : array [Key] of Data;
   l1_stored      : array [Key] of boolean;
 
-  -- ghost: recorded reads of a key that waited when its entry turned resident
-  promised       : array [Key] of 0..RECORDS;
+  -- ghost: keys with waiting reads have outnumbered the records since the
+  -- key last had none waiting
+  crowded        : array [Key] of boolean;
+
+  -- ghost: reads of a key that waited when its entry turned resident
+  promised       : array [Key] of 0..READERS;
 
 -- ============================================================================
 -- Helpers
@@ -212,73 +226,75 @@ end;
 -- Read records
 -- ============================================================================
 
-function record_number(key : Key) : 0..RECORDS;
-var count : 0..RECORDS;
+function slot_of(key : Key) : 0..RECORDS;
+var slot : 0..RECORDS;
 begin
-  count := 0;
+  slot := RECORDS;
   for i : 0..RECORDS-1 do
     if i < record_count then
-      if records[i] = key then
-        count := count + 1;
+      if records[i].key = key then
+        slot := i;
       end;
     end;
   end;
-  return count;
+  return slot;
 end;
 
 function recorded(key : Key) : boolean;
 begin
-  return record_number(key) > 0;
+  return slot_of(key) < RECORDS;
 end;
 
--- Takes out every record of the key, or only the oldest one
-procedure take_out(key : Key; oldest_only : boolean);
-var remaining : 0..RECORDS;
-var oldest    : 0..RECORDS;
+function counted(key : Key) : 0..SATURATION;
+var slot : 0..RECORDS;
 begin
-  oldest := RECORDS;
+  slot := slot_of(key);
+  if slot = RECORDS then
+    return 0;
+  end;
+  return records[slot].reads;
+end;
+
+procedure take_out(slot : 0..RECORDS-1);
+begin
   for i : 0..RECORDS-1 do
-    if i < record_count then
-      if records[i] = key then
-        oldest := i;
-      end;
+    if i >= slot & i + 1 < record_count then
+      records[i] := records[i + 1];
     end;
   end;
-  remaining := 0;
-  for i : 0..RECORDS-1 do
-    if i < record_count then
-      if records[i] != key | (oldest_only & i != oldest) then
-        records[remaining] := records[i];
-        remaining := remaining + 1;
-      end;
-    end;
-  end;
-  for i : 0..RECORDS-1 do
-    if i >= remaining then
-      undefine records[i];
-    end;
-  end;
-  record_count := remaining;
+  undefine records[record_count - 1];
+  record_count := record_count - 1;
 end;
 
 procedure end_record(key : Key);
+var slot : 0..RECORDS;
 begin
-  take_out(key, false);
+  slot := slot_of(key);
+  if slot < RECORDS then
+    take_out(slot);
+  end;
   promised[key] := 0;
 end;
 
--- A new record goes to the front, and with all in use it drops the one
--- refused longest ago.
-procedure add_record(key : Key);
-var j : 0..RECORDS-1;
-var dropped : Key;
+-- A refusal moves the record of its key to the front. A key without one
+-- gets a count of 1, and with all records in use that drops the one refused
+-- longest ago.
+procedure refuse_read(key : Key; again : boolean);
+var slot  : 0..RECORDS;
+var reads : 1..SATURATION;
+var j     : 0..RECORDS-1;
 begin
-  if record_count = record_limit then
-    dropped := records[record_limit - 1];
-    undefine records[record_limit - 1];
-    record_count := record_limit - 1;
-    if promised[dropped] > record_number(dropped) then
-      promised[dropped] := record_number(dropped);
+  slot := slot_of(key);
+  if slot < RECORDS then
+    reads := records[slot].reads;
+    if !again & reads < SATURATION then
+      reads := reads + 1;
+    end;
+    take_out(slot);
+  else
+    reads := 1;
+    if record_count = record_limit then
+      take_out(record_limit - 1);
     end;
   end;
   for i : 0..RECORDS-1 do
@@ -287,28 +303,53 @@ begin
       records[j] := records[j - 1];
     end;
   end;
-  records[0] := key;
+  records[0].key := key;
+  records[0].reads := reads;
   record_count := record_count + 1;
 end;
 
--- A refused read sent again renews the oldest record of its key, and makes
--- one when the key has none.
-procedure renew_record(key : Key);
-begin
-  if recorded(key) then
-    take_out(key, true);
-  end;
-  add_record(key);
-end;
-
--- A read sent again and answered OK ends the oldest record of its key
+-- A read sent again and answered OK takes 1 off the count of its key and
+-- ends the record at 0. A stopped count is left as it is.
 procedure answer_again(key : Key);
+var slot : 0..RECORDS;
 begin
-  if recorded(key) then
-    take_out(key, true);
+  slot := slot_of(key);
+  if slot < RECORDS then
+    if records[slot].reads = 1 then
+      take_out(slot);
+    elsif records[slot].reads < SATURATION then
+      records[slot].reads := records[slot].reads - 1;
+    end;
   end;
   if promised[key] > 0 then
     promised[key] := promised[key] - 1;
+  end;
+end;
+
+-- A key counts as waiting while a read of it waits, and until its unmap
+-- while the release names it or its count has stopped.
+function key_waiting(key : Key) : boolean;
+begin
+  return waiting[key] > 0 | named[key] | counted(key) = SATURATION;
+end;
+
+-- The promise lapses once more keys wait than there are records
+procedure track_bound();
+var keys : 0..KEYS;
+begin
+  keys := 0;
+  for k : Key do
+    if key_waiting(k) then
+      keys := keys + 1;
+    end;
+  end;
+  for k : Key do
+    if !key_waiting(k) then
+      crowded[k] := false;
+    elsif keys > record_limit then
+      crowded[k] := true;
+      promised[k] := 0;
+    end;
   end;
 end;
 
@@ -451,6 +492,7 @@ begin
     undefine entry[k].page;
     entry[k].owed := false;
     read_fill[k] := false;
+    crowded[k] := false;
     promised[k] := 0;
     l1_stored[k] := false;
     undefine l1_store[k];
@@ -540,10 +582,8 @@ ruleset k : Key do
         waiting[k] := waiting[k] - 1;
       end;
     else
-      if again then
-        renew_record(k);
-      else
-        add_record(k);
+      refuse_read(k, again);
+      if !again then
         waiting[k] := waiting[k] + 1;
       end;
       if entry[k].state = SPILLED then
@@ -558,6 +598,7 @@ ruleset k : Key do
         end;
       end;
     end;
+    track_bound();
   end;
   end;
 
@@ -609,6 +650,7 @@ ruleset w : Warp; m : Mask do
         waiting[w * VPAGES + v] := 0;
       end;
     end;
+    track_bound();
   end;
 end;
 
@@ -635,6 +677,7 @@ ruleset w : Warp do
         named[k] := false;
       end;
     end;
+    track_bound();
   end;
 end;
 
@@ -655,7 +698,7 @@ begin
     bank[m.page] := 0;
     entry[m.key].page := m.page;
     entry[m.key].state := RESIDENT;
-    promised[m.key] := waiting[m.key] < record_number(m.key) ? waiting[m.key] : record_number(m.key);
+    promised[m.key] := crowded[m.key] ? 0 : waiting[m.key];
   case CMD_SPILL:
     -- A pending release refuses the victim only when it can be accepted,
     -- because a release held by a filling vpage waits for this very page.
@@ -673,7 +716,7 @@ begin
     assert entry[m.key].state = FILLING "unexpected FILLED";
     entry[m.key].state := RESIDENT;
     entry[m.key].page := m.page;
-    promised[m.key] := waiting[m.key] < record_number(m.key) ? waiting[m.key] : record_number(m.key);
+    promised[m.key] := crowded[m.key] ? 0 : waiting[m.key];
     if read_fill[m.key] then
       read_fill[m.key] := false;
       read_fills := read_fills - 1;
@@ -973,11 +1016,16 @@ end;
 invariant "one buffer kept for spills"
   fill_buffers() < BUFFERS;
 
--- A recorded read is answered OK the next time it is sent once its entry
--- has turned resident, so the entry stays resident until each read that
--- waited then has been sent again, unless refusals of other reads push
--- its record out.
-invariant "recorded entry made resident stays resident"
+invariant "waiting reads counted while keys fit the records"
+  forall k : Key do
+    crowded[k] | named[k] | counted(k) = waiting[k] | counted(k) = SATURATION
+  end;
+
+-- A waiting read is answered OK the next time it is sent once its entry has
+-- turned resident, so the entry stays resident until each read that waited
+-- then has been sent again, as long as the keys with waiting reads have not
+-- outnumbered the records since its key last had none waiting.
+invariant "entry made resident stays resident for its waiting reads"
   forall k : Key do
     promised[k] = 0 | entry[k].state = RESIDENT
   end;
@@ -992,13 +1040,14 @@ liveness "every request completes"
      !named[k] & !transient(entry[k].state) & !entry[k].owed & waiting[k] = 0
    end);
 
--- With holding, the read that is sent again is answered. It holds the latest
--- record and names an entry without a page while it waits, so the records of
--- the held-back reads hold at most record_limit - 1 pages. Runs with holding
--- keep one record, which leaves a victim among one page as the partition's
--- 16 and the crossbar's 8 leave victims among its 32, since two would let a
--- held-back read keep the only page from that read's fill for ever. Runs
--- without holding keep two, so that two reads of one key can wait at once. Results, faults and releases are left out with holding, because at
+-- With holding, the read that is sent again is answered. Its key holds the
+-- latest record and has no page while the read waits, so the records of the
+-- held-back keys hold at most record_limit - 1 pages. Runs with holding keep
+-- one record, which leaves a victim among one page as the 24 records that a
+-- partition shares with the crossbar leave victims among its 32, since two
+-- would let a held-back key keep the only page from that read's fill for
+-- ever. Runs without holding keep two, so that both keys can hold a record at
+-- once. Results, faults and releases are left out with holding, because at
 -- one page any held-back record can keep the page from them.
 liveness "read sent again is answered"
   !holding | waiting[kept] = 0;
