@@ -4,12 +4,13 @@
 .. ----------------------------------------------------------------------------
 
 The page lifecycle was model-checked with Murphi before its RTL was written,
-and again when the per-entry replay flag was replaced by records of refused
-reads. Two models are kept in ``model/murphi`` and both are built and run by
-``make model`` (each checker runs on 4 threads and must finish inside five
-minutes). Each model is sized at the smallest point at which requests meet on
-one page, and the names, states and commands are those of the page control
-port.
+again when the per-entry replay flag was replaced by records of refused
+reads, and again when the records were made one for each page with a count
+of its waiting reads. Two models are kept in ``model/murphi`` and both are
+built and run by ``make model`` (each checker runs on 4 threads and must
+finish inside five minutes). Each model is sized at the smallest point at
+which requests meet on one page, and the names, states and commands are
+those of the page control port.
 
 Models and sizes
 ~~~~~~~~~~~~~~~~
@@ -53,6 +54,7 @@ Warps x vpages              1 x 2                   1 x 2
 Registers per vpage         1                       1
 Reads waiting per vpage     2                       1
 Read records                2, or 1 with holding    1
+Count stops at              3, never reached        no count
 Staging buffers             2                       none
 Data and request credits    1 and 1                 none
 Fills started by reads      1 outstanding           any
@@ -63,7 +65,7 @@ Write queue                 none                    2
 Neither model holds the load/store crossbar's records or the share of a
 partition's pages that they take, so the partition's drops for that share
 are left to the partition bench (run ``shared_budget``). In the message
-model the records of a vpage end when the release unmaps its entry.
+model the record of a vpage ends when the release unmaps its entry.
 
 Properties
 ~~~~~~~~~~
@@ -78,9 +80,13 @@ The message model checks the following:
   spilled,
 * order: a fill request is sent only after every beat of an earlier spill of
   its key, staged or sent, has had its credit returned,
-* records: each read that waits with a record when its entry turns
-  resident, of one key or of both, finds the entry still resident when it
-  is sent again, so it is answered OK then,
+* counts: the record of a key counts exactly the reads waiting on it, as
+  long as the keys with waiting reads have not outnumbered the records since
+  the key last had none waiting (a key that a pending release names counts
+  as waiting until its unmap, and its reads are not counted),
+* records: under the same bound, each read that waits when its entry turns
+  resident finds the entry still resident when it is sent again, so it is
+  answered OK then,
 * progress: in the start state without holding, from every reachable state a
   state can be reached in which no result, release, allocation, spill, fill,
   owed fill or waiting read is pending (a Rumur liveness property), together
@@ -107,22 +113,25 @@ section Page-control handshakes):
 Results
 ~~~~~~~
 
-The runs gave the following figures. The first two rows are ``make model``
-on 4 threads, beside other jobs on the machine, and the third is the
+The runs gave the following figures. The first three rows are ``make
+model`` on 4 threads, beside other jobs on the machine, the first with one
+record for each refused read and the next two as kept. The last is the
 pipeline model with ``CHECK_LATE_REFUSALS`` set to false, built and run from
 a copy with the same commands and limits before the message model's records
 were made to end at the unmap (that row was not run again).
 
-==============  =================  =========  ===========  ========  ======
-Model           Run                States     Rules fired  Run time  Result
-==============  =================  =========  ===========  ========  ======
-page_messages   as kept            8,318,477  43,527,534   204 s     pass
-part_pipeline   as kept            576,342    4,911,413    102 s     pass
-part_pipeline   late refusals off  571,588    4,875,493    84 s      pass
-==============  =================  =========  ===========  ========  ======
+==============  =================  ==========  ===========  ========  ======
+Model           Run                States      Rules fired  Run time  Result
+==============  =================  ==========  ===========  ========  ======
+page_messages   record per read    8,318,477   43,527,534   169 s     pass
+page_messages   as kept            10,078,630  51,119,125   211 s     pass
+part_pipeline   as kept            576,342     4,911,413    85 s      pass
+part_pipeline   late refusals off  571,588     4,875,493    84 s      pass
+==============  =================  ==========  ===========  ========  ======
 
-Every property of both models holds. The models of the replay flag had
-explored 364,209 and 101,272 states.
+Every property of both models holds. The records by page with a count
+raised the message model's states by a fifth. The models of the replay flag
+had explored 364,209 and 101,272 states.
 
 Decisions made while writing the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -153,44 +162,51 @@ when reads held the banks and a spill flushed the half-buffer. The in-flight
 count of an entry must count the buffered half, queued writes and a read in
 the bank stage. It reached 4 in the model, so a three-bit counter is enough.
 
-A record names a register, one for each refused read, and a spill of the
-entry is refused while any of its registers is recorded. In the message
-model a read of a key is sent new or again, and up to two reads of one key
-wait at once, so that a second read of the register can be answered before
-the first. A copy in which any read answered OK ends every record of its
-key, as one record for each register did, failed the records property after
-1,306 states: the second read's answer ended the record, the entry was
-spilled, and the first read found it spilled again. The pipeline model
-keeps one read for each vpage, so there a read sent again is always the one
-recorded. Both models give each vpage one register, so the
-two keys of the message model meet on its one page and the two vpages of the
-pipeline model meet in the records. One record is enough to reach the drop
-of the oldest record, which a refusal of the second key causes.
+A record names a page and counts the refused reads waiting on it, and a
+spill of the entry is refused while it has a record. In the message model a
+read of a key is sent new or again, and up to two reads of one key wait at
+once, so that both share one record and the second can be answered before
+the first. The count stops at 3 in place of 15. A count never exceeds the
+reads waiting on its key, so it never reaches 3 here. A copy in which a
+read sent again and answered OK ends the record whatever its count failed
+the counts property after 70 states. With that property left out it failed
+the records property after 277 states. Two new reads of key 0 were refused
+while its page was cleared (count 2), one of them was sent again and
+answered OK, which ended the record, and the entry was then spilled for a
+fault of key 1 while the other read still waited. The pipeline model keeps
+one read for each vpage, so there a count never passes 1 and a plain record
+stands for it, and a read answered OK is always the one recorded. Both
+models give each vpage one register, so the two keys of the message model
+meet on its one page and the two vpages of the pipeline model meet in the
+records. One record is enough to reach the drop of the oldest record, which
+a refusal of the second key causes, and the message model keeps two without
+holding so that both keys can hold a record at once.
 
 The record count was chosen against the page count. While the quadrant holds
-reads back and sends one, that read holds the latest record and names an
-entry without a page, so the records of the held-back reads hold at most one
-page fewer than there are records. One record therefore still leaves a
-victim for that read's fill among one page, as the partition's 16 records
-and the crossbar's 8 leave victims among its 32 pages. A copy with two records failed the
-progress property with holding after 2,425,167 states. The held-back key's
-record kept the only page, and the fill of the read that was sent again
-proposed it for ever. At one page no record count leaves a victim for
-results, faults and releases while a held-back record holds that page, so
-those are checked only in the start state without holding. A copy that
-checks them with holding as well failed after 3,224,479 states. A held-back
-read of one key kept the only page, and a release of the other key waited
-for ever for a fill of its vpage. The partition's 32 pages leave victims
-beside its 16 records and the crossbar's 8, so this case belongs to the
-model's size. The read that is sent again is fixed in the start state,
-because a quadrant free to hold back every waiting read satisfied the
-property with two records by holding back the read that it was meant to
-follow.
+reads back and sends one, the key of that read holds the latest record and
+names an entry without a page, so the records of the held-back keys hold at
+most one page fewer than there are records. One record therefore still
+leaves a victim for that read's fill among one page, as the 24 records that
+a partition shares with the crossbar leave victims among its 32 pages. A
+copy with two records failed the progress property with holding after
+6,997,828 states. The held-back key's record kept the only page, and the
+fill of the read that was sent again proposed it for ever. At one page no
+record count leaves a victim for results, faults and releases while a held-
+back record holds that page, so those are checked only in the start state
+without holding. A copy that checks them with holding as well failed at the
+end of its run (10,078,630 states). A held-back read of one key kept the
+only page, and a release of the other key waited for ever for a fill of its
+vpage. The partition's 32 pages leave victims beside the 24 records, so this
+case belongs to the model's size. The read that is sent again is fixed in
+the start state, because a quadrant free to hold back every waiting read
+satisfied the property with two records by holding back the read that it was
+meant to follow.
 
 The message model starts owed fills in any order, which includes the order of
 the rounds, and a read starts its own fill at once only while no entry is
-owed. A pending release ends the records of the vpages it names, and a named
-vpage is not refused for its records or for a held result.
+owed. A pending release stands in for the waiting reads of the vpages it
+names, and a named vpage is not refused for its records or for a held
+result.
 
 In the pipeline model a read's outcome enters an outcome register, and its
 record changes one cycle later, two cycles after the lookup. A map change of
@@ -306,17 +322,17 @@ with the read at the release's own edge. The copy without the first part
 passed (454,190 states) when its quadrant sent no read at the release's own
 edge, so only such a read reaches the first part in the model.
 
-Each kind of check was also seen to fail on a broken copy of its model, built
-under ``build/model`` and not kept. A spill commit that does not wait for
-in-flight zero let a write land after SPILL_ACK, a half-buffer that is not
-flushed on a spill stopped the result port, a fill request that does not
+Each kind of check was also seen to fail on a broken copy of its model,
+built under ``build/model`` and not kept. A spill commit that does not wait
+for in-flight zero let a write land after SPILL_ACK, a half-buffer that is
+not flushed on a spill stopped the result port, a fill request that does not
 wait for spill credits reached L1 before the spill, and a GRANT without the
 clear returned old data to a read. Copies made in the same way for the
 record rule showed that a spill that ignores the records breaks the record
-guarantee, after 267 states in the message model and 1,993 in the pipeline
-model. A copy of the pipeline model that counts a read of an entry freed in
-its own lookup cycle as in flight failed the in-flight invariant after 6,393
-states.
+guarantee, after 214 states in the message model with records by page and
+1,993 in the pipeline model. A copy of the pipeline model that counts a read
+of an entry freed in its own lookup cycle as in flight failed the in-flight
+invariant after 6,393 states.
 
 Limits of the models
 ~~~~~~~~~~~~~~~~~~~~
@@ -336,14 +352,15 @@ still names the writer. The SPILLING window and the page clear are single
 steps here and are covered by the pipeline model, which alone checks a read
 refused during SPILLING. Reads and releases act on the records at once, so
 the message model has neither late-refusal window. Each vpage is one
-register, so neither model has two registers of one page with one recorded
-and the other served, nor the two reads of one register that share a
-record, whose second read the
-interface leaves without a bound. With one record, the model checks the
-record guarantee for one waiting register at a time. With holding, only the
-read that is sent again is checked for progress. Owed fills are started in
-any order rather than in rounds, so the round bound of a read's fill is not
-checked.
+register, so neither model has reads of two registers of one page, which
+share its record as two reads of one register do. No count reaches its stop,
+so a stopped count, which holds its page until the release, is not checked.
+The record limit is fixed for a run, so the drops for the crossbar's share
+are left out as above. With one record (holding), the records and counts
+properties are checked only while one key has reads waiting, and the drop of
+a record is checked only for progress. With holding, only the read that is
+sent again is checked for progress. Owed fills are started in any order
+rather than in rounds, so the round bound of a read's fill is not checked.
 
 The pipeline model has no data path and no read-merge-write cycle, its
 ``q_res_ready`` flop admits one result half every two cycles (so it says
