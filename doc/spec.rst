@@ -211,14 +211,14 @@ in the order of their latest refusal. The quadrant marks a read that it
 sends again after RETRY (``q_req_again``), because the partition cannot
 otherwise tell a second read of a register from the first one sent again:
 the tag, the interval and the order are the quadrant's to choose. A refused
-new read adds 1 to its page's count, making the record if there is none, a
-refused read sent again moves the record to the front, and a read sent
-again that is answered OK takes 1 off and ends the record at 0. The release
-ends the record of a page when it unmaps the entry. While a record names a
-page, the page is not spilled, so a refused read is answered OK the first
-time that it is sent after its page turns resident, whatever other
-accesses to the page or the register do. The exception is a read behind a
-waiting half of the same register.
+new read adds 1 to its page's count and a refused read sent again leaves
+it, either one making a record with a count of 1 when the page has none and
+moving the record to the front. A read sent again that is answered OK takes
+1 off and ends the record at 0. The release ends the record of a page when
+it unmaps the entry. While a record names a page, the page is not spilled,
+so a refused read is answered OK the first time that it is sent after its
+page turns resident, whatever other accesses to the page or the register
+do. The exception is a read behind a waiting half of the same register.
 
 Records are kept per page because pages, not reads, are what a partition
 holds for waiting reads, and any number of reads may wait on one page (the
