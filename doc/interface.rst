@@ -664,8 +664,11 @@ waiting while a read of it waits, and also, until the release has written
 the entry UNMAPPED, while the release names it or its count stands at 15.
 This holds however many reads wait on each page, of one register or of
 many, in whatever order, at whatever interval and under whatever tags the
-quadrant sends them. K is at most 8, so reads waiting on 16 pages are
-always within the bound, and on 24 pages while no load/store access waits.
+quadrant sends them. K is at most 8, so 16 pages counted as waiting are
+always within the bound, and 24 while no load/store access waits. A page
+whose count has reached 15, or that a stalled release names, counts as
+waiting although no read of it waits, so it takes a page from that bound
+until the release unmaps the entry.
 Once more pages have had reads waiting, a record can be dropped. A read of
 that page refused again then makes a record that counts only itself, and
 another read of the page answered OK first can end that record while the
