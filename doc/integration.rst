@@ -81,18 +81,18 @@ corner.
 =======  =====  =====  =============================================  ======================
 Edge     Layer  Pins   Ports                                          Span (um)
 =======  =====  =====  =============================================  ======================
-North    M5     1,617  Quadrant ports                                 x 1.03 to 171.67
-West     M4     727    Memory port (697), page control (23),          y 1.03 to 54.89
-                       ``rst_n``, ``scan_en``, scan (5)
-West     M6     388    Memory port (370), page control (15),          y 1.06 to 54.94
-                       scan (3)
+North    M5     1,618  Quadrant ports                                 x 1.03 to 171.67
+West     M4     730    Memory port (698), page control (26), scan     y 1.03 to 54.89
+                       (6)
+West     M6     389    Memory port (369), page control (16),          y 1.06 to 54.94
+                       ``rst_n``, ``scan_en``, scan (2)
 East     M6     1      ``clk``, at the south-east corner              y 1.056
 Above    M6     2      ``VDD``, ``VSS``, 29 straps each, 0.16 um      whole width
                        wide
 =======  =====  =====  =============================================  ======================
 
 The page-control, reset and scan pins lie inside the memory window, at
-y = 25.90 um to 28.06 um. The partition's outline is 172.80 um by 155.52 um,
+y = 25.82 um to 28.15 um (pin centres). The partition's outline is 172.80 um by 155.52 um,
 and the copies of partitions 3, 0 and 1 are placed MY, MX and R180 (the
 Storage Allocator Specification, section Partition placement).
 The following picture shows the partition of release-1 drawn in the
@@ -339,20 +339,22 @@ access of a released page is not sent again. The block
 owes a fill or an allocation to each refused entry and serves them in
 rounds, so that with N accesses of a partition or of the load/store port
 waiting, each one's fill or allocation starts after at most 2N - 2 others
-and the one outstanding. Each refused access is also recorded, one record
-for each, by page in a partition (up to 24 records) and by virtual page,
-beat and operation in the load/store crossbar (8 records), and a page with
-a record is not spilled. A partition keeps 24 records less the crossbar's
-records in use, since a page that a crossbar record names can be filled
-into any partition. A refused access is therefore answered OK the first
-time that it is sent after its page is resident again, whatever other
-accesses to the page or register do, while no more than 24 reads of a
-quadrant less the crossbar's records (at least 16), or 8 load/store
-accesses, have waited at once since its page last had none waiting. With
-more waiting, the ones refused longest ago lose their records, and when
-such a one is answered OK it can end the record of another read of its
-page. A record of an access that is never sent again holds its page until
-the page is released or later refusals push the record out.
+and the one outstanding. A partition also records each page with refused
+reads waiting and counts the reads (up to 24 pages), and the load/store
+crossbar records each refused access by virtual page, beat and operation
+(8 records). A page with a record is not spilled. A partition keeps 24
+records less the crossbar's records in use, since a page that a crossbar
+record names can be filled into any partition. A refused access is
+therefore answered OK the first time that it is sent after its page is
+resident again, whatever other accesses to the page or register do, while
+the reads of a quadrant have waited on no more than 24 pages less the
+crossbar's records (at least 16), however many reads wait on each, and no
+more than 8 load/store accesses have waited, at once since its page last
+had none waiting. Beyond that, the record refused longest ago is dropped,
+and a read of its page refused again starts a new count that another read
+of the page can end first. A page with a read that is never sent again
+keeps its record until the page is released or later refusals push the
+record out.
 
 L1 links
 ========
@@ -508,11 +510,12 @@ The following points stay open inside the block.
   no bench run at either level sends reads of one owed page again that
   fast. The partition's own benches leave four, listed in
   ``signoff/pending``.
-* A quadrant with more than 24 refused reads waiting at once less the
-  crossbar's records, or a load/store unit with more than 8, can see the
-  one refused longest ago lose its record and its page spilled again
-  before it is sent again, and once more have waited, a read without a
-  record can end another read's of its page (section Refused accesses).
+* A quadrant whose refused reads wait on more than 24 pages at once less
+  the crossbar's records, or a load/store unit with more than 8 refused
+  accesses waiting, can see the page refused longest ago lose its record
+  and be spilled again before its reads are sent again. The crossbar's
+  records count accesses rather than pages, so 9 load/store accesses
+  waiting on fewer pages are not bounded either (section Refused accesses).
 
 The core's tree must deliver the clocks early by the insertion delays of
 section 3. The following limits bear on the integration:
