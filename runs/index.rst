@@ -139,6 +139,14 @@ top-route-17     dsa_top     final             +39.0     0            --        
 top-check-18     dsa_top     slack check       +30.3     0            +7.2      --             --     45.0% west     --
 part-bench-2     dsa_part    bench checks      --        --           --        --             --     --             --
 top-bench-2      dsa_top     bench checks      --        --           --        --             --     --             --
+part-signoff-20  dsa_part    sign-off pass     +60.5     0            +8.8      --             0      45.5%          46,850
+top-signoff-19   dsa_top     cut off in DRC    --        --           --        --             --     --             --
+part-route-8     dsa_part    final, margin     +55.1     0            +6.4      --             0      46.2%          48,520
+                             0.54
+part-route-8     dsa_part    final, margin     +48.8     0            +9.5      --             0      45.7%          48,587
+                             0.27
+part-record-21   dsa_part    record checks     +48.9     0            +8.8      --             --     45.7%          48,587
+part-bench-3     dsa_part    mutants fail      --        --           --        --             --     --             --
 ===============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
@@ -196,3 +204,5 @@ Records
    bench-records-1
    part-route-7
    top-route-17
+   release-12
+   part-route-8

@@ -1,17 +1,17 @@
 name,figure,value
 dsa_part,bench_instr_per_kcycle,333
-dsa_part,cell_area_um2,6811.56
-dsa_part,core_area_um2,26520.4
+dsa_part,cell_area_um2,6923.08
+dsa_part,core_area_um2,26696.9
 dsa_part,die_area_um2,26873.9
 dsa_part,excepted_endpoints,0
 dsa_part,exceptions,2
-dsa_part,hold_slack_ns,0.008783
+dsa_part,hold_slack_ns,0.008819
 dsa_part,period_ns,1
-dsa_part,power_mw,67.2653
-dsa_part,setup_slack_ns,0.060536
-dsa_part,synth_cells,37016
-dsa_part,timed_endpoints,39026
-dsa_part,wire_length_um,714627
+dsa_part,power_mw,67.268
+dsa_part,setup_slack_ns,0.048918
+dsa_part,synth_cells,38578
+dsa_part,timed_endpoints,39410
+dsa_part,wire_length_um,700057
 dsa_top,bench_instr_per_kcycle,333
 dsa_top,cell_area_um2,8899.68
 dsa_top,core_area_um2,169683
