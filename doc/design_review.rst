@@ -811,3 +811,38 @@ check's compare, were not reviewed again.
        entry, through the compare that the spill check uses. The core keeps
        a 0.54 um margin on every edge (45.5%).
      - run: partition layout of the change
+
+Eleventh review
+===============
+
+The records were changed to one for each page, with a count of the reads
+that wait on it. The change was reviewed on the same terms, by reading the
+changed rules, the record unit and the earlier findings, by a model of the
+record unit that matched the RTL at every cycle in 60 random runs, and by
+108 random runs of 20,000 edges against it. Two reads of one register,
+several registers of one page, refused reads without a record sent again,
+the R+3 timing, refusals, answers and unmaps of one page at neighbouring
+edges, a changing crossbar count and the held-back quadrant showed no
+fault. The following table gives the one fault found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - T48
+     - With the crossbar at 8 records, a read of page A waits, 15 reads of
+       page S are refused and then answered OK, and one read each of 15
+       more pages is refused. S keeps its record at a count of 15, so 17
+       records stand against 16 and A's is dropped with reads waiting on
+       16 pages. Records of pages named by a stalled release do the same
+       for as long as the release waits.
+     - Medium
+     - The interface counts such pages as waiting and no longer says that
+       16 pages are always within the bound. No RTL change was made.
+     - none yet (``signoff/pending``, ``record_capacity``)
+

@@ -204,5 +204,6 @@ Records
    bench-records-1
    part-route-7
    top-route-17
+   bench-records-2
    release-12
    part-route-8
