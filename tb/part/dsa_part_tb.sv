@@ -4404,6 +4404,218 @@ module dsa_part_tb;
   endtask
 
   // ==========================================================================
+  // Record ends (specification, section Faults, retries and fills; interface,
+  // section 5.5). A refused new read adds 1 to its page's count, making a
+  // record with a count of 1 when the page has none. A read sent again that
+  // is answered OK takes 1 off and ends the record at 0. CMD_SPILL is refused
+  // while a record names the entry, so the entry stays RESIDENT until every
+  // counted read has been sent again and answered OK, and a counted read is
+  // answered OK the first time that it is sent after its entry turns
+  // RESIDENT. Once the record has ended, a spill of the RESIDENT entry with
+  // no release and no half waiting is acknowledged, as for a page that never
+  // had a record.
+  // ==========================================================================
+  function automatic logic [4:0] key_warp(int key);
+    return 5'(key / 16);
+  endfunction
+
+  function automatic logic [3:0] key_vpage(int key);
+    return 4'(key % 16);
+  endfunction
+
+  // Entries written in full, then spilled, so that a read of each is refused
+  // and owes a fill
+  task automatic record_spilled(int keys [$]);
+    foreach (keys[k])
+      fill_page_data(key_warp(keys[k]), key_vpage(keys[k]));
+    foreach (keys[k])
+      owed_spill(key_warp(keys[k]), key_vpage(keys[k]));
+  endtask
+
+  // Refused reads answered, fills released, then every entry RESIDENT
+  task automatic record_resident(int keys [$], string what);
+    int start;
+    start = edge_count;
+    while ((req_queue.size() > 0 || q_req_valid || model.outstanding_reads() > 0) && !failed) begin
+      if (edge_count - start > 4000) begin
+        fail($sformatf("bench: %s: refused reads not answered in 4000 edges", what));
+        return;
+      end
+      @(negedge clk);
+    end
+    fill_hold = 0;
+    start = edge_count;
+    foreach (keys[k])
+      while (model.state_of(key_warp(keys[k]), key_vpage(keys[k])) != M_RESIDENT && !failed) begin
+        if (edge_count - start > 2000 + 600 * keys.size()) begin
+          fail($sformatf("%s: warp %0d vpage %0d not RESIDENT again after its refused read owed it a fill", what,
+                         key_warp(keys[k]), key_vpage(keys[k])));
+          return;
+        end
+        @(negedge clk);
+      end
+    wait_idle();
+  endtask
+
+  // A counted read sent again (q_req_again) must be answered OK at this send
+  task automatic record_again(logic [4:0] warp, logic [6:0] register, string what, string test);
+    int id;
+    if (!(refused_waiting.exists(128 * warp + register) && refused_waiting[128 * warp + register] > 0)) begin
+      fail($sformatf("bench: %s: no refused read of warp %0d r%0d waits to be sent again", test, warp, register));
+      return;
+    end
+    watch_read(warp, register, 0, id);
+    wait_idle();
+    if (read_retries.exists(id) || !read_ok.exists(id) || read_status[id] != STATUS_OK)
+      fail($sformatf("%s: %s: read of warp %0d r%0d sent again on its RESIDENT page was not answered OK; a counted read is answered OK the first time it is sent after its entry turns RESIDENT, since CMD_SPILL is refused while a record names the entry",
+                     test, what, warp, register));
+  endtask
+
+  // 24 pages refused once each, so that 24 records stand at once, the newest
+  // first. No refusal follows, so each record stays where it was made while
+  // the others end: every one of the 24 records ends from its own place. Each
+  // page is refused as a victim while its record stands, its read sent again
+  // is answered OK, and the spill that follows is acknowledged, while a page
+  // whose record still stands is refused.
+  task automatic test_record_slots();
+    int keys [$];
+    int ids [RECORDS];
+    int order [$];
+    int key;
+    int newer;
+    evt_ready_pct = 100;
+    next_watch    = WATCHED;
+    set_pool(0, 32);
+    for (int k = 0; k < RECORDS; k++)
+      keys.push_back(16 * (k / 8) + k % 8);
+    record_spilled(keys);
+
+    // One refused read a page, oldest first, each owing its page a fill
+    fill_hold = 1 << 30;
+    foreach (keys[k])
+      watch_read(key_warp(keys[k]), {key_vpage(keys[k]), 3'(k % 8)}, 0, ids[k]);
+    record_resident(keys, "record slots");
+    if (failed)
+      return;
+    foreach (keys[k])
+      if (!read_retries.exists(ids[k]) || read_ok.exists(ids[k]))
+        fail($sformatf("bench: record slots: read of warp %0d vpage %0d was not refused on its SPILLED entry",
+                       key_warp(keys[k]), key_vpage(keys[k])));
+    if (model.records_held() != RECORDS)
+      fail($sformatf("bench: record slots: %0d records held, expected %0d", model.records_held(), RECORDS));
+    foreach (keys[k])
+      if (model.record_count(key_warp(keys[k]), key_vpage(keys[k])) != 1)
+        fail($sformatf("bench: record slots: warp %0d vpage %0d counts %0d reads, expected 1", key_warp(keys[k]),
+                       key_vpage(keys[k]), model.record_count(key_warp(keys[k]), key_vpage(keys[k]))));
+
+    // Every page is held by its record
+    foreach (keys[k])
+      spill_expect(key_warp(keys[k]), key_vpage(keys[k]), 0,
+                   $sformatf("record %0d of %0d newer, count 1, its read not yet sent again (CMD_SPILL is refused while a record names the entry)",
+                             RECORDS - 1 - k, RECORDS - 1), "record slots");
+
+    // Records ended in a scrambled order, newest, oldest and all between
+    for (int j = 0; j < RECORDS; j++)
+      order.push_back((RECORDS - 1 + 7 * j) % RECORDS);
+    foreach (order[j]) begin
+      int k;
+      k   = order[j];
+      key = keys[k];
+      record_again(key_warp(key), {key_vpage(key), 3'(k % 8)},
+                   $sformatf("the only read counted by a record with %0d newer records", RECORDS - 1 - k),
+                   "record slots");
+      spill_expect(key_warp(key), key_vpage(key), 1,
+                   $sformatf("record with %0d newer records, after its only counted read was sent again and answered OK (a read sent again that is answered OK takes 1 off and ends the record at 0; the entry is RESIDENT with no release and no half waiting, so CMD_SPILL is acknowledged)",
+                             RECORDS - 1 - k), "record slots");
+      if (j + 1 < RECORDS) begin
+        newer = keys[order[j + 1]];
+        spill_expect(key_warp(newer), key_vpage(newer), 0,
+                     "a page whose record still stands after another page's record ended (CMD_SPILL is refused while a record names the entry)",
+                     "record slots");
+      end
+      if (failed)
+        return;
+    end
+    if (model.records_held() != 0)
+      fail($sformatf("bench: record slots: %0d records left, expected none", model.records_held()));
+    $display("record slots: %0d records made at once, each refused as a victim, each ended by its read sent again and answered OK, then acknowledged as a victim",
+             RECORDS);
+  endtask
+
+  // Pages with 4 to 8 refused reads of distinct registers each (+pages=N
+  // pages, 6 by default, up to 24), all records standing at once. After each
+  // read sent again and answered OK but the last, the page is still refused as
+  // a victim and the next read is answered OK at its first send; after the
+  // last, the spill is acknowledged.
+  task automatic test_record_count();
+    int keys [$];
+    int ids [$];
+    int pages;
+    int reads;
+    int index;
+    logic [4:0] warp;
+    logic [3:0] vpage;
+    evt_ready_pct = 100;
+    next_watch    = WATCHED;
+    set_pool(0, 32);
+    pages = 6;
+    void'($value$plusargs("pages=%d", pages));
+    if (pages < 1 || pages > RECORDS)
+      fail($sformatf("bench: record count: +pages=%0d out of 1 to %0d", pages, RECORDS));
+    for (int k = 0; k < pages; k++)
+      keys.push_back(16 * (4 + k / 8) + k % 8);
+    record_spilled(keys);
+
+    // All reads of a page refused before its fill, which is held back
+    fill_hold = 1 << 30;
+    foreach (keys[k])
+      for (int r = 0; r < 4 + k % 5; r++) begin
+        int id;
+        watch_read(key_warp(keys[k]), {key_vpage(keys[k]), 3'(r)}, 0, id);
+        ids.push_back(id);
+      end
+    record_resident(keys, "record count");
+    if (failed)
+      return;
+    foreach (ids[i])
+      if (!read_retries.exists(ids[i]) || read_ok.exists(ids[i]))
+        fail("bench: record count: a read of a SPILLED or FILLING entry was not refused");
+    foreach (keys[k])
+      if (model.record_count(key_warp(keys[k]), key_vpage(keys[k])) != 4 + k % 5)
+        fail($sformatf("bench: record count: warp %0d vpage %0d counts %0d reads, expected %0d", key_warp(keys[k]),
+                       key_vpage(keys[k]), model.record_count(key_warp(keys[k]), key_vpage(keys[k])), 4 + k % 5));
+
+    // Reads sent again one at a time, page by page, the other records standing
+    foreach (keys[k]) begin
+      warp  = key_warp(keys[k]);
+      vpage = key_vpage(keys[k]);
+      reads = 4 + k % 5;
+      spill_expect(warp, vpage, 0,
+                   $sformatf("%0d counted reads waiting, none sent again (CMD_SPILL is refused while a record names the entry)",
+                             reads), "record count");
+      for (int r = 0; r < reads; r++) begin
+        record_again(warp, {vpage, 3'(r)},
+                     $sformatf("read %0d of %0d counted by its page's record, %0d answered OK before it", r + 1, reads, r),
+                     "record count");
+        if (r + 1 < reads)
+          spill_expect(warp, vpage, 0,
+                       $sformatf("%0d of %0d counted reads answered OK and %0d still waiting (the record ends only at a count of 0, and CMD_SPILL is refused while it stands)",
+                                 r + 1, reads, reads - r - 1), "record count");
+        else
+          spill_expect(warp, vpage, 1,
+                       $sformatf("all %0d counted reads sent again and answered OK (the record ended at 0; the entry is RESIDENT with no release and no half waiting, so CMD_SPILL is acknowledged)",
+                                 reads), "record count");
+        if (failed)
+          return;
+      end
+    end
+    if (model.records_held() != 0)
+      fail($sformatf("bench: record count: %0d records left, expected none", model.records_held()));
+    $display("record count: %0d pages with 4 to 8 counted reads each, held until the last read sent again was answered OK",
+             pages);
+  endtask
+
+  // ==========================================================================
   // Sequencer and watchdog
   // ==========================================================================
   initial begin
@@ -4485,6 +4697,8 @@ module dsa_part_tb;
       "shared_read":      test_shared_read();
       "many_waiting":     test_many_waiting();
       "shared_budget":    test_shared_budget();
+      "record_slots":     test_record_slots();
+      "record_count":     test_record_count();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
