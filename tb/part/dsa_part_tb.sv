@@ -4404,9 +4404,10 @@ module dsa_part_tb;
   endtask
 
   // ==========================================================================
-  // Record ends (specification, section Faults, retries and fills; interface,
-  // section 5.5). A refused new read adds 1 to its page's count, making a
-  // record with a count of 1 when the page has none. A read sent again that
+  // Record ends (specification, section Faults, retries and fills; Storage
+  // Allocator Interface, section Page-control handshakes). A refused new read
+  // adds 1 to its page's count, making a record with a count of 1 when the
+  // page has none. A read sent again that
   // is answered OK takes 1 off and ends the record at 0. CMD_SPILL is refused
   // while a record names the entry, so the entry stays RESIDENT until every
   // counted read has been sent again and answered OK, and a counted read is
