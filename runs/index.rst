@@ -147,6 +147,8 @@ part-route-8     dsa_part    final, margin     +48.8     0            +9.5      
                              0.27
 part-record-21   dsa_part    record checks     +48.9     0            +8.8      --             --     45.7%          48,587
 part-bench-3     dsa_part    mutants fail      --        --           --        --             --     --             --
+part-bench-4     dsa_part    bench checks      --        --           --        --             --     --             --
+top-bench-3      dsa_top     bench checks      --        --           --        --             --     --             --
 ===============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
@@ -207,3 +209,4 @@ Records
    bench-records-2
    release-12
    part-route-8
+   bench-records-3

@@ -13,15 +13,15 @@ dsa_part,synth_cells,38578
 dsa_part,timed_endpoints,39410
 dsa_part,wire_length_um,700057
 dsa_top,bench_instr_per_kcycle,333
-dsa_top,cell_area_um2,8899.68
+dsa_top,cell_area_um2,8865.62
 dsa_top,core_area_um2,169683
 dsa_top,die_area_um2,170056
 dsa_top,excepted_endpoints,36
 dsa_top,exceptions,4
-dsa_top,hold_slack_ns,0.007218
+dsa_top,hold_slack_ns,0.005513
 dsa_top,period_ns,1
-dsa_top,power_mw,294.666
-dsa_top,setup_slack_ns,0.030284
-dsa_top,synth_cells,37673
-dsa_top,timed_endpoints,67590
-dsa_top,wire_length_um,1.07875e+06
+dsa_top,power_mw,294.904
+dsa_top,setup_slack_ns,0.023028
+dsa_top,synth_cells,37621
+dsa_top,timed_endpoints,67834
+dsa_top,wire_length_um,1.0839e+06
