@@ -149,6 +149,8 @@ part-record-21   dsa_part    record checks     +48.9     0            +8.8      
 part-bench-3     dsa_part    mutants fail      --        --           --        --             --     --             --
 part-bench-4     dsa_part    bench checks      --        --           --        --             --     --             --
 top-bench-3      dsa_top     bench checks      --        --           --        --             --     --             --
+top-route-18     dsa_top     final             +17.8     0            +9.6      5,262 tracks   0      --             --
+top-record-22    dsa_top     record checks     +23.0     0            +5.5      --             --     --             --
 ===============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
@@ -209,4 +211,5 @@ Records
    bench-records-2
    release-12
    part-route-8
+   top-route-18
    bench-records-3
