@@ -68,9 +68,9 @@ files and top bench are the same.
 ===========  =========  ==========================  ==========================  ======================
 Run          Level      Bench                       Coverage, lines/branches    Mutants caught
 ===========  =========  ==========================  ==========================  ======================
-part-bench-3 dsa_part   15 of 15 items              99.7% / 99.6%               25 of 30 (fail), 20 of 20
-part-bench-4 dsa_part   15 of 15 items              99.7% / 99.6%               27 of 30, 20 of 20
-top-bench-3  dsa_top    16 of 16 items              99.9% / 99.6%               27 of 30, 18 of 20
+part-bench-3 dsa_part   15 of 15 items              100% / 100%                 25 of 30 (fail), 20 of 20
+part-bench-4 dsa_part   15 of 15 items              100% / 100%                 27 of 30, 20 of 20
+top-bench-3  dsa_top    16 of 16 items              100% / 99.8%                27 of 30, 18 of 20
 ===========  =========  ==========================  ==========================  ======================
 
 The three partition survivors in part-bench-4 are those of release-11
@@ -78,7 +78,9 @@ The three partition survivors in part-bench-4 are those of release-11
 and the top's five are those that ``signoff/pending`` lists under
 ``mutant_survivors``. Both checks report the figure of the design's own
 bench alone as well (partition 66.7% and 80.0%, top 83.3% and 70.0%),
-which the command states binds only at a release run.
+and so does the coverage check (partition 99.7% of lines and 99.6% of
+branches, top 99.9% and 99.6%); the command states that these bind only at
+a release run.
 
 Not checked
 ===========
