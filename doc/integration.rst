@@ -55,7 +55,7 @@ Above   M9     2      ``VDD``, ``VSS`` (section 5)                   whole outli
 ======  =====  =====  =============================================  ======================
 
 These add up to the 8,214 signal pins of the Storage Allocator Interface
-(section Pin count). The read-back of the hand-off (handoff-10) found them,
+(section Pin count). The read-back of the hand-off (handoff-11) found them,
 with ``VDD`` and ``VSS`` 8,216 pins, in both the abstract and the GDS of
 the top, and the spans of the table agree with that abstract.
 The load/store write data straddles the middle of the horizontal channel
@@ -134,19 +134,19 @@ minimum width, and every drawn shape of the two layers is obstructed as
 drawn, so a supply strap appears at its real width and keeps the router's
 wide-wire spacing. The following table gives the reserved length that a
 minimum-width wire can use, at the rule deck's spacing and at the router's
-spacing beside a wider shape, from the read-back of the hand-off (handoff-7).
+spacing beside a wider shape, from the read-back of the hand-off (handoff-11).
 
 =======================================  ======  ================  ================
 Reserved tracks                          Tracks  Open at 0.032 um  Open at 0.072 um
 =======================================  ======  ================  ================
 M7, over the die outside the keep-out    1,563   499,811 um        368,785 um
-M6, over each partition                  486     83,934 um         69,035 um
+M6, over each partition                  486     83,934 um         68,894 um
 =======================================  ======  ================  ================
 
 The tracks are open almost over their whole length at the deck's spacing.
 At the router's spacing about a quarter of the M7 length and a sixth of the
 M6 length is lost beside the straps. A router run over the packed abstract
-(``make check-handoff-route``, in handoff-7) took nine test nets across the
+(``make check-handoff-route``, in handoff-11) took nine test nets across the
 block, seven of them by M7 wires on reserved tracks over the abstract, and
 into a buffer placed in the keep-out, with no violation. The abstract's
 outline stays the full rectangle, because the kit's technology defines no overlap layer for a
@@ -166,15 +166,15 @@ no synchronizer lies between them.
 The insertion delay of each clock, from its pin to the mean arrival at the
 registers, is given in the following table. It is the arrival from which the
 port budgets count (section 4). The top's figures are those of
-top-signoff-14 and the partition's, from its own ``clk`` pin, those of
-part-signoff-16.
+top-signoff-20 and the partition's, from its own ``clk`` pin, those of
+part-signoff-21.
 
 =====================  ==========  ==========  ==========
 Clock                  SS          TT          FF
 =====================  ==========  ==========  ==========
 ``clk``, top           437.0 ps    330.2 ps    270.4 ps
 ``aclk``, top          433.1 ps    329.8 ps    269.6 ps
-``clk``, partition     252.3 ps    194.6 ps    162.6 ps
+``clk``, partition     250.4 ps    191.5 ps    158.8 ps
 =====================  ==========  ==========  ==========
 
 The project's hierarchy clock script found every register clock pin of both
@@ -185,8 +185,8 @@ partition trees take 265.6 ps to 265.8 ps, against 350 ps. The block's
 skew over all its registers is 35.9 ps, against its budget of 100 ps. Of
 that budget, the top's registers take 24.9 ps of their 30 ps share, each
 partition 35.4 ps of 40 ps and the difference between the level means
-7.2 ps of 30 ps. The partition's port registers lie within 22.8 ps of its
-mean (part-signoff-16), and the top's within 14.7 ps (top-signoff-14),
+7.2 ps of 30 ps. The partition's port registers lie within 18.3 ps of its
+mean (part-signoff-21), and the top's within 14.7 ps (top-signoff-14),
 against the 50 ps that sign-off allows.
 
 The block's own timing includes 30 ps of setup and 8 ps of hold uncertainty
@@ -266,7 +266,7 @@ typical-only views with a 10% derate, so the slacks are estimates.
 ==================================  ==============  ==============  ==================
 Level                               Setup, SS       Hold, FF        Run
 ==================================  ==============  ==============  ==================
-``dsa_part``                        +59.2 ps        +9.2 ps         part-signoff-16
+``dsa_part``                        +48.9 ps        +8.8 ps         part-signoff-21
 ``dsa_top``                         +23.1 ps        +7.8 ps         top-signoff-14
 Flat, func mode                     +34.2 ps        +7.8 ps         release-9
 ==================================  ==============  ==============  ==================
@@ -293,9 +293,9 @@ Specification (section Budgets), so every figure is an estimate.
 Figure                                 Value                           Run
 =====================================  ==============================  ===============
 Power, block                           293.0 mW                        top-signoff-14
-Power, one partition                   66.9 mW                         part-signoff-16
+Power, one partition                   67.3 mW                         part-signoff-21
 IR drop, top mesh, VDD / VSS           1.67% (11.7 mV) / 1.57%         top-signoff-14
-IR drop, partition, VDD / VSS          0.50% / 0.52%                   part-signoff-16
+IR drop, partition, VDD / VSS          0.45% / 0.44%                   part-signoff-21
 IR drop summed, VDD / VSS              2.17% / 2.09%, limit 3%         release-9
 =====================================  ==============================  ===============
 
@@ -447,22 +447,22 @@ the following table.
 ========  =====  ======  ========  ===================================================
 Level     Clock  Corner  Mean      Reference register, at its CLK pin
 ========  =====  ======  ========  ===================================================
-dsa_part  clk    SS      251.6 ps  ``u_result.entry_data[1][470]$_DFFE_PP_``
-dsa_part  clk    TT      193.2 ps  ``u_collector.collect_data[376]$_DFF_P_``
-dsa_part  clk    FF      160.9 ps  ``u_result.entry_data[1][102]$_DFFE_PP_``
-dsa_top   clk    SS      429.4 ps  ``u_west/far_cmd_done[0]$_SDFF_PP0_``
-dsa_top   clk    TT      322.8 ps  ``u_east/u_alloc.own_vpage[123][3]$_DFFE_PP_``
-dsa_top   clk    FF      263.2 ps  ``u_east/u_alloc.free_mask[82]$_SDFFE_PP1P_``
-dsa_top   aclk   SS      427.8 ps  ``u_west/u_csr.aw_addr[5]$_DFFE_PP_``
-dsa_top   aclk   TT      324.2 ps  ``u_west/u_csr.act_data[1]$_DFFE_PP_``
-dsa_top   aclk   FF      264.0 ps  ``u_west/u_csr.axi_rdata[30]$_DFFE_PP_``
+dsa_part  clk    SS      252.0 ps  ``u_result.entry_data[1][73]$_DFFE_PP_``
+dsa_part  clk    TT      192.0 ps  ``u_result.entry_data[0][73]$_DFFE_PP_``
+dsa_part  clk    FF      158.9 ps  ``u_replay.valid[20]$_DFF_P_``
+dsa_top   clk    SS      444.8 ps  ``u_east/u_alloc.own_warp[32][1]$_DFFE_PP_``
+dsa_top   clk    TT      335.1 ps  ``u_west/u_rx.g_slot[2].chunk_data[124]$_DFF_P_``
+dsa_top   clk    FF      273.0 ps  ``u_west/u_rx.g_slot[1].chunk_data[30]$_DFF_P_``
+dsa_top   aclk   SS      451.8 ps  ``u_west/u_csr.axi_rdata[19]$_DFFE_PP_``
+dsa_top   aclk   TT      342.7 ps  ``u_west/u_csr.w_data[4]$_DFFE_PP_``
+dsa_top   aclk   FF      279.3 ps  ``u_west/u_csr.aw_addr[0]$_DFFE_PP_``
 ========  =====  ======  ========  ===================================================
 
-The folders were packed (handoff-10) from the development build of the
-released design files, whose final DEF and netlists of both levels equal
-release-9's byte for byte, and read back with ``make check-handoff``. The
-pins and labels of both levels match the GDS, 2,736 pins in the partition
-and 8,216 at the top. Each level was timed on its own, as sign-off times
+The folders were packed (handoff-11) from the development build of the
+design files of commit ``4d207de``, whose final DEF, netlists and views of
+both levels equal release-13's byte for byte, and read back with ``make
+check-handoff``. The pins and labels of both levels match the GDS, 2,740
+pins in the partition and 8,216 at the top. Each level was timed on its own, as sign-off times
 it, in both modes at SS, TT and FF, once with the project's constraints and
 once with the packed files, and every worst slack and every port's slack
 agreed. Flat timing of the packed netlists and parasitics was clean in both
@@ -472,10 +472,10 @@ gives the functional mode's worst slacks.
 ==================================  ==============  ==============  ==================
 Timing of the packed folders        Setup, SS       Hold, FF        Run
 ==================================  ==============  ==============  ==================
-``dsa_part`` alone                  +52.5 ps        +9.4 ps         handoff-10
-``dsa_top``, partitions as views    +32.7 ps        +5.5 ps         handoff-10
-Flat, project constraints           +31.2 ps        +8.0 ps         handoff-10
-Flat, packed constraints            +32.7 ps        +5.5 ps         handoff-10
+``dsa_part`` alone                  +44.8 ps        +9.5 ps         handoff-11
+``dsa_top``, partitions as views    +28.6 ps        +5.2 ps         handoff-11
+Flat, project constraints           +30.2 ps        +6.0 ps         handoff-11
+Flat, packed constraints            +28.6 ps        +5.2 ps         handoff-11
 ==================================  ==============  ==============  ==================
 
 The two flat rows differ on port paths alone. In a flat session the
@@ -491,7 +491,7 @@ Known limits
 In release-9 and release-11 both levels end in SIGNOFF PASS, and every
 one of the project's own scripts passes. The rule report is clean at both levels,
 supply wiring included, with no segment of a clock trunk below M5 in the
-partition or M6 at the top. The partition's cells fill 45.9% of its core
+partition or M6 at the top. The partition's cells fill 45.7% of its core
 less the macros, against 46%, and the top's fenced logic 44.1% (west) and
 45.5% (east) of its rows, against 48%. The horizontal channel is 44.0%
 full at both of the corridor script's cuts and the south corridor 27.6%,
@@ -538,8 +538,8 @@ section 3. The following limits bear on the integration:
   (3.0 ps after it for the top's ``clk`` at SS and 1.7 ps before it at FF,
   handoff-2) and not again on this layout.
 * The kit has no antenna rules and no LVS deck, and DRC markers in rules that
-  stock blocks also break were not judged (31,899 in the partition,
-  part-signoff-16, and 346,120 at the top, top-signoff-14). The deck ran on 58 of the
+  stock blocks also break were not judged (31,905 in the partition,
+  part-signoff-21, and 346,120 at the top, top-signoff-14). The deck ran on 58 of the
   partition's 288 windows and 347 of the top's 1,734. A second draw of the
   partition's windows (part-drc-seed-2) also passed, with 32,382 markers in
   those rules. No second draw was made on this top.

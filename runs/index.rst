@@ -151,6 +151,7 @@ part-bench-4     dsa_part    bench checks      --        --           --        
 top-bench-3      dsa_top     bench checks      --        --           --        --             --     --             --
 top-route-18     dsa_top     final             +17.8     0            +9.6      5,262 tracks   0      --             --
 top-record-22    dsa_top     record checks     +23.0     0            +5.5      --             --     --             --
+handoff-11       both        hand-off          +28.6     0            +5.2      --             --     --             --
 ===============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
