@@ -464,6 +464,9 @@ Warp out of range    ERROR   Zero data, no event
 
 Every read answered RETRY is recorded, and while its record stands the page
 is kept resident once it has been made resident again (section 5.5).
+While a page has 32 or more refused reads waiting, ``q_req_ready`` is also
+low until that page is resident and no half that a read has hit waits in the
+half-buffer (section 5.5).
 
 A two-source instruction is two requests and one result with both halves.
 With all pages resident and no bank conflict, a quadrant that sends that
@@ -476,7 +479,8 @@ Result write
 
 A result half is accepted into the half-buffer, which holds 4 halves in
 arrival order. ``q_res_ready`` is low while the buffer would be full after
-the current edge. The halves are looked up in order, one per cycle, starting
+the current edge, and while a page has 32 or more refused reads waiting
+(section 5.5). The halves are looked up in order, one per cycle, starting
 in the cycle after acceptance. A half whose page is not resident stays in the
 buffer and holds back every half behind it from lookup until its page is
 resident, so the buffer fills and ``q_res_ready`` falls. Results for a valid
@@ -626,10 +630,10 @@ of its page to the front. A refused new read adds 1 to the count of its
 page, and a refused read sent again leaves the count as it is. Either one
 makes a record with a count of 1 when its page has none. A read sent again
 that is answered OK takes 1 off the count of its page and ends the record
-when the count reaches 0, and a new read answered OK changes no record. A
-count stops at 15, and a record whose count has reached 15 is not changed
-by reads answered OK. The record of a page ends at the edge at which the
-release writes its entry UNMAPPED. Let R be the edge that accepts a read.
+when the count reaches 0, and a new read answered OK changes no record. The
+count is exact, so the record of a page ends at the edge at which the last
+read that it counts takes effect answered OK. The record also ends at the
+edge at which the release writes its entry UNMAPPED. Let R be the edge that accepts a read.
 Its change to the records takes effect at edge R+3. A refused read changes
 no record when the pending release names its page in the cycle that ends
 at R+2 or in the one that ends at R+3.
@@ -643,6 +647,21 @@ record at such an edge takes the slot of the dropped record, and a record
 renewed at the edge of its drop is kept, the next one going at the next
 edge. With no drop due, a refusal that needs a new record while all 24 are
 in use drops the record refused longest ago.
+
+A count has 6 bits and is kept exact by holding the quadrant back while it
+is high. While a record's count is 32 or more, ``q_res_ready`` is low, and
+``q_req_ready`` is low while the entry of such a page has not turned
+RESIDENT since its record was made, or while a half that a read has hit
+waits in the half-buffer. The holds act one edge late: a condition that
+holds after edge E sets the ready low from edge E+1 and releases it from the
+first edge after it ends. Reads accepted before the hold, and reads that hit
+one of the at most four halves then in the buffer, raise the count to at
+most 52, and once the entry is RESIDENT every other read of the page is
+answered OK. Nothing that ends a hold needs a request or a result: the
+entry turns RESIDENT through its owed fill or its clearing, a hit half is
+written alone, and the count falls as the quadrant sends its refused reads
+again. A record dropped by the budget or ended by the release ends its
+hold.
 
 CMD_SPILL is refused while a record names the entry, so an entry made
 RESIDENT for a recorded page stays RESIDENT until every read counted in the
@@ -661,14 +680,14 @@ read is answered OK, as long as no more than 24 - K pages have had refused
 reads waiting at one time since its page last had none waiting. K is the
 most records that the crossbar has held in that time. A page counts as
 waiting while a read of it waits, and also, until the release has written
-the entry UNMAPPED, while the release names it or its count stands at 15.
-This holds however many reads wait on each page, of one register or of
-many, in whatever order, at whatever interval and under whatever tags the
-quadrant sends them. K is at most 8, so 16 pages counted as waiting are
-always within the bound, and 24 while no load/store access waits. A page
-whose count has reached 15, or that a stalled release names, counts as
-waiting although no read of it waits, so it takes a page from that bound
-until the release unmaps the entry.
+the entry UNMAPPED, while the release names it. This holds however many
+reads wait on each page, of one register or of many, in whatever order, at
+whatever interval and under whatever tags the quadrant sends them. K is at
+most 8, so 16 pages counted as waiting are always within the bound, and 24
+while no load/store access waits. Once the last counted read of a page is
+answered OK, its record ends and the page no longer counts. A page that a
+stalled release names counts until the release unmaps the entry, which
+needs no further request.
 Once more pages have had reads waiting, a record can be dropped. A read of
 that page refused again then makes a record that counts only itself, and
 another read of the page answered OK first can end that record while the

@@ -226,9 +226,19 @@ two sources of an instruction often lie in one page of a warp). The count
 keeps the page until its last waiting read comes back, although another
 read or result of the page can be served first and a second read of the
 page can be answered first. A record names the page and not the register,
-because every read of a page needs the same page. A count stops at 15, well
-above the 8 registers of a page, and a record that reaches 15 holds its
-page until the release. Records are limited, and replaced oldest first,
+because every read of a page needs the same page. The count is exact, so a
+record ends as soon as the last read that it counts is answered OK, and the
+page then takes nothing from the pages kept for waiting reads. A quadrant
+can keep any number of reads of a page waiting by sending new ones and
+holding back the refused ones, so the partition holds the quadrant back
+instead of letting the count run over. From a count of 32 it accepts no
+result half, and no request while the page is not resident or a read has
+hit a waiting half. The reads already accepted and the at most four halves
+already buffered then raise the count to at most 52, within its 6 bits,
+and once the page is resident no read of it is refused except behind such
+a half. Every hold ends without a request or a result, through the page's
+owed fill or clearing and the hit half's write, so the quadrant's refused
+reads can then come back. Records are limited, and replaced oldest first,
 because a quadrant may hold back refused reads while it sends one of them
 again, and pages held for reads that are not being sent must not take
 every page of the partition. A partition keeps pages for 24 waiting

@@ -66,8 +66,6 @@ package dsa_part_model_pkg;
   localparam int RECORDS    = 24;
   localparam int LS_RECORDS = 8;
 
-  localparam int COUNT_FULL = 15;
-
   // A record names a page and counts its waiting reads, from low to high when
   // the count is in doubt. It was made or last renewed at edge made.
   typedef struct {
@@ -588,20 +586,18 @@ package dsa_part_model_pkg;
       lowered = have && !outcome.refused && outcome.again;
 
       // A read sent again and answered OK takes 1 off, ending the record at
-      // 0. A count of 15 stays.
+      // 0
       if (lowered)
-        foreach (mine[k])
-          if (records[mine[k]].low < COUNT_FULL) begin
-            records[mine[k]].low--;
-            if (records[mine[k]].high < COUNT_FULL)
-              records[mine[k]].high--;
-            if (records[mine[k]].high == 0) begin
-              gone[mine[k]] = 1;
-            end else if (records[mine[k]].low == 0) begin
-              records[mine[k]].low  = 1;
-              records[mine[k]].sure = 0;
-            end
+        foreach (mine[k]) begin
+          records[mine[k]].low--;
+          records[mine[k]].high--;
+          if (records[mine[k]].high == 0) begin
+            gone[mine[k]] = 1;
+          end else if (records[mine[k]].low == 0) begin
+            records[mine[k]].low  = 1;
+            records[mine[k]].sure = 0;
           end
+        end
 
       // A refused new read adds 1, a refused read sent again leaves the
       // count, and a page without a record starts at 1. The budget's drop
@@ -611,7 +607,7 @@ package dsa_part_model_pkg;
       high = 1;
       bump = have && !outcome.again;
       if (refused && mine.size() > 0) begin
-        low  = COUNT_FULL;
+        low  = 1 << 30;
         high = 0;
         foreach (mine[k]) begin
           held = held || records[mine[k]].sure;
@@ -620,10 +616,6 @@ package dsa_part_model_pkg;
           if (records[mine[k]].high + bump > high)
             high = records[mine[k]].high + bump;
         end
-        if (low > COUNT_FULL)
-          low = COUNT_FULL;
-        if (high > COUNT_FULL)
-          high = COUNT_FULL;
         if (!held)
           low = 1;
       end
