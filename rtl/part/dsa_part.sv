@@ -176,45 +176,51 @@ module dsa_part
   logic [4:0]  record_warp;
   logic [3:0]  record_vpage;
   logic        record_again;
+  logic        record_resident;
+  logic        hold_requests;
+  logic        hold_results;
+  logic        hit_waiting;
 
   dsa_part_request #(
     .WARP_SLOTS (WARP_SLOTS)
   ) u_request (
-    .clk          (clk),
-    .rst_n        (logic_rst_n),
-    .reset_done   (reset_done),
-    .entry_rst_n  (entry_rst_n),
-    .q_req_valid  (q_req_valid),
-    .q_req_ready  (q_req_ready),
-    .q_req_warp   (q_req_warp),
-    .q_req_reg    (q_req_reg),
-    .q_req_tag    (q_req_tag),
-    .q_req_again  (q_req_again),
-    .drop_ready   (drop_ready),
-    .map_key      (request_map_key),
-    .map_state    (request_map_state),
-    .map_page     (request_map_page),
-    .update_valid (update_valid),
-    .update_key   (update_key),
-    .update_state (update_state),
-    .update_page  (update_page),
-    .hazard_valid (hazard_valid),
-    .hazard_warp  (hazard_warp),
-    .hazard_reg   (hazard_reg),
-    .hazard_hit   (hazard_hit),
-    .read_valid   (request_read),
-    .read_row     (request_row),
-    .status_valid (status_valid),
-    .status_tag   (status_tag),
-    .status       (status),
-    .status_data  (status_data),
-    .fill_want    (fill_want),
-    .fill_key     (fill_key),
-    .refused      (read_refused),
-    .answered     (read_answered),
-    .record_warp  (record_warp),
-    .record_vpage (record_vpage),
-    .record_again (record_again)
+    .clk             (clk),
+    .rst_n           (logic_rst_n),
+    .reset_done      (reset_done),
+    .entry_rst_n     (entry_rst_n),
+    .q_req_valid     (q_req_valid),
+    .q_req_ready     (q_req_ready),
+    .q_req_warp      (q_req_warp),
+    .q_req_reg       (q_req_reg),
+    .q_req_tag       (q_req_tag),
+    .q_req_again     (q_req_again),
+    .drop_ready      (drop_ready),
+    .hold            (hold_requests),
+    .map_key         (request_map_key),
+    .map_state       (request_map_state),
+    .map_page        (request_map_page),
+    .update_valid    (update_valid),
+    .update_key      (update_key),
+    .update_state    (update_state),
+    .update_page     (update_page),
+    .hazard_valid    (hazard_valid),
+    .hazard_warp     (hazard_warp),
+    .hazard_reg      (hazard_reg),
+    .hazard_hit      (hazard_hit),
+    .read_valid      (request_read),
+    .read_row        (request_row),
+    .status_valid    (status_valid),
+    .status_tag      (status_tag),
+    .status          (status),
+    .status_data     (status_data),
+    .fill_want       (fill_want),
+    .fill_key        (fill_key),
+    .refused         (read_refused),
+    .answered        (read_answered),
+    .record_warp     (record_warp),
+    .record_vpage    (record_vpage),
+    .record_again    (record_again),
+    .record_resident (record_resident)
   );
 
   // ==========================================================================
@@ -255,6 +261,8 @@ module dsa_part
     .entry_rst_n     (entry_rst_n),
     .q_res_valid     (q_res_valid),
     .q_res_ready     (q_res_ready),
+    .hold            (hold_results),
+    .hit_waiting     (hit_waiting),
     .q_res_warp      (q_res_warp),
     .q_res_reg       (q_res_reg),
     .q_res_half      (q_res_half),
@@ -353,28 +361,35 @@ module dsa_part
 
   // Only a release writes an entry UNMAPPED, and its records end with it
   logic update_unmap;
+  logic update_resident;
 
-  assign update_unmap = update_valid && (update_state == PAGE_UNMAPPED);
+  assign update_unmap    = update_valid && (update_state == PAGE_UNMAPPED);
+  assign update_resident = update_valid && (update_state == PAGE_RESIDENT);
 
   dsa_part_replay #(
     .WARP_SLOTS (WARP_SLOTS)
   ) u_replay (
-    .clk           (clk),
-    .rst_n         (logic_rst_n),
-    .refused       (read_refused),
-    .answered      (read_answered),
-    .read_warp     (record_warp),
-    .read_vpage    (record_vpage),
-    .read_again    (record_again),
-    .release_valid (pending_valid),
-    .release_warp  (pending_warp),
-    .release_pages (pending_pages),
-    .unmap_valid   (update_unmap),
-    .unmap_key     (update_key),
-    .shared        (pg_ls_records),
-    .check_key     (spill_key),
-    .check_hit     (spill_recorded),
-    .check_owed    (spill_owed)
+    .clk            (clk),
+    .rst_n          (logic_rst_n),
+    .refused        (read_refused),
+    .answered       (read_answered),
+    .read_warp      (record_warp),
+    .read_vpage     (record_vpage),
+    .read_again     (record_again),
+    .read_resident  (record_resident),
+    .release_valid  (pending_valid),
+    .release_warp   (pending_warp),
+    .release_pages  (pending_pages),
+    .unmap_valid    (update_unmap),
+    .resident_valid (update_resident),
+    .update_key     (update_key),
+    .shared         (pg_ls_records),
+    .check_key      (spill_key),
+    .check_hit      (spill_recorded),
+    .check_owed     (spill_owed),
+    .hit_waiting    (hit_waiting),
+    .hold_requests  (hold_requests),
+    .hold_results   (hold_results)
   );
 
   // ==========================================================================

@@ -18,13 +18,16 @@ module dsa_part_replay
   input  logic [4:0]  read_warp,
   input  logic [3:0]  read_vpage,
   input  logic        read_again,
+  input  logic        read_resident,
 
-  // Pages named by the pending release, and map entries it unmaps
+  // Pages named by the pending release, and map entries made UNMAPPED or
+  // RESIDENT
   input  logic        release_valid,
   input  logic [4:0]  release_warp,
   input  logic [15:0] release_pages,
   input  logic        unmap_valid,
-  input  logic [8:0]  unmap_key,
+  input  logic        resident_valid,
+  input  logic [8:0]  update_key,
 
   // Crossbar records, which every partition counts against its own
   input  logic [3:0]  shared,
@@ -32,23 +35,24 @@ module dsa_part_replay
   // Entry checks for spill commands
   input  logic [8:0]  check_key,
   output logic        check_hit,
-  output logic        check_owed
+  output logic        check_owed,
+
+  // Port holds while a count is high
+  input  logic        hit_waiting,
+  output logic        hold_requests,
+  output logic        hold_results
 );
 
   // Refused and answered reads are of warp slots in range, so a record
   // keeps only the bits that such a slot needs.
   localparam int WARP_BITS  = $clog2(WARP_SLOTS);
   localparam int KEY_BITS   = WARP_BITS + 4;
-  localparam int COUNT_BITS = 4;
+  localparam int COUNT_BITS = 6;
 
-  // A count that reaches COUNT_FULL is no longer lowered, so its record
-  // stands until the release unmaps the entry or the budget drops it. An
-  // undercount could end a record while one of its reads still waits.
-  localparam logic [COUNT_BITS-1:0] COUNT_FULL = '1;
-
-  logic                  valid [RECORDS];
-  logic [KEY_BITS-1:0]   key   [RECORDS];
-  logic [COUNT_BITS-1:0] count [RECORDS];
+  logic                  valid   [RECORDS];
+  logic [KEY_BITS-1:0]   key     [RECORDS];
+  logic [COUNT_BITS-1:0] count   [RECORDS];
+  logic                  present [RECORDS];
 
   // Outcome register
   // A refusal of a page that the pending release names is not counted, in
@@ -61,6 +65,7 @@ module dsa_part_replay
   logic [4:0] seen_warp;
   logic [3:0] seen_vpage;
   logic       seen_again;
+  logic       seen_resident;
 
   assign read_named = release_valid && (read_warp == release_warp) && release_pages[read_vpage];
   assign seen_named = release_valid && (seen_warp == release_warp) && release_pages[seen_vpage];
@@ -78,9 +83,10 @@ module dsa_part_replay
   assign seen_kept = seen_refused && !seen_named;
 
   always_ff @(posedge clk) begin
-    seen_warp  <= read_warp;
-    seen_vpage <= read_vpage;
-    seen_again <= read_again;
+    seen_warp     <= read_warp;
+    seen_vpage    <= read_vpage;
+    seen_again    <= read_again;
+    seen_resident <= read_resident;
   end
 
   // Matches
@@ -91,11 +97,12 @@ module dsa_part_replay
   logic [RECORDS-1:0]    entry_hit;
   logic [COUNT_BITS-1:0] match_count;
 
-  // The spill check and the release's unmap share one compare a record. An
-  // unmap follows the edge that loaded the release's event, so the event
-  // register is busy, and a spill command held by the forced hit decides a
-  // cycle later.
-  assign entry_key = unmap_valid ? unmap_key : check_key;
+  // The spill check, the release's unmap and a command's RESIDENT write
+  // share one compare a record. An unmap follows the edge that loaded the
+  // release's event, so the event register is busy, and a spill command held
+  // by the forced hit decides a cycle later. Only a command writes RESIDENT,
+  // and a spill command is then not yet checking.
+  assign entry_key = (unmap_valid || resident_valid) ? update_key : check_key;
 
   for (genvar i = 0; i < RECORDS; i++) begin : g_match
     logic [4:0] record_warp;
@@ -134,7 +141,7 @@ module dsa_part_replay
   logic [COUNT_BITS-1:0] renewed_count;
   logic [COUNT_BITS-1:0] lowered_count;
 
-  assign lowered = seen_answered && seen_again && (match_count != COUNT_FULL);
+  assign lowered = seen_answered && seen_again;
   assign emptied = lowered && (match_count == COUNT_BITS'(1));
 
   for (genvar i = 0; i < RECORDS; i++) begin : g_ended
@@ -146,12 +153,43 @@ module dsa_part_replay
   always_comb begin
     if (match == '0) begin
       renewed_count = COUNT_BITS'(1);
-    end else if (!seen_again && (match_count != COUNT_FULL)) begin
+    end else if (!seen_again) begin
       renewed_count = match_count + COUNT_BITS'(1);
     end else begin
       renewed_count = match_count;
     end
   end
+
+  // Resident pages
+  // A recorded page cannot be spilled, so once its entry is RESIDENT it stays
+  // so until the release unmaps it and the record ends.
+  logic               present_seen;
+  logic               renewed_present;
+  logic [RECORDS-1:0] present_next;
+
+  assign present_seen = seen_resident || (resident_valid && (update_key == {seen_warp, seen_vpage}));
+
+  for (genvar i = 0; i < RECORDS; i++) begin : g_present
+    assign present_next[i] = present[i] || (resident_valid && entry_hit[i]);
+  end
+
+  assign renewed_present = present_seen || ((match & present_next) != '0);
+
+  // Port holds
+  // From a count of 32, no result is accepted, and no request while the page
+  // is not RESIDENT or a half hit by a read waits in the half-buffer. Reads
+  // already accepted and the four buffered halves then raise a count by at
+  // most 20, so the count never passes 63 and stays exact.
+  logic [RECORDS-1:0] high;
+  logic [RECORDS-1:0] absent;
+
+  for (genvar i = 0; i < RECORDS; i++) begin : g_high
+    assign high[i]   = valid[i] && count[i][COUNT_BITS-1];
+    assign absent[i] = high[i] && !present[i];
+  end
+
+  assign hold_results  = high != '0;
+  assign hold_requests = (absent != '0) || (hold_results && hit_waiting);
 
   // Page budget
   // The crossbar's records come first, so while more than RECORDS - shared
@@ -242,17 +280,25 @@ module dsa_part_replay
 
   always_ff @(posedge clk) begin
     if (seen_kept) begin
-      key[0]   <= {WARP_BITS'(seen_warp), seen_vpage};
-      count[0] <= renewed_count;
-    end else if (lowered && match[0]) begin
-      count[0] <= lowered_count;
+      key[0]     <= {WARP_BITS'(seen_warp), seen_vpage};
+      count[0]   <= renewed_count;
+      present[0] <= renewed_present;
+    end else begin
+      present[0] <= present_next[0];
+      if (lowered && match[0]) begin
+        count[0] <= lowered_count;
+      end
     end
     for (int i = 1; i < RECORDS; i++) begin
       if (shift[i]) begin
-        key[i]   <= key[i-1];
-        count[i] <= count[i-1];
-      end else if (lowered && match[i]) begin
-        count[i] <= lowered_count;
+        key[i]     <= key[i-1];
+        count[i]   <= count[i-1];
+        present[i] <= present_next[i-1];
+      end else begin
+        present[i] <= present_next[i];
+        if (lowered && match[i]) begin
+          count[i] <= lowered_count;
+        end
       end
     end
   end

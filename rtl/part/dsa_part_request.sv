@@ -21,6 +21,7 @@ module dsa_part_request
   input  logic [4:0]  q_req_tag,
   input  logic        q_req_again,
   input  logic        drop_ready,
+  input  logic        hold,
 
   // Map request port
   output logic [8:0]  map_key,
@@ -56,7 +57,8 @@ module dsa_part_request
   output logic        answered,
   output logic [4:0]  record_warp,
   output logic [3:0]  record_vpage,
-  output logic        record_again
+  output logic        record_again,
+  output logic        record_resident
 );
 
   // Pin stage
@@ -77,7 +79,7 @@ module dsa_part_request
       request_open <= 1'b0;
     end else begin
       pin_valid    <= q_req_valid && q_req_ready;
-      request_open <= reset_done && !drop_ready;
+      request_open <= reset_done && !drop_ready && !hold;
     end
   end
 
@@ -164,6 +166,7 @@ module dsa_part_request
   assign answered     = look_valid && (status == STATUS_OK);
   assign record_warp  = look_warp;
   assign record_vpage = look_reg[6:3];
-  assign record_again = look_again;
+  assign record_again    = look_again;
+  assign record_resident = resident;
 
 endmodule

@@ -16,6 +16,8 @@ module dsa_part_result
   // Quadrant result
   input  logic           q_res_valid,
   output logic           q_res_ready,
+  input  logic           hold,
+  output logic           hit_waiting,
   input  logic [4:0]     q_res_warp,
   input  logic [6:0]     q_res_reg,
   input  logic           q_res_half,
@@ -114,7 +116,7 @@ module dsa_part_result
       head        <= head + pop_count;
       tail        <= tail + 2'(push);
       count       <= count_next;
-      result_open <= reset_done && (count_next < 3'(DEPTH));
+      result_open <= reset_done && (count_next < 3'(DEPTH)) && !hold;
     end
   end
 
@@ -292,7 +294,14 @@ module dsa_part_result
                               && (entry_warp[e] == release_warp) && release_pages[entry_reg[e][6:3]];
   end
 
+  logic [DEPTH-1:0] hit_match;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_hit
+    assign hit_match[e] = entry_valid[e] && !entry_dropped[e] && entry_flush[e];
+  end
+
   assign hazard_hit      = |hazard_match;
+  assign hit_waiting     = |hit_match;
   assign spill_busy      = |spill_match;
   assign spill_waiting   = |spill_unlooked;
   assign release_busy    = |release_match;
