@@ -3299,21 +3299,24 @@ module dsa_part_tb;
     record_read(warp, {4'd2, 3'd2}, 0);
     spill_expect(warp, 4'd2, 1, "vpage 2 after r18 was answered OK, its refusal sent again counted once");
 
-    // Sixteen reads of vpage 13 hold its count at 15, which reads answered
-    // OK leave as it is until the release unmaps the entry
+    // Sixteen reads of vpage 13 count 16, and the last of them answered OK
+    // ends the record
     for (int k = 0; k < 14; k++)
       hazard_refusal(warp, {4'd13, 3'(k % 8)}, 1);
-    if (model.record_count(warp, 4'd13) != 15)
-      fail($sformatf("bench: record drop: vpage 13 counts %0d reads, expected 15", model.record_count(warp, 4'd13)));
+    if (model.record_count(warp, 4'd13) != 16)
+      fail($sformatf("bench: record drop: vpage 13 counts %0d reads, expected 16", model.record_count(warp, 4'd13)));
     for (int r = 0; r < 8; r++)
-      while (refused_waiting.exists(128 * warp + 8 * 13 + r) && refused_waiting[128 * warp + 8 * 13 + r] > 0 && !failed)
+      while (refused_waiting.exists(128 * warp + 8 * 13 + r) && refused_waiting[128 * warp + 8 * 13 + r] > 0 && !failed) begin
+        if (model.record_count(warp, 4'd13) == 1)
+          spill_expect(warp, 4'd13, 0, "vpage 13 with the last of its 16 reads waiting");
         record_read(warp, {4'd13, 3'(r)}, 0);
-    spill_expect(warp, 4'd13, 0, "vpage 13 at a count of 15 after its 16 reads were answered OK");
+      end
+    spill_expect(warp, 4'd13, 1, "vpage 13 after its 16 reads were answered OK");
     release_warp(warp, 16'h2000);
     owed_page(warp, 4'd13);
-    spill_expect(warp, 4'd13, 1, "vpage 13 released at a count of 15 and written again");
+    spill_expect(warp, 4'd13, 1, "vpage 13 released and written again");
     settle_page(warp, 4'd13);
-    $display("record drop: a page renewed by a read sent again, and a count of 15 held until the release");
+    $display("record drop: a page renewed by a read sent again, and a count of 16 ended by its last read answered OK");
 
     // Every refused read of a resident page sent again. Those of spilled
     // vpages 0 and 3 are left to the release.
