@@ -575,9 +575,11 @@ Each command and event is one transfer. The handshakes run as follows.
 The partition holds one command at a time, and ``pg_cmd_ready`` is low from
 the edge that accepts a command until the command has finished. CMD_SPILL is
 refused when the warp slot is out of range, the entry is not RESIDENT, or it
-maps another page. It is also refused when a read record names the entry or
-a half of it waits in the half-buffer without having been looked up as
-resident, unless the pending release names the page (a released page is
+maps another page. It is also refused when a read record names the entry,
+when a read of it accepted at edge M-2 or earlier has been refused and its
+change to the records has not yet taken effect (M being the edge at which
+the entry would turn SPILLING), or when a half of it waits in the
+half-buffer without having been looked up as resident, unless the pending release names the page (a released page is
 never read again), and when the pending release names the page and can go
 ahead now. A release can go
 ahead when none of its named pages is CLEARING, SPILLING or FILLING and no
@@ -663,8 +665,9 @@ written alone, and the count falls as the quadrant sends its refused reads
 again. A record dropped by the budget or ended by the release ends its
 hold.
 
-CMD_SPILL is refused while a record names the entry, so an entry made
-RESIDENT for a recorded page stays RESIDENT until every read counted in the
+CMD_SPILL is refused while a record names the entry or a refusal of it is
+on its way to the records, so an entry made RESIDENT for a recorded page,
+or found RESIDENT by the refusal that made its record, stays RESIDENT until every read counted in the
 record has been sent again and answered OK, whatever other reads and
 results of the page do. An entry that turns SPILLED while a record names
 it, or while a read of it is being refused and the pending release does
@@ -703,10 +706,12 @@ A quadrant must send every read answered RETRY again until it is answered
 OK, or release the page, and must set ``q_req_again`` on every send of a
 read after its first and on no other send. A refused read of a page that the
 quadrant has released is not sent again, and a later read of that page is a
-new read. It may choose the order, the interval and the tag. A read that is never
-sent again keeps the record of its page, and so the page, until the release
-unmaps the page, or until newer refusals or the crossbar's records push the
-record out.
+new read. It may choose the order, the interval and the tag, and it must
+be able to send a refused read again while ``q_res_ready`` is low, since a
+count of 32 or more holds the results until its reads come back. A read
+that is never sent again keeps the record of its page, and so the page,
+until the release unmaps the page, or until newer refusals or the
+crossbar's records push the record out.
 
 Fills started by results are not limited by the one outstanding fill
 started by a read, but the result buffer is looked up in order and stops at

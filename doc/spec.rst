@@ -273,7 +273,8 @@ Spill commit
 A spill is committed by the translating unit, never by the allocator. The
 allocator proposes a victim (CMD_SPILL for a register page). The unit accepts
 it only if the entry is resident, maps that page, has no release pending,
-no read record and no result half waiting to be looked up. A page that the
+no read record or refused read on its way to one, and no result half waiting
+to be looked up. A page that the
 pending release names is judged by the release alone. It marks the entry spilling in one cycle and answers RETRY
 from then on. A result half of that page waiting in the half-buffer is written
 out at once, alone. The unit then waits until the entry's in-flight count is

@@ -237,7 +237,6 @@ module dsa_part
   logic [8:0]    spill_key;
   logic          spill_busy;
   logic          spill_waiting;
-  logic          spill_recorded;
   logic          spill_owed;
   logic [8:0]    release_key;
   logic          release_busy;
@@ -385,7 +384,6 @@ module dsa_part
     .update_key     (update_key),
     .shared         (pg_ls_records),
     .check_key      (spill_key),
-    .check_hit      (spill_recorded),
     .check_owed     (spill_owed),
     .hit_waiting    (hit_waiting),
     .hold_requests  (hold_requests),
@@ -455,7 +453,6 @@ module dsa_part
     .spill_key        (spill_key),
     .spill_busy       (spill_busy),
     .spill_waiting    (spill_waiting),
-    .spill_recorded   (spill_recorded),
     .spill_owed       (spill_owed),
     .pending_valid    (pending_valid),
     .pending_warp     (pending_warp),

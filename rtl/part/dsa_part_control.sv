@@ -78,7 +78,6 @@ module dsa_part_control
   output logic [8:0]  spill_key,
   input  logic        spill_busy,
   input  logic        spill_waiting,
-  input  logic        spill_recorded,
   input  logic        spill_owed,
   input  logic        pending_valid,
   input  logic [4:0]  pending_warp,
@@ -188,11 +187,13 @@ module dsa_part_control
   assign named_in_release = pending_valid && (pending_warp == command_warp) && pending_pages[command_vpage];
 
   // A released page is never read again, so a named page skips the record
-  // check and is refused only while its release can go ahead.
+  // check and is refused only while its release can go ahead. A refusal on
+  // its way to the records counts as a record, so that a record that finds
+  // its entry RESIDENT never sees it spilled.
   assign eligible         = (32'(command_warp) < WARP_SLOTS)
                          && (current_state == PAGE_RESIDENT)
                          && (current_page == command_page)
-                         && (named_in_release ? pending_stalled : !(spill_recorded || spill_waiting));
+                         && (named_in_release ? pending_stalled : !(spill_owed || spill_waiting));
 
   assign spill_valid = command_valid && (phase == PHASE_WAIT);
   assign spill_key   = command_key;

@@ -34,7 +34,6 @@ module dsa_part_replay
 
   // Entry checks for spill commands
   input  logic [8:0]  check_key,
-  output logic        check_hit,
   output logic        check_owed,
 
   // Port holds while a count is high
@@ -121,9 +120,12 @@ module dsa_part_replay
     end
   end
 
+  logic check_hit;
+
   assign check_hit = unmap_valid || (entry_hit != '0);
 
-  // Refusals still on their way to the records count for the spill's end
+  // Refusals still on their way to the records count for the spill's decision
+  // and its end
   logic refused_now;
   logic refused_seen;
 
