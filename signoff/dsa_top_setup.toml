@@ -171,7 +171,8 @@ reason = "no writable field of any control register lies in these data bits, so 
 # Runs beyond the design's twelve: victim refusals, dropped result halves,
 # load/store allocations in an over-subscribed pool, refused reads sent late
 # or held back, two refused reads of one register or beat, up to 16 or 24
-# refused reads waiting at once, and 32 or 40 waiting on 24 or 20 pages
+# refused reads waiting at once, 32 or 40 waiting on 24 or 20 pages, and
+# bursts of 18 or 40 refused reads of one page among up to 50 waiting
 # ----------------------------------------------------------------------------
 
 [[extra_bench]]
@@ -184,7 +185,8 @@ plusargs = ["+test=victims", "+test=dropped_halves", "+test=ls_starve", "+test=l
             "+test=many_waiting +reads=24 +seed=1", "+test=many_waiting +reads=24 +seed=2",
             "+test=many_waiting +reads=32 +pages=24 +seed=1", "+test=many_waiting +reads=32 +pages=24 +seed=2",
             "+test=many_waiting +reads=40 +pages=20 +seed=1", "+test=many_waiting +reads=40 +pages=20 +seed=2",
-            "+test=held_reads +seed=1", "+test=held_reads +seed=2", "+test=held_reads +seed=3"]
+            "+test=held_reads +seed=1", "+test=held_reads +seed=2", "+test=held_reads +seed=3",
+            "+test=page_bursts +seed=1", "+test=page_bursts +burst=40 +seed=2"]
 
 # ----------------------------------------------------------------------------
 # Coverage exclusions of the top bench

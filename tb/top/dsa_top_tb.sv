@@ -29,6 +29,7 @@ module dsa_top_tb;
     int retry_cycles;
     bit again;
     int avoid_tag;
+    int tag;
   } read_item_t;
 
   typedef struct {
@@ -855,7 +856,11 @@ module dsa_top_tb;
   task automatic drive_quadrant(int quadrant);
     int tag;
     if (!request_shown[quadrant] && read_queue[quadrant].size() > 0 && !random_chance(stall_percent)) begin
-      tag = free_read_tag(quadrant, read_queue[quadrant][0].avoid_tag);
+      tag = read_queue[quadrant][0].tag;
+      if (tag < 0)
+        tag = free_read_tag(quadrant, read_queue[quadrant][0].avoid_tag);
+      else if (read_slots[quadrant][tag].busy)
+        tag = -1;
       if (tag >= 0) begin
         request_shown[quadrant] = 1;
         request_tag[quadrant]   = tag;
@@ -1251,9 +1256,10 @@ module dsa_top_tb;
     return 1;
   endfunction
 
+  // A tag of -1 takes the lowest free one, another waits until that tag is free
   task automatic read_register(int quadrant, int warp, int register_index, int mode = 0,
-                               bit again = 0, int avoid_tag = -1);
-    read_queue[quadrant].push_back('{warp, register_index, mode, -1, 0, 0, -1, 0, again, avoid_tag});
+                               bit again = 0, int avoid_tag = -1, int tag = -1);
+    read_queue[quadrant].push_back('{warp, register_index, mode, -1, 0, 0, -1, 0, again, avoid_tag, tag});
   endtask
 
   task automatic write_register(int quadrant, int warp, int register_index, bit half,
@@ -1398,7 +1404,7 @@ module dsa_top_tb;
           operands_back: 0};
         for (int operand = 0; operand < 2; operand++)
           read_queue[quadrant].push_back('{id % 3, instructions[quadrant][id].source[operand],
-                                           MODE_WORKLOAD | MODE_STRICT, id, operand, 0, -1, 0, 0, -1});
+                                           MODE_WORKLOAD | MODE_STRICT, id, operand, 0, -1, 0, 0, -1, -1});
         id++;
       end
     end
@@ -4456,6 +4462,318 @@ module dsa_top_tb;
     check_counters();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Bursts of refused reads on one page among single waiting reads
+  // --------------------------------------------------------------------------
+
+  localparam int BURST_READS    = 18;
+  localparam int BURST_INTERVAL = 1500;
+  localparam int BURST_RESEND   = 300;
+  localparam int BURST_WAITING  = 50;
+  localparam int BURST_PAGES    = 24;
+  localparam int BURST_CYCLES   = 200000;
+
+  typedef struct {
+    int warp;
+    int register_index;
+    int tag;
+    bit burst;
+    int queued;
+    int order;
+    int first_retry;
+    int fills_before;
+    int sends;
+    int next_send;
+    bit excused;
+  } paged_read_t;
+
+  function automatic int burst_run_cycles();
+    int cycles;
+    cycles = BURST_CYCLES;
+    void'($value$plusargs("cycles=%d", cycles));
+    return cycles;
+  endfunction
+
+  function automatic int fills_of(logic [15:0] key);
+    return l1.fills_of_key.exists(int'(key)) ? l1.fills_of_key[int'(key)] : 0;
+  endfunction
+
+  // Single reads of registers of warp slots 0 to 4 as in many_waiting, up to
+  // BURST_WAITING waiting, each sent again MANY_INTERVAL cycles after each
+  // RETRY. About every BURST_INTERVAL cycles, once the previous burst is
+  // answered, a burst of new reads (+burst=N, BURST_READS by default) of one
+  // spilled page that no waiting read names, registers 0 to 7 in turn under
+  // tags 0, 1, 2 and on, each sent again BURST_RESEND cycles after each RETRY.
+  // The reads never name more than BURST_PAGES pages. Bound: every read is
+  // answered OK at its first send accepted FILL_SETTLE_CYCLES or more after
+  // L1's last fill beat of its page, its page is filled at most once while it
+  // waits, and a single read needs at most 2 sends. A RETRY with a half of the
+  // register maybe still buffered excuses the read from the bound and the
+  // send count. Burst reads are sent again before their fill can settle, so
+  // their send count is only shown. Quadrant 1 on odd seeds, 3 on even ones.
+  task automatic test_page_bursts();
+    paged_read_t waiting [$];
+    paged_read_t entry;
+    read_item_t  item;
+    int          quadrant;
+    int          burst_size;
+    int          run_cycles;
+    int          start;
+    int          order;
+    int          next_burst;
+    int          burst_open;
+    int          tag;
+    int          found;
+    int          accept_edge;
+    int          fill_end;
+    int          half_edge;
+    int          fills;
+    int          warp;
+    int          register_index;
+    int          page;
+    int          mapped;
+    logic [15:0] key;
+    bit          duplicate;
+    int          candidates [$];
+    int          page_reads [int];
+    int          page_refused [int];
+    int          bursts;
+    int          burst_refused;
+    int          new_reads;
+    int          refused;
+    int          sends;
+    int          most_single_sends;
+    int          most_burst_sends;
+    int          most_fills;
+    int          most_on_page;
+    int          most_waiting;
+    int          most_pages;
+    int          longest_wait;
+    int          refilled;
+    int          misses;
+    int          excused;
+    int          over_sends;
+
+    quadrant   = seed % 2 ? 1 : 3;
+    burst_size = BURST_READS;
+    void'($value$plusargs("burst=%d", burst_size));
+    run_cycles = burst_run_cycles();
+    reset_for_replay();
+    order             = 0;
+    burst_open        = 0;
+    bursts            = 0;
+    burst_refused     = 0;
+    new_reads         = 0;
+    refused           = 0;
+    sends             = 0;
+    most_single_sends = 0;
+    most_burst_sends  = 0;
+    most_fills        = 0;
+    most_on_page      = 0;
+    most_waiting      = 0;
+    most_pages        = 0;
+    longest_wait      = 0;
+    refilled          = 0;
+    misses            = 0;
+    excused           = 0;
+    over_sends        = 0;
+    $display("page_bursts: quadrant %0d, bursts of %0d reads of one spilled page about every %0d cycles, sent again %0d cycles after each RETRY, single reads up to %0d waiting, sent again %0d cycles after each RETRY, at most %0d pages named",
+             quadrant, burst_size, BURST_INTERVAL, BURST_RESEND, BURST_WAITING, MANY_INTERVAL, BURST_PAGES);
+    $display("page_bursts: every read answered OK at its first send that follows L1's last fill beat of its page by %0d cycles or more, its page filled at most once while it waits, a single read answered OK by its second send",
+             FILL_SETTLE_CYCLES);
+
+    starve_traffic = 1;
+    fork
+      vary_fill_delay();
+      begin
+        start      = cycle;
+        next_burst = start + BURST_INTERVAL;
+        while (cycle - start < run_cycles
+               || (waiting.size() > 0 && cycle - start < run_cycles + MANY_DRAIN_CYCLES)) begin
+          wait_cycles(1);
+          #0;
+
+          // Response, to the oldest send in flight of its register and tag
+          found = -1;
+          if (q_opd_valid[quadrant] === 1'b1) begin
+            tag  = int'(q_opd_tag[quadrant]);
+            item = read_slots[quadrant][tag].item;
+            foreach (waiting[index])
+              if (waiting[index].next_send < 0 && waiting[index].warp == item.warp
+                  && waiting[index].register_index == item.register_index
+                  && (waiting[index].tag < 0 || waiting[index].tag == tag)
+                  && (found < 0 || waiting[index].order < waiting[found].order))
+                found = index;
+          end
+          if (found >= 0) begin
+            entry       = waiting[found];
+            accept_edge = read_slots[quadrant][tag].accept_cycle;
+            page        = 8 * entry.warp + entry.register_index / 8;
+            key         = register_page_key(quadrant, entry.warp, entry.register_index / 8);
+            fill_end    = l1.fill_end_cycle.exists(int'(key)) ? l1.fill_end_cycle[int'(key)] : -1;
+            fills       = fills_of(key) - entry.fills_before;
+            entry.sends++;
+            if (q_opd_status[quadrant] === STATUS_OK) begin
+              if (entry.burst && entry.sends > most_burst_sends)
+                most_burst_sends = entry.sends;
+              if (!entry.burst && entry.sends > most_single_sends)
+                most_single_sends = entry.sends;
+              if (fills > most_fills)
+                most_fills = fills;
+              if (fills > 1) begin
+                refilled++;
+                fail_once("page_bursts refill",
+                          $sformatf("cycle %0d: page_bursts page %h r%0d %s answered OK at send %0d, page filled %0d times while the read waited",
+                                    cycle, key, entry.register_index, entry.burst ? "burst read" : "single read",
+                                    entry.sends, fills));
+              end
+              if (!entry.burst && !entry.excused && entry.sends > 2) begin
+                over_sends++;
+                fail_once("page_bursts sends",
+                          $sformatf("cycle %0d: page_bursts page %h r%0d single read answered OK at send %0d, bound 2",
+                                    cycle, key, entry.register_index, entry.sends));
+              end
+              if (entry.first_retry >= 0) begin
+                if (cycle - entry.first_retry > longest_wait)
+                  longest_wait = cycle - entry.first_retry;
+                page_refused[page]--;
+                if (page_refused[page] == 0)
+                  page_refused.delete(page);
+              end
+              page_reads[page]--;
+              if (page_reads[page] == 0)
+                page_reads.delete(page);
+              if (entry.burst)
+                burst_open--;
+              waiting.delete(found);
+            end else begin
+              if (entry.first_retry < 0) begin
+                entry.first_retry = cycle;
+                refused++;
+                if (entry.burst && entry.sends == 1)
+                  burst_refused++;
+                page_refused[page] = page_refused.exists(page) ? page_refused[page] + 1 : 1;
+                if (page_refused[page] > most_on_page)
+                  most_on_page = page_refused[page];
+              end
+              if (fill_end > entry.queued && accept_edge - fill_end >= FILL_SETTLE_CYCLES) begin
+                half_edge = half_may_wait(quadrant, entry.warp, entry.register_index, accept_edge);
+                if (half_edge >= 0) begin
+                  excused++;
+                  entry.excused = 1;
+                  $display("cycle %0d: page_bursts page %h r%0d answered RETRY at send %0d accepted at %0d, a half of the register accepted at %0d",
+                           cycle, key, entry.register_index, entry.sends, accept_edge, half_edge);
+                end else begin
+                  misses++;
+                  fail_once("page_bursts bound",
+                            $sformatf("cycle %0d: page_bursts page %h r%0d %s answered RETRY at send %0d, accepted %0d cycles after L1's last fill beat of the page, page filled %0d times since the read was first sent, bound %0d",
+                                      cycle, key, entry.register_index, entry.burst ? "burst read" : "single read",
+                                      entry.sends, accept_edge - fill_end, fills, FILL_SETTLE_CYCLES));
+                end
+              end
+              entry.next_send = cycle + (entry.burst ? BURST_RESEND : MANY_INTERVAL);
+              waiting[found] = entry;
+            end
+          end
+
+          // Sends again
+          foreach (waiting[index])
+            if (waiting[index].next_send >= 0 && cycle >= waiting[index].next_send) begin
+              read_register(quadrant, waiting[index].warp, waiting[index].register_index, MODE_ANY, 1, -1,
+                            waiting[index].tag);
+              waiting[index].next_send = -1;
+              waiting[index].order     = order;
+              order++;
+              sends++;
+            end
+
+          // Burst on a spilled page that no waiting read names
+          if (cycle - start < run_cycles && cycle >= next_burst && burst_open == 0
+              && page_reads.num() < BURST_PAGES) begin
+            candidates.delete();
+            for (int slot = 0; slot < 5; slot++)
+              for (int vpage = 0; vpage < 8; vpage++)
+                if (l1.spilled_now.exists(int'(register_page_key(quadrant, slot, vpage)))
+                    && !page_reads.exists(8 * slot + vpage))
+                  candidates.push_back(8 * slot + vpage);
+            if (candidates.size() > 0) begin
+              page = candidates[random_below(candidates.size())];
+              warp = page / 8;
+              key  = register_page_key(quadrant, warp, page % 8);
+              for (int index = 0; index < burst_size; index++) begin
+                register_index = (page % 8) * 8 + index % 8;
+                waiting.push_back('{warp, register_index, index % 32, 1, cycle, order, -1, fills_of(key), 0, -1, 0});
+                read_register(quadrant, warp, register_index, MODE_ANY, 0, -1, index % 32);
+                order++;
+              end
+              page_reads[page] = burst_size;
+              burst_open       = burst_size;
+              next_burst       = cycle + BURST_INTERVAL;
+              bursts++;
+              new_reads += burst_size;
+              sends     += burst_size;
+            end
+          end
+
+          // Single read of a register with none waiting, within the page limit
+          if (cycle - start < run_cycles && random_below(20) == 0) begin
+            warp           = random_below(5);
+            register_index = random_below(64);
+            page           = 8 * warp + register_index / 8;
+            duplicate      = 0;
+            foreach (waiting[index])
+              if (waiting[index].warp == warp && waiting[index].register_index == register_index)
+                duplicate = 1;
+            if (waiting.size() < BURST_WAITING && !duplicate
+                && (page_reads.exists(page) || page_reads.num() < BURST_PAGES)) begin
+              page_reads[page] = page_reads.exists(page) ? page_reads[page] + 1 : 1;
+              key = register_page_key(quadrant, warp, register_index / 8);
+              waiting.push_back('{warp, register_index, -1, 0, cycle, order, -1, fills_of(key), 0, -1, 0});
+              read_register(quadrant, warp, register_index, MODE_ANY);
+              order++;
+              new_reads++;
+              sends++;
+            end
+          end
+          if (waiting.size() > most_waiting)
+            most_waiting = waiting.size();
+          if (page_reads.num() > most_pages)
+            most_pages = page_reads.num();
+
+          random_result(quadrant);
+        end
+        starve_traffic = 0;
+      end
+    join
+    $display("page_bursts: %0d bursts, %0d burst reads refused at their first send, %0d new reads, %0d refused, %0d sends in %0d cycles, at most %0d waiting on at most %0d pages, at most %0d refused reads waiting on one page",
+             bursts, burst_refused, new_reads, refused, sends, cycle - start, most_waiting, most_pages, most_on_page);
+    $display("page_bursts: at most %0d sends of a single read and %0d of a burst read, longest wait %0d cycles from the first RETRY, at most %0d fills seen by one read",
+             most_single_sends, most_burst_sends, longest_wait, most_fills);
+    $display("page_bursts: %0d RETRY past the bound, %0d after a half of the same register, %0d reads saw their page filled more than once, %0d single reads needed more than 2 sends, %0d still waiting, %0d spills, %0d fill requests",
+             misses, excused, refilled, over_sends, waiting.size(), l1.spill_messages, l1.fill_requests);
+    if (waiting.size() > 0) begin
+      fail($sformatf("cycle %0d: page_bursts %0d reads still answered RETRY %0d cycles after the last new read",
+                     cycle, waiting.size(), MANY_DRAIN_CYCLES));
+      $display("page_bursts: end checks not run");
+      return;
+    end
+
+    // Data, counters and pages
+    wait_quiet(60000);
+    read_back_all();
+    check_counters();
+    mapped = 0;
+    foreach (model.vpage_mapped[page_key])
+      if (model.vpage_mapped[page_key] && page_key / 512 == quadrant)
+        mapped++;
+    if (mapped <= 32)
+      fail($sformatf("quadrant %0d mapped only %0d register pages, which fit its partition", quadrant, mapped));
+    release_vpages(quadrant, 4, 16'hFFFF);
+    wait_quiet();
+    release_everything();
+    check_counters();
+  endtask
+
   // ==========================================================================
   // Run control
   // ==========================================================================
@@ -4523,6 +4841,7 @@ module dsa_top_tb;
       "shared_read":     watchdog_cycles = 250000;
       "ls_shared_read":  watchdog_cycles = 300000;
       "many_waiting":    watchdog_cycles = 400000;
+      "page_bursts":     watchdog_cycles = burst_run_cycles() + 200000;
       default:           watchdog_cycles = 150000;
     endcase
     fork
@@ -4559,6 +4878,7 @@ module dsa_top_tb;
       "shared_read":     test_shared_read();
       "ls_shared_read":  test_ls_shared_read();
       "many_waiting":    test_many_waiting();
+      "page_bursts":     test_page_bursts();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
