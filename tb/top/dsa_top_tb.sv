@@ -4656,20 +4656,21 @@ module dsa_top_tb;
                 if (page_refused[page] > most_on_page)
                   most_on_page = page_refused[page];
               end
-              if (fill_end > entry.queued && accept_edge - fill_end >= FILL_SETTLE_CYCLES) begin
-                half_edge = half_may_wait(quadrant, entry.warp, entry.register_index, accept_edge);
-                if (half_edge >= 0) begin
-                  excused++;
-                  entry.excused = 1;
-                  $display("cycle %0d: page_bursts page %h r%0d answered RETRY at send %0d accepted at %0d, a half of the register accepted at %0d",
-                           cycle, key, entry.register_index, entry.sends, accept_edge, half_edge);
-                end else begin
-                  misses++;
-                  fail_once("page_bursts bound",
-                            $sformatf("cycle %0d: page_bursts page %h r%0d %s answered RETRY at send %0d, accepted %0d cycles after L1's last fill beat of the page, page filled %0d times since the read was first sent, bound %0d",
-                                      cycle, key, entry.register_index, entry.burst ? "burst read" : "single read",
-                                      entry.sends, accept_edge - fill_end, fills, FILL_SETTLE_CYCLES));
-                end
+
+              // A half of the register in the half-buffer refuses a read of a
+              // resident page too, so it excuses the read whatever the fills.
+              half_edge = half_may_wait(quadrant, entry.warp, entry.register_index, accept_edge);
+              if (half_edge >= 0) begin
+                excused++;
+                entry.excused = 1;
+                $display("cycle %0d: page_bursts page %h r%0d answered RETRY at send %0d accepted at %0d, a half of the register accepted at %0d",
+                         cycle, key, entry.register_index, entry.sends, accept_edge, half_edge);
+              end else if (fill_end > entry.queued && accept_edge - fill_end >= FILL_SETTLE_CYCLES) begin
+                misses++;
+                fail_once("page_bursts bound",
+                          $sformatf("cycle %0d: page_bursts page %h r%0d %s answered RETRY at send %0d, accepted %0d cycles after L1's last fill beat of the page, page filled %0d times since the read was first sent, bound %0d",
+                                    cycle, key, entry.register_index, entry.burst ? "burst read" : "single read",
+                                    entry.sends, accept_edge - fill_end, fills, FILL_SETTLE_CYCLES));
               end
               entry.next_send = cycle + (entry.burst ? BURST_RESEND : MANY_INTERVAL);
               waiting[found] = entry;
