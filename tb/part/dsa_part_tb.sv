@@ -4620,6 +4620,303 @@ module dsa_part_tb;
   endtask
 
   // ==========================================================================
+  // Counts of 32 and more
+  // ==========================================================================
+  bit  high_watch;
+  bit  high_req_ready [int];
+  bit  high_res_ready [int];
+  int  high_res_taken [$];
+  int  high_count_most;
+  logic [4:0] high_warp;
+  logic [3:0] high_vpage;
+
+  // Readies as sampled at each edge, and the highest count of the watched page
+  always @(posedge clk)
+    if (high_watch && !failed) begin
+      high_req_ready[edge_count] = q_req_ready;
+      high_res_ready[edge_count] = q_res_ready;
+      if (q_res_valid && q_res_ready)
+        high_res_taken.push_back(edge_count);
+      if (model.record_count(high_warp, high_vpage) > high_count_most)
+        high_count_most = model.record_count(high_warp, high_vpage);
+    end
+
+  // Ready of the request (0) or result (1) port at every edge from first to last
+  function automatic string ready_span(bit result, bit level, int first, int last, string why, string test);
+    string name;
+    bit seen;
+    name = result ? "q_res_ready" : "q_req_ready";
+    for (int e = first; e <= last; e++) begin
+      if (result ? !high_res_ready.exists(e) : !high_req_ready.exists(e))
+        return $sformatf("bench: %s: %s not sampled at edge %0d", test, name, e);
+      seen = result ? high_res_ready[e] : high_req_ready[e];
+      if (seen != level)
+        return $sformatf("%s: %s %s at edge %0d, expected %s at every edge from %0d to %0d (%s)", test, name,
+                         seen ? "high" : "low", e, level ? "high" : "low", first, last, why);
+    end
+    return "";
+  endfunction
+
+  // First edge from first to last at which q_req_ready is at level, -1 when none
+  function automatic int ready_edge(bit level, int first, int last);
+    for (int e = first; e <= last; e++)
+      if (high_req_ready.exists(e) && high_req_ready[e] == level)
+        return e;
+    return -1;
+  endfunction
+
+  // Reads drained, or the rest held back by q_req_ready
+  task automatic high_drain(int limit);
+    int start;
+    start = edge_count;
+    while ((q_req_valid || req_queue.size() > 0 || model.outstanding_reads() > 0) && !failed &&
+           edge_count - start < limit)
+      @(negedge clk);
+  endtask
+
+  // A counted read sent again must be answered OK at this send. Other work,
+  // such as a result held by q_res_ready, stays open.
+  task automatic high_again(logic [4:0] warp, logic [6:0] register, string test, output int id);
+    int start;
+    id = -1;
+    if (!(refused_waiting.exists(128 * warp + register) && refused_waiting[128 * warp + register] > 0)) begin
+      fail($sformatf("bench: %s: no refused read of warp %0d r%0d waits to be sent again", test, warp, register));
+      return;
+    end
+    watch_read(warp, register, 0, id);
+    start = edge_count;
+    while (!read_ok.exists(id) && !read_retries.exists(id) && !failed && edge_count - start < 400)
+      @(negedge clk);
+    if (read_retries.exists(id) || !read_ok.exists(id) || read_status[id] != STATUS_OK)
+      fail($sformatf("%s: read of warp %0d r%0d sent again on its RESIDENT page was not answered OK at this send",
+                     test, warp, register));
+  endtask
+
+  // A spilled page (warp 2 vpage 5) read +reads=N times (40 by default), back
+  // to back and all new reads, while its fill is held back. Every read
+  // accepted before the CMD_FILLED at D is refused and counted. The count
+  // reaches 32 at R+3 of the 32nd read, so q_req_ready is low from the edge
+  // after and stays low until the entry turns RESIDENT at D, and q_res_ready
+  // stays low until a read sent again takes the count below 32, which a
+  // result half of another page offered meanwhile shows. Each read sent again
+  // is answered OK at once, and the page is refused as a victim until the
+  // last one. With hit set, a lone half of r7 accepted first starts the fill,
+  // the burst reads r0 to r6, and once the entry is RESIDENT new reads of r7
+  // hit that half, which holds q_req_ready low until it is written alone.
+  task automatic record_high(bit hit);
+    logic [4:0] warp;
+    logic [3:0] vpage;
+    logic [4:0] other;
+    int keys [$];
+    int ids [$];
+    int hit_ids [$];
+    int reads;
+    int refused;
+    int hits;
+    int count;
+    int first;
+    int reach;
+    int filled;
+    int fall;
+    int hit_edge;
+    int hold_first;
+    int hold_end;
+    int settled;
+    int start;
+    int id;
+    string late;
+    string test;
+    test  = hit ? "record high hit" : "record high";
+    hits  = 0;
+    reads = 40;
+    void'($value$plusargs("reads=%d", reads));
+
+    // Below a count of 32 the result of the other page is taken at once and
+    // the lone half is written before any read can hit it
+    if (reads < (hit ? 32 : 1) || reads > 64)
+      fail($sformatf("bench: %s: +reads=%0d out of %0d to 64", test, reads, hit ? 32 : 1));
+    evt_ready_pct = 100;
+    next_watch    = WATCHED;
+    set_pool(0, 32);
+    warp  = 5'd2;
+    vpage = 4'd5;
+    other = 5'd6;
+    fill_page_data(other, 4'd1);
+    keys.push_back(16 * warp + vpage);
+    record_spilled(keys);
+
+    // Lone half of r7, whose lookup starts the fill
+    fill_hold = 1 << 30;
+    if (hit) begin
+      res_queue.push_back('{warp: warp, register: {vpage, 3'd7}, half: 0, mask: 16'hffff, data: rnd_half(),
+                            instr: -1});
+      while ((res_queue.size() > 0 || q_res_valid) && !failed)
+        @(negedge clk);
+      cycles(4);
+    end
+
+    // Burst of new reads
+    high_warp       = warp;
+    high_vpage      = vpage;
+    high_count_most = 0;
+    high_req_ready.delete();
+    high_res_ready.delete();
+    high_res_taken.delete();
+    filled_log.delete();
+    high_watch = 1;
+    for (int k = 0; k < reads; k++) begin
+      watch_read(warp, {vpage, 3'(k % (hit ? 7 : 8))}, 0, id, 1);
+      ids.push_back(id);
+    end
+    high_drain(reads + 40);
+
+    // Result of another page offered, then the fill let go
+    write_register(other, 7'd11, rnd_half(), rnd_half());
+    cycles(20);
+    fill_hold = 0;
+    start = edge_count;
+    while (filled_log.size() == 0 && !failed && edge_count - start < 1000)
+      @(negedge clk);
+    if (filled_log.size() == 0) begin
+      fail($sformatf("%s: warp %0d vpage %0d not filled within 1000 edges of the fill let go", test, warp, vpage));
+      return;
+    end
+    filled = filled_log[0].stamp;
+    high_drain(400);
+    cycles(8);
+
+    // Burst outcomes
+    refused = 0;
+    foreach (ids[k]) begin
+      if (!read_first.exists(ids[k])) begin
+        fail($sformatf("%s: new read %0d of %0d never accepted", test, k + 1, reads));
+        return;
+      end
+      if (read_first[ids[k]] < filled) begin
+        if (!read_retries.exists(ids[k]))
+          fail($sformatf("%s: new read %0d accepted at %0d, before the CMD_FILLED at %0d, was not refused", test,
+                         k + 1, read_first[ids[k]], filled));
+        refused++;
+      end else if (read_retries.exists(ids[k]) || !read_ok.exists(ids[k])) begin
+        fail($sformatf("%s: new read %0d accepted at %0d, after the CMD_FILLED at %0d, was not answered OK", test,
+                       k + 1, read_first[ids[k]], filled));
+      end
+    end
+    count   = refused;
+    first   = read_first[ids[0]];
+    reach   = -1;
+    settled = filled + 2;
+    late    = "";
+    if (model.record_count(warp, vpage) != count)
+      fail($sformatf("%s: warp %0d vpage %0d counts %0d reads, expected the %0d refused new reads", test, warp, vpage,
+                     model.record_count(warp, vpage), count));
+    if (refused >= 32) begin
+      reach = read_first[ids[31]] + 3;
+      check(ready_span(0, 1, first, reach + 1, "count below 32 until the 32nd read takes effect at R+3", test));
+      check(ready_span(0, 0, reach + 2, filled + 1, "count of 32 or more and the entry not RESIDENT before the CMD_FILLED",
+                       test));
+      check(ready_span(1, 1, first, reach + 1, "count below 32 until the 32nd read takes effect at R+3", test));
+
+      // A late rise is reported at the end, so that the checks after it still run
+      settled = ready_edge(1, filled + 2, edge_count - 1);
+      if (settled < 0) begin
+        fail($sformatf("%s: q_req_ready still low at edge %0d after the CMD_FILLED at D=%0d", test, edge_count - 1,
+                       filled));
+        return;
+      end
+      if (settled != filled + 2)
+        late = $sformatf("%s: q_req_ready rose again at edge D+%0d (sampled high from D+%0d), expected D+1, with D=%0d the edge that accepted CMD_FILLED: the entry turns RESIDENT at D, and a hold is released from the first edge after its condition ends",
+                         test, settled - filled - 1, settled - filled, filled);
+    end else begin
+      check(ready_span(0, 1, first, filled + 1, "count below 32", test));
+    end
+    if (reach >= 0)
+      $display("%s: %0d of %0d new reads accepted back to back and refused, count 32 at edge %0d, CMD_FILLED at D=%0d, q_req_ready high again from D+%0d",
+               test, refused, reads, reach, filled, settled - filled - 1);
+    else
+      $display("%s: %0d new reads accepted back to back and refused, no hold", test, refused);
+
+    // New reads of r7 hit its lone half, then reads of r0 to r3
+    if (hit) begin
+      for (int k = 0; k < 8; k++) begin
+        watch_read(warp, {vpage, k < 4 ? 3'd7 : 3'(k - 4)}, 0, id, 1);
+        hit_ids.push_back(id);
+      end
+      high_drain(400);
+      hit_edge = read_first[hit_ids[0]];
+      if (!read_retries.exists(hit_ids[0]))
+        fail($sformatf("%s: new read of r7 accepted at %0d on its lone buffered half not refused", test, hit_edge));
+      hits = 0;
+      foreach (hit_ids[k])
+        if (read_retries.exists(hit_ids[k]))
+          hits++;
+      count += hits;
+      if (model.record_count(warp, vpage) != count)
+        fail($sformatf("%s: warp %0d vpage %0d counts %0d reads after %0d hits, expected %0d", test, warp, vpage,
+                       model.record_count(warp, vpage), hits, count));
+
+      // Hit known after the lookup at H+1 at the earliest, so low from H+3
+      hold_first = ready_edge(0, hit_edge + 1, edge_count - 1);
+      hold_end   = hold_first < 0 ? -1 : ready_edge(1, hold_first, edge_count - 1);
+      if (hold_first < hit_edge + 3 || hold_first > hit_edge + 5)
+        fail($sformatf("%s: q_req_ready first low at edge %0d after the hit of r7 accepted at H=%0d, expected H+3 to H+5",
+                       test, hold_first, hit_edge));
+      else if (hold_end < 0 || hold_end > hit_edge + 20)
+        fail($sformatf("%s: q_req_ready low from edge %0d still low at %0d, the hit half not written within 20 edges of H=%0d",
+                       test, hold_first, hold_end < 0 ? edge_count - 1 : hold_end, hit_edge));
+      if (failed)
+        return;
+      check(ready_span(0, 1, settled, hold_first - 1, "entry RESIDENT and no hit half waiting", test));
+      settled = hold_end;
+      $display("%s: %0d of 4 new reads of r7 refused on its lone half, q_req_ready low from H+%0d to H+%0d, count %0d",
+               test, hits, hold_first - hit_edge, hold_end - 1 - hit_edge, count);
+    end
+
+    // Counted reads sent again one at a time, the page refused as a victim
+    // until the last is answered OK
+    fall = -1;
+    for (int r = 0; r < 8; r++)
+      while (refused_waiting.exists(128 * warp + 8 * vpage + r) && refused_waiting[128 * warp + 8 * vpage + r] > 0 &&
+             !failed) begin
+        spill_now(warp, vpage, 0, $sformatf("%0d counted reads waiting", count), test);
+        high_again(warp, {vpage, 3'(r)}, test, id);
+        if (failed)
+          return;
+        count--;
+        if (count == 31)
+          fall = read_first[id] + 3;
+        if (count > 0 && model.record_count(warp, vpage) != count)
+          fail($sformatf("%s: warp %0d vpage %0d counts %0d reads, expected %0d", test, warp, vpage,
+                         model.record_count(warp, vpage), count));
+      end
+    if (count != 0)
+      fail($sformatf("bench: %s: %0d counted reads have no refused read left to send again", test, count));
+    spill_now(warp, vpage, 1, "every counted read sent again and answered OK", test);
+    if (model.records_held() != 0)
+      fail($sformatf("%s: %0d records left after the last counted read was answered OK", test, model.records_held()));
+    high_watch = 0;
+    if (high_count_most > 52 || high_count_most != refused + hits)
+      fail($sformatf("%s: count reached %0d, expected %0d and at most 52", test, high_count_most, refused + hits));
+    check(ready_span(0, 1, settled, edge_count - 1, "entry RESIDENT and no hit half waiting", test));
+
+    // Result held while the count was 32 or more
+    if (reach >= 0) begin
+      if (fall < 0)
+        fail($sformatf("bench: %s: no read sent again took the count below 32", test));
+      check(ready_span(1, 0, reach + 2, fall + 1, "count of 32 or more", test));
+      check(ready_span(1, 1, fall + 2, fall + 2, "count below 32", test));
+      if (high_res_taken.size() == 0 || high_res_taken[0] != fall + 2)
+        fail($sformatf("%s: offered result half accepted at edge %0d, expected %0d, the edge after the count fell below 32 at %0d",
+                       test, high_res_taken.size() > 0 ? high_res_taken[0] : -1, fall + 2, fall));
+    end
+    read_register(other, 7'd11);
+    wait_idle();
+    $display("%s: count at most %0d, %0d reads sent again and answered OK at once, result half accepted at edge %0d (count below 32 at %0d), victim acknowledged after the last",
+             test, high_count_most, refused + hits, high_res_taken.size() > 0 ? high_res_taken[0] : -1, fall);
+    check(late);
+  endtask
+
+  // ==========================================================================
   // Sequencer and watchdog
   // ==========================================================================
   initial begin
@@ -4703,6 +5000,8 @@ module dsa_part_tb;
       "shared_budget":    test_shared_budget();
       "record_slots":     test_record_slots();
       "record_count":     test_record_count();
+      "record_high":      record_high(0);
+      "record_high_hit":  record_high(1);
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
