@@ -656,14 +656,17 @@ is high. While a record's count is 32 or more, ``q_res_ready`` is low, and
 RESIDENT since its record was made, or while a half that a read has hit
 waits in the half-buffer. The holds act one edge late: a condition that
 holds after edge E sets the ready low from edge E+1 and releases it from the
-first edge after it ends. Reads accepted before the hold, and reads that hit
-one of the at most four halves then in the buffer, raise the count to at
+first edge after it ends. The records see the entry's RESIDENT write one
+edge after the map takes it, so after a CMD_FILLED accepted at edge D the
+hold of ``q_req_ready`` ends from edge D+3. A read accepted at edge H that
+hits a waiting half marks it at edge H+2, and the half is written out alone
+at its turn in the buffer. Reads accepted before the hold, and reads that
+hit one of the at most four halves then in the buffer, raise the count to at
 most 52, and once the entry is RESIDENT every other read of the page is
-answered OK. Nothing that ends a hold needs a request or a result: the
-entry turns RESIDENT through its owed fill or its clearing, a hit half is
-written alone, and the count falls as the quadrant sends its refused reads
-again. A record dropped by the budget or ended by the release ends its
-hold.
+answered OK. Nothing that ends a hold needs a request or a result: the entry
+turns RESIDENT through its owed fill or its clearing, a hit half is written
+alone, and the count falls as the quadrant sends its refused reads again. A
+record dropped by the budget or ended by the release ends its hold.
 
 CMD_SPILL is refused while a record names the entry or a refusal of it is
 on its way to the records, so an entry made RESIDENT for a recorded page,

@@ -4813,19 +4813,19 @@ module dsa_part_tb;
     if (refused >= 32) begin
       reach = read_first[ids[31]] + 3;
       check(ready_span(0, 1, first, reach + 1, "count below 32 until the 32nd read takes effect at R+3", test));
-      check(ready_span(0, 0, reach + 2, filled + 1, "count of 32 or more and the entry not RESIDENT before the CMD_FILLED",
+      check(ready_span(0, 0, reach + 2, filled + 3, "count of 32 or more and the entry's RESIDENT write not yet in the records",
                        test));
       check(ready_span(1, 1, first, reach + 1, "count below 32 until the 32nd read takes effect at R+3", test));
 
       // A late rise is reported at the end, so that the checks after it still run
-      settled = ready_edge(1, filled + 2, edge_count - 1);
+      settled = ready_edge(1, filled + 4, edge_count - 1);
       if (settled < 0) begin
         fail($sformatf("%s: q_req_ready still low at edge %0d after the CMD_FILLED at D=%0d", test, edge_count - 1,
                        filled));
         return;
       end
-      if (settled != filled + 2)
-        late = $sformatf("%s: q_req_ready rose again at edge D+%0d (sampled high from D+%0d), expected D+1, with D=%0d the edge that accepted CMD_FILLED: the entry turns RESIDENT at D, and a hold is released from the first edge after its condition ends",
+      if (settled != filled + 4)
+        late = $sformatf("%s: q_req_ready rose again at edge D+%0d (sampled high from D+%0d), expected D+3, with D=%0d the edge that accepted CMD_FILLED: the records see the entry RESIDENT after edge D+2",
                          test, settled - filled - 1, settled - filled, filled);
     end else begin
       check(ready_span(0, 1, first, filled + 1, "count below 32", test));
