@@ -13,8 +13,9 @@ module dsa_part_tb;
   // ==========================================================================
   // Clock and plusargs
   // ==========================================================================
-  localparam int SLOTS   = 12;
-  localparam int WATCHED = 1 << 20;
+  localparam int SLOTS       = 12;
+  localparam int WATCHED     = 1 << 20;
+  localparam int COUNT_LIMIT = 52;
 
   real   period_ns;
   string test_name;
@@ -4620,6 +4621,232 @@ module dsa_part_tb;
   endtask
 
   // ==========================================================================
+  // Spill beside a refused read of its page
+  // ==========================================================================
+  // Half 0 of r8 (warp 0, vpage 1) waits alone in the half-buffer of its
+  // RESIDENT entry when CMD_SPILL, accepted at C, meets a new read of r8. The
+  // entry would turn SPILLING at M = C+3, and a read accepted at R changes the
+  // records at R+3. A read accepted at C-1 has its record by the decision, and
+  // one accepted at C or C+1 (M-3 or M-2) is refused with its change still on
+  // its way, so the spill is refused at all three. A read accepted at C+2
+  // (M-1) finds the entry SPILLING, and the spill is acknowledged. Either way,
+  // 70 new reads of the page then meet an entry that is not RESIDENT, so the
+  // count reaches 32 and q_req_ready is held low until the held fill makes
+  // the entry RESIDENT.
+  localparam int RACE_READS = 70;
+
+  bit race_ready [int];
+
+  function automatic string race_edge_name(int offset);
+    return $sformatf("C%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  // One edge, noting q_req_ready as that edge set it
+  task automatic race_edge();
+    @(negedge clk);
+    race_ready[edge_count - 1] = q_req_ready;
+  endtask
+
+  task automatic test_spill_race();
+    string verdicts;
+    string outcome;
+    evt_ready_pct = 100;
+    next_watch    = WATCHED;
+    set_pool(0, 4);
+    verdicts = "";
+    for (int offset = -1; offset <= 2; offset++) begin
+      race_round(offset, outcome);
+      verdicts = {verdicts, outcome};
+      if (failed)
+        return;
+    end
+    $display("spill race: CMD_SPILL at C beside a read of r8 accepted at%s", verdicts);
+  endtask
+
+  task automatic race_round(int offset, output string outcome);
+    logic [4:0] warp;
+    logic [3:0] vpage;
+    logic [6:0] register;
+    int ids [RACE_READS];
+    int counted [$];
+    int id;
+    int acks;
+    int refusals;
+    int start;
+    int stalled;
+    int reach;
+    int filled;
+    int rise;
+    int count;
+    int waiting;
+    bit acked;
+    bit refuse;
+    string at;
+    warp     = 5'd0;
+    vpage    = 4'd1;
+    register = {vpage, 3'd0};
+    refuse   = offset <= 1;
+    at       = race_edge_name(offset);
+    outcome  = "";
+
+    // Lone half of a RESIDENT entry
+    res_queue.push_back('{warp: warp, register: register, half: 0, mask: 16'hffff, data: rnd_half(), instr: -1});
+    start = edge_count;
+    while ((model.state_of(warp, vpage) != M_RESIDENT || cmd_queue.size() > 0 || pg_cmd_valid) && !failed) begin
+      if (edge_count - start > 400) begin
+        fail("bench: spill race: warp 0 vpage 1 not RESIDENT after its fault");
+        return;
+      end
+      @(negedge clk);
+    end
+    cycles(40);
+
+    // Spill and read
+    fill_hold = 1 << 30;
+    acks      = evt_count[EVT_SPILL_ACK];
+    refusals  = evt_count[EVT_SPILL_REFUSE];
+    if (offset < 0) begin
+      watch_read(warp, register, 0, id);
+      cycles(-offset);
+      send_spill(warp, vpage, model.page_of(warp, vpage));
+    end else begin
+      send_spill(warp, vpage, model.page_of(warp, vpage));
+      cycles(offset);
+      watch_read(warp, register, 0, id);
+    end
+    start = edge_count;
+    while (((evt_count[EVT_SPILL_ACK] == acks && evt_count[EVT_SPILL_REFUSE] == refusals) ||
+            (!read_retries.exists(id) && !read_ok.exists(id))) && !failed) begin
+      if (edge_count - start > 400) begin
+        fail($sformatf("spill race: %s: spill or read of r8 not answered in 400 edges", at));
+        return;
+      end
+      @(negedge clk);
+    end
+    if (read_first[id] - spill_accept_edge != offset)
+      fail($sformatf("bench: spill race: read of r8 accepted at %s, expected %s",
+                     race_edge_name(read_first[id] - spill_accept_edge), at));
+    if (!read_retries.exists(id) || read_ok.exists(id))
+      fail($sformatf("spill race: %s: read of r8 on the lone half answered OK", at));
+    acked   = evt_count[EVT_SPILL_ACK] > acks;
+    outcome = $sformatf(" %s:%s", at, acked ? "ack" : "refuse");
+
+    // A refused spill leaves the page RESIDENT until its read is sent again.
+    // The verdict is judged after the burst, so that a spill wrongly
+    // acknowledged still shows what it does to the count.
+    if (acked) begin
+      counted.push_back(read_first[id]);
+    end else begin
+      record_again(warp, register, $sformatf("read of r8 accepted at %s", at), "spill race");
+      spill_expect(warp, vpage, 1, "vpage 1 after the read refused beside the last spill was answered OK",
+                   "spill race");
+    end
+
+    // New reads while the fill is held
+    race_ready.delete();
+    for (int k = 0; k < RACE_READS; k++)
+      watch_read(warp, {vpage, 3'(k % 8)}, 0, ids[k], 1);
+    start   = edge_count;
+    stalled = 0;
+    while (stalled < 100 && (req_queue.size() > 0 || q_req_valid) && !failed) begin
+      if (edge_count - start > 2000) begin
+        fail($sformatf("spill race: %s: new reads neither taken nor held in 2000 edges", at));
+        return;
+      end
+      race_edge();
+      stalled = q_req_valid && !q_req_ready ? stalled + 1 : 0;
+    end
+    fill_hold = 0;
+    start = edge_count;
+    while ((req_queue.size() > 0 || q_req_valid || model.outstanding_reads() > 0 ||
+            model.state_of(warp, vpage) != M_RESIDENT) && !failed) begin
+      if (edge_count - start > 2000) begin
+        fail($sformatf("spill race: %s: new reads not answered in 2000 edges after the fill was let go", at));
+        return;
+      end
+      race_edge();
+    end
+    repeat (8)
+      race_edge();
+    wait_idle();
+    if (failed)
+      return;
+
+    // Spill verdict
+    if (acked && refuse)
+      fail($sformatf("spill race: %s: spill acknowledged, expected EVT_SPILL_REFUSE (the read of r8, accepted at M-%0d, was refused and %s at the decision)",
+                     at, 3 - offset, offset < 0 ? "its record named the entry" : "its change to the records had not yet taken effect"));
+    if (!acked && !refuse)
+      fail($sformatf("spill race: %s: spill refused, expected EVT_SPILL_ACK (the read of r8, accepted at M-1, finds the entry SPILLING)",
+                     at));
+
+    // New reads refused until the CMD_FILLED at D, answered OK from D on
+    filled = -1;
+    foreach (filled_log[i])
+      if (filled_log[i].warp == warp && filled_log[i].vpage == vpage)
+        filled = filled_log[i].stamp;
+    for (int k = 0; k < RACE_READS; k++) begin
+      if (read_first[ids[k]] < filled) begin
+        if (!read_retries.exists(ids[k]) || read_ok.exists(ids[k]))
+          fail($sformatf("spill race: %s: new read %0d of r%0d accepted at %0d, before the CMD_FILLED at %0d, answered OK",
+                         at, k, 8 * vpage + k % 8, read_first[ids[k]], filled));
+        counted.push_back(read_first[ids[k]]);
+      end else if (read_retries.exists(ids[k])) begin
+        fail($sformatf("spill race: %s: new read %0d of r%0d accepted at %0d, after the CMD_FILLED at %0d, answered RETRY",
+                       at, k, 8 * vpage + k % 8, read_first[ids[k]], filled));
+      end
+    end
+    counted.sort();
+    count = counted.size();
+    if (model.record_count(warp, vpage) != count)
+      fail($sformatf("bench: spill race: %s: record counts %0d reads, %0d refused", at,
+                     model.record_count(warp, vpage), count));
+    if (count < 32) begin
+      fail($sformatf("bench: spill race: %s: only %0d reads counted before the fill", at, count));
+      return;
+    end
+    if (count > COUNT_LIMIT)
+      fail($sformatf("spill race: %s: %0d reads counted, above %0d", at, count, COUNT_LIMIT));
+
+    // Hold from the edge after the count reached 32 until the entry is
+    // RESIDENT. A read accepted at D finds it RESIDENT in its lookup cycle,
+    // which ends at D+2, so the ready rises by D+3.
+    reach = counted[31] + 3;
+    rise  = -1;
+    for (int e = reach + 1; e <= filled + 8 && rise < 0; e++)
+      if (race_ready.exists(e) && race_ready[e])
+        rise = e;
+    $display("spill race: %s: %0d reads counted, count 32 after edge %0d, q_req_ready low from %0d to %0d, CMD_FILLED at %0d",
+             at, count, reach, reach + 1, rise - 1, filled);
+    if (!race_ready.exists(reach) || !race_ready[reach])
+      fail($sformatf("spill race: %s: q_req_ready low before the count reached 32 after edge %0d", at, reach));
+    for (int e = reach + 1; e < filled; e++)
+      if (race_ready[e])
+        fail($sformatf("spill race: %s: q_req_ready high at edge %0d, with the count 32 or more since edge %0d and the entry not RESIDENT before the CMD_FILLED at %0d",
+                       at, e, reach, filled));
+    if (rise < 0 || rise > filled + 3)
+      fail($sformatf("spill race: %s: q_req_ready still low 3 edges after the CMD_FILLED at %0d", at, filled));
+
+    // Counted reads sent again one at a time, the page held until the last
+    spill_expect(warp, vpage, 0, $sformatf("%s: %0d counted reads waiting", at, count), "spill race");
+    waiting = count;
+    for (int r = 0; r < 8; r++)
+      while (refused_waiting.exists(128 * warp + 8 * vpage + r) && refused_waiting[128 * warp + 8 * vpage + r] > 0 &&
+             !failed) begin
+        record_again(warp, {vpage, 3'(r)}, $sformatf("%s: counted read %0d of %0d", at, count - waiting + 1, count),
+                     "spill race");
+        waiting--;
+        if (waiting == count / 2 || waiting == 1)
+          spill_expect(warp, vpage, 0, $sformatf("%s: %0d of %0d counted reads still waiting", at, waiting, count),
+                       "spill race");
+      end
+    if (waiting != 0)
+      fail($sformatf("bench: spill race: %s: %0d counted reads left unsent", at, waiting));
+    spill_expect(warp, vpage, 1, $sformatf("%s: all %0d counted reads answered OK", at, count), "spill race");
+    release_warp(warp, 16'(1) << vpage);
+  endtask
+
+  // ==========================================================================
   // Sequencer and watchdog
   // ==========================================================================
   initial begin
@@ -4703,6 +4930,7 @@ module dsa_part_tb;
       "shared_budget":    test_shared_budget();
       "record_slots":     test_record_slots();
       "record_count":     test_record_count();
+      "spill_race":       test_spill_race();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
@@ -4716,5 +4944,13 @@ module dsa_part_tb;
   always @(posedge clk)
     if (edge_count > watchdog_edges)
       fail("watchdog: run did not finish");
+
+  // Record counts
+  always @(posedge clk)
+    for (int i = 0; i < RECORDS; i++)
+      if (dut.u_replay.valid[i] === 1'b1 && int'(dut.u_replay.count[i]) > COUNT_LIMIT)
+        fail($sformatf("record %0d of warp %0d vpage %0d counts %0d reads, above the %0d that the port holds allow",
+                       i, int'(dut.u_replay.key[i]) / 16, int'(dut.u_replay.key[i]) % 16, dut.u_replay.count[i],
+                       COUNT_LIMIT));
 
 endmodule
