@@ -66,7 +66,8 @@ reason = "scan flops are swapped and stitched by the layout flow; the RTL ties t
 
 # The design's bench holds twelve runs, so the owed-fill, dropped-slot,
 # read-record, unlooked-release, shared-read, many-waiting, shared-budget,
-# record-slot and record-count runs stand here as extra runs of the same bench
+# record-slot, record-count and spill-race runs stand here as extra runs of
+# the same bench
 [[extra_bench]]
 top      = "dsa_part_tb"
 files    = ["model/dsa_part_model.sv", "tb/part/dsa_part_tb.sv"]
@@ -74,7 +75,7 @@ plusargs = ["+test=owed_order", "+test=owed_sweep", "+test=dropped_slot", "+test
             "+test=record_drop", "+test=release_unlooked", "+test=shared_read", "+test=many_waiting",
             "+test=many_waiting +reads=24", "+test=many_waiting +reads=32 +pages=24",
             "+test=many_waiting +reads=40 +pages=20", "+test=shared_budget", "+test=record_slots",
-            "+test=record_count", "+test=record_count +pages=24"]
+            "+test=record_count", "+test=record_count +pages=24", "+test=spill_race"]
 
 
 [[coverage.exclude]]
