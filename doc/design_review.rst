@@ -842,7 +842,48 @@ fault. The following table gives the one fault found.
        16 pages. Records of pages named by a stalled release do the same
        for as long as the release waits.
      - Medium
-     - The interface counts such pages as waiting and no longer says that
-       16 pages are always within the bound. No RTL change was made.
-     - none yet (``signoff/pending``, ``record_capacity``)
+     - Counts are exact since the twelfth review, so S's record ends with
+       its last read answered OK. A page that a stalled release names
+       still counts as waiting until the release unmaps it.
+     - top bench ``page_bursts``; ``signoff/pending``,
+       ``record_capacity``, for the stalled release
 
+
+Twelfth review
+==============
+
+The counts were made exact in 6 bits, with the result and request ports
+held while a count is 32 or more, and a record ended with the last read
+that it counts. The change was reviewed on the same terms, by reading the
+changed rules and units and by a stand-alone stimulus of the partition in
+the four-state simulator. Deadlock of the holds (an entry that must turn
+RESIDENT without a request, a half waiting for its partner while results
+are held, a pending release, a spill in progress, a changing crossbar
+count, budget drops and reset), the bound of 52 on a count, the compare
+that the RESIDENT note shares with the spill check, and the note's timing
+around RESIDENT writes showed no fault. The following table gives the one
+fault found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - T49
+     - A result half of r8 waits alone on a RESIDENT page. CMD_SPILL of
+       the page and a new read of r8 are accepted at one edge. The read
+       is refused on the half, and the spill, decided two edges later,
+       finds no record yet and goes ahead. The new record notes the entry
+       as RESIDENT, so 70 new reads of the page are refused without the
+       request hold, the count wraps past 63, and the record ends with 64
+       reads waiting.
+     - High
+     - The spill decision counts refusals on their way to the records,
+       as the spill's end already did, so a record that finds its entry
+       RESIDENT never sees it spilled.
+     - partition bench ``spill_race``, and a bench-wide bound of 52 on
+       every count
