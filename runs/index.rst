@@ -152,6 +152,8 @@ top-bench-3      dsa_top     bench checks      --        --           --        
 top-route-18     dsa_top     final             +17.8     0            +9.6      5,262 tracks   0      --             --
 top-record-22    dsa_top     record checks     +23.0     0            +5.5      --             --     --             --
 handoff-11       both        hand-off          +28.6     0            +5.2      --             --     --             --
+part-signoff-21  dsa_part    sign-off pass     +48.9     0            +8.8      --             0      45.7%          48,587
+top-signoff-20   dsa_top     cut off           --        --           --        --             --     --             --
 ===============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
@@ -214,3 +216,4 @@ Records
    part-route-8
    top-route-18
    bench-records-3
+   release-13

@@ -48,19 +48,44 @@ minutes, and ended with this verdict line::
 
   SIGNOFF PASS dsa_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-TOP_RESULT
+The top's run (top-signoff-20) started at 06:06:24 on four jobs. At 08:06
+its log had reached these lines::
+
+  PASS levels
+  PASS goals
+  PASS record 15 of 15
+
+The machine was then replaced, which ended the run and removed its
+folder, so the top's verdict line, the top's remaining checks and the
+project's own scripts were never read. The run did not end, and version
+1.7 has no whole sign-off run.
 
 Figures
 =======
 
-FIGURES
+The partition's figures of part-signoff-21 are given in the following
+table. The top's were not read.
+
+==================================  ==========================================
+Figure                              part-signoff-21
+==================================  ==========================================
+Setup and hold, both modes          +48.9 ps, +8.8 ps
+Clock insertion, SS / TT / FF       250.4 ps / 191.5 ps / 158.8 ps
+Port register skew                  18.3 ps
+Power at TT on the workload         67.3 mW (estimate, SRAM budgets)
+Static IR drop, VDD / VSS           0.45% / 0.44% (estimate)
+Utilization, core less macros       45.7%
+DRC markers in stock-block rules    31,905
+==================================  ==========================================
 
 Memory
 ======
 
 A shell loop sampled the memory in use (``free``, without buffers and
 cache, in units of 2^30 bytes) every five seconds, and the six largest
-processes every minute. MEMORY
+processes every minute. Until 08:06 the most in use was 32.0 GiB, at 05:47,
+while the partition's bench builds ran. The samples were lost with the
+machine, and this figure is the one read from them during the run.
 
 Not run
 =======
