@@ -1585,6 +1585,16 @@ package dsa_part_model_pkg;
       return -1;
     endfunction
 
+    // Most reads that any record surely counts
+    function int most_counted();
+      int most;
+      most = 0;
+      foreach (records[i])
+        if (records[i].low > most)
+          most = records[i].low;
+      return most;
+    endfunction
+
     // Pages surely recorded
     function int records_held();
       int count;

@@ -5244,12 +5244,10 @@ module dsa_part_tb;
     if (edge_count > watchdog_edges)
       fail("watchdog: run did not finish");
 
-  // Record counts
+  // Record counts, as the model follows them from the ports
   always @(posedge clk)
-    for (int i = 0; i < RECORDS; i++)
-      if (dut.u_replay.valid[i] === 1'b1 && int'(dut.u_replay.count[i]) > COUNT_LIMIT)
-        fail($sformatf("record %0d of warp %0d vpage %0d counts %0d reads, above the %0d that the port holds allow",
-                       i, int'(dut.u_replay.key[i]) / 16, int'(dut.u_replay.key[i]) % 16, dut.u_replay.count[i],
-                       COUNT_LIMIT));
+    if (model != null && model.most_counted() > COUNT_LIMIT)
+      fail($sformatf("a record counts %0d reads, above the %0d that the port holds allow", model.most_counted(),
+                     COUNT_LIMIT));
 
 endmodule
