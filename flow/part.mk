@@ -19,7 +19,7 @@ PART_FLOORPLAN_FILES := $(addprefix flow/part/,config.mk tracks.tcl floorplan.tc
                           pdn.tcl rules.tcl scan.tcl check_floorplan.tcl)
 PART_PLACE_FILES     := $(addprefix flow/part/,stitch.tcl ports.tcl repair.tcl report_place.tcl check_scan.tcl)
 PART_CTS_FILES       := $(addprefix flow/part/,pre_cts.tcl post_cts.tcl report_timing.tcl)
-PART_ROUTE_FILES     := $(addprefix flow/part/,pre_route.tcl post_route.tcl check_clock.tcl) flow/top/trunks.tcl \
+PART_ROUTE_FILES     := $(addprefix flow/part/,pre_route.tcl post_route.tcl port_eco.tcl check_clock.tcl) flow/top/trunks.tcl \
                         $(PART_TRUNK_ROUTE_HOOK)
 PART_VIEWS_FILES     := $(addprefix flow/part/,views.tcl)
 PART_STAMPS  := $(PART_DIR)/stamps

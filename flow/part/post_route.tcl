@@ -11,3 +11,6 @@
 source [file join [file dirname [info script]] .. top trunks.tcl]
 
 reroute_trunk_detours {M5 M6} 1.0 2.0 3
+
+# Ports that repair joined logic to get their buffers back
+source [file join [file dirname [info script]] port_eco.tcl]
