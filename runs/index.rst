@@ -154,6 +154,15 @@ top-record-22    dsa_top     record checks     +23.0     0            +5.5      
 handoff-11       both        hand-off          +28.6     0            +5.2      --             --     --             --
 part-signoff-21  dsa_part    sign-off pass     +48.9     0            +8.8      --             0      45.7%          48,587
 top-signoff-20   dsa_top     cut off           --        --           --        --             --     --             --
+part-route-9     dsa_part    final, 363c262    +42.5     0            +9.4      --             0      46.0%          48,265
+part-route-9     dsa_part    final, fdee6e1    +52.7     0            +7.9      --             0      45.9%          48,379
+part-route-9     dsa_part    final, buffers    +57.1     0            +9.4      --             0      46.4%          49,618
+                             before legalizing
+part-route-9     dsa_part    final, buffers    +30.4     0            +7.9      --             0      45.9%          48,381
+                             after routing
+part-check-23    dsa_part    slack check       +37.2     0            +7.2      --             --     45.9%          48,381
+top-route-19     dsa_top     final             --        --           --        4,780 tracks   0      45.2% west     --
+top-check-25     dsa_top     slack check       +20.3     0            +8.0      --             --     45.2% west     --
 ===============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
@@ -217,3 +226,5 @@ Records
    top-route-18
    bench-records-3
    release-13
+   part-route-9
+   top-route-19
