@@ -157,7 +157,7 @@ top-signoff-20   dsa_top     cut off           --        --           --        
 part-route-9     dsa_part    final, 363c262    +42.5     0            +9.4      --             0      46.0%          48,265
 part-route-9     dsa_part    final, fdee6e1    +52.7     0            +7.9      --             0      45.9%          48,379
 part-route-9     dsa_part    final, buffers    +57.1     0            +9.4      --             0      46.4%          49,618
-                             before legalizing
+                             at placement
 part-route-9     dsa_part    final, buffers    +30.4     0            +7.9      --             0      45.9%          48,381
                              after routing
 part-check-23    dsa_part    slack check       +37.2     0            +7.2      --             --     45.9%          48,381
