@@ -55,7 +55,7 @@ Above   M9     2      ``VDD``, ``VSS`` (section 5)                   whole outli
 ======  =====  =====  =============================================  ======================
 
 These add up to the 8,214 signal pins of the Storage Allocator Interface
-(section Pin count). The read-back of the hand-off (handoff-11) found them,
+(section Pin count). The read-back of the hand-off (handoff-12) found them,
 with ``VDD`` and ``VSS`` 8,216 pins, in both the abstract and the GDS of
 the top, and the spans of the table agree with that abstract.
 The load/store write data straddles the middle of the horizontal channel
@@ -134,7 +134,7 @@ minimum width, and every drawn shape of the two layers is obstructed as
 drawn, so a supply strap appears at its real width and keeps the router's
 wide-wire spacing. The following table gives the reserved length that a
 minimum-width wire can use, at the rule deck's spacing and at the router's
-spacing beside a wider shape, from the read-back of the hand-off (handoff-11).
+spacing beside a wider shape, from the read-back of the hand-off (handoff-12).
 
 =======================================  ======  ================  ================
 Reserved tracks                          Tracks  Open at 0.032 um  Open at 0.072 um
@@ -146,7 +146,7 @@ M6, over each partition                  486     83,934 um         68,894 um
 The tracks are open almost over their whole length at the deck's spacing.
 At the router's spacing about a quarter of the M7 length and a sixth of the
 M6 length is lost beside the straps. A router run over the packed abstract
-(``make check-handoff-route``, in handoff-11) took nine test nets across the
+(``make check-handoff-route``, in handoff-12) took nine test nets across the
 block, seven of them by M7 wires on reserved tracks over the abstract, and
 into a buffer placed in the keep-out, with no violation. The abstract's
 outline stays the full rectangle, because the kit's technology defines no overlap layer for a
@@ -340,7 +340,7 @@ owes a fill or an allocation to each refused entry and serves them in
 rounds, so that with N accesses of a partition or of the load/store port
 waiting, each one's fill or allocation starts after at most 2N - 2 others
 and the one outstanding. A partition also records each page with refused
-reads waiting and counts the reads (up to 24 pages), and the load/store
+reads waiting and counts the reads exactly (up to 24 pages), and the load/store
 crossbar records each refused access by virtual page, beat and operation
 (8 records). A page with a record is not spilled. A partition keeps 24
 records less the crossbar's records in use, since a page that a crossbar
@@ -352,9 +352,17 @@ crossbar's records (at least 16), however many reads wait on each, and no
 more than 8 load/store accesses have waited, at once since its page last
 had none waiting. Beyond that, the record refused longest ago is dropped,
 and a read of its page refused again starts a new count that another read
-of the page can end first. A page with a read that is never sent again
-keeps its record until the page is released or later refusals push the
-record out.
+of the page can end first. A record ends with the last read that it counts
+answered OK. A page with a read that is never sent again keeps its record
+until the page is released or later refusals push the record out.
+
+A quadrant can hold back its refused reads of one page while it sends new
+ones. Once a page has 32 refused reads waiting, the partition holds
+``q<n>_res_ready`` low, and ``q<n>_req_ready`` low until the page is
+resident and no result half that a read has hit waits, so the quadrant's
+read and result streams must not depend on each other: a quadrant must
+still send its refused reads again while its results wait for
+``q<n>_res_ready``. The holds end as the quadrant sends those reads again.
 
 L1 links
 ========
@@ -447,20 +455,19 @@ the following table.
 ========  =====  ======  ========  ===================================================
 Level     Clock  Corner  Mean      Reference register, at its CLK pin
 ========  =====  ======  ========  ===================================================
-dsa_part  clk    SS      252.0 ps  ``u_result.entry_data[1][73]$_DFFE_PP_``
-dsa_part  clk    TT      192.0 ps  ``u_result.entry_data[0][73]$_DFFE_PP_``
-dsa_part  clk    FF      158.9 ps  ``u_replay.valid[20]$_DFF_P_``
-dsa_top   clk    SS      444.8 ps  ``u_east/u_alloc.own_warp[32][1]$_DFFE_PP_``
-dsa_top   clk    TT      335.1 ps  ``u_west/u_rx.g_slot[2].chunk_data[124]$_DFF_P_``
-dsa_top   clk    FF      273.0 ps  ``u_west/u_rx.g_slot[1].chunk_data[30]$_DFF_P_``
-dsa_top   aclk   SS      451.8 ps  ``u_west/u_csr.axi_rdata[19]$_DFFE_PP_``
-dsa_top   aclk   TT      342.7 ps  ``u_west/u_csr.w_data[4]$_DFFE_PP_``
-dsa_top   aclk   FF      279.3 ps  ``u_west/u_csr.aw_addr[0]$_DFFE_PP_``
+dsa_part  clk    SS      247.9 ps  ``u_collector.output_data[330]$_DFF_P_``
+dsa_part  clk    TT      188.7 ps  ``u_collector.collect_data[936]$_DFF_P_``
+dsa_part  clk    FF      155.6 ps  ``u_collector.collect_data[642]$_DFF_P_``
+dsa_top   clk    SS      430.9 ps  ``u_west/g_mem[0].u_arb.mem_req_wdata[469]$_DFF_P_``
+dsa_top   clk    TT      324.7 ps  ``u_east/u_spill.l1_spill_data[113]$_SDFF_PP0_``
+dsa_top   clk    FF      264.4 ps  ``u_east/u_alloc.own_valid[81]$_SDFFE_PP0P_``
+dsa_top   aclk   SS      434.1 ps  ``u_west/u_csr.act_data[5]$_DFFE_PP_``
+dsa_top   aclk   TT      330.7 ps  ``u_west/u_csr.axi_rdata[11]$_DFFE_PP_``
+dsa_top   aclk   FF      270.5 ps  ``u_west/u_csr.aw_addr[0]$_DFFE_PP_``
 ========  =====  ======  ========  ===================================================
 
-The folders were packed (handoff-11) from the development build of the
-design files of commit ``4d207de``, whose final DEF, netlists and views of
-both levels equal release-13's byte for byte, and read back with ``make
+The folders were packed (handoff-12) from the development build of the
+design files of commit ``a0ae52f``, and read back with ``make
 check-handoff``. The pins and labels of both levels match the GDS, 2,740
 pins in the partition and 8,216 at the top. Each level was timed on its own, as sign-off times
 it, in both modes at SS, TT and FF, once with the project's constraints and
@@ -472,10 +479,10 @@ gives the functional mode's worst slacks.
 ==================================  ==============  ==============  ==================
 Timing of the packed folders        Setup, SS       Hold, FF        Run
 ==================================  ==============  ==============  ==================
-``dsa_part`` alone                  +44.8 ps        +9.5 ps         handoff-11
-``dsa_top``, partitions as views    +28.6 ps        +5.2 ps         handoff-11
-Flat, project constraints           +30.2 ps        +6.0 ps         handoff-11
-Flat, packed constraints            +28.6 ps        +5.2 ps         handoff-11
+``dsa_part`` alone                  +35.3 ps        +7.9 ps         handoff-12
+``dsa_top``, partitions as views    +30.7 ps        +9.4 ps         handoff-12
+Flat, project constraints           +35.9 ps        +7.9 ps         handoff-12
+Flat, packed constraints            +30.6 ps        +7.9 ps         handoff-12
 ==================================  ==============  ==============  ==================
 
 The two flat rows differ on port paths alone. In a flat session the

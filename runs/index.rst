@@ -163,6 +163,7 @@ part-route-9     dsa_part    final, buffers    +30.4     0            +7.9      
 part-check-23    dsa_part    slack check       +37.2     0            +7.2      --             --     45.9%          48,381
 top-route-19     dsa_top     final             --        --           --        4,780 tracks   0      45.2% west     --
 top-check-25     dsa_top     slack check       +20.3     0            +8.0      --             --     45.2% west     --
+handoff-12       both        hand-off          +30.6     0            +7.9      --             --     --             --
 ===============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
