@@ -66,8 +66,9 @@ reason = "scan flops are swapped and stitched by the layout flow; the RTL ties t
 
 # The design's bench holds twelve runs, so the owed-fill, dropped-slot,
 # read-record, unlooked-release, shared-read, many-waiting, shared-budget,
-# record-slot, record-count, high-count and spill-race runs stand here as
-# extra runs of the same bench
+# record-slot, record-count, high-count, spill-race and deep high-count runs
+# stand here as extra runs of the same bench. The deep high-count runs place
+# the high record in slots 1, 2, 3, 5, 12 and 23.
 [[extra_bench]]
 top      = "dsa_part_tb"
 files    = ["model/dsa_part_model.sv", "tb/part/dsa_part_tb.sv"]
@@ -77,7 +78,9 @@ plusargs = ["+test=owed_order", "+test=owed_sweep", "+test=dropped_slot", "+test
             "+test=many_waiting +reads=40 +pages=20", "+test=shared_budget", "+test=record_slots",
             "+test=record_count", "+test=record_count +pages=24", "+test=record_high", "+test=record_high +reads=31",
             "+test=record_high +reads=32", "+test=record_high_hit", "+test=record_high_hit +reads=64",
-            "+test=spill_race"]
+            "+test=spill_race", "+test=record_high_deep", "+test=record_high_deep +depth=1",
+            "+test=record_high_deep +depth=2", "+test=record_high_deep +depth=3", "+test=record_high_deep +depth=12",
+            "+test=record_high_deep +depth=23"]
 
 
 [[coverage.exclude]]

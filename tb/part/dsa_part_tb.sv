@@ -5144,6 +5144,408 @@ module dsa_part_tb;
   endtask
 
   // ==========================================================================
+  // Counts of 32 and more in deeper record slots
+  // ==========================================================================
+  // Page P (warp 2 vpage 5) is refused 32 times or more while its fill is
+  // held, and +depth=K other spilled pages (1 to 23, 5 by default) are then
+  // refused once each, so that P's record moves back one slot for each. The
+  // first round lets P turn RESIDENT before the other pages are read, one at
+  // a time, so that its record and its RESIDENT note move from slot 0 to K.
+  // While there is room (K up to 22), a page Q refused between P's first read
+  // and the rest keeps a record that has not turned RESIDENT just behind P's.
+  // A result half of warp 8 vpage 9 offered meanwhile shows the hold of
+  // q_res_ready until the count falls below 32. The second round reads the other
+  // pages right behind P's 32nd read while P is not RESIDENT. Only the reads
+  // accepted in the four edges before the hold acts get in, so P waits for
+  // its fill in slot min(K, 4), and the rest push it on to K from D+3.
+  //
+  // The RESIDENT round goes first, while no slot holds a note left by an
+  // earlier record, so that a note not carried along with P's record shows.
+  localparam int         DEEP_WINDOW = 4;
+  localparam logic [4:0] DEEP_WARP   = 5'd2;
+  localparam logic [3:0] DEEP_VPAGE  = 4'd5;
+  localparam logic [4:0] DEEP_OTHER  = 5'd8;
+  localparam int         DEEP_BEHIND = 16 * 8 + 2;
+
+  // Place of a page's record, 0 for the newest, -1 when it has none
+  function automatic int record_place(logic [4:0] warp, logic [3:0] vpage);
+    foreach (model.records[i])
+      if (model.records[i].warp == warp && model.records[i].vpage == vpage)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic test_record_high_deep();
+    int keys [$];
+    int pages [$];
+    int depth;
+    depth = 5;
+    void'($value$plusargs("depth=%d", depth));
+    if (depth < 1 || depth > RECORDS - 1) begin
+      fail($sformatf("bench: record high deep: +depth=%0d out of 1 to %0d", depth, RECORDS - 1));
+      return;
+    end
+    evt_ready_pct = 100;
+    next_watch    = WATCHED;
+    set_pool(0, 32);
+    for (int j = 0; j < depth; j++)
+      pages.push_back(16 * (4 + j / 8) + j % 8);
+    fill_page_data(DEEP_OTHER, 4'd9);
+    keys = pages;
+    keys.push_back(16 * DEEP_WARP + DEEP_VPAGE);
+    keys.push_back(DEEP_BEHIND);
+    record_spilled(keys);
+
+    deep_resident(pages, depth + 2 <= RECORDS);
+    if (failed)
+      return;
+    deep_absent(pages);
+  endtask
+
+  // Ready holds around D, the edge that accepts P's CMD_FILLED
+  task automatic deep_holds(int first, int reach, int filled, int place, string test, output int settled);
+    check(ready_span(0, 1, first, reach + 1, "count below 32 until the 32nd read takes effect at R+3", test));
+    check(ready_span(0, 0, reach + 2, filled + 3,
+                     $sformatf("count of 32 or more, the record in slot %0d and the entry's RESIDENT write not yet in the records",
+                               place), test));
+    check(ready_span(1, 1, first, reach + 1, "count below 32 until the 32nd read takes effect at R+3", test));
+    settled = ready_edge(1, filled + 4, edge_count - 1);
+    if (settled != filled + 4)
+      fail($sformatf("%s: q_req_ready high again from edge %0d, expected D+3 with D=%0d and P's record in slot %0d",
+                     test, settled < 0 ? -1 : settled - 1, filled, place));
+  endtask
+
+  // New read of each page, each refused and made a record in front of P's
+  task automatic deep_push(int pages [$], int count, string test);
+    int id;
+    int start;
+    foreach (pages[j]) begin
+      watch_read(key_warp(pages[j]), {key_vpage(pages[j]), 3'd0}, 0, id, 1);
+      start = edge_count;
+      while (!read_retries.exists(id) && !read_ok.exists(id) && !failed && edge_count - start < 200)
+        @(negedge clk);
+      if (!read_retries.exists(id) && !read_ok.exists(id)) begin
+        fail($sformatf("%s: new read of warp %0d vpage %0d not answered in 200 edges, with q_req_ready %s and P's record in slot %0d, counting %0d reads, its entry RESIDENT",
+                       test, key_warp(pages[j]), key_vpage(pages[j]), q_req_ready ? "high" : "low", j, count));
+        return;
+      end
+      if (read_ok.exists(id))
+        fail($sformatf("bench: %s: new read of spilled warp %0d vpage %0d answered OK", test, key_warp(pages[j]),
+                       key_vpage(pages[j])));
+      cycles(6);
+      if (record_place(DEEP_WARP, DEEP_VPAGE) != j + 1)
+        fail($sformatf("bench: %s: P's record in slot %0d after %0d newer refusals", test,
+                       record_place(DEEP_WARP, DEEP_VPAGE), j + 1));
+      if (failed)
+        return;
+    end
+  endtask
+
+  // P's counted reads sent again one at a time, each answered OK at once, the
+  // page refused as a victim until the last
+  task automatic deep_drain(int count, int place, string test, output int fall);
+    int id;
+    fall = -1;
+    for (int r = 0; r < 8; r++)
+      while (refused_waiting.exists(128 * DEEP_WARP + 8 * DEEP_VPAGE + r) &&
+             refused_waiting[128 * DEEP_WARP + 8 * DEEP_VPAGE + r] > 0 && !failed) begin
+        spill_now(DEEP_WARP, DEEP_VPAGE, 0, $sformatf("%0d counted reads waiting, record in slot %0d", count, place),
+                  test);
+        high_again(DEEP_WARP, {DEEP_VPAGE, 3'(r)}, test, id);
+        if (failed)
+          return;
+        count--;
+        if (count == 31)
+          fall = read_first[id] + 3;
+        if (count > 0 && record_place(DEEP_WARP, DEEP_VPAGE) != place)
+          fail($sformatf("bench: %s: P's record moved to slot %0d by a read answered OK", test,
+                         record_place(DEEP_WARP, DEEP_VPAGE)));
+      end
+    if (count != 0)
+      fail($sformatf("bench: %s: %0d counted reads have no refused read left to send again", test, count));
+    spill_now(DEEP_WARP, DEEP_VPAGE, 1, "every counted read sent again and answered OK", test);
+  endtask
+
+  // Result of the other page held while the count was 32 or more
+  task automatic deep_result(int reach, int fall, string test);
+    if (fall < 0) begin
+      fail($sformatf("bench: %s: no read sent again took the count below 32", test));
+      return;
+    end
+    check(ready_span(1, 0, reach + 2, fall + 1, "count of 32 or more", test));
+    check(ready_span(1, 1, fall + 2, fall + 2, "count below 32", test));
+    if (high_res_taken.size() == 0 || high_res_taken[0] != fall + 2)
+      fail($sformatf("%s: offered result half accepted at edge %0d, expected %0d, the edge after the count fell below 32 at %0d",
+                     test, high_res_taken.size() > 0 ? high_res_taken[0] : -1, fall + 2, fall));
+  endtask
+
+  // Other pages filled, their reads sent again so that their records end
+  task automatic deep_settle(int keys [$], bit spill, string test);
+    int start;
+    fill_hold = 0;
+    start = edge_count;
+    foreach (keys[k])
+      while (model.state_of(key_warp(keys[k]), key_vpage(keys[k])) != M_RESIDENT && !failed) begin
+        if (edge_count - start > 2000 + 600 * keys.size()) begin
+          fail($sformatf("%s: warp %0d vpage %0d not RESIDENT after its refused read owed it a fill", test,
+                         key_warp(keys[k]), key_vpage(keys[k])));
+          return;
+        end
+        @(negedge clk);
+      end
+    wait_idle();
+    foreach (keys[k])
+      record_again(key_warp(keys[k]), {key_vpage(keys[k]), 3'd0}, "read of a page refused beside P", test);
+    if (spill)
+      foreach (keys[k])
+        spill_expect(key_warp(keys[k]), key_vpage(keys[k]), 1, "page beside P with its record ended", test);
+    if (model.records_held() != 0)
+      fail($sformatf("%s: %0d records left after every refused read was answered OK", test, model.records_held()));
+  endtask
+
+  // Round with P's record pushed back while its entry is not RESIDENT
+  task automatic deep_absent(int pages [$]);
+    int ids [$];
+    int others [$];
+    int id;
+    int depth;
+    int early;
+    int place;
+    int first;
+    int reach;
+    int filled;
+    int settled;
+    int fall;
+    int start;
+    string test;
+    test  = "record high deep";
+    depth = pages.size();
+
+    // P read 32 times, then each other page once, back to back
+    fill_hold       = 1 << 30;
+    high_warp       = DEEP_WARP;
+    high_vpage      = DEEP_VPAGE;
+    high_count_most = 0;
+    high_req_ready.delete();
+    high_res_ready.delete();
+    high_res_taken.delete();
+    filled_log.delete();
+    high_watch = 1;
+    for (int k = 0; k < 32; k++) begin
+      watch_read(DEEP_WARP, {DEEP_VPAGE, 3'(k % 8)}, 0, id, 1);
+      ids.push_back(id);
+    end
+    foreach (pages[j]) begin
+      watch_read(key_warp(pages[j]), {key_vpage(pages[j]), 3'd0}, 0, id, 1);
+      others.push_back(id);
+    end
+    high_drain(32 + depth + 40);
+    write_register(DEEP_OTHER, {4'd9, 3'd3}, rnd_half(), rnd_half());
+    cycles(20);
+    place = record_place(DEEP_WARP, DEEP_VPAGE);
+
+    // Fill let go
+    fill_hold = 0;
+    start = edge_count;
+    while (filled_log.size() == 0 && !failed && edge_count - start < 1000)
+      @(negedge clk);
+    if (filled_log.size() == 0) begin
+      fail($sformatf("%s: P not filled within 1000 edges of the fill let go", test));
+      return;
+    end
+    filled = filled_log[0].stamp;
+    high_drain(400);
+    cycles(8);
+
+    // Outcomes
+    foreach (ids[k])
+      if (!read_first.exists(ids[k]) || read_first[ids[k]] >= filled || !read_retries.exists(ids[k])) begin
+        fail($sformatf("%s: new read %0d of P not accepted and refused before the CMD_FILLED at %0d", test, k + 1,
+                       filled));
+        return;
+      end
+    early = 0;
+    foreach (others[j]) begin
+      if (!read_first.exists(others[j]) || !read_retries.exists(others[j])) begin
+        fail($sformatf("%s: new read of spilled warp %0d vpage %0d not refused", test, key_warp(pages[j]),
+                       key_vpage(pages[j])));
+        return;
+      end
+      if (read_first[others[j]] < filled)
+        early++;
+    end
+    if (model.record_count(DEEP_WARP, DEEP_VPAGE) != 32)
+      fail($sformatf("%s: P counts %0d reads, expected its 32 refused new reads", test,
+                     model.record_count(DEEP_WARP, DEEP_VPAGE)));
+    if (early != (depth < DEEP_WINDOW ? depth : DEEP_WINDOW) || place != early)
+      fail($sformatf("%s: %0d other pages refused before the hold and P's record in slot %0d, expected %0d of each (reads accepted in the %0d edges after P's 32nd read get in before the hold acts)",
+                     test, early, place, depth < DEEP_WINDOW ? depth : DEEP_WINDOW, DEEP_WINDOW));
+    if (record_place(DEEP_WARP, DEEP_VPAGE) != depth)
+      fail($sformatf("bench: %s: P's record in slot %0d after %0d newer refusals", test,
+                     record_place(DEEP_WARP, DEEP_VPAGE), depth));
+    first = read_first[ids[0]];
+    reach = read_first[ids[31]] + 3;
+    deep_holds(first, reach, filled, place, test, settled);
+    check(ready_span(0, 1, settled, edge_count - 1,
+                     $sformatf("entry RESIDENT since D, record moved on to slot %0d", depth), test));
+    check(ready_span(1, 0, reach + 2, edge_count - 1, $sformatf("count of 32, record in slot %0d", depth), test));
+    if (failed)
+      return;
+    $display("%s: P refused 32 times, %0d of %0d pages refused after it before the hold, count 32 at edge %0d, CMD_FILLED at D=%0d, q_req_ready high again from D+%0d",
+             test, early, depth, reach, filled, settled - filled - 1);
+
+    // Counted reads sent again
+    deep_drain(32, depth, test, fall);
+    if (failed)
+      return;
+    high_watch = 0;
+    check(ready_span(0, 1, settled, edge_count - 1, "entry RESIDENT and no hit half waiting", test));
+    deep_result(reach, fall, test);
+    if (high_count_most != 32)
+      fail($sformatf("%s: P's count reached %0d, expected 32", test, high_count_most));
+    wait_idle();
+    deep_settle(pages, 0, test);
+    read_register(DEEP_OTHER, {4'd9, 3'd3});
+    wait_idle();
+    $display("%s: P's record in slot %0d while not RESIDENT and in slot %0d after, each read sent again answered OK at once, result half accepted at edge %0d (count below 32 at %0d)",
+             test, place, depth, high_res_taken.size() > 0 ? high_res_taken[0] : -1, fall);
+  endtask
+
+  // Round with P's entry RESIDENT before its record is pushed back
+  task automatic deep_resident(int pages [$], bit behind);
+    int ids [$];
+    int keys [$];
+    int id;
+    int held;
+    int count;
+    int first;
+    int reach;
+    int filled;
+    int settled;
+    int fall;
+    int start;
+    string test;
+    test = "record high deep resident";
+
+    // First read of P starts its fill, Q is refused behind it
+    fill_hold       = 1 << 30;
+    high_warp       = DEEP_WARP;
+    high_vpage      = DEEP_VPAGE;
+    high_count_most = 0;
+    high_req_ready.delete();
+    high_res_ready.delete();
+    high_res_taken.delete();
+    filled_log.delete();
+    high_watch = 1;
+    watch_read(DEEP_WARP, {DEEP_VPAGE, 3'd0}, 0, id, 1);
+    ids.push_back(id);
+    start = edge_count;
+    while (!read_retries.exists(id) && !read_ok.exists(id) && !failed && edge_count - start < 200)
+      @(negedge clk);
+    if (!read_retries.exists(id))
+      fail($sformatf("bench: %s: first new read of spilled P not refused", test));
+    if (behind) begin
+      watch_read(key_warp(DEEP_BEHIND), {key_vpage(DEEP_BEHIND), 3'd0}, 0, held, 1);
+      start = edge_count;
+      while (!read_retries.exists(held) && !read_ok.exists(held) && !failed && edge_count - start < 200)
+        @(negedge clk);
+      if (!read_retries.exists(held))
+        fail($sformatf("bench: %s: new read of spilled Q not refused", test));
+    end
+
+    // Burst of new reads of P
+    for (int k = 1; k < 36; k++) begin
+      watch_read(DEEP_WARP, {DEEP_VPAGE, 3'(k % 8)}, 0, id, 1);
+      ids.push_back(id);
+    end
+    high_drain(80);
+    write_register(DEEP_OTHER, {4'd9, 3'd4}, rnd_half(), rnd_half());
+    cycles(20);
+
+    // P's fill alone let go, the later ones held again
+    fill_hold = 0;
+    start = edge_count;
+    while (fill_wait.size() > 0 && fill_wait[0].warp == DEEP_WARP && fill_wait[0].vpage == DEEP_VPAGE && !failed &&
+           edge_count - start < 100)
+      @(negedge clk);
+    fill_hold = 1 << 30;
+    start = edge_count;
+    while (filled_log.size() == 0 && !failed && edge_count - start < 1000)
+      @(negedge clk);
+    if (filled_log.size() == 0) begin
+      fail($sformatf("%s: P not filled within 1000 edges of the fill let go", test));
+      return;
+    end
+    filled = filled_log[0].stamp;
+    high_drain(400);
+    while (edge_count < filled + 8)
+      @(negedge clk);
+
+    // Burst outcomes
+    count = 0;
+    foreach (ids[k]) begin
+      if (!read_first.exists(ids[k])) begin
+        fail($sformatf("%s: new read %0d of P never accepted", test, k + 1));
+        return;
+      end
+      if (read_first[ids[k]] < filled) begin
+        if (!read_retries.exists(ids[k]))
+          fail($sformatf("%s: new read %0d of P accepted at %0d, before the CMD_FILLED at %0d, was not refused", test,
+                         k + 1, read_first[ids[k]], filled));
+        count++;
+      end else if (read_retries.exists(ids[k]) || !read_ok.exists(ids[k])) begin
+        fail($sformatf("%s: new read %0d of P accepted at %0d, after the CMD_FILLED at %0d, was not answered OK", test,
+                       k + 1, read_first[ids[k]], filled));
+      end
+    end
+    if (count < 32) begin
+      fail($sformatf("bench: %s: only %0d reads of P refused before the fill", test, count));
+      return;
+    end
+    if (model.record_count(DEEP_WARP, DEEP_VPAGE) != count || record_place(DEEP_WARP, DEEP_VPAGE) != 0)
+      fail($sformatf("bench: %s: P counts %0d reads in slot %0d, expected %0d in slot 0", test,
+                     model.record_count(DEEP_WARP, DEEP_VPAGE), record_place(DEEP_WARP, DEEP_VPAGE), count));
+    first = read_first[ids[0]];
+    reach = read_first[ids[31]] + 3;
+    deep_holds(first, reach, filled, 0, test, settled);
+    if (failed)
+      return;
+
+    // Record pushed back one slot a page, the entry RESIDENT throughout
+    deep_push(pages, count, test);
+    if (failed)
+      return;
+    cycles(8);
+    check(ready_span(0, 1, settled, edge_count - 1,
+                     $sformatf("entry RESIDENT since D and its record pushed from slot 0 to %0d", pages.size()), test));
+    check(ready_span(1, 0, reach + 2, edge_count - 1,
+                     $sformatf("count of %0d, record pushed from slot 0 to %0d", count, pages.size()), test));
+    if (failed)
+      return;
+    $display("%s: P refused %0d times, RESIDENT from D=%0d, q_req_ready high again from D+%0d, record then pushed to slot %0d%s",
+             test, count, filled, settled - filled - 1, pages.size(), behind ? " ahead of Q's" : "");
+
+    // Counted reads sent again
+    deep_drain(count, pages.size(), test, fall);
+    if (failed)
+      return;
+    high_watch = 0;
+    check(ready_span(0, 1, settled, edge_count - 1, "entry RESIDENT and no hit half waiting", test));
+    deep_result(reach, fall, test);
+    if (high_count_most != count)
+      fail($sformatf("%s: P's count reached %0d, expected %0d", test, high_count_most, count));
+    if (behind)
+      keys.push_back(DEEP_BEHIND);
+    foreach (pages[j])
+      keys.push_back(pages[j]);
+    deep_settle(keys, 1, test);
+    read_register(DEEP_OTHER, {4'd9, 3'd4});
+    wait_idle();
+    $display("%s: each read sent again answered OK at once in slot %0d, result half accepted at edge %0d (count below 32 at %0d)",
+             test, pages.size(), high_res_taken.size() > 0 ? high_res_taken[0] : -1, fall);
+  endtask
+
+  // ==========================================================================
   // Sequencer and watchdog
   // ==========================================================================
   initial begin
@@ -5230,6 +5632,7 @@ module dsa_part_tb;
       "record_high":      record_high(0);
       "record_high_hit":  record_high(1);
       "spill_race":       test_spill_race();
+      "record_high_deep": test_record_high_deep();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
