@@ -66,9 +66,11 @@ reason = "scan flops are swapped and stitched by the layout flow; the RTL ties t
 
 # The design's bench holds twelve runs, so the owed-fill, dropped-slot,
 # read-record, unlooked-release, shared-read, many-waiting, shared-budget,
-# record-slot, record-count, high-count, spill-race and deep high-count runs
-# stand here as extra runs of the same bench. The deep high-count runs place
-# the high record in slots 1, 2, 3, 5, 12 and 23.
+# record-slot, record-count, high-count, spill-race, deep high-count and
+# dropped-entry runs stand here as extra runs of the same bench. The deep
+# high-count runs place the high record in slots 1, 2, 3, 5, 12 and 23. The
+# dropped-entry run drops an out-of-range half from each of the four buffer
+# entries while every register page holds data that it reads back.
 [[extra_bench]]
 top      = "dsa_part_tb"
 files    = ["model/dsa_part_model.sv", "tb/part/dsa_part_tb.sv"]
@@ -80,7 +82,7 @@ plusargs = ["+test=owed_order", "+test=owed_sweep", "+test=dropped_slot", "+test
             "+test=record_high +reads=32", "+test=record_high_hit", "+test=record_high_hit +reads=64",
             "+test=spill_race", "+test=record_high_deep", "+test=record_high_deep +depth=1",
             "+test=record_high_deep +depth=2", "+test=record_high_deep +depth=3", "+test=record_high_deep +depth=12",
-            "+test=record_high_deep +depth=23"]
+            "+test=record_high_deep +depth=23", "+test=dropped_every_entry"]
 
 
 [[coverage.exclude]]

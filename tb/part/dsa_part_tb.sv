@@ -4245,6 +4245,126 @@ module dsa_part_tb;
       fail("EVT_ERROR events missing");
   endtask
 
+  // Dropped halves in every buffer slot, with every register page in use
+  function automatic logic [511:0] merge_lanes(logic [511:0] old, logic [511:0] data, logic [15:0] mask);
+    for (int lane = 0; lane < 16; lane++)
+      if (mask[lane])
+        old[32*lane +: 32] = data[32*lane +: 32];
+    return old;
+  endfunction
+
+  function automatic logic [15:0] partial_mask();
+    logic [15:0] mask;
+    mask = 16'(rnd());
+    if (mask == 16'h0000 || mask == 16'hffff)
+      mask = 16'h0ff0;
+    return mask;
+  endfunction
+
+  task automatic kept_half(logic [4:0] warp, logic [6:0] register, logic half, logic [15:0] mask);
+    logic [511:0] data;
+    int key;
+    key  = 128 * warp + register;
+    data = rnd_half();
+    if (half)
+      kept_hi[key] = merge_lanes(kept_hi[key], data, mask);
+    else
+      kept_lo[key] = merge_lanes(kept_lo[key], data, mask);
+    res_queue.push_back('{warp: warp, register: register, half: half, mask: mask, data: data, instr: -1});
+  endtask
+
+  task automatic test_dropped_every_entry();
+    logic [4:0] warps [2];
+    int errors;
+    int low;
+    int low_most;
+    int ids [int];
+    evt_ready_pct = 100;
+    set_pool(0, 32);
+    next_watch = WATCHED;
+    warps = '{5'd0, 5'(SLOTS - 1)};
+
+    // Known data in all 32 register pages, page 0 among them
+    foreach (warps[i])
+      for (int v = 0; v < 16; v++) begin
+        for (int r = 0; r < 8; r++) begin
+          kept_lo[128 * warps[i] + 8 * v + r] = rnd_half();
+          kept_hi[128 * warps[i] + 8 * v + r] = rnd_half();
+          write_register(warps[i], 7'(8 * v + r), kept_lo[128 * warps[i] + 8 * v + r],
+                         kept_hi[128 * warps[i] + 8 * v + r]);
+        end
+        wait_idle();
+        settle_page(warps[i], 4'(v));
+      end
+    if (free_pages.size() != 0)
+      fail($sformatf("bench: %0d register pages left unused", free_pages.size()));
+
+    // Four halves a round, so the dropped one moves on one buffer entry each
+    // round and every entry drops a full and a partial half of each kind.
+    errors   = evt_count[EVT_ERROR];
+    low_most = 0;
+    for (int round = 0; round < 16; round++) begin
+      int place;
+      logic half;
+      logic [15:0] mask;
+      place = round % 4;
+      half  = 1'(round / 4);
+      mask  = round / 8 == 0 ? 16'hffff : partial_mask();
+      for (int k = 0; k < 4; k++) begin
+        if (k == place)
+          res_queue.push_back('{warp: 5'(SLOTS + round), register: 7'(rnd()), half: half, mask: mask,
+                                data: rnd_half(), instr: -1});
+        else
+          kept_half(warps[rnd() % 2], 7'(rnd()), 1'(rnd()), rnd_mask());
+      end
+
+      // Ready stays high apart from short waits on the bank
+      low = 0;
+      while (res_queue.size() > 0 || q_res_valid) begin
+        @(negedge clk);
+        low = q_res_ready ? 0 : low + 1;
+        if (low > low_most)
+          low_most = low;
+        if (low > 24) begin
+          fail($sformatf("q_res_ready low for %0d cycles in round %0d (dropped half in place %0d)", low, round,
+                         place));
+          return;
+        end
+      end
+      errors++;
+      wait_event(EVT_ERROR, errors);
+      expect_events(EVT_ERROR, errors, $sformatf("dropped half in place %0d of round %0d", place, round));
+      if (model.errors_expected() != 0)
+        fail($sformatf("round %0d: EVT_ERROR with vpage 1 missing for warp %0d", round, SLOTS + round));
+    end
+
+    // A last register, so that no half waits for a partner
+    kept_half(warps[0], 7'd0, 1'b0, 16'hffff);
+    kept_half(warps[0], 7'd0, 1'b1, 16'hffff);
+    wait_idle();
+
+    // Every register of every page as written
+    foreach (warps[i])
+      for (int register = 0; register < 128; register++) begin
+        int id;
+        watch_read(warps[i], 7'(register), 2, id);
+        ids[128 * warps[i] + register] = id;
+      end
+    wait_idle();
+    foreach (ids[key]) begin
+      int id;
+      id = ids[key];
+      if (!read_ok.exists(id) || read_status[id] != STATUS_OK)
+        fail($sformatf("read of warp %0d r%0d never answered OK", key / 128, key % 128));
+      else if (read_lo[id] !== kept_lo[key] || read_hi[id] !== kept_hi[key])
+        fail($sformatf("warp %0d r%0d (page %0d) changed by the dropped halves", key / 128, key % 128,
+                       model.page_of(5'(key / 128), 4'((key % 128) / 8))));
+    end
+    expect_events(EVT_ERROR, errors, "dropped halves");
+    expect_events(EVT_FAULT, 32, "faults");
+    $display("dropped_every_entry: longest ready low %0d cycles", low_most);
+  endtask
+
   // Reset in mid-traffic and an access in the first cycle after it
   task automatic test_reset_traffic();
     for (int round = 0; round < 4; round++) begin
@@ -5620,6 +5740,7 @@ module dsa_part_tb;
       "owed_order":       test_owed_order();
       "owed_sweep":       test_owed_sweep();
       "dropped_slot":     test_dropped_slot();
+      "dropped_every_entry": test_dropped_every_entry();
       "replay_other":     test_replay_other();
       "held_reads":       test_held_reads();
       "record_drop":      test_record_drop();
