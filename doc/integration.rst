@@ -11,13 +11,15 @@ Integration Notes
 
 The block is handed to the core as one hard macro, the top ``dsa_top``
 (500.40 um by 339.84 um), which holds four placed copies of the hardened
-partition ``dsa_part``. The figures below come from the whole sign-off run
-release-9, made from a clean checkout of commit ``64e2a51``, whose level
-runs are part-signoff-16 for the partition and top-signoff-14 for the top.
-The later whole run release-11, from a clean checkout of commit
-``ee9ce7a``, rebuilt the same netlists and layouts byte for byte and gave
-the same figures (part-signoff-18 and top-signoff-17). Each figure names
-its run. Power and IR-drop figures rest on the SRAM power
+partition ``dsa_part``. The partition's figures below come from
+part-signoff-22 of the whole sign-off run release-14, made from a clean
+checkout of commit ``a0ae52f``, and the hand-off's from handoff-12 of the
+same layouts. Release-14's top run had not ended when these notes were
+written, so the top's and the project's scripts' figures come from the
+runs that each names: release-9, from a clean checkout of commit
+``64e2a51`` (top-signoff-14), and release-11, which rebuilt it byte for
+byte (version 1.5), where no later run is named. Each figure names its
+run. Power and IR-drop figures rest on the SRAM power
 budgets, and timing through the SRAMs rests on their typical-only views,
 so those figures are estimates.
 
@@ -166,15 +168,15 @@ no synchronizer lies between them.
 The insertion delay of each clock, from its pin to the mean arrival at the
 registers, is given in the following table. It is the arrival from which the
 port budgets count (section 4). The top's figures are those of
-top-signoff-20 and the partition's, from its own ``clk`` pin, those of
-part-signoff-21.
+top-signoff-20, the top run of release-13, which did not end, and the
+partition's, from its own ``clk`` pin, those of part-signoff-22.
 
 =====================  ==========  ==========  ==========
 Clock                  SS          TT          FF
 =====================  ==========  ==========  ==========
 ``clk``, top           437.0 ps    330.2 ps    270.4 ps
 ``aclk``, top          433.1 ps    329.8 ps    269.6 ps
-``clk``, partition     250.4 ps    191.5 ps    158.8 ps
+``clk``, partition     248.0 ps    189.4 ps    156.6 ps
 =====================  ==========  ==========  ==========
 
 The project's hierarchy clock script found every register clock pin of both
@@ -185,8 +187,8 @@ partition trees take 265.6 ps to 265.8 ps, against 350 ps. The block's
 skew over all its registers is 35.9 ps, against its budget of 100 ps. Of
 that budget, the top's registers take 24.9 ps of their 30 ps share, each
 partition 35.4 ps of 40 ps and the difference between the level means
-7.2 ps of 30 ps. The partition's port registers lie within 18.3 ps of its
-mean (part-signoff-21), and the top's within 14.7 ps (top-signoff-14),
+7.2 ps of 30 ps. The partition's port registers lie within 14.6 ps of its
+mean (part-signoff-22), and the top's within 14.7 ps (top-signoff-14),
 against the 50 ps that sign-off allows.
 
 The block's own timing includes 30 ps of setup and 8 ps of hold uncertainty
@@ -266,7 +268,7 @@ typical-only views with a 10% derate, so the slacks are estimates.
 ==================================  ==============  ==============  ==================
 Level                               Setup, SS       Hold, FF        Run
 ==================================  ==============  ==============  ==================
-``dsa_part``                        +48.9 ps        +8.8 ps         part-signoff-21
+``dsa_part``                        +37.2 ps        +7.2 ps         part-signoff-22
 ``dsa_top``                         +23.1 ps        +7.8 ps         top-signoff-14
 Flat, func mode                     +34.2 ps        +7.8 ps         release-9
 ==================================  ==============  ==============  ==================
@@ -293,9 +295,9 @@ Specification (section Budgets), so every figure is an estimate.
 Figure                                 Value                           Run
 =====================================  ==============================  ===============
 Power, block                           293.0 mW                        top-signoff-14
-Power, one partition                   67.3 mW                         part-signoff-21
+Power, one partition                   67.8 mW                         part-signoff-22
 IR drop, top mesh, VDD / VSS           1.67% (11.7 mV) / 1.57%         top-signoff-14
-IR drop, partition, VDD / VSS          0.45% / 0.44%                   part-signoff-21
+IR drop, partition, VDD / VSS          0.51% / 0.43%                   part-signoff-22
 IR drop summed, VDD / VSS              2.17% / 2.09%, limit 3%         release-9
 =====================================  ==============================  ===============
 
@@ -495,14 +497,16 @@ extraction, gave +23.1 ps and +7.8 ps (top-signoff-14).
 Known limits
 ============
 
-In release-9 and release-11 both levels end in SIGNOFF PASS, and every
-one of the project's own scripts passes. The rule report is clean at both levels,
-supply wiring included, with no segment of a clock trunk below M5 in the
-partition or M6 at the top. The partition's cells fill 45.7% of its core
-less the macros, against 46%, and the top's fenced logic 44.1% (west) and
-45.5% (east) of its rows, against 48%. The horizontal channel is 44.0%
-full at both of the corridor script's cuts and the south corridor 27.6%,
-against 60%.
+The delivered design (version 1.8) is not signed off: release-14 ended
+in SIGNOFF PASS for the partition, and its top run had not ended when
+these notes were written. Version 1.5 was signed off in release-9 and
+release-11, where both levels ended in SIGNOFF PASS and every one of the
+project's own scripts passed. On the layouts of release-14 (the
+development build of commit ``a0ae52f``), the partition's cells fill 45.9%
+of its core less the macros, against 46%, and the top's fenced logic
+45.2% (west) and 43.5% (east) of its rows, against 48%. The horizontal
+channel is at most 44.5% full at the corridor script's cuts and the south
+corridor 26.0%, against 60%.
 
 The following points stay open inside the block.
 
@@ -545,8 +549,8 @@ section 3. The following limits bear on the integration:
   (3.0 ps after it for the top's ``clk`` at SS and 1.7 ps before it at FF,
   handoff-2) and not again on this layout.
 * The kit has no antenna rules and no LVS deck, and DRC markers in rules that
-  stock blocks also break were not judged (31,905 in the partition,
-  part-signoff-21, and 346,120 at the top, top-signoff-14). The deck ran on 58 of the
+  stock blocks also break were not judged (32,300 in the partition,
+  part-signoff-22, and 346,120 at the top, top-signoff-14). The deck ran on 58 of the
   partition's 288 windows and 347 of the top's 1,734. A second draw of the
   partition's windows (part-drc-seed-2) also passed, with 32,382 markers in
   those rules. No second draw was made on this top.

@@ -164,6 +164,8 @@ part-check-23    dsa_part    slack check       +37.2     0            +7.2      
 top-route-19     dsa_top     final             --        --           --        4,780 tracks   0      45.2% west     --
 top-check-25     dsa_top     slack check       +20.3     0            +8.0      --             --     45.2% west     --
 handoff-12       both        hand-off          +30.6     0            +7.9      --             --     --             --
+part-signoff-22  dsa_part    sign-off pass     +37.2     0            +7.2      --             0      45.9%          48,381
+top-signoff-21   dsa_top     running           --        --           --        --             --     --             --
 ===============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records
@@ -229,3 +231,4 @@ Records
    release-13
    part-route-9
    top-route-19
+   release-14
