@@ -11,14 +11,11 @@ Integration Notes
 
 The block is handed to the core as one hard macro, the top ``dsa_top``
 (500.40 um by 339.84 um), which holds four placed copies of the hardened
-partition ``dsa_part``. The partition's figures below come from
-part-signoff-22 of the whole sign-off run release-14, made from a clean
-checkout of commit ``a0ae52f``, and the hand-off's from handoff-12 of the
-same layouts. Release-14's top run had not ended when these notes were
-written, so the top's and the project's scripts' figures come from the
-runs that each names: release-9, from a clean checkout of commit
-``64e2a51`` (top-signoff-14), and release-11, which rebuilt it byte for
-byte (version 1.5), where no later run is named. Each figure names its
+partition ``dsa_part``. The figures below come from the whole sign-off
+run release-14, made from a clean checkout of commit ``a0ae52f``, whose
+level runs are part-signoff-22 for the partition and top-signoff-21 for
+the top, and from the project's scripts in the same run, and the
+hand-off's from handoff-12 of the same layouts. Each figure names its
 run. Power and IR-drop figures rest on the SRAM power
 budgets, and timing through the SRAMs rests on their typical-only views,
 so those figures are estimates.
@@ -64,7 +61,7 @@ The load/store write data straddles the middle of the horizontal channel
 (y = 172.80 um), with bit k alternately below and above it, so that it meets
 bit k of both west partitions' memory ports.
 
-The following picture shows the top of release-9 with its wires, fill and
+The following picture shows the top of release-14 with its wires, fill and
 taps hidden: the four partitions, the west strip and east column with their
 cells, the keep-out (the dark square at the north-east corner) with the two
 staging macros below it, the translation macro against the west edge and the
@@ -120,13 +117,13 @@ Every fifth M7 track of the top is left for the core's long wires. The
 reserved tracks run north and south over the whole block, partitions
 included, at x = 0.288 + 0.320 m um for m = 0 to 1,562 (1,563 tracks). The
 project's rule report found no block wiring on them in the top
-(release-9), supply straps and vias included. The top's M7 supply straps,
+(release-14), supply straps and vias included. The top's M7 supply straps,
 0.16 um wide, lie midway between two reserved tracks, 0.064 um from the
 footprint of a minimum-width wire on each.
 
 In each partition every fifth M6 track is reserved in the same way, at
 y = 0.160 + 0.320 m um for m = 0 to 485 in the partition's own frame (486
-tracks). The rule report found them clear in release-9, and
+tracks). The rule report found them clear in release-14, and
 the partition's supply straps lie between them.
 
 The top's abstract leaves both free to a router that reads it. M1 to M7
@@ -168,27 +165,27 @@ no synchronizer lies between them.
 The insertion delay of each clock, from its pin to the mean arrival at the
 registers, is given in the following table. It is the arrival from which the
 port budgets count (section 4). The top's figures are those of
-top-signoff-20, the top run of release-13, which did not end, and the
-partition's, from its own ``clk`` pin, those of part-signoff-22.
+top-signoff-21 and the partition's, from its own ``clk`` pin, those of
+part-signoff-22.
 
 =====================  ==========  ==========  ==========
 Clock                  SS          TT          FF
 =====================  ==========  ==========  ==========
-``clk``, top           437.0 ps    330.2 ps    270.4 ps
-``aclk``, top          433.1 ps    329.8 ps    269.6 ps
+``clk``, top           441.1 ps    334.2 ps    273.5 ps
+``aclk``, top          444.1 ps    340.9 ps    280.4 ps
 ``clk``, partition     248.0 ps    189.4 ps    156.6 ps
 =====================  ==========  ==========  ==========
 
 The project's hierarchy clock script found every register clock pin of both
-clocks, 45,469 in all, between 417.2 ps and 453.1 ps after the pins
-at SS (release-9), against 600 ps. The top's trunk reaches the partitions'
-clock pins in 186.9 ps to 187.3 ps, against 250 ps, and the
-partition trees take 265.6 ps to 265.8 ps, against 350 ps. The block's
-skew over all its registers is 35.9 ps, against its budget of 100 ps. Of
-that budget, the top's registers take 24.9 ps of their 30 ps share, each
-partition 35.4 ps of 40 ps and the difference between the level means
-7.2 ps of 30 ps. The partition's port registers lie within 14.6 ps of its
-mean (part-signoff-22), and the top's within 14.7 ps (top-signoff-14),
+clocks, 46,249 in all, between 419.4 ps and 456.1 ps after the pins
+at SS (release-14), against 600 ps. The top's trunk reaches the partitions'
+clock pins in 189.1 ps to 189.5 ps, against 250 ps, and the
+partition trees take 251.5 ps to 251.7 ps, against 350 ps. The block's
+skew over all its registers is 36.7 ps, against its budget of 100 ps. Of
+that budget, the top's registers take 20.9 ps of their 30 ps share, each
+partition 21.3 ps of 40 ps and the difference between the level means
+15.0 ps of 30 ps. The partition's port registers lie within 14.6 ps of its
+mean (part-signoff-22), and the top's within 12.3 ps (top-signoff-21),
 against the 50 ps that sign-off allows.
 
 The block's own timing includes 30 ps of setup and 8 ps of hold uncertainty
@@ -200,20 +197,20 @@ early by the insertion delay of the table.
 Any skew between the two clock pins adds to the transfers between the
 clocks, and takes from the hold slack of the paths in one direction and the
 setup slack of those in the other. The following table gives their worst
-slacks with the pins aligned, from the project's flat timing of release-9.
+slacks with the pins aligned, from the project's flat timing of release-14.
 
 ==========================  =====================  =====================
 Paths                       Hold at FF             Setup at SS
 ==========================  =====================  =====================
-``clk`` to ``aclk``         +35.1 ps               +467.5 ps
-``aclk`` to ``clk``         +42.4 ps               +475.8 ps
+``clk`` to ``aclk``         +29.5 ps               +519.2 ps
+``aclk`` to ``clk``         +49.2 ps               +443.9 ps
 ==========================  =====================  =====================
 
 An ``aclk`` that reaches its pin late takes from the hold slack of the
 ``clk`` to ``aclk`` paths and the setup slack of the ``aclk`` to ``clk``
 paths, and a late ``clk`` the other two. ``aclk`` must therefore not reach
-its pin more than 35.1 ps after ``clk``, nor ``clk`` more than
-42.4 ps after ``aclk``.
+its pin more than 29.5 ps after ``clk``, nor ``clk`` more than
+49.2 ps after ``aclk``.
 
 Port budgets
 ============
@@ -269,8 +266,8 @@ typical-only views with a 10% derate, so the slacks are estimates.
 Level                               Setup, SS       Hold, FF        Run
 ==================================  ==============  ==============  ==================
 ``dsa_part``                        +37.2 ps        +7.2 ps         part-signoff-22
-``dsa_top``                         +23.1 ps        +7.8 ps         top-signoff-14
-Flat, func mode                     +34.2 ps        +7.8 ps         release-9
+``dsa_top``                         +20.3 ps        +8.0 ps         top-signoff-21
+Flat, func mode                     +36.7 ps        +7.1 ps         release-14
 ==================================  ==============  ==============  ==================
 
 Power
@@ -294,18 +291,18 @@ Specification (section Budgets), so every figure is an estimate.
 =====================================  ==============================  ===============
 Figure                                 Value                           Run
 =====================================  ==============================  ===============
-Power, block                           293.0 mW                        top-signoff-14
+Power, block                           296.7 mW                        top-signoff-21
 Power, one partition                   67.8 mW                         part-signoff-22
-IR drop, top mesh, VDD / VSS           1.67% (11.7 mV) / 1.57%         top-signoff-14
+IR drop, top mesh, VDD / VSS           1.69% (11.8 mV) / 1.58%         top-signoff-21
 IR drop, partition, VDD / VSS          0.51% / 0.43%                   part-signoff-22
-IR drop summed, VDD / VSS              2.17% / 2.09%, limit 3%         release-9
+IR drop summed, VDD / VSS              2.20% / 2.01%, limit 3%         release-14
 =====================================  ==============================  ===============
 
-At 0.7 V the block draws about 418 mA on each rail. The 3% limit is divided
+At 0.7 V the block draws about 424 mA on each rail. The 3% limit is divided
 between the levels, 2.0% for the top's mesh and 1.0% for each partition, and
 counts from the feed points, which the analysis holds at the supply. The drop
 in the core's own grid and package up to those points lies outside it and is
-left to the core. The summed figures leave 0.85% on ``VDD`` and 0.95% on
+left to the core. The summed figures leave 0.80% on ``VDD`` and 0.99% on
 ``VSS`` of the block's 3% unused.
 
 Resets
@@ -326,7 +323,7 @@ aresetn    aclk    8 ``aclk`` cycles      West, y = 222.840 um
 The edges at which each port stops and starts accepting transfers are given
 in the Storage Allocator Interface (section Resets at the ports). The
 four-state reset check found no unknown control output after reset in the RTL
-or the netlists of both levels (release-9).
+or the netlists of both levels (release-14).
 
 Refused accesses
 ================
@@ -385,17 +382,14 @@ The top has 18 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``. Chains 4n
 to 4n+3 pass through partition n, chain 16 holds the top's ``clk`` flops and
 chain 17 its ``aclk`` flops. The chains are given in the following table,
 as the project's scan shift check found them in the netlists of
-release-9. On an inverting chain ``scan_out`` gives the complement of the
-bit shifted in.
+release-14. No chain inverts.
 
 ===================================  ==========  ======  =========  =========
 Chains                               Flops each  Clock   Inverting  Pins
 ===================================  ==========  ======  =========  =========
-0, 2, 8, 10                          2,097       clk     yes        West
-1, 3, 9, 11                          2,098       clk     no         West
-4, 6, 12, 14                         2,097       clk     yes        East
-5, 7, 13, 15                         2,098       clk     no         East
-16                                   11,790      clk     no         In west,
+0 to 3, 8 to 11                      2,146       clk     no         West
+4 to 7, 12 to 15                     2,146       clk     no         East
+16                                   11,794      clk     no         In west,
                                                                     out east
 17                                   84          aclk    no         West
 ===================================  ==========  ======  =========  =========
@@ -492,17 +486,19 @@ project's constraints take the top's reference register from the mean over
 all registers, the partitions' included, whereas the packed files, like
 sign-off, take it from the mean over the top's own registers. The sign-off
 command, which times the top with the partition's Liberty views and its own
-extraction, gave +23.1 ps and +7.8 ps (top-signoff-14).
+extraction, gave +20.3 ps and +8.0 ps (top-signoff-21).
 
 Known limits
 ============
 
-The delivered design (version 1.8) is not signed off: release-14 ended
-in SIGNOFF PASS for the partition, and its top run had not ended when
-these notes were written. Version 1.5 was signed off in release-9 and
-release-11, where both levels ended in SIGNOFF PASS and every one of the
-project's own scripts passed. On the layouts of release-14 (the
-development build of commit ``a0ae52f``), the partition's cells fill 45.9%
+The delivered design (version 1.8) is not signed off. Release-14 ended in
+SIGNOFF PASS for the partition and in SIGNOFF FAIL for the top on its
+record check alone, where the wire length recorded for version 1.7 lay
+2.7% above the new layout's against 2%; the top's 28 other checks and
+every one of the project's own scripts passed. The rule report is clean
+at both levels, supply wiring included, with no segment of a clock trunk
+below M5 in the partition or M6 at the top. In release-14 the partition's
+cells fill 45.9%
 of its core less the macros, against 46%, and the top's fenced logic
 45.2% (west) and 43.5% (east) of its rows, against 48%. The horizontal
 channel is at most 44.5% full at the corridor script's cuts and the south
@@ -550,7 +546,7 @@ section 3. The following limits bear on the integration:
   handoff-2) and not again on this layout.
 * The kit has no antenna rules and no LVS deck, and DRC markers in rules that
   stock blocks also break were not judged (32,300 in the partition,
-  part-signoff-22, and 346,120 at the top, top-signoff-14). The deck ran on 58 of the
+  part-signoff-22, and 351,169 at the top, top-signoff-21). The deck ran on 58 of the
   partition's 288 windows and 347 of the top's 1,734. A second draw of the
   partition's windows (part-drc-seed-2) also passed, with 32,382 markers in
   those rules. No second draw was made on this top.

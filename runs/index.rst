@@ -165,7 +165,7 @@ top-route-19     dsa_top     final             --        --           --        
 top-check-25     dsa_top     slack check       +20.3     0            +8.0      --             --     45.2% west     --
 handoff-12       both        hand-off          +30.6     0            +7.9      --             --     --             --
 part-signoff-22  dsa_part    sign-off pass     +37.2     0            +7.2      --             0      45.9%          48,381
-top-signoff-21   dsa_top     running           --        --           --        --             --     --             --
+top-signoff-21   dsa_top     record fails      +20.3     0            +8.0      --             0      45.2% west     59,477
 part-bench-7     dsa_part    bench checks      --        --           --        --             --     --             --
 ===============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
