@@ -167,6 +167,7 @@ handoff-12       both        hand-off          +30.6     0            +7.9      
 part-signoff-22  dsa_part    sign-off pass     +37.2     0            +7.2      --             0      45.9%          48,381
 top-signoff-21   dsa_top     record fails      +20.3     0            +8.0      --             0      45.2% west     59,477
 part-bench-7     dsa_part    bench checks      --        --           --        --             --     --             --
+top-record-26    dsa_top     record renewed    --        --           --        --             0      --             --
 ===============  ==========  ================  ========  ===========  ========  =============  =====  =============  ========
 
 Records

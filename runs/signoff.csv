@@ -24,4 +24,4 @@ dsa_top,power_mw,294.904
 dsa_top,setup_slack_ns,0.023028
 dsa_top,synth_cells,37621
 dsa_top,timed_endpoints,67834
-dsa_top,wire_length_um,1.0839e+06
+dsa_top,wire_length_um,1.05417e+06
